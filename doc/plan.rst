@@ -1,0 +1,605 @@
+Lurgan-PBL specification
+========================
+
+Lurgan-PBL detects DME and ADS-B pulses in four complex sample streams from the
+digital down-converter and returns the streams delayed by 49 us, with every
+sample that falls in an interference window set to zero and flagged. It is
+built for IHP SG13G2 at 115 MHz.
+
+Stream k carries sub-band k/2 in polarization k%2, so streams 0 and 1 are
+partners, as are streams 2 and 3. One partition, ``pbl_stream``, serves one
+stream and is placed four times (``u_stream0`` to ``u_stream3``). The top,
+``pbl_top``, holds the channel tracker, the partner exchange, the time-stamp
+counter, its own ring node and the port registers.
+
+This document is the specification that the reference model (``model/``), the
+RTL and the testbench follow. Ports and registers are listed in
+``doc/interface.rst``. Figures given here are exact unless they are called
+estimates.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - name
+     - role
+   * - ``clk_smp``
+     - sample clock, 115 MHz (8.695 ns)
+   * - ``clk_ring``
+     - register ring clock, 25 MHz (40 ns), asynchronous to ``clk_smp``
+   * - ``rst_smp_n``, ``rst_ring_n``
+     - active-low resets, asserted asynchronously, released through a
+       two-stage synchronizer in the top
+   * - ``func``
+     - functional mode, ``scan_en`` = 0, ``scan_mode`` = 0
+   * - ``shift``
+     - scan shift, both clocks at 40 ns, ``scan_en`` = 1, ``scan_mode`` = 1
+
+Each reset is synchronized once, in the top, and the synchronized reset is
+distributed to the four partitions as a timed net. Every register of a domain
+therefore leaves reset on the same edge, and partners count their samples
+identically. ``scan_mode`` holds both internal resets inactive, and ``scan_en``
+forces every clock gate open.
+
+Edge R
+~~~~~~
+
+The first synchronizer stage samples ``rst_smp_n`` and the second samples the
+first. We call R the ``clk_smp`` edge at which the second stage first loads a
+one. The sample driven on ``ddc_*`` for edge R is the first sample accepted
+after the reset and gets sample counter 0. Sample n is the one driven for edge
+R + n. Samples driven before edge R are dropped.
+
+All sample-domain timing below is given as edges after R. The same rule gives
+the ring domain's release edge from ``rst_ring_n``.
+
+Sample-domain reset
+~~~~~~~~~~~~~~~~~~~
+
+A sample-domain reset clears every sample-domain register except the delay
+line's SRAM contents, the register-handshake read data and the time-stamp
+request fields. It empties the detection pipeline, the pending-pulse list,
+both window lists, the record queues, the tracker's entry-valid register and
+the active-channel map, sets the configuration registers to their defaults and
+the counters to zero, and zeroes the time-stamp counter. Input samples are
+dropped while it lasts. ``chn_valid`` is low and the sample and blank outputs
+are zero from the moment the reset is asserted until the first accepted sample
+reaches the outputs, after edge R + 5647. The ring keeps running. A ring node
+that must access a sample-domain register while that domain is in reset, or
+during the two ``clk_ring`` edges after it ends, answers not-ready.
+
+Ring-domain reset
+~~~~~~~~~~~~~~~~~
+
+A ring-domain reset clears the ring nodes, the ring pin registers, the error
+and overrun counters and the ring side of both handshakes. A frame in flight
+is lost. The detector keeps running with its current registers. A
+register access whose request had already crossed completes on the sample side
+and its acknowledge is later ignored.
+
+The first byte of a frame may be sampled at the third ``clk_ring`` edge at
+which ``rst_ring_n`` is high (the two synchronizer edges come first).
+``ring_ts_reset`` may rise for the fourth such edge.
+
+Minimum reset length
+~~~~~~~~~~~~~~~~~~~~
+
+Each reset must be held low for at least three ``clk_ring`` periods (120 ns).
+That covers the two-stage synchronizers of the slower clock plus one cycle, so
+that both sides of every cross-clock handshake have seen the reset. Both
+resets may be asserted together, in either order and in any cycle of a
+cross-clock transfer.
+
+Data path
+---------
+
+Latency
+~~~~~~~
+
+A sample driven on ``ddc_*`` for edge t is on ``chn_*`` after edge t + 5647,
+so a receiver samples it at edge t + 5648. The input-to-output latency is 5,648
+``clk_smp`` cycles: 5,632 samples (1,408 packed words, 48.97 us) of delay in
+the line plus 16 port and pipeline registers.
+
+.. list-table:: Register stages on the sample path
+   :header-rows: 1
+
+   * - stage
+     - edge that loads sample n
+   * - top input port register
+     - R + n
+   * - partition input register
+     - R + n + 1
+   * - packer, delay line, bank read register, bank mux, unpacker
+     - R + n + 2 to R + n + 5644
+   * - blank register (zeroing and flag)
+     - R + n + 5645
+   * - partition output register
+     - R + n + 5646
+   * - top output port register
+     - R + n + 5647
+
+The blank flag of sample n is decided from the window lists as they stand
+after edge R + n + 5644. We write J(w) = w - R - 5644 (modulo 2^16) for the
+counter of the sample judged from the list state after edge w.
+
+Delay line
+~~~~~~~~~~
+
+Four samples are packed into one 64-bit word, sample 4j+i in bits 16i+15 to
+16i (I in the upper byte of each half-word). Words are written every fourth
+cycle and read every fourth cycle, and word j is read 1,408 words after it was
+written. The banks are interleaved by word (bank j%4, row (j/4)%512), so the
+four banks hold 2,048 words. Because 1,408 is a multiple of four, the word read
+in a four-cycle slot lies in the bank being written in that slot, and the read
+is issued two cycles after the write. No bank is ever read and written in the
+same cycle.
+
+The banks' clock-to-output is 6.4 ns at the slow corner. ``A_DOUT`` is
+therefore registered next to each bank behind a clock gate, and the four-way
+bank mux is registered in the next cycle. The read is issued early enough that
+this costs no latency. The SRAM contents are never initialized. During the
+fill after a reset the output registers are held at zero, so unknown SRAM data
+can never reach a port.
+
+Front end (``fe``)
+~~~~~~~~~~~~~~~~~~
+
+For accepted sample n with I[n], Q[n] (8-bit two's complement):
+
+* power p[n] = I[n]^2 + Q[n]^2 (16 bits unsigned);
+* lag product, real part lr[n] = I[n] I[n-1] + Q[n] Q[n-1], imaginary part
+  li[n] = Q[n] I[n-1] - I[n] Q[n-1] (17 bits signed). Sample -1 is zero.
+
+Decimated sample k covers samples 16k to 16k+15:
+
+* pw[k] = (sum of p[n]) >> 4, 16 bits unsigned;
+* LR[k] = clamp((sum of lr[n]) >>> 8, -2048, 2047), 12 bits signed, and LI[k]
+  the same from li[n].
+
+Shifts of signed values round toward minus infinity. Decimated sample k is
+complete after edge e_k = R + 16k + 16, when sample 16k+15 is in the partition
+input register.
+
+Matched filter and peak fit (``mf``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The filter is matched to a Gaussian pulse of 3.5 us FWHM, which is
+sigma = 10.683 decimated samples. Its 41 taps are
+h[j] = round(63 exp(-(j-20)^2 / (2 sigma^2))), symmetric about j = 20:
+
+.. list-table::
+   :header-rows: 1
+
+   * - j (and 40-j)
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+   * - h[j]
+     - 11
+     - 13
+     - 15
+     - 18
+     - 21
+     - 24
+     - 27
+     - 30
+     - 34
+     - 37
+     - 41
+   * - j (and 40-j)
+     - 11
+     - 12
+     - 13
+     - 14
+     - 15
+     - 16
+     - 17
+     - 18
+     - 19
+     - 20
+     -
+   * - h[j]
+     - 44
+     - 48
+     - 51
+     - 54
+     - 56
+     - 59
+     - 61
+     - 62
+     - 63
+     - 63
+     -
+
+The taps sum to 1,601. The filter output is
+
+    y[k] = sum over j = 0..40 of h[j] pw[k-j],  m[k] = min(y[k] >> 11, 65535)
+
+with pw of a negative index taken as zero. The filter is evaluated once per
+decimated sample with time-shared multipliers.
+
+At decimated sample k, m[k-1] is a peak when m[k-2] < m[k-1] and
+m[k-1] >= m[k]. Its three-point fit uses y0 = m[k-2], y1 = m[k-1], y2 = m[k]:
+
+* d = y2 - y0 (signed), den = 2 y1 - y0 - y2 (at least 1 at a peak);
+* q = floor(8 |d| / den), which lies in 0 to 8; frac = q when d >= 0, else -q;
+* amplitude a = min(y1 + ((|d| q) >> 6), 65535);
+* peak time tc = 16k - 328 + frac (modulo 2^16), the sample counter of the
+  pulse centre. The filter's group delay is 20 decimated samples (2.8 us).
+
+A peak is a candidate when a > T_LOW and DET_EN is set.
+
+Carrier-frequency estimate (``cfe``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lag products are summed over the 16 decimated samples around the pulse
+centre: CR = sum of LR[i] and CI = sum of LI[i] for i = k-28 to k-13 (16 bits
+signed each, with LR of a negative index zero). A CORDIC in vectoring mode
+turns (CR, CI) into an angle z in units of 2^-12 turn:
+
+1. x = CR, y = CI, z = 0. If x < 0, then x = -x, y = -y and z = 2048.
+2. For i = 0 to 10: if y >= 0, then (x, y, z) = (x + (y >>> i), y - (x >>> i),
+   z + A[i]); otherwise (x, y, z) = (x - (y >>> i), y + (x >>> i), z - A[i]).
+   A = 512, 302, 160, 81, 41, 20, 10, 5, 3, 1, 1 (round(4096 atan(2^-i) / 2 pi)).
+   x and y are 19 bits signed and do not overflow.
+3. z is taken modulo 4096 and read as a signed 12-bit value s.
+
+The channel is c = ((s + 2048) x 115) >> 12, from 0 to 114. Channel 0 is the
+lowest frequency of the sub-band, and each channel is 1 MHz wide.
+
+Pair test and pending-pulse list (``ppl``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pending-pulse list has ``PPL_DEPTH`` entries. ``PPL_DEPTH`` is a parameter
+of the RTL, of the reference model and of every depth-dependent test, and is
+set to 16 (see Sizing). An entry holds a valid bit, the pulse time tc, the
+channel, the amplitude a and two flags: ``blanked`` (a window was made) and
+``recorded`` (a record was sent).
+
+The spacings are 12, 30 and 36 us, that is S = 1,380, 3,450 and 4,140 samples,
+with mode codes 1, 2 and 3. For a new candidate P and a valid entry E of the
+same channel, d = (tc_P - tc_E) mod 2^16. E matches spacing S when
+|d - S| <= TOL. For each spacing only the nearest match is taken (smallest
+|d - S|, the lowest entry index on a tie), so a confirmation holds at most four
+pulses.
+
+When P matches one or more entries, the pulses are confirmed:
+
+* P gets a window and a record whose mode is the code of the shortest matched
+  spacing;
+* then each matched entry in spacing order (12, 30, 36 us) gets a window unless
+  it is ``blanked`` and a record unless it is ``recorded``, with the mode of its
+  own spacing;
+* the matched entries are invalidated, and P is not written to the list.
+
+When P matches nothing, it is written at the write pointer, which then advances
+modulo ``PPL_DEPTH``. If that entry still held a valid pulse, that pulse is
+lost and PPL_OVF counts it. Entries are written in arrival order, so the
+overwritten pulse is the oldest. Then:
+
+* if a > T_HIGH, P gets a window and a record with mode 0, and both flags are
+  set;
+* otherwise, if P's channel is active in the local map, P gets a window only,
+  and only ``blanked`` is set;
+* otherwise P waits for a pair.
+
+A pulse blanked only because its channel is active sends no record, so it does
+not renew the tracker's last arrival. Its record is sent if a pair confirms it
+later. An entry is invalidated at the first edge at which the counter of the
+sample in the partition input register is 4,800 or more samples past its tc.
+It can then no longer match, because the longest spacing plus tolerance
+(4,267 samples) plus the detection latency is shorter.
+
+Candidate timing
+~~~~~~~~~~~~~~~~
+
+A candidate found at decimated sample k is decided at edge e_k + 47. The pair
+test uses the list and the local active-channel map as they stand before that
+edge, and the list is updated at it. The confirmation's windows are written to
+the local window list one per edge from e_k + 48, in the order given above,
+and its records leave on ``rec_*`` one per edge from e_k + 48. Peaks are at
+least two decimated samples apart, so decisions never overlap. A configuration
+write takes effect for candidates decided at least 64 cycles after the
+register's access edge; the outcome for one decided sooner is not specified.
+
+Mode S preamble correlator
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With box sums B[j] = pw[j] + pw[j-1] + pw[j-2] + pw[j-3], the preamble pulses at
+0, 1.0, 3.5 and 4.5 us lie at decimated offsets 32, 25, 7 and 0 before the last
+pulse. At decimated sample k:
+
+    S = B[k] + B[k-7] + B[k-25] + B[k-32],  G = B[k-14] + B[k-20]
+
+A preamble is detected when DET_EN is set, the hold-off counter is zero,
+S > T_MODES and S > 4 G. The hold-off counter is then loaded with 863 and
+counts down once per decimated sample, so a message is detected once. The
+detection opens a window from 16(k-35) - GUARD to 16(k-35) + 13,799 + GUARD
+(the 120 us message), written to the local list at edge e_k + 8, and
+MODES_CNT counts it. Mode S detections send no record, because the tracker
+holds DME channels only. Local DME windows are written at e_k' + 48 + i with i
+from 0 to 3, which never equals e_k + 8, so the two never meet.
+
+Windows (``wgen``)
+~~~~~~~~~~~~~~~~~~
+
+A pulse's window runs from tc - x - GUARD to tc + x + GUARD, modulo 2^16, where
+x = EXT[i] and i = max(0, msb(a) - 8) is taken from the amplitude's leading one
+(i = 0 for a < 512). The extent table and the guard are programmable. EXT
+entries are limited to 736 samples (6.4 us) and GUARD to 287 samples (2.5 us):
+a larger written value is stored as the limit. The latency budget below rests
+on these limits.
+
+Each partition keeps two window lists of 16 entries, one for its own windows
+and one for its partner's. Entries hold a start s and an end e. Counters are
+compared modulo 2^16: a <= b when (b - a) mod 2^16 < 32,768. A sample with
+counter n is blanked when some valid entry of either list has s <= n and
+n <= e.
+
+A window W = [s, e] enters a list at edge w as follows, with n_o = J(w):
+
+1. If e < n_o the window is dropped, and if s < n_o its start is cut to n_o.
+   WIN_CUT counts either event.
+2. If the most recently written entry L is valid and W overlaps or touches it
+   (s_W <= e_L + 1 and s_L <= e_W + 1), L becomes their hull.
+3. Otherwise W is written into the lowest free entry, which becomes L.
+4. If no entry is free, L becomes the hull of L and W and WIN_FULL counts the
+   event. A full list therefore blanks more than needed, never less.
+
+An entry is free once its end is before the judged sample: at edge w an entry
+with e < J(w) is invalidated, and it may take a window in that same edge.
+
+Both partners count samples identically, so windows are exchanged as counter
+values. A local window written at edge w leaves on ``xw_out_*`` after edge
+w + 1 (as it was before step 1), passes the top's exchange register at w + 2
+and the partner's input register at w + 3, and enters the partner's partner
+list at w + 4. The exchange takes four cycles, within the bound of five.
+
+Records and the channel tracker (``ctrk``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A record carries the channel (7 bits), the amplitude a >> 4 (12 bits) and the
+mode (3 bits). Stream k's records belong to sub-band s = k/2, and the tracker
+address is the global channel g = 115 s + c.
+
+The top keeps a four-entry queue for each partition. A record leaving a
+partition's register after edge r enters its queue at edge r + 1, unless the
+queue held four records before that edge, in which case it is dropped and
+REC_DROP of that partition counts it.
+
+The tracker runs operations of three edges. At the first edge of an operation
+(an edge at which it is idle), it takes a record from the first non-empty
+queue in round-robin order starting after the queue it served last, reads the
+SRAM at g and samples the entry-valid bit. The read data is registered at the
+second edge. At the third edge it writes the updated entry, sets the
+entry-valid bit and updates the map bit. The next operation may start at the
+following edge. A record's read and write both finish before the next read, so
+no bypass is needed. The SRAM's 6.4 ns access leaves no time to update the
+entry in the read cycle, which is why an operation takes three edges.
+
+.. list-table:: Tracker entry (64 bits)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 63:26
+     - last arrival, time stamp bits 47:10 (units of 1,024 cycles)
+   * - 25:15
+     - count, saturating at 2,047
+   * - 14:3
+     - mean amplitude
+   * - 2:0
+     - mode of the last record
+
+An entry whose valid bit is clear is empty: the record starts it with count 1,
+mean equal to the record's amplitude and its mode. Otherwise the count
+increments, the mean moves by (a - mean) >>> 3 and the mode is replaced. In
+both cases the arrival is the time stamp's bits 47:10 before the third edge.
+The map bit becomes count >= ACT_COUNT.
+
+When every queue is empty at the first edge, the operation is an ageing step
+instead. It reads the entry at the sweep pointer (0 to 229, advancing by one
+each step) and, at the third edge, clears the entry-valid and map bits if the
+entry is valid and (time stamp bits 47:10 - arrival) mod 2^38 > AGE_LIMIT. An
+ageing step writes nothing to the SRAM.
+
+Each change of a map bit is sent at the third edge on the sub-band's
+``amap_*`` register to both partitions of the sub-band. A partition registers
+it at the next edge and updates its local 128-bit map at the edge after, so a
+change sent at edge m is seen by decisions at edge m + 3 and later.
+
+Time stamp
+~~~~~~~~~~
+
+``tsc`` is a 48-bit counter in the sample domain that increments at every edge
+and is zeroed by the sample reset. ``ring_ts_reset`` is synchronous to
+``clk_ring``. Its rising edge, seen in its input register, starts a four-phase
+request and acknowledge handshake into the sample domain, following the
+time-stamp reset handshake of the cross-clock reset reference (the hold and
+acknowledge processes). A rise while a handshake is in progress is ignored.
+At the ``clk_smp`` edge f at which the synchronized request is first seen with
+the acknowledge low:
+
+* ``tsc`` becomes zero, the entry-valid register and the map are cleared and a
+  tracker operation in progress is abandoned, its record dropped and counted in
+  REC_DROP of its partition;
+* the acknowledge rises;
+* the map is flushed: at edges f + 1 to f + 128 both sub-bands' ``amap_*``
+  registers send index 0 to 127 with the bit clear. No tracker operation starts
+  before edge f + 129.
+
+Register ring
+~~~~~~~~~~~~~
+
+The ring runs from ``ring_in_*`` through ``u_stream0`` to ``u_stream3`` (node
+addresses 0 to 3 from ``cfg_node_id``), then the top's node (address 4), to
+``ring_out_*``. It takes the ring node of the detector readout's CBB receiver:
+address, write, request and acknowledge discipline, and a CRC-32 frame check
+with an error counter. The frame and node rules are in ``doc/interface.rst``.
+
+Every node checks every frame's CRC. It acts only on a good frame addressed to
+it, and only that node rewrites status, data and CRC. Other nodes forward the
+frame byte for byte, except that a node that finds a bad CRC counts it, sets
+the error bit and sends the complement of the correct CRC of the frame as it
+sends it. Later nodes recognize the complement and neither count nor act on
+that frame.
+
+The register files are in the sample domain. A node requests an access by a
+four-phase handshake through two-stage synchronizers in each direction. The
+address, write data and write bit are held in ring-domain registers that are
+not reset, and the read data in a sample-domain register that is not reset,
+so an access whose request or acknowledge has crossed completes with true
+data. A node that would wait while the sample domain is in reset answers
+not-ready.
+
+A node acting on a frame holds it three ``clk_ring`` cycles longer than a node
+that forwards it, because the request crosses into the sample domain (three
+``clk_smp`` edges, less than one ring cycle) and the acknowledge crosses back
+(two ring edges). Frames must therefore be separated by at least four idle
+cycles of ``ring_in_valid``. A forwarding node keeps the gap between two
+frames, and an acting node shortens the gap after its frame by at most three
+cycles, so every node still sees at least one idle cycle.
+
+Latency budget
+--------------
+
+A Y-mode pair's first pulse is confirmed only when its partner arrives 36 us
+later, and its window must open before the first guarded sample leaves the
+line.
+
+.. list-table:: Y-mode worst case (samples)
+   :header-rows: 1
+
+   * - item
+     - samples
+   * - second pulse after the first, 36 us plus tolerance
+     - 4,197
+   * - second pulse centre to e_k - R, fit offset at its worst
+     - 352
+   * - e_k to the write of the confirmation's fourth window
+     - 51
+   * - exchange to the partner's list
+     - 4
+   * - total after the first pulse's centre
+     - 4,604
+   * - write edge to the judged sample, J(w) = w - R - 5,644
+     - 5,644
+   * - earliest window start that is never cut
+     - tc - 1,040
+   * - earliest window start, extent 736 plus guard 287
+     - tc - 1,023
+
+The window may start at most 8.9 us (1,023 samples) before the first pulse's
+centre, divided as 6.4 us of amplitude extent and 2.5 us of guard. That leaves
+17 samples of margin for the partner's copy of the last window of a
+four-pulse confirmation, and more for every other window. Detection latency
+after the second pulse's centre is at most 352 + 48 = 400 cycles (3.48 us),
+within the 3.5 us budget. The up to three cycles that the later windows of a
+confirmation wait count in that budget. A window that would still start before
+the oldest sample in the line is cut and counted (WIN_CUT).
+
+Window list depth
+~~~~~~~~~~~~~~~~~
+
+A window lives from its write, about 3.5 us after the pulse, until its last
+sample has been judged, at most 49.1 + 8.9 - 3.4 = 54.6 us later. At the rated
+load of 16 pulses in 36 us per stream, all blanked, up to 24 windows of one
+stream are live, and as many of its partner. Windows of the two pulses of an X
+pair (12 us) overlap and merge into one entry, so a list of 16 entries holds
+the rated X-mode load. Under a denser load the fourth rule of the list widens
+the last window, so interference is over-blanked and counted, never passed.
+Each entry costs a start and an end register and two modulo comparisons per
+sample, about 150 cells, which the partition's 16,000-cell estimate includes.
+
+Sizing
+------
+
+We planned 16,000 cells in a partition and 13,000 in the top.
+``PPL_DEPTH`` moves the partition's size most, at roughly 350 cells an entry,
+and the requirements accept any depth from 8 to 24. It is set once, from the
+first synthesis, to the depth that comes nearest 16,000 cells, and recorded
+here and in the README. The first synthesis figures are in the README's
+results table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - parameter
+     - value
+   * - ``PPL_DEPTH``
+     - 16 (planned; final value from the first synthesis)
+   * - window list depth
+     - 16 local plus 16 partner entries per partition
+   * - tracker queue depth
+     - 4 per partition
+
+Floorplan and clocking
+----------------------
+
+The partition is about 1.65 mm by 1.2 mm, from 53% starting utilization
+(standard cells and macros over the core at the first placement). Banks 0 and 1
+lie along the north edge and banks 2 and 3 along the south edge, with their
+Metal2 pins facing the logic band between them. A bank blocks Metal1 to
+Metal4, and partition signals end at Metal5, which runs east-west, so no
+signal can cross a bank north-south. The partition's pins are therefore on its
+west edge (samples in, map, ring in, scan in) and east edge (samples out,
+exchange, records, ring out, scan out), within the band. Its clock pins sit in
+the gap between banks 0 and 1, so the tree roots at the band's centre. The bank
+registers and the packer sit against the banks, the front end near the west
+edge.
+
+The top is an L whose notch is the northeast quarter of the bounding box,
+reserved for the sampling-clock synthesizer. The west leg holds ``u_stream0``,
+``u_stream1`` and ``u_stream2`` from north to south, next to their
+down-converter pins. ``u_stream0`` is mirrored about its horizontal axis, so
+its clock pin and banks 0 and 1 face the channel it shares with ``u_stream1``.
+The south leg holds ``u_stream3`` at its south edge beside ``u_stream2``, and
+the top's own logic and SRAM above it, below the notch. Bands of top rows run
+along the west edge (input registers), the south edge (output registers),
+between the notch and ``u_stream0`` and ``u_stream1`` (their east-edge signals
+and that pair's exchange registers) and east of ``u_stream3``, whose width
+keeps the notch exactly a quarter. Channels between partitions are 30 um at
+most and hold wires and repeaters only. ``clk_smp`` enters on a notch edge.
+
+Partition power is a grid on Metal5 and TopMetal1, with Metal5 straps across
+the banks' Metal4 supply pins. The top adds TopMetal1 and TopMetal2 straps.
+Static IR drop is shared as 2% inside the partition and 1% in the top.
+
+Scan and clock gating
+---------------------
+
+Every register is a scan flip-flop in the final netlist, except the first stage
+of each synchronizer, which no chain ends on. Each level has four chains:
+chains 0 to 2 on ``clk_smp`` and chain 3 on ``clk_ring``. Chains never mix the
+two clocks, so no lockup latches are needed. The top's chain j runs from
+``scan_in[j]`` through its own registers of that clock and then through chain
+j of ``u_stream0`` to ``u_stream3`` to ``scan_out[j]``. ``scan_en`` and
+``scan_mode`` are static test controls and stay unregistered. The scan ports
+stand in the RTL of both levels, the outputs tied low until the chains are
+stitched after the first global placement. Shift runs at 25 MHz.
+
+Registers that load rarely sit behind clock gates (``sg13g2_slgcp_1`` in the
+wrapper ``pbl_cg``), whose test enable is ``scan_en``: the delay line's bank
+read registers and packer, the filter history, the lag history and the window
+and pulse list entries.
+
+Memories
+--------
+
+The flow lists the kit's SRAM macros by script, drops
+``RM_IHPSG13_1P_1024x64_c2_bm_bist``, and takes macro views only from that
+list. A check fails when any netlist instantiates the withdrawn shape. The
+design has 17 macros: four ``RM_IHPSG13_1P_512x64_c2_bm_bist`` banks in each
+partition and one ``RM_IHPSG13_1P_256x64_c2_bm_bist`` in the top.
+``A_BIST_EN`` is tied low and ``A_DLY`` high.

@@ -50,7 +50,8 @@ Top ports
    * - ``ring_ts_reset``
      - in
      - ``clk_ring``
-     - time-stamp reset, acts on its rising edge
+     - time-stamp reset, acts on its rising edge; sampled by an input register,
+       and the request rises at the edge after that register first holds one
    * - ``scan_en``, ``scan_mode``
      - in
      -
@@ -152,6 +153,9 @@ rising edge of ``ring_in_valid``.
      - data, most significant byte first
    * - 7 to 10
      - CRC-32 of bytes 0 to 6, most significant byte first
+
+A node that sends nothing holds ``ring_out_data`` at zero with
+``ring_out_valid`` low.
 
 The CRC has polynomial 0x04C11DB7, initial value 0xFFFFFFFF, bits taken most
 significant first, no reflection and no final inversion.
@@ -260,9 +264,9 @@ ones at a ring-domain reset.
      - single-pulse blanking threshold
    * - 0x04
      - T_MODES
-     - 19:0
-     - 8000
-     - Mode S preamble threshold on S
+     - 17:0
+     - 1000
+     - Mode S preamble threshold on each pulse box
    * - 0x05
      - TOL
      - 6:0

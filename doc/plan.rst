@@ -59,8 +59,7 @@ Sample-domain reset
 ~~~~~~~~~~~~~~~~~~~
 
 A sample-domain reset clears every sample-domain register except the delay
-line's SRAM contents, the register-handshake read data and the time-stamp
-request fields. It empties the detection pipeline, the pending-pulse list,
+line's SRAM contents and the register-handshake read data. It empties the detection pipeline, the pending-pulse list,
 both window lists, the record queues, the tracker's entry-valid register and
 the active-channel map, sets the configuration registers to their defaults and
 the counters to zero, and zeroes the time-stamp counter. Input samples are
@@ -299,7 +298,10 @@ not renew the tracker's last arrival. Its record is sent if a pair confirms it
 later. An entry is invalidated at the first edge at which the counter of the
 sample in the partition input register is 4,800 or more samples past its tc.
 It can then no longer match, because the longest spacing plus tolerance
-(4,267 samples) plus the detection latency is shorter.
+(4,267 samples) plus the detection latency is shorter. Exactly, the entry is
+invalidated at the edge at which the partition input register loads the sample
+whose counter is tc + 4,800 (modulo 2^16). A write at that same edge still
+finds it valid and counts it in PPL_OVF.
 
 Candidate timing
 ~~~~~~~~~~~~~~~~
@@ -319,12 +321,14 @@ Mode S preamble correlator
 With box sums B[j] = pw[j] + pw[j-1] + pw[j-2] + pw[j-3], the preamble pulses at
 0, 1.0, 3.5 and 4.5 us lie at decimated offsets 32, 25, 7 and 0 before the last
 pulse. At decimated sample k:
-
-    S = B[k] + B[k-7] + B[k-25] + B[k-32],  G = B[k-14] + B[k-20]
-
-A preamble is detected when DET_EN is set, the hold-off counter is zero,
-S > T_MODES and S > 4 G. The hold-off counter is then loaded with 863 and
-counts down once per decimated sample, so a message is detected once. The
+With P the smallest of the four pulse boxes B[k], B[k-7], B[k-25] and
+B[k-32], and Q the larger of the two gap boxes B[k-14] and B[k-20], a preamble
+is detected when DET_EN is set, the hold-off counter is zero, P > T_MODES and
+P > 2 Q. All four pulses must be present, so the rising edge of a strong DME
+pulse alone never fires the detector. The hold-off counter is checked before it
+counts down. It is loaded with 863 at a detection and counts down once per
+decimated sample, so the next detection can come 864 decimated samples later
+and one message is detected once. The
 detection opens a window from 16(k-35) - GUARD to 16(k-35) + 13,799 + GUARD
 (the 120 us message), written to the local list at edge e_k + 8, and
 MODES_CNT counts it. Mode S detections send no record, because the tracker
@@ -338,7 +342,8 @@ A pulse's window runs from tc - x - GUARD to tc + x + GUARD, modulo 2^16, where
 x = EXT[i] and i = max(0, msb(a) - 8) is taken from the amplitude's leading one
 (i = 0 for a < 512). The extent table and the guard are programmable. EXT
 entries are limited to 736 samples (6.4 us) and GUARD to 287 samples (2.5 us):
-a larger written value is stored as the limit. The latency budget below rests
+a written value above the limit, taken as a 32-bit number, is stored as the
+limit. The latency budget below rests
 on these limits.
 
 Each partition keeps two window lists of 16 entries, one for its own windows
@@ -384,7 +389,9 @@ queue in round-robin order starting after the queue it served last, reads the
 SRAM at g and samples the entry-valid bit. The read data is registered at the
 second edge. At the third edge it writes the updated entry, sets the
 entry-valid bit and updates the map bit. The next operation may start at the
-following edge. A record's read and write both finish before the next read, so
+following edge. After the sample reset the first operation starts at edge
+R + 1, and the round-robin starts with queue 0. A record's read and write both
+finish before the next read, so
 no bypass is needed. The SRAM's 6.4 ns access leaves no time to update the
 entry in the read cycle, which is why an operation takes three edges.
 
@@ -427,7 +434,9 @@ and is zeroed by the sample reset. ``ring_ts_reset`` is synchronous to
 ``clk_ring``. Its rising edge, seen in its input register, starts a four-phase
 request and acknowledge handshake into the sample domain, following the
 time-stamp reset handshake of the cross-clock reset reference (the hold and
-acknowledge processes). A rise while a handshake is in progress is ignored.
+acknowledge processes). The request rises at the edge after the input
+register first holds one, and a rise is ignored while the request or the
+synchronized acknowledge is still high.
 At the ``clk_smp`` edge f at which the synchronized request is first seen with
 the acknowledge low:
 

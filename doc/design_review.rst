@@ -1,0 +1,128 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and who saw only the requirements and the plan. A second review of the plan
+and requirements added N1 to N3. Each finding below has its failing case, its
+severity, the fix now in the specification, and the testbench run or flow run
+that covers it. Bench runs are the ``+test=NAME`` runs of ``tb/pbl_tb.sv``.
+The status column says what the latest run showed, and the README's results
+table names that run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 15 12
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - status
+   * - R1
+     - Pulses at 0, 6 and 36 us pair in one test and give three windows and
+       three records in one cycle; a record is lost and the third window is
+       late at the partner.
+     - serious
+     - Nearest match per spacing (at most four pulses), windows and records
+       leave the partition one per edge, four-deep top queues with counted
+       drops, four-cycle exchange.
+     - bench ``exchange``
+     - see README
+   * - R2
+     - A depth set from the cell count leaves the model undefined before the
+       RTL; 17 unpaired candidates in 36 us differ between model and RTL.
+     - serious
+     - ``PPL_DEPTH`` is a parameter of the specification, model and tests; the
+       full-list rule overwrites the oldest entry and counts it.
+     - bench ``overflow``
+     - see README
+   * - R3
+     - A flipped bit before ``u_stream0`` is counted there, re-signed, and
+       written by the top with good status.
+     - serious
+     - Only the acting node rewrites a frame; a node finding a bad CRC sends
+       its complement, which later nodes neither count nor act on.
+     - bench ``ring``
+     - see README
+   * - R4
+     - The east-edge pins of ``u_stream0`` and ``u_stream3`` face the outline
+       with no room to route about 116 signals.
+     - serious
+     - A band between the notch and ``u_stream0``/``u_stream1``, and an east
+       band beside ``u_stream3`` sized to keep the notch a quarter.
+     - top floorplan and global route with the target check
+     - open
+   * - R5
+     - ``u_stream0``'s clock pin lies on the die's north edge, 2,675 um from
+       the clock entry.
+     - serious
+     - ``u_stream0`` is mirrored; ``clk_smp`` enters on a notch edge.
+     - top clock tree run
+     - open
+   * - R6
+     - The tracker SRAM starts unknown; the first record spreads X to a blank
+       flag.
+     - serious
+     - A 230-bit entry-valid register cleared by the sample and time-stamp
+       resets.
+     - four-state simulation from reset; bench ``rst_both``
+     - see README
+   * - R7
+     - A sample reset between the ring side's synchronizer edges returns
+       reset values as good data.
+     - serious
+     - Held request fields and read data are not reset; an access waiting at
+       a sample reset is answered not-ready.
+     - bench ``rst_smp``, ``rst_ring``
+     - see README
+   * - R8
+     - Reading in the write's slot phase hits the bank being written.
+     - minor
+     - The read is issued two cycles after the write in its slot.
+     - bench latency check; assertion in ``pbl_dly``
+     - see README
+   * - R9
+     - 48 + 12 + 3 bits leave one bit for the count.
+     - minor
+     - Arrival in units of 1,024 cycles, fields in the specification.
+     - bench ``active``
+     - see README
+   * - R10
+     - A registered ``scan_en`` arrives a cycle late and drives ring-domain
+       flops from the sample domain.
+     - minor
+     - ``scan_en`` and ``scan_mode`` stay unregistered.
+     - scan shift simulation
+     - open
+   * - R11
+     - The first frame after a ring reset loses its first bytes.
+     - minor
+     - Frames start on a rising edge of ``ring_in_valid``, from the third ring
+       edge with ``rst_ring_n`` high.
+     - bench ``rst_ring``
+     - see README
+   * - N1
+     - Noise peaks on an active channel are blanked, send records and renew
+       the entry, so the channel never ages out.
+     - serious
+     - A pulse blanked only because its channel is active sends no record;
+       its record is sent if a pair confirms it later.
+     - bench ``active``
+     - see README
+   * - N2
+     - The window list has no depth, merge rule or full behaviour; a 16-entry
+       list loses windows that an unbounded model blanks.
+     - serious
+     - Separate local and partner lists of 16, merge into the last written
+       window, widen it when full, count full and cut events.
+     - bench ``overflow``
+     - see README
+   * - N3
+     - A frame one idle cycle behind a frame that a node acts on collides with
+       it, and the second write is lost.
+     - serious
+     - At least four idle cycles between frames; a frame arriving while the
+       node holds or sends one is dropped and counted.
+     - bench ``ring``
+     - see README

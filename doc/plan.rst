@@ -137,9 +137,10 @@ is issued two cycles after the write. No bank is ever read and written in the
 same cycle.
 
 The banks' clock-to-output is 6.4 ns at the slow corner. ``A_DOUT`` is
-therefore registered next to each bank behind a clock gate, and the four-way
-bank mux is registered in the next cycle. The read is issued early enough that
-this costs no latency. The SRAM contents are never initialized. During the
+therefore registered next to each bank behind a clock gate, one edge after the
+read. The four-way bank mux is registered two edges after that, when the
+unpacker takes the word, and holds it for its four samples. The read is issued
+early enough that these stages cost no latency. The SRAM contents are never initialized. During the
 fill after a reset the output registers are held at zero, so unknown SRAM data
 can never reach a port.
 
@@ -359,8 +360,11 @@ A window W = [s, e] enters a list at edge w as follows, with n_o = J(w):
 2. If the most recently written entry L is valid and W overlaps or touches it
    (s_W <= e_L + 1 and s_L <= e_W + 1), L becomes their hull.
 3. Otherwise W is written into the lowest free entry, which becomes L.
-4. If no entry is free, L becomes the hull of L and W and WIN_FULL counts the
-   event. A full list therefore blanks more than needed, never less.
+4. If no entry is free, L becomes the hull of L and W, with its start first
+   moved up to n_o if it lies before it, and WIN_FULL counts the event. A full
+   list therefore blanks more than needed, never less. Moving the start keeps
+   the hull shorter than 32,768 samples, so the modulo comparisons stay exact
+   (the samples before n_o are already judged).
 
 An entry is free once its end is before the judged sample: at edge w an entry
 with e < J(w) is invalidated, and it may take a window in that same edge.
@@ -419,7 +423,8 @@ When every queue is empty at the first edge, the operation is an ageing step
 instead. It reads the entry at the sweep pointer (0 to 229, advancing by one
 each step) and, at the third edge, clears the entry-valid and map bits if the
 entry is valid and (time stamp bits 47:10 - arrival) mod 2^38 > AGE_LIMIT. An
-ageing step writes nothing to the SRAM.
+ageing step writes nothing to the SRAM. The pointer advances at the step's
+first edge and only the sample reset clears it.
 
 Each change of a map bit is sent at the third edge on the sub-band's
 ``amap_*`` register to both partitions of the sub-band. A partition registers
@@ -436,7 +441,9 @@ request and acknowledge handshake into the sample domain, following the
 time-stamp reset handshake of the cross-clock reset reference (the hold and
 acknowledge processes). The request rises at the edge after the input
 register first holds one, and a rise is ignored while the request or the
-synchronized acknowledge is still high.
+synchronized acknowledge is still high. The sample side of the handshake is
+reset with the sample domain, so a request still high when that reset ends is
+taken again.
 At the ``clk_smp`` edge f at which the synchronized request is first seen with
 the acknowledge low:
 

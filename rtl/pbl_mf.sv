@@ -1,0 +1,331 @@
+// Matched filter, peak fit and Mode S preamble correlator on the decimated power.
+module pbl_mf (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+  input  logic        dec_valid,
+  input  logic [15:0] dec_pw,
+  input  logic        det_en,
+  input  logic [15:0] t_low,
+  input  logic [17:0] t_modes,
+  input  logic [8:0]  guard,
+  output logic        cand_valid,     // one cycle per candidate, counts PULSE_CNT
+  output logic [15:0] cand_tc,
+  output logic [15:0] cand_amp,
+  output logic        modes_valid,    // one cycle per preamble, counts MODES_CNT
+  output logic [15:0] modes_start,
+  output logic [15:0] modes_end
+);
+
+  // SCHEDULE
+
+  // Slot 0 is the cycle after the history shift. Sample k is filtered in
+  // slots 4 to 15 and fitted in slots 1 to 7 of sample k + 1.
+  logic [3:0]  slot;
+  logic [11:0] dec_count;    // decimated samples received
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot      <= '0;
+      dec_count <= '0;
+    end else begin
+      slot <= dec_valid ? 4'd0 : slot + 4'd1;
+      if (dec_valid) begin
+        dec_count <= dec_count + 12'd1;
+      end
+    end
+  end
+
+  // POWER HISTORY
+
+  logic              hist_clk;
+  logic [41:0][15:0] hist;        // hist[j] = pw[k - j]
+
+  pbl_cg u_cg_hist (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .en     (dec_valid),
+    .test_en(scan_en),
+    .gclk   (hist_clk)
+  );
+
+  always_ff @(posedge hist_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hist <= '0;
+    end else begin
+      hist <= {hist[40:0], dec_pw};
+    end
+  end
+
+  // FILTER
+
+  // y is updated as y[k - 1] plus the sum over j = 0 to 19 of
+  // (h[j] - h[j - 1]) (pw[k - j] - pw[k - 41 + j]). The weights are 1 to 4,
+  // and 11 for j = 0, which is taken as 8 and 3 in two slots, so a product is
+  // at most two shifted copies. The sum starts from the zero history at reset
+  // and stays exact.
+  localparam int STEP [20] = '{11, 2, 2, 3, 3, 3, 3, 3, 4, 3, 4, 3, 4, 3, 3, 2, 3, 2, 1, 1};
+
+  // {odd, shift}: weight = odd + 2^shift, with shift 0 standing for no copy
+  function automatic logic [2:0] weight_code(int weight);
+    case (weight)
+      1:       return 3'b100;
+      2:       return 3'b001;
+      3:       return 3'b101;
+      4:       return 3'b010;
+      default: return 3'b011;
+    endcase
+  endfunction
+
+  // Lane 0 takes j = 0 twice and 1 to 9 in slots 4 to 14, lane 1 takes j = 10
+  // to 19 in slots 4 to 13.
+  logic [15:0] near0;
+  logic [15:0] far0;
+  logic [15:0] near1;
+  logic [15:0] far1;
+  logic [2:0]  code0_sel;
+  logic [2:0]  code1_sel;
+
+  always_comb begin
+    near0     = '0;
+    far0      = '0;
+    near1     = '0;
+    far1      = '0;
+    code0_sel = '0;
+    code1_sel = '0;
+    if (slot == 4'd4) begin
+      near0     = hist[0];
+      far0      = hist[41];
+      code0_sel = weight_code(8);
+    end
+    for (int j = 0; j < 10; j++) begin
+      if (slot == 4'(j + 5)) begin
+        near0     = hist[j];
+        far0      = hist[41 - j];
+        code0_sel = weight_code(j == 0 ? 3 : STEP[j]);
+      end
+      if (slot == 4'(j + 4)) begin
+        near1     = hist[10 + j];
+        far1      = hist[31 - j];
+        code1_sel = weight_code(STEP[10 + j]);
+      end
+    end
+  end
+
+  logic signed [16:0] diff0;
+  logic signed [16:0] diff1;
+  logic [2:0]         code0;
+  logic [2:0]         code1;
+  logic signed [19:0] copy0;
+  logic signed [19:0] copy1;
+  logic [26:0]        acc;       // y[k] from slot 0 to slot 5 of sample k + 1
+
+  assign copy0 = code0[1:0] == 2'd0 ? 20'sd0 : 20'(diff0) <<< code0[1:0];
+  assign copy1 = code1[1:0] == 2'd0 ? 20'sd0 : 20'(diff1) <<< code1[1:0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      diff0 <= '0;
+      diff1 <= '0;
+      code0 <= '0;
+      code1 <= '0;
+      acc   <= '0;
+    end else begin
+      diff0 <= $signed({1'b0, near0}) - $signed({1'b0, far0});
+      diff1 <= $signed({1'b0, near1}) - $signed({1'b0, far1});
+      code0 <= code0_sel;
+      code1 <= code1_sel;
+      acc   <= acc
+             + (code0[2] ? 27'(diff0) : 27'd0) + 27'(copy0)
+             + (code1[2] ? 27'(diff1) : 27'd0) + 27'(copy1);
+    end
+  end
+
+  // PEAK TEST
+
+  // y stays below 2^27, so m = y >> 11 never reaches the limit of 65,535.
+  logic [15:0] m_now;
+  logic [15:0] m_last;        // m[k - 1]
+  logic [15:0] m_prev;        // m[k - 2], then y1 of the fit
+  logic [16:0] den_sum;
+  logic        peak;
+  logic        d_neg;
+  logic [15:0] abs_d;
+  logic [16:0] den;
+
+  assign m_now   = acc[26:11];
+  assign den_sum = {m_last, 1'b0} - {1'b0, m_prev} - {1'b0, m_now};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      m_last <= '0;
+      m_prev <= '0;
+      peak   <= 1'b0;
+      d_neg  <= 1'b0;
+      abs_d  <= '0;
+      den    <= '0;
+    end else if (slot == 4'd1) begin
+      m_last <= m_now;
+      m_prev <= m_last;
+      peak   <= m_prev < m_last && m_last >= m_now;
+      d_neg  <= m_now < m_prev;
+      abs_d  <= m_now < m_prev ? m_prev - m_now : m_now - m_prev;
+      den    <= den_sum;
+    end
+  end
+
+  // FRACTION
+
+  // Restoring division of 8 |d| by den, one quotient bit in each of slots 2 to
+  // 5. At a peak rem_in stays below 2 den, so the difference keeps its sign in
+  // 18 bits.
+  logic [17:0] rem_in;
+  logic [17:0] rem_diff;
+  logic        rem_ge;
+  logic [16:0] rem;
+  logic [3:0]  quot;
+
+  assign rem_in   = slot == 4'd2 ? {2'b0, abs_d} : {rem, 1'b0};
+  assign rem_diff = rem_in - {1'b0, den};
+  assign rem_ge   = !rem_diff[17];
+
+  logic [13:0] dq;            // (|d| q) >> 6
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rem  <= '0;
+      quot <= '0;
+      dq   <= '0;
+    end else begin
+      rem <= rem_ge ? rem_diff[16:0] : rem_in[16:0];
+      if (slot >= 4'd2 && slot <= 4'd5) begin
+        quot <= {quot[2:0], rem_ge};
+      end
+      dq <= 14'((20'(abs_d) * 20'(quot)) >> 6);
+    end
+  end
+
+  // CANDIDATE
+
+  // dec_count is k + 2 in slot 7, so 16 k - 328 is 16 dec_count - 360. The
+  // amplitude stays below 59,422 and needs no limit.
+  logic [15:0]       amp;
+  logic signed [4:0] frac;
+  logic [15:0]       tc;
+  logic              cand_fire;
+
+  assign amp       = m_prev + {2'b0, dq};
+  assign frac      = d_neg ? -$signed({1'b0, quot}) : $signed({1'b0, quot});
+  assign tc        = {dec_count, 4'd0} - 16'd360 + 16'(frac);
+  assign cand_fire = slot == 4'd7 && peak && det_en && amp > t_low;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cand_valid <= 1'b0;
+      cand_tc    <= '0;
+      cand_amp   <= '0;
+    end else begin
+      cand_valid <= cand_fire;
+      if (cand_fire) begin
+        cand_tc  <= tc;
+        cand_amp <= amp;
+      end
+    end
+  end
+
+  // MODE S CORRELATOR
+
+  // In slots 1 to 15 the pulse lane sums the boxes B[k - 6], B[k - 24] and
+  // B[k - 31] and keeps the smallest, then starts B[k + 1], which slot 0 of
+  // sample k + 1 completes with pw[k + 1]. In slots 1 to 8 the gap lane sums
+  // B[k - 13] and B[k - 19] and keeps the larger. Slot 1 of sample k + 1 tests
+  // all four pulse boxes against T_MODES and twice the gap.
+  localparam int PULSE_TAP [16] = '{0, 6, 7, 8, 9, 24, 25, 26, 27, 31, 32, 33, 34, 0, 1, 2};
+  localparam int GAP_TAP [8] = '{13, 14, 15, 16, 19, 20, 21, 22};
+
+  logic [15:0] pulse_tap;
+  logic [15:0] gap_tap;
+  logic        box_start;
+
+  always_comb begin
+    pulse_tap = '0;
+    gap_tap   = '0;
+    for (int s = 0; s < 16; s++) begin
+      if (slot == 4'(s)) begin
+        pulse_tap = hist[PULSE_TAP[s]];
+      end
+    end
+    for (int s = 1; s <= 8; s++) begin
+      if (slot == 4'(s)) begin
+        gap_tap = hist[GAP_TAP[s - 1]];
+      end
+    end
+  end
+
+  assign box_start = slot[1:0] == 2'd1;
+
+  logic [17:0] pulse_box;
+  logic [17:0] pulse_min;
+  logic [17:0] gap_box;
+  logic [17:0] gap_max;
+  logic        over_level;
+  logic        over_gap;
+  logic [9:0]  holdoff;
+  logic        modes_fire;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pulse_box  <= '0;
+      pulse_min  <= '0;
+      gap_box    <= '0;
+      gap_max    <= '0;
+      over_level <= 1'b0;
+      over_gap   <= 1'b0;
+    end else begin
+      pulse_box <= (box_start ? 18'd0 : pulse_box) + 18'(pulse_tap);
+      gap_box   <= (box_start ? 18'd0 : gap_box) + 18'(gap_tap);
+      if (slot == 4'd5 || ((slot == 4'd9 || slot == 4'd13) && pulse_box < pulse_min)) begin
+        pulse_min <= pulse_box;
+      end
+      if (slot == 4'd5 || (slot == 4'd9 && gap_box > gap_max)) begin
+        gap_max <= gap_box;
+      end
+      over_level <= pulse_min > t_modes && pulse_box > t_modes;
+      over_gap   <= {1'b0, pulse_min} > {gap_max, 1'b0} && {1'b0, pulse_box} > {gap_max, 1'b0};
+    end
+  end
+
+  // A detection blocks the next 863 decimated samples. dec_count is k + 1 in
+  // slot 2, so 16 (k - 35) is 16 dec_count - 576.
+  assign modes_fire = slot == 4'd2 && over_level && over_gap && det_en && holdoff == 10'd0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      holdoff     <= '0;
+      modes_valid <= 1'b0;
+      modes_start <= '0;
+      modes_end   <= '0;
+    end else begin
+      modes_valid <= modes_fire;
+      if (modes_fire) begin
+        holdoff     <= 10'd863;
+        modes_start <= {dec_count, 4'd0} - 16'd576 - 16'(guard);
+        modes_end   <= {dec_count, 4'd0} + 16'd13223 + 16'(guard);
+      end else if (slot == 4'd2 && holdoff != 10'd0) begin
+        holdoff <= holdoff - 10'd1;
+      end
+    end
+  end
+
+  // CHECKS
+
+  // Range facts behind the fit: den is positive at a peak, q lies in 0 to 8,
+  // and the amplitude fits 16 bits.
+  // verilator lint_off SYNCASYNCNET
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !(slot == 4'd2 && peak && (den == '0 || {1'b0, abs_d} > den)));
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !(cand_fire && (quot > 4'd8 || {1'b0, m_prev} + {3'b0, dq} > 17'd65535)));
+  // verilator lint_on SYNCASYNCNET
+
+endmodule

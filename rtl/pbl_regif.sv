@@ -1,0 +1,42 @@
+// Sample side of the four-phase register handshake with the ring node.
+module pbl_regif (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        request,       // ring domain
+  input  logic [31:0] read_value,    // register selected by the held address
+  output logic        access,        // the access edge follows
+  output logic        ack,
+  output logic [31:0] read_data
+);
+
+  logic request_sync;
+
+  pbl_sync #(
+    .WIDTH      (1),
+    .RESET_VALUE(1'b0)
+  ) u_sync_request (
+    .clk  (clk),
+    .rst_n(rst_n),
+    .d    (request),
+    .q    (request_sync)
+  );
+
+  assign access = request_sync && !ack;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ack <= 1'b0;
+    end else begin
+      ack <= request_sync;
+    end
+  end
+
+  // Read data has no reset, so an acknowledge that crosses after a reset
+  // still returns the value read at the access edge.
+  always_ff @(posedge clk) begin
+    if (access) begin
+      read_data <= read_value;
+    end
+  end
+
+endmodule

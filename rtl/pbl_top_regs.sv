@@ -1,0 +1,130 @@
+// Top register file with the sample side of the ring access handshake.
+module pbl_top_regs (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         reg_req,        // ring domain
+  input  logic [7:0]   reg_addr,       // held by the node while reg_req is high
+  input  logic         reg_write,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [31:0]  reg_wdata,      // no register is wider than 20 bits
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic         reg_ack,
+  output logic [31:0]  reg_rdata,
+  input  logic [47:0]  tsc,
+  input  logic [229:0] map,
+  input  logic [3:0]   queue_drop,
+  input  logic [3:0]   abandon_drop,
+  output logic         xchg_en,
+  output logic [7:0]   act_count,
+  output logic [19:0]  age_limit
+);
+
+  localparam logic [31:0] Ident = 32'h5042_4C54;
+
+  // HANDSHAKE
+
+  logic        access;
+  logic [31:0] read_value;
+
+  pbl_regif u_regif (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .request   (reg_req),
+    .read_value(read_value),
+    .access    (access),
+    .ack       (reg_ack),
+    .read_data (reg_rdata)
+  );
+
+  logic write_access;
+  logic read_access;
+
+  assign write_access = access && reg_write;
+  assign read_access  = access && !reg_write;
+
+  // READ MUX
+
+  logic [255:0]      map_words;
+  logic [3:0][15:0]  rec_drop;
+  logic [15:0]       tsc_high;
+
+  assign map_words = {26'd0, map};
+
+  always_comb begin
+    case (reg_addr)
+      8'h00:   read_value = Ident;
+      8'h01:   read_value = {31'd0, xchg_en};
+      8'h02:   read_value = {24'd0, act_count};
+      8'h03:   read_value = {12'd0, age_limit};
+      8'h04:   read_value = tsc[31:0];
+      8'h05:   read_value = {16'd0, tsc_high};
+      8'h08,
+      8'h09,
+      8'h0A,
+      8'h0B:   read_value = {16'd0, rec_drop[reg_addr[1:0]]};
+      8'h10,
+      8'h11,
+      8'h12,
+      8'h13,
+      8'h14,
+      8'h15,
+      8'h16,
+      8'h17:   read_value = map_words[32*reg_addr[2:0] +: 32];
+      default: read_value = '0;
+    endcase
+  end
+
+  // CONFIGURATION
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      xchg_en   <= 1'b1;
+      act_count <= 8'd4;
+      age_limit <= 20'd112305;
+    end else if (write_access) begin
+      case (reg_addr)
+        8'h01:   xchg_en   <= reg_wdata[0];
+        8'h02:   act_count <= reg_wdata[7:0];
+        8'h03:   age_limit <= reg_wdata[19:0];
+        default: ;
+      endcase
+    end
+  end
+
+  // TIME STAMP HIGH LATCH
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tsc_high <= '0;
+    end else if (read_access && reg_addr == 8'h04) begin
+      tsc_high <= tsc[47:32];
+    end
+  end
+
+  // DROP COUNTERS
+
+  // A full queue and an abandoned operation can drop two records of one
+  // partition at the same edge, so each counter adds up to two.
+  logic [3:0][16:0] drop_sum;
+
+  always_comb begin
+    for (int part = 0; part < 4; part++) begin
+      drop_sum[part] = {1'b0, rec_drop[part]} + 17'(queue_drop[part]) + 17'(abandon_drop[part]);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rec_drop <= '0;
+    end else begin
+      for (int part = 0; part < 4; part++) begin
+        if (write_access && reg_addr == 8'h08 + 8'(part)) begin
+          rec_drop[part] <= '0;
+        end else begin
+          rec_drop[part] <= drop_sum[part][16] ? 16'hFFFF : drop_sum[part][15:0];
+        end
+      end
+    end
+  end
+
+endmodule

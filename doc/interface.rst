@@ -163,6 +163,10 @@ significant first, no reflection and no final inversion.
 Node rules
 ~~~~~~~~~~
 
+``ring_in_*`` feeds the input register of ``u_stream0``'s node directly, each
+node's output register feeds the next node's input register, and the top
+node's output register drives ``ring_out_*``.
+
 Byte j of a frame is sampled by the node's input register at ring edge a + j.
 The node decides at edge d = a + 12 and its output register sends byte j after
 edge T + j, where T = d + 1 for a frame it does not act on.

@@ -238,7 +238,8 @@ m[k-1] >= m[k]. Its three-point fit uses y0 = m[k-2], y1 = m[k-1], y2 = m[k]:
 * peak time tc = 16k - 328 + frac (modulo 2^16), the sample counter of the
   pulse centre. The filter's group delay is 20 decimated samples (2.8 us).
 
-A peak is a candidate when a > T_LOW and DET_EN is set.
+A peak is a candidate when a > T_LOW and DET_EN is set. The candidate is
+found, and counted in PULSE_CNT, at edge e_k + 28.
 
 Carrier-frequency estimate (``cfe``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

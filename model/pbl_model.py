@@ -277,6 +277,7 @@ class Partition:
         self.holdoff = 0
         self.modes_due = collections.deque()
         self.decisions = collections.deque()
+        self.found = collections.deque()
         self.pending = PendingList(self.depth)
         self.active_map = [0] * 128
 
@@ -401,6 +402,7 @@ class Partition:
                 self.log('peak', edge, k=k, levels=(y0, y1, level), amplitude=amplitude,
                          frac=frac, tc=tc, cr=cr, ci=ci, channel=channel)
                 self.decisions.append((edge + 47, k, tc, amplitude, channel))
+                self.found.append((edge + 28, amplitude))
 
     def mode_s(self, edge, k, score, gap):
         if self.holdoff:
@@ -418,7 +420,6 @@ class Partition:
     def decide(self, edge, k, tc, amplitude, channel):
         if not (self.det_en and amplitude > self.t_low):
             return
-        self.pulse_cnt = saturate16(self.pulse_cnt + 1)
         ext, guard = self.ext, self.guard
         windows = []
         records = []
@@ -496,6 +497,10 @@ class Partition:
         if self.modes_due and self.modes_due[0][0] == edge:
             _, k, score, gap = self.modes_due.popleft()
             local_window = self.mode_s(edge, k, score, gap)
+        if self.found and self.found[0][0] == edge:
+            _, amplitude = self.found.popleft()
+            if self.det_en and amplitude > self.t_low:
+                self.pulse_cnt = saturate16(self.pulse_cnt + 1)
         if self.decisions and self.decisions[0][0] == edge:
             _, k, tc, amplitude, channel = self.decisions.popleft()
             self.decide(edge, k, tc, amplitude, channel)

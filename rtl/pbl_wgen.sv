@@ -220,6 +220,6 @@ module pbl_wgen (
 
   // The Mode S window is written at e_k + 8 and pair windows from e_k + 48,
   // which never meet.
-  assert property (@(posedge clk) !(pulse_valid && modes_valid));
+  assert property (@(posedge clk) disable iff (!rst_n) !(pulse_valid && modes_valid));
 
 endmodule

@@ -1,0 +1,1317 @@
+#!/usr/bin/env python3
+import argparse
+import cmath
+import math
+import random
+import sys
+import types
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[2]
+sys.path.insert(0, str(ROOT / "model"))
+
+import pbl_model  # noqa: E402
+import vectors  # noqa: E402
+
+# CLOCKS
+SMP_FIRST_PS = 10000
+SMP_PERIOD_PS = 8695
+RING_FIRST_PS = 13001
+RING_PERIOD_PS = 40000
+SAMPLE_RATE_MHZ = 115.0
+LATENCY = 5648
+MIN_RESET_PS = 3 * RING_PERIOD_PS + 300
+
+# SIGNALS
+DME_FWHM_US = 3.5
+DME_SIGMA = DME_FWHM_US * SAMPLE_RATE_MHZ / (2.0 * math.sqrt(2.0 * math.log(2.0)))
+MODES_PULSE_US = 0.5
+MODES_PREAMBLE_US = (0.0, 1.0, 3.5, 4.5)
+NOISE_SIGMA = 1.0
+MARKER = (-128, -128)
+
+# SPACINGS AND FRAMES
+SPACING = {1: 1380, 2: 3450, 3: 4140}
+FRAME_BYTES = 11
+TOP_NODE = 4
+ID_BASE = 0x50424C00
+TOP_ID = 0x50424C54
+
+
+def us(value):
+    return int(round(value * SAMPLE_RATE_MHZ))
+
+
+def smp_edge_ps(t):
+    return SMP_FIRST_PS + SMP_PERIOD_PS * t
+
+
+def ring_edge_ps(r):
+    return RING_FIRST_PS + RING_PERIOD_PS * r
+
+
+def ring_edge_after(t):
+    """First ring edge after sample edge t."""
+    return max(0, -(-(smp_edge_ps(t) - RING_FIRST_PS) // RING_PERIOD_PS))
+
+
+def smp_edge_after_ps(time_ps):
+    return max(0, -(-(time_ps - SMP_FIRST_PS) // SMP_PERIOD_PS))
+
+
+def ring_edge_after_ps(time_ps):
+    return max(0, -(-(time_ps - RING_FIRST_PS) // RING_PERIOD_PS))
+
+
+def clear_of_edges(time_ps, margin=200):
+    """True when time_ps is more than margin away from every rising edge."""
+    for first, period in ((SMP_FIRST_PS, SMP_PERIOD_PS), (RING_FIRST_PS, RING_PERIOD_PS)):
+        phase = (time_ps - first) % period
+        if phase <= margin or period - phase <= margin:
+            return False
+    return True
+
+
+def safe_time(time_ps):
+    """Nearest later time that keeps a reset event clear of both clocks."""
+    while not clear_of_edges(time_ps):
+        time_ps += 50
+    return time_ps
+
+
+def crc32(data):
+    crc = 0xFFFFFFFF
+    for byte in data:
+        crc ^= byte << 24
+        for _ in range(8):
+            if crc & 0x80000000:
+                crc = ((crc << 1) ^ 0x04C11DB7) & 0xFFFFFFFF
+            else:
+                crc = (crc << 1) & 0xFFFFFFFF
+    return crc
+
+
+def frame_bytes(node, write, address, data=0, tag=0):
+    head = [(node << 5) | (int(write) << 4) | ((tag >> 5) & 0xF),
+            address & 0xFF,
+            (tag & 0x1F) << 3,
+            (data >> 24) & 0xFF, (data >> 16) & 0xFF, (data >> 8) & 0xFF, data & 0xFF]
+    crc = crc32(head)
+    return head + [(crc >> 24) & 0xFF, (crc >> 16) & 0xFF, (crc >> 8) & 0xFF, crc & 0xFF]
+
+
+class Frame:
+    """One frame as it leaves ring_out, decoded."""
+
+    def __init__(self, edge, raw):
+        self.edge = edge
+        self.raw = raw
+        self.node = raw[0] >> 5
+        self.write = bool(raw[0] & 0x10)
+        self.address = raw[1]
+        self.status = raw[2] & 0x7
+        self.tag = ((raw[0] & 0xF) << 5) | (raw[2] >> 3)
+        self.data = int.from_bytes(bytes(raw[3:7]), "big")
+        crc = int.from_bytes(bytes(raw[7:11]), "big")
+        good = crc32(raw[:7])
+        self.crc_good = crc == good
+        self.crc_complement = crc == good ^ 0xFFFFFFFF
+
+    @property
+    def error(self):
+        return bool(self.status & 1)
+
+    @property
+    def done(self):
+        return bool(self.status & 2)
+
+    @property
+    def not_ready(self):
+        return bool(self.status & 4)
+
+    def __repr__(self):
+        return (f"Frame(edge={self.edge}, node={self.node}, write={self.write}, "
+                f"address=0x{self.address:02x}, status={self.status}, tag={self.tag}, "
+                f"data=0x{self.data:08x}, crc_good={self.crc_good})")
+
+
+def decode_ring(exp_ring):
+    """Split the expected ring output into frames of up to eleven bytes."""
+    frames = []
+    run = []
+    start = 0
+    for edge, word in enumerate(exp_ring + [0]):
+        if word & 0x100:
+            if not run:
+                start = edge
+            run.append(word & 0xFF)
+            continue
+        if run:
+            if len(run) != FRAME_BYTES:
+                raise CaseError(f"ring_out run of {len(run)} bytes at ring edge {start}")
+            frames.append(Frame(start, run))
+            run = []
+    return frames
+
+
+class CaseError(Exception):
+    pass
+
+
+class Case:
+    """Stimulus of one testbench run, built in sample and ring edges."""
+
+    def __init__(self, name, smp_cycles, seed, smp_release_ps=200000, ring_release_ps=150000):
+        self.name = name
+        self.smp_cycles = smp_cycles
+        self.ring_cycles = ring_edge_after(smp_cycles - 1)
+        self.random = random.Random(seed)
+        self.signal = [[0j] * smp_cycles for _ in range(4)]
+        self.ring = [[0, 0, 0] for _ in range(self.ring_cycles)]
+        self.ring_busy = [False] * self.ring_cycles
+        self.resets = []
+        self.meta = {}
+        self.next_tag = 1
+        self.markers = {}
+        self.smp_release_ps = safe_time(smp_release_ps)
+        self.ring_release_ps = safe_time(ring_release_ps)
+        self.resets.append((self.ring_release_ps, "ring", 1))
+        self.resets.append((self.smp_release_ps, "smp", 1))
+
+    # EDGES AFTER THE FIRST RELEASE
+    @property
+    def edge_r(self):
+        return smp_edge_after_ps(self.smp_release_ps) + 1
+
+    @property
+    def first_frame_edge(self):
+        return ring_edge_after_ps(self.ring_release_ps) + 2
+
+    # SAMPLE SIGNALS
+    def tone(self, channel):
+        return 2.0 * math.pi * (channel - 57) / SAMPLE_RATE_MHZ
+
+    def dme(self, streams, centre, amplitude, channel):
+        """Gaussian pulse of 3.5 us FWHM centred on sample edge centre."""
+        if isinstance(streams, int):
+            streams = (streams,)
+        if not isinstance(amplitude, (tuple, list)):
+            amplitude = [amplitude] * len(streams)
+        step = self.tone(channel)
+        reach = int(4.5 * DME_SIGMA)
+        for stream, level in zip(streams, amplitude):
+            start = self.random.uniform(0.0, 2.0 * math.pi)
+            row = self.signal[stream]
+            for t in range(max(0, centre - reach), min(self.smp_cycles, centre + reach + 1)):
+                offset = t - centre
+                envelope = level * math.exp(-offset * offset / (2.0 * DME_SIGMA * DME_SIGMA))
+                row[t] += envelope * cmath.exp(1j * (start + step * t))
+
+    def dme_train(self, streams, first, spacings_us, amplitude, channel):
+        """Pulses at first and at first plus each spacing, in microseconds."""
+        self.dme(streams, first, amplitude, channel)
+        for spacing in spacings_us:
+            self.dme(streams, first + us(spacing), amplitude, channel)
+
+    def burst(self, streams, start, length, amplitude, channel):
+        """Rectangular pulse of length samples with a short cosine edge."""
+        if isinstance(streams, int):
+            streams = (streams,)
+        step = self.tone(channel)
+        edge = 6
+        for stream in streams:
+            phase = self.random.uniform(0.0, 2.0 * math.pi)
+            row = self.signal[stream]
+            for t in range(max(0, start - edge), min(self.smp_cycles, start + length + edge)):
+                if t < start:
+                    gain = 0.5 - 0.5 * math.cos(math.pi * (t - start + edge) / edge)
+                elif t >= start + length:
+                    gain = 0.5 + 0.5 * math.cos(math.pi * (t - start - length + 1) / edge)
+                else:
+                    gain = 1.0
+                row[t] += amplitude * gain * cmath.exp(1j * (phase + step * t))
+
+    def modes(self, streams, start, amplitude, channel=57, data_bits=112):
+        """Mode S preamble at start, then pulse-position data from 8 us."""
+        half = us(MODES_PULSE_US)
+        for at in MODES_PREAMBLE_US:
+            self.burst(streams, start + us(at), half, amplitude, channel)
+        for bit in range(data_bits):
+            value = self.random.getrandbits(1)
+            self.burst(streams, start + us(8.0 + bit + (0.0 if value else 0.5)), half, amplitude, channel)
+
+    def noise(self, sigma=NOISE_SIGMA):
+        for row in self.signal:
+            for t in range(self.smp_cycles):
+                row[t] += complex(self.random.gauss(0.0, sigma), self.random.gauss(0.0, sigma))
+
+    def marker(self, t):
+        """A sample that no other stimulus uses, for the latency figure."""
+        self.markers[t] = MARKER
+        self.meta["latency_marker_cycle"] = t
+
+    def quantized(self):
+        rows = []
+        for t in range(self.smp_cycles):
+            word = []
+            for stream in range(4):
+                value = self.signal[stream][t]
+                for part in (value.real, value.imag):
+                    word.append(max(-127, min(127, int(round(part)))))
+            if t in self.markers:
+                word[0], word[1] = self.markers[t]
+            rows.append(tuple(word))
+        return rows
+
+    # RING TRAFFIC
+    def raw_bytes(self, edge, data):
+        for offset, byte in enumerate(data):
+            r = edge + offset
+            if r >= self.ring_cycles:
+                raise CaseError(f"{self.name}: ring bytes past the end at edge {r}")
+            if self.ring_busy[r]:
+                raise CaseError(f"{self.name}: ring edge {r} used twice")
+            self.ring[r][0] = byte
+            self.ring[r][1] = 1
+            self.ring_busy[r] = True
+
+    def take_tag(self):
+        """Frames are told apart at ring_out by nine host bits that every node forwards."""
+        tag = self.next_tag
+        self.next_tag += 1
+        if tag >= 512:
+            raise CaseError(f"{self.name}: more than 511 frames")
+        return tag
+
+    def frame(self, edge, node, address, write=False, data=0, corrupt=None, length=FRAME_BYTES):
+        """Queue one frame on ring_in from ring edge edge; returns its tag."""
+        if edge < self.first_frame_edge:
+            raise CaseError(f"{self.name}: frame at ring edge {edge} before the ring may start")
+        if edge > 0 and self.ring[edge - 1][1]:
+            raise CaseError(f"{self.name}: frame at ring edge {edge} does not start on a rising valid")
+        tag = self.take_tag()
+        data_bytes = frame_bytes(node, write, address, data, tag)
+        if corrupt is not None:
+            index, mask = corrupt
+            data_bytes[index] ^= mask
+        self.raw_bytes(edge, data_bytes[:length])
+        return tag
+
+    def ts_reset(self, edge, length=4):
+        for r in range(edge, min(self.ring_cycles, edge + length)):
+            self.ring[r][2] = 1
+
+    # RESETS
+    def reset(self, domain, at_ps, length_ps=MIN_RESET_PS):
+        """Assert one reset at at_ps for length_ps, both kept clear of every edge."""
+        start = safe_time(at_ps)
+        end = safe_time(start + length_ps)
+        self.resets.append((start, domain, 0))
+        self.resets.append((end, domain, 1))
+        return start, end
+
+    # MODEL
+    def model_case(self):
+        return types.SimpleNamespace(
+            name=self.name,
+            smp_cycles=self.smp_cycles,
+            ring_cycles=self.ring_cycles,
+            ddc=self.quantized(),
+            ring=[tuple(entry) for entry in self.ring],
+            resets=sorted(self.resets),
+        )
+
+
+# CASE CHECKS
+def expect(condition, message):
+    if not condition:
+        raise CaseError(message)
+
+
+def signed16(value):
+    value &= 0xFFFF
+    return value - 0x10000 if value & 0x8000 else value
+
+
+def confirmations(result):
+    found = []
+    for event in result.select("candidate", outcome="confirmed"):
+        modes = [match["mode"] for match in event["matches"]]
+        found.append(dict(event, mode=min(modes), matched=event["matches"]))
+    return found
+
+
+def windows(result):
+    found = []
+    for event in result.select("window"):
+        margin = signed16(event["window"][0] - event["judged"])
+        found.append(dict(event, start_margin=margin))
+    return found
+
+
+def records(result):
+    return result.select("record")
+
+
+def response(frames, tag):
+    found = [frame for frame in frames if frame.tag == tag]
+    expect(len(found) == 1, f"tag {tag}: {len(found)} responses at ring_out")
+    return found[0]
+
+
+def blank_count(result, stream, first=0, last=None):
+    rows = result.exp_smp[first:last]
+    return sum(1 for word in rows if (word >> (64 + stream)) & 1)
+
+
+def blank_at(result, stream, t):
+    return bool((result.exp_smp[t] >> (64 + stream)) & 1)
+
+
+def valid_at(result, t):
+    return bool((result.exp_smp[t] >> 68) & 1)
+
+
+# REGISTERS
+ID, CTRL, T_LOW, T_HIGH, T_MODES, TOL, GUARD = 0x00, 0x01, 0x02, 0x03, 0x04, 0x05, 0x06
+EXT = 0x08
+PPL_OVF, WIN_FULL, WIN_CUT, PULSE_CNT, MODES_CNT = 0x10, 0x11, 0x12, 0x13, 0x14
+CRC_ERR, OVR = 0xF0, 0xF1
+ACT_COUNT, AGE_LIMIT, TSC_LO, TSC_HI = 0x02, 0x03, 0x04, 0x05
+REC_DROP, MAP = 0x08, 0x10
+COUNTERS = (PPL_OVF, WIN_FULL, WIN_CUT, PULSE_CNT, MODES_CNT)
+
+# AMPLITUDES (fitted amplitude a is about 0.476 A^2 for a 3.5 us pulse)
+WEAK = 30
+LOW = 50
+HIGH = 105
+QUIET = 30  # two pulses 4.5 to 8 us apart pass the Mode S preamble test from about 34
+
+
+class Traffic:
+    """Sequential ring traffic on top of a case: frames placed one after another."""
+
+    def __init__(self, case, gap=12):
+        self.case = case
+        self.cursor = case.first_frame_edge
+        self.gap = gap
+
+    def at_smp(self, t):
+        self.cursor = max(self.cursor, ring_edge_after(t))
+        return self
+
+    def at(self, edge):
+        self.cursor = max(self.cursor, edge)
+        return self
+
+    def send(self, node, address, write=False, data=0, gap=None, **options):
+        tag = self.case.frame(self.cursor, node, address, write, data, **options)
+        self.cursor += FRAME_BYTES + (self.gap if gap is None else gap)
+        return tag
+
+    def read(self, node, address, **options):
+        return self.send(node, address, **options)
+
+    def write(self, node, address, data, **options):
+        return self.send(node, address, True, data, **options)
+
+
+def read_value(frames, tag):
+    frame = response(frames, tag)
+    expect(frame.crc_good and frame.done and not frame.error and not frame.not_ready,
+           f"tag {tag}: access not done cleanly: {frame}")
+    return frame.data
+
+
+def counter_reads(traffic, nodes=range(4), addresses=COUNTERS):
+    return {(node, address): traffic.read(node, address) for node in nodes for address in addresses}
+
+
+# SCENARIOS
+def scenario_workload(ppl_depth):
+    case = Case("workload", 30000, seed=11)
+    traffic = Traffic(case, gap=14)
+    case.marker(600)
+    rng = case.random
+
+    # DME and Mode S traffic on both sub-bands, every pulse resolvable in its stream
+    busy = [[] for _ in range(4)]
+
+    def free(streams, times, reach=us(9.5)):
+        return all(abs(t - other) >= reach for stream in streams for t in times for other in busy[stream])
+
+    for band in range(2):
+        streams = (2 * band, 2 * band + 1)
+        for start in (4200 + 700 * band, 15500 + 500 * band):
+            case.modes(streams, start, rng.choice((45, 60)), channel=57, data_bits=56)
+            for stream in streams:
+                busy[stream].extend(range(start, start + us(64), 400))
+
+    channels = [(12, 33, 57, 78, 101), (8, 45, 64, 90, 110)]
+    tries = 0
+    while tries < 4000:
+        tries += 1
+        band = rng.randrange(2)
+        streams = (2 * band, 2 * band + 1)
+        t = rng.randrange(1800, 21500)
+        kind = rng.random()
+        spacing = 12 if kind < 0.5 else rng.choice((30, 36)) if kind < 0.75 else None
+        times = [t] if spacing is None else [t, t + us(spacing)]
+        pols = streams if rng.random() < 0.8 else (rng.choice(streams),)
+        if not free(pols, times):
+            continue
+        level = rng.choice((WEAK, LOW, LOW, 70, HIGH, 115))
+        share = rng.uniform(0.55, 1.0)
+        amplitudes = [level if s % 2 == 0 else level * share for s in pols]
+        channel = rng.choice(channels[band])
+        if spacing is None:
+            case.dme(pols, t, amplitudes, channel)
+        else:
+            case.dme_train(pols, t, (spacing,), amplitudes, channel)
+        for stream in pols:
+            busy[stream].extend(times)
+    case.noise()
+
+    # register traffic all along the run
+    traffic.write(TOP_NODE, CTRL, 1)
+    for node in range(4):
+        traffic.write(node, T_LOW, 200)
+    reads = []
+    cycle = [(node, address) for node in range(4) for address in COUNTERS]
+    cycle += [(TOP_NODE, TSC_LO), (TOP_NODE, TSC_HI), (TOP_NODE, MAP), (TOP_NODE, MAP + 3)]
+    cycle += [(TOP_NODE, REC_DROP + k) for k in range(4)]
+    index = 0
+    while traffic.cursor < case.ring_cycles - 120:
+        node, address = cycle[index % len(cycle)]
+        reads.append(traffic.read(node, address))
+        index += 1
+    case.meta["steady_from"] = case.edge_r + LATENCY
+    case.meta["steady_to"] = case.smp_cycles
+
+    def check(result, frames):
+        for tag in reads:
+            read_value(frames, tag)
+        for stream in range(4):
+            expect(blank_count(result, stream) > 2000, f"stream {stream}: too little blanking")
+        for stream in range(4):
+            expect(len([c for c in confirmations(result) if c["stream"] == stream]) >= 5,
+                   f"stream {stream}: few confirmations")
+            expect(result.select("modes", stream=stream), f"stream {stream}: no Mode S detection")
+        marker = case.meta["latency_marker_cycle"]
+        word = result.exp_smp[marker + LATENCY]
+        expect((word & 0xFFFF) == 0x8080 and valid_at(result, marker + LATENCY)
+               and not blank_at(result, 0, marker + LATENCY), "latency marker not on chn_s0 at 5648")
+    return case, check
+
+
+def scenario_dme_x(ppl_depth):
+    case = Case("dme_x", 25500, seed=21)
+    traffic = Traffic(case)
+    all_streams = (0, 1, 2, 3)
+
+    # X pairs, both partners, all streams, 25 us apart so that no two pulses
+    # of a stream look like a Mode S preamble
+    pairs = [
+        (1800, (0, 1), 20, (LOW, 0.7 * LOW)),
+        (1800, (2, 3), 95, (HIGH, 0.8 * HIGH)),
+        (4700, all_streams, 40, (WEAK + 5, WEAK + 5, 40, 40)),
+        (7600, (0, 1), 57, (HIGH, 0.6 * HIGH)),
+        (7600, (2, 3), 7, (LOW, LOW)),
+        (10500, (0,), 75, (70,)),
+        (10500, (3,), 75, (70,)),
+        (13400, all_streams, 110, (LOW, 38, 80, 60)),
+    ]
+    for first, streams, channel, amplitudes in pairs:
+        case.dme_train(streams, first, (12,), amplitudes, channel)
+
+    # spacing at the tolerance edge and beyond it
+    case.dme(0, 16300, LOW, 30)
+    case.dme(0, 16300 + SPACING[1] + 45, LOW, 30)
+    case.dme(1, 16300, LOW, 30)
+    case.dme(1, 16300 + SPACING[1] + 75, LOW, 30)
+
+    # single pulses below T_HIGH on neighbouring channels, then one above it
+    case.dme((2, 3), 16300, LOW, 50)
+    case.dme((2, 3), 16300 + SPACING[1], LOW, 53)
+    case.dme(all_streams, 19200, HIGH, 66)
+    case.noise()
+
+    reads = counter_reads(traffic.at_smp(21000), addresses=(PULSE_CNT, PPL_OVF, WIN_CUT))
+
+    def check(result, frames):
+        confirmed = confirmations(result)
+        for stream in all_streams:
+            modes = [entry["mode"] for entry in confirmed if entry["stream"] == stream]
+            expect(modes.count(1) >= 4, f"stream {stream}: {modes.count(1)} X confirmations")
+        near = [c for c in confirmed if c["stream"] == 0 and c["channel"] == 30]
+        far = [c for c in confirmed if c["stream"] == 1 and c["channel"] == 30]
+        expect(len(near) == 1 and not far, "tolerance edge pairs not as planned")
+        expect(not [c for c in confirmed if c["stream"] in (2, 3) and c["channel"] in (50, 53)],
+               "pulses on neighbouring channels paired")
+        for stream in all_streams:
+            expect(read_value(frames, reads[(stream, PULSE_CNT)]) >= 10, f"stream {stream}: few candidates")
+    return case, check
+
+
+def scenario_dme_y(ppl_depth, shifts=(0, 0)):
+    case = Case("dme_y", 24000, seed=31)
+    traffic = Traffic(case)
+
+    # widest windows everywhere, wider tolerance on stream 2
+    for node in range(4):
+        traffic.write(node, GUARD, 400)
+        for octave in range(8):
+            traffic.write(node, EXT + octave, 1000)
+    traffic.write(2, TOL, 127)
+    limits = [traffic.read(0, GUARD), traffic.read(0, EXT + 4), traffic.read(2, TOL)]
+
+    # Y reply and interrogation pairs
+    case.dme_train((0, 1), 1800, (30,), (LOW, 0.8 * LOW), 25)
+    case.dme_train((2, 3), 1800, (36,), (HIGH, 0.9 * HIGH), 85)
+
+    # four-pulse confirmation at the latency budget's worst case: the last
+    # pulse is 36 us plus TOL after the first, and the first pulse's window
+    # is the fourth one written
+    start = 7000
+    for stream, shift in enumerate(shifts):
+        late = SPACING[3] + 57 + shift
+        level = QUIET
+        case.dme(stream, start, level, 60)
+        case.dme(stream, start + late - SPACING[2], level, 60)
+        case.dme(stream, start + late - SPACING[1], level, 60)
+        case.dme(stream, start + late, level, 60)
+
+    # a pair beyond the default tolerance, cut at the oldest sample
+    case.dme((2, 3), start, LOW, 40)
+    case.dme((2, 3), start + SPACING[3] + 120, LOW, 40)
+
+    # three-pulse confirmation on sub-band 1
+    case.dme((2, 3), 13000, QUIET, 100)
+    case.dme((2, 3), 13000 + us(6), QUIET, 100)
+    case.dme((2, 3), 13000 + SPACING[3], QUIET, 100)
+    case.noise()
+
+    reads = counter_reads(traffic.at_smp(17600), addresses=(WIN_CUT, WIN_FULL, PULSE_CNT))
+
+    def check(result, frames):
+        expect(read_value(frames, limits[0]) == 287, "GUARD not held at 287")
+        expect(read_value(frames, limits[1]) == 736, "EXT[4] not held at 736")
+        expect(read_value(frames, limits[2]) == 127, "TOL not written")
+        confirmed = confirmations(result)
+        sizes = {(c["stream"], c["channel"]): len(c["matched"]) + 1 for c in confirmed}
+        for stream in (0, 1):
+            expect(sizes.get((stream, 60)) == 4, f"stream {stream}: no four-pulse confirmation")
+        for stream in (2, 3):
+            expect(sizes.get((stream, 100)) == 3, f"stream {stream}: no three-pulse confirmation")
+        expect(any(c["stream"] == 2 and c["channel"] == 40 for c in confirmed), "wide pair not paired")
+        expect(not any(c["stream"] == 3 and c["channel"] == 40 for c in confirmed),
+               "pair beyond TOL paired at stream 3")
+        margin = min(w["start_margin"] for w in windows(result) if w["stream"] in (0, 1))
+        expect(0 <= margin <= 40, f"worst-case window margin {margin}, not at the cut edge")
+        expect(read_value(frames, reads[(2, WIN_CUT)]) > 0, "no cut window on stream 2")
+        for stream in (0, 1):
+            expect(read_value(frames, reads[(stream, WIN_CUT)]) == 0, f"stream {stream}: window cut")
+    return case, check
+
+
+def scenario_modes(ppl_depth):
+    case = Case("modes", 30000, seed=41)
+    traffic = Traffic(case)
+    traffic.write(3, T_MODES, 200000)
+
+    # a message, a second one inside the hold-off, a third after it
+    first = 1800
+    case.modes((0, 1, 2, 3), first, 60, channel=57, data_bits=56)
+    case.modes((0, 1, 2, 3), first + us(100), 55, channel=57, data_bits=56)
+    case.modes((0, 1, 2, 3), first + us(180), 50, channel=57, data_bits=56)
+
+    # a DME pair inside the first window after the message has ended
+    case.dme_train((0, 1), first + us(75), (12,), (LOW, 0.8 * LOW), 20)
+    case.dme_train((2, 3), first + us(75), (12,), (HIGH, HIGH), 90)
+    case.noise()
+
+    reads = counter_reads(traffic.at_smp(26000), addresses=(MODES_CNT, WIN_FULL))
+
+    def check(result, frames):
+        for stream in range(3):
+            expect(read_value(frames, reads[(stream, MODES_CNT)]) == 2,
+                   f"stream {stream}: MODES_CNT not 2")
+        expect(read_value(frames, reads[(3, MODES_CNT)]) == 0, "stream 3 detected above T_MODES")
+        confirmed = confirmations(result)
+        for stream in range(3):
+            expect(any(c["stream"] == stream and c["channel"] in (20, 90) for c in confirmed),
+                   f"stream {stream}: no DME pair inside the Mode S window")
+        opened = first + LATENCY + us(10)
+        for stream in range(3):
+            expect(blank_count(result, stream, opened, opened + us(110)) > us(100),
+                   f"stream {stream}: Mode S window not blanked")
+    return case, check
+
+
+def scenario_active(ppl_depth):
+    case = Case("active", 26000, seed=51)
+    traffic = Traffic(case)
+    traffic.write(TOP_NODE, AGE_LIMIT, 6)
+    limit = traffic.read(TOP_NODE, AGE_LIMIT)
+
+    # channel 30 of sub-band 0: three records, then the fourth makes it active
+    channel = 30
+    case.dme_train(0, 1800, (12,), LOW, channel)
+    case.dme(1, 4500, HIGH, channel)
+    case.dme(0, 6500, LOW, channel)
+    case.dme(0, 8500, HIGH, channel)
+
+    # single low pulses: blanked at once while active, sending no record
+    quiet = [10500, 12500, 14500, 18500]
+    for t in quiet:
+        case.dme((0, 1), t, LOW, channel)
+
+    # sub-band 1: an X pair on both partners makes channel 77 active, and a
+    # single pulse on it is blanked while one on channel 76 is not
+    case.dme_train((2, 3), 2500, (12,), (LOW, LOW), 77)
+    case.dme((2, 3), 7000, LOW, 77)
+    case.dme((2, 3), 9500, LOW, 76)
+    case.noise()
+
+    maps = {}
+    for t in (3000, 6000, 10000, 13500, 17500, 20500):
+        traffic.at_smp(t)
+        maps[t] = (traffic.read(TOP_NODE, MAP), traffic.read(TOP_NODE, MAP + 6))
+
+    def pulse_blanked(result, stream, t):
+        return blank_at(result, stream, t + LATENCY)
+
+    def check(result, frames):
+        expect(read_value(frames, limit) == 6, "AGE_LIMIT not written")
+        bit = 1 << channel
+        global_bit = 115 + 77
+        word = lambda t, i: read_value(frames, maps[t][i])
+        expect(not word(6000, 0) & bit, "channel 30 active after three records")
+        expect(word(10000, 0) & bit, "channel 30 not active after four records")
+        expect(word(13500, 0) & bit, "channel 30 inactive before ageing")
+        expect(not word(20500, 0) & bit, "channel 30 not aged out")
+        expect(word(10000, 1) & (1 << (global_bit - 192)), "channel 77 of sub-band 1 not active")
+        expect(not pulse_blanked(result, 0, 6500), "pulse at 6500 blanked before the channel was active")
+        for t in quiet[:3]:
+            for stream in (0, 1):
+                expect(pulse_blanked(result, stream, t), f"stream {stream}: pulse at {t} not blanked")
+        expect(not pulse_blanked(result, 0, quiet[3]), "pulse after ageing still blanked")
+        expect(pulse_blanked(result, 2, 7000) and not pulse_blanked(result, 2, 9500),
+               "channel 77 or its neighbour blanked wrongly")
+        recorded = [r for r in records(result) if r["channel"] == channel and r["stream"] in (0, 1)]
+        expect(len(recorded) == 4, f"{len(recorded)} records on channel 30, expected 4")
+    return case, check
+
+
+def scenario_exchange(ppl_depth):
+    case = Case("exchange", 24000, seed=61)
+    traffic = Traffic(case)
+    all_streams = (0, 1, 2, 3)
+
+    # four-pulse confirmation on every stream at once
+    for t in (0, us(6), us(24), us(36)):
+        case.dme((0, 1), 1800 + t, QUIET, 20)
+        case.dme((2, 3), 1800 + t, QUIET, 90)
+
+    # three-pulse confirmation on every stream at once
+    for t in (0, us(6), us(36)):
+        case.dme((0, 1), 7000 + t, QUIET, 45)
+        case.dme((2, 3), 7000 + t, QUIET, 65)
+
+    # pairs in one polarization only, first with the exchange on, then off
+    case.dme_train((0, 2), 12000, (12,), LOW, 33)
+    case.dme_train((1, 3), 13400, (12,), LOW, 34)
+    case.dme_train((0, 2), 16200, (12,), LOW, 35)
+    case.noise()
+
+    maps = [traffic.at_smp(6500).read(TOP_NODE, MAP), traffic.read(TOP_NODE, MAP + 6),
+            traffic.at_smp(12000).read(TOP_NODE, MAP + 1), traffic.read(TOP_NODE, MAP + 5)]
+    traffic.at_smp(15500)
+    traffic.write(TOP_NODE, CTRL, 0)
+    xchg = traffic.read(TOP_NODE, CTRL)
+    drops = [traffic.read(TOP_NODE, REC_DROP + k) for k in range(4)]
+    traffic.at_smp(20000)
+    traffic.write(TOP_NODE, CTRL, 1)
+
+    def check(result, frames):
+        expect(read_value(frames, xchg) == 0, "XCHG_EN not cleared")
+        for k in range(4):
+            expect(read_value(frames, drops[k]) == 0, f"record dropped for partition {k}")
+        active = [read_value(frames, tag) for tag in maps]
+        expect(active[0] >> 20 & 1 and active[1] >> (115 + 90 - 192) & 1,
+               "four-pulse channels not active after eight records each")
+        expect(active[2] >> (45 - 32) & 1 and active[3] >> (115 + 65 - 160) & 1,
+               "three-pulse channels not active after six records each")
+        confirmed = confirmations(result)
+        sizes = {(c["stream"], c["channel"]): len(c["matched"]) + 1 for c in confirmed}
+        for stream in all_streams:
+            four = 20 if stream < 2 else 90
+            three = 45 if stream < 2 else 65
+            expect(sizes.get((stream, four)) == 4, f"stream {stream}: no four-pulse confirmation")
+            expect(sizes.get((stream, three)) == 3, f"stream {stream}: no three-pulse confirmation")
+        for first, own, partner in ((12000, 0, 1), (12000, 2, 3), (13400, 1, 0), (13400, 3, 2)):
+            t = first + LATENCY
+            expect(blank_at(result, own, t) and blank_at(result, partner, t),
+                   f"pair at {first} on stream {own} not blanked at partner {partner}")
+        for own, partner in ((0, 1), (2, 3)):
+            t = 16200 + LATENCY
+            expect(blank_at(result, own, t) and not blank_at(result, partner, t),
+                   f"pair at 16200 crossed to stream {partner} with the exchange off")
+    return case, check
+
+
+def scenario_overflow(ppl_depth):
+    case = Case("overflow", 24000, seed=71)
+    traffic = Traffic(case)
+
+    # node 1 windows every candidate with a one-sample window
+    traffic.write(1, T_HIGH, 500)
+    traffic.write(1, GUARD, 0)
+    for octave in range(8):
+        traffic.write(1, EXT + octave, 0)
+
+    # a train of 1 us pulses every 2.2 us resolves one candidate a pulse, and
+    # 2.2 us is far enough from every pair spacing divided by an integer
+    period = us(2.2)
+    pulses = ppl_depth + 4
+    for index in range(pulses):
+        case.burst((0, 1), 1800 + index * period, us(1.0), 60, 40)
+
+    # records held in the queues while repeated time-stamp resets stop the tracker
+    burst = 9000
+    for t in (0, us(6), us(24), us(36)):
+        case.dme((2, 3), burst + t, QUIET, 85)
+    case.dme((2, 3), burst + SPACING[3] + us(10), HIGH, 86)
+    case.noise()
+
+    hold_from = ring_edge_after(burst + SPACING[3] - 200)
+    for edge in range(hold_from, hold_from + 380, 10):
+        case.ts_reset(edge, 3)
+
+    traffic.at_smp(18500)
+    reads = counter_reads(traffic, addresses=(PPL_OVF, WIN_FULL, WIN_CUT, PULSE_CNT))
+    drops = [traffic.read(TOP_NODE, REC_DROP + k) for k in range(4)]
+    traffic.write(TOP_NODE, REC_DROP + 2, 0)
+    cleared = traffic.read(TOP_NODE, REC_DROP + 2)
+
+    def check(result, frames):
+        value = lambda node, address: read_value(frames, reads[(node, address)])
+        candidates = [c for c in result.select("candidate", stream=0) if c["channel"] == 40
+                      and c["outcome"] != "below"]
+        expect(len(candidates) >= ppl_depth + 1, f"{len(candidates)} train candidates on stream 0")
+        span = candidates[ppl_depth]["tc"] - candidates[0]["tc"]
+        expect(span <= us(36), f"{ppl_depth + 1} candidates span {span} samples")
+        expect(not confirmations(result) or all(c["stream"] >= 2 for c in confirmations(result)),
+               "train candidates paired")
+        expect(value(0, PPL_OVF) >= 1, "no pending list overflow on stream 0")
+        lost = result.select("ppl_write", stream=0)
+        expect(any(entry["lost"] for entry in lost), "no overwritten entry in the log")
+        expect(value(1, WIN_FULL) >= 1 and value(0, WIN_FULL) >= 1,
+               "window lists of streams 0 and 1 not full")
+        expect(any(w["outcome"] == "full" and w["list"] == "local" for w in windows(result)),
+               "no merge into a full local list")
+        expect(any(read_value(frames, tag) > 0 for tag in drops[2:]), "no record dropped")
+        expect(read_value(frames, cleared) == 0, "REC_DROP not cleared by a write")
+    return case, check
+
+
+def scenario_ring(ppl_depth):
+    case = Case("ring", 15000, seed=81)
+    traffic = Traffic(case)
+    nodes = range(5)
+    case.dme_train((0, 1), 3000, (12,), LOW, 44)
+    case.noise()
+
+    # identity, a write and its read-back at every node
+    ids = [traffic.read(node, ID) for node in nodes]
+    written = {}
+    for node in range(4):
+        traffic.write(node, T_LOW, 210 + node)
+        written[node] = traffic.read(node, T_LOW)
+    traffic.write(TOP_NODE, ACT_COUNT, 9)
+    written[TOP_NODE] = traffic.read(TOP_NODE, ACT_COUNT)
+    limits = [traffic.write(0, EXT + 7, 1023), traffic.read(0, EXT + 7),
+              traffic.write(0, GUARD, 511), traffic.read(0, GUARD)]
+    ignored = [traffic.write(2, ID, 5), traffic.read(2, ID),
+               traffic.write(3, 0x30, 77), traffic.read(3, 0x30), traffic.read(TOP_NODE, 0x40)]
+    tsc = [traffic.read(TOP_NODE, TSC_LO), traffic.read(TOP_NODE, TSC_HI)]
+    clean = {node: (traffic.read(node, CRC_ERR), traffic.read(node, OVR)) for node in nodes}
+
+    # a corrupted byte in a write to each node in turn
+    corrupted = []
+    for node in nodes:
+        address = T_LOW if node < 4 else ACT_COUNT
+        index = 3 + node % 4
+        corrupted.append(traffic.write(node, address, 0x5A5A, corrupt=(index, 0x10)))
+    corrupted.append(traffic.write(1, T_HIGH, 1234, corrupt=(8, 0x01)))
+    after_corrupt = {node: traffic.read(node, T_LOW if node < 4 else ACT_COUNT) for node in nodes}
+    after_high = traffic.read(1, T_HIGH)
+
+    # a frame that already carries the complement, a short one, a long one
+    marked = case.take_tag()
+    data = frame_bytes(2, False, T_LOW, 0, marked)
+    crc = crc32(data[:7]) ^ 0xFFFFFFFF
+    data[7:11] = list(crc.to_bytes(4, "big"))
+    case.raw_bytes(traffic.cursor, data)
+    traffic.cursor += FRAME_BYTES + traffic.gap
+    short = traffic.read(3, T_LOW, length=7)
+    long_tag = traffic.read(1, T_LOW)
+    case.raw_bytes(traffic.cursor - traffic.gap, [0xAA, 0x55, 0x0F])
+    traffic.cursor += 3
+    passing = [traffic.read(node, ID) for node in (5, 6, 7)]
+    errors = {node: traffic.read(node, CRC_ERR) for node in nodes}
+
+    # frames at exactly four idle cycles, mixed addresses, then one at three
+    tight = []
+    for first, second in ((3, 1), (1, 3), (TOP_NODE, 0), (0, TOP_NODE), (2, 2)):
+        tight.append(traffic.read(first, ID, gap=4))
+        tight.append(traffic.read(second, ID))
+    overrun = []
+    for first, second in ((1, 3), (2, 2), (3, TOP_NODE)):
+        overrun.append(traffic.read(first, T_LOW, gap=3))
+        overrun.append(traffic.read(second, ID))
+    tight.append(traffic.read(1, CRC_ERR, gap=3))
+    tight.append(traffic.read(2, ID))
+    tight.append(traffic.read(TOP_NODE, T_LOW, gap=3))
+    tight.append(traffic.read(1, ID))
+    overruns = {node: traffic.read(node, OVR) for node in nodes}
+
+    # counters cleared by writes
+    for node in nodes:
+        traffic.write(node, CRC_ERR, 0)
+        traffic.write(node, OVR, 1)
+    final = {node: (traffic.read(node, CRC_ERR), traffic.read(node, OVR)) for node in nodes}
+
+    def check(result, frames):
+        for node, tag in enumerate(ids):
+            want = TOP_ID if node == TOP_NODE else ID_BASE + node
+            expect(read_value(frames, tag) == want, f"node {node}: wrong ID")
+        for node in range(4):
+            expect(read_value(frames, written[node]) == 210 + node, f"node {node}: T_LOW write lost")
+        expect(read_value(frames, written[TOP_NODE]) == 9, "ACT_COUNT write lost")
+        expect(read_value(frames, limits[1]) == 736 and read_value(frames, limits[3]) == 287,
+               "EXT or GUARD not held at the limit")
+        expect(read_value(frames, ignored[1]) == ID_BASE + 2, "ID overwritten")
+        expect(read_value(frames, ignored[3]) == 0 and read_value(frames, ignored[4]) == 0,
+               "unlisted address reads non-zero")
+        expect(read_value(frames, tsc[0]) > 0 and read_value(frames, tsc[1]) == 0, "time stamp not counting")
+        for node in nodes:
+            expect(read_value(frames, clean[node][0]) == 0, f"node {node}: early CRC error")
+        for tag in corrupted:
+            frame = response(frames, tag)
+            expect(frame.error and not frame.done and frame.crc_complement,
+                   f"corrupted frame {tag} returned as {frame}")
+        for node in range(4):
+            expect(read_value(frames, after_corrupt[node]) == 210 + node, f"node {node}: written by a bad frame")
+        expect(read_value(frames, after_corrupt[TOP_NODE]) == 9, "top written by a bad frame")
+        expect(read_value(frames, after_high) == 4000, "T_HIGH written by a bad frame")
+        expect(read_value(frames, errors[0]) == len(corrupted) + 1,
+               f"node 0 counted {read_value(frames, errors[0])} CRC errors")
+        for node in range(1, 5):
+            expect(read_value(frames, errors[node]) == 0, f"node {node}: counted a marked frame")
+        marked_out = [frame for frame in frames if frame.tag == marked]
+        expect(len(marked_out) == 1 and marked_out[0].crc_complement and not marked_out[0].done,
+               "frame with the complement CRC changed")
+        expect(not [frame for frame in frames if frame.tag == short], "short frame came out")
+        read_value(frames, long_tag)
+        for tag in passing:
+            frame = response(frames, tag)
+            expect(frame.crc_good and frame.status == 0, "frame to an absent node changed")
+        for tag in tight:
+            read_value(frames, tag)
+        for index in range(0, len(overrun), 2):
+            read_value(frames, overrun[index])
+            expect(not [frame for frame in frames if frame.tag == overrun[index + 1]],
+                   f"frame {overrun[index + 1]} at three idle cycles not dropped")
+        counted = sum(read_value(frames, overruns[node]) for node in nodes)
+        expect(counted == len(overrun) // 2, f"{counted} overruns counted")
+        for node in nodes:
+            expect(read_value(frames, final[node][0]) == 0 and read_value(frames, final[node][1]) == 0,
+                   f"node {node}: ring counters not cleared")
+    return case, check
+
+
+def sample_ready_edge(end_ps):
+    """First ring edge at which a node may decide on a sample-domain access after
+    a sample reset released at end_ps: two ring edges after edge R."""
+    edge_r = smp_edge_after_ps(end_ps) + 1
+    return ring_edge_after_ps(smp_edge_ps(edge_r)) + 2
+
+
+def decide_edge(host_edge, node):
+    """Ring edge at which node decides on a frame sent from host_edge."""
+    return host_edge + 12 + 14 * node
+
+
+def traffic_pulses(case, first, last, step=us(10)):
+    """Steady DME traffic: X pairs and singles on both sub-bands."""
+    t = first
+    index = 0
+    while t + SPACING[1] < last:
+        channel = (15, 48, 70, 99)[index % 4]
+        if index % 3 == 2:
+            case.dme((0, 1, 2, 3), t, HIGH, channel)
+            t += step
+        else:
+            case.dme_train((0, 1, 2, 3), t, (12,), (LOW, 0.8 * LOW, 70, 45), channel)
+            t += SPACING[1] + step
+        index += 1
+
+
+def sweep_sample_reset(case, traffic, node, start_edge, offsets_ps):
+    """Sample reset at each offset from the decision edge of a read and a write."""
+    plan = []
+    edge = start_edge
+    for write in (False, True):
+        for index, offset in enumerate(offsets_ps):
+            traffic.at(edge)
+            host = traffic.cursor
+            tag = traffic.send(node, T_LOW, write, 300 + index, gap=4)
+            decided = decide_edge(host, node)
+            start, end = case.reset("smp", ring_edge_ps(decided) + offset)
+            released = sample_ready_edge(end)
+            follow_host = max(traffic.cursor, released - 12)
+            traffic.at(follow_host)
+            follow = traffic.read(0, T_LOW, gap=4)
+            plan.append(types.SimpleNamespace(tag=tag, write=write, decided=decided, start=start,
+                                              end=end, released=released, follow=follow))
+            edge = traffic.cursor
+    return plan
+
+
+def scenario_rst_smp(ppl_depth):
+    case = Case("rst_smp", 29000, seed=91)
+    traffic = Traffic(case)
+    traffic_pulses(case, 1800, 27500)
+    case.noise()
+
+    # a first reset in mid-traffic, while blanked output is flowing
+    mid_ps = smp_edge_ps(9000) + 3000
+    first_start, first_end = case.reset("smp", mid_ps)
+    first_access = traffic.at(sample_ready_edge(first_end) - 12).read(0, T_LOW)
+    top_access = traffic.read(TOP_NODE, ACT_COUNT)
+
+    # every sample cycle of a read and of a write at node 1
+    offsets = [-30000 + SMP_PERIOD_PS * step for step in range(29)]
+    plan = sweep_sample_reset(case, traffic, 1, traffic.cursor + 4, offsets)
+    last_end = max(item.end for item in plan)
+    settle = traffic.at(ring_edge_after_ps(last_end) + 30).read(1, T_LOW)
+    traffic.at_smp(smp_edge_after_ps(last_end) + LATENCY + 800)
+    late = [traffic.read(node, PULSE_CNT) for node in range(4)]
+
+    def check(result, frames):
+        expect(smp_edge_after_ps(last_end) + LATENCY + 2000 < case.smp_cycles, "run ends before the refill")
+        before = smp_edge_after_ps(first_start)
+        expect(valid_at(result, before - 1) and blank_count(result, 0, before - 3000, before) > 0,
+               "first reset not in blanked traffic")
+        expect(not valid_at(result, before + 1), "chn_valid high inside the reset")
+        read_value(frames, first_access)
+        read_value(frames, top_access)
+        outcomes = set()
+        for item in plan:
+            decided = [e for e in result.select("frame_in", node=1) if e["edge"] == item.decided]
+            expect(len(decided) == 1, f"frame {item.tag} not decided at ring edge {item.decided}")
+            frame = response(frames, item.tag)
+            outcomes.add("done" if frame.done else "not_ready" if frame.not_ready else "lost")
+            follow = response(frames, item.follow)
+            expect(follow.done, f"access after the reset at {item.start} ps answered {follow}")
+            first = [e for e in result.select("frame_in", node=0) if e["frame"][0] & 0xF == item.follow >> 5
+                     and e["frame"][2] >> 3 == item.follow & 0x1F]
+            expect(first and first[0]["edge"] == item.released,
+                   f"access {item.follow} not decided at the first allowed ring edge {item.released}")
+        expect(outcomes == {"done", "not_ready"}, f"sweep outcomes {outcomes}")
+        read_value(frames, settle)
+        for tag in late:
+            expect(read_value(frames, tag) > 0, "no candidates after the last reset")
+        t = smp_edge_after_ps(last_end) + LATENCY + 1000
+        expect(valid_at(result, t), "chn_valid low after the refill")
+    return case, check
+
+
+def scenario_rst_ring(ppl_depth):
+    case = Case("rst_ring", 20000, seed=101)
+    traffic = Traffic(case)
+    traffic_pulses(case, 1800, 18000)
+    case.noise()
+    traffic.write(1, T_LOW, 250)
+
+    # ring reset at each offset from the decision edge of a read and a write
+    offsets = [-20000, 5000, 13700, 22400, 31100, 45000, 65000, 85000, 105000, 125000, 165000, 205000]
+    plan = []
+    edge = ring_edge_after(6000)
+    for write in (False, True):
+        for index, offset in enumerate(offsets):
+            traffic.at(edge)
+            host = traffic.cursor
+            data = 400 + index + (20 if write else 0)
+            tag = traffic.send(1, T_LOW, write, data)
+            decided = decide_edge(host, 1)
+            start, end = case.reset("ring", ring_edge_ps(decided) + offset, MIN_RESET_PS)
+            released = ring_edge_after_ps(end)
+            traffic.cursor = released + 2
+            follow = traffic.read(1, T_LOW)
+            if index == 3:
+                case.ts_reset(released + 3, 2)
+            plan.append(types.SimpleNamespace(tag=tag, write=write, data=data, start=start, end=end,
+                                              decided=decided, released=released, follow=follow))
+            edge = released + 2 + 62
+    final = traffic.at(edge).read(1, T_LOW)
+
+    def check(result, frames):
+        expect(case.first_frame_edge < plan[0].decided, "sweep starts before the ring is up")
+        for t in range(smp_edge_after_ps(plan[0].start), smp_edge_after_ps(plan[-1].end)):
+            if not valid_at(result, t):
+                raise CaseError(f"chn_valid low at {t} during ring resets")
+        values = []
+        for item in plan:
+            expect(not [f for f in frames if f.tag == item.tag], f"frame {item.tag} survived its ring reset")
+            values.append(read_value(frames, item.follow))
+        written = [item for item in plan if item.write]
+        applied = [item for item, value in zip(plan, values) if item.write and value == item.data]
+        expect(0 < len(applied) < len(written), f"{len(applied)} of {len(written)} writes applied")
+        requests = [e["edge"] for e in result.select("ts_request")]
+        wanted = [item.released + 4 for item in plan[3::len(offsets)]]
+        expect(requests == wanted, f"time-stamp resets at the fourth ring edge taken at {requests}")
+        read_value(frames, final)
+    return case, check
+
+
+def scenario_rst_both(ppl_depth):
+    case = Case("rst_both", 24000, seed=111)
+    traffic = Traffic(case)
+    channel = 30
+
+    # channel 30 active before the reset, so the tracker SRAM holds a count of four
+    case.dme_train((0, 1), 1800, (12,), LOW, channel)
+    case.dme((0, 1), 4000, LOW, channel)
+    case.dme_train((2, 3), 2600, (30,), (70, 60), 80)
+    before = traffic.at_smp(5000).read(TOP_NODE, MAP)
+
+    # both resets asserted together in mid-traffic
+    together = smp_edge_ps(10000) + 4000
+    _, end = case.reset("smp", together)
+    case.reset("ring", together)
+    traffic.cursor = max(ring_edge_after_ps(end) + 2, sample_ready_edge(end) - 12)
+    after_first = [traffic.read(0, T_LOW), traffic.read(TOP_NODE, ACT_COUNT)]
+    case.dme(0, 10800, HIGH, channel)
+    case.dme_train((0, 1), 12000, (12,), LOW, 31)
+    case.dme((0, 1), 15000, LOW, channel)
+    map_late = traffic.at_smp(16500).read(TOP_NODE, MAP)
+
+    # overlapping, sample domain first, then ring domain first
+    smp_first = smp_edge_ps(21000) + 2500
+    case.reset("smp", smp_first, 300000)
+    _, ring_end = case.reset("ring", smp_first + 150000, 200000)
+    traffic.cursor = ring_edge_after_ps(ring_end) + 2
+    after_second = [traffic.read(TOP_NODE, MAP), traffic.read(2, CRC_ERR)]
+    ring_first = smp_edge_ps(22200) + 6000
+    _, ring_end = case.reset("ring", ring_first, 160000)
+    _, smp_end = case.reset("smp", ring_first + 60000, 250000)
+    traffic.cursor = max(ring_edge_after_ps(ring_end) + 2, sample_ready_edge(smp_end) - 12)
+    after_third = [traffic.read(1, ID), traffic.read(TOP_NODE, TSC_LO)]
+    case.noise()
+
+    def check(result, frames):
+        expect(read_value(frames, before) & (1 << channel), "channel 30 not active before the reset")
+        fresh = [e for e in result.select("tracker", operation="record", channel=channel)
+                 if e["edge"] > smp_edge_after_ps(end)]
+        expect(fresh and not fresh[0]["was_valid"] and fresh[0]["entry"][1] == 1,
+               "first record after the reset did not start a fresh entry")
+        expect(blank_at(result, 0, 4000 + LATENCY), "active channel not blanked before the reset")
+        expect(not blank_at(result, 0, 15000 + LATENCY), "pulse on a stale active channel blanked")
+        expect(blank_at(result, 0, 12000 + LATENCY), "pair after the reset not blanked")
+        expect(not read_value(frames, map_late) & (1 << channel), "stale channel in the map")
+        for tag in after_first + after_second + after_third:
+            read_value(frames, tag)
+        expect(read_value(frames, after_first[0]) == 200, "T_LOW not at its reset value")
+        t = smp_edge_after_ps(smp_first) + 1
+        expect(not valid_at(result, t) and result.exp_smp[t] == 0, "outputs not cleared by the reset")
+    return case, check
+
+
+def calibrate_dme_y(ppl_depth):
+    """Shift each stream's last pulse to the widest fitted spacing that still
+    matches 36 us, so the case sits as near the latency budget's edge as the
+    fit's steps allow."""
+    best = {0: (-1, 0), 1: (-1, 0)}
+    for shift in range(-8, 5):
+        case, _ = scenario_dme_y(ppl_depth, (shift, shift))
+        result = pbl_model.simulate(case.model_case(), ppl_depth)
+        for stream in (0, 1):
+            found = [e["tc"] for e in result.select("candidate", stream=stream) if e["channel"] == 60
+                     and e["outcome"] != "below"]
+            if len(found) < 4:
+                continue
+            spacing = (found[-1] - found[0]) & 0xFFFF
+            if best[stream][0] < spacing <= SPACING[3] + 57:
+                best[stream] = (spacing, shift)
+    expect(all(best[stream][0] > 0 for stream in (0, 1)), "four-pulse spacing not found")
+    return best[0][1], best[1][1]
+
+
+def ts_fire_edge(ring_edge):
+    """Sample edge at which a rise of ring_ts_reset for ring_edge zeroes the time stamp."""
+    return smp_edge_after_ps(ring_edge_ps(ring_edge + 1)) + 2
+
+
+def scenario_tsreset(ppl_depth, aims=None):
+    case = Case("tsreset", 23000, seed=121)
+    traffic = Traffic(case)
+    channel = 30
+
+    # an active channel, then a burst of three-pulse confirmations on every
+    # stream, without the 6 us gap that the preamble test would take for Mode S
+    case.dme_train((0, 1), 1800, (12,), LOW, channel)
+    case.dme((0, 1), 5000, LOW, channel)
+    burst = 7000
+    for t in (0, us(24), us(36)):
+        case.dme((0, 1), burst + t, LOW, 20)
+        case.dme((2, 3), burst + t, LOW, 60)
+    case.dme((0, 1), 14000, LOW, channel)
+    case.noise()
+
+    stamps = [traffic.at_smp(6000).read(TOP_NODE, TSC_LO), traffic.read(TOP_NODE, TSC_HI)]
+    if aims is not None:
+        ring = min(r for r in range(case.ring_cycles) if ts_fire_edge(r) in aims)
+        case.ts_reset(ring, 4)
+    after = [traffic.at_smp(13000).read(TOP_NODE, TSC_LO), traffic.read(TOP_NODE, TSC_HI),
+             traffic.read(TOP_NODE, MAP)]
+    drops = [traffic.read(TOP_NODE, REC_DROP + k) for k in range(4)]
+
+    # a second rise during each phase of a handshake, and one after it
+    groups = []
+    for index, second in enumerate((2, 3, 4, 8)):
+        first = ring_edge_after(16000) + 20 * index
+        case.ts_reset(first, 1)
+        case.ts_reset(first + second, 2)
+        groups.append(first)
+    late = traffic.at(groups[-1] + 20).read(TOP_NODE, TSC_LO)
+
+    def check(result, frames):
+        fired = result.select("ts_reset")
+        expect(len(fired) == 2 + len(groups), f"{len(fired)} time-stamp resets taken")
+        expect(result.select("ts_ignored"), "no rise ignored during a handshake")
+        abandoned = result.select("tracker_abandon")
+        expect(len(abandoned) == 1, "no tracker operation abandoned")
+        expect(sum(read_value(frames, tag) for tag in drops) == 1, "abandoned record not counted")
+        expect(read_value(frames, stamps[0]) > 5000, "time stamp not counting")
+        expect(read_value(frames, after[0]) < 2000, "time stamp not zeroed")
+        expect(not read_value(frames, after[2]) & (1 << channel), "map not cleared")
+        expect(blank_at(result, 0, 5000 + LATENCY), "active channel not blanked before the reset")
+        expect(not blank_at(result, 0, 14000 + LATENCY), "channel still active after the reset")
+        expect(len(result.select("tracker", operation="record")) >= 12, "burst not tracked")
+        read_value(frames, late)
+    return case, check
+
+
+def calibrate_tsreset(ppl_depth):
+    """Sample edges inside the record burst at which a tracker operation is in progress."""
+    case, _ = scenario_tsreset(ppl_depth)
+    result = pbl_model.simulate(case.model_case(), ppl_depth)
+    busy = [e["edge"] for e in result.select("tracker", operation="record") if e["edge"] > 10000]
+    expect(len(busy) >= 10, "record burst not found")
+    middle = busy[len(busy) // 4:]
+    return {edge - 1 for edge in middle} | set(middle)
+
+
+SCENARIOS = {
+    "workload": scenario_workload,
+    "dme_x": scenario_dme_x,
+    "dme_y": scenario_dme_y,
+    "modes": scenario_modes,
+    "active": scenario_active,
+    "exchange": scenario_exchange,
+    "overflow": scenario_overflow,
+    "ring": scenario_ring,
+    "rst_smp": scenario_rst_smp,
+    "rst_ring": scenario_rst_ring,
+    "rst_both": scenario_rst_both,
+    "tsreset": scenario_tsreset,
+}
+
+README = """The case folders here are generated by tests/cases/gen_cases.py, which builds
+each case's stimulus and runs the reference model in model/ for the expected
+outputs. Regenerate all of them from the project's root with
+
+    python3 tests/cases/gen_cases.py
+
+or a few with --case NAME. The testbench tb/pbl_tb.sv reads a folder named by
+its +test=NAME plusarg. PPL_DEPTH is taken from --ppl-depth (default {depth}).
+"""
+
+
+def write_bad_case(folder, ppl_depth):
+    """A short case with two planted errors in its expected outputs, which the
+    testbench must reject: one blank flag and one ring_out bit."""
+    case = Case("bench_bad", 6400, seed=5)
+    traffic = Traffic(case)
+    case.dme_train((0, 1), 300, (12,), HIGH, 40)
+    case.noise()
+    traffic.read(TOP_NODE, ID)
+    model_case = case.model_case()
+    result = pbl_model.simulate(model_case, ppl_depth)
+    blanked = [t for t in range(case.smp_cycles) if blank_at(result, 0, t)]
+    sent = [r for r, word in enumerate(result.exp_ring) if word & 0x100]
+    expect(blanked and sent, "bad case has no blank flag or no frame to corrupt")
+    result.exp_smp[blanked[0]] ^= 1 << 64
+    result.exp_ring[sent[0]] ^= 1
+    model_case.meta = {}
+    vectors.write_case(str(folder), model_case, result)
+    return blanked[0], sent[0]
+
+
+def build(name, ppl_depth):
+    if name == "dme_y":
+        return scenario_dme_y(ppl_depth, calibrate_dme_y(ppl_depth))
+    if name == "tsreset":
+        return scenario_tsreset(ppl_depth, calibrate_tsreset(ppl_depth))
+    return SCENARIOS[name](ppl_depth)
+
+
+def generate(name, ppl_depth, out):
+    case, check = build(name, ppl_depth)
+    model_case = case.model_case()
+    result = pbl_model.simulate(model_case, ppl_depth)
+    check(result, decode_ring(result.exp_ring))
+    model_case.meta = dict(case.meta)
+    vectors.write_case(str(out / name), model_case, result)
+    return case, result
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Build the testbench cases and their expected vectors.")
+    parser.add_argument("--case", action="append", choices=sorted(SCENARIOS),
+                        help="case to build (default: all)")
+    parser.add_argument("--ppl-depth", type=int, default=16)
+    parser.add_argument("--out", type=Path, default=ROOT / "tb" / "vectors")
+    parser.add_argument("--bad", action="store_true",
+                        help="write the planted-error case tests/cases/bench_bad instead")
+    args = parser.parse_args()
+
+    if args.bad:
+        smp, ring = write_bad_case(ROOT / "tests" / "cases" / "bench_bad", args.ppl_depth)
+        print(f"bench_bad: planted errors at sample cycle {smp} and ring cycle {ring}")
+        return 0
+
+    names = args.case or list(SCENARIOS)
+    failed = []
+    for name in names:
+        try:
+            case, result = generate(name, args.ppl_depth, args.out)
+        except CaseError as error:
+            print(f"{name}: FAILED: {error}")
+            failed.append(name)
+            continue
+        frames = len(decode_ring(result.exp_ring))
+        print(f"{name}: {case.smp_cycles} sample cycles, {case.ring_cycles} ring cycles, "
+              f"{len(confirmations(result))} confirmations, {frames} frames out")
+    args.out.mkdir(parents=True, exist_ok=True)
+    (args.out / "README.txt").write_text(README.format(depth=args.ppl_depth))
+    if failed:
+        print("cases that missed their purpose: " + ", ".join(failed))
+        return 1
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,55 @@
+# TOOLS
+SYNTH := gatesyn
+PNR := laypnr
+SIM := poppy
+EQUIV := eqcheck
+
+TOOL_VERSIONS = $(shell for tool in $(SYNTH) $(PNR) $(SIM) $(EQUIV); do $$tool --version 2>/dev/null | head -1; done)
+
+# SYNTHESIS
+SYNTH_THREADS := 8
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_SDC_DIR := /opt/signoff
+
+# Pads, holders, fillers and antenna diodes never belong in the logic. Scan flops are
+# swapped in after the floorplan, and clock gates are only instantiated. The open flow's
+# platform for this kit bars sg13g2_dfrbp_2, and we follow it.
+SYNTH_DONT_USE := sg13g2_IOPad* sg13g2_sighold sg13g2_lgcp_1 sg13g2_dfrbp_2 sg13g2_sdf* \
+                  sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*
+
+# $(1) top, $(2) output folder, $(3) sources, $(4) Liberty files, $(5) LEF files,
+# $(6) SDC, $(7) black boxes
+define synthesize
+SYNTH_TOP='$(strip $(1))' SYNTH_OUT='$(strip $(2))' SYNTH_SOURCES='$(strip $(3))' \
+SYNTH_LIBERTY="$(strip $(4))" SYNTH_LEF="$(strip $(5))" SYNTH_SDC='$(strip $(6))' \
+SYNTH_BLACKBOXES='$(strip $(7))' SYNTH_SDC_DIR='$(SYNTH_SDC_DIR)' SYNTH_THREADS='$(SYNTH_THREADS)' \
+SYNTH_DONT_USE='$(SYNTH_DONT_USE)' SYNTH_CLOCK_GATE='$(CLOCK_GATE_CELL)' \
+$(SYNTH) $(SYNTH_SCRIPT) > $(strip $(2))/synth.log 2>&1 || { tail -n 30 $(strip $(2))/synth.log; exit 1; }
+endef
+
+# EQUIVALENCE
+EQUIV_THREADS := 4
+EQUIV_BUDGET_S := 3600
+EQUIV_JOB := tools/eqcheck_job.py
+
+# $(1) top, $(2) reference file, $(3) Liberty files, $(4) outputs left out, $(5) sources
+define equivalence_reference
+$(SYNTH) ref --top $(strip $(1)) $(addprefix --lib ,$(3)) $(addprefix --remove-port ,$(4)) \
+	--findings $(strip $(2)).findings -o $(strip $(2)) $(5) > $(strip $(2)).log 2>&1 \
+	|| { tail -n 30 $(strip $(2)).log; exit 1; }
+endef
+
+# $(1) run folder, $(2) top, $(3) reference, $(4) netlist, $(5) stages folder,
+# $(6) Liberty files, $(7) clocks, $(8) outputs left out, $(9) inputs held as PORT=VALUE
+define equivalence_job
+$(PYTHON) $(EQUIV_JOB) --run $(1) --top $(2) --reference $(3) --netlist $(4) --stages $(5) \
+	$(addprefix --lib ,$(6)) $(addprefix --clock ,$(7)) $(addprefix --remove-port ,$(8)) \
+	$(addprefix --constant ,$(9)) --budget $(EQUIV_BUDGET_S) --threads $(EQUIV_THREADS)
+endef
+
+# Only exit 0 is a proof: 1 is a difference, 2 no answer, 3 to 5 a refused input.
+define equivalence_check
+run="$$(realpath $(1))" && cd "$$run" && { $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; \
+	tail -n 3 run.log; if [ $$status -ne 0 ]; then \
+	echo "equivalence of $(strip $(2)) failed with exit $$status, see $$run/run.log"; exit 1; fi; }
+endef

@@ -9,6 +9,54 @@ gds = "build/pbl_stream/layout/final.gds"
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+# Port budgets of the partition. Every port but clocks, resets and test is
+# registered at its pin, so a path between levels is a register, a top wire
+# and a register; each level keeps 30% of the period between its pin and its
+# register and the rest lies outside (constraints/pbl_stream.func.sdc).
+[[timing.port]]
+name = ["in_i*", "in_q*", "xw_in_*", "amap_*"]
+input_ns = [0.0, 5.8]
+
+[[timing.port]]
+name = ["out_*", "xw_out_*", "rec_*"]
+output_ns = [0.0, 5.8]
+
+[[timing.port]]
+name = ["ring_in_*"]
+input_ns = [0.0, 27.0]
+
+[[timing.port]]
+name = ["ring_out_*"]
+output_ns = [0.0, 27.0]
+
+[[timing.port]]
+name = ["rst_smp_n"]
+input_ns = [0.0, 3.4]
+
+[[timing.port]]
+name = ["rst_ring_n"]
+input_ns = [0.0, 20.0]
+
+[[timing.port]]
+name = ["scan_en", "scan_mode", "scan_in[0]", "scan_in[1]", "scan_in[2]"]
+modes = ["func"]
+input_ns = [0.0, 5.8]
+
+[[timing.port]]
+name = ["scan_out[0]", "scan_out[1]", "scan_out[2]"]
+modes = ["func"]
+output_ns = [0.0, 5.8]
+
+[[timing.port]]
+name = ["scan_*"]
+input_ns = [0.0, 27.0]
+output_ns = [0.0, 27.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/pbl_stream.func.sdc"]
@@ -16,3 +64,7 @@ sdc = ["constraints/pbl_stream.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/pbl_stream.shift.sdc"]
+
+# The top's RTL around the partition in the bench
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"

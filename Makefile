@@ -1,0 +1,129 @@
+PYTHON ?= python3
+BUILD := build
+
+include tools/tools.mk
+
+.DELETE_ON_ERROR:
+.PHONY: all macros synth-stream synth-top equiv-stream check-withdrawn check-withdrawn-selftest FORCE
+
+# KIT
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+STDCELL_LIB_SLOW := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+TECH_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
+CELL_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+CLOCK_GATE_CELL := sg13g2_slgcp_1
+
+# DESIGN
+design_field = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))[sys.argv[2]]))' designs/$(1).json $(2))
+STREAM_RTL := $(call design_field,pbl_stream,files)
+STREAM_MACROS := $(call design_field,pbl_stream,macros)
+TOP_RTL := $(call design_field,pbl_top,files)
+TOP_MACROS := $(call design_field,pbl_top,macros)
+
+STREAM_SYNTH := $(BUILD)/pbl_stream/synth
+STREAM_SDC := constraints/pbl_stream.func.sdc
+TOP_SYNTH := $(BUILD)/pbl_top/synth
+TOP_SDC := constraints/pbl_top.func.sdc
+
+STAMP := $(PYTHON) flow/stamp.py
+MACRO_LIST := $(BUILD)/macros/macros.json
+
+# Views are looked up in the macro list when a recipe runs, after the list is made.
+macro_views = $(shell $(PYTHON) flow/macros.py views --list $(MACRO_LIST) --kind $(1) $(if $(3),--corner $(3)) $(2))$(if \
+	$(filter 0,$(.SHELLSTATUS)),,$(error no $(1) view of $(2) in $(MACRO_LIST)))
+STREAM_MACRO_LIBS = $(call macro_views,lib,$(STREAM_MACROS),slow)
+STREAM_MACRO_LEFS = $(call macro_views,lef,$(STREAM_MACROS))
+TOP_MACRO_LIBS = $(call macro_views,lib,$(TOP_MACROS),slow)
+TOP_MACRO_LEFS = $(call macro_views,lef,$(TOP_MACROS))
+
+# TARGETS
+# Every stage reads and writes these files, which flow/layout.mk takes up too:
+#   build/macros/macros.json          macro set of the kit, without withdrawn shapes
+#   build/<level>/synth/synth.v       synthesized netlist of pbl_stream or pbl_top
+#   constraints/<level>.<mode>.sdc    constraints of each level in func and shift
+# A stage reruns when the hash of its inputs (build/<level>/<stage>.sha) changes.
+# The layout's stages come in with flow/layout.mk, which sees the names above.
+.DEFAULT_GOAL := all
+-include flow/layout.mk
+
+STREAM_EQUIV_NETLIST ?= $(STREAM_SYNTH)/synth.v
+CHECKED_NETLISTS += $(STREAM_SYNTH)/synth.v $(TOP_SYNTH)/synth.v
+
+all: macros synth-stream synth-top check-withdrawn equiv-stream $(LAYOUT_TARGETS)
+
+# MACROS
+# The list is rewritten only when its content changes, so later stages see a new date
+# only then.
+macros: $(MACRO_LIST)
+
+$(MACRO_LIST): FORCE
+	@$(PYTHON) flow/macros.py list --out $(@D)
+
+# SYNTHESIS OF THE PARTITION
+synth-stream: $(STREAM_SYNTH)/synth.v
+	@cat $(STREAM_SYNTH)/summary.rpt
+
+$(BUILD)/pbl_stream/synth.sha: FORCE | $(MACRO_LIST)
+	@$(STAMP) $@ --text "$(TOOL_VERSIONS) $(STREAM_MACROS)" $(STREAM_RTL) $(STREAM_SDC) $(MACRO_LIST) \
+		$(SYNTH_SCRIPT) tools/tools.mk
+
+$(STREAM_SYNTH)/synth.v: $(BUILD)/pbl_stream/synth.sha
+	@rm -f $@ && mkdir -p $(@D)
+	$(call synthesize, pbl_stream, $(@D), $(STREAM_RTL), $(STDCELL_LIB_SLOW) $(STREAM_MACRO_LIBS), \
+		$(TECH_LEF) $(CELL_LEF) $(STREAM_MACRO_LEFS), $(STREAM_SDC), )
+
+# SYNTHESIS OF THE TOP
+# The partition is a black box here. Once the layout has written its slow view
+# (STREAM_LIB_SLOW in flow/layout.mk), synthesis times the top against it.
+synth-top: $(TOP_SYNTH)/synth.v
+	@cat $(TOP_SYNTH)/summary.rpt
+
+$(BUILD)/pbl_top/synth.sha: FORCE | $(MACRO_LIST)
+	@$(STAMP) $@ --text "$(TOOL_VERSIONS) $(TOP_MACROS)" $(TOP_RTL) $(TOP_SDC) $(MACRO_LIST) \
+		$(SYNTH_SCRIPT) tools/tools.mk $(STREAM_LIB_SLOW)
+
+$(TOP_SYNTH)/synth.v: $(BUILD)/pbl_top/synth.sha
+	@rm -f $@ && mkdir -p $(@D)
+	$(call synthesize, pbl_top, $(@D), $(TOP_RTL), $(STDCELL_LIB_SLOW) $(TOP_MACRO_LIBS) $(STREAM_LIB_SLOW), \
+		$(TECH_LEF) $(CELL_LEF) $(TOP_MACRO_LEFS), $(TOP_SDC), pbl_stream)
+
+# EQUIVALENCE OF THE PARTITION
+# The last netlist of the partition's flow is proved against the RTL. Until the layout
+# names its netlist after global placement, that is the synthesized one. The scan
+# outputs are compared in no netlist, and scan_en is held low.
+STREAM_EQUIV := $(BUILD)/pbl_stream/equiv
+
+equiv-stream: $(STREAM_EQUIV)/pass
+
+$(BUILD)/pbl_stream/equiv.sha: $(STREAM_EQUIV_NETLIST) $(STREAM_SYNTH)/synth.v FORCE
+	@$(STAMP) $@ --text "$(TOOL_VERSIONS)" $(STREAM_EQUIV_NETLIST) $(STREAM_SYNTH)/synth.v $(STREAM_RTL) \
+		$(MACRO_LIST) $(EQUIV_JOB) tools/tools.mk
+
+$(STREAM_EQUIV)/pass: $(BUILD)/pbl_stream/equiv.sha
+	@rm -f $@
+	@mkdir -p $(@D)/in
+	$(call equivalence_reference, pbl_stream, $(@D)/ref.v, $(STDCELL_LIB_SLOW) $(STREAM_MACRO_LIBS), \
+		scan_out, $(STREAM_RTL))
+	$(call equivalence_job, $(@D), pbl_stream, $(@D)/ref.v, $(STREAM_EQUIV_NETLIST), $(STREAM_SYNTH)/stages, \
+		$(STDCELL_LIB_SLOW) $(STREAM_MACRO_LIBS), clk_smp clk_ring, scan_out, scan_en=0)
+	$(call equivalence_check, $(@D), pbl_stream)
+	@touch $@
+
+# WITHDRAWN MACROS
+# Every RTL file and every netlist that the flows write is searched. flow/layout.mk adds
+# its netlists and DEF files to CHECKED_NETLISTS.
+check-withdrawn: $(CHECKED_NETLISTS) $(MACRO_LIST)
+	$(PYTHON) flow/check_withdrawn.py --macros $(MACRO_LIST) $(sort $(STREAM_RTL) $(TOP_RTL)) $(CHECKED_NETLISTS)
+
+# The check must pass a banked delay line and fail on the withdrawn shape and on a
+# missing input.
+check-withdrawn-selftest:
+	$(PYTHON) flow/check_withdrawn.py tests/cases/banked_512x64.v
+	@for input in tests/cases/withdrawn_bank.v tests/cases/no_such_netlist.v; do \
+		if $(PYTHON) flow/check_withdrawn.py $$input; then \
+			echo "check-withdrawn-selftest: $$input passed, but must fail"; exit 1; \
+		fi; \
+		echo "check-withdrawn-selftest: $$input fails, as it must"; \
+	done
+
+FORCE:

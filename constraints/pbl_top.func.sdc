@@ -1,0 +1,72 @@
+# CLOCKS
+create_clock -name clk_smp -period 8.695 [get_ports clk_smp]
+create_clock -name clk_ring -period 40.0 [get_ports clk_ring]
+set_clock_uncertainty -setup 0.26 [get_clocks clk_smp]
+set_clock_uncertainty -hold 0.05 [get_clocks clk_smp]
+set_clock_uncertainty -setup 1.0 [get_clocks clk_ring]
+set_clock_uncertainty -hold 0.05 [get_clocks clk_ring]
+
+# MODE
+# Functional mode holds both test controls low, so the chains are idle and the
+# clock gates and resets act on their own.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_mode]
+
+# DERATES
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -late -net_delay 1.05
+
+# ENVIRONMENT
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set smp [at_mean_arrival clk_smp]
+set ring [at_mean_arrival clk_ring]
+
+# DOWN-CONVERTER INPUTS
+set_input_delay {*}$smp -max 3.5 [get_ports ddc_*]
+set_input_delay {*}$smp -min 0.0 [get_ports ddc_*]
+
+# CHANNELIZER OUTPUTS
+set_output_delay {*}$smp -max 3.9 [get_ports chn_*]
+set_output_delay {*}$smp -min 0.0 [get_ports chn_*]
+
+# RING
+set_input_delay {*}$ring -max 20.0 [get_ports {ring_in_* ring_ts_reset}]
+set_input_delay {*}$ring -min 0.0 [get_ports {ring_in_* ring_ts_reset}]
+set_output_delay {*}$ring -max 20.0 [get_ports ring_out_*]
+set_output_delay {*}$ring -min 0.0 [get_ports ring_out_*]
+
+# RESETS
+# Both resets assert asynchronously and are released through the two-stage
+# synchronizers in the top, so they have no launching clock. The bound keeps
+# their wires to the synchronizers short, and hold has no meaning for them.
+set_max_delay 8.695 -ignore_clock_latency -from [get_ports {rst_smp_n rst_ring_n}]
+set_false_path -hold -from [get_ports {rst_smp_n rst_ring_n}]
+
+# TEST
+set_input_delay {*}$smp -max 20.0 [get_ports {scan_en scan_mode scan_in[0] scan_in[1] scan_in[2]}]
+set_input_delay {*}$smp -min 0.0 [get_ports {scan_en scan_mode scan_in[0] scan_in[1] scan_in[2]}]
+set_input_delay {*}$ring -max 20.0 [get_ports scan_in[3]]
+set_input_delay {*}$ring -min 0.0 [get_ports scan_in[3]]
+set_output_delay {*}$smp -max 20.0 [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
+set_output_delay {*}$smp -min 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2]}]
+set_output_delay {*}$ring -max 20.0 [get_ports scan_out[3]]
+set_output_delay {*}$ring -min 0.0 [get_ports scan_out[3]]
+# The chains carry data only in the shift mode, where their setup is timed at the
+# 40 ns shift period. Here scan_en is low, so only their hold is kept.
+set_false_path -setup -from [get_ports scan_in[*]]
+set_false_path -setup -to [get_ports scan_out[*]]
+
+# CLOCK DOMAIN CROSSINGS
+# Between clk_smp and clk_ring only two-flop synchronizers and data held by a
+# handshake cross. Each crossing is bounded by one period of the faster clock,
+# without clock latency, so a synchronized request never overtakes its data.
+# Hold has no meaning between the asynchronous clocks.
+set_max_delay 8.695 -ignore_clock_latency -from [get_clocks clk_smp] -to [get_clocks clk_ring]
+set_max_delay 8.695 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_smp]
+set_false_path -hold -from [get_clocks clk_smp] -to [get_clocks clk_ring]
+set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_smp]

@@ -1,0 +1,567 @@
+#!/usr/bin/env python3
+"""Holds a level's floorplan, placement and flow settings to its floorplan and scan targets."""
+
+import argparse
+import fnmatch
+import re
+import sys
+import tomllib
+from pathlib import Path
+
+from layout_settings import read_settings
+
+TOLERANCE = 0.006
+LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
+SCAN_DATA_PIN = "SCD"
+
+
+class InputError(Exception):
+    pass
+
+
+# LEF
+
+def read_lef(path):
+    masters = {}
+    try:
+        text = Path(path).read_text()
+    except OSError as error:
+        raise InputError(str(error))
+    for block in re.finditer(r"^MACRO\s+(\S+)(.*?)^END\s+\1\s*$", text, flags=re.MULTILINE | re.DOTALL):
+        name, body = block.groups()
+        size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
+        kind = re.search(r"CLASS\s+(\w+)", body)
+        pins = {}
+        for pin in re.finditer(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1\s*$", body, flags=re.MULTILINE | re.DOTALL):
+            pin_name, pin_body = pin.groups()
+            direction = re.search(r"DIRECTION\s+(\w+)", pin_body)
+            use = re.search(r"USE\s+(\w+)", pin_body)
+            rects = [tuple(map(float, found)) for found in
+                     re.findall(r"RECT\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)", pin_body)]
+            pins[pin_name] = {"direction": direction.group(1) if direction else "INOUT",
+                              "use": use.group(1) if use else "SIGNAL", "rects": rects}
+        obstructions = {}
+        section = re.search(r"^\s*OBS(.*?)^\s*END\s*$", body, flags=re.MULTILINE | re.DOTALL)
+        if section:
+            layer = None
+            for line in section.group(1).splitlines():
+                words = line.split()
+                if words[:1] == ["LAYER"]:
+                    layer = words[1]
+                elif words[:1] == ["RECT"] and layer:
+                    obstructions.setdefault(layer, []).append(tuple(map(float, words[1:5])))
+        masters[name] = {"width": float(size.group(1)) if size else 0.0,
+                         "height": float(size.group(2)) if size else 0.0,
+                         "class": kind.group(1) if kind else "CORE", "pins": pins,
+                         "obstructions": obstructions}
+    return masters
+
+
+def pin_edge(master):
+    """Edge of a macro's own frame on which most of its signal pins lie."""
+    counts = {"bottom": 0, "top": 0, "left": 0, "right": 0}
+    for pin in master["pins"].values():
+        if pin["use"] in ("POWER", "GROUND") or not pin["rects"]:
+            continue
+        x1, y1, x2, y2 = pin["rects"][0]
+        distance = {"bottom": y1, "top": master["height"] - y2, "left": x1, "right": master["width"] - x2}
+        counts[min(distance, key=distance.get)] += 1
+    return max(counts, key=counts.get)
+
+
+FACING = {
+    ("bottom", "N"): "south", ("bottom", "FS"): "north", ("bottom", "S"): "north", ("bottom", "FN"): "south",
+    ("top", "N"): "north", ("top", "FS"): "south", ("top", "S"): "south", ("top", "FN"): "north",
+}
+
+
+# DEF
+
+def statements(section):
+    return [part.strip() for part in section.split(";") if part.strip()]
+
+
+def read_def(path):
+    try:
+        text = Path(path).read_text()
+    except OSError as error:
+        raise InputError(str(error))
+    units = re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text)
+    die = re.search(r"^DIEAREA(.*?);", text, flags=re.MULTILINE)
+    if not units or not die:
+        raise InputError(f"{path} has no UNITS or DIEAREA")
+    scale = float(units.group(1))
+    numbers = [float(value) / scale for value in re.findall(r"-?\d+", die.group(1))]
+    points = list(zip(numbers[0::2], numbers[1::2]))
+    if len(points) == 2:
+        (x1, y1), (x2, y2) = points
+        points = [(x1, y1), (x2, y1), (x2, y2), (x1, y2)]
+    design = {"die": points, "scale": scale, "rows": [], "components": {}, "pins": {},
+              "blockages": [], "nets": {}, "wires": [], "special": []}
+
+    for match in re.finditer(r"^ROW\s+\S+\s+(\S+)\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)\s+(\d+)",
+                             text, flags=re.MULTILINE):
+        site, x, y, count_x, count_y, step_x, step_y = match.groups()
+        design["rows"].append((float(x) / scale, float(y) / scale, int(count_x), int(count_y),
+                               float(step_x) / scale, float(step_y) / scale))
+
+    def section(name):
+        found = re.search(rf"^{name}\s+\d+\s*;(.*?)^END\s+{name}", text, flags=re.MULTILINE | re.DOTALL)
+        return found.group(1) if found else ""
+
+    for statement in statements(section("COMPONENTS")):
+        words = statement.split()
+        if words[0] != "-":
+            continue
+        place = re.search(r"\+\s+(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)", statement)
+        design["components"][words[1]] = {
+            "master": words[2], "status": place.group(1) if place else "UNPLACED",
+            "at": (float(place.group(2)) / scale, float(place.group(3)) / scale) if place else None,
+            "orient": place.group(4) if place else None}
+
+    for statement in statements(section("PINS")):
+        words = statement.split()
+        if words[0] != "-":
+            continue
+        layer = re.search(r"\+\s+LAYER\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", statement)
+        place = re.search(r"\+\s+(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", statement)
+        use = re.search(r"\+\s+USE\s+(\w+)", statement)
+        design["pins"][words[1]] = {
+            "layer": layer.group(1) if layer else None,
+            "at": (float(place.group(2)) / scale, float(place.group(3)) / scale) if place else None,
+            "use": use.group(1) if use else "SIGNAL"}
+
+    for statement in statements(section("BLOCKAGES")):
+        words = statement.split()
+        rect = re.search(r"RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", statement)
+        if not rect:
+            continue
+        box = tuple(float(value) / scale for value in rect.groups())
+        design["blockages"].append({"kind": words[1], "soft": "SOFT" in words or "PARTIAL" in words,
+                                    "layer": words[2] if words[1] == "LAYER" else None, "box": box})
+
+    for statement in statements(section("NETS")):
+        words = statement.split()
+        if words[0] != "-":
+            continue
+        members = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", statement.split("+")[0])
+        design["nets"][words[1]] = [(inst, pin) for inst, pin in members if not inst.lstrip("-").isdigit()]
+        design["wires"] += [(words[1], layer) for layer in re.findall(r"(?:ROUTED|NEW)\s+(\w+)", statement)]
+
+    for statement in statements(section("SPECIALNETS")):
+        for layer, x1, y1, x2, y2 in re.findall(
+                r"(?:ROUTED|NEW)\s+(\w+)\s+\d+\s+\+\s+SHAPE\s+\w+\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(\S+)\s+(\S+)", statement):
+            x2 = x1 if x2 == "*" else x2
+            y2 = y1 if y2 == "*" else y2
+            design["special"].append((layer, float(x1) / scale, float(y1) / scale, float(x2) / scale, float(y2) / scale))
+    return design
+
+
+def bounding(points):
+    xs = [x for x, _ in points]
+    ys = [y for _, y in points]
+    return (min(xs), min(ys), max(xs), max(ys))
+
+
+def box_of(component, master):
+    x, y = component["at"]
+    width, height = master["width"], master["height"]
+    if component["orient"] in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return (x, y, x + width, y + height)
+
+
+def overlap(a, b):
+    return a[0] < b[2] - TOLERANCE and b[0] < a[2] - TOLERANCE and a[1] < b[3] - TOLERANCE and b[1] < a[3] - TOLERANCE
+
+
+def grow(box, margin):
+    return (box[0] - margin, box[1] - margin, box[2] + margin, box[3] + margin)
+
+
+def covers(outer, inner):
+    return (outer[0] <= inner[0] + TOLERANCE and outer[1] <= inner[1] + TOLERANCE
+            and outer[2] >= inner[2] - TOLERANCE and outer[3] >= inner[3] - TOLERANCE)
+
+
+def numbered(names, word):
+    found = {}
+    for name in names:
+        match = re.search(word + r"\D{0,3}(\d+)", name) or (
+            re.search(r"(\d+)", name) if len(re.findall(r"\d+", name)) == 1 else None)
+        if match:
+            found[int(match.group(1))] = name
+    return found
+
+
+def layer_index(name):
+    if name not in LAYERS:
+        raise InputError(f"unknown layer {name}")
+    return LAYERS.index(name)
+
+
+# CHECKS
+
+class Report:
+    def __init__(self, level, pending):
+        self.level = level
+        self.pending = pending
+        self.rows = []
+
+    def item(self, check, passed, figure):
+        key = f"targets/{self.level}/{check}"
+        state = "PASS" if passed else ("PENDING" if key in self.pending else "MISS")
+        self.rows.append((state, check, figure))
+
+    def failed(self):
+        return any(state == "MISS" for state, _, _ in self.rows)
+
+    def show(self):
+        width = max(len(check) for _, check, _ in self.rows)
+        for state, check, figure in self.rows:
+            print(f"{state:8} {check:{width}}  {figure}")
+
+
+def utilization(design, masters, core_area):
+    area = 0.0
+    for component in design["components"].values():
+        master = masters[component["master"]]
+        if master["class"] == "CORE" and re.search(r"fill|decap|tap", component["master"]):
+            continue
+        area += master["width"] * master["height"]
+    return 100.0 * area / core_area
+
+
+def side_of(point, box, tolerance=1.0):
+    x, y = point
+    sides = []
+    if abs(x - box[0]) <= tolerance:
+        sides.append("west")
+    if abs(x - box[2]) <= tolerance:
+        sides.append("east")
+    if abs(y - box[1]) <= tolerance:
+        sides.append("south")
+    if abs(y - box[3]) <= tolerance:
+        sides.append("north")
+    return sides
+
+
+def check_pins(report, design, rules, place_of):
+    """place_of(name, point) returns the side that the rules call the pin's place, or None."""
+    wrong = []
+    signals = 0
+    for name, pin in sorted(design["pins"].items()):
+        if pin["use"] in ("POWER", "GROUND"):
+            continue
+        signals += 1
+        wanted = [side for side, patterns in rules.items()
+                  if any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns)]
+        if not wanted:
+            wrong.append(f"{name} (no rule)")
+            continue
+        if pin["at"] is None:
+            wrong.append(f"{name} (not placed)")
+            continue
+        if place_of(name, pin["at"]) != wanted[0]:
+            wrong.append(f"{name} not on {wanted[0]}")
+    report.item("pin_sides", not wrong, f"{signals - len(wrong)} of {signals} pins in place"
+                + (f"; {', '.join(wrong[:6])}{' ...' if len(wrong) > 6 else ''}" if wrong else ""))
+
+
+def check_chains(report, design, masters, count):
+    """Follows each chain back from scan_out[j] to scan_in[j] through scan cells, buffers and blocks.
+
+    A block's chain is passed through as it stands and checked at its own
+    level, so a chain counts as stitched here only with scan cells of this level.
+    """
+    driver = {}
+    for net, members in design["nets"].items():
+        for inst, pin in members:
+            if inst == "PIN":
+                continue
+            master = masters.get(design["components"].get(inst, {}).get("master"))
+            if master and master["pins"].get(pin, {}).get("direction") == "OUTPUT":
+                driver[net] = (inst, pin)
+    net_of = {}
+    for net, members in design["nets"].items():
+        for member in members:
+            net_of[member] = net
+
+    figures = []
+    stitched = 0
+    for index in range(count):
+        net = net_of.get(("PIN", f"scan_out[{index}]"))
+        flops = 0
+        blocks = 0
+        seen = set()
+        reached = False
+        while net and net not in seen:
+            seen.add(net)
+            if ("PIN", f"scan_in[{index}]") in design["nets"][net]:
+                reached = True
+                break
+            if net not in driver:
+                break
+            inst, pin = driver[net]
+            master = masters[design["components"][inst]["master"]]
+            inputs = [name for name, data in master["pins"].items()
+                      if data["direction"] == "INPUT" and data["use"] == "SIGNAL"]
+            if SCAN_DATA_PIN in master["pins"]:
+                flops += 1
+                net = net_of.get((inst, SCAN_DATA_PIN))
+            elif master["class"] == "BLOCK" and pin.startswith("scan_out["):
+                blocks += 1
+                net = net_of.get((inst, pin.replace("scan_out", "scan_in")))
+            elif len(inputs) == 1:
+                net = net_of.get((inst, inputs[0]))
+            else:
+                break
+        if reached and flops:
+            stitched += 1
+            figures.append(f"chain {index}: {flops} scan cells" + (f" and {blocks} blocks" if blocks else ""))
+        else:
+            figures.append(f"chain {index}: not stitched")
+    report.item("scan_chains", stitched == count, "; ".join(figures))
+
+
+def check_layers(report, design, settings, targets):
+    top = layer_index(targets["signal_top_layer"])
+    high = [layer for layer in (settings["signal_layers"], settings["clock_layers"])
+            if layer_index(layer.split("-")[1]) > top]
+    pins = sorted({pin["layer"] for pin in design["pins"].values()
+                   if pin["use"] not in ("POWER", "GROUND") and pin["layer"]
+                   and layer_index(pin["layer"]) > top})
+    wires = sorted({layer for _, layer in design["wires"] if layer in LAYERS and layer_index(layer) > top})
+    supply = sorted({pin["layer"] for pin in design["pins"].values()
+                     if pin["use"] in ("POWER", "GROUND") and pin["layer"]} - set(targets["supply_pin_layers"]))
+    report.item("routing_layers", not (high or pins or wires or supply),
+                f"signals up to {targets['signal_top_layer']}, routing {settings['signal_layers']}"
+                + (f"; above it: settings {high}, pins {pins}, wires {wires}" if high or pins or wires else "")
+                + (f"; supply pins on {supply}" if supply else ""))
+
+
+def stream_checks(report, floorplan, placed, masters, settings, targets):
+    die = bounding(placed["die"])
+    margin = [float(value) for value in settings["core_margin"]]
+    core_area = (die[2] - die[0] - margin[2] - margin[3]) * (die[3] - die[1] - margin[0] - margin[1])
+
+    start = utilization(floorplan, masters, core_area)
+    goal = targets["start_utilization_pct"]
+    report.item("start_utilization", abs(start - goal) <= targets["utilization_tolerance_pct"],
+                f"{start:.2f}% of the core at the floorplan, target {goal}%")
+    report.item("placed_utilization", True, f"{utilization(placed, masters, core_area):.2f}% after placement")
+
+    # BANKS
+    banks = {name: component for name, component in placed["components"].items()
+             if component["master"] == targets["bank_master"]}
+    numbers = numbered(banks, "bank")
+    if sorted(numbers) != [0, 1, 2, 3] or len(banks) != 4:
+        report.item("bank_orientation", False, f"found banks {sorted(numbers)}")
+        return
+    master = masters[targets["bank_master"]]
+    edge = pin_edge(master)
+    boxes = {index: box_of(banks[numbers[index]], master) for index in numbers}
+    wrong = []
+    for index in targets["banks_north"] + targets["banks_south"]:
+        bank = banks[numbers[index]]
+        want = "south" if index in targets["banks_north"] else "north"
+        along = abs(boxes[index][3] - die[3]) < 10 if want == "south" else abs(boxes[index][1] - die[1]) < 10
+        facing = FACING.get((edge, bank["orient"]))
+        if facing != want or not along or bank["status"] != "FIXED":
+            wrong.append(f"bank {index} {bank['orient']} faces {facing}, {'on' if along else 'off'} its edge, {bank['status']}")
+    report.item("bank_orientation", not wrong,
+                "; ".join(wrong) or "banks 0 and 1 on the north edge facing south, 2 and 3 on the south edge facing north")
+
+    # KEEP-OUTS
+    keepout = targets["bank_keepout_um"]
+    intruders = [name for name, component in placed["components"].items()
+                 if component["at"] and masters[component["master"]]["class"] == "CORE"
+                 and any(overlap(box_of(component, masters[component["master"]]), grow(box, keepout))
+                         for box in boxes.values())]
+    blocked = [index for index, box in boxes.items()
+               if not any(block["kind"] == "PLACEMENT" and not block["soft"] and covers(block["box"], box)
+                          for block in placed["blockages"])]
+    report.item("keepouts", not intruders and not blocked,
+                f"{len(intruders)} cells within {keepout} um of a bank"
+                + (f" ({', '.join(intruders[:4])})" if intruders else "")
+                + (f"; no placement blockage over banks {blocked}" if blocked else ""))
+
+    # PINS
+    band = (max(boxes[2][3], boxes[3][3]), min(boxes[0][1], boxes[1][1]))
+    gap = (boxes[0][2], boxes[1][0])
+
+    def place_of(name, point):
+        sides = side_of(point, die)
+        if sides == ["north"] and gap[0] < point[0] < gap[1]:
+            return "north_gap"
+        if sides in (["west"], ["east"]) and band[0] < point[1] < band[1]:
+            return sides[0]
+        return None
+
+    check_pins(report, placed, targets["pins"], place_of)
+    check_layers(report, placed, settings, targets)
+    check_chains(report, placed, masters, targets["scan_chains"])
+
+
+def top_checks(report, floorplan, placed, masters, settings, targets):
+    points = placed["die"]
+    die = bounding(points)
+    half = ((die[0] + die[2]) / 2, (die[1] + die[3]) / 2)
+    notch_corner = [point for point in points if abs(point[0] - half[0]) < TOLERANCE and abs(point[1] - half[1]) < TOLERANCE]
+    expected = {(die[0], die[1]), (die[2], die[1]), (die[2], half[1]), (half[0], half[1]), (half[0], die[3]), (die[0], die[3])}
+    is_quarter = len(points) == 6 and notch_corner and all(
+        any(abs(x - ex) < TOLERANCE and abs(y - ey) < TOLERANCE for ex, ey in expected) for x, y in points)
+    report.item("outline", bool(is_quarter),
+                f"die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um, "
+                + ("notch exactly the northeast quarter" if is_quarter else f"outline {points} is not an L with a quarter notch"))
+
+    def in_die(box):
+        notch = (half[0], half[1], die[2], die[3])
+        return covers(die, box) and not overlap(box, notch)
+
+    # PARTITIONS
+    partitions = {name: component for name, component in placed["components"].items()
+                  if component["master"] == targets["partition_master"]}
+    numbers = numbered(partitions, "stream")
+    if sorted(numbers) != [0, 1, 2, 3]:
+        report.item("partition_places", False, f"found partitions {sorted(numbers)}")
+        return
+    master = masters[targets["partition_master"]]
+    boxes = {index: box_of(partitions[numbers[index]], master) for index in numbers}
+    wrong = []
+    for index, name in numbers.items():
+        want = "FS" if index in targets["mirrored"] else "N"
+        if partitions[name]["orient"] != want:
+            wrong.append(f"u_stream{index} is {partitions[name]['orient']}, not {want}")
+        if not in_die(boxes[index]):
+            wrong.append(f"u_stream{index} leaves the outline")
+    west_leg = all(boxes[index][2] <= half[0] + TOLERANCE for index in (0, 1, 2))
+    stacked = boxes[0][1] > boxes[1][3] - TOLERANCE and boxes[1][1] > boxes[2][3] - TOLERANCE
+    beside = abs(boxes[3][1] - boxes[2][1]) < TOLERANCE and boxes[3][0] > boxes[2][2] - TOLERANCE
+    if not (west_leg and stacked and beside):
+        wrong.append("u_stream0 to u_stream2 are not stacked in the west leg with u_stream3 beside u_stream2")
+    report.item("partition_places", not wrong, "; ".join(wrong) or
+                "u_stream0 (mirrored), u_stream1, u_stream2 north to south, u_stream3 beside u_stream2")
+
+    channels = [boxes[0][1] - boxes[1][3], boxes[1][1] - boxes[2][3], boxes[3][0] - boxes[2][2]]
+    report.item("channels", max(channels) <= targets["max_channel_um"] + TOLERANCE,
+                f"{', '.join(f'{width:.2f}' for width in channels)} um, at most {targets['max_channel_um']}")
+
+    # SRAM
+    srams = [(name, component) for name, component in placed["components"].items()
+             if component["master"] == targets["sram_master"]]
+    sram_ok = len(srams) == 1
+    if sram_ok:
+        name, sram = srams[0]
+        box = box_of(sram, masters[sram["master"]])
+        sram_ok = in_die(box) and box[0] >= boxes[2][2] and box[1] >= boxes[3][3] and box[3] <= half[1] + TOLERANCE
+    report.item("sram_place", sram_ok, "tracker SRAM above u_stream3, below the notch" if sram_ok
+                else f"found {len(srams)} tracker SRAMs, or one outside the south leg")
+
+    # KEEP-OUTS AND CHANNELS
+    keepout = targets["macro_keepout_um"]
+    macro_boxes = list(boxes.values()) + [box_of(component, masters[component["master"]]) for _, component in srams]
+    intruders = [name for name, component in placed["components"].items()
+                 if component["at"] and masters[component["master"]]["class"] == "CORE"
+                 and any(overlap(box_of(component, masters[component["master"]]), grow(box, keepout)) for box in macro_boxes)]
+    channel_boxes = [(boxes[1][0], boxes[1][3], boxes[1][2], boxes[0][1]), (boxes[2][0], boxes[2][3], boxes[2][2], boxes[1][1]),
+                     (boxes[2][2], boxes[2][1], boxes[3][0], boxes[2][3])]
+    logic = [name for name, component in placed["components"].items()
+             if component["at"] and masters[component["master"]]["class"] == "CORE"
+             and not re.match(r"sg13g2_(buf|inv)_", component["master"])
+             and any(overlap(box_of(component, masters[component["master"]]), channel) for channel in channel_boxes)]
+    unblocked = [index for index, channel in enumerate(channel_boxes)
+                 if not any(block["kind"] == "PLACEMENT" and covers(block["box"], channel) for block in placed["blockages"])]
+    report.item("keepouts", not intruders and not logic and not unblocked,
+                f"{len(intruders)} cells on a macro's keep-out, {len(logic)} cells other than repeaters in channels"
+                + (f"; channels {unblocked} without a blockage" if unblocked else ""))
+
+    # PINS
+    def place_of(name, point):
+        sides = side_of(point, die)
+        x, y = point
+        if abs(x - half[0]) <= 1.0 and y >= half[1] - 1.0 or abs(y - half[1]) <= 1.0 and x >= half[0] - 1.0:
+            return "notch"
+        if sides == ["north"] and x < half[0]:
+            return "north_west_leg"
+        if sides == ["east"] and y < half[1]:
+            return "east_south_leg"
+        return sides[0] if len(sides) == 1 and sides[0] in ("west", "south") else None
+
+    check_pins(report, placed, targets["pins"], place_of)
+
+    # LAYERS
+    check_layers(report, placed, settings, targets)
+    view = masters[targets["partition_master"]]
+    closed = [layer for layer in targets["partition_signal_layers"]
+              if not any(covers(rect, (0, 0, view["width"], view["height"])) for rect in view["obstructions"].get(layer, []))]
+    open_above = [layer for layer in view["obstructions"]
+                  if layer_index(layer) > max(layer_index(name) for name in targets["partition_signal_layers"])]
+    over = [shape for shape in placed["special"] if shape[0] == "TopMetal1"
+            and any(overlap((min(shape[1], shape[3]), min(shape[2], shape[4]), max(shape[1], shape[3]) + 0.01,
+                             max(shape[2], shape[4]) + 0.01), box) for box in boxes.values())]
+    report.item("over_partitions", not closed and not open_above and not over,
+                "partition view closes " + " ".join(targets["partition_signal_layers"]) + " and leaves "
+                + ", ".join(LAYERS[layer_index(targets["partition_signal_layers"][-1]) + 1:
+                                   layer_index(targets["signal_top_layer"]) + 1]) + " open"
+                + (f"; open: {closed}" if closed else "") + (f"; blocked above: {open_above}" if open_above else "")
+                + (f"; {len(over)} top supply shapes on TopMetal1 over partitions" if over else ""))
+
+    check_chains(report, placed, masters, targets["scan_chains"])
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--level", required=True, choices=("pbl_stream", "pbl_top"))
+    parser.add_argument("--targets", required=True)
+    parser.add_argument("--settings", required=True)
+    parser.add_argument("--views", help="views.tcl of the level's layout, for its LEF files")
+    parser.add_argument("--lef", action="append", default=[], help="LEF file, in place of --views")
+    parser.add_argument("--floorplan", required=True, help="DEF written at the floorplan")
+    parser.add_argument("--placed", required=True, help="DEF written after placement")
+    parser.add_argument("--pending", help="list of open items, one key a line")
+    args = parser.parse_args()
+
+    try:
+        targets = tomllib.loads(Path(args.targets).read_text())[args.level]
+        settings = read_settings(args.settings)
+        lefs = list(args.lef)
+        if args.views:
+            lefs += re.findall(r"\{([^{}]+\.lef)\}", Path(args.views).read_text())
+        if not lefs:
+            raise InputError("no LEF file given")
+        masters = {}
+        for lef in lefs:
+            masters.update(read_lef(lef))
+        floorplan = read_def(args.floorplan)
+        placed = read_def(args.placed)
+        missing = {component["master"] for design in (floorplan, placed)
+                   for component in design["components"].values()} - set(masters)
+        if missing:
+            raise InputError(f"no LEF view of {', '.join(sorted(missing))}")
+        if not placed["components"] or any(component["status"] == "UNPLACED" for component in placed["components"].values()):
+            raise InputError(f"{args.placed} has unplaced cells")
+        pending = set()
+        if args.pending and Path(args.pending).is_file():
+            pending = {line.split()[0] for line in Path(args.pending).read_text().splitlines()
+                       if line.strip() and not line.startswith("#")}
+    except (OSError, KeyError, ValueError, InputError) as error:
+        print(f"check_targets: cannot run: {error}")
+        sys.exit(2)
+
+    report = Report(args.level, pending)
+    try:
+        (stream_checks if args.level == "pbl_stream" else top_checks)(report, floorplan, placed, masters, settings, targets)
+    except (KeyError, InputError) as error:
+        print(f"check_targets: cannot run: {error}")
+        sys.exit(2)
+    report.show()
+    if report.failed():
+        print(f"check_targets: {args.level} misses its targets")
+        sys.exit(1)
+    print(f"check_targets: {args.level} meets its targets" + (" but for pending items" if any(
+        state == "PENDING" for state, _, _ in report.rows) else ""))
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,185 @@
+# LAYOUT
+# Each level runs floorplan, power grid and placement as stages of their own,
+# and each stage reruns only when the hash of its inputs changes. A stage saves
+# its database (.odb) for the next one and a DEF for other tools.
+.PHONY: layout-stream layout-top floorplan-stream pdn-stream place-stream abstract-stream \
+	floorplan-top pdn-top place-top check-targets check-targets-selftest check-constraints-selftest
+
+LAYOUT_TARGETS := layout-stream layout-top
+
+PNR_THREADS := 4
+LAYOUT_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+LAYOUT_RC := $(LAYOUT_PLATFORM)/setRC.tcl
+LAYOUT_CORNERS := slow typ fast
+STREAM_SIGNAL_LAYERS := Metal1 Metal2 Metal3 Metal4 Metal5
+PENDING := signoff/pending
+
+MACROS_JSON := $(BUILD)/macros/macros.json
+STREAM_NETLIST := $(BUILD)/pbl_stream/synth/synth.v
+STREAM_CONSTRAINTS := constraints/pbl_stream.func.sdc
+TOP_NETLIST := $(BUILD)/pbl_top/synth/synth.v
+TOP_CONSTRAINTS := constraints/pbl_top.func.sdc
+
+STREAM_LAYOUT := $(BUILD)/pbl_stream/layout
+STREAM_ABSTRACT := $(STREAM_LAYOUT)/abstract
+STREAM_LIB_SLOW := $(STREAM_ABSTRACT)/pbl_stream_slow.lib
+STREAM_EQUIV_NETLIST := $(STREAM_LAYOUT)/3_place.v
+TOP_LAYOUT := $(BUILD)/pbl_top/layout
+CHECKED_NETLISTS += $(STREAM_LAYOUT)/3_place.v $(TOP_LAYOUT)/3_place.v
+
+FLOORPLAN_SCRIPTS := flow/views.py flow/read_views.tcl flow/inventory.tcl flow/layout_settings.py \
+	flow/floorplan.py flow/floorplan.tcl
+PDN_SCRIPTS := flow/read_views.tcl flow/pdn.tcl flow/check_supply.tcl
+PLACE_SCRIPTS := flow/read_views.tcl flow/read_constraints.tcl flow/place.tcl flow/check_supply.tcl
+
+# $(1) level, $(2) script, $(3) log; the level's files are named in the environment.
+define layout_run
+echo "layout: $(strip $(1)) $(notdir $(2)) $(strip $(4))" && LAYOUT_DESIGN=$(strip $(1)) LAYOUT_DIR=$(BUILD)/$(strip $(1))/layout \
+LAYOUT_VIEWS=$(BUILD)/$(strip $(1))/layout/views.tcl LAYOUT_SETTINGS=flow/$(strip $(1)).settings.tcl \
+LAYOUT_NETLIST=$(BUILD)/$(strip $(1))/synth/synth.v LAYOUT_INVENTORY=$(BUILD)/$(strip $(1))/layout/inventory.json \
+LAYOUT_SDC=constraints/$(strip $(1)).func.sdc LAYOUT_VIEW_SDC=$(BUILD)/$(strip $(1))/layout/view.sdc \
+LAYOUT_ABSTRACT=$(BUILD)/$(strip $(1))/layout/abstract LAYOUT_RC=$(LAYOUT_RC) $(4) \
+$(PNR) -threads $(PNR_THREADS) -exit $(2) > $(3) 2>&1 || { tail -n 30 $(3); exit 1; }
+endef
+
+# $(1) level, $(2) floorplan kind, $(3) extra views for views.py
+define layout_floorplan
+@$(PYTHON) flow/views.py --netlist $(BUILD)/$(1)/synth/synth.v --macros $(MACROS_JSON) $(3) --out $(@D)/views.tcl
+@$(call layout_run, $(1), flow/inventory.tcl, $(@D)/inventory.log)
+@$(PYTHON) flow/floorplan.py --level $(2) --inventory $(@D)/inventory.json --settings flow/$(1).settings.tcl \
+	--outline $(@D)/outline.tcl --tcl $(@D)/plan.tcl --json $(@D)/plan.json
+@$(call layout_run, $(1), flow/floorplan.tcl, $(@D)/floorplan.log)
+endef
+
+$(LAYOUT_RC):
+	@echo "layout: $(LAYOUT_RC) is missing; FLOW_HOME must name the open flow with the kit's wire values"; exit 1
+
+# PARTITION
+layout-stream: abstract-stream
+floorplan-stream: $(STREAM_LAYOUT)/1_floorplan.odb
+pdn-stream: $(STREAM_LAYOUT)/2_pdn.odb
+place-stream: $(STREAM_LAYOUT)/3_place.odb
+abstract-stream: $(STREAM_ABSTRACT)/pbl_stream.lef
+
+$(STREAM_LAYOUT)/floorplan.sha: $(STREAM_NETLIST) FORCE | $(MACROS_JSON)
+	@$(STAMP) $@ --text "$(TOOL_VERSIONS)" $(STREAM_NETLIST) $(MACROS_JSON) $(FLOORPLAN_SCRIPTS) \
+		flow/pbl_stream.settings.tcl tools/tools.mk
+
+$(STREAM_LAYOUT)/1_floorplan.odb: $(STREAM_LAYOUT)/floorplan.sha
+	@rm -f $@
+	$(call layout_floorplan,pbl_stream,stream,)
+
+$(STREAM_LAYOUT)/pdn.sha: $(STREAM_LAYOUT)/1_floorplan.odb FORCE
+	@$(STAMP) $@ --text "$(TOOL_VERSIONS)" $< $(PDN_SCRIPTS) flow/pbl_stream.settings.tcl
+
+$(STREAM_LAYOUT)/2_pdn.odb: $(STREAM_LAYOUT)/pdn.sha
+	@rm -f $@
+	@$(call layout_run, pbl_stream, flow/pdn.tcl, $(@D)/pdn.log)
+
+$(STREAM_LAYOUT)/place.sha: $(STREAM_LAYOUT)/2_pdn.odb $(LAYOUT_RC) FORCE
+	@$(STAMP) $@ --text "$(TOOL_VERSIONS)" $< $(PLACE_SCRIPTS) $(STREAM_CONSTRAINTS) $(LAYOUT_RC) \
+		flow/pbl_stream.settings.tcl
+
+$(STREAM_LAYOUT)/3_place.odb: $(STREAM_LAYOUT)/place.sha
+	@rm -f $@
+	@$(call layout_run, pbl_stream, flow/place.tcl, $(@D)/place.log)
+	@head -n 4 $(@D)/3_place.rpt
+
+$(STREAM_LAYOUT)/3_place.v $(STREAM_LAYOUT)/3_place.def: $(STREAM_LAYOUT)/3_place.odb ;
+
+# Timing views are written one corner a session, from constraints without the
+# driving cells of the slow library.
+$(STREAM_LAYOUT)/abstract.sha: $(STREAM_LAYOUT)/3_place.odb FORCE
+	@$(STAMP) $@ --text "$(TOOL_VERSIONS) $(LAYOUT_CORNERS)" $< $(STREAM_CONSTRAINTS) flow/abstract.tcl \
+		flow/abstract_lef.py flow/read_views.tcl
+
+$(STREAM_ABSTRACT)/pbl_stream.lef: $(STREAM_LAYOUT)/abstract.sha
+	@rm -f $@ && mkdir -p $(@D)
+	@grep -v '^[[:space:]]*set_driving_cell' $(STREAM_CONSTRAINTS) > $(STREAM_LAYOUT)/view.sdc
+	@for corner in $(LAYOUT_CORNERS); do \
+		$(call layout_run, pbl_stream, flow/abstract.tcl, $(STREAM_LAYOUT)/abstract_$$corner.log, LAYOUT_CORNER=$$corner); \
+	done
+	@$(PYTHON) flow/abstract_lef.py $(@D)/pbl_stream.raw.lef --blocked $(STREAM_SIGNAL_LAYERS) --out $@
+
+$(addprefix $(STREAM_ABSTRACT)/pbl_stream_,$(addsuffix .lib,$(LAYOUT_CORNERS))): $(STREAM_ABSTRACT)/pbl_stream.lef ;
+
+# The top is synthesized against the partition's slow view.
+$(BUILD)/pbl_top/synth.sha: $(STREAM_LIB_SLOW)
+
+# TOP
+layout-top: place-top
+floorplan-top: $(TOP_LAYOUT)/1_floorplan.odb
+pdn-top: $(TOP_LAYOUT)/2_pdn.odb
+place-top: $(TOP_LAYOUT)/3_place.odb
+
+$(TOP_LAYOUT)/floorplan.sha: $(TOP_NETLIST) $(STREAM_ABSTRACT)/pbl_stream.lef FORCE | $(MACROS_JSON)
+	@$(STAMP) $@ --text "$(TOOL_VERSIONS)" $(TOP_NETLIST) $(MACROS_JSON) $(FLOORPLAN_SCRIPTS) \
+		$(STREAM_ABSTRACT)/pbl_stream.lef $(addprefix $(STREAM_ABSTRACT)/pbl_stream_,$(addsuffix .lib,$(LAYOUT_CORNERS))) \
+		flow/pbl_top.settings.tcl tools/tools.mk
+
+$(TOP_LAYOUT)/1_floorplan.odb: $(TOP_LAYOUT)/floorplan.sha
+	@rm -f $@
+	$(call layout_floorplan,pbl_top,top,--block pbl_stream:$(STREAM_ABSTRACT))
+
+$(TOP_LAYOUT)/pdn.sha: $(TOP_LAYOUT)/1_floorplan.odb FORCE
+	@$(STAMP) $@ --text "$(TOOL_VERSIONS)" $< $(PDN_SCRIPTS) flow/pbl_top.settings.tcl
+
+$(TOP_LAYOUT)/2_pdn.odb: $(TOP_LAYOUT)/pdn.sha
+	@rm -f $@
+	@$(call layout_run, pbl_top, flow/pdn.tcl, $(@D)/pdn.log)
+
+$(TOP_LAYOUT)/place.sha: $(TOP_LAYOUT)/2_pdn.odb $(LAYOUT_RC) FORCE
+	@$(STAMP) $@ --text "$(TOOL_VERSIONS)" $< $(PLACE_SCRIPTS) $(TOP_CONSTRAINTS) $(LAYOUT_RC) flow/pbl_top.settings.tcl
+
+$(TOP_LAYOUT)/3_place.odb: $(TOP_LAYOUT)/place.sha
+	@rm -f $@
+	@$(call layout_run, pbl_top, flow/place.tcl, $(@D)/place.log)
+	@head -n 4 $(@D)/3_place.rpt
+
+$(TOP_LAYOUT)/3_place.v $(TOP_LAYOUT)/3_place.def: $(TOP_LAYOUT)/3_place.odb ;
+
+# TARGETS OF THE FLOORPLAN AND SCAN
+# A miss fails unless signoff/pending lists its key (targets/LEVEL/CHECK).
+check_targets = $(PYTHON) flow/check_targets.py --level $(1) --targets flow/targets.toml \
+	--settings flow/$(1).settings.tcl --views $(2)/views.tcl --floorplan $(2)/1_floorplan.def \
+	--placed $(2)/3_place.def --pending $(PENDING)
+
+check-targets: $(STREAM_LAYOUT)/3_place.def $(TOP_LAYOUT)/3_place.def
+	@status=0; \
+	$(call check_targets,pbl_stream,$(STREAM_LAYOUT)) || status=1; \
+	$(call check_targets,pbl_top,$(TOP_LAYOUT)) || status=1; \
+	exit $$status
+
+# The check must pass a small partition that keeps its targets and fail on one
+# with a bank turned, a cell on a keep-out, a pin on the wrong edge and a chain
+# left open.
+TARGET_CASES := tests/cases/targets
+
+TARGET_LEFS := --lef $(LAYOUT_PLATFORM)/lef/sg13g2_stdcell.lef \
+	--lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+check_target_case = $(PYTHON) flow/check_targets.py --level pbl_stream --targets flow/targets.toml \
+	--settings flow/pbl_stream.settings.tcl $(TARGET_LEFS) --floorplan $(TARGET_CASES)/good.def --placed $(1)
+
+check-targets-selftest:
+	@$(call check_target_case,$(TARGET_CASES)/good.def)
+	@mkdir -p $(BUILD)
+	@if $(call check_target_case,$(TARGET_CASES)/bad.def) > $(BUILD)/check_targets_bad.log; then \
+		cat $(BUILD)/check_targets_bad.log; echo "check-targets-selftest: bad.def passed, but must fail"; exit 1; fi
+	@cat $(BUILD)/check_targets_bad.log
+	@for item in bank_orientation keepouts pin_sides scan_chains; do \
+		grep -q "^MISS *$$item " $(BUILD)/check_targets_bad.log || \
+		{ echo "check-targets-selftest: $$item is not reported as a miss"; exit 1; }; done
+	@echo "check-targets-selftest: bad.def fails, as it must"
+
+# The constraints check of the placement stage must pass the partition's own
+# constraints and stop on a name that matches nothing.
+CONSTRAINT_CASES := tests/cases/constraints
+check_constraint_case = $(call layout_run, pbl_stream, flow/constraints_case.tcl, $(BUILD)/check_constraints.log, \
+	LAYOUT_SDC=$(1) LAYOUT_CASE_DB=$(STREAM_LAYOUT)/2_pdn.odb)
+
+check-constraints-selftest: $(STREAM_LAYOUT)/2_pdn.odb
+	@$(call check_constraint_case,$(STREAM_CONSTRAINTS))
+	@if ( $(call check_constraint_case,$(CONSTRAINT_CASES)/unmatched.sdc) ) > /dev/null; then \
+		echo "check-constraints-selftest: unmatched.sdc passed, but must fail"; exit 1; fi
+	@grep "not found" $(BUILD)/check_constraints.log
+	@echo "check-constraints-selftest: unmatched.sdc fails, as it must"

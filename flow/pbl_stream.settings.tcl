@@ -1,0 +1,45 @@
+# FLOORPLAN
+set row_site CoreSite
+set core_utilization 53.0      ;# cells and banks over the core, at the first placement
+set frozen_core {}             ;# core width and height once the outline is frozen
+set core_margin {3.78 3.78 4.80 4.80}  ;# bottom top left right
+set bank_master RM_IHPSG13_1P_512x64_c2_bm_bist
+set bank_gap 40.32             ;# between banks 0 and 1, and between 2 and 3
+set bank_halo_pins 10.0        ;# keep-out on the band side of a bank
+set bank_halo 5.0              ;# keep-out on the gap side
+set row_cut_halo 1.0
+
+# PINS
+set pin_layer Metal5
+set clock_pin_layer Metal4
+set pin_pitch 3.36
+set pins_west {rst_ring_n ring_in_valid ring_in_data* cfg_node_id* scan_mode scan_en scan_in* amap_valid amap_index* amap_active rst_smp_n in_i* in_q*}
+set pins_east {ring_out_valid ring_out_data* scan_out* rec_valid rec_channel* rec_amp* rec_mode* xw_in_valid xw_in_start* xw_in_end* xw_out_valid xw_out_start* xw_out_end* out_valid out_blank out_i* out_q*}
+set pins_north {clk_ring clk_smp}
+
+# POWER
+# TopMetal1 straps carry the partition's supply pins, which the top joins from
+# TopMetal2. Metal5 straps cross the banks' upright Metal4 supply pins.
+set rail_width 0.44
+set supply_pin_layers {TopMetal1}
+set core_straps {TopMetal1 2.20 75.60 13.60}
+set core_connects {Metal1 TopMetal1}
+set macro_grid_halo 0
+set grid_keepout_masters {}
+set grid_keepout_layers {}
+set macro_straps {RM_IHPSG13_1P_512x64_c2_bm_bist Metal5 2.00 12.00 4.00}
+set macro_connects {
+  RM_IHPSG13_1P_512x64_c2_bm_bist Metal4 Metal5
+  RM_IHPSG13_1P_512x64_c2_bm_bist Metal5 TopMetal1
+}
+
+# PLACEMENT
+set unconstrained_allowed {}
+set place_density 0.60
+set setup_margin 0.05
+set dont_use {sg13g2_IOPad* sg13g2_sighold sg13g2_lgcp_1 sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*}
+
+# ROUTING
+# Metal1 carries only the cells' pins and rails.
+set signal_layers Metal2-Metal5
+set clock_layers Metal2-Metal5

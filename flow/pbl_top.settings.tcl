@@ -1,0 +1,58 @@
+# FLOORPLAN
+set row_site CoreSite
+set core_margin {3.78 3.78 4.80 4.80}  ;# bottom top left right, also along the notch
+set partition_master pbl_stream
+set sram_master RM_IHPSG13_1P_256x64_c2_bm_bist
+set channel 30.0               ;# between partitions, wires and repeaters only
+set band_west 40.32            ;# input registers
+set band_south 30.24           ;# output registers
+set band_north 15.12
+set band_notch 80.16           ;# east edges of u_stream0 and u_stream1, their exchange registers
+set band_east_least 40.0
+set partition_halo 1.0
+set sram_halo 5.0
+set sram_halo_pins 10.0
+set row_cut_halo 1.0
+
+# PINS
+set side_pin_layer Metal3
+set edge_pin_layer Metal4
+set pin_pitch 3.36
+set pins_north {rst_smp_n rst_ring_n clk_ring ring_in_valid ring_in_data* ring_ts_reset ring_out_valid ring_out_data*}
+set pins_east {scan_en scan_mode scan_in* scan_out*}
+
+# POWER
+# The partitions' supply pins on TopMetal1 are joined from the TopMetal2 straps.
+# The SRAM's upright Metal4 supply pins are crossed by Metal5 straps.
+set rail_width 0.44
+set supply_pin_layers {TopMetal2}
+set core_straps {
+  TopMetal1 2.20 75.60 13.60
+  TopMetal2 2.20 75.60 13.60
+}
+set core_connects {Metal1 TopMetal1 TopMetal1 TopMetal2}
+set macro_grid_halo 0
+set grid_keepout_masters {pbl_stream}
+set grid_keepout_layers {TopMetal1}
+set macro_straps {
+  pbl_stream - 0 0 0
+  RM_IHPSG13_1P_256x64_c2_bm_bist Metal5 2.00 12.00 4.00
+}
+set macro_connects {
+  pbl_stream TopMetal1 TopMetal2
+  RM_IHPSG13_1P_256x64_c2_bm_bist Metal4 Metal5
+  RM_IHPSG13_1P_256x64_c2_bm_bist Metal5 TopMetal1
+}
+
+# PLACEMENT
+# The partitions tie their scan outputs low until the chains are stitched, so
+# the top's scan outputs have no timed path before that.
+set unconstrained_allowed {scan_out*}
+set place_density 0.60
+set setup_margin 0.05
+set dont_use {sg13g2_IOPad* sg13g2_sighold sg13g2_lgcp_1 sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*}
+
+# ROUTING
+# Metal1 carries only the cells' pins and rails.
+set signal_layers Metal2-TopMetal1
+set clock_layers Metal2-TopMetal1

@@ -53,3 +53,14 @@ run="$$(realpath $(1))" && cd "$$run" && { $(EQUIV) --config job.yaml > run.log 
 	tail -n 3 run.log; if [ $$status -ne 0 ]; then \
 	echo "equivalence of $(strip $(2)) failed with exit $$status, see $$run/run.log"; exit 1; fi; }
 endef
+
+# SIMULATION
+# Netlists run in four states from unknown, with the kit's cell models and
+# without their specify blocks.
+SIM_THREADS := 4
+
+# $(1) run folder holding files.f, $(2) top module, $(3) log
+define simulate_netlist
+cd $(strip $(1)) && $(SIM) sim -f files.f --top $(strip $(2)) -nospecify --timescale 1ns/1ps \
+	--threads $(SIM_THREADS) > $(strip $(3)) 2>&1
+endef

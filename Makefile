@@ -127,3 +127,9 @@ check-withdrawn-selftest:
 	done
 
 FORCE:
+
+# CI
+# The checks of every landing, in order, with one line per step and a count at the end.
+.PHONY: ci
+ci:
+	$(PYTHON) tests/run_ci.py

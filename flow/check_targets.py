@@ -13,6 +13,8 @@ from layout_settings import read_settings
 TOLERANCE = 0.006
 LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 SCAN_DATA_PIN = "SCD"
+CHAIN_CLOCKS = ["clk_smp", "clk_smp", "clk_smp", "clk_ring"]
+FIRST_STAGE = r"(^|[./])sync_q1(\\?\[\d+\\?\])?(\$|$)"
 
 
 class InputError(Exception):
@@ -268,12 +270,31 @@ def check_pins(report, design, rules, place_of):
                 + (f"; {', '.join(wrong[:6])}{' ...' if len(wrong) > 6 else ''}" if wrong else ""))
 
 
-def check_chains(report, design, masters, count):
+def read_chain_list(path):
+    """Chains as the stitching wrote them: one line a flop, chain, position, clock, instance."""
+    chains = {}
+    try:
+        lines = Path(path).read_text().splitlines()
+    except OSError as error:
+        raise InputError(str(error))
+    for line in lines:
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if len(words) != 4:
+            raise InputError(f"{path}: cannot read '{line}'")
+        chains.setdefault(int(words[0]), []).append(words[3])
+    return chains
+
+
+def check_chains(report, design, masters, targets, chain_list=None):
     """Follows each chain back from scan_out[j] to scan_in[j] through scan cells, buffers and blocks.
 
     A block's chain is passed through as it stands and checked at its own
     level, so a chain counts as stitched here only with scan cells of this level.
     """
+    count = targets["scan_chains"]
+    clocks = CHAIN_CLOCKS[:count]
     driver = {}
     for net, members in design["nets"].items():
         for inst, pin in members:
@@ -287,12 +308,47 @@ def check_chains(report, design, masters, count):
         for member in members:
             net_of[member] = net
 
+    def master_of(inst):
+        return masters[design["components"][inst]["master"]]
+
+    def signal_inputs(master):
+        return [name for name, data in master["pins"].items() if data["direction"] == "INPUT" and data["use"] == "SIGNAL"]
+
+    def root(net):
+        """Port behind a net, through clock gates (by their CLK pin) and buffers."""
+        seen = set()
+        while net and net not in seen:
+            seen.add(net)
+            ports = [pin for inst, pin in design["nets"].get(net, []) if inst == "PIN"]
+            if ports:
+                return ports[0]
+            if net not in driver:
+                return None
+            master = master_of(driver[net][0])
+            inputs = signal_inputs(master)
+            if "CLK" in master["pins"]:
+                net = net_of.get((driver[net][0], "CLK"))
+            elif len(inputs) == 1:
+                net = net_of.get((driver[net][0], inputs[0]))
+            else:
+                return None
+        return None
+
+    flops = {name for name, component in design["components"].items()
+             if masters[component["master"]]["class"] == "CORE" and {"CLK", "D", "Q"} <= set(masters[component["master"]]["pins"])}
+    scan_cells = {name for name in flops if SCAN_DATA_PIN in master_of(name)["pins"]}
+    first_stages = {name for name in flops if re.search(FIRST_STAGE, name)}
+    blocks = {name for name, component in design["components"].items()
+              if masters[component["master"]]["class"] == "BLOCK" and "scan_in[0]" in masters[component["master"]]["pins"]}
+
+    faults = []
     figures = []
-    stitched = 0
+    member_of = {}
+    traced = {}
     for index in range(count):
         net = net_of.get(("PIN", f"scan_out[{index}]"))
-        flops = 0
-        blocks = 0
+        chain = []
+        passed = []
         seen = set()
         reached = False
         while net and net not in seen:
@@ -303,25 +359,60 @@ def check_chains(report, design, masters, count):
             if net not in driver:
                 break
             inst, pin = driver[net]
-            master = masters[design["components"][inst]["master"]]
-            inputs = [name for name, data in master["pins"].items()
-                      if data["direction"] == "INPUT" and data["use"] == "SIGNAL"]
+            master = master_of(inst)
+            inputs = signal_inputs(master)
             if SCAN_DATA_PIN in master["pins"]:
-                flops += 1
+                chain.append(inst)
                 net = net_of.get((inst, SCAN_DATA_PIN))
             elif master["class"] == "BLOCK" and pin.startswith("scan_out["):
-                blocks += 1
+                passed.append(inst)
                 net = net_of.get((inst, pin.replace("scan_out", "scan_in")))
             elif len(inputs) == 1:
                 net = net_of.get((inst, inputs[0]))
             else:
                 break
-        if reached and flops:
-            stitched += 1
-            figures.append(f"chain {index}: {flops} scan cells" + (f" and {blocks} blocks" if blocks else ""))
-        else:
-            figures.append(f"chain {index}: not stitched")
-    report.item("scan_chains", stitched == count, "; ".join(figures))
+        chain.reverse()
+        traced[index] = chain
+        if not reached or not chain:
+            faults.append(f"chain {index} not stitched")
+            continue
+        for inst in chain:
+            member_of.setdefault(inst, []).append(index)
+        domains = {}
+        for inst in chain:
+            domains.setdefault(root(net_of.get((inst, "CLK"))), []).append(inst)
+        foreign = {clock: insts for clock, insts in domains.items() if clock != clocks[index]}
+        if foreign:
+            faults.append(f"chain {index} holds flops of " + ", ".join(
+                f"{clock} ({insts[0]})" for clock, insts in sorted(foreign.items(), key=lambda item: str(item[0]))))
+        if passed != sorted(blocks, reverse=True):
+            faults.append(f"chain {index} passes {', '.join(reversed(passed)) or 'no block'}, not {', '.join(sorted(blocks))}")
+        figures.append(f"chain {index}: {len(chain)} {clocks[index]}" + (f" and {len(passed)} blocks" if passed else ""))
+
+    # MEMBERSHIP
+    def fault(label, names):
+        if names:
+            faults.append(f"{label}: {len(names)} ({names[0]})")
+
+    lengths = [len(traced[index]) for index, clock in enumerate(clocks) if clock == clocks[0]]
+    if max(lengths) - min(lengths) > 1:
+        faults.append(f"{clocks[0]} chains of {', '.join(map(str, lengths))} flops are not balanced")
+    fault("flops in two chains", sorted(name for name, chains in member_of.items() if len(chains) > 1))
+    fault("first synchronizer stages in a chain", sorted(first_stages & set(member_of)))
+    fault("first synchronizer stages swapped", sorted(first_stages & scan_cells))
+    fault("scan flops in no chain", sorted(scan_cells - first_stages - set(member_of)))
+    fault("flops not swapped", sorted(flops - scan_cells - first_stages))
+    fault("scan flops with SCE off scan_en",
+          sorted(name for name in scan_cells if root(net_of.get((name, "SCE"))) != "scan_en"))
+
+    # CHAIN LIST OF THE STITCHING
+    if chain_list is not None:
+        for index in range(count):
+            if chain_list.get(index, []) != traced[index]:
+                faults.append(f"chain {index} differs from the stitching's list")
+
+    figures.append(f"first synchronizer stages left out: {len(first_stages - set(member_of))}")
+    report.item("scan_chains", not faults, "; ".join(figures + faults))
 
 
 def check_layers(report, design, settings, targets):
@@ -340,7 +431,7 @@ def check_layers(report, design, settings, targets):
                 + (f"; supply pins on {supply}" if supply else ""))
 
 
-def stream_checks(report, floorplan, placed, masters, settings, targets):
+def stream_checks(report, floorplan, placed, masters, settings, targets, chain_list):
     die = bounding(placed["die"])
     margin = [float(value) for value in settings["core_margin"]]
     core_area = (die[2] - die[0] - margin[2] - margin[3]) * (die[3] - die[1] - margin[0] - margin[1])
@@ -400,10 +491,10 @@ def stream_checks(report, floorplan, placed, masters, settings, targets):
 
     check_pins(report, placed, targets["pins"], place_of)
     check_layers(report, placed, settings, targets)
-    check_chains(report, placed, masters, targets["scan_chains"])
+    check_chains(report, placed, masters, targets, chain_list)
 
 
-def top_checks(report, floorplan, placed, masters, settings, targets):
+def top_checks(report, floorplan, placed, masters, settings, targets, chain_list):
     points = placed["die"]
     die = bounding(points)
     half = ((die[0] + die[2]) / 2, (die[1] + die[3]) / 2)
@@ -507,7 +598,7 @@ def top_checks(report, floorplan, placed, masters, settings, targets):
                 + (f"; open: {closed}" if closed else "") + (f"; blocked above: {open_above}" if open_above else "")
                 + (f"; {len(over)} top supply shapes on TopMetal1 over partitions" if over else ""))
 
-    check_chains(report, placed, masters, targets["scan_chains"])
+    check_chains(report, placed, masters, targets, chain_list)
 
 
 def main():
@@ -520,6 +611,7 @@ def main():
     parser.add_argument("--floorplan", required=True, help="DEF written at the floorplan")
     parser.add_argument("--placed", required=True, help="DEF written after placement")
     parser.add_argument("--pending", help="list of open items, one key a line")
+    parser.add_argument("--chains", help="chain list written by the scan stitching")
     args = parser.parse_args()
 
     try:
@@ -541,6 +633,7 @@ def main():
             raise InputError(f"no LEF view of {', '.join(sorted(missing))}")
         if not placed["components"] or any(component["status"] == "UNPLACED" for component in placed["components"].values()):
             raise InputError(f"{args.placed} has unplaced cells")
+        chain_list = read_chain_list(args.chains) if args.chains else None
         pending = set()
         if args.pending and Path(args.pending).is_file():
             pending = {line.split()[0] for line in Path(args.pending).read_text().splitlines()
@@ -551,7 +644,8 @@ def main():
 
     report = Report(args.level, pending)
     try:
-        (stream_checks if args.level == "pbl_stream" else top_checks)(report, floorplan, placed, masters, settings, targets)
+        checks = stream_checks if args.level == "pbl_stream" else top_checks
+        checks(report, floorplan, placed, masters, settings, targets, chain_list)
     except (KeyError, InputError) as error:
         print(f"check_targets: cannot run: {error}")
         sys.exit(2)

@@ -15,11 +15,18 @@ proc microns {value} {
 }
 
 # CELLS AND MACROS
+# Flops count with the area of their scan twins, which they have from the
+# first placement on, so the outline follows the placed netlist.
+source flow/scan_masters.tcl
+set db [ord::get_db]
 set cell_count 0
 set cell_area 0.0
 set macros {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[dict exists $scan_masters [$master getName]] && ![regexp $first_stage [$inst getName]]} {
+    set master [$db findMaster [dict get $scan_masters [$master getName]]]
+  }
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   if {![$master isBlock]} {
     incr cell_count

@@ -3,7 +3,8 @@
 # and each stage reruns only when the hash of its inputs changes. A stage saves
 # its database (.odb) for the next one and a DEF for other tools.
 .PHONY: layout-stream layout-top floorplan-stream pdn-stream place-stream abstract-stream \
-	floorplan-top pdn-top place-top check-targets check-targets-selftest check-constraints-selftest
+	floorplan-top pdn-top place-top check-targets check-targets-selftest check-constraints-selftest \
+	scan-sim-stream scan-sim-top scan-sim-selftest
 
 LAYOUT_TARGETS := layout-stream layout-top
 
@@ -28,9 +29,10 @@ TOP_LAYOUT := $(BUILD)/pbl_top/layout
 CHECKED_NETLISTS += $(STREAM_LAYOUT)/3_place.v $(TOP_LAYOUT)/3_place.v
 
 FLOORPLAN_SCRIPTS := flow/views.py flow/read_views.tcl flow/inventory.tcl flow/layout_settings.py \
-	flow/floorplan.py flow/floorplan.tcl
+	flow/floorplan.py flow/floorplan.tcl flow/scan_swap.tcl flow/scan_masters.tcl
 PDN_SCRIPTS := flow/read_views.tcl flow/pdn.tcl flow/check_supply.tcl
-PLACE_SCRIPTS := flow/read_views.tcl flow/read_constraints.tcl flow/place.tcl flow/check_supply.tcl
+PLACE_SCRIPTS := flow/read_views.tcl flow/read_constraints.tcl flow/place.tcl flow/scan_stitch.tcl \
+	flow/check_supply.tcl
 
 # $(1) level, $(2) script, $(3) log; the level's files are named in the environment.
 define layout_run
@@ -43,12 +45,16 @@ $(PNR) -threads $(PNR_THREADS) -exit $(2) > $(3) 2>&1 || { tail -n 30 $(3); exit
 endef
 
 # $(1) level, $(2) floorplan kind, $(3) extra views for views.py
+# The scan swap rewrites the floorplan's database before the power grid. The
+# floorplan's DEF keeps the synthesized flops, and 1_scan.def shows the swap.
 define layout_floorplan
 @$(PYTHON) flow/views.py --netlist $(BUILD)/$(1)/synth/synth.v --macros $(MACROS_JSON) $(3) --out $(@D)/views.tcl
 @$(call layout_run, $(1), flow/inventory.tcl, $(@D)/inventory.log)
 @$(PYTHON) flow/floorplan.py --level $(2) --inventory $(@D)/inventory.json --settings flow/$(1).settings.tcl \
 	--outline $(@D)/outline.tcl --tcl $(@D)/plan.tcl --json $(@D)/plan.json
 @$(call layout_run, $(1), flow/floorplan.tcl, $(@D)/floorplan.log)
+@$(call layout_run, $(1), flow/scan_swap.tcl, $(@D)/scan_swap.log)
+@grep '^scan swap: [0-9]' $(@D)/scan_swap.log
 endef
 
 $(LAYOUT_RC):
@@ -85,7 +91,7 @@ $(STREAM_LAYOUT)/3_place.odb: $(STREAM_LAYOUT)/place.sha
 	@$(call layout_run, pbl_stream, flow/place.tcl, $(@D)/place.log)
 	@head -n 4 $(@D)/3_place.rpt
 
-$(STREAM_LAYOUT)/3_place.v $(STREAM_LAYOUT)/3_place.def: $(STREAM_LAYOUT)/3_place.odb ;
+$(STREAM_LAYOUT)/3_place.v $(STREAM_LAYOUT)/3_place.def $(STREAM_LAYOUT)/scan_chains.txt: $(STREAM_LAYOUT)/3_place.odb ;
 
 # Timing views are written one corner a session, from constraints without the
 # driving cells of the slow library.
@@ -136,13 +142,13 @@ $(TOP_LAYOUT)/3_place.odb: $(TOP_LAYOUT)/place.sha
 	@$(call layout_run, pbl_top, flow/place.tcl, $(@D)/place.log)
 	@head -n 4 $(@D)/3_place.rpt
 
-$(TOP_LAYOUT)/3_place.v $(TOP_LAYOUT)/3_place.def: $(TOP_LAYOUT)/3_place.odb ;
+$(TOP_LAYOUT)/3_place.v $(TOP_LAYOUT)/3_place.def $(TOP_LAYOUT)/scan_chains.txt: $(TOP_LAYOUT)/3_place.odb ;
 
 # TARGETS OF THE FLOORPLAN AND SCAN
 # A miss fails unless signoff/pending lists its key (targets/LEVEL/CHECK).
 check_targets = $(PYTHON) flow/check_targets.py --level $(1) --targets flow/targets.toml \
 	--settings flow/$(1).settings.tcl --views $(2)/views.tcl --floorplan $(2)/1_floorplan.def \
-	--placed $(2)/3_place.def --pending $(PENDING)
+	--placed $(2)/3_place.def --chains $(2)/scan_chains.txt --pending $(PENDING)
 
 check-targets: $(STREAM_LAYOUT)/3_place.def $(TOP_LAYOUT)/3_place.def
 	@status=0; \
@@ -152,13 +158,16 @@ check-targets: $(STREAM_LAYOUT)/3_place.def $(TOP_LAYOUT)/3_place.def
 
 # The check must pass a small partition that keeps its targets and fail on one
 # with a bank turned, a cell on a keep-out, a pin on the wrong edge and a chain
-# left open.
+# left open. A third breaks each scan rule once: mixed clocks, unbalanced
+# chains, a first synchronizer stage swapped and stitched, a loose scan flop, a
+# plain flop and a chain that differs from its list.
 TARGET_CASES := tests/cases/targets
 
 TARGET_LEFS := --lef $(LAYOUT_PLATFORM)/lef/sg13g2_stdcell.lef \
 	--lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
 check_target_case = $(PYTHON) flow/check_targets.py --level pbl_stream --targets flow/targets.toml \
-	--settings flow/pbl_stream.settings.tcl $(TARGET_LEFS) --floorplan $(TARGET_CASES)/good.def --placed $(1)
+	--settings flow/pbl_stream.settings.tcl $(TARGET_LEFS) --floorplan $(TARGET_CASES)/good.def --placed $(1) \
+	--chains $(TARGET_CASES)/scan_chains.txt
 
 check-targets-selftest:
 	@$(call check_target_case,$(TARGET_CASES)/good.def)
@@ -170,6 +179,14 @@ check-targets-selftest:
 		grep -q "^MISS *$$item " $(BUILD)/check_targets_bad.log || \
 		{ echo "check-targets-selftest: $$item is not reported as a miss"; exit 1; }; done
 	@echo "check-targets-selftest: bad.def fails, as it must"
+	@if $(call check_target_case,$(TARGET_CASES)/scan_bad.def) > $(BUILD)/check_targets_scan_bad.log; then \
+		cat $(BUILD)/check_targets_scan_bad.log; echo "check-targets-selftest: scan_bad.def passed, but must fail"; exit 1; fi
+	@grep "^MISS *scan_chains " $(BUILD)/check_targets_scan_bad.log
+	@for fault in "chain 3 holds flops of clk_smp" "not balanced" "in a chain: 1" "stages swapped: 1" \
+		"in no chain: 1" "not swapped: 1" "SCE off scan_en: 1" "chain 0 differs"; do \
+		grep -q "^MISS *scan_chains .*$$fault" $(BUILD)/check_targets_scan_bad.log || \
+		{ echo "check-targets-selftest: '$$fault' is not reported"; exit 1; }; done
+	@echo "check-targets-selftest: scan_bad.def fails, as it must"
 
 # The constraints check of the placement stage must pass the partition's own
 # constraints and stop on a name that matches nothing.
@@ -183,3 +200,48 @@ check-constraints-selftest: $(STREAM_LAYOUT)/2_pdn.odb
 		echo "check-constraints-selftest: unmatched.sdc passed, but must fail"; exit 1; fi
 	@grep "not found" $(BUILD)/check_constraints.log
 	@echo "check-constraints-selftest: unmatched.sdc fails, as it must"
+
+# SCAN SHIFT SIMULATION
+# Each chain of the placed netlist must shift a pattern through exactly as many
+# flops as the stitching listed. The top's chains run through the partition's
+# placed netlist in each of its four places.
+KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+scan_sim_cells = --cells $(KIT_MODELS)/sg13g2_stdcell.v --cells $(KIT_MODELS)/sg13g2_udp.v \
+	$(addprefix --cells ,$(sort $(call macro_views,verilog,$(1))))
+
+# $(1) run folder, $(2) arguments of flow/scan_sim.py
+define scan_sim
+$(PYTHON) flow/scan_sim.py --out $(1) $(2) && rm -f $(1)/sim.log && \
+{ ( $(call simulate_netlist, $(1), scan_shift_tb, sim.log) ); status=$$?; grep -E '^(chain|SCAN)' $(1)/sim.log; \
+	[ $$status -eq 0 ] && grep -q '^SCAN PASS' $(1)/sim.log || \
+	{ echo "scan shift failed (exit $$status), see $(1)/sim.log"; exit 1; }; }
+endef
+
+STREAM_SCAN_ARGS = --level pbl_stream --netlist $(STREAM_LAYOUT)/3_place.v --chains $(STREAM_LAYOUT)/scan_chains.txt \
+	$(call scan_sim_cells,$(STREAM_MACROS))
+
+scan-sim-stream: $(STREAM_LAYOUT)/3_place.v $(STREAM_LAYOUT)/scan_chains.txt
+	@$(call scan_sim,$(STREAM_LAYOUT)/scan_sim,$(STREAM_SCAN_ARGS))
+
+scan-sim-top: $(TOP_LAYOUT)/3_place.v $(TOP_LAYOUT)/scan_chains.txt $(STREAM_LAYOUT)/3_place.v
+	@$(call scan_sim,$(TOP_LAYOUT)/scan_sim,--level pbl_top --netlist $(TOP_LAYOUT)/3_place.v \
+		--chains $(TOP_LAYOUT)/scan_chains.txt \
+		--block pbl_stream $(STREAM_LAYOUT)/3_place.v $(STREAM_LAYOUT)/scan_chains.txt \
+		$(call scan_sim_cells,$(TOP_MACROS)))
+
+# The simulation must fail on the partition with chain 1 cut in its middle,
+# and on a netlist that is missing.
+SCAN_CUT := $(BUILD)/pbl_stream/scan_cut
+
+scan-sim-selftest: $(STREAM_LAYOUT)/3_place.v $(STREAM_LAYOUT)/scan_chains.txt
+	@mkdir -p $(SCAN_CUT)
+	@$(PYTHON) tests/cases/scan_cut.py --netlist $(STREAM_LAYOUT)/3_place.v --chains $(STREAM_LAYOUT)/scan_chains.txt \
+		--chain 1 --out $(SCAN_CUT)/3_place_cut.v
+	@if ( $(call scan_sim,$(SCAN_CUT),$(subst $(STREAM_LAYOUT)/3_place.v,$(SCAN_CUT)/3_place_cut.v,$(STREAM_SCAN_ARGS))) ); then \
+		echo "scan-sim-selftest: the cut chain passed, but must fail"; exit 1; fi
+	@grep -q "chain 1 does not shift" $(SCAN_CUT)/sim.log || \
+		{ echo "scan-sim-selftest: chain 1 is not reported"; exit 1; }
+	@echo "scan-sim-selftest: the cut chain fails, as it must"
+	@if ( $(call scan_sim,$(SCAN_CUT)/missing,$(subst $(STREAM_LAYOUT)/3_place.v,tests/cases/no_such_netlist.v,$(STREAM_SCAN_ARGS))) ); then \
+		echo "scan-sim-selftest: a missing netlist passed, but must fail"; exit 1; fi
+	@echo "scan-sim-selftest: a missing netlist fails, as it must"

@@ -21,6 +21,7 @@ foreach blockage [$block getBlockages] {
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $place_density
+source flow/scan_stitch.tcl
 
 # PORT BUFFERS AND DESIGN RULES
 estimate_parasitics -placement

@@ -4,7 +4,7 @@ BUSBITCHARS "[]" ;
 DESIGN pbl_stream ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 1619040 710640 ) ;
-COMPONENTS 9 ;
+COMPONENTS 10 ;
     - u_dly/u_bank0/u_ram RM_IHPSG13_1P_512x64_c2_bm_bist + FIXED ( 4800 515520 ) N ;
     - u_dly/u_bank1/u_ram RM_IHPSG13_1P_512x64_c2_bm_bist + FIXED ( 829760 515520 ) N ;
     - u_dly/u_bank2/u_ram RM_IHPSG13_1P_512x64_c2_bm_bist + FIXED ( 4800 3780 ) FS ;
@@ -14,8 +14,9 @@ COMPONENTS 9 ;
     - u_scan2 sg13g2_sdfrbpq_1 + PLACED ( 440000 300720 ) N ;
     - u_scan3 sg13g2_sdfrbpq_1 + PLACED ( 460000 300720 ) N ;
     - u_buffer sg13g2_buf_1 + PLACED ( 600000 304500 ) FS ;
+    - u_sync.sync_q1$_DFF_PN0_ sg13g2_dfrbpq_1 + PLACED ( 480000 300720 ) N ;
 END COMPONENTS
-PINS 11 ;
+PINS 13 ;
     - in_i[0] + NET in_i[0] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal5 ( -360 -100 ) ( 360 100 )
@@ -60,6 +61,14 @@ PINS 11 ;
       + PORT
         + LAYER Metal5 ( -360 -100 ) ( 360 100 )
         + FIXED ( 1618680 352800 ) N ;
+    - clk_ring + NET clk_ring + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER Metal4 ( -100 -360 ) ( 100 360 )
+        + FIXED ( 812640 710280 ) N ;
+    - scan_en + NET scan_en + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER Metal5 ( -360 -100 ) ( 360 100 )
+        + FIXED ( 360 357000 ) N ;
 END PINS
 BLOCKAGES 4 ;
     - PLACEMENT RECT ( 0 505520 ) ( 794280 710640 ) ;
@@ -67,7 +76,7 @@ BLOCKAGES 4 ;
     - PLACEMENT RECT ( 0 0 ) ( 794280 205120 ) ;
     - PLACEMENT RECT ( 824760 0 ) ( 1619040 205120 ) ;
 END BLOCKAGES
-NETS 9 ;
+NETS 12 ;
     - scan_in[0] ( PIN scan_in[0] ) ( u_scan0 SCD ) + USE SIGNAL ;
     - scan_out[0] ( PIN scan_out[0] ) ( u_scan0 Q ) + USE SIGNAL ;
     - scan_in[1] ( PIN scan_in[1] ) ( u_scan1 SCD ) + USE SIGNAL ;
@@ -77,5 +86,8 @@ NETS 9 ;
     - scan_in[3] ( PIN scan_in[3] ) ( u_scan3 SCD ) + USE SIGNAL ;
     - scan_out[3] ( PIN scan_out[3] ) ( u_buffer X ) + USE SIGNAL ;
     - chain3_tail ( u_scan3 Q ) ( u_buffer A ) + USE SIGNAL ;
+    - clk_smp ( PIN clk_smp ) ( u_scan0 CLK ) ( u_scan1 CLK ) ( u_scan2 CLK ) + USE SIGNAL ;
+    - clk_ring ( PIN clk_ring ) ( u_scan3 CLK ) ( u_sync.sync_q1$_DFF_PN0_ CLK ) + USE SIGNAL ;
+    - scan_en ( PIN scan_en ) ( u_scan0 SCE ) ( u_scan1 SCE ) ( u_scan2 SCE ) ( u_scan3 SCE ) + USE SIGNAL ;
 END NETS
 END DESIGN

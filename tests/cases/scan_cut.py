@@ -1,0 +1,44 @@
+#!/usr/bin/env python3
+"""Copies a stitched netlist with one chain link cut: the scan input of one flop tied low."""
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+
+def verilog_name(name):
+    """Instance name of the layout database as the netlist writes it."""
+    plain = name.replace("\\[", "[").replace("\\]", "]")
+    return f"\\{plain} " if re.search(r"[^A-Za-z0-9_]", plain) else plain
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--chains", required=True)
+    parser.add_argument("--chain", type=int, default=1)
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    flops = [line.split()[3] for line in Path(args.chains).read_text().splitlines()
+             if line.split() and not line.startswith("#") and int(line.split()[0]) == args.chain]
+    if len(flops) < 3:
+        sys.exit(f"scan_cut: chain {args.chain} of {args.chains} is too short to cut")
+    victim = flops[len(flops) // 2]
+
+    # The SCD connection inside the victim's instance statement is replaced.
+    text = Path(args.netlist).read_text()
+    start = text.find(f" {verilog_name(victim)} (")
+    if start < 0:
+        sys.exit(f"scan_cut: {victim} is not in {args.netlist}")
+    end = text.index(";", start)
+    statement, count = re.subn(r"\.SCD\([^()]*\)", ".SCD(1'b0)", text[start:end])
+    if count != 1:
+        sys.exit(f"scan_cut: {victim} has no single SCD connection")
+    Path(args.out).write_text(text[:start] + statement + text[end:])
+    print(f"scan_cut: chain {args.chain} cut at {victim}, position {len(flops) // 2} of {len(flops)}")
+
+
+if __name__ == "__main__":
+    main()

@@ -79,7 +79,8 @@
   "model": "model/pbl_model.py",
   "macros": [
     "RM_IHPSG13_1P_512x64_c2_bm_bist",
-    "RM_IHPSG13_1P_256x64_c2_bm_bist"
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "pbl_stream"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

@@ -43,7 +43,9 @@ table names that run.
      - serious
      - Only the acting node rewrites a frame; a node finding a bad CRC sends
        its complement, which later nodes neither count nor act on.
-     - bench ``ring``
+     - bench ``ring``; a corrupted byte can enter only at ``ring_in``, so
+       the run corrupts a frame addressed to each node in turn, and nodes 1
+       to 4 see the marked frame
      - see README
    * - R4
      - The east-edge pins of ``u_stream0`` and ``u_stream3`` face the outline
@@ -126,3 +128,26 @@ table names that run.
        node holds or sends one is dropped and counted.
      - bench ``ring``
      - see README
+
+Weaknesses found while testing
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 10 30 15
+
+   * - id
+     - case
+     - severity
+     - status
+     - test or run
+   * - W1
+     - Two DME pulses of one stream 4.5 to 8 us apart, above about 34 LSB,
+       pass the Mode S preamble test, because the four pulse boxes fall on
+       their flanks while the gap boxes stay low. A 120 us window is then
+       blanked without need.
+     - minor
+     - open; the test needs a pulse-width check (the preamble's pulses are
+       0.5 us wide, a DME pulse 3.5 us) before the rule is tightened
+     - seen by the case generator; bench cases keep unrelated pulses 9.5 us
+       apart

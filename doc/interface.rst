@@ -363,11 +363,27 @@ Top registers
      - 15:0
      - 0
      - read: the latched bits 47:32
+   * - 0x06
+     - TRK_SEL
+     - 8:0
+     - 0
+     - write: global channel to read (bits 7:0) and set the pending bit;
+       read: pending (bit 8) and channel
    * - 0x08 to 0x0B
      - REC_DROP[0] to REC_DROP[3]
      - 15:0
      - 0
      - records dropped for partition k
+   * - 0x0C
+     - TRK_LO
+     - 31:0
+     - 0
+     - read only: bits 31:0 of the last probed tracker entry
+   * - 0x0D
+     - TRK_HI
+     - 31:0
+     - 0
+     - read only: bits 63:32 of the last probed tracker entry
    * - 0x10 to 0x17
      - MAP[0] to MAP[7]
      - 31:0

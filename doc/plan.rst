@@ -264,7 +264,7 @@ Pair test and pending-pulse list (``ppl``)
 
 The pending-pulse list has ``PPL_DEPTH`` entries. ``PPL_DEPTH`` is a parameter
 of the RTL, of the reference model and of every depth-dependent test, and is
-set to 16 (see Sizing). An entry holds a valid bit, the pulse time tc, the
+set to 8 (see Sizing). An entry holds a valid bit, the pulse time tc, the
 channel, the amplitude a and two flags: ``blanked`` (a window was made) and
 ``recorded`` (a record was sent).
 
@@ -427,6 +427,18 @@ entry is valid and (time stamp bits 47:10 - arrival) mod 2^38 > AGE_LIMIT. An
 ageing step writes nothing to the SRAM. The pointer advances at the step's
 first edge and only the sample reset clears it.
 
+The table can be read over the ring. A write to TRK_SEL selects a global
+channel and sets its pending bit. An operation that starts with every queue
+empty and the pending bit set is a probe instead of an ageing step: it reads
+the selected entry, and at its third edge loads TRK_LO and TRK_HI with the
+entry, or with zero if the entry is empty, and clears the pending bit. If
+TRK_SEL was meanwhile written with another channel, the probe changes nothing,
+so the pending bit stays set and the new channel is probed next. A write to
+TRK_SEL at the probe's third edge wins over the clearing. A probe
+writes nothing and changes no map bit. A probe in progress at a time-stamp
+reset is abandoned and its pending bit stays set, so it is taken again after
+the flush.
+
 Each change of a map bit is sent at the third edge on the sub-band's
 ``amap_*`` register to both partitions of the sub-band. A partition registers
 it at the next edge and updates its local 128-bit map at the edge after, so a
@@ -537,17 +549,37 @@ pair (12 us) overlap and merge into one entry, so a list of 16 entries holds
 the rated X-mode load. Under a denser load the fourth rule of the list widens
 the last window, so interference is over-blanked and counted, never passed.
 Each entry costs a start and an end register and two modulo comparisons per
-sample, about 150 cells, which the partition's 16,000-cell estimate includes.
+sample, about 150 cells, so the two lists take about 4,700 cells of the
+partition.
 
 Sizing
 ------
 
-We planned 16,000 cells in a partition and 13,000 in the top.
-``PPL_DEPTH`` moves the partition's size most, at roughly 350 cells an entry,
-and the requirements accept any depth from 8 to 24. It is set once, from the
-first synthesis, to the depth that comes nearest 16,000 cells, and recorded
-here and in the README. The first synthesis figures are in the README's
-results table.
+We planned 16,000 cells in a partition and 13,000 in the top. ``PPL_DEPTH``
+moves the partition's size most, and the requirements accept any depth from 8
+to 24. It was set once, from the first synthesis of the full partition, to the
+depth that comes nearest 16,000 cells.
+
+.. list-table:: First synthesis of ``pbl_stream`` (slow corner, registers kept)
+   :header-rows: 1
+
+   * - ``PPL_DEPTH``
+     - cells
+   * - 8
+     - 20,627
+   * - 12
+     - 21,856
+   * - 16
+     - 23,241
+   * - 24
+     - 25,982
+
+An entry costs about 335 cells. Even at depth 8 the partition is 29% above the
+plan: the two window lists (about 4,700 cells), the matched filter with its
+history and Mode S correlator (4,300) and the pulse list carry most of it. We
+set ``PPL_DEPTH`` = 8, the depth nearest the plan, and changed no function to
+meet the count. A stream therefore resolves eight overlapping pulses in any
+36 us window. The top synthesizes to about 8,100 cells against its 13,000.
 
 .. list-table::
    :header-rows: 1
@@ -555,7 +587,7 @@ results table.
    * - parameter
      - value
    * - ``PPL_DEPTH``
-     - 16 (planned; final value from the first synthesis)
+     - 8
    * - window list depth
      - 16 local plus 16 partner entries per partition
    * - tracker queue depth

@@ -576,6 +576,9 @@ class Top:
         self.sweep = 0
         self.hold_until = None
         self.flush_start = None
+        self.probe_channel = 0
+        self.probe_pending = 0
+        self.probe_entry = 0
         self.amap_reg = [None, None]
         self.xchg = [None] * 4
         self.chn_word = 0
@@ -599,8 +602,14 @@ class Top:
             return self.tsc & MASK32
         if address == 0x05:
             return self.tsc_high
+        if address == 0x06:
+            return (self.probe_pending << 8) | self.probe_channel
         if 0x08 <= address <= 0x0B:
             return self.rec_drop[address - 0x08]
+        if address == 0x0C:
+            return self.probe_entry & MASK32
+        if address == 0x0D:
+            return self.probe_entry >> 32
         if 0x10 <= address <= 0x17:
             base = 32 * (address - 0x10)
             word = 0
@@ -616,12 +625,17 @@ class Top:
             self.act_count = data & 0xFF
         elif address == 0x03:
             self.age_limit = data & 0xFFFFF
+        elif address == 0x06:
+            self.probe_channel = data & 0xFF
+            self.probe_pending = 1
         elif 0x08 <= address <= 0x0B:
             self.rec_drop[address - 0x08] = 0
 
     def registers(self):
         table = {'ID': TOP_ID, 'CTRL': self.xchg_en, 'ACT_COUNT': self.act_count,
-                 'AGE_LIMIT': self.age_limit, 'TSC': self.tsc, 'TSC_HI': self.tsc_high}
+                 'AGE_LIMIT': self.age_limit, 'TSC': self.tsc, 'TSC_HI': self.tsc_high,
+                 'TRK_SEL': self.read_register(0x06), 'TRK_LO': self.read_register(0x0C),
+                 'TRK_HI': self.read_register(0x0D)}
         for queue in range(4):
             table['REC_DROP%d' % queue] = self.rec_drop[queue]
         for word in range(8):
@@ -645,6 +659,8 @@ class Top:
                 self.rec_drop[operation.queue] = saturate16(self.rec_drop[operation.queue] + 1)
                 self.log('tracker_abandon', edge, queue=operation.queue, channel=operation.channel,
                          record=operation.record)
+            elif operation is not None and operation.kind == 'probe':
+                self.log('probe_abandon', edge, channel=operation.channel)
             self.operation = None
             self.entry_valid = [0] * 256
             self.map = [0] * 256
@@ -679,6 +695,11 @@ class Top:
                 self.operation = TrackerOperation('record', edge, queue, record, channel,
                                                   self.entry_valid[channel])
                 return messages
+        if self.probe_pending:
+            channel = self.probe_channel
+            self.operation = TrackerOperation('probe', edge, None, None, channel,
+                                              self.entry_valid[channel])
+            return messages
         channel = self.sweep
         self.sweep = (self.sweep + 1) % TRACKED_CHANNELS
         self.operation = TrackerOperation('age', edge, None, None, channel,
@@ -704,6 +725,15 @@ class Top:
             if bit != self.map[channel]:
                 self.map_change(edge, channel, bit, 'record', messages)
             return
+        if operation.kind == 'probe':
+            if self.probe_channel != channel:
+                self.log('probe_reselected', edge, channel=channel, selected=self.probe_channel)
+                return
+            self.probe_entry = pack_entry(*self.sram[channel]) if operation.valid else 0
+            self.probe_pending = 0
+            self.log('probe', edge, channel=channel, was_valid=operation.valid,
+                     entry=self.probe_entry)
+            return
         if not operation.valid:
             return
         arrival = self.sram[channel][0]
@@ -712,6 +742,14 @@ class Top:
             self.log('tracker', edge, operation='age', channel=channel, entry=self.sram[channel])
             if self.map[channel]:
                 self.map_change(edge, channel, 0, 'age', messages)
+
+
+def pack_entry(arrival, count, mean, mode):
+    return ((arrival & MASK38) << 26) | ((count & 0x7FF) << 15) | ((mean & 0xFFF) << 3) | (mode & 7)
+
+
+def unpack_entry(word):
+    return word >> 26, (word >> 15) & 0x7FF, (word >> 3) & 0xFFF, word & 7
 
 
 # RING NODE
@@ -920,7 +958,7 @@ def case_field(case, name, default=None):
 
 class Simulator:
 
-    def __init__(self, case, ppl_depth=16):
+    def __init__(self, case, ppl_depth):
         self.smp_cycles = case_field(case, 'smp_cycles')
         self.ring_cycles = case_field(case, 'ring_cycles')
         self.ddc = [tuple(((value + 128) & 0xFF) - 128 for value in values)
@@ -1177,5 +1215,5 @@ def pack_ddc(values):
     return word
 
 
-def simulate(case, ppl_depth=16):
+def simulate(case, ppl_depth):
     return Simulator(case, ppl_depth).run()

@@ -1,4 +1,4 @@
-// Channel tracker: record queues, three-edge entry updates and the ageing sweep.
+// Channel tracker: record queues, three-edge entry updates, the ageing sweep and probes.
 module pbl_ctrk (
   input  logic             clk,
   input  logic             rst_n,
@@ -11,11 +11,15 @@ module pbl_ctrk (
   input  logic             flushing,
   input  logic [7:0]       act_count,
   input  logic [19:0]      age_limit,
+  input  logic             probe_pending,  // TRK_SEL pending bit
+  input  logic [7:0]       probe_channel,
   output logic [3:0]       queue_drop,     // record met a full queue
   output logic [3:0]       abandon_drop,   // record lost to a time-stamp reset
   output logic             map_write,
   output logic [7:0]       map_index,      // global channel
-  output logic             map_bit
+  output logic             map_bit,
+  output logic             probe_done,     // third edge of a probe follows
+  output logic [63:0]      probe_entry
 );
 
   localparam int Channels = 115;
@@ -35,6 +39,7 @@ module pbl_ctrk (
 
   logic       start;
   logic       start_record;
+  logic       start_probe;
   logic [1:0] pick;
 
   always_comb begin
@@ -81,6 +86,7 @@ module pbl_ctrk (
 
   assign start        = !reading && !updating && !stamp_clear && !flushing;
   assign start_record = start && |queue_ready;
+  assign start_probe  = start && !(|queue_ready) && probe_pending;
 
   // Round robin from the queue after the one served last
   always_comb begin
@@ -92,7 +98,10 @@ module pbl_ctrk (
     end
   end
 
-  assign start_index = start_record ? queue_index[pick][queue_head[pick]] : sweep;
+  logic [7:0] idle_index;
+
+  assign idle_index  = probe_pending ? probe_channel : sweep;
+  assign start_index = start_record ? queue_index[pick][queue_head[pick]] : idle_index;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -100,7 +109,7 @@ module pbl_ctrk (
       sweep       <= '0;
     end else if (start_record) begin
       last_served <= pick;
-    end else if (start) begin
+    end else if (start && !probe_pending) begin
       sweep <= sweep == 8'(Entries - 1) ? 8'd0 : sweep + 8'd1;
     end
   end
@@ -110,6 +119,7 @@ module pbl_ctrk (
   logic [Entries-1:0] entry_valid;
   logic [255:0]       entry_valid_read;    // defined beyond the last channel
   logic               op_record;
+  logic               op_probe;
   logic [1:0]         op_queue;
   logic [7:0]         op_index;
   logic [11:0]        op_amp;
@@ -134,6 +144,7 @@ module pbl_ctrk (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       op_record      <= 1'b0;
+      op_probe       <= 1'b0;
       op_queue       <= '0;
       op_index       <= '0;
       op_amp         <= '0;
@@ -141,6 +152,7 @@ module pbl_ctrk (
       op_entry_valid <= 1'b0;
     end else if (start) begin
       op_record      <= start_record;
+      op_probe       <= start_probe;
       op_queue       <= pick;
       op_index       <= start_index;
       op_amp         <= queue_amp[pick][queue_head[pick]];
@@ -151,11 +163,9 @@ module pbl_ctrk (
 
   // ENTRY MEMORY
 
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [63:0] ram_rdata;    // mode of the old entry is not needed
-  /* verilator lint_on UNUSEDSIGNAL */
+  logic [63:0] ram_rdata;
   logic [63:0] ram_wdata;
-  logic [63:3] entry;
+  logic [63:0] entry;
   logic        ram_write;
 
   assign ram_write = updating && op_record && !stamp_clear;
@@ -173,7 +183,7 @@ module pbl_ctrk (
     if (!rst_n) begin
       entry <= '0;
     end else if (reading) begin
-      entry <= ram_rdata[63:3];
+      entry <= ram_rdata;
     end
   end
 
@@ -211,7 +221,7 @@ module pbl_ctrk (
   assign margin      = 2'(({2'b00, stamp_low} - {2'b00, stored_low} - {2'b00, age_limit} - 22'd1) >> 20);
   assign low_over    = borrow ? !margin[1] || margin[0] : !margin[1];
   assign high_over   = borrow ? stored_high != 18'(stamp_high - 18'd1) : stored_high != stamp_high;
-  assign expired     = op_entry_valid && (high_over || low_over);
+  assign expired     = op_entry_valid && !op_probe && (high_over || low_over);
 
   always_comb begin
     if (!op_entry_valid) begin
@@ -246,6 +256,12 @@ module pbl_ctrk (
       abandon_drop[queue] = stamp_clear && (reading || updating) && op_record && op_queue == 2'(queue);
     end
   end
+
+  // PROBE
+
+  // Never-written rows read unknown, so an empty entry is returned as zero.
+  assign probe_done  = updating && op_probe && !stamp_clear && op_index == probe_channel;
+  assign probe_entry = op_entry_valid ? entry : 64'd0;
 
   // ASSERTIONS
 

@@ -1,6 +1,6 @@
 // Pending-pulse list with the pair test, blanking decision and record sequencing.
 module pbl_ppl #(
-  parameter int PPL_DEPTH = 16
+  parameter int PPL_DEPTH = 8
 ) (
   input  logic            clk,
   input  logic            rst_n,

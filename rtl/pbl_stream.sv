@@ -1,6 +1,6 @@
 // Detector and blanker partition for one sample stream.
 module pbl_stream #(
-  parameter int PPL_DEPTH = 16
+  parameter int PPL_DEPTH = 8
 ) (
   input  logic        clk_smp,
   input  logic        clk_ring,

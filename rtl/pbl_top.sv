@@ -305,24 +305,32 @@ module pbl_top (
   logic         map_bit;
   logic [229:0] map;
   logic         flushing;
+  logic         probe_pending;
+  logic [7:0]   probe_channel;
+  logic         probe_done;
+  logic [63:0]  probe_entry;
 
   pbl_ctrk u_ctrk (
-    .clk         (clk_smp),
-    .rst_n       (smp_rst_n),
-    .rec_valid   (rec_valid),
-    .rec_channel (rec_channel),
-    .rec_amp     (rec_amp),
-    .rec_mode    (rec_mode),
-    .tsc         (tsc[47:10]),
-    .stamp_clear (stamp_clear),
-    .flushing    (flushing),
-    .act_count   (act_count),
-    .age_limit   (age_limit),
-    .queue_drop  (queue_drop),
-    .abandon_drop(abandon_drop),
-    .map_write   (map_write),
-    .map_index   (map_index),
-    .map_bit     (map_bit)
+    .clk          (clk_smp),
+    .rst_n        (smp_rst_n),
+    .rec_valid    (rec_valid),
+    .rec_channel  (rec_channel),
+    .rec_amp      (rec_amp),
+    .rec_mode     (rec_mode),
+    .tsc          (tsc[47:10]),
+    .stamp_clear  (stamp_clear),
+    .flushing     (flushing),
+    .act_count    (act_count),
+    .age_limit    (age_limit),
+    .queue_drop   (queue_drop),
+    .abandon_drop (abandon_drop),
+    .map_write    (map_write),
+    .map_index    (map_index),
+    .map_bit      (map_bit),
+    .probe_pending(probe_pending),
+    .probe_channel(probe_channel),
+    .probe_done   (probe_done),
+    .probe_entry  (probe_entry)
   );
 
   pbl_top_amap u_amap (
@@ -366,21 +374,25 @@ module pbl_top (
   );
 
   pbl_top_regs u_regs (
-    .clk         (clk_smp),
-    .rst_n       (smp_rst_n),
-    .reg_req     (reg_req),
-    .reg_addr    (reg_addr),
-    .reg_write   (reg_write),
-    .reg_wdata   (reg_wdata),
-    .reg_ack     (reg_ack),
-    .reg_rdata   (reg_rdata),
-    .tsc         (tsc),
-    .map         (map),
-    .queue_drop  (queue_drop),
-    .abandon_drop(abandon_drop),
-    .xchg_en     (xchg_en),
-    .act_count   (act_count),
-    .age_limit   (age_limit)
+    .clk          (clk_smp),
+    .rst_n        (smp_rst_n),
+    .reg_req      (reg_req),
+    .reg_addr     (reg_addr),
+    .reg_write    (reg_write),
+    .reg_wdata    (reg_wdata),
+    .reg_ack      (reg_ack),
+    .reg_rdata    (reg_rdata),
+    .tsc          (tsc),
+    .map          (map),
+    .queue_drop   (queue_drop),
+    .abandon_drop (abandon_drop),
+    .xchg_en      (xchg_en),
+    .act_count    (act_count),
+    .age_limit    (age_limit),
+    .probe_pending(probe_pending),
+    .probe_channel(probe_channel),
+    .probe_done   (probe_done),
+    .probe_entry  (probe_entry)
   );
 
 endmodule

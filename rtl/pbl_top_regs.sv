@@ -16,7 +16,11 @@ module pbl_top_regs (
   input  logic [3:0]   abandon_drop,
   output logic         xchg_en,
   output logic [7:0]   act_count,
-  output logic [19:0]  age_limit
+  output logic [19:0]  age_limit,
+  output logic         probe_pending,
+  output logic [7:0]   probe_channel,
+  input  logic         probe_done,
+  input  logic [63:0]  probe_entry
 );
 
   localparam logic [31:0] Ident = 32'h5042_4C54;
@@ -47,6 +51,7 @@ module pbl_top_regs (
   logic [255:0]      map_words;
   logic [3:0][15:0]  rec_drop;
   logic [15:0]       tsc_high;
+  logic [63:0]       trk_entry;
 
   assign map_words = {26'd0, map};
 
@@ -58,10 +63,13 @@ module pbl_top_regs (
       8'h03:   read_value = {12'd0, age_limit};
       8'h04:   read_value = tsc[31:0];
       8'h05:   read_value = {16'd0, tsc_high};
+      8'h06:   read_value = {23'd0, probe_pending, probe_channel};
       8'h08,
       8'h09,
       8'h0A,
       8'h0B:   read_value = {16'd0, rec_drop[reg_addr[1:0]]};
+      8'h0C:   read_value = trk_entry[31:0];
+      8'h0D:   read_value = trk_entry[63:32];
       8'h10,
       8'h11,
       8'h12,
@@ -98,6 +106,30 @@ module pbl_top_regs (
       tsc_high <= '0;
     end else if (read_access && reg_addr == 8'h04) begin
       tsc_high <= tsc[47:32];
+    end
+  end
+
+  // TRACKER PROBE
+
+  // A TRK_SEL write at the third edge of a probe wins, so the new channel is
+  // probed next.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      probe_pending <= 1'b0;
+      probe_channel <= '0;
+    end else if (write_access && reg_addr == 8'h06) begin
+      probe_pending <= 1'b1;
+      probe_channel <= reg_wdata[7:0];
+    end else if (probe_done) begin
+      probe_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      trk_entry <= '0;
+    end else if (probe_done) begin
+      trk_entry <= probe_entry;
     end
   end
 

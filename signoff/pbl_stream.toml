@@ -9,6 +9,14 @@ gds = "build/pbl_stream/layout/final.gds"
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+# Scan flip-flops are swapped in after the floorplan and stitched after the
+# first global placement, so the synthesized netlist has neither.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in and stitched by the layout flow"
+
 # Port budgets of the partition. Every port but clocks, resets and test is
 # registered at its pin, so a path between levels is a register, a top wire
 # and a register; each level keeps 30% of the period between its pin and its
@@ -68,3 +76,42 @@ sdc = ["constraints/pbl_stream.shift.sdc"]
 # The top's RTL around the partition in the bench
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_regif.ack", "u_rnode.reg_req"]
+reason = "four-phase register handshake, two-flop synchronizer in each direction"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_smp_n"]
+to = ["u_rnode.u_sync_ready.sync_q1", "u_rnode.u_sync_ready.sync_q2"]
+reason = "the sample reset clears the ring side's ready synchronizer at once and is released through it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_regif.read_data"]
+to = ["u_rnode.frame"]
+reason = "read data is held from the acknowledge on and taken after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_rnode.frame"]
+reason = "address, write bit and write data are held from the request on and taken after the synchronized request"
+
+[[crossing]]
+scheme = "static"
+from = ["cfg_node_id"]
+reason = "node address strap, tied in the top"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the partition's resets arrive synchronized from the top, where scan_mode holds them inactive; the port keeps both levels' test interfaces alike"

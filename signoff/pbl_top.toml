@@ -19,3 +19,15 @@ sdc = ["constraints/pbl_top.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/pbl_top.shift.sdc"]
+
+# The partition as a hardened block, by its placed abstract
+[[macro]]
+name = "pbl_stream"
+lef = "build/pbl_stream/layout/abstract/pbl_stream.lef"
+lib = { slow = "build/pbl_stream/layout/abstract/pbl_stream_slow.lib", typical = "build/pbl_stream/layout/abstract/pbl_stream_typ.lib", fast = "build/pbl_stream/layout/abstract/pbl_stream_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"

@@ -3,11 +3,13 @@ import argparse
 import cmath
 import math
 import random
+import re
 import sys
 import types
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
+STREAM_RTL = ROOT / "rtl" / "pbl_stream.sv"
 sys.path.insert(0, str(ROOT / "model"))
 
 import pbl_model  # noqa: E402
@@ -36,6 +38,28 @@ FRAME_BYTES = 11
 TOP_NODE = 4
 ID_BASE = 0x50424C00
 TOP_ID = 0x50424C54
+
+
+class DepthError(Exception):
+    pass
+
+
+def rtl_ppl_depth(path=STREAM_RTL):
+    """PPL_DEPTH as the partition's RTL sets it, so the model and the RTL use one value."""
+    try:
+        text = Path(path).read_text()
+    except OSError as error:
+        raise DepthError(f"cannot read PPL_DEPTH: {error}") from None
+    text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
+    text = re.sub(r"//[^\n]*", "", text)
+    found = re.findall(r"\bparameter\s+int\s+PPL_DEPTH\s*=\s*(\d+)\s*[,)]", text)
+    if len(found) != 1:
+        raise DepthError(f"{path}: {len(found)} lines of the form 'parameter int PPL_DEPTH = N', "
+                         "expected exactly one")
+    depth = int(found[0])
+    if not 8 <= depth <= 24:
+        raise DepthError(f"{path}: PPL_DEPTH = {depth} is outside 8 to 24")
+    return depth
 
 
 def us(value):
@@ -372,13 +396,58 @@ def valid_at(result, t):
     return bool((result.exp_smp[t] >> 68) & 1)
 
 
+def output_row(case, tc):
+    """Line of exp_smp that carries the sample with counter tc after the first release."""
+    return case.edge_r + tc + LATENCY
+
+
+def tracker_entry(result, channel):
+    """The entry of a global channel after its last record, packed as TRK_HI and TRK_LO read it."""
+    updates = result.select("tracker", operation="record", channel=channel)
+    expect(updates, f"no record reached tracker channel {channel}")
+    return pbl_model.pack_entry(*updates[-1]["entry"])
+
+
+def quiet_config_writes(result):
+    """A detection decided within 64 cycles after a configuration write of its partition
+    may take either value, so no case may let the value change its outcome there."""
+    def near(events, access, offset=0):
+        return [event for event in events if event["stream"] == access["node"]
+                and access["edge"] <= event["edge"] + offset < access["edge"] + 64]
+
+    peaks = [event for event in result.select("peak") if event["amplitude"] > 150]
+    candidates = result.select("candidate")
+    windowed = [event for event in candidates if event["outcome"] != "pending"]
+    modes = result.select("modes")
+    for access in result.select("access", clock="smp"):
+        register = access["register"]
+        if access["node"] >= 4 or not access["write"]:
+            continue
+        low, high = sorted((access["read"], access["data"]))
+        if register in (T_LOW, T_HIGH):
+            found = [e for e in near(peaks, access, 47) if low < e["amplitude"] <= high]
+        elif register == CTRL:
+            found = near(peaks, access, 47) + near(modes, access)
+        elif register == TOL:
+            found = near(candidates, access)
+        elif register == GUARD or EXT <= register < EXT + 8:
+            found = near(windowed, access) + near(modes, access)
+        elif register == T_MODES:
+            found = near(modes, access)
+        else:
+            continue
+        if found:
+            raise CaseError(f"write to 0x{register:02x} at node {access['node']}, edge "
+                            f"{access['edge']}, meets the detection at edge {found[0]['edge']}")
+
+
 # REGISTERS
 ID, CTRL, T_LOW, T_HIGH, T_MODES, TOL, GUARD = 0x00, 0x01, 0x02, 0x03, 0x04, 0x05, 0x06
 EXT = 0x08
 PPL_OVF, WIN_FULL, WIN_CUT, PULSE_CNT, MODES_CNT = 0x10, 0x11, 0x12, 0x13, 0x14
 CRC_ERR, OVR = 0xF0, 0xF1
-ACT_COUNT, AGE_LIMIT, TSC_LO, TSC_HI = 0x02, 0x03, 0x04, 0x05
-REC_DROP, MAP = 0x08, 0x10
+ACT_COUNT, AGE_LIMIT, TSC_LO, TSC_HI, TRK_SEL = 0x02, 0x03, 0x04, 0x05, 0x06
+REC_DROP, TRK_LO, TRK_HI, MAP = 0x08, 0x0C, 0x0D, 0x10
 COUNTERS = (PPL_OVF, WIN_FULL, WIN_CUT, PULSE_CNT, MODES_CNT)
 
 # AMPLITUDES (fitted amplitude a is about 0.476 A^2 for a 3.5 us pulse)
@@ -504,7 +573,35 @@ def scenario_workload(ppl_depth):
     return case, check
 
 
-def scenario_dme_x(ppl_depth):
+# X pairs whose second pulse lies just inside a channel edge, where one LSB
+# of the lag sum moves the channel: the upper edge for the first pair, the
+# lower edge for the second. Partners are 400 samples apart, so that each
+# stream's blank is its own.
+BOUNDARY_PAIRS = ((10500, 1, (66, 68, 64, 70)), (13400, -1, (75, 77, 73, 79)))
+BOUNDARY_LEVEL = 26
+DME_X_EDGE = 16300
+
+
+def boundary_plan():
+    plan = []
+    for first, side, channels in BOUNDARY_PAIRS:
+        for stream in range(4):
+            plan.append({"stream": stream, "centre": first + 400 * (stream % 2) + SPACING[1],
+                         "channel": channels[stream], "side": side})
+    return plan
+
+
+def dme_x_edge_plan():
+    """Pairs at 12 us plus TOL on stream 0 and one sample beyond it on stream 1."""
+    plan = []
+    for stream, distance in ((0, SPACING[1] + 57), (1, SPACING[1] + 58)):
+        plan.append({"stream": stream, "centre": DME_X_EDGE + distance})
+        plan.append({"stream": stream, "centre": DME_X_EDGE, "reference": len(plan) - 1,
+                     "distance": distance})
+    return plan
+
+
+def scenario_dme_x(ppl_depth, offsets=None, centres=None):
     case = Case("dme_x", 25500, seed=21)
     traffic = Traffic(case)
     all_streams = (0, 1, 2, 3)
@@ -517,18 +614,24 @@ def scenario_dme_x(ppl_depth):
         (4700, all_streams, 40, (WEAK + 5, WEAK + 5, 40, 40)),
         (7600, (0, 1), 57, (HIGH, 0.6 * HIGH)),
         (7600, (2, 3), 7, (LOW, LOW)),
-        (10500, (0,), 75, (70,)),
-        (10500, (3,), 75, (70,)),
-        (13400, all_streams, 110, (LOW, 38, 80, 60)),
     ]
     for first, streams, channel, amplitudes in pairs:
         case.dme_train(streams, first, (12,), amplitudes, channel)
 
-    # spacing at the tolerance edge and beyond it
-    case.dme(0, 16300, LOW, 30)
-    case.dme(0, 16300 + SPACING[1] + 45, LOW, 30)
-    case.dme(1, 16300, LOW, 30)
-    case.dme(1, 16300 + SPACING[1] + 75, LOW, 30)
+    # pairs at channel edges
+    edges = boundary_plan()
+    if offsets is None:
+        offsets = [pulse["side"] * 0.3 for pulse in edges]
+    for pulse, offset in zip(edges, offsets):
+        case.dme(pulse["stream"], pulse["centre"] - SPACING[1], BOUNDARY_LEVEL, pulse["channel"])
+        case.dme(pulse["stream"], pulse["centre"], BOUNDARY_LEVEL, pulse["channel"] + offset)
+
+    # spacing exactly at the tolerance edge and one sample beyond it
+    tolerance = dme_x_edge_plan()
+    if centres is None:
+        centres = [pulse["centre"] for pulse in tolerance]
+    for pulse, centre in zip(tolerance, centres):
+        case.dme(pulse["stream"], centre, LOW, 30)
 
     # single pulses below T_HIGH on neighbouring channels, then one above it
     case.dme((2, 3), 16300, LOW, 50)
@@ -546,16 +649,122 @@ def scenario_dme_x(ppl_depth):
         near = [c for c in confirmed if c["stream"] == 0 and c["channel"] == 30]
         far = [c for c in confirmed if c["stream"] == 1 and c["channel"] == 30]
         expect(len(near) == 1 and not far, "tolerance edge pairs not as planned")
+        found = [e["tc"] for e in result.select("candidate") if e["channel"] == 30]
+        expect(len(found) == 4 and (found[2] - found[0]) & 0xFFFF == SPACING[1] + 57
+               and (found[3] - found[1]) & 0xFFFF == SPACING[1] + 58,
+               "tolerance edge pairs not exactly at TOL and TOL + 1")
         expect(not [c for c in confirmed if c["stream"] in (2, 3) and c["channel"] in (50, 53)],
                "pulses on neighbouring channels paired")
         for stream in all_streams:
             expect(read_value(frames, reads[(stream, PULSE_CNT)]) >= 10, f"stream {stream}: few candidates")
+
+        # each edge pair confirmed on its channel, its second pulse one LSB from the next
+        # channel, and its blank not covered by the partner's
+        peaks = result.select("peak")
+        for pulse in edges:
+            where = f"stream {pulse['stream']} edge pair on channel {pulse['channel']}"
+            tc = pulse["centre"] - case.edge_r
+            peak = peak_near([e for e in peaks if e["stream"] == pulse["stream"]
+                              and e["amplitude"] > 200], tc)
+            wanted = EDGE_SENSITIVITY[pulse["side"]]
+            expect(peak["channel"] == pulse["channel"] and wanted <= lag_sensitivity(peak),
+                   f"{where}: not at the channel edge ({lag_sensitivity(peak)})")
+            expect(any(c["stream"] == pulse["stream"] and c["channel"] == pulse["channel"]
+                       and c["mode"] == 1 for c in confirmed), f"{where}: not confirmed")
+            partner = pulse["stream"] ^ 1
+            rows = [output_row(case, tc + step) for step in range(-150, 151, 10)]
+            crossing = [w for w in result.select("window", stream=partner, list="local")
+                        if signed16(w["window"][0] - tc) <= 150 and signed16(tc - w["window"][1]) <= 150]
+            expect(all(blank_at(result, pulse["stream"], row) for row in rows) and not crossing,
+                   f"{where}: blank not its own")
     return case, check
 
 
-def scenario_dme_y(ppl_depth, shifts=(0, 0)):
-    case = Case("dme_y", 24000, seed=31)
+def calibrate_dme_x(ppl_depth):
+    """Tune the edge pairs' second pulses onto their channel edges, then place the
+    pairs at the 12 us tolerance edge."""
+    offsets = boundary_pulses(lambda moved: scenario_dme_x(ppl_depth, moved)[0], boundary_plan())
+    centres, _ = place_pulses(lambda moved: scenario_dme_x(ppl_depth, offsets, moved)[0],
+                              dme_x_edge_plan())
+    return offsets, centres
+
+
+# Pair tests at the tolerance edge: six groups a stream, each a pulse P with
+# one earlier pulse at 36 us and one at 30 us from it. A test (parity of P's
+# centre, code at 30 us, code at 36 us) has codes +-1 for S +- TOL and +-2 for
+# S +- (TOL + 1), so each spacing meets both edges and one step beyond them
+# with either parity. The offsets of the P pulses keep every pulse of a
+# stream at least 570 samples from the others.
+TOLERANCE_GROUPS = (0, 1260, 2520, 7180, 8440, 9700)
+TOLERANCE_TESTS = ((0, -1, -2), (1, 1, -1), (0, -2, 1), (0, 1, -1), (1, 2, 1), (1, -1, 2))
+TOLERANCE_CHANNELS = ((10, 22, 34, 46, 70, 82), (16, 28, 52, 64, 76, 88),
+                      (10, 22, 34, 46, 70, 82), (16, 28, 52, 64, 76, 88))
+TOLERANCE_LEVEL = 100
+TOLERANCE_TOL = 57
+
+
+def tolerance_distance(spacing, code, tol=TOLERANCE_TOL):
+    reach = tol + (1 if abs(code) == 2 else 0)
+    return spacing + (reach if code > 0 else -reach)
+
+
+def tolerance_points(base):
+    points = []
+    for offset, (_, code30, code36) in zip(TOLERANCE_GROUPS, TOLERANCE_TESTS):
+        points += [base + offset - tolerance_distance(SPACING[3], code36),
+                   base + offset - tolerance_distance(SPACING[2], code30), base + offset]
+    return points
+
+
+def tolerance_base(occupied, earliest, gap=1100):
+    """First P offset from which every pulse of the groups keeps gap samples from occupied,
+    which also keeps it out of their widest windows."""
+    base = earliest
+    while not all(abs(point - other) >= gap for point in tolerance_points(base) for other in occupied):
+        base += 10
+    return base
+
+
+def tolerance_plan(bases):
+    """Pulses of the tolerance groups of all four streams, for place_pulses."""
+    plan = []
+    for stream in range(4):
+        for group, (offset, test) in enumerate(zip(TOLERANCE_GROUPS, TOLERANCE_TESTS)):
+            parity, code30, code36 = test
+            centre = bases[stream] + offset
+            reference = len(plan)
+            plan.append({"stream": stream, "centre": centre, "parity": parity, "group": group,
+                         "role": "P", "channel": TOLERANCE_CHANNELS[stream][group]})
+            for spacing, code in ((SPACING[3], code36), (SPACING[2], code30)):
+                distance = tolerance_distance(spacing, code)
+                plan.append({"stream": stream, "centre": centre - distance, "reference": reference,
+                             "distance": distance, "spacing": spacing, "code": code, "group": group,
+                             "role": "E", "channel": TOLERANCE_CHANNELS[stream][group],
+                             "match": abs(distance - spacing) <= TOLERANCE_TOL})
+    return plan
+
+
+# The tolerance groups follow the other pulses of their stream, partners 40
+# samples apart so that their one-sample windows never meet.
+DME_Y_FOUR = 1800
+DME_Y_LATE = SPACING[3] + 57
+DME_Y_OCCUPIED = ((DME_Y_FOUR, DME_Y_FOUR + DME_Y_LATE - SPACING[2], DME_Y_FOUR + DME_Y_LATE - SPACING[1],
+                   DME_Y_FOUR + DME_Y_LATE),) * 2 + ((1800, 3000, 3690, 6060, 7140),) * 2
+DME_Y_BASES = [tolerance_base(DME_Y_OCCUPIED[stream], 0) + 40 * (stream % 2) for stream in range(4)]
+
+
+def scenario_dme_y(ppl_depth, shifts=(0, 0), centres=None):
+    plan = tolerance_plan(DME_Y_BASES)
+    if centres is None:
+        centres = [pulse["centre"] for pulse in plan]
+    last = max(centres)
+    case = Case("dme_y", last + LATENCY + 400, seed=31)
     traffic = Traffic(case)
+
+    # strong tolerance pulses stay below T_HIGH and clear of the Mode S test
+    for node in range(4):
+        traffic.write(node, T_HIGH, 0xFFFF)
+        traffic.write(node, T_MODES, 0x3FFFF)
 
     # widest windows everywhere, wider tolerance on stream 2
     for node in range(4):
@@ -565,33 +774,38 @@ def scenario_dme_y(ppl_depth, shifts=(0, 0)):
     traffic.write(2, TOL, 127)
     limits = [traffic.read(0, GUARD), traffic.read(0, EXT + 4), traffic.read(2, TOL)]
 
-    # Y reply and interrogation pairs
-    case.dme_train((0, 1), 1800, (30,), (LOW, 0.8 * LOW), 25)
-    case.dme_train((2, 3), 1800, (36,), (HIGH, 0.9 * HIGH), 85)
-
     # four-pulse confirmation at the latency budget's worst case: the last
     # pulse is 36 us plus TOL after the first, and the first pulse's window
     # is the fourth one written
-    start = 7000
+    start = DME_Y_FOUR
     for stream, shift in enumerate(shifts):
-        late = SPACING[3] + 57 + shift
+        late = DME_Y_LATE + shift
         level = QUIET
         case.dme(stream, start, level, 60)
         case.dme(stream, start + late - SPACING[2], level, 60)
         case.dme(stream, start + late - SPACING[1], level, 60)
         case.dme(stream, start + late, level, 60)
 
-    # a pair beyond the default tolerance, cut at the oldest sample
-    case.dme((2, 3), start, LOW, 40)
-    case.dme((2, 3), start + SPACING[3] + 120, LOW, 40)
-
+    # a pair beyond the default tolerance, cut at the oldest sample, and a
     # three-pulse confirmation on sub-band 1
-    case.dme((2, 3), 13000, QUIET, 100)
-    case.dme((2, 3), 13000 + us(6), QUIET, 100)
-    case.dme((2, 3), 13000 + SPACING[3], QUIET, 100)
+    case.dme((2, 3), 1800, LOW, 40)
+    case.dme((2, 3), 1800 + SPACING[3] + 120, LOW, 40)
+    case.dme((2, 3), 3000, QUIET, 100)
+    case.dme((2, 3), 3000 + us(6), QUIET, 100)
+    case.dme((2, 3), 3000 + SPACING[3], QUIET, 100)
+
+    # one-sample windows for the tolerance groups, so that each pulse's own
+    # blank shows whether it was paired
+    traffic.at_smp(7600)
+    traffic.write(2, TOL, TOLERANCE_TOL)
+    for node in range(4):
+        traffic.write(node, GUARD, 0)
+        traffic.write(node, EXT + 4, 0)
+    for pulse, centre in zip(plan, centres):
+        case.dme(pulse["stream"], centre, TOLERANCE_LEVEL, pulse["channel"])
     case.noise()
 
-    reads = counter_reads(traffic.at_smp(17600), addresses=(WIN_CUT, WIN_FULL, PULSE_CNT))
+    reads = counter_reads(traffic.at_smp(last + 600), addresses=(WIN_CUT, WIN_FULL, PPL_OVF))
 
     def check(result, frames):
         expect(read_value(frames, limits[0]) == 287, "GUARD not held at 287")
@@ -609,13 +823,44 @@ def scenario_dme_y(ppl_depth, shifts=(0, 0)):
         margin = min(w["start_margin"] for w in windows(result) if w["stream"] in (0, 1))
         expect(0 <= margin <= 40, f"worst-case window margin {margin}, not at the cut edge")
         expect(read_value(frames, reads[(2, WIN_CUT)]) > 0, "no cut window on stream 2")
+        for stream in range(4):
+            expect(read_value(frames, reads[(stream, PPL_OVF)]) == 0, f"stream {stream}: pulse lost")
         for stream in (0, 1):
             expect(read_value(frames, reads[(stream, WIN_CUT)]) == 0, f"stream {stream}: window cut")
+        expect(not result.select("modes"), "a Mode S detection among the DME pulses")
+
+        # every tolerance test decided as planned and shown by its own blank
+        candidates = {}
+        for event in result.select("candidate"):
+            candidates.setdefault(event["stream"], []).append(event)
+        fitted = []
+        for pulse, centre in zip(plan, centres):
+            found = [e for e in candidates.get(pulse["stream"], [])
+                     if abs(signed16(e["tc"] - (centre - case.edge_r))) <= 48]
+            expect(len(found) == 1 and found[0]["channel"] == pulse["channel"],
+                   f"stream {pulse['stream']} group {pulse['group']}: pulse at {centre} not found")
+            fitted.append(found[0])
+        for index, pulse in enumerate(plan):
+            event = fitted[index]
+            where = f"stream {pulse['stream']} group {pulse['group']}"
+            row = output_row(case, event["tc"])
+            expect(blank_at(result, pulse["stream"], row) == (pulse["role"] == "P" or pulse["match"]),
+                   f"{where}: blank of the {pulse['role']} pulse not as planned")
+            if pulse["role"] == "P":
+                expect(event["tc"] % 2 == pulse["parity"] and event["outcome"] == "confirmed",
+                       f"{where}: P pulse of the wrong parity or not confirmed")
+                continue
+            reference = fitted[pulse["reference"]]
+            expect((reference["tc"] - event["tc"]) & 0xFFFF == pulse["distance"],
+                   f"{where}: spacing not at the tolerance edge")
+            expect(event["outcome"] == "pending" and not blank_at(result, pulse["stream"], row - 1)
+                   and not blank_at(result, pulse["stream"], row + 1),
+                   f"{where}: E pulse blank not its own")
     return case, check
 
 
 def scenario_modes(ppl_depth):
-    case = Case("modes", 30000, seed=41)
+    case = Case("modes", 27500, seed=41)
     traffic = Traffic(case)
     traffic.write(3, T_MODES, 200000)
 
@@ -760,35 +1005,48 @@ def scenario_exchange(ppl_depth):
     return case, check
 
 
+# Window list fills: trains of 19 bursts, whose 17 inner bursts each make a
+# one-sample window, so that every list of every stream holds 16 live windows
+# and then meets a 17th. The second fill comes 10,240 samples after the
+# first, when every window of the first has expired, and that interval
+# inverts bit 11 of each entry's end, so each entry's expiry compare meets
+# both values of that bit.
+FILL_STARTS = (1800, 1800 + 10240)
+FILL_BURSTS = 19
+FILL_PERIOD = us(2.2)
+FILL_PARTNER_OFFSET = FILL_PERIOD // 2
+FILL_CHANNEL = 40
+FILL_OCTAVE = 2
+
+
 def scenario_overflow(ppl_depth):
-    case = Case("overflow", 24000, seed=71)
+    last = FILL_STARTS[-1] + FILL_PERIOD * (FILL_BURSTS - 1) + FILL_PARTNER_OFFSET
+    case = Case("overflow", last + LATENCY + 400, seed=71)
     traffic = Traffic(case)
 
-    # node 1 windows every candidate with a one-sample window
-    traffic.write(1, T_HIGH, 500)
-    traffic.write(1, GUARD, 0)
-    for octave in range(8):
-        traffic.write(1, EXT + octave, 0)
+    # every candidate blanked with a one-sample window
+    for node in range(4):
+        traffic.write(node, T_HIGH, 500)
+        traffic.write(node, GUARD, 0)
+        traffic.write(node, EXT + FILL_OCTAVE, 0)
 
     # a train of 1 us pulses every 2.2 us resolves one candidate a pulse, and
-    # 2.2 us is far enough from every pair spacing divided by an integer
-    period = us(2.2)
-    pulses = ppl_depth + 4
-    for index in range(pulses):
-        case.burst((0, 1), 1800 + index * period, us(1.0), 60, 40)
-
-    # records held in the queues while repeated time-stamp resets stop the tracker
-    burst = 9000
-    for t in (0, us(6), us(24), us(36)):
-        case.dme((2, 3), burst + t, QUIET, 85)
-    case.dme((2, 3), burst + SPACING[3] + us(10), HIGH, 86)
+    # 2.2 us is far enough from every pair spacing divided by an integer;
+    # partners are half a period apart, so that each window has samples of its own
+    for start in FILL_STARTS:
+        for index in range(FILL_BURSTS):
+            for stream in range(4):
+                at = start + index * FILL_PERIOD + FILL_PARTNER_OFFSET * (stream % 2)
+                case.burst(stream, at, us(1.0), 60, FILL_CHANNEL)
     case.noise()
 
-    hold_from = ring_edge_after(burst + SPACING[3] - 200)
+    # records held in the queues while repeated time-stamp resets stop the tracker
+    hold_from = ring_edge_after(FILL_STARTS[1] + 1000)
     for edge in range(hold_from, hold_from + 380, 10):
         case.ts_reset(edge, 3)
 
-    traffic.at_smp(18500)
+    between = counter_reads(traffic.at_smp(FILL_STARTS[0] + 6000), addresses=(PPL_OVF, WIN_FULL))
+    traffic.at_smp(last + 800)
     reads = counter_reads(traffic, addresses=(PPL_OVF, WIN_FULL, WIN_CUT, PULSE_CNT))
     drops = [traffic.read(TOP_NODE, REC_DROP + k) for k in range(4)]
     traffic.write(TOP_NODE, REC_DROP + 2, 0)
@@ -796,30 +1054,68 @@ def scenario_overflow(ppl_depth):
 
     def check(result, frames):
         value = lambda node, address: read_value(frames, reads[(node, address)])
-        candidates = [c for c in result.select("candidate", stream=0) if c["channel"] == 40
-                      and c["outcome"] != "below"]
+        candidates = [c for c in result.select("candidate", stream=0) if c["channel"] == FILL_CHANNEL]
         expect(len(candidates) >= ppl_depth + 1, f"{len(candidates)} train candidates on stream 0")
         span = candidates[ppl_depth]["tc"] - candidates[0]["tc"]
         expect(span <= us(36), f"{ppl_depth + 1} candidates span {span} samples")
-        expect(not confirmations(result) or all(c["stream"] >= 2 for c in confirmations(result)),
-               "train candidates paired")
-        expect(value(0, PPL_OVF) >= 1, "no pending list overflow on stream 0")
+        expect(not confirmations(result), "train candidates paired")
+        for stream in range(4):
+            expect(value(stream, PPL_OVF) >= 1, f"no pending list overflow on stream {stream}")
         lost = result.select("ppl_write", stream=0)
         expect(any(entry["lost"] for entry in lost), "no overwritten entry in the log")
-        expect(value(1, WIN_FULL) >= 1 and value(0, WIN_FULL) >= 1,
-               "window lists of streams 0 and 1 not full")
-        expect(any(w["outcome"] == "full" and w["list"] == "local" for w in windows(result)),
-               "no merge into a full local list")
-        expect(any(read_value(frames, tag) > 0 for tag in drops[2:]), "no record dropped")
+        expect(any(read_value(frames, tag) > 0 for tag in drops), "no record dropped")
         expect(read_value(frames, cleared) == 0, "REC_DROP not cleared by a write")
+
+        # each list of each stream fills its 16 entries in order in both fills,
+        # then merges a 17th; every written window shows as its own blank
+        ends = {}
+        middle = (FILL_STARTS[0] + FILL_STARTS[1]) // 2
+        for stream in range(4):
+            expect(read_value(frames, between[(stream, WIN_FULL)]) == 2
+                   and value(stream, WIN_FULL) == 4, f"stream {stream}: WIN_FULL not 2 in each fill")
+            for name in ("local", "partner"):
+                events = result.select("window", stream=stream, list=name)
+                for fill in range(2):
+                    part = [w for w in events if (w["edge"] < middle) == (fill == 0)]
+                    outcomes = [w["outcome"] for w in part]
+                    expect(outcomes == ["written"] * 16 + ["full"],
+                           f"stream {stream} {name} list, fill {fill}: {outcomes}")
+                    expect([w["index"] for w in part[:16]] == list(range(16)),
+                           f"stream {stream} {name} list, fill {fill}: entries out of order")
+                    for w in part[:15]:
+                        row = output_row(case, w["window"][0])
+                        expect(w["window"][0] == w["window"][1] and blank_at(result, stream, row)
+                               and not blank_at(result, stream, row - 1)
+                               and not blank_at(result, stream, row + 1),
+                               f"stream {stream} {name} window at {w['window'][0]} not its own blank")
+                    for w in part[:16]:
+                        ends.setdefault((stream, name, w["index"]), []).append(w["window"][1])
+        for key, (first, second) in ends.items():
+            expect((first ^ second) & 0x800, f"{key}: ends {first} and {second} do not differ in bit 11")
     return case, check
 
 
+# Records of every mode from every partition, each group on a channel of its
+# own: (time in us, level, channel index, pulse count) with the pair's second
+# pulse at the given spacing. The record counts 1, 2, 1, 2, 2 leave the last
+# record of the five channels in all four queue positions.
+RECORD_GROUPS = ((0, HIGH, 0, None), (10, QUIET, 1, 36), (55, HIGH, 3, None), (34, QUIET, 2, 30),
+                 (74, QUIET, 4, 12))
+RECORD_CHANNELS = ((5, 15, 25, 35, 45), (10, 20, 30, 40, 50), (5, 15, 25, 35, 45), (10, 20, 30, 40, 50))
+RECORD_START = 600
+
+
 def scenario_ring(ppl_depth):
-    case = Case("ring", 15000, seed=81)
+    case = Case("ring", 17500, seed=81)
     traffic = Traffic(case)
     nodes = range(5)
-    case.dme_train((0, 1), 3000, (12,), LOW, 44)
+    for stream in range(4):
+        for at, level, index, spacing in RECORD_GROUPS:
+            channel = RECORD_CHANNELS[stream][index]
+            if spacing is None:
+                case.dme(stream, RECORD_START + us(at), level, channel)
+            else:
+                case.dme_train(stream, RECORD_START + us(at), (spacing,), level, channel)
     case.noise()
 
     # identity, a write and its read-back at every node
@@ -882,6 +1178,27 @@ def scenario_ring(ppl_depth):
         traffic.write(node, OVR, 1)
     final = {node: (traffic.read(node, CRC_ERR), traffic.read(node, OVR)) for node in nodes}
 
+    # the tracker entries of every group read back, two of them whole, and an empty one
+    traffic.at_smp(RECORD_START + us(86) + 600)
+    probes = {}
+    for stream in range(4):
+        for index, channel in enumerate(RECORD_CHANNELS[stream]):
+            tracked = channel + 115 * (stream // 2)
+            traffic.write(TOP_NODE, TRK_SEL, tracked)
+            probes[tracked] = [traffic.read(TOP_NODE, TRK_LO)]
+            if (stream, index) in ((1, 2), (2, 4)):
+                probes[tracked].append(traffic.read(TOP_NODE, TRK_HI))
+    selected = traffic.read(TOP_NODE, TRK_SEL)
+    traffic.write(TOP_NODE, TRK_SEL, 229)
+    empty = [traffic.read(TOP_NODE, TRK_LO), traffic.read(TOP_NODE, TRK_HI), traffic.read(TOP_NODE, TRK_SEL)]
+
+    # TOL written and read back at every node once the pulses are over
+    tolerances = {}
+    for node in range(4):
+        traffic.write(node, TOL, 40 + node)
+        tolerances[node] = traffic.read(node, TOL)
+    expect(traffic.cursor + 80 < case.ring_cycles, "ring case too short for the tracker reads")
+
     def check(result, frames):
         for node, tag in enumerate(ids):
             want = TOP_ID if node == TOP_NODE else ID_BASE + node
@@ -928,6 +1245,28 @@ def scenario_ring(ppl_depth):
         for node in nodes:
             expect(read_value(frames, final[node][0]) == 0 and read_value(frames, final[node][1]) == 0,
                    f"node {node}: ring counters not cleared")
+
+        # every read entry is the tracker's last update, and each partition's
+        # entries hold all four modes, last written from all four queue positions
+        for stream in range(4):
+            sent = [r for r in records(result) if r["stream"] == stream]
+            modes = set()
+            positions = set()
+            for channel in RECORD_CHANNELS[stream]:
+                tracked = channel + 115 * (stream // 2)
+                entry = tracker_entry(result, tracked)
+                reads = [read_value(frames, tag) for tag in probes[tracked]]
+                expect(reads[0] == entry & 0xFFFFFFFF and reads[1:] in ([], [entry >> 32]),
+                       f"tracker channel {tracked}: read {reads}, entry {entry:016x}")
+                modes.add(entry & 7)
+                positions.add(max(i for i, r in enumerate(sent) if r["channel"] == channel) % 4)
+            expect(modes == {0, 1, 2, 3}, f"stream {stream}: modes {sorted(modes)} read back")
+            expect(positions == {0, 1, 2, 3}, f"stream {stream}: last records at queue positions "
+                                              f"{sorted(positions)}")
+        expect(read_value(frames, selected) == RECORD_CHANNELS[3][-1] + 115, "TRK_SEL not read back")
+        expect([read_value(frames, tag) for tag in empty] == [0, 0, 229], "empty entry not read as zero")
+        for node, tag in tolerances.items():
+            expect(read_value(frames, tag) == 40 + node, f"node {node}: TOL write lost")
     return case, check
 
 
@@ -1129,24 +1468,157 @@ def scenario_rst_both(ppl_depth):
     return case, check
 
 
+# PULSE PLACEMENT
+def stream_peaks(case, streams):
+    """Peaks that the partition model alone finds in the case's samples, by stream. The fit
+    does not depend on registers, so this stands in for a whole run while pulses are placed."""
+    rows = case.quantized()
+    release = case.edge_r
+    found = {}
+    for stream in streams:
+        events = []
+        partition = pbl_model.Partition(stream, 8, events)
+        partition.release = release
+        for edge in range(release + 1, case.smp_cycles):
+            values = rows[edge - 1]
+            partition.edge(edge, values[2 * stream], values[2 * stream + 1], None, None)
+        found[stream] = [event for event in events if event["type"] == "peak"
+                         and event["amplitude"] > 150]
+    return found
+
+
+def peak_near(peaks, tc, reach=48):
+    near = [event for event in peaks if abs(signed16(event["tc"] - tc)) <= reach]
+    if len(near) != 1:
+        raise CaseError(f"{len(near)} peaks near sample {tc}")
+    return near[0]
+
+
+def place_pulses(build, plan, rounds=80):
+    """Move pulses by whole samples until their fitted centres meet the plan.
+
+    Each entry of plan is a dict with the stream and nominal centre, and
+    'parity' (the fitted centre's lowest bit), or 'reference' and 'distance'
+    (the fitted centre lies exactly distance before that of the reference
+    pulse), or neither for a pulse that only serves as a reference.
+    The fit bias changes in steps, so some distances can't be met from a given
+    reference; the reference then moves by two samples, which keeps its parity.
+    Returns the centres and the case built from them."""
+    centres = [pulse["centre"] for pulse in plan]
+    streams = sorted({pulse["stream"] for pulse in plan})
+    seen = [dict() for _ in plan]
+    for _ in range(rounds):
+        case = build(centres)
+        peaks = stream_peaks(case, streams)
+        fitted = [peak_near(peaks[pulse["stream"]], centres[index] - case.edge_r)["tc"]
+                  for index, pulse in enumerate(plan)]
+        moves = {}
+        for index, pulse in enumerate(plan):
+            if "reference" not in pulse:
+                if "parity" in pulse and fitted[index] % 2 != pulse["parity"]:
+                    moves[index] = 1
+                continue
+            reference = pulse["reference"]
+            target = (fitted[reference] - pulse["distance"]) & 0xFFFF
+            error = signed16(fitted[index] - target)
+            if error == 0:
+                continue
+            tried = seen[index].setdefault(target, {})
+            tried[centres[index]] = error
+            above = [c for c, e in tried.items() if e > 0]
+            below = [c for c, e in tried.items() if e < 0]
+            if above and below and min(above) - max(below) == 1:
+                moves[reference] = moves.get(reference, 0) or 2
+                continue
+            # neighbours 600 samples apart pull on each other's fit, so large
+            # errors are only partly corrected in one round
+            step = -error if abs(error) <= 2 else -round(0.6 * error)
+            while centres[index] + step in tried:
+                step += 1 if step > 0 else -1
+            moves[index] = step
+        if not moves:
+            return centres, case
+        for index, step in moves.items():
+            centres[index] += step
+    raise CaseError("pulse centres did not settle")
+
+
+def boundary_pulses(build, plan, rounds=12, scan=12, step=0.0012):
+    """Tune the frequency of each planned pulse, in channels from its nominal, so that its
+    fitted channel is still the nominal one while a change of one LSB in the lag sum
+    moves it. Each entry of plan gives the stream, centre, channel and side (+1 for the
+    upper edge of the channel, -1 for the lower). A bisection finds the edge, and a
+    short scan about it finds a frequency at which the CORDIC's last steps turn on
+    the lag sum's lowest bits. Noise makes the channel flicker near the edge, so the
+    scan goes both ways. Returns the offsets."""
+    low = [-0.3] * len(plan)
+    high = [0.45] * len(plan)
+    streams = sorted({pulse["stream"] for pulse in plan})
+
+    def offsets(inside):
+        return [pulse["side"] * (0.5 - depth) for pulse, depth in zip(plan, inside)]
+
+    def fitted(inside):
+        case = build(offsets(inside))
+        peaks = stream_peaks(case, streams)
+        return [peak_near(peaks[pulse["stream"]], pulse["centre"] - case.edge_r) for pulse in plan]
+
+    for _ in range(rounds):
+        middle = [(a + b) / 2 for a, b in zip(low, high)]
+        for index, peak in enumerate(fitted(middle)):
+            if peak["channel"] == plan[index]["channel"]:
+                high[index] = middle[index]
+            else:
+                low[index] = middle[index]
+
+    chosen = [None] * len(plan)
+    for count in [0] + [sign * size for size in range(1, scan + 1) for sign in (1, -1)]:
+        inside = [depth + count * step for depth in high]
+        for index, peak in enumerate(fitted(inside)):
+            wanted = EDGE_SENSITIVITY[plan[index]["side"]]
+            if chosen[index] is None and peak["channel"] == plan[index]["channel"] \
+                    and wanted <= lag_sensitivity(peak):
+                chosen[index] = inside[index]
+        if None not in chosen:
+            return offsets(chosen)
+    missed = [plan[index]["stream"] for index, depth in enumerate(chosen) if depth is None]
+    raise CaseError(f"no channel-edge frequency found for pulses of streams {missed}")
+
+
+EDGE_SENSITIVITY = {1: {"cr-", "ci+"}, -1: {"cr+", "ci-"}}
+
+
+def lag_sensitivity(peak):
+    """Which one-LSB changes of the lag sum move a peak's channel."""
+    cr, ci, channel = peak["cr"], peak["ci"], peak["channel"]
+    moved = set()
+    for name, changed in (("cr-", (cr - 1, ci)), ("cr+", (cr + 1, ci)),
+                          ("ci-", (cr, ci - 1)), ("ci+", (cr, ci + 1))):
+        if pbl_model.channel_of(*changed) != channel:
+            moved.add(name)
+    return moved
+
+
 def calibrate_dme_y(ppl_depth):
-    """Shift each stream's last pulse to the widest fitted spacing that still
-    matches 36 us, so the case sits as near the latency budget's edge as the
-    fit's steps allow."""
+    """Place the tolerance groups, then shift each stream's last pulse of the
+    four-pulse confirmation to the widest fitted spacing that still matches
+    36 us, so the case sits as near the latency budget's edge as the fit's
+    steps allow."""
+    plan = tolerance_plan(DME_Y_BASES)
+    centres, _ = place_pulses(lambda moved: scenario_dme_y(ppl_depth, (0, 0), moved)[0], plan)
     best = {0: (-1, 0), 1: (-1, 0)}
     for shift in range(-8, 5):
-        case, _ = scenario_dme_y(ppl_depth, (shift, shift))
-        result = pbl_model.simulate(case.model_case(), ppl_depth)
+        case, _ = scenario_dme_y(ppl_depth, (shift, shift), centres)
+        peaks = stream_peaks(case, (0, 1))
         for stream in (0, 1):
-            found = [e["tc"] for e in result.select("candidate", stream=stream) if e["channel"] == 60
-                     and e["outcome"] != "below"]
+            found = [e["tc"] for e in peaks[stream] if e["channel"] == 60 and e["amplitude"] > 200]
             if len(found) < 4:
                 continue
             spacing = (found[-1] - found[0]) & 0xFFFF
             if best[stream][0] < spacing <= SPACING[3] + 57:
                 best[stream] = (spacing, shift)
     expect(all(best[stream][0] > 0 for stream in (0, 1)), "four-pulse spacing not found")
-    return best[0][1], best[1][1]
+    return (best[0][1], best[1][1]), centres
 
 
 def ts_fire_edge(ring_edge):
@@ -1154,23 +1626,45 @@ def ts_fire_edge(ring_edge):
     return smp_edge_after_ps(ring_edge_ps(ring_edge + 1)) + 2
 
 
-def scenario_tsreset(ppl_depth, aims=None):
-    case = Case("tsreset", 23000, seed=121)
+# Channels whose local index has bit 5 set, active on both sub-bands before
+# the time-stamp reset: (stream, local channel) of the single pulses that
+# make them active, and those that must find them inactive after the flush.
+FLUSH_ACTIVE = ((0, 45), (1, 100), (2, 45), (3, 100))
+FLUSH_AFTER = ((14000, ((0, 30), (1, 45), (2, 45), (3, 100))),
+               (15200, ((0, 100), (1, 30), (2, 100), (3, 45))))
+PROBE_CHANNEL = 70
+
+
+def scenario_tsreset(ppl_depth, aims=None, probe=None):
+    case = Case("tsreset", 21500, seed=121)
     traffic = Traffic(case)
     channel = 30
 
-    # an active channel, then a burst of three-pulse confirmations on every
+    # every record makes its channel active
+    traffic.write(TOP_NODE, ACT_COUNT, 1)
+
+    # active channels, then a burst of three-pulse confirmations on every
     # stream, without the 6 us gap that the preamble test would take for Mode S
     case.dme_train((0, 1), 1800, (12,), LOW, channel)
-    case.dme((0, 1), 5000, LOW, channel)
+    for stream, local in FLUSH_ACTIVE:
+        case.dme(stream, 4300, HIGH, local)
+    case.dme((0, 1), 5500, LOW, channel)
     burst = 7000
     for t in (0, us(24), us(36)):
         case.dme((0, 1), burst + t, LOW, 20)
         case.dme((2, 3), burst + t, LOW, 60)
-    case.dme((0, 1), 14000, LOW, channel)
+
+    # low single pulses after the flush, none of them paired
+    for t, pulses in FLUSH_AFTER:
+        for stream, local in pulses:
+            case.dme(stream, t, LOW, local)
+
+    # a record for the probes after the last reset
+    case.dme(0, 17000, HIGH, PROBE_CHANNEL)
     case.noise()
 
     stamps = [traffic.at_smp(6000).read(TOP_NODE, TSC_LO), traffic.read(TOP_NODE, TSC_HI)]
+    maps = [traffic.read(TOP_NODE, MAP + word) for word in (0, 1, 3, 5, 6)]
     if aims is not None:
         ring = min(r for r in range(case.ring_cycles) if ts_fire_edge(r) in aims)
         case.ts_reset(ring, 4)
@@ -1187,9 +1681,23 @@ def scenario_tsreset(ppl_depth, aims=None):
         groups.append(first)
     late = traffic.at(groups[-1] + 20).read(TOP_NODE, TSC_LO)
 
+    # a probe of a live entry, then one abandoned by a time-stamp reset and
+    # taken again after the flush, when the entry is empty
+    traffic.at_smp(17600)
+    traffic.write(TOP_NODE, TRK_SEL, PROBE_CHANNEL)
+    live = traffic.read(TOP_NODE, TRK_LO)
+    probe_at, probe_reset = probe if probe is not None else (traffic.cursor + 20, None)
+    case.probe_at = traffic.at(probe_at).cursor
+    traffic.write(TOP_NODE, TRK_SEL, PROBE_CHANNEL, gap=4)
+    held = traffic.read(TOP_NODE, TRK_SEL)
+    if probe_reset is not None:
+        case.ts_reset(probe_reset, 4)
+    retaken = [traffic.read(TOP_NODE, TRK_LO), traffic.read(TOP_NODE, TRK_SEL)]
+    expect(traffic.cursor + 80 < case.ring_cycles, "tsreset case too short for the probes")
+
     def check(result, frames):
         fired = result.select("ts_reset")
-        expect(len(fired) == 2 + len(groups), f"{len(fired)} time-stamp resets taken")
+        expect(len(fired) == 3 + len(groups), f"{len(fired)} time-stamp resets taken")
         expect(result.select("ts_ignored"), "no rise ignored during a handshake")
         abandoned = result.select("tracker_abandon")
         expect(len(abandoned) == 1, "no tracker operation abandoned")
@@ -1197,21 +1705,59 @@ def scenario_tsreset(ppl_depth, aims=None):
         expect(read_value(frames, stamps[0]) > 5000, "time stamp not counting")
         expect(read_value(frames, after[0]) < 2000, "time stamp not zeroed")
         expect(not read_value(frames, after[2]) & (1 << channel), "map not cleared")
-        expect(blank_at(result, 0, 5000 + LATENCY), "active channel not blanked before the reset")
-        expect(not blank_at(result, 0, 14000 + LATENCY), "channel still active after the reset")
+        expect(blank_at(result, 0, 5500 + LATENCY), "active channel not blanked before the reset")
         expect(len(result.select("tracker", operation="record")) >= 12, "burst not tracked")
         read_value(frames, late)
+
+        # channels with index bit 5 set were active on both sub-bands, and no
+        # pulse on them is blanked after the flush
+        words = [read_value(frames, tag) for tag in maps]
+        for stream, local in FLUSH_ACTIVE:
+            tracked = local + 115 * (stream // 2)
+            word = words[(0, 1, 3, 5, 6).index(tracked // 32)]
+            expect(local & 32 and word >> (tracked % 32) & 1, f"channel {tracked} not active before the reset")
+        flush = fired[0]["edge"]
+        for t, pulses in FLUSH_AFTER:
+            for stream, local in pulses:
+                found = [e for e in result.select("candidate", stream=stream) if e["channel"] == local
+                         and abs(e["tc"] - (t - case.edge_r)) < 48]
+                expect(len(found) == 1 and found[0]["outcome"] == "pending" and found[0]["edge"] > flush + 130,
+                       f"stream {stream}: pulse on channel {local} at {t} not left pending after the flush")
+                for stream_out in (stream, stream ^ 1):
+                    expect(not blank_at(result, stream_out, t + LATENCY),
+                           f"stream {stream_out}: pulse on channel {local} at {t} blanked after the flush")
+
+        # the probes
+        expect(read_value(frames, live) == tracker_entry(result, PROBE_CHANNEL) & 0xFFFFFFFF != 0,
+               "live entry not read")
+        abandoned = result.select("probe_abandon")
+        expect(len(abandoned) == 1 and abandoned[0]["channel"] == PROBE_CHANNEL, "no probe abandoned")
+        expect(read_value(frames, held) == 0x100 | PROBE_CHANNEL, "pending bit not held over the flush")
+        expect([read_value(frames, tag) for tag in retaken] == [0, PROBE_CHANNEL],
+               "abandoned probe not taken again on the emptied entry")
     return case, check
 
 
 def calibrate_tsreset(ppl_depth):
-    """Sample edges inside the record burst at which a tracker operation is in progress."""
+    """Sample edges inside the record burst at which a tracker operation is in
+    progress, then a probe write and a time-stamp rise that meet inside the probe."""
     case, _ = scenario_tsreset(ppl_depth)
     result = pbl_model.simulate(case.model_case(), ppl_depth)
     busy = [e["edge"] for e in result.select("tracker", operation="record") if e["edge"] > 10000]
     expect(len(busy) >= 10, "record burst not found")
     middle = busy[len(busy) // 4:]
-    return {edge - 1 for edge in middle} | set(middle)
+    aims = {edge - 1 for edge in middle} | set(middle)
+
+    first = case.probe_at
+    for probe_at in range(first, first + 12):
+        case, _ = scenario_tsreset(ppl_depth, aims, (probe_at, None))
+        result = pbl_model.simulate(case.model_case(), ppl_depth)
+        starts = [e["edge"] - 2 for e in result.select("probe")]
+        expect(len(starts) == 2, "probes not found")
+        for ring in range(probe_at, probe_at + 120):
+            if ts_fire_edge(ring) - starts[1] in (1, 2):
+                return aims, (probe_at, ring)
+    raise CaseError("no time-stamp rise meets the probe")
 
 
 SCENARIOS = {
@@ -1236,7 +1782,8 @@ outputs. Regenerate all of them from the project's root with
     python3 tests/cases/gen_cases.py
 
 or a few with --case NAME. The testbench tb/pbl_tb.sv reads a folder named by
-its +test=NAME plusarg. PPL_DEPTH is taken from --ppl-depth (default {depth}).
+its +test=NAME plusarg. PPL_DEPTH is read from the parameter's default in
+rtl/pbl_stream.sv, which was {depth} when these were written.
 """
 
 
@@ -1261,10 +1808,12 @@ def write_bad_case(folder, ppl_depth):
 
 
 def build(name, ppl_depth):
+    if name == "dme_x":
+        return scenario_dme_x(ppl_depth, *calibrate_dme_x(ppl_depth))
     if name == "dme_y":
-        return scenario_dme_y(ppl_depth, calibrate_dme_y(ppl_depth))
+        return scenario_dme_y(ppl_depth, *calibrate_dme_y(ppl_depth))
     if name == "tsreset":
-        return scenario_tsreset(ppl_depth, calibrate_tsreset(ppl_depth))
+        return scenario_tsreset(ppl_depth, *calibrate_tsreset(ppl_depth))
     return SCENARIOS[name](ppl_depth)
 
 
@@ -1272,6 +1821,7 @@ def generate(name, ppl_depth, out):
     case, check = build(name, ppl_depth)
     model_case = case.model_case()
     result = pbl_model.simulate(model_case, ppl_depth)
+    quiet_config_writes(result)
     check(result, decode_ring(result.exp_ring))
     model_case.meta = dict(case.meta)
     vectors.write_case(str(out / name), model_case, result)
@@ -1282,11 +1832,18 @@ def main():
     parser = argparse.ArgumentParser(description="Build the testbench cases and their expected vectors.")
     parser.add_argument("--case", action="append", choices=sorted(SCENARIOS),
                         help="case to build (default: all)")
-    parser.add_argument("--ppl-depth", type=int, default=16)
+    parser.add_argument("--stream-rtl", type=Path, default=STREAM_RTL,
+                        help="RTL file that sets PPL_DEPTH (default rtl/pbl_stream.sv)")
     parser.add_argument("--out", type=Path, default=ROOT / "tb" / "vectors")
     parser.add_argument("--bad", action="store_true",
                         help="write the planted-error case tests/cases/bench_bad instead")
     args = parser.parse_args()
+    try:
+        args.ppl_depth = rtl_ppl_depth(args.stream_rtl)
+    except DepthError as error:
+        print(f"FAILED: {error}")
+        return 1
+    print(f"PPL_DEPTH {args.ppl_depth} from {args.stream_rtl}")
 
     if args.bad:
         smp, ring = write_bad_case(ROOT / "tests" / "cases" / "bench_bad", args.ppl_depth)

@@ -2,8 +2,11 @@ import argparse
 import os
 import sys
 
-sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), '..', '..', 'model'))
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, os.path.join(HERE, '..', '..', 'model'))
+sys.path.insert(0, os.path.join(HERE, '..', 'cases'))
 
+import gen_cases
 import pbl_model
 import vectors
 
@@ -20,8 +23,12 @@ def main():
     parser = argparse.ArgumentParser(description='Re-run the model on a case folder and '
                                                  'compare its expected outputs.')
     parser.add_argument('folders', nargs='+')
-    parser.add_argument('--ppl-depth', type=int, default=16)
     arguments = parser.parse_args()
+    try:
+        depth = gen_cases.rtl_ppl_depth()
+    except gen_cases.DepthError as error:
+        print('FAILED: %s' % error)
+        return 1
 
     failed = 0
     for folder in arguments.folders:
@@ -31,7 +38,7 @@ def main():
             print('%s: cannot read case: %s' % (folder, error))
             failed += 1
             continue
-        result = pbl_model.simulate(case, arguments.ppl_depth)
+        result = pbl_model.simulate(case, depth)
         count = compare('exp_smp', expected['exp_smp'], result.exp_smp, 18)
         count += compare('exp_ring', expected['exp_ring'], result.exp_ring, 3)
         print('%s: %s' % (folder, 'match' if count == 0 else '%d lines differ' % count))

@@ -5,11 +5,15 @@ import sys
 import tempfile
 import time
 
-sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), '..', '..', 'model'))
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, os.path.join(HERE, '..', '..', 'model'))
+sys.path.insert(0, os.path.join(HERE, '..', 'cases'))
 
+import gen_cases
 import pbl_model as model
 import vectors
 
+DEPTH = gen_cases.rtl_ppl_depth()
 PULSE_SIGMA = 3.5e-6 * 115e6 / (2 * math.sqrt(2 * math.log(2)))
 
 
@@ -278,7 +282,7 @@ def test_pending_list_overflow():
 def test_latency_5648():
     ddc = quiet_ddc(6400, seed=5)
     ring = idle_ring(40)
-    result = model.simulate(make_case(ddc, ring, smp_release_ps=61000))
+    result = model.simulate(make_case(ddc, ring, smp_release_ps=61000), DEPTH)
     release = result.meta['smp_releases'][0]
     first = release + model.LATENCY
     assert all(word == 0 for word in result.exp_smp[:first])
@@ -293,7 +297,7 @@ def test_sample_reset_clears_outputs():
     reset_at = 10000 + 8695 * 7000 + 3000
     resets = [(50000, 'smp', 1), (150000, 'ring', 1), (reset_at, 'smp', 0),
               (reset_at + 130000, 'smp', 1)]
-    result = model.simulate(make_case(ddc, ring, resets=resets))
+    result = model.simulate(make_case(ddc, ring, resets=resets), DEPTH)
     first, second = result.meta['smp_releases']
     assert result.exp_smp[7000] >> 68 == 1
     assert all(word == 0 for word in result.exp_smp[7001:second + model.LATENCY])
@@ -306,7 +310,7 @@ def test_ring_forward_latency():
     ring = idle_ring(200)
     frame = model.make_frame(7, 0x00, 0xCAFE0001)
     put_frame(ring, 40, frame)
-    result = model.simulate(make_case(ddc, ring))
+    result = model.simulate(make_case(ddc, ring), DEPTH)
     starts = [event['start'] for event in result.select('frame_out')]
     assert starts == [40 + 13 + 14 * node for node in range(5)]
     assert ring_frame_starts(result) == [40 + 5 * 14]
@@ -321,7 +325,7 @@ def test_ring_register_read_and_write():
     put_frame(ring, 80, model.make_frame(1, 0x00))
     put_frame(ring, 100, model.make_frame(4, 0x00))
     put_frame(ring, 120, model.make_frame(2, 0xF1))
-    result = model.simulate(make_case(ddc, ring))
+    result = model.simulate(make_case(ddc, ring), DEPTH)
     starts = ring_frame_starts(result)
     assert starts == [start + 70 + 3 for start in (40, 60, 80, 100)] + [120 + 70]
     replies = [model.frame_fields(ring_bytes(result, start)) for start in starts]
@@ -339,7 +343,7 @@ def test_ring_crc_error_marking():
     frame = model.make_frame(4, 0x00)
     frame[5] ^= 0x10
     put_frame(ring, 40, frame)
-    result = model.simulate(make_case(ddc, ring))
+    result = model.simulate(make_case(ddc, ring), DEPTH)
     reply = ring_bytes(result, 40 + 70)
     fields = model.frame_fields(reply)
     assert fields['status'] == model.STATUS_ERROR
@@ -353,7 +357,7 @@ def test_ring_not_ready_during_sample_reset():
     ring = idle_ring(200)
     put_frame(ring, 40, model.make_frame(2, 0x00))
     resets = [(150000, 'ring', 1), (5000000, 'smp', 1)]
-    result = model.simulate(make_case(ddc, ring, resets=resets))
+    result = model.simulate(make_case(ddc, ring, resets=resets), DEPTH)
     fields = model.frame_fields(ring_bytes(result, 40 + 70))
     assert fields['status'] == model.STATUS_NOT_READY and fields['crc_good']
     assert fields['data'] == 0
@@ -366,7 +370,7 @@ def test_ring_overrun_behind_acting_node():
     put_frame(ring, 40 + 11 + 3, model.make_frame(7, 0x00))
     put_frame(ring, 100, model.make_frame(0, 0x00))
     put_frame(ring, 100 + 11 + 4, model.make_frame(7, 0x00))
-    result = model.simulate(make_case(ddc, ring))
+    result = model.simulate(make_case(ddc, ring), DEPTH)
     assert result.registers[0]['OVR'] == 1
     assert len(ring_frame_starts(result)) == 3
 
@@ -377,7 +381,7 @@ def test_time_stamp_reset():
     for edge in range(30, 40):
         ring[edge] = (0, 0, 1)
     put_frame(ring, 120, model.make_frame(4, 0x04))
-    result = model.simulate(make_case(ddc, ring))
+    result = model.simulate(make_case(ddc, ring), DEPTH)
     requests = result.select('ts_request')
     resets = result.select('ts_reset')
     assert len(requests) == 1 and len(resets) == 1
@@ -397,7 +401,7 @@ def test_pair_blanks_both_partners():
     add_pulse(ddc, 0, 6000 + 1380, 25, -20)
     ring = idle_ring(60)
     case = make_case(ddc, ring)
-    result = model.simulate(case)
+    result = model.simulate(case, DEPTH)
     release = result.meta['smp_releases'][0]
     candidates = result.select('candidate', stream=0)
     assert [event['outcome'] for event in candidates] == ['pending', 'confirmed']
@@ -431,7 +435,7 @@ def test_active_channel_map():
     add_pulse(ddc, 2, 16000, 25, frequency)
     ring = idle_ring(5600)
     put_frame(ring, 5000, model.make_frame(4, 0x10 + (frequency + 57) // 32))
-    result = model.simulate(make_case(ddc, ring))
+    result = model.simulate(make_case(ddc, ring), DEPTH)
     channel = frequency + 57
     assert candidate_outcomes(result, 0) == [(channel, 'pending'), (channel, 'confirmed')] * 2
     assert candidate_outcomes(result, 1) == [(channel, 'active')]
@@ -464,7 +468,7 @@ def test_ageing_and_time_stamp_flush():
     ring_write_frames(ring, 40, [(4, 0x02, 1), (4, 0x03, 1)])
     for edge in range(5000, 5010):
         ring[edge] = (0, 0, 1)
-    result = model.simulate(make_case(ddc, ring))
+    result = model.simulate(make_case(ddc, ring), DEPTH)
     channel = 115 + frequency + 57
     changes = [(event['channel'], event['bit'], event['source']) for event in result.select('map')]
     assert changes == [(channel, 1, 'record'), (channel, 0, 'age'), (channel, 1, 'record')]
@@ -476,13 +480,126 @@ def test_ageing_and_time_stamp_flush():
     assert result.registers[4]['MAP3'] == 0
 
 
+# TRACKER READOUT
+
+def test_entry_layout():
+    assert model.pack_entry(1, 2, 3, 4) == 0x401001C
+    assert model.pack_entry((1 << 38) - 1, 2047, 4095, 7) == (1 << 64) - 1
+    assert model.unpack_entry(0x401001C) == (1, 2, 3, 4)
+
+
+def test_probe_reads_entry_without_ageing_step():
+    top = model.Top([], {})
+    top.sram[130] = (0x2ABCDEF01, 37, 1500, 3)
+    top.entry_valid[130] = 1
+    top.write_register(0x06, 0x300 | 130)
+    assert top.read_register(0x06) == 0x100 | 130
+    top.tracker_edge(0, False, 0)
+    assert top.operation.kind == 'probe' and top.sweep == 0
+    top.tracker_edge(1, False, 1)
+    assert top.read_register(0x06) == 0x100 | 130 and top.read_register(0x0C) == 0
+    top.tracker_edge(2, False, 2)
+    word = (0x2ABCDEF01 << 26) | (37 << 15) | (1500 << 3) | 3
+    assert top.read_register(0x0C) == word & 0xFFFFFFFF
+    assert top.read_register(0x0D) == word >> 32
+    assert top.read_register(0x06) == 130
+    top.tracker_edge(3, False, 3)
+    assert top.operation.kind == 'age' and top.sweep == 1
+    assert top.sram[130] == (0x2ABCDEF01, 37, 1500, 3) and top.map[130] == 0
+
+
+def test_probe_of_empty_entry_reads_zero():
+    top = model.Top([], {})
+    top.sram[5] = (9, 9, 9, 1)
+    top.entry_valid[5] = 1
+    top.write_register(0x06, 5)
+    for edge in range(3):
+        top.tracker_edge(edge, False, edge)
+    assert top.read_register(0x0C) != 0
+    top.sram[6] = (7, 7, 7, 2)
+    top.write_register(0x06, 6)
+    for edge in range(3, 6):
+        top.tracker_edge(edge, False, edge)
+    assert top.read_register(0x0C) == 0 and top.read_register(0x0D) == 0
+    assert top.read_register(0x06) == 6
+
+
+def test_probe_waits_for_records():
+    top = model.Top([], {})
+    top.queues[2].append((10, 100, 2))
+    top.write_register(0x06, 125)
+    top.tracker_edge(0, False, 0)
+    assert top.operation.kind == 'record'
+    top.queues[0].append((11, 200, 1))
+    for edge in range(1, 4):
+        top.tracker_edge(edge, False, edge)
+    assert top.operation.kind == 'record' and top.operation.channel == 11
+    for edge in range(4, 7):
+        top.tracker_edge(edge, False, 5000 + edge)
+    assert top.operation.kind == 'probe'
+    for edge in range(7, 9):
+        top.tracker_edge(edge, False, 5000 + edge)
+    assert top.read_register(0x0C) == (1 << 15) | (100 << 3) | 2
+    assert top.read_register(0x0D) == 0 and top.read_register(0x06) == 125
+
+
+def test_probe_abandoned_at_time_stamp_reset():
+    events = []
+    top = model.Top(events, {})
+    top.sram[40] = (3, 4, 5, 1)
+    top.entry_valid[40] = 1
+    top.write_register(0x06, 40)
+    top.tracker_edge(0, False, 0)
+    assert top.operation.kind == 'probe'
+    top.tracker_edge(1, True, 1)
+    assert top.operation is None and top.read_register(0x06) == 0x100 | 40
+    assert [event['type'] for event in events if 'abandon' in event['type']] == ['probe_abandon']
+    for edge in range(2, 130):
+        top.tracker_edge(edge, False, edge - 1)
+        assert top.operation is None
+    top.tracker_edge(130, False, 129)
+    assert top.operation.kind == 'probe' and not top.operation.valid
+    top.tracker_edge(131, False, 130)
+    top.tracker_edge(132, False, 131)
+    assert top.read_register(0x06) == 40 and top.read_register(0x0C) == 0
+
+
+def test_probe_over_the_ring():
+    ddc = quiet_ddc(9000, noise=2)
+    frequency = 13
+    add_pulse(ddc, 0, 3000, 25, frequency)
+    add_pulse(ddc, 0, 4380, 25, frequency)
+    ring = idle_ring(1900)
+    channel = frequency + 57
+    put_frame(ring, 1200, model.make_frame(4, 0x06, channel, write=1))
+    put_frame(ring, 1220, model.make_frame(4, 0x06))
+    put_frame(ring, 1240, model.make_frame(4, 0x0C))
+    put_frame(ring, 1260, model.make_frame(4, 0x0D))
+    put_frame(ring, 1280, model.make_frame(4, 0x06, 229, write=1))
+    put_frame(ring, 1300, model.make_frame(4, 0x0C))
+    result = model.simulate(make_case(ddc, ring), DEPTH)
+    updates = result.select('tracker', operation='record', channel=channel)
+    assert [event['entry'][1] for event in updates] == [1, 2]
+    arrival, count, mean, mode = updates[-1]['entry']
+    assert mode == 1 and count == 2
+    word = model.pack_entry(arrival, count, mean, mode)
+    replies = [model.frame_fields(ring_bytes(result, start + 73)) for start in range(1220, 1320, 20)]
+    assert all(reply['crc_good'] and reply['status'] == model.STATUS_DONE for reply in replies)
+    assert replies[0]['data'] == channel
+    assert replies[1]['data'] == word & 0xFFFFFFFF and replies[2]['data'] == word >> 32
+    assert replies[4]['data'] == 0
+    probes = result.select('probe')
+    assert [(event['channel'], event['was_valid']) for event in probes] == [(channel, 1), (229, 0)]
+    assert result.registers[4]['TRK_SEL'] == 229
+
+
 def test_short_and_long_frames():
     ddc = quiet_ddc(3000)
     ring = idle_ring(200)
     frame = model.make_frame(7, 0x00)
     put_frame(ring, 30, frame[:5])
     put_frame(ring, 50, frame + [0x55])
-    result = model.simulate(make_case(ddc, ring))
+    result = model.simulate(make_case(ddc, ring), DEPTH)
     assert [result.registers[node]['CRC_ERR'] for node in range(5)] == [1, 0, 0, 0, 0]
     assert ring_frame_starts(result) == [50 + 70]
     assert ring_bytes(result, 50 + 70) == frame
@@ -495,7 +612,7 @@ def test_case_folder_round_trip():
     put_frame(ring, 30, model.make_frame(0, 0x00))
     case = make_case(ddc, ring, smp_release_ps=21000, ring_release_ps=14000)
     case['meta'] = {'latency_marker_cycle': 12}
-    result = model.simulate(case)
+    result = model.simulate(case, DEPTH)
     with tempfile.TemporaryDirectory() as folder:
         vectors.write_case(folder, case, result)
         loaded, expected = vectors.read_case(folder)
@@ -514,7 +631,7 @@ def test_run_time_four_streams():
                       generator.randint(30, 90), generator.randint(-56, 56))
     ring = idle_ring(cycles * 8695 // 40000)
     started = time.time()
-    result = model.simulate(make_case(ddc, ring))
+    result = model.simulate(make_case(ddc, ring), DEPTH)
     elapsed = time.time() - started
     assert len(result.exp_smp) == cycles
     assert elapsed < 20, elapsed

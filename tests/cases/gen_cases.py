@@ -29,6 +29,7 @@ DME_FWHM_US = 3.5
 DME_SIGMA = DME_FWHM_US * SAMPLE_RATE_MHZ / (2.0 * math.sqrt(2.0 * math.log(2.0)))
 MODES_PULSE_US = 0.5
 MODES_PREAMBLE_US = (0.0, 1.0, 3.5, 4.5)
+MODES_OFFSETS = (32, 25, 7, 0)
 NOISE_SIGMA = 1.0
 MARKER = (-128, -128)
 
@@ -254,6 +255,20 @@ class Case:
                 else:
                     gain = 1.0
                 row[t] += amplitude * gain * cmath.exp(1j * (phase + step * t))
+
+    def blocks(self, stream, first, count, amplitude, channel=57):
+        """Flat tone over decimated samples first to first + count - 1 after the first release."""
+        step = self.tone(channel)
+        phase = self.random.uniform(0.0, 2.0 * math.pi)
+        row = self.signal[stream]
+        for t in range(self.edge_r + 16 * first, self.edge_r + 16 * (first + count)):
+            row[t] += amplitude * cmath.exp(1j * (phase + step * t))
+
+    def preamble(self, stream, last, levels, channel=57):
+        """Mode S preamble of four-block pulses whose boxes all end exactly at the decimated
+        offsets 32, 25, 7 and 0 before last, with one level for each pulse."""
+        for back, level in zip(MODES_OFFSETS, levels):
+            self.blocks(stream, last - back - 3, 4, level, channel)
 
     def modes(self, streams, start, amplitude, channel=57, data_bits=112):
         """Mode S preamble at start, then pulse-position data from 8 us."""
@@ -859,7 +874,30 @@ def scenario_dme_y(ppl_depth, shifts=(0, 0), centres=None):
     return case, check
 
 
-def scenario_modes(ppl_depth):
+# Stream 3 meets two preambles of four-block pulses, aligned to the
+# decimation, after its first message: one that its gap box B[k - 14]
+# vetoes through the single term pw[k - 16], and one whose weakest pulse box
+# B[k - 25] clears T_MODES by less than the weight of bit 7 of each of its
+# terms. T_MODES is set between the best and the next best alignment.
+MODES_GAP_AT = 13000
+MODES_GAP_LEVELS = (20, 20, 20, 20)
+MODES_GAP_BURST = 40
+MODES_GAP_TERM = 16
+MODES_BOX_AT = 17500
+MODES_BOX_LEVELS = (30, 21, 30, 30)
+MODES_PULSE_AT = 1800 + us(75) + SPACING[1]
+
+
+def modes_last_block(case, start):
+    return (start - case.edge_r) // 16 + 35
+
+
+def preamble_score(boxes, k):
+    box = lambda index: boxes[index] if index >= 0 else 0
+    return min(box(k - back) for back in MODES_OFFSETS), max(box(k - 14), box(k - 20))
+
+
+def scenario_modes(ppl_depth, read_host=None, thresholds=(0x3FFFF, 0x3FFFF)):
     case = Case("modes", 27500, seed=41)
     traffic = Traffic(case)
     traffic.write(3, T_MODES, 200000)
@@ -867,13 +905,28 @@ def scenario_modes(ppl_depth):
     # a message, a second one inside the hold-off, a third after it
     first = 1800
     case.modes((0, 1, 2, 3), first, 60, channel=57, data_bits=56)
-    case.modes((0, 1, 2, 3), first + us(100), 55, channel=57, data_bits=56)
-    case.modes((0, 1, 2, 3), first + us(180), 50, channel=57, data_bits=56)
+    case.modes((0, 1), first + us(100), 55, channel=57, data_bits=56)
+    case.modes((0, 1, 2), first + us(180), 50, channel=57, data_bits=56)
 
     # a DME pair inside the first window after the message has ended
     case.dme_train((0, 1), first + us(75), (12,), (LOW, 0.8 * LOW), 20)
     case.dme_train((2, 3), first + us(75), (12,), (HIGH, HIGH), 90)
+
+    # box taps on stream 3
+    gap_last = modes_last_block(case, MODES_GAP_AT)
+    box_last = modes_last_block(case, MODES_BOX_AT)
+    case.preamble(3, gap_last, MODES_GAP_LEVELS)
+    case.blocks(3, gap_last - MODES_GAP_TERM, 1, MODES_GAP_BURST)
+    case.preamble(3, box_last, MODES_BOX_LEVELS)
     case.noise()
+
+    # PULSE_CNT read while the second pulse of the pair is counted
+    if read_host is None:
+        read_host = ring_edge_after(MODES_PULSE_AT + 370) - 12
+    case.read_host = read_host
+    count_read = traffic.at(read_host).read(0, PULSE_CNT)
+    traffic.at_smp(MODES_GAP_AT - 600).write(3, T_MODES, thresholds[0])
+    traffic.at_smp(MODES_BOX_AT - 600).write(3, T_MODES, thresholds[1])
 
     reads = counter_reads(traffic.at_smp(26000), addresses=(MODES_CNT, WIN_FULL))
 
@@ -881,7 +934,6 @@ def scenario_modes(ppl_depth):
         for stream in range(3):
             expect(read_value(frames, reads[(stream, MODES_CNT)]) == 2,
                    f"stream {stream}: MODES_CNT not 2")
-        expect(read_value(frames, reads[(3, MODES_CNT)]) == 0, "stream 3 detected above T_MODES")
         confirmed = confirmations(result)
         for stream in range(3):
             expect(any(c["stream"] == stream and c["channel"] in (20, 90) for c in confirmed),
@@ -890,7 +942,69 @@ def scenario_modes(ppl_depth):
         for stream in range(3):
             expect(blank_count(result, stream, opened, opened + us(110)) > us(100),
                    f"stream {stream}: Mode S window not blanked")
+
+        # stream 3: no detection of the first message or of the gap test, one of the box test
+        found = result.select("modes", stream=3)
+        expect(read_value(frames, reads[(3, MODES_CNT)]) == 1 and len(found) == 1
+               and found[0]["k"] == box_last, f"stream 3 detections at {[e['k'] for e in found]}")
+        boxes, power = stream_boxes(case, 3)
+        score, gap = preamble_score(boxes, gap_last)
+        remainder = max(boxes[gap_last - 14] - power[gap_last - MODES_GAP_TERM], boxes[gap_last - 20])
+        expect(thresholds[0] < score <= 2 * gap and score > 2 * remainder,
+               f"gap test at k = {gap_last}: P {score}, Q {gap}, Q without the burst {remainder}")
+        score, gap = preamble_score(boxes, box_last)
+        weakest = boxes[box_last - 25]
+        terms = power[box_last - 28:box_last - 24]
+        expect(score == weakest < min(boxes[box_last - back] for back in (0, 7, 32))
+               and all(term & 0x80 for term in terms) and score - 128 <= thresholds[1] < score,
+               f"box test at k = {box_last}: P {score}, B[k - 25] terms {terms}, T_MODES {thresholds[1]}")
+        opened = output_row(case, found[0]["window"][0])
+        expect(case.smp_cycles - opened > 4000 and blank_count(result, 3, opened) == case.smp_cycles - opened,
+               "stream 3: box test window not blanked to the end of the run")
+
+        # the read's access edge just before a count, so the value is the one before it
+        access = [e for e in result.select("access", clock="smp") if e["node"] == 0
+                  and e["register"] == PULSE_CNT and e["edge"] < 20000]
+        counts = [e["edge"] - 19 for e in result.select("candidate", stream=0)]
+        expect(len(access) == 1, "PULSE_CNT read not found")
+        edge = access[0]["edge"]
+        expect(any(2 <= count - edge <= 5 for count in counts),
+               f"no count 2 to 5 edges after the PULSE_CNT access at {edge}")
+        expect(read_value(frames, count_read) == len([count for count in counts if count < edge]),
+               "PULSE_CNT read not the value before its access edge")
     return case, check
+
+
+def calibrate_modes(ppl_depth):
+    """T_MODES for each box test, just below the wanted alignment and above
+    every other one, and a host edge that puts the PULSE_CNT access three edges
+    before the pair's second count."""
+    case, _ = scenario_modes(ppl_depth)
+    boxes, _ = stream_boxes(case, 3)
+    thresholds = []
+    for start in (MODES_GAP_AT, MODES_BOX_AT):
+        last = modes_last_block(case, start)
+        best = preamble_score(boxes, last)[0]
+        other = max(preamble_score(boxes, k)[0] for k in range(last - 40, last + 41) if k != last)
+        threshold = max(other, best - 64)
+        expect(threshold < best, f"preamble at {start}: best P {best}, next {other}")
+        thresholds.append(threshold)
+
+    peaks = stream_peaks(case, (0,))[0]
+    peak = peak_near([e for e in peaks if e["amplitude"] > 200], MODES_PULSE_AT - case.edge_r)
+    count = peak["edge"] + 28
+    result = pbl_model.simulate(case.model_case(), ppl_depth)
+    access = [e["edge"] for e in result.select("access", clock="smp") if e["node"] == 0
+              and e["register"] == PULSE_CNT and e["edge"] < 20000]
+    expect(len(access) == 1, "provisional PULSE_CNT read not found")
+
+    def lead(host):
+        moved = smp_edge_after_ps(ring_edge_ps(host + 12)) - smp_edge_after_ps(ring_edge_ps(case.read_host + 12))
+        return count - access[0] - moved
+
+    host = min(range(case.read_host - 30, case.read_host + 30), key=lambda h: abs(lead(h) - 3))
+    expect(2 <= lead(host) <= 5, "no host edge puts the access before the count")
+    return host, tuple(thresholds)
 
 
 def scenario_active(ppl_depth):
@@ -1298,12 +1412,18 @@ def traffic_pulses(case, first, last, step=us(10)):
 
 
 def sweep_sample_reset(case, traffic, node, start_edge, offsets_ps):
-    """Sample reset at each offset from the decision edge of a read and a write."""
+    """Sample reset at each offset from the decision edge of a read and a write. Each read
+    finds T_LOW just written away from its reset value, so a read that completes across
+    the reset shows whether its data survived it."""
     plan = []
     edge = start_edge
     for write in (False, True):
         for index, offset in enumerate(offsets_ps):
             traffic.at(edge)
+            held = None
+            if not write:
+                held = 500 + index
+                traffic.write(node, T_LOW, held, gap=4)
             host = traffic.cursor
             tag = traffic.send(node, T_LOW, write, 300 + index, gap=4)
             decided = decide_edge(host, node)
@@ -1312,16 +1432,17 @@ def sweep_sample_reset(case, traffic, node, start_edge, offsets_ps):
             follow_host = max(traffic.cursor, released - 12)
             traffic.at(follow_host)
             follow = traffic.read(0, T_LOW, gap=4)
-            plan.append(types.SimpleNamespace(tag=tag, write=write, decided=decided, start=start,
-                                              end=end, released=released, follow=follow))
+            plan.append(types.SimpleNamespace(tag=tag, write=write, held=held, data=300 + index,
+                                              decided=decided, start=start, end=end,
+                                              released=released, follow=follow))
             edge = traffic.cursor
     return plan
 
 
 def scenario_rst_smp(ppl_depth):
-    case = Case("rst_smp", 29000, seed=91)
+    case = Case("rst_smp", 30000, seed=91)
     traffic = Traffic(case)
-    traffic_pulses(case, 1800, 27500)
+    traffic_pulses(case, 1800, 28500)
     case.noise()
 
     # a first reset in mid-traffic, while blanked output is flowing
@@ -1332,7 +1453,7 @@ def scenario_rst_smp(ppl_depth):
 
     # every sample cycle of a read and of a write at node 1
     offsets = [-30000 + SMP_PERIOD_PS * step for step in range(29)]
-    plan = sweep_sample_reset(case, traffic, 1, traffic.cursor + 4, offsets)
+    plan = sweep_sample_reset(case, traffic, 1, traffic.cursor + 64, offsets)
     last_end = max(item.end for item in plan)
     settle = traffic.at(ring_edge_after_ps(last_end) + 30).read(1, T_LOW)
     traffic.at_smp(smp_edge_after_ps(last_end) + LATENCY + 800)
@@ -1347,11 +1468,19 @@ def scenario_rst_smp(ppl_depth):
         read_value(frames, first_access)
         read_value(frames, top_access)
         outcomes = set()
+        crossed = 0
         for item in plan:
             decided = [e for e in result.select("frame_in", node=1) if e["edge"] == item.decided]
             expect(len(decided) == 1, f"frame {item.tag} not decided at ring edge {item.decided}")
             frame = response(frames, item.tag)
             outcomes.add("done" if frame.done else "not_ready" if frame.not_ready else "lost")
+            if frame.done and not item.write:
+                expect(frame.data == item.held, f"read {item.tag} across the reset at {item.start} ps "
+                                                f"returned {frame.data}, not {item.held}")
+                access = [e["edge"] for e in result.select("access", clock="smp", node=1)
+                          if not e["write"] and e["data"] == item.data]
+                expect(len(access) == 1, f"read {item.tag}: {len(access)} access edges")
+                crossed += smp_edge_ps(access[0]) < item.start
             follow = response(frames, item.follow)
             expect(follow.done, f"access after the reset at {item.start} ps answered {follow}")
             first = [e for e in result.select("frame_in", node=0) if e["frame"][0] & 0xF == item.follow >> 5
@@ -1359,6 +1488,7 @@ def scenario_rst_smp(ppl_depth):
             expect(first and first[0]["edge"] == item.released,
                    f"access {item.follow} not decided at the first allowed ring edge {item.released}")
         expect(outcomes == {"done", "not_ready"}, f"sweep outcomes {outcomes}")
+        expect(crossed >= 2, f"{crossed} reads done with the reset asserted after their access edge")
         read_value(frames, settle)
         for tag in late:
             expect(read_value(frames, tag) > 0, "no candidates after the last reset")
@@ -1485,6 +1615,17 @@ def stream_peaks(case, streams):
         found[stream] = [event for event in events if event["type"] == "peak"
                          and event["amplitude"] > 150]
     return found
+
+
+def stream_boxes(case, stream):
+    """Mode S box sums and decimated powers that the partition model finds in one stream."""
+    rows = case.quantized()
+    partition = pbl_model.Partition(stream, 8, [])
+    partition.release = case.edge_r
+    for edge in range(case.edge_r + 1, case.smp_cycles):
+        values = rows[edge - 1]
+        partition.edge(edge, values[2 * stream], values[2 * stream + 1], None, None)
+    return partition.box, partition.power
 
 
 def peak_near(peaks, tc, reach=48):
@@ -1812,6 +1953,8 @@ def build(name, ppl_depth):
         return scenario_dme_x(ppl_depth, *calibrate_dme_x(ppl_depth))
     if name == "dme_y":
         return scenario_dme_y(ppl_depth, *calibrate_dme_y(ppl_depth))
+    if name == "modes":
+        return scenario_modes(ppl_depth, *calibrate_modes(ppl_depth))
     if name == "tsreset":
         return scenario_tsreset(ppl_depth, *calibrate_tsreset(ppl_depth))
     return SCENARIOS[name](ppl_depth)

@@ -6,6 +6,11 @@ EQUIV := eqcheck
 
 TOOL_VERSIONS = $(shell for tool in $(SYNTH) $(PNR) $(SIM) $(EQUIV); do $$tool --version 2>/dev/null | head -1; done)
 
+# PLACE AND ROUTE
+# laypnr's tree builder spends skew on setup paths unless -max_skew bounds it,
+# and the registers at the ports must stay near the mean clock arrival.
+PNR_CTS_OPTIONS := -max_skew 0.15
+
 # SYNTHESIS
 SYNTH_THREADS := 8
 SYNTH_SCRIPT := tools/synth.tcl

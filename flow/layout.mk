@@ -3,6 +3,7 @@
 # and each stage reruns only when the hash of its inputs changes. A stage saves
 # its database (.odb) for the next one and a DEF for other tools.
 .PHONY: layout-stream layout-top floorplan-stream pdn-stream place-stream abstract-stream \
+	cts-stream route-stream finish-stream gds-stream handoff-stream cts-top route-top finish-top gds-top \
 	floorplan-top pdn-top place-top check-targets check-targets-selftest check-constraints-selftest \
 	scan-sim-stream scan-sim-top scan-sim-selftest
 
@@ -11,6 +12,12 @@ LAYOUT_TARGETS := layout-stream layout-top
 PNR_THREADS := 4
 LAYOUT_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 LAYOUT_RC := $(LAYOUT_PLATFORM)/setRC.tcl
+LAYOUT_RCX := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+GDS_VERSION = $(shell $(PYTHON) -c 'import klayout.db as db; print("klayout", db.__version__)')
+GDS_TECH := $(LAYOUT_PLATFORM)/sg13g2.lyt
+GDS_MAP := $(LAYOUT_PLATFORM)/sg13g2.map
+GDS_LEFS := $(LAYOUT_PLATFORM)/lef/sg13g2_tech.lef $(LAYOUT_PLATFORM)/lef/sg13g2_stdcell.lef
+GDS_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 LAYOUT_CORNERS := slow typ fast
 STREAM_SIGNAL_LAYERS := Metal1 Metal2 Metal3 Metal4 Metal5
 PENDING := signoff/pending
@@ -23,16 +30,24 @@ TOP_CONSTRAINTS := constraints/pbl_top.func.sdc
 
 STREAM_LAYOUT := $(BUILD)/pbl_stream/layout
 STREAM_ABSTRACT := $(STREAM_LAYOUT)/abstract
+STREAM_HANDOFF := $(STREAM_LAYOUT)/handoff
 STREAM_LIB_SLOW := $(STREAM_ABSTRACT)/pbl_stream_slow.lib
 STREAM_EQUIV_NETLIST := $(STREAM_LAYOUT)/3_place.v
 TOP_LAYOUT := $(BUILD)/pbl_top/layout
-CHECKED_NETLISTS += $(STREAM_LAYOUT)/3_place.v $(TOP_LAYOUT)/3_place.v
+
+# The top's design lists the partition among its macros for sign-off. The
+# partition is a block of this flow, not a macro of the kit.
+TOP_MACROS := $(filter-out pbl_stream,$(TOP_MACROS))
+CHECKED_NETLISTS += $(STREAM_LAYOUT)/3_place.v $(TOP_LAYOUT)/3_place.v $(STREAM_LAYOUT)/final.v
 
 FLOORPLAN_SCRIPTS := flow/views.py flow/read_views.tcl flow/inventory.tcl flow/layout_settings.py \
 	flow/floorplan.py flow/floorplan.tcl flow/scan_swap.tcl flow/scan_masters.tcl
 PDN_SCRIPTS := flow/read_views.tcl flow/pdn.tcl flow/check_supply.tcl
 PLACE_SCRIPTS := flow/read_views.tcl flow/read_constraints.tcl flow/place.tcl flow/scan_stitch.tcl \
 	flow/check_supply.tcl
+CTS_SCRIPTS := flow/read_corners.tcl flow/report_stage.tcl flow/cts.tcl flow/check_supply.tcl
+ROUTE_SCRIPTS := flow/read_corners.tcl flow/report_stage.tcl flow/route.tcl flow/check_supply.tcl
+FINISH_SCRIPTS := flow/read_corners.tcl flow/report_stage.tcl flow/finish.tcl flow/check_supply.tcl
 
 # $(1) level, $(2) script, $(3) log; the level's files are named in the environment.
 define layout_run
@@ -40,7 +55,7 @@ echo "layout: $(strip $(1)) $(notdir $(2)) $(strip $(4))" && LAYOUT_DESIGN=$(str
 LAYOUT_VIEWS=$(BUILD)/$(strip $(1))/layout/views.tcl LAYOUT_SETTINGS=flow/$(strip $(1)).settings.tcl \
 LAYOUT_NETLIST=$(BUILD)/$(strip $(1))/synth/synth.v LAYOUT_INVENTORY=$(BUILD)/$(strip $(1))/layout/inventory.json \
 LAYOUT_SDC=constraints/$(strip $(1)).func.sdc LAYOUT_VIEW_SDC=$(BUILD)/$(strip $(1))/layout/view.sdc \
-LAYOUT_ABSTRACT=$(BUILD)/$(strip $(1))/layout/abstract LAYOUT_RC=$(LAYOUT_RC) $(4) \
+LAYOUT_ABSTRACT=$(BUILD)/$(strip $(1))/layout/abstract LAYOUT_RC=$(LAYOUT_RC) LAYOUT_RCX=$(LAYOUT_RCX) LAYOUT_CTS_OPTIONS='$(PNR_CTS_OPTIONS)' $(4) \
 $(PNR) -threads $(PNR_THREADS) -exit $(2) > $(3) 2>&1 || { tail -n 30 $(3); exit 1; }
 endef
 
@@ -61,7 +76,7 @@ $(LAYOUT_RC):
 	@echo "layout: $(LAYOUT_RC) is missing; FLOW_HOME must name the open flow with the kit's wire values"; exit 1
 
 # PARTITION
-layout-stream: abstract-stream
+layout-stream: abstract-stream gds-stream handoff-stream
 floorplan-stream: $(STREAM_LAYOUT)/1_floorplan.odb
 pdn-stream: $(STREAM_LAYOUT)/2_pdn.odb
 place-stream: $(STREAM_LAYOUT)/3_place.odb
@@ -109,11 +124,87 @@ $(STREAM_ABSTRACT)/pbl_stream.lef: $(STREAM_LAYOUT)/abstract.sha
 
 $(addprefix $(STREAM_ABSTRACT)/pbl_stream_,$(addsuffix .lib,$(LAYOUT_CORNERS))): $(STREAM_ABSTRACT)/pbl_stream.lef ;
 
+# CLOCK TREE, ROUTING AND FILL OF THE PARTITION
+cts-stream: $(STREAM_LAYOUT)/4_cts.odb
+route-stream: $(STREAM_LAYOUT)/5_route.odb
+finish-stream: $(STREAM_LAYOUT)/final.def
+
+$(STREAM_LAYOUT)/cts.sha: $(STREAM_LAYOUT)/3_place.odb FORCE
+	@$(STAMP) $@ --text "$(TOOL_VERSIONS) $(PNR_CTS_OPTIONS)" $< $(CTS_SCRIPTS) $(STREAM_CONSTRAINTS) $(LAYOUT_RC) \
+		flow/pbl_stream.settings.tcl
+
+$(STREAM_LAYOUT)/4_cts.odb: $(STREAM_LAYOUT)/cts.sha
+	@rm -f $@
+	@$(call layout_run, pbl_stream, flow/cts.tcl, $(@D)/cts.log)
+	@head -n 4 $(@D)/4_cts.rpt
+
+$(STREAM_LAYOUT)/route.sha: $(STREAM_LAYOUT)/4_cts.odb FORCE
+	@$(STAMP) $@ --text "$(TOOL_VERSIONS)" $< $(ROUTE_SCRIPTS) $(STREAM_CONSTRAINTS) $(LAYOUT_RC) $(LAYOUT_RCX) \
+		flow/pbl_stream.settings.tcl
+
+$(STREAM_LAYOUT)/5_route.odb: $(STREAM_LAYOUT)/route.sha
+	@rm -f $@
+	@$(call layout_run, pbl_stream, flow/route.tcl, $(@D)/route.log)
+	@grep -E '^route: ' $(@D)/route.log
+
+$(STREAM_LAYOUT)/finish.sha: $(STREAM_LAYOUT)/5_route.odb FORCE
+	@$(STAMP) $@ --text "$(TOOL_VERSIONS)" $< $(FINISH_SCRIPTS) $(STREAM_CONSTRAINTS) $(LAYOUT_RC) $(LAYOUT_RCX) \
+		flow/pbl_stream.settings.tcl
+
+$(STREAM_LAYOUT)/final.def: $(STREAM_LAYOUT)/finish.sha
+	@rm -f $@
+	@$(call layout_run, pbl_stream, flow/finish.tcl, $(@D)/finish.log)
+	@head -n 4 $(@D)/6_final.rpt && grep -E '^antenna violations' $(@D)/6_final.rpt
+
+$(STREAM_LAYOUT)/final.odb $(STREAM_LAYOUT)/final.v: $(STREAM_LAYOUT)/final.def ;
+
+# GDS OF THE PARTITION
+# Its pin shapes are drawn as metal too, so that the top's wires reach them.
+gds-stream: $(STREAM_LAYOUT)/final.gds
+
+$(STREAM_LAYOUT)/gds.sha: $(STREAM_LAYOUT)/final.def FORCE | $(MACROS_JSON)
+	@$(STAMP) $@ --text "$(GDS_VERSION) $(STREAM_MACROS)" $< flow/gds.py $(MACROS_JSON) $(GDS_TECH) $(GDS_MAP)
+
+$(STREAM_LAYOUT)/final.gds: $(STREAM_LAYOUT)/gds.sha
+	@rm -f $@
+	$(PYTHON) flow/gds.py --def $(STREAM_LAYOUT)/final.def --top pbl_stream --tech $(GDS_TECH) --map $(GDS_MAP) \
+		$(addprefix --lef ,$(GDS_LEFS) $(STREAM_MACRO_LEFS)) \
+		$(addprefix --gds ,$(GDS_CELLS) $(call macro_views,gds,$(STREAM_MACROS))) --pins-drawn --out $@
+
+# VIEWS OF THE ROUTED PARTITION
+# The top is laid out and signed off against these. The LEF must match the
+# placed abstract that the top's floorplan was made with, and adds only the
+# antenna values of the routed pins.
+handoff-stream: $(STREAM_HANDOFF)/pbl_stream.lef
+
+$(STREAM_LAYOUT)/handoff.sha: $(STREAM_LAYOUT)/final.def FORCE
+	@$(STAMP) $@ --text "$(TOOL_VERSIONS) $(LAYOUT_CORNERS)" $< $(STREAM_CONSTRAINTS) flow/handoff.tcl \
+		flow/abstract_lef.py flow/read_views.tcl $(LAYOUT_RC) $(LAYOUT_RCX)
+
+$(STREAM_HANDOFF)/pbl_stream.lef: $(STREAM_LAYOUT)/handoff.sha $(STREAM_ABSTRACT)/pbl_stream.lef
+	@rm -f $@ && mkdir -p $(@D)
+	@grep -v '^[[:space:]]*set_driving_cell' $(STREAM_CONSTRAINTS) > $(@D)/view.sdc
+	@for corner in $(LAYOUT_CORNERS); do \
+		$(call layout_run, pbl_stream, flow/handoff.tcl, $(@D)/handoff_$$corner.log, \
+			LAYOUT_CORNER=$$corner LAYOUT_HANDOFF=$(@D) LAYOUT_VIEW_SDC=$(@D)/view.sdc); \
+	done
+	@$(PYTHON) flow/abstract_lef.py $(@D)/pbl_stream.raw.lef --blocked $(STREAM_SIGNAL_LAYERS) --out $(@D)/pbl_stream.new.lef
+	@grep -v ANTENNA $(STREAM_ABSTRACT)/pbl_stream.lef > $(@D)/placed.cmp
+	@grep -v ANTENNA $(@D)/pbl_stream.new.lef > $(@D)/routed.cmp
+	@cmp -s $(@D)/placed.cmp $(@D)/routed.cmp || \
+		{ echo "layout: the routed partition's LEF differs from its placed abstract in more than antenna values"; exit 1; }
+	@mv $(@D)/pbl_stream.new.lef $@
+
+$(addprefix $(STREAM_HANDOFF)/pbl_stream_,$(addsuffix .lib,$(LAYOUT_CORNERS))): $(STREAM_HANDOFF)/pbl_stream.lef ;
+
 # The top is synthesized against the partition's slow view.
 $(BUILD)/pbl_top/synth.sha: $(STREAM_LIB_SLOW)
 
 # TOP
-layout-top: place-top
+# The top's global route still overflows in the channel between u_stream2 and
+# u_stream3, so its default stops after the clock tree; route-top, finish-top
+# and gds-top run the rest and stop at that overflow.
+layout-top: place-top cts-top
 floorplan-top: $(TOP_LAYOUT)/1_floorplan.odb
 pdn-top: $(TOP_LAYOUT)/2_pdn.odb
 place-top: $(TOP_LAYOUT)/3_place.odb
@@ -144,10 +235,66 @@ $(TOP_LAYOUT)/3_place.odb: $(TOP_LAYOUT)/place.sha
 
 $(TOP_LAYOUT)/3_place.v $(TOP_LAYOUT)/3_place.def $(TOP_LAYOUT)/scan_chains.txt: $(TOP_LAYOUT)/3_place.odb ;
 
+# CLOCK TREE, ROUTING AND FILL OF THE TOP
+# From the clock tree on, the top is timed with the routed partition's views.
+# Their LEF adds only antenna values to the placed abstract in the database.
+cts-top: $(TOP_LAYOUT)/4_cts.odb
+route-top: $(TOP_LAYOUT)/5_route.odb
+finish-top: $(TOP_LAYOUT)/final.def
+gds-top: $(TOP_LAYOUT)/final.gds
+
+TOP_ROUTED_VIEWS := $(TOP_LAYOUT)/views_routed.tcl
+TOP_HANDOFF_VIEWS := $(STREAM_HANDOFF)/pbl_stream.lef $(addprefix $(STREAM_HANDOFF)/pbl_stream_,$(addsuffix .lib,$(LAYOUT_CORNERS)))
+
+$(TOP_ROUTED_VIEWS): $(TOP_LAYOUT)/3_place.odb $(STREAM_HANDOFF)/pbl_stream.lef flow/views.py | $(MACROS_JSON)
+	@$(PYTHON) flow/views.py --netlist $(TOP_NETLIST) --macros $(MACROS_JSON) --block pbl_stream:$(STREAM_HANDOFF) --out $@
+
+$(TOP_LAYOUT)/cts.sha: $(TOP_LAYOUT)/3_place.odb $(TOP_ROUTED_VIEWS) FORCE
+	@$(STAMP) $@ --text "$(TOOL_VERSIONS) $(PNR_CTS_OPTIONS)" $< $(TOP_HANDOFF_VIEWS) $(CTS_SCRIPTS) $(TOP_CONSTRAINTS) $(LAYOUT_RC) \
+		flow/pbl_top.settings.tcl
+
+$(TOP_LAYOUT)/4_cts.odb: $(TOP_LAYOUT)/cts.sha
+	@rm -f $@
+	@$(call layout_run, pbl_top, flow/cts.tcl, $(@D)/cts.log, LAYOUT_VIEWS=$(TOP_ROUTED_VIEWS))
+	@head -n 4 $(@D)/4_cts.rpt
+
+$(TOP_LAYOUT)/route.sha: $(TOP_LAYOUT)/4_cts.odb FORCE
+	@$(STAMP) $@ --text "$(TOOL_VERSIONS)" $< $(TOP_HANDOFF_VIEWS) $(ROUTE_SCRIPTS) $(TOP_CONSTRAINTS) $(LAYOUT_RC) \
+		$(LAYOUT_RCX) flow/pbl_top.settings.tcl
+
+$(TOP_LAYOUT)/5_route.odb: $(TOP_LAYOUT)/route.sha
+	@rm -f $@
+	@$(call layout_run, pbl_top, flow/route.tcl, $(@D)/route.log, LAYOUT_VIEWS=$(TOP_ROUTED_VIEWS))
+	@grep -E '^route: ' $(@D)/route.log
+
+$(TOP_LAYOUT)/finish.sha: $(TOP_LAYOUT)/5_route.odb FORCE
+	@$(STAMP) $@ --text "$(TOOL_VERSIONS)" $< $(TOP_HANDOFF_VIEWS) $(FINISH_SCRIPTS) $(TOP_CONSTRAINTS) $(LAYOUT_RC) \
+		$(LAYOUT_RCX) flow/pbl_top.settings.tcl
+
+$(TOP_LAYOUT)/final.def: $(TOP_LAYOUT)/finish.sha
+	@rm -f $@
+	@$(call layout_run, pbl_top, flow/finish.tcl, $(@D)/finish.log, LAYOUT_VIEWS=$(TOP_ROUTED_VIEWS))
+	@head -n 4 $(@D)/6_final.rpt && grep -E '^antenna violations' $(@D)/6_final.rpt
+
+$(TOP_LAYOUT)/final.odb $(TOP_LAYOUT)/final.v: $(TOP_LAYOUT)/final.def ;
+
+# GDS OF THE TOP
+# The partition's own GDS stands in for its abstract in all four places.
+$(TOP_LAYOUT)/gds.sha: $(TOP_LAYOUT)/final.def $(STREAM_LAYOUT)/final.gds FORCE | $(MACROS_JSON)
+	@$(STAMP) $@ --text "$(GDS_VERSION) $(TOP_MACROS)" $< $(STREAM_LAYOUT)/final.gds $(STREAM_HANDOFF)/pbl_stream.lef \
+		flow/gds.py $(MACROS_JSON) $(GDS_TECH) $(GDS_MAP)
+
+$(TOP_LAYOUT)/final.gds: $(TOP_LAYOUT)/gds.sha
+	@rm -f $@
+	$(PYTHON) flow/gds.py --def $(TOP_LAYOUT)/final.def --top pbl_top --tech $(GDS_TECH) --map $(GDS_MAP) \
+		$(addprefix --lef ,$(GDS_LEFS) $(TOP_MACRO_LEFS) $(STREAM_HANDOFF)/pbl_stream.lef) \
+		$(addprefix --gds ,$(GDS_CELLS) $(call macro_views,gds,$(TOP_MACROS))) \
+		--block pbl_stream:$(STREAM_LAYOUT)/final.gds --out $@
+
 # TARGETS OF THE FLOORPLAN AND SCAN
 # A miss fails unless signoff/pending lists its key (targets/LEVEL/CHECK).
 check_targets = $(PYTHON) flow/check_targets.py --level $(1) --targets flow/targets.toml \
-	--settings flow/$(1).settings.tcl --views $(2)/views.tcl --floorplan $(2)/1_floorplan.def \
+	--settings flow/$(1).settings.tcl --views $(2)/views.tcl --floorplan $(2)/1_scan.def \
 	--placed $(2)/3_place.def --chains $(2)/scan_chains.txt --pending $(PENDING)
 
 check-targets: $(STREAM_LAYOUT)/3_place.def $(TOP_LAYOUT)/3_place.def

@@ -52,7 +52,30 @@ set place_density 0.60
 set setup_margin 0.05
 set dont_use {sg13g2_IOPad* sg13g2_sighold sg13g2_lgcp_1 sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*}
 
+# CLOCK TREE
+# clk_smp enters on the notch edge, and the tree is balanced to the
+# partitions' clock-pin latencies from their timing views.
+set cts_cluster_size 8
+set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer sg13g2_buf_16
+set hold_margin 0.10
+set clock_gate_master sg13g2_slgcp_1
+set clock_gate_clock_pin CLK
+set register_clock_pin CLK
+set sram_clock_pin A_CLK
+set sram_read_pin {A_DOUT[0]}
+set sram_clock_buffer sg13g2_buf_8
+
 # ROUTING
 # Metal1 carries only the cells' pins and rails.
 set signal_layers Metal2-TopMetal1
 set clock_layers Metal2-TopMetal1
+set route_overflow_limit 10   ;# tracks over the adjusted capacity, whole die
+set route_adjustments {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# The partitions' placed abstract, which the floorplan holds, has no antenna
+# values, so their inputs get a diode each before global routing.
+set diode_blocks {pbl_stream}

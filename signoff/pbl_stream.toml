@@ -9,14 +9,6 @@ gds = "build/pbl_stream/layout/final.gds"
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
-# Scan flip-flops are swapped in after the floorplan and stitched after the
-# first global placement, so the synthesized netlist has neither.
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flip-flops are swapped in and stitched by the layout flow"
-
 # Port budgets of the partition. Every port but clocks, resets and test is
 # registered at its pin, so a path between levels is a register, a top wire
 # and a register; each level keeps 30% of the period between its pin and its

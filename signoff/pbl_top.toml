@@ -20,11 +20,12 @@ sdc = ["constraints/pbl_top.func.sdc"]
 name = "shift"
 sdc = ["constraints/pbl_top.shift.sdc"]
 
-# The partition as a hardened block, by its placed abstract
+# The partition as a hardened block, by the views of its routed layout
 [[macro]]
 name = "pbl_stream"
-lef = "build/pbl_stream/layout/abstract/pbl_stream.lef"
-lib = { slow = "build/pbl_stream/layout/abstract/pbl_stream_slow.lib", typical = "build/pbl_stream/layout/abstract/pbl_stream_typ.lib", fast = "build/pbl_stream/layout/abstract/pbl_stream_fast.lib" }
+lef = "build/pbl_stream/layout/handoff/pbl_stream.lef"
+gds = "build/pbl_stream/layout/final.gds"
+lib = { slow = "build/pbl_stream/layout/handoff/pbl_stream_slow.lib", typical = "build/pbl_stream/layout/handoff/pbl_stream_typ.lib", fast = "build/pbl_stream/layout/handoff/pbl_stream_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -14,7 +14,7 @@ STEPS = [
     ("partition flow through global placement", ["make", "place-stream"]),
     ("equivalence of the placed partition with the RTL", ["make", "equiv-stream"]),
     ("withdrawn-macro check on every netlist", ["make", "check-withdrawn"]),
-    ("partition views for the top", ["make", "abstract-stream", "synth-top"]),
+    ("partition views for the top", ["make", "handoff-stream", "synth-top"]),
     ("partition early sign-off on the placed DEF",
      ["signoff", "run", "signoff/pbl_stream.toml", "--early", "build/pbl_stream/layout/3_place.def",
       "--out", "build/ci/pbl_stream.early"]),

@@ -1,0 +1,30 @@
+source flow/read_corners.tcl
+source $::env(LAYOUT_SETTINGS)
+source flow/report_stage.tcl
+read_db $::env(LAYOUT_DIR)/5_route.odb
+set ::clock_tree_built 1
+read_sdc $::env(LAYOUT_SDC)
+source $::env(LAYOUT_RC)
+
+# FILL
+# Plain fill cells only, because the kit's decap cells break Metal1 spacing.
+filler_placement $fill_cells
+check_placement
+source flow/check_supply.tcl
+
+# FINAL VIEWS
+# The database and DEF are written ahead of extraction, which drops the
+# router's patches.
+write_db $::env(LAYOUT_DIR)/final.odb
+write_def $::env(LAYOUT_DIR)/final.def
+write_verilog -remove_cells $fill_cells $::env(LAYOUT_DIR)/final.v
+
+# EXTRACTED TIMING
+extract_parasitics -ext_model_file $::env(LAYOUT_RCX)
+write_spef $::env(LAYOUT_DIR)/final.spef
+read_spef $::env(LAYOUT_DIR)/final.spef
+report_stage $::env(LAYOUT_DIR)/6_final.rpt
+set antennas [check_antennas]
+set file [open $::env(LAYOUT_DIR)/6_final.rpt a]
+puts $file "antenna violations $antennas"
+close $file

@@ -1,0 +1,25 @@
+# STAGE REPORT
+proc report_stage {file} {
+  # SLACK AT EACH CORNER
+  set channel [open $file w]
+  foreach corner {slow fast} {
+    foreach {side name} {max setup min hold} {
+      set paths [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1000000 -sort_by_slack -slack_max 0]
+      set worst [find_timing_paths -path_delay $side -scenes $corner -sort_by_slack]
+      set wns [expr {[llength $worst] ? [get_property [lindex $worst 0] slack] : 0.0}]
+      set tns 0.0
+      foreach path $paths {
+        set tns [expr {$tns + [get_property $path slack]}]
+      }
+      puts $channel [format "%-5s %-6s slack %8.3f tns %10.3f failing %d" $corner $name $wns $tns [llength $paths]]
+    }
+  }
+  close $channel
+
+  # CLOCKS, PATHS AND LIMITS
+  report_clock_latency -digits 3 >> $file
+  report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded -digits 3 >> $file
+  report_checks -path_delay min -scenes fast -group_path_count 5 -format full_clock_expanded -digits 3 >> $file
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
+  report_design_area >> $file
+}

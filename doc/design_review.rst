@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before design work by reviewers who had no part in it
 and who saw only the requirements and the plan. A second review of the plan
-and requirements added N1 to N3. Each finding below has its failing case, its
+and requirements added N1 to N3, and the top's first global route found N4,
+which changed the floorplan and was reviewed in the same way. Each finding below has its failing case, its
 severity, the fix now in the specification, and the testbench run or flow run
 that covers it. Bench runs are the ``+test=NAME`` runs of ``tb/pbl_tb.sv``.
 The status column says what the latest run showed, and the README's results
@@ -119,6 +120,17 @@ table names that run.
      - Separate local and partner lists of 16, merge into the last written
        window, widen it when full, count full and cut events.
      - bench ``overflow``
+     - see README
+   * - N4
+     - The plan puts ``u_stream2`` and ``u_stream3`` side by side across a
+       plain channel of at most 30 um, into which 165 partition pins open;
+       the top's global route overflowed there by 3,266 tracks.
+     - serious
+     - A band of top rows between the pair, 74.88 um wide from the tracks it
+       needs, holding that pair's exchange registers; the east band narrows
+       so the notch stays a quarter. Only the channels of the west leg stay
+       plain.
+     - top global route (route-top-2) and the target check
      - see README
    * - N3
      - A frame one idle cycle behind a frame that a node acts on collides with

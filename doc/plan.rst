@@ -617,9 +617,20 @@ The south leg holds ``u_stream3`` at its south edge beside ``u_stream2``, and
 the top's own logic and SRAM above it, below the notch. Bands of top rows run
 along the west edge (input registers), the south edge (output registers),
 between the notch and ``u_stream0`` and ``u_stream1`` (their east-edge signals
-and that pair's exchange registers) and east of ``u_stream3``, whose width
-keeps the notch exactly a quarter. Channels between partitions are 30 um at
-most and hold wires and repeaters only. ``clk_smp`` enters on a notch edge.
+and that pair's exchange registers), between ``u_stream2`` and ``u_stream3``
+(the same for that pair) and east of ``u_stream3``, whose width keeps the
+notch exactly a quarter. The channels between ``u_stream0``, ``u_stream1`` and
+``u_stream2`` are 30 um at most and hold wires and repeaters only.
+``clk_smp`` enters on the notch's west edge, at the point where its reach to
+the four partition clock pins is most even, with its pin shape 0.5 um inside
+the die edge.
+
+The band between ``u_stream2`` and ``u_stream3`` carries the 120 east-edge
+pins of ``u_stream2`` and the 45 west-edge pins of ``u_stream3``. The vertical
+layers leave about 2.76 tracks per um after the router's reserves (Metal2
+0.73, Metal4 1.77, TopMetal1 0.26), so 165 wires need 60 um. We make the band
+74.88 um wide, for 80% use, and narrow the east band to 135.36 um. A plain
+30 um channel there overflowed the global route by 3,266 tracks.
 
 Partition power is a grid on Metal5 and TopMetal1, with Metal5 straps across
 the banks' Metal4 supply pins. The top adds TopMetal1 and TopMetal2 straps.

@@ -534,9 +534,21 @@ def top_checks(report, floorplan, placed, masters, settings, targets, chain_list
     report.item("partition_places", not wrong, "; ".join(wrong) or
                 "u_stream0 (mirrored), u_stream1, u_stream2 north to south, u_stream3 beside u_stream2")
 
-    channels = [boxes[0][1] - boxes[1][3], boxes[1][1] - boxes[2][3], boxes[3][0] - boxes[2][2]]
+    channels = [boxes[0][1] - boxes[1][3], boxes[1][1] - boxes[2][3]]
     report.item("channels", max(channels) <= targets["max_channel_um"] + TOLERANCE,
                 f"{', '.join(f'{width:.2f}' for width in channels)} um, at most {targets['max_channel_um']}")
+
+    # The gap between u_stream2 and u_stream3 is a band of top rows, wide
+    # enough for their facing pins, and must not be closed like a channel.
+    band = (boxes[2][2], boxes[2][1], boxes[3][0], boxes[2][3])
+    band_width = band[2] - band[0]
+    closed = [block["box"] for block in placed["blockages"]
+              if block["kind"] == "PLACEMENT" and overlap(block["box"], grow(band, -targets["macro_keepout_um"]))]
+    rows = any(overlap((x, y, x + count_x * step_x, y + 1.0), band)
+               for x, y, count_x, count_y, step_x, step_y in placed["rows"])
+    report.item("pair_band", band_width >= targets["pair_band_least_um"] - TOLERANCE and not closed and rows,
+                f"{band_width:.2f} um between u_stream2 and u_stream3, at least {targets['pair_band_least_um']}"
+                + ("" if rows else "; no rows in it") + (f"; blocked by {closed[0]}" if closed else ""))
 
     # SRAM
     srams = [(name, component) for name, component in placed["components"].items()
@@ -555,8 +567,7 @@ def top_checks(report, floorplan, placed, masters, settings, targets, chain_list
     intruders = [name for name, component in placed["components"].items()
                  if component["at"] and masters[component["master"]]["class"] == "CORE"
                  and any(overlap(box_of(component, masters[component["master"]]), grow(box, keepout)) for box in macro_boxes)]
-    channel_boxes = [(boxes[1][0], boxes[1][3], boxes[1][2], boxes[0][1]), (boxes[2][0], boxes[2][3], boxes[2][2], boxes[1][1]),
-                     (boxes[2][2], boxes[2][1], boxes[3][0], boxes[2][3])]
+    channel_boxes = [(boxes[1][0], boxes[1][3], boxes[1][2], boxes[0][1]), (boxes[2][0], boxes[2][3], boxes[2][2], boxes[1][1])]
     logic = [name for name, component in placed["components"].items()
              if component["at"] and masters[component["master"]]["class"] == "CORE"
              and not re.match(r"sg13g2_(buf|inv)_", component["master"])

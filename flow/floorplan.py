@@ -260,9 +260,9 @@ def top_plan(inventory, settings, plan):
 
     # OUTLINE
     channel_rows = down(needed(settings, "channel"), row)
-    channel_sites = down(needed(settings, "channel"), site_width)
     band_west = up(needed(settings, "band_west"), site_width)
     band_south = up(needed(settings, "band_south"), row)
+    band_pair = up(needed(settings, "band_pair"), site_width)
     west = left + band_west
     y2 = bottom + band_south
     y1 = y2 + height + channel_rows
@@ -270,7 +270,7 @@ def top_plan(inventory, settings, plan):
     half_width = up(west + width + needed(settings, "band_notch") + right, site_width)
     half_height = up((y0 + height + needed(settings, "band_north") + top) / 2, row)
     die_width, die_height = on_grid(2 * half_width), on_grid(2 * half_height)
-    x3 = west + width + channel_sites
+    x3 = west + width + band_pair
     east_band = on_grid(die_width - right - x3 - width)
     if east_band < needed(settings, "band_east_least"):
         fail(f"the band east of u_stream3 is {east_band} um, under band_east_least")
@@ -290,7 +290,7 @@ def top_plan(inventory, settings, plan):
                     f" -site {inventory['site']['name']}")
     box = [0.0, 0.0, die_width, die_height]
     plan.record.update(die=box, die_polygon=die, core_polygon=core, notch=[half_width, half_height, die_width, die_height],
-                       cell_area=inventory["cells"]["area"], east_band=east_band)
+                       cell_area=inventory["cells"]["area"], east_band=east_band, pair_band=band_pair)
 
     # PARTITIONS
     # u_stream0 is mirrored so that its clock pin and banks 0 and 1 face the
@@ -312,12 +312,12 @@ def top_plan(inventory, settings, plan):
     sram_halo = needed(settings, "sram_halo")
     plan.keepout(sram_box, (needed(settings, "sram_halo_pins"), top, sram_halo, sram_halo), box)
 
+    # The gap between u_stream2 and u_stream3 is a band of top rows, not a
+    # channel, so the placer can pull that pair's exchange registers into it.
     plan.comment("channels between partitions, for wires and repeaters")
     plan.keepout([west, boxes[1][3], west + width, boxes[0][1]], (0, 0, 0, 0), box, soft=True)
     plan.keepout([west, boxes[2][3], west + width, boxes[1][1]], (0, 0, 0, 0), box, soft=True)
-    plan.keepout([boxes[2][2], y2, boxes[3][0], y2 + height], (0, 0, 0, 0), box, soft=True)
-    plan.record["channel_widths"] = [on_grid(boxes[0][1] - boxes[1][3]), on_grid(boxes[1][1] - boxes[2][3]),
-                                     on_grid(boxes[3][0] - boxes[2][2])]
+    plan.record["channel_widths"] = [on_grid(boxes[0][1] - boxes[1][3]), on_grid(boxes[1][1] - boxes[2][3])]
 
     # PINS
     ports = [port["name"] for port in inventory["ports"]]
@@ -368,23 +368,27 @@ def top_plan(inventory, settings, plan):
         plan.pin(name, needed(settings, "side_pin_layer"), die_width, y, "east")
 
     # The sample clock enters where its longest reach to the partitions' clock
-    # pins is least, on either edge of the notch.
+    # pins is least, on either edge of the notch, clear of the edge's ends.
+    # The router counts the notch as an obstruction and a pin that touches it
+    # as a short, so the pin stands a little inside the edge.
     clocks = [pin_at(index, "clk_smp") for index in range(4)]
+    clearance = needed(settings, "clock_pin_clearance")
     candidates = []
-    for step in range(int((die_width - half_width) / 2)):
-        candidates.append(("notch_south", half_width + 2.0 * step + 1.0, half_height))
-    for step in range(int((die_height - half_height) / 2)):
-        candidates.append(("notch_west", half_width, half_height + 2.0 * step + 1.0))
+    for step in range(int((die_width - half_width - 2 * clearance) / 2) + 1):
+        candidates.append(("notch_south", half_width + clearance + 2.0 * step, half_height))
+    for step in range(int((die_height - half_height - 2 * clearance) / 2) + 1):
+        candidates.append(("notch_west", half_width, half_height + clearance + 2.0 * step))
     reach = lambda point: max(abs(point[1] - x) + abs(point[2] - y) for x, y in clocks)
     side, x, y = min(candidates, key=reach)
     plan.record["clock_reach"] = [round(abs(x - cx) + abs(y - cy), 1) for cx, cy in clocks]
     names = expand(["clk_smp"], ports, taken)
     plan.comment("sample clock on the notch edge")
+    inset = needed(settings, "notch_pin_inset")
     if side == "notch_south":
-        plan.pin(names[0], needed(settings, "edge_pin_layer"), up(x, 0.48), on_grid(half_height - 0.5),
+        plan.pin(names[0], needed(settings, "edge_pin_layer"), up(x, 0.48), on_grid(half_height - 0.5 - inset),
                  side, (0.24, 1.0))
     else:
-        plan.pin(names[0], needed(settings, "side_pin_layer"), on_grid(half_width - 0.5), up(y, 0.42),
+        plan.pin(names[0], needed(settings, "side_pin_layer"), on_grid(half_width - 0.5 - inset), up(y, 0.42),
                  side, (1.0, 0.24))
 
     left_over = sorted(set(ports) - taken)

@@ -201,10 +201,7 @@ $(addprefix $(STREAM_HANDOFF)/pbl_stream_,$(addsuffix .lib,$(LAYOUT_CORNERS))): 
 $(BUILD)/pbl_top/synth.sha: $(STREAM_LIB_SLOW)
 
 # TOP
-# The top's global route still overflows in the channel between u_stream2 and
-# u_stream3, so its default stops after the clock tree; route-top, finish-top
-# and gds-top run the rest and stop at that overflow.
-layout-top: place-top cts-top
+layout-top: place-top gds-top
 floorplan-top: $(TOP_LAYOUT)/1_floorplan.odb
 pdn-top: $(TOP_LAYOUT)/2_pdn.odb
 place-top: $(TOP_LAYOUT)/3_place.odb

@@ -8,6 +8,11 @@ set band_west 40.32            ;# input registers
 set band_south 30.24           ;# output registers
 set band_north 15.12
 set band_notch 80.16           ;# east edges of u_stream0 and u_stream1, their exchange registers
+# The band between u_stream2 and u_stream3 carries their 165 facing pins
+# north and south. After the router's reserves the vertical layers give about
+# 2.76 tracks a micron (Metal2 0.73, Metal4 1.77, TopMetal1 0.26), so 60 um
+# would be full. The band is sized for 80% of that.
+set band_pair 74.88            ;# exchange registers of u_stream2 and u_stream3
 set band_east_least 40.0
 set partition_halo 1.0
 set sram_halo 5.0
@@ -18,6 +23,8 @@ set row_cut_halo 1.0
 set side_pin_layer Metal3
 set edge_pin_layer Metal4
 set pin_pitch 3.36
+set clock_pin_clearance 20.0   ;# clk_smp from the ends of its notch edge
+set notch_pin_inset 0.5        ;# clk_smp shape clear of the notch
 set pins_north {rst_smp_n rst_ring_n clk_ring ring_in_valid ring_in_data* ring_ts_reset ring_out_valid ring_out_data*}
 set pins_east {scan_en scan_mode scan_in* scan_out*}
 

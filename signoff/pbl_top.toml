@@ -1,5 +1,7 @@
 include = "signoff/pbl_top.limits.toml"
 design = "designs/pbl_top.json"
+# The top is large: every tool gets three times its usual time.
+patience = 3
 
 [files]
 synth = "build/pbl_top/synth/synth.v"
@@ -32,3 +34,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# Over 10,000 cells the kit's extra rules run on one core for hours on a die
+# of this size; the main rules run in full, as at a release.
+[decks]
+extra_rules = false

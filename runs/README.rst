@@ -1,0 +1,124 @@
+Runs
+====
+
+One row per run that produced a figure used in the documents. Slack is setup
+at the slow corner unless the stage says otherwise; hold is the worst of the
+slow and fast corners. Commits name the state of the repository that the run
+was made from; a run marked "tree" was made from uncommitted work on top of
+that commit, which a later commit took in unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area
+   * - synth-1
+     - 94f8d61 tree
+     - ``pbl_stream``
+     - synthesis, ``PPL_DEPTH`` 8 to 24
+     - +0.03 (estimate)
+     - 0
+     -
+     -
+     -
+     - 20,627 cells at depth 8
+   * - place-1
+     - 5586a86
+     - both
+     - placement, no scan
+     - +1.33 / +2.17
+     - 0
+     - -0.40 / -0.70 (no tree)
+     -
+     -
+     - 52.98% / 62%
+   * - place-2
+     - b26d330
+     - both
+     - placement with scan
+     - +0.637 / +1.524
+     - 0
+     - -0.272 / -0.621 (no tree)
+     -
+     -
+     - 52.99% start, 54.5% placed / 62%
+   * - route-stream-1
+     - b26d330
+     - ``pbl_stream``
+     - final, extracted
+     - +0.834
+     - 0
+     - +0.069
+     - 1 track
+     - 0
+     - 2.03 mm2 die
+   * - cts-top-1
+     - b26d330
+     - ``pbl_top``
+     - clock tree
+     - +1.363
+     - 0
+     - +0.102
+     -
+     -
+     - 13.54 mm2 bounding box
+   * - route-top-1
+     - b26d330
+     - ``pbl_top``
+     - global route, stopped
+     -
+     -
+     -
+     - 3,266 tracks on 787 edges
+     -
+     -
+   * - signoff-stream-1
+     - 66b6ad0 tree
+     - ``pbl_stream``
+     - whole sign-off, SIGNOFF FAIL (18 passed)
+     - +1.070
+     -
+     - +0.063
+     -
+     - 0
+     - 511,285 um2 cells
+   * - signoff-stream-2
+     - 66b6ad0 tree
+     - ``pbl_stream``
+     - whole sign-off, SIGNOFF FAIL (27 passed)
+     - +0.714
+     -
+     - +0.055
+     -
+     - 0
+     - 511,285 um2 cells
+   * - signoff-stream-3
+     - b26d330
+     - ``pbl_stream``
+     - whole sign-off, SIGNOFF FAIL (28 passed, record)
+     - +0.714
+     -
+     - +0.055
+     -
+     - 0
+     - 511,285 um2 cells
+
+Records
+-------
+
+- ``sizing.rst``: the first synthesis and the choice of ``PPL_DEPTH``.
+- ``placement.rst``: both levels placed at 8.695 ns, and what scan cost.
+- ``stream-signoff.rst``: the partition from its first whole sign-off to one
+  that fails only on the record.
+- ``top-route.rst``: the top's global route overflow and its cause.
+
+``pbl_top.4_cts.png`` and ``pbl_stream.final.png`` are drawn from the
+databases of the runs cts-top-1 and route-stream-1 by ``flow/picture.tcl``.

@@ -1,0 +1,16 @@
+name,figure,value
+pbl_stream,bench_latency_cycles,5648
+pbl_stream,bench_samples_per_cycle,4
+pbl_stream,cell_area_um2,511285
+pbl_stream,core_area_um2,2.00762e+06
+pbl_stream,die_area_um2,2.03183e+06
+pbl_stream,excepted_endpoints,1448
+pbl_stream,exceptions,16
+pbl_stream,hold_slack_ns,0.054908
+pbl_stream,max_delays_ns,8.695
+pbl_stream,period_ns,8.695
+pbl_stream,power_mw,15.3119
+pbl_stream,setup_slack_ns,0.714358
+pbl_stream,synth_cells,20672
+pbl_stream,timed_endpoints,30128
+pbl_stream,wire_length_um,1.57421e+06

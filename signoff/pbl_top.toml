@@ -39,3 +39,44 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 # of this size; the main rules run in full, as at a release.
 [decks]
 extra_rules = false
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_regif.ack", "u_rnode.reg_req", "u_tsc.ack", "u_tsc.request"]
+reason = "four-phase register and time-stamp reset handshakes, two-flop synchronizer in each direction"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_smp_n"]
+to = ["u_rst_smp.u_sync.sync_q1", "u_rst_smp.u_sync.sync_q2"]
+reason = "the sample reset port enters its two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_ring_n"]
+to = ["u_rst_ring.u_sync.sync_q1", "u_rst_ring.u_sync.sync_q2"]
+reason = "the ring reset port enters its two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_rst_smp.u_sync.sync_q2"]
+to = ["u_rnode.u_sync_ready.sync_q1", "u_rnode.u_sync_ready.sync_q2"]
+reason = "the synchronized sample reset clears the top node's ring-side ready synchronizer at once and is released through it"
+
+[[crossing]]
+scheme = "other"
+from = ["u_rst_smp.u_sync.sync_q2"]
+to = ["u_stream*.rst_smp_n"]
+reason = "inside each partition this reset reaches only the ring side's ready synchronizer, which the partition's own sign-off checks as a reset crossing"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_regif.read_data"]
+to = ["u_rnode.frame"]
+reason = "read data is held from the acknowledge on and taken after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_rnode.frame"]
+reason = "address, write bit and write data are held from the request on and taken after the synchronized request"

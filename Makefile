@@ -133,3 +133,11 @@ FORCE:
 .PHONY: ci
 ci:
 	$(PYTHON) tests/run_ci.py
+
+# SIGN-OFF
+# Both levels from their sources to GDS, then the project's own checks and the
+# sign-off command on the partition and then on the top, one whole run at a time.
+.PHONY: signoff
+signoff: all scan-sim-stream scan-sim-top check-targets
+	signoff run signoff/pbl_stream.toml -j 8
+	signoff run signoff/pbl_top.toml -j 12

@@ -7,8 +7,8 @@ and requirements added N1 to N3, and the top's first global route found N4,
 which changed the floorplan and was reviewed in the same way. Each finding below has its failing case, its
 severity, the fix now in the specification, and the testbench run or flow run
 that covers it. Bench runs are the ``+test=NAME`` runs of ``tb/pbl_tb.sv``.
-The status column says what the latest run showed, and the README's results
-table names that run.
+The status column says what the latest run showed; the runs are listed in
+``runs/README.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -29,7 +29,7 @@ table names that run.
        leave the partition one per edge, four-deep top queues with counted
        drops, four-cycle exchange.
      - bench ``exchange``
-     - see README
+     - passes (ci-2)
    * - R2
      - A depth set from the cell count leaves the model undefined before the
        RTL; 17 unpaired candidates in 36 us differ between model and RTL.
@@ -37,7 +37,7 @@ table names that run.
      - ``PPL_DEPTH`` is a parameter of the specification, model and tests; the
        full-list rule overwrites the oldest entry and counts it.
      - bench ``overflow``
-     - see README
+     - passes (ci-2)
    * - R3
      - A flipped bit before ``u_stream0`` is counted there, re-signed, and
        written by the top with good status.
@@ -47,7 +47,7 @@ table names that run.
      - bench ``ring``; a corrupted byte can enter only at ``ring_in``, so
        the run corrupts a frame addressed to each node in turn, and nodes 1
        to 4 see the marked frame
-     - see README
+     - passes (ci-2)
    * - R4
      - The east-edge pins of ``u_stream0`` and ``u_stream3`` face the outline
        with no room to route about 116 signals.
@@ -55,14 +55,14 @@ table names that run.
      - A band between the notch and ``u_stream0``/``u_stream1``, and an east
        band beside ``u_stream3`` sized to keep the notch a quarter.
      - top floorplan and global route with the target check
-     - open
+     - passes: no overflow, target check clean (route-top-2)
    * - R5
      - ``u_stream0``'s clock pin lies on the die's north edge, 2,675 um from
        the clock entry.
      - serious
      - ``u_stream0`` is mirrored; ``clk_smp`` enters on a notch edge.
      - top clock tree run
-     - open
+     - passes: partition pins reached at 1.29 to 1.42 ns, port skew 0.132 ns (route-top-2)
    * - R6
      - The tracker SRAM starts unknown; the first record spreads X to a blank
        flag.
@@ -70,7 +70,7 @@ table names that run.
      - A 230-bit entry-valid register cleared by the sample and time-stamp
        resets.
      - four-state simulation from reset; bench ``rst_both``
-     - see README
+     - bench passes (ci-2); the four-state simulation is not a project script yet, listed in signoff/pending
    * - R7
      - A sample reset between the ring side's synchronizer edges returns
        reset values as good data.
@@ -78,33 +78,33 @@ table names that run.
      - Held request fields and read data are not reset; an access waiting at
        a sample reset is answered not-ready.
      - bench ``rst_smp``, ``rst_ring``
-     - see README
+     - passes (ci-2)
    * - R8
      - Reading in the write's slot phase hits the bank being written.
      - minor
      - The read is issued two cycles after the write in its slot.
      - bench latency check; assertion in ``pbl_dly``
-     - see README
+     - passes (ci-2)
    * - R9
      - 48 + 12 + 3 bits leave one bit for the count.
      - minor
      - Arrival in units of 1,024 cycles, fields in the specification.
      - bench ``active``
-     - see README
+     - passes (ci-2)
    * - R10
      - A registered ``scan_en`` arrives a cycle late and drives ring-domain
        flops from the sample domain.
      - minor
      - ``scan_en`` and ``scan_mode`` stay unregistered.
      - scan shift simulation
-     - open
+     - passes at both levels (place-2)
    * - R11
      - The first frame after a ring reset loses its first bytes.
      - minor
      - Frames start on a rising edge of ``ring_in_valid``, from the third ring
        edge with ``rst_ring_n`` high.
      - bench ``rst_ring``
-     - see README
+     - passes (ci-2)
    * - N1
      - Noise peaks on an active channel are blanked, send records and renew
        the entry, so the channel never ages out.
@@ -112,7 +112,7 @@ table names that run.
      - A pulse blanked only because its channel is active sends no record;
        its record is sent if a pair confirms it later.
      - bench ``active``
-     - see README
+     - passes (ci-2)
    * - N2
      - The window list has no depth, merge rule or full behaviour; a 16-entry
        list loses windows that an unbounded model blanks.
@@ -120,7 +120,7 @@ table names that run.
      - Separate local and partner lists of 16, merge into the last written
        window, widen it when full, count full and cut events.
      - bench ``overflow``
-     - see README
+     - passes (ci-2)
    * - N4
      - The plan puts ``u_stream2`` and ``u_stream3`` side by side across a
        plain channel of at most 30 um, into which 165 partition pins open;
@@ -131,7 +131,7 @@ table names that run.
        so the notch stays a quarter. Only the channels of the west leg stay
        plain.
      - top global route (route-top-2) and the target check
-     - see README
+     - passes (route-top-2)
    * - N3
      - A frame one idle cycle behind a frame that a node acts on collides with
        it, and the second write is lost.
@@ -139,7 +139,7 @@ table names that run.
      - At least four idle cycles between frames; a frame arriving while the
        node holds or sends one is dropped and counted.
      - bench ``ring``
-     - see README
+     - passes (ci-2)
 
 Weaknesses found while testing
 ------------------------------

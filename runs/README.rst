@@ -111,6 +111,47 @@ that commit, which a later commit took in unchanged.
      - 0
      - 511,285 um2 cells
 
+   * - signoff-stream-4
+     - b26d330
+     - ``pbl_stream``
+     - whole sign-off with ``--record``, SIGNOFF PASS (28 passed)
+     - +0.714
+     -
+     - +0.055
+     -
+     - 0
+     - 511,285 um2 cells
+   * - route-top-2
+     - 1b22b05
+     - ``pbl_top``
+     - final, extracted, GDS
+     - +1.360
+     - 0
+     - +0.081
+     - 0
+     - 0
+     - 13.54 mm2 bounding box
+   * - ci-1
+     - b26d330
+     - both
+     - ``make ci`` in a fresh clone: 11 passed, 0 failed
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ci-2
+     - 9c15764
+     - both
+     - ``make ci`` in a fresh clone
+     -
+     -
+     -
+     -
+     -
+     -
+
 Records
 -------
 
@@ -118,7 +159,10 @@ Records
 - ``placement.rst``: both levels placed at 8.695 ns, and what scan cost.
 - ``stream-signoff.rst``: the partition from its first whole sign-off to one
   that fails only on the record.
-- ``top-route.rst``: the top's global route overflow and its cause.
+- ``top-route.rst``: the top's global route overflow, its cause, and the
+  route after the fix.
 
 ``pbl_top.4_cts.png`` and ``pbl_stream.final.png`` are drawn from the
 databases of the runs cts-top-1 and route-stream-1 by ``flow/picture.tcl``.
+``signoff.csv`` holds the figures that ``signoff run --record`` wrote from
+signoff-stream-4, which later whole runs are held to.

@@ -30,10 +30,10 @@ gds = "build/pbl_stream/layout/final.gds"
 lib = { slow = "build/pbl_stream/layout/handoff/pbl_stream_slow.lib", typical = "build/pbl_stream/layout/handoff/pbl_stream_typ.lib", fast = "build/pbl_stream/layout/handoff/pbl_stream_fast.lib" }
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_stream0/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement; the top's own chains end on u_stream0's scan inputs, which its scan flops read only while scan_en is high"
 
 # Over 10,000 cells the kit's extra rules run on one core for hours on a die
 # of this size; the main rules run in full, as at a release.

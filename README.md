@@ -22,24 +22,25 @@ the commit it was made from.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| throughput | 4 samples per cycle | 4 (bench, `workload`) | ci-1 | b26d330 |
-| input-to-output latency | 5,648 cycles, as the model | 5,648, and every output cycle equal to the model in 12 runs | ci-1 | b26d330 |
-| placed timing at 8.695 ns, slow corner, scan, OCV | WNS no worse than -0.43 ns | partition +0.637 ns, top +1.524 ns | place-2 | b26d330 |
-| partition setup and hold, every mode, slow and fast, extracted | no negative slack | setup +0.714 ns, hold +0.055 ns | signoff-stream-3 | b26d330 |
-| top setup and hold after its clock tree | no negative slack | setup +1.363 ns, hold +0.102 ns (not routed) | cts-top-1 | b26d330 |
+| throughput | 4 samples per cycle | 4 (bench, `workload`) | ci-2 | 9c15764 |
+| input-to-output latency | 5,648 cycles, as the model | 5,648, and every output cycle equal to the model in 12 runs | ci-2 | 9c15764 |
+| placed timing at 8.695 ns, slow corner, scan, OCV | WNS no worse than -0.43 ns | partition +0.637 ns, top +1.172 ns | place-2, route-top-2 | b26d330, 1b22b05 |
+| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks: setup +0.714 ns, hold +0.055 ns over both modes and three corners | signoff-stream-4 | b26d330 |
+| top setup and hold, routed and extracted | no negative slack | setup +1.360 ns, hold +0.081 ns (flow's own timing) | route-top-2 | 1b22b05 |
+| top sign-off | SIGNOFF PASS | SIGNOFF_TOP | signoff-top-1 | 9c15764 |
 | partition size | 16,000 cells planned | 20,672 synthesized at `PPL_DEPTH` 8, 25,812 placed | synth-1, signoff-stream-3 | b26d330 |
 | top size | 13,000 cells planned | 8,376 standard cells synthesized, 10,942 placed | place-2 | b26d330 |
 | placed total | 77,000 cells | about 110,000 (4 x 24,831 + 10,942) | place-2 | b26d330 |
 | partition starting utilization | 53% | 52.99% (1,619.04 x 1,254.96 um) | place-2 | b26d330 |
 | top outline | L, notch a quarter at the northeast | 3,498.24 x 3,870.72 um, notch exactly a quarter | place-2 | b26d330 |
-| channels between partitions | 30 um at most | 26.46, 26.46, 29.76 um | place-2 | b26d330 |
-| partition static IR drop | 2% | 0.05%, fed at its own TopMetal1 pins | signoff-stream-3 | b26d330 |
-| top static IR drop | 1% | not run | | |
-| partition DRC, LVS, antennas | none | none, LVS clean | signoff-stream-3 | b26d330 |
-| top global route | no overflow | 3,266 tracks over, in the `u_stream2` and `u_stream3` channel | route-top-1 | b26d330 |
-| mutants caught | 85% of 30, 70% of 20 in control | partition 27 of 30 and 17 of 20, top 27 of 30 and 18 of 20 | ci-1 | b26d330 |
-| coverage | 90% of lines and branches | 99.2% of lines, 98.2% of branches | signoff-stream-3 | b26d330 |
-| withdrawn 1024x64 macro | in no netlist | in none of the RTL, synthesized, placed and routed netlists | ci-1 | b26d330 |
+| channels between partitions | 30 um at most | 26.46 and 26.46 um in the west leg; a 74.88 um band of top rows between `u_stream2` and `u_stream3` | route-top-2 | 1b22b05 |
+| partition static IR drop | 2% | 0.05%, fed at its own TopMetal1 pins | signoff-stream-4 | b26d330 |
+| top static IR drop | 1% | IR_TOP | signoff-top-1 | 9c15764 |
+| partition DRC, LVS, antennas | none | none, LVS clean | signoff-stream-4 | b26d330 |
+| top global route | no overflow | none, after a band replaced the `u_stream2` and `u_stream3` channel (3,266 tracks over before) | route-top-2 | 1b22b05 |
+| mutants caught | 85% of 30, 70% of 20 in control | partition 27 of 30 and 17 of 20, top 27 of 30 and 18 of 20 | ci-2 | 9c15764 |
+| coverage | 90% of lines and branches | 99.2% of lines, 98.2% of branches | signoff-stream-4 | b26d330 |
+| withdrawn 1024x64 macro | in no netlist | in none of the RTL, synthesized, placed and routed netlists | ci-2 | 9c15764 |
 
 ## Closed and open
 

@@ -131,6 +131,26 @@ that commit, which a later commit took in unchanged.
      - 0
      - 0
      - 13.54 mm2 bounding box
+   * - signoff-top-1
+     - 9c15764
+     - ``pbl_top``
+     - whole sign-off, SIGNOFF FAIL (28 passed; equiv, rtl, record)
+     - +1.250
+     -
+     - +0.098
+     -
+     - 0
+     - 13.54 mm2 die, 62.5% used
+   * - signoff-top-2
+     - 7915844
+     - ``pbl_top``
+     - whole sign-off with ``--record``, SIGNOFF PASS (30 passed)
+     - +1.250
+     -
+     - +0.098
+     -
+     - 0
+     - 13.54 mm2 die
    * - ci-1
      - b26d330
      - both
@@ -144,7 +164,7 @@ that commit, which a later commit took in unchanged.
    * - ci-2
      - 9c15764
      - both
-     - ``make ci`` in a fresh clone
+     - ``make ci`` in a fresh clone: 11 passed, 0 failed
      -
      -
      -
@@ -162,7 +182,8 @@ Records
 - ``top-route.rst``: the top's global route overflow, its cause, and the
   route after the fix.
 
-``pbl_top.4_cts.png`` and ``pbl_stream.final.png`` are drawn from the
-databases of the runs cts-top-1 and route-stream-1 by ``flow/picture.tcl``.
+``pbl_top.final.png`` and ``pbl_stream.final.png`` are drawn from the
+routed databases of the runs route-top-2 and route-stream-1 by
+``flow/picture.tcl``.
 ``signoff.csv`` holds the figures that ``signoff run --record`` wrote from
-signoff-stream-4, which later whole runs are held to.
+signoff-stream-4 and signoff-top-2, which later whole runs are held to.

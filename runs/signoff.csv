@@ -14,3 +14,18 @@ pbl_stream,setup_slack_ns,0.714358
 pbl_stream,synth_cells,20672
 pbl_stream,timed_endpoints,30128
 pbl_stream,wire_length_um,1.57421e+06
+pbl_top,bench_latency_cycles,5648
+pbl_top,bench_samples_per_cycle,4
+pbl_top,cell_area_um2,201353
+pbl_top,core_area_um2,1.34772e+07
+pbl_top,die_area_um2,1.35407e+07
+pbl_top,excepted_endpoints,780
+pbl_top,exceptions,18
+pbl_top,hold_slack_ns,0.098269
+pbl_top,max_delays_ns,8.695
+pbl_top,period_ns,8.695
+pbl_top,power_mw,73.9946
+pbl_top,setup_slack_ns,1.25032
+pbl_top,synth_cells,8376
+pbl_top,timed_endpoints,9309
+pbl_top,wire_length_um,1.44591e+06

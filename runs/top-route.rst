@@ -85,3 +85,27 @@ registers see about 2.68 to 2.81 ns against a mean of 2.58 ns for the top's
 own. The sign-off command's timing groups on this layout (``slack``,
 ``electrical``, ``clocks``) passed every item: setup +1.250 ns, hold
 +0.098 ns, port skew 0.132 ns at the slow corner against 0.5 ns.
+
+Whole sign-off of the top
+-------------------------
+
+signoff-top-1 ran every check on this layout, with the partitions as
+hardened blocks by their routed views. It passed 28 checks, among them
+``slack`` (45 items: setup +1.250 ns, hold +0.098 ns), ``clocks``, ``drc``,
+``lvs``, ``ir`` (0.09%), ``levels`` and ``mutants`` (27 of 30, 18 of 20), and
+failed three:
+
+.. code-block:: text
+
+   FAIL  equiv   fail macros: 4 of 602 macro inputs differ from the
+                 synthesised netlist: u_stream0/scan_in[0] ... [3]
+   FAIL  rtl     fail macros: 4 of 602 macro inputs differ from the RTL:
+                 u_stream0/scan_in[0] ... [3]
+   ERROR record  runs/signoff.csv has no row for pbl_top
+
+The top's own scan chains end on ``u_stream0``'s scan inputs, which the RTL
+wires to the top's ``scan_in``. The partition's scan flops read them only
+while ``scan_en`` is high, so the comparisons now hold them at zero with
+``scan_en``; ``--only equiv`` and ``--only rtl`` then pass. signoff-top-2
+repeated the whole run with ``--record`` and gave SIGNOFF PASS with 30
+checks.

@@ -9,7 +9,7 @@ the partition `pbl_stream` and the top `pbl_top`, with seventeen SRAM macros:
 four 512x64 delay-line banks in each partition, in place of the withdrawn
 1024x64 macro, and a 256x64 channel tracker in the top.
 
-![pbl_top after its clock tree](runs/pbl_top.4_cts.png)
+![pbl_top routed](runs/pbl_top.final.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), and the review of the plan is in
@@ -27,15 +27,15 @@ the commit it was made from.
 | placed timing at 8.695 ns, slow corner, scan, OCV | WNS no worse than -0.43 ns | partition +0.637 ns, top +1.172 ns | place-2, route-top-2 | b26d330, 1b22b05 |
 | partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks: setup +0.714 ns, hold +0.055 ns over both modes and three corners | signoff-stream-4 | b26d330 |
 | top setup and hold, routed and extracted | no negative slack | setup +1.360 ns, hold +0.081 ns (flow's own timing) | route-top-2 | 1b22b05 |
-| top sign-off | SIGNOFF PASS | SIGNOFF_TOP | signoff-top-1 | 9c15764 |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks: setup +1.250 ns, hold +0.098 ns, 74 mW | signoff-top-2 | 7915844 |
 | partition size | 16,000 cells planned | 20,672 synthesized at `PPL_DEPTH` 8, 25,812 placed | synth-1, signoff-stream-3 | b26d330 |
 | top size | 13,000 cells planned | 8,376 standard cells synthesized, 10,942 placed | place-2 | b26d330 |
-| placed total | 77,000 cells | about 110,000 (4 x 24,831 + 10,942) | place-2 | b26d330 |
+| placed total | 77,000 cells | 114,956 placed (4 x 25,812 + 11,708); 88,627 logic cells over all levels | signoff-stream-4, signoff-top-1 | b26d330, 9c15764 |
 | partition starting utilization | 53% | 52.99% (1,619.04 x 1,254.96 um) | place-2 | b26d330 |
 | top outline | L, notch a quarter at the northeast | 3,498.24 x 3,870.72 um, notch exactly a quarter | place-2 | b26d330 |
 | channels between partitions | 30 um at most | 26.46 and 26.46 um in the west leg; a 74.88 um band of top rows between `u_stream2` and `u_stream3` | route-top-2 | 1b22b05 |
 | partition static IR drop | 2% | 0.05%, fed at its own TopMetal1 pins | signoff-stream-4 | b26d330 |
-| top static IR drop | 1% | IR_TOP | signoff-top-1 | 9c15764 |
+| top static IR drop | 1% | 0.09% on the default feed over all top straps | signoff-top-2 | 7915844 |
 | partition DRC, LVS, antennas | none | none, LVS clean | signoff-stream-4 | b26d330 |
 | top global route | no overflow | none, after a band replaced the `u_stream2` and `u_stream3` channel (3,266 tracks over before) | route-top-2 | 1b22b05 |
 | mutants caught | 85% of 30, 70% of 20 in control | partition 27 of 30 and 17 of 20, top 27 of 30 and 18 of 20 | ci-2 | 9c15764 |
@@ -46,29 +46,33 @@ the commit it was made from.
 
 Closed: the specification, the reference model, the RTL of both levels at
 full size (`PPL_DEPTH` = 8, set from the first synthesis), the testbench with
-its twelve runs, and the flow from synthesis through placement with scan at
-both levels at 8.695 ns. The partition is routed to GDS with its hand-off
-views, and its whole `signoff run` passes every check but `record`, for which
-its first row is being written to `runs/signoff.csv`.
+its twelve runs, scan insertion and the flow to GDS at both levels. The
+partition's whole `signoff run` gives SIGNOFF PASS (signoff-stream-4), and its
+figures are recorded in `runs/signoff.csv`. The top's whole `signoff run`
+gives SIGNOFF PASS with 30 checks (signoff-top-2, recorded too), after its
+first run had failed `equiv` and `rtl` only on `u_stream0`'s scan inputs
+([runs/top-route.rst](runs/top-route.rst)).
 
-The design is not signed off. Open, with their rows in `signoff/pending`:
+The design is not yet signed off as a whole: `make signoff` must also run the
+project's own checks, and not all of them are written. Open, with their rows
+in `signoff/pending`:
 
-- The top's global route overflows in the plain channel between `u_stream2`
-  and `u_stream3` (review finding R4), so the top has no routed database, GDS
-  or whole sign-off. The next floorplan needs a band of top rows there
-  ([runs/top-route.rst](runs/top-route.rst)).
-- The top's clock tree is not balanced to the partitions' insertion delay
-  (R5), and the `clk_smp` pin must move off the notch corner.
-- The project's own checks that `make signoff` will run are not written yet:
-  flat timing across the hierarchy, the IR-drop split between the levels, the
-  exchange bound, clock-tree skew and insertion at both levels. The scan shift
-  simulation exists (`make scan-sim-stream scan-sim-top`) and passes.
+- The short four-state simulation (no unknown control output after reset,
+  review finding R6) was run by hand on both levels but is not a project
+  script yet.
+- Flat timing across the hierarchy, the check of the IR-drop split between the
+  levels, the exchange bound on the routed top, and the clock-tree skew and
+  insertion report are not written. The scan shift simulation
+  (`make scan-sim-stream scan-sim-top`) exists and passes.
+- Static IR drop is judged with the sign-off command's default feed over all
+  top straps (0.05% in the partition, 0.09% in the top), not with the real
+  bump or pad positions, which the plan does not give yet.
 - The partition is 29% over its planned cell count at the smallest accepted
-  `PPL_DEPTH` ([runs/sizing.rst](runs/sizing.rst)); the placed total is about
-  110,000 cells against 77,000.
+  `PPL_DEPTH` ([runs/sizing.rst](runs/sizing.rst)).
 - Two DME pulses 4.5 to 8 us apart can open a Mode S window without need (W1 in
   [doc/design_review.rst](doc/design_review.rst)).
-- RTL freeze has not been declared; coverage is measured but not yet in CI.
+- RTL freeze has not been declared, the outlines are not yet recorded in the
+  specification as frozen, and coverage is measured but not yet in CI.
 
 ## Building and testing
 

@@ -632,6 +632,22 @@ layers leave about 2.76 tracks per um after the router's reserves (Metal2
 74.88 um wide, for 80% use, and narrow the east band to 135.36 um. A plain
 30 um channel there overflowed the global route by 3,266 tracks.
 
+The outlines were frozen at RTL freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - outline (um)
+     - area
+   * - ``pbl_stream``
+     - die 1,619.04 x 1,254.96, core 1,609.44 x 1,247.40
+     - 2.032 mm2, 52.99% starting utilization with scan flops
+   * - ``pbl_top``
+     - bounding box 3,498.24 x 3,870.72, notch 1,749.12 x 1,935.36 at the
+       northeast
+     - 10.156 mm2 (13.541 mm2 bounding box)
+
 Partition power is a grid on Metal5 and TopMetal1, with Metal5 straps across
 the banks' Metal4 supply pins. The top adds TopMetal1 and TopMetal2 straps.
 Static IR drop is shared as 2% inside the partition and 1% in the top.

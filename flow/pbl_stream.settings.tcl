@@ -1,7 +1,7 @@
 # FLOORPLAN
 set row_site CoreSite
 set core_utilization 53.0      ;# cells and banks over the core, at the first placement
-set frozen_core {}             ;# core width and height once the outline is frozen
+set frozen_core {1609.44 1247.4} ;# core width and height, frozen at RTL freeze
 set core_margin {3.78 3.78 4.80 4.80}  ;# bottom top left right
 set bank_master RM_IHPSG13_1P_512x64_c2_bm_bist
 set bank_gap 40.32             ;# between banks 0 and 1, and between 2 and 3

@@ -71,15 +71,24 @@ in `signoff/pending`:
   `PPL_DEPTH` ([runs/sizing.rst](runs/sizing.rst)).
 - Two DME pulses 4.5 to 8 us apart can open a Mode S window without need (W1 in
   [doc/design_review.rst](doc/design_review.rst)).
-- RTL freeze has not been declared, the outlines are not yet recorded in the
-  specification as frozen, and coverage is measured but not yet in CI.
+- The frozen outlines are in the specification but not yet in the locked
+  limits, which only the lock's keeper can change.
+
+## RTL freeze
+
+The RTL is frozen at commit 66b6ad0, the last one to change `rtl/`, with 99.2%
+of lines and 98.2% of branches covered by the bench (signoff-stream-4). From
+here on an RTL change needs a reason from a report, a review or a failing
+test, and CI runs coverage. The outlines are frozen with it
+(`frozen_core` in `flow/pbl_stream.settings.tcl`; both outlines are in
+`doc/plan.rst`).
 
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls after checking its tools.
 It runs the model's self-tests, the withdrawn-macro check against its bad
-input, the sign-off command's `lock`, `design`, `bench` and `mutants` checks at
-both levels, the partition's flow through global placement, the equivalence of
+input, the sign-off command's `lock`, `design`, `bench`, `coverage` and
+`mutants` checks at both levels, the partition's flow through global placement, the equivalence of
 that placed netlist with the RTL, `signoff run --early` at both levels, and the
 floorplan and scan target check. It ends with a line `N passed, N failed`.
 

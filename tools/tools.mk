@@ -69,3 +69,13 @@ define simulate_netlist
 cd $(strip $(1)) && $(SIM) sim -f files.f --top $(strip $(2)) -nospecify --timescale 1ns/1ps \
 	--threads $(SIM_THREADS) > $(strip $(3)) 2>&1
 endef
+
+# Four-state runs of the top start from unknown, RTL and netlists alike, and end
+# with a time-out instead of hanging. Cell models run without their specify blocks.
+FOUR_STATE_BUDGET_S := 1800
+
+# $(1) run folder holding files.f, $(2) top module, $(3) log
+define simulate_four_state
+cd $(strip $(1)) && timeout $(FOUR_STATE_BUDGET_S) $(SIM) sim -f files.f --top $(strip $(2)) -nospecify \
+	--timescale 1ns/1ps --threads $(SIM_THREADS) > $(strip $(3)) 2>&1
+endef

@@ -625,6 +625,11 @@ notch exactly a quarter. The channels between ``u_stream0``, ``u_stream1`` and
 the four partition clock pins is most even, with its pin shape 0.5 um inside
 the die edge.
 
+The top's tree reaches the four partition clock pins of ``clk_smp`` within
+150 ps of each other at the slow corner, so that every partition's registers
+see nearly the same arrival and the exchange between partners keeps its hold
+margin.
+
 The band between ``u_stream2`` and ``u_stream3`` carries the 120 east-edge
 pins of ``u_stream2`` and the 45 west-edge pins of ``u_stream3``. The vertical
 layers leave about 2.76 tracks per um after the router's reserves (Metal2

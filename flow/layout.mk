@@ -389,3 +389,157 @@ scan-sim-selftest: $(STREAM_LAYOUT)/3_place.v $(STREAM_LAYOUT)/scan_chains.txt
 	@if ( $(call scan_sim,$(SCAN_CUT)/missing,$(subst $(STREAM_LAYOUT)/3_place.v,tests/cases/no_such_netlist.v,$(STREAM_SCAN_ARGS))) ); then \
 		echo "scan-sim-selftest: a missing netlist passed, but must fail"; exit 1; fi
 	@echo "scan-sim-selftest: a missing netlist fails, as it must"
+
+# FLAT TIMING
+# The top and the partition in its four places, from their routed netlists and
+# parasitics, in each mode at the slow and fast corners. Each run has one corner
+# loaded, because a session with several gives the fast corner slow delays. The
+# flow extracts with the kit's single set of rules, so one SPEF of each level
+# serves both corners. The six drivers without parasitics so far are repair
+# buffers whose outputs drive nothing.
+.PHONY: flat-timing flat-timing-selftest
+
+FLAT_TIMING := $(BUILD)/pbl_top/flat_timing
+FLAT_UNANNOTATED_MAX := 8
+FLAT_TIMEOUT_S := 900
+FLAT_CELL_LIB_slow := $(STDCELL_LIB_SLOW)
+FLAT_CELL_LIB_fast := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+FLAT_INPUTS := $(TOP_LAYOUT)/final.v $(TOP_LAYOUT)/final.spef $(STREAM_LAYOUT)/final.v $(STREAM_LAYOUT)/final.spef
+
+$(TOP_LAYOUT)/final.spef: $(TOP_LAYOUT)/final.def ;
+$(STREAM_LAYOUT)/final.spef: $(STREAM_LAYOUT)/final.def ;
+
+# $(1) mode, $(2) corner, $(3) SDC, $(4) run folder, $(5) partition's SPEF
+define flat_timing_run
+echo "flat timing: $(1) $(2)" && FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=$(3) FLAT_REPORT=$(4)/$(1)_$(2).rpt \
+FLAT_LIBS="$(FLAT_CELL_LIB_$(2)) $(call macro_views,lib,$(sort $(STREAM_MACROS) $(TOP_MACROS)),$(2))" \
+FLAT_TOP_NETLIST=$(TOP_LAYOUT)/final.v FLAT_TOP_SPEF=$(TOP_LAYOUT)/final.spef \
+FLAT_STREAM_NETLIST=$(STREAM_LAYOUT)/final.v FLAT_STREAM_SPEF=$(5) FLAT_UNANNOTATED_MAX=$(FLAT_UNANNOTATED_MAX) \
+timeout $(FLAT_TIMEOUT_S) $(PNR) -threads $(PNR_THREADS) -exit flow/flat_timing.tcl > $(4)/$(1)_$(2).log 2>&1 \
+&& grep -q '^flat timing: $(1) $(2) passes$$' $(4)/$(1)_$(2).log \
+|| { grep -E '^(Error|flat timing)' $(4)/$(1)_$(2).log; echo "flat timing: $(1) $(2) failed, see $(4)/$(1)_$(2).log"; exit 1; }
+endef
+
+flat-timing: $(FLAT_INPUTS) | $(MACROS_JSON)
+	@rm -rf $(FLAT_TIMING) && mkdir -p $(FLAT_TIMING)
+	@status=0; $(foreach mode,func shift,$(foreach corner,slow fast, \
+		( $(call flat_timing_run,$(mode),$(corner),constraints/pbl_top.$(mode).sdc,$(FLAT_TIMING),$(STREAM_LAYOUT)/final.spef) ) \
+		|| status=1;)) \
+	grep -h -E '^(func|shift) ' $(FLAT_TIMING)/*.rpt | tee $(FLAT_TIMING)/summary.rpt; exit $$status
+
+# The check must fail on the functional constraints with clk_smp cut to 6 ns, on
+# a partition SPEF that holds a single net, and on one that is missing.
+FLAT_CASES := tests/cases/flat_timing
+
+flat-timing-selftest: $(FLAT_INPUTS) | $(MACROS_JSON)
+	@rm -rf $(FLAT_TIMING)_selftest && mkdir -p $(FLAT_TIMING)_selftest
+	@if ( $(call flat_timing_run,func,slow,$(FLAT_CASES)/short_period.sdc,$(FLAT_TIMING)_selftest,$(STREAM_LAYOUT)/final.spef) ); then \
+		echo "flat-timing-selftest: the short period passed, but must fail"; exit 1; fi
+	@grep -q 'func slow: setup slack -' $(FLAT_TIMING)_selftest/func_slow.log || \
+		{ echo "flat-timing-selftest: the setup miss is not reported"; exit 1; }
+	@echo "flat-timing-selftest: the short period fails, as it must"
+	@if ( $(call flat_timing_run,func,slow,constraints/pbl_top.func.sdc,$(FLAT_TIMING)_selftest,$(FLAT_CASES)/one_net.spef) ); then \
+		echo "flat-timing-selftest: a partition SPEF of one net passed, but must fail"; exit 1; fi
+	@grep -q 'drivers lack parasitics, more than $(FLAT_UNANNOTATED_MAX)' $(FLAT_TIMING)_selftest/func_slow.log || \
+		{ echo "flat-timing-selftest: the unannotated drivers are not reported"; exit 1; }
+	@echo "flat-timing-selftest: a partition SPEF of one net fails, as it must"
+	@if ( $(call flat_timing_run,func,slow,constraints/pbl_top.func.sdc,$(FLAT_TIMING)_selftest,$(FLAT_CASES)/no_such.spef) ); then \
+		echo "flat-timing-selftest: a missing SPEF passed, but must fail"; exit 1; fi
+	@grep -q 'no_such.spef is missing' $(FLAT_TIMING)_selftest/func_slow.log || \
+		{ echo "flat-timing-selftest: the missing SPEF is not reported"; exit 1; }
+	@echo "flat-timing-selftest: a missing SPEF fails, as it must"
+
+# FOUR-STATE SIMULATION
+# The top runs from unknown registers and SRAM contents, once on the RTL and once
+# on the routed netlists of both levels, with an X pulse pair on stream 0 whose
+# records meet unwritten tracker entries. No output may be unknown from the
+# second edge of its clock in reset to the end of the run.
+.PHONY: four-state four-state-rtl four-state-final four-state-selftest
+FOUR_STATE := $(BUILD)/pbl_top/four_state
+FOUR_STATE_VECTORS := tb/vectors/dme_x/ddc.hex
+
+# $(1) run folder, $(2) sources
+define four_state
+$(PYTHON) flow/four_state.py --out $(1) $(addprefix --source ,$(2)) $(call scan_sim_cells,$(TOP_MACROS)) \
+	--vectors $(FOUR_STATE_VECTORS) && rm -f $(1)/sim.log && \
+{ ( $(call simulate_four_state, $(1), four_state_tb, sim.log) ); status=$$?; \
+	grep -E '^(port|chn_valid|blanked)|FOUR-STATE' $(1)/sim.log; \
+	[ $$status -eq 0 ] && grep -q '^FOUR-STATE PASS' $(1)/sim.log || \
+	{ echo "four-state simulation failed (exit $$status), see $(1)/sim.log"; exit 1; }; }
+endef
+
+four-state: four-state-rtl four-state-final
+
+four-state-rtl: $(TOP_RTL) $(FOUR_STATE_VECTORS) | $(MACRO_LIST)
+	@$(call four_state,$(FOUR_STATE)/rtl,$(TOP_RTL))
+
+four-state-final: $(TOP_LAYOUT)/final.v $(STREAM_LAYOUT)/final.v $(FOUR_STATE_VECTORS) | $(MACRO_LIST)
+	@$(call four_state,$(FOUR_STATE)/final,$(TOP_LAYOUT)/final.v $(STREAM_LAYOUT)/final.v)
+
+# The run must fail on the RTL with the delay line's ready flag left without
+# reset, which makes chn_valid unknown until the line has filled, and on a
+# netlist that is missing.
+FOUR_STATE_BAD := $(FOUR_STATE)/reset_removed
+
+four-state-selftest: | $(MACRO_LIST)
+	@$(PYTHON) tests/cases/reset_removed.py --file rtl/pbl_dly.sv --register ready --out $(FOUR_STATE_BAD)
+	@if ( $(call four_state,$(FOUR_STATE_BAD),$(subst rtl/pbl_dly.sv,$(FOUR_STATE_BAD)/pbl_dly.sv,$(TOP_RTL))) ); then \
+		echo "four-state-selftest: the missing reset passed, but must fail"; exit 1; fi
+	@grep -q '^port chn_valid, control: [1-9]' $(FOUR_STATE_BAD)/sim.log || \
+		{ echo "four-state-selftest: the unknown chn_valid is not reported"; exit 1; }
+	@echo "four-state-selftest: the missing reset fails, as it must"
+	@if ( $(call four_state,$(FOUR_STATE)/missing,tests/cases/no_such_netlist.v $(STREAM_LAYOUT)/final.v) ); then \
+		echo "four-state-selftest: a missing netlist passed, but must fail"; exit 1; fi
+	@echo "four-state-selftest: a missing netlist fails, as it must"
+
+# TARGETS THAT SIGN-OFF DOES NOT MEASURE
+# The IR-drop split between the levels, the partner exchange traced through the
+# routed netlists, the top's clock arrival at each partition clock pin and both
+# outlines. The sign-off reports must have judged the DEF files in build/, so
+# make signoff runs this after both sign-off runs.
+.PHONY: signoff-targets signoff-targets-selftest
+
+STREAM_SIGNOFF_REPORT ?= $(BUILD)/signoff/pbl_stream/report.json
+TOP_SIGNOFF_REPORT ?= $(BUILD)/signoff/pbl_top/report.json
+SIGNOFF_TARGETS := $(BUILD)/signoff_targets
+CLOCK_PIN_FILES := $(addprefix $(SIGNOFF_TARGETS)/clock_pins_,$(addsuffix .txt,$(LAYOUT_CORNERS)))
+
+$(SIGNOFF_TARGETS)/clock_pins_%.txt: $(TOP_LAYOUT)/final.def $(TOP_ROUTED_VIEWS) flow/clock_pins.tcl
+	@rm -f $@ && mkdir -p $(@D)
+	@$(call layout_run, pbl_top, flow/clock_pins.tcl, $(@D)/clock_pins_$*.log, \
+		LAYOUT_VIEWS=$(TOP_ROUTED_VIEWS) LAYOUT_CORNER=$* LAYOUT_BLOCK=pbl_stream LAYOUT_CLOCK_PINS=$@)
+
+check_signoff_targets = $(PYTHON) flow/check_signoff_targets.py --liberty $(STDCELL_LIB_SLOW) \
+	$(addprefix --lef ,$(STREAM_HANDOFF)/pbl_stream.lef $(sort $(STREAM_MACRO_LEFS) $(TOP_MACRO_LEFS))) \
+	--stream-layout $(STREAM_LAYOUT) --top-layout $(TOP_LAYOUT) \
+	--stream-report $(STREAM_SIGNOFF_REPORT) --top-report $(TOP_SIGNOFF_REPORT) --clock-pins $(CLOCK_PIN_FILES) $(1)
+
+signoff-targets: $(CLOCK_PIN_FILES) $(STREAM_LAYOUT)/final.def $(STREAM_LAYOUT)/final.v $(TOP_LAYOUT)/final.v
+	@$(call check_signoff_targets,--pending $(PENDING))
+
+# The check must fail on a partition drop that takes the sum over 3%, on one
+# bit of the exchange that skips the top's register and on a partition clock
+# pin 300 ps late, and must stop on a report without its IR check and on a
+# missing report.
+SIGNOFF_TARGET_CASES := $(SIGNOFF_TARGETS)/bad
+
+signoff-targets-selftest: $(CLOCK_PIN_FILES) $(STREAM_LAYOUT)/final.def $(STREAM_LAYOUT)/final.v $(TOP_LAYOUT)/final.v
+	@mkdir -p $(SIGNOFF_TARGET_CASES)
+	@$(PYTHON) tests/cases/signoff_targets/make_bad.py --stream-report $(STREAM_SIGNOFF_REPORT) \
+		--top-netlist $(TOP_LAYOUT)/final.v --clock-pins $(SIGNOFF_TARGETS)/clock_pins_slow.txt --out $(SIGNOFF_TARGET_CASES)
+	@if $(call check_signoff_targets,--pending /dev/null --stream-report $(SIGNOFF_TARGET_CASES)/stream_ir.json \
+		--top-netlist $(SIGNOFF_TARGET_CASES)/top_bypass.v --clock-pins $(SIGNOFF_TARGET_CASES)/clock_pins_slow.txt \
+		$(filter-out %_slow.txt,$(CLOCK_PIN_FILES))) > $(SIGNOFF_TARGETS)/bad.log; then \
+		cat $(SIGNOFF_TARGETS)/bad.log; echo "signoff-targets-selftest: the bad inputs passed, but must fail"; exit 1; fi
+	@for fault in "ir-split *VDD: partition 2.95" "exchange-bound *top: .*0 register" "clock-tree *clk_smp at slow"; do \
+		grep -q "^MISS $$fault" $(SIGNOFF_TARGETS)/bad.log || \
+		{ cat $(SIGNOFF_TARGETS)/bad.log; echo "signoff-targets-selftest: '$$fault' is not reported"; exit 1; }; done
+	@grep "^MISS" $(SIGNOFF_TARGETS)/bad.log
+	@echo "signoff-targets-selftest: the bad inputs fail, as they must"
+	@if $(call check_signoff_targets,--pending /dev/null --stream-report $(SIGNOFF_TARGET_CASES)/stream_no_ir.json) \
+		> $(SIGNOFF_TARGETS)/no_ir.log; then echo "signoff-targets-selftest: a report without its IR check passed"; exit 1; fi
+	@grep "has no 'ir' check" $(SIGNOFF_TARGETS)/no_ir.log
+	@if $(call check_signoff_targets,--pending /dev/null --stream-report tests/cases/no_such_report.json) \
+		> $(SIGNOFF_TARGETS)/missing.log; then echo "signoff-targets-selftest: a missing report passed"; exit 1; fi
+	@grep "cannot read" $(SIGNOFF_TARGETS)/missing.log
+	@echo "signoff-targets-selftest: the report without its IR check and the missing report stop the check, as they must"

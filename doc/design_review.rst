@@ -70,7 +70,7 @@ The status column says what the latest run showed; the runs are listed in
      - A 230-bit entry-valid register cleared by the sample and time-stamp
        resets.
      - four-state simulation from reset; bench ``rst_both``
-     - bench passes (ci-2); the four-state simulation is not a project script yet, listed in signoff/pending
+     - passes: bench ``rst_both`` and ``make four-state`` (signoff-all-1)
    * - R7
      - A sample reset between the ring side's synchronizer edges returns
        reset values as good data.
@@ -97,7 +97,7 @@ The status column says what the latest run showed; the runs are listed in
      - minor
      - ``scan_en`` and ``scan_mode`` stay unregistered.
      - scan shift simulation
-     - passes at both levels (place-2)
+     - passes at both levels (signoff-all-1)
    * - R11
      - The first frame after a ring reset loses its first bytes.
      - minor

@@ -233,8 +233,8 @@ At decimated sample k, m[k-1] is a peak when m[k-2] < m[k-1] and
 m[k-1] >= m[k]. Its three-point fit uses y0 = m[k-2], y1 = m[k-1], y2 = m[k]:
 
 * d = y2 - y0 (signed), den = 2 y1 - y0 - y2 (at least 1 at a peak);
-* q = floor(8 |d| / den), which lies in 0 to 8; frac = q when d >= 0, else -q;
-* amplitude a = min(y1 + ((|d| q) >> 6), 65535);
+* q = floor(8 abs(d) / den), which lies in 0 to 8; frac = q when d >= 0, else -q;
+* amplitude a = min(y1 + ((abs(d) q) >> 6), 65535);
 * peak time tc = 16k - 328 + frac (modulo 2^16), the sample counter of the
   pulse centre. The filter's group delay is 20 decimated samples (2.8 us).
 
@@ -271,8 +271,8 @@ channel, the amplitude a and two flags: ``blanked`` (a window was made) and
 The spacings are 12, 30 and 36 us, that is S = 1,380, 3,450 and 4,140 samples,
 with mode codes 1, 2 and 3. For a new candidate P and a valid entry E of the
 same channel, d = (tc_P - tc_E) mod 2^16. E matches spacing S when
-|d - S| <= TOL. For each spacing only the nearest match is taken (smallest
-|d - S|, the lowest entry index on a tie), so a confirmation holds at most four
+abs(d - S) <= TOL. For each spacing only the nearest match is taken (smallest
+abs(d - S), the lowest entry index on a tie), so a confirmation holds at most four
 pulses.
 
 When P matches one or more entries, the pulses are confirmed:

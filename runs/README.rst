@@ -151,6 +151,48 @@ that commit, which a later commit took in unchanged.
      -
      - 0
      - 13.54 mm2 die
+   * - flat-1
+     - c08a167 tree
+     - both, flat
+     - flat timing, func and shift, slow and fast
+     - +0.545
+     - 0
+     - +0.052
+     -
+     -
+     -
+   * - four-state-1
+     - c08a167 tree
+     - ``pbl_top``
+     - four-state simulation, RTL and routed netlists: pass
+     -
+     -
+     -
+     -
+     -
+     -
+   * - targets-1
+     - c08a167 tree
+     - both
+     - own targets: IR split 0.132% worst rail, exchange 4 edges, pin
+       spread 0.128 ns: pass
+     -
+     -
+     -
+     -
+     -
+     -
+   * - signoff-all-1
+     - b74c976
+     - both
+     - ``make signoff`` from the sources: both levels SIGNOFF PASS with
+       record, scan, four-state, flat-timing and target checks pass (27 min)
+     - +0.714 / +1.250
+     - 0
+     - +0.055 / +0.098
+     - 0
+     - 0
+     - 2.032 / 10.156 mm2
    * - ci-1
      - b26d330
      - both
@@ -171,6 +213,16 @@ that commit, which a later commit took in unchanged.
      -
      -
      -
+   * - ci-3
+     - b74c976
+     - both
+     - ``make ci`` in a fresh clone, with coverage: 11 passed, 0 failed
+     -
+     -
+     -
+     -
+     -
+     -
 
 Records
 -------
@@ -181,6 +233,8 @@ Records
   that fails only on the record.
 - ``top-route.rst``: the top's global route overflow, its cause, and the
   route after the fix.
+- ``flat-timing.rst``: both levels timed together, and the extraction's
+  optimism against the sign-off command's.
 
 ``pbl_top.final.png`` and ``pbl_stream.final.png`` are drawn from the
 routed databases of the runs route-top-2 and route-stream-1 by

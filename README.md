@@ -18,61 +18,58 @@ in [doc/interface.rst](doc/interface.rst), and the review of the plan is in
 ## Results
 
 Figures name the run in [runs/README.rst](runs/README.rst) that gave them and
-the commit it was made from.
+the commit it was made from. signoff-all-1 is one `make signoff` from the
+sources at b74c976: both levels rebuilt to GDS, the project's checks, and
+`signoff run` on the partition and then the top.
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| throughput | 4 samples per cycle | 4 (bench, `workload`) | ci-2 | 9c15764 |
-| input-to-output latency | 5,648 cycles, as the model | 5,648, and every output cycle equal to the model in 12 runs | ci-2 | 9c15764 |
+| sign-off of `pbl_stream` | SIGNOFF PASS | SIGNOFF PASS, 29 checks, record within 2% | signoff-all-1 | b74c976 |
+| sign-off of `pbl_top` | SIGNOFF PASS | SIGNOFF PASS, 31 checks, record within 2% | signoff-all-1 | b74c976 |
+| throughput | 4 samples per cycle | 4 (bench, `workload`) | signoff-all-1 | b74c976 |
+| input-to-output latency | 5,648 cycles, as the model | 5,648, and every output cycle equal to the model in 12 runs | signoff-all-1 | b74c976 |
 | placed timing at 8.695 ns, slow corner, scan, OCV | WNS no worse than -0.43 ns | partition +0.637 ns, top +1.172 ns | place-2, route-top-2 | b26d330, 1b22b05 |
-| partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks: setup +0.714 ns, hold +0.055 ns over both modes and three corners | signoff-stream-4 | b26d330 |
-| top setup and hold, routed and extracted | no negative slack | setup +1.360 ns, hold +0.081 ns (flow's own timing) | route-top-2 | 1b22b05 |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks: setup +1.250 ns, hold +0.098 ns, 74 mW | signoff-top-2 | 7915844 |
-| partition size | 16,000 cells planned | 20,672 synthesized at `PPL_DEPTH` 8, 25,812 placed | synth-1, signoff-stream-3 | b26d330 |
-| top size | 13,000 cells planned | 8,376 standard cells synthesized, 10,942 placed | place-2 | b26d330 |
-| placed total | 77,000 cells | 114,956 placed (4 x 25,812 + 11,708); 88,627 logic cells over all levels | signoff-stream-4, signoff-top-1 | b26d330, 9c15764 |
-| partition starting utilization | 53% | 52.99% (1,619.04 x 1,254.96 um) | place-2 | b26d330 |
-| top outline | L, notch a quarter at the northeast | 3,498.24 x 3,870.72 um, notch exactly a quarter | place-2 | b26d330 |
-| channels between partitions | 30 um at most | 26.46 and 26.46 um in the west leg; a 74.88 um band of top rows between `u_stream2` and `u_stream3` | route-top-2 | 1b22b05 |
-| partition static IR drop | 2% | 0.05%, fed at its own TopMetal1 pins | signoff-stream-4 | b26d330 |
-| top static IR drop | 1% | 0.09% on the default feed over all top straps | signoff-top-2 | 7915844 |
-| partition DRC, LVS, antennas | none | none, LVS clean | signoff-stream-4 | b26d330 |
-| top global route | no overflow | none, after a band replaced the `u_stream2` and `u_stream3` channel (3,266 tracks over before) | route-top-2 | 1b22b05 |
-| mutants caught | 85% of 30, 70% of 20 in control | partition 27 of 30 and 17 of 20, top 27 of 30 and 18 of 20 | ci-2 | 9c15764 |
-| coverage | 90% of lines and branches | 99.2% of lines, 98.2% of branches | signoff-stream-4 | b26d330 |
-| withdrawn 1024x64 macro | in no netlist | in none of the RTL, synthesized, placed and routed netlists | ci-2 | 9c15764 |
+| setup and hold, both modes, slow and fast, extracted | no negative slack | partition +0.714 / +0.055 ns, top +1.250 / +0.098 ns | signoff-all-1 | b74c976 |
+| flat timing across the hierarchy | no negative slack | setup +0.545 ns (func, slow), hold +0.052 ns (fast) | signoff-all-1 | b74c976 |
+| partition size | 16,000 cells planned | 20,672 synthesized at `PPL_DEPTH` 8, 25,812 placed | synth-1, signoff-all-1 | b74c976 |
+| top size | 13,000 cells planned | 8,376 synthesized, 11,708 placed | signoff-all-1 | b74c976 |
+| placed total | 77,000 cells | 114,956 placed (4 x 25,812 + 11,708); 88,627 logic cells over all levels | signoff-all-1 | b74c976 |
+| partition starting utilization | 53% | 52.99%, die 1,619.04 x 1,254.96 um | signoff-all-1 | b74c976 |
+| top outline | L, notch a quarter at the northeast | 3,498.24 x 3,870.72 um, notch exactly a quarter, 10.156 mm2 | signoff-all-1 | b74c976 |
+| channels between partitions | 30 um at most | 26.46 and 26.46 um; a 74.88 um band of top rows between `u_stream2` and `u_stream3` | signoff-all-1 | b74c976 |
+| static IR drop | 2% partition, 1% top, 3% per rail | VDD 0.048% + 0.078%, VSS 0.042% + 0.090%, on the default feed | signoff-all-1 | b74c976 |
+| partner exchange | 4 cycles, at most 5 | 4 edges, one top register on all 132 bits | signoff-all-1 | b74c976 |
+| clock arrival at the partition pins | within 150 ps, slow corner | 1.288 to 1.416 ns, spread 0.128 ns | signoff-all-1 | b74c976 |
+| DRC, LVS, antennas | none | none at both levels | signoff-all-1 | b74c976 |
+| power at the workload | none set | partition 15.3 mW, top 74.0 mW | signoff-all-1 | b74c976 |
+| scan shift simulation | every chain | 4 chains at each level pass; a cut chain fails | signoff-all-1 | b74c976 |
+| four-state simulation | no unknown output after reset | none, on the RTL and the routed netlists | signoff-all-1 | b74c976 |
+| mutants caught | 85% of 30, 70% of 20 in control | partition 27 of 30 and 17 of 20, top 27 of 30 and 18 of 20 | ci-3 | b74c976 |
+| coverage | 90% of lines and branches | 99.2% of lines, 98.2% of branches | signoff-all-1 | b74c976 |
+| withdrawn 1024x64 macro | in no netlist | in none of the RTL, synthesized, placed and routed netlists | ci-3 | b74c976 |
 
 ## Closed and open
 
-Closed: the specification, the reference model, the RTL of both levels at
-full size (`PPL_DEPTH` = 8, set from the first synthesis), the testbench with
-its twelve runs, scan insertion and the flow to GDS at both levels. The
-partition's whole `signoff run` gives SIGNOFF PASS (signoff-stream-4), and its
-figures are recorded in `runs/signoff.csv`. The top's whole `signoff run`
-gives SIGNOFF PASS with 30 checks (signoff-top-2, recorded too), after its
-first run had failed `equiv` and `rtl` only on `u_stream0`'s scan inputs
-([runs/top-route.rst](runs/top-route.rst)).
+The design is signed off: `make signoff` at b74c976 rebuilt both levels from
+the sources to GDS, passed the scan shift, four-state, flat-timing and target
+checks, and gave SIGNOFF PASS for `pbl_stream` and then `pbl_top`.
+`signoff/pending` is empty. CI (`make ci`, run ci-3 in a fresh clone) passes
+11 of 11 steps.
 
-The design is not yet signed off as a whole: `make signoff` must also run the
-project's own checks, and not all of them are written. Open, with their rows
-in `signoff/pending`:
+Still open, none of which a limit covers:
 
-- The short four-state simulation (no unknown control output after reset,
-  review finding R6) was run by hand on both levels but is not a project
-  script yet.
-- Flat timing across the hierarchy, the check of the IR-drop split between the
-  levels, the exchange bound on the routed top, and the clock-tree skew and
-  insertion report are not written. The scan shift simulation
-  (`make scan-sim-stream scan-sim-top`) exists and passes.
-- Static IR drop is judged with the sign-off command's default feed over all
-  top straps (0.05% in the partition, 0.09% in the top), not with the real
-  bump or pad positions, which the plan does not give yet.
 - The partition is 29% over its planned cell count at the smallest accepted
-  `PPL_DEPTH` ([runs/sizing.rst](runs/sizing.rst)).
+  `PPL_DEPTH`, and the placed total is 114,956 cells against the plan's
+  77,000 ([runs/sizing.rst](runs/sizing.rst)).
+- Static IR drop is judged with the sign-off command's default feed over all
+  top straps, not with bump or pad positions, which the plan does not give.
+- The flow's extraction is about 0.125 ns optimistic in setup against the
+  sign-off command's, and the worst flat paths lie 0.17 ns below the
+  partition's own sign-off ([runs/flat-timing.rst](runs/flat-timing.rst)).
 - Two DME pulses 4.5 to 8 us apart can open a Mode S window without need (W1 in
   [doc/design_review.rst](doc/design_review.rst)).
-- The frozen outlines are in the specification but not yet in the locked
-  limits, which only the lock's keeper can change.
+- The frozen outlines are in the specification and the flow, not yet in the
+  locked limits, which only the lock's keeper can change.
 
 ## RTL freeze
 
@@ -105,6 +102,10 @@ their inputs changes. Other targets:
 | `make check-withdrawn` | no netlist or RTL file instantiates the withdrawn 1024x64 macro |
 | `make check-targets` | floorplan, pin, layer and scan-chain targets of both levels |
 | `make scan-sim-stream`, `make scan-sim-top` | scan shift simulation through every chain |
+| `make four-state` | four-state simulation from an unknown start, RTL and routed netlists |
+| `make flat-timing` | timing of both levels' routed netlists together, per mode and corner |
+| `make signoff-targets` | IR-drop split, exchange bound, clock arrival at the partitions, outlines |
+| `make signoff` | everything above from a clean checkout, then `signoff run` on both levels |
 | `python3 tests/cases/gen_cases.py` | regenerates the bench's cases from the reference model |
 
 ## Tools

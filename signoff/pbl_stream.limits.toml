@@ -32,3 +32,10 @@ name = ["clk_ring"]
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.0]
+
+# The outline frozen at RTL freeze: 1,619.04 x 1,254.96 um, from 53% starting
+# utilization (standard cells with their scan flops, and the four banks, over the core).
+[[goal]]
+figure = "die_area_um2"
+min = 2031000
+max = 2032700

@@ -68,3 +68,10 @@ min = 4.0
 figure = "bench_latency_cycles"
 min = 5648
 max = 5648
+
+# The outline frozen at RTL freeze: the L's bounding box of 3,498.24 x 3,870.72 um,
+# with the notch, a quarter of it, at the northeast.
+[[goal]]
+figure = "die_area_um2"
+min = 13534000
+max = 13547000

@@ -1,7 +1,7 @@
 source flow/read_corners.tcl
 source $::env(LAYOUT_SETTINGS)
 source flow/report_stage.tcl
-read_db $::env(LAYOUT_DIR)/5_route.odb
+read_db $::env(LAYOUT_FINISH_DB)
 set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_SDC)
 source $::env(LAYOUT_RC)

@@ -147,13 +147,13 @@ $(STREAM_LAYOUT)/5_route.odb: $(STREAM_LAYOUT)/route.sha
 	@$(call layout_run, pbl_stream, flow/route.tcl, $(@D)/route.log)
 	@grep -E '^route: ' $(@D)/route.log
 
-$(STREAM_LAYOUT)/finish.sha: $(STREAM_LAYOUT)/5_route.odb FORCE
+$(STREAM_LAYOUT)/finish.sha: $(STREAM_LAYOUT)/5_eco.odb FORCE
 	@$(STAMP) $@ --text "$(TOOL_VERSIONS)" $< $(FINISH_SCRIPTS) $(STREAM_CONSTRAINTS) $(LAYOUT_RC) $(LAYOUT_RCX) \
 		flow/pbl_stream.settings.tcl
 
 $(STREAM_LAYOUT)/final.def: $(STREAM_LAYOUT)/finish.sha
 	@rm -f $@
-	@$(call layout_run, pbl_stream, flow/finish.tcl, $(@D)/finish.log)
+	@$(call layout_run, pbl_stream, flow/finish.tcl, $(@D)/finish.log, LAYOUT_FINISH_DB=$(@D)/5_eco.odb)
 	@head -n 4 $(@D)/6_final.rpt && grep -E '^antenna violations' $(@D)/6_final.rpt
 
 $(STREAM_LAYOUT)/final.odb $(STREAM_LAYOUT)/final.v: $(STREAM_LAYOUT)/final.def ;
@@ -264,13 +264,14 @@ $(TOP_LAYOUT)/5_route.odb: $(TOP_LAYOUT)/route.sha
 	@$(call layout_run, pbl_top, flow/route.tcl, $(@D)/route.log, LAYOUT_VIEWS=$(TOP_ROUTED_VIEWS))
 	@grep -E '^route: ' $(@D)/route.log
 
-$(TOP_LAYOUT)/finish.sha: $(TOP_LAYOUT)/5_route.odb FORCE
+$(TOP_LAYOUT)/finish.sha: $(TOP_LAYOUT)/5_eco.odb FORCE
 	@$(STAMP) $@ --text "$(TOOL_VERSIONS)" $< $(TOP_HANDOFF_VIEWS) $(FINISH_SCRIPTS) $(TOP_CONSTRAINTS) $(LAYOUT_RC) \
 		$(LAYOUT_RCX) flow/pbl_top.settings.tcl
 
 $(TOP_LAYOUT)/final.def: $(TOP_LAYOUT)/finish.sha
 	@rm -f $@
-	@$(call layout_run, pbl_top, flow/finish.tcl, $(@D)/finish.log, LAYOUT_VIEWS=$(TOP_ROUTED_VIEWS))
+	@$(call layout_run, pbl_top, flow/finish.tcl, $(@D)/finish.log, LAYOUT_VIEWS=$(TOP_ROUTED_VIEWS) \
+		LAYOUT_FINISH_DB=$(@D)/5_eco.odb)
 	@head -n 4 $(@D)/6_final.rpt && grep -E '^antenna violations' $(@D)/6_final.rpt
 
 $(TOP_LAYOUT)/final.odb $(TOP_LAYOUT)/final.v: $(TOP_LAYOUT)/final.def ;
@@ -543,3 +544,5 @@ signoff-targets-selftest: $(CLOCK_PIN_FILES) $(STREAM_LAYOUT)/final.def $(STREAM
 		> $(SIGNOFF_TARGETS)/missing.log; then echo "signoff-targets-selftest: a missing report passed"; exit 1; fi
 	@grep "cannot read" $(SIGNOFF_TARGETS)/missing.log
 	@echo "signoff-targets-selftest: the report without its IR check and the missing report stop the check, as they must"
+
+include flow/eco.mk

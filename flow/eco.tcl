@@ -283,8 +283,9 @@ set checks_after [check_figures]
 set endpoints_after [endpoint_figures $endpoints]
 
 # REPORT
-# A round is worse when a check that ends under its margin lost worst slack
-# or gained endpoints under the margin.
+# A round is worse, and fails, when a check that ends under its margin lost
+# worst slack or gained endpoints under the margin. A check that lost more
+# than a picosecond but stays above its margin is only listed.
 set report [open $layout/eco.rpt w]
 set mode [expr {$metal_only ? "metal-only" : "timing"}]
 puts $report "eco $design: [llength $changes] changes from $change_file"
@@ -306,12 +307,15 @@ foreach change $changes {
 puts $report ""
 puts $report "checks: worst slack (ns) and endpoints under the margin, before -> after"
 set worse {}
+set lower {}
 foreach check [dict keys $checks_before] {
   lassign [dict get $checks_before $check] wns_before under_before
   lassign [dict get $checks_after $check] wns_after under_after
   puts $report [format "  %-11s %7.3f -> %7.3f   %4d -> %4d" $check $wns_before $wns_after $under_before $under_after]
   if {$under_after && ($wns_after < $wns_before || $under_after > $under_before)} {
     lappend worse $check
+  } elseif {$wns_after < $wns_before - 0.001} {
+    lappend lower $check
   }
 }
 puts $report ""
@@ -320,14 +324,12 @@ puts $report [format "existing cells moved %d, largest move %.2f um" $moved $lar
 puts $report "nets rerouted [llength $touched]"
 puts $report "router violations $violations"
 puts $report "antenna violations $antennas"
-if {[llength $worse]} {
-  puts $report "timing worse: [join $worse {, }]"
-} else {
-  puts $report "timing worse: none"
-}
+puts $report "timing worse: [expr {[llength $worse] ? [join $worse {, }] : "none"}]"
+puts $report "lower but above the margin: [expr {[llength $lower] ? [join $lower {, }] : "none"}]"
 close $report
 
 if {[llength $worse] || $violations || $antennas} {
+  file delete $layout/5_eco.odb.tmp $layout/5_eco.def.tmp
   error "eco: $design round leaves timing worse ([join $worse {, }]), $violations router and $antennas antenna violations, see $layout/eco.rpt"
 }
 file rename -force $layout/5_eco.odb.tmp $layout/5_eco.odb

@@ -11,6 +11,12 @@ TOOL_VERSIONS = $(shell for tool in $(SYNTH) $(PNR) $(SIM) $(EQUIV); do $$tool -
 # and the registers at the ports must stay near the mean clock arrival.
 PNR_CTS_OPTIONS := -max_skew 0.15
 
+# laypnr's extraction reads 3 to 4% more capacitance than OpenRCX, which the
+# sign-off command runs, on the same rules and layout (median over the nets of
+# both levels). This trim takes back most of it and keeps the slow corner's
+# worst endpoints on the pessimistic side.
+PNR_CAP_TRIM := 0.975
+
 # SYNTHESIS
 SYNTH_THREADS := 8
 SYNTH_SCRIPT := tools/synth.tcl

@@ -1,14 +1,15 @@
 # ECO
 # The last stage before fill, at both levels. The routed database is extracted
-# and timed, and the endpoints under the flow's margins give a change list of
-# at most ECO_LIMIT changes. A committed eco/<level>.changes, written by hand
-# for a functional change, takes the place of that list. The round writes
-# 5_eco.odb, which fill reads, or copies 5_route.odb when the list is empty.
+# at the slow and fast corners with the kit's figures and timed, and the
+# endpoints under the flow's margins give a change list of at most ECO_LIMIT
+# changes. A committed eco/<level>.changes, written by hand for a functional
+# change, takes the place of that list. The round writes 5_eco.odb, which
+# fill reads, or copies 5_route.odb when the list is empty.
 .PHONY: eco-stream eco-top eco-selftest
 
 ECO_LIMIT := 40
-ECO_REPORT_SCRIPTS := flow/read_corners.tcl flow/eco_report.tcl flow/eco_changes.py
-ECO_SCRIPTS := flow/read_corners.tcl flow/eco.tcl flow/check_supply.tcl flow/eco_base.py
+ECO_REPORT_SCRIPTS := flow/read_corners.tcl flow/extract.tcl flow/eco_report.tcl flow/eco_changes.py
+ECO_SCRIPTS := flow/read_corners.tcl flow/extract.tcl flow/eco.tcl flow/check_supply.tcl flow/eco_base.py
 
 eco-stream: $(STREAM_LAYOUT)/5_eco.odb
 eco-top: $(TOP_LAYOUT)/5_eco.odb
@@ -36,7 +37,7 @@ $(2)/eco.sha: $(2)/eco_changes.txt FORCE
 $(2)/5_eco.odb: $(2)/eco.sha
 	@rm -f $$@ $(2)/5_eco.def
 	@$$(call layout_run, $(1), flow/eco.tcl, $(2)/eco.log, LAYOUT_VIEWS=$(3) \
-		LAYOUT_ECO_CHANGES=$(call eco_list,$(1)) LAYOUT_ECO_BEFORE_SPEF=$(2)/eco_before.spef)
+		LAYOUT_ECO_CHANGES=$(call eco_list,$(1)))
 	@grep -E '^eco: ' $(2)/eco.log
 	@if grep -q '^mode metal-only' $(2)/eco.rpt; then \
 		$$(PYTHON) flow/eco_base.py $(2)/5_route.def $(2)/5_eco.def || { rm -f $(2)/5_eco.def; exit 1; }; fi

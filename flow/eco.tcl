@@ -1,4 +1,5 @@
 source flow/read_corners.tcl
+source flow/extract.tcl
 source $::env(LAYOUT_SETTINGS)
 set layout $::env(LAYOUT_DIR)
 set design $::env(LAYOUT_DESIGN)
@@ -104,8 +105,10 @@ proc endpoint_figures {pins} {
 }
 
 # TIMING BEFORE
-# From the SPEF that the timing report extracted from this same database.
-read_spef $::env(LAYOUT_ECO_BEFORE_SPEF)
+# From the SPEFs that the timing report extracted from this same database.
+foreach corner {slow fast} {
+  read_spef -corner $corner $layout/eco_before_$corner.spef
+}
 set endpoints [lsort -unique [lsearch -all -inline -not -exact [lmap change $changes {change_endpoint $change}] ""]]
 set checks_before [check_figures]
 set endpoints_before [endpoint_figures $endpoints]
@@ -276,9 +279,10 @@ write_db $layout/5_eco.odb.tmp
 write_def $layout/5_eco.def.tmp
 
 # TIMING AFTER
-extract_parasitics -ext_model_file $::env(LAYOUT_RCX)
-write_spef $layout/eco_after.spef
-read_spef $layout/eco_after.spef
+foreach corner {slow fast} {
+  extract_corner $corner $layout/eco_after_$corner.spef
+  read_spef -corner $corner $layout/eco_after_$corner.spef
+}
 set checks_after [check_figures]
 set endpoints_after [endpoint_figures $endpoints]
 

@@ -1,4 +1,5 @@
 source flow/read_corners.tcl
+source flow/extract.tcl
 source $::env(LAYOUT_SETTINGS)
 read_db $::env(LAYOUT_DIR)/5_route.odb
 set ::clock_tree_built 1
@@ -7,12 +8,12 @@ source $::env(LAYOUT_RC)
 set_dont_use $dont_use
 
 # EXTRACTED TIMING
-# The ECO round reads this SPEF for its figures before the change, because
+# The ECO round reads these SPEFs for its figures before the change, because
 # extraction drops the router's patches from the database it runs on.
-set spef $::env(LAYOUT_DIR)/eco_before.spef
-extract_parasitics -ext_model_file $::env(LAYOUT_RCX)
-write_spef $spef
-read_spef $spef
+foreach corner {slow fast} {
+  extract_corner $corner $::env(LAYOUT_DIR)/eco_before_$corner.spef
+  read_spef -corner $corner $::env(LAYOUT_DIR)/eco_before_$corner.spef
+}
 
 # CELLS
 set file [open $::env(LAYOUT_ECO_TIMING).tmp w]

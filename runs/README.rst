@@ -223,6 +223,71 @@ that commit, which a later commit took in unchanged.
      -
      -
      -
+   * - eco-1
+     - adcb3fa
+     - both
+     - ECO round with the single extraction, then fill and GDS: 27 and 4 delay
+       cells
+     - +0.834 / +1.276
+     - 0
+     - +0.100 / +0.103
+     -
+     - 0
+     - 27 / 4 cells added
+   * - eco-kit-0
+     - adcb3fa, own extraction lines in a scratch copy
+     - ``pbl_stream``
+     - ECO round with the kit's figures before ``flow/extract.tcl``: 34 delay
+       cells
+     - +0.637
+     - 0
+     - +0.101
+     -
+     - 0
+     - 34 cells added
+   * - eco-2
+     - a05b6ae
+     - both
+     - ECO round with the kit's per-corner extraction, then fill and GDS: 34
+       and 2 delay cells
+     - +0.637 / +1.141
+     - 0
+     - +0.101 / +0.101
+     -
+     - 0
+     - 34 / 2 cells added
+   * - signoff-eco-1
+     - a05b6ae
+     - both
+     - ``signoff run --only slack,electrical`` on eco-2's layouts: both pass
+     - +0.714 / +1.193
+     -
+     - +0.098 / +0.099
+     -
+     -
+     -
+   * - eco-metal-1
+     - a05b6ae
+     - ``pbl_stream``, copy of ``5_route.odb``
+     - metal-only round, 4 pins reconnected: base layers unchanged, sign-off
+       ``frozen``, ``routing`` and ``antenna`` pass
+     - +0.629
+     - 0
+     - +0.056
+     -
+     - 0
+     - no cell changed
+   * - eco-worse-1
+     - a05b6ae
+     - ``pbl_stream``, copy of ``5_route.odb``
+     - hand-written resize on a hold path: the round fails, timing worse at
+       fast hold
+     - +0.637
+     -
+     - +0.033
+     -
+     - 0
+     -
 
 Records
 -------

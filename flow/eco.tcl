@@ -113,16 +113,16 @@ set endpoints [lsort -unique [lsearch -all -inline -not -exact [lmap change $cha
 set checks_before [check_figures]
 set endpoints_before [endpoint_figures $endpoints]
 
-# BASE LAYERS BEFORE
+# PLACES BEFORE
 set places {}
 foreach inst [$block getInsts] {
-  dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  dict set places [$inst getName] [$inst getLocation]
 }
 
 # LOCKED CELLS
 # Only new and resized cells may move. Every other placed cell is locked
-# ahead of the edits, since the buffer insertion also nudges neighbours, and
-# is set back to PLACED after legalization.
+# ahead of the edits, since buffer insertion and antenna diodes also nudge
+# neighbours, and is set back to PLACED once the routing is done.
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] == "PLACED"} {
@@ -212,11 +212,6 @@ foreach change $changes {
 if {!$metal_only} {
   detailed_placement
 }
-foreach inst $locked {
-  if {[$inst getPlacementStatus] == "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
 check_placement
 
 # WIRES OF THE TOUCHED NETS
@@ -265,7 +260,7 @@ foreach inst [$block getInsts] {
   if {![dict exists $places $name]} {
     continue
   }
-  lassign [dict get $places $name] master x y orient
+  lassign [dict get $places $name] x y
   lassign [$inst getLocation] new_x new_y
   if {$x != $new_x || $y != $new_y} {
     incr moved
@@ -274,6 +269,11 @@ foreach inst [$block getInsts] {
   }
 }
 
+foreach inst $locked {
+  if {[$inst getPlacementStatus] == "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
 source flow/check_supply.tcl
 write_db $layout/5_eco.odb.tmp
 write_def $layout/5_eco.def.tmp

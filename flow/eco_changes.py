@@ -188,6 +188,8 @@ def hold_change(endpoint, margins, cells):
     shortfall = margins["hold"] - endpoint["slack"]
     room = endpoint["other"] - margins["setup"]
     net = endpoint["points"][-1]["net"]
+    if endpoint["points"][-1]["instance"] == "-":
+        return None, "it is a port, whose hold budget is set at the level above"
     if net == "-":
         return None, "its pin is on no net"
     for master, fast, slow in HOLD_CELLS:

@@ -186,8 +186,8 @@ written.
 
 ``make eco-selftest`` runs the change-list writer on a small report in
 ``tests/cases/eco/`` and compares the list with the one kept there (one
-resize, two delay cells, one endpoint without setup room, one left over the
-limit of three). It then shows the writer stopping on the same report cut
+resize, two delay cells, one endpoint without setup room, one output port
+and one endpoint left over the limit of three). It then shows the writer stopping on the same report cut
 short, and the base-layer check failing on a DEF with one cell moved, one
 turned and one of another master.
 

@@ -20,13 +20,16 @@ point	u_core.sum_inv/Y	output	1.050	u_core.sum_inv	sg13g2_inv_1	u_core.sum
 point	u_core.count_reg/D	input	1.060	u_core.count_reg	sg13g2_dfrbpq_1	u_core.sum
 check	slow	hold	0.180	0
 check	fast	setup	1.900	0
-check	fast	hold	0.040	4
+check	fast	hold	0.040	5
 endpoint	u_core.flag_reg/D	0.040	2.500
 point	u_core.flag_src/Q	output	0.300	u_core.flag_src	sg13g2_dfrbpq_1	u_core.flag_q
 point	u_core.flag_reg/D	input	0.310	u_core.flag_reg	sg13g2_dfrbpq_1	u_core.flag_q
 endpoint	u_core.mode_reg/D	0.045	0.150
 point	u_core.mode_src/Q	output	0.300	u_core.mode_src	sg13g2_dfrbpq_1	u_core.mode_q
 point	u_core.mode_reg/D	input	0.310	u_core.mode_reg	sg13g2_dfrbpq_1	u_core.mode_q
+endpoint	out_valid	0.070	4.000
+point	u_core.valid_reg/Q	output	0.300	u_core.valid_reg	sg13g2_dfrbpq_1	out_valid
+point	out_valid	output	0.320	-	-	out_valid
 endpoint	u_core.data_reg/D	0.090	3.000
 point	u_core.data_src/Q	output	0.300	u_core.data_src	sg13g2_dfrbpq_1	u_core.data_q
 point	u_core.data_reg/D	input	0.310	u_core.data_reg	sg13g2_dfrbpq_1	u_core.data_q

@@ -223,6 +223,17 @@ that commit, which a later commit took in unchanged.
      -
      -
      -
+   * - withdrawn-1
+     - 67dcbc8
+     - both
+     - withdrawn-macro check run by hand on the routed netlists and DEF
+       files of signoff-all-1: none found
+     -
+     -
+     -
+     -
+     -
+     -
 
 Records
 -------

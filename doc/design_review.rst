@@ -154,12 +154,16 @@ Weaknesses found while testing
      - status
      - test or run
    * - W1
-     - Two DME pulses of one stream 4.5 to 8 us apart, above about 34 LSB,
-       pass the Mode S preamble test, because the four pulse boxes fall on
-       their flanks while the gap boxes stay low. A 120 us window is then
-       blanked without need.
-     - minor
+     - Two DME pulses of one stream pass the Mode S preamble test, because
+       the four pulse boxes fall on their flanks while the gap boxes stay
+       low, and a window of 122 us is blanked without need. In the model the
+       pair lay 1.2 to 8.1 us apart (median 5 us), and the weaker pulse went
+       down to 11 LSB beside a strong one. The rate, with no Mode S present:
+       33 and 53 windows a second at the typical load, blanking 0.36% and
+       0.58% of samples that no DME window covers; 1,182 and 2,219 a second
+       at the heavy load, blanking 12.4% and 21.7% (two seeds each).
+     - minor at the typical load, serious at the heavy load
      - open; the test needs a pulse-width check (the preamble's pulses are
-       0.5 us wide, a DME pulse 3.5 us) before the rule is tightened
-     - seen by the case generator; bench cases keep unrelated pulses 9.5 us
-       apart
+       0.5 us wide, a DME pulse 3.5 us), which changes the frozen RTL
+     - w1-rate-1 (``model/w1_rate.py``, loads in ``runs/w1-rate.rst``);
+       bench cases keep unrelated pulses 9.5 us apart

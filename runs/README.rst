@@ -234,6 +234,17 @@ that commit, which a later commit took in unchanged.
      -
      -
      -
+   * - w1-rate-1
+     - 54c2af2
+     - model
+     - W1 rate in one stream, typical and heavy DME loads, seeds 1 and 2:
+       33 to 2,219 Mode S windows a second with no Mode S present
+     -
+     -
+     -
+     -
+     -
+     -
 
 Records
 -------
@@ -246,6 +257,8 @@ Records
   route after the fix.
 - ``flat-timing.rst``: both levels timed together, and the extraction's
   optimism against the sign-off command's.
+- ``w1-rate.rst``: how often DME pulses alone open a Mode S window in the
+  model (W1), at two loads.
 
 ``pbl_top.final.png`` and ``pbl_stream.final.png`` are drawn from the
 routed databases of the runs route-top-2 and route-stream-1 by

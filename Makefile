@@ -115,6 +115,11 @@ $(STREAM_EQUIV)/pass: $(BUILD)/pbl_stream/equiv.sha
 check-withdrawn: $(CHECKED_NETLISTS) $(MACRO_LIST)
 	$(PYTHON) flow/check_withdrawn.py --macros $(MACRO_LIST) $(sort $(STREAM_RTL) $(TOP_RTL)) $(CHECKED_NETLISTS)
 
+# The routed views of both levels, netlists and DEF, are searched at sign-off.
+.PHONY: check-withdrawn-routed
+check-withdrawn-routed: $(ROUTED_CHECKED) $(MACRO_LIST)
+	$(PYTHON) flow/check_withdrawn.py --macros $(MACRO_LIST) $(ROUTED_CHECKED)
+
 # The check must pass a banked delay line and fail on the withdrawn shape and on a
 # missing input.
 check-withdrawn-selftest:
@@ -138,7 +143,7 @@ ci:
 # Both levels from their sources to GDS, then the project's own checks and the
 # sign-off command on the partition and then on the top, one whole run at a time.
 .PHONY: signoff
-signoff: all scan-sim-stream scan-sim-top check-targets flat-timing four-state
+signoff: all check-withdrawn-routed scan-sim-stream scan-sim-top check-targets flat-timing four-state
 	signoff run signoff/pbl_stream.toml -j 8
 	signoff run signoff/pbl_top.toml -j 12
 	$(MAKE) --no-print-directory signoff-targets

@@ -39,6 +39,7 @@ TOP_LAYOUT := $(BUILD)/pbl_top/layout
 # partition is a block of this flow, not a macro of the kit.
 TOP_MACROS := $(filter-out pbl_stream,$(TOP_MACROS))
 CHECKED_NETLISTS += $(STREAM_LAYOUT)/3_place.v $(TOP_LAYOUT)/3_place.v $(STREAM_LAYOUT)/final.v
+ROUTED_CHECKED := $(STREAM_LAYOUT)/final.v $(STREAM_LAYOUT)/final.def $(TOP_LAYOUT)/final.v $(TOP_LAYOUT)/final.def
 
 FLOORPLAN_SCRIPTS := flow/views.py flow/read_views.tcl flow/inventory.tcl flow/layout_settings.py \
 	flow/floorplan.py flow/floorplan.tcl flow/scan_swap.tcl flow/scan_masters.tcl

@@ -223,6 +223,28 @@ that commit, which a later commit took in unchanged.
      -
      -
      -
+   * - withdrawn-1
+     - 67dcbc8
+     - both
+     - withdrawn-macro check run by hand on the routed netlists and DEF
+       files of signoff-all-1: none found
+     -
+     -
+     -
+     -
+     -
+     -
+   * - w1-rate-1
+     - 54c2af2
+     - model
+     - W1 rate in one stream, typical and heavy DME loads, seeds 1 and 2:
+       33 to 2,219 Mode S windows a second with no Mode S present
+     -
+     -
+     -
+     -
+     -
+     -
    * - eco-1
      - adcb3fa
      - both
@@ -300,6 +322,8 @@ Records
   route after the fix.
 - ``flat-timing.rst``: both levels timed together, and the extraction's
   optimism against the sign-off command's.
+- ``w1-rate.rst``: how often DME pulses alone open a Mode S window in the
+  model (W1), at two loads.
 
 ``pbl_top.final.png`` and ``pbl_stream.final.png`` are drawn from the
 routed databases of the runs route-top-2 and route-stream-1 by

@@ -310,6 +310,28 @@ that commit, which a later commit took in unchanged.
      -
      - 0
      -
+   * - signoff-eco-2
+     - 5612626
+     - both
+     - ``signoff run --only placement,routing,antenna`` on eco-2's layouts:
+       both pass
+     -
+     -
+     -
+     -
+     - 0
+     - 511,780 / 201,710 um2 cells
+   * - signoff-eco-3
+     - 5612626
+     - both
+     - ``signoff run --only equiv,lvs,drc`` on eco-2's partition: pass;
+       ``--only equiv`` on the top: pass
+     -
+     -
+     -
+     -
+     - 0
+     -
 
 Records
 -------

@@ -137,6 +137,12 @@ round's own figure. The top's setup moved from +1.250 to +1.193 ns because
 its clock tree and routing were rebuilt against the partition's new views,
 not because of its two delay cells.
 
+The same layouts also passed ``placement``, ``routing`` and ``antenna`` at
+both levels (signoff-eco-2), and the partition passed ``equiv`` (the 34
+delay cells count as buffers), ``lvs`` and ``drc`` (signoff-eco-3, with the
+note that density was not checked). The top passed ``equiv``. The
+partition's cell area grew from 511,285 to 511,780 um2.
+
 Before ``flow/extract.tcl`` existed, run eco-kit-0 repeated the stage in a
 scratch copy with its own extraction lines (20 ohm vias through
 ``set_layer_rc``, the SPEF's capacitance scaled by 1.12 and 0.88). It gave
@@ -194,14 +200,17 @@ turned and one of another master.
 Not checked
 -----------
 
-- The ECO'd layouts went through fill and GDS (eco-2), but neither DRC nor
-  LVS nor a whole sign-off was run on them.
+- No whole sign-off was run on the ECO'd layouts, and the top's ``drc``
+  was not run.
 - The change-list writer fixes a hold shortfall of up to about 0.23 ns with
   one delay cell, and setup only by sizing one stage up. A larger shortfall
   is listed as "no change" for a later round or a hand-written list.
 - The hold cells' delays in the writer are the kit's Liberty figures at
   1 fF. The round's figures after routing, not the writer, decide whether
   the change helped.
+- The round times the functional constraints only, as the other layout
+  stages do. Shift-mode hold was seen only at sign-off (signoff-eco-1:
+  +0.099 ns at the fast corner at both levels).
 - ``flow/finish.tcl`` still extracts with the single set of figures, so its
   ``6_final.rpt`` reads the top's fast hold as +0.085 ns where the ECO round
   and the sign-off command give +0.101 and +0.099 ns.

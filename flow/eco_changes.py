@@ -115,8 +115,8 @@ def read_report(path):
             if check is None:
                 raise ReportError(f"line {line_number}: endpoint outside a check")
             slack = number(fields[2], line_number)
-            if slack >= margins[check["side"]]:
-                raise ReportError(f"line {line_number}: {fields[1]} meets the {check['side']} margin")
+            if slack > margins[check["side"]]:
+                raise ReportError(f"line {line_number}: {fields[1]} is above the {check['side']} margin")
             endpoint = {"pin": fields[1], "corner": check["corner"], "side": check["side"], "slack": slack,
                         "other": number(fields[3], line_number), "points": [], "line": line_number}
             check["endpoints"].append(endpoint)
@@ -216,6 +216,8 @@ def plan(margins, cells, endpoints, limit):
     changes, notes, taken = [], [], set()
     for endpoint in ordered:
         label = f"{endpoint['side']} {endpoint['corner']} {endpoint['slack']:.3f} ns at {endpoint['pin']}"
+        if endpoint["slack"] >= margins[endpoint["side"]]:
+            continue
         if len(changes) >= limit:
             notes.append(f"left for a later round: {label}")
             continue

@@ -325,7 +325,7 @@ that commit, which a later commit took in unchanged.
      - 5612626
      - both
      - ``signoff run --only equiv,lvs,drc`` on eco-2's partition: pass;
-       ``--only equiv`` on the top: pass
+       ``--only equiv`` and ``--only lvs`` on the top: pass
      -
      -
      -

@@ -140,8 +140,9 @@ not because of its two delay cells.
 The same layouts also passed ``placement``, ``routing`` and ``antenna`` at
 both levels (signoff-eco-2), and the partition passed ``equiv`` (the 34
 delay cells count as buffers), ``lvs`` and ``drc`` (signoff-eco-3, with the
-note that density was not checked). The top passed ``equiv``. The
-partition's cell area grew from 511,285 to 511,780 um2.
+note that density was not checked). The top passed ``equiv`` and ``lvs``,
+with the partition a black box there. The partition's cell area grew from
+511,285 to 511,780 um2.
 
 Before ``flow/extract.tcl`` existed, run eco-kit-0 repeated the stage in a
 scratch copy with its own extraction lines (20 ohm vias through

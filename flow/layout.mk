@@ -543,3 +543,5 @@ signoff-targets-selftest: $(CLOCK_PIN_FILES) $(STREAM_LAYOUT)/final.def $(STREAM
 		> $(SIGNOFF_TARGETS)/missing.log; then echo "signoff-targets-selftest: a missing report passed"; exit 1; fi
 	@grep "cannot read" $(SIGNOFF_TARGETS)/missing.log
 	@echo "signoff-targets-selftest: the report without its IR check and the missing report stop the check, as they must"
+
+include flow/handoff.mk

@@ -1,0 +1,150 @@
+# HAND-OFF
+# Views of both routed levels for integration, in build/handoff/LEVEL, and two
+# checks of the top's views: its LEF pins against its GDS labels, and its
+# timing model against its own timing at the ports. Either check fails the
+# target.
+.PHONY: handoff handoff-views handoff-check-pins handoff-check-model handoff-selftest
+
+HANDOFF := $(BUILD)/handoff
+HANDOFF_WORK := $(HANDOFF)/work
+HANDOFF_CHECKS := $(HANDOFF)/checks
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_MODES := func shift
+HANDOFF_SUPPLY := 1.2
+HANDOFF_TOLERANCE := 0.050
+HANDOFF_CELL_LIB_slow := $(STDCELL_LIB_SLOW)
+HANDOFF_CELL_LIB_typ := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+HANDOFF_CELL_LIB_fast := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+HANDOFF_SCRIPTS := flow/read_views.tcl flow/handoff_layout.tcl flow/handoff_model.tcl flow/handoff_timing.tcl \
+	flow/handoff_ir.tcl flow/handoff_lef.py flow/handoff_manifest.py
+HANDOFF_EXTRACTION := the kit's one rule set for every corner, until the flow extracts each corner with its own
+
+handoff: handoff-views handoff-check-pins handoff-check-model
+
+handoff-views: $(HANDOFF)/pbl_stream/manifest.json $(HANDOFF)/pbl_top/manifest.json
+
+# $(1) level, $(2) layout folder, $(3) views, $(4) hardened blocks with their power in watts
+define handoff_views
+@rm -rf $(HANDOFF)/$(1) $(HANDOFF_WORK)/$(1) && mkdir -p $(HANDOFF)/$(1)/ir $(HANDOFF_WORK)/$(1)
+@cp $(2)/final.gds $(HANDOFF)/$(1)/$(1).gds
+@cp constraints/$(1).func.sdc constraints/$(1).shift.sdc $(HANDOFF)/$(1)/
+@grep -v '^[[:space:]]*set_driving_cell' constraints/$(1).func.sdc > $(HANDOFF_WORK)/$(1)/view.sdc
+@$(call layout_run, $(1), flow/handoff_layout.tcl, $(HANDOFF_WORK)/$(1)/layout.log, \
+	LAYOUT_VIEWS=$(3) HANDOFF_DIR=$(HANDOFF_WORK)/$(1))
+@mv $(HANDOFF_WORK)/$(1)/$(1).v $(HANDOFF_WORK)/$(1)/$(1).pg.v $(HANDOFF)/$(1)/
+@$(PYTHON) flow/handoff_lef.py $(HANDOFF_WORK)/$(1)/$(1).raw.lef --def $(2)/final.def --out $(HANDOFF)/$(1)/$(1).lef
+@for corner in $(HANDOFF_CORNERS); do \
+	$(call layout_run, $(1), flow/handoff_model.tcl, $(HANDOFF_WORK)/$(1)/model_$$corner.log, \
+		LAYOUT_VIEWS=$(3) LAYOUT_CORNER=$$corner HANDOFF_SPEF=$(HANDOFF)/$(1)/$(1)_$$corner.spef \
+		HANDOFF_VIEW_SDC=$(HANDOFF_WORK)/$(1)/view.sdc HANDOFF_LIB=$(HANDOFF)/$(1)/$(1)_$$corner.lib); \
+	for mode in $(HANDOFF_MODES); do \
+		mkdir -p $(HANDOFF)/$(1)/timing/$${mode}_$$corner && \
+		$(call layout_run, $(1), flow/handoff_timing.tcl, $(HANDOFF_WORK)/$(1)/timing_$${mode}_$$corner.log, \
+			LAYOUT_VIEWS=$(3) LAYOUT_CORNER=$$corner HANDOFF_MODE=$$mode HANDOFF_SDC=constraints/$(1).$$mode.sdc \
+			HANDOFF_SPEF=$(HANDOFF)/$(1)/$(1)_$$corner.spef HANDOFF_REPORTS=$(HANDOFF)/$(1)/timing/$${mode}_$$corner); \
+		head -n 7 $(HANDOFF)/$(1)/timing/$${mode}_$$corner/summary.rpt | tail -n 5 | sed "s/^/$(1) $$mode $$corner: /"; \
+	done; \
+done
+@$(call layout_run, $(1), flow/handoff_ir.tcl, $(HANDOFF_WORK)/$(1)/ir.log, \
+	LAYOUT_VIEWS=$(3) LAYOUT_CORNER=typ HANDOFF_IR=$(HANDOFF)/$(1)/ir HANDOFF_SDC=constraints/$(1).func.sdc \
+	HANDOFF_SPEF=$(HANDOFF)/$(1)/$(1)_typ.spef HANDOFF_SUPPLY=$(HANDOFF_SUPPLY) HANDOFF_BLOCK_POWER='$(4)')
+@grep -h '^worst' $(HANDOFF)/$(1)/ir/VDD.rpt $(HANDOFF)/$(1)/ir/VSS.rpt | sed "s/^/$(1) IR: /"
+@$(PYTHON) flow/handoff_manifest.py $(HANDOFF)/$(1) --note "*.spef=$(HANDOFF_EXTRACTION)" --out $(HANDOFF)/$(1)/manifest.json
+endef
+
+# The partition has no block below it. The top carries each partition at the
+# power of the partition's own sign-off run.
+block_power = $(1) $(shell $(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"] / 1000)' \
+	$(2))$(if $(filter 0,$(.SHELLSTATUS)),,$(error no power figure in $(2)))
+
+$(HANDOFF)/pbl_stream.sha: $(STREAM_LAYOUT)/final.def $(STREAM_LAYOUT)/final.gds FORCE
+	@$(STAMP) $@ --text "$(TOOL_VERSIONS) $(HANDOFF_CORNERS) $(HANDOFF_MODES) $(HANDOFF_SUPPLY)" \
+		$(STREAM_LAYOUT)/final.odb $(STREAM_LAYOUT)/final.def $(STREAM_LAYOUT)/final.gds constraints/pbl_stream.func.sdc \
+		constraints/pbl_stream.shift.sdc $(HANDOFF_SCRIPTS) $(LAYOUT_RC) $(LAYOUT_RCX) flow/handoff.mk
+
+$(HANDOFF)/pbl_stream/manifest.json: $(HANDOFF)/pbl_stream.sha
+	$(call handoff_views,pbl_stream,$(STREAM_LAYOUT),$(STREAM_LAYOUT)/views.tcl,)
+
+$(HANDOFF)/pbl_top.sha: $(TOP_LAYOUT)/final.def $(TOP_LAYOUT)/final.gds $(TOP_ROUTED_VIEWS) FORCE
+	@$(STAMP) $@ --text "$(TOOL_VERSIONS) $(HANDOFF_CORNERS) $(HANDOFF_MODES) $(HANDOFF_SUPPLY)" \
+		$(TOP_LAYOUT)/final.odb $(TOP_LAYOUT)/final.def $(TOP_LAYOUT)/final.gds $(TOP_HANDOFF_VIEWS) \
+		constraints/pbl_top.func.sdc constraints/pbl_top.shift.sdc $(STREAM_SIGNOFF_REPORT) $(HANDOFF_SCRIPTS) \
+		$(LAYOUT_RC) $(LAYOUT_RCX) flow/handoff.mk
+
+$(HANDOFF)/pbl_top/manifest.json: $(HANDOFF)/pbl_top.sha
+	$(call handoff_views,pbl_top,$(TOP_LAYOUT),$(TOP_ROUTED_VIEWS),$(call block_power,pbl_stream,$(STREAM_SIGNOFF_REPORT)))
+
+# PINS OF THE TOP
+# Every LEF pin has a label of its name on its layer inside its shape, and
+# every label of the top cell is a LEF pin.
+check_pins = $(PYTHON) flow/handoff_check_pins.py --lef $(1) --gds $(2) --top pbl_top --map $(GDS_MAP) --out $(3)
+
+handoff-check-pins: $(HANDOFF_CHECKS)/pins.pass
+
+$(HANDOFF_CHECKS)/pins.pass: $(HANDOFF)/pbl_top/manifest.json flow/handoff_check_pins.py
+	@rm -f $@ && mkdir -p $(@D)
+	@$(call check_pins,$(HANDOFF)/pbl_top/pbl_top.lef,$(HANDOFF)/pbl_top/pbl_top.gds,$(@D)/pins.rpt)
+	@touch $@
+
+# TIMING MODEL OF THE TOP
+# At each corner the model is timed in a wrapper with the top's functional
+# constraints, its port delays referred to the clock port, and compared port
+# by port with the top's own timing and with the sign-off figures of the same
+# layout.
+# $(1) corner, $(2) model, $(3) run folder
+define check_model
+mkdir -p $(3) && $(PYTHON) flow/handoff_wrapper.py --netlist $(HANDOFF)/pbl_top/pbl_top.v --top pbl_top --out $(3)/wrapper.v && \
+{ CHECK_MODEL=$(2) CHECK_CELL_LIB=$(HANDOFF_CELL_LIB_$(1)) CHECK_WRAPPER=$(3)/wrapper.v CHECK_SDC=constraints/pbl_top.func.sdc \
+	CHECK_SUMMARY=$(HANDOFF)/pbl_top/timing/func_$(1)/summary.rpt CHECK_OUT=$(3) \
+	$(PNR) -threads $(PNR_THREADS) -exit flow/handoff_model_timing.tcl > $(3)/model_timing.log 2>&1 \
+	|| { grep -E '^Error' $(3)/model_timing.log; echo "model check: $(1): the model was not timed, see $(3)/model_timing.log"; exit 1; }; } && \
+$(PYTHON) flow/handoff_check_model.py --own $(HANDOFF)/pbl_top/timing/func_$(1)/ports.tsv --model $(3)/ports.tsv \
+	--signoff $(TOP_SIGNOFF_REPORT) --layout $(TOP_LAYOUT)/final.def --corner $(1) --tolerance $(HANDOFF_TOLERANCE) \
+	--out $(3)/check.rpt
+endef
+
+handoff-check-model: $(HANDOFF_CHECKS)/model.pass
+
+$(HANDOFF_CHECKS)/model.pass: $(HANDOFF)/pbl_top/manifest.json flow/handoff_wrapper.py flow/handoff_model_timing.tcl \
+		flow/handoff_check_model.py
+	@rm -f $@ && mkdir -p $(@D)
+	@status=0; $(foreach corner,$(HANDOFF_CORNERS), \
+		( $(call check_model,$(corner),$(HANDOFF)/pbl_top/pbl_top_$(corner).lib,$(HANDOFF_CHECKS)/model_$(corner)) ) \
+		> $(HANDOFF_CHECKS)/model_$(corner).log 2>&1 || status=1; \
+		grep -E '^(model check|worst)' $(HANDOFF_CHECKS)/model_$(corner).log;) exit $$status
+	@touch $@
+
+# The pin check must fail on a LEF with one pin renamed, one moved off its
+# label and one put on another layer, and on a GDS that is missing. The model
+# check must fail on a model with one input's checks made 150 ps optimistic and
+# one output's delay made 150 ps pessimistic, and on a model that is missing.
+HANDOFF_CASES := tests/cases/handoff
+HANDOFF_BAD := $(HANDOFF_CHECKS)/bad
+
+handoff-selftest: $(HANDOFF)/pbl_top/manifest.json
+	@rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)
+	@$(PYTHON) $(HANDOFF_CASES)/make_bad.py lef $(HANDOFF)/pbl_top/pbl_top.lef --out $(HANDOFF_BAD)/pbl_top.lef
+	@if $(call check_pins,$(HANDOFF_BAD)/pbl_top.lef,$(HANDOFF)/pbl_top/pbl_top.gds,$(HANDOFF_BAD)/pins.rpt) > /dev/null; then \
+		echo "handoff-selftest: the bad LEF passed, but must fail"; exit 1; fi
+	@for fault in "ddc_s0_i_renamed.0.: no label" "ddc_s0_i.0.: labelled in the GDS, but no pin" \
+		"chn_valid: on Metal4 in the LEF, but labelled outside" "ring_in_valid: on Metal3 in the LEF, but labelled outside"; do \
+		grep -q "^MISS $$fault" $(HANDOFF_BAD)/pins.rpt || \
+		{ cat $(HANDOFF_BAD)/pins.rpt; echo "handoff-selftest: '$$fault' is not reported"; exit 1; }; done
+	@grep '^MISS' $(HANDOFF_BAD)/pins.rpt
+	@echo "handoff-selftest: the bad LEF fails, as it must"
+	@if $(call check_pins,$(HANDOFF)/pbl_top/pbl_top.lef,$(HANDOFF_CASES)/no_such.gds,$(HANDOFF_BAD)/pins_missing.rpt); then \
+		echo "handoff-selftest: a missing GDS passed, but must fail"; exit 1; fi
+	@echo "handoff-selftest: a missing GDS fails, as it must"
+	@$(PYTHON) $(HANDOFF_CASES)/make_bad.py lib $(HANDOFF)/pbl_top/pbl_top_slow.lib --out $(HANDOFF_BAD)/pbl_top_slow.lib
+	@if ( $(call check_model,slow,$(HANDOFF_BAD)/pbl_top_slow.lib,$(HANDOFF_BAD)/model) ) > $(HANDOFF_BAD)/model.log 2>&1; then \
+		echo "handoff-selftest: the bad model passed, but must fail"; exit 1; fi
+	@for fault in "ddc_s0_i.0. setup: .*optimistic" "chn_valid setup: .*worse" "chn_valid hold: .*optimistic"; do \
+		grep -q "^MISS $$fault" $(HANDOFF_BAD)/model/check.rpt || \
+		{ tail -n 20 $(HANDOFF_BAD)/model.log; echo "handoff-selftest: '$$fault' is not reported"; exit 1; }; done
+	@grep -E '^MISS (ddc_s0_i.0.|chn_valid) ' $(HANDOFF_BAD)/model/check.rpt
+	@echo "handoff-selftest: the bad model fails, as it must"
+	@if ( $(call check_model,slow,$(HANDOFF_CASES)/no_such.lib,$(HANDOFF_BAD)/missing) ) > $(HANDOFF_BAD)/missing.log 2>&1; then \
+		echo "handoff-selftest: a missing model passed, but must fail"; exit 1; fi
+	@grep -q 'no_such.lib is missing' $(HANDOFF_BAD)/missing.log || \
+		{ cat $(HANDOFF_BAD)/missing.log; echo "handoff-selftest: the missing model is not reported"; exit 1; }
+	@echo "handoff-selftest: a missing model fails, as it must"

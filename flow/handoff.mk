@@ -16,8 +16,7 @@ HANDOFF_CELL_LIB_slow := $(STDCELL_LIB_SLOW)
 HANDOFF_CELL_LIB_typ := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 HANDOFF_CELL_LIB_fast := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 HANDOFF_SCRIPTS := flow/read_views.tcl flow/handoff_layout.tcl flow/handoff_model.tcl flow/handoff_timing.tcl \
-	flow/handoff_ir.tcl flow/handoff_lef.py flow/handoff_manifest.py
-HANDOFF_EXTRACTION := the kit's one rule set for every corner, until the flow extracts each corner with its own
+	flow/handoff_ir.tcl flow/handoff_lef.py flow/handoff_manifest.py flow/extract.tcl
 
 handoff: handoff-views handoff-check-pins handoff-check-model
 
@@ -49,7 +48,7 @@ done
 	LAYOUT_VIEWS=$(3) LAYOUT_CORNER=typ HANDOFF_IR=$(HANDOFF)/$(1)/ir HANDOFF_SDC=constraints/$(1).func.sdc \
 	HANDOFF_SPEF=$(HANDOFF)/$(1)/$(1)_typ.spef HANDOFF_SUPPLY=$(HANDOFF_SUPPLY) HANDOFF_BLOCK_POWER='$(4)')
 @grep -h '^worst' $(HANDOFF)/$(1)/ir/VDD.rpt $(HANDOFF)/$(1)/ir/VSS.rpt | sed "s/^/$(1) IR: /"
-@$(PYTHON) flow/handoff_manifest.py $(HANDOFF)/$(1) --note "*.spef=$(HANDOFF_EXTRACTION)" --out $(HANDOFF)/$(1)/manifest.json
+@$(PYTHON) flow/handoff_manifest.py $(HANDOFF)/$(1) --out $(HANDOFF)/$(1)/manifest.json
 endef
 
 # The partition has no block below it. The top carries each partition at the

@@ -22,6 +22,13 @@ foreach {master watts} $::env(HANDOFF_BLOCK_POWER) {
   }
 }
 report_power > $folder/power.rpt
+set channel [open $folder/power.rpt]
+set power_text [read $channel]
+close $channel
+if {![regexp -line {^Total\s+\S+\s+\S+\s+\S+\s+(\S+)} $power_text -> cell_watts]} {
+  error "hand-off IR: no total in $folder/power.rpt"
+}
+set block_watts [tcl::mathop::+ 0.0 {*}[dict values $block_power]]
 
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
@@ -101,7 +108,9 @@ foreach net_name {VDD VSS} {
   set channel [open $folder/$net_name.rpt w]
   puts $channel "$design $net_name at $volts V, typical corner"
   puts $channel "feed points: $points, both ends of [llength $straps] $layer straps, listed in $net_name.vsrc"
-  puts $channel "blocks at their own power: $block_power"
+  puts $channel [format "power %.1f mW: cells %.1f mW at the timer's default activity, blocks %.1f mW (%s)" \
+    [expr {1e3 * ($cell_watts + $block_watts)}] [expr {1e3 * $cell_watts}] [expr {1e3 * $block_watts}] \
+    [expr {[dict size $block_power] ? $block_power : "none"}]]
   puts $channel [format "worst drop %.3f mV (%.4f%%) at %s" [expr {$worst * 1e3}] \
     [expr {100 * $worst / $::env(HANDOFF_SUPPLY)}] [join $worst_at { }]]
   puts $channel [format "mean drop %.3f mV over %d pins" [expr {1e3 * $total / $count}] $count]

@@ -17,7 +17,7 @@ STAGES = [
     ("*_slow.lib", "timing model, slow corner, one corner in its session"),
     ("*_typ.lib", "timing model, typical corner, one corner in its session"),
     ("*_fast.lib", "timing model, fast corner, one corner in its session"),
-    ("*.spef", "extraction of the routed database"),
+    ("*.spef", "extraction of the routed database at the corner of its name (flow/extract.tcl)"),
     ("*.func.sdc", "committed functional constraints, as the timing read them"),
     ("*.shift.sdc", "committed shift constraints, as the timing read them"),
     ("timing/*/effective.sdc", "constraints as the timer holds them after reading"),
@@ -30,14 +30,11 @@ STAGES = [
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("folder")
-    parser.add_argument("--note", action="append", default=[], metavar="PATTERN=TEXT",
-                        help="text added to the stage of the files that match")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     folder = Path(args.folder)
     out = Path(args.out).resolve()
-    notes = [entry.split("=", 1) for entry in args.note]
     files = sorted(path for path in folder.rglob("*") if path.is_file() and path.resolve() != out)
     if not files:
         sys.exit(f"manifest: {folder} is empty")
@@ -48,9 +45,6 @@ def main():
         stage = next((text for pattern, text in STAGES if fnmatch.fnmatch(name, pattern)), None)
         if stage is None:
             sys.exit(f"manifest: no stage is known for {name}")
-        for pattern, text in notes:
-            if fnmatch.fnmatch(name, pattern):
-                stage += f"; {text}"
         digest = hashlib.sha256(path.read_bytes()).hexdigest()
         entries.append({"file": name, "stage": stage, "sha256": digest, "bytes": path.stat().st_size})
 

@@ -4,11 +4,8 @@ set design $::env(LAYOUT_DESIGN)
 set spef $::env(HANDOFF_SPEF)
 
 # EXTRACTION
-# The kit's one rule set stands for every corner until the flow extracts
-# each corner with its own rules.
-source $::env(LAYOUT_RC)
-extract_parasitics -ext_model_file $::env(LAYOUT_RCX)
-write_spef $spef
+source flow/extract.tcl
+extract_corner $corner $spef
 read_spef $spef
 
 # TIMING MODEL

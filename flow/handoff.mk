@@ -16,13 +16,14 @@ HANDOFF_CELL_LIB_slow := $(STDCELL_LIB_SLOW)
 HANDOFF_CELL_LIB_typ := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 HANDOFF_CELL_LIB_fast := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 HANDOFF_SCRIPTS := flow/read_views.tcl flow/handoff_layout.tcl flow/handoff_model.tcl flow/handoff_timing.tcl \
-	flow/handoff_ir.tcl flow/handoff_lef.py flow/handoff_manifest.py flow/extract.tcl
+	flow/handoff_ir.tcl flow/handoff_lef.py flow/handoff_manifest.py flow/extract.tcl flow/layout_settings.py
 
 handoff: handoff-views handoff-check-pins handoff-check-model
 
 handoff-views: $(HANDOFF)/pbl_stream/manifest.json $(HANDOFF)/pbl_top/manifest.json
 
-# $(1) level, $(2) layout folder, $(3) views, $(4) hardened blocks with their power in watts
+# $(1) level, $(2) layout folder, $(3) views, $(4) the level's power in mW,
+# $(5) hardened blocks with their power in mW
 define handoff_views
 @rm -rf $(HANDOFF)/$(1) $(HANDOFF_WORK)/$(1) && mkdir -p $(HANDOFF)/$(1)/ir $(HANDOFF_WORK)/$(1)
 @cp $(2)/final.gds $(HANDOFF)/$(1)/$(1).gds
@@ -31,7 +32,8 @@ define handoff_views
 @$(call layout_run, $(1), flow/handoff_layout.tcl, $(HANDOFF_WORK)/$(1)/layout.log, \
 	LAYOUT_VIEWS=$(3) HANDOFF_DIR=$(HANDOFF_WORK)/$(1))
 @mv $(HANDOFF_WORK)/$(1)/$(1).v $(HANDOFF_WORK)/$(1)/$(1).pg.v $(HANDOFF)/$(1)/
-@$(PYTHON) flow/handoff_lef.py $(HANDOFF_WORK)/$(1)/$(1).raw.lef --def $(2)/final.def --out $(HANDOFF)/$(1)/$(1).lef
+@$(PYTHON) flow/handoff_lef.py $(HANDOFF_WORK)/$(1)/$(1).raw.lef --def $(2)/final.def --settings flow/$(1).settings.tcl \
+	--out $(HANDOFF)/$(1)/$(1).lef
 @for corner in $(HANDOFF_CORNERS); do \
 	$(call layout_run, $(1), flow/handoff_model.tcl, $(HANDOFF_WORK)/$(1)/model_$$corner.log, \
 		LAYOUT_VIEWS=$(3) LAYOUT_CORNER=$$corner HANDOFF_SPEF=$(HANDOFF)/$(1)/$(1)_$$corner.spef \
@@ -46,32 +48,35 @@ define handoff_views
 done
 @$(call layout_run, $(1), flow/handoff_ir.tcl, $(HANDOFF_WORK)/$(1)/ir.log, \
 	LAYOUT_VIEWS=$(3) LAYOUT_CORNER=typ HANDOFF_IR=$(HANDOFF)/$(1)/ir HANDOFF_SDC=constraints/$(1).func.sdc \
-	HANDOFF_SPEF=$(HANDOFF)/$(1)/$(1)_typ.spef HANDOFF_SUPPLY=$(HANDOFF_SUPPLY) HANDOFF_BLOCK_POWER='$(4)')
+	HANDOFF_SPEF=$(HANDOFF)/$(1)/$(1)_typ.spef HANDOFF_SUPPLY=$(HANDOFF_SUPPLY) HANDOFF_POWER_MW=$(4) \
+	HANDOFF_BLOCK_POWER='$(5)')
 @grep -h '^worst' $(HANDOFF)/$(1)/ir/VDD.rpt $(HANDOFF)/$(1)/ir/VSS.rpt | sed "s/^/$(1) IR: /"
 @$(PYTHON) flow/handoff_manifest.py $(HANDOFF)/$(1) --out $(HANDOFF)/$(1)/manifest.json
 endef
 
-# The partition has no block below it. The top carries each partition at the
-# power of the partition's own sign-off run.
-block_power = $(1) $(shell $(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"] / 1000)' \
-	$(2))$(if $(filter 0,$(.SHELLSTATUS)),,$(error no power figure in $(2)))
+# Each level draws the power of its own sign-off run at the workload, and the
+# top carries each partition at the partition's.
+signoff_power = $(shell $(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' \
+	$(1))$(if $(filter 0,$(.SHELLSTATUS)),,$(error no power figure in $(1)))
 
 $(HANDOFF)/pbl_stream.sha: $(STREAM_LAYOUT)/final.def $(STREAM_LAYOUT)/final.gds FORCE
 	@$(STAMP) $@ --text "$(TOOL_VERSIONS) $(HANDOFF_CORNERS) $(HANDOFF_MODES) $(HANDOFF_SUPPLY)" \
 		$(STREAM_LAYOUT)/final.odb $(STREAM_LAYOUT)/final.def $(STREAM_LAYOUT)/final.gds constraints/pbl_stream.func.sdc \
-		constraints/pbl_stream.shift.sdc $(HANDOFF_SCRIPTS) $(LAYOUT_RC) $(LAYOUT_RCX) flow/handoff.mk
+		constraints/pbl_stream.shift.sdc flow/pbl_stream.settings.tcl $(STREAM_SIGNOFF_REPORT) $(HANDOFF_SCRIPTS) \
+		$(LAYOUT_RC) $(LAYOUT_RCX) flow/handoff.mk
 
 $(HANDOFF)/pbl_stream/manifest.json: $(HANDOFF)/pbl_stream.sha
-	$(call handoff_views,pbl_stream,$(STREAM_LAYOUT),$(STREAM_LAYOUT)/views.tcl,)
+	$(call handoff_views,pbl_stream,$(STREAM_LAYOUT),$(STREAM_LAYOUT)/views.tcl,$(call signoff_power,$(STREAM_SIGNOFF_REPORT)),)
 
 $(HANDOFF)/pbl_top.sha: $(TOP_LAYOUT)/final.def $(TOP_LAYOUT)/final.gds $(TOP_ROUTED_VIEWS) FORCE
 	@$(STAMP) $@ --text "$(TOOL_VERSIONS) $(HANDOFF_CORNERS) $(HANDOFF_MODES) $(HANDOFF_SUPPLY)" \
 		$(TOP_LAYOUT)/final.odb $(TOP_LAYOUT)/final.def $(TOP_LAYOUT)/final.gds $(TOP_HANDOFF_VIEWS) \
-		constraints/pbl_top.func.sdc constraints/pbl_top.shift.sdc $(STREAM_SIGNOFF_REPORT) $(HANDOFF_SCRIPTS) \
-		$(LAYOUT_RC) $(LAYOUT_RCX) flow/handoff.mk
+		constraints/pbl_top.func.sdc constraints/pbl_top.shift.sdc $(STREAM_SIGNOFF_REPORT) $(TOP_SIGNOFF_REPORT) $(HANDOFF_SCRIPTS) \
+		flow/pbl_top.settings.tcl $(LAYOUT_RC) $(LAYOUT_RCX) flow/handoff.mk
 
 $(HANDOFF)/pbl_top/manifest.json: $(HANDOFF)/pbl_top.sha
-	$(call handoff_views,pbl_top,$(TOP_LAYOUT),$(TOP_ROUTED_VIEWS),$(call block_power,pbl_stream,$(STREAM_SIGNOFF_REPORT)))
+	$(call handoff_views,pbl_top,$(TOP_LAYOUT),$(TOP_ROUTED_VIEWS),$(call signoff_power,$(TOP_SIGNOFF_REPORT)), \
+		pbl_stream $(call signoff_power,$(STREAM_SIGNOFF_REPORT)))
 
 # PINS OF THE TOP
 # Every LEF pin has a label of its name on its layer inside its shape, and

@@ -5,30 +5,48 @@ set folder $::env(HANDOFF_IR)
 set block [ord::get_db_block]
 
 # POWER
-# Cell power comes from the timer at the typical corner, with its default
-# activity. A hardened block below has no power in its timing model, so it
-# is given the power of its own sign-off run.
+# The timer spreads the power over the cells at its default activity. Every
+# cell is then scaled so that the level draws the power of its own sign-off
+# run at the workload. A hardened block below has no power in its timing
+# model, so it is given the power of its own sign-off run.
 read_spef $::env(HANDOFF_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(HANDOFF_SDC)
 set_propagated_clock [all_clocks]
+
 set block_power {}
-foreach {master watts} $::env(HANDOFF_BLOCK_POWER) {
+foreach {master milliwatts} $::env(HANDOFF_BLOCK_POWER) {
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $master} {
-      set_pdnsim_inst_power -inst [$inst getName] -power $watts
-      lappend block_power [$inst getName] $watts
+      dict set block_power [$inst getName] [expr {$milliwatts / 1e3}]
     }
   }
 }
-report_power > $folder/power.rpt
-set channel [open $folder/power.rpt]
+set block_watts [tcl::mathop::+ 0.0 {*}[dict values $block_power]]
+
+report_power -instances [get_cells *] -format json > $folder/timer_power.json
+set channel [open $folder/timer_power.json]
 set power_text [read $channel]
 close $channel
-if {![regexp -line {^Total\s+\S+\s+\S+\s+\S+\s+(\S+)} $power_text -> cell_watts]} {
-  error "hand-off IR: no total in $folder/power.rpt"
+set cell_power {}
+foreach {entry name watts} [regexp -all -inline {"name": "((?:[^"\\]|\\.)*)",[^\}]*?"total": ([-0-9.e+]+)} $power_text] {
+  set name [string map {\\ {}} $name]
+  if {![dict exists $block_power $name]} {
+    dict set cell_power $name $watts
+  }
 }
-set block_watts [tcl::mathop::+ 0.0 {*}[dict values $block_power]]
+set timer_watts [tcl::mathop::+ 0.0 {*}[dict values $cell_power]]
+set level_watts [expr {$::env(HANDOFF_POWER_MW) / 1e3}]
+if {![dict size $cell_power] || $timer_watts <= 0 || $level_watts <= $block_watts} {
+  error "hand-off IR: cannot scale [dict size $cell_power] cells of $timer_watts W to $level_watts W less $block_watts W of blocks"
+}
+set scale [expr {($level_watts - $block_watts) / $timer_watts}]
+dict for {name watts} $cell_power {
+  set_pdnsim_inst_power -inst $name -power [expr {$watts * $scale}]
+}
+dict for {name watts} $block_power {
+  set_pdnsim_inst_power -inst $name -power $watts
+}
 
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
@@ -108,9 +126,9 @@ foreach net_name {VDD VSS} {
   set channel [open $folder/$net_name.rpt w]
   puts $channel "$design $net_name at $volts V, typical corner"
   puts $channel "feed points: $points, both ends of [llength $straps] $layer straps, listed in $net_name.vsrc"
-  puts $channel [format "power %.1f mW: cells %.1f mW at the timer's default activity, blocks %.1f mW (%s)" \
-    [expr {1e3 * ($cell_watts + $block_watts)}] [expr {1e3 * $cell_watts}] [expr {1e3 * $block_watts}] \
-    [expr {[dict size $block_power] ? $block_power : "none"}]]
+  puts $channel [format "power %.2f mW: %d instances %.2f mW (the timer's %.2f mW times %.4f), %d blocks %.2f mW" \
+    [expr {1e3 * $level_watts}] [dict size $cell_power] [expr {1e3 * $scale * $timer_watts}] \
+    [expr {1e3 * $timer_watts}] $scale [dict size $block_power] [expr {1e3 * $block_watts}]]
   puts $channel [format "worst drop %.3f mV (%.4f%%) at %s" [expr {$worst * 1e3}] \
     [expr {100 * $worst / $::env(HANDOFF_SUPPLY)}] [join $worst_at { }]]
   puts $channel [format "mean drop %.3f mV over %d pins" [expr {1e3 * $total / $count}] $count]

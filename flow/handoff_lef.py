@@ -8,6 +8,8 @@ from pathlib import Path
 
 import klayout.db as db
 
+from layout_settings import read_settings
+
 LEF_UNITS = 1000
 
 
@@ -40,6 +42,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("lef", help="abstract written by the layout tool")
     parser.add_argument("--def", dest="def_file", required=True, help="the level's final DEF")
+    parser.add_argument("--settings", required=True, help="the level's layout settings, for its supply pin layers")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -56,7 +59,11 @@ def main():
 
     # OBSTRUCTIONS WITHIN THE DIE
     # The layout tool closes each layer over the bounding box. Cut to the
-    # outline, the notch of an L stays free on every layer.
+    # outline, the notch of an L stays free on every layer. A layer that holds
+    # only the supply straps stays open, since those straps are the pins.
+    supply_layers = read_settings(args.settings).get("supply_pin_layers")
+    if not isinstance(supply_layers, list):
+        sys.exit(f"lef: {args.settings} gives no supply_pin_layers")
     layers = {}
     order = []
     layer = None
@@ -64,12 +71,13 @@ def main():
         words = line.split()
         if words[:1] == ["LAYER"]:
             layer = words[1]
-            if layer not in layers:
+            if layer not in layers and layer not in supply_layers:
                 layers[layer] = db.Region()
                 order.append(layer)
         elif words[:1] == ["RECT"] and layer:
             x1, y1, x2, y2 = (round(float(word) * LEF_UNITS) for word in words[1:5])
-            layers[layer].insert(db.Box(x1, y1, x2, y2))
+            if layer in layers:
+                layers[layer].insert(db.Box(x1, y1, x2, y2))
         elif words:
             sys.exit(f"lef: unexpected obstruction line in {args.lef}: {line.strip()}")
 
@@ -91,7 +99,8 @@ def main():
     lines.append("  END\n")
     text = text[:obstruction.start()] + "\n".join(lines) + text[obstruction.end():]
     Path(args.out).write_text(text)
-    print(f"lef: {len(order)} layers cut to the die" + (", rectilinear outline on OVERLAP" if rectilinear else ""))
+    print(f"lef: {len(order)} layers cut to the die, {' '.join(supply_layers)} open"
+          + (", rectilinear outline on OVERLAP" if rectilinear else ""))
 
 
 if __name__ == "__main__":

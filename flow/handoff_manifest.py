@@ -23,6 +23,7 @@ STAGES = [
     ("timing/*/effective.sdc", "constraints as the timer holds them after reading"),
     ("timing/*", "timing reports of the routed level, one mode and corner a session"),
     ("ir/*.vsrc", "feed points of the static IR analysis"),
+    ("ir/timer_power.json", "power of each cell at the timer's default activity, before scaling"),
     ("ir/*", "static IR analysis at the typical corner"),
 ]
 

@@ -81,9 +81,13 @@ def main():
         faults.append(f"{name} is a port of only one of the two")
 
     # PORT BY PORT
-    lines.append(f"{'port':<20} {'check':<6} {'own':>9} {'model':>9} {'model-own':>10}")
+    # The level's own slack is taken without the credit for clock path that the
+    # port's register shares with the budget's reference register, which a
+    # model cannot carry. The slack with that credit is listed beside it.
+    lines.append(f"{'port':<20} {'check':<6} {'own':>9} {'model':>9} {'model-own':>10} {'own, shared':>12}")
     compared = 0
     worst = {}
+    largest_credit = (0.0, "")
     for name in sorted(set(own) & set(model)):
         if model[name]["budget"] != "1":
             lines.append(f"{name:<20} not compared: no port delay in the constraints")
@@ -97,6 +101,9 @@ def main():
                 continue
             compared += 1
             difference = model_slack - own_slack
+            shared = slack(own[name][check])
+            if shared is not None and shared - own_slack > largest_credit[0]:
+                largest_credit = (shared - own_slack, f"{name} {check}")
             side = own[name]["direction"]
             if (side, check) not in worst or model_slack < worst[(side, check)][1]:
                 worst[(side, check)] = (name, model_slack)
@@ -108,7 +115,9 @@ def main():
                 mark = "  TOO PESSIMISTIC"
                 faults.append(f"{name} {check}: model {model_slack:.3f} ns, own {own_slack:.3f} ns, "
                               f"{-difference:.3f} ns worse")
-            lines.append(f"{name:<20} {check:<6} {own_slack:9.3f} {model_slack:9.3f} {difference:10.3f}{mark}")
+            shared_text = "-" if shared is None else f"{shared:.3f}"
+            lines.append(f"{name:<20} {check:<6} {own_slack:9.3f} {model_slack:9.3f} {difference:10.3f} "
+                         f"{shared_text:>12}{mark}")
     if not compared:
         faults.append("no port slack was compared")
 
@@ -136,13 +145,15 @@ def main():
                               f"{-difference:.3f} ns worse")
             lines.append(f"sign-off {item:<32} {port:<16} {value:9.3f} {model_slack:9.3f} {difference:10.3f}{mark}")
 
+    if largest_credit[1]:
+        lines.append(f"largest shared clock credit in the own timing: {largest_credit[0]:.3f} ns at {largest_credit[1]}")
     for (side, check), (name, value) in sorted(worst.items()):
         lines.append(f"worst model {side} {check}: {value:.3f} ns at {name}")
     verdict = "passes" if not faults else f"fails ({len(faults)})"
     lines.append(f"model check: {args.mode} {args.corner} {verdict}")
     lines += [f"MISS {fault}" for fault in faults]
     Path(args.out).write_text("\n".join(lines) + "\n")
-    print("\n".join(line for line in lines if line.startswith(("model check", "MISS", "worst"))))
+    print("\n".join(line for line in lines if line.startswith(("model check", "MISS", "worst", "largest"))))
     sys.exit(1 if faults else 0)
 
 

@@ -115,7 +115,7 @@ $(HANDOFF_CHECKS)/model.pass: $(HANDOFF)/pbl_top/manifest.json flow/handoff_wrap
 	@status=0; $(foreach corner,$(HANDOFF_CORNERS), \
 		( $(call check_model,$(corner),$(HANDOFF)/pbl_top/pbl_top_$(corner).lib,$(HANDOFF_CHECKS)/model_$(corner)) ) \
 		> $(HANDOFF_CHECKS)/model_$(corner).log 2>&1 || status=1; \
-		grep -E '^(model check|worst)' $(HANDOFF_CHECKS)/model_$(corner).log;) exit $$status
+		grep -E '^(model check|worst|largest)' $(HANDOFF_CHECKS)/model_$(corner).log;) exit $$status
 	@touch $@
 
 # The pin check must fail on a LEF with one pin renamed, one moved off its

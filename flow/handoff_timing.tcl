@@ -97,8 +97,10 @@ foreach {side file} {max setup.rpt min hold.rpt} {
       -format full_clock_expanded -fields {slew cap fanout} -digits 3 >> $folder/$file
   }
 }
-report_clock_latency -digits 3 > $folder/clocks.rpt
-report_clock_skew -setup -digits 3 >> $folder/clocks.rpt
-report_clock_skew -hold -digits 3 >> $folder/clocks.rpt
+# Latency and skew count the clock tree inside a hardened block, as its
+# timing model gives it, so that its registers stand beside the level's own.
+report_clock_latency -include_internal_latency -digits 3 > $folder/clocks.rpt
+report_clock_skew -setup -include_internal_latency -digits 3 >> $folder/clocks.rpt
+report_clock_skew -hold -include_internal_latency -digits 3 >> $folder/clocks.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $folder/limits.rpt
 puts "hand-off timing: $design $mode $corner written"

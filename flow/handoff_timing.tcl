@@ -94,7 +94,8 @@ foreach {side file} {max setup.rpt min hold.rpt} {
   close $channel
   foreach path [lrange $ends 0 [expr {$worst_count - 1}]] {
     report_checks -path_delay $side -from [get_property $path startpoint] -to [get_property $path endpoint] \
-      -format full_clock_expanded -fields {slew cap fanout} -digits 3 >> $folder/$file
+      -path_group [$path path_group_name] -format full_clock_expanded -fields {slew cap fanout} -digits 3 \
+      >> $folder/$file
   }
 }
 # Latency and skew count the clock tree inside a hardened block, as its

@@ -223,6 +223,30 @@ that commit, which a later commit took in unchanged.
      -
      -
      -
+   * - handoff-1
+     - 67dcbc8 tree
+     - both
+     - ``make handoff`` with the scripts of 33cc03c, every corner extracted
+       with the nominal rules: views written, pin check pass, model check
+       fail
+     - +0.825 / +1.360
+     - 0
+     - +0.069 / +0.082
+     -
+     -
+     -
+   * - handoff-2
+     - 0fe00f5
+     - both
+     - ``make handoff`` with corner extraction: views written, pin check
+       pass, model check fail at all three corners; ``handoff-selftest``
+       pass
+     - +0.637 / +1.199
+     - 0
+     - +0.056 / +0.095
+     -
+     -
+     -
 
 Records
 -------

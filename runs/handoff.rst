@@ -226,8 +226,13 @@ We see three causes:
   long wires (``ring_ts_reset``, ``ddc_s3_i[2]``, ``ddc_s3_q[2]`` and
   ``ddc_s3_q[3]``) then read 8 to 23 ps later in the model, which is
   optimistic for hold.
-- Most other ports read 2 to 3 ps better in the model. The cause was not
-  found.
+- Most other ports read 2 to 3 ps better in the model, and the clock port
+  accounts for it. Its driving cell gives 28.0 ps into the model's clock pin
+  at either edge, against 27.1 ps early and 30.0 ps late on the routed net,
+  and the model's arcs through the clock tree differ from the routed paths
+  by about 2 ps more (traced by hand on ``chn_s0_i[0]`` hold and
+  ``ddc_s0_i[0]`` setup). The model is written with no driving cell on the
+  clock port, so its arcs see an ideal clock edge there.
 - The own timing, and sign-off, give an output up to 0.182 ns of credit for
   the clock path that its register shares with the reference register. A
   register outside the top shares none of it, and the model cannot carry it,

@@ -103,7 +103,8 @@ mkdir -p $(3) && $(PYTHON) flow/handoff_wrapper.py --netlist $(HANDOFF)/pbl_top/
 	$(PNR) -threads $(PNR_THREADS) -exit flow/handoff_model_timing.tcl > $(3)/model_timing.log 2>&1 \
 	|| { grep -E '^Error' $(3)/model_timing.log; echo "model check: $(1): the model was not timed, see $(3)/model_timing.log"; exit 1; }; } && \
 $(PYTHON) flow/handoff_check_model.py --own $(HANDOFF)/pbl_top/timing/func_$(1)/ports.tsv --model $(3)/ports.tsv \
-	--signoff $(TOP_SIGNOFF_REPORT) --layout $(TOP_LAYOUT)/final.def --corner $(1) --tolerance $(HANDOFF_TOLERANCE) \
+	--signoff $(TOP_SIGNOFF_REPORT) --layout $(TOP_LAYOUT)/final.def --clock-pins $(HANDOFF)/pbl_top/timing/func_$(1)/clock_pins.tsv \
+	--corner $(1) --tolerance $(HANDOFF_TOLERANCE) \
 	--out $(3)/check.rpt
 endef
 

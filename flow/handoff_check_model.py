@@ -9,9 +9,8 @@ import re
 import sys
 from pathlib import Path
 
-# Liberty tables and printed slacks are rounded, so a model may read up to a
-# picosecond better than the layout without being optimistic.
-ROUNDING_NS = 0.001
+# Both timings print slack to six decimals.
+ROUNDING_NS = 0.000001
 
 
 def read_ports(path):
@@ -29,8 +28,34 @@ def slack(text):
     return None if text in ("-", None) else float(text)
 
 
+def clock_pins(path):
+    try:
+        with open(path, newline="") as file:
+            rows = list(csv.DictReader(file, delimiter="\t"))
+    except OSError as error:
+        sys.exit(f"model check: {error}")
+    if not rows:
+        sys.exit(f"model check: {path} lists no clock pin")
+    return {row["pin"]: (float(row["early"]), float(row["late"])) for row in rows}
+
+
+def output_references(path):
+    """Reference pin of each output's delay in the constraints as a timing run wrote them."""
+    try:
+        text = Path(path).read_text()
+    except OSError as error:
+        sys.exit(f"model check: {error}")
+    found = {}
+    for pin, port in re.findall(r"^set_output_delay .*-reference_pin \[get_pins \{(\S+)\}\] \[get_ports \{(\S+)\}\]$",
+                                text, flags=re.MULTILINE):
+        found.setdefault(port, set()).add(pin)
+    if not found:
+        sys.exit(f"model check: {path} gives no output delay with a reference pin")
+    return found
+
+
 def signoff_items(path, mode, corner, layout):
-    """Worst port slacks that the sign-off report gives, as (check, port, slack)."""
+    """Worst port slacks that the sign-off report gives, as (check, port, slack, item, corner)."""
     try:
         report = json.loads(Path(path).read_text())
         items = report["checks"]["slack"]["items"]
@@ -52,9 +77,9 @@ def signoff_items(path, mode, corner, layout):
             sys.exit(f"model check: unparsed sign-off item {item['name']}: {item.get('text')}")
         value, start, end = float(match.group(1)), match.group(2), match.group(3)
         if check in ("output_setup", "output_hold"):
-            found.append((check.split("_")[1], end, value, item["name"]))
+            found.append((check, end, value, item["name"], item_corner))
         elif check in ("setup", "hold") and "/" not in start:
-            found.append((check, start, value, item["name"]))
+            found.append((check, start, value, item["name"], item_corner))
     return found
 
 
@@ -64,6 +89,7 @@ def main():
     parser.add_argument("--model", required=True, help="ports.tsv of the model in its wrapper")
     parser.add_argument("--signoff", help="report.json of the level's last sign-off run")
     parser.add_argument("--layout", help="the DEF that the sign-off report must have judged")
+    parser.add_argument("--clock-pins", help="clock arrivals at the register pins in the level's own timing")
     parser.add_argument("--mode", default="func")
     parser.add_argument("--corner", required=True, help="slow, typ or fast")
     parser.add_argument("--tolerance", type=float, default=0.050, help="ns the model may read worse")
@@ -72,8 +98,9 @@ def main():
 
     own = read_ports(args.own)
     model = read_ports(args.model)
-    lines = [f"timing model against own timing, {args.mode} {args.corner}, "
-             f"worse by at most {args.tolerance:.3f} ns and never better"]
+    lines = [f"timing model of {args.mode} {args.corner}, worse by at most {args.tolerance:.3f} ns and never better than:",
+             "  the own timing at each port, with no credit for clock path shared with the reference register",
+             "  each sign-off port item, less the credit that sign-off gives an output against its reference register"]
     faults = []
 
     missing = sorted(set(own) ^ set(model))
@@ -122,28 +149,52 @@ def main():
         faults.append("no port slack was compared")
 
     # SIGN-OFF FIGURES
+    # Sign-off times an output's reference register on the launch's own edge
+    # (late for setup, early for hold) and prints no reconvergence term, so its
+    # credit is the whole spread between the early and late arrival at that
+    # register. The spread is taken from the own timing, whose arrivals there
+    # are within 2 ps of sign-off's, and removed. Inputs carry no credit.
     if args.signoff:
+        if not args.clock_pins:
+            sys.exit("model check: --clock-pins is needed with --signoff")
+        arrivals = clock_pins(args.clock_pins)
         items = signoff_items(args.signoff, args.mode, args.corner, args.layout)
         if not items:
             faults.append(f"{args.signoff} gives no port slack for {args.mode} {args.corner}")
-        for check, port, value, item in items:
+        lines.append(f"{'sign-off item':<36} {'port':<14} {'sign-off':>9} {'credit':>7} {'basis':>9} {'model':>9} "
+                     f"{'model-basis':>11}")
+        for check, port, value, item, item_corner in items:
             if port not in model:
                 faults.append(f"sign-off item {item} names {port}, which the model lacks")
                 continue
-            model_slack = slack(model[port][check])
+            side = check.split("_")[-1]
+            model_slack = slack(model[port][side])
             if model_slack is None:
                 faults.append(f"sign-off item {item}: the model does not time {port}")
                 continue
-            difference = model_slack - value
+            credit = 0.0
+            if check.startswith("output_"):
+                constraints = Path(args.signoff).parent / "timing" / args.mode / item_corner / "effective.sdc"
+                references = output_references(constraints).get(port, set())
+                if len(references) != 1 or next(iter(references)) not in arrivals:
+                    faults.append(f"sign-off item {item}: no single reference register of {port} with an arrival "
+                                  f"in the own timing ({', '.join(sorted(references)) or 'none'})")
+                    continue
+                early, late = arrivals[next(iter(references))]
+                credit = late - early
+            basis = value - credit
+            difference = model_slack - basis
             mark = ""
             if difference > ROUNDING_NS:
                 mark = "  OPTIMISTIC"
-                faults.append(f"{item}: model {model_slack:.3f} ns at {port}, sign-off {value:.3f} ns, optimistic")
+                faults.append(f"{item}: model {model_slack:.3f} ns at {port}, sign-off {value:.3f} ns less "
+                              f"{credit:.3f} ns of credit, optimistic by {difference:.3f} ns")
             elif difference < -args.tolerance:
                 mark = "  TOO PESSIMISTIC"
-                faults.append(f"{item}: model {model_slack:.3f} ns at {port}, sign-off {value:.3f} ns, "
-                              f"{-difference:.3f} ns worse")
-            lines.append(f"sign-off {item:<32} {port:<16} {value:9.3f} {model_slack:9.3f} {difference:10.3f}{mark}")
+                faults.append(f"{item}: model {model_slack:.3f} ns at {port}, sign-off {value:.3f} ns less "
+                              f"{credit:.3f} ns of credit, {-difference:.3f} ns worse")
+            lines.append(f"{item:<36} {port:<14} {value:9.3f} {credit:7.3f} {basis:9.3f} {model_slack:9.3f} "
+                         f"{difference:11.3f}{mark}")
 
     if largest_credit[1]:
         lines.append(f"largest shared clock credit in the own timing: {largest_credit[0]:.3f} ns at {largest_credit[1]}")

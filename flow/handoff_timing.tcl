@@ -53,6 +53,19 @@ foreach reference $pins {
 }
 close $channel
 
+# CLOCK ARRIVALS
+# Rising arrival at every register clock pin. Another timing run that counts
+# its budgets from another register can be put on the same footing with it.
+set channel [open $folder/clock_pins.tsv w]
+puts $channel "pin\tclock\tearly\tlate"
+foreach pin [all_registers -clock_pins] {
+  with_output_to_variable text [list report_arrival -digits 6 $pin]
+  if {[regexp {\((\S+) \^\) r ([-\d.]+):([-\d.]+)} $text -> clock early late]} {
+    puts $channel "[get_full_name $pin]\t$clock\t$early\t$late"
+  }
+}
+close $channel
+
 # PORTS
 # The worst setup and hold slack through each port, for the check of the
 # timing model. The second pair leaves out the credit for clock path that the

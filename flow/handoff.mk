@@ -12,11 +12,15 @@ HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift
 HANDOFF_SUPPLY := 1.2
 HANDOFF_TOLERANCE := 0.050
+# Largest early-clock error of the finished model against the top's own
+# timing was 1.5 ps (slow corner, handoff-3), rounded up.
+HANDOFF_GUARD := 0.002
 HANDOFF_CELL_LIB_slow := $(STDCELL_LIB_SLOW)
 HANDOFF_CELL_LIB_typ := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 HANDOFF_CELL_LIB_fast := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-HANDOFF_SCRIPTS := flow/read_views.tcl flow/handoff_layout.tcl flow/handoff_model.tcl flow/handoff_timing.tcl \
-	flow/handoff_ir.tcl flow/handoff_lef.py flow/handoff_manifest.py flow/extract.tcl flow/layout_settings.py
+HANDOFF_SCRIPTS := flow/read_views.tcl flow/handoff_layout.tcl flow/handoff_model.tcl flow/handoff_model_finish.py \
+	flow/handoff_timing.tcl flow/handoff_ir.tcl flow/handoff_lef.py flow/handoff_manifest.py flow/extract.tcl \
+	flow/layout_settings.py
 
 handoff: handoff-views handoff-check-pins handoff-check-model
 
@@ -29,6 +33,7 @@ define handoff_views
 @cp $(2)/final.gds $(HANDOFF)/$(1)/$(1).gds
 @cp constraints/$(1).func.sdc constraints/$(1).shift.sdc $(HANDOFF)/$(1)/
 @grep -v '^[[:space:]]*set_driving_cell' constraints/$(1).func.sdc > $(HANDOFF_WORK)/$(1)/view.sdc
+@grep '^[[:space:]]*set_driving_cell' constraints/$(1).func.sdc > $(HANDOFF_WORK)/$(1)/drive.sdc
 @$(call layout_run, $(1), flow/handoff_layout.tcl, $(HANDOFF_WORK)/$(1)/layout.log, \
 	LAYOUT_VIEWS=$(3) HANDOFF_DIR=$(HANDOFF_WORK)/$(1))
 @mv $(HANDOFF_WORK)/$(1)/$(1).v $(HANDOFF_WORK)/$(1)/$(1).pg.v $(HANDOFF)/$(1)/
@@ -37,7 +42,13 @@ define handoff_views
 @for corner in $(HANDOFF_CORNERS); do \
 	$(call layout_run, $(1), flow/handoff_model.tcl, $(HANDOFF_WORK)/$(1)/model_$$corner.log, \
 		LAYOUT_VIEWS=$(3) LAYOUT_CORNER=$$corner HANDOFF_SPEF=$(HANDOFF)/$(1)/$(1)_$$corner.spef \
-		HANDOFF_VIEW_SDC=$(HANDOFF_WORK)/$(1)/view.sdc HANDOFF_LIB=$(HANDOFF)/$(1)/$(1)_$$corner.lib); \
+		HANDOFF_VIEW_SDC=$(HANDOFF_WORK)/$(1)/view.sdc HANDOFF_LIB=$(HANDOFF_WORK)/$(1)/$(1)_$$corner.raw.lib \
+		HANDOFF_DRIVE_SDC=$(HANDOFF_WORK)/$(1)/drive.sdc HANDOFF_DRIVE=$(HANDOFF_WORK)/$(1)/drive_$$corner.tsv); \
+	case $$corner in slow) cells=$(HANDOFF_CELL_LIB_slow);; typ) cells=$(HANDOFF_CELL_LIB_typ);; \
+		fast) cells=$(HANDOFF_CELL_LIB_fast);; esac; \
+	$(PYTHON) flow/handoff_model_finish.py $(HANDOFF_WORK)/$(1)/$(1)_$$corner.raw.lib --drive $(HANDOFF_WORK)/$(1)/drive_$$corner.tsv \
+		--drive-sdc $(HANDOFF_WORK)/$(1)/drive.sdc --cells $$cells --guard $(HANDOFF_GUARD) \
+		--out $(HANDOFF)/$(1)/$(1)_$$corner.lib || exit 1; \
 	for mode in $(HANDOFF_MODES); do \
 		mkdir -p $(HANDOFF)/$(1)/timing/$${mode}_$$corner && \
 		$(call layout_run, $(1), flow/handoff_timing.tcl, $(HANDOFF_WORK)/$(1)/timing_$${mode}_$$corner.log, \
@@ -60,7 +71,7 @@ signoff_power = $(shell $(PYTHON) -c 'import json, sys; print(json.load(open(sys
 	$(1))$(if $(filter 0,$(.SHELLSTATUS)),,$(error no power figure in $(1)))
 
 $(HANDOFF)/pbl_stream.sha: $(STREAM_LAYOUT)/final.def $(STREAM_LAYOUT)/final.gds FORCE
-	@$(STAMP) $@ --text "$(TOOL_VERSIONS) $(HANDOFF_CORNERS) $(HANDOFF_MODES) $(HANDOFF_SUPPLY)" \
+	@$(STAMP) $@ --text "$(TOOL_VERSIONS) $(HANDOFF_CORNERS) $(HANDOFF_MODES) $(HANDOFF_SUPPLY) $(HANDOFF_GUARD)" \
 		$(STREAM_LAYOUT)/final.odb $(STREAM_LAYOUT)/final.def $(STREAM_LAYOUT)/final.gds constraints/pbl_stream.func.sdc \
 		constraints/pbl_stream.shift.sdc flow/pbl_stream.settings.tcl $(STREAM_SIGNOFF_REPORT) $(HANDOFF_SCRIPTS) \
 		$(LAYOUT_RC) $(LAYOUT_RCX) flow/handoff.mk
@@ -69,7 +80,7 @@ $(HANDOFF)/pbl_stream/manifest.json: $(HANDOFF)/pbl_stream.sha
 	$(call handoff_views,pbl_stream,$(STREAM_LAYOUT),$(STREAM_LAYOUT)/views.tcl,$(call signoff_power,$(STREAM_SIGNOFF_REPORT)),)
 
 $(HANDOFF)/pbl_top.sha: $(TOP_LAYOUT)/final.def $(TOP_LAYOUT)/final.gds $(TOP_ROUTED_VIEWS) FORCE
-	@$(STAMP) $@ --text "$(TOOL_VERSIONS) $(HANDOFF_CORNERS) $(HANDOFF_MODES) $(HANDOFF_SUPPLY)" \
+	@$(STAMP) $@ --text "$(TOOL_VERSIONS) $(HANDOFF_CORNERS) $(HANDOFF_MODES) $(HANDOFF_SUPPLY) $(HANDOFF_GUARD)" \
 		$(TOP_LAYOUT)/final.odb $(TOP_LAYOUT)/final.def $(TOP_LAYOUT)/final.gds $(TOP_HANDOFF_VIEWS) \
 		constraints/pbl_top.func.sdc constraints/pbl_top.shift.sdc $(STREAM_SIGNOFF_REPORT) $(TOP_SIGNOFF_REPORT) $(HANDOFF_SCRIPTS) \
 		flow/pbl_top.settings.tcl $(LAYOUT_RC) $(LAYOUT_RCX) flow/handoff.mk
@@ -122,7 +133,9 @@ $(HANDOFF_CHECKS)/model.pass: $(HANDOFF)/pbl_top/manifest.json flow/handoff_wrap
 # The pin check must fail on a LEF with one pin renamed, one moved off its
 # label and one put on another layer, and on a GDS that is missing. The model
 # check must fail on a model with one input's checks made 150 ps optimistic and
-# one output's delay made 150 ps pessimistic, and on a model that is missing.
+# one output's delay made 150 ps pessimistic, on the model as the layout tool
+# wrote it, whose lumped pin loads make hold at ring_ts_reset optimistic, and on
+# a model that is missing.
 HANDOFF_CASES := tests/cases/handoff
 HANDOFF_BAD := $(HANDOFF_CHECKS)/bad
 
@@ -148,6 +161,12 @@ handoff-selftest: $(HANDOFF)/pbl_top/manifest.json
 		{ tail -n 20 $(HANDOFF_BAD)/model.log; echo "handoff-selftest: '$$fault' is not reported"; exit 1; }; done
 	@grep -E '^MISS (ddc_s0_i.0.|chn_valid) ' $(HANDOFF_BAD)/model/check.rpt
 	@echo "handoff-selftest: the bad model fails, as it must"
+	@if ( $(call check_model,slow,$(HANDOFF_WORK)/pbl_top/pbl_top_slow.raw.lib,$(HANDOFF_BAD)/raw) ) \
+		> $(HANDOFF_BAD)/raw.log 2>&1; then echo "handoff-selftest: the unfinished model passed, but must fail"; exit 1; fi
+	@grep -q '^MISS ring_ts_reset hold: .*optimistic' $(HANDOFF_BAD)/raw/check.rpt || \
+		{ tail -n 20 $(HANDOFF_BAD)/raw.log; echo "handoff-selftest: the unfinished model's hold at ring_ts_reset is not reported"; exit 1; }
+	@grep -E '^MISS ring_ts_reset ' $(HANDOFF_BAD)/raw/check.rpt
+	@echo "handoff-selftest: the unfinished model fails, as it must"
 	@if ( $(call check_model,slow,$(HANDOFF_CASES)/no_such.lib,$(HANDOFF_BAD)/missing) ) > $(HANDOFF_BAD)/missing.log 2>&1; then \
 		echo "handoff-selftest: a missing model passed, but must fail"; exit 1; fi
 	@grep -q 'no_such.lib is missing' $(HANDOFF_BAD)/missing.log || \

@@ -104,30 +104,42 @@ $(HANDOFF_CHECKS)/pins.pass: $(HANDOFF)/pbl_top/manifest.json flow/handoff_check
 # TIMING MODEL OF THE TOP
 # At each corner the model is timed in a wrapper with the top's functional
 # constraints, its port delays referred to the clock port, and compared port
-# by port with the top's own timing and with the sign-off figures of the same
-# layout.
+# by port with the top's own timing, with the top timed again on sign-off's
+# parasitics of the same layout, and with the sign-off figures.
 # $(1) corner, $(2) model, $(3) run folder
 define check_model
 mkdir -p $(3) && $(PYTHON) flow/handoff_wrapper.py --netlist $(HANDOFF)/pbl_top/pbl_top.v --top pbl_top --out $(3)/wrapper.v && \
 { CHECK_MODEL=$(2) CHECK_CELL_LIB=$(HANDOFF_CELL_LIB_$(1)) CHECK_WRAPPER=$(3)/wrapper.v CHECK_SDC=constraints/pbl_top.func.sdc \
 	CHECK_SUMMARY=$(HANDOFF)/pbl_top/timing/func_$(1)/summary.rpt CHECK_OUT=$(3) \
 	$(PNR) -threads $(PNR_THREADS) -exit flow/handoff_model_timing.tcl > $(3)/model_timing.log 2>&1 \
-	|| { grep -E '^Error' $(3)/model_timing.log; echo "model check: $(1): the model was not timed, see $(3)/model_timing.log"; exit 1; }; } && \
+	|| { grep -E '^Error' $(3)/model_timing.log; echo "model check: $(1): the model was not timed, see $(3)/model_timing.log"; exit 1; }; } \
+	|| exit 1; \
+status=0; \
 $(PYTHON) flow/handoff_check_model.py --own $(HANDOFF)/pbl_top/timing/func_$(1)/ports.tsv --model $(3)/ports.tsv \
-	--signoff $(TOP_SIGNOFF_REPORT) --layout $(TOP_LAYOUT)/final.def --clock-pins $(HANDOFF)/pbl_top/timing/func_$(1)/clock_pins.tsv \
-	--corner $(1) --tolerance $(HANDOFF_TOLERANCE) \
-	--out $(3)/check.rpt
+	--corner $(1) --tolerance $(HANDOFF_TOLERANCE) --out $(3)/check.rpt || status=1; \
+spef="$(wildcard $(dir $(TOP_SIGNOFF_REPORT))parasitics/$(1)_*.spef)"; \
+if [ -f "$$spef" ]; then \
+	mkdir -p $(3)/signoff_parasitics && \
+	$(call layout_run, pbl_top, flow/handoff_timing.tcl, $(3)/signoff_parasitics.log, LAYOUT_VIEWS=$(TOP_ROUTED_VIEWS) \
+		LAYOUT_CORNER=$(1) HANDOFF_MODE=func HANDOFF_SDC=constraints/pbl_top.func.sdc HANDOFF_SPEF=$$spef \
+		HANDOFF_REPORTS=$(3)/signoff_parasitics) && \
+	$(PYTHON) flow/handoff_check_model.py --own $(3)/signoff_parasitics/ports.tsv --model $(3)/ports.tsv \
+		--against "sign-off's parasitics" --signoff $(TOP_SIGNOFF_REPORT) --layout $(TOP_LAYOUT)/final.def \
+		--clock-pins $(3)/signoff_parasitics/clock_pins.tsv --corner $(1) --tolerance $(HANDOFF_TOLERANCE) \
+		--out $(3)/check_signoff.rpt || status=1; \
+else echo "model check: $(1): no single sign-off parasitics file beside $(TOP_SIGNOFF_REPORT)"; status=1; fi; \
+exit $$status
 endef
 
 handoff-check-model: $(HANDOFF_CHECKS)/model.pass
 
 $(HANDOFF_CHECKS)/model.pass: $(HANDOFF)/pbl_top/manifest.json flow/handoff_wrapper.py flow/handoff_model_timing.tcl \
-		flow/handoff_check_model.py
+		flow/handoff_check_model.py flow/handoff_timing.tcl $(TOP_SIGNOFF_REPORT)
 	@rm -f $@ && mkdir -p $(@D)
 	@status=0; $(foreach corner,$(HANDOFF_CORNERS), \
 		( $(call check_model,$(corner),$(HANDOFF)/pbl_top/pbl_top_$(corner).lib,$(HANDOFF_CHECKS)/model_$(corner)) ) \
 		> $(HANDOFF_CHECKS)/model_$(corner).log 2>&1 || status=1; \
-		grep -E '^(model check|worst|largest)' $(HANDOFF_CHECKS)/model_$(corner).log;) exit $$status
+		grep -E '^(model check|model minus|largest)' $(HANDOFF_CHECKS)/model_$(corner).log;) exit $$status
 	@touch $@
 
 # The pin check must fail on a LEF with one pin renamed, one moved off its

@@ -86,10 +86,11 @@ def signoff_items(path, mode, corner, layout):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--own", required=True, help="ports.tsv of the level's own timing")
+    parser.add_argument("--against", default="the own timing", help="what --own was timed on, for the report")
     parser.add_argument("--model", required=True, help="ports.tsv of the model in its wrapper")
     parser.add_argument("--signoff", help="report.json of the level's last sign-off run")
     parser.add_argument("--layout", help="the DEF that the sign-off report must have judged")
-    parser.add_argument("--clock-pins", help="clock arrivals at the register pins in the level's own timing")
+    parser.add_argument("--clock-pins", help="clock arrivals at the register pins, timed as --own")
     parser.add_argument("--mode", default="func")
     parser.add_argument("--corner", required=True, help="slow, typ or fast")
     parser.add_argument("--tolerance", type=float, default=0.050, help="ns the model may read worse")
@@ -99,8 +100,9 @@ def main():
     own = read_ports(args.own)
     model = read_ports(args.model)
     lines = [f"timing model of {args.mode} {args.corner}, worse by at most {args.tolerance:.3f} ns and never better than:",
-             "  the own timing at each port, with no credit for clock path shared with the reference register",
-             "  each sign-off port item, less the credit that sign-off gives an output against its reference register"]
+             f"  {args.against} at each port, with no credit for clock path shared with the reference register"]
+    if args.signoff:
+        lines.append("  each sign-off port item, less the credit that sign-off gives an output against its reference register")
     faults = []
 
     missing = sorted(set(own) ^ set(model))
@@ -113,6 +115,7 @@ def main():
     # model cannot carry. The slack with that credit is listed beside it.
     lines.append(f"{'port':<20} {'check':<6} {'own':>9} {'model':>9} {'model-own':>10} {'own, shared':>12}")
     compared = 0
+    differences = []
     worst = {}
     largest_credit = (0.0, "")
     for name in sorted(set(own) & set(model)):
@@ -128,6 +131,7 @@ def main():
                 continue
             compared += 1
             difference = model_slack - own_slack
+            differences.append(difference)
             shared = slack(own[name][check])
             if shared is not None and shared - own_slack > largest_credit[0]:
                 largest_credit = (shared - own_slack, f"{name} {check}")
@@ -147,13 +151,16 @@ def main():
                          f"{shared_text:>12}{mark}")
     if not compared:
         faults.append("no port slack was compared")
+    else:
+        lines.append(f"model minus {args.against}: {min(differences):+.4f} to {max(differences):+.4f} ns "
+                     f"over {compared} checks")
 
     # SIGN-OFF FIGURES
     # Sign-off times an output's reference register on the launch's own edge
     # (late for setup, early for hold) and prints no reconvergence term, so its
     # credit is the whole spread between the early and late arrival at that
-    # register. The spread is taken from the own timing, whose arrivals there
-    # are within 2 ps of sign-off's, and removed. Inputs carry no credit.
+    # register. The spread is taken from --clock-pins and removed. Inputs carry
+    # no credit.
     if args.signoff:
         if not args.clock_pins:
             sys.exit("model check: --clock-pins is needed with --signoff")
@@ -178,7 +185,7 @@ def main():
                 references = output_references(constraints).get(port, set())
                 if len(references) != 1 or next(iter(references)) not in arrivals:
                     faults.append(f"sign-off item {item}: no single reference register of {port} with an arrival "
-                                  f"in the own timing ({', '.join(sorted(references)) or 'none'})")
+                                  f"in {args.against} ({', '.join(sorted(references)) or 'none'})")
                     continue
                 early, late = arrivals[next(iter(references))]
                 credit = late - early
@@ -197,14 +204,14 @@ def main():
                          f"{difference:11.3f}{mark}")
 
     if largest_credit[1]:
-        lines.append(f"largest shared clock credit in the own timing: {largest_credit[0]:.3f} ns at {largest_credit[1]}")
+        lines.append(f"largest shared clock credit in {args.against}: {largest_credit[0]:.3f} ns at {largest_credit[1]}")
     for (side, check), (name, value) in sorted(worst.items()):
         lines.append(f"worst model {side} {check}: {value:.3f} ns at {name}")
     verdict = "passes" if not faults else f"fails ({len(faults)})"
-    lines.append(f"model check: {args.mode} {args.corner} {verdict}")
+    lines.append(f"model check: {args.mode} {args.corner} against {args.against} {verdict}")
     lines += [f"MISS {fault}" for fault in faults]
     Path(args.out).write_text("\n".join(lines) + "\n")
-    print("\n".join(line for line in lines if line.startswith(("model check", "MISS", "worst", "largest"))))
+    print("\n".join(line for line in lines if line.startswith(("model check", "model minus", "MISS", "worst", "largest"))))
     sys.exit(1 if faults else 0)
 
 

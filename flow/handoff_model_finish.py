@@ -198,6 +198,14 @@ def main():
     text, groups = guard_band(text, args.guard)
     if not groups:
         fail("no setup or early output arc for the guard band")
+
+    header = re.search(r"^library\s*\([^)]*\)\s*\{\n", text, flags=re.MULTILINE)
+    if not header:
+        fail(f"{args.model} has no library group")
+    note = (f"  /* The smallest capacitance of each input pin is the load that its routed net presents to {cell}, "
+            f"and early timing uses it. Input setup constraints are {args.guard * 1000:.1f} ps larger and early "
+            f"output arcs {args.guard * 1000:.1f} ps shorter than timed, as a guard band. */\n")
+    text = text[:header.end()] + note + text[header.end():]
     Path(args.out).write_text(text)
     print(f"model finish: {Path(args.out).name}: {changed} pin edges, largest load cut {largest[0]:.4f} pF at {largest[1]}, "
           f"driver {cell}/{pin}; guard band {args.guard * 1000:.1f} ps on {groups} arcs")

@@ -12,10 +12,10 @@ TOOL_VERSIONS = $(shell for tool in $(SYNTH) $(PNR) $(SIM) $(EQUIV); do $$tool -
 PNR_CTS_OPTIONS := -max_skew 0.15
 
 # laypnr's extraction reads 3 to 4% more capacitance than OpenRCX, which the
-# sign-off command runs, on the same rules and layout (median over the nets of
-# both levels). This trim takes back most of it and keeps the slow corner's
-# worst endpoints on the pessimistic side.
-PNR_CAP_TRIM := 0.975
+# sign-off command runs, on the same rules and layout. That is kept at the slow
+# corner, where it is pessimistic for setup. The fast corner's capacitance is
+# trimmed by 5% so that hold is not read optimistic there.
+PNR_CAP_TRIM := slow 1.0 typ 1.0 fast 0.95
 
 # SYNTHESIS
 SYNTH_THREADS := 8

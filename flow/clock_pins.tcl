@@ -1,7 +1,7 @@
 source flow/read_views.tcl
 read_db $::env(LAYOUT_DIR)/final.odb
 read_sdc $::env(LAYOUT_SDC)
-read_spef $::env(LAYOUT_DIR)/final.spef
+read_spef $::env(LAYOUT_DIR)/final_$corner.spef
 set_propagated_clock [all_clocks]
 
 # CLOCK ARRIVAL AT EACH BLOCK'S CLOCK PINS

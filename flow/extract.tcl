@@ -3,11 +3,15 @@
 # CORNER FIGURES
 # Every corner is extracted with the kit's nominal rules. The slow corner
 # takes the capacitance 12% up and the fast corner 12% down, with resistance
-# at nominal, which is how the sign-off parasitics are formed.
+# at nominal, which is how the sign-off parasitics are formed. The tool layer
+# may trim the capacitance of its own extractor to agree with sign-off's.
 set extract_rules $::env(LAYOUT_RCX)
-set extract_tech_lef [expr {[info exists ::env(LAYOUT_TECH_LEF)] ? $::env(LAYOUT_TECH_LEF) :
-  "$::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef"}]
+set extract_tech_lef $::env(LAYOUT_TECH_LEF)
 array set extract_cap_scale {slow 1.12 typ 1.0 fast 0.88}
+array set extract_trim {slow 1.0 typ 1.0 fast 1.0}
+if {[info exists ::env(LAYOUT_CAP_TRIM)]} {
+  array set extract_trim $::env(LAYOUT_CAP_TRIM)
+}
 
 # CUT RESISTANCES OF THE KIT
 # Extraction takes each cut's resistance from the database, which any
@@ -54,10 +58,10 @@ proc extract_corner {corner spef} {
   extract_parasitics -ext_model_file $::extract_rules
 
   # SCALED COPY
-  # The SPEF keeps the nominal values and carries the corner in its
-  # capacitance unit, as the sign-off SPEFs do.
+  # The SPEF keeps the nominal values and carries the corner and trim in its
+  # capacitance unit, as the sign-off SPEFs carry their corner.
   write_spef $spef.nominal
-  set scale $::extract_cap_scale($corner)
+  set scale [format %.4g [expr {$::extract_cap_scale($corner) * $::extract_trim($corner)}]]
   set input [open $spef.nominal]
   set output [open $spef w]
   set units 0

@@ -1,6 +1,7 @@
 source flow/read_corners.tcl
 source $::env(LAYOUT_SETTINGS)
 source flow/report_stage.tcl
+source flow/extract.tcl
 read_db $::env(LAYOUT_DIR)/5_route.odb
 set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_SDC)
@@ -20,10 +21,18 @@ write_def $::env(LAYOUT_DIR)/final.def
 write_verilog -remove_cells $fill_cells $::env(LAYOUT_DIR)/final.v
 
 # EXTRACTED TIMING
-extract_parasitics -ext_model_file $::env(LAYOUT_RCX)
-write_spef $::env(LAYOUT_DIR)/final.spef
-read_spef $::env(LAYOUT_DIR)/final.spef
-report_stage $::env(LAYOUT_DIR)/6_final.rpt
+foreach corner {slow typ fast} {
+  extract_corner $corner $::env(LAYOUT_DIR)/final_$corner.spef
+}
+foreach corner $layout_corners {
+  read_spef -corner $corner $::env(LAYOUT_DIR)/final_$corner.spef
+}
+
+# The port budgets count from the register nearest the mean clock arrival,
+# which is chosen when the constraints are read. They are read again on the
+# extracted wires, as sign-off reads them.
+read_sdc $::env(LAYOUT_SDC)
+report_stage $::env(LAYOUT_DIR)/6_final.rpt $::env(LAYOUT_DIR)/6_final_endpoints.tsv
 set antennas [check_antennas]
 set file [open $::env(LAYOUT_DIR)/6_final.rpt a]
 puts $file "antenna violations $antennas"

@@ -1,5 +1,6 @@
 source flow/read_views.tcl
 source $::env(LAYOUT_SETTINGS)
+source flow/extract.tcl
 read_db $::env(LAYOUT_DIR)/final.odb
 
 # TIMING VIEW OF THE ROUTED BLOCK
@@ -9,8 +10,7 @@ read_db $::env(LAYOUT_DIR)/final.odb
 set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_VIEW_SDC)
 source $::env(LAYOUT_RC)
-extract_parasitics -ext_model_file $::env(LAYOUT_RCX)
-write_spef $::env(LAYOUT_HANDOFF)/$corner.spef
+extract_corner $corner $::env(LAYOUT_HANDOFF)/$corner.spef
 read_spef $::env(LAYOUT_HANDOFF)/$corner.spef
 set design $::env(LAYOUT_DESIGN)
 set folder $::env(LAYOUT_HANDOFF)

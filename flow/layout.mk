@@ -11,8 +11,10 @@ LAYOUT_TARGETS := layout-stream layout-top
 
 PNR_THREADS := 4
 LAYOUT_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
-LAYOUT_RC := $(LAYOUT_PLATFORM)/setRC.tcl
+LAYOUT_RC := flow/wire_rc.tcl
 LAYOUT_RCX := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+LAYOUT_TECH_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+LAYOUT_EXTRACT := flow/extract.tcl $(LAYOUT_RCX) $(LAYOUT_TECH_LEF)
 GDS_VERSION = $(shell $(PYTHON) -c 'import klayout.db as db; print("klayout", db.__version__)')
 GDS_TECH := $(LAYOUT_PLATFORM)/sg13g2.lyt
 GDS_MAP := $(LAYOUT_PLATFORM)/sg13g2.map
@@ -47,7 +49,7 @@ PLACE_SCRIPTS := flow/read_views.tcl flow/read_constraints.tcl flow/place.tcl fl
 	flow/check_supply.tcl
 CTS_SCRIPTS := flow/read_corners.tcl flow/report_stage.tcl flow/cts.tcl flow/check_supply.tcl
 ROUTE_SCRIPTS := flow/read_corners.tcl flow/report_stage.tcl flow/route.tcl flow/check_supply.tcl
-FINISH_SCRIPTS := flow/read_corners.tcl flow/report_stage.tcl flow/finish.tcl flow/check_supply.tcl
+FINISH_SCRIPTS := flow/read_corners.tcl flow/report_stage.tcl flow/finish.tcl flow/check_supply.tcl $(LAYOUT_EXTRACT)
 
 # $(1) level, $(2) script, $(3) log; the level's files are named in the environment.
 define layout_run
@@ -55,7 +57,8 @@ echo "layout: $(strip $(1)) $(notdir $(2)) $(strip $(4))" && LAYOUT_DESIGN=$(str
 LAYOUT_VIEWS=$(BUILD)/$(strip $(1))/layout/views.tcl LAYOUT_SETTINGS=flow/$(strip $(1)).settings.tcl \
 LAYOUT_NETLIST=$(BUILD)/$(strip $(1))/synth/synth.v LAYOUT_INVENTORY=$(BUILD)/$(strip $(1))/layout/inventory.json \
 LAYOUT_SDC=constraints/$(strip $(1)).func.sdc LAYOUT_VIEW_SDC=$(BUILD)/$(strip $(1))/layout/view.sdc \
-LAYOUT_ABSTRACT=$(BUILD)/$(strip $(1))/layout/abstract LAYOUT_RC=$(LAYOUT_RC) LAYOUT_RCX=$(LAYOUT_RCX) LAYOUT_CTS_OPTIONS='$(PNR_CTS_OPTIONS)' $(4) \
+LAYOUT_ABSTRACT=$(BUILD)/$(strip $(1))/layout/abstract LAYOUT_RC=$(LAYOUT_RC) LAYOUT_RCX=$(LAYOUT_RCX) \
+LAYOUT_TECH_LEF=$(LAYOUT_TECH_LEF) LAYOUT_CAP_TRIM='$(PNR_CAP_TRIM)' LAYOUT_CTS_OPTIONS='$(PNR_CTS_OPTIONS)' $(4) \
 $(PNR) -threads $(PNR_THREADS) -exit $(2) > $(3) 2>&1 || { tail -n 30 $(3); exit 1; }
 endef
 
@@ -71,9 +74,6 @@ define layout_floorplan
 @$(call layout_run, $(1), flow/scan_swap.tcl, $(@D)/scan_swap.log)
 @grep '^scan swap: [0-9]' $(@D)/scan_swap.log
 endef
-
-$(LAYOUT_RC):
-	@echo "layout: $(LAYOUT_RC) is missing; FLOW_HOME must name the open flow with the kit's wire values"; exit 1
 
 # PARTITION
 layout-stream: abstract-stream gds-stream handoff-stream
@@ -99,7 +99,7 @@ $(STREAM_LAYOUT)/2_pdn.odb: $(STREAM_LAYOUT)/pdn.sha
 
 $(STREAM_LAYOUT)/place.sha: $(STREAM_LAYOUT)/2_pdn.odb $(LAYOUT_RC) FORCE
 	@$(STAMP) $@ --text "$(TOOL_VERSIONS)" $< $(PLACE_SCRIPTS) $(STREAM_CONSTRAINTS) $(LAYOUT_RC) \
-		flow/pbl_stream.settings.tcl
+		$(LAYOUT_TECH_LEF) flow/pbl_stream.settings.tcl
 
 $(STREAM_LAYOUT)/3_place.odb: $(STREAM_LAYOUT)/place.sha
 	@rm -f $@
@@ -112,7 +112,7 @@ $(STREAM_LAYOUT)/3_place.v $(STREAM_LAYOUT)/3_place.def $(STREAM_LAYOUT)/scan_ch
 # driving cells of the slow library.
 $(STREAM_LAYOUT)/abstract.sha: $(STREAM_LAYOUT)/3_place.odb FORCE
 	@$(STAMP) $@ --text "$(TOOL_VERSIONS) $(LAYOUT_CORNERS)" $< $(STREAM_CONSTRAINTS) flow/abstract.tcl \
-		flow/abstract_lef.py flow/read_views.tcl
+		flow/abstract_lef.py flow/read_views.tcl $(LAYOUT_RC) $(LAYOUT_TECH_LEF)
 
 $(STREAM_ABSTRACT)/pbl_stream.lef: $(STREAM_LAYOUT)/abstract.sha
 	@rm -f $@ && mkdir -p $(@D)
@@ -131,7 +131,7 @@ finish-stream: $(STREAM_LAYOUT)/final.def
 
 $(STREAM_LAYOUT)/cts.sha: $(STREAM_LAYOUT)/3_place.odb FORCE
 	@$(STAMP) $@ --text "$(TOOL_VERSIONS) $(PNR_CTS_OPTIONS)" $< $(CTS_SCRIPTS) $(STREAM_CONSTRAINTS) $(LAYOUT_RC) \
-		flow/pbl_stream.settings.tcl
+		$(LAYOUT_TECH_LEF) flow/pbl_stream.settings.tcl
 
 $(STREAM_LAYOUT)/4_cts.odb: $(STREAM_LAYOUT)/cts.sha
 	@rm -f $@
@@ -139,8 +139,8 @@ $(STREAM_LAYOUT)/4_cts.odb: $(STREAM_LAYOUT)/cts.sha
 	@head -n 4 $(@D)/4_cts.rpt
 
 $(STREAM_LAYOUT)/route.sha: $(STREAM_LAYOUT)/4_cts.odb FORCE
-	@$(STAMP) $@ --text "$(TOOL_VERSIONS)" $< $(ROUTE_SCRIPTS) $(STREAM_CONSTRAINTS) $(LAYOUT_RC) $(LAYOUT_RCX) \
-		flow/pbl_stream.settings.tcl
+	@$(STAMP) $@ --text "$(TOOL_VERSIONS)" $< $(ROUTE_SCRIPTS) $(STREAM_CONSTRAINTS) $(LAYOUT_RC) \
+		$(LAYOUT_TECH_LEF) flow/pbl_stream.settings.tcl
 
 $(STREAM_LAYOUT)/5_route.odb: $(STREAM_LAYOUT)/route.sha
 	@rm -f $@
@@ -148,7 +148,7 @@ $(STREAM_LAYOUT)/5_route.odb: $(STREAM_LAYOUT)/route.sha
 	@grep -E '^route: ' $(@D)/route.log
 
 $(STREAM_LAYOUT)/finish.sha: $(STREAM_LAYOUT)/5_route.odb FORCE
-	@$(STAMP) $@ --text "$(TOOL_VERSIONS)" $< $(FINISH_SCRIPTS) $(STREAM_CONSTRAINTS) $(LAYOUT_RC) $(LAYOUT_RCX) \
+	@$(STAMP) $@ --text "$(TOOL_VERSIONS) $(PNR_CAP_TRIM)" $< $(FINISH_SCRIPTS) $(STREAM_CONSTRAINTS) $(LAYOUT_RC) \
 		flow/pbl_stream.settings.tcl
 
 $(STREAM_LAYOUT)/final.def: $(STREAM_LAYOUT)/finish.sha
@@ -157,6 +157,7 @@ $(STREAM_LAYOUT)/final.def: $(STREAM_LAYOUT)/finish.sha
 	@head -n 4 $(@D)/6_final.rpt && grep -E '^antenna violations' $(@D)/6_final.rpt
 
 $(STREAM_LAYOUT)/final.odb $(STREAM_LAYOUT)/final.v: $(STREAM_LAYOUT)/final.def ;
+$(addprefix $(STREAM_LAYOUT)/final_,$(addsuffix .spef,$(LAYOUT_CORNERS))): $(STREAM_LAYOUT)/final.def ;
 
 # GDS OF THE PARTITION
 # Its pin shapes are drawn as metal too, so that the top's wires reach them.
@@ -178,8 +179,8 @@ $(STREAM_LAYOUT)/final.gds: $(STREAM_LAYOUT)/gds.sha
 handoff-stream: $(STREAM_HANDOFF)/pbl_stream.lef
 
 $(STREAM_LAYOUT)/handoff.sha: $(STREAM_LAYOUT)/final.def FORCE
-	@$(STAMP) $@ --text "$(TOOL_VERSIONS) $(LAYOUT_CORNERS)" $< $(STREAM_CONSTRAINTS) flow/handoff.tcl \
-		flow/abstract_lef.py flow/read_views.tcl $(LAYOUT_RC) $(LAYOUT_RCX)
+	@$(STAMP) $@ --text "$(TOOL_VERSIONS) $(LAYOUT_CORNERS) $(PNR_CAP_TRIM)" $< $(STREAM_CONSTRAINTS) flow/handoff.tcl \
+		flow/abstract_lef.py flow/read_views.tcl $(LAYOUT_RC) $(LAYOUT_EXTRACT)
 
 $(STREAM_HANDOFF)/pbl_stream.lef: $(STREAM_LAYOUT)/handoff.sha $(STREAM_ABSTRACT)/pbl_stream.lef
 	@rm -f $@ && mkdir -p $(@D)
@@ -223,7 +224,8 @@ $(TOP_LAYOUT)/2_pdn.odb: $(TOP_LAYOUT)/pdn.sha
 	@$(call layout_run, pbl_top, flow/pdn.tcl, $(@D)/pdn.log)
 
 $(TOP_LAYOUT)/place.sha: $(TOP_LAYOUT)/2_pdn.odb $(LAYOUT_RC) FORCE
-	@$(STAMP) $@ --text "$(TOOL_VERSIONS)" $< $(PLACE_SCRIPTS) $(TOP_CONSTRAINTS) $(LAYOUT_RC) flow/pbl_top.settings.tcl
+	@$(STAMP) $@ --text "$(TOOL_VERSIONS)" $< $(PLACE_SCRIPTS) $(TOP_CONSTRAINTS) $(LAYOUT_RC) $(LAYOUT_TECH_LEF) \
+		flow/pbl_top.settings.tcl
 
 $(TOP_LAYOUT)/3_place.odb: $(TOP_LAYOUT)/place.sha
 	@rm -f $@
@@ -248,7 +250,7 @@ $(TOP_ROUTED_VIEWS): $(TOP_LAYOUT)/3_place.odb $(STREAM_HANDOFF)/pbl_stream.lef 
 
 $(TOP_LAYOUT)/cts.sha: $(TOP_LAYOUT)/3_place.odb $(TOP_ROUTED_VIEWS) FORCE
 	@$(STAMP) $@ --text "$(TOOL_VERSIONS) $(PNR_CTS_OPTIONS)" $< $(TOP_HANDOFF_VIEWS) $(CTS_SCRIPTS) $(TOP_CONSTRAINTS) $(LAYOUT_RC) \
-		flow/pbl_top.settings.tcl
+		$(LAYOUT_TECH_LEF) flow/pbl_top.settings.tcl
 
 $(TOP_LAYOUT)/4_cts.odb: $(TOP_LAYOUT)/cts.sha
 	@rm -f $@
@@ -257,7 +259,7 @@ $(TOP_LAYOUT)/4_cts.odb: $(TOP_LAYOUT)/cts.sha
 
 $(TOP_LAYOUT)/route.sha: $(TOP_LAYOUT)/4_cts.odb FORCE
 	@$(STAMP) $@ --text "$(TOOL_VERSIONS)" $< $(TOP_HANDOFF_VIEWS) $(ROUTE_SCRIPTS) $(TOP_CONSTRAINTS) $(LAYOUT_RC) \
-		$(LAYOUT_RCX) flow/pbl_top.settings.tcl
+		$(LAYOUT_TECH_LEF) flow/pbl_top.settings.tcl
 
 $(TOP_LAYOUT)/5_route.odb: $(TOP_LAYOUT)/route.sha
 	@rm -f $@
@@ -265,8 +267,8 @@ $(TOP_LAYOUT)/5_route.odb: $(TOP_LAYOUT)/route.sha
 	@grep -E '^route: ' $(@D)/route.log
 
 $(TOP_LAYOUT)/finish.sha: $(TOP_LAYOUT)/5_route.odb FORCE
-	@$(STAMP) $@ --text "$(TOOL_VERSIONS)" $< $(TOP_HANDOFF_VIEWS) $(FINISH_SCRIPTS) $(TOP_CONSTRAINTS) $(LAYOUT_RC) \
-		$(LAYOUT_RCX) flow/pbl_top.settings.tcl
+	@$(STAMP) $@ --text "$(TOOL_VERSIONS) $(PNR_CAP_TRIM)" $< $(TOP_HANDOFF_VIEWS) $(FINISH_SCRIPTS) $(TOP_CONSTRAINTS) \
+		$(LAYOUT_RC) flow/pbl_top.settings.tcl
 
 $(TOP_LAYOUT)/final.def: $(TOP_LAYOUT)/finish.sha
 	@rm -f $@
@@ -274,6 +276,7 @@ $(TOP_LAYOUT)/final.def: $(TOP_LAYOUT)/finish.sha
 	@head -n 4 $(@D)/6_final.rpt && grep -E '^antenna violations' $(@D)/6_final.rpt
 
 $(TOP_LAYOUT)/final.odb $(TOP_LAYOUT)/final.v: $(TOP_LAYOUT)/final.def ;
+$(addprefix $(TOP_LAYOUT)/final_,$(addsuffix .spef,$(LAYOUT_CORNERS))): $(TOP_LAYOUT)/final.def ;
 
 # GDS OF THE TOP
 # The partition's own GDS stands in for its abstract in all four places.
@@ -393,9 +396,8 @@ scan-sim-selftest: $(STREAM_LAYOUT)/3_place.v $(STREAM_LAYOUT)/scan_chains.txt
 # FLAT TIMING
 # The top and the partition in its four places, from their routed netlists and
 # parasitics, in each mode at the slow and fast corners. Each run has one corner
-# loaded, because a session with several gives the fast corner slow delays. The
-# flow extracts with the kit's single set of rules, so one SPEF of each level
-# serves both corners. The six drivers without parasitics so far are repair
+# loaded, because a session with several gives the fast corner slow delays, and
+# reads each level's SPEF of that corner. The six drivers without parasitics so far are repair
 # buffers whose outputs drive nothing.
 .PHONY: flat-timing flat-timing-selftest
 
@@ -404,16 +406,14 @@ FLAT_UNANNOTATED_MAX := 8
 FLAT_TIMEOUT_S := 900
 FLAT_CELL_LIB_slow := $(STDCELL_LIB_SLOW)
 FLAT_CELL_LIB_fast := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-FLAT_INPUTS := $(TOP_LAYOUT)/final.v $(TOP_LAYOUT)/final.spef $(STREAM_LAYOUT)/final.v $(STREAM_LAYOUT)/final.spef
-
-$(TOP_LAYOUT)/final.spef: $(TOP_LAYOUT)/final.def ;
-$(STREAM_LAYOUT)/final.spef: $(STREAM_LAYOUT)/final.def ;
+FLAT_INPUTS := $(TOP_LAYOUT)/final.v $(STREAM_LAYOUT)/final.v \
+	$(foreach corner,slow fast,$(TOP_LAYOUT)/final_$(corner).spef $(STREAM_LAYOUT)/final_$(corner).spef)
 
 # $(1) mode, $(2) corner, $(3) SDC, $(4) run folder, $(5) partition's SPEF
 define flat_timing_run
 echo "flat timing: $(1) $(2)" && FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=$(3) FLAT_REPORT=$(4)/$(1)_$(2).rpt \
 FLAT_LIBS="$(FLAT_CELL_LIB_$(2)) $(call macro_views,lib,$(sort $(STREAM_MACROS) $(TOP_MACROS)),$(2))" \
-FLAT_TOP_NETLIST=$(TOP_LAYOUT)/final.v FLAT_TOP_SPEF=$(TOP_LAYOUT)/final.spef \
+FLAT_TOP_NETLIST=$(TOP_LAYOUT)/final.v FLAT_TOP_SPEF=$(TOP_LAYOUT)/final_$(2).spef \
 FLAT_STREAM_NETLIST=$(STREAM_LAYOUT)/final.v FLAT_STREAM_SPEF=$(5) FLAT_UNANNOTATED_MAX=$(FLAT_UNANNOTATED_MAX) \
 timeout $(FLAT_TIMEOUT_S) $(PNR) -threads $(PNR_THREADS) -exit flow/flat_timing.tcl > $(4)/$(1)_$(2).log 2>&1 \
 && grep -q '^flat timing: $(1) $(2) passes$$' $(4)/$(1)_$(2).log \
@@ -423,7 +423,7 @@ endef
 flat-timing: $(FLAT_INPUTS) | $(MACROS_JSON)
 	@rm -rf $(FLAT_TIMING) && mkdir -p $(FLAT_TIMING)
 	@status=0; $(foreach mode,func shift,$(foreach corner,slow fast, \
-		( $(call flat_timing_run,$(mode),$(corner),constraints/pbl_top.$(mode).sdc,$(FLAT_TIMING),$(STREAM_LAYOUT)/final.spef) ) \
+		( $(call flat_timing_run,$(mode),$(corner),constraints/pbl_top.$(mode).sdc,$(FLAT_TIMING),$(STREAM_LAYOUT)/final_$(corner).spef) ) \
 		|| status=1;)) \
 	grep -h -E '^(func|shift) ' $(FLAT_TIMING)/*.rpt | tee $(FLAT_TIMING)/summary.rpt; exit $$status
 
@@ -433,7 +433,7 @@ FLAT_CASES := tests/cases/flat_timing
 
 flat-timing-selftest: $(FLAT_INPUTS) | $(MACROS_JSON)
 	@rm -rf $(FLAT_TIMING)_selftest && mkdir -p $(FLAT_TIMING)_selftest
-	@if ( $(call flat_timing_run,func,slow,$(FLAT_CASES)/short_period.sdc,$(FLAT_TIMING)_selftest,$(STREAM_LAYOUT)/final.spef) ); then \
+	@if ( $(call flat_timing_run,func,slow,$(FLAT_CASES)/short_period.sdc,$(FLAT_TIMING)_selftest,$(STREAM_LAYOUT)/final_slow.spef) ); then \
 		echo "flat-timing-selftest: the short period passed, but must fail"; exit 1; fi
 	@grep -q 'func slow: setup slack -' $(FLAT_TIMING)_selftest/func_slow.log || \
 		{ echo "flat-timing-selftest: the setup miss is not reported"; exit 1; }

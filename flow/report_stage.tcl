@@ -1,8 +1,8 @@
 # STAGE REPORT
-proc report_stage {file} {
+proc report_stage {file {endpoints ""}} {
   # SLACK AT EACH CORNER
   set channel [open $file w]
-  foreach corner {slow fast} {
+  foreach corner $::layout_corners {
     foreach {side name} {max setup min hold} {
       set paths [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1000000 -sort_by_slack -slack_max 0]
       set worst [find_timing_paths -path_delay $side -scenes $corner -sort_by_slack]
@@ -13,6 +13,20 @@ proc report_stage {file} {
       }
       puts $channel [format "%-5s %-6s slack %8.3f tns %10.3f failing %d" $corner $name $wns $tns [llength $paths]]
     }
+  }
+
+  # SLACK OF EVERY ENDPOINT
+  if {$endpoints != ""} {
+    set table [open $endpoints w]
+    foreach corner $::layout_corners {
+      foreach {side name} {max setup min hold} {
+        foreach path [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1000000 -endpoint_path_count 1] {
+          puts $table [format "%s\t%s\t%.4f\t%s" $corner $name [get_property $path slack] \
+            [get_full_name [get_property $path endpoint]]]
+        }
+      }
+    }
+    close $table
   }
   close $channel
 

@@ -684,3 +684,72 @@ list. A check fails when any netlist instantiates the withdrawn shape. The
 design has 17 macros: four ``RM_IHPSG13_1P_512x64_c2_bm_bist`` banks in each
 partition and one ``RM_IHPSG13_1P_256x64_c2_bm_bist`` in the top.
 ``A_BIST_EN`` is tied low and ``A_DLY`` high.
+
+Parasitics
+----------
+
+Every corner is extracted with the nominal rules of the kit's open flow and
+the cut resistances of the kit's technology LEF (Cont 22 ohm, Via1 to Via4
+20 ohm, TopVia1 4 ohm, TopVia2 2.2 ohm). The slow corner takes the extracted
+capacitance 12% up and the fast corner 12% down, with resistance at nominal.
+These are the figures that the sign-off parasitics are formed from, and the
+flow writes one SPEF for each of the slow, typical and fast corners
+(``final_slow.spef`` and so on). Each is timed with its own corner's
+libraries, in the finish stage, the partition's hand-off views and flat
+timing.
+
+We chose the nominal rules with a corner scale over the kit's separate
+minimum and maximum rule files by comparing both with the sign-off SPEFs of
+the seeded layouts (runs/correlation.rst, run rc-study-1):
+
+- The kit's maximum rules put the partition's slow setup slack at -3.70 ns
+  and the top's at -4.07 ns, against +0.71 ns and +1.26 ns on the sign-off
+  parasitics. Their coupling capacitance is 1.4 to 1.8 times the nominal
+  file's, at the minimum corner too, so they do not bracket the nominal
+  rules.
+- The nominal rules with the corner scale gave each net a median of 3 to 4%
+  more capacitance than the sign-off SPEFs, which is the extractor difference
+  below, and the same resistance within 0.5%.
+
+The router's own extractor reads 3 to 4% more capacitance than the sign-off
+extractor on the same layout. The tool layer keeps that excess at the slow
+corner, where it is pessimistic for setup, and trims the fast corner so that
+hold is not read optimistic (``tools/README.rst``).
+
+Placement, the clock tree and global routing estimate wires from figures of
+the same LEF, set per corner by ``flow/wire_rc.tcl``. A layer's resistance is
+its sheet resistance over its default width. Its capacitance is the area term
+over that width plus the edge term on both edges, times 1.5 for neighbours,
+and it follows the extraction's corner scale. The factor 1.5 and one via per
+7.5 um of wire come from the seeded partition's sign-off extraction, which
+has 222.4 pF on 1,574,212 um of signal wire (0.141 fF/um against 0.091 fF/um
+from the LEF's area and edge terms) and 208,071 vias. Per-length values for
+placement average Metal2 to Metal5 and add one via's resistance every 7.5 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - wire
+     - resistance (ohm/um)
+     - capacitance, typical (fF/um)
+   * - Metal1
+     - 0.844
+     - 0.103
+   * - Metal2
+     - 0.515
+     - 0.140
+   * - Metal3
+     - 0.515
+     - 0.138
+   * - Metal4
+     - 0.515
+     - 0.138
+   * - Metal5
+     - 0.515
+     - 0.133
+   * - TopMetal1
+     - 0.013
+     - 0.166
+   * - signal and clock, per length
+     - 3.18
+     - 0.137

@@ -223,6 +223,69 @@ that commit, which a later commit took in unchanged.
      -
      -
      -
+   * - rc-study-1
+     - 1ccc005 tree
+     - both
+     - extraction study on the seeded layouts, by hand: kit minimum and
+       maximum rules, corner scale, capacitance trims
+     - -3.70 / -4.07 (maximum rules)
+     -
+     -
+     -
+     -
+     -
+   * - layout-rc-1
+     - 07d7416 tree
+     - ``pbl_stream``
+     - final, extracted per corner, GDS, hand-off views
+     - +1.139
+     - 0
+     - +0.039 (fast)
+     - 0
+     - 0
+     - 55% utilization
+   * - layout-rc-1
+     - e0426a9
+     - ``pbl_top``
+     - final, extracted per corner, GDS
+     - +1.376
+     - 0
+     - +0.090 (fast)
+     - 0
+     - 0
+     - 62% utilization
+   * - signoff-stream-rc-1
+     - 07d7416 tree
+     - ``pbl_stream``
+     - ``--only parasitics,slack,electrical,clocks,sdc,constrained``: 6
+       passed, SIGNOFF PARTIAL
+     - +1.254
+     -
+     - +0.046
+     -
+     -
+     -
+   * - signoff-top-rc-1
+     - e0426a9
+     - ``pbl_top``
+     - ``--only parasitics,slack,electrical,clocks,sdc,constrained``: 6
+       passed, SIGNOFF PARTIAL
+     - +1.470
+     -
+     - +0.093
+     -
+     -
+     -
+   * - flat-rc-1
+     - e0426a9
+     - both, flat
+     - flat timing, func and shift, slow and fast, per-corner SPEFs
+     - +1.050
+     - 0
+     - +0.024
+     -
+     -
+     -
 
 Records
 -------
@@ -235,6 +298,8 @@ Records
   route after the fix.
 - ``flat-timing.rst``: both levels timed together, and the extraction's
   optimism against the sign-off command's.
+- ``correlation.rst``: the flow's parasitics against sign-off's at each
+  corner, before and after per-corner extraction.
 
 ``pbl_top.final.png`` and ``pbl_stream.final.png`` are drawn from the
 routed databases of the runs route-top-2 and route-stream-1 by

@@ -688,11 +688,11 @@ partition and one ``RM_IHPSG13_1P_256x64_c2_bm_bist`` in the top.
 Parasitics
 ----------
 
-Every corner is extracted with the nominal rules of the kit's open flow and
-the cut resistances of the kit's technology LEF (Cont 22 ohm, Via1 to Via4
-20 ohm, TopVia1 4 ohm, TopVia2 2.2 ohm). The slow corner takes the extracted
-capacitance 12% up and the fast corner 12% down, with resistance at nominal.
-These are the figures that the sign-off parasitics are formed from, and the
+Every corner is extracted with the kit's nominal OpenRCX rules (the patterns
+file of its LibreLane set-up) and the cut resistances of the kit's technology
+LEF (Cont 22 ohm, Via1 to Via4 20 ohm, TopVia1 4 ohm, TopVia2 2.2 ohm). The
+slow corner takes the extracted capacitance 12% up and the fast corner 12%
+down, with resistance at nominal. These are the figures that the sign-off parasitics are formed from, and the
 flow writes one SPEF for each of the slow, typical and fast corners
 (``final_slow.spef`` and so on). Each is timed with its own corner's
 libraries, in the finish stage, the partition's hand-off views and flat
@@ -704,9 +704,9 @@ the seeded layouts (runs/correlation.rst, run rc-study-1):
 
 - The kit's maximum rules put the partition's slow setup slack at -3.70 ns
   and the top's at -4.07 ns, against +0.71 ns and +1.26 ns on the sign-off
-  parasitics. Their coupling capacitance is 1.4 to 1.8 times the nominal
-  file's, at the minimum corner too, so they do not bracket the nominal
-  rules.
+  parasitics. The minimum rules put fast hold 13 ps and 67 ps below sign-off.
+  The coupling capacitance of both files is 1.4 to 1.8 times the nominal
+  file's, so they do not bracket the nominal rules.
 - The nominal rules with the corner scale gave each net a median of 3 to 4%
   more capacitance than the sign-off SPEFs, which is the extractor difference
   below, and the same resistance within 0.5%.

@@ -692,11 +692,11 @@ Every corner is extracted with the kit's nominal OpenRCX rules (the patterns
 file of its LibreLane set-up) and the cut resistances of the kit's technology
 LEF (Cont 22 ohm, Via1 to Via4 20 ohm, TopVia1 4 ohm, TopVia2 2.2 ohm). The
 slow corner takes the extracted capacitance 12% up and the fast corner 12%
-down, with resistance at nominal. These are the figures that the sign-off parasitics are formed from, and the
-flow writes one SPEF for each of the slow, typical and fast corners
-(``final_slow.spef`` and so on). Each is timed with its own corner's
-libraries, in the finish stage, the partition's hand-off views and flat
-timing.
+down, with resistance at nominal. These are the figures that the sign-off
+parasitics are formed from, and the flow writes one SPEF for each of the slow,
+typical and fast corners (``final_slow.spef`` and so on). Each is timed with
+its own corner's libraries, in the finish stage, the partition's hand-off
+views and flat timing.
 
 We chose the nominal rules with a corner scale over the kit's separate
 minimum and maximum rule files by comparing both with the sign-off SPEFs of

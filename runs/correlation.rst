@@ -6,8 +6,8 @@ in force. That script sets every via layer to 2 ohm (Via1 to Via4) and so
 overrides the 20 ohm of the kit's technology LEF, which sign-off puts back
 before it extracts. One SPEF then served the slow and fast corners, while
 sign-off scales the extracted capacitance by 1.12 at slow and 0.88 at fast.
-Every flow figure was about 0.12 ns optimistic in setup at the slow corner,
-and single endpoints were up to 0.32 ns optimistic.
+The flow's worst setup slack at the slow corner was 0.11 to 0.12 ns
+optimistic, and single endpoints were up to 0.32 ns optimistic.
 
 The fix has three parts:
 
@@ -131,7 +131,8 @@ fell as follows:
      - +12
 
 Flat timing (flat-rc-1) read func slow setup +1.050 ns and fast hold
-+0.024 ns, against +0.545 ns and +0.052 ns in flat-1.
++0.024 ns, against +0.545 ns and +0.052 ns in flat-1. Its hold is 15 ps
+below the partition's own, which leaves less in hand than before.
 
 What is left
 ------------

@@ -146,4 +146,17 @@ ci:
 signoff: all check-withdrawn-routed scan-sim-stream scan-sim-top check-targets flat-timing four-state
 	signoff run signoff/pbl_stream.toml -j 8
 	signoff run signoff/pbl_top.toml -j 12
-	$(MAKE) --no-print-directory signoff-targets
+	$(MAKE) --no-print-directory signoff-targets correlation
+
+# CORRELATION
+# The finish stage's endpoint slacks of each level against its last sign-off run.
+.PHONY: correlation
+CORRELATION := $(BUILD)/correlation
+
+correlation:
+	@mkdir -p $(CORRELATION)
+	@for level in pbl_stream pbl_top; do \
+		$(PYTHON) flow/correlate.py --flow $(BUILD)/$$level/layout/6_final_endpoints.tsv \
+			--signoff $(BUILD)/signoff/$$level --title $$level > $(CORRELATION)/$$level.rst || exit 1; \
+		head -n 4 $(CORRELATION)/$$level.rst; \
+	done

@@ -543,3 +543,34 @@ signoff-targets-selftest: $(CLOCK_PIN_FILES) $(STREAM_LAYOUT)/final.def $(STREAM
 		> $(SIGNOFF_TARGETS)/missing.log; then echo "signoff-targets-selftest: a missing report passed"; exit 1; fi
 	@grep "cannot read" $(SIGNOFF_TARGETS)/missing.log
 	@echo "signoff-targets-selftest: the report without its IR check and the missing report stop the check, as they must"
+
+# CELL CLASSES
+# Every cell of both final layouts is put in one class, by its master and by
+# the names that synthesis and each repair step give. A cell that fits no
+# class stops the report.
+.PHONY: cell-classes cell-classes-selftest
+
+CELL_CLASSES := $(BUILD)/cell_classes
+CELL_CLASS_CASES := tests/cases/cell_classes
+cell_classes = $(PYTHON) flow/cell_classes.py $(1) --copies pbl_stream 4 \
+	$(addprefix --macro ,$(sort $(STREAM_MACROS) $(TOP_MACROS))) --clock-buffer '.*_clock[0-9]*' \
+	--lef $(LAYOUT_PLATFORM)/lef/sg13g2_stdcell.lef --out $(2)
+
+cell-classes: $(STREAM_LAYOUT)/final.def $(TOP_LAYOUT)/final.def | $(MACROS_JSON)
+	@mkdir -p $(CELL_CLASSES)
+	@$(call cell_classes,--level pbl_stream $(STREAM_LAYOUT)/final.def $(STREAM_NETLIST) \
+		--level pbl_top $(TOP_LAYOUT)/final.def $(TOP_NETLIST),$(CELL_CLASSES)/classes.rpt)
+
+# The report must stop on a buffer named by no repair step and on a missing DEF.
+cell-classes-selftest: | $(MACROS_JSON)
+	@mkdir -p $(CELL_CLASSES)
+	@if $(call cell_classes,--level cell_case $(CELL_CLASS_CASES)/unclassed.def $(CELL_CLASS_CASES)/synth.v, \
+		$(CELL_CLASSES)/unclassed.rpt) 2> $(CELL_CLASSES)/unclassed.log; then \
+		echo "cell-classes-selftest: unclassed.def passed, but must fail"; exit 1; fi
+	@grep "no class for eco_patch3" $(CELL_CLASSES)/unclassed.log
+	@echo "cell-classes-selftest: unclassed.def fails, as it must"
+	@if $(call cell_classes,--level cell_case $(CELL_CLASS_CASES)/no_such.def $(CELL_CLASS_CASES)/synth.v, \
+		$(CELL_CLASSES)/missing.rpt) 2> $(CELL_CLASSES)/missing.log; then \
+		echo "cell-classes-selftest: a missing DEF passed, but must fail"; exit 1; fi
+	@grep "cannot read" $(CELL_CLASSES)/missing.log
+	@echo "cell-classes-selftest: a missing DEF fails, as it must"

@@ -43,7 +43,7 @@ CHECKED_NETLISTS += $(STREAM_LAYOUT)/3_place.v $(TOP_LAYOUT)/3_place.v $(STREAM_
 FLOORPLAN_SCRIPTS := flow/views.py flow/read_views.tcl flow/inventory.tcl flow/layout_settings.py \
 	flow/floorplan.py flow/floorplan.tcl flow/scan_swap.tcl flow/scan_masters.tcl
 PDN_SCRIPTS := flow/read_views.tcl flow/pdn.tcl flow/check_supply.tcl
-PLACE_SCRIPTS := flow/read_views.tcl flow/read_constraints.tcl flow/place.tcl flow/scan_stitch.tcl \
+PLACE_SCRIPTS := flow/read_views.tcl flow/read_constraints.tcl flow/place.tcl flow/scan_stitch.tcl flow/fanout_tree.tcl \
 	flow/check_supply.tcl
 CTS_SCRIPTS := flow/read_corners.tcl flow/report_stage.tcl flow/cts.tcl flow/check_supply.tcl
 ROUTE_SCRIPTS := flow/read_corners.tcl flow/report_stage.tcl flow/route.tcl flow/check_supply.tcl

@@ -23,6 +23,13 @@ foreach blockage [$block getBlockages] {
 global_placement -timing_driven -routability_driven -density $place_density
 source flow/scan_stitch.tcl
 
+# SCAN ENABLE TREE
+# scan_en is constant in the functional constraints, so timed placement buffers
+# it for the fanout limit alone, in an uneven tree of up to 16 stages. It is
+# built again as a balanced tree at the library's fanout limit of 8.
+source flow/fanout_tree.tcl
+build_fanout_tree scan_en 8 sg13g2_buf_1 sg13g2_buf_2
+
 # PORT BUFFERS AND DESIGN RULES
 estimate_parasitics -placement
 buffer_ports

@@ -125,7 +125,7 @@ read_sdc $::env(LAYOUT_SDC)
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$::env(LAYOUT_HOLD_OPTIONS)
 detailed_placement
 check_placement
 

@@ -55,7 +55,8 @@ echo "layout: $(strip $(1)) $(notdir $(2)) $(strip $(4))" && LAYOUT_DESIGN=$(str
 LAYOUT_VIEWS=$(BUILD)/$(strip $(1))/layout/views.tcl LAYOUT_SETTINGS=flow/$(strip $(1)).settings.tcl \
 LAYOUT_NETLIST=$(BUILD)/$(strip $(1))/synth/synth.v LAYOUT_INVENTORY=$(BUILD)/$(strip $(1))/layout/inventory.json \
 LAYOUT_SDC=constraints/$(strip $(1)).func.sdc LAYOUT_VIEW_SDC=$(BUILD)/$(strip $(1))/layout/view.sdc \
-LAYOUT_ABSTRACT=$(BUILD)/$(strip $(1))/layout/abstract LAYOUT_RC=$(LAYOUT_RC) LAYOUT_RCX=$(LAYOUT_RCX) LAYOUT_CTS_OPTIONS='$(PNR_CTS_OPTIONS)' $(4) \
+LAYOUT_ABSTRACT=$(BUILD)/$(strip $(1))/layout/abstract LAYOUT_RC=$(LAYOUT_RC) LAYOUT_RCX=$(LAYOUT_RCX) LAYOUT_CTS_OPTIONS='$(PNR_CTS_OPTIONS)' \
+LAYOUT_HOLD_OPTIONS='$(PNR_HOLD_OPTIONS)' $(4) \
 $(PNR) -threads $(PNR_THREADS) -exit $(2) > $(3) 2>&1 || { tail -n 30 $(3); exit 1; }
 endef
 
@@ -130,7 +131,7 @@ route-stream: $(STREAM_LAYOUT)/5_route.odb
 finish-stream: $(STREAM_LAYOUT)/final.def
 
 $(STREAM_LAYOUT)/cts.sha: $(STREAM_LAYOUT)/3_place.odb FORCE
-	@$(STAMP) $@ --text "$(TOOL_VERSIONS) $(PNR_CTS_OPTIONS)" $< $(CTS_SCRIPTS) $(STREAM_CONSTRAINTS) $(LAYOUT_RC) \
+	@$(STAMP) $@ --text "$(TOOL_VERSIONS) $(PNR_CTS_OPTIONS) $(PNR_HOLD_OPTIONS)" $< $(CTS_SCRIPTS) $(STREAM_CONSTRAINTS) $(LAYOUT_RC) \
 		flow/pbl_stream.settings.tcl
 
 $(STREAM_LAYOUT)/4_cts.odb: $(STREAM_LAYOUT)/cts.sha
@@ -247,7 +248,7 @@ $(TOP_ROUTED_VIEWS): $(TOP_LAYOUT)/3_place.odb $(STREAM_HANDOFF)/pbl_stream.lef 
 	@$(PYTHON) flow/views.py --netlist $(TOP_NETLIST) --macros $(MACROS_JSON) --block pbl_stream:$(STREAM_HANDOFF) --out $@
 
 $(TOP_LAYOUT)/cts.sha: $(TOP_LAYOUT)/3_place.odb $(TOP_ROUTED_VIEWS) FORCE
-	@$(STAMP) $@ --text "$(TOOL_VERSIONS) $(PNR_CTS_OPTIONS)" $< $(TOP_HANDOFF_VIEWS) $(CTS_SCRIPTS) $(TOP_CONSTRAINTS) $(LAYOUT_RC) \
+	@$(STAMP) $@ --text "$(TOOL_VERSIONS) $(PNR_CTS_OPTIONS) $(PNR_HOLD_OPTIONS)" $< $(TOP_HANDOFF_VIEWS) $(CTS_SCRIPTS) $(TOP_CONSTRAINTS) $(LAYOUT_RC) \
 		flow/pbl_top.settings.tcl
 
 $(TOP_LAYOUT)/4_cts.odb: $(TOP_LAYOUT)/cts.sha

@@ -140,7 +140,7 @@ $(STREAM_LAYOUT)/4_cts.odb: $(STREAM_LAYOUT)/cts.sha
 	@head -n 4 $(@D)/4_cts.rpt
 
 $(STREAM_LAYOUT)/route.sha: $(STREAM_LAYOUT)/4_cts.odb FORCE
-	@$(STAMP) $@ --text "$(TOOL_VERSIONS)" $< $(ROUTE_SCRIPTS) $(STREAM_CONSTRAINTS) $(LAYOUT_RC) $(LAYOUT_RCX) \
+	@$(STAMP) $@ --text "$(TOOL_VERSIONS) $(PNR_HOLD_OPTIONS)" $< $(ROUTE_SCRIPTS) $(STREAM_CONSTRAINTS) $(LAYOUT_RC) $(LAYOUT_RCX) \
 		flow/pbl_stream.settings.tcl
 
 $(STREAM_LAYOUT)/5_route.odb: $(STREAM_LAYOUT)/route.sha
@@ -257,7 +257,7 @@ $(TOP_LAYOUT)/4_cts.odb: $(TOP_LAYOUT)/cts.sha
 	@head -n 4 $(@D)/4_cts.rpt
 
 $(TOP_LAYOUT)/route.sha: $(TOP_LAYOUT)/4_cts.odb FORCE
-	@$(STAMP) $@ --text "$(TOOL_VERSIONS)" $< $(TOP_HANDOFF_VIEWS) $(ROUTE_SCRIPTS) $(TOP_CONSTRAINTS) $(LAYOUT_RC) \
+	@$(STAMP) $@ --text "$(TOOL_VERSIONS) $(PNR_HOLD_OPTIONS)" $< $(TOP_HANDOFF_VIEWS) $(ROUTE_SCRIPTS) $(TOP_CONSTRAINTS) $(LAYOUT_RC) \
 		$(LAYOUT_RCX) flow/pbl_top.settings.tcl
 
 $(TOP_LAYOUT)/5_route.odb: $(TOP_LAYOUT)/route.sha

@@ -40,9 +40,10 @@ REPAIR_PREFIXES = {
     "block_diode_": "antenna diodes",
     "ANTENNA": "antenna diodes",
 }
+RESET_PIN = re.compile(r"rst_\w*_n$")
 TREE_PORTS = {
     "scan_en tree": re.compile(r"scan_en$"),
-    "reset tree": re.compile(r"rst_\w*_n$"),
+    "reset tree": RESET_PIN,
 }
 
 
@@ -141,8 +142,37 @@ def tree_cells(masters, nets, synthesized, port_pattern):
     return {inst for inst in found if inst not in synthesized}
 
 
+def reset_only_cells(masters, nets, synthesized):
+    # Repair-inserted buffers and inverters whose loads are all reset pins,
+    # directly or through more of them. In the top these carry the
+    # synchronized resets, which start at a register and not at a port.
+    loads_of = collections.defaultdict(list)
+    output_of = {}
+    for net, connections in nets.items():
+        for inst, pin in connections:
+            if inst != "PIN" and pin in ("X", "Y"):
+                output_of[inst] = net
+            elif inst != "PIN":
+                loads_of[net].append((inst, pin))
+    candidates = {inst for inst in output_of
+                  if inst not in synthesized and is_repeater(masters.get(inst, ""))}
+    verdict = {}
+
+    def reset_only(inst, depth=0):
+        if inst not in verdict:
+            verdict[inst] = False
+            loads = loads_of[output_of[inst]]
+            verdict[inst] = bool(loads) and depth < 64 and all(
+                pin == "RESET_B" or RESET_PIN.match(pin)
+                or (load in candidates and reset_only(load, depth + 1)) for load, pin in loads)
+        return verdict[inst]
+
+    return {inst for inst in candidates if reset_only(inst)}
+
+
 def classify(masters, nets, synthesized, macros, blocks, clock_buffers):
     trees = {name: tree_cells(masters, nets, synthesized, pattern) for name, pattern in TREE_PORTS.items()}
+    trees["reset tree"] |= reset_only_cells(masters, nets, synthesized)
     classes = {}
     unknown = []
     for inst, master in masters.items():

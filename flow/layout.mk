@@ -575,3 +575,37 @@ cell-classes-selftest: | $(MACROS_JSON)
 		echo "cell-classes-selftest: a missing DEF passed, but must fail"; exit 1; fi
 	@grep "cannot read" $(CELL_CLASSES)/missing.log
 	@echo "cell-classes-selftest: a missing DEF fails, as it must"
+
+# CLOCK GATING
+# The share of registers behind a clock gate in both final netlists, the top
+# counted with its four partitions, and each ungated group with its reason
+# from flow/clock_gating.reasons. The registers that the plan puts behind
+# gates must be there: bank read registers, packer, filter and lag histories,
+# pulse and window list entries.
+.PHONY: clock-gating clock-gating-selftest
+
+CLOCK_GATING := $(BUILD)/clock_gating
+CLOCK_GATED := u_dly.g_hold[]* u_dly.g_lane[]* u_dly.merged* u_cfe.hist_* u_mf.hist* u_ppl.g_entry[]* \
+	u_wgen.gen_list[].gen_entry[]*
+clock_gating = $(PYTHON) flow/clock_gating.py --level pbl_stream $(1) --level pbl_top $(TOP_LAYOUT)/final.v \
+	--block pbl_stream pbl_stream --gate $(CLOCK_GATE_CELL) --clock clk_smp --clock clk_ring \
+	--reasons flow/clock_gating.reasons $(foreach pattern,$(CLOCK_GATED),--gated '$(pattern)') --out $(2)
+
+clock-gating: $(STREAM_LAYOUT)/final.v $(TOP_LAYOUT)/final.v
+	@mkdir -p $(CLOCK_GATING)
+	@$(call clock_gating,$(STREAM_LAYOUT)/final.v,$(CLOCK_GATING)/clock_gating.rpt)
+
+# The check must fail on the partition with the gate of bank 0's read register
+# bypassed, and on a missing netlist.
+clock-gating-selftest: $(STREAM_LAYOUT)/final.v $(TOP_LAYOUT)/final.v
+	@mkdir -p $(CLOCK_GATING)
+	@$(PYTHON) tests/cases/clock_gating/bypass_gate.py --netlist $(STREAM_LAYOUT)/final.v \
+		--gate 'u_dly.g_hold[0].u_cg.u_cell' --out $(CLOCK_GATING)/bypass.v
+	@if $(call clock_gating,$(CLOCK_GATING)/bypass.v,$(CLOCK_GATING)/bypass.rpt) 2> $(CLOCK_GATING)/bypass.log; then \
+		echo "clock-gating-selftest: the bypassed gate passed, but must fail"; exit 1; fi
+	@grep "u_dly.g_hold\[\].data\[\] (64 registers) must be behind a clock gate" $(CLOCK_GATING)/bypass.log
+	@echo "clock-gating-selftest: the bypassed gate fails, as it must"
+	@if $(call clock_gating,tests/cases/no_such_netlist.v,$(CLOCK_GATING)/missing.rpt) 2> $(CLOCK_GATING)/missing.log; then \
+		echo "clock-gating-selftest: a missing netlist passed, but must fail"; exit 1; fi
+	@grep "cannot read" $(CLOCK_GATING)/missing.log
+	@echo "clock-gating-selftest: a missing netlist fails, as it must"

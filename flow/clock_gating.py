@@ -1,0 +1,181 @@
+#!/usr/bin/env python3
+import argparse
+import collections
+import re
+import sys
+
+REGISTER = re.compile(r"sg13g2_s?df\w*$")
+REPEATER = re.compile(r"sg13g2_(buf|inv)_\d+$")
+INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|[\w$]+)\s*\((.*?)\);", re.S | re.M)
+CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]*)\s*\)")
+
+
+def fail(message):
+    print(f"clock gating: {message}", file=sys.stderr)
+    sys.exit(1)
+
+
+def read_netlist(path):
+    try:
+        with open(path) as handle:
+            text = handle.read()
+    except OSError as error:
+        fail(f"cannot read {path}: {error.strerror}")
+    instances = {}
+    for match in INSTANCE.finditer(text):
+        master, name, body = match.groups()
+        if master in ("module", "input", "output", "wire", "assign"):
+            continue
+        pins = {pin: net.strip().lstrip("\\") for pin, net in CONNECTION.findall(body)}
+        instances[name.lstrip("\\")] = (master, pins)
+    if not instances:
+        fail(f"{path} holds no cell")
+    return instances
+
+
+def group_of(name):
+    # One group per register vector and kind. Synthesis names a register whose
+    # load enable it found $_DFFE_..., and one without $_DFF_...
+    kind = "enable" if re.search(r"\$_[A-Z]*DFF[A-Z]*E_\w*$", name) else "plain"
+    base = re.sub(r"\[\d+\]", "[]", re.sub(r"\$_\w+$", "", name))
+    return f"{base} {kind}"
+
+
+def registers_of(instances, gate_master, clocks):
+    drivers = {}
+    for name, (master, pins) in instances.items():
+        for pin in ("X", "Y", "GCLK"):
+            if pin in pins:
+                drivers[pins[pin]] = (name, master, pin)
+
+    found = []
+    for name, (master, pins) in instances.items():
+        if not REGISTER.match(master):
+            continue
+        net = pins.get("CLK")
+        gate = None
+        for _ in range(64):
+            if net in clocks or net not in drivers:
+                break
+            driver, driver_master, pin = drivers[net]
+            if driver_master == gate_master:
+                gate = driver
+                break
+            if not REPEATER.match(driver_master):
+                fail(f"{name}: clock path passes {driver} ({driver_master})")
+            net = instances[driver][1].get("A")
+        if gate is None and net not in clocks:
+            fail(f"{name}: clock pin traced to {net}, which is no clock port")
+        found.append((name, gate, net if gate is None else None))
+    return found
+
+
+def matches(pattern, text):
+    # Only * and ? are wild, so that the brackets of vector names match as written.
+    expression = re.escape(pattern).replace(r"\*", ".*").replace(r"\?", ".")
+    return re.fullmatch(expression, text) is not None
+
+
+def read_reasons(path):
+    reasons = []
+    try:
+        with open(path) as handle:
+            for number, line in enumerate(handle, 1):
+                line = line.strip()
+                if not line or line.startswith("#"):
+                    continue
+                fields = line.split(None, 2)
+                if len(fields) < 3 or fields[1] not in ("plain", "enable"):
+                    fail(f"{path}:{number}: not a pattern, a kind and a reason")
+                reasons.append([f"{fields[0]} {fields[1]}", fields[2], 0])
+    except OSError as error:
+        fail(f"cannot read {path}: {error.strerror}")
+    return reasons
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Counts the registers behind clock gates in final netlists.")
+    parser.add_argument("--level", action="append", nargs=2, metavar=("NAME", "NETLIST"), required=True)
+    parser.add_argument("--block", action="append", nargs=2, default=[], metavar=("MASTER", "LEVEL"),
+                        help="every instance of MASTER holds the registers of LEVEL")
+    parser.add_argument("--gate", required=True, help="master of the clock gate")
+    parser.add_argument("--clock", action="append", required=True, help="clock port")
+    parser.add_argument("--reasons", required=True, help="ungated groups by pattern, each with its reason")
+    parser.add_argument("--gated", action="append", default=[],
+                        help="pattern of register names that must be behind a clock gate")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    reasons = read_reasons(args.reasons)
+    results = {}
+    netlists = {}
+    for level, path in args.level:
+        netlists[level] = read_netlist(path)
+        results[level] = registers_of(netlists[level], args.gate, set(args.clock))
+
+    lines = []
+    unexplained = []
+    misplaced = collections.Counter()
+    summary = []
+    for level, _ in args.level:
+        counted = collections.Counter()
+        ungated = collections.Counter()
+        for name, gate, root in results[level]:
+            counted["gated" if gate else "ungated"] += 1
+            if not gate:
+                ungated[group_of(name)] += 1
+                base = group_of(name).rsplit(" ", 1)[0]
+                if any(matches(pattern, base) for pattern in args.gated):
+                    misplaced[f"{level} {base}"] += 1
+        gates = sum(1 for master, _ in netlists[level].values() if master == args.gate)
+
+        # Registers of the blocks placed in this level count with it.
+        total = collections.Counter(counted)
+        blocks = []
+        for master, block_level in args.block:
+            copies = sum(1 for inst_master, _ in netlists[level].values() if inst_master == master)
+            if block_level not in results:
+                fail(f"{level}: block level {block_level} has no netlist")
+            if copies:
+                block_counts = collections.Counter("gated" if gate else "ungated" for _, gate, _ in results[block_level])
+                for key in block_counts:
+                    total[key] += copies * block_counts[key]
+                blocks.append(f"{copies} x {block_level}")
+
+        registers = counted["gated"] + counted["ungated"]
+        line = (f"{level}: {registers} registers, {counted['gated']} behind {gates} clock gates "
+                f"({100.0 * counted['gated'] / registers:.1f}%)")
+        if blocks:
+            all_registers = total["gated"] + total["ungated"]
+            line += (f"; with {', '.join(blocks)}: {all_registers} registers, {total['gated']} gated "
+                     f"({100.0 * total['gated'] / all_registers:.1f}%)")
+        summary.append(line)
+
+        lines.append(f"# {level}: ungated groups")
+        for group, count in sorted(ungated.items()):
+            reason = next((entry for entry in reasons if matches(entry[0], group)), None)
+            if reason is None:
+                unexplained.append(f"{level} {group} ({count})")
+                lines.append(f"{level} {group:<48} {count:>5}  NO REASON")
+                continue
+            reason[2] += count
+            lines.append(f"{level} {group:<48} {count:>5}  {reason[1]}")
+
+    lines.append("# reasons")
+    for pattern, reason, count in reasons:
+        lines.append(f"{pattern:<40} {count:>5}  {reason}")
+    lines.extend(summary)
+    with open(args.out, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    print("\n".join(summary))
+    unused = [pattern for pattern, _, count in reasons if count == 0]
+    if unused:
+        print(f"clock gating: reasons that match no ungated register: {', '.join(unused)}")
+    failures = [f"{len(unexplained)} ungated groups have no reason: {'; '.join(unexplained[:10])}"] if unexplained else []
+    failures += [f"{group} ({count} registers) must be behind a clock gate" for group, count in misplaced.items()]
+    if failures:
+        fail("; ".join(failures))
+
+
+if __name__ == "__main__":
+    main()

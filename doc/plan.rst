@@ -579,7 +579,7 @@ plan: the two window lists (about 4,700 cells), the matched filter with its
 history and Mode S correlator (4,300) and the pulse list carry most of it. We
 set ``PPL_DEPTH`` = 8, the depth nearest the plan, and changed no function to
 meet the count. A stream therefore resolves eight overlapping pulses in any
-36 us window. The top synthesizes to about 8,100 cells against its 13,000.
+36 us window. The top synthesizes to about 8,200 cells against its 13,000.
 
 .. list-table::
    :header-rows: 1
@@ -592,6 +592,70 @@ meet the count. A stream therefore resolves eight overlapping pulses in any
      - 16 local plus 16 partner entries per partition
    * - tracker queue depth
      - 4 per partition
+
+The first estimate counted synthesized logic alone and had no window lists.
+The planned size now counts every placed standard cell, from the classes of
+the final layouts of run size-2 (``make cell-classes``, ``runs/sizing.rst``).
+Fill, macros and the partitions in the top are counted apart.
+
+.. list-table:: Planned placed size
+   :header-rows: 1
+
+   * - part
+     - ``pbl_stream``
+     - ``pbl_top``
+   * - synthesized logic
+     - 20,672
+     - 8,150
+   * - logic removed or rebuilt by repair
+     - -846
+     - -369
+   * - ``scan_en`` tree
+     - 726
+     - 271
+   * - reset trees
+     - 911
+     - 437
+   * - clock tree
+     - 857
+     - 424
+   * - setup and slew repair
+     - 2,149
+     - 1,760
+   * - hold buffers
+     - 98
+     - 177
+   * - port buffers
+     - 129
+     - 97
+   * - tie cells
+     - 830
+     - 231
+   * - antenna diodes
+     - 1
+     - 315
+   * - placed (size-2)
+     - 25,527
+     - 11,493
+   * - planned
+     - 25,600
+     - 11,500
+
+The placed total is planned at 113,900 cells (4 x 25,600 + 11,500) instead
+of 77,000. It differs from the first estimate for these reasons:
+
+- The window lists of review case N2, a local and a partner list of 16
+  entries at about 150 cells each, add about 4,700 cells to each partition's
+  logic. That is nearly all of its 4,672 cells over 16,000.
+- The top's logic is 4,850 cells under its 13,000.
+- Scan swaps every flop for a scan flop of the same count, but ``scan_en``
+  needs a tree at the library's fanout limit of 8 (726 buffers in a
+  partition, 271 in the top).
+- Cells that the estimate left out: the clock and reset trees, repair for
+  fanout, slew and setup, hold and port buffers, the top's diodes at the
+  partitions' inputs, and one tie cell for each of the 207 tied pins of
+  every bank. They add 4,129 cells to a partition and 3,072 to the top, net
+  of the logic that repair removes.
 
 Floorplan and clocking
 ----------------------

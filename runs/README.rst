@@ -223,11 +223,89 @@ that commit, which a later commit took in unchanged.
      -
      -
      -
+   * - size-1
+     - 67dcbc8
+     - both
+     - final, rebuilt in a scratch build folder; cells by class
+       (``make cell-classes`` at 1a8c5c0)
+     - +0.834 / +1.360
+     - 0
+     - +0.069 / +0.081
+     - 1 track / 0
+     - 0
+     - 25,812 / 11,708 cells
+   * - size-trial-reset
+     - a764f66 and a trial script
+     - ``pbl_stream``
+     - final, with the reset ports' trees also rebuilt at placement (not
+       kept)
+     - +1.418
+     - 0
+     - +0.065
+     - 0
+     - 0
+     - 25,623 cells
+   * - size-2
+     - 619416e
+     - both
+     - final; cells by class at 1a8c5c0; placed partition proved equal to
+       its RTL, scan shift and targets pass at both levels
+     - +1.152 / +1.427
+     - 0
+     - +0.058 / +0.082
+     - 0 / 0
+     - 0
+     - 25,527 / 11,493 cells
+   * - gating-1
+     - f078d4d
+     - both
+     - ``make clock-gating`` on the size-2 netlists: 60.3% of 21,335
+       registers gated; the bypassed gate fails the check
+     -
+     -
+     -
+     -
+     -
+     -
+   * - signoff-only-stream-1
+     - 619416e
+     - ``pbl_stream``
+     - ``signoff run --only slack,electrical,clocks`` on size-2: 3 passed
+     - +1.172
+     -
+     - +0.044
+     -
+     -
+     -
+   * - signoff-only-top-1
+     - 619416e
+     - ``pbl_top``
+     - ``signoff run --only slack,electrical,clocks`` on size-2: 3 passed
+     - +1.299
+     -
+     - +0.047
+     -
+     -
+     -
+   * - signoff-only-stream-2
+     - 619416e
+     - ``pbl_stream``
+     - ``signoff run --only frozen,size,goals,record,placement`` on size-2:
+       4 passed, frozen not applicable
+     -
+     -
+     -
+     -
+     -
+     - 510,750 um2 cells
 
 Records
 -------
 
-- ``sizing.rst``: the first synthesis and the choice of ``PPL_DEPTH``.
+- ``sizing.rst``: the first synthesis and the choice of ``PPL_DEPTH``, then
+  the placed cells by class, the two causes of excess and their fixes.
+- ``clock-gating.rst``: the registers behind clock gates, and why the others
+  are not.
 - ``placement.rst``: both levels placed at 8.695 ns, and what scan cost.
 - ``stream-signoff.rst``: the partition from its first whole sign-off to one
   that fails only on the record.

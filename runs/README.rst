@@ -298,6 +298,26 @@ that commit, which a later commit took in unchanged.
      -
      -
      - 510,750 um2 cells
+   * - flat-2
+     - 619416e
+     - both, flat
+     - flat timing of the size-2 layouts, func and shift, slow and fast
+     - +0.923
+     - 0
+     - +0.042
+     -
+     -
+     -
+   * - four-state-2
+     - 619416e
+     - ``pbl_top``
+     - four-state simulation of the size-2 routed netlists: pass
+     -
+     -
+     -
+     -
+     -
+     -
 
 Records
 -------

@@ -78,7 +78,7 @@ Two classes were larger than their cause needs.
   ``SCE`` pins need 707 buffers at a fanout of 8. The placement stage now
   removes that tree after scan stitching and builds a balanced one
   (``flow/fanout_tree.tcl``), grouping the pins by halving the area along its
-  wider side:
+  wider side. The placement logs of the partition and the top:
 
   .. code-block:: text
 
@@ -269,8 +269,11 @@ signoff-only-top-1), and its ``size``, ``placement``, ``goals`` and
 at the fast corner fell from +0.055 to +0.044 ns in the partition and from
 +0.098 to +0.047 ns in the top, where the padding had been.
 
-Not checked: no whole sign-off run has judged the size-2 layouts, nor has
-flat timing or the four-state run. The 17 hold buffers that the placement
-stage adds in the partition against ideal clocks, at the banks' data
-inputs, were not traced to the end.
+Flat timing of both size-2 layouts passes in both modes (flat-2: setup
++0.923 ns, hold +0.042 ns, against +0.545 and +0.052 ns in flat-1), and so
+does the four-state run of the routed netlists (four-state-2).
+
+Not checked: no whole sign-off run has judged the size-2 layouts. The 17
+hold buffers that the placement stage adds in the partition against ideal
+clocks, at the banks' data inputs, were not traced to the end.
 

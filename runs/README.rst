@@ -256,6 +256,17 @@ that commit, which a later commit took in unchanged.
      - 0 / 0
      - 0
      - 25,527 / 11,493 cells
+   * - size-trial-early-hold
+     - 619416e and a trial script
+     - both
+     - final, with the placement stage's hold buffers removed after its
+       setup repair (not kept)
+     - +1.420 / +1.427
+     - 0
+     - +0.056 / +0.082
+     - 0 / 0
+     - 0
+     - 25,670 / 11,493 cells
    * - gating-1
      - f078d4d
      - both

@@ -273,7 +273,12 @@ Flat timing of both size-2 layouts passes in both modes (flat-2: setup
 +0.923 ns, hold +0.042 ns, against +0.545 and +0.052 ns in flat-1), and so
 does the four-state run of the routed netlists (four-state-2).
 
-Not checked: no whole sign-off run has judged the size-2 layouts. The 17
-hold buffers that the placement stage adds in the partition against ideal
-clocks, at the banks' data inputs, were not traced to the end.
+The placement stage's setup repair also adds 17 hold buffers in the
+partition against ideal clocks, at the banks' data inputs. A trial
+(size-trial-early-hold) removed them right after that repair. The final
+partition then had 75 hold buffers instead of 98, but its ``scan_en`` tree
+grew back to 883 cells and the partition ended at 25,670, so the trial was
+not kept.
+
+Not checked: no whole sign-off run has judged the size-2 layouts.
 

@@ -46,7 +46,7 @@ ROUTED_CHECKED := $(STREAM_LAYOUT)/final.v $(STREAM_LAYOUT)/final.def $(TOP_LAYO
 FLOORPLAN_SCRIPTS := flow/views.py flow/read_views.tcl flow/inventory.tcl flow/layout_settings.py \
 	flow/floorplan.py flow/floorplan.tcl flow/scan_swap.tcl flow/scan_masters.tcl
 PDN_SCRIPTS := flow/read_views.tcl flow/pdn.tcl flow/check_supply.tcl
-PLACE_SCRIPTS := flow/read_views.tcl flow/read_constraints.tcl flow/place.tcl flow/scan_stitch.tcl \
+PLACE_SCRIPTS := flow/read_views.tcl flow/read_constraints.tcl flow/place.tcl flow/scan_stitch.tcl flow/fanout_tree.tcl \
 	flow/check_supply.tcl
 CTS_SCRIPTS := flow/read_corners.tcl flow/report_stage.tcl flow/cts.tcl flow/check_supply.tcl
 ROUTE_SCRIPTS := flow/read_corners.tcl flow/report_stage.tcl flow/route.tcl flow/check_supply.tcl
@@ -59,7 +59,8 @@ LAYOUT_VIEWS=$(BUILD)/$(strip $(1))/layout/views.tcl LAYOUT_SETTINGS=flow/$(stri
 LAYOUT_NETLIST=$(BUILD)/$(strip $(1))/synth/synth.v LAYOUT_INVENTORY=$(BUILD)/$(strip $(1))/layout/inventory.json \
 LAYOUT_SDC=constraints/$(strip $(1)).func.sdc LAYOUT_VIEW_SDC=$(BUILD)/$(strip $(1))/layout/view.sdc \
 LAYOUT_ABSTRACT=$(BUILD)/$(strip $(1))/layout/abstract LAYOUT_RC=$(LAYOUT_RC) LAYOUT_RCX=$(LAYOUT_RCX) \
-LAYOUT_TECH_LEF=$(LAYOUT_TECH_LEF) LAYOUT_CAP_TRIM='$(PNR_CAP_TRIM)' LAYOUT_CTS_OPTIONS='$(PNR_CTS_OPTIONS)' $(4) \
+LAYOUT_TECH_LEF=$(LAYOUT_TECH_LEF) LAYOUT_CAP_TRIM='$(PNR_CAP_TRIM)' LAYOUT_CTS_OPTIONS='$(PNR_CTS_OPTIONS)' \
+LAYOUT_HOLD_OPTIONS='$(PNR_HOLD_OPTIONS)' $(4) \
 $(PNR) -threads $(PNR_THREADS) -exit $(2) > $(3) 2>&1 || { tail -n 30 $(3); exit 1; }
 endef
 
@@ -131,7 +132,7 @@ route-stream: $(STREAM_LAYOUT)/5_route.odb
 finish-stream: $(STREAM_LAYOUT)/final.def
 
 $(STREAM_LAYOUT)/cts.sha: $(STREAM_LAYOUT)/3_place.odb FORCE
-	@$(STAMP) $@ --text "$(TOOL_VERSIONS) $(PNR_CTS_OPTIONS)" $< $(CTS_SCRIPTS) $(STREAM_CONSTRAINTS) $(LAYOUT_RC) \
+	@$(STAMP) $@ --text "$(TOOL_VERSIONS) $(PNR_CTS_OPTIONS) $(PNR_HOLD_OPTIONS)" $< $(CTS_SCRIPTS) $(STREAM_CONSTRAINTS) $(LAYOUT_RC) \
 		$(LAYOUT_TECH_LEF) flow/pbl_stream.settings.tcl
 
 $(STREAM_LAYOUT)/4_cts.odb: $(STREAM_LAYOUT)/cts.sha
@@ -140,7 +141,7 @@ $(STREAM_LAYOUT)/4_cts.odb: $(STREAM_LAYOUT)/cts.sha
 	@head -n 4 $(@D)/4_cts.rpt
 
 $(STREAM_LAYOUT)/route.sha: $(STREAM_LAYOUT)/4_cts.odb FORCE
-	@$(STAMP) $@ --text "$(TOOL_VERSIONS)" $< $(ROUTE_SCRIPTS) $(STREAM_CONSTRAINTS) $(LAYOUT_RC) \
+	@$(STAMP) $@ --text "$(TOOL_VERSIONS) $(PNR_HOLD_OPTIONS)" $< $(ROUTE_SCRIPTS) $(STREAM_CONSTRAINTS) $(LAYOUT_RC) \
 		$(LAYOUT_TECH_LEF) flow/pbl_stream.settings.tcl
 
 $(STREAM_LAYOUT)/5_route.odb: $(STREAM_LAYOUT)/route.sha
@@ -250,7 +251,7 @@ $(TOP_ROUTED_VIEWS): $(TOP_LAYOUT)/3_place.odb $(STREAM_HANDOFF)/pbl_stream.lef 
 	@$(PYTHON) flow/views.py --netlist $(TOP_NETLIST) --macros $(MACROS_JSON) --block pbl_stream:$(STREAM_HANDOFF) --out $@
 
 $(TOP_LAYOUT)/cts.sha: $(TOP_LAYOUT)/3_place.odb $(TOP_ROUTED_VIEWS) FORCE
-	@$(STAMP) $@ --text "$(TOOL_VERSIONS) $(PNR_CTS_OPTIONS)" $< $(TOP_HANDOFF_VIEWS) $(CTS_SCRIPTS) $(TOP_CONSTRAINTS) $(LAYOUT_RC) \
+	@$(STAMP) $@ --text "$(TOOL_VERSIONS) $(PNR_CTS_OPTIONS) $(PNR_HOLD_OPTIONS)" $< $(TOP_HANDOFF_VIEWS) $(CTS_SCRIPTS) $(TOP_CONSTRAINTS) $(LAYOUT_RC) \
 		$(LAYOUT_TECH_LEF) flow/pbl_top.settings.tcl
 
 $(TOP_LAYOUT)/4_cts.odb: $(TOP_LAYOUT)/cts.sha
@@ -259,7 +260,7 @@ $(TOP_LAYOUT)/4_cts.odb: $(TOP_LAYOUT)/cts.sha
 	@head -n 4 $(@D)/4_cts.rpt
 
 $(TOP_LAYOUT)/route.sha: $(TOP_LAYOUT)/4_cts.odb FORCE
-	@$(STAMP) $@ --text "$(TOOL_VERSIONS)" $< $(TOP_HANDOFF_VIEWS) $(ROUTE_SCRIPTS) $(TOP_CONSTRAINTS) $(LAYOUT_RC) \
+	@$(STAMP) $@ --text "$(TOOL_VERSIONS) $(PNR_HOLD_OPTIONS)" $< $(TOP_HANDOFF_VIEWS) $(ROUTE_SCRIPTS) $(TOP_CONSTRAINTS) $(LAYOUT_RC) \
 		$(LAYOUT_TECH_LEF) flow/pbl_top.settings.tcl
 
 $(TOP_LAYOUT)/5_route.odb: $(TOP_LAYOUT)/route.sha
@@ -546,3 +547,68 @@ signoff-targets-selftest: $(CLOCK_PIN_FILES) $(STREAM_LAYOUT)/final.def $(STREAM
 	@echo "signoff-targets-selftest: the report without its IR check and the missing report stop the check, as they must"
 
 include flow/handoff.mk
+
+# CELL CLASSES
+# Every cell of both final layouts is put in one class, by its master and by
+# the names that synthesis and each repair step give. A cell that fits no
+# class stops the report.
+.PHONY: cell-classes cell-classes-selftest
+
+CELL_CLASSES := $(BUILD)/cell_classes
+CELL_CLASS_CASES := tests/cases/cell_classes
+cell_classes = $(PYTHON) flow/cell_classes.py $(1) --copies pbl_stream 4 \
+	$(addprefix --macro ,$(sort $(STREAM_MACROS) $(TOP_MACROS))) --clock-buffer '.*_clock[0-9]*' \
+	--lef $(LAYOUT_PLATFORM)/lef/sg13g2_stdcell.lef --out $(2)
+
+cell-classes: $(STREAM_LAYOUT)/final.def $(TOP_LAYOUT)/final.def | $(MACROS_JSON)
+	@mkdir -p $(CELL_CLASSES)
+	@$(call cell_classes,--level pbl_stream $(STREAM_LAYOUT)/final.def $(STREAM_NETLIST) \
+		--level pbl_top $(TOP_LAYOUT)/final.def $(TOP_NETLIST),$(CELL_CLASSES)/classes.rpt)
+
+# The report must stop on a buffer named by no repair step and on a missing DEF.
+cell-classes-selftest: | $(MACROS_JSON)
+	@mkdir -p $(CELL_CLASSES)
+	@if $(call cell_classes,--level cell_case $(CELL_CLASS_CASES)/unclassed.def $(CELL_CLASS_CASES)/synth.v, \
+		$(CELL_CLASSES)/unclassed.rpt) 2> $(CELL_CLASSES)/unclassed.log; then \
+		echo "cell-classes-selftest: unclassed.def passed, but must fail"; exit 1; fi
+	@grep "no class for eco_patch3" $(CELL_CLASSES)/unclassed.log
+	@echo "cell-classes-selftest: unclassed.def fails, as it must"
+	@if $(call cell_classes,--level cell_case $(CELL_CLASS_CASES)/no_such.def $(CELL_CLASS_CASES)/synth.v, \
+		$(CELL_CLASSES)/missing.rpt) 2> $(CELL_CLASSES)/missing.log; then \
+		echo "cell-classes-selftest: a missing DEF passed, but must fail"; exit 1; fi
+	@grep "cannot read" $(CELL_CLASSES)/missing.log
+	@echo "cell-classes-selftest: a missing DEF fails, as it must"
+
+# CLOCK GATING
+# The share of registers behind a clock gate in both final netlists, the top
+# counted with its four partitions, and each ungated group with its reason
+# from flow/clock_gating.reasons. The registers that the plan puts behind
+# gates must be there: bank read registers, packer, filter and lag histories,
+# pulse and window list entries.
+.PHONY: clock-gating clock-gating-selftest
+
+CLOCK_GATING := $(BUILD)/clock_gating
+CLOCK_GATED := u_dly.g_hold[]* u_dly.g_lane[]* u_dly.merged* u_cfe.hist_* u_mf.hist* u_ppl.g_entry[]* \
+	u_wgen.gen_list[].gen_entry[]*
+clock_gating = $(PYTHON) flow/clock_gating.py --level pbl_stream $(1) --level pbl_top $(TOP_LAYOUT)/final.v \
+	--block pbl_stream pbl_stream --gate $(CLOCK_GATE_CELL) --clock clk_smp --clock clk_ring \
+	--reasons flow/clock_gating.reasons $(foreach pattern,$(CLOCK_GATED),--gated '$(pattern)') --out $(2)
+
+clock-gating: $(STREAM_LAYOUT)/final.v $(TOP_LAYOUT)/final.v
+	@mkdir -p $(CLOCK_GATING)
+	@$(call clock_gating,$(STREAM_LAYOUT)/final.v,$(CLOCK_GATING)/clock_gating.rpt)
+
+# The check must fail on the partition with the gate of bank 0's read register
+# bypassed, and on a missing netlist.
+clock-gating-selftest: $(STREAM_LAYOUT)/final.v $(TOP_LAYOUT)/final.v
+	@mkdir -p $(CLOCK_GATING)
+	@$(PYTHON) tests/cases/clock_gating/bypass_gate.py --netlist $(STREAM_LAYOUT)/final.v \
+		--gate 'u_dly.g_hold[0].u_cg.u_cell' --out $(CLOCK_GATING)/bypass.v
+	@if $(call clock_gating,$(CLOCK_GATING)/bypass.v,$(CLOCK_GATING)/bypass.rpt) 2> $(CLOCK_GATING)/bypass.log; then \
+		echo "clock-gating-selftest: the bypassed gate passed, but must fail"; exit 1; fi
+	@grep "u_dly.g_hold\[\].data\[\] (64 registers) must be behind a clock gate" $(CLOCK_GATING)/bypass.log
+	@echo "clock-gating-selftest: the bypassed gate fails, as it must"
+	@if $(call clock_gating,tests/cases/no_such_netlist.v,$(CLOCK_GATING)/missing.rpt) 2> $(CLOCK_GATING)/missing.log; then \
+		echo "clock-gating-selftest: a missing netlist passed, but must fail"; exit 1; fi
+	@grep "cannot read" $(CLOCK_GATING)/missing.log
+	@echo "clock-gating-selftest: a missing netlist fails, as it must"

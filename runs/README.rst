@@ -269,11 +269,184 @@ that commit, which a later commit took in unchanged.
      -
      -
      -
+   * - rc-study-1
+     - 1ccc005 tree
+     - both
+     - extraction study on the seeded layouts, by hand: kit minimum and
+       maximum rules, corner scale, capacitance trims
+     - -3.70 / -4.07 (maximum rules)
+     -
+     -
+     -
+     -
+     -
+   * - layout-rc-1
+     - 07d7416 tree
+     - ``pbl_stream``
+     - final, extracted per corner, GDS, hand-off views
+     - +1.139
+     - 0
+     - +0.039 (fast)
+     - 0
+     - 0
+     - 55% utilization
+   * - layout-rc-1
+     - e0426a9
+     - ``pbl_top``
+     - final, extracted per corner, GDS
+     - +1.376
+     - 0
+     - +0.090 (fast)
+     - 0
+     - 0
+     - 62% utilization
+   * - signoff-stream-rc-1
+     - 07d7416 tree
+     - ``pbl_stream``
+     - ``--only parasitics,slack,electrical,clocks,sdc,constrained``: 6
+       passed, SIGNOFF PARTIAL
+     - +1.254
+     -
+     - +0.046
+     -
+     -
+     -
+   * - signoff-top-rc-1
+     - e0426a9
+     - ``pbl_top``
+     - ``--only parasitics,slack,electrical,clocks,sdc,constrained``: 6
+       passed, SIGNOFF PARTIAL
+     - +1.470
+     -
+     - +0.093
+     -
+     -
+     -
+   * - flat-rc-1
+     - e0426a9
+     - both, flat
+     - flat timing, func and shift, slow and fast, per-corner SPEFs
+     - +1.050
+     - 0
+     - +0.024
+     -
+     -
+     -
+   * - size-1
+     - 67dcbc8
+     - both
+     - final, rebuilt in a scratch build folder; cells by class
+       (``make cell-classes`` at 1a8c5c0)
+     - +0.834 / +1.360
+     - 0
+     - +0.069 / +0.081
+     - 1 track / 0
+     - 0
+     - 25,812 / 11,708 cells
+   * - size-trial-reset
+     - a764f66 and a trial script
+     - ``pbl_stream``
+     - final, with the reset ports' trees also rebuilt at placement (not
+       kept)
+     - +1.418
+     - 0
+     - +0.065
+     - 0
+     - 0
+     - 25,623 cells
+   * - size-2
+     - 619416e
+     - both
+     - final; cells by class at 1a8c5c0; placed partition proved equal to
+       its RTL, scan shift and targets pass at both levels
+     - +1.152 / +1.427
+     - 0
+     - +0.058 / +0.082
+     - 0 / 0
+     - 0
+     - 25,527 / 11,493 cells
+   * - size-trial-early-hold
+     - 619416e and a trial script
+     - both
+     - final, with the placement stage's hold buffers removed after its
+       setup repair (not kept)
+     - +1.420 / +1.427
+     - 0
+     - +0.056 / +0.082
+     - 0 / 0
+     - 0
+     - 25,670 / 11,493 cells
+   * - gating-1
+     - f078d4d
+     - both
+     - ``make clock-gating`` on the size-2 netlists: 60.3% of 21,335
+       registers gated; the bypassed gate fails the check
+     -
+     -
+     -
+     -
+     -
+     -
+   * - signoff-only-stream-1
+     - 619416e
+     - ``pbl_stream``
+     - ``signoff run --only slack,electrical,clocks`` on size-2: 3 passed
+     - +1.172
+     -
+     - +0.044
+     -
+     -
+     -
+   * - signoff-only-top-1
+     - 619416e
+     - ``pbl_top``
+     - ``signoff run --only slack,electrical,clocks`` on size-2: 3 passed
+     - +1.299
+     -
+     - +0.047
+     -
+     -
+     -
+   * - signoff-only-stream-2
+     - 619416e
+     - ``pbl_stream``
+     - ``signoff run --only frozen,size,goals,record,placement`` on size-2:
+       4 passed, frozen not applicable
+     -
+     -
+     -
+     -
+     -
+     - 510,750 um2 cells
+   * - flat-2
+     - 619416e
+     - both, flat
+     - flat timing of the size-2 layouts, func and shift, slow and fast
+     - +0.923
+     - 0
+     - +0.042
+     -
+     -
+     -
+   * - four-state-2
+     - 619416e
+     - ``pbl_top``
+     - four-state simulation of the size-2 routed netlists: pass
+     -
+     -
+     -
+     -
+     -
+     -
+
 
 Records
 -------
 
-- ``sizing.rst``: the first synthesis and the choice of ``PPL_DEPTH``.
+- ``sizing.rst``: the first synthesis and the choice of ``PPL_DEPTH``, then
+  the placed cells by class, the two causes of excess and their fixes.
+- ``clock-gating.rst``: the registers behind clock gates, and why the others
+  are not.
 - ``placement.rst``: both levels placed at 8.695 ns, and what scan cost.
 - ``stream-signoff.rst``: the partition from its first whole sign-off to one
   that fails only on the record.
@@ -283,6 +456,8 @@ Records
   optimism against the sign-off command's.
 - ``w1-rate.rst``: how often DME pulses alone open a Mode S window in the
   model (W1), at two loads.
+- ``correlation.rst``: the flow's parasitics against sign-off's at each
+  corner, before and after per-corner extraction.
 
 ``pbl_top.final.png`` and ``pbl_stream.final.png`` are drawn from the
 routed databases of the runs route-top-2 and route-stream-1 by

@@ -438,7 +438,46 @@ that commit, which a later commit took in unchanged.
      -
      -
      -
-
+   * - handoff-3
+     - cde2b0b
+     - both
+     - ``make handoff HANDOFF_GUARD=0``, with input loads as the driving cell
+       sees them and no guard band. The model read at most 1.5, 0.9 and
+       0.3 ps better than the own timing at slow, typical and fast. Model
+       check fail
+     - +0.637 / +1.199
+     - 0
+     - +0.056 / +0.095
+     -
+     -
+     -
+   * - handoff-probe-1
+     - 1a781fe
+     - ``pbl_top``
+     - sessions by hand, outside the flow. Path reports of single ports on
+       the handoff-2 views, pin-to-cell distances, the capacitance of each
+       net in the flow's and sign-off's slow SPEF, and sign-off's port slacks
+       against the handoff-4 timing on sign-off's parasitics
+     -
+     -
+     -
+     -
+     -
+     -
+   * - handoff-4
+     - 1a781fe
+     - both
+     - ``make handoff`` and ``handoff-selftest`` after merging main, with the
+       layouts of signoff-all-1 held by ``make -o``. Pin check pass. The
+       model is 0 to 29 ps worse than the own timing, and 119 ps worse to
+       119 ps better than the top on sign-off's parasitics, so the model
+       check fails. Self-test pass
+     - +0.637 / +1.199
+     - 0
+     - +0.049 / +0.093
+     -
+     -
+     -
 
 Records
 -------

@@ -3,8 +3,8 @@ Hand-off views
 
 ``make handoff`` writes the views of both routed levels into
 ``build/handoff/pbl_stream`` and ``build/handoff/pbl_top`` and then runs the
-two checks of the top's views. Every figure below is from run handoff-2
-(0fe00f5) on the layouts of signoff-all-1, unless a row names handoff-1.
+two checks of the top's views. Every figure below is from run handoff-4
+(1a781fe) on the layouts of signoff-all-1, unless a row names another run.
 
 .. list-table::
    :header-rows: 1
@@ -22,7 +22,8 @@ two checks of the top's views. Every figure below is from run handoff-2
      - extraction at the slow (max RC), typical and fast (min RC) corner
    * - ``LEVEL_CORNER.lib``
      - timing model of one corner, written in a session of its own from the
-       functional constraints without their ``set_driving_cell`` lines
+       functional constraints without their ``set_driving_cell`` lines, with
+       the input loads and guard band described under Checks
    * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
      - the committed constraints of both modes
    * - ``timing/MODE_CORNER/``
@@ -66,19 +67,19 @@ slew, capacitance or fanout violation. Worst slack of each level, in ns:
    * - ``pbl_stream`` func
      - +0.637 / +0.229
      - +1.708 / +0.123
-     - +2.069 / +0.056
+     - +2.082 / +0.049
    * - ``pbl_stream`` shift
      - +2.622 / +0.229
      - +3.616 / +0.123
-     - +4.161 / +0.056
+     - +4.170 / +0.049
    * - ``pbl_top`` func
      - +1.199 / +0.193
      - +3.136 / +0.127
-     - +3.696 / +0.095
+     - +3.719 / +0.093
    * - ``pbl_top`` shift
      - +2.944 / +0.193
      - +5.279 / +0.127
-     - +6.564 / +0.095
+     - +6.605 / +0.093
 
 From ``pbl_top/timing/func_slow``::
 
@@ -94,7 +95,8 @@ From ``pbl_top/timing/func_slow``::
 The first version of the views (handoff-1) extracted every corner with the
 kit's nominal rules and the database's 2 ohm cuts. With the corner extraction
 of ``flow/extract.tcl`` the slow corner moved to the pessimistic side of the
-sign-off figures of the same layouts:
+sign-off figures of the same layouts (handoff-2), and the fast corner's
+capacitance trim of 0.95 took fast hold there too (handoff-4):
 
 .. list-table::
    :header-rows: 1
@@ -102,22 +104,27 @@ sign-off figures of the same layouts:
    * - figure
      - handoff-1
      - handoff-2
+     - handoff-4
      - sign-off (signoff-all-1)
    * - ``pbl_stream`` func slow setup
      - +0.825
+     - +0.637
      - +0.637
      - +0.714
    * - ``pbl_stream`` func fast hold
      - +0.069
      - +0.056
+     - +0.049
      - +0.055
    * - ``pbl_top`` func slow setup
      - +1.360
+     - +1.199
      - +1.199
      - +1.250
    * - ``pbl_top`` func fast hold
      - +0.082
      - +0.095
+     - +0.093
      - +0.098
 
 IR drop
@@ -179,69 +186,230 @@ VSS have two each) name no other pin. It fails, as it must, on a LEF with one
 pin renamed, one moved 10 um off its label and one put on Metal3, and on a
 missing GDS.
 
-The model check fails at every corner. The top's Liberty is linked in a
-wrapper, timed with ``constraints/pbl_top.func.sdc`` as committed, and each
-port delay is moved from the clock port to the budget's reference register by
-that register's early or late arrival from the top's own timing (the
-``reference`` lines above). Every one of the 312 port slacks is then compared
-with the top's own slack, taken without the credit for clock path that the
-port's register shares with the reference register.
+Timing model
+~~~~~~~~~~~~
+
+The top's Liberty is linked in a wrapper and timed with
+``constraints/pbl_top.func.sdc`` as committed. The constraints find no
+register there, so each port delay is moved from the clock port by the early
+or late arrival at the budget's reference register in the top's own timing
+(the ``reference`` lines above). At each corner the model is held to three
+figures, and must never read better than any of them nor more than 50 ps
+worse:
+
+.. list-table::
+   :header-rows: 1
+
+   * - basis
+     - figures
+     - shared clock credit
+   * - own timing
+     - the routed top on the flow's extraction, every port
+     - left out by timing without clock reconvergence pessimism removal
+   * - sign-off's parasitics
+     - the routed top timed the same way on the sign-off run's SPEF, every
+       port
+     - left out as above
+   * - sign-off items
+     - the port items of the sign-off report
+     - the spread between early and late arrival at sign-off's reference
+       register, taken off each output item
+
+``checks/model_CORNER/check.rpt`` holds the first comparison and
+``check_signoff.rpt`` the other two. The model check fails at every corner,
+on the sign-off basis alone:
 
 .. list-table::
    :header-rows: 1
 
    * - corner
-     - model minus own, range (ps)
-     - optimistic by 2 to 3 ps
-     - optimistic by more
-     - sign-off items worse by over 50 ps
+     - model minus own, handoff-2 (ps)
+     - model minus own, handoff-4 (ps)
+     - model minus sign-off's parasitics, handoff-4 (ps)
+     - optimistic there, of 312 (over 50 ps)
+     - sign-off items, model minus basis (ps)
    * - slow
-     - -25 to +23
-     - 125
-     - 17 (largest 23, ``ring_ts_reset`` hold)
-     - 2 of 2
+     - -25 to +23, 142 optimistic
+     - -29.2 to -0.4
+     - -119 to +85
+     - 134 (3)
+     - ``chn_s0_q[2]`` setup +19, ``chn_s2_q[1]`` hold +6
    * - typical
-     - -21 to +20
-     - 143
-     - 5 (largest 20, ``ring_ts_reset`` hold)
-     - 2 of 3
+     - -21 to +20, 148 optimistic
+     - -25.8 to -1.1
+     - -78 to +74
+     - 108 (1)
+     - ``ddc_s3_i[3]`` setup -14, ``chn_s0_q[2]`` +12, ``chn_s2_q[1]`` +2
    * - fast
-     - -18 to +15
-     - 143
-     - 5 (largest 15, ``ring_ts_reset`` hold)
-     - 2 of 4
+     - -18 to +15, 148 optimistic
+     - -21.8 to -1.7
+     - -104 to +119
+     - 113 (1)
+     - ``ddc_s3_i[3]`` +20, ``chn_s0_q[2]`` +31, ``ddc_s3_i[7]`` -7,
+       ``chn_s2_q[1]`` -4
 
-From ``build/handoff/checks/model_slow/check.rpt``::
+The handoff-2 counts are of checks more than 1 ps optimistic, which that
+version of the check allowed. The check now allows none. From
+``checks/model_slow``::
 
-    port                 check        own     model  model-own  own, shared
-    ring_ts_reset        hold       1.588     1.611      0.023        1.588  OPTIMISTIC
-    chn_s0_q[2]          setup      1.980     1.977     -0.004        2.162
-    largest shared clock credit in the own timing: 0.182 ns at chn_s0_i[7] setup
-    MISS output_hold/func/slow_1p08V_125C: model 0.463 ns at chn_s2_q[1], sign-off 0.710 ns, 0.247 ns worse
+    model minus the own timing: -0.0292 to -0.0004 ns over 312 checks
+    model check: func slow against the own timing passes
+    model minus sign-off's parasitics: -0.1192 to +0.0854 ns over 312 checks
+    chn_s3_i[3]          hold       0.490     0.576      0.085        0.552  OPTIMISTIC
+    output_setup/func/slow_1p08V_125C    chn_s0_q[2]        2.214   0.256     1.958     1.977       0.019  OPTIMISTIC
+    model check: func slow against sign-off's parasitics fails (141)
 
-We see three causes:
+Shared clock credit
+^^^^^^^^^^^^^^^^^^^
 
-- A Liberty pin holds the port's wire as one capacitance, so the driving cell
-  of the constraints is slower into it than into the routed wire. Inputs with
-  long wires (``ring_ts_reset``, ``ddc_s3_i[2]``, ``ddc_s3_q[2]`` and
-  ``ddc_s3_q[3]``) then read 8 to 23 ps later in the model, which is
-  optimistic for hold.
-- Most other ports read 2 to 3 ps better in the model, and the clock port
-  accounts for it. Its driving cell gives 28.0 ps into the model's clock pin
-  at either edge, against 27.1 ps early and 30.0 ps late on the routed net,
-  and the model's arcs through the clock tree differ from the routed paths
-  by about 2 ps more (traced by hand on ``chn_s0_i[0]`` hold and
-  ``ddc_s0_i[0]`` setup). The model is written with no driving cell on the
-  clock port, so its arcs see an ideal clock edge there.
-- The own timing, and sign-off, give an output up to 0.182 ns of credit for
-  the clock path that its register shares with the reference register. A
-  register outside the top shares none of it, and the model cannot carry it,
-  so against the sign-off figures the model is 0.10 to 0.25 ns pessimistic at
-  the outputs.
+No register outside the top shares clock path with the top's registers, and
+a Liberty model cannot carry such a credit, so it is taken out of every basis.
+The two timers give it in different ways. The own timing takes an output's
+reference register on the edge opposite to the launch and gives back the
+shared part of the two clock paths as reconvergence pessimism, up to 0.182 ns
+at the slow corner. Sign-off takes the reference register on the launch's own
+edge and prints no reconvergence term, so its credit is the whole spread at
+that register: 0.256, 0.161 and 0.108 ns at the slow, typical and fast
+corner. Typical setup at ``chn_s0_q[2]``, in the own timing and in sign-off::
 
-The check fails, as it must, on a model with the setup and hold of
-``ddc_s0_i[0]`` eased by 150 ps and ``chn_valid`` made 150 ps slower, and on a
-missing model.
+    10.233 ^ u_regs.u_regif.read_data[30]$_DFFE_PP_/CLK (sg13g2_sdfrbpq_1)
+     0.114   10.088   clock reconvergence pessimism
+
+    10.3819 ^ u_ctrk.queue_amp[128]$_DFFE_PP0P_/CLK (sg13g2_sdfrbpq_1)
+     0.0000   10.1219   clock reconvergence pessimism
+
+Inputs carry no credit in either, since both launch them from the reference
+register's late arrival for setup and its early arrival for hold. The spread
+is read from the arrivals at every register clock pin that the timing on
+sign-off's parasitics writes (``clock_pins.tsv``), at the register that
+sign-off's constraints as written name. We checked this basis on the
+signed-off layout: the own timing on sign-off's parasitics, without the
+credit, gives sign-off's port slack less the spread at all 312 port checks
+within 2.2 ps (slow), 0.9 ps (typical) and 0.8 ps (fast). That comparison was
+read from the sign-off run's list of port slacks (handoff-probe-1) and is not
+part of the check.
+
+Lumped pin loads
+^^^^^^^^^^^^^^^^
+
+A Liberty pin holds its routed net as one capacitance. The driving cell of
+the constraints (``sg13g2_buf_4``) is slower into that than into the
+resistive wire, and gives a slower edge. Early arrivals at the slow corner,
+from path reports of the routed top and of the model as the layout tool wrote
+it (handoff-probe-1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - port, edge
+     - net (pF)
+     - routed: delay / slew (ps)
+     - model as written: delay / slew (ps)
+   * - ``clk_smp`` rise
+     - 0.0232
+     - 27.1 / 60.3
+     - 28.0 / 62.4
+   * - ``ring_ts_reset`` fall
+     - 0.1758
+     - 146.1 / 241.2
+     - 172.3 / 237.3
+
+The earlier version of this record took the model session to leave the
+driving cell's arc underated. It does derate it (28.0 ps early, 31.0 ps late
+at ``clk_smp``). The own timing derates that arc with the net derate, not the
+cell derate. The slower clock edge adds about 1.1 ps in the model's arcs
+through the tree: at the same slew at ``clk_smp`` the model's arc to
+``chn_s0_i[0]`` equals the routed path within 0.2 ps. With 0.9 ps in the
+driving cell's arc this gave the 2 to 3 ps of optimism at most ports, and the
+lumped load of the long inputs gave 8 to 23 ps.
+
+The model session now writes the driving cell's delay on each routed input
+net and edge, without derates (``work/pbl_top/drive_CORNER.tsv``).
+``flow/handoff_model_finish.py`` finds, in the driving cell's Liberty table,
+the load at which the cell has that delay, and writes it as the smallest
+capacitance of the pin (``rise_capacitance_range`` and
+``fall_capacitance_range``). Early timing of the model then uses it, and late
+timing keeps the total, which is pessimistic for setup. The largest cut is at
+``ring_ts_reset`` fall, 0.0295 of 0.1758 pF at the slow corner and 0.0500 at
+the fast corner. Ports with no early path keep the total: the clocks' falling
+edges, the resets, ``scan_en`` and ``scan_mode``.
+
+What remains is the clock pin's waveform. The model's arcs start from one
+slew at the pin, where the routed port sees the driving cell's edge through
+its wire. With the loads alone (handoff-3) the early clock still arrived late,
+and input setup and output hold read at most 1.5, 0.9 and 0.3 ps better than
+the own timing at the slow, typical and fast corner. Each hand-off Liberty
+therefore carries a guard band of 2 ps: every input's setup constraints are
+2 ps larger and every early clock-to-output arc is 2 ps shorter than timed.
+A comment at the head of the Liberty states both changes.
+
+The layout makes the loads large. The four long inputs have their first cell
+far from the pin (handoff-probe-1), where the flow's port buffer stood before repair replaced
+it. The other inputs keep their ``input*`` buffer beside the pin
+(``ddc_s0_i[0]`` at 7 um):
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - first cell
+     - distance from the pin (um)
+     - net, slow (pF)
+   * - ``ring_ts_reset``
+     - ``rebuffer531`` (``sg13g2_buf_2``)
+     - 1090
+     - 0.176
+   * - ``ddc_s3_i[2]``
+     - ``max_length3966`` (``sg13g2_buf_1``)
+     - 1311
+     - 0.121
+   * - ``ddc_s3_q[2]``
+     - ``rebuffer2617`` (``sg13g2_buf_1``)
+     - 792
+     - 0.099
+   * - ``ddc_s3_q[3]``
+     - ``rebuffer2618`` (``sg13g2_dlygate4sd3_1``)
+     - 692
+     - 0.091
+
+Distances run from the pin's centre to the cell's origin, in x plus y.
+Keeping the port buffers where ``buffer_ports`` puts them (a
+``set_dont_touch`` on them in ``flow/place.tcl``) would cut these nets to the
+pin's stub, and the pin loads would then hardly matter. The layout is not
+changed here.
+
+Extraction
+^^^^^^^^^^
+
+The model now agrees with the own timing, but the flow's extraction does not
+agree with sign-off's, port by port. Against the top timed on sign-off's
+parasitics the model reads up to 85 ps better (``chn_s3_i[3]`` hold, slow)
+and up to 119 ps worse (``chn_s3_i[3]`` setup, slow). The model is within
+29 ps of the own timing at every port, so the difference lies in the two
+SPEFs. The net at ``chn_s3_i[3]``'s register output carries 0.0815 pF in the
+flow's slow SPEF and 0.0649 pF in sign-off's, and the register's clock arrives
+36 ps later. Over the 8,103 nets above 2 fF the flow's slow SPEF holds a
+median 3.2% more capacitance than sign-off's, 12.3% more at the 95th
+percentile and up to 29.5% more (``net5372``). These were read from the two
+files by a one-off script (handoff-probe-1). The fast corner's trim of 0.95 lowers the median
+but not the spread. ``correlation.rst`` compares endpoints within 1 ns of the
+worst slack, and most ports lie further out. The sign-off items fail on the
+same cause, by 2 to 31 ps.
+
+The model check fails on these, as it must. They are a property of the flow's
+extraction, not of the model, and a guard band sized to them would hide it.
+
+Self-test
+^^^^^^^^^
+
+``make handoff-selftest`` passes (handoff-4): the model check fails, as it
+must, on a model with the setup and hold of ``ddc_s0_i[0]`` eased by 150 ps
+and ``chn_valid`` made 150 ps slower, on the model as the layout tool wrote
+it, and on a missing model::
+
+    MISS chn_valid setup: model 2.129 ns, own 2.290 ns, 0.161 ns worse
+    MISS ddc_s0_i[0] setup: model 3.880 ns, own 3.731 ns, optimistic
+    MISS ring_ts_reset hold: model 1.611 ns, own 1.588 ns, optimistic
 
 Not checked
 -----------
@@ -253,8 +421,17 @@ Not checked
 - Only the functional mode has a timing model, and only the top's views are
   checked. The partition's are the ones that the top was laid out and signed
   off with.
-- The 0.975 capacitance trim of the tool notes is not applied by
-  ``extract_corner`` yet, so the SPEF here is not trimmed.
+- The smallest pin loads hold for a driver like the budget's
+  ``sg13g2_buf_4``. A stronger driver sees less of a long wire, and the model
+  then reads its early arrival late.
+- The sign-off comparison holds the model to sign-off's port items and to our
+  own timing on sign-off's parasitics. Sign-off's own slack at every port is
+  not read by the check.
+- handoff-4 kept the layouts of signoff-all-1 (``make -o`` on both levels'
+  ``final.def`` and ``final.gds`` and on the top's routed views), because the
+  merged layout scripts would lay out both levels again and the sign-off
+  reference judged these layouts. The views describe the signed-off layouts,
+  not what the present scripts would make.
 - The IR analysis spreads the power by the timer's default activity, not by
   the workload, and takes no current through the notch edge's synthesizer.
 - Sign-off figures come from signoff-all-1, whose report names the same

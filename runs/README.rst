@@ -469,7 +469,7 @@ that commit, which a later commit took in unchanged.
      - both
      - ``make handoff`` and ``handoff-selftest`` after merging main, with the
        layouts of signoff-all-1 held by ``make -o``. Pin check pass. The
-       model is 0 to 29 ps worse than the own timing, and 119 ps worse to
+       model is 0.4 to 29 ps worse than the own timing, and 119 ps worse to
        119 ps better than the top on sign-off's parasitics, so the model
        check fails. Self-test pass
      - +0.637 / +1.199

@@ -239,17 +239,20 @@ on the sign-off basis alone:
      - -25.8 to -1.1
      - -78 to +74
      - 108 (1)
-     - ``ddc_s3_i[3]`` setup -14, ``chn_s0_q[2]`` +12, ``chn_s2_q[1]`` +2
+     - ``ddc_s3_i[3]`` setup -14, ``chn_s0_q[2]`` setup +12,
+       ``chn_s2_q[1]`` hold +2
    * - fast
      - -18 to +15, 148 optimistic
      - -21.8 to -1.7
      - -104 to +119
      - 113 (1)
-     - ``ddc_s3_i[3]`` +20, ``chn_s0_q[2]`` +31, ``ddc_s3_i[7]`` -7,
-       ``chn_s2_q[1]`` -4
+     - ``ddc_s3_i[3]`` setup +20, ``chn_s0_q[2]`` setup +31,
+       ``ddc_s3_i[7]`` hold -7, ``chn_s2_q[1]`` hold -4
 
 The handoff-2 counts are of checks more than 1 ps optimistic, which that
-version of the check allowed. The check now allows none. From
+version of the check allowed. The check now allows none. In handoff-2 two
+output items at each corner also read 0.10 to 0.25 ns worse than sign-off,
+whose figures still held their credit. From
 ``checks/model_slow``::
 
     model minus the own timing: -0.0292 to -0.0004 ns over 312 checks
@@ -317,11 +320,18 @@ it (handoff-probe-1):
 The earlier version of this record took the model session to leave the
 driving cell's arc underated. It does derate it (28.0 ps early, 31.0 ps late
 at ``clk_smp``). The own timing derates that arc with the net derate, not the
-cell derate. The slower clock edge adds about 1.1 ps in the model's arcs
-through the tree: at the same slew at ``clk_smp`` the model's arc to
-``chn_s0_i[0]`` equals the routed path within 0.2 ps. With 0.9 ps in the
-driving cell's arc this gave the 2 to 3 ps of optimism at most ports, and the
-lumped load of the long inputs gave 8 to 23 ps.
+cell derate. At ``chn_s0_i[0]`` hold the model's clock reached the port
+2.9 ps late, in three parts:
+
+- 0.9 ps in the driving cell's arc.
+- 1.1 ps in the model's arc from the slower edge (62.4 against 60.3 ps). At a
+  ramp of the same slew at ``clk_smp`` the model's arc equals the routed path
+  within 0.2 ps.
+- 0.9 ps from the shape of the routed edge, which the driven wire gives and
+  no single slew describes.
+
+The same parts gave the 2 to 3 ps of optimism at most ports, and the lumped
+load of the long inputs gave 8 to 23 ps.
 
 The model session now writes the driving cell's delay on each routed input
 net and edge, without derates (``work/pbl_top/drive_CORNER.tsv``).
@@ -334,19 +344,20 @@ timing keeps the total, which is pessimistic for setup. The largest cut is at
 the fast corner. Ports with no early path keep the total: the clocks' falling
 edges, the resets, ``scan_en`` and ``scan_mode``.
 
-What remains is the clock pin's waveform. The model's arcs start from one
-slew at the pin, where the routed port sees the driving cell's edge through
-its wire. With the loads alone (handoff-3) the early clock still arrived late,
-and input setup and output hold read at most 1.5, 0.9 and 0.3 ps better than
-the own timing at the slow, typical and fast corner. Each hand-off Liberty
-therefore carries a guard band of 2 ps: every input's setup constraints are
-2 ps larger and every early clock-to-output arc is 2 ps shorter than timed.
+What remains is the shape of the clock pin's edge. The model's arcs start
+from one slew at the pin, where the routed port sees the driving cell's edge
+through its wire. With the loads alone (handoff-3) the early clock still
+arrived late, and input setup and output hold read at most 1.5, 0.9 and
+0.3 ps better than the own timing at the slow, typical and fast corner. Each
+hand-off Liberty therefore carries a guard band of 2 ps: every input's setup
+constraints are 2 ps larger and every early clock-to-output arc is 2 ps
+shorter than timed.
 A comment at the head of the Liberty states both changes.
 
 The layout makes the loads large. The four long inputs have their first cell
-far from the pin (handoff-probe-1), where the flow's port buffer stood before repair replaced
-it. The other inputs keep their ``input*`` buffer beside the pin
-(``ddc_s0_i[0]`` at 7 um):
+far from the pin (handoff-probe-1), where the flow's port buffer stood before
+repair replaced it. The other inputs keep their ``input*`` buffer beside the
+pin (``ddc_s0_i[0]`` at 7 um):
 
 .. list-table::
    :header-rows: 1
@@ -391,10 +402,10 @@ flow's slow SPEF and 0.0649 pF in sign-off's, and the register's clock arrives
 36 ps later. Over the 8,103 nets above 2 fF the flow's slow SPEF holds a
 median 3.2% more capacitance than sign-off's, 12.3% more at the 95th
 percentile and up to 29.5% more (``net5372``). These were read from the two
-files by a one-off script (handoff-probe-1). The fast corner's trim of 0.95 lowers the median
-but not the spread. ``correlation.rst`` compares endpoints within 1 ns of the
-worst slack, and most ports lie further out. The sign-off items fail on the
-same cause, by 2 to 31 ps.
+files by a one-off script (handoff-probe-1). The fast corner's trim of 0.95
+lowers the median but not the spread. ``correlation.rst`` compares endpoints
+within 1 ns of the worst slack, and most ports lie further out. The sign-off
+items fail on the same cause, by 2 to 31 ps.
 
 The model check fails on these, as it must. They are a property of the flow's
 extraction, not of the model, and a guard band sized to them would hide it.

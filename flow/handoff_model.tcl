@@ -53,6 +53,9 @@ foreach port [all_inputs] {
         break
       }
     }
+    if {$delay eq "-" && [string match "*Startpoint*" $text]} {
+      error "model: no driving cell delay of $name ($edge) in its early path:\n$text"
+    }
     puts $channel "$name\t$edge\t$delay"
   }
 }

@@ -43,15 +43,14 @@ def driver_tables(library, cell, pin):
         if len(found) != 1:
             fail(f"{cell}/{pin} has {len(found)} {kind} tables, expected one")
         template, body = found[0]
-        indices = dict(re.findall(r'(index_[12])\s*\(\s*"([^"]+)"', body))
-        if len(indices) < 2:
-            shape = re.search(rf"lu_table_template\s*\(\s*{template}\s*\)\s*{{(.*?)}}", text, flags=re.DOTALL)
-            if not shape:
-                fail(f"no template {template} in {library}")
-            indices = dict(re.findall(r'(index_[12])\s*\(\s*"([^"]+)"', shape.group(1))) | indices
-            variables = re.findall(r"variable_[12]\s*:\s*(\w+)", shape.group(1))
-            if variables != ["input_net_transition", "total_output_net_capacitance"]:
-                fail(f"template {template} is indexed by {variables}")
+        shape = re.search(rf"lu_table_template\s*\(\s*{template}\s*\)\s*{{(.*?)}}", text, flags=re.DOTALL)
+        if not shape:
+            fail(f"no template {template} in {library}")
+        variables = re.findall(r"variable_[12]\s*:\s*(\w+)", shape.group(1))
+        if variables != ["input_net_transition", "total_output_net_capacitance"]:
+            fail(f"template {template} is indexed by {variables}")
+        indices = dict(re.findall(r'(index_[12])\s*\(\s*"([^"]+)"', shape.group(1)))
+        indices |= dict(re.findall(r'(index_[12])\s*\(\s*"([^"]+)"', body))
         values = re.search(r"values\s*\((.*?)\)\s*;", body, flags=re.DOTALL)
         rows = [numbers(row) for row in re.findall(r'"([^"]+)"', values.group(1))]
         tables[kind] = (numbers(indices["index_1"]), numbers(indices["index_2"]), rows)
@@ -77,6 +76,7 @@ def lookup(table, slew, load):
 
 def effective_load(table, delay, total):
     """Load at which the driving cell's delay above its unloaded delay equals the routed one."""
+    # The timer counts a driving cell into a port from its unloaded delay.
     def added(load):
         return lookup(table, 0.0, load) - lookup(table, 0.0, 0.0)
 
@@ -110,7 +110,6 @@ def guard_band(text, guard):
     edits = []
     for name, direction, start, end in pin_groups(text):
         block = text[start:end]
-        count = 0
         for timing in re.finditer(r"timing\(\) \{", block):
             group = block[timing.start():group_end(block, timing.start())]
             kind = re.search(r"timing_type : (\w+);", group)
@@ -124,7 +123,6 @@ def guard_band(text, guard):
             if not changed:
                 fail(f"pin {name}: a {kind} group without tables")
             edits.append((start + timing.start(), start + timing.start() + len(group), new))
-            count += 1
     for begin, finish, new in sorted(edits, reverse=True):
         text = text[:begin] + new + text[finish:]
     return text, len(edits)

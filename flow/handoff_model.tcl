@@ -41,6 +41,11 @@ puts $channel "port\tedge\tdelay"
 foreach port [all_inputs] {
   set name [get_full_name $port]
   foreach {edge mark} {rise ^ fall v} {
+    # Every register takes the rising clock edge, so a clock's falling edge has no early path.
+    if {[dict exists $clock_ports $name] && $edge eq "fall"} {
+      puts $channel "$name\t$edge\t-"
+      continue
+    }
     set from [expr {[dict exists $clock_ports $name] ? [list -from [get_clocks [dict get $clock_ports $name]]]
                     : [list -${edge}_from $port]}]
     with_output_to_variable text [list report_checks {*}$from -path_delay min -format full_clock_expanded \

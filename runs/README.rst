@@ -478,6 +478,18 @@ that commit, which a later commit took in unchanged.
      -
      -
      -
+   * - handoff-5
+     - 64d8c51
+     - both
+     - as handoff-4, after the model session was made to stop on an early
+       path without the driving cell's delay. The same Liberty files and
+       check reports, byte for byte. Self-test pass
+     - +0.637 / +1.199
+     - 0
+     - +0.049 / +0.093
+     -
+     -
+     -
 
 Records
 -------

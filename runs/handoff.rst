@@ -3,8 +3,9 @@ Hand-off views
 
 ``make handoff`` writes the views of both routed levels into
 ``build/handoff/pbl_stream`` and ``build/handoff/pbl_top`` and then runs the
-two checks of the top's views. Every figure below is from run handoff-4
-(1a781fe) on the layouts of signoff-all-1, unless a row names another run.
+two checks of the top's views. Every figure below is from run handoff-5
+(64d8c51) on the layouts of signoff-all-1, unless a row names another run.
+handoff-5 wrote the same Liberty files and check reports as handoff-4.
 
 .. list-table::
    :header-rows: 1
@@ -96,7 +97,7 @@ The first version of the views (handoff-1) extracted every corner with the
 kit's nominal rules and the database's 2 ohm cuts. With the corner extraction
 of ``flow/extract.tcl`` the slow corner moved to the pessimistic side of the
 sign-off figures of the same layouts (handoff-2), and the fast corner's
-capacitance trim of 0.95 took fast hold there too (handoff-4):
+capacitance trim of 0.95 took fast hold there too (handoff-5):
 
 .. list-table::
    :header-rows: 1
@@ -104,7 +105,7 @@ capacitance trim of 0.95 took fast hold there too (handoff-4):
    * - figure
      - handoff-1
      - handoff-2
-     - handoff-4
+     - handoff-5
      - sign-off (signoff-all-1)
    * - ``pbl_stream`` func slow setup
      - +0.825
@@ -224,8 +225,8 @@ on the sign-off basis alone:
 
    * - corner
      - model minus own, handoff-2 (ps)
-     - model minus own, handoff-4 (ps)
-     - model minus sign-off's parasitics, handoff-4 (ps)
+     - model minus own, handoff-5 (ps)
+     - model minus sign-off's parasitics, handoff-5 (ps)
      - optimistic there, of 312 (over 50 ps)
      - sign-off items, model minus basis (ps)
    * - slow
@@ -413,7 +414,7 @@ extraction, not of the model, and a guard band sized to them would hide it.
 Self-test
 ^^^^^^^^^
 
-``make handoff-selftest`` passes (handoff-4): the model check fails, as it
+``make handoff-selftest`` passes (handoff-5): the model check fails, as it
 must, on a model with the setup and hold of ``ddc_s0_i[0]`` eased by 150 ps
 and ``chn_valid`` made 150 ps slower, on the model as the layout tool wrote
 it, and on a missing model::
@@ -438,7 +439,7 @@ Not checked
 - The sign-off comparison holds the model to sign-off's port items and to our
   own timing on sign-off's parasitics. Sign-off's own slack at every port is
   not read by the check.
-- handoff-4 kept the layouts of signoff-all-1 (``make -o`` on both levels'
+- handoff-5 kept the layouts of signoff-all-1 (``make -o`` on both levels'
   ``final.def`` and ``final.gds`` and on the top's routed views), because the
   merged layout scripts would lay out both levels again and the sign-off
   reference judged these layouts. The views describe the signed-off layouts,

@@ -11,12 +11,6 @@ TOOL_VERSIONS = $(shell for tool in $(SYNTH) $(PNR) $(SIM) $(EQUIV); do $$tool -
 # and the registers at the ports must stay near the mean clock arrival.
 PNR_CTS_OPTIONS := -max_skew 0.15
 
-# laypnr's extraction reads 3 to 4% more capacitance than OpenRCX, which the
-# sign-off command runs, on the same rules and layout. That is kept at the slow
-# corner, where it is pessimistic for setup. The fast corner's capacitance is
-# trimmed by 5% so that hold is not read optimistic there.
-PNR_CAP_TRIM := slow 1.0 typ 1.0 fast 0.95
-
 # laypnr's hold repair also pads ends that already meet -hold_margin. At the
 # top's global route that took 133 buffers for ends at 0.077 ns against a
 # margin of 0.1 ns, so repair is kept to the ends that miss the margin.

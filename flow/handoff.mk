@@ -71,7 +71,7 @@ signoff_power = $(shell $(PYTHON) -c 'import json, sys; print(json.load(open(sys
 	$(1))$(if $(filter 0,$(.SHELLSTATUS)),,$(error no power figure in $(1)))
 
 $(HANDOFF)/pbl_stream.sha: $(STREAM_LAYOUT)/final.def $(STREAM_LAYOUT)/final.gds FORCE
-	@$(STAMP) $@ --text "$(TOOL_VERSIONS) $(HANDOFF_CORNERS) $(HANDOFF_MODES) $(HANDOFF_SUPPLY) $(HANDOFF_GUARD) $(PNR_CAP_TRIM)" \
+	@$(STAMP) $@ --text "$(TOOL_VERSIONS) $(HANDOFF_CORNERS) $(HANDOFF_MODES) $(HANDOFF_SUPPLY) $(HANDOFF_GUARD) $(EXTRACTOR_VERSION)" \
 		$(STREAM_LAYOUT)/final.odb $(STREAM_LAYOUT)/final.def $(STREAM_LAYOUT)/final.gds constraints/pbl_stream.func.sdc \
 		constraints/pbl_stream.shift.sdc flow/pbl_stream.settings.tcl $(STREAM_SIGNOFF_REPORT) $(HANDOFF_SCRIPTS) \
 		$(LAYOUT_RC) $(LAYOUT_RCX) $(LAYOUT_TECH_LEF) flow/handoff.mk
@@ -80,7 +80,7 @@ $(HANDOFF)/pbl_stream/manifest.json: $(HANDOFF)/pbl_stream.sha
 	$(call handoff_views,pbl_stream,$(STREAM_LAYOUT),$(STREAM_LAYOUT)/views.tcl,$(call signoff_power,$(STREAM_SIGNOFF_REPORT)),)
 
 $(HANDOFF)/pbl_top.sha: $(TOP_LAYOUT)/final.def $(TOP_LAYOUT)/final.gds $(TOP_ROUTED_VIEWS) FORCE
-	@$(STAMP) $@ --text "$(TOOL_VERSIONS) $(HANDOFF_CORNERS) $(HANDOFF_MODES) $(HANDOFF_SUPPLY) $(HANDOFF_GUARD) $(PNR_CAP_TRIM)" \
+	@$(STAMP) $@ --text "$(TOOL_VERSIONS) $(HANDOFF_CORNERS) $(HANDOFF_MODES) $(HANDOFF_SUPPLY) $(HANDOFF_GUARD) $(EXTRACTOR_VERSION)" \
 		$(TOP_LAYOUT)/final.odb $(TOP_LAYOUT)/final.def $(TOP_LAYOUT)/final.gds $(TOP_HANDOFF_VIEWS) \
 		constraints/pbl_top.func.sdc constraints/pbl_top.shift.sdc $(STREAM_SIGNOFF_REPORT) $(TOP_SIGNOFF_REPORT) $(HANDOFF_SCRIPTS) \
 		flow/pbl_top.settings.tcl $(LAYOUT_RC) $(LAYOUT_RCX) $(LAYOUT_TECH_LEF) flow/handoff.mk

@@ -15,6 +15,8 @@ LAYOUT_RC := flow/wire_rc.tcl
 LAYOUT_RCX := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 LAYOUT_TECH_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
 LAYOUT_EXTRACT := flow/extract.tcl $(LAYOUT_RCX) $(LAYOUT_TECH_LEF)
+LAYOUT_EXTRACTOR := openroad
+EXTRACTOR_VERSION = $(shell $(LAYOUT_EXTRACTOR) -version 2>/dev/null | head -1)
 GDS_VERSION = $(shell $(PYTHON) -c 'import klayout.db as db; print("klayout", db.__version__)')
 GDS_TECH := $(LAYOUT_PLATFORM)/sg13g2.lyt
 GDS_MAP := $(LAYOUT_PLATFORM)/sg13g2.map
@@ -59,7 +61,7 @@ LAYOUT_VIEWS=$(BUILD)/$(strip $(1))/layout/views.tcl LAYOUT_SETTINGS=flow/$(stri
 LAYOUT_NETLIST=$(BUILD)/$(strip $(1))/synth/synth.v LAYOUT_INVENTORY=$(BUILD)/$(strip $(1))/layout/inventory.json \
 LAYOUT_SDC=constraints/$(strip $(1)).func.sdc LAYOUT_VIEW_SDC=$(BUILD)/$(strip $(1))/layout/view.sdc \
 LAYOUT_ABSTRACT=$(BUILD)/$(strip $(1))/layout/abstract LAYOUT_RC=$(LAYOUT_RC) LAYOUT_RCX=$(LAYOUT_RCX) \
-LAYOUT_TECH_LEF=$(LAYOUT_TECH_LEF) LAYOUT_CAP_TRIM='$(PNR_CAP_TRIM)' LAYOUT_CTS_OPTIONS='$(PNR_CTS_OPTIONS)' \
+LAYOUT_TECH_LEF=$(LAYOUT_TECH_LEF) LAYOUT_EXTRACTOR=$(LAYOUT_EXTRACTOR) LAYOUT_CTS_OPTIONS='$(PNR_CTS_OPTIONS)' \
 LAYOUT_HOLD_OPTIONS='$(PNR_HOLD_OPTIONS)' $(4) \
 $(PNR) -threads $(PNR_THREADS) -exit $(2) > $(3) 2>&1 || { tail -n 30 $(3); exit 1; }
 endef
@@ -150,7 +152,7 @@ $(STREAM_LAYOUT)/5_route.odb: $(STREAM_LAYOUT)/route.sha
 	@grep -E '^route: ' $(@D)/route.log
 
 $(STREAM_LAYOUT)/finish.sha: $(STREAM_LAYOUT)/5_route.odb FORCE
-	@$(STAMP) $@ --text "$(TOOL_VERSIONS) $(PNR_CAP_TRIM)" $< $(FINISH_SCRIPTS) $(STREAM_CONSTRAINTS) $(LAYOUT_RC) \
+	@$(STAMP) $@ --text "$(TOOL_VERSIONS) $(EXTRACTOR_VERSION)" $< $(FINISH_SCRIPTS) $(STREAM_CONSTRAINTS) $(LAYOUT_RC) \
 		flow/pbl_stream.settings.tcl
 
 $(STREAM_LAYOUT)/final.def: $(STREAM_LAYOUT)/finish.sha
@@ -181,7 +183,7 @@ $(STREAM_LAYOUT)/final.gds: $(STREAM_LAYOUT)/gds.sha
 handoff-stream: $(STREAM_HANDOFF)/pbl_stream.lef
 
 $(STREAM_LAYOUT)/handoff.sha: $(STREAM_LAYOUT)/final.def FORCE
-	@$(STAMP) $@ --text "$(TOOL_VERSIONS) $(LAYOUT_CORNERS) $(PNR_CAP_TRIM)" $< $(STREAM_CONSTRAINTS) flow/handoff.tcl \
+	@$(STAMP) $@ --text "$(TOOL_VERSIONS) $(LAYOUT_CORNERS) $(EXTRACTOR_VERSION)" $< $(STREAM_CONSTRAINTS) flow/handoff.tcl \
 		flow/abstract_lef.py flow/read_views.tcl $(LAYOUT_RC) $(LAYOUT_EXTRACT)
 
 $(STREAM_HANDOFF)/pbl_stream.lef: $(STREAM_LAYOUT)/handoff.sha $(STREAM_ABSTRACT)/pbl_stream.lef
@@ -269,7 +271,7 @@ $(TOP_LAYOUT)/5_route.odb: $(TOP_LAYOUT)/route.sha
 	@grep -E '^route: ' $(@D)/route.log
 
 $(TOP_LAYOUT)/finish.sha: $(TOP_LAYOUT)/5_route.odb FORCE
-	@$(STAMP) $@ --text "$(TOOL_VERSIONS) $(PNR_CAP_TRIM)" $< $(TOP_HANDOFF_VIEWS) $(FINISH_SCRIPTS) $(TOP_CONSTRAINTS) \
+	@$(STAMP) $@ --text "$(TOOL_VERSIONS) $(EXTRACTOR_VERSION)" $< $(TOP_HANDOFF_VIEWS) $(FINISH_SCRIPTS) $(TOP_CONSTRAINTS) \
 		$(LAYOUT_RC) flow/pbl_top.settings.tcl
 
 $(TOP_LAYOUT)/final.def: $(TOP_LAYOUT)/finish.sha

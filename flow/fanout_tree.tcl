@@ -91,7 +91,9 @@ proc build_fanout_tree {port size leaf_master upper_master} {
     foreach group [tree_groups $points $size] {
       set name "fanout_tree_${port}_${level}_$index"
       set inst [odb::dbInst_create $block $master $name]
-      set net [odb::dbNet_create $block $name]
+      # A net named like an instance leaves it without parasitics in a SPEF
+      # reader, so the net takes a suffix.
+      set net [odb::dbNet_create $block ${name}_out]
       set x 0
       set y 0
       foreach point $group {

@@ -58,7 +58,8 @@ if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]
 # SLACK
 set channel [open $report w]
 puts $channel "flat timing of pbl_top with pbl_stream in $mode mode at the $corner corner"
-puts $channel "parasitics: $::env(FLAT_TOP_SPEF), $::env(FLAT_STREAM_SPEF) (-path [join $stream_instances {, }]), one extraction that serves the slow and fast corners alike"
+puts $channel "cells: [lindex $::env(FLAT_LIBS) 0]"
+puts $channel "parasitics: $::env(FLAT_TOP_SPEF), $::env(FLAT_STREAM_SPEF) (-path [join $stream_instances {, }])"
 puts $channel [format "annotation unannotated %d partial %d limit %d" $unannotated $partial $unannotated_max]
 
 set faults {}

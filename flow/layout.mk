@@ -394,17 +394,29 @@ scan-sim-selftest: $(STREAM_LAYOUT)/3_place.v $(STREAM_LAYOUT)/scan_chains.txt
 # The top and the partition in its four places, from their routed netlists and
 # parasitics, in each mode at the slow and fast corners. Each run has one corner
 # loaded, because a session with several gives the fast corner slow delays. The
-# flow extracts with the kit's single set of rules, so one SPEF of each level
-# serves both corners. The six drivers without parasitics so far are repair
-# buffers whose outputs drive nothing.
+# six drivers without parasitics so far are repair buffers whose outputs drive
+# nothing.
 .PHONY: flat-timing flat-timing-selftest
 
 FLAT_TIMING := $(BUILD)/pbl_top/flat_timing
 FLAT_UNANNOTATED_MAX := 8
 FLAT_TIMEOUT_S := 900
-FLAT_CELL_LIB_slow := $(STDCELL_LIB_SLOW)
-FLAT_CELL_LIB_fast := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-FLAT_INPUTS := $(TOP_LAYOUT)/final.v $(TOP_LAYOUT)/final.spef $(STREAM_LAYOUT)/final.v $(STREAM_LAYOUT)/final.spef
+
+# The layout and the sign-off command read the open flow platform's copy of the
+# cell Liberty (revision 0.1.3). The kit's own copy is revision 0.1.4, which times
+# the partition's worst path 0.29 ns slower, so flat timing reads the platform's.
+FLAT_CELL_LIB_slow := $(LAYOUT_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+FLAT_CELL_LIB_fast := $(LAYOUT_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+
+# Parasitics of each corner. The flow extracts once with the kit's single set of
+# rules, so one SPEF of each level serves both corners until the extraction
+# writes one a corner.
+FLAT_TOP_SPEF_slow := $(TOP_LAYOUT)/final.spef
+FLAT_TOP_SPEF_fast := $(TOP_LAYOUT)/final.spef
+FLAT_STREAM_SPEF_slow := $(STREAM_LAYOUT)/final.spef
+FLAT_STREAM_SPEF_fast := $(STREAM_LAYOUT)/final.spef
+FLAT_SPEFS := $(sort $(foreach corner,slow fast,$(FLAT_TOP_SPEF_$(corner)) $(FLAT_STREAM_SPEF_$(corner))))
+FLAT_INPUTS := $(TOP_LAYOUT)/final.v $(STREAM_LAYOUT)/final.v $(FLAT_SPEFS)
 
 $(TOP_LAYOUT)/final.spef: $(TOP_LAYOUT)/final.def ;
 $(STREAM_LAYOUT)/final.spef: $(STREAM_LAYOUT)/final.def ;
@@ -413,7 +425,7 @@ $(STREAM_LAYOUT)/final.spef: $(STREAM_LAYOUT)/final.def ;
 define flat_timing_run
 echo "flat timing: $(1) $(2)" && FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=$(3) FLAT_REPORT=$(4)/$(1)_$(2).rpt \
 FLAT_LIBS="$(FLAT_CELL_LIB_$(2)) $(call macro_views,lib,$(sort $(STREAM_MACROS) $(TOP_MACROS)),$(2))" \
-FLAT_TOP_NETLIST=$(TOP_LAYOUT)/final.v FLAT_TOP_SPEF=$(TOP_LAYOUT)/final.spef \
+FLAT_TOP_NETLIST=$(TOP_LAYOUT)/final.v FLAT_TOP_SPEF=$(FLAT_TOP_SPEF_$(2)) \
 FLAT_STREAM_NETLIST=$(STREAM_LAYOUT)/final.v FLAT_STREAM_SPEF=$(5) FLAT_UNANNOTATED_MAX=$(FLAT_UNANNOTATED_MAX) \
 timeout $(FLAT_TIMEOUT_S) $(PNR) -threads $(PNR_THREADS) -exit flow/flat_timing.tcl > $(4)/$(1)_$(2).log 2>&1 \
 && grep -q '^flat timing: $(1) $(2) passes$$' $(4)/$(1)_$(2).log \
@@ -423,7 +435,7 @@ endef
 flat-timing: $(FLAT_INPUTS) | $(MACROS_JSON)
 	@rm -rf $(FLAT_TIMING) && mkdir -p $(FLAT_TIMING)
 	@status=0; $(foreach mode,func shift,$(foreach corner,slow fast, \
-		( $(call flat_timing_run,$(mode),$(corner),constraints/pbl_top.$(mode).sdc,$(FLAT_TIMING),$(STREAM_LAYOUT)/final.spef) ) \
+		( $(call flat_timing_run,$(mode),$(corner),constraints/pbl_top.$(mode).sdc,$(FLAT_TIMING),$(FLAT_STREAM_SPEF_$(corner))) ) \
 		|| status=1;)) \
 	grep -h -E '^(func|shift) ' $(FLAT_TIMING)/*.rpt | tee $(FLAT_TIMING)/summary.rpt; exit $$status
 
@@ -433,7 +445,7 @@ FLAT_CASES := tests/cases/flat_timing
 
 flat-timing-selftest: $(FLAT_INPUTS) | $(MACROS_JSON)
 	@rm -rf $(FLAT_TIMING)_selftest && mkdir -p $(FLAT_TIMING)_selftest
-	@if ( $(call flat_timing_run,func,slow,$(FLAT_CASES)/short_period.sdc,$(FLAT_TIMING)_selftest,$(STREAM_LAYOUT)/final.spef) ); then \
+	@if ( $(call flat_timing_run,func,slow,$(FLAT_CASES)/short_period.sdc,$(FLAT_TIMING)_selftest,$(FLAT_STREAM_SPEF_slow)) ); then \
 		echo "flat-timing-selftest: the short period passed, but must fail"; exit 1; fi
 	@grep -q 'func slow: setup slack -' $(FLAT_TIMING)_selftest/func_slow.log || \
 		{ echo "flat-timing-selftest: the setup miss is not reported"; exit 1; }

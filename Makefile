@@ -138,7 +138,7 @@ ci:
 # Both levels from their sources to GDS, then the project's own checks and the
 # sign-off command on the partition and then on the top, one whole run at a time.
 .PHONY: signoff
-signoff: all scan-sim-stream scan-sim-top check-targets flat-timing four-state
+signoff: all scan-sim-stream scan-sim-top check-targets flat-timing hierarchy-timing four-state
 	signoff run signoff/pbl_stream.toml -j 8
 	signoff run signoff/pbl_top.toml -j 12
 	$(MAKE) --no-print-directory signoff-targets

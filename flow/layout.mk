@@ -461,6 +461,91 @@ flat-timing-selftest: $(FLAT_INPUTS) | $(MACROS_JSON)
 		{ echo "flat-timing-selftest: the missing SPEF is not reported"; exit 1; }
 	@echo "flat-timing-selftest: a missing SPEF fails, as it must"
 
+# HIERARCHY TIMING
+# Each mode and corner is timed three ways: flat, the partition alone on its own
+# constraints, and the top on the partition's Liberty view. No endpoint inside a
+# copy may time flat worse than alone by more than HIER_INTERNAL_TOLERANCE, and no
+# path through a partition port may time better on the Liberty view than flat by
+# more than HIER_BOUNDARY_TOLERANCE. With the same cells and parasitics the views
+# agree to 0.1 ps inside and 4 ps at the ports, so 5 ps leaves room only for the
+# Liberty tables' interpolation. An endpoint that times better flat is listed and
+# passes, because the top ties cfg_node_id of each copy, which the partition's
+# own sign-off leaves free.
+.PHONY: hierarchy-timing hierarchy-timing-selftest
+
+HIERARCHY_TIMING := $(BUILD)/pbl_top/hierarchy_timing
+HIER_INTERNAL_TOLERANCE := 0.005
+HIER_BOUNDARY_TOLERANCE := 0.005
+HIER_VIEWS := $(foreach corner,slow fast,$(STREAM_HANDOFF)/pbl_stream_$(corner).lib)
+
+# OpenSTA times these sessions, as it does for sign-off. The layout tool's timer
+# gave one xor2 arc in one flat copy a quarter of the delay it gives the same arc
+# in the other three (u_stream3/_27076_, 0.026 against 0.100 ns), which the check
+# cannot tell from a real difference.
+HIER_TIMER = sta -no_splash -threads $(PNR_THREADS) -exit
+
+# $(1) view, $(2) mode, $(3) corner, $(4) run folder, $(5) SDC, $(6) cell Liberty,
+# $(7) partition's Liberty view, for the abstract view only
+define hierarchy_session
+FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_SDC=$(5) HIER_VIEW=$(1) HIER_TABLE=$(4)/$(1)_$(2)_$(3).tsv \
+FLAT_LIBS="$(6) $(call macro_views,lib,$(sort $(STREAM_MACROS) $(TOP_MACROS)),$(3)) $(7)" \
+FLAT_TOP_NETLIST=$(TOP_LAYOUT)/final.v FLAT_TOP_SPEF=$(FLAT_TOP_SPEF_$(3)) \
+FLAT_STREAM_NETLIST=$(STREAM_LAYOUT)/final.v FLAT_STREAM_SPEF=$(FLAT_STREAM_SPEF_$(3)) \
+FLAT_UNANNOTATED_MAX=$(FLAT_UNANNOTATED_MAX) \
+timeout $(FLAT_TIMEOUT_S) $(HIER_TIMER) flow/hierarchy_timing.tcl > $(4)/$(1)_$(2)_$(3).log 2>&1 \
+|| { grep -E '^(Error|hierarchy timing)' $(4)/$(1)_$(2)_$(3).log; echo "hierarchy timing: $(1) $(2) $(3) failed, see $(4)/$(1)_$(2)_$(3).log"; exit 1; }
+endef
+
+# $(1) mode, $(2) corner, $(3) run folder, $(4) cell Liberty of the flat view,
+# $(5) partition's Liberty view
+define hierarchy_views
+echo "hierarchy timing: $(1) $(2)"; \
+( $(call hierarchy_session,flat,$(1),$(2),$(3),constraints/pbl_top.$(1).sdc,$(4),) ) || status=1; \
+( $(call hierarchy_session,partition,$(1),$(2),$(3),constraints/pbl_stream.$(1).sdc,$(FLAT_CELL_LIB_$(2)),) ) || status=1; \
+( $(call hierarchy_session,abstract,$(1),$(2),$(3),constraints/pbl_top.$(1).sdc,$(FLAT_CELL_LIB_$(2)),$(5)) ) || status=1;
+endef
+
+hierarchy_table = --run $(1) $(2) $(3)/flat_$(1)_$(2).tsv $(3)/partition_$(1)_$(2).tsv $(3)/abstract_$(1)_$(2).tsv
+hierarchy_compare = $(PYTHON) flow/hierarchy_compare.py --internal-tolerance $(HIER_INTERNAL_TOLERANCE) \
+	--boundary-tolerance $(HIER_BOUNDARY_TOLERANCE)
+
+hierarchy-timing: $(FLAT_INPUTS) $(HIER_VIEWS) | $(MACROS_JSON)
+	@rm -rf $(HIERARCHY_TIMING) && mkdir -p $(HIERARCHY_TIMING)
+	@status=0; $(foreach mode,func shift,$(foreach corner,slow fast, \
+		$(call hierarchy_views,$(mode),$(corner),$(HIERARCHY_TIMING),$(FLAT_CELL_LIB_$(corner)),$(STREAM_HANDOFF)/pbl_stream_$(corner).lib))) \
+	$(hierarchy_compare) $(foreach mode,func shift,$(foreach corner,slow fast,$(call hierarchy_table,$(mode),$(corner),$(HIERARCHY_TIMING)))) \
+		--out $(HIERARCHY_TIMING)/summary.rpt || status=1; exit $$status
+
+# The check must fail when the flat view reads the kit's own cell Liberty, as
+# flat-1 did, on a Liberty view whose out_valid arcs are 0.3 ns fast, and on a
+# table that ends early.
+HIER_CASES := tests/cases/hierarchy_timing
+HIER_SELFTEST := $(HIERARCHY_TIMING)_selftest
+
+hierarchy-timing-selftest: $(FLAT_INPUTS) $(HIER_VIEWS) | $(MACROS_JSON)
+	@rm -rf $(HIER_SELFTEST) && mkdir -p $(HIER_SELFTEST)/kit $(HIER_SELFTEST)/view
+	@$(PYTHON) $(HIER_CASES)/optimistic_view.py --lib $(STREAM_HANDOFF)/pbl_stream_slow.lib --pin out_valid \
+		--faster 0.3 --out $(HIER_SELFTEST)/view/pbl_stream_slow.lib
+	@status=0; \
+	$(call hierarchy_views,func,slow,$(HIER_SELFTEST)/kit,$(STDCELL_LIB_SLOW),$(STREAM_HANDOFF)/pbl_stream_slow.lib) \
+	$(call hierarchy_views,func,slow,$(HIER_SELFTEST)/view,$(FLAT_CELL_LIB_slow),$(HIER_SELFTEST)/view/pbl_stream_slow.lib) \
+	exit $$status
+	@if $(hierarchy_compare) $(call hierarchy_table,func,slow,$(HIER_SELFTEST)/kit) --out $(HIER_SELFTEST)/kit.rpt \
+		> /dev/null; then echo "hierarchy-timing-selftest: the kit's Liberty passed, but must fail"; exit 1; fi
+	@grep -q "^MISS internal func slow setup: u_stream0/u_regs.count" $(HIER_SELFTEST)/kit.rpt || \
+		{ cat $(HIER_SELFTEST)/kit.rpt; echo "hierarchy-timing-selftest: the internal miss is not reported"; exit 1; }
+	@echo "hierarchy-timing-selftest: the kit's Liberty fails, as it must"
+	@if $(hierarchy_compare) $(call hierarchy_table,func,slow,$(HIER_SELFTEST)/view) --out $(HIER_SELFTEST)/view.rpt \
+		> /dev/null; then echo "hierarchy-timing-selftest: the fast view passed, but must fail"; exit 1; fi
+	@grep "^MISS boundary func slow setup: u_stream0/out_valid" $(HIER_SELFTEST)/view.rpt || \
+		{ cat $(HIER_SELFTEST)/view.rpt; echo "hierarchy-timing-selftest: the optimistic view is not reported"; exit 1; }
+	@echo "hierarchy-timing-selftest: the fast view fails, as it must"
+	@if $(hierarchy_compare) --run func slow $(HIER_CASES)/truncated.tsv $(HIER_SELFTEST)/view/partition_func_slow.tsv \
+		$(HIER_SELFTEST)/view/abstract_func_slow.tsv --out $(HIER_SELFTEST)/truncated.rpt > $(HIER_SELFTEST)/truncated.log; then \
+		echo "hierarchy-timing-selftest: a table that ends early passed, but must fail"; exit 1; fi
+	@grep "ends early" $(HIER_SELFTEST)/truncated.log
+	@echo "hierarchy-timing-selftest: a table that ends early fails, as it must"
+
 # FOUR-STATE SIMULATION
 # The top runs from unknown registers and SRAM contents, once on the RTL and once
 # on the routed netlists of both levels, with an X pulse pair on stream 0 whose

@@ -2,6 +2,7 @@
 """Compares flat timing with the partition alone and with the top on the partition's Liberty views."""
 
 import argparse
+import re
 import sys
 from pathlib import Path
 
@@ -159,9 +160,14 @@ def main():
             if untimed:
                 report.append(f"  {untimed} endpoints timed alone are not timed flat in {len(instances)} copies")
 
+    # Largest differences first, and misses without a figure ahead of them.
+    def weight(line):
+        found = re.search(r"\(([-+]\d+\.\d+)\)$", line)
+        return -abs(float(found.group(1))) if found else float("-inf")
+
     lines = report + [""]
     kinds = {}
-    for miss in notes + misses:
+    for miss in sorted(notes, key=weight) + sorted(misses, key=weight):
         kind = " ".join(miss.split()[:5])
         kinds[kind] = kinds.get(kind, 0) + 1
         if kinds[kind] <= SHOWN:

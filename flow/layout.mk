@@ -532,7 +532,7 @@ hierarchy-timing-selftest: $(FLAT_INPUTS) $(HIER_VIEWS) | $(MACROS_JSON)
 	exit $$status
 	@if $(hierarchy_compare) $(call hierarchy_table,func,slow,$(HIER_SELFTEST)/kit) --out $(HIER_SELFTEST)/kit.rpt \
 		> /dev/null; then echo "hierarchy-timing-selftest: the kit's Liberty passed, but must fail"; exit 1; fi
-	@grep -q "^MISS internal func slow setup: u_stream0/u_regs.count" $(HIER_SELFTEST)/kit.rpt || \
+	@grep -m 1 "^MISS internal func slow setup: u_stream0/" $(HIER_SELFTEST)/kit.rpt || \
 		{ cat $(HIER_SELFTEST)/kit.rpt; echo "hierarchy-timing-selftest: the internal miss is not reported"; exit 1; }
 	@echo "hierarchy-timing-selftest: the kit's Liberty fails, as it must"
 	@if $(hierarchy_compare) $(call hierarchy_table,func,slow,$(HIER_SELFTEST)/view) --out $(HIER_SELFTEST)/view.rpt \

@@ -223,6 +223,82 @@ that commit, which a later commit took in unchanged.
      -
      -
      -
+   * - hier-path-1
+     - 67dcbc8 tree
+     - ``pbl_stream``, flat and alone
+     - one path (``u_mf.modes_valid`` to ``u_regs.count[30]``), func slow, by
+       hand in eight views: flat equals alone in each
+     - +0.545 (kit Liberty) / +0.834 / +0.713 (sign-off SPEF)
+     -
+     -
+     -
+     -
+     -
+   * - flat-2
+     - cd7d78e
+     - both, flat
+     - flat timing, func and shift, slow and fast, platform Liberty, flow
+       SPEF: pass
+     - +0.834
+     - 0
+     - +0.069
+     -
+     -
+     -
+   * - flat-3
+     - cd7d78e
+     - both, flat
+     - flat timing as flat-2 on the sign-off command's SPEFs: pass
+     - +0.713
+     - 0
+     - +0.055
+     -
+     -
+     -
+   * - hier-1
+     - 67dcbc8 tree
+     - both
+     - first version of the hierarchy check, since changed, timed by the
+       layout tool: FAIL, 4 misses at ``u_stream3/u_mf.acc[25]``
+     - +0.834
+     - 0
+     - +0.069
+     -
+     -
+     -
+   * - hier-2
+     - 1d64552
+     - both
+     - ``make hierarchy-timing``, func and shift, slow and fast: PASS, Liberty
+       optimism at most 3.5 ps
+     - +0.834
+     - 0
+     - +0.069
+     -
+     -
+     -
+   * - hier-3
+     - cd7d78e
+     - both
+     - ``make hierarchy-timing`` on the sign-off command's SPEFs: FAIL, the
+       partition's Liberty views up to 0.156 ns optimistic at 1,982 port checks
+     - +0.714
+     - 0
+     - +0.055
+     -
+     -
+     -
+   * - hier-selftest-1
+     - cd7d78e
+     - both
+     - ``make hierarchy-timing-selftest``: the kit's Liberty, a fast view and
+       a cut table fail, as they must
+     -
+     -
+     -
+     -
+     -
+     -
 
 Records
 -------
@@ -235,6 +311,9 @@ Records
   route after the fix.
 - ``flat-timing.rst``: both levels timed together, and the extraction's
   optimism against the sign-off command's.
+- ``hierarchy-timing.rst``: why flat timing trailed the partition's own
+  sign-off, the fix, and the check of flat timing against the partition alone
+  and against its Liberty views.
 
 ``pbl_top.final.png`` and ``pbl_stream.final.png`` are drawn from the
 routed databases of the runs route-top-2 and route-stream-1 by

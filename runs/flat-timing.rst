@@ -36,15 +36,28 @@ serve both corners, and each report says so.
      - +4.165 / +0.055
      - +6.577 / +0.098
 
-Every slack is positive. Two things want work before margins get tight:
+Every slack is positive. Two things wanted work before margins got tight:
 
-- The worst flat paths lie inside the partitions and are 0.17 ns (setup, from
+- The worst flat paths lay inside the partitions, 0.17 ns (setup, from
   ``u_mf.modes_valid`` into a ``u_regs`` counter) and 3 ps (hold, into bank 0)
-  worse than the partition's own sign-off. The cause was not found.
+  below the partition's own sign-off.
 - The flow's extraction takes 2 ohm per via, the sign-off command 20 ohm on
-  Via1 to Via4. Repeated on the sign-off runs' own parasitics (by hand, not in
-  make), flat setup is +0.420 ns and fast hold +0.037 ns, still positive. The
-  flow's figures are therefore about 0.125 ns optimistic in setup.
+  Via1 to Via4 and scales capacitance by 1.12 at the slow corner and 0.88 at
+  the fast one.
+
+Both are explained in ``hierarchy-timing.rst``. flat-1 read the kit's own cell
+Liberty (revision 0.1.4), which times the setup path 0.29 ns slower than the
+platform's copy (0.1.3) that the layout and the sign-off command read. The
+flow's extraction gains it back 0.12 ns. ``make flat-timing`` now reads the
+platform's Liberty and takes the parasitics of each corner from
+``FLAT_TOP_SPEF_<corner>`` and ``FLAT_STREAM_SPEF_<corner>``.
+
+After the fix, run flat-2 (flow parasitics) gives func slow setup +0.834 ns and
+fast hold +0.069 ns. Run flat-3, the same on the sign-off command's SPEFs, gives
++0.713 ns and +0.055 ns, the partition's sign-off figures within 1 ps. The flow's
+figures are therefore 0.121 ns optimistic in setup and 0.014 ns in fast hold.
+Both runs pass in both modes at both corners, and ``hierarchy-timing.rst`` has
+their table.
 
 Left out: the typical corner, separate minimum and maximum extractions, and
 crosstalk.

@@ -61,6 +61,7 @@ def main():
     parser.add_argument("--internal-tolerance", type=float, required=True,
                         help="ns that flat may fall below the partition alone")
     parser.add_argument("--boundary-tolerance", type=float, required=True, help="ns, Liberty over flat")
+    parser.add_argument("--copies", nargs="+", required=True, help="instances of the partition in the top")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -99,6 +100,9 @@ def main():
             over = []
             better = []
             for (instance, endpoint), slack in sorted(flat.items()):
+                if instance not in args.copies:
+                    over.append(f"MISS internal {label}: {instance} is no copy of the partition")
+                    continue
                 if endpoint not in alone:
                     over.append(f"MISS internal {label}: {instance}/{endpoint} is timed flat ({slack:.4f}) but not alone")
                     continue
@@ -110,10 +114,12 @@ def main():
                     over.append(f"MISS internal {label}: {text}")
                 elif difference > args.internal_tolerance:
                     better.append(f"NOTE internal {label}: {text}")
+            for instance in args.copies:
+                untimed = [endpoint for endpoint in alone if (instance, endpoint) not in flat]
+                over.extend(f"MISS internal {label}: {instance}/{endpoint} is timed alone but not flat"
+                            for endpoint in untimed)
             misses.extend(over)
             notes.extend(better)
-            instances = sorted({instance for instance, _ in flat})
-            untimed = sum(1 for instance in instances for endpoint in alone if (instance, endpoint) not in flat)
 
             # BOUNDARY PATHS
             named = {}
@@ -157,8 +163,6 @@ def main():
             report.append(f"{mode:5} {corner:6} {check:5} | {compared:8d} {flat_worst:8.4f} {alone_worst:8.4f}"
                           f" {worst_difference:7.4f} {len(better):5d} {len(over):5d} | {len(named):5d} {named_worst:8.4f}"
                           f" {liberty_worst:8.4f} {optimism:+7.4f} {len(boundary_over):4d}")
-            if untimed:
-                report.append(f"  {untimed} endpoints timed alone are not timed flat in {len(instances)} copies")
 
     # Largest differences first, and misses without a figure ahead of them.
     def weight(line):

@@ -507,7 +507,7 @@ endef
 
 hierarchy_table = --run $(1) $(2) $(3)/flat_$(1)_$(2).tsv $(3)/partition_$(1)_$(2).tsv $(3)/abstract_$(1)_$(2).tsv
 hierarchy_compare = $(PYTHON) flow/hierarchy_compare.py --internal-tolerance $(HIER_INTERNAL_TOLERANCE) \
-	--boundary-tolerance $(HIER_BOUNDARY_TOLERANCE)
+	--boundary-tolerance $(HIER_BOUNDARY_TOLERANCE) --copies u_stream0 u_stream1 u_stream2 u_stream3
 
 hierarchy-timing: $(FLAT_INPUTS) $(HIER_VIEWS) | $(MACROS_JSON)
 	@rm -rf $(HIERARCHY_TIMING) && mkdir -p $(HIERARCHY_TIMING)

@@ -220,7 +220,9 @@ The check now runs in OpenSTA, as the sign-off command does
 
 Run hier-2 passes at both corners and modes on the flow's parasitics. Apart
 from the two endpoints below, every internal endpoint of every copy times
-within 0.1 ps of the partition alone.
+within 0.1 ps of the partition alone, and every endpoint timed alone is timed
+in each of the four copies (its tables, judged again after that rule was
+added, still pass).
 
 .. list-table::
    :header-rows: 1

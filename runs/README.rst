@@ -289,7 +289,7 @@ that commit, which a later commit took in unchanged.
      -
      -
    * - hier-selftest-1
-     - cd7d78e
+     - 48ce8a5
      - both
      - ``make hierarchy-timing-selftest``: the kit's Liberty, a fast view and
        a cut table fail, as they must

@@ -112,11 +112,11 @@ term:
      - 0.7144
    * - the same views timed from the routed netlist by the layout tool
      - -0.0013
-   * - flow extraction instead of the sign-off command's (data -0.1177,
-       clock -0.0034)
+   * - flow extraction instead of the sign-off command's (data path 0.1177
+       shorter, clock term 0.0034 better)
      - +0.1212
-   * - kit Liberty 0.1.4 instead of the platform's 0.1.3 (data -0.2671,
-       clock -0.0207, setup -0.0013)
+   * - kit Liberty 0.1.4 instead of the platform's 0.1.3 (data path 0.2671
+       longer, clock term 0.0207 and setup time 0.0013 worse)
      - -0.2891
    * - flat-1
      - 0.5452
@@ -127,9 +127,10 @@ The other candidates were ruled out:
   layout tool's default analysis, and in the sign-off command's
   (``on_chip_variation``). Flat, it credits 0.216 ns, the 5% derates on the
   whole shared clock path down to ``u_stream0/clkbuf_2_0__f_clk_smp``, which
-  includes the top's insertion of about 1.35 ns to the partition's pin. Alone it credits 0.065 ns on the
-  partition's share of the same path. The net clock term (capture - launch +
-  CRPR) is -0.1051 ns in both.
+  includes the top's insertion of about 1.35 ns to the partition's pin. Alone
+  it credits 0.065 ns on the partition's share of the same path. The net
+  clock term (capture - launch + CRPR) is -0.1051 ns both in flat-1 and alone
+  with the same views.
 - The clock input transition at the partition pin is 0.056 ns alone (the
   ``sg13g2_buf_4`` driving cell of the constraints) and 0.053 ns flat (the
   top's leaf buffer). It changes only the root buffer's delay, which launch and

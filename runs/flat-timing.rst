@@ -48,7 +48,9 @@ Every slack is positive. Two things wanted work before margins got tight:
 Both are explained in ``hierarchy-timing.rst``. flat-1 read the kit's own cell
 Liberty (revision 0.1.4), which times the setup path 0.29 ns slower than the
 platform's copy (0.1.3) that the layout and the sign-off command read. The
-flow's extraction gains it back 0.12 ns. ``make flat-timing`` now reads the
+flow's extraction gains it back 0.12 ns. The 3 ps of fast hold are the same two
+terms, 0.017 ns lost to the kit's Liberty and 0.014 ns gained by the
+extraction. ``make flat-timing`` now reads the
 platform's Liberty and takes the parasitics of each corner from
 ``FLAT_TOP_SPEF_<corner>`` and ``FLAT_STREAM_SPEF_<corner>``.
 

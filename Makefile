@@ -142,10 +142,12 @@ ci:
 # SIGN-OFF
 # Both levels from their sources to GDS, then the project's own checks and the
 # sign-off command on the partition and then on the top, one whole run at a time.
+# SIGNOFF_FLAGS=--record writes runs/signoff.csv anew after a change that moves
+# the main figures.
 .PHONY: signoff
 signoff: all check-withdrawn-routed scan-sim-stream scan-sim-top check-targets flat-timing hierarchy-timing four-state
-	signoff run signoff/pbl_stream.toml -j 8
-	signoff run signoff/pbl_top.toml -j 12
+	signoff run signoff/pbl_stream.toml -j 8 $(SIGNOFF_FLAGS)
+	signoff run signoff/pbl_top.toml -j 12 $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory signoff-targets correlation
 
 # CORRELATION

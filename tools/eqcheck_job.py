@@ -75,6 +75,21 @@ def main():
         sys.exit(f"eqcheck_job: stages folder {args.stages} is missing")
     shutil.copytree(args.stages, inputs / "stages", symlinks=False)
 
+    # Hints of inferred clock gates or moved registers name the job keys they need
+    # in their head, as '# the job needs KEY: VALUE'.
+    needed = {}
+    hints = Path(args.stages) / "hints.lec"
+    if not hints.is_file():
+        sys.exit(f"eqcheck_job: {hints} is missing")
+    for line in hints.read_text().splitlines():
+        if not line.startswith("#"):
+            break
+        match = re.match(r"#\s*the job needs\s+(\w+):\s*(\S+)\s*$", line)
+        if match:
+            needed[match.group(1)] = match.group(2)
+        elif "needs" in line:
+            sys.exit(f"eqcheck_job: unparsed line in {hints}: {line}")
+
     netlist = Path(args.netlist).read_text()
     if args.remove_port:
         netlist = without_ports(netlist, args.top, args.remove_port)
@@ -115,6 +130,8 @@ def main():
         lines.append("control_rule: off")
     if constants:
         lines.append("constants: {" + ", ".join(f"{port}: {value}" for port, value in constants.items()) + "}")
+    for key, value in needed.items():
+        lines.append(f"{key}: {value}")
     if physical:
         lines.append(f"ignored_cells: {quoted(physical)}")
     (run / "job.yaml").write_text("\n".join(lines) + "\n")

@@ -35,11 +35,20 @@ set gates [get_cells -hierarchical -filter "ref_name == [setting SYNTH_CLOCK_GAT
 if {[llength $gates]} { set_dont_touch $gates }
 puts "synth.tcl: [llength $gates] instantiated clock gates kept"
 
+# Registers with a load enable get an inferred gate of the same kit cell, whose SCE the
+# scan swap ties to scan_en. Registers already behind a pbl_cg gate get no second gate in
+# series (-not_behind_gates), which would only deepen their clock tree. -auto is not used,
+# because it gates nothing where registers are kept with their enable cells.
+set_clock_gating -cells [setting SYNTH_CLOCK_GATE] -not_behind_gates
+
 read_sdc -read_dir [setting SYNTH_SDC_DIR] [setting SYNTH_SDC]
 
 # SYNTHESIS
 file delete -force $out/stages
 synthesize -stages $out/stages
+
+# The equivalence check needs the gating hints beside the stages.
+write_hints $out/stages
 
 # REPORTS
 report_results > $out/results.rpt

@@ -55,6 +55,30 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 
+# CLOCK GATE TEST ENABLES
+# Gates inferred by synthesis come with SCE tied low. Each gate is found by its
+# GCLK pin and its SCE moved to scan_en, so that every gate is held open while
+# the chains shift.
+set gates 0
+set retied 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master findMTerm GCLK] == "NULL"} {
+    continue
+  }
+  incr gates
+  set test_enable [$inst findITerm SCE]
+  if {$test_enable == "NULL"} {
+    error "scan swap: clock gate [$inst getName] has no SCE pin"
+  }
+  if {[$test_enable getNet] != $scan_enable} {
+    $test_enable disconnect
+    $test_enable connect $scan_enable
+    incr retied
+  }
+}
+puts "scan swap: $gates clock gates, SCE of $retied moved to scan_en"
+
 # Every synchronizer has its first stage, so none found means the names changed.
 if {![llength $kept]} {
   error "scan swap: no synchronizer first stage found by the name sync_q1"

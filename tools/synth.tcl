@@ -26,6 +26,9 @@ set boxes {}
 foreach module [setting SYNTH_BLACKBOXES none] {
     if {$module ne "none"} { lappend boxes -blackbox $module }
 }
+# The reset ports are named, because synthesis otherwise takes the top's synchronized
+# resets for untimed clears and gates no register behind them.
+set_reset_inputs [setting SYNTH_RESET_INPUTS]
 read_rtl -top $top {*}$boxes {*}[setting SYNTH_SOURCES]
 link_design $top
 

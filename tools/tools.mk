@@ -33,13 +33,16 @@ SYNTH_SDC_DIR := /opt/signoff
 SYNTH_DONT_USE := sg13g2_IOPad* sg13g2_sighold sg13g2_lgcp_1 sg13g2_dfrbp_2 sg13g2_sdf* \
                   sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*
 
+# Both levels take the same reset ports.
+SYNTH_RESET_INPUTS := rst_smp_n rst_ring_n
+
 # $(1) top, $(2) output folder, $(3) sources, $(4) Liberty files, $(5) LEF files,
 # $(6) SDC, $(7) black boxes
 define synthesize
 SYNTH_TOP='$(strip $(1))' SYNTH_OUT='$(strip $(2))' SYNTH_SOURCES='$(strip $(3))' \
 SYNTH_LIBERTY="$(strip $(4))" SYNTH_LEF="$(strip $(5))" SYNTH_SDC='$(strip $(6))' \
 SYNTH_BLACKBOXES='$(strip $(7))' SYNTH_SDC_DIR='$(SYNTH_SDC_DIR)' SYNTH_THREADS='$(SYNTH_THREADS)' \
-SYNTH_DONT_USE='$(SYNTH_DONT_USE)' SYNTH_CLOCK_GATE='$(CLOCK_GATE_CELL)' \
+SYNTH_DONT_USE='$(SYNTH_DONT_USE)' SYNTH_CLOCK_GATE='$(CLOCK_GATE_CELL)' SYNTH_RESET_INPUTS='$(SYNTH_RESET_INPUTS)' \
 $(SYNTH) $(SYNTH_SCRIPT) > $(strip $(2))/synth.log 2>&1 || { tail -n 30 $(strip $(2))/synth.log; exit 1; }
 endef
 

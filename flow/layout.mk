@@ -598,6 +598,20 @@ clock-gating: $(STREAM_LAYOUT)/final.v $(TOP_LAYOUT)/final.v
 	@mkdir -p $(CLOCK_GATING)
 	@$(call clock_gating,$(STREAM_LAYOUT)/final.v,$(CLOCK_GATING)/clock_gating.rpt)
 
+# CLOCK SKEW
+# Skew and the clock arrival at the registers of each final layout, by the
+# gate or port that each register's clock comes from, at the slow and fast corners.
+.PHONY: clock-skew
+
+clock-skew: $(STREAM_LAYOUT)/final.def $(TOP_LAYOUT)/final.def
+	@for corner in slow fast; do \
+		$(call layout_run, pbl_stream, flow/clock_skew.tcl, $(STREAM_LAYOUT)/clock_skew_$$corner.log, LAYOUT_CORNER=$$corner); \
+		$(call layout_run, pbl_top, flow/clock_skew.tcl, $(TOP_LAYOUT)/clock_skew_$$corner.log, \
+			LAYOUT_CORNER=$$corner LAYOUT_VIEWS=$(TOP_ROUTED_VIEWS)); \
+	done
+	@for level in pbl_stream pbl_top; do for corner in slow fast; do \
+		grep -v '^$$' $(BUILD)/$$level/layout/clock_skew_$$corner.rpt; done; done
+
 # The check must fail on the partition with the gate of bank 0's read register
 # bypassed, and on a missing netlist.
 clock-gating-selftest: $(STREAM_LAYOUT)/final.v $(TOP_LAYOUT)/final.v

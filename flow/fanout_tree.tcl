@@ -91,7 +91,9 @@ proc build_fanout_tree {port size leaf_master upper_master} {
     foreach group [tree_groups $points $size] {
       set name "fanout_tree_${port}_${level}_$index"
       set inst [odb::dbInst_create $block $master $name]
-      set net [odb::dbNet_create $block $name]
+      # The net takes a name of its own, because a netlist in which a net and
+      # a cell share a name is refused by some readers.
+      set net [odb::dbNet_create $block ${name}_net]
       set x 0
       set y 0
       foreach point $group {

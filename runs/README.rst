@@ -439,6 +439,72 @@ that commit, which a later commit took in unchanged.
      -
      -
 
+   * - gating-synth-trials
+     - 97c3b8c, one synthesis setting changed
+     - both
+     - synthesis only, a 30 ns period and other gating settings, to find
+       why load enables stay ungated
+     -
+     -
+     -
+     -
+     -
+     - 642 and 204 gated bits at 8.695 ns, 658 and 220 at 30 ns
+   * - gating-base
+     - bb4e8b9, ``flow/clock_skew.tcl`` of 39e361f
+     - both
+     - final, without inferred gates; ``make clock-gating``, ``clock-skew``,
+       ``cell-classes``; flat timing stopped (9 drivers without parasitics)
+     - +1.068 / +1.446
+     - 0
+     - +0.032 / +0.086
+     - 0
+     - 0
+     - 113,135 placed cells
+   * - cg-pbl_stream-1
+     - 2d423b9
+     - ``pbl_stream``
+     - ``signoff run --only`` of nine checks: ``rtl``, ``structure``,
+       ``crossings`` and ``equiv`` could not read the netlist, stopped
+     -
+     -
+     -
+     -
+     -
+     -
+   * - gating-2
+     - 9e58d1a
+     - both
+     - final with inferred gates; equivalence, scan shift, targets, flat
+       timing (+0.666 / +0.037), four-state, ``make clock-gating`` (73.3% of
+       21,335 registers), ``clock-skew``, ``cell-classes``
+     - +1.067 / +1.286
+     - 0
+     - +0.054 / +0.073
+     - 0
+     - 0
+     - 108,790 placed cells
+   * - cg-pbl_stream-2
+     - 9e58d1a
+     - ``pbl_stream``
+     - ``signoff run --only design,equiv,rtl,structure,crossings,gatesim,``
+       ``slack,clocks,electrical`` on gating-2: 9 passed
+     - +1.186
+     -
+     - +0.055
+     -
+     -
+     - clock skew 0.143 ns
+   * - cg-pbl_top-1
+     - 9e58d1a
+     - ``pbl_top``
+     - the same nine checks on gating-2: 9 passed
+     - +1.369
+     -
+     - +0.076
+     -
+     -
+     - clock skew 0.208 ns
 
 Records
 -------
@@ -446,7 +512,7 @@ Records
 - ``sizing.rst``: the first synthesis and the choice of ``PPL_DEPTH``, then
   the placed cells by class, the two causes of excess and their fixes.
 - ``clock-gating.rst``: the registers behind clock gates, and why the others
-  are not.
+  are not, then the trial that has synthesis infer gates.
 - ``placement.rst``: both levels placed at 8.695 ns, and what scan cost.
 - ``stream-signoff.rst``: the partition from its first whole sign-off to one
   that fails only on the record.

@@ -2,8 +2,8 @@ Clock gating
 ============
 
 The requirements ask for clock gating throughout. The RTL gates registers
-only through ``pbl_cg``, which wraps the kit's ``sg13g2_slgcp_1``, and
-synthesis infers no gates of its own. ``make clock-gating``
+only through ``pbl_cg``, which wraps the kit's ``sg13g2_slgcp_1``. Until the
+trial below, synthesis inferred no gates of its own. ``make clock-gating``
 (``flow/clock_gating.py``) reads the final netlists of both levels, follows
 each register's clock pin back through the clock tree's buffers, and counts
 it as gated where it meets a gate's ``GCLK`` before the clock port. The top
@@ -75,17 +75,237 @@ merge registers (``u_dly``, 384).
      - 6
      - 14
 
-Open
-----
+The figures above are those of the flow before the trial.
 
-The design does not meet "clock gating throughout". Each partition holds
+Open before the trial
+---------------------
+
+The design did not meet "clock gating throughout". Each partition holds
 1,100 registers and the top 1,280 whose load enable synthesis found but
-which have no gate, 5,680 over the chip. The largest groups are in
+which had no gate, 5,680 over the chip. The largest groups are in
 the top: the tracker's entry valid bits (230) and queue (192 amplitude and
 128 index bits), and the channel map (230). In the partition they are the
 register file (``u_regs``, 259), the ring node (160), the pulse list's
 working registers (131) and the channel map (115). The top has no
 ``pbl_cg`` at all. Gating them needs either gates in the RTL, which is
-frozen, or gates inferred by synthesis, which the flow does not run. Either
+frozen, or gates inferred by synthesis, which the flow did not run. Either
 change must be proved equal to the RTL again and needs the clock tree's skew
 checked behind the new gates.
+
+Trial: gates inferred by synthesis
+==================================
+
+Synthesis now turns load enables into gates of the same kit cell that
+``pbl_cg`` uses, in both levels. Registers that a gate of the RTL already
+drives get no second gate. The options and their reasons are in
+``tools/README.rst``. The RTL is unchanged.
+
+Two changes outside synthesis were needed:
+
+- Synthesis ties the test enable (``SCE``) of an inferred gate low. The scan
+  swap (``flow/scan_swap.tcl``) finds every gate by its ``GCLK`` pin and
+  moves ``SCE`` to ``scan_en``, so every gate is open while the chains shift.
+  Its log shows the count:
+
+  .. code-block:: text
+
+     scan swap: 176 clock gates, SCE of 122 moved to scan_en
+     scan swap: 37 clock gates, SCE of 37 moved to scan_en
+
+- The first synthesis of the trial (c3f93a6) gave the top no gate at all,
+  because synthesis took the synchronized resets that clear the top's
+  registers for untimed clears. With the reset ports named to synthesis the
+  top takes 37 gates.
+
+The equivalence job now reads the gating hints that synthesis writes beside
+its stages, in which a gate of the library stands for the load enable of its
+registers. The placed partition is proved equal to its RTL with ``scan_en``
+held low (exit 0, ``tools/README.rst`` quotes the verdict).
+
+The first sign-off run of the partition (cg-pbl_stream-1) could not run its
+``rtl``, ``structure``, ``crossings`` and ``equiv`` checks. Its netlist reader
+stopped on ``fanout_tree_scan_en_0_0``, which the ``scan_en`` tree gave to a
+buffer and to its output net alike. That tree came with the placed-size work
+and is not part of the trial, and the top's tree is named the same way. Its
+nets now take the suffix ``_net``, and the final reports of both levels came
+out the same after the rename.
+
+Results
+-------
+
+Run gating-base is the flow at bb4e8b9 rebuilt from the sources without
+inferred gates, and gating-2 is the trial at 9e58d1a. Both ran every stage
+to the final layouts. Slack is the flow's own report of the final stage
+(``6_final.rpt``), with the slow corner's setup and the fast corner's hold.
+Arrival spread is the difference between the latest and the earliest clock
+arrival at the registers of ``clk_smp`` at the slow corner, from ``make
+clock-skew``, with the SRAMs left out (their clock is taken early on
+purpose).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``pbl_stream`` base
+     - ``pbl_stream`` trial
+     - ``pbl_top`` base
+     - ``pbl_top`` trial
+   * - clock gates (RTL + inferred)
+     - 54 + 0
+     - 54 + 122
+     - 0 + 0
+     - 0 + 37
+   * - registers behind gates
+     - 3,218 (65.6%)
+     - 3,860 (78.7%)
+     - 0 (0%)
+     - 204 (11.9%)
+   * - synthesized cells
+     - 20,676
+     - 19,742
+     - 8,163
+     - 7,596
+   * - placed standard cells
+     - 25,422
+     - 24,579
+     - 11,447
+     - 10,474
+   * - of which clock tree
+     - 910
+     - 1,020
+     - 391
+     - 453
+   * - setup slack, slow (ns)
+     - +1.068
+     - +1.067
+     - +1.446
+     - +1.286
+   * - hold slack, fast (ns)
+     - +0.032
+     - +0.054
+     - +0.086
+     - +0.073
+   * - ``clk_smp`` arrival spread (ns)
+     - 0.122
+     - 0.150
+     - 0.293
+     - 0.225
+   * - ``clk_ring`` arrival spread (ns)
+     - 0.030
+     - 0.049
+     - 0.028
+     - 0.072
+
+Over the chip (the top and four partitions), 15,644 of 21,335 registers are
+behind gates, 73.3% against 60.3%. The placed total falls from 113,135 to
+108,790 cells (3.8%), because each gate replaces the multiplexers of a set
+of registers. Against the size-2 layouts of ``sizing.rst`` (113,601) the
+trial is 4,811 cells smaller. The same counts taken on the synthesized
+netlists give the same 3,860 and 204 gated registers.
+
+Behind the new gates the tree stays close to the rest. In the partition at
+the slow corner, the registers behind inferred gates arrive between 1.416
+and 1.544 ns, those behind the RTL's gates between 1.445 and 1.566 ns, and
+the ungated ones between 1.428 and 1.547 ns. The ring clock now passes a
+gate to 84 of its 191 partition registers, which moves its mean arrival
+from 0.579 to 0.814 ns and its spread from 0.030 to 0.049 ns.
+``report_clock_skew`` is larger than these spreads, because it includes the
+gating checks at the gates' ``CLK`` pins, which lie ahead of their own
+branches:
+
+.. code-block:: text
+
+   Clock clk_ring
+     0.813 source latency u_rnode.rx_active$_DFFE_PN0P_/CLK ^
+    -0.400 target latency clockgate$_117/CLK ^
+     1.000 clock uncertainty
+    -0.029 CRPR
+   --------------
+     1.384 setup skew
+
+The setup skew that it reports at the slow corner is 1.182 ns on
+``clk_smp`` (base 1.133) and 1.384 ns on ``clk_ring`` (base 1.055) in the
+partition, and 1.765 ns (base 1.900) and 1.928 ns (base 1.541) in the top,
+where the partitions' clock pins are the early ends. Every such path still
+meets setup.
+
+The checks of the trial's layouts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``make equiv-stream`` (placed partition against RTL)
+     - equivalent, exit 0
+   * - router and antenna violations, both levels
+     - 0 and 0
+   * - ``make scan-sim-stream scan-sim-top``
+     - every chain shifts at both levels
+   * - ``make check-targets``
+     - both levels meet their targets
+   * - ``make flat-timing``
+     - setup +0.666 ns, hold +0.037 ns, func and shift
+   * - ``make four-state``
+     - pass
+   * - ``make clock-gating``, ``make clock-gating-selftest``
+     - pass, every ungated group has a reason
+   * - sign-off ``design``, ``equiv``, ``rtl``, ``structure``,
+       ``crossings``, ``gatesim``, ``slack``, ``clocks``, ``electrical``
+     - all pass on both levels (cg-pbl_stream-2, cg-pbl_top-1)
+
+The sign-off runs give setup +1.186 ns and hold +0.055 ns with a clock skew
+of 0.143 ns on the partition, and setup +1.369 ns and hold +0.076 ns with a
+clock skew of 0.208 ns on the top. The partition's ``rtl`` check notes that
+36 of its 15,931 compare points rest on 20,000 random cycles rather than a
+proof.
+
+Ungated load enables
+--------------------
+
+Synthesis reports the enables that it leaves ungated only as counts, which
+``tools/README.rst`` quotes. In the partition it gated 642 bits and left 156
+bits in sets too small for a gate and 163 with a late or untimed enable. In
+the top the counts are 204, 470 and 445.
+
+Of the registers that synthesis names with a load enable, 458 in the
+partition and 1,076 in the top stay ungated. These counts are larger than
+the tool's, so some of these registers are not among its candidates at all,
+and it does not say which. We gave each group its reason in
+``flow/clock_gating.reasons`` from the RTL and from trial syntheses with one
+option changed (gating-synth-trials):
+
+- Bits written one at a time at a run-time index are sets too small for a
+  gate: ``u_amap.map`` and ``u_ctrk.entry_valid`` in the top (460 bits), and
+  ``u_amap.active`` and ``u_ppl.valid`` in the partition (123 bits).
+- The register files' enables decode the address that crosses from
+  ``clk_ring``, on a path under the crossing's max-delay exception, where
+  synthesis puts no gate.
+- At a 30 ns period only ``u_wgen.gen_list[].last_start`` (16 bits) and the
+  top's ``u_amap.amap_index`` and ``amap_active`` (16) were gated as well, so
+  these are the late enables.
+- The tracker queue (376 bits) loads when a partition's ``rec_valid`` is high
+  and stays ungated at 30 ns too, so synthesis counts it as untimed.
+- For the ring node, the delay line's flags and the decimation counter no
+  cause is reported, and the reasons say so.
+
+Trials that gated sets of any size, that bounded the register unknowns less
+strictly, or that let the resets shut the gates, gated no further bits.
+
+Open
+----
+
+- The top's own registers are 11.9% gated. The largest groups left are in
+  the tracker and the top's channel map (1,076 bits), which need gates in
+  the RTL or a change of how their enables are written, and the RTL is
+  frozen.
+- The causes given for the ring node, the delay-line flags and the
+  decimation counter are not known, because synthesis reports none per
+  register.
+- The whole sign-off run of either level was not made, so ``drc``, ``lvs``,
+  ``power``, ``ir`` and the other checks have not judged these layouts.
+- We did not measure power, so the saving of the new gates is not known.
+- The base flow's flat timing (gating-base) stopped on nine drivers without
+  parasitics (``rebuffer563/X`` and others, limit 8), so the trial's flat
+  timing is compared with flat-2 only (+0.923 and +0.042 ns on the size-2
+  layouts).

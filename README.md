@@ -59,9 +59,12 @@ checks, and gave SIGNOFF PASS for `pbl_stream` and then `pbl_top`.
 
 Still open, none of which a limit covers:
 
-- Clock gating covers 60.3% of the registers. The top has no clock gate,
-  and 5,680 registers whose load enable synthesis found stay on the free
-  clock ([runs/clock-gating.rst](runs/clock-gating.rst)).
+- Clock gating covers 73.3% of the registers, with gates that synthesis
+  infers beside those of the RTL. The top's own registers are 11.9% gated,
+  and 458 registers of each partition and 1,076 of the top keep a load
+  enable without a gate, each group with its reason
+  ([runs/clock-gating.rst](runs/clock-gating.rst)). These layouts have had
+  nine of the sign-off checks, not a whole run.
 - The planned size was corrected to the placed layouts (113,900 cells
   against the first 77,000), after two causes of excess were removed
   ([runs/sizing.rst](runs/sizing.rst)). The sign-off rows above predate that
@@ -113,6 +116,7 @@ their inputs changes. Other targets:
 | `make signoff` | everything above from a clean checkout, then `signoff run` on both levels |
 | `make cell-classes` | every placed cell of both levels by class, into `build/cell_classes/` |
 | `make clock-gating` | share of registers behind clock gates and the reason for each ungated group |
+| `make clock-skew` | clock skew and the clock arrival at the registers by gate or port, slow and fast |
 | `python3 tests/cases/gen_cases.py` | regenerates the bench's cases from the reference model |
 
 ## Tools

@@ -405,6 +405,13 @@ def check_chains(report, design, masters, targets, chain_list=None):
     fault("scan flops with SCE off scan_en",
           sorted(name for name in scan_cells if root(net_of.get((name, "SCE"))) != "scan_en"))
 
+    # A clock gate must be held open while the chains shift.
+    gates = {name for name, component in design["components"].items()
+             if masters[component["master"]]["class"] == "CORE" and {"GCLK", "SCE"} <= set(masters[component["master"]]["pins"])}
+    fault("clock gates with SCE off scan_en",
+          sorted(name for name in gates if root(net_of.get((name, "SCE"))) != "scan_en"))
+    figures.append(f"clock gates: {len(gates)}")
+
     # CHAIN LIST OF THE STITCHING
     if chain_list is not None:
         for index in range(count):

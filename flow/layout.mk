@@ -332,7 +332,7 @@ check-targets-selftest:
 		cat $(BUILD)/check_targets_scan_bad.log; echo "check-targets-selftest: scan_bad.def passed, but must fail"; exit 1; fi
 	@grep "^MISS *scan_chains " $(BUILD)/check_targets_scan_bad.log
 	@for fault in "chain 3 holds flops of clk_smp" "not balanced" "in a chain: 1" "stages swapped: 1" \
-		"in no chain: 1" "not swapped: 1" "SCE off scan_en: 1" "chain 0 differs"; do \
+		"in no chain: 1" "not swapped: 1" "scan flops with SCE off scan_en: 1" "clock gates with SCE off scan_en: 1" "chain 0 differs"; do \
 		grep -q "^MISS *scan_chains .*$$fault" $(BUILD)/check_targets_scan_bad.log || \
 		{ echo "check-targets-selftest: '$$fault' is not reported"; exit 1; }; done
 	@echo "check-targets-selftest: scan_bad.def fails, as it must"

@@ -4,7 +4,7 @@ BUSBITCHARS "[]" ;
 DESIGN pbl_stream ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 1619040 710640 ) ;
-COMPONENTS 13 ;
+COMPONENTS 14 ;
     - u_dly/u_bank0/u_ram RM_IHPSG13_1P_512x64_c2_bm_bist + FIXED ( 4800 515520 ) N ;
     - u_dly/u_bank1/u_ram RM_IHPSG13_1P_512x64_c2_bm_bist + FIXED ( 829760 515520 ) N ;
     - u_dly/u_bank2/u_ram RM_IHPSG13_1P_512x64_c2_bm_bist + FIXED ( 4800 3780 ) FS ;
@@ -18,6 +18,7 @@ COMPONENTS 13 ;
     - u_extra sg13g2_sdfrbpq_1 + PLACED ( 500000 300720 ) N ;
     - u_loose sg13g2_sdfrbpq_1 + PLACED ( 520000 300720 ) N ;
     - u_plain sg13g2_dfrbpq_1 + PLACED ( 540000 300720 ) N ;
+    - u_gate sg13g2_slgcp_1 + PLACED ( 560000 300720 ) N ;
 END COMPONENTS
 PINS 13 ;
     - in_i[0] + NET in_i[0] + DIRECTION INPUT + USE SIGNAL
@@ -79,7 +80,7 @@ BLOCKAGES 4 ;
     - PLACEMENT RECT ( 0 0 ) ( 794280 205120 ) ;
     - PLACEMENT RECT ( 824760 0 ) ( 1619040 205120 ) ;
 END BLOCKAGES
-NETS 13 ;
+NETS 14 ;
     - scan_in[0] ( PIN scan_in[0] ) ( u_scan0 SCD ) + USE SIGNAL ;
     - chain0_first ( u_scan0 Q ) ( u_sync.sync_q1$_DFF_PN0_ SCD ) + USE SIGNAL ;
     - chain0_second ( u_sync.sync_q1$_DFF_PN0_ Q ) ( u_extra SCD ) + USE SIGNAL ;
@@ -93,5 +94,6 @@ NETS 13 ;
     - chain3_tail ( u_scan3 Q ) ( u_buffer A ) + USE SIGNAL ;
     - clk_smp ( PIN clk_smp ) ( u_scan0 CLK ) ( u_scan1 CLK ) ( u_scan2 CLK ) ( u_scan3 CLK ) ( u_sync.sync_q1$_DFF_PN0_ CLK ) ( u_extra CLK ) ( u_loose CLK ) ( u_plain CLK ) + USE SIGNAL ;
     - scan_en ( PIN scan_en ) ( u_scan0 SCE ) ( u_scan1 SCE ) ( u_scan2 SCE ) ( u_scan3 SCE ) ( u_sync.sync_q1$_DFF_PN0_ SCE ) ( u_extra SCE ) + USE SIGNAL ;
+    - gate_test_low ( u_gate SCE ) + USE SIGNAL ;
 END NETS
 END DESIGN

@@ -505,6 +505,17 @@ that commit, which a later commit took in unchanged.
      -
      -
      - clock skew 0.208 ns
+   * - targets-cg-1
+     - 5cf6dcf
+     - both
+     - ``make check-targets`` and its self-test on gating-2's layouts, with
+       the test enable of every clock gate checked: pass, the bad case fails
+     -
+     -
+     -
+     -
+     -
+     - 176 and 37 gates
 
 Records
 -------

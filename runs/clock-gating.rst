@@ -243,7 +243,8 @@ The checks of the trial's layouts:
    * - ``make scan-sim-stream scan-sim-top``
      - every chain shifts at both levels
    * - ``make check-targets``
-     - both levels meet their targets
+     - both levels meet their targets, and every gate's ``SCE`` traces
+       back to ``scan_en`` (176 and 37 gates, run targets-cg-1)
    * - ``make flat-timing``
      - setup +0.666 ns, hold +0.037 ns, func and shift
    * - ``make four-state``

@@ -91,8 +91,8 @@ proc build_fanout_tree {port size leaf_master upper_master} {
     foreach group [tree_groups $points $size] {
       set name "fanout_tree_${port}_${level}_$index"
       set inst [odb::dbInst_create $block $master $name]
-      # A net named like an instance leaves it without parasitics in a SPEF
-      # reader, so the net takes a suffix.
+      # A net named like its buffer is refused by some netlist readers and left
+      # without parasitics by a SPEF reader, so the net takes a suffix.
       set net [odb::dbNet_create $block ${name}_out]
       set x 0
       set y 0

@@ -334,7 +334,7 @@ check-targets-selftest:
 		cat $(BUILD)/check_targets_scan_bad.log; echo "check-targets-selftest: scan_bad.def passed, but must fail"; exit 1; fi
 	@grep "^MISS *scan_chains " $(BUILD)/check_targets_scan_bad.log
 	@for fault in "chain 3 holds flops of clk_smp" "not balanced" "in a chain: 1" "stages swapped: 1" \
-		"in no chain: 1" "not swapped: 1" "SCE off scan_en: 1" "chain 0 differs"; do \
+		"in no chain: 1" "not swapped: 1" "scan flops with SCE off scan_en: 1" "clock gates with SCE off scan_en: 1" "chain 0 differs"; do \
 		grep -q "^MISS *scan_chains .*$$fault" $(BUILD)/check_targets_scan_bad.log || \
 		{ echo "check-targets-selftest: '$$fault' is not reported"; exit 1; }; done
 	@echo "check-targets-selftest: scan_bad.def fails, as it must"
@@ -694,6 +694,20 @@ clock_gating = $(PYTHON) flow/clock_gating.py --level pbl_stream $(1) --level pb
 clock-gating: $(STREAM_LAYOUT)/final.v $(TOP_LAYOUT)/final.v
 	@mkdir -p $(CLOCK_GATING)
 	@$(call clock_gating,$(STREAM_LAYOUT)/final.v,$(CLOCK_GATING)/clock_gating.rpt)
+
+# CLOCK SKEW
+# Skew and the clock arrival at the registers of each final layout, by the
+# gate or port that each register's clock comes from, at the slow and fast corners.
+.PHONY: clock-skew
+
+clock-skew: $(STREAM_LAYOUT)/final.def $(TOP_LAYOUT)/final.def
+	@for corner in slow fast; do \
+		$(call layout_run, pbl_stream, flow/clock_skew.tcl, $(STREAM_LAYOUT)/clock_skew_$$corner.log, LAYOUT_CORNER=$$corner); \
+		$(call layout_run, pbl_top, flow/clock_skew.tcl, $(TOP_LAYOUT)/clock_skew_$$corner.log, \
+			LAYOUT_CORNER=$$corner LAYOUT_VIEWS=$(TOP_ROUTED_VIEWS)); \
+	done
+	@for level in pbl_stream pbl_top; do for corner in slow fast; do \
+		grep -v '^$$' $(BUILD)/$$level/layout/clock_skew_$$corner.rpt; done; done
 
 # The check must fail on the partition with the gate of bank 0's read register
 # bypassed, and on a missing netlist.

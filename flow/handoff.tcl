@@ -14,7 +14,7 @@ extract_corner $corner $::env(LAYOUT_HANDOFF)/$corner.spef
 read_spef $::env(LAYOUT_HANDOFF)/$corner.spef
 set design $::env(LAYOUT_DESIGN)
 set folder $::env(LAYOUT_HANDOFF)
-write_timing_model -library_name ${design}_$corner -cell_name $design $folder/${design}_$corner.lib
+write_timing_model -library_name ${design}_$corner -cell_name $design $folder/${design}_$corner.raw.lib
 
 # LAYOUT VIEW
 if {$corner == "slow"} {

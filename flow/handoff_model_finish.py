@@ -131,12 +131,18 @@ def guard_band(text, guard):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("model", help="Liberty of the timing model as written")
-    parser.add_argument("--drive", required=True, help="driving cell delay on the routed net, by port and edge")
-    parser.add_argument("--drive-sdc", required=True, help="the set_driving_cell lines of the constraints")
-    parser.add_argument("--cells", required=True, help="Liberty that holds the driving cell")
+    parser.add_argument("--drive", help="driving cell delay on the routed net, by port and edge")
+    parser.add_argument("--drive-sdc", help="the set_driving_cell lines of the constraints")
+    parser.add_argument("--cells", help="Liberty that holds the driving cell")
     parser.add_argument("--guard", type=float, required=True, help="guard band in ns")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
+    loads = [args.drive, args.drive_sdc, args.cells]
+    if not any(loads):
+        guard_only(args)
+        return
+    if not all(loads):
+        fail("--drive, --drive-sdc and --cells go together")
 
     try:
         lines = [line for line in Path(args.drive_sdc).read_text().splitlines() if line.strip()]
@@ -209,6 +215,25 @@ def main():
           f"driver {cell}/{pin}; guard band {args.guard * 1000:.1f} ps on {groups} arcs")
     if untimed:
         print(f"model finish: no early path, so the whole load is kept at: {', '.join(untimed)}")
+
+
+def guard_only(args):
+    """A block's view inside the top: its pins are driven by the top's own cells, so only the guard band applies."""
+    try:
+        text = Path(args.model).read_text()
+    except OSError as error:
+        fail(str(error))
+    text, groups = guard_band(text, args.guard)
+    if not groups:
+        fail("no setup or early output arc for the guard band")
+    header = re.search(r"^library\s*\([^)]*\)\s*\{\n", text, flags=re.MULTILINE)
+    if not header:
+        fail(f"{args.model} has no library group")
+    note = (f"  /* Input setup constraints are {args.guard * 1000:.1f} ps larger and early output arcs "
+            f"{args.guard * 1000:.1f} ps shorter than timed, as a guard band. */\n")
+    text = text[:header.end()] + note + text[header.end():]
+    Path(args.out).write_text(text)
+    print(f"model finish: {Path(args.out).name}: guard band {args.guard * 1000:.1f} ps on {groups} arcs")
 
 
 if __name__ == "__main__":

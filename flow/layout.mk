@@ -182,9 +182,14 @@ $(STREAM_LAYOUT)/final.gds: $(STREAM_LAYOUT)/gds.sha
 # antenna values of the routed pins.
 handoff-stream: $(STREAM_HANDOFF)/pbl_stream.lef
 
+# The views' input setup constraints and early output arcs carry a guard band.
+# Without it, the ring path from u_stream0 into u_stream1 timed 6.1 ps better on
+# the views than flat (make hierarchy-timing).
+STREAM_VIEW_GUARD := 0.010
+
 $(STREAM_LAYOUT)/handoff.sha: $(STREAM_LAYOUT)/final.def FORCE
-	@$(STAMP) $@ --text "$(TOOL_VERSIONS) $(LAYOUT_CORNERS) $(EXTRACTOR_VERSION)" $< $(STREAM_CONSTRAINTS) flow/handoff.tcl \
-		flow/abstract_lef.py flow/read_views.tcl $(LAYOUT_RC) $(LAYOUT_EXTRACT)
+	@$(STAMP) $@ --text "$(TOOL_VERSIONS) $(LAYOUT_CORNERS) $(EXTRACTOR_VERSION) $(STREAM_VIEW_GUARD)" $< $(STREAM_CONSTRAINTS) flow/handoff.tcl \
+		flow/handoff_model_finish.py flow/abstract_lef.py flow/read_views.tcl $(LAYOUT_RC) $(LAYOUT_EXTRACT)
 
 $(STREAM_HANDOFF)/pbl_stream.lef: $(STREAM_LAYOUT)/handoff.sha $(STREAM_ABSTRACT)/pbl_stream.lef
 	@rm -f $@ && mkdir -p $(@D)
@@ -192,6 +197,8 @@ $(STREAM_HANDOFF)/pbl_stream.lef: $(STREAM_LAYOUT)/handoff.sha $(STREAM_ABSTRACT
 	@for corner in $(LAYOUT_CORNERS); do \
 		$(call layout_run, pbl_stream, flow/handoff.tcl, $(@D)/handoff_$$corner.log, \
 			LAYOUT_CORNER=$$corner LAYOUT_HANDOFF=$(@D) LAYOUT_VIEW_SDC=$(@D)/view.sdc); \
+		$(PYTHON) flow/handoff_model_finish.py $(@D)/pbl_stream_$$corner.raw.lib --guard $(STREAM_VIEW_GUARD) \
+			--out $(@D)/pbl_stream_$$corner.lib || exit 1; \
 	done
 	@$(PYTHON) flow/abstract_lef.py $(@D)/pbl_stream.raw.lef --blocked $(STREAM_SIGNAL_LAYERS) --out $(@D)/pbl_stream.new.lef
 	@grep -v ANTENNA $(STREAM_ABSTRACT)/pbl_stream.lef > $(@D)/placed.cmp

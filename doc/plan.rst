@@ -579,7 +579,7 @@ plan: the two window lists (about 4,700 cells), the matched filter with its
 history and Mode S correlator (4,300) and the pulse list carry most of it. We
 set ``PPL_DEPTH`` = 8, the depth nearest the plan, and changed no function to
 meet the count. A stream therefore resolves eight overlapping pulses in any
-36 us window. The top synthesizes to about 8,100 cells against its 13,000.
+36 us window. The top synthesizes to about 8,200 cells against its 13,000.
 
 .. list-table::
    :header-rows: 1
@@ -592,6 +592,70 @@ meet the count. A stream therefore resolves eight overlapping pulses in any
      - 16 local plus 16 partner entries per partition
    * - tracker queue depth
      - 4 per partition
+
+The first estimate counted synthesized logic alone and had no window lists.
+The planned size now counts every placed standard cell, from the classes of
+the final layouts of run size-2 (``make cell-classes``, ``runs/sizing.rst``).
+Fill, macros and the partitions in the top are counted apart.
+
+.. list-table:: Planned placed size
+   :header-rows: 1
+
+   * - part
+     - ``pbl_stream``
+     - ``pbl_top``
+   * - synthesized logic
+     - 20,672
+     - 8,150
+   * - logic removed or rebuilt by repair
+     - -846
+     - -369
+   * - ``scan_en`` tree
+     - 726
+     - 271
+   * - reset trees
+     - 911
+     - 437
+   * - clock tree
+     - 857
+     - 424
+   * - setup and slew repair
+     - 2,149
+     - 1,760
+   * - hold buffers
+     - 98
+     - 177
+   * - port buffers
+     - 129
+     - 97
+   * - tie cells
+     - 830
+     - 231
+   * - antenna diodes
+     - 1
+     - 315
+   * - placed (size-2)
+     - 25,527
+     - 11,493
+   * - planned
+     - 25,600
+     - 11,500
+
+The placed total is planned at 113,900 cells (4 x 25,600 + 11,500) instead
+of 77,000. It differs from the first estimate for these reasons:
+
+- The window lists of review case N2, a local and a partner list of 16
+  entries at about 150 cells each, add about 4,700 cells to each partition's
+  logic. That is nearly all of its 4,672 cells over 16,000.
+- The top's logic is 4,850 cells under its 13,000.
+- Scan swaps every flop for a scan flop of the same count, but ``scan_en``
+  needs a tree at the library's fanout limit of 8 (726 buffers in a
+  partition, 271 in the top).
+- Cells that the estimate left out: the clock and reset trees, repair for
+  fanout, slew and setup, hold and port buffers, the top's diodes at the
+  partitions' inputs, and one tie cell for each of the 207 tied pins of
+  every bank. They add 4,129 cells to a partition and 3,072 to the top, net
+  of the logic that repair removes.
 
 Floorplan and clocking
 ----------------------
@@ -684,3 +748,72 @@ list. A check fails when any netlist instantiates the withdrawn shape. The
 design has 17 macros: four ``RM_IHPSG13_1P_512x64_c2_bm_bist`` banks in each
 partition and one ``RM_IHPSG13_1P_256x64_c2_bm_bist`` in the top.
 ``A_BIST_EN`` is tied low and ``A_DLY`` high.
+
+Parasitics
+----------
+
+Every corner is extracted with the kit's nominal OpenRCX rules (the patterns
+file of its LibreLane set-up) and the cut resistances of the kit's technology
+LEF (Cont 22 ohm, Via1 to Via4 20 ohm, TopVia1 4 ohm, TopVia2 2.2 ohm). The
+slow corner takes the extracted capacitance 12% up and the fast corner 12%
+down, with resistance at nominal. These are the figures that the sign-off
+parasitics are formed from, and the flow writes one SPEF for each of the slow,
+typical and fast corners (``final_slow.spef`` and so on). Each is timed with
+its own corner's libraries, in the finish stage, the partition's hand-off
+views and flat timing.
+
+We chose the nominal rules with a corner scale over the kit's separate
+minimum and maximum rule files by comparing both with the sign-off SPEFs of
+the seeded layouts (runs/correlation.rst, run rc-study-1):
+
+- The kit's maximum rules put the partition's slow setup slack at -3.70 ns
+  and the top's at -4.07 ns, against +0.71 ns and +1.26 ns on the sign-off
+  parasitics. The minimum rules put fast hold 13 ps and 67 ps below sign-off.
+  The coupling capacitance of both files is 1.4 to 1.8 times the nominal
+  file's, so they do not bracket the nominal rules.
+- The nominal rules with the corner scale gave each net a median of 3 to 4%
+  more capacitance than the sign-off SPEFs, which is the extractor difference
+  below, and the same resistance within 0.5%.
+
+The router's own extractor reads 3 to 4% more capacitance than the sign-off
+extractor on the same layout. The tool layer keeps that excess at the slow
+corner, where it is pessimistic for setup, and trims the fast corner so that
+hold is not read optimistic (``tools/README.rst``).
+
+Placement, the clock tree and global routing estimate wires from figures of
+the same LEF, set per corner by ``flow/wire_rc.tcl``. A layer's resistance is
+its sheet resistance over its default width. Its capacitance is the area term
+over that width plus the edge term on both edges, times 1.5 for neighbours,
+and it follows the extraction's corner scale. The factor 1.5 and one via per
+7.5 um of wire come from the seeded partition's sign-off extraction, which
+has 222.4 pF on 1,574,212 um of signal wire (0.141 fF/um against 0.091 fF/um
+from the LEF's area and edge terms) and 208,071 vias. Per-length values for
+placement average Metal2 to Metal5 and add one via's resistance every 7.5 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - wire
+     - resistance (ohm/um)
+     - capacitance, typical (fF/um)
+   * - Metal1
+     - 0.844
+     - 0.103
+   * - Metal2
+     - 0.515
+     - 0.140
+   * - Metal3
+     - 0.515
+     - 0.138
+   * - Metal4
+     - 0.515
+     - 0.138
+   * - Metal5
+     - 0.515
+     - 0.133
+   * - TopMetal1
+     - 0.013
+     - 0.166
+   * - signal and clock, per length
+     - 3.18
+     - 0.137

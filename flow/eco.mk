@@ -8,8 +8,8 @@
 .PHONY: eco-stream eco-top eco-selftest
 
 ECO_LIMIT := 40
-ECO_REPORT_SCRIPTS := flow/read_corners.tcl flow/extract.tcl flow/eco_report.tcl flow/eco_changes.py
-ECO_SCRIPTS := flow/read_corners.tcl flow/extract.tcl flow/eco.tcl flow/check_supply.tcl flow/eco_base.py
+ECO_REPORT_SCRIPTS := flow/read_corners.tcl flow/eco_report.tcl flow/eco_changes.py $(LAYOUT_EXTRACT)
+ECO_SCRIPTS := flow/read_corners.tcl flow/eco.tcl flow/check_supply.tcl flow/eco_base.py $(LAYOUT_EXTRACT)
 
 eco-stream: $(STREAM_LAYOUT)/5_eco.odb
 eco-top: $(TOP_LAYOUT)/5_eco.odb
@@ -19,8 +19,8 @@ eco_list = $(or $(wildcard eco/$(1).changes),$(BUILD)/$(1)/layout/eco_changes.tx
 # $(1) level, $(2) its layout folder, $(3) views of the routed level, $(4) inputs of those views
 define eco_stage
 $(2)/eco_report.sha: $(2)/5_route.odb FORCE
-	@$$(STAMP) $$@ --text "$$(TOOL_VERSIONS) $$(ECO_LIMIT)" $$< $(4) $$(ECO_REPORT_SCRIPTS) \
-		constraints/$(1).func.sdc $$(LAYOUT_RC) $$(LAYOUT_RCX) flow/$(1).settings.tcl
+	@$$(STAMP) $$@ --text "$$(TOOL_VERSIONS) $$(EXTRACTOR_VERSION) $$(ECO_LIMIT)" $$< $(4) $$(ECO_REPORT_SCRIPTS) \
+		constraints/$(1).func.sdc $$(LAYOUT_RC) flow/$(1).settings.tcl
 
 $(2)/eco_changes.txt: $(2)/eco_report.sha
 	@rm -f $$@
@@ -29,8 +29,8 @@ $(2)/eco_changes.txt: $(2)/eco_report.sha
 	$$(PYTHON) flow/eco_changes.py $(2)/eco_timing.txt --limit $$(ECO_LIMIT) --out $$@
 
 $(2)/eco.sha: $(2)/eco_changes.txt FORCE
-	@$$(STAMP) $$@ --text "$$(TOOL_VERSIONS)" $(2)/5_route.odb $(call eco_list,$(1)) $(4) $$(ECO_SCRIPTS) \
-		constraints/$(1).func.sdc $$(LAYOUT_RC) $$(LAYOUT_RCX) flow/$(1).settings.tcl
+	@$$(STAMP) $$@ --text "$$(TOOL_VERSIONS) $$(EXTRACTOR_VERSION)" $(2)/5_route.odb $(call eco_list,$(1)) $(4) \
+		$$(ECO_SCRIPTS) constraints/$(1).func.sdc $$(LAYOUT_RC) flow/$(1).settings.tcl
 
 # A metal-only round must leave every cell where it was, with its master and
 # orientation, so its DEF is held to the routed one.

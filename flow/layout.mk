@@ -11,8 +11,12 @@ LAYOUT_TARGETS := layout-stream layout-top
 
 PNR_THREADS := 4
 LAYOUT_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
-LAYOUT_RC := $(LAYOUT_PLATFORM)/setRC.tcl
+LAYOUT_RC := flow/wire_rc.tcl
 LAYOUT_RCX := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+LAYOUT_TECH_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+LAYOUT_EXTRACT := flow/extract.tcl $(LAYOUT_RCX) $(LAYOUT_TECH_LEF)
+LAYOUT_EXTRACTOR := openroad
+EXTRACTOR_VERSION = $(shell $(LAYOUT_EXTRACTOR) -version 2>/dev/null | head -1)
 GDS_VERSION = $(shell $(PYTHON) -c 'import klayout.db as db; print("klayout", db.__version__)')
 GDS_TECH := $(LAYOUT_PLATFORM)/sg13g2.lyt
 GDS_MAP := $(LAYOUT_PLATFORM)/sg13g2.map
@@ -44,11 +48,11 @@ ROUTED_CHECKED := $(STREAM_LAYOUT)/final.v $(STREAM_LAYOUT)/final.def $(TOP_LAYO
 FLOORPLAN_SCRIPTS := flow/views.py flow/read_views.tcl flow/inventory.tcl flow/layout_settings.py \
 	flow/floorplan.py flow/floorplan.tcl flow/scan_swap.tcl flow/scan_masters.tcl
 PDN_SCRIPTS := flow/read_views.tcl flow/pdn.tcl flow/check_supply.tcl
-PLACE_SCRIPTS := flow/read_views.tcl flow/read_constraints.tcl flow/place.tcl flow/scan_stitch.tcl \
+PLACE_SCRIPTS := flow/read_views.tcl flow/read_constraints.tcl flow/place.tcl flow/scan_stitch.tcl flow/fanout_tree.tcl \
 	flow/check_supply.tcl
 CTS_SCRIPTS := flow/read_corners.tcl flow/report_stage.tcl flow/cts.tcl flow/check_supply.tcl
 ROUTE_SCRIPTS := flow/read_corners.tcl flow/report_stage.tcl flow/route.tcl flow/check_supply.tcl
-FINISH_SCRIPTS := flow/read_corners.tcl flow/report_stage.tcl flow/finish.tcl flow/check_supply.tcl
+FINISH_SCRIPTS := flow/read_corners.tcl flow/report_stage.tcl flow/finish.tcl flow/check_supply.tcl $(LAYOUT_EXTRACT)
 
 # $(1) level, $(2) script, $(3) log; the level's files are named in the environment.
 define layout_run
@@ -56,7 +60,9 @@ echo "layout: $(strip $(1)) $(notdir $(2)) $(strip $(4))" && LAYOUT_DESIGN=$(str
 LAYOUT_VIEWS=$(BUILD)/$(strip $(1))/layout/views.tcl LAYOUT_SETTINGS=flow/$(strip $(1)).settings.tcl \
 LAYOUT_NETLIST=$(BUILD)/$(strip $(1))/synth/synth.v LAYOUT_INVENTORY=$(BUILD)/$(strip $(1))/layout/inventory.json \
 LAYOUT_SDC=constraints/$(strip $(1)).func.sdc LAYOUT_VIEW_SDC=$(BUILD)/$(strip $(1))/layout/view.sdc \
-LAYOUT_ABSTRACT=$(BUILD)/$(strip $(1))/layout/abstract LAYOUT_RC=$(LAYOUT_RC) LAYOUT_RCX=$(LAYOUT_RCX) LAYOUT_CTS_OPTIONS='$(PNR_CTS_OPTIONS)' $(4) \
+LAYOUT_ABSTRACT=$(BUILD)/$(strip $(1))/layout/abstract LAYOUT_RC=$(LAYOUT_RC) LAYOUT_RCX=$(LAYOUT_RCX) \
+LAYOUT_TECH_LEF=$(LAYOUT_TECH_LEF) LAYOUT_EXTRACTOR=$(LAYOUT_EXTRACTOR) LAYOUT_CTS_OPTIONS='$(PNR_CTS_OPTIONS)' \
+LAYOUT_HOLD_OPTIONS='$(PNR_HOLD_OPTIONS)' $(4) \
 $(PNR) -threads $(PNR_THREADS) -exit $(2) > $(3) 2>&1 || { tail -n 30 $(3); exit 1; }
 endef
 
@@ -72,9 +78,6 @@ define layout_floorplan
 @$(call layout_run, $(1), flow/scan_swap.tcl, $(@D)/scan_swap.log)
 @grep '^scan swap: [0-9]' $(@D)/scan_swap.log
 endef
-
-$(LAYOUT_RC):
-	@echo "layout: $(LAYOUT_RC) is missing; FLOW_HOME must name the open flow with the kit's wire values"; exit 1
 
 # PARTITION
 layout-stream: abstract-stream gds-stream handoff-stream
@@ -100,7 +103,7 @@ $(STREAM_LAYOUT)/2_pdn.odb: $(STREAM_LAYOUT)/pdn.sha
 
 $(STREAM_LAYOUT)/place.sha: $(STREAM_LAYOUT)/2_pdn.odb $(LAYOUT_RC) FORCE
 	@$(STAMP) $@ --text "$(TOOL_VERSIONS)" $< $(PLACE_SCRIPTS) $(STREAM_CONSTRAINTS) $(LAYOUT_RC) \
-		flow/pbl_stream.settings.tcl
+		$(LAYOUT_TECH_LEF) flow/pbl_stream.settings.tcl
 
 $(STREAM_LAYOUT)/3_place.odb: $(STREAM_LAYOUT)/place.sha
 	@rm -f $@
@@ -113,7 +116,7 @@ $(STREAM_LAYOUT)/3_place.v $(STREAM_LAYOUT)/3_place.def $(STREAM_LAYOUT)/scan_ch
 # driving cells of the slow library.
 $(STREAM_LAYOUT)/abstract.sha: $(STREAM_LAYOUT)/3_place.odb FORCE
 	@$(STAMP) $@ --text "$(TOOL_VERSIONS) $(LAYOUT_CORNERS)" $< $(STREAM_CONSTRAINTS) flow/abstract.tcl \
-		flow/abstract_lef.py flow/read_views.tcl
+		flow/abstract_lef.py flow/read_views.tcl $(LAYOUT_RC) $(LAYOUT_TECH_LEF)
 
 $(STREAM_ABSTRACT)/pbl_stream.lef: $(STREAM_LAYOUT)/abstract.sha
 	@rm -f $@ && mkdir -p $(@D)
@@ -131,8 +134,8 @@ route-stream: $(STREAM_LAYOUT)/5_route.odb
 finish-stream: $(STREAM_LAYOUT)/final.def
 
 $(STREAM_LAYOUT)/cts.sha: $(STREAM_LAYOUT)/3_place.odb FORCE
-	@$(STAMP) $@ --text "$(TOOL_VERSIONS) $(PNR_CTS_OPTIONS)" $< $(CTS_SCRIPTS) $(STREAM_CONSTRAINTS) $(LAYOUT_RC) \
-		flow/pbl_stream.settings.tcl
+	@$(STAMP) $@ --text "$(TOOL_VERSIONS) $(PNR_CTS_OPTIONS) $(PNR_HOLD_OPTIONS)" $< $(CTS_SCRIPTS) $(STREAM_CONSTRAINTS) $(LAYOUT_RC) \
+		$(LAYOUT_TECH_LEF) flow/pbl_stream.settings.tcl
 
 $(STREAM_LAYOUT)/4_cts.odb: $(STREAM_LAYOUT)/cts.sha
 	@rm -f $@
@@ -140,8 +143,8 @@ $(STREAM_LAYOUT)/4_cts.odb: $(STREAM_LAYOUT)/cts.sha
 	@head -n 4 $(@D)/4_cts.rpt
 
 $(STREAM_LAYOUT)/route.sha: $(STREAM_LAYOUT)/4_cts.odb FORCE
-	@$(STAMP) $@ --text "$(TOOL_VERSIONS)" $< $(ROUTE_SCRIPTS) $(STREAM_CONSTRAINTS) $(LAYOUT_RC) $(LAYOUT_RCX) \
-		flow/pbl_stream.settings.tcl
+	@$(STAMP) $@ --text "$(TOOL_VERSIONS) $(PNR_HOLD_OPTIONS)" $< $(ROUTE_SCRIPTS) $(STREAM_CONSTRAINTS) $(LAYOUT_RC) \
+		$(LAYOUT_TECH_LEF) flow/pbl_stream.settings.tcl
 
 $(STREAM_LAYOUT)/5_route.odb: $(STREAM_LAYOUT)/route.sha
 	@rm -f $@
@@ -149,7 +152,7 @@ $(STREAM_LAYOUT)/5_route.odb: $(STREAM_LAYOUT)/route.sha
 	@grep -E '^route: ' $(@D)/route.log
 
 $(STREAM_LAYOUT)/finish.sha: $(STREAM_LAYOUT)/5_eco.odb FORCE
-	@$(STAMP) $@ --text "$(TOOL_VERSIONS)" $< $(FINISH_SCRIPTS) $(STREAM_CONSTRAINTS) $(LAYOUT_RC) $(LAYOUT_RCX) \
+	@$(STAMP) $@ --text "$(TOOL_VERSIONS) $(EXTRACTOR_VERSION)" $< $(FINISH_SCRIPTS) $(STREAM_CONSTRAINTS) $(LAYOUT_RC) \
 		flow/pbl_stream.settings.tcl
 
 $(STREAM_LAYOUT)/final.def: $(STREAM_LAYOUT)/finish.sha
@@ -158,6 +161,7 @@ $(STREAM_LAYOUT)/final.def: $(STREAM_LAYOUT)/finish.sha
 	@head -n 4 $(@D)/6_final.rpt && grep -E '^antenna violations' $(@D)/6_final.rpt
 
 $(STREAM_LAYOUT)/final.odb $(STREAM_LAYOUT)/final.v: $(STREAM_LAYOUT)/final.def ;
+$(addprefix $(STREAM_LAYOUT)/final_,$(addsuffix .spef,$(LAYOUT_CORNERS))): $(STREAM_LAYOUT)/final.def ;
 
 # GDS OF THE PARTITION
 # Its pin shapes are drawn as metal too, so that the top's wires reach them.
@@ -178,9 +182,14 @@ $(STREAM_LAYOUT)/final.gds: $(STREAM_LAYOUT)/gds.sha
 # antenna values of the routed pins.
 handoff-stream: $(STREAM_HANDOFF)/pbl_stream.lef
 
+# The views' input setup constraints and early output arcs carry a guard band.
+# Without it, the ring path from u_stream0 into u_stream1 timed 6.1 ps better on
+# the views than flat (make hierarchy-timing).
+STREAM_VIEW_GUARD := 0.010
+
 $(STREAM_LAYOUT)/handoff.sha: $(STREAM_LAYOUT)/final.def FORCE
-	@$(STAMP) $@ --text "$(TOOL_VERSIONS) $(LAYOUT_CORNERS)" $< $(STREAM_CONSTRAINTS) flow/handoff.tcl \
-		flow/abstract_lef.py flow/read_views.tcl $(LAYOUT_RC) $(LAYOUT_RCX)
+	@$(STAMP) $@ --text "$(TOOL_VERSIONS) $(LAYOUT_CORNERS) $(EXTRACTOR_VERSION) $(STREAM_VIEW_GUARD)" $< $(STREAM_CONSTRAINTS) flow/handoff.tcl \
+		flow/handoff_model_finish.py flow/abstract_lef.py flow/read_views.tcl $(LAYOUT_RC) $(LAYOUT_EXTRACT)
 
 $(STREAM_HANDOFF)/pbl_stream.lef: $(STREAM_LAYOUT)/handoff.sha $(STREAM_ABSTRACT)/pbl_stream.lef
 	@rm -f $@ && mkdir -p $(@D)
@@ -188,6 +197,8 @@ $(STREAM_HANDOFF)/pbl_stream.lef: $(STREAM_LAYOUT)/handoff.sha $(STREAM_ABSTRACT
 	@for corner in $(LAYOUT_CORNERS); do \
 		$(call layout_run, pbl_stream, flow/handoff.tcl, $(@D)/handoff_$$corner.log, \
 			LAYOUT_CORNER=$$corner LAYOUT_HANDOFF=$(@D) LAYOUT_VIEW_SDC=$(@D)/view.sdc); \
+		$(PYTHON) flow/handoff_model_finish.py $(@D)/pbl_stream_$$corner.raw.lib --guard $(STREAM_VIEW_GUARD) \
+			--out $(@D)/pbl_stream_$$corner.lib || exit 1; \
 	done
 	@$(PYTHON) flow/abstract_lef.py $(@D)/pbl_stream.raw.lef --blocked $(STREAM_SIGNAL_LAYERS) --out $(@D)/pbl_stream.new.lef
 	@grep -v ANTENNA $(STREAM_ABSTRACT)/pbl_stream.lef > $(@D)/placed.cmp
@@ -224,7 +235,8 @@ $(TOP_LAYOUT)/2_pdn.odb: $(TOP_LAYOUT)/pdn.sha
 	@$(call layout_run, pbl_top, flow/pdn.tcl, $(@D)/pdn.log)
 
 $(TOP_LAYOUT)/place.sha: $(TOP_LAYOUT)/2_pdn.odb $(LAYOUT_RC) FORCE
-	@$(STAMP) $@ --text "$(TOOL_VERSIONS)" $< $(PLACE_SCRIPTS) $(TOP_CONSTRAINTS) $(LAYOUT_RC) flow/pbl_top.settings.tcl
+	@$(STAMP) $@ --text "$(TOOL_VERSIONS)" $< $(PLACE_SCRIPTS) $(TOP_CONSTRAINTS) $(LAYOUT_RC) $(LAYOUT_TECH_LEF) \
+		flow/pbl_top.settings.tcl
 
 $(TOP_LAYOUT)/3_place.odb: $(TOP_LAYOUT)/place.sha
 	@rm -f $@
@@ -248,8 +260,8 @@ $(TOP_ROUTED_VIEWS): $(TOP_LAYOUT)/3_place.odb $(STREAM_HANDOFF)/pbl_stream.lef 
 	@$(PYTHON) flow/views.py --netlist $(TOP_NETLIST) --macros $(MACROS_JSON) --block pbl_stream:$(STREAM_HANDOFF) --out $@
 
 $(TOP_LAYOUT)/cts.sha: $(TOP_LAYOUT)/3_place.odb $(TOP_ROUTED_VIEWS) FORCE
-	@$(STAMP) $@ --text "$(TOOL_VERSIONS) $(PNR_CTS_OPTIONS)" $< $(TOP_HANDOFF_VIEWS) $(CTS_SCRIPTS) $(TOP_CONSTRAINTS) $(LAYOUT_RC) \
-		flow/pbl_top.settings.tcl
+	@$(STAMP) $@ --text "$(TOOL_VERSIONS) $(PNR_CTS_OPTIONS) $(PNR_HOLD_OPTIONS)" $< $(TOP_HANDOFF_VIEWS) $(CTS_SCRIPTS) $(TOP_CONSTRAINTS) $(LAYOUT_RC) \
+		$(LAYOUT_TECH_LEF) flow/pbl_top.settings.tcl
 
 $(TOP_LAYOUT)/4_cts.odb: $(TOP_LAYOUT)/cts.sha
 	@rm -f $@
@@ -257,8 +269,8 @@ $(TOP_LAYOUT)/4_cts.odb: $(TOP_LAYOUT)/cts.sha
 	@head -n 4 $(@D)/4_cts.rpt
 
 $(TOP_LAYOUT)/route.sha: $(TOP_LAYOUT)/4_cts.odb FORCE
-	@$(STAMP) $@ --text "$(TOOL_VERSIONS)" $< $(TOP_HANDOFF_VIEWS) $(ROUTE_SCRIPTS) $(TOP_CONSTRAINTS) $(LAYOUT_RC) \
-		$(LAYOUT_RCX) flow/pbl_top.settings.tcl
+	@$(STAMP) $@ --text "$(TOOL_VERSIONS) $(PNR_HOLD_OPTIONS)" $< $(TOP_HANDOFF_VIEWS) $(ROUTE_SCRIPTS) $(TOP_CONSTRAINTS) $(LAYOUT_RC) \
+		$(LAYOUT_TECH_LEF) flow/pbl_top.settings.tcl
 
 $(TOP_LAYOUT)/5_route.odb: $(TOP_LAYOUT)/route.sha
 	@rm -f $@
@@ -266,8 +278,8 @@ $(TOP_LAYOUT)/5_route.odb: $(TOP_LAYOUT)/route.sha
 	@grep -E '^route: ' $(@D)/route.log
 
 $(TOP_LAYOUT)/finish.sha: $(TOP_LAYOUT)/5_eco.odb FORCE
-	@$(STAMP) $@ --text "$(TOOL_VERSIONS)" $< $(TOP_HANDOFF_VIEWS) $(FINISH_SCRIPTS) $(TOP_CONSTRAINTS) $(LAYOUT_RC) \
-		$(LAYOUT_RCX) flow/pbl_top.settings.tcl
+	@$(STAMP) $@ --text "$(TOOL_VERSIONS) $(EXTRACTOR_VERSION)" $< $(TOP_HANDOFF_VIEWS) $(FINISH_SCRIPTS) $(TOP_CONSTRAINTS) \
+		$(LAYOUT_RC) flow/pbl_top.settings.tcl
 
 $(TOP_LAYOUT)/final.def: $(TOP_LAYOUT)/finish.sha
 	@rm -f $@
@@ -276,6 +288,7 @@ $(TOP_LAYOUT)/final.def: $(TOP_LAYOUT)/finish.sha
 	@head -n 4 $(@D)/6_final.rpt && grep -E '^antenna violations' $(@D)/6_final.rpt
 
 $(TOP_LAYOUT)/final.odb $(TOP_LAYOUT)/final.v: $(TOP_LAYOUT)/final.def ;
+$(addprefix $(TOP_LAYOUT)/final_,$(addsuffix .spef,$(LAYOUT_CORNERS))): $(TOP_LAYOUT)/final.def ;
 
 # GDS OF THE TOP
 # The partition's own GDS stands in for its abstract in all four places.
@@ -329,7 +342,7 @@ check-targets-selftest:
 		cat $(BUILD)/check_targets_scan_bad.log; echo "check-targets-selftest: scan_bad.def passed, but must fail"; exit 1; fi
 	@grep "^MISS *scan_chains " $(BUILD)/check_targets_scan_bad.log
 	@for fault in "chain 3 holds flops of clk_smp" "not balanced" "in a chain: 1" "stages swapped: 1" \
-		"in no chain: 1" "not swapped: 1" "SCE off scan_en: 1" "chain 0 differs"; do \
+		"in no chain: 1" "not swapped: 1" "scan flops with SCE off scan_en: 1" "clock gates with SCE off scan_en: 1" "chain 0 differs"; do \
 		grep -q "^MISS *scan_chains .*$$fault" $(BUILD)/check_targets_scan_bad.log || \
 		{ echo "check-targets-selftest: '$$fault' is not reported"; exit 1; }; done
 	@echo "check-targets-selftest: scan_bad.def fails, as it must"
@@ -395,27 +408,34 @@ scan-sim-selftest: $(STREAM_LAYOUT)/3_place.v $(STREAM_LAYOUT)/scan_chains.txt
 # FLAT TIMING
 # The top and the partition in its four places, from their routed netlists and
 # parasitics, in each mode at the slow and fast corners. Each run has one corner
-# loaded, because a session with several gives the fast corner slow delays. The
-# flow extracts with the kit's single set of rules, so one SPEF of each level
-# serves both corners. The six drivers without parasitics so far are repair
-# buffers whose outputs drive nothing.
+# loaded, because a session with several gives the fast corner slow delays, and
+# reads each level's SPEF of that corner. The six drivers without parasitics so
+# far are repair buffers whose outputs drive nothing.
 .PHONY: flat-timing flat-timing-selftest
 
 FLAT_TIMING := $(BUILD)/pbl_top/flat_timing
 FLAT_UNANNOTATED_MAX := 8
 FLAT_TIMEOUT_S := 900
-FLAT_CELL_LIB_slow := $(STDCELL_LIB_SLOW)
-FLAT_CELL_LIB_fast := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-FLAT_INPUTS := $(TOP_LAYOUT)/final.v $(TOP_LAYOUT)/final.spef $(STREAM_LAYOUT)/final.v $(STREAM_LAYOUT)/final.spef
 
-$(TOP_LAYOUT)/final.spef: $(TOP_LAYOUT)/final.def ;
-$(STREAM_LAYOUT)/final.spef: $(STREAM_LAYOUT)/final.def ;
+# The layout and the sign-off command read the open flow platform's copy of the
+# cell Liberty (revision 0.1.3). The kit's own copy is revision 0.1.4, which times
+# the partition's worst path 0.29 ns slower, so flat timing reads the platform's.
+FLAT_CELL_LIB_slow := $(LAYOUT_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+FLAT_CELL_LIB_fast := $(LAYOUT_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+
+# Parasitics of each corner
+FLAT_TOP_SPEF_slow := $(TOP_LAYOUT)/final_slow.spef
+FLAT_TOP_SPEF_fast := $(TOP_LAYOUT)/final_fast.spef
+FLAT_STREAM_SPEF_slow := $(STREAM_LAYOUT)/final_slow.spef
+FLAT_STREAM_SPEF_fast := $(STREAM_LAYOUT)/final_fast.spef
+FLAT_SPEFS := $(sort $(foreach corner,slow fast,$(FLAT_TOP_SPEF_$(corner)) $(FLAT_STREAM_SPEF_$(corner))))
+FLAT_INPUTS := $(TOP_LAYOUT)/final.v $(STREAM_LAYOUT)/final.v $(FLAT_SPEFS)
 
 # $(1) mode, $(2) corner, $(3) SDC, $(4) run folder, $(5) partition's SPEF
 define flat_timing_run
 echo "flat timing: $(1) $(2)" && FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=$(3) FLAT_REPORT=$(4)/$(1)_$(2).rpt \
 FLAT_LIBS="$(FLAT_CELL_LIB_$(2)) $(call macro_views,lib,$(sort $(STREAM_MACROS) $(TOP_MACROS)),$(2))" \
-FLAT_TOP_NETLIST=$(TOP_LAYOUT)/final.v FLAT_TOP_SPEF=$(TOP_LAYOUT)/final.spef \
+FLAT_TOP_NETLIST=$(TOP_LAYOUT)/final.v FLAT_TOP_SPEF=$(FLAT_TOP_SPEF_$(2)) \
 FLAT_STREAM_NETLIST=$(STREAM_LAYOUT)/final.v FLAT_STREAM_SPEF=$(5) FLAT_UNANNOTATED_MAX=$(FLAT_UNANNOTATED_MAX) \
 timeout $(FLAT_TIMEOUT_S) $(PNR) -threads $(PNR_THREADS) -exit flow/flat_timing.tcl > $(4)/$(1)_$(2).log 2>&1 \
 && grep -q '^flat timing: $(1) $(2) passes$$' $(4)/$(1)_$(2).log \
@@ -425,7 +445,7 @@ endef
 flat-timing: $(FLAT_INPUTS) | $(MACROS_JSON)
 	@rm -rf $(FLAT_TIMING) && mkdir -p $(FLAT_TIMING)
 	@status=0; $(foreach mode,func shift,$(foreach corner,slow fast, \
-		( $(call flat_timing_run,$(mode),$(corner),constraints/pbl_top.$(mode).sdc,$(FLAT_TIMING),$(STREAM_LAYOUT)/final.spef) ) \
+		( $(call flat_timing_run,$(mode),$(corner),constraints/pbl_top.$(mode).sdc,$(FLAT_TIMING),$(FLAT_STREAM_SPEF_$(corner))) ) \
 		|| status=1;)) \
 	grep -h -E '^(func|shift) ' $(FLAT_TIMING)/*.rpt | tee $(FLAT_TIMING)/summary.rpt; exit $$status
 
@@ -435,7 +455,7 @@ FLAT_CASES := tests/cases/flat_timing
 
 flat-timing-selftest: $(FLAT_INPUTS) | $(MACROS_JSON)
 	@rm -rf $(FLAT_TIMING)_selftest && mkdir -p $(FLAT_TIMING)_selftest
-	@if ( $(call flat_timing_run,func,slow,$(FLAT_CASES)/short_period.sdc,$(FLAT_TIMING)_selftest,$(STREAM_LAYOUT)/final.spef) ); then \
+	@if ( $(call flat_timing_run,func,slow,$(FLAT_CASES)/short_period.sdc,$(FLAT_TIMING)_selftest,$(FLAT_STREAM_SPEF_slow)) ); then \
 		echo "flat-timing-selftest: the short period passed, but must fail"; exit 1; fi
 	@grep -q 'func slow: setup slack -' $(FLAT_TIMING)_selftest/func_slow.log || \
 		{ echo "flat-timing-selftest: the setup miss is not reported"; exit 1; }
@@ -450,6 +470,91 @@ flat-timing-selftest: $(FLAT_INPUTS) | $(MACROS_JSON)
 	@grep -q 'no_such.spef is missing' $(FLAT_TIMING)_selftest/func_slow.log || \
 		{ echo "flat-timing-selftest: the missing SPEF is not reported"; exit 1; }
 	@echo "flat-timing-selftest: a missing SPEF fails, as it must"
+
+# HIERARCHY TIMING
+# Each mode and corner is timed three ways: flat, the partition alone on its own
+# constraints, and the top on the partition's Liberty view. No endpoint inside a
+# copy may time flat worse than alone by more than HIER_INTERNAL_TOLERANCE, and no
+# path through a partition port may time better on the Liberty view than flat by
+# more than HIER_BOUNDARY_TOLERANCE. With the same cells and parasitics the views
+# agree to 0.1 ps inside and 4 ps at the ports, so 5 ps leaves room only for the
+# Liberty tables' interpolation. An endpoint that times better flat is listed and
+# passes, because the top ties cfg_node_id of each copy, which the partition's
+# own sign-off leaves free.
+.PHONY: hierarchy-timing hierarchy-timing-selftest
+
+HIERARCHY_TIMING := $(BUILD)/pbl_top/hierarchy_timing
+HIER_INTERNAL_TOLERANCE := 0.005
+HIER_BOUNDARY_TOLERANCE := 0.005
+HIER_VIEWS := $(foreach corner,slow fast,$(STREAM_HANDOFF)/pbl_stream_$(corner).lib)
+
+# OpenSTA times these sessions, as it does for sign-off. The layout tool's timer
+# gave one xor2 arc in one flat copy a quarter of the delay it gives the same arc
+# in the other three (u_stream3/_27076_, 0.026 against 0.100 ns), which the check
+# cannot tell from a real difference.
+HIER_TIMER = sta -no_splash -threads $(PNR_THREADS) -exit
+
+# $(1) view, $(2) mode, $(3) corner, $(4) run folder, $(5) SDC, $(6) cell Liberty,
+# $(7) partition's Liberty view, for the abstract view only
+define hierarchy_session
+FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_SDC=$(5) HIER_VIEW=$(1) HIER_TABLE=$(4)/$(1)_$(2)_$(3).tsv \
+FLAT_LIBS="$(6) $(call macro_views,lib,$(sort $(STREAM_MACROS) $(TOP_MACROS)),$(3)) $(7)" \
+FLAT_TOP_NETLIST=$(TOP_LAYOUT)/final.v FLAT_TOP_SPEF=$(FLAT_TOP_SPEF_$(3)) \
+FLAT_STREAM_NETLIST=$(STREAM_LAYOUT)/final.v FLAT_STREAM_SPEF=$(FLAT_STREAM_SPEF_$(3)) \
+FLAT_UNANNOTATED_MAX=$(FLAT_UNANNOTATED_MAX) \
+timeout $(FLAT_TIMEOUT_S) $(HIER_TIMER) flow/hierarchy_timing.tcl > $(4)/$(1)_$(2)_$(3).log 2>&1 \
+|| { grep -E '^(Error|hierarchy timing)' $(4)/$(1)_$(2)_$(3).log; echo "hierarchy timing: $(1) $(2) $(3) failed, see $(4)/$(1)_$(2)_$(3).log"; exit 1; }
+endef
+
+# $(1) mode, $(2) corner, $(3) run folder, $(4) cell Liberty of the flat view,
+# $(5) partition's Liberty view
+define hierarchy_views
+echo "hierarchy timing: $(1) $(2)"; \
+( $(call hierarchy_session,flat,$(1),$(2),$(3),constraints/pbl_top.$(1).sdc,$(4),) ) || status=1; \
+( $(call hierarchy_session,partition,$(1),$(2),$(3),constraints/pbl_stream.$(1).sdc,$(FLAT_CELL_LIB_$(2)),) ) || status=1; \
+( $(call hierarchy_session,abstract,$(1),$(2),$(3),constraints/pbl_top.$(1).sdc,$(FLAT_CELL_LIB_$(2)),$(5)) ) || status=1;
+endef
+
+hierarchy_table = --run $(1) $(2) $(3)/flat_$(1)_$(2).tsv $(3)/partition_$(1)_$(2).tsv $(3)/abstract_$(1)_$(2).tsv
+hierarchy_compare = $(PYTHON) flow/hierarchy_compare.py --internal-tolerance $(HIER_INTERNAL_TOLERANCE) \
+	--boundary-tolerance $(HIER_BOUNDARY_TOLERANCE) --copies u_stream0 u_stream1 u_stream2 u_stream3
+
+hierarchy-timing: $(FLAT_INPUTS) $(HIER_VIEWS) | $(MACROS_JSON)
+	@rm -rf $(HIERARCHY_TIMING) && mkdir -p $(HIERARCHY_TIMING)
+	@status=0; $(foreach mode,func shift,$(foreach corner,slow fast, \
+		$(call hierarchy_views,$(mode),$(corner),$(HIERARCHY_TIMING),$(FLAT_CELL_LIB_$(corner)),$(STREAM_HANDOFF)/pbl_stream_$(corner).lib))) \
+	$(hierarchy_compare) $(foreach mode,func shift,$(foreach corner,slow fast,$(call hierarchy_table,$(mode),$(corner),$(HIERARCHY_TIMING)))) \
+		--out $(HIERARCHY_TIMING)/summary.rpt || status=1; exit $$status
+
+# The check must fail when the flat view reads the kit's own cell Liberty, as
+# flat-1 did, on a Liberty view whose out_valid arcs are 0.3 ns fast, and on a
+# table that ends early.
+HIER_CASES := tests/cases/hierarchy_timing
+HIER_SELFTEST := $(HIERARCHY_TIMING)_selftest
+
+hierarchy-timing-selftest: $(FLAT_INPUTS) $(HIER_VIEWS) | $(MACROS_JSON)
+	@rm -rf $(HIER_SELFTEST) && mkdir -p $(HIER_SELFTEST)/kit $(HIER_SELFTEST)/view
+	@$(PYTHON) $(HIER_CASES)/optimistic_view.py --lib $(STREAM_HANDOFF)/pbl_stream_slow.lib --pin out_valid \
+		--faster 0.3 --out $(HIER_SELFTEST)/view/pbl_stream_slow.lib
+	@status=0; \
+	$(call hierarchy_views,func,slow,$(HIER_SELFTEST)/kit,$(STDCELL_LIB_SLOW),$(STREAM_HANDOFF)/pbl_stream_slow.lib) \
+	$(call hierarchy_views,func,slow,$(HIER_SELFTEST)/view,$(FLAT_CELL_LIB_slow),$(HIER_SELFTEST)/view/pbl_stream_slow.lib) \
+	exit $$status
+	@if $(hierarchy_compare) $(call hierarchy_table,func,slow,$(HIER_SELFTEST)/kit) --out $(HIER_SELFTEST)/kit.rpt \
+		> /dev/null; then echo "hierarchy-timing-selftest: the kit's Liberty passed, but must fail"; exit 1; fi
+	@grep -m 1 "^MISS internal func slow setup: u_stream0/" $(HIER_SELFTEST)/kit.rpt || \
+		{ cat $(HIER_SELFTEST)/kit.rpt; echo "hierarchy-timing-selftest: the internal miss is not reported"; exit 1; }
+	@echo "hierarchy-timing-selftest: the kit's Liberty fails, as it must"
+	@if $(hierarchy_compare) $(call hierarchy_table,func,slow,$(HIER_SELFTEST)/view) --out $(HIER_SELFTEST)/view.rpt \
+		> /dev/null; then echo "hierarchy-timing-selftest: the fast view passed, but must fail"; exit 1; fi
+	@grep "^MISS boundary func slow setup: u_stream0/out_valid" $(HIER_SELFTEST)/view.rpt || \
+		{ cat $(HIER_SELFTEST)/view.rpt; echo "hierarchy-timing-selftest: the optimistic view is not reported"; exit 1; }
+	@echo "hierarchy-timing-selftest: the fast view fails, as it must"
+	@if $(hierarchy_compare) --run func slow $(HIER_CASES)/truncated.tsv $(HIER_SELFTEST)/view/partition_func_slow.tsv \
+		$(HIER_SELFTEST)/view/abstract_func_slow.tsv --out $(HIER_SELFTEST)/truncated.rpt > $(HIER_SELFTEST)/truncated.log; then \
+		echo "hierarchy-timing-selftest: a table that ends early passed, but must fail"; exit 1; fi
+	@grep "ends early" $(HIER_SELFTEST)/truncated.log
+	@echo "hierarchy-timing-selftest: a table that ends early fails, as it must"
 
 # FOUR-STATE SIMULATION
 # The top runs from unknown registers and SRAM contents, once on the RTL and once
@@ -545,5 +650,86 @@ signoff-targets-selftest: $(CLOCK_PIN_FILES) $(STREAM_LAYOUT)/final.def $(STREAM
 		> $(SIGNOFF_TARGETS)/missing.log; then echo "signoff-targets-selftest: a missing report passed"; exit 1; fi
 	@grep "cannot read" $(SIGNOFF_TARGETS)/missing.log
 	@echo "signoff-targets-selftest: the report without its IR check and the missing report stop the check, as they must"
+
+include flow/handoff.mk
+
+# CELL CLASSES
+# Every cell of both final layouts is put in one class, by its master and by
+# the names that synthesis and each repair step give. A cell that fits no
+# class stops the report.
+.PHONY: cell-classes cell-classes-selftest
+
+CELL_CLASSES := $(BUILD)/cell_classes
+CELL_CLASS_CASES := tests/cases/cell_classes
+cell_classes = $(PYTHON) flow/cell_classes.py $(1) --copies pbl_stream 4 \
+	$(addprefix --macro ,$(sort $(STREAM_MACROS) $(TOP_MACROS))) --clock-buffer '.*_clock[0-9]*' \
+	--lef $(LAYOUT_PLATFORM)/lef/sg13g2_stdcell.lef --out $(2)
+
+cell-classes: $(STREAM_LAYOUT)/final.def $(TOP_LAYOUT)/final.def | $(MACROS_JSON)
+	@mkdir -p $(CELL_CLASSES)
+	@$(call cell_classes,--level pbl_stream $(STREAM_LAYOUT)/final.def $(STREAM_NETLIST) \
+		--level pbl_top $(TOP_LAYOUT)/final.def $(TOP_NETLIST),$(CELL_CLASSES)/classes.rpt)
+
+# The report must stop on a buffer named by no repair step and on a missing DEF.
+cell-classes-selftest: | $(MACROS_JSON)
+	@mkdir -p $(CELL_CLASSES)
+	@if $(call cell_classes,--level cell_case $(CELL_CLASS_CASES)/unclassed.def $(CELL_CLASS_CASES)/synth.v, \
+		$(CELL_CLASSES)/unclassed.rpt) 2> $(CELL_CLASSES)/unclassed.log; then \
+		echo "cell-classes-selftest: unclassed.def passed, but must fail"; exit 1; fi
+	@grep "no class for eco_patch3" $(CELL_CLASSES)/unclassed.log
+	@echo "cell-classes-selftest: unclassed.def fails, as it must"
+	@if $(call cell_classes,--level cell_case $(CELL_CLASS_CASES)/no_such.def $(CELL_CLASS_CASES)/synth.v, \
+		$(CELL_CLASSES)/missing.rpt) 2> $(CELL_CLASSES)/missing.log; then \
+		echo "cell-classes-selftest: a missing DEF passed, but must fail"; exit 1; fi
+	@grep "cannot read" $(CELL_CLASSES)/missing.log
+	@echo "cell-classes-selftest: a missing DEF fails, as it must"
+
+# CLOCK GATING
+# The share of registers behind a clock gate in both final netlists, the top
+# counted with its four partitions, and each ungated group with its reason
+# from flow/clock_gating.reasons. The registers that the plan puts behind
+# gates must be there: bank read registers, packer, filter and lag histories,
+# pulse and window list entries.
+.PHONY: clock-gating clock-gating-selftest
+
+CLOCK_GATING := $(BUILD)/clock_gating
+CLOCK_GATED := u_dly.g_hold[]* u_dly.g_lane[]* u_dly.merged* u_cfe.hist_* u_mf.hist* u_ppl.g_entry[]* \
+	u_wgen.gen_list[].gen_entry[]*
+clock_gating = $(PYTHON) flow/clock_gating.py --level pbl_stream $(1) --level pbl_top $(TOP_LAYOUT)/final.v \
+	--block pbl_stream pbl_stream --gate $(CLOCK_GATE_CELL) --clock clk_smp --clock clk_ring \
+	--reasons flow/clock_gating.reasons $(foreach pattern,$(CLOCK_GATED),--gated '$(pattern)') --out $(2)
+
+clock-gating: $(STREAM_LAYOUT)/final.v $(TOP_LAYOUT)/final.v
+	@mkdir -p $(CLOCK_GATING)
+	@$(call clock_gating,$(STREAM_LAYOUT)/final.v,$(CLOCK_GATING)/clock_gating.rpt)
+
+# CLOCK SKEW
+# Skew and the clock arrival at the registers of each final layout, by the
+# gate or port that each register's clock comes from, at the slow and fast corners.
+.PHONY: clock-skew
+
+clock-skew: $(STREAM_LAYOUT)/final.def $(TOP_LAYOUT)/final.def
+	@for corner in slow fast; do \
+		$(call layout_run, pbl_stream, flow/clock_skew.tcl, $(STREAM_LAYOUT)/clock_skew_$$corner.log, LAYOUT_CORNER=$$corner); \
+		$(call layout_run, pbl_top, flow/clock_skew.tcl, $(TOP_LAYOUT)/clock_skew_$$corner.log, \
+			LAYOUT_CORNER=$$corner LAYOUT_VIEWS=$(TOP_ROUTED_VIEWS)); \
+	done
+	@for level in pbl_stream pbl_top; do for corner in slow fast; do \
+		grep -v '^$$' $(BUILD)/$$level/layout/clock_skew_$$corner.rpt; done; done
+
+# The check must fail on the partition with the gate of bank 0's read register
+# bypassed, and on a missing netlist.
+clock-gating-selftest: $(STREAM_LAYOUT)/final.v $(TOP_LAYOUT)/final.v
+	@mkdir -p $(CLOCK_GATING)
+	@$(PYTHON) tests/cases/clock_gating/bypass_gate.py --netlist $(STREAM_LAYOUT)/final.v \
+		--gate 'u_dly.g_hold[0].u_cg.u_cell' --out $(CLOCK_GATING)/bypass.v
+	@if $(call clock_gating,$(CLOCK_GATING)/bypass.v,$(CLOCK_GATING)/bypass.rpt) 2> $(CLOCK_GATING)/bypass.log; then \
+		echo "clock-gating-selftest: the bypassed gate passed, but must fail"; exit 1; fi
+	@grep "u_dly.g_hold\[\].data\[\] (64 registers) must be behind a clock gate" $(CLOCK_GATING)/bypass.log
+	@echo "clock-gating-selftest: the bypassed gate fails, as it must"
+	@if $(call clock_gating,tests/cases/no_such_netlist.v,$(CLOCK_GATING)/missing.rpt) 2> $(CLOCK_GATING)/missing.log; then \
+		echo "clock-gating-selftest: a missing netlist passed, but must fail"; exit 1; fi
+	@grep "cannot read" $(CLOCK_GATING)/missing.log
+	@echo "clock-gating-selftest: a missing netlist fails, as it must"
 
 include flow/eco.mk

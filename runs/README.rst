@@ -245,6 +245,405 @@ that commit, which a later commit took in unchanged.
      -
      -
      -
+   * - handoff-1
+     - 67dcbc8 tree
+     - both
+     - ``make handoff`` with the scripts of 33cc03c, every corner extracted
+       with the nominal rules: views written, pin check pass, model check
+       fail
+     - +0.825 / +1.360
+     - 0
+     - +0.069 / +0.082
+     -
+     -
+     -
+   * - handoff-2
+     - 0fe00f5
+     - both
+     - ``make handoff`` with corner extraction: views written, pin check
+       pass, model check fail at all three corners; ``handoff-selftest``
+       pass
+     - +0.637 / +1.199
+     - 0
+     - +0.056 / +0.095
+     -
+     -
+     -
+   * - rc-study-1
+     - 1ccc005 tree
+     - both
+     - extraction study on the seeded layouts, by hand: kit minimum and
+       maximum rules, corner scale, capacitance trims
+     - -3.70 / -4.07 (maximum rules)
+     -
+     -
+     -
+     -
+     -
+   * - layout-rc-1
+     - 07d7416 tree
+     - ``pbl_stream``
+     - final, extracted per corner, GDS, hand-off views
+     - +1.139
+     - 0
+     - +0.039 (fast)
+     - 0
+     - 0
+     - 55% utilization
+   * - layout-rc-1
+     - e0426a9
+     - ``pbl_top``
+     - final, extracted per corner, GDS
+     - +1.376
+     - 0
+     - +0.090 (fast)
+     - 0
+     - 0
+     - 62% utilization
+   * - signoff-stream-rc-1
+     - 07d7416 tree
+     - ``pbl_stream``
+     - ``--only parasitics,slack,electrical,clocks,sdc,constrained``: 6
+       passed, SIGNOFF PARTIAL
+     - +1.254
+     -
+     - +0.046
+     -
+     -
+     -
+   * - signoff-top-rc-1
+     - e0426a9
+     - ``pbl_top``
+     - ``--only parasitics,slack,electrical,clocks,sdc,constrained``: 6
+       passed, SIGNOFF PARTIAL
+     - +1.470
+     -
+     - +0.093
+     -
+     -
+     -
+   * - flat-rc-1
+     - e0426a9
+     - both, flat
+     - flat timing, func and shift, slow and fast, per-corner SPEFs
+     - +1.050
+     - 0
+     - +0.024
+     -
+     -
+     -
+   * - size-1
+     - 67dcbc8
+     - both
+     - final, rebuilt in a scratch build folder; cells by class
+       (``make cell-classes`` at 1a8c5c0)
+     - +0.834 / +1.360
+     - 0
+     - +0.069 / +0.081
+     - 1 track / 0
+     - 0
+     - 25,812 / 11,708 cells
+   * - size-trial-reset
+     - a764f66 and a trial script
+     - ``pbl_stream``
+     - final, with the reset ports' trees also rebuilt at placement (not
+       kept)
+     - +1.418
+     - 0
+     - +0.065
+     - 0
+     - 0
+     - 25,623 cells
+   * - size-2
+     - 619416e
+     - both
+     - final; cells by class at 1a8c5c0; placed partition proved equal to
+       its RTL, scan shift and targets pass at both levels
+     - +1.152 / +1.427
+     - 0
+     - +0.058 / +0.082
+     - 0 / 0
+     - 0
+     - 25,527 / 11,493 cells
+   * - size-trial-early-hold
+     - 619416e and a trial script
+     - both
+     - final, with the placement stage's hold buffers removed after its
+       setup repair (not kept)
+     - +1.420 / +1.427
+     - 0
+     - +0.056 / +0.082
+     - 0 / 0
+     - 0
+     - 25,670 / 11,493 cells
+   * - gating-1
+     - f078d4d
+     - both
+     - ``make clock-gating`` on the size-2 netlists: 60.3% of 21,335
+       registers gated; the bypassed gate fails the check
+     -
+     -
+     -
+     -
+     -
+     -
+   * - signoff-only-stream-1
+     - 619416e
+     - ``pbl_stream``
+     - ``signoff run --only slack,electrical,clocks`` on size-2: 3 passed
+     - +1.172
+     -
+     - +0.044
+     -
+     -
+     -
+   * - signoff-only-top-1
+     - 619416e
+     - ``pbl_top``
+     - ``signoff run --only slack,electrical,clocks`` on size-2: 3 passed
+     - +1.299
+     -
+     - +0.047
+     -
+     -
+     -
+   * - signoff-only-stream-2
+     - 619416e
+     - ``pbl_stream``
+     - ``signoff run --only frozen,size,goals,record,placement`` on size-2:
+       4 passed, frozen not applicable
+     -
+     -
+     -
+     -
+     -
+     - 510,750 um2 cells
+   * - flat-2
+     - 619416e
+     - both, flat
+     - flat timing of the size-2 layouts, func and shift, slow and fast
+     - +0.923
+     - 0
+     - +0.042
+     -
+     -
+     -
+   * - four-state-2
+     - 619416e
+     - ``pbl_top``
+     - four-state simulation of the size-2 routed netlists: pass
+     -
+     -
+     -
+     -
+     -
+     -
+   * - handoff-3
+     - cde2b0b
+     - both
+     - ``make handoff HANDOFF_GUARD=0``, with input loads as the driving cell
+       sees them and no guard band. The model read at most 1.5, 0.9 and
+       0.3 ps better than the own timing at slow, typical and fast. Model
+       check fail
+     - +0.637 / +1.199
+     - 0
+     - +0.056 / +0.095
+     -
+     -
+     -
+   * - handoff-probe-1
+     - 1a781fe
+     - ``pbl_top``
+     - sessions by hand, outside the flow. Path reports of single ports on
+       the handoff-2 views, pin-to-cell distances, the capacitance of each
+       net in the flow's and sign-off's slow SPEF, and sign-off's port slacks
+       against the handoff-4 timing on sign-off's parasitics
+     -
+     -
+     -
+     -
+     -
+     -
+   * - handoff-4
+     - 1a781fe
+     - both
+     - ``make handoff`` and ``handoff-selftest`` after merging main, with the
+       layouts of signoff-all-1 held by ``make -o``. Pin check pass. The
+       model is 0.4 to 29 ps worse than the own timing, and 119 ps worse to
+       119 ps better than the top on sign-off's parasitics, so the model
+       check fails. Self-test pass
+     - +0.637 / +1.199
+     - 0
+     - +0.049 / +0.093
+     -
+     -
+     -
+   * - handoff-5
+     - 64d8c51
+     - both
+     - as handoff-4, after the model session was made to stop on an early
+       path without the driving cell's delay. The same Liberty files and
+       check reports, byte for byte. Self-test pass
+     - +0.637 / +1.199
+     - 0
+     - +0.049 / +0.093
+     -
+     -
+     -
+   * - hier-path-1
+     - 67dcbc8 tree
+     - ``pbl_stream``, flat and alone
+     - one path (``u_mf.modes_valid`` to ``u_regs.count[30]``), func slow, by
+       hand in eight views: flat equals alone in each
+     - +0.545 (kit Liberty) / +0.834 / +0.713 (sign-off SPEF)
+     -
+     -
+     -
+     -
+     -
+   * - flat-hier-1
+     - cd7d78e
+     - both, flat
+     - flat timing, func and shift, slow and fast, platform Liberty, flow
+       SPEF: pass
+     - +0.834
+     - 0
+     - +0.069
+     -
+     -
+     -
+   * - flat-hier-2
+     - cd7d78e
+     - both, flat
+     - flat timing as flat-hier-1 on the sign-off command's SPEFs: pass
+     - +0.713
+     - 0
+     - +0.055
+     -
+     -
+     -
+   * - hier-1
+     - 67dcbc8 tree
+     - both
+     - first version of the hierarchy check, since changed, timed by the
+       layout tool: FAIL, 4 misses at ``u_stream3/u_mf.acc[25]``
+     - +0.834
+     - 0
+     - +0.069
+     -
+     -
+     -
+   * - hier-2
+     - 1d64552
+     - both
+     - ``make hierarchy-timing``, func and shift, slow and fast: PASS, Liberty
+       optimism at most 3.5 ps
+     - +0.834
+     - 0
+     - +0.069
+     -
+     -
+     -
+   * - hier-3
+     - cd7d78e
+     - both
+     - ``make hierarchy-timing`` on the sign-off command's SPEFs: FAIL, the
+       partition's Liberty views up to 0.156 ns optimistic at 1,982 port checks
+     - +0.714
+     - 0
+     - +0.055
+     -
+     -
+     -
+   * - hier-selftest-1
+     - 48ce8a5
+     - both
+     - ``make hierarchy-timing-selftest``: the kit's Liberty, a fast view and
+       a cut table fail, as they must
+     -
+     -
+     -
+     -
+     -
+     -
+
+   * - gating-synth-trials
+     - 97c3b8c, one synthesis setting changed
+     - both
+     - synthesis only, a 30 ns period and other gating settings, to find
+       why load enables stay ungated
+     -
+     -
+     -
+     -
+     -
+     - 642 and 204 gated bits at 8.695 ns, 658 and 220 at 30 ns
+   * - gating-base
+     - bb4e8b9, ``flow/clock_skew.tcl`` of 39e361f
+     - both
+     - final, without inferred gates; ``make clock-gating``, ``clock-skew``,
+       ``cell-classes``; flat timing stopped (9 drivers without parasitics)
+     - +1.068 / +1.446
+     - 0
+     - +0.032 / +0.086
+     - 0
+     - 0
+     - 113,135 placed cells
+   * - cg-pbl_stream-1
+     - 2d423b9
+     - ``pbl_stream``
+     - ``signoff run --only`` of nine checks: ``rtl``, ``structure``,
+       ``crossings`` and ``equiv`` could not read the netlist, stopped
+     -
+     -
+     -
+     -
+     -
+     -
+   * - gating-2
+     - 9e58d1a
+     - both
+     - final with inferred gates; equivalence, scan shift, targets, flat
+       timing (+0.666 / +0.037), four-state, ``make clock-gating`` (73.3% of
+       21,335 registers), ``clock-skew``, ``cell-classes``
+     - +1.067 / +1.286
+     - 0
+     - +0.054 / +0.073
+     - 0
+     - 0
+     - 108,790 placed cells
+   * - cg-pbl_stream-2
+     - 9e58d1a
+     - ``pbl_stream``
+     - ``signoff run --only design,equiv,rtl,structure,crossings,gatesim,``
+       ``slack,clocks,electrical`` on gating-2: 9 passed
+     - +1.186
+     -
+     - +0.055
+     -
+     -
+     - clock skew 0.143 ns
+   * - cg-pbl_top-1
+     - 9e58d1a
+     - ``pbl_top``
+     - the same nine checks on gating-2: 9 passed
+     - +1.369
+     -
+     - +0.076
+     -
+     -
+     - clock skew 0.208 ns
+   * - targets-cg-1
+     - 5cf6dcf
+     - both
+     - ``make check-targets`` and its self-test on gating-2's layouts, with
+       the test enable of every clock gate checked: pass, the bad case fails
+     -
+     -
+     -
+     -
+     -
+     - 176 and 37 gates
    * - eco-1
      - adcb3fa
      - both
@@ -336,7 +735,10 @@ that commit, which a later commit took in unchanged.
 Records
 -------
 
-- ``sizing.rst``: the first synthesis and the choice of ``PPL_DEPTH``.
+- ``sizing.rst``: the first synthesis and the choice of ``PPL_DEPTH``, then
+  the placed cells by class, the two causes of excess and their fixes.
+- ``clock-gating.rst``: the registers behind clock gates, and why the others
+  are not, then the trial that has synthesis infer gates.
 - ``placement.rst``: both levels placed at 8.695 ns, and what scan cost.
 - ``stream-signoff.rst``: the partition from its first whole sign-off to one
   that fails only on the record.
@@ -346,6 +748,11 @@ Records
   optimism against the sign-off command's.
 - ``w1-rate.rst``: how often DME pulses alone open a Mode S window in the
   model (W1), at two loads.
+- ``correlation.rst``: the flow's parasitics against sign-off's at each
+  corner, before and after per-corner extraction.
+- ``hierarchy-timing.rst``: why flat timing trailed the partition's own
+  sign-off, the fix, and the check of flat timing against the partition alone
+  and against its Liberty views.
 
 ``pbl_top.final.png`` and ``pbl_stream.final.png`` are drawn from the
 routed databases of the runs route-top-2 and route-stream-1 by

@@ -11,11 +11,10 @@ TOOL_VERSIONS = $(shell for tool in $(SYNTH) $(PNR) $(SIM) $(EQUIV); do $$tool -
 # and the registers at the ports must stay near the mean clock arrival.
 PNR_CTS_OPTIONS := -max_skew 0.15
 
-# laypnr's extraction reads 3 to 4% more capacitance than OpenRCX, which the
-# sign-off command runs, on the same rules and layout (median over the nets of
-# both levels). This trim takes back most of it and keeps the slow corner's
-# worst endpoints on the pessimistic side.
-PNR_CAP_TRIM := 0.975
+# laypnr's hold repair also pads ends that already meet -hold_margin. At the
+# top's global route that took 133 buffers for ends at 0.077 ns against a
+# margin of 0.1 ns, so repair is kept to the ends that miss the margin.
+PNR_HOLD_OPTIONS := -hold_missed_only
 
 # SYNTHESIS
 SYNTH_THREADS := 8
@@ -28,13 +27,16 @@ SYNTH_SDC_DIR := /opt/signoff
 SYNTH_DONT_USE := sg13g2_IOPad* sg13g2_sighold sg13g2_lgcp_1 sg13g2_dfrbp_2 sg13g2_sdf* \
                   sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*
 
+# Both levels take the same reset ports.
+SYNTH_RESET_INPUTS := rst_smp_n rst_ring_n
+
 # $(1) top, $(2) output folder, $(3) sources, $(4) Liberty files, $(5) LEF files,
 # $(6) SDC, $(7) black boxes
 define synthesize
 SYNTH_TOP='$(strip $(1))' SYNTH_OUT='$(strip $(2))' SYNTH_SOURCES='$(strip $(3))' \
 SYNTH_LIBERTY="$(strip $(4))" SYNTH_LEF="$(strip $(5))" SYNTH_SDC='$(strip $(6))' \
 SYNTH_BLACKBOXES='$(strip $(7))' SYNTH_SDC_DIR='$(SYNTH_SDC_DIR)' SYNTH_THREADS='$(SYNTH_THREADS)' \
-SYNTH_DONT_USE='$(SYNTH_DONT_USE)' SYNTH_CLOCK_GATE='$(CLOCK_GATE_CELL)' \
+SYNTH_DONT_USE='$(SYNTH_DONT_USE)' SYNTH_CLOCK_GATE='$(CLOCK_GATE_CELL)' SYNTH_RESET_INPUTS='$(SYNTH_RESET_INPUTS)' \
 $(SYNTH) $(SYNTH_SCRIPT) > $(strip $(2))/synth.log 2>&1 || { tail -n 30 $(strip $(2))/synth.log; exit 1; }
 endef
 

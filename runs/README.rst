@@ -731,6 +731,27 @@ that commit, which a later commit took in unchanged.
      -
      - 0
      -
+   * - eco-3
+     - 9ef28bf
+     - both
+     - ECO round after clock gating, with extraction by OpenROAD, then fill
+       and GDS: 21 and 12 delay cells
+     - +1.185 / +1.371
+     - 0
+     - +0.100 / +0.102
+     - 0 / 0
+     - 0
+     - 21 / 12 cells added
+   * - signoff-eco-4
+     - 9ef28bf
+     - both
+     - ``signoff run --only slack,electrical`` on eco-3's layouts: both pass
+     - +1.186 / +1.372
+     -
+     - +0.097 / +0.108
+     -
+     -
+     -
 
 Records
 -------

@@ -149,6 +149,53 @@ scratch copy with its own extraction lines (20 ohm vias through
 ``set_layer_rc``, the SPEF's capacitance scaled by 1.12 and 0.88). It gave
 the same 34 changes and the same figures as eco-2.
 
+After clock gating (eco-3)
+--------------------------
+
+The stage was run again after the clock-gated netlists, the extraction by
+OpenROAD's extractor on a DEF and the hold repair that mends only missed
+endpoints had landed. Every endpoint under the margin was again a hold
+endpoint at the fast corner, and each got one delay cell: 21 in the
+partition, most of them bank data inputs, and 12 in the top, all of them
+input registers of the down-converter samples.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, check
+     - worst slack before (ns)
+     - after (ns)
+     - endpoints under the margin, before
+     - after
+   * - partition, slow setup
+     - +1.185
+     - +1.185
+     - 0
+     - 0
+   * - partition, fast hold
+     - +0.055
+     - +0.100
+     - 21
+     - 0
+   * - top, slow setup
+     - +1.371
+     - +1.371
+     - 0
+     - 0
+   * - top, fast hold
+     - +0.089
+     - +0.102
+     - 12
+     - 0
+
+The router reported no violation and no antenna violation at either level,
+and no cell that was there before moved. On the filled layouts the sign-off
+command's timing groups passed (signoff-eco-4): setup +1.186 ns and hold
++0.097 ns on the partition, +1.372 and +0.108 ns on the top. The nearest
+earlier sign-off of the gated partition (cg-pbl_stream-2) read +0.055 ns of
+hold. Fill's own report reads the partition's fast hold as +0.096 ns, 4 ps
+under the round's figure, so the margin is not kept exactly to the end.
+
 Metal-only round (eco-metal-1)
 ------------------------------
 
@@ -212,6 +259,9 @@ Not checked
 - The round times the functional constraints only, as the other layout
   stages do. Shift-mode hold was seen only at sign-off (signoff-eco-1:
   +0.099 ns at the fast corner at both levels).
-- ``flow/finish.tcl`` still extracts with the single set of figures, so its
-  ``6_final.rpt`` reads the top's fast hold as +0.085 ns where the ECO round
-  and the sign-off command give +0.101 and +0.099 ns.
+- At eco-2, ``flow/finish.tcl`` still extracted with the single set of
+  figures, and its ``6_final.rpt`` read the top's fast hold as +0.085 ns
+  where the ECO round and the sign-off command gave +0.101 and +0.099 ns.
+  From eco-3 on it extracts as the round does.
+- The metal-only and failing rounds and the deck checks were run on the
+  layouts of eco-2, before clock gating, and were not repeated on eco-3.

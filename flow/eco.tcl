@@ -106,9 +106,12 @@ proc endpoint_figures {pins} {
 
 # TIMING BEFORE
 # From the SPEFs that the timing report extracted from this same database.
+# The constraints are read again on the extracted wires, because the port
+# budgets count from the register nearest the mean clock arrival.
 foreach corner {slow fast} {
   read_spef -corner $corner $layout/eco_before_$corner.spef
 }
+read_sdc $::env(LAYOUT_SDC)
 set endpoints [lsort -unique [lsearch -all -inline -not -exact [lmap change $changes {change_endpoint $change}] ""]]
 set checks_before [check_figures]
 set endpoints_before [endpoint_figures $endpoints]
@@ -283,6 +286,7 @@ foreach corner {slow fast} {
   extract_corner $corner $layout/eco_after_$corner.spef
   read_spef -corner $corner $layout/eco_after_$corner.spef
 }
+read_sdc $::env(LAYOUT_SDC)
 set checks_after [check_figures]
 set endpoints_after [endpoint_figures $endpoints]
 

@@ -15,6 +15,11 @@ foreach corner {slow fast} {
   read_spef -corner $corner $::env(LAYOUT_DIR)/eco_before_$corner.spef
 }
 
+# The port budgets count from the register nearest the mean clock arrival,
+# so the constraints are read again on the extracted wires, as fill and
+# sign-off read them.
+read_sdc $::env(LAYOUT_SDC)
+
 # CELLS
 set file [open $::env(LAYOUT_ECO_TIMING).tmp w]
 puts $file "design\t$::env(LAYOUT_DESIGN)"

@@ -752,6 +752,27 @@ that commit, which a later commit took in unchanged.
      -
      -
      -
+   * - eco-4
+     - 6428260
+     - both
+     - ECO round with the constraints read again on the extracted wires,
+       then fill and GDS: 22 and 1 delay cells
+     - +1.185 / +1.534
+     - 0
+     - +0.102 / +0.103
+     - 0 / 0
+     - 0
+     - 22 / 1 cells added
+   * - signoff-eco-5
+     - 6428260
+     - both
+     - ``signoff run --only slack,electrical`` on eco-4's layouts: both pass
+     - +1.186 / +1.535
+     -
+     - +0.102 / +0.104
+     -
+     -
+     -
 
 Records
 -------

@@ -193,8 +193,36 @@ and no cell that was there before moved. On the filled layouts the sign-off
 command's timing groups passed (signoff-eco-4): setup +1.186 ns and hold
 +0.097 ns on the partition, +1.372 and +0.108 ns on the top. The nearest
 earlier sign-off of the gated partition (cg-pbl_stream-2) read +0.055 ns of
-hold. Fill's own report reads the partition's fast hold as +0.096 ns, 4 ps
-under the round's figure, so the margin is not kept exactly to the end.
+hold.
+
+Fill's own report read the partition's fast hold as +0.096 ns, 4 ps under
+the round's figure, at the scan input of the ring side's ready synchronizer
+(``u_rnode.u_sync_ready.sync_q2``, launched from a port). Its port budget
+counts from the register nearest the mean clock arrival, which is chosen
+when the constraints are read, and the round had read them before the
+parasitics. Both ECO sessions now read the constraints again on the
+extracted wires, as fill does. In run eco-4 the partition's round found 22
+endpoints under the margin, that input among them, and fill then read
++0.102 ns. The top, rebuilt against the partition's new views, had one
+endpoint left under the margin (the scan data input of the register of
+``in_i[12]``) and got one
+delay cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - round, fast hold before -> after (ns)
+     - fill's report (ns)
+     - sign-off setup / hold (ns), signoff-eco-5
+   * - ``pbl_stream``
+     - +0.055 -> +0.102, 22 cells
+     - +0.102
+     - +1.186 / +0.102
+   * - ``pbl_top``
+     - +0.097 -> +0.103, 1 cell
+     - +0.103
+     - +1.535 / +0.104
 
 Metal-only round (eco-metal-1)
 ------------------------------
@@ -264,4 +292,5 @@ Not checked
   where the ECO round and the sign-off command gave +0.101 and +0.099 ns.
   From eco-3 on it extracts as the round does.
 - The metal-only and failing rounds and the deck checks were run on the
-  layouts of eco-2, before clock gating, and were not repeated on eco-3.
+  layouts of eco-2, before clock gating, and were not repeated on eco-3 or
+  eco-4.

@@ -205,8 +205,7 @@ extracted wires, as fill does. In run eco-4 the partition's round found 22
 endpoints under the margin, that input among them, and fill then read
 +0.102 ns. The top, rebuilt against the partition's new views, had one
 endpoint left under the margin (the scan data input of the register of
-``in_i[12]``) and got one
-delay cell.
+``in_i[12]``) and got one delay cell.
 
 .. list-table::
    :header-rows: 1

@@ -773,6 +773,17 @@ that commit, which a later commit took in unchanged.
      -
      -
      -
+   * - eco-metal-2
+     - 6428260
+     - ``pbl_stream``, copy of ``5_route.odb``
+     - metal-only round on the clock-gated partition, 2 pins reconnected:
+       base layers unchanged
+     - +1.185
+     - 0
+     - +0.055
+     -
+     - 0
+     - no cell changed
 
 Records
 -------

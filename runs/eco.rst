@@ -256,6 +256,12 @@ The sign-off command agreed on that DEF, with a scratch configuration whose
 itself is only a demonstration. A list that asks for ``metal-only`` and
 also holds a resize is refused before the database is read.
 
+Run eco-metal-2 repeated this on a copy of the clock-gated partition at
+6428260, with the inputs of the NAND2 ``_15176_`` exchanged
+(``u_dly.bank[0]`` and ``u_dly.bank[1]``). Two nets were rerouted with no
+violation, no slack moved, and the base-layer check found all 24,583
+components unchanged.
+
 Rounds that fail
 ----------------
 
@@ -290,6 +296,7 @@ Not checked
   figures, and its ``6_final.rpt`` read the top's fast hold as +0.085 ns
   where the ECO round and the sign-off command gave +0.101 and +0.099 ns.
   From eco-3 on it extracts as the round does.
-- The metal-only and failing rounds and the deck checks were run on the
-  layouts of eco-2, before clock gating, and were not repeated on eco-3 or
-  eco-4.
+- The failing round and the deck checks were run on the layouts of eco-2,
+  before clock gating, and were not repeated on eco-3 or eco-4. The
+  sign-off ``frozen`` check of a metal-only round was run on eco-metal-1
+  only.

@@ -752,15 +752,15 @@ partition and one ``RM_IHPSG13_1P_256x64_c2_bm_bist`` in the top.
 Parasitics
 ----------
 
-Every corner is extracted with the kit's nominal OpenRCX rules (the patterns
-file of its LibreLane set-up) and the cut resistances of the kit's technology
-LEF (Cont 22 ohm, Via1 to Via4 20 ohm, TopVia1 4 ohm, TopVia2 2.2 ohm). The
-slow corner takes the extracted capacitance 12% up and the fast corner 12%
-down, with resistance at nominal. These are the figures that the sign-off
-parasitics are formed from, and the flow writes one SPEF for each of the slow,
-typical and fast corners (``final_slow.spef`` and so on). Each is timed with
-its own corner's libraries, in the finish stage, the partition's hand-off
-views and flat timing.
+Every corner is extracted by OpenRCX with the kit's nominal rules (the
+patterns file of its LibreLane set-up) and the cut resistances of the kit's
+technology LEF (Cont 22 ohm, Via1 to Via4 20 ohm, TopVia1 4 ohm, TopVia2
+2.2 ohm). The slow corner takes the extracted capacitance 12% up and the fast
+corner 12% down, with resistance at nominal. These are the figures that the
+sign-off parasitics are formed from, and the flow writes one SPEF for each of
+the slow, typical and fast corners (``final_slow.spef`` and so on). Each is
+timed with its own corner's libraries, in the ECO and finish stages, the
+partition's hand-off views and flat timing.
 
 We chose the nominal rules with a corner scale over the kit's separate
 minimum and maximum rule files by comparing both with the sign-off SPEFs of
@@ -771,14 +771,18 @@ the seeded layouts (runs/correlation.rst, run rc-study-1):
   parasitics. The minimum rules put fast hold 13 ps and 67 ps below sign-off.
   The coupling capacitance of both files is 1.4 to 1.8 times the nominal
   file's, so they do not bracket the nominal rules.
-- The nominal rules with the corner scale gave each net a median of 3 to 4%
-  more capacitance than the sign-off SPEFs, which is the extractor difference
-  below, and the same resistance within 0.5%.
+- The nominal rules with the corner scale gave the same resistance within
+  0.5% and, with the layout tool's own extractor, a median of 3 to 4% more
+  capacitance per net than the sign-off SPEFs, and up to 30% more on single
+  nets.
 
-The router's own extractor reads 3 to 4% more capacitance than the sign-off
-extractor on the same layout. The tool layer keeps that excess at the slow
-corner, where it is pessimistic for setup, and trims the fast corner so that
-hold is not read optimistic (``tools/README.rst``).
+The layout tool's extractor was used first, with a capacitance trim. It left
+the top's timing model up to 119 ps optimistic against the top timed on the
+sign-off parasitics (runs/handoff.rst), so the flow now runs OpenRCX on a DEF
+of the routed database (``flow/extract.tcl``). The flow's slack then agrees
+with sign-off's within 1 ps at both levels, except at ports whose budget
+counts from a reference register that the two sessions choose differently
+(runs/correlation.rst).
 
 Placement, the clock tree and global routing estimate wires from figures of
 the same LEF, set per corner by ``flow/wire_rc.tcl``. A layer's resistance is

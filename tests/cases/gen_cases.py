@@ -464,6 +464,7 @@ CRC_ERR, OVR = 0xF0, 0xF1
 ACT_COUNT, AGE_LIMIT, TSC_LO, TSC_HI, TRK_SEL = 0x02, 0x03, 0x04, 0x05, 0x06
 REC_DROP, TRK_LO, TRK_HI, MAP = 0x08, 0x0C, 0x0D, 0x10
 COUNTERS = (PPL_OVF, WIN_FULL, WIN_CUT, PULSE_CNT, MODES_CNT)
+DEFAULT_GUARD = 115
 
 # AMPLITUDES (fitted amplitude a is about 0.476 A^2 for a 3.5 us pulse)
 WEAK = 30
@@ -616,7 +617,18 @@ def dme_x_edge_plan():
     return plan
 
 
-def scenario_dme_x(ppl_depth, offsets=None, centres=None):
+# A single pulse above T_HIGH on stream 0 alone, before any other pulse,
+# whose window starts at sample counter 1, so that the first accepted sample
+# must stay unblanked.
+FIRST_WINDOW_START = 1
+FIRST_WINDOW_CHANNEL = 100
+
+
+def first_window_start(peak):
+    return pbl_model.window_of(peak["tc"], peak["amplitude"], pbl_model.EXT_RESET, DEFAULT_GUARD)[0]
+
+
+def scenario_dme_x(ppl_depth, offsets=None, centres=None, opening=None):
     case = Case("dme_x", 25500, seed=21)
     traffic = Traffic(case)
     all_streams = (0, 1, 2, 3)
@@ -654,6 +666,12 @@ def scenario_dme_x(ppl_depth, offsets=None, centres=None):
     case.dme(all_streams, 19200, HIGH, 66)
     case.noise()
 
+    # drawn after the noise, so that the other pulses keep their noise
+    if opening is None:
+        opening = case.edge_r + 500
+    case.opening = opening
+    case.dme(0, opening, HIGH, FIRST_WINDOW_CHANNEL)
+
     reads = counter_reads(traffic.at_smp(21000), addresses=(PULSE_CNT, PPL_OVF, WIN_CUT))
 
     def check(result, frames):
@@ -672,6 +690,12 @@ def scenario_dme_x(ppl_depth, offsets=None, centres=None):
                "pulses on neighbouring channels paired")
         for stream in all_streams:
             expect(read_value(frames, reads[(stream, PULSE_CNT)]) >= 10, f"stream {stream}: few candidates")
+
+        # the first window of stream 0 starts one sample after the first accepted sample
+        opened = result.select("window", stream=0, list="local")[0]
+        expect(opened["window"][0] == FIRST_WINDOW_START and opened["outcome"] == "written"
+               and not blank_at(result, 0, output_row(case, 0)) and blank_at(result, 0, output_row(case, 1)),
+               f"first window of stream 0 is {opened['window']}, not from sample {FIRST_WINDOW_START}")
 
         # each edge pair confirmed on its channel, its second pulse one LSB from the next
         # channel, and its blank not covered by the partner's
@@ -696,12 +720,26 @@ def scenario_dme_x(ppl_depth, offsets=None, centres=None):
 
 
 def calibrate_dme_x(ppl_depth):
-    """Tune the edge pairs' second pulses onto their channel edges, then place the
-    pairs at the 12 us tolerance edge."""
+    """Tune the edge pairs' second pulses onto their channel edges, place the
+    pairs at the 12 us tolerance edge, then move the first pulse of stream 0
+    until its window starts at FIRST_WINDOW_START."""
     offsets = boundary_pulses(lambda moved: scenario_dme_x(ppl_depth, moved)[0], boundary_plan())
     centres, _ = place_pulses(lambda moved: scenario_dme_x(ppl_depth, offsets, moved)[0],
                               dme_x_edge_plan())
-    return offsets, centres
+    opening = None
+    tried = set()
+    for _ in range(20):
+        case = scenario_dme_x(ppl_depth, offsets, centres, opening)[0]
+        opening = case.opening
+        peaks = [e for e in stream_peaks(case, (0,))[0] if e["amplitude"] > 200]
+        error = signed16(first_window_start(peaks[0]) - FIRST_WINDOW_START)
+        if error == 0:
+            return offsets, centres, opening
+        tried.add(opening)
+        opening -= error
+        while opening in tried:
+            opening += 1
+    raise CaseError("first window of stream 0 not placed")
 
 
 # Pair tests at the tolerance edge: six groups a stream, each a pulse P with
@@ -763,8 +801,14 @@ def tolerance_plan(bases):
 # samples apart so that their one-sample windows never meet.
 DME_Y_FOUR = 1800
 DME_Y_LATE = SPACING[3] + 57
+# One pulse on stream 2 alone stays unpaired and moves that stream's write
+# pointer by one, so that its tolerance groups meet other entries of the
+# pending list than those of stream 3.
+DME_Y_SHIFT = 4875
+DME_Y_SHIFT_CHANNEL = 110
 DME_Y_OCCUPIED = ((DME_Y_FOUR, DME_Y_FOUR + DME_Y_LATE - SPACING[2], DME_Y_FOUR + DME_Y_LATE - SPACING[1],
-                   DME_Y_FOUR + DME_Y_LATE),) * 2 + ((1800, 3000, 3690, 6060, 7140),) * 2
+                   DME_Y_FOUR + DME_Y_LATE),) * 2 + ((1800, 3000, 3690, DME_Y_SHIFT, 6060, 7140),
+                                                     (1800, 3000, 3690, 6060, 7140))
 DME_Y_BASES = [tolerance_base(DME_Y_OCCUPIED[stream], 0) + 40 * (stream % 2) for stream in range(4)]
 
 
@@ -819,6 +863,7 @@ def scenario_dme_y(ppl_depth, shifts=(0, 0), centres=None):
     for pulse, centre in zip(plan, centres):
         case.dme(pulse["stream"], centre, TOLERANCE_LEVEL, pulse["channel"])
     case.noise()
+    case.dme(2, DME_Y_SHIFT, LOW, DME_Y_SHIFT_CHANNEL)
 
     reads = counter_reads(traffic.at_smp(last + 600), addresses=(WIN_CUT, WIN_FULL, PPL_OVF))
 
@@ -871,6 +916,11 @@ def scenario_dme_y(ppl_depth, shifts=(0, 0), centres=None):
             expect(event["outcome"] == "pending" and not blank_at(result, pulse["stream"], row - 1)
                    and not blank_at(result, pulse["stream"], row + 1),
                    f"{where}: E pulse blank not its own")
+
+        # the shifted pointer puts a match below its spacing into entry 2 of stream 2
+        below = {(event["stream"], match["index"]) for event in confirmed for match in event["matched"]
+                 if signed16(event["tc"] - SPACING[match["mode"]] - match["tc"]) < 0}
+        expect((2, 2) in below, f"matches below their spacing in entries {sorted(below)}")
     return case, check
 
 
@@ -1254,6 +1304,12 @@ def scenario_ring(ppl_depth):
         index = 3 + node % 4
         corrupted.append(traffic.write(node, address, 0x5A5A, corrupt=(index, 0x10)))
     corrupted.append(traffic.write(1, T_HIGH, 1234, corrupt=(8, 0x01)))
+
+    # the last CRC byte alone complemented: bytes 7 to 9 still match the
+    # correct CRC, so only a check of all four bytes against the complement
+    # tells this frame from a marked one
+    corrupted.append(traffic.write(2, T_LOW, 0x5A5A, corrupt=(10, 0xFF)))
+
     after_corrupt = {node: traffic.read(node, T_LOW if node < 4 else ACT_COUNT) for node in nodes}
     after_high = traffic.read(1, T_HIGH)
 

@@ -40,8 +40,9 @@ MODELS = {
 }
 
 # The delay line's word counter runs through 2,048 words before it repeats,
-# deeper than the reachability step gets. Where that step gives no answer, the
-# reduced miter that it leaves goes to BDD-based reachability.
+# deeper than property-directed reachability gets, so those proofs skip it and
+# hand the reduced miter that the other steps leave to BDD-based
+# reachability.
 DEEP = {"top_11_word_bit4_inverted", "bad_read_row_ahead"}
 
 # PROPERTIES
@@ -163,7 +164,8 @@ def prove(name, out, seconds):
         if subprocess.run(["yosys", "-q", "-s", str(work / "miter.ys")], stdout=log, stderr=log).returncode:
             return "error", wanted, f"yosys failed, see {work / 'yosys.log'}"
 
-    command = f"read_aiger {aiger}; print_stats; dprove -v -T {seconds}"
+    pdr = "-p " if name in DEEP else ""
+    command = f"read_aiger {aiger}; print_stats; dprove -v {pdr}-T {seconds}"
     try:
         done = subprocess.run(["yosys-abc", "-c", command], cwd=work, capture_output=True, text=True,
                               timeout=seconds + 600)

@@ -223,6 +223,26 @@ that commit, which a later commit took in unchanged.
      -
      -
      -
+   * - mut-pbl_stream-1
+     - 0ee07cc
+     - ``pbl_stream``
+     - bench, coverage, mutants
+     -
+     -
+     -
+     -
+     -
+     - mutants 27 of 30, control 19 of 20; lines 99.2%, branches 98.2%
+   * - mut-pbl_top-1
+     - 0ee07cc
+     - ``pbl_top``
+     - bench, coverage, mutants
+     -
+     -
+     -
+     -
+     -
+     - mutants 28 of 30, control 18 of 20; lines 99.4%, branches 98.2%
 
 Records
 -------

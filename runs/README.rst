@@ -243,6 +243,16 @@ that commit, which a later commit took in unchanged.
      -
      -
      - mutants 28 of 30, control 18 of 20; lines 99.4%, branches 98.2%
+   * - proofs-all-1
+     - a3488f0 tree
+     - both
+     - ``make -f tests/proofs.mk proofs``, 29 min on one core
+     -
+     -
+     -
+     -
+     -
+     - 11 of 12 items pass; the proof of top mutant 106 is undecided
 
 Records
 -------

@@ -45,6 +45,7 @@ TOP_MACRO_LEFS = $(call macro_views,lef,$(TOP_MACROS))
 # The layout's stages come in with flow/layout.mk, which sees the names above.
 .DEFAULT_GOAL := all
 -include flow/layout.mk
+include tests/proofs.mk
 
 STREAM_EQUIV_NETLIST ?= $(STREAM_SYNTH)/synth.v
 CHECKED_NETLISTS += $(STREAM_SYNTH)/synth.v $(TOP_SYNTH)/synth.v

@@ -784,6 +784,37 @@ that commit, which a later commit took in unchanged.
      -
      - 0
      - no cell changed
+   * - mut-pbl_stream-1
+     - 0ee07cc
+     - ``pbl_stream``
+     - bench, coverage, mutants
+     -
+     -
+     -
+     -
+     -
+     - mutants 27 of 30, control 19 of 20; lines 99.2%, branches 98.2%
+   * - mut-pbl_top-1
+     - 0ee07cc
+     - ``pbl_top``
+     - bench, coverage, mutants
+     -
+     -
+     -
+     -
+     -
+     - mutants 28 of 30, control 18 of 20; lines 99.4%, branches 98.2%
+   * - proofs-all-1
+     - a3488f0 tree
+     - both
+     - ``make -f tests/proofs.mk proofs``, 29 min on one core
+     -
+     -
+     -
+     -
+     -
+     - 11 of 12 items pass; the proof of top mutant 106 is undecided
+
 
 Records
 -------

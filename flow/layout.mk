@@ -676,7 +676,7 @@ cell-classes-selftest: | $(MACROS_JSON)
 	@if $(call cell_classes,--level cell_case $(CELL_CLASS_CASES)/unclassed.def $(CELL_CLASS_CASES)/synth.v, \
 		$(CELL_CLASSES)/unclassed.rpt) 2> $(CELL_CLASSES)/unclassed.log; then \
 		echo "cell-classes-selftest: unclassed.def passed, but must fail"; exit 1; fi
-	@grep "no class for eco_patch3" $(CELL_CLASSES)/unclassed.log
+	@grep "no class for spare_patch3" $(CELL_CLASSES)/unclassed.log
 	@echo "cell-classes-selftest: unclassed.def fails, as it must"
 	@if $(call cell_classes,--level cell_case $(CELL_CLASS_CASES)/no_such.def $(CELL_CLASS_CASES)/synth.v, \
 		$(CELL_CLASSES)/missing.rpt) 2> $(CELL_CLASSES)/missing.log; then \

@@ -9,7 +9,7 @@ COMPONENTS 5 ;
     - u_reg\[0\]$_DFF_PN0_ sg13g2_sdfrbpq_1 + PLACED ( 2000 1000 ) N ;
     - rebuffer1 sg13g2_buf_1 + PLACED ( 8000 1000 ) N ;
     - hold2 sg13g2_dlygate4sd3_1 + PLACED ( 10000 1000 ) N ;
-    - eco_patch3 sg13g2_buf_1 + PLACED ( 12000 1000 ) N ;
+    - spare_patch3 sg13g2_buf_1 + PLACED ( 12000 1000 ) N ;
 END COMPONENTS
 PINS 1 ;
     - a + NET a + DIRECTION INPUT + USE SIGNAL ;
@@ -18,6 +18,6 @@ NETS 4 ;
     - a ( PIN a ) ( _00001_ A ) ( _00001_ B ) ;
     - n1 ( _00001_ Y ) ( rebuffer1 A ) ;
     - n2 ( rebuffer1 X ) ( hold2 A ) ;
-    - n3 ( hold2 X ) ( eco_patch3 A ) ;
+    - n3 ( hold2 X ) ( spare_patch3 A ) ;
 END NETS
 END DESIGN

@@ -595,8 +595,9 @@ meet the count. A stream therefore resolves eight overlapping pulses in any
 
 The first estimate counted synthesized logic alone and had no window lists.
 The planned size now counts every placed standard cell, from the classes of
-the final layouts of run size-2 (``make cell-classes``, ``runs/sizing.rst``).
-Fill, macros and the partitions in the top are counted apart.
+the final layouts of run classes-2 (``make cell-classes``, ``runs/sizing.rst``),
+with clock gates inferred by synthesis and the ECO stage in the flow. Fill,
+macros and the partitions in the top are counted apart.
 
 .. list-table:: Planned placed size
    :header-rows: 1
@@ -605,57 +606,61 @@ Fill, macros and the partitions in the top are counted apart.
      - ``pbl_stream``
      - ``pbl_top``
    * - synthesized logic
-     - 20,672
-     - 8,150
+     - 19,738
+     - 7,591
    * - logic removed or rebuilt by repair
-     - -846
-     - -369
+     - -835
+     - -468
    * - ``scan_en`` tree
-     - 726
-     - 271
+     - 748
+     - 336
    * - reset trees
-     - 911
-     - 437
+     - 954
+     - 387
    * - clock tree
-     - 857
-     - 424
+     - 1,020
+     - 449
    * - setup and slew repair
-     - 2,149
-     - 1,760
+     - 1,929
+     - 1,413
    * - hold buffers
-     - 98
-     - 177
+     - 64
+     - 225
+   * - ECO cells
+     - 22
+     - 1
    * - port buffers
-     - 129
-     - 97
+     - 130
+     - 101
    * - tie cells
      - 830
      - 231
    * - antenna diodes
      - 1
-     - 315
-   * - placed (size-2)
-     - 25,527
-     - 11,493
+     - 314
+   * - placed (classes-2)
+     - 24,601
+     - 10,580
    * - planned
-     - 25,600
-     - 11,500
+     - 24,600
+     - 10,600
 
-The placed total is planned at 113,900 cells (4 x 25,600 + 11,500) instead
+The placed total is planned at 109,000 cells (4 x 24,600 + 10,600) instead
 of 77,000. It differs from the first estimate for these reasons:
 
 - The window lists of review case N2, a local and a partner list of 16
   entries at about 150 cells each, add about 4,700 cells to each partition's
-  logic. That is nearly all of its 4,672 cells over 16,000.
-- The top's logic is 4,850 cells under its 13,000.
+  logic. With the clock gates that synthesis infers in place of enable
+  multiplexers, the partition's logic ends 3,738 cells over 16,000.
+- The top's logic is 5,409 cells under its 13,000.
 - Scan swaps every flop for a scan flop of the same count, but ``scan_en``
-  needs a tree at the library's fanout limit of 8 (726 buffers in a
-  partition, 271 in the top).
+  needs a tree at the library's fanout limit of 8 (748 buffers in a
+  partition, 336 in the top).
 - Cells that the estimate left out: the clock and reset trees, repair for
-  fanout, slew and setup, hold and port buffers, the top's diodes at the
-  partitions' inputs, and one tie cell for each of the 207 tied pins of
-  every bank. They add 4,129 cells to a partition and 3,072 to the top, net
-  of the logic that repair removes.
+  fanout, slew and setup, hold and port buffers, the ECO stage's delay cells,
+  the top's diodes at the partitions' inputs, and one tie cell for each of the
+  207 tied pins of every bank. They add 4,863 cells to a partition and 2,989
+  to the top, net of the logic that repair removes.
 
 Floorplan and clocking
 ----------------------

@@ -61,7 +61,7 @@ or by the name that its repair step gives it (``clkbuf``, ``hold``,
 as a ``scan_en`` or reset tree where they are reached from that port through
 repeaters alone, or where all their loads are reset pins. A cell that fits no
 class stops the report, and ``make cell-classes-selftest`` shows that on a
-buffer named ``eco_patch3``.
+buffer named ``spare_patch3``.
 
 Run size-1 rebuilt both levels from the sources at 67dcbc8 in a scratch build
 folder. It gave the same cell counts as signoff-all-1.
@@ -281,4 +281,74 @@ grew back to 883 cells and the partition ended at 25,670, so the trial was
 not kept.
 
 Not checked: no whole sign-off run has judged the size-2 layouts.
+
+With clock gating and the ECO stage
+-----------------------------------
+
+Synthesis now infers clock gates in place of enable multiplexers
+(``runs/clock-gating.rst``), and the ECO stage adds delay cells where the
+extracted hold slack is under the flow's margin (``runs/eco.rst``). Run
+classes-2 classed the final layouts of the release build; the cell-class
+report gives its own class to the ECO stage's cells.
+
+.. list-table:: Placed cells by class, classes-2
+   :header-rows: 1
+
+   * - class
+     - ``pbl_stream``
+     - ``pbl_top``
+     - chip
+   * - function
+     - 18,845
+     - 7,087
+     - 82,467
+   * - function rebuilt by repair
+     - 58
+     - 36
+     - 268
+   * - ``scan_en`` tree
+     - 748
+     - 336
+     - 3,328
+   * - reset trees
+     - 954
+     - 387
+     - 4,203
+   * - clock tree
+     - 1,020
+     - 449
+     - 4,529
+   * - hold buffers
+     - 64
+     - 225
+     - 481
+   * - ECO cells
+     - 22
+     - 1
+     - 89
+   * - port buffers
+     - 130
+     - 101
+     - 621
+   * - setup and slew repair
+     - 1,929
+     - 1,413
+     - 9,129
+   * - tie cells
+     - 830
+     - 231
+     - 3,551
+   * - antenna diodes
+     - 1
+     - 314
+     - 318
+   * - placed standard cells
+     - 24,601
+     - 10,580
+     - 108,984
+
+The placed total falls from 113,601 cells (size-2) to 108,984. Most of it is
+logic: the partition synthesizes to 19,738 cells instead of 20,672, and the
+top to 7,591 instead of 8,150. The corrected plan in ``doc/plan.rst`` is
+taken from this run.
 

@@ -339,23 +339,59 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views of each level (``pbl_stream`` and
-``pbl_top``) into ``build/handoff/LEVEL/``:
+``pbl_top``) into ``build/handoff/LEVEL/``, with a ``manifest.json`` that
+names each file, the stage that wrote it and its sha256:
 
-- GDS of the routed layout, merged with the kit's cell and SRAM layouts.
-- LEF abstract, whose ``SIZE`` is the bounding box, with the notch as an
-  ``OVERLAP`` obstruction.
-- Liberty timing models at the slow, typical and fast corners.
-- Verilog netlists with and without supply pins.
-- SPEF of the routed block at each corner.
-- SDC for the ``func`` and ``shift`` modes.
-- The timing and IR-drop reports.
-- A manifest of the files.
+.. list-table::
+   :header-rows: 1
 
-The Liberty models serve chip timing, and the SDC shows the budgets above
-as the block was closed. For a flat timing run, read the top's and the
-partition's netlists without supply pins, link ``pbl_top``, read the top's
-SPEF, and read the partition's SPEF once for each of ``u_stream0`` to
-``u_stream3`` with that instance path.
+   * - file
+     - contents
+   * - ``LEVEL.gds``
+     - routed layout, merged with the kit's cell and SRAM layouts
+   * - ``LEVEL.lef``
+     - abstract with the pins and their layers, and obstructions by layer
+   * - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
+     - timing models, one corner each
+   * - ``LEVEL.v``, ``LEVEL.pg.v``
+     - routed netlist without fill, and the same with supply connections
+   * - ``LEVEL_slow.spef``, ``LEVEL_typ.spef``, ``LEVEL_fast.spef``
+     - extracted parasitics, maximum RC at slow and minimum RC at fast
+   * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - the constraints of both modes as the block was closed
+   * - ``timing/MODE_CORNER/``
+     - summary, the 20 worst setup and hold paths, clock latency and skew,
+       slew, capacitance and fanout violations, slack at each port
+   * - ``ir/``
+     - static drop of ``VDD`` and ``VSS``, with the feed points of each
+
+The LEF gives the bounding box as ``SIZE`` and marks the L itself on the
+``OVERLAP`` layer as two rectangles, (0, 0) to (1,749.12, 3,870.72) and
+(1,749.12, 0) to (3,498.24, 1,935.36). Every obstruction is cut to the same
+L, so the notch is free on every layer. TopMetal2 carries only the supply
+pins, so it is left open between them.
+
+Each Liberty model was written in a session that had only its own corner
+loaded, from the functional constraints without their driving cells. Its
+input pins carry the smallest load that the routed net presents to an
+``sg13g2_buf_4`` (used by early timing), and its input setup constraints and
+early output arcs carry a 2 ps guard band, so that the model is never
+optimistic against the routed top. A stronger driver than ``sg13g2_buf_4``
+makes the early arrival later again, so chip timing with another driver
+should keep a few picoseconds of hold margin at the inputs. The model cannot
+carry the credit that an output register shares with the block's own
+reference register, which the port budgets count from, so it is 0.1 to
+0.25 ns pessimistic at the outputs against the block's own sign-off.
+
+``make handoff`` checks that every LEF pin of the top has a label of the same
+name and layer in the GDS, and the reverse, and that the top's models, read
+back in a fresh session and timed with the port budgets, lie within 50 ps of
+the top's own timing and are never optimistic against it.
+
+For a flat timing run, read the top's and the partition's netlists without
+supply pins, link ``pbl_top``, read the top's SPEF, and read the partition's
+SPEF once for each of ``u_stream0`` to ``u_stream3`` with that instance
+path.
 
 Open items
 ----------

@@ -117,8 +117,9 @@ or gzipped. It fails on an instance of a withdrawn macro, on a kit macro
 missing from the macro list, and on a file that is empty, unreadable or not a
 netlist. ``make check-withdrawn`` runs it on every RTL file, on the
 synthesized and placed netlists of both levels and on the partition's routed
-netlist. The top's routed netlist and the routed DEF files of both levels are
-not in its list, so we ran the script on them once by hand (run withdrawn-1).
+netlist. ``make check-withdrawn-routed``, which ``make signoff`` runs, takes
+the routed netlists and DEF files of both levels. Before that target existed
+we ran the script on them once by hand (run withdrawn-1).
 ``make check-withdrawn-selftest`` shows that it passes a banked delay line
 (``tests/cases/banked_512x64.v``) and fails on the withdrawn shape
 (``tests/cases/withdrawn_bank.v``) and on a missing file.

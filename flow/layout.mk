@@ -733,3 +733,15 @@ clock-gating-selftest: $(STREAM_LAYOUT)/final.v $(TOP_LAYOUT)/final.v
 	@echo "clock-gating-selftest: a missing netlist fails, as it must"
 
 include flow/eco.mk
+
+# PICTURES
+# The committed pictures in runs/ are drawn from the final DEF of each level,
+# at a resolution that gives about 600 pixels across.
+.PHONY: pictures
+PICTURE_TOOL := openroad
+
+pictures: $(STREAM_LAYOUT)/final.def $(TOP_LAYOUT)/final.def $(TOP_ROUTED_VIEWS)
+	LAYOUT_VIEWS=$(STREAM_LAYOUT)/views.tcl PICTURE_DEF=$(STREAM_LAYOUT)/final.def PICTURE_PNG=runs/pbl_stream.final.png \
+		PICTURE_RESOLUTION=2.8 QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -exit flow/picture.tcl > $(STREAM_LAYOUT)/picture.log 2>&1
+	LAYOUT_VIEWS=$(TOP_ROUTED_VIEWS) PICTURE_DEF=$(TOP_LAYOUT)/final.def PICTURE_PNG=runs/pbl_top.final.png \
+		PICTURE_RESOLUTION=5.5 QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -exit flow/picture.tcl > $(TOP_LAYOUT)/picture.log 2>&1

@@ -127,7 +127,7 @@ The first sign-off run of the partition (cg-pbl_stream-1) could not run its
 stopped on ``fanout_tree_scan_en_0_0``, which the ``scan_en`` tree gave to a
 buffer and to its output net alike. That tree came with the placed-size work
 and is not part of the trial, and the top's tree is named the same way. Its
-nets now take the suffix ``_net``, and the final reports of both levels came
+nets now take the suffix ``_out``, and the final reports of both levels came
 out the same after the rename.
 
 Results

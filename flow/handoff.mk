@@ -44,6 +44,7 @@ define handoff_views
 		LAYOUT_VIEWS=$(3) LAYOUT_CORNER=$$corner HANDOFF_SPEF=$(HANDOFF)/$(1)/$(1)_$$corner.spef \
 		HANDOFF_VIEW_SDC=$(HANDOFF_WORK)/$(1)/view.sdc HANDOFF_LIB=$(HANDOFF_WORK)/$(1)/$(1)_$$corner.raw.lib \
 		HANDOFF_DRIVE_SDC=$(HANDOFF_WORK)/$(1)/drive.sdc HANDOFF_DRIVE=$(HANDOFF_WORK)/$(1)/drive_$$corner.tsv); \
+	mv $(HANDOFF)/$(1)/$(1)_$$corner.spef.log $(HANDOFF_WORK)/$(1)/extract_$$corner.log || exit 1; \
 	case $$corner in slow) cells=$(HANDOFF_CELL_LIB_slow);; typ) cells=$(HANDOFF_CELL_LIB_typ);; \
 		fast) cells=$(HANDOFF_CELL_LIB_fast);; esac; \
 	$(PYTHON) flow/handoff_model_finish.py $(HANDOFF_WORK)/$(1)/$(1)_$$corner.raw.lib --drive $(HANDOFF_WORK)/$(1)/drive_$$corner.tsv \

@@ -20,8 +20,8 @@ write_timing_model -library_name ${design}_$corner -cell_name $design $::env(HAN
 # constraints' driving cell is slower into it than into the resistive wire,
 # and an early (hold) arrival at the pin comes out late. The driving cell's
 # delay on the routed net is written here, without derates, for each input
-# and edge. flow/handoff_model_finish.py turns it into the pin's capacitance
-# range, which early and late timing of the model then use.
+# and edge. flow/handoff_model_finish.py turns it into the smallest capacitance
+# of the pin, which early timing of the model then uses.
 source $::env(HANDOFF_DRIVE_SDC)
 set_propagated_clock [all_clocks]
 # The driving cell's arc takes the net derate here.

@@ -3,7 +3,6 @@
 
 import argparse
 import csv
-import math
 import re
 import sys
 from pathlib import Path
@@ -185,12 +184,9 @@ def main():
             fail(f"pin {name} has no {edge}_capacitance_range")
         total = float(match.group(2))
         load = effective_load(tables[f"cell_{edge}"], delay, total)
-        # The same load serves late timing, rounded up, because the lumped
-        # total made the driving cell up to 52 ps slower than on the routed
-        # wire (ddc_s3_q[0], whose first cell lies far from its pin).
+        # Rounded down, so that the early edge can only come out sooner.
         smallest = int(load * 1e6) / 1e6
-        late = min(total, math.ceil(load * 1e6) / 1e6)
-        head = head[:match.start()] + f"{edge}_capacitance_range ({smallest:.6f}, {late:.6f})" + head[match.end():]
+        head = head[:match.start()] + f"{edge}_capacitance_range ({smallest:.6f}, {match.group(2)})" + head[match.end():]
         text = text[:start] + head + text[end:]
         changed += 1
         if total - smallest > largest[0]:
@@ -210,8 +206,8 @@ def main():
     header = re.search(r"^library\s*\([^)]*\)\s*\{\n", text, flags=re.MULTILINE)
     if not header:
         fail(f"{args.model} has no library group")
-    note = (f"  /* The capacitance range of each input pin is the load that its routed net presents to {cell}, "
-            f"rounded down for early and up for late timing. Input setup constraints are {args.guard * 1000:.1f} ps larger and early "
+    note = (f"  /* The smallest capacitance of each input pin is the load that its routed net presents to {cell}, "
+            f"and early timing uses it. Input setup constraints are {args.guard * 1000:.1f} ps larger and early "
             f"output arcs {args.guard * 1000:.1f} ps shorter than timed, as a guard band. */\n")
     text = text[:header.end()] + note + text[header.end():]
     Path(args.out).write_text(text)

@@ -10,7 +10,8 @@ registered. The ports and registers are specified in ``doc/interface.rst``
 and the function in ``doc/plan.rst``.
 
 Figures name the run of ``runs/README.rst`` that measured them. Unless stated
-otherwise this is signoff-all-1, one ``make signoff`` from commit b74c976.
+otherwise this is signoff-all-2, the ``make signoff`` of release 1.0, from
+commit c70a511.
 
 Outline
 -------
@@ -104,32 +105,32 @@ it. Only synchronizers and handshake-held data cross between them, each
 bounded by one ``clk_smp`` period. ``clk_smp`` enters on the notch edge at
 the point from which the four partitions' clock pins are reached most evenly.
 
-The table gives the clock arrival, counted from the clock pin, at the top's
-register nearest the mean arrival of all its registers. The block's port
-budgets count from this arrival, not from the pin, so a chip-level clock tree
-must treat it as the pin's insertion delay.
+The table gives the mean clock arrival, counted from the clock pin, at the
+top's port registers. The block's port budgets count from the register
+nearest this mean, not from the pin, so a chip-level clock tree must treat it
+as the pin's insertion delay.
 
-.. list-table:: Clock arrival, run signoff-all-1
+.. list-table:: Clock arrival, run signoff-all-2
    :header-rows: 1
 
    * - clock
      - slow (ns)
      - typical (ns)
      - fast (ns)
-   * - ``clk_smp`` at the top's registers
-     - 2.564
-     - 1.607
-     - 1.080
-   * - ``clk_ring`` at the top's registers
-     - 2.390
-     - 1.505
-     - 1.008
+   * - ``clk_smp`` at the top's port registers
+     - 2.061
+     - 1.304
+     - 0.883
+   * - ``clk_ring`` at the top's port registers
+     - 2.092
+     - 1.338
+     - 0.917
    * - ``clk_smp`` at the four partitions' clock pins
-     - 1.288 to 1.416
+     - 0.724 to 0.732
      -
      -
 
-The skew between the port registers of one clock is 0.132 ns.
+The skew between the port registers of one clock is at most 0.081 ns.
 
 Resets
 ------
@@ -235,7 +236,7 @@ lockup latch is needed. Chain j runs from ``scan_in[j]`` through the top's
 own flops of that clock and then through chain j of ``u_stream0`` to
 ``u_stream3`` to ``scan_out[j]``.
 
-.. list-table:: Scan chains, run signoff-all-1
+.. list-table:: Scan chains, run signoff-all-2
    :header-rows: 1
 
    * - chain
@@ -306,7 +307,7 @@ TopMetal2 pin shape as an ideal source (the top) or every TopMetal1 pin shape
 (the partition), not from bump or pad positions, which the specification
 does not give.
 
-.. list-table:: Static IR drop, run signoff-all-1
+.. list-table:: Static IR drop, run signoff-all-2
    :header-rows: 1
 
    * - rail
@@ -314,16 +315,21 @@ does not give.
      - top (limit 1%)
      - sum (limit 3%)
    * - ``VDD``
-     - 0.048%
-     - 0.078%
-     - 0.126%
+     - 0.041%
+     - 0.121%
+     - 0.162%
    * - ``VSS``
-     - 0.042%
-     - 0.090%
-     - 0.132%
+     - 0.041%
+     - 0.074%
+     - 0.115%
 
-At the bench's workload, at the typical corner, the whole block draws 74.0 mW,
-of which each partition draws 15.3 mW.
+``make handoff`` also computes the drop with stated feed points, both ends of
+every top strap of each level (run handoff-8): the partition 0.141% on
+``VDD`` and 0.128% on ``VSS`` from its TopMetal1 straps, and the top 0.382%
+and 0.399% from its TopMetal2 straps, well inside the same shares.
+
+At the bench's workload, at the typical corner, the whole block draws
+63.97 mW, of which each partition draws 12.95 mW.
 
 Keep-outs and routing over the block
 ------------------------------------
@@ -396,15 +402,16 @@ path.
 Open items
 ----------
 
-- The partition holds 29% more cells than planned, and the placed total is
-  114,956 cells against the plan's 77,000 (``runs/sizing.rst``).
-- IR drop is judged with every top strap as a source, not with bump or pad
+- The top's timing model is 52 ps pessimistic at ``ddc_s3_q[0]`` setup at
+  the slow corner, 2 ps over the hand-off check's bound, because the
+  ``ddc_s3`` inputs reach their first cell through long wires
+  (``runs/handoff.rst``). It is never optimistic.
+- The partition's Liberty views are at most 2.8 ps optimistic against flat
+  timing on paths that leave a partition (``runs/hierarchy-timing.rst``).
+- Clock gating covers 73.3% of the registers, and the top's own registers
+  11.9% (``runs/clock-gating.rst``).
+- IR drop is judged with top straps as sources, not with bump or pad
   positions, which the specification does not give.
-- The flow's extraction is about 0.125 ns optimistic in setup against the
-  sign-off command's, and the worst flat paths lie 0.17 ns below the
-  partition's own sign-off (``runs/flat-timing.rst``).
 - Two DME pulses of one stream a few microseconds apart can open a Mode S
   window without need, which blanks 120 us of samples (W1 in
   ``doc/design_review.rst``, with its rate).
-- The frozen outlines are in the specification and the flow but not yet in
-  the locked limits.

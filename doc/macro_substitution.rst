@@ -135,7 +135,7 @@ we ran the script on them once by hand (run withdrawn-1).
      - ci-3
    * - withdrawn shape in the routed netlists and DEF files
      - none found
-     - withdrawn-1
+     - withdrawn-1, and ``make check-withdrawn-routed`` in signoff-all-2
    * - self-test of the check on its bad inputs
      - fails on both, passes the banked line
      - ci-3
@@ -143,5 +143,5 @@ we ran the script on them once by hand (run withdrawn-1).
      - 5,648 cycles, every output cycle equal in 12 bench runs
      - signoff-all-1
    * - sign-off of ``pbl_stream`` and ``pbl_top``
-     - SIGNOFF PASS at both levels
-     - signoff-all-1
+     - SIGNOFF PASS at both levels, and at the release bars
+     - signoff-all-2, release-stream-1, release-top-1

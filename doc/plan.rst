@@ -784,10 +784,10 @@ the seeded layouts (runs/correlation.rst, run rc-study-1):
 The layout tool's extractor was used first, with a capacitance trim. It left
 the top's timing model up to 119 ps optimistic against the top timed on the
 sign-off parasitics (runs/handoff.rst), so the flow now runs OpenRCX on a DEF
-of the routed database (``flow/extract.tcl``). The flow's slack then agrees
-with sign-off's within 1 ps at both levels, except at ports whose budget
-counts from a reference register that the two sessions choose differently
-(runs/correlation.rst).
+of the routed database (``flow/extract.tcl``). The flow's worst setup and
+hold slack then agree with sign-off's within 1 ps at both levels, and no
+endpoint near the worst is more than 4 ps optimistic (signoff-all-2,
+runs/correlation.rst).
 
 Placement, the clock tree and global routing estimate wires from figures of
 the same LEF, set per corner by ``flow/wire_rc.tcl``. A layer's resistance is

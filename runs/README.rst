@@ -814,6 +814,126 @@ that commit, which a later commit took in unchanged.
      -
      -
      - 11 of 12 items pass; the proof of top mutant 106 is undecided
+   * - so-stream-x2
+     - ddf7d2f tree
+     - ``pbl_stream``
+     - flow extraction by OpenRCX; ``--only parasitics,slack,electrical,clocks``: 4 passed
+     - +1.138
+     -
+     - +0.038
+     -
+     -
+     -
+   * - so-top-x2
+     - ddf7d2f tree
+     - ``pbl_top``
+     - as so-stream-x2; the flow's final report read +1.015 / +0.092
+     - +1.016
+     -
+     - +0.092
+     -
+     -
+     -
+   * - signoff-all-2
+     - c70a511
+     - both
+     - ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone with an empty build: every project check, SIGNOFF PASS at both levels (29 and 30 checks), record written; 41 minutes
+     - +1.186 / +1.535
+     - 0
+     - +0.102 / +0.104
+     - 0 / 0
+     - 0
+     - 24,601 / 10,580 cells
+   * - ci-4
+     - c70a511
+     - both
+     - ``make ci`` in a fresh clone: 13 passed, 0 failed, 12.6 minutes
+     -
+     -
+     -
+     -
+     -
+     -
+   * - handoff-6
+     - 3384d63
+     - both
+     - ``make handoff`` on the signoff-all-2 build: stopped at the manifest, which found the extractor's log beside a SPEF
+     -
+     -
+     -
+     -
+     -
+     -
+   * - handoff-7
+     - ebadea5
+     - both
+     - ``make handoff`` with the routed load for late timing too: the model up to 21 ps optimistic in setup at the ``ddc_s3`` inputs (not kept)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - port-trial-1
+     - 8be785f and a trial change
+     - ``pbl_top``
+     - ``set_dont_touch`` on the input port buffers after ``buffer_ports``: the ``ddc_s3`` ports are still driven by repair's repeaters, top setup +0.789 ns, model 57 ps pessimistic at ``ddc_s3_q[2]`` (not kept)
+     - +0.789
+     - 0
+     - +0.104
+     - 0
+     - 0
+     -
+   * - handoff-8
+     - 8be785f
+     - both
+     - ``make handoff`` on the signoff-all-2 build: every view and manifest written, pin check pass, model check pass at typical and fast, fail at slow (``ddc_s3_q[0]`` setup 52 ps pessimistic, bound 50)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - release-stream-1
+     - 8be785f
+     - ``pbl_stream``
+     - ``signoff run --release`` on the signoff-all-2 build: SIGNOFF PASS, 30 checks with the record
+     - +1.186
+     - 0
+     - +0.102
+     - 0
+     - 0
+     - 2,031,830 um2 die
+   * - release-top-1
+     - 8be785f
+     - ``pbl_top``
+     - ``signoff run --release`` after release-stream-1: SIGNOFF PASS, 31 checks with the record
+     - +1.535
+     - 0
+     - +0.104
+     - 0
+     - 0
+     - 13,540,708 um2 bounding box
+   * - classes-2
+     - 8be785f
+     - both
+     - ``make cell-classes`` on the signoff-all-2 build
+     -
+     -
+     -
+     -
+     -
+     - 24,601 / 10,580 cells, 108,984 placed over the chip
+   * - gating-3
+     - 8be785f
+     - both
+     - ``make clock-gating`` on the signoff-all-2 build: 73.3% of 21,335 registers gated
+     -
+     -
+     -
+     -
+     -
+     -
 
 
 Records
@@ -833,13 +953,15 @@ Records
 - ``w1-rate.rst``: how often DME pulses alone open a Mode S window in the
   model (W1), at two loads.
 - ``correlation.rst``: the flow's parasitics against sign-off's at each
-  corner, before and after per-corner extraction.
+  corner, before and after per-corner extraction, and with OpenRCX.
 - ``hierarchy-timing.rst``: why flat timing trailed the partition's own
   sign-off, the fix, and the check of flat timing against the partition alone
   and against its Liberty views.
+- ``handoff.rst``: the hand-off views, their checks, and the timing model's
+  causes of error.
+- ``eco.rst``: the ECO rounds, a metal-only round and a failing one.
 
-``pbl_top.final.png`` and ``pbl_stream.final.png`` are drawn from the
-routed databases of the runs route-top-2 and route-stream-1 by
-``flow/picture.tcl``.
-``signoff.csv`` holds the figures that ``signoff run --record`` wrote from
-signoff-stream-4 and signoff-top-2, which later whole runs are held to.
+``pbl_top.final.png`` and ``pbl_stream.final.png`` are drawn by ``make
+pictures`` (``flow/picture.tcl``) from the final DEF of the signoff-all-2
+build. ``signoff.csv`` holds the figures that ``signoff run --record`` wrote
+in signoff-all-2, which later whole runs are held to.

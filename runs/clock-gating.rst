@@ -303,10 +303,19 @@ Open
 - The causes given for the ring node, the delay-line flags and the
   decimation counter are not known, because synthesis reports none per
   register.
-- The whole sign-off run of either level was not made, so ``drc``, ``lvs``,
-  ``power``, ``ir`` and the other checks have not judged these layouts.
-- We did not measure power, so the saving of the new gates is not known.
+- The saving of the new gates alone was not measured. At the bench's workload
+  the partition draws 12.95 mW and the whole block 63.97 mW in signoff-all-2,
+  against 15.3 and 74.0 mW in signoff-all-1, but the layouts differ in more
+  than the gates.
 - The base flow's flat timing (gating-base) stopped on nine drivers without
   parasitics (``rebuffer563/X`` and others, limit 8), so the trial's flat
   timing is compared with flat-2 only (+0.923 and +0.042 ns on the size-2
   layouts).
+
+Release build
+-------------
+
+The flow with inferred gates passed a whole sign-off at both levels
+(signoff-all-2) and the release bars (release-stream-1, release-top-1).
+``make clock-gating`` on that build (gating-3) gives the same counts as
+gating-2: 15,644 of 21,335 registers behind gates (73.3%).

@@ -733,3 +733,296 @@ The ten worst endpoints by sign-off slack, setup at slow and hold at fast.
      - +0.1289
      - +0.1308
      - -1.9
+
+Extraction by OpenRCX
+---------------------
+
+With the capacitance trim, the top's timing model still read up to 119 ps
+optimistic against the top timed on the sign-off parasitics (handoff-5),
+because the layout tool's extractor put up to 30% more capacitance than
+sign-off's on single nets. ``flow/extract.tcl`` now writes a DEF of the
+loaded database and runs OpenRCX on it with the kit's rules and cut
+resistances, then scales the capacitance per corner as before. The trim is
+gone. The first runs on the merged flow (so-stream-x2, so-top-x2) agreed
+within 1 ps at the worst endpoints, and they also found 707 nets of the
+partition without parasitics: the ``scan_en`` tree had named each net like
+its buffer. The nets now carry a suffix.
+
+``make correlation`` compares each level's finish stage with its sign-off
+run at the end of ``make signoff``. From signoff-all-2 (c70a511); a negative
+difference means the flow is pessimistic::
+
+    pbl_stream slow setup: flow +1.1853, sign-off +1.1856, difference -0.0003; most optimistic endpoint within 1 ns of the worst +0.0006 (1279 endpoints, 15174 in common)
+    pbl_stream slow hold: flow +0.3272, sign-off +0.3275, difference -0.0003; most optimistic endpoint within 1 ns of the worst +0.0020 (9717 endpoints, 15167 in common)
+    pbl_stream fast setup: flow +2.1560, sign-off +2.1855, difference -0.0295; most optimistic endpoint within 1 ns of the worst +0.0007 (138 endpoints, 15174 in common)
+    pbl_stream fast hold: flow +0.1022, sign-off +0.1024, difference -0.0002; most optimistic endpoint within 1 ns of the worst +0.0009 (14911 endpoints, 15167 in common)
+    pbl_top    slow setup: flow +1.5344, sign-off +1.5348, difference -0.0004; most optimistic endpoint within 1 ns of the worst +0.0038 (515 endpoints, 5473 in common)
+    pbl_top    slow hold: flow +0.2326, sign-off +0.2329, difference -0.0003; most optimistic endpoint within 1 ns of the worst +0.0014 (3478 endpoints, 5471 in common)
+    pbl_top    fast setup: flow +3.6387, sign-off +3.6788, difference -0.0401; most optimistic endpoint within 1 ns of the worst +0.0009 (133 endpoints, 5473 in common)
+    pbl_top    fast hold: flow +0.1030, sign-off +0.1035, difference -0.0005; most optimistic endpoint within 1 ns of the worst +0.0010 (4846 endpoints, 5471 in common)
+
+The worst setup and hold slacks agree within 0.5 ps at both levels, and no
+endpoint within 1 ns of the worst is more than 3.8 ps optimistic. Fast-corner
+setup, which binds nothing, reads 30 ps (partition) and 40 ps (top)
+pessimistic at its worst endpoint. The ten worst endpoints of each check
+follow, as ``flow/correlate.py`` wrote them in signoff-all-2.
+
+Not compared: the shift mode, and the typical corner.
+
+.. list-table:: pbl_stream
+   :header-rows: 1
+
+   * - corner, check
+     - endpoint
+     - flow (ns)
+     - sign-off (ns)
+     - flow - sign-off (ps)
+   * - slow setup
+     - WNS
+     - +1.1853
+     - +1.1856
+     - -0.3
+   * -
+     - ``u_mf.acc[26]$_DFF_PN0_/D``
+     - +1.1853
+     - +1.1856
+     - -0.3
+   * -
+     - ``u_mf.diff0[16]$_DFF_PN0_/D``
+     - +1.2087
+     - +1.2089
+     - -0.2
+   * -
+     - ``u_cfe.y[18]$_DFFE_PN0P_/D``
+     - +1.2329
+     - +1.2336
+     - -0.7
+   * -
+     - ``u_mf.diff0[15]$_DFF_PN0_/D``
+     - +1.2470
+     - +1.2472
+     - -0.2
+   * -
+     - ``u_mf.pulse_box[17]$_DFF_PN0_/D``
+     - +1.2531
+     - +1.2536
+     - -0.5
+   * -
+     - ``u_mf.diff1[16]$_DFF_PN0_/D``
+     - +1.2771
+     - +1.2776
+     - -0.5
+   * -
+     - ``u_mf.gap_box[17]$_DFF_PN0_/D``
+     - +1.2770
+     - +1.2776
+     - -0.6
+   * -
+     - ``u_mf.pulse_box[16]$_DFF_PN0_/D``
+     - +1.2988
+     - +1.2993
+     - -0.5
+   * -
+     - ``u_mf.acc[25]$_DFF_PN0_/D``
+     - +1.3178
+     - +1.3182
+     - -0.4
+   * -
+     - ``u_cfe.y[17]$_DFFE_PN0P_/D``
+     - +1.3638
+     - +1.3644
+     - -0.6
+   * - slow hold
+     - WNS
+     - +0.3272
+     - +0.3275
+     - -0.3
+   * - fast setup
+     - WNS
+     - +2.1560
+     - +2.1855
+     - -29.5
+   * - fast hold
+     - WNS
+     - +0.1022
+     - +0.1024
+     - -0.2
+   * -
+     - ``u_regs.ext[65]$_DFFE_PN1P_/SCD``
+     - +0.1022
+     - +0.1024
+     - -0.2
+   * -
+     - ``partner_end[8]$_DFF_PN0_/D``
+     - +0.1024
+     - +0.1025
+     - -0.1
+   * -
+     - ``u_dly.u_bank2.u_ram/A_DIN[9]``
+     - +0.1030
+     - +0.1026
+     - +0.4
+   * -
+     - ``u_wgen.gen_list[0].stop[125]$_DFF_PN0_/SCD``
+     - +0.1025
+     - +0.1028
+     - -0.3
+   * -
+     - ``partner_end[9]$_DFF_PN0_/D``
+     - +0.1041
+     - +0.1043
+     - -0.2
+   * -
+     - ``u_dly.u_bank0.u_ram/A_DIN[43]``
+     - +0.1043
+     - +0.1043
+     - +0.0
+   * -
+     - ``partner_end[7]$_DFF_PN0_/D``
+     - +0.1048
+     - +0.1049
+     - -0.1
+   * -
+     - ``partner_end[14]$_DFF_PN0_/D``
+     - +0.1051
+     - +0.1052
+     - -0.1
+   * -
+     - ``u_mf.hist[13]$_DFF_PN0_/SCD``
+     - +0.1058
+     - +0.1057
+     - +0.1
+   * -
+     - ``u_dly.u_bank2.u_ram/A_DIN[28]``
+     - +0.1070
+     - +0.1069
+     - +0.1
+
+.. list-table:: pbl_top
+   :header-rows: 1
+
+   * - corner, check
+     - endpoint
+     - flow (ns)
+     - sign-off (ns)
+     - flow - sign-off (ps)
+   * - slow setup
+     - WNS
+     - +1.5344
+     - +1.5348
+     - -0.4
+   * -
+     - ``u_amap.map[153]$_DFFE_PP0P_/D``
+     - +1.5344
+     - +1.5348
+     - -0.4
+   * -
+     - ``u_ctrk.entry_valid[167]$_DFFE_PP0P_/D``
+     - +1.5421
+     - +1.5425
+     - -0.4
+   * -
+     - ``u_ctrk.entry_valid[153]$_DFFE_PP0P_/D``
+     - +1.5528
+     - +1.5533
+     - -0.5
+   * -
+     - ``u_amap.amap_index[1]$_DFFE_PP0P_/D``
+     - +1.5580
+     - +1.5584
+     - -0.4
+   * -
+     - ``u_amap.map[20]$_DFFE_PP0P_/D``
+     - +1.5599
+     - +1.5605
+     - -0.6
+   * -
+     - ``u_amap.map[154]$_DFFE_PP0P_/D``
+     - +1.5639
+     - +1.5643
+     - -0.4
+   * -
+     - ``u_amap.map[22]$_DFFE_PP0P_/D``
+     - +1.5737
+     - +1.5739
+     - -0.2
+   * -
+     - ``u_amap.amap_index[13]$_DFFE_PP0P_/D``
+     - +1.5759
+     - +1.5762
+     - -0.3
+   * -
+     - ``u_amap.amap_index[12]$_DFFE_PP0P_/D``
+     - +1.5759
+     - +1.5762
+     - -0.3
+   * -
+     - ``u_ctrk.entry_valid[187]$_DFFE_PP0P_/D``
+     - +1.5773
+     - +1.5777
+     - -0.4
+   * - slow hold
+     - WNS
+     - +0.2326
+     - +0.2329
+     - -0.3
+   * - fast setup
+     - WNS
+     - +3.6387
+     - +3.6788
+     - -40.1
+   * - fast hold
+     - WNS
+     - +0.1030
+     - +0.1035
+     - -0.5
+   * -
+     - ``in_i[14]$_DFF_P_/D``
+     - +0.1030
+     - +0.1035
+     - -0.5
+   * -
+     - ``in_q[8]$_DFF_P_/D``
+     - +0.1032
+     - +0.1037
+     - -0.5
+   * -
+     - ``in_q[13]$_DFF_P_/D``
+     - +0.1033
+     - +0.1038
+     - -0.5
+   * -
+     - ``in_q[14]$_DFF_P_/D``
+     - +0.1045
+     - +0.1050
+     - -0.5
+   * -
+     - ``u_ctrk.u_ram.u_ram/A_DIN[59]``
+     - +0.1069
+     - +0.1066
+     - +0.3
+   * -
+     - ``in_q[30]$_DFF_P_/D``
+     - +0.1064
+     - +0.1070
+     - -0.6
+   * -
+     - ``in_i[25]$_DFF_P_/D``
+     - +0.1064
+     - +0.1071
+     - -0.7
+   * -
+     - ``in_i[15]$_DFF_P_/D``
+     - +0.1065
+     - +0.1071
+     - -0.6
+   * -
+     - ``in_i[12]$_DFF_P_/D``
+     - +0.1083
+     - +0.1088
+     - -0.5
+   * -
+     - ``u_ctrk.u_ram.u_ram/A_DIN[57]``
+     - +0.1091
+     - +0.1088
+     - +0.3

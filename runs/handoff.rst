@@ -448,3 +448,76 @@ Not checked
   the workload, and takes no current through the notch edge's synthesizer.
 - Sign-off figures come from signoff-all-1, whose report names the same
   ``final.def`` as these views.
+
+Release build (handoff-8)
+-------------------------
+
+With the flow extracting by OpenRCX, the model check's two columns, against
+the top's own timing and against the top timed on the sign-off command's
+parasitics, became one. handoff-8 ran ``make handoff`` at 8be785f on the
+build of signoff-all-2. Every view and both manifests were written, and the
+pin check passed. The model check never found the model optimistic, and
+failed at one port at the slow corner:
+
+.. code-block:: text
+
+   pin check: 168 LEF pins, 170 labels, passes
+   model minus the own timing: -0.0523 to -0.0005 ns over 312 checks
+   model check: func slow against the own timing fails (1)
+   model minus the own timing: -0.0435 to -0.0012 ns over 312 checks
+   model check: func typ against the own timing passes
+   model minus the own timing: -0.0320 to -0.0011 ns over 312 checks
+   model check: func fast against the own timing passes
+   MISS ddc_s3_q[0] setup: model 3.103 ns, own 3.155 ns, 0.052 ns worse
+
+``ddc_s3_q[0]`` is one of the ``ddc_s3`` inputs whose port buffer repair
+replaced with its own repeaters far from the pin, so the model holds the long
+wire as one load and the driving cell is slower into it. Two fixes were
+tried and not kept:
+
+- The routed load for late timing as well as early (handoff-7, ebadea5). The
+  smaller load also gives a faster edge into the model's arcs, and the model
+  then read up to 21 ps optimistic in setup at ten ``ddc_s3`` inputs and
+  ``ring_ts_reset``. It was taken back.
+- ``set_dont_touch`` on the input port buffers right after ``buffer_ports``
+  (port-trial-1, top only). The ``ddc_s3`` ports were still driven by
+  repair's repeaters at the end of the flow, the top's setup slack fell to
+  +0.789 ns, and the model was 57 ps pessimistic at ``ddc_s3_q[2]``.
+
+The miss stays open: ``make handoff`` fails on it.
+
+The first run on this build (handoff-6) stopped at the manifest, which
+refused the extractor's log that ``extract_corner`` leaves beside each SPEF.
+The log now goes to the work folder.
+
+.. list-table:: IR drop at the stated feed points, handoff-8 (typical corner)
+   :header-rows: 1
+
+   * - level, rail
+     - feed points
+     - power
+     - worst drop
+   * - ``pbl_stream`` VDD
+     - 42, both ends of 21 TopMetal1 straps
+     - 12.95 mW
+     - 0.141%
+   * - ``pbl_stream`` VSS
+     - 48, both ends of 24 TopMetal1 straps
+     - 12.95 mW
+     - 0.128%
+   * - ``pbl_top`` VDD
+     - 110, both ends of 55 TopMetal2 straps
+     - 63.97 mW
+     - 0.382%
+   * - ``pbl_top`` VSS
+     - 104, both ends of 52 TopMetal2 straps
+     - 63.97 mW
+     - 0.399%
+
+From ``build/handoff/pbl_top/timing/func_slow/summary.rpt``::
+
+    setup wns    1.534 tns      0.000 failing 0
+    hold  wns    0.233 tns      0.000 failing 0
+    max slew        violations 0
+    max capacitance violations 0
+    max fanout      violations 0

@@ -884,6 +884,16 @@ that commit, which a later commit took in unchanged.
      - 0
      - 0
      -
+   * - port-trial-2
+     - a1b948a and a trial change
+     - both
+     - each input buffer moved onto its pin after ``buffer_ports``: the ``ddc_s3`` ports still driven by repair's repeaters at the end; top setup +0.869 ns (not kept)
+     - +0.869
+     - 0
+     - +0.101
+     - 0
+     - 0
+     -
    * - handoff-8
      - 8be785f
      - both

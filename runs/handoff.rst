@@ -483,6 +483,10 @@ tried and not kept:
   (port-trial-1, top only). The ``ddc_s3`` ports were still driven by
   repair's repeaters at the end of the flow, the top's setup slack fell to
   +0.789 ns, and the model was 57 ps pessimistic at ``ddc_s3_q[2]``.
+- Each input buffer moved onto its pin right after ``buffer_ports``
+  (port-trial-2, both levels). At the end of the flow the ``ddc_s3`` ports
+  and ``ring_ts_reset`` were again driven by repair's repeaters
+  (``rebuffer530``, ``max_length3644``), so the model check was not run.
 
 The miss stays open: ``make handoff`` fails on it.
 

@@ -96,9 +96,9 @@ Open, none of which a locked limit covers:
 - The top's timing model is 52 ps pessimistic at `ddc_s3_q[0]` setup at the
   slow corner, 2 ps over the check's 50 ps, so `make handoff` fails. Repair
   replaces the port buffers of the long `ddc_s3` inputs with repeaters far
-  from their pins, and a Liberty pin holds that wire as one load. A trial that
-  held the port buffers in placement (port-trial-1) did not keep them
-  ([runs/handoff.rst](runs/handoff.rst)).
+  from their pins, and a Liberty pin holds that wire as one load. Two trials
+  that held the port buffers at their pins in placement (port-trial-1 and -2)
+  did not keep them through repair ([runs/handoff.rst](runs/handoff.rst)).
 - Clock gating covers 73.3% of the registers. The top's own registers are
   11.9% gated, and 458 registers of each partition and 1,076 of the top keep a
   load enable without a gate, each group with its reason

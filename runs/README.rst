@@ -944,6 +944,16 @@ that commit, which a later commit took in unchanged.
      -
      -
      -
+   * - ci-5
+     - e41da26
+     - both
+     - ``make ci`` in a fresh clone: 13 passed, 0 failed, 12.6 minutes
+     -
+     -
+     -
+     -
+     -
+     -
 
 
 Records

@@ -488,6 +488,16 @@ tried and not kept:
   and ``ring_ts_reset`` were again driven by repair's repeaters
   (``rebuffer530``, ``max_length3644``), so the model check was not run.
 
+In port-trial-2 the placement database already shows the cause: the
+registers behind ``ddc_s3_i`` and ``ddc_s3_q`` are placed next to
+``u_stream3``, about 1.1 mm east of their pins on the west edge, and repair
+drives that wire from the pin with a repeater at its far end
+(``max_length3644`` at x 1,072.8 um for ``ddc_s3_i[2]``). The plan puts the
+input registers in the west band beside their pins. Holding them there in
+placement, so that the long wire runs from the register to the partition
+inside one clock cycle, is the fix we would try next; it changes the top's
+layout and needs a new sign-off.
+
 The miss stays open: ``make handoff`` fails on it.
 
 The first run on this build (handoff-6) stopped at the manifest, which

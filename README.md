@@ -56,7 +56,7 @@ cell-class and clock-gating reports of its final layouts. Runs are listed in
 | hand-off views | GDS, LEF, Liberty, netlists, SPEF, SDC, reports | all written with a manifest; LEF pins equal the GDS labels | handoff-8 | 8be785f |
 | top's Liberty against its own timing | within 50 ps, never optimistic | never optimistic (at least 0.5 ps pessimistic at all 312 port checks); within 50 ps at typical and fast, 52 ps at slow on `ddc_s3_q[0]` setup | handoff-8 | 8be785f |
 | ECO stage | scripted, metal-only capable | partition 22 delay cells and top 1 at the hold margin, 0 router violations; a metal-only round keeps the base layers ([runs/eco.rst](runs/eco.rst)) | signoff-all-2, eco-metal-2 | c70a511, 6428260 |
-| CI | passes, about 20 minutes | 13 passed, 0 failed, 12.6 minutes | ci-4 | c70a511 |
+| CI | passes, about 20 minutes | 13 passed, 0 failed, 12.6 minutes | ci-4, ci-5 | c70a511, e41da26 |
 
 DRC rule sets. The partition's `make signoff` run ran the kit's main and extra
 rules (862 rules). Its release run and both runs of the top ran the main rules
@@ -94,11 +94,13 @@ slack agrees with sign-off within 1 ps at the worst endpoints
 Open, none of which a locked limit covers:
 
 - The top's timing model is 52 ps pessimistic at `ddc_s3_q[0]` setup at the
-  slow corner, 2 ps over the check's 50 ps, so `make handoff` fails. Repair
-  replaces the port buffers of the long `ddc_s3` inputs with repeaters far
-  from their pins, and a Liberty pin holds that wire as one load. Two trials
-  that held the port buffers at their pins in placement (port-trial-1 and -2)
-  did not keep them through repair ([runs/handoff.rst](runs/handoff.rst)).
+  slow corner, 2 ps over the check's 50 ps, so `make handoff` fails. The
+  port registers of the `ddc_s3` inputs are placed next to `u_stream3`, about
+  1.1 mm from their pins, repair drives that wire with a repeater at its far
+  end, and a Liberty pin holds the wire as one load. Two trials that held the
+  port buffers at their pins (port-trial-1 and -2) did not help; holding the
+  registers in the west band, as the plan places them, is the next fix
+  ([runs/handoff.rst](runs/handoff.rst)).
 - Clock gating covers 73.3% of the registers. The top's own registers are
   11.9% gated, and 458 registers of each partition and 1,076 of the top keep a
   load enable without a gate, each group with its reason

@@ -19,8 +19,61 @@ foreach blockage [$block getBlockages] {
   }
 }
 
+# PORT REGISTERS
+# Timed placement pulls a port's register toward the logic behind it, up to
+# 2.2 mm from its pin in the top. The long wire then lies between the pin and
+# the register, inside the port's budget and the timing view. Each register
+# whose D pin a signal port drives, or whose Q drives one, is put beside its
+# pin and held there through global placement. The legalizer then spreads
+# each group into the free sites next to it.
+set core [$block getCoreArea]
+set die [$block getDieArea]
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [$site getWidth]
+set row_height [$site getHeight]
+set port_registers {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net == "NULL" || [$net getSigType] != "SIGNAL"} {
+    continue
+  }
+  set pin [$bterm getBBox]
+  set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set pin_name [[$iterm getMTerm] getName]
+    if {[$inst findITerm CLK] == "NULL" || [$inst isFixed]} {
+      continue
+    }
+    if {!(($pin_name == "D" && [$bterm getIoType] == "INPUT") || ($pin_name == "Q" && [$bterm getIoType] == "OUTPUT"))} {
+      continue
+    }
+    set master [$inst getMaster]
+    set x [expr {min(max($pin_x - [$master getWidth] / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max($pin_y - $row_height / 2, [$core yMin]), [$core yMax] - $row_height)}]
+    set edge_distances [list [expr {$pin_x - [$die xMin]}] [expr {[$die xMax] - $pin_x}] \
+      [expr {$pin_y - [$die yMin]}] [expr {[$die yMax] - $pin_y}]]
+    switch [lsearch $edge_distances [tcl::mathfunc::min {*}$edge_distances]] {
+      0 { set x [$core xMin] }
+      1 { set x [expr {[$core xMax] - [$master getWidth]}] }
+      2 { set y [$core yMin] }
+      3 { set y [expr {[$core yMax] - $row_height}] }
+    }
+    set x [expr {[$core xMin] + ($x - [$core xMin]) / $site_width * $site_width}]
+    set y [expr {[$core yMin] + ($y - [$core yMin]) / $row_height * $row_height}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    lappend port_registers $inst
+  }
+}
+puts "port registers: [llength $port_registers] held beside their pins"
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density $place_density
+foreach inst $port_registers {
+  $inst setPlacementStatus PLACED
+}
 source flow/scan_stitch.tcl
 
 # SCAN ENABLE TREE

@@ -106,7 +106,7 @@ def shift_values(block, kinds, shift):
 
 
 def guard_band(text, guard):
-    """Asks every input guard more setup and brings every early output arc guard sooner."""
+    """Asks every input guard more setup, brings every early output arc guard sooner and every late one guard later."""
     edits = []
     for name, direction, start, end in pin_groups(text):
         block = text[start:end]
@@ -116,8 +116,9 @@ def guard_band(text, guard):
             kind = kind.group(1) if kind else ""
             if direction == "input" and kind.startswith("setup_"):
                 new, changed = shift_values(group, ["rise_constraint", "fall_constraint"], guard)
-            elif direction == "output" and "sdf_cond" in group and kind.endswith("_edge"):
-                new, changed = shift_values(group, ["cell_rise", "cell_fall"], -guard)
+            elif direction == "output" and kind.endswith("_edge"):
+                early = "sdf_cond" in group
+                new, changed = shift_values(group, ["cell_rise", "cell_fall"], -guard if early else guard)
             else:
                 continue
             if not changed:
@@ -198,17 +199,19 @@ def main():
     # The model's arcs start from one slew at the clock pin, where the routed
     # clock port sees the driving cell's waveform through its wire. The early
     # clock then arrives slightly late in the model, which favours input setup
-    # and output hold, so both are moved by the guard band.
+    # and output hold, so both are moved by the guard band. Late output arcs
+    # are moved too, since a partition's view read up to 8.7 ps optimistic on
+    # paths that leave it (make hierarchy-timing).
     text, groups = guard_band(text, args.guard)
     if not groups:
-        fail("no setup or early output arc for the guard band")
+        fail("no setup or output arc for the guard band")
 
     header = re.search(r"^library\s*\([^)]*\)\s*\{\n", text, flags=re.MULTILINE)
     if not header:
         fail(f"{args.model} has no library group")
     note = (f"  /* The smallest capacitance of each input pin is the load that its routed net presents to {cell}, "
-            f"and early timing uses it. Input setup constraints are {args.guard * 1000:.1f} ps larger and early "
-            f"output arcs {args.guard * 1000:.1f} ps shorter than timed, as a guard band. */\n")
+            f"and early timing uses it. Input setup constraints are {args.guard * 1000:.1f} ps larger, early output "
+            f"arcs {args.guard * 1000:.1f} ps shorter and late output arcs as much longer than timed, as a guard band. */\n")
     text = text[:header.end()] + note + text[header.end():]
     Path(args.out).write_text(text)
     print(f"model finish: {Path(args.out).name}: {changed} pin edges, largest load cut {largest[0]:.4f} pF at {largest[1]}, "
@@ -225,12 +228,12 @@ def guard_only(args):
         fail(str(error))
     text, groups = guard_band(text, args.guard)
     if not groups:
-        fail("no setup or early output arc for the guard band")
+        fail("no setup or output arc for the guard band")
     header = re.search(r"^library\s*\([^)]*\)\s*\{\n", text, flags=re.MULTILINE)
     if not header:
         fail(f"{args.model} has no library group")
-    note = (f"  /* Input setup constraints are {args.guard * 1000:.1f} ps larger and early output arcs "
-            f"{args.guard * 1000:.1f} ps shorter than timed, as a guard band. */\n")
+    note = (f"  /* Input setup constraints are {args.guard * 1000:.1f} ps larger, early output arcs "
+            f"{args.guard * 1000:.1f} ps shorter and late output arcs as much longer than timed, as a guard band. */\n")
     text = text[:header.end()] + note + text[header.end():]
     Path(args.out).write_text(text)
     print(f"model finish: {Path(args.out).name}: guard band {args.guard * 1000:.1f} ps on {groups} arcs")

@@ -182,9 +182,11 @@ $(STREAM_LAYOUT)/final.gds: $(STREAM_LAYOUT)/gds.sha
 # antenna values of the routed pins.
 handoff-stream: $(STREAM_HANDOFF)/pbl_stream.lef
 
-# The views' input setup constraints and early output arcs carry a guard band.
-# Without it, the ring path from u_stream0 into u_stream1 timed 6.1 ps better on
-# the views than flat (make hierarchy-timing).
+# The views' input setup constraints and output arcs carry a guard band, early
+# arcs earlier and late arcs later. Without it, the ring path from u_stream0
+# into u_stream1 timed 6.1 ps better on the views than flat, and the scan path
+# between them 8.7 ps better once their port registers sat at the pins
+# (make hierarchy-timing).
 STREAM_VIEW_GUARD := 0.010
 
 $(STREAM_LAYOUT)/handoff.sha: $(STREAM_LAYOUT)/final.def FORCE

@@ -128,7 +128,9 @@ def read_def(path):
         layer = re.search(r"\+\s+LAYER\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", statement)
         place = re.search(r"\+\s+(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", statement)
         use = re.search(r"\+\s+USE\s+(\w+)", statement)
+        direction = re.search(r"\+\s+DIRECTION\s+(\w+)", statement)
         design["pins"][words[1]] = {
+            "direction": direction.group(1) if direction else "INOUT",
             "layer": layer.group(1) if layer else None,
             "at": (float(place.group(2)) / scale, float(place.group(3)) / scale) if place else None,
             "use": use.group(1) if use else "SIGNAL"}
@@ -438,6 +440,60 @@ def check_layers(report, design, settings, targets):
                 + (f"; supply pins on {supply}" if supply else ""))
 
 
+def check_port_registers(report, design, masters, targets):
+    """Each listed port's register, reached through buffers, lies within the
+    target distance of its pin."""
+    pins_of = {}
+    for net, members in design["nets"].items():
+        for inst, pin in members:
+            pins_of.setdefault(inst, {})[pin] = net
+
+    def is_register(inst):
+        return "CLK" in masters[design["components"][inst]["master"]]["pins"] and inst in pins_of
+
+    def is_buffer(inst):
+        return re.match(r"sg13g2_(buf|dlygate)", design["components"][inst]["master"]) is not None
+
+    def registers(net, output, depth=0):
+        found = []
+        for inst, pin in design["nets"].get(net, []):
+            if inst == "PIN" or inst not in design["components"]:
+                continue
+            if is_register(inst) and pin == ("Q" if output else "D"):
+                found.append(inst)
+            elif is_buffer(inst) and pin == ("X" if output else "A") and depth < 16:
+                found += registers(pins_of[inst].get("A" if output else "X"), output, depth + 1)
+        return found
+
+    port_net = {pin: net for net, members in design["nets"].items() for inst, pin in members if inst == "PIN"}
+    limit = targets["port_register_um"]
+    far = []
+    missing = []
+    worst = 0.0
+    checked = 0
+    for name, pin in sorted(design["pins"].items()):
+        if not any(fnmatch.fnmatchcase(name, pattern) for pattern in targets["port_registers"]):
+            continue
+        net = port_net.get(name)
+        output = pin.get("direction") == "OUTPUT"
+        found = registers(net, output) if net else []
+        if not found:
+            missing.append(name)
+            continue
+        for inst in found:
+            box = box_of(design["components"][inst], masters[design["components"][inst]["master"]])
+            x, y = pin["at"]
+            distance = max(box[0] - x, 0, x - box[2]) + max(box[1] - y, 0, y - box[3])
+            worst = max(worst, distance)
+            checked += 1
+            if distance > limit:
+                far.append(f"{name} {distance:.0f} um")
+    report.item("port_registers", not far and not missing,
+                f"{checked} port registers, farthest {worst:.1f} um from its pin, at most {limit}"
+                + (f"; far: {', '.join(far[:4])}{' ...' if len(far) > 4 else ''}" if far else "")
+                + (f"; no register: {', '.join(missing[:4])}{' ...' if len(missing) > 4 else ''}" if missing else ""))
+
+
 def stream_checks(report, floorplan, placed, masters, settings, targets, chain_list):
     die = bounding(placed["die"])
     margin = [float(value) for value in settings["core_margin"]]
@@ -497,6 +553,7 @@ def stream_checks(report, floorplan, placed, masters, settings, targets, chain_l
         return None
 
     check_pins(report, placed, targets["pins"], place_of)
+    check_port_registers(report, placed, masters, targets)
     check_layers(report, placed, settings, targets)
     check_chains(report, placed, masters, targets, chain_list)
 
@@ -598,6 +655,7 @@ def top_checks(report, floorplan, placed, masters, settings, targets, chain_list
         return sides[0] if len(sides) == 1 and sides[0] in ("west", "south") else None
 
     check_pins(report, placed, targets["pins"], place_of)
+    check_port_registers(report, placed, masters, targets)
 
     # LAYERS
     check_layers(report, placed, settings, targets)

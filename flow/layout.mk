@@ -318,8 +318,8 @@ check-targets: $(STREAM_LAYOUT)/3_place.def $(TOP_LAYOUT)/3_place.def
 	exit $$status
 
 # The check must pass a small partition that keeps its targets and fail on one
-# with a bank turned, a cell on a keep-out, a pin on the wrong edge and a chain
-# left open. A third breaks each scan rule once: mixed clocks, unbalanced
+# with a bank turned, a cell on a keep-out, a pin on the wrong edge, a port
+# register far from its pin and a chain left open. A third breaks each scan rule once: mixed clocks, unbalanced
 # chains, a first synchronizer stage swapped and stitched, a loose scan flop, a
 # plain flop and a chain that differs from its list.
 TARGET_CASES := tests/cases/targets
@@ -336,7 +336,7 @@ check-targets-selftest:
 	@if $(call check_target_case,$(TARGET_CASES)/bad.def) > $(BUILD)/check_targets_bad.log; then \
 		cat $(BUILD)/check_targets_bad.log; echo "check-targets-selftest: bad.def passed, but must fail"; exit 1; fi
 	@cat $(BUILD)/check_targets_bad.log
-	@for item in bank_orientation keepouts pin_sides scan_chains; do \
+	@for item in bank_orientation keepouts pin_sides port_registers scan_chains; do \
 		grep -q "^MISS *$$item " $(BUILD)/check_targets_bad.log || \
 		{ echo "check-targets-selftest: $$item is not reported as a miss"; exit 1; }; done
 	@echo "check-targets-selftest: bad.def fails, as it must"

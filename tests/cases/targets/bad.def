@@ -4,7 +4,7 @@ BUSBITCHARS "[]" ;
 DESIGN pbl_stream ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 1619040 710640 ) ;
-COMPONENTS 10 ;
+COMPONENTS 14 ;
     - u_dly/u_bank0/u_ram RM_IHPSG13_1P_512x64_c2_bm_bist + FIXED ( 4800 515520 ) N ;
     - u_dly/u_bank1/u_ram RM_IHPSG13_1P_512x64_c2_bm_bist + FIXED ( 829760 515520 ) N ;
     - u_dly/u_bank2/u_ram RM_IHPSG13_1P_512x64_c2_bm_bist + FIXED ( 4800 3780 ) N ;
@@ -15,6 +15,10 @@ COMPONENTS 10 ;
     - u_scan3 sg13g2_sdfrbpq_1 + PLACED ( 460000 300720 ) N ;
     - u_buffer sg13g2_buf_1 + PLACED ( 600000 197340 ) FS ;
     - u_sync.sync_q1$_DFF_PN0_ sg13g2_dfrbpq_1 + PLACED ( 480000 300720 ) N ;
+    - u_in_buffer sg13g2_buf_1 + PLACED ( 4800 304500 ) FS ;
+    - u_in sg13g2_sdfrbpq_1 + PLACED ( 400000 300720 ) N ;
+    - u_out sg13g2_sdfrbpq_1 + PLACED ( 1580000 300720 ) N ;
+    - u_out_tail sg13g2_buf_1 + PLACED ( 1560000 304500 ) FS ;
 END COMPONENTS
 PINS 13 ;
     - in_i[0] + NET in_i[0] + DIRECTION INPUT + USE SIGNAL
@@ -76,18 +80,23 @@ BLOCKAGES 4 ;
     - PLACEMENT RECT ( 0 0 ) ( 794280 205120 ) ;
     - PLACEMENT RECT ( 824760 0 ) ( 1619040 205120 ) ;
 END BLOCKAGES
-NETS 12 ;
-    - scan_in[0] ( PIN scan_in[0] ) ( u_scan0 SCD ) + USE SIGNAL ;
+NETS 16 ;
+    - scan_in[0] ( PIN scan_in[0] ) ( u_in SCD ) + USE SIGNAL ;
+    - in_i[0] ( PIN in_i[0] ) ( u_in_buffer A ) + USE SIGNAL ;
+    - in_port ( u_in_buffer X ) ( u_in D ) + USE SIGNAL ;
+    - in_sample ( u_in Q ) ( u_scan0 SCD ) + USE SIGNAL ;
     - scan_out[0] ( PIN scan_out[0] ) ( u_scan0 Q ) + USE SIGNAL ;
     - scan_in[1] ( PIN scan_in[1] ) ( u_scan1 SCD ) + USE SIGNAL ;
+    - chain1_middle ( u_scan1 Q ) ( u_out SCD ) + USE SIGNAL ;
+    - out_i[0] ( PIN out_i[0] ) ( u_out Q ) ( u_out_tail A ) + USE SIGNAL ;
     - scan_out[1] ( PIN scan_out[1] ) + USE SIGNAL ;
     - scan_in[2] ( PIN scan_in[2] ) ( u_scan2 SCD ) + USE SIGNAL ;
     - scan_out[2] ( PIN scan_out[2] ) ( u_scan2 Q ) + USE SIGNAL ;
     - scan_in[3] ( PIN scan_in[3] ) ( u_scan3 SCD ) + USE SIGNAL ;
     - scan_out[3] ( PIN scan_out[3] ) ( u_buffer X ) + USE SIGNAL ;
     - chain3_tail ( u_scan3 Q ) ( u_buffer A ) + USE SIGNAL ;
-    - clk_smp ( PIN clk_smp ) ( u_scan0 CLK ) ( u_scan1 CLK ) ( u_scan2 CLK ) + USE SIGNAL ;
+    - clk_smp ( PIN clk_smp ) ( u_scan0 CLK ) ( u_scan1 CLK ) ( u_scan2 CLK ) ( u_in CLK ) ( u_out CLK ) + USE SIGNAL ;
     - clk_ring ( PIN clk_ring ) ( u_scan3 CLK ) ( u_sync.sync_q1$_DFF_PN0_ CLK ) + USE SIGNAL ;
-    - scan_en ( PIN scan_en ) ( u_scan0 SCE ) ( u_scan1 SCE ) ( u_scan2 SCE ) ( u_scan3 SCE ) + USE SIGNAL ;
+    - scan_en ( PIN scan_en ) ( u_scan0 SCE ) ( u_scan1 SCE ) ( u_scan2 SCE ) ( u_scan3 SCE ) ( u_in SCE ) ( u_out SCE ) + USE SIGNAL ;
 END NETS
 END DESIGN

@@ -9,6 +9,11 @@ include tools/tools.mk
 # KIT
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 STDCELL_LIB_SLOW := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+# Layout, flat timing and the sign-off command read the open flow platform's
+# copy of the cell Liberty (revision 0.1.3). Synthesis maps against the kit's
+# own copy (0.1.4), whose slower tables leave margin for the layout. Mapped
+# against 0.1.3, the top's routed setup slack fell from 1.729 to 0.958 ns.
+CELL_LIB_SLOW := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 TECH_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
 CELL_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 CLOCK_GATE_CELL := sg13g2_slgcp_1
@@ -65,7 +70,7 @@ synth-stream: $(STREAM_SYNTH)/synth.v
 	@cat $(STREAM_SYNTH)/summary.rpt
 
 $(BUILD)/pbl_stream/synth.sha: FORCE | $(MACRO_LIST)
-	@$(STAMP) $@ --text "$(TOOL_VERSIONS) $(STREAM_MACROS)" $(STREAM_RTL) $(STREAM_SDC) $(MACRO_LIST) \
+	@$(STAMP) $@ --text "$(TOOL_VERSIONS) $(STREAM_MACROS)" $(STREAM_RTL) $(STREAM_SDC) $(MACRO_LIST) $(STDCELL_LIB_SLOW) \
 		$(SYNTH_SCRIPT) tools/tools.mk
 
 $(STREAM_SYNTH)/synth.v: $(BUILD)/pbl_stream/synth.sha
@@ -80,7 +85,7 @@ synth-top: $(TOP_SYNTH)/synth.v
 	@cat $(TOP_SYNTH)/summary.rpt
 
 $(BUILD)/pbl_top/synth.sha: FORCE | $(MACRO_LIST)
-	@$(STAMP) $@ --text "$(TOOL_VERSIONS) $(TOP_MACROS)" $(TOP_RTL) $(TOP_SDC) $(MACRO_LIST) \
+	@$(STAMP) $@ --text "$(TOOL_VERSIONS) $(TOP_MACROS)" $(TOP_RTL) $(TOP_SDC) $(MACRO_LIST) $(STDCELL_LIB_SLOW) \
 		$(SYNTH_SCRIPT) tools/tools.mk $(STREAM_LIB_SLOW)
 
 $(TOP_SYNTH)/synth.v: $(BUILD)/pbl_top/synth.sha

@@ -15,9 +15,9 @@ HANDOFF_TOLERANCE := 0.050
 # Largest early-clock error of the finished model against the top's own
 # timing was 1.5 ps (slow corner, handoff-3), rounded up.
 HANDOFF_GUARD := 0.002
-HANDOFF_CELL_LIB_slow := $(STDCELL_LIB_SLOW)
-HANDOFF_CELL_LIB_typ := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-HANDOFF_CELL_LIB_fast := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+HANDOFF_CELL_LIB_slow := $(CELL_LIB_SLOW)
+HANDOFF_CELL_LIB_typ := $(LAYOUT_PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+HANDOFF_CELL_LIB_fast := $(LAYOUT_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 HANDOFF_SCRIPTS := flow/read_views.tcl flow/handoff_layout.tcl flow/handoff_model.tcl flow/handoff_model_finish.py \
 	flow/handoff_timing.tcl flow/handoff_ir.tcl flow/handoff_lef.py flow/handoff_manifest.py flow/extract.tcl \
 	flow/layout_settings.py

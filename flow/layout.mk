@@ -419,10 +419,9 @@ FLAT_TIMING := $(BUILD)/pbl_top/flat_timing
 FLAT_UNANNOTATED_MAX := 8
 FLAT_TIMEOUT_S := 900
 
-# The layout and the sign-off command read the open flow platform's copy of the
-# cell Liberty (revision 0.1.3). The kit's own copy is revision 0.1.4, which times
-# the partition's worst path 0.29 ns slower, so flat timing reads the platform's.
-FLAT_CELL_LIB_slow := $(LAYOUT_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+# Flat timing reads the cell Liberty of synthesis, layout and the sign-off
+# command, the open flow platform's copy (CELL_LIB_SLOW in the Makefile).
+FLAT_CELL_LIB_slow := $(CELL_LIB_SLOW)
 FLAT_CELL_LIB_fast := $(LAYOUT_PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 
 # Parasitics of each corner
@@ -618,7 +617,7 @@ $(SIGNOFF_TARGETS)/clock_pins_%.txt: $(TOP_LAYOUT)/final.def $(TOP_ROUTED_VIEWS)
 	@$(call layout_run, pbl_top, flow/clock_pins.tcl, $(@D)/clock_pins_$*.log, \
 		LAYOUT_VIEWS=$(TOP_ROUTED_VIEWS) LAYOUT_CORNER=$* LAYOUT_BLOCK=pbl_stream LAYOUT_CLOCK_PINS=$@)
 
-check_signoff_targets = $(PYTHON) flow/check_signoff_targets.py --liberty $(STDCELL_LIB_SLOW) \
+check_signoff_targets = $(PYTHON) flow/check_signoff_targets.py --liberty $(CELL_LIB_SLOW) \
 	$(addprefix --lef ,$(STREAM_HANDOFF)/pbl_stream.lef $(sort $(STREAM_MACRO_LEFS) $(TOP_MACRO_LEFS))) \
 	--stream-layout $(STREAM_LAYOUT) --top-layout $(TOP_LAYOUT) \
 	--stream-report $(STREAM_SIGNOFF_REPORT) --top-report $(TOP_SIGNOFF_REPORT) --clock-pins $(CLOCK_PIN_FILES) $(1)

@@ -10,8 +10,8 @@ registered. The ports and registers are specified in ``doc/interface.rst``
 and the function in ``doc/plan.rst``.
 
 Figures name the run of ``runs/README.rst`` that measured them. Unless stated
-otherwise this is signoff-all-2, the ``make signoff`` of release 1.0, from
-commit c70a511.
+otherwise this is signoff-all-3, the ``make signoff`` of release 1.1, from
+commit 2284f98.
 
 Outline
 -------
@@ -110,7 +110,7 @@ top's port registers. The block's port budgets count from the register
 nearest this mean, not from the pin, so a chip-level clock tree must treat it
 as the pin's insertion delay.
 
-.. list-table:: Clock arrival, run signoff-all-2
+.. list-table:: Clock arrival, run signoff-all-3
    :header-rows: 1
 
    * - clock
@@ -118,19 +118,21 @@ as the pin's insertion delay.
      - typical (ns)
      - fast (ns)
    * - ``clk_smp`` at the top's port registers
-     - 2.061
-     - 1.304
-     - 0.883
+     - 2.553
+     - 1.594
+     - 1.060
    * - ``clk_ring`` at the top's port registers
-     - 2.092
-     - 1.338
-     - 0.917
+     - 2.215
+     - 1.412
+     - 0.962
    * - ``clk_smp`` at the four partitions' clock pins
-     - 0.724 to 0.732
-     -
-     -
+     - 0.988 to 1.043
+     - 0.624 to 0.655
+     - 0.420 to 0.436
 
-The skew between the port registers of one clock is at most 0.081 ns.
+The port registers sit beside their pins along the west, south and north
+edges. The skew between the port registers of one clock is at most 0.183 ns
+(``clk_smp``) and 0.052 ns (``clk_ring``) at the slow corner.
 
 Resets
 ------
@@ -236,7 +238,7 @@ lockup latch is needed. Chain j runs from ``scan_in[j]`` through the top's
 own flops of that clock and then through chain j of ``u_stream0`` to
 ``u_stream3`` to ``scan_out[j]``.
 
-.. list-table:: Scan chains, run signoff-all-2
+.. list-table:: Scan chains, run signoff-all-3
    :header-rows: 1
 
    * - chain
@@ -307,7 +309,7 @@ TopMetal2 pin shape as an ideal source (the top) or every TopMetal1 pin shape
 (the partition), not from bump or pad positions, which the specification
 does not give.
 
-.. list-table:: Static IR drop, run signoff-all-2
+.. list-table:: Static IR drop, run signoff-all-3
    :header-rows: 1
 
    * - rail
@@ -315,21 +317,21 @@ does not give.
      - top (limit 1%)
      - sum (limit 3%)
    * - ``VDD``
-     - 0.041%
-     - 0.121%
-     - 0.162%
+     - 0.051%
+     - 0.079%
+     - 0.131%
    * - ``VSS``
-     - 0.041%
-     - 0.074%
-     - 0.115%
+     - 0.052%
+     - 0.089%
+     - 0.141%
 
 ``make handoff`` also computes the drop with stated feed points, both ends of
-every top strap of each level (run handoff-8): the partition 0.141% on
-``VDD`` and 0.128% on ``VSS`` from its TopMetal1 straps, and the top 0.382%
-and 0.399% from its TopMetal2 straps, well inside the same shares.
+every top strap of each level (run handoff-9): the partition 0.139% on
+``VDD`` and 0.132% on ``VSS`` from its TopMetal1 straps, and the top 0.395%
+and 0.411% from its TopMetal2 straps, well inside the same shares.
 
 At the bench's workload, at the typical corner, the whole block draws
-63.97 mW, of which each partition draws 12.95 mW.
+64.87 mW, of which each partition draws 13.21 mW.
 
 Keep-outs and routing over the block
 ------------------------------------
@@ -381,13 +383,14 @@ Each Liberty model was written in a session that had only its own corner
 loaded, from the functional constraints without their driving cells. Its
 input pins carry the smallest load that the routed net presents to an
 ``sg13g2_buf_4`` (used by early timing), and its input setup constraints and
-early output arcs carry a 2 ps guard band, so that the model is never
-optimistic against the routed top. A stronger driver than ``sg13g2_buf_4``
+output arcs carry a 2 ps guard band, early arcs earlier and late arcs later,
+so that the model is never optimistic against the routed top. A stronger driver than ``sg13g2_buf_4``
 makes the early arrival later again, so chip timing with another driver
 should keep a few picoseconds of hold margin at the inputs. The model cannot
 carry the credit that an output register shares with the block's own
-reference register, which the port budgets count from, so it is 0.1 to
-0.25 ns pessimistic at the outputs against the block's own sign-off.
+reference register, which the port budgets count from, so it is 0.02 to
+0.16 ns pessimistic at the outputs against the block's own sign-off
+(handoff-9).
 
 ``make handoff`` checks that every LEF pin of the top has a label of the same
 name and layer in the GDS, and the reverse, and that the top's models, read
@@ -402,12 +405,6 @@ path.
 Open items
 ----------
 
-- The top's timing model is 52 ps pessimistic at ``ddc_s3_q[0]`` setup at
-  the slow corner, 2 ps over the hand-off check's bound, because the
-  ``ddc_s3`` inputs reach their first cell through long wires
-  (``runs/handoff.rst``). It is never optimistic.
-- The partition's Liberty views are at most 2.8 ps optimistic against flat
-  timing on paths that leave a partition (``runs/hierarchy-timing.rst``).
 - Clock gating covers 73.3% of the registers, and the top's own registers
   11.9% (``runs/clock-gating.rst``).
 - IR drop is judged with top straps as sources, not with bump or pad

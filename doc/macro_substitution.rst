@@ -135,7 +135,7 @@ we ran the script on them once by hand (run withdrawn-1).
      - ci-3
    * - withdrawn shape in the routed netlists and DEF files
      - none found
-     - withdrawn-1, and ``make check-withdrawn-routed`` in signoff-all-2
+     - withdrawn-1, and ``make check-withdrawn-routed`` in signoff-all-3
    * - self-test of the check on its bad inputs
      - fails on both, passes the banked line
      - ci-3
@@ -144,4 +144,4 @@ we ran the script on them once by hand (run withdrawn-1).
      - signoff-all-1
    * - sign-off of ``pbl_stream`` and ``pbl_top``
      - SIGNOFF PASS at both levels, and at the release bars
-     - signoff-all-2, release-stream-1, release-top-1
+     - signoff-all-3, release-stream-2, release-top-2

@@ -954,6 +954,96 @@ that commit, which a later commit took in unchanged.
      -
      -
      -
+   * - port-reg-1
+     - 32c8fb2
+     - both
+     - layout to GDS with each port register held beside its pin: farthest 27.0 um (partition) and 29.9 um (top); top model within 4 ps of its own timing; ``make hierarchy-timing`` fails, scan path 8.7 ps optimistic on the views
+     - +1.359 / +1.729
+     - 0
+     - +0.089 / +0.099
+     - 0
+     - 0
+     -
+   * - lib-trial-1
+     - 32c8fb2 and a trial change
+     - both
+     - synthesis against the platform's cell Liberty 0.1.3 instead of the kit's 0.1.4: equivalence passes, 19,652 / 7,840 cells synthesized (not kept)
+     - +1.284 / +0.958
+     - 0
+     - +0.098 / +0.094
+     - 0
+     - 0
+     -
+   * - port-reg-2
+     - 2284f98
+     - both
+     - late output arcs of the views guarded: ``make hierarchy-timing`` passes, no boundary path better on the views than flat; top laid out again on the new views
+     - +1.359 / +1.186
+     - 0
+     - +0.089 / +0.087
+     - 0
+     - 0
+     -
+   * - signoff-all-3
+     - 2284f98
+     - both
+     - ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone, 34 minutes: SIGNOFF PASS, 29 checks (partition) and 30 (top), every project check passes
+     - +1.360 / +1.186
+     - 0
+     - +0.089 / +0.104
+     - 0
+     - 0
+     - 2,031,830 / 13,540,708 um2
+   * - handoff-9
+     - 2284f98
+     - both
+     - ``make handoff`` on the signoff-all-3 build: every view written, pin check and model check pass at all three corners, the model 0.7 to 4.1 ps pessimistic
+     -
+     -
+     -
+     -
+     -
+     -
+   * - classes-3
+     - c2e25f3
+     - both
+     - ``make cell-classes`` on the signoff-all-3 build
+     -
+     -
+     -
+     -
+     -
+     - 24,706 / 10,760 cells, 109,584 placed over the chip
+   * - gating-4
+     - c2e25f3
+     - both
+     - ``make clock-gating`` on the signoff-all-3 build: 73.3% of 21,335 registers gated
+     -
+     -
+     -
+     -
+     -
+     -
+   * - release-stream-2
+     - c2e25f3
+     - ``pbl_stream``
+     - ``signoff run --release`` on the signoff-all-3 build: SIGNOFF PASS, 30 checks with the record
+     - +1.360
+     - 0
+     - +0.089
+     - 0
+     - 0
+     - 2,031,830 um2 die
+   * - release-top-2
+     - c2e25f3
+     - ``pbl_top``
+     - ``signoff run --release`` after release-stream-2: SIGNOFF PASS, 31 checks with the record
+     - +1.186
+     - 0
+     - +0.104
+     - 0
+     - 0
+     - 13,540,708 um2 bounding box
 
 
 Records
@@ -981,7 +1071,11 @@ Records
   causes of error.
 - ``eco.rst``: the ECO rounds, a metal-only round and a failing one.
 
+- ``port-registers.rst``: the port registers placed far from their pins,
+  holding them beside the pins, the views' guard band on late output arcs,
+  and the trial of synthesis against the platform's cell Liberty.
+
 ``pbl_top.final.png`` and ``pbl_stream.final.png`` are drawn by ``make
-pictures`` (``flow/picture.tcl``) from the final DEF of the signoff-all-2
+pictures`` (``flow/picture.tcl``) from the final DEF of the signoff-all-3
 build. ``signoff.csv`` holds the figures that ``signoff run --record`` wrote
-in signoff-all-2, which later whole runs are held to.
+in signoff-all-3, which later whole runs are held to.

@@ -749,23 +749,29 @@ partition without parasitics: the ``scan_en`` tree had named each net like
 its buffer. The nets now carry a suffix.
 
 ``make correlation`` compares each level's finish stage with its sign-off
-run at the end of ``make signoff``. From signoff-all-2 (c70a511); a negative
-difference means the flow is pessimistic::
+run at the end of ``make signoff``. signoff-all-2 (c70a511) agreed within
+0.5 ps at the worst setup and hold endpoints of both levels, and no endpoint
+within 1 ns of the worst was more than 3.8 ps optimistic. From signoff-all-3
+(2284f98), the build of release 1.1; a negative difference means the flow is
+pessimistic::
 
-    pbl_stream slow setup: flow +1.1853, sign-off +1.1856, difference -0.0003; most optimistic endpoint within 1 ns of the worst +0.0006 (1279 endpoints, 15174 in common)
-    pbl_stream slow hold: flow +0.3272, sign-off +0.3275, difference -0.0003; most optimistic endpoint within 1 ns of the worst +0.0020 (9717 endpoints, 15167 in common)
-    pbl_stream fast setup: flow +2.1560, sign-off +2.1855, difference -0.0295; most optimistic endpoint within 1 ns of the worst +0.0007 (138 endpoints, 15174 in common)
-    pbl_stream fast hold: flow +0.1022, sign-off +0.1024, difference -0.0002; most optimistic endpoint within 1 ns of the worst +0.0009 (14911 endpoints, 15167 in common)
-    pbl_top    slow setup: flow +1.5344, sign-off +1.5348, difference -0.0004; most optimistic endpoint within 1 ns of the worst +0.0038 (515 endpoints, 5473 in common)
-    pbl_top    slow hold: flow +0.2326, sign-off +0.2329, difference -0.0003; most optimistic endpoint within 1 ns of the worst +0.0014 (3478 endpoints, 5471 in common)
-    pbl_top    fast setup: flow +3.6387, sign-off +3.6788, difference -0.0401; most optimistic endpoint within 1 ns of the worst +0.0009 (133 endpoints, 5473 in common)
-    pbl_top    fast hold: flow +0.1030, sign-off +0.1035, difference -0.0005; most optimistic endpoint within 1 ns of the worst +0.0010 (4846 endpoints, 5471 in common)
+    pbl_stream slow setup: flow +1.3590, sign-off +1.3600, difference -0.0010; most optimistic endpoint within 1 ns of the worst +0.0003 (1710 endpoints, 15174 in common)
+    pbl_stream slow hold: flow +0.2985, sign-off +0.2984, difference +0.0001; most optimistic endpoint within 1 ns of the worst +0.0017 (10042 endpoints, 15167 in common)
+    pbl_stream fast setup: flow +2.1615, sign-off +2.1610, difference +0.0005; most optimistic endpoint within 1 ns of the worst +0.0006 (138 endpoints, 15174 in common)
+    pbl_stream fast hold: flow +0.0892, sign-off +0.0890, difference +0.0002; most optimistic endpoint within 1 ns of the worst +0.0013 (14830 endpoints, 15167 in common)
+    pbl_top    slow setup: flow +1.1859, sign-off +1.1859, difference -0.0000; most optimistic endpoint within 1 ns of the worst +0.0104 (311 endpoints, 5473 in common)
+    pbl_top    slow hold: flow +0.2784, sign-off +0.2781, difference +0.0003; most optimistic endpoint within 1 ns of the worst +0.0014 (3512 endpoints, 5471 in common)
+    pbl_top    fast setup: flow +4.0978, sign-off +4.1814, difference -0.0836; most optimistic endpoint within 1 ns of the worst -0.0001 (133 endpoints, 5473 in common)
+    pbl_top    fast hold: flow +0.0867, sign-off +0.1038, difference -0.0171; most optimistic endpoint within 1 ns of the worst +0.0013 (4782 endpoints, 5471 in common)
 
-The worst setup and hold slacks agree within 0.5 ps at both levels, and no
-endpoint within 1 ns of the worst is more than 3.8 ps optimistic. Fast-corner
-setup, which binds nothing, reads 30 ps (partition) and 40 ps (top)
-pessimistic at its worst endpoint. The ten worst endpoints of each check
-follow, as ``flow/correlate.py`` wrote them in signoff-all-2.
+The worst setup and hold slacks at the slow corner agree within 1 ps at both
+levels, and so do the partition's at the fast corner. At the fast corner the
+top's flow is pessimistic, by 84 ps in setup and 17 ps in hold. The most
+optimistic endpoint near the worst is now 10.4 ps optimistic: the reset
+recovery checks of the top's exchange registers (``u_xchg.to_start[54]``
+and its neighbours, +2.16 ns at sign-off, 0.98 ns above the worst). The ten
+worst endpoints of each check follow, as
+``flow/correlate.py`` wrote them in signoff-all-3.
 
 Not compared: the shift mode, and the typical corner.
 
@@ -779,124 +785,124 @@ Not compared: the shift mode, and the typical corner.
      - flow - sign-off (ps)
    * - slow setup
      - WNS
-     - +1.1853
-     - +1.1856
-     - -0.3
+     - +1.3590
+     - +1.3600
+     - -1.0
    * -
-     - ``u_mf.acc[26]$_DFF_PN0_/D``
-     - +1.1853
-     - +1.1856
-     - -0.3
+     - ``u_wgen.gen_list[0].gen_entry[5].u_cg.u_cell/GATE``
+     - +1.3590
+     - +1.3600
+     - -1.0
    * -
-     - ``u_mf.diff0[16]$_DFF_PN0_/D``
-     - +1.2087
-     - +1.2089
-     - -0.2
+     - ``u_wgen.gen_list[0].gen_entry[4].u_cg.u_cell/GATE``
+     - +1.3741
+     - +1.3751
+     - -1.0
+   * -
+     - ``u_regs.count[21]$_DFFE_PN0P_/D``
+     - +1.3918
+     - +1.3926
+     - -0.8
+   * -
+     - ``u_regs.count[29]$_DFFE_PN0P_/D``
+     - +1.3982
+     - +1.3990
+     - -0.8
    * -
      - ``u_cfe.y[18]$_DFFE_PN0P_/D``
-     - +1.2329
-     - +1.2336
-     - -0.7
+     - +1.3999
+     - +1.4007
+     - -0.8
    * -
-     - ``u_mf.diff0[15]$_DFF_PN0_/D``
-     - +1.2470
-     - +1.2472
-     - -0.2
-   * -
-     - ``u_mf.pulse_box[17]$_DFF_PN0_/D``
-     - +1.2531
-     - +1.2536
-     - -0.5
-   * -
-     - ``u_mf.diff1[16]$_DFF_PN0_/D``
-     - +1.2771
-     - +1.2776
-     - -0.5
-   * -
-     - ``u_mf.gap_box[17]$_DFF_PN0_/D``
-     - +1.2770
-     - +1.2776
-     - -0.6
-   * -
-     - ``u_mf.pulse_box[16]$_DFF_PN0_/D``
-     - +1.2988
-     - +1.2993
-     - -0.5
-   * -
-     - ``u_mf.acc[25]$_DFF_PN0_/D``
-     - +1.3178
-     - +1.3182
+     - ``u_fe.lag_re[15]$_DFF_PN0_/D``
+     - +1.4091
+     - +1.4095
      - -0.4
    * -
-     - ``u_cfe.y[17]$_DFFE_PN0P_/D``
-     - +1.3638
-     - +1.3644
-     - -0.6
+     - ``u_regs.count[30]$_DFFE_PN0P_/D``
+     - +1.4115
+     - +1.4122
+     - -0.7
+   * -
+     - ``u_fe.lag_re[16]$_DFF_PN0_/D``
+     - +1.4139
+     - +1.4143
+     - -0.4
+   * -
+     - ``u_regs.count[20]$_DFFE_PN0P_/D``
+     - +1.4150
+     - +1.4158
+     - -0.8
+   * -
+     - ``u_regs.count[26]$_DFFE_PN0P_/D``
+     - +1.4154
+     - +1.4162
+     - -0.8
    * - slow hold
      - WNS
-     - +0.3272
-     - +0.3275
-     - -0.3
+     - +0.2985
+     - +0.2984
+     - +0.1
    * - fast setup
      - WNS
-     - +2.1560
-     - +2.1855
-     - -29.5
+     - +2.1615
+     - +2.1610
+     - +0.5
    * - fast hold
      - WNS
-     - +0.1022
-     - +0.1024
-     - -0.2
+     - +0.0892
+     - +0.0890
+     - +0.2
    * -
-     - ``u_regs.ext[65]$_DFFE_PN1P_/SCD``
-     - +0.1022
-     - +0.1024
-     - -0.2
+     - ``u_dly.u_bank2.u_ram/A_DIN[17]``
+     - +0.0892
+     - +0.0890
+     - +0.2
    * -
-     - ``partner_end[8]$_DFF_PN0_/D``
-     - +0.1024
-     - +0.1025
+     - ``u_dly.u_bank0.u_ram/A_DIN[36]``
+     - +0.0971
+     - +0.0969
+     - +0.2
+   * -
+     - ``sample_i[7]$_DFF_PN0_/D``
+     - +0.1028
+     - +0.1032
+     - -0.4
+   * -
+     - ``u_ppl.g_entry[6].amp[11]$_DFF_PN0_/SCD``
+     - +0.1039
+     - +0.1040
      - -0.1
    * -
-     - ``u_dly.u_bank2.u_ram/A_DIN[9]``
-     - +0.1030
-     - +0.1026
+     - ``u_wgen.gen_list[1].stop[244]$_DFF_PN0_/SCD``
+     - +0.1040
+     - +0.1040
+     - -0.0
+   * -
+     - ``u_dly.u_bank2.u_ram/A_DIN[22]``
+     - +0.1047
+     - +0.1043
      - +0.4
    * -
-     - ``u_wgen.gen_list[0].stop[125]$_DFF_PN0_/SCD``
-     - +0.1025
-     - +0.1028
-     - -0.3
-   * -
-     - ``partner_end[9]$_DFF_PN0_/D``
-     - +0.1041
-     - +0.1043
-     - -0.2
-   * -
-     - ``u_dly.u_bank0.u_ram/A_DIN[43]``
-     - +0.1043
-     - +0.1043
+     - ``u_dly.merged[38]$_DFF_PN0_/SCD``
+     - +0.1045
+     - +0.1045
      - +0.0
    * -
-     - ``partner_end[7]$_DFF_PN0_/D``
-     - +0.1048
-     - +0.1049
-     - -0.1
+     - ``u_dly.u_bank0.u_ram/A_DIN[49]``
+     - +0.1046
+     - +0.1046
+     - -0.0
    * -
-     - ``partner_end[14]$_DFF_PN0_/D``
-     - +0.1051
-     - +0.1052
-     - -0.1
-   * -
-     - ``u_mf.hist[13]$_DFF_PN0_/SCD``
-     - +0.1058
-     - +0.1057
+     - ``u_dly.u_bank0.u_ram/A_DIN[51]``
+     - +0.1063
+     - +0.1062
      - +0.1
    * -
-     - ``u_dly.u_bank2.u_ram/A_DIN[28]``
-     - +0.1070
-     - +0.1069
-     - +0.1
+     - ``u_dly.merged[63]$_DFF_PN0_/SCD``
+     - +0.1064
+     - +0.1064
+     - +0.0
 
 .. list-table:: pbl_top
    :header-rows: 1
@@ -908,121 +914,121 @@ Not compared: the shift mode, and the typical corner.
      - flow - sign-off (ps)
    * - slow setup
      - WNS
-     - +1.5344
-     - +1.5348
-     - -0.4
+     - +1.1859
+     - +1.1859
+     - -0.0
    * -
-     - ``u_amap.map[153]$_DFFE_PP0P_/D``
-     - +1.5344
-     - +1.5348
-     - -0.4
+     - ``u_ctrk.op_entry_valid$_DFFE_PP0P_/D``
+     - +1.1859
+     - +1.1859
+     - -0.0
    * -
-     - ``u_ctrk.entry_valid[167]$_DFFE_PP0P_/D``
-     - +1.5421
-     - +1.5425
-     - -0.4
+     - ``u_rst_smp.u_sync.sync_q1$_DFF_PN0_/RESET_B``
+     - +1.6130
+     - +1.6146
+     - -1.6
    * -
-     - ``u_ctrk.entry_valid[153]$_DFFE_PP0P_/D``
-     - +1.5528
-     - +1.5533
-     - -0.5
+     - ``u_rst_smp.u_sync.sync_q2$_DFF_PN0_/RESET_B``
+     - +1.6142
+     - +1.6157
+     - -1.5
    * -
-     - ``u_amap.amap_index[1]$_DFFE_PP0P_/D``
-     - +1.5580
-     - +1.5584
-     - -0.4
-   * -
-     - ``u_amap.map[20]$_DFFE_PP0P_/D``
-     - +1.5599
-     - +1.5605
+     - ``u_amap.amap_index[0]$_DFFE_PP0P_/D``
+     - +1.7396
+     - +1.7402
      - -0.6
    * -
-     - ``u_amap.map[154]$_DFFE_PP0P_/D``
-     - +1.5639
-     - +1.5643
-     - -0.4
-   * -
-     - ``u_amap.map[22]$_DFFE_PP0P_/D``
-     - +1.5737
-     - +1.5739
-     - -0.2
-   * -
-     - ``u_amap.amap_index[13]$_DFFE_PP0P_/D``
-     - +1.5759
-     - +1.5762
-     - -0.3
-   * -
-     - ``u_amap.amap_index[12]$_DFFE_PP0P_/D``
-     - +1.5759
-     - +1.5762
-     - -0.3
-   * -
-     - ``u_ctrk.entry_valid[187]$_DFFE_PP0P_/D``
-     - +1.5773
-     - +1.5777
-     - -0.4
-   * - slow hold
-     - WNS
-     - +0.2326
-     - +0.2329
-     - -0.3
-   * - fast setup
-     - WNS
-     - +3.6387
-     - +3.6788
-     - -40.1
-   * - fast hold
-     - WNS
-     - +0.1030
-     - +0.1035
-     - -0.5
-   * -
-     - ``in_i[14]$_DFF_P_/D``
-     - +0.1030
-     - +0.1035
-     - -0.5
-   * -
-     - ``in_q[8]$_DFF_P_/D``
-     - +0.1032
-     - +0.1037
-     - -0.5
-   * -
-     - ``in_q[13]$_DFF_P_/D``
-     - +0.1033
-     - +0.1038
-     - -0.5
-   * -
-     - ``in_q[14]$_DFF_P_/D``
-     - +0.1045
-     - +0.1050
-     - -0.5
-   * -
-     - ``u_ctrk.u_ram.u_ram/A_DIN[59]``
-     - +0.1069
-     - +0.1066
-     - +0.3
-   * -
-     - ``in_q[30]$_DFF_P_/D``
-     - +0.1064
-     - +0.1070
-     - -0.6
-   * -
-     - ``in_i[25]$_DFF_P_/D``
-     - +0.1064
-     - +0.1071
+     - ``u_amap.amap_index[7]$_DFFE_PP0P_/D``
+     - +1.7426
+     - +1.7433
      - -0.7
    * -
-     - ``in_i[15]$_DFF_P_/D``
-     - +0.1065
-     - +0.1071
+     - ``u_amap.amap_index[5]$_DFFE_PP0P_/D``
+     - +1.7532
+     - +1.7538
      - -0.6
    * -
-     - ``in_i[12]$_DFF_P_/D``
-     - +0.1083
-     - +0.1088
-     - -0.5
+     - ``u_amap.amap_index[4]$_DFFE_PP0P_/D``
+     - +1.7550
+     - +1.7556
+     - -0.6
    * -
-     - ``u_ctrk.u_ram.u_ram/A_DIN[57]``
-     - +0.1091
-     - +0.1088
+     - ``u_amap.amap_index[2]$_DFFE_PP0P_/D``
+     - +1.7690
+     - +1.7697
+     - -0.7
+   * -
+     - ``u_amap.amap_index[9]$_DFFE_PP0P_/D``
+     - +1.7850
+     - +1.7857
+     - -0.7
+   * -
+     - ``u_amap.amap_index[6]$_DFFE_PP0P_/D``
+     - +1.7865
+     - +1.7872
+     - -0.7
+   * - slow hold
+     - WNS
+     - +0.2784
+     - +0.2781
      - +0.3
+   * - fast setup
+     - WNS
+     - +4.0978
+     - +4.1814
+     - -83.6
+   * - fast hold
+     - WNS
+     - +0.0867
+     - +0.1038
+     - -17.1
+   * -
+     - ``u_ctrk.u_ram.u_ram/A_DIN[43]``
+     - +0.1040
+     - +0.1038
+     - +0.2
+   * -
+     - ``u_ctrk.op_amp[11]$_DFFE_PP0P_/SCD``
+     - +0.1059
+     - +0.1057
+     - +0.2
+   * -
+     - ``u_ctrk.u_ram.u_ram/A_DIN[32]``
+     - +0.1065
+     - +0.1063
+     - +0.2
+   * -
+     - ``u_ctrk.u_ram.u_ram/A_DIN[33]``
+     - +0.1092
+     - +0.1090
+     - +0.2
+   * -
+     - ``u_ctrk.u_ram.u_ram/A_DIN[30]``
+     - +0.1094
+     - +0.1092
+     - +0.2
+   * -
+     - ``u_ctrk.u_ram.u_ram/A_DIN[51]``
+     - +0.1105
+     - +0.1099
+     - +0.6
+   * -
+     - ``u_ctrk.u_ram.u_ram/A_ADDR[6]``
+     - +0.1151
+     - +0.1147
+     - +0.4
+   * -
+     - ``u_ctrk.u_ram.u_ram/A_ADDR[3]``
+     - +0.1151
+     - +0.1152
+     - -0.1
+   * -
+     - ``u_ctrk.u_ram.u_ram/A_DIN[35]``
+     - +0.1179
+     - +0.1176
+     - +0.3
+   * -
+     - ``u_ctrk.u_ram.u_ram/A_ADDR[1]``
+     - +0.1178
+     - +0.1181
+     - -0.3

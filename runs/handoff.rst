@@ -498,7 +498,7 @@ placement, so that the long wire runs from the register to the partition
 inside one clock cycle, is the fix we would try next; it changes the top's
 layout and needs a new sign-off.
 
-The miss stays open: ``make handoff`` fails on it.
+That fix is in release 1.1 (handoff-9 below).
 
 The first run on this build (handoff-6) stopped at the manifest, which
 refused the extractor's log that ``extract_corner`` leaves beside each SPEF.
@@ -532,6 +532,76 @@ From ``build/handoff/pbl_top/timing/func_slow/summary.rpt``::
 
     setup wns    1.534 tns      0.000 failing 0
     hold  wns    0.233 tns      0.000 failing 0
+    max slew        violations 0
+    max capacitance violations 0
+    max fanout      violations 0
+
+Release 1.1 (handoff-9)
+-----------------------
+
+Each port register is now placed beside its pin and held there through
+global placement (``runs/port-registers.rst``). handoff-9 ran ``make
+handoff`` at 2284f98 on the build of signoff-all-3, and every check passed.
+The model is never optimistic and at most 4.1 ps pessimistic against the
+top's own timing, against the top timed on the sign-off run's parasitics and
+against sign-off's port items:
+
+.. code-block:: text
+
+   pin check: 168 LEF pins, 170 labels, passes
+   model minus the own timing: -0.0041 to -0.0009 ns over 312 checks
+   model check: func slow against the own timing passes
+   model minus sign-off's parasitics: -0.0041 to -0.0009 ns over 312 checks
+   model check: func slow against sign-off's parasitics passes
+   model minus the own timing: -0.0037 to -0.0010 ns over 312 checks
+   model check: func typ against the own timing passes
+   model minus the own timing: -0.0033 to -0.0007 ns over 312 checks
+   model check: func fast against the own timing passes
+
+.. list-table:: Before and after, slow corner
+   :header-rows: 1
+
+   * - figure
+     - handoff-8
+     - handoff-9
+   * - ``ddc_s3_q[0]`` setup, model minus own
+     - -52 ps
+     - -4 ps
+   * - model minus own, range over 312 checks
+     - -52.3 to -0.5 ps
+     - -4.1 to -0.9 ps
+   * - ``pbl_top`` func slow setup / hold
+     - +1.534 / +0.233 ns
+     - +1.186 / +0.278 ns
+
+.. list-table:: IR drop at the stated feed points, handoff-9 (typical corner)
+   :header-rows: 1
+
+   * - level, rail
+     - feed points
+     - power
+     - worst drop
+   * - ``pbl_stream`` VDD
+     - 42, both ends of 21 TopMetal1 straps
+     - 13.21 mW
+     - 0.139%
+   * - ``pbl_stream`` VSS
+     - 48, both ends of 24 TopMetal1 straps
+     - 13.21 mW
+     - 0.132%
+   * - ``pbl_top`` VDD
+     - 110, both ends of 55 TopMetal2 straps
+     - 64.87 mW
+     - 0.395%
+   * - ``pbl_top`` VSS
+     - 104, both ends of 52 TopMetal2 straps
+     - 64.87 mW
+     - 0.411%
+
+From ``build/handoff/pbl_top/timing/func_slow/summary.rpt``::
+
+    setup wns    1.186 tns      0.000 failing 0
+    hold  wns    0.278 tns      0.000 failing 0
     max slew        violations 0
     max capacitance violations 0
     max fanout      violations 0

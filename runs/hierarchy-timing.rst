@@ -347,18 +347,53 @@ fails. The views should be written from the same per-corner parasitics that
 sign-off extracts, once the flow's extraction writes them, and
 ``make hierarchy-timing`` will then judge them on those.
 
+Late output arcs
+----------------
+
+Once the port registers were held at their pins (port-reg-1,
+``runs/port-registers.rst``), the scan path from ``u_stream0/scan_out[2]``
+into ``u_stream1/scan_in[2]`` timed better on the views than flat, in both
+modes, at the fast corner::
+
+   MISS boundary func fast setup: u_stream0/scan_out[2] (leaves) Liberty 6.9931 flat 6.9844 (+0.0087)
+   HIERARCHY TIMING FAIL: 4 misses, internal tolerance 0.005 ns, boundary tolerance 0.005 ns
+
+The guard band had covered input setup and early output arcs only. It now
+moves late output arcs 10 ps later as well. In port-reg-2 and signoff-all-3
+the check passes and no boundary path times better on the views than flat:
+
+.. list-table:: Boundary paths, Liberty slack minus flat slack, signoff-all-3
+   :header-rows: 1
+
+   * - mode, corner
+     - setup (ns)
+     - hold (ns)
+   * - func, slow
+     - -0.0059
+     - -0.0001
+   * - func, fast
+     - -0.0053
+     - -0.0004
+   * - shift, slow
+     - -0.0060
+     - -0.0001
+   * - shift, fast
+     - -0.0052
+     - -0.0008
+
 Left open
 ---------
 
-- The kit's Liberty revision 0.1.4 is 0.29 ns slower on this path than the
-  platform's 0.1.3, which the layout and sign-off read. Synthesis still
-  times against the kit's copy. Which revision is right for the release is not
-  settled here.
-- The partition's Liberty views are up to 0.156 ns optimistic at the
-  boundary against flat timing on the sign-off parasitics (hier-3). ``make
-  hierarchy-timing`` passes only because it reads the flow's parasitics, from
-  which the views were written.
+- Synthesis times against the kit's Liberty 0.1.4, which is 0.29 ns slower on
+  this path than the platform's 0.1.3 that layout and sign-off read. This is
+  kept as margin: in lib-trial-1, synthesis against 0.1.3 cost the top 0.77 ns
+  of routed setup slack.
+- hier-3 found the views up to 0.156 ns optimistic against flat timing on the
+  sign-off parasitics, when the flow still extracted with the wrong via
+  resistance. The views are now written from the flow's OpenRCX extraction,
+  which agrees with sign-off within 1 ps at the worst endpoints
+  (``runs/correlation.rst``), but the check was not repeated on the sign-off
+  command's own SPEFs, since its run keeps only the top's fast-corner SPEF.
 - ``make hierarchy-timing-selftest`` is not part of ``make signoff`` and was
   run by hand.
-- Flat timing is judged on one extraction for both corners until per-corner
-  SPEFs exist. The typical corner and crosstalk are not timed flat.
+- The typical corner and crosstalk are not timed flat.

@@ -352,3 +352,70 @@ logic: the partition synthesizes to 19,738 cells instead of 20,672, and the
 top to 7,591 instead of 8,150. The corrected plan in ``doc/plan.rst`` is
 taken from this run.
 
+
+With the port registers at their pins
+-------------------------------------
+
+Run classes-3 classed the final layouts of signoff-all-3, where every port
+register is held beside its pin (``runs/port-registers.rst``).
+
+.. list-table:: Placed cells by class, classes-3 against classes-2
+   :header-rows: 1
+
+   * - class
+     - ``pbl_stream``
+     - ``pbl_top``
+     - chip
+   * - function
+     - 18,810 (18,845)
+     - 7,081 (7,087)
+     - 82,321
+   * - function rebuilt by repair
+     - 107 (58)
+     - 128 (36)
+     - 556
+   * - ``scan_en`` tree
+     - 752 (748)
+     - 293 (336)
+     - 3,301
+   * - reset trees
+     - 901 (954)
+     - 410 (387)
+     - 4,014
+   * - clock tree
+     - 1,026 (1,020)
+     - 569 (449)
+     - 4,673
+   * - hold buffers
+     - 208 (64)
+     - 263 (225)
+     - 1,095
+   * - ECO cells
+     - 36 (22)
+     - 5 (1)
+     - 149
+   * - port buffers
+     - 93 (130)
+     - 95 (101)
+     - 467
+   * - setup and slew repair
+     - 1,942 (1,929)
+     - 1,371 (1,413)
+     - 9,139
+   * - tie cells
+     - 830 (830)
+     - 231 (231)
+     - 3,551
+   * - antenna diodes
+     - 1 (1)
+     - 314 (314)
+     - 318
+   * - placed standard cells
+     - 24,706 (24,601)
+     - 10,760 (10,580)
+     - 109,584
+
+The total is 584 cells, 0.5%, over the planned 109,000. Most of it is hold
+buffers at the partition's inputs, whose registers now sit a short wire from
+the pin, and clock-tree buffers that reach the top's port registers along the
+west and south edges. The plan's figure is left as it is.

@@ -17,45 +17,47 @@ in [doc/interface.rst](doc/interface.rst), and the review of the plan is in
 
 ## Results
 
-Every figure comes from release 1.0 (see Release below) unless its row names
-another run. signoff-all-2 is one `make signoff` in a fresh clone with an
-empty `build/`, release-stream-1 and release-top-1 are the `signoff run
---release` of each level on that build, and classes-2 and gating-3 are the
-cell-class and clock-gating reports of its final layouts. Runs are listed in
+Every figure comes from release 1.1 (see Release below) unless its row names
+another run. signoff-all-3 is one `make signoff` in a fresh clone with an
+empty `build/`, release-stream-2 and release-top-2 are the `signoff run
+--release` of each level on that build, handoff-9 is its `make handoff`, and
+classes-3 and gating-4 are the cell-class and clock-gating reports of its
+final layouts. Runs are listed in
 [runs/README.rst](runs/README.rst).
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| sign-off of `pbl_stream` | SIGNOFF PASS, release bars | SIGNOFF PASS, 29 checks; `--release` PASS, 30 checks with the record | signoff-all-2, release-stream-1 | c70a511, 8be785f |
-| sign-off of `pbl_top` | SIGNOFF PASS, release bars | SIGNOFF PASS, 30 checks; `--release` PASS, 31 checks with the record | signoff-all-2, release-top-1 | c70a511, 8be785f |
-| throughput | 4 samples per cycle | 4 (bench, `workload`) | signoff-all-2 | c70a511 |
-| input-to-output latency | 5,648 cycles, as the model | 5,648, and every output cycle equal to the model in 12 runs | signoff-all-2 | c70a511 |
-| setup and hold, both modes, slow and fast, extracted, 5% OCV | no negative slack | partition +1.186 / +0.102 ns, top +1.535 / +0.104 ns (func slow setup, fast hold) | signoff-all-2 | c70a511 |
-| flow against sign-off, worst slack | aim: within 30 ps | setup at slow -0.3 ps (partition) and -0.4 ps (top), hold at fast -0.2 and -0.5 ps; no endpoint within 1 ns of the worst more than 3.8 ps optimistic; fast-corner setup 30 and 40 ps pessimistic | signoff-all-2 (`make correlation`) | c70a511 |
-| flat timing across the hierarchy | no negative slack | func slow setup +1.175 ns, fast hold +0.095 ns; shift +3.382 / +0.095 ns | signoff-all-2 | c70a511 |
-| flat against the partition alone | equal inside, the partition's Liberty never optimistic | 40,800 internal endpoints within 0.1 ps; boundary paths on the views at most 2.8 ps optimistic, within the check's 5 ps | signoff-all-2 (`make hierarchy-timing`) | c70a511 |
-| partition size | 24,600 placed cells, corrected from 16,000 ([plan](doc/plan.rst), Sizing) | 19,738 synthesized at `PPL_DEPTH` 8, 24,601 placed | classes-2 | 8be785f |
-| top size | 10,600 placed cells, corrected from 13,000 | 7,591 synthesized, 10,580 placed | classes-2 | 8be785f |
-| placed total | 109,000 cells, corrected from 77,000 | 108,984 (4 x 24,601 + 10,580), by class in [runs/sizing.rst](runs/sizing.rst) | classes-2 | 8be785f |
-| clock gating | throughout | 15,644 of 21,335 registers behind gates (73.3%): partition 78.7%, the top's own 11.9% | gating-3 | 8be785f |
-| partition outline | fixed at RTL freeze from 53% starting utilization | die 1,619.04 x 1,254.96 um (2,031,830 um2, locked goal met); 52.77% at the floorplan with the current netlist | signoff-all-2 | c70a511 |
-| top outline | L, notch a quarter at the northeast | 3,498.24 x 3,870.72 um bounding box (13,540,708 um2, locked goal met), notch exactly a quarter, 10.156 mm2 | signoff-all-2 | c70a511 |
-| channels between partitions | 30 um at most | 26.46 and 26.46 um; a 74.88 um band of top rows between `u_stream2` and `u_stream3` | signoff-all-2 | c70a511 |
-| static IR drop, default feed | 2% partition, 1% top, 3% per rail | VDD 0.041% + 0.121%, VSS 0.041% + 0.074%, every top strap a source | signoff-all-2 | c70a511 |
-| static IR drop, stated feed points | as above | partition VDD 0.141%, VSS 0.128%; top VDD 0.382%, VSS 0.399%, fed at both ends of every top strap | handoff-8 | 8be785f |
-| partner exchange | 4 cycles, at most 5 | 4 edges, one top register on all 132 bits | signoff-all-2 | c70a511 |
-| clock arrival at the partition pins | within 150 ps, slow corner | 0.724 to 0.732 ns, spread 0.008 ns | signoff-all-2 | c70a511 |
-| DRC | no marker | none; rule sets below | signoff-all-2, release-stream-1, release-top-1 | c70a511, 8be785f |
-| LVS, antennas | none | none at both levels | signoff-all-2 | c70a511 |
-| power at the workload | none set | partition 12.95 mW, top with its partitions 63.97 mW | signoff-all-2 | c70a511 |
-| scan shift simulation | every chain | 4 chains at each level pass; a cut chain fails | signoff-all-2 | c70a511 |
-| four-state simulation | no unknown output after reset | none, on the RTL and the routed netlists | signoff-all-2 | c70a511 |
-| mutants caught | 85% of 30, 70% of 20 in control | partition 27 of 30 and 19 of 20, top 28 of 30 and 18 of 20; every survivor in [tb/README.rst](tb/README.rst) | release-stream-1, release-top-1 | 8be785f |
-| coverage | 90% of lines and branches | partition 99.2% / 98.2%, top 99.4% / 98.2% | release-stream-1, release-top-1 | 8be785f |
-| withdrawn 1024x64 macro | in no netlist | none in the RTL, synthesized, placed and routed netlists and DEF of both levels | signoff-all-2, ci-4 | c70a511 |
-| hand-off views | GDS, LEF, Liberty, netlists, SPEF, SDC, reports | all written with a manifest; LEF pins equal the GDS labels | handoff-8 | 8be785f |
-| top's Liberty against its own timing | within 50 ps, never optimistic | never optimistic (at least 0.5 ps pessimistic at all 312 port checks); within 50 ps at typical and fast, 52 ps at slow on `ddc_s3_q[0]` setup | handoff-8 | 8be785f |
-| ECO stage | scripted, metal-only capable | partition 22 delay cells and top 1 at the hold margin, 0 router violations; a metal-only round keeps the base layers ([runs/eco.rst](runs/eco.rst)) | signoff-all-2, eco-metal-2 | c70a511, 6428260 |
+| sign-off of `pbl_stream` | SIGNOFF PASS, release bars | SIGNOFF PASS, 29 checks; `--release` PASS, 30 checks with the record | signoff-all-3, release-stream-2 | 2284f98, c2e25f3 |
+| sign-off of `pbl_top` | SIGNOFF PASS, release bars | SIGNOFF PASS, 30 checks; `--release` PASS, 31 checks with the record | signoff-all-3, release-top-2 | 2284f98, c2e25f3 |
+| throughput | 4 samples per cycle | 4 (bench, `workload`) | signoff-all-3 | 2284f98 |
+| input-to-output latency | 5,648 cycles, as the model | 5,648, and every output cycle equal to the model in 12 runs | signoff-all-3 | 2284f98 |
+| setup and hold, both modes, slow and fast, extracted, 5% OCV | no negative slack | partition +1.360 / +0.089 ns, top +1.186 / +0.104 ns (func slow setup, fast hold) | signoff-all-3 | 2284f98 |
+| flow against sign-off, worst slack | aim: within 30 ps | setup at slow -1.0 ps (partition) and 0.0 ps (top), hold at slow +0.1 and +0.3 ps; no endpoint within 1 ns of the worst more than 10.4 ps optimistic; fast corner of the top 84 ps (setup) and 17 ps (hold) pessimistic | signoff-all-3 (`make correlation`) | 2284f98 |
+| flat timing across the hierarchy | no negative slack | func slow setup +1.186 ns, fast hold +0.083 ns; shift +1.613 / +0.083 ns | signoff-all-3 | 2284f98 |
+| flat against the partition alone | equal inside, the partition's Liberty never optimistic | 40,800 internal endpoints within 0.1 ps; no boundary path better on the views than flat (closest 0.1 ps pessimistic) | signoff-all-3 (`make hierarchy-timing`) | 2284f98 |
+| partition size | 24,600 placed cells, corrected from 16,000 ([plan](doc/plan.rst), Sizing) | 19,738 synthesized at `PPL_DEPTH` 8, 24,706 placed | classes-3 | c2e25f3 |
+| top size | 10,600 placed cells, corrected from 13,000 | 7,605 synthesized, 10,760 placed | classes-3 | c2e25f3 |
+| placed total | 109,000 cells, corrected from 77,000 | 109,584 (4 x 24,706 + 10,760), 0.5% over; by class in [runs/sizing.rst](runs/sizing.rst) | classes-3 | c2e25f3 |
+| clock gating | throughout | 15,644 of 21,335 registers behind gates (73.3%): partition 78.7%, the top's own 11.9% | gating-4 | c2e25f3 |
+| partition outline | fixed at RTL freeze from 53% starting utilization | die 1,619.04 x 1,254.96 um (2,031,830 um2, locked goal met); 52.77% at the floorplan with the current netlist | signoff-all-3 | 2284f98 |
+| top outline | L, notch a quarter at the northeast | 3,498.24 x 3,870.72 um bounding box (13,540,708 um2, locked goal met), notch exactly a quarter, 10.156 mm2 | signoff-all-3 | 2284f98 |
+| channels between partitions | 30 um at most | 26.46 and 26.46 um; a 74.88 um band of top rows between `u_stream2` and `u_stream3` | signoff-all-3 | 2284f98 |
+| port registers | beside their pins ([plan](doc/plan.rst), Floorplan and clocking) | 150 per partition within 27.0 um, 133 in the top within 29.9 um (limit 60 um) | signoff-all-3 (`make check-targets`) | 2284f98 |
+| static IR drop, default feed | 2% partition, 1% top, 3% per rail | VDD 0.051% + 0.079%, VSS 0.052% + 0.089%, every top strap a source | signoff-all-3 | 2284f98 |
+| static IR drop, stated feed points | as above | partition VDD 0.139%, VSS 0.132%; top VDD 0.395%, VSS 0.411%, fed at both ends of every top strap | handoff-9 | 2284f98 |
+| partner exchange | 4 cycles, at most 5 | 4 edges, one top register on all 132 bits | signoff-all-3 | 2284f98 |
+| clock arrival at the partition pins | within 150 ps, slow corner | 0.988 to 1.043 ns, spread 0.055 ns | signoff-all-3 | 2284f98 |
+| DRC | no marker | none; rule sets below | signoff-all-3, release-stream-2, release-top-2 | 2284f98, c2e25f3 |
+| LVS, antennas | none | none at both levels | signoff-all-3 | 2284f98 |
+| power at the workload | none set | partition 13.21 mW, top with its partitions 64.87 mW | signoff-all-3 | 2284f98 |
+| scan shift simulation | every chain | 4 chains at each level pass; a cut chain fails | signoff-all-3 | 2284f98 |
+| four-state simulation | no unknown output after reset | none, on the RTL and the routed netlists | signoff-all-3 | 2284f98 |
+| mutants caught | 85% of 30, 70% of 20 in control | partition 27 of 30 and 19 of 20, top 28 of 30 and 18 of 20; every survivor in [tb/README.rst](tb/README.rst) | release-stream-2, release-top-2 | c2e25f3 |
+| coverage | 90% of lines and branches | partition 99.2% / 98.2%, top 99.4% / 98.2% | release-stream-2, release-top-2 | c2e25f3 |
+| withdrawn 1024x64 macro | in no netlist | none in the RTL, synthesized, placed and routed netlists and DEF of both levels | signoff-all-3 | 2284f98 |
+| hand-off views | GDS, LEF, Liberty, netlists, SPEF, SDC, reports | all written with a manifest; LEF pins equal the GDS labels | handoff-9 | 2284f98 |
+| top's Liberty against its own timing | within 50 ps, never optimistic | never optimistic, 0.7 to 4.1 ps pessimistic at all 312 port checks at slow, typical and fast, also against sign-off's parasitics | handoff-9 | 2284f98 |
+| ECO stage | scripted, metal-only capable | partition 36 delay cells and top 5 at the hold margin, 0 router violations; a metal-only round keeps the base layers ([runs/eco.rst](runs/eco.rst)) | signoff-all-3, eco-metal-2 | 2284f98, 6428260 |
 | CI | passes, about 20 minutes | 13 passed, 0 failed, 12.6 minutes | ci-4, ci-5 | c70a511, e41da26 |
 
 DRC rule sets. The partition's `make signoff` run ran the kit's main and extra
@@ -69,46 +71,41 @@ a black box that passed its own run.
 
 ## Release
 
-Release 1.0 is commit 8be785f. From a fresh clone with an empty `build/`,
-`make signoff SIGNOFF_FLAGS=--record` ran at c70a511 (signoff-all-2, 41
+Release 1.1 is commit c2e25f3. From a fresh clone with an empty `build/`,
+`make signoff SIGNOFF_FLAGS=--record` ran at 2284f98 (signoff-all-3, 34
 minutes) and gave SIGNOFF PASS at both levels with every project check, and
-its record became `runs/signoff.csv`. The commits from c70a511 to 8be785f
-change that record, documents, the cell-class report, the picture target and
-the hand-off scripts, none of them an input of the layout or of the sign-off
-runs. On the same build at 8be785f, `make handoff` (handoff-8) wrote every
-view and `signoff run --release` gave SIGNOFF PASS for `pbl_stream`
-(release-stream-1) and then `pbl_top` (release-top-1). `signoff/pending` is
-empty. `make handoff` itself ends in a failure, for the one port named under
-Open below.
+its record became `runs/signoff.csv` in c2e25f3, which changes nothing else.
+On that build, `make handoff` (handoff-9, at 2284f98) wrote every view and
+passed both of its checks, and at c2e25f3 `signoff run --release` gave
+SIGNOFF PASS for `pbl_stream` (release-stream-2, 30 checks) and then
+`pbl_top` (release-top-2, 31 checks). `signoff/pending` is empty.
+
+Release 1.0 (8be785f, signoff-all-2) placed the port registers where timed
+placement pulled them, up to 2.2 mm from their pins, and its `make handoff`
+failed on one port of the top's timing model
+([runs/port-registers.rst](runs/port-registers.rst)).
 
 ## Closed and open
 
 Closed: both levels pass sign-off and its release bars, with the frozen
 outlines as locked goals, and the project's own checks pass (scan shift,
-four-state, flat and hierarchy timing, targets, withdrawn macro, LEF against
-GDS). The flow extracts with OpenRCX, the kit's rules and cut resistances
-and a corner scale on capacitance, as the sign-off command does, and its
-slack agrees with sign-off within 1 ps at the worst endpoints
+four-state, flat and hierarchy timing, targets, withdrawn macro). `make
+handoff` builds every view of both levels, and its two checks pass: the top's
+LEF pins against its GDS labels, and the top's Liberty within 50 ps of its
+own timing and never optimistic. Every port register lies beside its pin, as
+the plan places it ([runs/port-registers.rst](runs/port-registers.rst)). The
+flow extracts with OpenRCX, the kit's rules and cut resistances and a corner
+scale on capacitance, as the sign-off command does, and its slack agrees
+with sign-off within 1 ps at the worst slow-corner endpoints
 ([runs/correlation.rst](runs/correlation.rst)).
 
 Open, none of which a locked limit covers:
 
-- The top's timing model is 52 ps pessimistic at `ddc_s3_q[0]` setup at the
-  slow corner, 2 ps over the check's 50 ps, so `make handoff` fails. The
-  port registers of the `ddc_s3` inputs are placed next to `u_stream3`, about
-  1.1 mm from their pins, repair drives that wire with a repeater at its far
-  end, and a Liberty pin holds the wire as one load. Two trials that held the
-  port buffers at their pins (port-trial-1 and -2) did not help; holding the
-  registers in the west band, as the plan places them, is the next fix
-  ([runs/handoff.rst](runs/handoff.rst)).
 - Clock gating covers 73.3% of the registers. The top's own registers are
   11.9% gated, and 458 registers of each partition and 1,076 of the top keep a
   load enable without a gate, each group with its reason
   ([runs/clock-gating.rst](runs/clock-gating.rst)). Gating them needs RTL
   changes after the freeze.
-- The partition's Liberty views are at most 2.8 ps optimistic against flat
-  timing on paths that leave a partition, where the late output arcs carry no
-  guard band ([runs/hierarchy-timing.rst](runs/hierarchy-timing.rst)).
 - Mutants 24 (partition) and 106 (top) survive with no proof; the proof of 106
   was undecided after 17 minutes (`make proofs`, 11 of 12). Mutants 95 and 15
   sit on counters that no bench run can fill and are caught by properties
@@ -119,8 +116,14 @@ Open, none of which a locked limit covers:
   detection rule and the frozen RTL, and needs a review of its own.
 - Static IR drop is judged on the default feed and on feed points at the strap
   ends, not on bump or pad positions, which the plan does not give.
-- Synthesis reads the kit's cell Liberty (revision 0.1.4), while layout,
-  flat timing and sign-off read the open flow platform's copy (0.1.3).
+- The placed total is 109,584 cells, 0.5% over the corrected plan of 109,000,
+  mostly hold buffers at the partition's inputs now that their registers sit
+  at the pins ([runs/sizing.rst](runs/sizing.rst)).
+
+Synthesis maps against the kit's cell Liberty (revision 0.1.4), which is
+slower than the open flow platform's copy (0.1.3) that layout, flat timing
+and sign-off read. This is kept as margin: mapped against 0.1.3, the top's
+routed setup slack fell from 1.729 to 0.958 ns (lib-trial-1).
 
 ## RTL freeze
 

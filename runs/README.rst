@@ -1044,6 +1044,16 @@ that commit, which a later commit took in unchanged.
      - 0
      - 0
      - 13,540,708 um2 bounding box
+   * - ci-6
+     - 4b4dfd8
+     - both
+     - ``.ci/run`` (``make ci``) in a fresh clone with an empty ``HOME``: 13 passed, 0 failed, 11.0 minutes
+     -
+     -
+     -
+     -
+     -
+     -
 
 
 Records

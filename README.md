@@ -58,7 +58,7 @@ final layouts. Runs are listed in
 | hand-off views | GDS, LEF, Liberty, netlists, SPEF, SDC, reports | all written with a manifest; LEF pins equal the GDS labels | handoff-9 | 2284f98 |
 | top's Liberty against its own timing | within 50 ps, never optimistic | never optimistic, 0.7 to 4.1 ps pessimistic at all 312 port checks at slow, typical and fast, also against sign-off's parasitics | handoff-9 | 2284f98 |
 | ECO stage | scripted, metal-only capable | partition 36 delay cells and top 5 at the hold margin, 0 router violations; a metal-only round keeps the base layers ([runs/eco.rst](runs/eco.rst)) | signoff-all-3, eco-metal-2 | 2284f98, 6428260 |
-| CI | passes, about 20 minutes | 13 passed, 0 failed, 12.6 minutes | ci-4, ci-5 | c70a511, e41da26 |
+| CI | passes, about 20 minutes | 13 passed, 0 failed, 11.0 minutes | ci-6 | 4b4dfd8 |
 
 DRC rule sets. The partition's `make signoff` run ran the kit's main and extra
 rules (862 rules). Its release run and both runs of the top ran the main rules

@@ -35,7 +35,9 @@ placed database of the release the ``ddc_s3`` registers sat next to
      - 355 um (``in_q[2]``)
      - 29.1 um
 
-The distances above run from the pin to the register's origin. ``make
+The distances above run in x plus y from the pin's centre to the register's
+origin, from a one-off query of the placed databases that is not part of the
+flow. ``make
 check-targets`` measures to the nearest edge of the register and reads
 27.0 um in the partition and 29.9 um in the top (limit 60 um).
 

@@ -1054,6 +1054,16 @@ that commit, which a later commit took in unchanged.
      -
      -
      -
+   * - hier-selftest-2
+     - 2284f98
+     - both
+     - ``make hierarchy-timing-selftest`` on the port-reg-2 layouts: the kit's Liberty, the fast view and a truncated table each fail, as they must
+     -
+     -
+     -
+     -
+     -
+     -
 
 
 Records

@@ -395,5 +395,6 @@ Left open
   (``runs/correlation.rst``), but the check was not repeated on the sign-off
   command's own SPEFs, since its run keeps only the top's fast-corner SPEF.
 - ``make hierarchy-timing-selftest`` is not part of ``make signoff`` and was
-  run by hand.
+  run by hand (hier-selftest-1, and hier-selftest-2 on the port-reg-2
+  layouts, where each bad input failed as it must).
 - The typical corner and crosstalk are not timed flat.

@@ -18,16 +18,22 @@ MF_FILES = ["rtl/pbl_cg.sv", "rtl/pbl_fe.sv", "rtl/pbl_mf.sv"]
 WGEN_FILES = ["rtl/pbl_cg.sv", "rtl/pbl_wgen.sv"]
 DLY_FILES = ["tests/proofs/sram_model.sv", "rtl/pbl_cg.sv", "rtl/pbl_bank.sv", "rtl/pbl_dly.sv"]
 MITER_MODULES = {"mf_miter": ["pbl_fe"], "wgen_miter": [], "dly_miter": []}
-MITERS_INSIDE = {"dly_miter"}
+MITERS_INSIDE = {"dly_miter", "wgen_partner_miter"}
+
+# A miter that holds assumptions keeps them as AIGER constraints. Signal
+# correspondence then merges the copies under the constraints, and the
+# constraints are folded into the output before the remaining steps.
+CONSTRAINED = {"wgen_partner_miter"}
 REGS_FILES = ["rtl/pbl_sync.sv", "rtl/pbl_regif.sv", "rtl/pbl_regs.sv"]
 TSC_FILES = ["rtl/pbl_sync.sv", "rtl/pbl_tsc.sv"]
 
 PROOFS = {
     "stream_0_xw_valid_no_reset": ("wgen_miter", WGEN_FILES, "clocked", "equivalent"),
     "stream_5_d_neg_inverted": ("mf_miter", MF_FILES, "clocked", "equivalent"),
+    "stream_24_hull_start_bit11": ("wgen_partner_miter", WGEN_FILES, "clocked", "equivalent"),
     "top_97_cand_tc_enable_inverted": ("mf_miter", MF_FILES, "clocked", "equivalent"),
-    "top_106_gap_max_slot9_stuck": ("mf_miter", MF_FILES, "clocked", "equivalent"),
     "bad_xw_valid_reset_high": ("wgen_miter", WGEN_FILES, "clocked", "different"),
+    "bad_hull_start_bit15": ("wgen_partner_miter", WGEN_FILES, "clocked", "different"),
     "bad_modes_start_reset_one": ("mf_miter", MF_FILES, "clocked", "different"),
     "top_11_word_bit4_inverted": ("dly_miter", DLY_FILES, "clocked", "equivalent"),
     "bad_read_row_ahead": ("dly_miter", DLY_FILES, "clocked", "different"),
@@ -44,6 +50,22 @@ MODELS = {
 # hand the reduced miter that the other steps leave to BDD-based
 # reachability.
 DEEP = {"top_11_word_bit4_inverted", "bad_read_row_ahead"}
+
+# The direct miter of mutant 106 stayed undecided (PDR to frame 11 in 15
+# minutes). It runs only when named, as top_106_direct.
+DIRECT = {"top_106_direct": ("top_106_gap_max_slot9_stuck", "mf_miter", MF_FILES, "clocked", "equivalent")}
+
+# INDUCTIVE PROOFS
+# A harness that needs helper assertions to close is proved by k-induction.
+# Each names its harness, its files and the patch of its mutant copy (None
+# for a property of the RTL as written). A harness with a mutant copy labels
+# its comparison of the ports "ports", and a patch expected to differ must
+# fail that assertion, not only a helper.
+INDUCTIONS = {
+    "wgen_partner_hull": ("wgen_partner_hull", WGEN_FILES, None, "holds"),
+    "top_106_gap_max_slot9_stuck": ("mf_gap_miter", MF_FILES, "top_106_gap_max_slot9_stuck", "equivalent"),
+    "bad_modes_end_reset_one": ("mf_gap_miter", MF_FILES, "bad_modes_end_reset_one", "different"),
+}
 
 # PROPERTIES
 # A counter that no bench run can bring to its end is checked from any start
@@ -71,10 +93,10 @@ def patched_file(patch):
     return found[0]
 
 
-def build_mutant(name, work):
-    patch = PATCHES / f"{name}.patch"
+def build_mutant(patch_name, work):
+    patch = PATCHES / f"{patch_name}.patch"
     source = patched_file(patch)
-    mutant = work / Path(source).name
+    mutant = work / f"{Path(source).stem}_mut.sv"
     done = subprocess.run(["patch", "--quiet", "-o", str(mutant), str(ROOT / source), str(patch)],
                           capture_output=True, text=True)
     if done.returncode != 0:
@@ -127,6 +149,62 @@ prep -top {harness}
     return verdict, wanted, f"see {work / 'sby.log'}"
 
 
+def check_induction(name, out):
+    harness, files, patch, wanted = INDUCTIONS[name]
+    work = out / name
+    shutil.rmtree(work, ignore_errors=True)
+    work.mkdir(parents=True)
+    sources = [HERE / "cg_model.sv"] + [ROOT / f for f in files]
+    if patch is not None:
+        _, mutant = build_mutant(patch, work)
+        sources.append(mutant)
+    sources.append(HERE / f"{harness}.sv")
+
+    # Every clock is a signal, as in the other proofs, so the clock gates'
+    # latches act as written. The design's own assertions are left to their
+    # checks, and the copies start in a reset that the harness assumes.
+    names = " ".join(path.name for path in sources)
+    files_section = "\n".join(str(path) for path in sources)
+    (work / "check.sby").write_text(f"""[options]
+mode prove
+depth 2
+multiclock on
+
+[engines]
+smtbmc z3
+
+[script]
+read_slang {names} --top {harness}
+hierarchy -top {harness}
+chformal -remove t:$check a:src=*{harness}.sv* %d
+prep -top {harness}
+setundef -zero -init
+
+[files]
+{files_section}
+""")
+    try:
+        done = subprocess.run(["sby", "-f", "check.sby"], cwd=work, capture_output=True, text=True, timeout=1800)
+        text = done.stdout + done.stderr
+    except subprocess.TimeoutExpired as expired:
+        text = (expired.stdout or b"").decode() + "\ntime-out of the proof run\n"
+    (work / "sby.log").write_text(text)
+    where = f"see {work / 'sby.log'}"
+    if "DONE (PASS" in text:
+        return "holds" if wanted == "holds" else "equivalent", wanted, where
+    if "DONE (FAIL" not in text:
+        return "undecided", wanted, where
+    if wanted == "holds":
+        return "fails", wanted, where
+
+    # A difference counts only where the comparison of the ports failed.
+    lines = (HERE / f"{harness}.sv").read_text().splitlines()
+    port_line = next(number for number, line in enumerate(lines, 1) if line.strip().startswith("ports :"))
+    if re.search(rf"failed assertion .* at {harness}\.sv:{port_line}\.", text):
+        return "different", wanted, where
+    return "undecided", wanted, where + ", no port differs"
+
+
 def yosys_script(miter, module, files, mutant, model, aiger):
     # A miter that looks into the copies is elaborated with them; one that
     # uses the global clock is read by Yosys's own parser.
@@ -136,10 +214,12 @@ def yosys_script(miter, module, files, mutant, model, aiger):
     else:
         tops = " ".join(f"--top {top}" for top in [module, f"{module}_mut"] + MITER_MODULES[miter])
         read = f"read_slang {' '.join(sources)} {tops}\nread_verilog -formal -sv {HERE / (miter + '.sv')}\n"
-    return f"""{read}prep -top {miter}
-chformal -remove
-flatten
-{MODELS[model]}setundef -zero -init
+    if miter in CONSTRAINED:
+        elaborate = (f"hierarchy -top {miter}\nchformal -remove t:$check a:src=*{miter}.sv* %d\n"
+                     f"prep -top {miter}\nflatten\nchformal -lower\n")
+    else:
+        elaborate = f"prep -top {miter}\nchformal -remove\nflatten\n"
+    return f"""{read}{elaborate}{MODELS[model]}setundef -zero -init
 opt -fast
 techmap
 opt -fast
@@ -151,11 +231,15 @@ write_aiger -zinit {aiger}
 
 
 def prove(name, out, seconds):
-    miter, files, model, wanted = PROOFS[name]
+    if name in DIRECT:
+        patch, miter, files, model, wanted = DIRECT[name]
+    else:
+        patch = name
+        miter, files, model, wanted = PROOFS[name]
     work = out / name
     shutil.rmtree(work, ignore_errors=True)
     work.mkdir(parents=True)
-    module, mutant = build_mutant(name, work)
+    module, mutant = build_mutant(patch, work)
 
     # Both copies start from all zeros.
     aiger = work / "miter.aig"
@@ -165,7 +249,8 @@ def prove(name, out, seconds):
             return "error", wanted, f"yosys failed, see {work / 'yosys.log'}"
 
     pdr = "-p " if name in DEEP else ""
-    command = f"read_aiger {aiger}; print_stats; dprove -v {pdr}-T {seconds}"
+    merge = "scorr -c; print_stats; fold; print_stats; " if miter in CONSTRAINED else ""
+    command = f"read_aiger {aiger}; print_stats; {merge}dprove -v {pdr}-T {seconds}"
     try:
         done = subprocess.run(["yosys-abc", "-c", command], cwd=work, capture_output=True, text=True,
                               timeout=seconds + 600)
@@ -189,8 +274,15 @@ def prove(name, out, seconds):
     return verdict, wanted, f"see {work / 'abc.log'}"
 
 
+# A miter that signal correspondence has reduced to no registers goes to a
+# combinational check, which answers with these words alone on a line.
+CEC_VERDICTS = {"UNSATISFIABLE": "equivalent", "SATISFIABLE": "different"}
+
+
 def verdict_of(text):
     found = {meaning for line in text.splitlines() for phrase, meaning in VERDICTS.items() if phrase in line}
+    found |= {CEC_VERDICTS[line.split()[0]] for line in text.splitlines()
+              if line.split() and line.split()[0] in CEC_VERDICTS}
     if "different" in found:
         return "different"
     return "equivalent" if found == {"equivalent"} else "undecided"
@@ -200,21 +292,25 @@ def main():
     parser = argparse.ArgumentParser(description="Prove that a patched RTL module matches the one as written, "
                                                  "or that a changed one differs.")
     parser.add_argument("names", nargs="*", help="proofs and properties to run (default: all of "
-                                                 f"{', '.join(list(PROOFS) + list(PROPERTIES))})")
+                                                 f"{', '.join(list(PROOFS) + list(INDUCTIONS) + list(PROPERTIES))}; "
+                                                 f"also {', '.join(DIRECT)})")
     parser.add_argument("--out", type=Path, default=ROOT / "build" / "proofs")
     parser.add_argument("--seconds", type=int, default=900, help="limit of the reachability step")
     args = parser.parse_args()
     args.out = args.out.resolve()
-    names = args.names or list(PROOFS) + list(PROPERTIES)
-    unknown = [name for name in names if name not in PROOFS and name not in PROPERTIES]
+    known = list(PROOFS) + list(INDUCTIONS) + list(PROPERTIES)
+    names = args.names or known
+    unknown = [name for name in names if name not in known and name not in DIRECT]
     if unknown:
         print(f"FAILED: no proof named {', '.join(unknown)}")
         return 1
 
     failed = []
     for name in names:
-        if name in PROOFS:
+        if name in PROOFS or name in DIRECT:
             verdict, wanted, where = prove(name, args.out, args.seconds)
+        elif name in INDUCTIONS:
+            verdict, wanted, where = check_induction(name, args.out)
         else:
             verdict, wanted, where = check_property(name, args.out)
         status = "PASS" if verdict == wanted else "FAIL"

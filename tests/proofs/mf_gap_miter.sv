@@ -1,0 +1,237 @@
+module mf_gap_miter (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic [7:0]  in_i,
+  input  logic [7:0]  in_q,
+  input  logic        det_en,
+  input  logic [15:0] t_low,
+  input  logic [17:0] t_modes,
+  input  logic [8:0]  guard
+);
+
+  // OPENING RESET
+  logic opening = 1'b1;
+
+  always_ff @(posedge clk) begin
+    opening <= 1'b0;
+  end
+
+  always_comb begin
+    if (opening) begin
+      assume (!rst_n);
+    end
+  end
+
+  // INPUT REGISTER OF THE PARTITION
+  // As in pbl_stream: a sample is accepted at every edge after the reset, so
+  // the front end delivers one decimated sample every sixteen edges.
+  logic        sample_valid;
+  logic [7:0]  sample_i;
+  logic [7:0]  sample_q;
+  logic [15:0] sample_count;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sample_valid <= 1'b0;
+      sample_i     <= '0;
+      sample_q     <= '0;
+      sample_count <= '0;
+    end else begin
+      sample_valid <= 1'b1;
+      sample_i     <= in_i;
+      sample_q     <= in_q;
+      sample_count <= sample_count + 16'(sample_valid);
+    end
+  end
+
+  // FRONT END, SHARED
+  logic               dec_valid;
+  logic               dec_dump;
+  logic [15:0]        dec_pw;
+  logic signed [11:0] dec_lr;
+  logic signed [11:0] dec_li;
+
+  pbl_fe u_fe (
+    .clk      (clk),
+    .rst_n    (rst_n),
+    .in_valid (sample_valid),
+    .in_phase (sample_count[3:0]),
+    .in_i     (sample_i),
+    .in_q     (sample_q),
+    .dec_valid(dec_valid),
+    .dec_dump (dec_dump),
+    .dec_pw   (dec_pw),
+    .dec_lr   (dec_lr),
+    .dec_li   (dec_li)
+  );
+
+  // FILTER AS WRITTEN AND MUTATED
+  logic        gold_cand_valid;
+  logic [15:0] gold_cand_tc;
+  logic [15:0] gold_cand_amp;
+  logic        gold_modes_valid;
+  logic [15:0] gold_modes_start;
+  logic [15:0] gold_modes_end;
+  logic        mutant_cand_valid;
+  logic [15:0] mutant_cand_tc;
+  logic [15:0] mutant_cand_amp;
+  logic        mutant_modes_valid;
+  logic [15:0] mutant_modes_start;
+  logic [15:0] mutant_modes_end;
+
+  pbl_mf u_gold (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (1'b0),
+    .dec_valid  (dec_valid),
+    .dec_pw     (dec_pw),
+    .det_en     (det_en),
+    .t_low      (t_low),
+    .t_modes    (t_modes),
+    .guard      (guard),
+    .cand_valid (gold_cand_valid),
+    .cand_tc    (gold_cand_tc),
+    .cand_amp   (gold_cand_amp),
+    .modes_valid(gold_modes_valid),
+    .modes_start(gold_modes_start),
+    .modes_end  (gold_modes_end)
+  );
+
+  pbl_mf_mut u_mutant (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (1'b0),
+    .dec_valid  (dec_valid),
+    .dec_pw     (dec_pw),
+    .det_en     (det_en),
+    .t_low      (t_low),
+    .t_modes    (t_modes),
+    .guard      (guard),
+    .cand_valid (mutant_cand_valid),
+    .cand_tc    (mutant_cand_tc),
+    .cand_amp   (mutant_cand_amp),
+    .modes_valid(mutant_modes_valid),
+    .modes_start(mutant_modes_start),
+    .modes_end  (mutant_modes_end)
+  );
+
+  // COMPARISON AT THE PORTS
+  always_comb begin
+    ports : assert (gold_cand_valid == mutant_cand_valid && gold_cand_tc == mutant_cand_tc
+            && gold_cand_amp == mutant_cand_amp && gold_modes_valid == mutant_modes_valid
+            && gold_modes_start == mutant_modes_start && gold_modes_end == mutant_modes_end);
+  end
+
+  // SCHEDULE
+  // Edges since the reset, held at 20, and the same count modulo 16. The
+  // first decimated sample comes at edge 19, in slot 3, and every later one
+  // in slot 15.
+  logic [4:0] age;
+  logic [3:0] phase;
+  logic       young;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      age   <= '0;
+      phase <= '0;
+    end else begin
+      age   <= age == 5'd20 ? age : age + 5'd1;
+      phase <= phase + 4'd1;
+    end
+  end
+
+  assign young = age < 5'd20;
+
+  logic [3:0] slot;
+
+  assign slot = u_gold.slot;
+
+  always_comb begin
+    assert (age <= 5'd20);
+    if (young) begin
+      assert (phase == 4'(age) && slot == phase && u_gold.hist == '0 && u_gold.dec_count == '0);
+      assert (sample_count == (age == 5'd0 ? 16'd0 : 16'(age - 5'd1)));
+    end else begin
+      assert (slot == phase - 4'd4);
+    end
+    assert (sample_valid == (age >= 5'd1));
+    if (age >= 5'd1) begin
+      assert (sample_count[3:0] == phase - 4'd1);
+    end
+    assert (u_fe.prod_valid == (age >= 5'd2));
+    if (age >= 5'd2) begin
+      assert (u_fe.prod_phase == phase - 4'd2);
+    end
+    assert (u_fe.dump == (age >= 5'd18 && phase == 4'd2));
+    assert (dec_valid == (age >= 5'd19 && phase == 4'd3));
+  end
+
+  // GAP LANE
+  // The lane sums B[k - 13] in slots 1 to 4 and B[k - 19] in slots 5 to 8.
+  // The mutant may raise gap_max to a partial sum in slots 2 to 8: slot 5
+  // overwrites the first, and the second never passes the full box that slot
+  // 9 compares, so both copies agree again from slot 10 to slot 2, where the
+  // test reads it.
+  logic [15:0] tap [42];
+  logic [17:0] gap_sum;
+
+  for (genvar index = 0; index < 42; index++) begin : gen_tap
+    assign tap[index] = u_gold.hist[index];
+  end
+
+  always_comb begin
+    case (slot)
+      4'd2:    gap_sum = 18'(tap[13]);
+      4'd3:    gap_sum = 18'(tap[13]) + 18'(tap[14]);
+      4'd4:    gap_sum = 18'(tap[13]) + 18'(tap[14]) + 18'(tap[15]);
+      4'd5:    gap_sum = 18'(tap[13]) + 18'(tap[14]) + 18'(tap[15]) + 18'(tap[16]);
+      4'd6:    gap_sum = 18'(tap[19]);
+      4'd7:    gap_sum = 18'(tap[19]) + 18'(tap[20]);
+      4'd8:    gap_sum = 18'(tap[19]) + 18'(tap[20]) + 18'(tap[21]);
+      4'd9:    gap_sum = 18'(tap[19]) + 18'(tap[20]) + 18'(tap[21]) + 18'(tap[22]);
+      default: gap_sum = '0;
+    endcase
+  end
+
+  logic [17:0] gold_max;
+  logic [17:0] mutant_max;
+
+  assign gold_max   = u_gold.gap_max;
+  assign mutant_max = u_mutant.gap_max;
+
+  always_comb begin
+    assert (u_gold.gap_box == gap_sum);
+    if (young) begin
+      assert (gold_max == '0 && mutant_max == '0);
+    end
+    if (slot >= 4'd7 && slot <= 4'd9) begin
+      assert (gold_max <= mutant_max && (mutant_max <= gold_max || mutant_max <= u_gold.gap_box));
+    end else if (slot < 4'd3 || slot > 4'd5) begin
+      assert (mutant_max == gold_max);
+    end
+    if (slot <= 4'd3 || slot >= 4'd11 || slot == 4'd7) begin
+      assert (u_mutant.over_gap == u_gold.over_gap);
+    end
+  end
+
+  // OTHER STATE
+  always_comb begin
+    assert (u_mutant.slot == u_gold.slot && u_mutant.dec_count == u_gold.dec_count);
+    assert (u_mutant.hist == u_gold.hist);
+    assert (u_mutant.u_cg_hist.u_cell.enable == u_gold.u_cg_hist.u_cell.enable);
+    assert (u_mutant.diff0 == u_gold.diff0 && u_mutant.diff1 == u_gold.diff1);
+    assert (u_mutant.code0 == u_gold.code0 && u_mutant.code1 == u_gold.code1);
+    assert (u_mutant.acc == u_gold.acc);
+    assert (u_mutant.m_last == u_gold.m_last && u_mutant.m_prev == u_gold.m_prev);
+    assert (u_mutant.peak == u_gold.peak && u_mutant.d_neg == u_gold.d_neg);
+    assert (u_mutant.abs_d == u_gold.abs_d && u_mutant.den == u_gold.den);
+    assert (u_mutant.rem == u_gold.rem && u_mutant.quot == u_gold.quot && u_mutant.dq == u_gold.dq);
+    assert (u_mutant.cand_valid == u_gold.cand_valid && u_mutant.cand_tc == u_gold.cand_tc
+            && u_mutant.cand_amp == u_gold.cand_amp);
+    assert (u_mutant.pulse_box == u_gold.pulse_box && u_mutant.pulse_min == u_gold.pulse_min);
+    assert (u_mutant.gap_box == u_gold.gap_box && u_mutant.over_level == u_gold.over_level);
+    assert (u_mutant.holdoff == u_gold.holdoff && u_mutant.modes_valid == u_gold.modes_valid);
+    assert (u_mutant.modes_start == u_gold.modes_start && u_mutant.modes_end == u_gold.modes_end);
+  end
+
+endmodule

@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
 import argparse
+import os
 import re
 import shutil
+import signal
 import subprocess
 import sys
 from pathlib import Path
@@ -61,7 +63,13 @@ DIRECT = {"top_106_direct": ("top_106_gap_max_slot9_stuck", "mf_miter", MF_FILES
 # for a property of the RTL as written). A harness with a mutant copy labels
 # its comparison of the ports "ports", and a patch expected to differ must
 # fail that assertion, not only a helper.
+MFW_FILES = ["rtl/pbl_cg.sv"] + REGS_FILES + ["rtl/pbl_fe.sv", "rtl/pbl_mf.sv"]
+XW_FILES = ["rtl/pbl_cg.sv"] + REGS_FILES + ["rtl/pbl_ppl.sv", "rtl/pbl_wgen.sv"]
+
 INDUCTIONS = {
+    "mf_windows": ("mf_windows", MFW_FILES, None, "holds"),
+    "xw_control": ("xw_control", XW_FILES, None, "holds"),
+    "xw_bounds": ("xw_bounds", XW_FILES, None, "holds"),
     "wgen_partner_hull": ("wgen_partner_hull", WGEN_FILES, None, "holds"),
     "top_106_gap_max_slot9_stuck": ("mf_gap_miter", MF_FILES, "top_106_gap_max_slot9_stuck", "equivalent"),
     "bad_modes_end_reset_one": ("mf_gap_miter", MF_FILES, "bad_modes_end_reset_one", "different"),
@@ -149,6 +157,10 @@ prep -top {harness}
     return verdict, wanted, f"see {work / 'sby.log'}"
 
 
+# A k-induction stops after ten minutes, undecided.
+INDUCTION_SECONDS = 600
+
+
 def check_induction(name, out):
     harness, files, patch, wanted = INDUCTIONS[name]
     work = out / name
@@ -169,6 +181,7 @@ def check_induction(name, out):
 mode prove
 depth 2
 multiclock on
+timeout {INDUCTION_SECONDS}
 
 [engines]
 smtbmc z3
@@ -183,11 +196,15 @@ setundef -zero -init
 [files]
 {files_section}
 """)
-    try:
-        done = subprocess.run(["sby", "-f", "check.sby"], cwd=work, capture_output=True, text=True, timeout=1800)
-        text = done.stdout + done.stderr
-    except subprocess.TimeoutExpired as expired:
-        text = (expired.stdout or b"").decode() + "\ntime-out of the proof run\n"
+    # The solvers run in a session of their own, so a time-out stops them
+    # too.
+    with subprocess.Popen(["sby", "-f", "check.sby"], cwd=work, stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
+                          text=True, start_new_session=True) as run:
+        try:
+            text = run.communicate(timeout=INDUCTION_SECONDS + 120)[0]
+        except subprocess.TimeoutExpired:
+            os.killpg(run.pid, signal.SIGTERM)
+            text = run.communicate()[0] + "\ntime-out of the proof run\n"
     (work / "sby.log").write_text(text)
     where = f"see {work / 'sby.log'}"
     if "DONE (PASS" in text:

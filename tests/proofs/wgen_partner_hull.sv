@@ -65,11 +65,12 @@ module wgen_partner_hull (
 
   // PARTNER WINDOW BOUNDS
   // A partner window that the list takes at an edge is at most 14,373
-  // samples long and starts at most 5,256 samples after the J of that edge,
-  // in the modulo order. The bounds are assumed at every step of the model,
-  // because only the steps before a rising edge reach a register.
+  // samples long and starts at most 5,263 samples after the J of that edge,
+  // in the modulo order, as xw_bounds proves of the sending partition. The
+  // bounds are assumed at every step of the model, because only the steps
+  // before a rising edge reach a register.
   localparam logic [15:0] LengthMax = 16'd14373;
-  localparam logic [15:0] LeadMax   = 16'd5256;
+  localparam logic [15:0] LeadMax   = 16'd5263;
 
   logic [15:0] partner_length;
   logic [15:0] partner_lead;
@@ -99,7 +100,7 @@ module wgen_partner_hull (
 
   // INDUCTION HELPERS
   // The last entry's copies agree with the entry itself, and while it is
-  // live it ends at most 19,629 samples after the judged sample (the longest
+  // live it ends at most 19,636 samples after the judged sample (the longest
   // lead of a start plus the longest window) and is shorter than half the
   // counter range.
   localparam logic [15:0] EndLeadMax = LeadMax + LengthMax;

@@ -103,7 +103,7 @@ module wgen_partner_miter (
   // PARTNER WINDOW BOUNDS
   // As in wgen_partner_hull, at every step of the model.
   localparam logic [15:0] LengthMax = 16'd14373;
-  localparam logic [15:0] LeadMax   = 16'd5256;
+  localparam logic [15:0] LeadMax   = 16'd5263;
 
   logic [15:0] partner_length;
   logic [15:0] partner_lead;

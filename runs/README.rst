@@ -954,6 +954,16 @@ that commit, which a later commit took in unchanged.
      -
      -
      -
+   * - proofs-all-2
+     - 8e5d1a2
+     - both
+     - ``make proofs``, 22 min wall clock (induction runs its base case and step side by side)
+     -
+     -
+     -
+     -
+     -
+     - 18 of 19 items pass; ``xw_bounds`` (the ages of pulse windows behind the proof of partition mutant 24) undecided at its 10-minute limit
 
 
 Records

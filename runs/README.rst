@@ -1100,7 +1100,6 @@ Records
 - ``handoff.rst``: the hand-off views, their checks, and the timing model's
   causes of error.
 - ``eco.rst``: the ECO rounds, a metal-only round and a failing one.
-
 - ``port-registers.rst``: the port registers placed far from their pins,
   holding them beside the pins, the views' guard band on late output arcs,
   and the trial of synthesis against the platform's cell Liberty.

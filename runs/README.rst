@@ -1074,6 +1074,16 @@ that commit, which a later commit took in unchanged.
      -
      -
      - 18 of 19 items pass; ``xw_bounds`` (the ages of pulse windows behind the proof of partition mutant 24) undecided at its 10-minute limit
+   * - proofs-all-3
+     - f01c3c8
+     - both
+     - ``make proofs`` after the merge, 21 min wall clock: the same verdicts as proofs-all-2
+     -
+     -
+     -
+     -
+     -
+     - 18 of 19 items pass; ``xw_bounds`` undecided at its 10-minute limit
 
 
 Records

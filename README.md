@@ -106,10 +106,14 @@ Open, none of which a locked limit covers:
   load enable without a gate, each group with its reason
   ([runs/clock-gating.rst](runs/clock-gating.rst)). Gating them needs RTL
   changes after the freeze.
-- Mutants 24 (partition) and 106 (top) survive with no proof; the proof of 106
-  was undecided after 17 minutes (`make proofs`, 11 of 12). Mutants 95 and 15
-  sit on counters that no bench run can fill and are caught by properties
-  outside the bench ([tb/README.rst](tb/README.rst)).
+- Mutant 24 of the partition is proved equal at the ports only under a bound
+  on the partner's windows. The bound is proved for Mode S windows, but for
+  pulse windows it rests on a derivation from the plan, because its proof
+  (`xw_bounds`) stays undecided at its 10-minute limit: `make proofs` passes 18
+  of 19 items (proofs-all-2, and again in proofs-all-3). Mutant 106 of the top is proved equal. Mutants
+  95 and 15 sit on counters that no bench run can fill and are caught by
+  properties outside the bench ([tb/README.rst](tb/README.rst)). The sign-off
+  command still counts all of them as survivors.
 - W1: two DME pulses 1.2 to 8.1 us apart can open a Mode S window without
   need. The model gives 0.4 to 0.6% extra blanking at a typical load and 12 to
   22% at a heavy one ([runs/w1-rate.rst](runs/w1-rate.rst)). A fix changes the
@@ -168,7 +172,7 @@ their inputs changes. Other targets:
 | `make handoff` | the hand-off views of both levels into `build/handoff/`, with their checks |
 | `make cell-classes` | every placed cell of both levels by class |
 | `make clock-gating`, `make clock-skew` | registers behind clock gates with the reason for each ungated group; skew and arrival by gate |
-| `make proofs` | the proofs and properties for the surviving mutants (about 30 minutes, outside CI) |
+| `make proofs` | the proofs and properties for the surviving mutants (about 22 minutes, outside CI) |
 | `make pictures` | the layout pictures in `runs/` |
 | `python3 tests/cases/gen_cases.py` | regenerates the bench's cases from the reference model |
 | `python3 model/w1_rate.py` | W1's rate on a stated DME load |

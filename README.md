@@ -109,11 +109,12 @@ Open, none of which a locked limit covers:
 - Mutant 24 of the partition is proved equal at the ports only under a bound
   on the partner's windows. The bound is proved for Mode S windows, but for
   pulse windows it rests on a derivation from the plan, because its proof
-  (`xw_bounds`) stays undecided at its 10-minute limit: `make proofs` passes 18
-  of 19 items (proofs-all-2, and again in proofs-all-3). Mutant 106 of the top is proved equal. Mutants
-  95 and 15 sit on counters that no bench run can fill and are caught by
-  properties outside the bench ([tb/README.rst](tb/README.rst)). The sign-off
-  command still counts all of them as survivors.
+  (`xw_bounds`) stays undecided at its 10-minute limit: `make proofs` passes
+  18 of 19 items (proofs-all-2, and again in proofs-all-3). Mutant 106 of the
+  top is proved equal. Mutants 95 and 15 sit on counters that no bench run can
+  fill and are caught by properties outside the bench
+  ([tb/README.rst](tb/README.rst)). The sign-off command still counts all of
+  them as survivors.
 - W1: two DME pulses 1.2 to 8.1 us apart can open a Mode S window without
   need. The model gives 0.4 to 0.6% extra blanking at a typical load and 12 to
   22% at a heavy one ([runs/w1-rate.rst](runs/w1-rate.rst)). A fix changes the

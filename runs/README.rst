@@ -1084,6 +1084,16 @@ that commit, which a later commit took in unchanged.
      -
      -
      - 18 of 19 items pass; ``xw_bounds`` undecided at its 10-minute limit
+   * - xw-pdr-1
+     - 40c06e1
+     - ``pbl_stream``
+     - ``xw_bounds`` alone by ABC's PDR (``aigsmt z3``) with a 45-minute limit, outside ``make proofs``: undecided at frame 70
+     -
+     -
+     -
+     -
+     -
+     - 0 of its assertions proved
 
 
 Records

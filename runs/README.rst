@@ -1094,6 +1094,16 @@ that commit, which a later commit took in unchanged.
      -
      -
      - 0 of its assertions proved
+   * - proofs-all-4
+     - 6b10206 tree
+     - both
+     - ``make proofs`` with the shared harness bodies (``xw_harness.svh``, ``mf_pair.svh``), 22 min wall clock: the same verdicts as proofs-all-3
+     -
+     -
+     -
+     -
+     -
+     - 18 of 19 items pass; ``xw_bounds`` undecided at its 10-minute limit
 
 
 Records

@@ -175,8 +175,14 @@ def check_induction(name, out):
     # Every clock is a signal, as in the other proofs, so the clock gates'
     # latches act as written. The design's own assertions are left to their
     # checks, and the copies start in a reset that the harness assumes.
+    # A harness may share its body with another through an include file, which
+    # then holds assertions of the harness too.
     names = " ".join(path.name for path in sources)
-    files_section = "\n".join(str(path) for path in sources)
+    harness_text = (HERE / f"{harness}.sv").read_text()
+    includes = [HERE / name for name in re.findall(r'^\s*`include "([^"]+)"', harness_text, re.M)]
+    files_section = "\n".join(str(path) for path in sources + includes)
+    own = " ".join(f"a:src=*{path.name}*" for path in [HERE / f"{harness}.sv"] + includes)
+    own += " %u" * len(includes)
     (work / "check.sby").write_text(f"""[options]
 mode prove
 depth 2
@@ -189,7 +195,7 @@ smtbmc z3
 [script]
 read_slang {names} --top {harness}
 hierarchy -top {harness}
-chformal -remove t:$check a:src=*{harness}.sv* %d
+chformal -remove t:$check {own} %d
 prep -top {harness}
 setundef -zero -init
 

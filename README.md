@@ -110,7 +110,7 @@ Open, none of which a locked limit covers:
   on the partner's windows. The bound is proved for Mode S windows, but for
   pulse windows it rests on a derivation from the plan, because its proof
   (`xw_bounds`) stays undecided at its 10-minute limit: `make proofs` passes
-  18 of 19 items (proofs-all-2, and again in proofs-all-3). Mutant 106 of the
+  18 of 19 items (proofs-all-2, -3 and -4). Mutant 106 of the
   top is proved equal. Mutants 95 and 15 sit on counters that no bench run can
   fill and are caught by properties outside the bench
   ([tb/README.rst](tb/README.rst)). The sign-off command still counts all of

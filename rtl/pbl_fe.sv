@@ -2,6 +2,7 @@
 module pbl_fe (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               scan_en,
   input  logic               in_valid,
   input  logic [3:0]         in_phase,      // sample counter bits 3:0
   input  logic signed [7:0]  in_i,
@@ -85,19 +86,33 @@ module pbl_fe (
 
   // After the shift the real sum lies in -2032 to 2048 and the imaginary sum in
   // -2040 to 2040, so only LR can saturate, and only at 2048.
+  logic dump_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       dec_valid <= 1'b0;
-      dec_pw    <= '0;
-      dec_lr    <= '0;
-      dec_li    <= '0;
     end else begin
       dec_valid <= dump;
-      if (dump) begin
-        dec_pw <= acc_power[19:4];
-        dec_lr <= (acc_re[19] && !acc_re[20]) ? 12'sd2047 : acc_re[19:8];
-        dec_li <= acc_im[19:8];
-      end
+    end
+  end
+
+  pbl_cg u_cg_dump (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .en     (dump),
+    .test_en(scan_en),
+    .gclk   (dump_clk)
+  );
+
+  always_ff @(posedge dump_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dec_pw <= '0;
+      dec_lr <= '0;
+      dec_li <= '0;
+    end else begin
+      dec_pw <= acc_power[19:4];
+      dec_lr <= (acc_re[19] && !acc_re[20]) ? 12'sd2047 : acc_re[19:8];
+      dec_li <= acc_im[19:8];
     end
   end
 

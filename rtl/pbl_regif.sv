@@ -2,6 +2,7 @@
 module pbl_regif (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        request,       // ring domain
   input  logic [31:0] read_value,    // register selected by the held address
   output logic        access,        // the access edge follows
@@ -32,11 +33,20 @@ module pbl_regif (
   end
 
   // Read data has no reset, so an acknowledge that crosses after a reset
-  // still returns the value read at the access edge.
-  always_ff @(posedge clk) begin
-    if (access) begin
-      read_data <= read_value;
-    end
+  // still returns the value read at the access edge. Its gate is kept shut
+  // during reset for the same reason.
+  logic read_clk;
+
+  pbl_cg u_cg_read (
+    .clk    (clk),
+    .rst_n  (1'b1),
+    .en     (access),
+    .test_en(scan_en),
+    .gclk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_data <= read_value;
   end
 
 endmodule

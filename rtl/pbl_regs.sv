@@ -2,6 +2,7 @@
 module pbl_regs (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            scan_en,
   input  logic [2:0]      node_id,
   // ring node handshake
   input  logic            reg_req,
@@ -51,6 +52,7 @@ module pbl_regs (
   pbl_regif u_regif (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .request   (reg_req),
     .read_value(read_value),
     .access    (access),
@@ -69,29 +71,129 @@ module pbl_regs (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      det_en  <= 1'b1;
-      t_low   <= 16'd200;
-      t_high  <= 16'd4000;
-      t_modes <= 18'd1000;
-      tol     <= 7'd57;
-      guard   <= 9'd115;
-      ext     <= ExtReset;
-    end else if (write_access) begin
-      case (reg_addr)
-        AddrCtrl:   det_en  <= reg_wdata[0];
-        AddrTLow:   t_low   <= reg_wdata[15:0];
-        AddrTHigh:  t_high  <= reg_wdata[15:0];
-        AddrTModes: t_modes <= reg_wdata[17:0];
-        AddrTol:    tol     <= reg_wdata[6:0];
-        // Values above the limit are stored as the limit.
-        AddrGuard:  guard   <= reg_wdata > 32'(GuardMax) ? GuardMax : reg_wdata[8:0];
-        default: begin
-          if (reg_addr[7:3] == 5'b00001) begin
-            ext[reg_addr[2:0]] <= reg_wdata > 32'(ExtMax) ? ExtMax : reg_wdata[9:0];
-          end
-        end
-      endcase
+      det_en <= 1'b1;
+    end else if (write_access && reg_addr == AddrCtrl) begin
+      det_en <= reg_wdata[0];
     end
+  end
+
+  // Every wider register has its own gate, opened by a write to its address.
+  // The decode starts at the ring node's request fields, which are held from
+  // the request on, so the gates take it under the crossing's maximum delay.
+  logic t_low_clk;
+  logic t_high_clk;
+  logic t_modes_clk;
+  logic tol_clk;
+  logic guard_clk;
+
+  pbl_cg u_cg_t_low (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .en     (write_access && reg_addr == AddrTLow),
+    .test_en(scan_en),
+    .gclk   (t_low_clk)
+  );
+
+  pbl_cg u_cg_t_high (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .en     (write_access && reg_addr == AddrTHigh),
+    .test_en(scan_en),
+    .gclk   (t_high_clk)
+  );
+
+  pbl_cg u_cg_t_modes (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .en     (write_access && reg_addr == AddrTModes),
+    .test_en(scan_en),
+    .gclk   (t_modes_clk)
+  );
+
+  pbl_cg u_cg_tol (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .en     (write_access && reg_addr == AddrTol),
+    .test_en(scan_en),
+    .gclk   (tol_clk)
+  );
+
+  pbl_cg u_cg_guard (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .en     (write_access && reg_addr == AddrGuard),
+    .test_en(scan_en),
+    .gclk   (guard_clk)
+  );
+
+  always_ff @(posedge t_low_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      t_low <= 16'd200;
+    end else begin
+      t_low <= reg_wdata[15:0];
+    end
+  end
+
+  always_ff @(posedge t_high_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      t_high <= 16'd4000;
+    end else begin
+      t_high <= reg_wdata[15:0];
+    end
+  end
+
+  always_ff @(posedge t_modes_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      t_modes <= 18'd1000;
+    end else begin
+      t_modes <= reg_wdata[17:0];
+    end
+  end
+
+  always_ff @(posedge tol_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tol <= 7'd57;
+    end else begin
+      tol <= reg_wdata[6:0];
+    end
+  end
+
+  // Values above a limit are stored as the limit.
+  always_ff @(posedge guard_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      guard <= 9'd115;
+    end else begin
+      guard <= reg_wdata > 32'(GuardMax) ? GuardMax : reg_wdata[8:0];
+    end
+  end
+
+  logic       ext_write;
+  logic [9:0] ext_value;
+
+  assign ext_write = write_access && reg_addr[7:3] == 5'b00001;
+  assign ext_value = reg_wdata > 32'(ExtMax) ? ExtMax : reg_wdata[9:0];
+
+  for (genvar index = 0; index < 8; index++) begin : gen_ext
+    logic       ext_clk;
+    logic [9:0] value;
+
+    pbl_cg u_cg_ext (
+      .clk    (clk),
+      .rst_n  (rst_n),
+      .en     (ext_write && reg_addr[2:0] == 3'(index)),
+      .test_en(scan_en),
+      .gclk   (ext_clk)
+    );
+
+    always_ff @(posedge ext_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        value <= ExtReset[index];
+      end else begin
+        value <= ext_value;
+      end
+    end
+
+    assign ext[index] = value;
   end
 
   // COUNTERS
@@ -109,16 +211,25 @@ module pbl_regs (
 
   for (genvar index = 0; index < 5; index++) begin : gen_count
     logic [16:0] sum;
+    logic        count_clk;
 
     assign count_clear[index] = write_access && reg_addr == AddrPplOvf + 8'(index);
     assign sum = {1'b0, count[index]} + {15'b0, count_inc[index]};
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    pbl_cg u_cg_count (
+      .clk    (clk),
+      .rst_n  (rst_n),
+      .en     (count_clear[index] || count_inc[index] != 2'b00),
+      .test_en(scan_en),
+      .gclk   (count_clk)
+    );
+
+    always_ff @(posedge count_clk or negedge rst_n) begin
       if (!rst_n) begin
         count[index] <= '0;
       end else if (count_clear[index]) begin
         count[index] <= '0;
-      end else if (count_inc[index] != 2'b00) begin
+      end else begin
         count[index] <= sum[16] ? 16'hFFFF : sum[15:0];
       end
     end

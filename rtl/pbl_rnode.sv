@@ -3,6 +3,7 @@ module pbl_rnode (
   input  logic        clk_ring,
   input  logic        rst_ring_n,
   input  logic        rst_smp_n,        // clears the ready synchronizer
+  input  logic        scan_en,
   input  logic [2:0]  node_id,
   input  logic [7:0]  ring_in_data,
   input  logic        ring_in_valid,
@@ -88,34 +89,47 @@ module pbl_rnode (
 
   always_ff @(posedge clk_ring or negedge rst_ring_n) begin
     if (!rst_ring_n) begin
-      rx_active  <= 1'b0;
+      rx_active <= 1'b0;
+      rx_done   <= 1'b0;
+    end else begin
+      rx_done <= rx_byte && rx_index == 4'd10;
+      if (rx_start) begin
+        rx_active <= 1'b1;
+      end else if (rx_runt || (rx_byte && rx_index == 4'd10)) begin
+        rx_active <= 1'b0;
+      end
+    end
+  end
+
+  logic rx_clk;
+
+  pbl_cg u_cg_rx (
+    .clk    (clk_ring),
+    .rst_n  (rst_ring_n),
+    .en     (rx_start || rx_byte),
+    .test_en(scan_en),
+    .gclk   (rx_clk)
+  );
+
+  always_ff @(posedge rx_clk or negedge rst_ring_n) begin
+    if (!rst_ring_n) begin
       rx_index   <= '0;
       rx_crc     <= '0;
       rx_good    <= 1'b0;
       rx_inverse <= 1'b0;
-      rx_done    <= 1'b0;
+    end else if (rx_start) begin
+      rx_index   <= 4'd1;
+      rx_crc     <= crc_step(32'hFFFF_FFFF, in_data);
+      rx_good    <= 1'b1;
+      rx_inverse <= 1'b1;
     end else begin
-      rx_done <= rx_byte && rx_index == 4'd10;
-      if (rx_start) begin
-        rx_active  <= 1'b1;
-        rx_index   <= 4'd1;
-        rx_crc     <= crc_step(32'hFFFF_FFFF, in_data);
-        rx_good    <= 1'b1;
-        rx_inverse <= 1'b1;
-      end else if (rx_runt) begin
-        rx_active <= 1'b0;
-      end else if (rx_byte) begin
-        rx_index <= rx_index + 4'd1;
-        if (rx_index == 4'd10) begin
-          rx_active <= 1'b0;
-        end
-        if (rx_index < 4'd7) begin
-          rx_crc <= crc_step(rx_crc, in_data);
-        end else begin
-          rx_crc     <= {rx_crc[23:0], 8'h00};
-          rx_good    <= rx_good && in_data == rx_crc[31:24];
-          rx_inverse <= rx_inverse && in_data == ~rx_crc[31:24];
-        end
+      rx_index <= rx_index + 4'd1;
+      if (rx_index < 4'd7) begin
+        rx_crc <= crc_step(rx_crc, in_data);
+      end else begin
+        rx_crc     <= {rx_crc[23:0], 8'h00};
+        rx_good    <= rx_good && in_data == rx_crc[31:24];
+        rx_inverse <= rx_inverse && in_data == ~rx_crc[31:24];
       end
     end
   end
@@ -123,8 +137,11 @@ module pbl_rnode (
   // FRAME BUFFER
 
   // Bytes 0 to 6 of the frame. The same registers hold the request fields
-  // while the node waits for the sample side, so they have no reset.
-  logic [7:0] frame [7];
+  // while the node waits for the sample side, so they have no reset. Each
+  // byte is written on its own gated clock.
+  // verilator lint_off MULTIDRIVEN
+  logic [6:0][7:0] frame;
+  // verilator lint_on MULTIDRIVEN
 
   assign reg_addr  = frame[1];
   assign reg_write = frame[0][4];
@@ -182,22 +199,41 @@ module pbl_rnode (
     endcase
   end
 
-  always_ff @(posedge clk_ring or negedge rst_ring_n) begin
+  logic crc_err_clk;
+  logic ovr_clk;
+
+  pbl_cg u_cg_crc_err (
+    .clk    (clk_ring),
+    .rst_n  (rst_ring_n),
+    .en     (clear_crc_err || ((rx_runt || bad_crc) && crc_err_count != 16'hFFFF)),
+    .test_en(scan_en),
+    .gclk   (crc_err_clk)
+  );
+
+  pbl_cg u_cg_ovr (
+    .clk    (clk_ring),
+    .rst_n  (rst_ring_n),
+    .en     (clear_ovr || (overrun && ovr_count != 16'hFFFF)),
+    .test_en(scan_en),
+    .gclk   (ovr_clk)
+  );
+
+  always_ff @(posedge crc_err_clk or negedge rst_ring_n) begin
     if (!rst_ring_n) begin
       crc_err_count <= '0;
     end else if (clear_crc_err) begin
       crc_err_count <= '0;
-    end else if ((rx_runt || bad_crc) && crc_err_count != 16'hFFFF) begin
+    end else begin
       crc_err_count <= crc_err_count + 16'd1;
     end
   end
 
-  always_ff @(posedge clk_ring or negedge rst_ring_n) begin
+  always_ff @(posedge ovr_clk or negedge rst_ring_n) begin
     if (!rst_ring_n) begin
       ovr_count <= '0;
     end else if (clear_ovr) begin
       ovr_count <= '0;
-    end else if (overrun && ovr_count != 16'hFFFF) begin
+    end else begin
       ovr_count <= ovr_count + 16'd1;
     end
   end
@@ -260,7 +296,9 @@ module pbl_rnode (
   // A received byte may replace slot j only once the frame being sent has
   // left it. A frame whose byte is held back this way completes while the
   // node is busy and is dropped, so nothing that is still needed is lost.
-  logic [6:0] rx_write;
+  logic [6:0]      rx_write;
+  logic [6:0]      frame_load;
+  logic [6:0][7:0] frame_next;
 
   always_comb begin
     for (int j = 0; j < 7; j++) begin
@@ -269,17 +307,37 @@ module pbl_rnode (
     end
   end
 
-  always_ff @(posedge clk_ring) begin
+  // Status and data take precedence over a received byte in the same slot.
+  always_comb begin
+    frame_load = rx_write;
     for (int j = 0; j < 7; j++) begin
-      if (rx_write[j]) begin
-        frame[j] <= in_data;
-      end
+      frame_next[j] = in_data;
     end
     if (status_set != 3'b000) begin
-      frame[2] <= frame[2] | {5'b00000, status_set};
+      frame_load[2] = 1'b1;
+      frame_next[2] = frame[2] | {5'b00000, status_set};
     end
     if (data_load) begin
-      {frame[3], frame[4], frame[5], frame[6]} <= data_value;
+      frame_load[6:3] = 4'b1111;
+      {frame_next[3], frame_next[4], frame_next[5], frame_next[6]} = data_value;
+    end
+  end
+
+  // The gates of the frame bytes stay shut during a ring reset, so a request
+  // that has already crossed keeps its address and data.
+  for (genvar j = 0; j < 7; j++) begin : gen_frame
+    logic frame_clk;
+
+    pbl_cg u_cg_frame (
+      .clk    (clk_ring),
+      .rst_n  (1'b1),
+      .en     (frame_load[j]),
+      .test_en(scan_en),
+      .gclk   (frame_clk)
+    );
+
+    always_ff @(posedge frame_clk) begin
+      frame[j] <= frame_next[j];
     end
   end
 
@@ -300,27 +358,55 @@ module pbl_rnode (
     endcase
   end
 
-  always_ff @(posedge clk_ring or negedge rst_ring_n) begin
+  // Index and output byte are zero whenever ring_out_valid is low, so their
+  // gate opens only while sending and for the edge that clears them after it.
+  logic sending;
+  logic tx_clk;
+  logic tx_crc_clk;
+
+  assign sending = tx_state == TxSend;
+
+  pbl_cg u_cg_tx (
+    .clk    (clk_ring),
+    .rst_n  (rst_ring_n),
+    .en     (sending || ring_out_valid),
+    .test_en(scan_en),
+    .gclk   (tx_clk)
+  );
+
+  pbl_cg u_cg_tx_crc (
+    .clk    (clk_ring),
+    .rst_n  (rst_ring_n),
+    .en     (sending),
+    .test_en(scan_en),
+    .gclk   (tx_crc_clk)
+  );
+
+  always_ff @(posedge tx_clk or negedge rst_ring_n) begin
     if (!rst_ring_n) begin
       tx_index       <= '0;
-      tx_crc         <= '0;
       ring_out_data  <= '0;
       ring_out_valid <= 1'b0;
-    end else if (tx_state == TxSend) begin
+    end else if (sending) begin
       tx_index       <= tx_index + 4'd1;
       ring_out_data  <= tx_byte;
       ring_out_valid <= 1'b1;
-      if (tx_index == 4'd0) begin
-        tx_crc <= crc_step(32'hFFFF_FFFF, tx_byte);
-      end else if (tx_index < 4'd7) begin
-        tx_crc <= crc_step(tx_crc, tx_byte);
-      end else begin
-        tx_crc <= {tx_crc[23:0], 8'h00};
-      end
     end else begin
       tx_index       <= '0;
       ring_out_data  <= '0;
       ring_out_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge tx_crc_clk or negedge rst_ring_n) begin
+    if (!rst_ring_n) begin
+      tx_crc <= '0;
+    end else if (tx_index == 4'd0) begin
+      tx_crc <= crc_step(32'hFFFF_FFFF, tx_byte);
+    end else if (tx_index < 4'd7) begin
+      tx_crc <= crc_step(tx_crc, tx_byte);
+    end else begin
+      tx_crc <= {tx_crc[23:0], 8'h00};
     end
   end
 

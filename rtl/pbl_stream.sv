@@ -112,6 +112,7 @@ module pbl_stream #(
     .clk_ring      (clk_ring),
     .rst_ring_n    (rst_ring_n),
     .rst_smp_n     (rst_smp_n),
+    .scan_en       (scan_en),
     .node_id       (cfg_node_id),
     .ring_in_data  (ring_in_data),
     .ring_in_valid (ring_in_valid),
@@ -128,6 +129,7 @@ module pbl_stream #(
   pbl_regs u_regs (
     .clk         (clk_smp),
     .rst_n       (rst_smp_n),
+    .scan_en     (scan_en),
     .node_id     (cfg_node_id),
     .reg_req     (reg_req),
     .reg_addr    (reg_addr),
@@ -160,6 +162,7 @@ module pbl_stream #(
   pbl_fe u_fe (
     .clk      (clk_smp),
     .rst_n    (rst_smp_n),
+    .scan_en  (scan_en),
     .in_valid (sample_valid),
     .in_phase (sample_count[3:0]),
     .in_i     (sample_i),
@@ -212,6 +215,7 @@ module pbl_stream #(
   pbl_amap u_amap (
     .clk          (clk_smp),
     .rst_n        (rst_smp_n),
+    .scan_en      (scan_en),
     .update_valid (map_valid),
     .update_index (map_index),
     .update_active(map_active),

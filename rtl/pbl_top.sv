@@ -360,6 +360,7 @@ module pbl_top (
     .clk_ring      (clk_ring),
     .rst_ring_n    (ring_rst_n),
     .rst_smp_n     (smp_rst_n),
+    .scan_en       (scan_en),
     .node_id       (3'd4),
     .ring_in_data  (ring_data[4]),
     .ring_in_valid (ring_valid[4]),
@@ -376,6 +377,7 @@ module pbl_top (
   pbl_top_regs u_regs (
     .clk          (clk_smp),
     .rst_n        (smp_rst_n),
+    .scan_en      (scan_en),
     .reg_req      (reg_req),
     .reg_addr     (reg_addr),
     .reg_write    (reg_write),

@@ -2,6 +2,7 @@
 module pbl_top_regs (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         reg_req,        // ring domain
   input  logic [7:0]   reg_addr,       // held by the node while reg_req is high
   input  logic         reg_write,
@@ -33,6 +34,7 @@ module pbl_top_regs (
   pbl_regif u_regif (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .request   (reg_req),
     .read_value(read_value),
     .access    (access),

@@ -73,36 +73,53 @@ module pbl_cfe (
     endcase
   end
 
-  // A candidate with CR < 0 starts half a turn round, with x and y negated.
+  logic cordic_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      x      <= '0;
-      y      <= '0;
-      z      <= '0;
-      step   <= '0;
       active <= 1'b0;
       done   <= 1'b0;
     end else begin
       if (cand_valid) begin
-        x      <= sum_re[15] ? -19'(sum_re) : 19'(sum_re);
-        y      <= sum_re[15] ? -19'(sum_im) : 19'(sum_im);
-        z      <= sum_re[15] ? 12'd2048 : 12'd0;
-        step   <= '0;
         active <= 1'b1;
       end else if (active) begin
-        if (!y[18]) begin
-          x <= x + y_shift;
-          y <= y - x_shift;
-          z <= z + angle;
-        end else begin
-          x <= x - y_shift;
-          y <= y + x_shift;
-          z <= z - angle;
-        end
-        step   <= step + 4'd1;
         active <= step != 4'd10;
       end
       done <= active && step == 4'd10;
+    end
+  end
+
+  pbl_cg u_cg_cordic (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .en     (cand_valid || active),
+    .test_en(scan_en),
+    .gclk   (cordic_clk)
+  );
+
+  // A candidate with CR < 0 starts half a turn round, with x and y negated.
+  always_ff @(posedge cordic_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      x    <= '0;
+      y    <= '0;
+      z    <= '0;
+      step <= '0;
+    end else if (cand_valid) begin
+      x    <= sum_re[15] ? -19'(sum_re) : 19'(sum_re);
+      y    <= sum_re[15] ? -19'(sum_im) : 19'(sum_im);
+      z    <= sum_re[15] ? 12'd2048 : 12'd0;
+      step <= '0;
+    end else begin
+      if (!y[18]) begin
+        x <= x + y_shift;
+        y <= y - x_shift;
+        z <= z + angle;
+      end else begin
+        x <= x - y_shift;
+        y <= y + x_shift;
+        z <= z - angle;
+      end
+      step <= step + 4'd1;
     end
   end
 
@@ -113,10 +130,20 @@ module pbl_cfe (
 
   assign offset_angle = {~z[11], z[10:0]};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic channel_clk;
+
+  pbl_cg u_cg_channel (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .en     (done),
+    .test_en(scan_en),
+    .gclk   (channel_clk)
+  );
+
+  always_ff @(posedge channel_clk or negedge rst_n) begin
     if (!rst_n) begin
       channel <= '0;
-    end else if (done) begin
+    end else begin
       channel <= 7'((19'(offset_angle) * 19'd115) >> 12);
     end
   end

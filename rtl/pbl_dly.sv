@@ -24,15 +24,29 @@ module pbl_dly (
 
   assign word_done = in_valid && phase == 2'd3;
 
+  logic word_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase <= '0;
-      word  <= '0;
     end else if (in_valid) begin
       phase <= phase + 2'd1;
-      if (word_done) begin
-        word <= word + 11'd1;
-      end
+    end
+  end
+
+  pbl_cg u_cg_word (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .en     (word_done),
+    .test_en(scan_en),
+    .gclk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word <= '0;
+    end else begin
+      word <= word + 11'd1;
     end
   end
 
@@ -70,29 +84,43 @@ module pbl_dly (
   logic [1:0] bank_prior;   // bank of the read still in the pipeline
   logic [8:0] row;
 
+  logic schedule_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_slot <= 1'b0;
       gap_slot   <= 1'b0;
       read_slot  <= 1'b0;
-      filled     <= 1'b0;
-      bank       <= '0;
-      bank_prior <= '0;
-      row        <= '0;
     end else begin
       write_slot <= word_done;
       gap_slot   <= write_slot;
       read_slot  <= gap_slot && filled;
-      if (word_done) begin
-        bank       <= word[1:0];
-        bank_prior <= bank;
-        row        <= word[10:2];
-        if (word == FillWords) begin
-          filled <= 1'b1;
-        end
-      end else if (write_slot) begin
-        row <= row + ReadAhead;
+    end
+  end
+
+  pbl_cg u_cg_schedule (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .en     (word_done || write_slot),
+    .test_en(scan_en),
+    .gclk   (schedule_clk)
+  );
+
+  always_ff @(posedge schedule_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      filled     <= 1'b0;
+      bank       <= '0;
+      bank_prior <= '0;
+      row        <= '0;
+    end else if (word_done) begin
+      bank       <= word[1:0];
+      bank_prior <= bank;
+      row        <= word[10:2];
+      if (word == FillWords) begin
+        filled <= 1'b1;
       end
+    end else begin
+      row <= row + ReadAhead;
     end
   end
 
@@ -160,19 +188,33 @@ module pbl_dly (
   logic [3:0]       hold_clk;
   logic [3:0][63:0] hold;
 
+  logic capture_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      capture  <= '0;
       captured <= 1'b0;
       merge    <= 1'b0;
-      ready    <= 1'b0;
     end else begin
-      capture  <= bank_read;
       captured <= |capture;
       merge    <= captured;
-      if (merge) begin
-        ready <= 1'b1;
-      end
+    end
+  end
+
+  // The capture flags are zero between reads, so the gate opens only for the
+  // read and the edge that clears them.
+  pbl_cg u_cg_capture (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .en     (read_slot || capture != '0),
+    .test_en(scan_en),
+    .gclk   (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      capture <= '0;
+    end else begin
+      capture <= bank_read;
     end
   end
 
@@ -216,8 +258,10 @@ module pbl_dly (
   always_ff @(posedge merge_clk or negedge rst_n) begin
     if (!rst_n) begin
       merged <= '0;
+      ready  <= 1'b0;
     end else begin
       merged <= hold[bank_prior];
+      ready  <= 1'b1;
     end
   end
 

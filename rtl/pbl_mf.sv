@@ -23,16 +23,29 @@ module pbl_mf (
   // slots 4 to 15 and fitted in slots 1 to 7 of sample k + 1.
   logic [3:0]  slot;
   logic [11:0] dec_count;    // decimated samples received
+  logic        count_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      slot      <= '0;
-      dec_count <= '0;
+      slot <= '0;
     end else begin
       slot <= dec_valid ? 4'd0 : slot + 4'd1;
-      if (dec_valid) begin
-        dec_count <= dec_count + 12'd1;
-      end
+    end
+  end
+
+  pbl_cg u_cg_count (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .en     (dec_valid),
+    .test_en(scan_en),
+    .gclk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dec_count <= '0;
+    end else begin
+      dec_count <= dec_count + 12'd1;
     end
   end
 
@@ -156,7 +169,17 @@ module pbl_mf (
   assign m_now   = acc[26:11];
   assign den_sum = {m_last, 1'b0} - {1'b0, m_prev} - {1'b0, m_now};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic peak_clk;
+
+  pbl_cg u_cg_peak (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .en     (slot == 4'd1),
+    .test_en(scan_en),
+    .gclk   (peak_clk)
+  );
+
+  always_ff @(posedge peak_clk or negedge rst_n) begin
     if (!rst_n) begin
       m_last <= '0;
       m_prev <= '0;
@@ -164,7 +187,7 @@ module pbl_mf (
       d_neg  <= 1'b0;
       abs_d  <= '0;
       den    <= '0;
-    end else if (slot == 4'd1) begin
+    end else begin
       m_last <= m_now;
       m_prev <= m_last;
       peak   <= m_prev < m_last && m_last >= m_now;
@@ -190,17 +213,50 @@ module pbl_mf (
   assign rem_ge   = !rem_diff[17];
 
   logic [13:0] dq;            // (|d| q) >> 6
+  logic        quot_clk;
+  logic        product_load;  // abs_d or quot was loaded at the last edge
+  logic        product_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      rem  <= '0;
-      quot <= '0;
-      dq   <= '0;
+      rem          <= '0;
+      product_load <= 1'b0;
     end else begin
-      rem <= rem_ge ? rem_diff[16:0] : rem_in[16:0];
-      if (slot >= 4'd2 && slot <= 4'd5) begin
-        quot <= {quot[2:0], rem_ge};
-      end
+      rem          <= rem_ge ? rem_diff[16:0] : rem_in[16:0];
+      product_load <= slot >= 4'd1 && slot <= 4'd5;
+    end
+  end
+
+  pbl_cg u_cg_quot (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .en     (slot >= 4'd2 && slot <= 4'd5),
+    .test_en(scan_en),
+    .gclk   (quot_clk)
+  );
+
+  always_ff @(posedge quot_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      quot <= '0;
+    end else begin
+      quot <= {quot[2:0], rem_ge};
+    end
+  end
+
+  // The product follows its factors one edge later, so it is loaded only
+  // after an edge that loaded abs_d or quot.
+  pbl_cg u_cg_product (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .en     (product_load),
+    .test_en(scan_en),
+    .gclk   (product_clk)
+  );
+
+  always_ff @(posedge product_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dq <= '0;
+    end else begin
       dq <= 14'((20'(abs_d) * 20'(quot)) >> 6);
     end
   end
@@ -219,17 +275,33 @@ module pbl_mf (
   assign tc        = {dec_count, 4'd0} - 16'd360 + 16'(frac);
   assign cand_fire = slot == 4'd7 && peak && det_en && amp > t_low;
 
+  logic cand_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cand_valid <= 1'b0;
-      cand_tc    <= '0;
-      cand_amp   <= '0;
     end else begin
       cand_valid <= cand_fire;
-      if (cand_fire) begin
-        cand_tc  <= tc;
-        cand_amp <= amp;
-      end
+    end
+  end
+
+  // The amplitude test stays behind the gate, which opens at every peak, to
+  // keep the adder and comparator off the gate's enable.
+  pbl_cg u_cg_cand (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .en     (slot == 4'd7 && peak),
+    .test_en(scan_en),
+    .gclk   (cand_clk)
+  );
+
+  always_ff @(posedge cand_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cand_tc  <= '0;
+      cand_amp <= '0;
+    end else if (cand_fire) begin
+      cand_tc  <= tc;
+      cand_amp <= amp;
     end
   end
 
@@ -273,25 +345,43 @@ module pbl_mf (
   logic [9:0]  holdoff;
   logic        modes_fire;
 
+  logic limit_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pulse_box  <= '0;
-      pulse_min  <= '0;
       gap_box    <= '0;
-      gap_max    <= '0;
       over_level <= 1'b0;
       over_gap   <= 1'b0;
     end else begin
-      pulse_box <= (box_start ? 18'd0 : pulse_box) + 18'(pulse_tap);
-      gap_box   <= (box_start ? 18'd0 : gap_box) + 18'(gap_tap);
-      if (slot == 4'd5 || ((slot == 4'd9 || slot == 4'd13) && pulse_box < pulse_min)) begin
+      pulse_box  <= (box_start ? 18'd0 : pulse_box) + 18'(pulse_tap);
+      gap_box    <= (box_start ? 18'd0 : gap_box) + 18'(gap_tap);
+      over_level <= pulse_min > t_modes && pulse_box > t_modes;
+      over_gap   <= {1'b0, pulse_min} > {gap_max, 1'b0} && {1'b0, pulse_box} > {gap_max, 1'b0};
+    end
+  end
+
+  // The box comparisons stay behind the gate, which opens at the three
+  // slots that may load a limit.
+  pbl_cg u_cg_limit (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .en     (slot == 4'd5 || slot == 4'd9 || slot == 4'd13),
+    .test_en(scan_en),
+    .gclk   (limit_clk)
+  );
+
+  always_ff @(posedge limit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pulse_min <= '0;
+      gap_max   <= '0;
+    end else begin
+      if (slot == 4'd5 || pulse_box < pulse_min) begin
         pulse_min <= pulse_box;
       end
       if (slot == 4'd5 || (slot == 4'd9 && gap_box > gap_max)) begin
         gap_max <= gap_box;
       end
-      over_level <= pulse_min > t_modes && pulse_box > t_modes;
-      over_gap   <= {1'b0, pulse_min} > {gap_max, 1'b0} && {1'b0, pulse_box} > {gap_max, 1'b0};
     end
   end
 
@@ -299,21 +389,50 @@ module pbl_mf (
   // slot 2, so 16 (k - 35) is 16 dec_count - 576.
   assign modes_fire = slot == 4'd2 && over_level && over_gap && det_en && holdoff == 10'd0;
 
+  logic holdoff_clk;
+  logic modes_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      holdoff     <= '0;
       modes_valid <= 1'b0;
+    end else begin
+      modes_valid <= modes_fire;
+    end
+  end
+
+  pbl_cg u_cg_holdoff (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .en     (modes_fire || (slot == 4'd2 && holdoff != 10'd0)),
+    .test_en(scan_en),
+    .gclk   (holdoff_clk)
+  );
+
+  pbl_cg u_cg_modes (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .en     (modes_fire),
+    .test_en(scan_en),
+    .gclk   (modes_clk)
+  );
+
+  always_ff @(posedge holdoff_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      holdoff <= '0;
+    end else if (modes_fire) begin
+      holdoff <= 10'd863;
+    end else begin
+      holdoff <= holdoff - 10'd1;
+    end
+  end
+
+  always_ff @(posedge modes_clk or negedge rst_n) begin
+    if (!rst_n) begin
       modes_start <= '0;
       modes_end   <= '0;
     end else begin
-      modes_valid <= modes_fire;
-      if (modes_fire) begin
-        holdoff     <= 10'd863;
-        modes_start <= {dec_count, 4'd0} - 16'd576 - 16'(guard);
-        modes_end   <= {dec_count, 4'd0} + 16'd13223 + 16'(guard);
-      end else if (slot == 4'd2 && holdoff != 10'd0) begin
-        holdoff <= holdoff - 10'd1;
-      end
+      modes_start <= {dec_count, 4'd0} - 16'd576 - 16'(guard);
+      modes_end   <= {dec_count, 4'd0} + 16'd13223 + 16'(guard);
     end
   end
 

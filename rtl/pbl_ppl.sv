@@ -112,32 +112,77 @@ module pbl_ppl #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic step_clk;
+  logic pulse_clk;
+  logic probe_clk;
+  logic channel_clk;
+
+  pbl_cg u_cg_step (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .en     (cand_valid || step != '0),
+    .test_en(scan_en),
+    .gclk   (step_clk)
+  );
+
+  pbl_cg u_cg_pulse (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .en     (cand_valid),
+    .test_en(scan_en),
+    .gclk   (pulse_clk)
+  );
+
+  pbl_cg u_cg_probe (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .en     (cand_valid || step == 5'd1 || step == 5'd2),
+    .test_en(scan_en),
+    .gclk   (probe_clk)
+  );
+
+  pbl_cg u_cg_channel (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .en     (step == StepChannel),
+    .test_en(scan_en),
+    .gclk   (channel_clk)
+  );
+
+  always_ff @(posedge step_clk or negedge rst_n) begin
     if (!rst_n) begin
-      step       <= '0;
-      pulse_amp  <= '0;
-      pulse_high <= 1'b0;
-      probe      <= '0;
+      step <= '0;
+    end else if (cand_valid) begin
+      step <= 5'd1;
+    end else if (decide) begin
+      step <= '0;
     end else begin
-      if (cand_valid) begin
-        step       <= 5'd1;
-        pulse_amp  <= cand_amp[15:4];
-        pulse_high <= cand_amp > t_high;
-      end else if (decide) begin
-        step <= '0;
-      end else if (step != '0) begin
-        step <= step + 5'd1;
-      end
-      if (cand_valid || step == 5'd1 || step == 5'd2) begin
-        probe <= probe_base - probe_spacing;
-      end
+      step <= step + 5'd1;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pulse_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pulse_amp  <= '0;
+      pulse_high <= 1'b0;
+    end else begin
+      pulse_amp  <= cand_amp[15:4];
+      pulse_high <= cand_amp > t_high;
+    end
+  end
+
+  always_ff @(posedge probe_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      probe <= '0;
+    end else begin
+      probe <= probe_base - probe_spacing;
+    end
+  end
+
+  always_ff @(posedge channel_clk or negedge rst_n) begin
     if (!rst_n) begin
       pulse_channel <= '0;
-    end else if (step == StepChannel) begin
+    end else begin
       pulse_channel <= cand_channel;
     end
   end
@@ -295,18 +340,34 @@ module pbl_ppl #(
   // An entry expires at the edge that loads the sample 4,800 past its tc, one
   // past in_count. Entries are written about 390 samples after their tc, so
   // the low 13 bits first match at the lifetime.
-  logic [12:0] horizon;
+  logic [12:0]          horizon;
+  logic [PPL_DEPTH-1:0] expiring;
+  logic                 valid_clk;
 
   assign horizon = 13'(in_count + 16'd1 - Lifetime);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_comb begin
+    for (int entry = 0; entry < PPL_DEPTH; entry++) begin
+      expiring[entry] = entry_tc[entry][12:0] == horizon;
+    end
+  end
+
+  // The valid bits are one word behind one gate. An expiry opens it only for
+  // a bit that is still set.
+  pbl_cg u_cg_valid (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .en     (insert || decide || (valid & expiring) != '0),
+    .test_en(scan_en),
+    .gclk   (valid_clk)
+  );
+
+  always_ff @(posedge valid_clk or negedge rst_n) begin
     if (!rst_n) begin
-      valid       <= '0;
-      write_index <= '0;
-      ovf         <= 1'b0;
+      valid <= '0;
     end else begin
       for (int entry = 0; entry < PPL_DEPTH; entry++) begin
-        if (entry_tc[entry][12:0] == horizon) begin
+        if (expiring[entry]) begin
           valid[entry] <= 1'b0;
         end
       end
@@ -317,7 +378,17 @@ module pbl_ppl #(
       end
       if (insert) begin
         valid[write_index] <= 1'b1;
-        write_index        <= write_index == index_t'(PPL_DEPTH - 1) ? '0 : write_index + 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_index <= '0;
+      ovf         <= 1'b0;
+    end else begin
+      if (insert) begin
+        write_index <= write_index == index_t'(PPL_DEPTH - 1) ? '0 : write_index + 1'b1;
       end
       ovf <= insert && valid[write_index];
     end
@@ -380,27 +451,54 @@ module pbl_ppl #(
     reach        = 11'(ext[source_octave]) + 11'(guard);
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic source_clk;
+  logic window_clk;
+
+  pbl_cg u_cg_source (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .en     (cand_valid || (window_load && window_next != '0)),
+    .test_en(scan_en),
+    .gclk   (source_clk)
+  );
+
+  pbl_cg u_cg_window (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .en     (window_load),
+    .test_en(scan_en),
+    .gclk   (window_clk)
+  );
+
+  always_ff @(posedge source_clk or negedge rst_n) begin
     if (!rst_n) begin
-      source_tc      <= '0;
-      source_octave  <= '0;
+      source_tc     <= '0;
+      source_octave <= '0;
+    end else if (cand_valid) begin
+      source_tc     <= cand_tc;
+      source_octave <= octave(cand_amp[15:4]);
+    end else begin
+      source_tc     <= entry_tc[window_index];
+      source_octave <= octave(entry_amp[window_index]);
+    end
+  end
+
+  always_ff @(posedge window_clk or negedge rst_n) begin
+    if (!rst_n) begin
       window_pending <= '0;
-      win_valid      <= 1'b0;
       win_start      <= '0;
       win_end        <= '0;
     end else begin
-      if (cand_valid) begin
-        source_tc     <= cand_tc;
-        source_octave <= octave(cand_amp[15:4]);
-      end else if (window_load && window_next != '0) begin
-        source_tc     <= entry_tc[window_index];
-        source_octave <= octave(entry_amp[window_index]);
-      end
-      if (window_load) begin
-        window_pending <= window_next;
-        win_start      <= source_tc - 16'(reach);
-        win_end        <= source_tc + 16'(reach);
-      end
+      window_pending <= window_next;
+      win_start      <= source_tc - 16'(reach);
+      win_end        <= source_tc + 16'(reach);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      win_valid <= 1'b0;
+    end else begin
       win_valid <= decide ? matched || blank_single : window_pending != '0;
     end
   end
@@ -412,28 +510,41 @@ module pbl_ppl #(
 
   assign record_spacing = first_of(record_pending[1:0]);
 
+  logic record_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      rec_valid <= 1'b0;
+    end else if (decide) begin
+      rec_valid <= matched || pulse_high;
+    end else begin
+      rec_valid <= record_pending != '0;
+    end
+  end
+
+  pbl_cg u_cg_record (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .en     (decide || record_pending != '0),
+    .test_en(scan_en),
+    .gclk   (record_clk)
+  );
+
+  always_ff @(posedge record_clk or negedge rst_n) begin
+    if (!rst_n) begin
       record_pending <= '0;
-      rec_valid      <= 1'b0;
       rec_channel    <= '0;
       rec_amp        <= '0;
       rec_mode       <= '0;
+    end else if (decide) begin
+      record_pending <= need_record;
+      rec_channel    <= pulse_channel;
+      rec_amp        <= pulse_amp;
+      rec_mode       <= matched ? 3'(first_of(found[1:0])) + 3'd1 : 3'd0;
     end else begin
-      if (decide) begin
-        record_pending <= need_record;
-        rec_valid      <= matched || pulse_high;
-        rec_channel    <= pulse_channel;
-        rec_amp        <= pulse_amp;
-        rec_mode       <= matched ? 3'(first_of(found[1:0])) + 3'd1 : 3'd0;
-      end else if (record_pending != '0) begin
-        record_pending <= record_pending & ~lowest(record_pending);
-        rec_valid      <= 1'b1;
-        rec_amp        <= entry_amp[winner[record_spacing].index];
-        rec_mode       <= 3'(record_spacing) + 3'd1;
-      end else begin
-        rec_valid <= 1'b0;
-      end
+      record_pending <= record_pending & ~lowest(record_pending);
+      rec_amp        <= entry_amp[winner[record_spacing].index];
+      rec_mode       <= 3'(record_spacing) + 3'd1;
     end
   end
 

@@ -167,24 +167,57 @@ module pbl_wgen (
     assign list_full[list] = accept && !overlap && free == '0;
     assign list_hit[list]  = hit != '0;
 
+    logic valid_clk;
+    logic last_clk;
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        valid      <= '0;
+        last_valid <= 1'b0;
+      end else begin
+        last_valid <= accept || last_live;
+      end
+    end
+
+    // The valid word changes only with a write or an expiry.
+    pbl_cg u_cg_valid (
+      .clk    (clk),
+      .rst_n  (rst_n),
+      .en     (in_valid[list] || expiring != '0),
+      .test_en(test_en),
+      .gclk   (valid_clk)
+    );
+
+    always_ff @(posedge valid_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        valid <= '0;
+      end else begin
+        valid <= load | (valid & ~expiring);
+      end
+    end
+
+    // L's gate opens with the write port's valid, which comes from registers.
+    // The drop and merge tests come too late for the gate and stay as the
+    // registers' own conditions.
+    pbl_cg u_cg_last (
+      .clk    (clk),
+      .rst_n  (rst_n),
+      .en     (in_valid[list]),
+      .test_en(test_en),
+      .gclk   (last_clk)
+    );
+
+    always_ff @(posedge last_clk or negedge rst_n) begin
+      if (!rst_n) begin
         last       <= Entries'(1);
         last_start <= '0;
         last_end   <= '0;
-        last_valid <= 1'b0;
       end else begin
-        valid <= load | (valid & ~expiring);
         if (fresh) begin
           last <= lowest_free;
         end
         if (accept) begin
           last_start <= write_start;
           last_end   <= write_end;
-          last_valid <= 1'b1;
-        end else begin
-          last_valid <= last_live;
         end
       end
     end

@@ -136,21 +136,48 @@ module pbl_mf (
   assign copy0 = code0[1:0] == 2'd0 ? 20'sd0 : 20'(diff0) <<< code0[1:0];
   assign copy1 = code1[1:0] == 2'd0 ? 20'sd0 : 20'(diff1) <<< code1[1:0];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Both lanes are idle outside slots 4 to 14, where they load zero codes
+  // and zero differences, and the sum adds nothing while both codes are zero.
+  logic lanes_clk;
+  logic acc_clk;
+
+  pbl_cg u_cg_lanes (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .en     ((slot >= 4'd4 && slot <= 4'd14) || code0 != '0 || code1 != '0),
+    .test_en(scan_en),
+    .gclk   (lanes_clk)
+  );
+
+  pbl_cg u_cg_acc (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .en     (code0 != '0 || code1 != '0),
+    .test_en(scan_en),
+    .gclk   (acc_clk)
+  );
+
+  always_ff @(posedge lanes_clk or negedge rst_n) begin
     if (!rst_n) begin
       diff0 <= '0;
       diff1 <= '0;
       code0 <= '0;
       code1 <= '0;
-      acc   <= '0;
     end else begin
       diff0 <= $signed({1'b0, near0}) - $signed({1'b0, far0});
       diff1 <= $signed({1'b0, near1}) - $signed({1'b0, far1});
       code0 <= code0_sel;
       code1 <= code1_sel;
-      acc   <= acc
-             + (code0[2] ? 27'(diff0) : 27'd0) + 27'(copy0)
-             + (code1[2] ? 27'(diff1) : 27'd0) + 27'(copy1);
+    end
+  end
+
+  always_ff @(posedge acc_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      acc <= '0;
+    end else begin
+      acc <= acc
+           + (code0[2] ? 27'(diff0) : 27'd0) + 27'(copy0)
+           + (code1[2] ? 27'(diff1) : 27'd0) + 27'(copy1);
     end
   end
 
@@ -345,19 +372,36 @@ module pbl_mf (
   logic [9:0]  holdoff;
   logic        modes_fire;
 
+  logic gap_clk;
   logic limit_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pulse_box  <= '0;
-      gap_box    <= '0;
       over_level <= 1'b0;
       over_gap   <= 1'b0;
     end else begin
       pulse_box  <= (box_start ? 18'd0 : pulse_box) + 18'(pulse_tap);
-      gap_box    <= (box_start ? 18'd0 : gap_box) + 18'(gap_tap);
       over_level <= pulse_min > t_modes && pulse_box > t_modes;
       over_gap   <= {1'b0, pulse_min} > {gap_max, 1'b0} && {1'b0, pulse_box} > {gap_max, 1'b0};
+    end
+  end
+
+  // The gap lane adds nothing after slot 8, so its box changes only in
+  // slots 1 to 8 and at a box start.
+  pbl_cg u_cg_gap (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .en     (box_start || (slot >= 4'd1 && slot <= 4'd8)),
+    .test_en(scan_en),
+    .gclk   (gap_clk)
+  );
+
+  always_ff @(posedge gap_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gap_box <= '0;
+    end else begin
+      gap_box <= (box_start ? 18'd0 : gap_box) + 18'(gap_tap);
     end
   end
 

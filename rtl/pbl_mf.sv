@@ -136,15 +136,15 @@ module pbl_mf (
   assign copy0 = code0[1:0] == 2'd0 ? 20'sd0 : 20'(diff0) <<< code0[1:0];
   assign copy1 = code1[1:0] == 2'd0 ? 20'sd0 : 20'(diff1) <<< code1[1:0];
 
-  // Both lanes are idle outside slots 4 to 14, where they load zero codes
-  // and zero differences, and the sum adds nothing while both codes are zero.
+  // Both lanes load zero codes and zero differences outside slots 4 to 14,
+  // and the sum adds nothing while both codes are zero.
   logic lanes_clk;
   logic acc_clk;
 
   pbl_cg u_cg_lanes (
     .clk    (clk),
     .rst_n  (rst_n),
-    .en     ((slot >= 4'd4 && slot <= 4'd14) || code0 != '0 || code1 != '0),
+    .en     ((slot >= 4'd4 && slot <= 4'd14) || code0 != '0 || code1 != '0 || diff0 != '0 || diff1 != '0),
     .test_en(scan_en),
     .gclk   (lanes_clk)
   );
@@ -241,16 +241,14 @@ module pbl_mf (
 
   logic [13:0] dq;            // (|d| q) >> 6
   logic        quot_clk;
-  logic        product_load;  // abs_d or quot was loaded at the last edge
-  logic        product_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      rem          <= '0;
-      product_load <= 1'b0;
+      rem <= '0;
+      dq  <= '0;
     end else begin
-      rem          <= rem_ge ? rem_diff[16:0] : rem_in[16:0];
-      product_load <= slot >= 4'd1 && slot <= 4'd5;
+      rem <= rem_ge ? rem_diff[16:0] : rem_in[16:0];
+      dq  <= 14'((20'(abs_d) * 20'(quot)) >> 6);
     end
   end
 
@@ -267,24 +265,6 @@ module pbl_mf (
       quot <= '0;
     end else begin
       quot <= {quot[2:0], rem_ge};
-    end
-  end
-
-  // The product follows its factors one edge later, so it is loaded only
-  // after an edge that loaded abs_d or quot.
-  pbl_cg u_cg_product (
-    .clk    (clk),
-    .rst_n  (rst_n),
-    .en     (product_load),
-    .test_en(scan_en),
-    .gclk   (product_clk)
-  );
-
-  always_ff @(posedge product_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      dq <= '0;
-    end else begin
-      dq <= 14'((20'(abs_d) * 20'(quot)) >> 6);
     end
   end
 

@@ -69,136 +69,50 @@ module pbl_regs (
   localparam logic [7:0][9:0] ExtReset = {10'd736, 10'd575, 10'd460, 10'd345,
                                           10'd230, 10'd173, 10'd115, 10'd58};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The gates take only the synchronized access. The address and write bit
+  // come from the ring domain, so their decode stays with the registers and
+  // never reaches a gate's enable.
+  logic config_clk;
+
+  pbl_cg u_cg_config (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .en     (access),
+    .test_en(scan_en),
+    .gclk   (config_clk)
+  );
+
+  always_ff @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin
-      det_en <= 1'b1;
-    end else if (write_access && reg_addr == AddrCtrl) begin
-      det_en <= reg_wdata[0];
-    end
-  end
-
-  // Every wider register has its own gate, opened by a write to its address.
-  // The decode starts at the ring node's request fields, which are held from
-  // the request on, so the gates take it under the crossing's maximum delay.
-  logic t_low_clk;
-  logic t_high_clk;
-  logic t_modes_clk;
-  logic tol_clk;
-  logic guard_clk;
-
-  pbl_cg u_cg_t_low (
-    .clk    (clk),
-    .rst_n  (rst_n),
-    .en     (write_access && reg_addr == AddrTLow),
-    .test_en(scan_en),
-    .gclk   (t_low_clk)
-  );
-
-  pbl_cg u_cg_t_high (
-    .clk    (clk),
-    .rst_n  (rst_n),
-    .en     (write_access && reg_addr == AddrTHigh),
-    .test_en(scan_en),
-    .gclk   (t_high_clk)
-  );
-
-  pbl_cg u_cg_t_modes (
-    .clk    (clk),
-    .rst_n  (rst_n),
-    .en     (write_access && reg_addr == AddrTModes),
-    .test_en(scan_en),
-    .gclk   (t_modes_clk)
-  );
-
-  pbl_cg u_cg_tol (
-    .clk    (clk),
-    .rst_n  (rst_n),
-    .en     (write_access && reg_addr == AddrTol),
-    .test_en(scan_en),
-    .gclk   (tol_clk)
-  );
-
-  pbl_cg u_cg_guard (
-    .clk    (clk),
-    .rst_n  (rst_n),
-    .en     (write_access && reg_addr == AddrGuard),
-    .test_en(scan_en),
-    .gclk   (guard_clk)
-  );
-
-  always_ff @(posedge t_low_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      t_low <= 16'd200;
-    end else begin
-      t_low <= reg_wdata[15:0];
-    end
-  end
-
-  always_ff @(posedge t_high_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      t_high <= 16'd4000;
-    end else begin
-      t_high <= reg_wdata[15:0];
-    end
-  end
-
-  always_ff @(posedge t_modes_clk or negedge rst_n) begin
-    if (!rst_n) begin
+      det_en  <= 1'b1;
+      t_low   <= 16'd200;
+      t_high  <= 16'd4000;
       t_modes <= 18'd1000;
-    end else begin
-      t_modes <= reg_wdata[17:0];
+      tol     <= 7'd57;
+      guard   <= 9'd115;
+      ext     <= ExtReset;
+    end else if (reg_write) begin
+      case (reg_addr)
+        AddrCtrl:   det_en  <= reg_wdata[0];
+        AddrTLow:   t_low   <= reg_wdata[15:0];
+        AddrTHigh:  t_high  <= reg_wdata[15:0];
+        AddrTModes: t_modes <= reg_wdata[17:0];
+        AddrTol:    tol     <= reg_wdata[6:0];
+        // Values above the limit are stored as the limit.
+        AddrGuard:  guard   <= reg_wdata > 32'(GuardMax) ? GuardMax : reg_wdata[8:0];
+        default: begin
+          if (reg_addr[7:3] == 5'b00001) begin
+            ext[reg_addr[2:0]] <= reg_wdata > 32'(ExtMax) ? ExtMax : reg_wdata[9:0];
+          end
+        end
+      endcase
     end
-  end
-
-  always_ff @(posedge tol_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      tol <= 7'd57;
-    end else begin
-      tol <= reg_wdata[6:0];
-    end
-  end
-
-  // Values above a limit are stored as the limit.
-  always_ff @(posedge guard_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      guard <= 9'd115;
-    end else begin
-      guard <= reg_wdata > 32'(GuardMax) ? GuardMax : reg_wdata[8:0];
-    end
-  end
-
-  logic       ext_write;
-  logic [9:0] ext_value;
-
-  assign ext_write = write_access && reg_addr[7:3] == 5'b00001;
-  assign ext_value = reg_wdata > 32'(ExtMax) ? ExtMax : reg_wdata[9:0];
-
-  for (genvar index = 0; index < 8; index++) begin : gen_ext
-    logic       ext_clk;
-    logic [9:0] value;
-
-    pbl_cg u_cg_ext (
-      .clk    (clk),
-      .rst_n  (rst_n),
-      .en     (ext_write && reg_addr[2:0] == 3'(index)),
-      .test_en(scan_en),
-      .gclk   (ext_clk)
-    );
-
-    always_ff @(posedge ext_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        value <= ExtReset[index];
-      end else begin
-        value <= ext_value;
-      end
-    end
-
-    assign ext[index] = value;
   end
 
   // COUNTERS
 
   // A ring write clears a counter and wins over an increment at the same edge.
+  // The gate opens at every access, so the clear decode stays off its enable.
   logic [4:0]       count_clear;
   logic [4:0][1:0]  count_inc;
   logic [4:0][15:0] count;
@@ -219,7 +133,7 @@ module pbl_regs (
     pbl_cg u_cg_count (
       .clk    (clk),
       .rst_n  (rst_n),
-      .en     (count_clear[index] || count_inc[index] != 2'b00),
+      .en     (access || count_inc[index] != 2'b00),
       .test_en(scan_en),
       .gclk   (count_clk)
     );

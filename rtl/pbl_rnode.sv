@@ -358,8 +358,8 @@ module pbl_rnode (
     endcase
   end
 
-  // Index and output byte are zero whenever ring_out_valid is low, so their
-  // gate opens only while sending and for the edge that clears them after it.
+  // Index and output byte are cleared after a frame, so their gate opens only
+  // while sending and until they are zero.
   logic sending;
   logic tx_clk;
   logic tx_crc_clk;
@@ -369,7 +369,7 @@ module pbl_rnode (
   pbl_cg u_cg_tx (
     .clk    (clk_ring),
     .rst_n  (rst_ring_n),
-    .en     (sending || ring_out_valid),
+    .en     (sending || ring_out_valid || tx_index != '0 || ring_out_data != '0),
     .test_en(scan_en),
     .gclk   (tx_clk)
   );

@@ -7,6 +7,9 @@ source $::env(LAYOUT_RC)
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+source flow/gate_split.tcl
+detailed_placement
+
 # SRAM CLOCK PINS OFF THE TREE
 # The tree is built for the registers alone. Each SRAM's clock pin then joins
 # the clock input of the gate of its own read registers, so the SRAM is

@@ -50,7 +50,7 @@ FLOORPLAN_SCRIPTS := flow/views.py flow/read_views.tcl flow/inventory.tcl flow/l
 PDN_SCRIPTS := flow/read_views.tcl flow/pdn.tcl flow/check_supply.tcl
 PLACE_SCRIPTS := flow/read_views.tcl flow/read_constraints.tcl flow/place.tcl flow/scan_stitch.tcl flow/fanout_tree.tcl \
 	flow/check_supply.tcl
-CTS_SCRIPTS := flow/read_corners.tcl flow/report_stage.tcl flow/cts.tcl flow/check_supply.tcl
+CTS_SCRIPTS := flow/read_corners.tcl flow/report_stage.tcl flow/cts.tcl flow/gate_split.tcl flow/check_supply.tcl
 ROUTE_SCRIPTS := flow/read_corners.tcl flow/report_stage.tcl flow/route.tcl flow/check_supply.tcl
 FINISH_SCRIPTS := flow/read_corners.tcl flow/report_stage.tcl flow/finish.tcl flow/check_supply.tcl $(LAYOUT_EXTRACT)
 
@@ -717,6 +717,42 @@ clock-skew: $(STREAM_LAYOUT)/final.def $(TOP_LAYOUT)/final.def
 	done
 	@for level in pbl_stream pbl_top; do for corner in slow fast; do \
 		grep -v '^$$' $(BUILD)/$$level/layout/clock_skew_$$corner.rpt; done; done
+
+# CLOCK TREE
+# At each level, mode and corner: the setup and hold slack of every clock
+# gate's enable, the slew at every pin of the tree against the settings'
+# limit, and the clock arrival at registers behind gates, ungated registers,
+# SRAMs and partition clock pins. A failed check or limit stops the target.
+.PHONY: clock-tree clock-tree-selftest
+
+CLOCK_TREE := $(BUILD)/clock_tree
+CLOCK_TREE_RUNS := $(foreach level,pbl_stream pbl_top,$(foreach mode,func shift,$(foreach corner,slow typ fast,$(level).$(mode).$(corner))))
+
+# $(1) level, $(2) mode, $(3) corner, $(4) report, $(5) more settings
+clock_tree = $(call layout_run, $(1), flow/clock_tree.tcl, $(basename $(4)).log, LAYOUT_MODE=$(2) LAYOUT_CORNER=$(3) \
+	LAYOUT_SDC=constraints/$(1).$(2).sdc LAYOUT_BLOCK=pbl_stream LAYOUT_CLOCK_TREE_REPORT=$(4) \
+	$(if $(filter pbl_top,$(1)),LAYOUT_VIEWS=$(TOP_ROUTED_VIEWS)) $(5))
+
+$(CLOCK_TREE)/%.rpt: $(STREAM_LAYOUT)/final.def $(TOP_LAYOUT)/final.def $(TOP_ROUTED_VIEWS) flow/clock_tree.tcl FORCE
+	@rm -f $@ && mkdir -p $(@D)
+	@$(call clock_tree,$(word 1,$(subst ., ,$*)),$(word 2,$(subst ., ,$*)),$(word 3,$(subst ., ,$*)),$@)
+
+clock-tree: $(addprefix $(CLOCK_TREE)/,$(addsuffix .rpt,$(CLOCK_TREE_RUNS)))
+	@cat $^
+
+# The check must fail on a slew limit that no tree meets and on a missing SPEF.
+clock-tree-selftest: $(STREAM_LAYOUT)/final.def
+	@mkdir -p $(CLOCK_TREE)/bad
+	@if ( $(call clock_tree,pbl_stream,func,typ,$(CLOCK_TREE)/bad/tight.rpt, \
+		LAYOUT_SETTINGS=tests/cases/clock_tree/tight.settings.tcl) ) > /dev/null; then \
+		echo "clock-tree-selftest: a 50 ps slew limit passed, but must fail"; exit 1; fi
+	@grep -m 1 "^FAIL slew" $(CLOCK_TREE)/bad/tight.rpt
+	@echo "clock-tree-selftest: a 50 ps slew limit fails, as it must"
+	@mkdir -p $(CLOCK_TREE)/bad/layout && ln -sfn $(abspath $(STREAM_LAYOUT)/final.odb) $(CLOCK_TREE)/bad/layout/final.odb
+	@if ( $(call clock_tree,pbl_stream,func,typ,$(CLOCK_TREE)/bad/missing.rpt,LAYOUT_DIR=$(CLOCK_TREE)/bad/layout) ) \
+		> /dev/null; then echo "clock-tree-selftest: a missing SPEF passed, but must fail"; exit 1; fi
+	@grep -m 1 "final_typ.spef" $(CLOCK_TREE)/bad/missing.log
+	@echo "clock-tree-selftest: a missing SPEF fails, as it must"
 
 # The check must fail on the partition with the gate of bank 0's read register
 # bypassed, and on a missing netlist.

@@ -1105,6 +1105,26 @@ that commit, which a later commit took in unchanged.
      -
      - 18 of 19 items pass; ``xw_bounds`` undecided at its 10-minute limit
 
+   * - lib-compare-1
+     - dc86284
+     - cell Liberty
+     - ``make lib-compare``, the platform's 0.1.3 against the kit's 0.1.4 at six corners: PASS, the same 84 cells, pins, functions and arcs; delay ratios 0.9943 to 1.0050, mean 1.0000
+     -
+     -
+     -
+     -
+     -
+     -
+   * - lib-selftest-1
+     - dc86284
+     - cell Liberty
+     - ``make lib-compare-selftest``: the good case passes; a missing cell, a changed function, a missing pin, a missing arc, an unclosed group, an unknown group and a missing corner each fail, as they must
+     -
+     -
+     -
+     -
+     -
+     -
 
 Records
 -------
@@ -1133,6 +1153,8 @@ Records
 - ``port-registers.rst``: the port registers placed far from their pins,
   holding them beside the pins, the views' guard band on late output arcs,
   and the trial of synthesis against the platform's cell Liberty.
+- ``liberty-revisions.rst``: the kit's and the platform's cell Liberty
+  compared at every corner, and why synthesis keeps the kit's revision.
 
 ``pbl_top.final.png`` and ``pbl_stream.final.png`` are drawn by ``make
 pictures`` (``flow/picture.tcl``) from the final DEF of the signoff-all-3

@@ -50,6 +50,8 @@ def main():
     parser.add_argument("--clock", action="append", default=[], required=True)
     parser.add_argument("--remove-port", action="append", default=[], help="output taken off the netlist copy")
     parser.add_argument("--constant", action="append", default=[], metavar="PORT=VALUE")
+    parser.add_argument("--clock-gates", choices=("as_cells", "as_enables"),
+                        help="how library clock gates are read, whatever the hints ask")
     parser.add_argument("--golden-x", default="free", choices=("free", "dont_care"))
     parser.add_argument("--budget", type=int, default=3600, help="wall-clock budget in seconds")
     parser.add_argument("--threads", type=int, default=4)
@@ -89,6 +91,11 @@ def main():
             needed[match.group(1)] = match.group(2)
         elif "needs" in line:
             sys.exit(f"eqcheck_job: unparsed line in {hints}: {line}")
+    if args.clock_gates:
+        if needed.get("clock_gates", args.clock_gates) != args.clock_gates:
+            sys.exit(f"eqcheck_job: {hints} needs clock_gates: {needed['clock_gates']}, "
+                     f"the job asks for {args.clock_gates}")
+        needed["clock_gates"] = args.clock_gates
 
     netlist = Path(args.netlist).read_text()
     if args.remove_port:

@@ -45,25 +45,29 @@ EQUIV_THREADS := 4
 EQUIV_BUDGET_S := 3600
 EQUIV_JOB := tools/eqcheck_job.py
 
-# $(1) top, $(2) reference file, $(3) Liberty files, $(4) outputs left out, $(5) sources
+# $(1) top, $(2) reference file, $(3) Liberty files, $(4) outputs left out, $(5) sources,
+# $(6) black boxes
 define equivalence_reference
 $(SYNTH) ref --top $(strip $(1)) $(addprefix --lib ,$(3)) $(addprefix --remove-port ,$(4)) \
-	--findings $(strip $(2)).findings -o $(strip $(2)) $(5) > $(strip $(2)).log 2>&1 \
+	$(addprefix --blackbox ,$(6)) --findings $(strip $(2)).findings -o $(strip $(2)) $(5) > $(strip $(2)).log 2>&1 \
 	|| { tail -n 30 $(strip $(2)).log; exit 1; }
 endef
 
 # $(1) run folder, $(2) top, $(3) reference, $(4) netlist, $(5) stages folder,
-# $(6) Liberty files, $(7) clocks, $(8) outputs left out, $(9) inputs held as PORT=VALUE
+# $(6) Liberty files, $(7) clocks, $(8) outputs left out, $(9) inputs held as PORT=VALUE,
+# $(10) as_enables where every library clock gate must be read as its registers' enable
 define equivalence_job
 $(PYTHON) $(EQUIV_JOB) --run $(1) --top $(2) --reference $(3) --netlist $(4) --stages $(5) \
 	$(addprefix --lib ,$(6)) $(addprefix --clock ,$(7)) $(addprefix --remove-port ,$(8)) \
-	$(addprefix --constant ,$(9)) --budget $(EQUIV_BUDGET_S) --threads $(EQUIV_THREADS)
+	$(addprefix --constant ,$(9)) $(addprefix --clock-gates ,$(10)) \
+	--budget $(EQUIV_BUDGET_S) --threads $(EQUIV_THREADS)
 endef
 
 # Only exit 0 is a proof: 1 is a difference, 2 no answer, 3 to 5 a refused input.
+# The status is also left in the run folder's file exit for the self-tests.
 define equivalence_check
-run="$$(realpath $(1))" && cd "$$run" && { $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; \
-	tail -n 3 run.log; if [ $$status -ne 0 ]; then \
+run="$$(realpath $(1))" && cd "$$run" && { rm -f exit; $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; \
+	echo $$status > exit; tail -n 3 run.log; if [ $$status -ne 0 ]; then \
 	echo "equivalence of $(strip $(2)) failed with exit $$status, see $$run/run.log"; exit 1; fi; }
 endef
 

@@ -15,6 +15,8 @@ STEPS = [
     ("equivalence of the placed partition with the RTL", ["make", "equiv-stream"]),
     ("withdrawn-macro check on every netlist", ["make", "check-withdrawn"]),
     ("partition views for the top", ["make", "handoff-stream", "synth-top"]),
+    ("equivalence of both levels with the frozen RTL", ["make", "equiv-frozen-stream", "equiv-frozen-top"]),
+    ("frozen-RTL equivalence fails on a misgated pulse list", ["make", "equiv-frozen-selftest"]),
     ("partition early sign-off on the placed DEF",
      ["signoff", "run", "signoff/pbl_stream.toml", "--early", "build/pbl_stream/layout/3_place.def",
       "--out", "build/ci/pbl_stream.early"]),

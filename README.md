@@ -145,7 +145,8 @@ The test command is `make ci`, which `.ci/run` calls after checking its tools.
 It runs the model's self-tests, the withdrawn-macro check against its bad
 input, the sign-off command's `lock`, `design`, `bench`, `coverage` and
 `mutants` checks at both levels, the partition's flow through global
-placement, the equivalence of that placed netlist with the RTL, `signoff run
+placement, the equivalence of that placed netlist with the RTL, the
+equivalence of both levels with the frozen RTL and its self-test, `signoff run
 --early` at both levels, the floorplan and scan target check, and the
 self-tests of the ECO change list and the cell classes. It ends with a line
 `N passed, N failed`.
@@ -161,6 +162,7 @@ their inputs changes. Other targets:
 | `make layout-stream`, `make layout-top` | one level's layout |
 | `make eco-stream`, `make eco-top` | the ECO stage alone; `eco/LEVEL.changes`, where present, replaces the change list |
 | `make equiv-stream` | equivalence of the placed partition with its RTL |
+| `make equiv-frozen-stream`, `make equiv-frozen-top` | equivalence of each level's synthesized netlist with the RTL of the freeze (66b6ad0), clock gates read as load enables; `make equiv-frozen-selftest` fails it on a misgated pulse list |
 | `make check-withdrawn`, `make check-withdrawn-routed` | no RTL file, netlist or DEF instantiates the withdrawn 1024x64 macro |
 | `make check-targets` | floorplan, pin, layer and scan-chain targets of both levels |
 | `make scan-sim-stream`, `make scan-sim-top` | scan shift simulation through every chain |

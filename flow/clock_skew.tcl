@@ -41,7 +41,7 @@ proc clock_source {net} {
     }
     set inst [$driver getInst]
     if {[[$driver getMTerm] getName] eq "GCLK"} {
-      return [expr {[string match *.u_cell [$inst getName]] ? "rtl_gate" : "inferred_gate"}]
+      return [expr {[regexp {\.u_cell(_split[0-9]+)?$} [$inst getName]] ? "rtl_gate" : "inferred_gate"}]
     }
     set inputs {}
     foreach iterm [$inst getITerms] {

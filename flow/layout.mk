@@ -663,7 +663,7 @@ include flow/handoff.mk
 CELL_CLASSES := $(BUILD)/cell_classes
 CELL_CLASS_CASES := tests/cases/cell_classes
 cell_classes = $(PYTHON) flow/cell_classes.py $(1) --copies pbl_stream 4 \
-	$(addprefix --macro ,$(sort $(STREAM_MACROS) $(TOP_MACROS))) --clock-buffer '.*_clock[0-9]*' \
+	$(addprefix --macro ,$(sort $(STREAM_MACROS) $(TOP_MACROS))) --clock-buffer '.*_clock[0-9]*' --clock-buffer '.*_split[0-9]+' \
 	--lef $(LAYOUT_PLATFORM)/lef/sg13g2_stdcell.lef --out $(2)
 
 cell-classes: $(STREAM_LAYOUT)/final.def $(TOP_LAYOUT)/final.def | $(MACROS_JSON)

@@ -53,6 +53,7 @@ TOP_MACRO_LEFS = $(call macro_views,lef,$(TOP_MACROS))
 include tests/proofs.mk
 include flow/liberty.mk
 include flow/equiv_frozen.mk
+include flow/baseline.mk
 
 STREAM_EQUIV_NETLIST ?= $(STREAM_SYNTH)/synth.v
 CHECKED_NETLISTS += $(STREAM_SYNTH)/synth.v $(TOP_SYNTH)/synth.v

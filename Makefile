@@ -51,6 +51,7 @@ TOP_MACRO_LEFS = $(call macro_views,lef,$(TOP_MACROS))
 .DEFAULT_GOAL := all
 -include flow/layout.mk
 include tests/proofs.mk
+include flow/activity.mk
 
 STREAM_EQUIV_NETLIST ?= $(STREAM_SYNTH)/synth.v
 CHECKED_NETLISTS += $(STREAM_SYNTH)/synth.v $(TOP_SYNTH)/synth.v

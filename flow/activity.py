@@ -631,7 +631,7 @@ def summary(rows, cases, threshold, partitions):
         lines.append(f"Bits whose group holds at {threshold:.0%} or more of its clock's edges, {case}:")
         lines.append("")
         header = ("level", "bits", "gated", "hold by group", "of which gated", "not gated",
-                  "hold by word", "of which gated", "not gated")
+                  "hold by word", "of which gated", "not gated", "gated %", "all held gated %")
         table = []
         for label, chosen in levels:
             groups = [row for row in rows if row["scope"] == "instance" and not row["element"] and chosen(row)]
@@ -645,7 +645,10 @@ def summary(rows, cases, threshold, partitions):
                           sum(row["bits"] for row in held), sum(row["gated_bits"] for row in held),
                           sum(row["bits"] - row["gated_bits"] for row in held),
                           sum(row["bits"] for row in held_words), sum(row["gated_bits"] for row in held_words),
-                          sum(row["bits"] - row["gated_bits"] for row in held_words)))
+                          sum(row["bits"] - row["gated_bits"] for row in held_words),
+                          percent(gated / bits if bits else float("nan")),
+                          percent((gated + sum(row["bits"] - row["gated_bits"] for row in held)) / bits
+                                  if bits else float("nan"))))
         lines += format_table(header, table)
         lines.append("")
     return lines
@@ -691,7 +694,9 @@ def command_report(args):
     edges = ", ".join(f"{clock} {count:,}" for clock, count in runs[0]["edges"].items())
     text = [f"Register activity of {record['top']} under the bench, hold share in percent of the clock's "
             "edges after reset",
-            f"cases: {', '.join(cases)}; edges in {cases[0]}: {edges}", ""]
+            f"cases: {', '.join(cases)}; edges in {cases[0]}: {edges}",
+            f"gated: clocked through a {record['gate']} of the RTL (gates that synthesis infers are not seen here)",
+            ""]
     text += summary(rows, cases, args.threshold, record["partitions"])
     text.append("Groups by bits, the partition's summed over its four instances (words: array words, "
                 "with the lowest word hold in the last column):")
@@ -714,7 +719,7 @@ def command_report(args):
                      + [percent(lowest) if lowest is not None else ""])
     text += format_table(header, table)
     (out / "activity.rpt").write_text("\n".join(text) + "\n")
-    print("\n".join(text[:3 + len(summary(rows, cases, args.threshold, record["partitions"]))]))
+    print("\n".join(text[:4 + len(summary(rows, cases, args.threshold, record["partitions"]))]))
     print(f"report: {out / 'activity.rpt'}, {out / 'activity.tsv'}")
     return 0
 

@@ -1105,6 +1105,18 @@ that commit, which a later commit took in unchanged.
      -
      - 18 of 19 items pass; ``xw_bounds`` undecided at its 10-minute limit
 
+   * - activity-1
+     - f878ad7
+     - ``pbl_top`` RTL
+     - ``make activity`` on the workload and the noise-only case: 20,506 of
+       21,347 register bits in groups that hold at 25% or more of their
+       edges, 7,634 of them without a gate
+     -
+     -
+     -
+     -
+     -
+     -
 
 Records
 -------
@@ -1130,6 +1142,8 @@ Records
 - ``handoff.rst``: the hand-off views, their checks, and the timing model's
   causes of error.
 - ``eco.rst``: the ECO rounds, a metal-only round and a failing one.
+- ``activity.rst``: the hold share of every register group of the RTL on
+  the workload and on the noise-only case, and how it is counted.
 - ``port-registers.rst``: the port registers placed far from their pins,
   holding them beside the pins, the views' guard band on late output arcs,
   and the trial of synthesis against the platform's cell Liberty.

@@ -173,9 +173,11 @@ their inputs changes. Other targets:
 | `make handoff` | the hand-off views of both levels into `build/handoff/`, with their checks |
 | `make cell-classes` | every placed cell of both levels by class |
 | `make clock-gating`, `make clock-skew` | registers behind clock gates with the reason for each ungated group; skew and arrival by gate |
+| `make activity`, `make activity-selftest` | hold share of every register group of the RTL under the bench, on the workload and the noise-only case ([runs/activity.rst](runs/activity.rst)) |
 | `make proofs` | the proofs and properties for the surviving mutants (about 22 minutes, outside CI) |
 | `make pictures` | the layout pictures in `runs/` |
 | `python3 tests/cases/gen_cases.py` | regenerates the bench's cases from the reference model |
+| `python3 tests/cases/gen_noise.py` | regenerates the noise-only case in `tests/cases/noise_only` |
 | `python3 model/w1_rate.py` | W1's rate on a stated DME load |
 
 ## Tools

@@ -54,6 +54,7 @@ include tests/proofs.mk
 include flow/liberty.mk
 include flow/equiv_frozen.mk
 include flow/baseline.mk
+include flow/activity.mk
 
 STREAM_EQUIV_NETLIST ?= $(STREAM_SYNTH)/synth.v
 CHECKED_NETLISTS += $(STREAM_SYNTH)/synth.v $(TOP_SYNTH)/synth.v

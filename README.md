@@ -176,9 +176,11 @@ their inputs changes. Other targets:
 | `make cell-classes` | every placed cell of both levels by class |
 | `make clock-gating`, `make clock-skew` | registers behind clock gates with the reason for each ungated group; skew and arrival by gate |
 | `make lib-compare` | the kit's cell Liberty against the open flow platform's copy at every corner both hold ([runs/liberty-revisions.rst](runs/liberty-revisions.rst)) |
+| `make activity`, `make activity-selftest` | hold share of every register group of the RTL under the bench, on the workload and the noise-only case ([runs/activity.rst](runs/activity.rst)) |
 | `make proofs` | the proofs and properties for the surviving mutants (about 22 minutes, outside CI) |
 | `make pictures` | the layout pictures in `runs/` |
 | `python3 tests/cases/gen_cases.py` | regenerates the bench's cases from the reference model |
+| `python3 tests/cases/gen_noise.py` | regenerates the noise-only case in `tests/cases/noise_only` |
 | `python3 model/w1_rate.py` | W1's rate on a stated DME load |
 
 ## Tools

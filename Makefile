@@ -49,12 +49,12 @@ TOP_MACRO_LEFS = $(call macro_views,lef,$(TOP_MACROS))
 # A stage reruns when the hash of its inputs (build/<level>/<stage>.sha) changes.
 # The layout's stages come in with flow/layout.mk, which sees the names above.
 .DEFAULT_GOAL := all
+include flow/activity.mk
 -include flow/layout.mk
 include tests/proofs.mk
 include flow/liberty.mk
 include flow/equiv_frozen.mk
 include flow/baseline.mk
-include flow/activity.mk
 
 STREAM_EQUIV_NETLIST ?= $(STREAM_SYNTH)/synth.v
 CHECKED_NETLISTS += $(STREAM_SYNTH)/synth.v $(TOP_SYNTH)/synth.v

@@ -10,6 +10,11 @@ INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|[\w$]+)\s*\((.*?)\);", re.S | re.M)
 CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]*)\s*\)")
 
 
+UNKNOWN = re.compile(r"not known|unknown|not reported|no cause", re.I)
+GATE_SHARE = 25.0
+GATE_BITS = 4
+
+
 def fail(message):
     print(f"clock gating: {message}", file=sys.stderr)
     sys.exit(1)
@@ -77,20 +82,71 @@ def matches(pattern, text):
 
 
 def read_reasons(path):
-    reasons = []
+    # NAME KIND HOLD REASON: one ungated register group by name, its kind, its
+    # measured hold share at the workload in percent, and why it stays ungated.
+    reasons = {}
     try:
         with open(path) as handle:
             for number, line in enumerate(handle, 1):
                 line = line.strip()
                 if not line or line.startswith("#"):
                     continue
-                fields = line.split(None, 2)
-                if len(fields) < 3 or fields[1] not in ("plain", "enable"):
-                    fail(f"{path}:{number}: not a pattern, a kind and a reason")
-                reasons.append([f"{fields[0]} {fields[1]}", fields[2], 0])
+                fields = line.split(None, 3)
+                if len(fields) < 4 or fields[1] not in ("plain", "enable"):
+                    fail(f"{path}:{number}: not a name, a kind, a hold share and a reason")
+                name, kind, share, reason = fields
+                if "*" in name or "?" in name:
+                    fail(f"{path}:{number}: {name} is a pattern; every group is listed by name")
+                if UNKNOWN.search(reason):
+                    fail(f"{path}:{number}: the reason for {name} gives no cause")
+                try:
+                    share = float(share)
+                except ValueError:
+                    fail(f"{path}:{number}: hold share {share} is not a number")
+                if f"{name} {kind}" in reasons:
+                    fail(f"{path}:{number}: {name} {kind} is listed twice")
+                reasons[f"{name} {kind}"] = [share, reason, 0]
     except OSError as error:
         fail(f"cannot read {path}: {error.strerror}")
     return reasons
+
+
+def activity_key(name):
+    return re.sub(r"\[\d*\]", "", name)
+
+
+def read_activity(path, case):
+    # Hold shares of the RTL's register groups, summed over a level's copies.
+    # Vectors of vectors are listed whole and word by word; the whole ones count.
+    rows = collections.defaultdict(list)
+    try:
+        with open(path) as handle:
+            header = handle.readline().rstrip("\n").split("\t")
+            columns = {column: index for index, column in enumerate(header)}
+            for column in ("scope", "level", "name", "bits", f"hold_{case}"):
+                if column not in columns:
+                    fail(f"{path} has no column {column}")
+            for line in handle:
+                fields = line.rstrip("\n").split("\t")
+                if len(fields) != len(header):
+                    fail(f"{path}: unparsed line: {line.strip()}")
+                if fields[columns["scope"]] != "module":
+                    continue
+                level = fields[columns["level"]]
+                name = re.sub(r"^u_stream\*\.", "", fields[columns["name"]])
+                rows[(level, activity_key(name))].append(
+                    (name.count("["), int(fields[columns["bits"]]), float(fields[columns[f"hold_{case}"]])))
+    except OSError as error:
+        fail(f"cannot read {path}: {error.strerror}")
+    if not rows:
+        fail(f"{path} holds no register group")
+    shares = {}
+    for key, entries in rows.items():
+        depth = min(entry[0] for entry in entries)
+        chosen = [entry for entry in entries if entry[0] == depth]
+        bits = sum(entry[1] for entry in chosen)
+        shares[key] = (bits, 100.0 * sum(entry[1] * entry[2] for entry in chosen) / bits)
+    return shares
 
 
 def main():
@@ -100,13 +156,20 @@ def main():
                         help="every instance of MASTER holds the registers of LEVEL")
     parser.add_argument("--gate", required=True, help="master of the clock gate")
     parser.add_argument("--clock", action="append", required=True, help="clock port")
-    parser.add_argument("--reasons", required=True, help="ungated groups by pattern, each with its reason")
+    parser.add_argument("--reasons", required=True, help="ungated groups by name, each with its hold share and reason")
+    parser.add_argument("--activity", required=True, help="hold shares of the RTL's register groups")
+    parser.add_argument("--level-activity", action="append", nargs=2, default=[], metavar=("LEVEL", "NAME"),
+                        help="the level's name in the activity report")
     parser.add_argument("--gated", action="append", default=[],
                         help="pattern of register names that must be behind a clock gate")
+    parser.add_argument("--draft", help="writes the groups that have no reason, with their kind and hold share")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     reasons = read_reasons(args.reasons)
+    drafts = []
+    shares = read_activity(args.activity, "workload")
+    activity_level = dict(args.level_activity)
     results = {}
     netlists = {}
     for level, path in args.level:
@@ -151,27 +214,38 @@ def main():
                      f"({100.0 * total['gated'] / all_registers:.1f}%)")
         summary.append(line)
 
-        lines.append(f"# {level}: ungated groups")
+        lines.append(f"# {level}: ungated groups, bits, hold share at the workload (%)")
         for group, count in sorted(ungated.items()):
-            reason = next((entry for entry in reasons if matches(entry[0], group)), None)
+            base, kind = group.rsplit(" ", 1)
+            measured = shares.get((activity_level.get(level, level), activity_key(base)))
+            if measured is None:
+                unexplained.append(f"{level} {group} ({count}): no hold share in the activity report")
+                lines.append(f"{level} {group:<48} {count:>5}      ?  NO HOLD SHARE")
+                continue
+            share = measured[1]
+            reason = reasons.get(group)
             if reason is None:
-                unexplained.append(f"{level} {group} ({count})")
-                lines.append(f"{level} {group:<48} {count:>5}  NO REASON")
+                drafts.append(f"{base:<40} {kind:<6} {share:5.1f}  ({level}, {count} registers)")
+                unexplained.append(f"{level} {group} ({count}, hold {share:.1f}%)")
+                lines.append(f"{level} {group:<48} {count:>5} {share:6.1f}  NO REASON")
                 continue
             reason[2] += count
-            lines.append(f"{level} {group:<48} {count:>5}  {reason[1]}")
+            if abs(reason[0] - share) > 0.05:
+                unexplained.append(f"{level} {group}: hold share {reason[0]:.1f}% listed, {share:.1f}% measured")
+            if kind == "enable" and count >= GATE_BITS and share >= GATE_SHARE:
+                unexplained.append(f"{level} {group} ({count}): a load enable holding at {share:.1f}% must be gated")
+            lines.append(f"{level} {group:<48} {count:>5} {share:6.1f}  {reason[1]}")
 
-    lines.append("# reasons")
-    for pattern, reason, count in reasons:
-        lines.append(f"{pattern:<40} {count:>5}  {reason}")
     lines.extend(summary)
+    if args.draft:
+        with open(args.draft, "w") as handle:
+            handle.write("\n".join(drafts) + "\n")
     with open(args.out, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print("\n".join(summary))
-    unused = [pattern for pattern, _, count in reasons if count == 0]
-    if unused:
-        print(f"clock gating: reasons that match no ungated register: {', '.join(unused)}")
-    failures = [f"{len(unexplained)} ungated groups have no reason: {'; '.join(unexplained[:10])}"] if unexplained else []
+    unused = [name for name, (_, _, count) in reasons.items() if count == 0]
+    failures = [f"{len(unexplained)} ungated groups fail: {'; '.join(unexplained[:10])}"] if unexplained else []
+    failures += [f"listed groups that no netlist holds ungated: {', '.join(unused[:10])}"] if unused else []
     failures += [f"{group} ({count} registers) must be behind a clock gate" for group, count in misplaced.items()]
     if failures:
         fail("; ".join(failures))

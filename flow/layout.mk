@@ -698,9 +698,10 @@ CLOCK_GATED := u_dly.g_hold[]* u_dly.g_lane[]* u_dly.merged* u_cfe.hist_* u_mf.h
 	u_wgen.gen_list[].gen_entry[]*
 clock_gating = $(PYTHON) flow/clock_gating.py --level pbl_stream $(1) --level pbl_top $(TOP_LAYOUT)/final.v \
 	--block pbl_stream pbl_stream --gate $(CLOCK_GATE_CELL) --clock clk_smp --clock clk_ring \
-	--reasons flow/clock_gating.reasons $(foreach pattern,$(CLOCK_GATED),--gated '$(pattern)') --out $(2)
+	--reasons flow/clock_gating.reasons $(foreach pattern,$(CLOCK_GATED),--gated '$(pattern)') \
+	--activity $(ACTIVITY)/activity.tsv --level-activity pbl_stream partition --level-activity pbl_top top --out $(2)
 
-clock-gating: $(STREAM_LAYOUT)/final.v $(TOP_LAYOUT)/final.v
+clock-gating: $(STREAM_LAYOUT)/final.v $(TOP_LAYOUT)/final.v $(ACTIVITY)/activity.rpt
 	@mkdir -p $(CLOCK_GATING)
 	@$(call clock_gating,$(STREAM_LAYOUT)/final.v,$(CLOCK_GATING)/clock_gating.rpt)
 
@@ -756,7 +757,7 @@ clock-tree-selftest: $(STREAM_LAYOUT)/final.def
 
 # The check must fail on the partition with the gate of bank 0's read register
 # bypassed, and on a missing netlist.
-clock-gating-selftest: $(STREAM_LAYOUT)/final.v $(TOP_LAYOUT)/final.v
+clock-gating-selftest: $(STREAM_LAYOUT)/final.v $(TOP_LAYOUT)/final.v $(ACTIVITY)/activity.rpt
 	@mkdir -p $(CLOCK_GATING)
 	@$(PYTHON) tests/cases/clock_gating/bypass_gate.py --netlist $(STREAM_LAYOUT)/final.v \
 		--gate 'u_dly.g_hold[0].u_cg.u_cell' --out $(CLOCK_GATING)/bypass.v

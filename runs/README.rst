@@ -1104,7 +1104,36 @@ that commit, which a later commit took in unchanged.
      -
      -
      - 18 of 19 items pass; ``xw_bounds`` undecided at its 10-minute limit
-
+   * - eqv-clean-1
+     - fb0dbd3
+     - both
+     - ``make equiv-frozen-stream equiv-frozen-top equiv-frozen-selftest`` in a fresh clone with an empty ``build/``, 96 s: both levels equal to the frozen RTL, the misgated pulse list differs
+     -
+     -
+     -
+     -
+     -
+     -
+   * - eqv-trial-1
+     - fb0dbd3 tree (reverted)
+     - both
+     - ``u_amap.active`` and the top's ``u_amap.amap_index`` and ``amap_active`` behind RTL gates: equal to the frozen RTL (35 s with synthesis), placed partition equal to the trial RTL; a misgated map undecided after 7.3 min
+     -
+     -
+     -
+     -
+     -
+     -
+   * - eqv-clone-1
+     - eqv-trial-1 tree
+     - ``pbl_stream``
+     - equivalence of the placed partition with gates cloned by hand: an inferred gate's copy proved, an RTL gate's copy undecided unless the job starts from a reset
+     -
+     -
+     -
+     -
+     -
+     -
 
 Records
 -------
@@ -1130,6 +1159,8 @@ Records
 - ``handoff.rst``: the hand-off views, their checks, and the timing model's
   causes of error.
 - ``eco.rst``: the ECO rounds, a metal-only round and a failing one.
+- ``equivalence-gating.rst``: the proof of the gated RTL against the frozen
+  RTL, its self-test, a trial with two groups gated, and cloned gates.
 - ``port-registers.rst``: the port registers placed far from their pins,
   holding them beside the pins, the views' guard band on late output arcs,
   and the trial of synthesis against the platform's cell Liberty.

@@ -152,7 +152,8 @@ ci:
 # SIGNOFF_FLAGS=--record writes runs/signoff.csv anew after a change that moves
 # the main figures.
 .PHONY: signoff
-signoff: all check-withdrawn-routed scan-sim-stream scan-sim-top check-targets flat-timing hierarchy-timing four-state
+signoff: all check-withdrawn-routed scan-sim-stream scan-sim-top check-targets flat-timing hierarchy-timing four-state \
+	equiv-frozen-stream equiv-frozen-top
 	signoff run signoff/pbl_stream.toml -j 8 $(SIGNOFF_FLAGS)
 	signoff run signoff/pbl_top.toml -j 12 $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory signoff-targets correlation

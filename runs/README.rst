@@ -1109,6 +1109,10 @@ that commit, which a later commit took in unchanged.
      - dc86284
      - cell Liberty
      - ``make lib-compare``, the platform's 0.1.3 against the kit's 0.1.4 at six corners: PASS, the same 84 cells, pins, functions and arcs; delay ratios 0.9943 to 1.0050, mean 1.0000
+   * - eqv-clean-1
+     - fb0dbd3
+     - both
+     - ``make equiv-frozen-stream equiv-frozen-top equiv-frozen-selftest`` in a fresh clone with an empty ``build/``, 96 s: both levels equal to the frozen RTL, the misgated pulse list differs
      -
      -
      -
@@ -1125,6 +1129,20 @@ that commit, which a later commit took in unchanged.
      - ``make activity`` on the workload and the noise-only case: 20,506 of
        21,347 register bits in groups that hold at 25% or more of their
        edges, 7,634 of them without a gate
+   * - eqv-trial-1
+     - fb0dbd3 tree (reverted)
+     - both
+     - ``u_amap.active`` and the top's ``u_amap.amap_index`` and ``amap_active`` behind RTL gates: equal to the frozen RTL (35 s with synthesis), placed partition equal to the trial RTL; a misgated map undecided after 7.3 min
+     -
+     -
+     -
+     -
+     -
+     -
+   * - eqv-clone-1
+     - eqv-trial-1 tree
+     - ``pbl_stream``
+     - equivalence of the placed partition with gates cloned by hand: an inferred gate's copy proved, an RTL gate's copy undecided unless the job starts from a reset
      -
      -
      -
@@ -1158,6 +1176,8 @@ Records
 - ``eco.rst``: the ECO rounds, a metal-only round and a failing one.
 - ``activity.rst``: the hold share of every register group of the RTL on
   the workload and on the noise-only case, and how it is counted.
+- ``equivalence-gating.rst``: the proof of the gated RTL against the frozen
+  RTL, its self-test, a trial with two groups gated, and cloned gates.
 - ``port-registers.rst``: the port registers placed far from their pins,
   holding them beside the pins, the views' guard band on late output arcs,
   and the trial of synthesis against the platform's cell Liberty.

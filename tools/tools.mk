@@ -87,3 +87,26 @@ define simulate_four_state
 cd $(strip $(1)) && timeout $(FOUR_STATE_BUDGET_S) $(SIM) sim -f files.f --top $(strip $(2)) -nospecify \
 	--timescale 1ns/1ps --threads $(SIM_THREADS) > $(strip $(3)) 2>&1
 endef
+
+# SWITCHING ACTIVITY
+# The bench runs on the netlists without specify blocks, so glitches are left
+# out, and the activity of the design's nets is written as SAIF from a start
+# time in ps on. Poppy writes no pins of cells, whose models are library cells.
+ACTIVITY_BUDGET_S := 1800
+
+# $(1) run folder holding files.f, $(2) bench module, $(3) design instance as
+# bench.dut, $(4) start in ps, $(5) plusargs, $(6) SAIF file, $(7) log
+define simulate_activity
+cd $(strip $(1)) && timeout $(ACTIVITY_BUDGET_S) $(SIM) sim -f files.f --top $(strip $(2)) -nospecify \
+	--timescale 1ns/1ps --threads $(SIM_THREADS) --activity $(strip $(6)) --activity-scope $(strip $(3)) \
+	--activity-from $(strip $(4)) $(5) > $(strip $(7)) 2>&1
+endef
+
+# POWER
+POWER_BUDGET_S := 900
+POWER_THREADS := 4
+
+# $(1) script, $(2) log; the script's inputs are named in the environment.
+define power_analysis
+timeout $(POWER_BUDGET_S) $(PNR) -threads $(POWER_THREADS) -exit $(strip $(1)) > $(strip $(2)) 2>&1
+endef

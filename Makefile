@@ -50,6 +50,7 @@ TOP_MACRO_LEFS = $(call macro_views,lef,$(TOP_MACROS))
 # The layout's stages come in with flow/layout.mk, which sees the names above.
 .DEFAULT_GOAL := all
 -include flow/layout.mk
+include flow/power.mk
 include tests/proofs.mk
 
 STREAM_EQUIV_NETLIST ?= $(STREAM_SYNTH)/synth.v

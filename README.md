@@ -173,6 +173,7 @@ their inputs changes. Other targets:
 | `make handoff` | the hand-off views of both levels into `build/handoff/`, with their checks |
 | `make cell-classes` | every placed cell of both levels by class |
 | `make clock-gating`, `make clock-skew` | registers behind clock gates with the reason for each ungated group; skew and arrival by gate |
+| `make power` | power of `u_stream0` and of the whole block on a bench case at the typical corner, with the clock tree's share ([runs/power.rst](runs/power.rst)) |
 | `make proofs` | the proofs and properties for the surviving mutants (about 22 minutes, outside CI) |
 | `make pictures` | the layout pictures in `runs/` |
 | `python3 tests/cases/gen_cases.py` | regenerates the bench's cases from the reference model |

@@ -1104,7 +1104,46 @@ that commit, which a later commit took in unchanged.
      -
      -
      - 18 of 19 items pass; ``xw_bounds`` undecided at its 10-minute limit
-
+   * - so-power-stream-1
+     - 03427bc
+     - ``pbl_stream``
+     - ``signoff run --only power`` on the build of 03427bc: 13.206 mW, as signoff-all-3
+     -
+     -
+     -
+     -
+     -
+     -
+   * - so-power-top-1
+     - 03427bc
+     - ``pbl_top``
+     - ``signoff run --only power`` on the same build, without the partition's run: the top's own cells 12.044 mW
+     -
+     -
+     -
+     -
+     -
+     -
+   * - power-base-workload-1
+     - 4f8a316
+     - both
+     - ``make power`` on the build of 03427bc, workload: ``u_stream0`` 10.663 mW (clock tree 36.5%), whole block 51.666 mW (38.2%), 1.7 min
+     -
+     -
+     -
+     -
+     -
+     -
+   * - power-selftest-1
+     - 4f8a316
+     - both
+     - ``make power-selftest`` on the same build: a missing activity file, a netlist of other names and a missing SPEF each fail, as they must
+     -
+     -
+     -
+     -
+     -
+     -
 
 Records
 -------
@@ -1133,6 +1172,8 @@ Records
 - ``port-registers.rst``: the port registers placed far from their pins,
   holding them beside the pins, the views' guard band on late output arcs,
   and the trial of synthesis against the platform's cell Liberty.
+- ``power.rst``: the project's power run on the final netlists, its results
+  on the workload, and why it lies below the sign-off command's figure.
 
 ``pbl_top.final.png`` and ``pbl_stream.final.png`` are drawn by ``make
 pictures`` (``flow/picture.tcl``) from the final DEF of the signoff-all-3

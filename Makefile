@@ -51,6 +51,7 @@ TOP_MACRO_LEFS = $(call macro_views,lef,$(TOP_MACROS))
 .DEFAULT_GOAL := all
 include flow/activity.mk
 -include flow/layout.mk
+include flow/power.mk
 include tests/proofs.mk
 include flow/liberty.mk
 include flow/equiv_frozen.mk

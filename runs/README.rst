@@ -1143,6 +1143,40 @@ that commit, which a later commit took in unchanged.
      - eqv-trial-1 tree
      - ``pbl_stream``
      - equivalence of the placed partition with gates cloned by hand: an inferred gate's copy proved, an RTL gate's copy undecided unless the job starts from a reset
+   * - so-power-stream-1
+     - 03427bc
+     - ``pbl_stream``
+     - ``signoff run --only power`` on the build of 03427bc: 13.206 mW, as signoff-all-3
+     -
+     -
+     -
+     -
+     -
+     -
+   * - so-power-top-1
+     - 03427bc
+     - ``pbl_top``
+     - ``signoff run --only power`` on the same build, without the partition's run: the top's own cells 12.044 mW
+     -
+     -
+     -
+     -
+     -
+     -
+   * - power-base-workload-1
+     - 4f8a316
+     - both
+     - ``make power`` on the build of 03427bc, workload: ``u_stream0`` 10.663 mW (clock tree 36.5%), whole block 51.666 mW (38.2%), 1.7 min
+     -
+     -
+     -
+     -
+     -
+     -
+   * - power-selftest-1
+     - 4f8a316
+     - both
+     - ``make power-selftest`` on the same build: a missing activity file, a netlist of other names and a missing SPEF each fail, as they must
      -
      -
      -
@@ -1183,6 +1217,8 @@ Records
   and the trial of synthesis against the platform's cell Liberty.
 - ``liberty-revisions.rst``: the kit's and the platform's cell Liberty
   compared at every corner, and why synthesis keeps the kit's revision.
+- ``power.rst``: the project's power run on the final netlists, its results
+  on the workload, and why it lies below the sign-off command's figure.
 
 ``pbl_top.final.png`` and ``pbl_stream.final.png`` are drawn by ``make
 pictures`` (``flow/picture.tcl``) from the final DEF of the signoff-all-3

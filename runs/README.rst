@@ -1109,6 +1109,12 @@ that commit, which a later commit took in unchanged.
      - dc86284
      - cell Liberty
      - ``make lib-compare``, the platform's 0.1.3 against the kit's 0.1.4 at six corners: PASS, the same 84 cells, pins, functions and arcs; delay ratios 0.9943 to 1.0050, mean 1.0000
+     -
+     -
+     -
+     -
+     -
+     -
    * - eqv-clean-1
      - fb0dbd3
      - both
@@ -1123,12 +1129,24 @@ that commit, which a later commit took in unchanged.
      - dc86284
      - cell Liberty
      - ``make lib-compare-selftest``: the good case passes; a missing cell, a changed function, a missing pin, a missing arc, an unclosed group, an unknown group and a missing corner each fail, as they must
+     -
+     -
+     -
+     -
+     -
+     -
    * - activity-1
      - f878ad7
      - ``pbl_top`` RTL
      - ``make activity`` on the workload and the noise-only case: 20,506 of
        21,347 register bits in groups that hold at 25% or more of their
        edges, 7,634 of them without a gate
+     -
+     -
+     -
+     -
+     -
+     -
    * - eqv-trial-1
      - fb0dbd3 tree (reverted)
      - both
@@ -1143,6 +1161,12 @@ that commit, which a later commit took in unchanged.
      - eqv-trial-1 tree
      - ``pbl_stream``
      - equivalence of the placed partition with gates cloned by hand: an inferred gate's copy proved, an RTL gate's copy undecided unless the job starts from a reset
+     -
+     -
+     -
+     -
+     -
+     -
    * - so-power-stream-1
      - 03427bc
      - ``pbl_stream``

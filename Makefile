@@ -10,9 +10,10 @@ include tools/tools.mk
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 STDCELL_LIB_SLOW := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 # Layout, flat timing and the sign-off command read the open flow platform's
-# copy of the cell Liberty (revision 0.1.3). Synthesis maps against the kit's
-# own copy (0.1.4), whose slower tables leave margin for the layout. Mapped
-# against 0.1.3, the top's routed setup slack fell from 1.729 to 0.958 ns.
+# copy of the cell Liberty (revision 0.1.3). Synthesis and the equivalence
+# reference read the kit's own copy (0.1.4). Both hold the same cells, pins,
+# functions and arcs, and their tables differ by 0.3% at most on ten cells
+# (make lib-compare), so the choice gives no timing margin either way.
 CELL_LIB_SLOW := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 TECH_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
 CELL_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef

@@ -754,6 +754,26 @@ design has 17 macros: four ``RM_IHPSG13_1P_512x64_c2_bm_bist`` banks in each
 partition and one ``RM_IHPSG13_1P_256x64_c2_bm_bist`` in the top.
 ``A_BIST_EN`` is tied low and ``A_DLY`` high.
 
+Cell libraries
+--------------
+
+Synthesis maps against the kit's cell Liberty (revision 0.1.4), and the
+equivalence reference reads the same files. Layout, flat timing and the
+sign-off command read the open flow platform's copy (revision 0.1.3). Both
+revisions hold the same 84 cells with the same pins, functions and timing
+arcs at all six corners (``make lib-compare``, run lib-compare-1). Ten cells
+differ in their tables, by at most 0.3% in delay and 0.7% in transition at the
+flow's corners and by 3 ps in their constraints. The clock gate, the scan
+flip-flops, buffers and inverters are equal.
+
+We keep 0.1.4 for synthesis because it is the kit's own revision, which the
+equivalence reference also reads, and because a change of revision gives
+synthesis no faster or slower cells. It is not a timing margin. Mapped
+against 0.1.3 (lib-trial-1), synthesis gave another netlist and the top
+0.77 ns less routed setup slack, which the tables do not explain. A margin for
+the layout, where one is wanted, is set as a clock uncertainty of synthesis
+alone.
+
 Parasitics
 ----------
 

@@ -185,23 +185,5 @@ Not compared
 - No synthesis or layout was run for this record, so the cause of the
   lib-trial-1 slack is unchecked.
 
-Proposed text for the plan
---------------------------
-
-The following paragraph is proposed for the plan, after the Parasitics
-section:
-
-   Synthesis maps against the kit's cell Liberty (revision 0.1.4), while
-   layout, flat timing and the sign-off command read the open flow
-   platform's copy (revision 0.1.3). Both revisions hold the same 84 cells
-   with the same pins, functions and timing arcs at all six corners (``make
-   lib-compare``, run lib-compare-1). Ten cells differ in their tables, by at
-   most 0.3% in delay and 0.7% in transition at the flow's corners and by
-   3 ps in their constraints, and the clock gate, the scan flip-flops, buffers
-   and inverters are equal. Synthesis keeps 0.1.4 because it is the kit's
-   own revision, which the equivalence reference also reads, and because a
-   change of revision gives synthesis no faster or slower cells. It is not a
-   timing margin. Mapped against 0.1.3 (lib-trial-1), synthesis gave another
-   netlist and the top 0.77 ns less routed setup slack, which the tables do
-   not explain. Where a margin for the layout is wanted, it is set as a
-   clock uncertainty of synthesis alone.
+The plan (doc/plan.rst, Cell libraries) states the result and why
+synthesis keeps the kit's revision.

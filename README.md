@@ -125,10 +125,12 @@ Open, none of which a locked limit covers:
   mostly hold buffers at the partition's inputs now that their registers sit
   at the pins ([runs/sizing.rst](runs/sizing.rst)).
 
-Synthesis maps against the kit's cell Liberty (revision 0.1.4), which is
-slower than the open flow platform's copy (0.1.3) that layout, flat timing
-and sign-off read. This is kept as margin: mapped against 0.1.3, the top's
-routed setup slack fell from 1.729 to 0.958 ns (lib-trial-1).
+Synthesis maps against the kit's cell Liberty (revision 0.1.4), while
+layout, flat timing and sign-off read the open flow platform's copy (0.1.3).
+Both hold the same cells, pins, functions and timing arcs at every corner, and
+the tables of ten cells differ by 0.3% at most (lib-compare-1,
+[runs/liberty-revisions.rst](runs/liberty-revisions.rst)), so the kit's
+revision stays and is no timing margin (doc/plan.rst, Cell libraries).
 
 ## RTL freeze
 

@@ -6,6 +6,9 @@
 # has fewer than 2 * $gate_group_min registers, and each group gets its own
 # copy of the gate on the same clock, enable and test enable nets. Every gate
 # then stands at the centre of its registers, and the tree is built below it.
+# Each copy adds a free-running clock pin and its branch, so the span is no
+# smaller than it must be: at 100 um the partition took 324 copies and 1.6 mW
+# more than without copies, at 300 um 55 copies and 0.4 mW.
 set gate_block [ord::get_db_block]
 set gate_dbu [$gate_block getDbUnitsPerMicron]
 set gate_span [expr {round($gate_span_um * $gate_dbu)}]

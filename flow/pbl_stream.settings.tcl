@@ -47,7 +47,7 @@ set cts_root_buffer sg13g2_buf_16
 set hold_margin 0.10
 set clock_gate_master sg13g2_slgcp_1
 set clock_gate_clock_pin CLK
-set gate_span_um 100.0        ;# largest side of one clock gate's registers
+set gate_span_um 300.0        ;# largest side of one clock gate's registers
 set gate_group_min 4          ;# registers per gate copy, at least
 # Sign-off holds register clock pins to 150 ps at typical. We hold every pin
 # of the tree to it at typical and fast, and at slow to 200 ps, which is 150 ps

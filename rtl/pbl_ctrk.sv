@@ -2,6 +2,7 @@
 module pbl_ctrk (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic [3:0]       rec_valid,
   input  logic [3:0][6:0]  rec_channel,
   input  logic [3:0][11:0] rec_amp,
@@ -18,12 +19,15 @@ module pbl_ctrk (
   output logic             map_write,
   output logic [7:0]       map_index,      // global channel
   output logic             map_bit,
+  output logic [14:0]      map_word,       // third edge on channels 16w to 16w + 15
+  output logic [1:0]       map_band,       // third edge in the sub-band
   output logic             probe_done,     // third edge of a probe follows
   output logic [63:0]      probe_entry
 );
 
   localparam int Channels = 115;
   localparam int Entries  = 2 * Channels;
+  localparam int Words    = (Entries + 15) / 16;
 
   // RECORD QUEUES
 
@@ -52,25 +56,97 @@ module pbl_ctrk (
   end
 
   // Streams 2 and 3 carry the upper sub-band.
-  always_ff @(posedge clk or negedge rst_n) begin
+  for (genvar queue = 0; queue < 4; queue++) begin : gen_queue
+    for (genvar slot = 0; slot < 4; slot++) begin : gen_slot
+      logic        slot_clk;
+      logic [7:0]  index;
+      logic [11:0] amp;
+      logic [2:0]  mode;
+
+      pbl_cg u_cg_queue (
+        .clk    (clk),
+        .rst_n  (rst_n),
+        .en     (queue_push[queue] && queue_tail[queue] == 2'(slot)),
+        .test_en(scan_en),
+        .gclk   (slot_clk)
+      );
+
+      always_ff @(posedge slot_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          index <= '0;
+          amp   <= '0;
+          mode  <= '0;
+        end else begin
+          index <= {1'b0, rec_channel[queue]} + (queue >= 2 ? 8'(Channels) : 8'd0);
+          amp   <= rec_amp[queue];
+          mode  <= rec_mode[queue];
+        end
+      end
+
+      assign queue_index[queue][slot] = index;
+      assign queue_amp[queue][slot]   = amp;
+      assign queue_mode[queue][slot]  = mode;
+    end
+  end
+
+  // QUEUE POINTERS
+
+  logic       tail_clk;
+  logic       head_clk;
+  logic       count_clk;
+  logic [1:0] last_served;
+
+  pbl_cg u_cg_queue_tail (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .en     (|queue_push),
+    .test_en(scan_en),
+    .gclk   (tail_clk)
+  );
+
+  always_ff @(posedge tail_clk or negedge rst_n) begin
     if (!rst_n) begin
-      queue_index <= '0;
-      queue_amp   <= '0;
-      queue_mode  <= '0;
+      queue_tail <= '0;
+    end else begin
+      for (int queue = 0; queue < 4; queue++) begin
+        queue_tail[queue] <= queue_tail[queue] + 2'(queue_push[queue]);
+      end
+    end
+  end
+
+  pbl_cg u_cg_queue_head (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .en     (start_record),
+    .test_en(scan_en),
+    .gclk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk or negedge rst_n) begin
+    if (!rst_n) begin
       queue_head  <= '0;
-      queue_tail  <= '0;
+      last_served <= 2'd3;
+    end else begin
+      for (int queue = 0; queue < 4; queue++) begin
+        queue_head[queue] <= queue_head[queue] + 2'(queue_pop[queue]);
+      end
+      last_served <= pick;
+    end
+  end
+
+  pbl_cg u_cg_queue_count (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .en     (|queue_push || start_record),
+    .test_en(scan_en),
+    .gclk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
       queue_count <= '0;
     end else begin
       for (int queue = 0; queue < 4; queue++) begin
-        if (queue_push[queue]) begin
-          queue_index[queue][queue_tail[queue]] <= {1'b0, rec_channel[queue]} + (queue >= 2 ? 8'(Channels) : 8'd0);
-          queue_amp[queue][queue_tail[queue]]   <= rec_amp[queue];
-          queue_mode[queue][queue_tail[queue]]  <= rec_mode[queue];
-          queue_tail[queue]                     <= queue_tail[queue] + 2'd1;
-        end
-        if (queue_pop[queue]) begin
-          queue_head[queue] <= queue_head[queue] + 2'd1;
-        end
         queue_count[queue] <= queue_count[queue] + 3'(queue_push[queue]) - 3'(queue_pop[queue]);
       end
     end
@@ -80,13 +156,14 @@ module pbl_ctrk (
 
   logic       reading;     // between the first and second edge
   logic       updating;    // between the second and third edge
-  logic [1:0] last_served;
+  logic       start_ageing;
   logic [7:0] sweep;
   logic [7:0] start_index;
 
   assign start        = !reading && !updating && !stamp_clear && !flushing;
   assign start_record = start && |queue_ready;
   assign start_probe  = start && !(|queue_ready) && probe_pending;
+  assign start_ageing = start && !(|queue_ready) && !probe_pending;
 
   // Round robin from the queue after the one served last
   always_comb begin
@@ -103,13 +180,20 @@ module pbl_ctrk (
   assign idle_index  = probe_pending ? probe_channel : sweep;
   assign start_index = start_record ? queue_index[pick][queue_head[pick]] : idle_index;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic sweep_clk;
+
+  pbl_cg u_cg_sweep (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .en     (start_ageing),
+    .test_en(scan_en),
+    .gclk   (sweep_clk)
+  );
+
+  always_ff @(posedge sweep_clk or negedge rst_n) begin
     if (!rst_n) begin
-      last_served <= 2'd3;
-      sweep       <= '0;
-    end else if (start_record) begin
-      last_served <= pick;
-    end else if (start && !probe_pending) begin
+      sweep <= '0;
+    end else begin
       sweep <= sweep == 8'(Entries - 1) ? 8'd0 : sweep + 8'd1;
     end
   end
@@ -141,20 +225,45 @@ module pbl_ctrk (
 
   assign entry_valid_read = 256'(entry_valid);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The one-hot word and the sub-band of the index are kept beside it, so the
+  // gates of the valid bits and of the map get their enables from registers.
+  logic             op_clk;
+  logic [Words-1:0] op_word;
+  logic             op_band;
+  logic [Words-1:0] start_word;
+
+  always_comb begin
+    for (int word = 0; word < Words; word++) begin
+      start_word[word] = start_index[7:4] == 4'(word);
+    end
+  end
+
+  pbl_cg u_cg_op (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .en     (start),
+    .test_en(scan_en),
+    .gclk   (op_clk)
+  );
+
+  always_ff @(posedge op_clk or negedge rst_n) begin
     if (!rst_n) begin
       op_record      <= 1'b0;
       op_probe       <= 1'b0;
       op_queue       <= '0;
       op_index       <= '0;
+      op_word        <= Words'(1);    // word of index 0
+      op_band        <= 1'b0;
       op_amp         <= '0;
       op_mode        <= '0;
       op_entry_valid <= 1'b0;
-    end else if (start) begin
+    end else begin
       op_record      <= start_record;
       op_probe       <= start_probe;
       op_queue       <= pick;
       op_index       <= start_index;
+      op_word        <= start_word;
+      op_band        <= start_index >= 8'(Channels);
       op_amp         <= queue_amp[pick][queue_head[pick]];
       op_mode        <= queue_mode[pick][queue_head[pick]];
       op_entry_valid <= entry_valid_read[start_index];
@@ -179,10 +288,20 @@ module pbl_ctrk (
     .rdata(ram_rdata)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic entry_clk;
+
+  pbl_cg u_cg_entry (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .en     (reading),
+    .test_en(scan_en),
+    .gclk   (entry_clk)
+  );
+
+  always_ff @(posedge entry_clk or negedge rst_n) begin
     if (!rst_n) begin
       entry <= '0;
-    end else if (reading) begin
+    end else begin
       entry <= ram_rdata;
     end
   end
@@ -240,15 +359,47 @@ module pbl_ctrk (
   assign map_write = updating && !stamp_clear && (op_record || expired);
   assign map_index = op_index;
   assign map_bit   = op_record && count >= 11'(act_count);
+  assign map_word  = {Words{updating}} & op_word;
+  assign map_band  = {updating && op_band, updating && !op_band};
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      entry_valid <= '0;
-    end else if (stamp_clear) begin
-      entry_valid <= '0;
+  // Whether an ageing step clears its bit is only known from the entry read at
+  // the second edge, so a word's gate opens at every third edge on that word
+  // and the write itself still selects the bit.
+  logic [Entries-1:0] entry_valid_next;
+
+  always_comb begin
+    entry_valid_next = entry_valid;
+    if (stamp_clear) begin
+      entry_valid_next = '0;
     end else if (map_write) begin
-      entry_valid[op_index] <= op_record;
+      entry_valid_next[op_index] = op_record;
     end
+  end
+
+  for (genvar word = 0; word < Words; word++) begin : gen_valid
+    localparam int Low  = 16 * word;
+    localparam int High = Low + 15 < Entries ? Low + 15 : Entries - 1;
+
+    logic              word_clk;
+    logic [High-Low:0] bits;
+
+    pbl_cg u_cg_entry_valid (
+      .clk    (clk),
+      .rst_n  (rst_n),
+      .en     (stamp_clear || map_word[word]),
+      .test_en(scan_en),
+      .gclk   (word_clk)
+    );
+
+    always_ff @(posedge word_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        bits <= '0;
+      end else begin
+        bits <= entry_valid_next[High:Low];
+      end
+    end
+
+    assign entry_valid[High:Low] = bits;
   end
 
   always_comb begin

@@ -303,6 +303,8 @@ module pbl_top (
   logic         map_write;
   logic [7:0]   map_index;
   logic         map_bit;
+  logic [14:0]  map_word;
+  logic [1:0]   map_band;
   logic [229:0] map;
   logic         flushing;
   logic         probe_pending;
@@ -313,6 +315,7 @@ module pbl_top (
   pbl_ctrk u_ctrk (
     .clk          (clk_smp),
     .rst_n        (smp_rst_n),
+    .scan_en      (scan_en),
     .rec_valid    (rec_valid),
     .rec_channel  (rec_channel),
     .rec_amp      (rec_amp),
@@ -327,6 +330,8 @@ module pbl_top (
     .map_write    (map_write),
     .map_index    (map_index),
     .map_bit      (map_bit),
+    .map_word     (map_word),
+    .map_band     (map_band),
     .probe_pending(probe_pending),
     .probe_channel(probe_channel),
     .probe_done   (probe_done),
@@ -336,10 +341,13 @@ module pbl_top (
   pbl_top_amap u_amap (
     .clk        (clk_smp),
     .rst_n      (smp_rst_n),
+    .scan_en    (scan_en),
     .stamp_clear(stamp_clear),
     .write      (map_write),
     .write_index(map_index),
     .write_bit  (map_bit),
+    .write_word (map_word),
+    .write_band (map_band),
     .map        (map),
     .flushing   (flushing),
     .amap_valid (amap_valid),

@@ -384,6 +384,7 @@ module pbl_top (
   pbl_top_regs u_regs (
     .clk          (clk_smp),
     .rst_n        (smp_rst_n),
+    .scan_en      (scan_en),
     .reg_req      (reg_req),
     .reg_addr     (reg_addr),
     .reg_write    (reg_write),

@@ -2,6 +2,7 @@
 module pbl_top_regs (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         reg_req,        // ring domain
   input  logic [7:0]   reg_addr,       // held by the node while reg_req is high
   input  logic         reg_write,
@@ -84,51 +85,119 @@ module pbl_top_regs (
 
   // CONFIGURATION
 
+  // The enables below decode reg_addr, which is held from the ring side across
+  // the crossing, and take effect only with the synchronized access.
+  logic act_count_clk;
+  logic age_limit_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      xchg_en   <= 1'b1;
+      xchg_en <= 1'b1;
+    end else if (write_access && reg_addr == 8'h01) begin
+      xchg_en <= reg_wdata[0];
+    end
+  end
+
+  pbl_cg u_cg_act_count (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .en     (write_access && reg_addr == 8'h02),
+    .test_en(scan_en),
+    .gclk   (act_count_clk)
+  );
+
+  always_ff @(posedge act_count_clk or negedge rst_n) begin
+    if (!rst_n) begin
       act_count <= 8'd4;
+    end else begin
+      act_count <= reg_wdata[7:0];
+    end
+  end
+
+  pbl_cg u_cg_age_limit (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .en     (write_access && reg_addr == 8'h03),
+    .test_en(scan_en),
+    .gclk   (age_limit_clk)
+  );
+
+  always_ff @(posedge age_limit_clk or negedge rst_n) begin
+    if (!rst_n) begin
       age_limit <= 20'd112305;
-    end else if (write_access) begin
-      case (reg_addr)
-        8'h01:   xchg_en   <= reg_wdata[0];
-        8'h02:   act_count <= reg_wdata[7:0];
-        8'h03:   age_limit <= reg_wdata[19:0];
-        default: ;
-      endcase
+    end else begin
+      age_limit <= reg_wdata[19:0];
     end
   end
 
   // TIME STAMP HIGH LATCH
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic tsc_high_clk;
+
+  pbl_cg u_cg_tsc_high (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .en     (read_access && reg_addr == 8'h04),
+    .test_en(scan_en),
+    .gclk   (tsc_high_clk)
+  );
+
+  always_ff @(posedge tsc_high_clk or negedge rst_n) begin
     if (!rst_n) begin
       tsc_high <= '0;
-    end else if (read_access && reg_addr == 8'h04) begin
+    end else begin
       tsc_high <= tsc[47:32];
     end
   end
 
   // TRACKER PROBE
 
+  logic probe_select;
+  logic probe_channel_clk;
+  logic trk_entry_clk;
+
+  assign probe_select = write_access && reg_addr == 8'h06;
+
   // A TRK_SEL write at the third edge of a probe wins, so the new channel is
   // probed next.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       probe_pending <= 1'b0;
-      probe_channel <= '0;
-    end else if (write_access && reg_addr == 8'h06) begin
+    end else if (probe_select) begin
       probe_pending <= 1'b1;
-      probe_channel <= reg_wdata[7:0];
     end else if (probe_done) begin
       probe_pending <= 1'b0;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  pbl_cg u_cg_probe_channel (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .en     (probe_select),
+    .test_en(scan_en),
+    .gclk   (probe_channel_clk)
+  );
+
+  always_ff @(posedge probe_channel_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      probe_channel <= '0;
+    end else begin
+      probe_channel <= reg_wdata[7:0];
+    end
+  end
+
+  pbl_cg u_cg_trk_entry (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .en     (probe_done),
+    .test_en(scan_en),
+    .gclk   (trk_entry_clk)
+  );
+
+  always_ff @(posedge trk_entry_clk or negedge rst_n) begin
     if (!rst_n) begin
       trk_entry <= '0;
-    end else if (probe_done) begin
+    end else begin
       trk_entry <= probe_entry;
     end
   end
@@ -137,26 +206,34 @@ module pbl_top_regs (
 
   // A full queue and an abandoned operation can drop two records of one
   // partition at the same edge, so each counter adds up to two.
-  logic [3:0][16:0] drop_sum;
+  for (genvar part = 0; part < 4; part++) begin : gen_drop
+    logic        drop_clk;
+    logic        drop_clear;
+    logic [16:0] drop_sum;
+    logic [15:0] count;
 
-  always_comb begin
-    for (int part = 0; part < 4; part++) begin
-      drop_sum[part] = {1'b0, rec_drop[part]} + 17'(queue_drop[part]) + 17'(abandon_drop[part]);
-    end
-  end
+    assign drop_clear = write_access && reg_addr == 8'h08 + 8'(part);
+    assign drop_sum   = {1'b0, count} + 17'(queue_drop[part]) + 17'(abandon_drop[part]);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      rec_drop <= '0;
-    end else begin
-      for (int part = 0; part < 4; part++) begin
-        if (write_access && reg_addr == 8'h08 + 8'(part)) begin
-          rec_drop[part] <= '0;
-        end else begin
-          rec_drop[part] <= drop_sum[part][16] ? 16'hFFFF : drop_sum[part][15:0];
-        end
+    pbl_cg u_cg_rec_drop (
+      .clk    (clk),
+      .rst_n  (rst_n),
+      .en     (drop_clear || queue_drop[part] || abandon_drop[part]),
+      .test_en(scan_en),
+      .gclk   (drop_clk)
+    );
+
+    always_ff @(posedge drop_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        count <= '0;
+      end else if (drop_clear) begin
+        count <= '0;
+      end else begin
+        count <= drop_sum[16] ? 16'hFFFF : drop_sum[15:0];
       end
     end
+
+    assign rec_drop[part] = count;
   end
 
 endmodule

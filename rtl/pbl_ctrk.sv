@@ -225,18 +225,7 @@ module pbl_ctrk (
 
   assign entry_valid_read = 256'(entry_valid);
 
-  // The one-hot word and the sub-band of the index are kept beside it, so the
-  // gates of the valid bits and of the map get their enables from registers.
-  logic             op_clk;
-  logic [Words-1:0] op_word;
-  logic             op_band;
-  logic [Words-1:0] start_word;
-
-  always_comb begin
-    for (int word = 0; word < Words; word++) begin
-      start_word[word] = start_index[7:4] == 4'(word);
-    end
-  end
+  logic op_clk;
 
   pbl_cg u_cg_op (
     .clk    (clk),
@@ -252,8 +241,6 @@ module pbl_ctrk (
       op_probe       <= 1'b0;
       op_queue       <= '0;
       op_index       <= '0;
-      op_word        <= Words'(1);    // word of index 0
-      op_band        <= 1'b0;
       op_amp         <= '0;
       op_mode        <= '0;
       op_entry_valid <= 1'b0;
@@ -262,8 +249,6 @@ module pbl_ctrk (
       op_probe       <= start_probe;
       op_queue       <= pick;
       op_index       <= start_index;
-      op_word        <= start_word;
-      op_band        <= start_index >= 8'(Channels);
       op_amp         <= queue_amp[pick][queue_head[pick]];
       op_mode        <= queue_mode[pick][queue_head[pick]];
       op_entry_valid <= entry_valid_read[start_index];
@@ -359,8 +344,17 @@ module pbl_ctrk (
   assign map_write = updating && !stamp_clear && (op_record || expired);
   assign map_index = op_index;
   assign map_bit   = op_record && count >= 11'(act_count);
-  assign map_word  = {Words{updating}} & op_word;
-  assign map_band  = {updating && op_band, updating && !op_band};
+
+  // The word and sub-band enables are decoded from op_index. A register copy
+  // of them could disagree with op_index after power-up, and the gates could
+  // then no longer be proved to act as the tracker's own load enables.
+  always_comb begin
+    for (int word = 0; word < Words; word++) begin
+      map_word[word] = updating && op_index[7:4] == 4'(word);
+    end
+  end
+
+  assign map_band = {updating && op_index >= 8'(Channels), updating && op_index < 8'(Channels)};
 
   // Whether an ageing step clears its bit is only known from the entry read at
   // the second edge, so a word's gate opens at every third edge on that word

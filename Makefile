@@ -49,8 +49,13 @@ TOP_MACRO_LEFS = $(call macro_views,lef,$(TOP_MACROS))
 # A stage reruns when the hash of its inputs (build/<level>/<stage>.sha) changes.
 # The layout's stages come in with flow/layout.mk, which sees the names above.
 .DEFAULT_GOAL := all
+include flow/activity.mk
 -include flow/layout.mk
+include flow/power.mk
 include tests/proofs.mk
+include flow/liberty.mk
+include flow/equiv_frozen.mk
+include flow/baseline.mk
 
 STREAM_EQUIV_NETLIST ?= $(STREAM_SYNTH)/synth.v
 CHECKED_NETLISTS += $(STREAM_SYNTH)/synth.v $(TOP_SYNTH)/synth.v
@@ -151,7 +156,8 @@ ci:
 # SIGNOFF_FLAGS=--record writes runs/signoff.csv anew after a change that moves
 # the main figures.
 .PHONY: signoff
-signoff: all check-withdrawn-routed scan-sim-stream scan-sim-top check-targets flat-timing hierarchy-timing four-state
+signoff: all check-withdrawn-routed scan-sim-stream scan-sim-top check-targets flat-timing hierarchy-timing four-state \
+	equiv-frozen-stream equiv-frozen-top clock-tree clock-gating
 	signoff run signoff/pbl_stream.toml -j 8 $(SIGNOFF_FLAGS)
 	signoff run signoff/pbl_top.toml -j 12 $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory signoff-targets correlation

@@ -145,7 +145,8 @@ The test command is `make ci`, which `.ci/run` calls after checking its tools.
 It runs the model's self-tests, the withdrawn-macro check against its bad
 input, the sign-off command's `lock`, `design`, `bench`, `coverage` and
 `mutants` checks at both levels, the partition's flow through global
-placement, the equivalence of that placed netlist with the RTL, `signoff run
+placement, the equivalence of that placed netlist with the RTL, the
+equivalence of both levels with the frozen RTL and its self-test, `signoff run
 --early` at both levels, the floorplan and scan target check, and the
 self-tests of the ECO change list and the cell classes. It ends with a line
 `N passed, N failed`.
@@ -161,6 +162,7 @@ their inputs changes. Other targets:
 | `make layout-stream`, `make layout-top` | one level's layout |
 | `make eco-stream`, `make eco-top` | the ECO stage alone; `eco/LEVEL.changes`, where present, replaces the change list |
 | `make equiv-stream` | equivalence of the placed partition with its RTL |
+| `make equiv-frozen-stream`, `make equiv-frozen-top` | equivalence of each level's synthesized netlist with the RTL of the freeze (66b6ad0), clock gates read as load enables; `make equiv-frozen-selftest` fails it on a misgated pulse list |
 | `make check-withdrawn`, `make check-withdrawn-routed` | no RTL file, netlist or DEF instantiates the withdrawn 1024x64 macro |
 | `make check-targets` | floorplan, pin, layer and scan-chain targets of both levels |
 | `make scan-sim-stream`, `make scan-sim-top` | scan shift simulation through every chain |
@@ -173,9 +175,13 @@ their inputs changes. Other targets:
 | `make handoff` | the hand-off views of both levels into `build/handoff/`, with their checks |
 | `make cell-classes` | every placed cell of both levels by class |
 | `make clock-gating`, `make clock-skew` | registers behind clock gates with the reason for each ungated group; skew and arrival by gate |
+| `make lib-compare` | the kit's cell Liberty against the open flow platform's copy at every corner both hold ([runs/liberty-revisions.rst](runs/liberty-revisions.rst)) |
+| `make activity`, `make activity-selftest` | hold share of every register group of the RTL under the bench, on the workload and the noise-only case ([runs/activity.rst](runs/activity.rst)) |
+| `make power` | power of `u_stream0` and of the whole block on a bench case at the typical corner, with the clock tree's share ([runs/power.rst](runs/power.rst)) |
 | `make proofs` | the proofs and properties for the surviving mutants (about 22 minutes, outside CI) |
 | `make pictures` | the layout pictures in `runs/` |
 | `python3 tests/cases/gen_cases.py` | regenerates the bench's cases from the reference model |
+| `python3 tests/cases/gen_noise.py` | regenerates the noise-only case in `tests/cases/noise_only` |
 | `python3 model/w1_rate.py` | W1's rate on a stated DME load |
 
 ## Tools

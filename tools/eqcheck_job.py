@@ -135,6 +135,12 @@ def main():
     # Glitches and crossings between the clocks are the crossing check's business.
     if len(args.clock) > 1:
         lines.append("control_rule: off")
+    # Both resets are released by a synchronizer stage on the clock of the
+    # registers they clear, so at the edge at which a clear ends the registers
+    # still see it. Left free, that race let a register behind a gate of the
+    # RTL take any value at the release edge, and eqcheck reported a difference
+    # that no run of the hardware can show.
+    lines.append("race: hold")
     if constants:
         lines.append("constants: {" + ", ".join(f"{port}: {value}" for port, value in constants.items()) + "}")
     for key, value in needed.items():

@@ -242,19 +242,47 @@ module pbl_top (
 
   // OUTPUT PORT REGISTERS
 
+  // The output registers take the partitions' samples at every edge, but a
+  // stream often repeats its value (during the latency, in blanked windows),
+  // so each stream's gate opens only on a new value.
+  logic [3:0][16:0] out_word;
+  logic [3:0][16:0] chn_word;
+
+  for (genvar stream = 0; stream < 4; stream++) begin : gen_out
+    logic        out_clk;
+    logic [16:0] word;
+
+    assign out_word[stream] = {out_i[stream], out_q[stream], out_blank[stream]};
+
+    pbl_cg u_cg_out (
+      .clk    (clk_smp),
+      .rst_n  (smp_rst_n),
+      .en     (out_word[stream] != word),
+      .test_en(scan_en),
+      .gclk   (out_clk)
+    );
+
+    always_ff @(posedge out_clk or negedge smp_rst_n) begin
+      if (!smp_rst_n) begin
+        word <= '0;
+      end else begin
+        word <= out_word[stream];
+      end
+    end
+
+    assign chn_word[stream] = word;
+  end
+
+  assign {chn_s0_i, chn_s0_q, chn_s0_blank} = chn_word[0];
+  assign {chn_s1_i, chn_s1_q, chn_s1_blank} = chn_word[1];
+  assign {chn_s2_i, chn_s2_q, chn_s2_blank} = chn_word[2];
+  assign {chn_s3_i, chn_s3_q, chn_s3_blank} = chn_word[3];
+
   always_ff @(posedge clk_smp or negedge smp_rst_n) begin
     if (!smp_rst_n) begin
-      {chn_s0_i, chn_s0_q, chn_s0_blank} <= '0;
-      {chn_s1_i, chn_s1_q, chn_s1_blank} <= '0;
-      {chn_s2_i, chn_s2_q, chn_s2_blank} <= '0;
-      {chn_s3_i, chn_s3_q, chn_s3_blank} <= '0;
-      chn_valid                          <= 1'b0;
+      chn_valid <= 1'b0;
     end else begin
-      {chn_s0_i, chn_s0_q, chn_s0_blank} <= {out_i[0], out_q[0], out_blank[0]};
-      {chn_s1_i, chn_s1_q, chn_s1_blank} <= {out_i[1], out_q[1], out_blank[1]};
-      {chn_s2_i, chn_s2_q, chn_s2_blank} <= {out_i[2], out_q[2], out_blank[2]};
-      {chn_s3_i, chn_s3_q, chn_s3_blank} <= {out_i[3], out_q[3], out_blank[3]};
-      chn_valid                          <= out_valid[0];
+      chn_valid <= out_valid[0];
     end
   end
 
@@ -270,6 +298,7 @@ module pbl_top (
   pbl_xchg u_xchg (
     .clk       (clk_smp),
     .rst_n     (smp_rst_n),
+    .scan_en   (scan_en),
     .enable    (xchg_en),
     .from_valid(xw_out_valid),
     .from_start(xw_out_start),

@@ -298,7 +298,6 @@ module pbl_top (
   pbl_xchg u_xchg (
     .clk       (clk_smp),
     .rst_n     (smp_rst_n),
-    .scan_en   (scan_en),
     .enable    (xchg_en),
     .from_valid(xw_out_valid),
     .from_start(xw_out_start),

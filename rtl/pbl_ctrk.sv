@@ -19,8 +19,8 @@ module pbl_ctrk (
   output logic             map_write,
   output logic [7:0]       map_index,      // global channel
   output logic             map_bit,
-  output logic [14:0]      map_word,       // third edge on channels 16w to 16w + 15
-  output logic [1:0]       map_band,       // third edge in the sub-band
+  output logic [14:0]      map_word,       // third edge follows on channels 16w to 16w + 15
+  output logic [1:0]       map_band,       // third edge follows in the sub-band
   output logic             probe_done,     // third edge of a probe follows
   output logic [63:0]      probe_entry
 );

@@ -7,8 +7,8 @@ module pbl_top_amap (
   input  logic            write,          // third edge of a tracker operation
   input  logic [7:0]      write_index,    // global channel
   input  logic            write_bit,
-  input  logic [14:0]     write_word,     // third edge on channels 16w to 16w + 15
-  input  logic [1:0]      write_band,     // third edge in the sub-band
+  input  logic [14:0]     write_word,     // third edge follows on channels 16w to 16w + 15
+  input  logic [1:0]      write_band,     // third edge follows in the sub-band
   output logic [229:0]    map,
   output logic            flushing,
   output logic [1:0]      amap_valid,     // per sub-band

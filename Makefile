@@ -10,9 +10,10 @@ include tools/tools.mk
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 STDCELL_LIB_SLOW := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 # Layout, flat timing and the sign-off command read the open flow platform's
-# copy of the cell Liberty (revision 0.1.3). Synthesis maps against the kit's
-# own copy (0.1.4), whose slower tables leave margin for the layout. Mapped
-# against 0.1.3, the top's routed setup slack fell from 1.729 to 0.958 ns.
+# copy of the cell Liberty (revision 0.1.3). Synthesis and the equivalence
+# reference read the kit's own copy (0.1.4). Both hold the same cells, pins,
+# functions and arcs, and their tables differ by 0.3% at most on ten cells
+# (make lib-compare), so the choice gives no timing margin either way.
 CELL_LIB_SLOW := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 TECH_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
 CELL_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
@@ -49,8 +50,13 @@ TOP_MACRO_LEFS = $(call macro_views,lef,$(TOP_MACROS))
 # A stage reruns when the hash of its inputs (build/<level>/<stage>.sha) changes.
 # The layout's stages come in with flow/layout.mk, which sees the names above.
 .DEFAULT_GOAL := all
+include flow/activity.mk
 -include flow/layout.mk
+include flow/power.mk
 include tests/proofs.mk
+include flow/liberty.mk
+include flow/equiv_frozen.mk
+include flow/baseline.mk
 
 STREAM_EQUIV_NETLIST ?= $(STREAM_SYNTH)/synth.v
 CHECKED_NETLISTS += $(STREAM_SYNTH)/synth.v $(TOP_SYNTH)/synth.v
@@ -151,7 +157,8 @@ ci:
 # SIGNOFF_FLAGS=--record writes runs/signoff.csv anew after a change that moves
 # the main figures.
 .PHONY: signoff
-signoff: all check-withdrawn-routed scan-sim-stream scan-sim-top check-targets flat-timing hierarchy-timing four-state
+signoff: all check-withdrawn-routed scan-sim-stream scan-sim-top check-targets flat-timing hierarchy-timing four-state \
+	equiv-frozen-stream equiv-frozen-top clock-tree clock-gating
 	signoff run signoff/pbl_stream.toml -j 8 $(SIGNOFF_FLAGS)
 	signoff run signoff/pbl_top.toml -j 12 $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory signoff-targets correlation

@@ -50,7 +50,7 @@ FLOORPLAN_SCRIPTS := flow/views.py flow/read_views.tcl flow/inventory.tcl flow/l
 PDN_SCRIPTS := flow/read_views.tcl flow/pdn.tcl flow/check_supply.tcl
 PLACE_SCRIPTS := flow/read_views.tcl flow/read_constraints.tcl flow/place.tcl flow/scan_stitch.tcl flow/fanout_tree.tcl \
 	flow/check_supply.tcl
-CTS_SCRIPTS := flow/read_corners.tcl flow/report_stage.tcl flow/cts.tcl flow/check_supply.tcl
+CTS_SCRIPTS := flow/read_corners.tcl flow/report_stage.tcl flow/cts.tcl flow/gate_split.tcl flow/check_supply.tcl
 ROUTE_SCRIPTS := flow/read_corners.tcl flow/report_stage.tcl flow/route.tcl flow/check_supply.tcl
 FINISH_SCRIPTS := flow/read_corners.tcl flow/report_stage.tcl flow/finish.tcl flow/check_supply.tcl $(LAYOUT_EXTRACT)
 
@@ -663,7 +663,7 @@ include flow/handoff.mk
 CELL_CLASSES := $(BUILD)/cell_classes
 CELL_CLASS_CASES := tests/cases/cell_classes
 cell_classes = $(PYTHON) flow/cell_classes.py $(1) --copies pbl_stream 4 \
-	$(addprefix --macro ,$(sort $(STREAM_MACROS) $(TOP_MACROS))) --clock-buffer '.*_clock[0-9]*' \
+	$(addprefix --macro ,$(sort $(STREAM_MACROS) $(TOP_MACROS))) --clock-buffer '.*_clock[0-9]*' --clock-buffer '.*_split[0-9]+' \
 	--lef $(LAYOUT_PLATFORM)/lef/sg13g2_stdcell.lef --out $(2)
 
 cell-classes: $(STREAM_LAYOUT)/final.def $(TOP_LAYOUT)/final.def | $(MACROS_JSON)
@@ -698,9 +698,10 @@ CLOCK_GATED := u_dly.g_hold[]* u_dly.g_lane[]* u_dly.merged* u_cfe.hist_* u_mf.h
 	u_wgen.gen_list[].gen_entry[]*
 clock_gating = $(PYTHON) flow/clock_gating.py --level pbl_stream $(1) --level pbl_top $(TOP_LAYOUT)/final.v \
 	--block pbl_stream pbl_stream --gate $(CLOCK_GATE_CELL) --clock clk_smp --clock clk_ring \
-	--reasons flow/clock_gating.reasons $(foreach pattern,$(CLOCK_GATED),--gated '$(pattern)') --out $(2)
+	--reasons flow/clock_gating.reasons $(foreach pattern,$(CLOCK_GATED),--gated '$(pattern)') \
+	--activity $(ACTIVITY)/activity.tsv --level-activity pbl_stream partition --level-activity pbl_top top --out $(2)
 
-clock-gating: $(STREAM_LAYOUT)/final.v $(TOP_LAYOUT)/final.v
+clock-gating: $(STREAM_LAYOUT)/final.v $(TOP_LAYOUT)/final.v $(ACTIVITY)/activity.rpt
 	@mkdir -p $(CLOCK_GATING)
 	@$(call clock_gating,$(STREAM_LAYOUT)/final.v,$(CLOCK_GATING)/clock_gating.rpt)
 
@@ -718,9 +719,45 @@ clock-skew: $(STREAM_LAYOUT)/final.def $(TOP_LAYOUT)/final.def
 	@for level in pbl_stream pbl_top; do for corner in slow fast; do \
 		grep -v '^$$' $(BUILD)/$$level/layout/clock_skew_$$corner.rpt; done; done
 
+# CLOCK TREE
+# At each level, mode and corner: the setup and hold slack of every clock
+# gate's enable, the slew at every pin of the tree against the settings'
+# limit, and the clock arrival at registers behind gates, ungated registers,
+# SRAMs and partition clock pins. A failed check or limit stops the target.
+.PHONY: clock-tree clock-tree-selftest
+
+CLOCK_TREE := $(BUILD)/clock_tree
+CLOCK_TREE_RUNS := $(foreach level,pbl_stream pbl_top,$(foreach mode,func shift,$(foreach corner,slow typ fast,$(level).$(mode).$(corner))))
+
+# $(1) level, $(2) mode, $(3) corner, $(4) report, $(5) more settings
+clock_tree = $(call layout_run, $(1), flow/clock_tree.tcl, $(basename $(4)).log, LAYOUT_MODE=$(2) LAYOUT_CORNER=$(3) \
+	LAYOUT_SDC=constraints/$(1).$(2).sdc LAYOUT_BLOCK=pbl_stream LAYOUT_CLOCK_TREE_REPORT=$(4) \
+	$(if $(filter pbl_top,$(1)),LAYOUT_VIEWS=$(TOP_ROUTED_VIEWS)) $(5))
+
+$(CLOCK_TREE)/%.rpt: $(STREAM_LAYOUT)/final.def $(TOP_LAYOUT)/final.def $(TOP_ROUTED_VIEWS) flow/clock_tree.tcl FORCE
+	@rm -f $@ && mkdir -p $(@D)
+	@$(call clock_tree,$(word 1,$(subst ., ,$*)),$(word 2,$(subst ., ,$*)),$(word 3,$(subst ., ,$*)),$@)
+
+clock-tree: $(addprefix $(CLOCK_TREE)/,$(addsuffix .rpt,$(CLOCK_TREE_RUNS)))
+	@cat $^
+
+# The check must fail on a slew limit that no tree meets and on a missing SPEF.
+clock-tree-selftest: $(STREAM_LAYOUT)/final.def
+	@mkdir -p $(CLOCK_TREE)/bad
+	@if ( $(call clock_tree,pbl_stream,func,typ,$(CLOCK_TREE)/bad/tight.rpt, \
+		LAYOUT_SETTINGS=tests/cases/clock_tree/tight.settings.tcl) ) > /dev/null; then \
+		echo "clock-tree-selftest: a 50 ps slew limit passed, but must fail"; exit 1; fi
+	@grep -m 1 "^FAIL slew" $(CLOCK_TREE)/bad/tight.rpt
+	@echo "clock-tree-selftest: a 50 ps slew limit fails, as it must"
+	@mkdir -p $(CLOCK_TREE)/bad/layout && ln -sfn $(abspath $(STREAM_LAYOUT)/final.odb) $(CLOCK_TREE)/bad/layout/final.odb
+	@if ( $(call clock_tree,pbl_stream,func,typ,$(CLOCK_TREE)/bad/missing.rpt,LAYOUT_DIR=$(CLOCK_TREE)/bad/layout) ) \
+		> /dev/null; then echo "clock-tree-selftest: a missing SPEF passed, but must fail"; exit 1; fi
+	@grep -m 1 "final_typ.spef" $(CLOCK_TREE)/bad/missing.log
+	@echo "clock-tree-selftest: a missing SPEF fails, as it must"
+
 # The check must fail on the partition with the gate of bank 0's read register
 # bypassed, and on a missing netlist.
-clock-gating-selftest: $(STREAM_LAYOUT)/final.v $(TOP_LAYOUT)/final.v
+clock-gating-selftest: $(STREAM_LAYOUT)/final.v $(TOP_LAYOUT)/final.v $(ACTIVITY)/activity.rpt
 	@mkdir -p $(CLOCK_GATING)
 	@$(PYTHON) tests/cases/clock_gating/bypass_gate.py --netlist $(STREAM_LAYOUT)/final.v \
 		--gate 'u_dly.g_hold[0].u_cg.u_cell' --out $(CLOCK_GATING)/bypass.v

@@ -1105,6 +1105,108 @@ that commit, which a later commit took in unchanged.
      -
      - 18 of 19 items pass; ``xw_bounds`` undecided at its 10-minute limit
 
+   * - lib-compare-1
+     - dc86284
+     - cell Liberty
+     - ``make lib-compare``, the platform's 0.1.3 against the kit's 0.1.4 at six corners: PASS, the same 84 cells, pins, functions and arcs; delay ratios 0.9943 to 1.0050, mean 1.0000
+     -
+     -
+     -
+     -
+     -
+     -
+   * - eqv-clean-1
+     - fb0dbd3
+     - both
+     - ``make equiv-frozen-stream equiv-frozen-top equiv-frozen-selftest`` in a fresh clone with an empty ``build/``, 96 s: both levels equal to the frozen RTL, the misgated pulse list differs
+     -
+     -
+     -
+     -
+     -
+     -
+   * - lib-selftest-1
+     - dc86284
+     - cell Liberty
+     - ``make lib-compare-selftest``: the good case passes; a missing cell, a changed function, a missing pin, a missing arc, an unclosed group, an unknown group and a missing corner each fail, as they must
+     -
+     -
+     -
+     -
+     -
+     -
+   * - activity-1
+     - f878ad7
+     - ``pbl_top`` RTL
+     - ``make activity`` on the workload and the noise-only case: 20,506 of
+       21,347 register bits in groups that hold at 25% or more of their
+       edges, 7,634 of them without a gate
+     -
+     -
+     -
+     -
+     -
+     -
+   * - eqv-trial-1
+     - fb0dbd3 tree (reverted)
+     - both
+     - ``u_amap.active`` and the top's ``u_amap.amap_index`` and ``amap_active`` behind RTL gates: equal to the frozen RTL (35 s with synthesis), placed partition equal to the trial RTL; a misgated map undecided after 7.3 min
+     -
+     -
+     -
+     -
+     -
+     -
+   * - eqv-clone-1
+     - eqv-trial-1 tree
+     - ``pbl_stream``
+     - equivalence of the placed partition with gates cloned by hand: an inferred gate's copy proved, an RTL gate's copy undecided unless the job starts from a reset
+     -
+     -
+     -
+     -
+     -
+     -
+   * - so-power-stream-1
+     - 03427bc
+     - ``pbl_stream``
+     - ``signoff run --only power`` on the build of 03427bc: 13.206 mW, as signoff-all-3
+     -
+     -
+     -
+     -
+     -
+     -
+   * - so-power-top-1
+     - 03427bc
+     - ``pbl_top``
+     - ``signoff run --only power`` on the same build, without the partition's run: the top's own cells 12.044 mW
+     -
+     -
+     -
+     -
+     -
+     -
+   * - power-base-workload-1
+     - 4f8a316
+     - both
+     - ``make power`` on the build of 03427bc, workload: ``u_stream0`` 10.663 mW (clock tree 36.5%), whole block 51.666 mW (38.2%), 1.7 min
+     -
+     -
+     -
+     -
+     -
+     -
+   * - power-selftest-1
+     - 4f8a316
+     - both
+     - ``make power-selftest`` on the same build: a missing activity file, a netlist of other names and a missing SPEF each fail, as they must
+     -
+     -
+     -
+     -
+     -
+     -
 
 Records
 -------
@@ -1130,9 +1232,17 @@ Records
 - ``handoff.rst``: the hand-off views, their checks, and the timing model's
   causes of error.
 - ``eco.rst``: the ECO rounds, a metal-only round and a failing one.
+- ``activity.rst``: the hold share of every register group of the RTL on
+  the workload and on the noise-only case, and how it is counted.
+- ``equivalence-gating.rst``: the proof of the gated RTL against the frozen
+  RTL, its self-test, a trial with two groups gated, and cloned gates.
 - ``port-registers.rst``: the port registers placed far from their pins,
   holding them beside the pins, the views' guard band on late output arcs,
   and the trial of synthesis against the platform's cell Liberty.
+- ``liberty-revisions.rst``: the kit's and the platform's cell Liberty
+  compared at every corner, and why synthesis keeps the kit's revision.
+- ``power.rst``: the project's power run on the final netlists, its results
+  on the workload, and why it lies below the sign-off command's figure.
 
 ``pbl_top.final.png`` and ``pbl_stream.final.png`` are drawn by ``make
 pictures`` (``flow/picture.tcl``) from the final DEF of the signoff-all-3

@@ -50,6 +50,8 @@ def main():
     parser.add_argument("--clock", action="append", default=[], required=True)
     parser.add_argument("--remove-port", action="append", default=[], help="output taken off the netlist copy")
     parser.add_argument("--constant", action="append", default=[], metavar="PORT=VALUE")
+    parser.add_argument("--clock-gates", choices=("as_cells", "as_enables"),
+                        help="how library clock gates are read, whatever the hints ask")
     parser.add_argument("--golden-x", default="free", choices=("free", "dont_care"))
     parser.add_argument("--budget", type=int, default=3600, help="wall-clock budget in seconds")
     parser.add_argument("--threads", type=int, default=4)
@@ -89,6 +91,11 @@ def main():
             needed[match.group(1)] = match.group(2)
         elif "needs" in line:
             sys.exit(f"eqcheck_job: unparsed line in {hints}: {line}")
+    if args.clock_gates:
+        if needed.get("clock_gates", args.clock_gates) != args.clock_gates:
+            sys.exit(f"eqcheck_job: {hints} needs clock_gates: {needed['clock_gates']}, "
+                     f"the job asks for {args.clock_gates}")
+        needed["clock_gates"] = args.clock_gates
 
     netlist = Path(args.netlist).read_text()
     if args.remove_port:
@@ -128,6 +135,12 @@ def main():
     # Glitches and crossings between the clocks are the crossing check's business.
     if len(args.clock) > 1:
         lines.append("control_rule: off")
+    # Both resets are released by a synchronizer stage on the clock of the
+    # registers they clear, so at the edge at which a clear ends the registers
+    # still see it. Left free, that race let a register behind a gate of the
+    # RTL take any value at the release edge, and eqcheck reported a difference
+    # that no run of the hardware can show.
+    lines.append("race: hold")
     if constants:
         lines.append("constants: {" + ", ".join(f"{port}: {value}" for port, value in constants.items()) + "}")
     for key, value in needed.items():

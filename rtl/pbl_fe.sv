@@ -60,23 +60,58 @@ module pbl_fe (
   logic signed [19:0] acc_im;
   logic               dump;
 
+  logic acc_re_clk;
+  logic acc_im_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       acc_power <= '0;
-      acc_re    <= '0;
-      acc_im    <= '0;
       dump      <= 1'b0;
     end else begin
       if (prod_phase == 4'd0) begin
         acc_power <= {4'd0, power};
-        acc_re    <= 21'(lag_re);
-        acc_im    <= 20'(lag_im);
       end else begin
         acc_power <= acc_power + {4'd0, power};
-        acc_re    <= acc_re + 21'(lag_re);
-        acc_im    <= acc_im + 20'(lag_im);
       end
       dump <= prod_valid && prod_phase == 4'd15;
+    end
+  end
+
+  // The lag sums hold while their product is zero, which is frequent at low
+  // signal levels.
+  pbl_cg u_cg_acc_re (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .en     (prod_phase == 4'd0 || lag_re != '0),
+    .test_en(scan_en),
+    .gclk   (acc_re_clk)
+  );
+
+  pbl_cg u_cg_acc_im (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .en     (prod_phase == 4'd0 || lag_im != '0),
+    .test_en(scan_en),
+    .gclk   (acc_im_clk)
+  );
+
+  always_ff @(posedge acc_re_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      acc_re <= '0;
+    end else if (prod_phase == 4'd0) begin
+      acc_re <= 21'(lag_re);
+    end else begin
+      acc_re <= acc_re + 21'(lag_re);
+    end
+  end
+
+  always_ff @(posedge acc_im_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      acc_im <= '0;
+    end else if (prod_phase == 4'd0) begin
+      acc_im <= 20'(lag_im);
+    end else begin
+      acc_im <= acc_im + 20'(lag_im);
     end
   end
 

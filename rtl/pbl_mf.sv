@@ -241,14 +241,30 @@ module pbl_mf (
 
   logic [13:0] dq;            // (|d| q) >> 6
   logic        quot_clk;
+  logic        rem_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      dq <= '0;
+    end else begin
+      dq <= 14'((20'(abs_d) * 20'(quot)) >> 6);
+    end
+  end
+
+  // A zero remainder stays zero until slot 2 loads |d|.
+  pbl_cg u_cg_rem (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .en     (slot == 4'd2 || rem != '0),
+    .test_en(scan_en),
+    .gclk   (rem_clk)
+  );
+
+  always_ff @(posedge rem_clk or negedge rst_n) begin
+    if (!rst_n) begin
       rem <= '0;
-      dq  <= '0;
     end else begin
       rem <= rem_ge ? rem_diff[16:0] : rem_in[16:0];
-      dq  <= 14'((20'(abs_d) * 20'(quot)) >> 6);
     end
   end
 

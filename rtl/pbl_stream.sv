@@ -313,47 +313,117 @@ module pbl_stream #(
   // The delay line outputs zero while not valid, so only the flag needs the valid.
   assign blanked = delayed_valid && judged_blank;
 
+  logic [7:0] blank_i_next;
+  logic [7:0] blank_q_next;
+  logic       blank_clk;
+
+  assign blank_i_next = blanked ? 8'd0 : delayed_i;
+  assign blank_q_next = blanked ? 8'd0 : delayed_q;
+
   always_ff @(posedge clk_smp or negedge rst_smp_n) begin
     if (!rst_smp_n) begin
       blank_valid <= 1'b0;
       blank_flag  <= 1'b0;
-      blank_i     <= '0;
-      blank_q     <= '0;
     end else begin
       blank_valid <= delayed_valid;
       blank_flag  <= blanked;
-      blank_i     <= blanked ? 8'd0 : delayed_i;
-      blank_q     <= blanked ? 8'd0 : delayed_q;
+    end
+  end
+
+  // The sample, window and record registers below follow their sources at
+  // every edge, and each gate opens only when the value changes. Blanked
+  // samples, idle exchanges and idle records leave them unchanged.
+  pbl_cg u_cg_blank (
+    .clk    (clk_smp),
+    .rst_n  (rst_smp_n),
+    .en     (blank_i_next != blank_i || blank_q_next != blank_q),
+    .test_en(scan_en),
+    .gclk   (blank_clk)
+  );
+
+  always_ff @(posedge blank_clk or negedge rst_smp_n) begin
+    if (!rst_smp_n) begin
+      blank_i <= '0;
+      blank_q <= '0;
+    end else begin
+      blank_i <= blank_i_next;
+      blank_q <= blank_q_next;
     end
   end
 
   // OUTPUT PIN REGISTERS
 
+  logic out_clk;
+  logic xw_out_clk;
+  logic rec_clk;
+
   always_ff @(posedge clk_smp or negedge rst_smp_n) begin
     if (!rst_smp_n) begin
       out_valid    <= 1'b0;
       out_blank    <= 1'b0;
-      out_i        <= '0;
-      out_q        <= '0;
       xw_out_valid <= 1'b0;
-      xw_out_start <= '0;
-      xw_out_end   <= '0;
       rec_valid    <= 1'b0;
-      rec_channel  <= '0;
-      rec_amp      <= '0;
-      rec_mode     <= '0;
     end else begin
       out_valid    <= blank_valid;
       out_blank    <= blank_flag;
-      out_i        <= blank_i;
-      out_q        <= blank_q;
       xw_out_valid <= local_valid;
+      rec_valid    <= pulse_rec_valid;
+    end
+  end
+
+  pbl_cg u_cg_out (
+    .clk    (clk_smp),
+    .rst_n  (rst_smp_n),
+    .en     (blank_i != out_i || blank_q != out_q),
+    .test_en(scan_en),
+    .gclk   (out_clk)
+  );
+
+  pbl_cg u_cg_xw_out (
+    .clk    (clk_smp),
+    .rst_n  (rst_smp_n),
+    .en     (local_start != xw_out_start || local_end != xw_out_end),
+    .test_en(scan_en),
+    .gclk   (xw_out_clk)
+  );
+
+  pbl_cg u_cg_rec (
+    .clk    (clk_smp),
+    .rst_n  (rst_smp_n),
+    .en     (pulse_rec_channel != rec_channel || pulse_rec_amp != rec_amp || pulse_rec_mode != rec_mode),
+    .test_en(scan_en),
+    .gclk   (rec_clk)
+  );
+
+  always_ff @(posedge out_clk or negedge rst_smp_n) begin
+    if (!rst_smp_n) begin
+      out_i <= '0;
+      out_q <= '0;
+    end else begin
+      out_i <= blank_i;
+      out_q <= blank_q;
+    end
+  end
+
+  always_ff @(posedge xw_out_clk or negedge rst_smp_n) begin
+    if (!rst_smp_n) begin
+      xw_out_start <= '0;
+      xw_out_end   <= '0;
+    end else begin
       xw_out_start <= local_start;
       xw_out_end   <= local_end;
-      rec_valid    <= pulse_rec_valid;
-      rec_channel  <= pulse_rec_channel;
-      rec_amp      <= pulse_rec_amp;
-      rec_mode     <= pulse_rec_mode;
+    end
+  end
+
+  always_ff @(posedge rec_clk or negedge rst_smp_n) begin
+    if (!rst_smp_n) begin
+      rec_channel <= '0;
+      rec_amp     <= '0;
+      rec_mode    <= '0;
+    end else begin
+      rec_channel <= pulse_rec_channel;
+      rec_amp     <= pulse_rec_amp;
+      rec_mode    <= pulse_rec_mode;
     end
   end
 

@@ -65,13 +65,31 @@ module pbl_wgen (
   assign in_start[1] = partner_start;
   assign in_end[1]   = partner_end;
 
+  // The window bounds follow the write port at every edge but change rarely,
+  // so their gate opens only on a change.
+  logic xw_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       xw_valid <= 1'b0;
+    end else begin
+      xw_valid <= in_valid[0];
+    end
+  end
+
+  pbl_cg u_cg_xw (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .en     (in_start[0] != xw_start || in_end[0] != xw_end),
+    .test_en(test_en),
+    .gclk   (xw_clk)
+  );
+
+  always_ff @(posedge xw_clk or negedge rst_n) begin
+    if (!rst_n) begin
       xw_start <= '0;
       xw_end   <= '0;
     end else begin
-      xw_valid <= in_valid[0];
       xw_start <= in_start[0];
       xw_end   <= in_end[0];
     end

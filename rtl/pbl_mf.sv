@@ -240,14 +240,27 @@ module pbl_mf (
   assign rem_ge   = !rem_diff[17];
 
   logic [13:0] dq;            // (|d| q) >> 6
+  logic [13:0] dq_next;
   logic        quot_clk;
   logic        rem_clk;
+  logic        product_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign dq_next = 14'((20'(abs_d) * 20'(quot)) >> 6);
+
+  // The product is recomputed at every edge, so its gate opens on a change.
+  pbl_cg u_cg_product (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .en     (dq_next != dq),
+    .test_en(scan_en),
+    .gclk   (product_clk)
+  );
+
+  always_ff @(posedge product_clk or negedge rst_n) begin
     if (!rst_n) begin
       dq <= '0;
     end else begin
-      dq <= 14'((20'(abs_d) * 20'(quot)) >> 6);
+      dq <= dq_next;
     end
   end
 

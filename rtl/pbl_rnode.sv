@@ -34,15 +34,33 @@ module pbl_rnode (
   logic       in_valid;
   logic       in_valid_prev;
 
+  logic in_clk;
+
   always_ff @(posedge clk_ring or negedge rst_ring_n) begin
     if (!rst_ring_n) begin
-      in_data       <= '0;
       in_valid      <= 1'b0;
       in_valid_prev <= 1'b0;
     end else begin
-      in_data       <= ring_in_data;
       in_valid      <= ring_in_valid;
       in_valid_prev <= in_valid;
+    end
+  end
+
+  // The ring data pin stands still between frames, so its register's gate
+  // opens only on a change.
+  pbl_cg u_cg_in (
+    .clk    (clk_ring),
+    .rst_n  (rst_ring_n),
+    .en     (ring_in_data != in_data),
+    .test_en(scan_en),
+    .gclk   (in_clk)
+  );
+
+  always_ff @(posedge in_clk or negedge rst_ring_n) begin
+    if (!rst_ring_n) begin
+      in_data <= '0;
+    end else begin
+      in_data <= ring_in_data;
     end
   end
 

@@ -6,7 +6,9 @@ module pbl_amap (
   input  logic         update_valid,    // amap pin register
   input  logic [6:0]   update_index,
   input  logic         update_active,
-  output logic [114:0] active
+  // verilator lint_off MULTIDRIVEN
+  output logic [114:0] active       // each word is written on its own gated clock
+  // verilator lint_on MULTIDRIVEN
 );
 
   // Indices 115 to 127 only come with the flush after a time-stamp reset
@@ -27,8 +29,7 @@ module pbl_amap (
     localparam int Low  = word * WordBits;
     localparam int Bits = Channels - Low < WordBits ? Channels - Low : WordBits;
 
-    logic            word_clk;
-    logic [Bits-1:0] value;
+    logic word_clk;
 
     pbl_cg u_cg_word (
       .clk    (clk),
@@ -40,17 +41,15 @@ module pbl_amap (
 
     always_ff @(posedge word_clk or negedge rst_n) begin
       if (!rst_n) begin
-        value <= '0;
+        active[Low +: Bits] <= '0;
       end else begin
         for (int bit_index = 0; bit_index < Bits; bit_index++) begin
           if (update_index[3:0] == 4'(bit_index)) begin
-            value[bit_index] <= update_active;
+            active[Low + bit_index] <= update_active;
           end
         end
       end
     end
-
-    assign active[Low +: Bits] = value;
   end
 
 endmodule

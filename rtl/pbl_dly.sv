@@ -272,16 +272,31 @@ module pbl_dly (
 
   assign unpack = phase - 2'd2;
 
+  logic out_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
-      out_i     <= '0;
-      out_q     <= '0;
     end else begin
       out_valid <= ready;
-      if (ready) begin
-        {out_i, out_q} <= merged[unpack];
-      end
+    end
+  end
+
+  // Consecutive samples are often equal, so the gate opens only on a change.
+  pbl_cg u_cg_out (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .en     (ready && merged[unpack] != {out_i, out_q}),
+    .test_en(scan_en),
+    .gclk   (out_clk)
+  );
+
+  always_ff @(posedge out_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_i <= '0;
+      out_q <= '0;
+    end else begin
+      {out_i, out_q} <= merged[unpack];
     end
   end
 

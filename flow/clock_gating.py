@@ -82,8 +82,9 @@ def matches(pattern, text):
 
 
 def read_reasons(path):
-    # NAME KIND HOLD REASON: one ungated register group by name, its kind, its
-    # measured hold share at the workload in percent, and why it stays ungated.
+    # LEVEL NAME KIND HOLD REASON: one ungated register group by level and
+    # name, its kind, its measured hold share at the workload in percent, and
+    # why it stays ungated.
     reasons = {}
     try:
         with open(path) as handle:
@@ -91,10 +92,10 @@ def read_reasons(path):
                 line = line.strip()
                 if not line or line.startswith("#"):
                     continue
-                fields = line.split(None, 3)
-                if len(fields) < 4 or fields[1] not in ("plain", "enable"):
-                    fail(f"{path}:{number}: not a name, a kind, a hold share and a reason")
-                name, kind, share, reason = fields
+                fields = line.split(None, 4)
+                if len(fields) < 5 or fields[2] not in ("plain", "enable"):
+                    fail(f"{path}:{number}: not a level, a name, a kind, a hold share and a reason")
+                level, name, kind, share, reason = fields
                 if "*" in name or "?" in name:
                     fail(f"{path}:{number}: {name} is a pattern; every group is listed by name")
                 if UNKNOWN.search(reason):
@@ -103,9 +104,9 @@ def read_reasons(path):
                     share = float(share)
                 except ValueError:
                     fail(f"{path}:{number}: hold share {share} is not a number")
-                if f"{name} {kind}" in reasons:
-                    fail(f"{path}:{number}: {name} {kind} is listed twice")
-                reasons[f"{name} {kind}"] = [share, reason, 0]
+                if f"{level} {name} {kind}" in reasons:
+                    fail(f"{path}:{number}: {level} {name} {kind} is listed twice")
+                reasons[f"{level} {name} {kind}"] = [share, reason, 0]
     except OSError as error:
         fail(f"cannot read {path}: {error.strerror}")
     return reasons
@@ -223,9 +224,9 @@ def main():
                 lines.append(f"{level} {group:<48} {count:>5}      ?  NO HOLD SHARE")
                 continue
             share = measured[1]
-            reason = reasons.get(group)
+            reason = reasons.get(f"{level} {group}")
             if reason is None:
-                drafts.append(f"{base:<40} {kind:<6} {share:5.1f}  ({level}, {count} registers)")
+                drafts.append(f"{level:<10} {base:<38} {kind:<6} {share:5.1f}  ({count} registers)")
                 unexplained.append(f"{level} {group} ({count}, hold {share:.1f}%)")
                 lines.append(f"{level} {group:<48} {count:>5} {share:6.1f}  NO REASON")
                 continue

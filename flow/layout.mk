@@ -695,10 +695,11 @@ cell-classes-selftest: | $(MACROS_JSON)
 
 CLOCK_GATING := $(BUILD)/clock_gating
 CLOCK_GATED := u_dly.g_hold[]* u_dly.g_lane[]* u_dly.merged* u_cfe.hist_* u_mf.hist* u_ppl.g_entry[]* \
-	u_wgen.gen_list[].gen_entry[]*
+	u_wgen.gen_list[].gen_entry[]* u_amap.active* u_regs.count* u_regs.ext* u_rnode.frame* u_rnode.tx_crc* \
+	u_rnode.rx_crc* u_ctrk.gen_queue[]* u_ctrk.gen_valid[]* u_amap.gen_map[]*
 clock_gating = $(PYTHON) flow/clock_gating.py --level pbl_stream $(1) --level pbl_top $(TOP_LAYOUT)/final.v \
 	--block pbl_stream pbl_stream --gate $(CLOCK_GATE_CELL) --clock clk_smp --clock clk_ring \
-	--reasons flow/clock_gating.reasons $(foreach pattern,$(CLOCK_GATED),--gated '$(pattern)') \
+	--reasons $(if $(3),$(3),flow/clock_gating.reasons) $(foreach pattern,$(CLOCK_GATED),--gated '$(pattern)') \
 	--activity $(ACTIVITY)/activity.tsv --level-activity pbl_stream partition --level-activity pbl_top top --out $(2)
 
 clock-gating: $(STREAM_LAYOUT)/final.v $(TOP_LAYOUT)/final.v $(ACTIVITY)/activity.rpt
@@ -763,8 +764,20 @@ clock-gating-selftest: $(STREAM_LAYOUT)/final.v $(TOP_LAYOUT)/final.v $(ACTIVITY
 		--gate 'u_dly.g_hold[0].u_cg.u_cell' --out $(CLOCK_GATING)/bypass.v
 	@if $(call clock_gating,$(CLOCK_GATING)/bypass.v,$(CLOCK_GATING)/bypass.rpt) 2> $(CLOCK_GATING)/bypass.log; then \
 		echo "clock-gating-selftest: the bypassed gate passed, but must fail"; exit 1; fi
-	@grep "u_dly.g_hold\[\].data\[\] (64 registers) must be behind a clock gate" $(CLOCK_GATING)/bypass.log
+	@grep "u_dly.g_hold\[\].data\[\] ([0-9]* registers) must be behind a clock gate" $(CLOCK_GATING)/bypass.log
 	@echo "clock-gating-selftest: the bypassed gate fails, as it must"
+	@$(PYTHON) tests/cases/clock_gating/wrong_share.py --reasons flow/clock_gating.reasons --group 'pbl_top u_tsc.tsc[]' \
+		--share 50.0 --out $(CLOCK_GATING)/wrong_share.reasons
+	@if $(call clock_gating,$(STREAM_LAYOUT)/final.v,$(CLOCK_GATING)/wrong_share.rpt, \
+		$(CLOCK_GATING)/wrong_share.reasons) 2> $(CLOCK_GATING)/wrong_share.log; then \
+		echo "clock-gating-selftest: a wrong hold share passed, but must fail"; exit 1; fi
+	@grep "u_tsc.tsc\[\] plain: hold share 50.0% listed, 0.0% measured" $(CLOCK_GATING)/wrong_share.log
+	@echo "clock-gating-selftest: a wrong hold share fails, as it must"
+	@if $(call clock_gating,$(STREAM_LAYOUT)/final.v,$(CLOCK_GATING)/catch_all.rpt, \
+		tests/cases/clock_gating/catch_all.reasons) 2> $(CLOCK_GATING)/catch_all.log; then \
+		echo "clock-gating-selftest: a catch-all reason passed, but must fail"; exit 1; fi
+	@grep "is a pattern" $(CLOCK_GATING)/catch_all.log
+	@echo "clock-gating-selftest: a catch-all reason fails, as it must"
 	@if $(call clock_gating,tests/cases/no_such_netlist.v,$(CLOCK_GATING)/missing.rpt) 2> $(CLOCK_GATING)/missing.log; then \
 		echo "clock-gating-selftest: a missing netlist passed, but must fail"; exit 1; fi
 	@grep "cannot read" $(CLOCK_GATING)/missing.log

@@ -739,10 +739,48 @@ j of ``u_stream0`` to ``u_stream3`` to ``scan_out[j]``. ``scan_en`` and
 stand in the RTL of both levels, the outputs tied low until the chains are
 stitched after the first global placement. Shift runs at 25 MHz.
 
-Registers that load rarely sit behind clock gates (``sg13g2_slgcp_1`` in the
-wrapper ``pbl_cg``), whose test enable is ``scan_en``: the delay line's bank
-read registers and packer, the filter history, the lag history and the window
-and pulse list entries.
+Clock gates are written in the RTL through the wrapper ``pbl_cg`` (the kit's
+``sg13g2_slgcp_1``), whose test enable is ``scan_en``, so every gate is open
+while the chains shift. The gate is open during reset, so gated registers
+clear as the others do. The gating rule is:
+
+- Every register group (one RTL vector) of 4 bits or more that keeps its
+  value at a quarter or more of the workload's clock edges is behind a gate.
+  The hold share is measured on the RTL under the bench (``make activity``).
+- The register behind a gate has no load condition of its own where the gate
+  carries it, so no load multiplexer stays.
+- Bits written one at a time at a run-time index are gated in words of 16,
+  and a word's gate opens on any write to that word.
+- A register that follows its source at every edge but mostly holds (a pin
+  register, for example) has a gate that opens when the new value differs
+  from the held one.
+- An enable is decoded from registers in one or two gates where it can be,
+  because the clock reaches a gate ahead of its registers. An enable is
+  never a register that copies other state, since such a copy can disagree
+  with its original from a power-up.
+- What stays on the free clock is listed by level and name, with its hold
+  share and reason, in ``flow/clock_gating.reasons``: synchronizer stages,
+  groups of fewer than 4 bits, registers that load at nearly every edge, and
+  the few groups whose exact gate does not fit (the partner window and
+  channel map input registers, whose compare would not fit the input budget,
+  and the top's partner exchange, whose 33-bit compares per stream
+  overflowed the channel between partners).
+
+The gated groups are, in each partition: the register file and ring node
+(counters, configuration, frames, CRCs), the channel map in 8 words, the
+pulse list's entries, working registers and valid word, both window lists
+and their last entries, the delay line's bank read registers, packer,
+schedule and output, the filter's history, lanes, peak, candidate and
+divider registers, the CORDIC and lag histories, and the output, window and
+record pin registers. In the top: the tracker's queue slots, head, tail and
+count, its operation registers and valid bits in 15 words, the channel map in
+15 words with its message registers, the register file and ring node, and the
+channel output registers. At release 1.2, 93.8% of the block's registers are
+behind gates (each partition 94.7%, the top's own 83.8%; runs/clock-gating.rst).
+
+A gate whose registers spread over more than 300 um is copied at the start of
+the clock tree stage, once for each compact group of its registers, and each
+copy stands at the centre of its group with the tree built below it.
 
 Memories
 --------

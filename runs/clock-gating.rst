@@ -19,6 +19,280 @@ there, and ``make clock-gating-selftest`` shows that the check fails when
 the gate of bank 0's read registers is bypassed (64 registers) and when a
 netlist is missing.
 
+Gates in the RTL
+----------------
+
+Release 1.2 gates the registers in the RTL itself. Every register group of
+4 bits or more that keeps its value at a quarter or more of the workload's
+clock edges (``make activity``, runs/activity.rst) is behind a ``pbl_cg``
+gate whose test enable is ``scan_en``, or is listed by name in
+``flow/clock_gating.reasons`` with its measured hold share and its reason.
+Bits written one at a time at a run-time index are grouped in words of 16
+(the partition's channel map, the top's channel map and tracker valid bits),
+and each word's gate opens on any write to that word. Registers that follow
+their source at every edge but hold its value (the partition's output,
+window and record pin registers, the top's channel outputs) have a gate that
+opens when the new value differs from the held one. Synthesis still infers
+gates where it finds a load enable that the RTL left, one in the partition
+and six in the top.
+
+The check now reads the reasons file line by line: level, group, kind, hold
+share and reason, with no patterns. It fails on a group without a reason, on
+a listed hold share that differs from the measured one by more than 0.05
+points, on a reason that gives no cause, on a line that no netlist needs, and
+on a load enable of 4 bits or more that holds at 25% or more and stays
+ungated. ``make clock-gating-selftest`` shows a bypassed gate, a wrong hold
+share, a catch-all line and a missing netlist failing.
+
+Run gating-5 judged the final layouts of 794f747 (RTL as of 2f78463):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - registers
+     - clock gates (RTL, inferred, copies)
+     - behind gates
+     - release 1.1 (gating-4)
+   * - ``pbl_stream``
+     - 4,904
+     - 162 (120, 1, 41)
+     - 4,645 (94.7%)
+     - 3,860 (78.7%)
+   * - ``pbl_top``, own registers
+     - 1,719
+     - 86 (76, 6, 4)
+     - 1,440 (83.8%)
+     - 204 (11.9%)
+   * - block (top and 4 x ``pbl_stream``)
+     - 21,335
+     - 734
+     - 20,020 (93.8%)
+     - 15,644 (73.3%)
+
+The 101 groups left ungated are 1,315 registers over the block:
+
+- synchronizer stages and groups of fewer than 4 bits (valid flags, state
+  bits, the ring node's handshake), 78 groups;
+- counters and sample registers that load at every edge or hold at under
+  25% (the time-stamp counter, the judged sample count, the front end's
+  samples, lags and power sums, the filter's slot and pulse box), 17 groups;
+- six groups that hold but stay ungated, each with its cause: the
+  partition's partner window input registers (32 bits, 99.7%) and channel
+  map index input register (7 bits, 100%), whose gate on a new value needs a
+  compare inside the 2.6 ns that the input budget leaves, and the top's
+  partner exchange (start, end and valid, 132 bits, 98.5 to 99.1%), whose gate on a new value
+  needs a 33-bit compare for each stream and overflowed the top's routing
+  between partners by 11 tracks in a trial.
+
+The top's own share stays below 90% because of the partner exchange, which
+is 7.7% of its registers. Over the block the share is 93.8%.
+
+Gates beside their registers
+----------------------------
+
+At the start of the clock-tree stage ``flow/gate_split.tcl`` splits the
+registers of each gate into compact groups, halving along the wider side
+until a group fits in ``gate_span_um`` or holds fewer than 8 registers, and
+gives every further group a copy of the gate on the same clock, enable and
+test enable nets, placed at the group's centre. The tree is then built below
+every gate. The span was chosen from trials on the frozen RTL, with the own
+power run at the workload (runs/power.rst) and the flow's routed slack:
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate span
+     - copies in the partition
+     - partition power (mW)
+     - of which clock tree (mW)
+     - whole block (mW)
+     - setup slack, slow (ns)
+   * - no copies (release 1.1 layout)
+     - 0
+     - 10.663
+     - 3.896
+     - 51.666
+     - +1.122
+   * - 100 um
+     - 324
+     - 12.268
+     - 5.468
+     - 58.090
+     - +1.281
+   * - 200 um
+     - 126
+     - 11.300
+     - 4.540
+     - 54.019
+     - +1.408
+   * - 300 um
+     - 55
+     - 11.097
+     - 4.308
+     - 53.363
+     - +1.435
+
+Each copy adds a free-running clock pin and its branch of the tree, so the
+flow uses 300 um: the gates whose registers run across the partition (the
+pulse list entries spanned 530 by 385 um, the delay line's hold registers
+750 um along the banks) are split, and the rest stay single. The copies
+carry the clock tree's class in ``make cell-classes``. Equivalence of the
+placed partition is proved before the copies are made, and the sign-off
+command's ``equiv`` and ``rtl`` checks, which take copied gates as enables,
+cover the final netlist.
+
+Clock tree behind the gates
+---------------------------
+
+``make clock-tree`` (``flow/clock_tree.tcl``) runs each level in both modes
+at the slow, typical and fast corners on the final layout with its extracted
+parasitics and the constraints' 5% derates. It reports the setup and hold
+slack of every gate's enable, the slew at every pin of the tree against the
+settings' limit (150 ps at typical and fast, as sign-off holds register clock
+pins at typical, and 200 ps at slow, the tree's own slow-to-typical slew
+ratio of 1.36 applied to 150 ps), and the clock arrival at gated and ungated
+registers, SRAMs and partition clock pins. A negative gating slack or a slew
+over the limit fails the run, and ``make clock-tree-selftest`` shows a 50 ps
+limit and a missing SPEF failing. Run clock-tree-2 on the layouts of 794f747:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, corner
+     - gates
+     - gating setup / hold (ns), func
+     - gating setup (ns), shift
+     - worst tree slew / limit (ns)
+     - ``clk_smp`` arrival, gated (ns)
+     - ``clk_smp`` arrival, ungated (ns)
+   * - ``pbl_stream`` slow
+     - 162
+     - +0.871 / +0.613
+     - +5.920
+     - 0.176 / 0.200
+     - 1.474 to 1.621 (0.147)
+     - 1.468 to 1.554 (0.086)
+   * - ``pbl_stream`` typical
+     - 162
+     - +2.452 / +0.361
+     - +7.037
+     - 0.110 / 0.150
+     - 0.933 to 1.028 (0.095)
+     - 0.915 to 0.981 (0.067)
+   * - ``pbl_stream`` fast
+     - 162
+     - +3.323 / +0.220
+     - +7.660
+     - 0.072 / 0.150
+     - 0.558 to 0.618 (0.060)
+     - 0.547 to 0.591 (0.044)
+   * - ``pbl_top`` slow
+     - 86
+     - +2.184 / +0.869
+     - +4.842
+     - 0.159 / 0.200
+     - 2.634 to 2.774 (0.140)
+     - 2.557 to 2.766 (0.209)
+   * - ``pbl_top`` typical
+     - 86
+     - +4.755 / +0.506
+     - +6.414
+     - 0.106 / 0.150
+     - 1.645 to 1.743 (0.098)
+     - 1.595 to 1.710 (0.115)
+   * - ``pbl_top`` fast
+     - 86
+     - +6.213 / +0.309
+     - +7.282
+     - 0.083 / 0.150
+     - 0.976 to 1.039 (0.063)
+     - 0.947 to 1.011 (0.064)
+
+The gating hold slack is the same in both modes. The partition's worst
+setup check of all is the enable of a window list entry gate
+(``u_wgen.gen_list[1].gen_entry[9]``), +0.871 ns at slow, because the clock
+reaches the gate ahead of its registers. The ``clk_smp`` arrival at the four
+partition clock pins spreads 0.041 ns at slow, 0.039 ns at typical and
+0.029 ns at fast (target 150 ps). The top's ungated registers spread more
+than its gated ones because they are mostly the port registers at the die's
+edges.
+
+Power
+-----
+
+The saving is measured on layouts that differ only in the RTL's gates:
+``make baseline`` runs the committed flow of HEAD on the RTL of the freeze
+(66b6ad0) in ``build/baseline``. Sign-off's figure is its ``power`` check at
+the workload (``signoff run --only power``), and the own run is ``make
+power`` at the workload and on the noise-only case
+(``tests/cases/noise_only``), both at the typical corner (runs/power.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 (signoff-all-3)
+     - baseline, frozen RTL
+     - gated RTL
+     - saving against the baseline
+   * - sign-off, ``pbl_stream``
+     - 13.21 mW
+     - 13.646 mW
+     - 9.511 mW
+     - 30.3%
+   * - sign-off, top's own cells
+     - 12.04 mW
+     - 11.999 mW
+     - 5.622 mW
+     - 53.1%
+   * - sign-off, whole block
+     - 64.87 mW
+     - 66.58 mW
+     - 43.67 mW
+     - 34.4%
+   * - own run, workload, ``u_stream0`` alone
+     - 10.663 mW
+     - 11.097 mW
+     - 8.252 mW
+     - 25.6%
+   * - own run, workload, whole block
+     - 51.666 mW
+     - 53.363 mW
+     - 38.011 mW
+     - 28.8%
+   * - own run, noise only, ``u_stream0`` alone
+     -
+     - 11.069 mW
+     - 8.297 mW
+     - 25.0%
+   * - own run, noise only, whole block
+     -
+     - 53.895 mW
+     - 39.080 mW
+     - 27.5%
+   * - clock tree share, workload, ``u_stream0``
+     - 36.5%
+     - 38.8% (4.308 mW)
+     - 33.9% (2.798 mW)
+     -
+   * - clock tree share, workload, top's own cells
+     - 46.1%
+     - 45.7% (4.095 mW)
+     - 54.5% (2.716 mW)
+     -
+
+The sign-off whole-block figure is the top's own cells and four times the
+partition's run. The own run lies below sign-off's because the two timers
+weigh the flip-flops' clock-pin power groups differently (runs/power.rst);
+the saving it shows is the smaller of the two for that reason. Most of the
+saving is flip-flop clock-pin power: the top's own cells fall from 8.95 to
+4.98 mW in the own run, and its clock tree's share rises because its
+registers now draw less than the tree that still runs to every gate.
+
+Before release 1.2
+==================
+
 Results
 -------
 

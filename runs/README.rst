@@ -1207,6 +1207,96 @@ that commit, which a later commit took in unchanged.
      -
      -
      -
+   * - span-100, span-200, span-300
+     - fedd28e, span edited
+     - both
+     - frozen RTL with the gate copies of the clock stage at a span of 100, 200 and 300 um, own power run at the workload: partition 12.268, 11.300 and 11.097 mW (10.663 without copies), 324, 126 and 55 copies
+     - +1.281, +1.408, +1.435
+     - 0.000
+     - +0.063, +0.081, +0.079
+     -
+     -
+     -
+   * - baseline-2
+     - ef6737a
+     - both
+     - ``make baseline``: the flow of HEAD on the RTL of 66b6ad0, to the final layouts
+     - +1.435
+     - 0.000
+     - +0.079
+     -
+     -
+     -
+   * - power-base-workload-2, power-base-noise-1
+     - ef6737a
+     - both
+     - ``make power`` on the baseline: partition 11.097 and 11.069 mW, block 53.363 and 53.895 mW (workload, noise only)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - so-base-power-stream, so-base-power-top
+     - ef6737a
+     - both
+     - ``signoff run --only power`` on the baseline: 13.646 and 11.999 mW, block 66.58 mW
+     -
+     -
+     -
+     -
+     -
+     -
+   * - activity-2
+     - 2f78463
+     - ``pbl_top`` RTL
+     - ``make activity`` on the gated RTL: 20,008 of 21,347 register bits behind RTL gates (93.7%), 519 bits in groups that hold at 25% or more without a gate
+     -
+     -
+     -
+     -
+     -
+     -
+   * - gating-5
+     - 794f747
+     - both
+     - ``make clock-gating`` on the final layouts: partition 4,645 of 4,904 (94.7%), top's own 1,440 of 1,719 (83.8%), block 20,020 of 21,335 (93.8%); every ungated group listed with its hold share
+     -
+     -
+     -
+     -
+     -
+     -
+   * - clock-tree-2
+     - 794f747
+     - both
+     - ``make clock-tree``: gating checks met in both modes at three corners (worst setup +0.871 ns, hold +0.220 ns, partition), tree slew at most 0.176 ns against 0.200 ns at slow, partition clock pins within 0.041 ns
+     - +0.871
+     -
+     - +0.220
+     -
+     -
+     -
+   * - power-gated-workload-1, power-gated-noise-1
+     - 794f747
+     - both
+     - ``make power`` on the gated layouts: partition 8.252 and 8.297 mW, block 38.011 and 39.080 mW (workload, noise only)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - so-gated-power-stream, so-gated-power-top
+     - 794f747
+     - both
+     - ``signoff run --only power`` on the gated layouts: 9.511 and 5.622 mW, block 43.67 mW
+     -
+     -
+     -
+     -
+     -
+     -
 
 Records
 -------

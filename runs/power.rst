@@ -196,14 +196,60 @@ renamed (``tests/cases/power/rename_netlist.py``). With it the whole block
 would have reported 132.0 mW, because pins without activity take a default
 rate.
 
+Gated RTL against its baseline
+------------------------------
+
+The layouts of the gated RTL (794f747, RTL as of 2f78463) are compared with a
+baseline that ``make baseline`` builds from the same flow on the RTL of the
+freeze. Both have the gate copies of the clock stage (runs/clock-gating.rst).
+
+.. code-block:: text
+
+   make baseline
+   make power POWER_BUILD=build/baseline/build POWER_OUT=build/power/base-workload
+   make power POWER_BUILD=build/baseline/build POWER_CASE=tests/cases/noise_only POWER_OUT=build/power/base-noise
+   make power POWER_OUT=build/power/gated-workload
+   make power POWER_CASE=tests/cases/noise_only POWER_OUT=build/power/gated-noise
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - case
+     - ``u_stream0`` alone (clock tree)
+     - top's own cells (clock tree)
+     - whole block
+   * - power-base-workload-2
+     - workload
+     - 11.097 mW (4.308)
+     - 8.953 mW (4.095)
+     - 53.363 mW
+   * - power-gated-workload-1
+     - workload
+     - 8.252 mW (2.798)
+     - 4.983 mW (2.716)
+     - 38.011 mW
+   * - power-base-noise-1
+     - noise only
+     - 11.069 mW (4.292)
+     - 9.457 mW (4.095)
+     - 53.895 mW
+   * - power-gated-noise-1
+     - noise only
+     - 8.297 mW (2.787)
+     - 5.721 mW (2.776)
+     - 39.080 mW
+
+The gates save 25.6% of the partition's power and 28.8% of the block's at the
+workload, and 25.0% and 27.5% on noise alone. The noise-only case draws
+slightly more in the top, where the channel outputs change at most edges.
+Sign-off's own check on the same layouts gives 13.646 and 9.511 mW for the
+partition and 11.999 and 5.622 mW for the top's own cells (so-base-power-stream and -top
+and so-gated-power-stream and -top), a saving of 30.3% and 53.1%.
+
 Open
 ----
 
-- The noise-only case (``tests/cases/noise_only/``) is not on this branch,
-  so power-base-noise-1 has not been run. It runs as ``make power
-  POWER_CASE=tests/cases/noise_only``.
-- The saving of the gates is not measured yet: it needs the layouts of the
-  gated RTL and a baseline that differs from them only in the gates.
 - Glitches are left out, as at sign-off, because the netlists run without
   delays.
 - ``make power`` needs the final layouts, so CI does not run it or its

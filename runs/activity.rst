@@ -244,6 +244,18 @@ Self-test
    * - the dump top on ``tests/cases/bench_bad``
      - fails on the bench's MISMATCH lines
 
+The gated RTL
+-------------
+
+Run activity-2 measured the gated RTL (2f78463) with the same cases. Behind
+the RTL's gates are 4,642 of each partition's 4,907 bits (94.6%), 1,440 of the
+top's own 1,719 (83.8%) and 20,008 of the block's 21,347 (93.7%). Of the bits
+in groups that hold at 25% or more, 519 over the block stay ungated: the
+partition's partner window and channel map input registers, the top's
+partner exchange, and groups of fewer than 4 bits. ``make clock-gating``
+counts the same registers in the final netlists, with the gates that
+synthesis adds (runs/clock-gating.rst).
+
 Not measured
 ------------
 

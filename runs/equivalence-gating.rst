@@ -103,11 +103,27 @@ start state and not only those after a reset.
 Cloned gates
 ------------
 
-No stage of the layout clones a clock gate today. In run eqv-clone-1 we
-cloned two gates of the placed partition by hand and moved half of each
-gate's registers to the copy. A copy of an inferred gate was proved equal by
-``make equiv-stream`` as its job stands. A copy of an RTL gate left the check
-without an answer until the job started from a reset, and the setting meant
-for cloned gates made no difference. If the layout clones gates, the job of
-``make equiv-stream`` must start from a reset, as ``tools/README.rst``
-describes with the times of each run.
+The clock-tree stage copies a gate whose registers spread over more than
+300 um (runs/clock-gating.rst). The copies are made after placement, so
+``make equiv-stream`` proves the placed netlist before them, and the sign-off
+command's ``equiv`` and ``rtl`` checks cover the final netlist with its
+copies: both passed on a trial layout with 324 copies (so-eq-split). In run
+eqv-clone-1 we cloned two gates of the placed partition by hand and moved
+half of each gate's registers to the copy. A copy of an inferred gate was
+proved equal by ``make equiv-stream`` as its job stands. A copy of an RTL gate
+left the check without an answer until the job started from a reset, and the
+setting meant for cloned gates made no difference (``tools/README.rst``).
+
+The gated RTL
+-------------
+
+The gated RTL was proved equal to the frozen RTL at both levels once every
+job held the clock edge at which a clear ends (``race: hold`` in the job,
+``tools/README.rst``). Without it, the release of the synchronized reset
+landed on a clock edge at which each side could load values of its own, and
+the top ended in a difference at ``u_ctrk.u_ram.u_ram.A_DIN[10]`` that the
+design does not have. Enables that copy other state into a register of their
+own could not be proved from every power-up and were replaced by decodes of
+the state itself. On 2f78463 ``make equiv-frozen-stream`` and ``make
+equiv-frozen-top`` end in exit 0, and ``make equiv-frozen-selftest`` still ends
+in a difference.

@@ -19,14 +19,22 @@ PATCHES = ROOT / "tests" / "cases" / "mutants"
 MF_FILES = ["rtl/pbl_cg.sv", "rtl/pbl_fe.sv", "rtl/pbl_mf.sv"]
 WGEN_FILES = ["rtl/pbl_cg.sv", "rtl/pbl_wgen.sv"]
 DLY_FILES = ["tests/proofs/sram_model.sv", "rtl/pbl_cg.sv", "rtl/pbl_bank.sv", "rtl/pbl_dly.sv"]
-MITER_MODULES = {"mf_miter": ["pbl_fe"], "wgen_miter": [], "dly_miter": []}
+PPL_FILES = ["rtl/pbl_cg.sv", "rtl/pbl_ppl.sv"]
+FE_FILES = ["rtl/pbl_cg.sv", "rtl/pbl_fe.sv"]
+STREAM_FILES = ["tests/proofs/sram_word.sv", "rtl/pbl_cg.sv", "rtl/pbl_sync.sv", "rtl/pbl_regif.sv", "rtl/pbl_regs.sv",
+                "rtl/pbl_rnode.sv", "rtl/pbl_fe.sv", "rtl/pbl_mf.sv", "rtl/pbl_cfe.sv", "rtl/pbl_amap.sv",
+                "rtl/pbl_ppl.sv", "rtl/pbl_wgen.sv", "rtl/pbl_bank.sv", "rtl/pbl_dly.sv", "rtl/pbl_stream.sv"]
+MITER_MODULES = {"mf_miter": ["pbl_fe"], "wgen_miter": [], "dly_miter": [], "ppl_miter": [], "fe_miter": [],
+                 "regs_miter": [], "stream_miter": []}
 MITERS_INSIDE = {"dly_miter", "wgen_partner_miter"}
+MEMORIES = {"stream_miter"}
 
 # A miter that holds assumptions keeps them as AIGER constraints. Signal
 # correspondence then merges the copies under the constraints, and the
 # constraints are folded into the output before the remaining steps.
 CONSTRAINED = {"wgen_partner_miter"}
 REGS_FILES = ["rtl/pbl_sync.sv", "rtl/pbl_regif.sv", "rtl/pbl_regs.sv"]
+REGS_GATED_FILES = ["rtl/pbl_cg.sv"] + REGS_FILES
 TSC_FILES = ["rtl/pbl_sync.sv", "rtl/pbl_tsc.sv"]
 
 PROOFS = {
@@ -39,6 +47,22 @@ PROOFS = {
     "bad_modes_start_reset_one": ("mf_miter", MF_FILES, "clocked", "different"),
     "top_11_word_bit4_inverted": ("dly_miter", DLY_FILES, "clocked", "equivalent"),
     "bad_read_row_ahead": ("dly_miter", DLY_FILES, "clocked", "different"),
+
+    # Survivors of the gated RTL. A register that lost its reset sits behind a
+    # gate that is open during reset, so it loads its input at every edge of
+    # the reset; a gate stuck open loads the register's input where it held.
+    "stream_1_xw_valid_no_reset": ("wgen_miter", WGEN_FILES, "clocked", "equivalent"),
+    "bad_xw_valid_gated_reset_high": ("wgen_miter", WGEN_FILES, "clocked", "different"),
+    "stream_23_source_tc_no_reset": ("ppl_miter", PPL_FILES, "clocked", "equivalent"),
+    "bad_step_no_reset": ("ppl_miter", PPL_FILES, "clocked", "different"),
+    "stream_107_acc_im_gate_open": ("fe_miter", FE_FILES, "clocked", "equivalent"),
+    "stream_110_acc_re_gate_phase_stuck": ("fe_miter", FE_FILES, "clocked", "different"),
+    "bad_acc_im_gate_phase_only": ("fe_miter", FE_FILES, "clocked", "different"),
+    "top_97_count_gate_open": ("regs_miter", REGS_GATED_FILES, "clocked", "equivalent"),
+    "bad_count_gate_no_access": ("regs_miter", REGS_GATED_FILES, "clocked", "different"),
+    "stream_28_rec_amp_no_reset": ("stream_miter", STREAM_FILES, "clocked", "equivalent"),
+    "top_15_blank_q_no_reset": ("stream_miter", STREAM_FILES, "clocked", "equivalent"),
+    "bad_rec_amp_reset_one": ("stream_miter", STREAM_FILES, "clocked", "different"),
 }
 
 # Every clock is modelled as a signal (clk2fflogic), so the asynchronous
@@ -94,10 +118,14 @@ VERDICTS = {
 }
 
 
+class PatchError(Exception):
+    pass
+
+
 def patched_file(patch):
     found = re.findall(r"^\+\+\+ b/(\S+)", patch.read_text(), flags=re.M)
     if len(found) != 1:
-        raise SystemExit(f"{patch}: {len(found)} patched files, expected one")
+        raise PatchError(f"{patch}: {len(found)} patched files, expected one")
     return found[0]
 
 
@@ -108,7 +136,7 @@ def build_mutant(patch_name, work):
     done = subprocess.run(["patch", "--quiet", "-o", str(mutant), str(ROOT / source), str(patch)],
                           capture_output=True, text=True)
     if done.returncode != 0:
-        raise SystemExit(f"{patch} does not apply to {source}: {done.stdout}{done.stderr}")
+        raise PatchError(f"{patch} does not apply to {source}: {done.stdout}{done.stderr}")
     text = mutant.read_text()
     module = re.search(r"^module\s+(\w+)", text, flags=re.M).group(1)
     mutant.write_text(re.sub(rf"^module\s+{module}\b", f"module {module}_mut", text, count=1, flags=re.M))
@@ -242,6 +270,9 @@ def yosys_script(miter, module, files, mutant, model, aiger):
                      f"prep -top {miter}\nflatten\nchformal -lower\n")
     else:
         elaborate = f"prep -top {miter}\nchformal -remove\nflatten\n"
+    # The channel estimator's angle table is a ROM.
+    if miter in MEMORIES:
+        elaborate += "memory_map\n"
     return f"""{read}{elaborate}{MODELS[model]}setundef -zero -init
 opt -fast
 techmap
@@ -329,13 +360,19 @@ def main():
         return 1
 
     failed = []
+    # A patch that no longer applies fails its own item, and the others still
+    # run.
     for name in names:
-        if name in PROOFS or name in DIRECT:
-            verdict, wanted, where = prove(name, args.out, args.seconds)
-        elif name in INDUCTIONS:
-            verdict, wanted, where = check_induction(name, args.out)
-        else:
-            verdict, wanted, where = check_property(name, args.out)
+        try:
+            if name in PROOFS or name in DIRECT:
+                verdict, wanted, where = prove(name, args.out, args.seconds)
+            elif name in INDUCTIONS:
+                verdict, wanted, where = check_induction(name, args.out)
+            else:
+                verdict, wanted, where = check_property(name, args.out)
+        except PatchError as error:
+            entry = PROOFS.get(name) or DIRECT.get(name) or INDUCTIONS.get(name) or PROPERTIES[name]
+            verdict, wanted, where = "error", entry[-1], str(error).strip().replace("\n", " ")
         status = "PASS" if verdict == wanted else "FAIL"
         print(f"{status} {name}: {verdict}, expected {wanted} ({where})", flush=True)
         if status == "FAIL":

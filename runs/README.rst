@@ -1297,6 +1297,36 @@ that commit, which a later commit took in unchanged.
      -
      -
      -
+   * - proofs-gated-1
+     - da94c78 tree
+     - ``pbl_stream`` and ``pbl_top`` RTL
+     - ``prove_mutant.py`` on the gated RTL's survivors, one item per run, reachability limit 300 s: 1, 107 and 97 equivalent in under 1 s each, 110 different in frame 26 (7 s), the four bad patches of these miters different (up to 232 s for ``bad_step_no_reset``), 23 undecided at the limit (456 s)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - proofs-gated-2
+     - da94c78 tree
+     - ``pbl_stream`` RTL
+     - ``prove_mutant.py`` with the partition miter (16,206 latches), limit 600 s: 28 equivalent in 312 s, ``bad_rec_amp_reset_one`` different in frame 1, ``top_15_blank_q_no_reset`` equivalent in 418 s
+     -
+     -
+     -
+     -
+     -
+     -
+   * - pdr-source-tc-1
+     - da94c78 tree
+     - ``pbl_stream`` RTL
+     - ABC's PDR on the reduced miter of 23 that proofs-gated-1 left (1,191 latches), outside ``make proofs``, limit 600 s: undecided at frame 71
+     -
+     -
+     -
+     -
+     -
+     -
 
 Records
 -------

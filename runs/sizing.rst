@@ -419,3 +419,71 @@ The total is 584 cells, 0.5%, over the planned 109,000. Most of it is hold
 buffers at the partition's inputs, whose registers now sit a short wire from
 the pin, and clock-tree buffers that reach the top's port registers along the
 west and south edges. The plan's figure is left as it is.
+
+Release 1.2
+-----------
+
+The gates in the RTL change the cell mix (classes-4, on the layouts of
+signoff-all-4). Release 1.1's counts (classes-3) are in brackets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - ``pbl_stream``
+     - ``pbl_top``
+     - chip
+   * - function
+     - 18,988 (18,810)
+     - 6,264 (7,081)
+     - 82,216
+   * - function rebuilt by repair
+     - 172 (107)
+     - 104 (128)
+     - 792
+   * - scan_en tree
+     - 774 (752)
+     - 319 (293)
+     - 3,415
+   * - reset tree
+     - 1,249 (901)
+     - 350 (410)
+     - 5,346
+   * - clock tree
+     - 980 (1,026)
+     - 502 (569)
+     - 4,422
+   * - hold buffers
+     - 130 (208)
+     - 182 (263)
+     - 702
+   * - ECO cells
+     - 40 (36)
+     - 14 (5)
+     - 174
+   * - port buffers
+     - 102 (93)
+     - 94 (95)
+     - 502
+   * - setup and slew repair
+     - 2,205 (1,942)
+     - 1,466 (1,371)
+     - 10,286
+   * - tie cells
+     - 830 (830)
+     - 233 (231)
+     - 3,553
+   * - antenna diodes
+     - 1 (1)
+     - 316 (314)
+     - 320
+   * - placed standard cells
+     - 25,471 (24,706)
+     - 9,844 (10,760)
+     - 111,728
+
+The total is 2,728 cells, 2.5%, over the planned 109,000. In the partition
+the compares of the gates on a new value and the decodes of the word gates
+add function cells, and the reset tree grows because every new gate takes the
+reset at its enable. The top loses 817 function cells, the load multiplexers
+that its gates replace. The plan's figure is left as it is.

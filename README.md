@@ -17,48 +17,52 @@ in [doc/interface.rst](doc/interface.rst), and the review of the plan is in
 
 ## Results
 
-Every figure comes from release 1.1 (see Release below) unless its row names
-another run. signoff-all-3 is one `make signoff` in a fresh clone with an
-empty `build/`, release-stream-2 and release-top-2 are the `signoff run
---release` of each level on that build, handoff-9 is its `make handoff`, and
-classes-3 and gating-4 are the cell-class and clock-gating reports of its
-final layouts. Runs are listed in
-[runs/README.rst](runs/README.rst).
+Every figure comes from release 1.2 (see Release below) unless its row names
+another run. signoff-all-4 is one `make signoff SIGNOFF_FLAGS=--record` in a
+fresh clone with an empty `build/` at a3f2df5, with the project checks inside
+it (gating-6 is its `make clock-gating`, clock-tree-3 its `make clock-tree`).
+release-stream-3 and release-top-3 are the `signoff run --release` of each
+level on that build, handoff-10 its `make handoff`, and classes-4 its `make
+cell-classes`. Runs are listed in [runs/README.rst](runs/README.rst).
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| sign-off of `pbl_stream` | SIGNOFF PASS, release bars | SIGNOFF PASS, 29 checks; `--release` PASS, 30 checks with the record | signoff-all-3, release-stream-2 | 2284f98, c2e25f3 |
-| sign-off of `pbl_top` | SIGNOFF PASS, release bars | SIGNOFF PASS, 30 checks; `--release` PASS, 31 checks with the record | signoff-all-3, release-top-2 | 2284f98, c2e25f3 |
-| throughput | 4 samples per cycle | 4 (bench, `workload`) | signoff-all-3 | 2284f98 |
-| input-to-output latency | 5,648 cycles, as the model | 5,648, and every output cycle equal to the model in 12 runs | signoff-all-3 | 2284f98 |
-| setup and hold, both modes, slow and fast, extracted, 5% OCV | no negative slack | partition +1.360 / +0.089 ns, top +1.186 / +0.104 ns (func slow setup, fast hold) | signoff-all-3 | 2284f98 |
-| flow against sign-off, worst slack | aim: within 30 ps | setup at slow -1.0 ps (partition) and 0.0 ps (top), hold at slow +0.1 and +0.3 ps; no endpoint within 1 ns of the worst more than 10.4 ps optimistic; fast corner of the top 84 ps (setup) and 17 ps (hold) pessimistic | signoff-all-3 (`make correlation`) | 2284f98 |
-| flat timing across the hierarchy | no negative slack | func slow setup +1.186 ns, fast hold +0.083 ns; shift +1.613 / +0.083 ns | signoff-all-3 | 2284f98 |
-| flat against the partition alone | equal inside, the partition's Liberty never optimistic | 40,800 internal endpoints within 0.1 ps; no boundary path better on the views than flat (closest 0.1 ps pessimistic) | signoff-all-3 (`make hierarchy-timing`) | 2284f98 |
-| partition size | 24,600 placed cells, corrected from 16,000 ([plan](doc/plan.rst), Sizing) | 19,738 synthesized at `PPL_DEPTH` 8, 24,706 placed | classes-3 | c2e25f3 |
-| top size | 10,600 placed cells, corrected from 13,000 | 7,605 synthesized, 10,760 placed | classes-3 | c2e25f3 |
-| placed total | 109,000 cells, corrected from 77,000 | 109,584 (4 x 24,706 + 10,760), 0.5% over; by class in [runs/sizing.rst](runs/sizing.rst) | classes-3 | c2e25f3 |
-| clock gating | throughout | 15,644 of 21,335 registers behind gates (73.3%): partition 78.7%, the top's own 11.9% | gating-4 | c2e25f3 |
-| partition outline | fixed at RTL freeze from 53% starting utilization | die 1,619.04 x 1,254.96 um (2,031,830 um2, locked goal met); 52.77% at the floorplan with the current netlist | signoff-all-3 | 2284f98 |
-| top outline | L, notch a quarter at the northeast | 3,498.24 x 3,870.72 um bounding box (13,540,708 um2, locked goal met), notch exactly a quarter, 10.156 mm2 | signoff-all-3 | 2284f98 |
-| channels between partitions | 30 um at most | 26.46 and 26.46 um; a 74.88 um band of top rows between `u_stream2` and `u_stream3` | signoff-all-3 | 2284f98 |
-| port registers | beside their pins ([plan](doc/plan.rst), Floorplan and clocking) | 150 per partition within 27.0 um, 133 in the top within 29.9 um (limit 60 um) | signoff-all-3 (`make check-targets`) | 2284f98 |
-| static IR drop, default feed | 2% partition, 1% top, 3% per rail | VDD 0.051% + 0.079%, VSS 0.052% + 0.089%, every top strap a source | signoff-all-3 | 2284f98 |
-| static IR drop, stated feed points | as above | partition VDD 0.139%, VSS 0.132%; top VDD 0.395%, VSS 0.411%, fed at both ends of every top strap | handoff-9 | 2284f98 |
-| partner exchange | 4 cycles, at most 5 | 4 edges, one top register on all 132 bits | signoff-all-3 | 2284f98 |
-| clock arrival at the partition pins | within 150 ps, slow corner | 0.988 to 1.043 ns, spread 0.055 ns | signoff-all-3 | 2284f98 |
-| DRC | no marker | none; rule sets below | signoff-all-3, release-stream-2, release-top-2 | 2284f98, c2e25f3 |
-| LVS, antennas | none | none at both levels | signoff-all-3 | 2284f98 |
-| power at the workload | none set | partition 13.21 mW, top with its partitions 64.87 mW | signoff-all-3 | 2284f98 |
-| scan shift simulation | every chain | 4 chains at each level pass; a cut chain fails | signoff-all-3 | 2284f98 |
-| four-state simulation | no unknown output after reset | none, on the RTL and the routed netlists | signoff-all-3 | 2284f98 |
-| mutants caught | 85% of 30, 70% of 20 in control | partition 27 of 30 and 19 of 20, top 28 of 30 and 18 of 20; every survivor in [tb/README.rst](tb/README.rst) | release-stream-2, release-top-2 | c2e25f3 |
-| coverage | 90% of lines and branches | partition 99.2% / 98.2%, top 99.4% / 98.2% | release-stream-2, release-top-2 | c2e25f3 |
-| withdrawn 1024x64 macro | in no netlist | none in the RTL, synthesized, placed and routed netlists and DEF of both levels | signoff-all-3 | 2284f98 |
-| hand-off views | GDS, LEF, Liberty, netlists, SPEF, SDC, reports | all written with a manifest; LEF pins equal the GDS labels | handoff-9 | 2284f98 |
-| top's Liberty against its own timing | within 50 ps, never optimistic | never optimistic, 0.7 to 4.1 ps pessimistic at all 312 port checks at slow, typical and fast, also against sign-off's parasitics | handoff-9 | 2284f98 |
-| ECO stage | scripted, metal-only capable | partition 36 delay cells and top 5 at the hold margin, 0 router violations; a metal-only round keeps the base layers ([runs/eco.rst](runs/eco.rst)) | signoff-all-3, eco-metal-2 | 2284f98, 6428260 |
-| CI | passes, about 20 minutes | 13 passed, 0 failed, 11.0 minutes | ci-6 | 4b4dfd8 |
+| sign-off of `pbl_stream` | SIGNOFF PASS, release bars | SIGNOFF OPEN: 28 checks pass, the mutant bar is open (listed in `signoff/pending`); `--release` RELEASE_STREAM | signoff-all-4, release-stream-3 | a3f2df5 |
+| sign-off of `pbl_top` | SIGNOFF PASS, release bars | SIGNOFF OPEN: 28 checks pass, the mutant bar is open and `levels` with it, since the partition is open; `--release` RELEASE_TOP | signoff-all-4, release-top-3 | a3f2df5 |
+| throughput | 4 samples per cycle | 4 (bench, `workload`) | signoff-all-4 | a3f2df5 |
+| input-to-output latency | 5,648 cycles, as the model | 5,648, and every output cycle equal to the model in 12 runs | signoff-all-4 | a3f2df5 |
+| setup and hold, both modes, slow and fast, extracted, 5% OCV | no negative slack | partition +0.872 / +0.070 ns, top +1.321 / +0.102 ns (func slow setup, fast hold); the partition's worst setup check is a clock gate's enable | signoff-all-4 | a3f2df5 |
+| flow against sign-off, worst slack | aim: within 30 ps | setup at slow -1.7 ps (partition) and -0.1 ps (top), hold at fast +0.3 and -3.4 ps; no endpoint within 1 ns of the worst more than 5.6 ps optimistic; fast-corner setup of the top 51 ps pessimistic | signoff-all-4 (`make correlation`) | a3f2df5 |
+| flat timing across the hierarchy | no negative slack | func slow setup +1.280 ns, fast hold +0.070 ns; shift +2.533 / +0.070 ns; the partition's gating checks are timed at its own level (below) | signoff-all-4 | a3f2df5 |
+| flat against the partition alone | equal inside, the partition's Liberty never optimistic | no miss at 5 ps tolerance, inside and on the boundary | signoff-all-4 (`make hierarchy-timing`) | a3f2df5 |
+| partition size | 24,600 placed cells, corrected from 16,000 ([plan](doc/plan.rst), Sizing) | 19,894 synthesized at `PPL_DEPTH` 8, 25,471 placed | classes-4 | a3f2df5 |
+| top size | 10,600 placed cells, corrected from 13,000 | 6,712 synthesized, 9,844 placed | classes-4 | a3f2df5 |
+| placed total | 109,000 cells, corrected from 77,000 | 111,728 (4 x 25,471 + 9,844), 2.5% over; by class in [runs/sizing.rst](runs/sizing.rst) | classes-4 | a3f2df5 |
+| clock gating | throughout | 20,020 of 21,335 registers behind gates (93.8%): each partition 94.7%, the top's own 83.8%; every ungated group listed with its measured hold share and reason ([runs/clock-gating.rst](runs/clock-gating.rst)) | gating-6 | a3f2df5 |
+| clock gates' enables, both modes, slow, typical and fast | no negative slack | partition +0.871 ns setup (slow) and +0.220 ns hold (fast), top +2.184 / +0.309 ns | clock-tree-3 | a3f2df5 |
+| clock slew at every tree pin | 150 ps at typical (sign-off's clock pins), tree held to 150 ps at fast and 200 ps at slow | at most 110 / 72 / 176 ps (partition) and 106 / 83 / 159 ps (top) at typical, fast and slow, both modes | clock-tree-3 | a3f2df5 |
+| partition outline | fixed at RTL freeze from 53% starting utilization | die 1,619.04 x 1,254.96 um (2,031,830 um2, locked goal met); 52.83% at the floorplan with the current netlist | signoff-all-4 | a3f2df5 |
+| top outline | L, notch a quarter at the northeast | 3,498.24 x 3,870.72 um bounding box (13,540,708 um2, locked goal met), notch exactly a quarter, 10.156 mm2 | signoff-all-4 | a3f2df5 |
+| channels between partitions | 30 um at most | 26.46 and 26.46 um; a 74.88 um band of top rows between `u_stream2` and `u_stream3` | signoff-all-4 | a3f2df5 |
+| port registers | beside their pins ([plan](doc/plan.rst), Floorplan and clocking) | 150 per partition within 24.8 um, 133 in the top within 33.7 um (limit 60 um) | signoff-all-4 (`make check-targets`) | a3f2df5 |
+| static IR drop, default feed | 2% partition, 1% top, 3% per rail | VDD 0.051% + 0.062%, VSS 0.043% + 0.080%, every top strap a source | signoff-all-4 | a3f2df5 |
+| static IR drop, stated feed points | as above | partition VDD 0.097%, VSS 0.093%; top VDD 0.231%, VSS 0.263%, fed at both ends of every top strap | handoff-10 | a3f2df5 |
+| partner exchange | 4 cycles, at most 5 | 4 edges, one top register on all 132 bits | signoff-all-4 | a3f2df5 |
+| clock arrival at the partition pins | within 150 ps, slow corner | 1.136 to 1.176 ns, spread 0.041 ns | signoff-all-4 | a3f2df5 |
+| DRC | no marker | none; rule sets below | signoff-all-4, release-stream-3, release-top-3 | a3f2df5 |
+| LVS, antennas | none | none at both levels | signoff-all-4 | a3f2df5 |
+| power at the workload, sign-off | none set | partition 9.51 mW, whole block 43.67 mW (release 1.1: 13.21 and 64.87 mW) | signoff-all-4 | a3f2df5 |
+| power saved by the gates | measured on layouts that differ only in the gates | sign-off: partition 13.65 to 9.51 mW (30.3%), block 66.58 to 43.67 mW (34.4%); own run, workload: 11.10 to 8.25 mW and 53.36 to 38.01 mW; noise only: 11.07 to 8.30 mW and 53.90 to 39.08 mW ([runs/power.rst](runs/power.rst)) | baseline-2, so-base-power-*, so-gated-power-*, power-*-1 | ef6737a, 794f747 |
+| scan shift simulation | every chain | 4 chains at each level pass; a cut chain fails | signoff-all-4 | a3f2df5 |
+| four-state simulation | no unknown output after reset | none, on the RTL and the routed netlists | signoff-all-4 | a3f2df5 |
+| equivalence with the frozen RTL | gates read as enables, both levels | equal at both levels (`make equiv-frozen-stream`, `-top`); placed partition equal to the RTL | signoff-all-4 | a3f2df5 |
+| mutants caught | 85% of 30, 70% of 20 in control | partition 21 of 30 and 17 of 20, top 24 of 30 and 15 of 20: the first bar is missed at both levels; every survivor in [tb/README.rst](tb/README.rst) | signoff-all-4 | a3f2df5 |
+| coverage | 90% of lines and branches | partition 99.3% / 98.1%, top 99.5% / 98.1% | signoff-all-4 | a3f2df5 |
+| withdrawn 1024x64 macro | in no netlist | none in the RTL, synthesized, placed and routed netlists and DEF of both levels | signoff-all-4 | a3f2df5 |
+| hand-off views | GDS, LEF, Liberty, netlists, SPEF, SDC, reports | all written with a manifest; 168 LEF pins equal the GDS labels | handoff-10 | a3f2df5 |
+| top's Liberty against its own timing | within 50 ps, never optimistic | never optimistic, 1.3 to 12.0 ps pessimistic at all 312 port checks at slow, typical and fast, also against sign-off's parasitics | handoff-10 | a3f2df5 |
+| ECO stage | scripted, metal-only capable | partition 40 changes and top 14 at the hold margin, 0 router violations; a metal-only round keeps the base layers ([runs/eco.rst](runs/eco.rst)) | signoff-all-4, eco-metal-2 | a3f2df5, 6428260 |
+| CI | passes, about 20 minutes | CI_RESULT | ci-8 | 21d2af3 |
 
 DRC rule sets. The partition's `make signoff` run ran the kit's main and extra
 rules (862 rules). Its release run and both runs of the top ran the main rules
@@ -71,15 +75,26 @@ a black box that passed its own run.
 
 ## Release
 
-Release 1.1 is commit c2e25f3. From a fresh clone with an empty `build/`,
-`make signoff SIGNOFF_FLAGS=--record` ran at 2284f98 (signoff-all-3, 34
-minutes) and gave SIGNOFF PASS at both levels with every project check, and
-its record became `runs/signoff.csv` in c2e25f3, which changes nothing else.
-On that build, `make handoff` (handoff-9, at 2284f98) wrote every view and
-passed both of its checks, and at c2e25f3 `signoff run --release` gave
-SIGNOFF PASS for `pbl_stream` (release-stream-2, 30 checks) and then
-`pbl_top` (release-top-2, 31 checks). `signoff/pending` is empty.
+Release 1.2 gates the block's registers in the RTL (doc/plan.rst, Scan and
+clock gating). From a fresh clone with an empty `build/`, `make signoff
+SIGNOFF_FLAGS=--record` ran at a3f2df5 (signoff-all-4, 38 minutes): every
+project check passed, including the new `make clock-tree`, `make
+clock-gating` and the equivalence of both levels with the frozen RTL, and the
+sign-off command passed every check of both levels but the mutant bar, which
+`signoff/pending` lists, so both levels end in SIGNOFF OPEN. Its record is
+`runs/signoff.csv` in 21d2af3. On that build `make handoff` (handoff-10)
+wrote every view and passed both of its checks. `signoff run --release` gave
+RELEASE_TEXT
 
+The gates bring the registers behind a gate from 73.3% to 93.8% and cut
+sign-off's power at the workload from 66.6 to 43.7 mW against a baseline of
+the frozen RTL through the same flow. Function and latency are unchanged:
+the locked bench passes at both levels and both levels are proved equal to
+the frozen RTL. The new gates' RTL, however, lets more of the sign-off
+command's mutants survive the locked bench (Closed and open).
+
+Release 1.1 is commit c2e25f3 (signoff-all-3, release-stream-2,
+release-top-2), with SIGNOFF PASS at both levels and its release bars.
 Release 1.0 (8be785f, signoff-all-2) placed the port registers where timed
 placement pulled them, up to 2.2 mm from their pins, and its `make handoff`
 failed on one port of the top's timing model
@@ -87,43 +102,45 @@ failed on one port of the top's timing model
 
 ## Closed and open
 
-Closed: both levels pass sign-off and its release bars, with the frozen
-outlines as locked goals, and the project's own checks pass (scan shift,
-four-state, flat and hierarchy timing, targets, withdrawn macro). `make
-handoff` builds every view of both levels, and its two checks pass: the top's
-LEF pins against its GDS labels, and the top's Liberty within 50 ps of its
-own timing and never optimistic. Every port register lies beside its pin, as
-the plan places it ([runs/port-registers.rst](runs/port-registers.rst)). The
-flow extracts with OpenRCX, the kit's rules and cut resistances and a corner
-scale on capacitance, as the sign-off command does, and its slack agrees
-with sign-off within 1 ps at the worst slow-corner endpoints
-([runs/correlation.rst](runs/correlation.rst)).
+Closed: clock gating throughout, with the gating rule in the plan, 93.8% of
+the block's registers behind gates and every ungated group listed by name
+with its measured hold share and reason; the gates' enables timed at three
+corners in both modes; the power saved measured on layouts that differ only
+in the gates; the two cell Liberty revisions shown to hold the same cells,
+pins, functions and arcs. Every other check of both levels passes, and the
+project's own checks pass (scan shift, four-state, flat and hierarchy
+timing, targets, withdrawn macro, clock tree, clock gating, equivalence with
+the frozen RTL). `make handoff` builds every view of both levels and its two
+checks pass.
 
-Open, none of which a locked limit covers:
+Open, none of which a locked limit covers but the first:
 
-- Clock gating covers 73.3% of the registers. The top's own registers are
-  11.9% gated, and 458 registers of each partition and 1,076 of the top keep a
-  load enable without a gate, each group with its reason
-  ([runs/clock-gating.rst](runs/clock-gating.rst)). Gating them needs RTL
-  changes after the freeze.
-- Mutant 24 of the partition is proved equal at the ports only under a bound
-  on the partner's windows. The bound is proved for Mode S windows, but for
-  pulse windows it rests on a derivation from the plan, because its proof
-  (`xw_bounds`) stays undecided at its 10-minute limit: `make proofs` passes
-  18 of 19 items (proofs-all-2, -3 and -4). Mutant 106 of the
-  top is proved equal. Mutants 95 and 15 sit on counters that no bench run can
-  fill and are caught by properties outside the bench
-  ([tb/README.rst](tb/README.rst)). The sign-off command still counts all of
-  them as survivors.
+- The mutant bar over all modules is missed at both levels: the partition's
+  bench run catches 21 of 30 and the top's 24 of 30, against 26 (control
+  logic meets its bar, 17 and 15 of 20). The bench is locked. The survivors
+  lie mostly in the channel map's new word gates, which the cases exercise
+  for few channels, and in gates on a new value; five are proved harmless
+  by `make proofs`, one (110) is a fault at the front end that the bench
+  misses, and the rest are listed with their sites in
+  [tb/README.rst](tb/README.rst). Both levels list it in `signoff/pending`,
+  so neither signs off and neither release run passes.
+- `make proofs` no longer passes: eight patches of older survivors do not
+  apply to the gated RTL and fail their items, and `xw_bounds` stays
+  undecided, so mutant 24 of the partition still rests on a derived bound
+  (tb/README.rst).
+- The top's own registers are 83.8% gated. The partner exchange (132 bits)
+  stays on the free clock, because its gate on a new value needs a 33-bit
+  compare per stream, which overflowed the top's routing between partners
+  in a trial.
 - W1: two DME pulses 1.2 to 8.1 us apart can open a Mode S window without
   need. The model gives 0.4 to 0.6% extra blanking at a typical load and 12 to
   22% at a heavy one ([runs/w1-rate.rst](runs/w1-rate.rst)). A fix changes the
-  detection rule and the frozen RTL, and needs a review of its own.
+  detection rule, and needs a review of its own.
 - Static IR drop is judged on the default feed and on feed points at the strap
   ends, not on bump or pad positions, which the plan does not give.
-- The placed total is 109,584 cells, 0.5% over the corrected plan of 109,000,
-  mostly hold buffers at the partition's inputs now that their registers sit
-  at the pins ([runs/sizing.rst](runs/sizing.rst)).
+- The placed total is 111,728 cells, 2.5% over the corrected plan of 109,000:
+  the partition carries 41 gate copies and the compares of its gates on a
+  new value, and the top is 756 cells under its plan.
 
 Synthesis maps against the kit's cell Liberty (revision 0.1.4), while
 layout, flat timing and sign-off read the open flow platform's copy (0.1.3).
@@ -134,11 +151,14 @@ revision stays and is no timing margin (doc/plan.rst, Cell libraries).
 
 ## RTL freeze
 
-The RTL is frozen at commit 66b6ad0, the last one to change `rtl/`, with 99.2%
-of lines and 98.2% of branches covered by the bench (signoff-stream-4). From
-here on an RTL change needs a reason from a report, a review or a failing
-test, and CI runs coverage. The outlines are frozen with it
-(`frozen_core` in `flow/pbl_stream.settings.tcl`; both outlines are in
+The RTL was frozen at commit 66b6ad0, with 99.2% of lines and 98.2% of
+branches covered by the bench (signoff-stream-4). The one change since, for
+a reason from a report, is the clock gates of release 1.2 (RTL as of
+2f78463), which the release 1.1 clock-gating report asked for: both levels are
+proved equal to the RTL of 66b6ad0 with each gate read as its registers'
+enable (`make equiv-frozen-stream`, `make equiv-frozen-top`), and the bench
+covers 99.3% of lines and 98.1% of branches. The outlines are frozen with the
+RTL (`frozen_core` in `flow/pbl_stream.settings.tcl`; both outlines are in
 `doc/plan.rst` and in the locked limits).
 
 ## Building and testing

@@ -1327,6 +1327,86 @@ that commit, which a later commit took in unchanged.
      -
      -
      -
+   * - so-mut-stream, so-mut-top
+     - 2f78463
+     - both
+     - ``signoff run --only mutants,coverage`` on the gated RTL: partition 21 of 30 and 17 of 20, top 24 of 30 and 15 of 20 caught; coverage 99.3% / 98.1% and 99.5% / 98.1%
+     -
+     -
+     -
+     -
+     -
+     -
+   * - so-mut-stream-p3
+     - 2f78463 tree
+     - ``pbl_stream``
+     - the same with ``patience = 3`` in the partition's configuration: the same survivors, so the setting was not kept
+     -
+     -
+     -
+     -
+     -
+     -
+   * - signoff-all-4
+     - a3f2df5
+     - both
+     - ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone, 38.5 min: every project check passes; SIGNOFF OPEN at both levels, 28 checks pass, mutants open (and ``levels`` at the top); record in 21d2af3
+     - +0.872 / +1.321
+     - 0.000
+     - +0.070 / +0.102
+     - 0
+     - 0
+     - 25,471 / 9,844 cells
+   * - gating-6, clock-tree-3
+     - a3f2df5
+     - both
+     - ``make clock-gating`` and ``make clock-tree`` inside signoff-all-4: 93.8% of the block's registers behind gates; every gating check and tree slew met
+     -
+     -
+     -
+     -
+     -
+     -
+   * - handoff-10
+     - a3f2df5
+     - both
+     - ``make handoff`` on the signoff-all-4 build: every view, LEF pins equal the GDS labels, the top's Liberty 1.3 to 12.0 ps pessimistic at all 312 port checks
+     -
+     -
+     -
+     -
+     -
+     -
+   * - classes-4
+     - a3f2df5
+     - both
+     - ``make cell-classes`` on the signoff-all-4 build: 25,471 and 9,844 placed cells, 111,728 over the chip
+     -
+     -
+     -
+     -
+     -
+     -
+   * - release-stream-3, release-top-3
+     - a3f2df5
+     - both
+     - ``signoff run --release`` on the signoff-all-4 build: SIGNOFF FAIL at both levels, 29 checks pass, the mutant bar fails (and ``levels`` at the top)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ci-8
+     - 21d2af3
+     - both
+     - ``.ci/run`` with an empty HOME in a fresh clone: 15 passed, 0 failed, 20.8 min
+     -
+     -
+     -
+     -
+     -
+     -
 
 Records
 -------

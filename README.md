@@ -17,8 +17,8 @@ in [doc/interface.rst](doc/interface.rst), and the review of the plan is in
 
 ## Results
 
-Every figure comes from release 1.2 (see Release below) unless its row names
-another run. signoff-all-4 is one `make signoff SIGNOFF_FLAGS=--record` in a
+Every figure comes from the release 1.2 build (see Release below) unless its
+row names another run. signoff-all-4 is one `make signoff SIGNOFF_FLAGS=--record` in a
 fresh clone with an empty `build/` at a3f2df5, with the project checks inside
 it (gating-6 is its `make clock-gating`, clock-tree-3 its `make clock-tree`).
 release-stream-3 and release-top-3 are the `signoff run --release` of each
@@ -27,8 +27,8 @@ cell-classes`. Runs are listed in [runs/README.rst](runs/README.rst).
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| sign-off of `pbl_stream` | SIGNOFF PASS, release bars | SIGNOFF OPEN: 28 checks pass, the mutant bar is open (listed in `signoff/pending`); `--release` RELEASE_STREAM | signoff-all-4, release-stream-3 | a3f2df5 |
-| sign-off of `pbl_top` | SIGNOFF PASS, release bars | SIGNOFF OPEN: 28 checks pass, the mutant bar is open and `levels` with it, since the partition is open; `--release` RELEASE_TOP | signoff-all-4, release-top-3 | a3f2df5 |
+| sign-off of `pbl_stream` | SIGNOFF PASS, release bars | SIGNOFF OPEN: 28 checks pass, the mutant bar is open (listed in `signoff/pending`); `--release` SIGNOFF FAIL, 29 checks pass and the mutant bar fails | signoff-all-4, release-stream-3 | a3f2df5 |
+| sign-off of `pbl_top` | SIGNOFF PASS, release bars | SIGNOFF OPEN: 28 checks pass, the mutant bar is open and `levels` with it, since the partition is open; `--release` SIGNOFF FAIL, 29 checks pass, the mutant bar and `levels` fail | signoff-all-4, release-top-3 | a3f2df5 |
 | throughput | 4 samples per cycle | 4 (bench, `workload`) | signoff-all-4 | a3f2df5 |
 | input-to-output latency | 5,648 cycles, as the model | 5,648, and every output cycle equal to the model in 12 runs | signoff-all-4 | a3f2df5 |
 | setup and hold, both modes, slow and fast, extracted, 5% OCV | no negative slack | partition +0.872 / +0.070 ns, top +1.321 / +0.102 ns (func slow setup, fast hold); the partition's worst setup check is a clock gate's enable | signoff-all-4 | a3f2df5 |
@@ -62,16 +62,16 @@ cell-classes`. Runs are listed in [runs/README.rst](runs/README.rst).
 | hand-off views | GDS, LEF, Liberty, netlists, SPEF, SDC, reports | all written with a manifest; 168 LEF pins equal the GDS labels | handoff-10 | a3f2df5 |
 | top's Liberty against its own timing | within 50 ps, never optimistic | never optimistic, 1.3 to 12.0 ps pessimistic at all 312 port checks at slow, typical and fast, also against sign-off's parasitics | handoff-10 | a3f2df5 |
 | ECO stage | scripted, metal-only capable | partition 40 changes and top 14 at the hold margin, 0 router violations; a metal-only round keeps the base layers ([runs/eco.rst](runs/eco.rst)) | signoff-all-4, eco-metal-2 | a3f2df5, 6428260 |
-| CI | passes, about 20 minutes | CI_RESULT | ci-8 | 21d2af3 |
+| CI | passes, about 20 minutes | 15 passed, 0 failed, 20.8 minutes | ci-8 | 21d2af3 |
 
 DRC rule sets. The partition's `make signoff` run ran the kit's main and extra
-rules (862 rules). Its release run and both runs of the top ran the main rules
-alone (590 rules): the sign-off command leaves the extra rules out of any
-release of over 10,000 cells, and `signoff/pbl_top.toml` sets
-`extra_rules = false` because on a die of the top's size they run on one core
-for hours. The kit's density rules ran at neither level, since the flow places
-no metal fill. Each level checks its own cells; the top takes the partition as
-a black box that passed its own run.
+rules; its release run ran the main rules alone, since the sign-off command
+leaves the extra rules out of any release of over 10,000 cells. The top now
+has 9,849 cells, so both of its runs ran the extra rules too, although
+`signoff/pbl_top.toml` sets `extra_rules = false` (which holds only over
+10,000 cells). The kit's density rules ran at neither level, since the flow
+places no metal fill. Each level checks its own cells; the top takes the
+partition as a black box that passed its own run.
 
 ## Release
 
@@ -83,8 +83,11 @@ clock-gating` and the equivalence of both levels with the frozen RTL, and the
 sign-off command passed every check of both levels but the mutant bar, which
 `signoff/pending` lists, so both levels end in SIGNOFF OPEN. Its record is
 `runs/signoff.csv` in 21d2af3. On that build `make handoff` (handoff-10)
-wrote every view and passed both of its checks. `signoff run --release` gave
-RELEASE_TEXT
+wrote every view and passed both of its checks. `signoff run --release` then
+gave SIGNOFF FAIL for `pbl_stream` (release-stream-3) and `pbl_top`
+(release-top-3): 29 checks pass at each level, and the mutant bar fails, with
+`levels` at the top because the partition failed. Release 1.2 is therefore
+not signed off. Its layouts, views and figures are those of a3f2df5.
 
 The gates bring the registers behind a gate from 73.3% to 93.8% and cut
 sign-off's power at the workload from 66.6 to 43.7 mW against a baseline of

@@ -1445,6 +1445,6 @@ Records
   on the workload, and why it lies below the sign-off command's figure.
 
 ``pbl_top.final.png`` and ``pbl_stream.final.png`` are drawn by ``make
-pictures`` (``flow/picture.tcl``) from the final DEF of the signoff-all-3
+pictures`` (``flow/picture.tcl``) from the final DEF of the signoff-all-4
 build. ``signoff.csv`` holds the figures that ``signoff run --record`` wrote
-in signoff-all-3, which later whole runs are held to.
+in signoff-all-4, which later whole runs are held to.

@@ -10,8 +10,8 @@ registered. The ports and registers are specified in ``doc/interface.rst``
 and the function in ``doc/plan.rst``.
 
 Figures name the run of ``runs/README.rst`` that measured them. Unless stated
-otherwise this is signoff-all-3, the ``make signoff`` of release 1.1, from
-commit 2284f98.
+otherwise this is signoff-all-4, the ``make signoff`` of the release 1.2
+build, from commit a3f2df5.
 
 Outline
 -------
@@ -110,7 +110,7 @@ top's port registers. The block's port budgets count from the register
 nearest this mean, not from the pin, so a chip-level clock tree must treat it
 as the pin's insertion delay.
 
-.. list-table:: Clock arrival, run signoff-all-3
+.. list-table:: Clock arrival, run signoff-all-4
    :header-rows: 1
 
    * - clock
@@ -118,21 +118,21 @@ as the pin's insertion delay.
      - typical (ns)
      - fast (ns)
    * - ``clk_smp`` at the top's port registers
-     - 2.553
-     - 1.594
+     - 2.577
+     - 1.613
      - 1.060
    * - ``clk_ring`` at the top's port registers
-     - 2.215
-     - 1.412
-     - 0.962
+     - 2.500
+     - 1.590
+     - 1.069
    * - ``clk_smp`` at the four partitions' clock pins
-     - 0.988 to 1.043
-     - 0.624 to 0.655
-     - 0.420 to 0.436
+     - 1.136 to 1.176
+     - 0.700 to 0.738
+     - 0.452 to 0.484
 
 The port registers sit beside their pins along the west, south and north
-edges. The skew between the port registers of one clock is at most 0.183 ns
-(``clk_smp``) and 0.052 ns (``clk_ring``) at the slow corner.
+edges. The port skew that sign-off reports for the top is 0.078 ns
+(``clk_smp``) and 0.049 ns (``clk_ring``) at the slow corner.
 
 Resets
 ------
@@ -238,7 +238,7 @@ lockup latch is needed. Chain j runs from ``scan_in[j]`` through the top's
 own flops of that clock and then through chain j of ``u_stream0`` to
 ``u_stream3`` to ``scan_out[j]``.
 
-.. list-table:: Scan chains, run signoff-all-3
+.. list-table:: Scan chains, run signoff-all-4
    :header-rows: 1
 
    * - chain
@@ -309,7 +309,7 @@ TopMetal2 pin shape as an ideal source (the top) or every TopMetal1 pin shape
 (the partition), not from bump or pad positions, which the specification
 does not give.
 
-.. list-table:: Static IR drop, run signoff-all-3
+.. list-table:: Static IR drop, run signoff-all-4
    :header-rows: 1
 
    * - rail
@@ -318,20 +318,23 @@ does not give.
      - sum (limit 3%)
    * - ``VDD``
      - 0.051%
-     - 0.079%
-     - 0.131%
+     - 0.062%
+     - 0.113%
    * - ``VSS``
-     - 0.052%
-     - 0.089%
-     - 0.141%
+     - 0.043%
+     - 0.080%
+     - 0.123%
 
 ``make handoff`` also computes the drop with stated feed points, both ends of
-every top strap of each level (run handoff-9): the partition 0.139% on
-``VDD`` and 0.132% on ``VSS`` from its TopMetal1 straps, and the top 0.395%
-and 0.411% from its TopMetal2 straps, well inside the same shares.
+every top strap of each level (run handoff-10): the partition 0.097% on
+``VDD`` and 0.093% on ``VSS`` from its TopMetal1 straps, and the top 0.231%
+and 0.263% from its TopMetal2 straps, well inside the same shares.
 
 At the bench's workload, at the typical corner, the whole block draws
-64.87 mW, of which each partition draws 13.21 mW.
+43.67 mW, of which each partition draws 9.51 mW (signoff-all-4). Most
+registers sit behind clock gates, so the power follows the activity: on an
+input of noise alone the project's own power run gives 3% more than at the
+workload (``runs/power.rst``).
 
 Keep-outs and routing over the block
 ------------------------------------
@@ -388,9 +391,9 @@ so that the model is never optimistic against the routed top. A stronger driver 
 makes the early arrival later again, so chip timing with another driver
 should keep a few picoseconds of hold margin at the inputs. The model cannot
 carry the credit that an output register shares with the block's own
-reference register, which the port budgets count from, so it is 0.02 to
-0.16 ns pessimistic at the outputs against the block's own sign-off
-(handoff-9).
+reference register, which the port budgets count from, so it is up to
+0.14 ns pessimistic at the outputs against the block's own sign-off
+(handoff-10).
 
 ``make handoff`` checks that every LEF pin of the top has a label of the same
 name and layer in the GDS, and the reverse, and that the top's models, read
@@ -405,8 +408,12 @@ path.
 Open items
 ----------
 
-- Clock gating covers 73.3% of the registers, and the top's own registers
-  11.9% (``runs/clock-gating.rst``).
+- The sign-off command's mutant bar over all modules is missed at both levels
+  on the gated RTL (21 and 24 of 30 against 26), so release 1.2 is not
+  signed off (``tb/README.rst``). Function, timing and views are unaffected.
+- Clock gating covers 93.8% of the registers; the top's own registers are
+  83.8% gated, the partner exchange being on the free clock
+  (``runs/clock-gating.rst``).
 - IR drop is judged with top straps as sources, not with bump or pad
   positions, which the specification does not give.
 - Two DME pulses of one stream a few microseconds apart can open a Mode S

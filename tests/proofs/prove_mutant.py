@@ -65,6 +65,13 @@ PROOFS = {
     "bad_rec_amp_reset_one": ("stream_miter", STREAM_FILES, "clocked", "different"),
 }
 
+# A mutant whose site the clock gates removed keeps its patch against the RTL
+# it was drawn on, and its item fails with the reason.
+SITE_GONE = {
+    "stream_5_d_neg_inverted": "no site in the gated RTL: d_neg sits behind u_cg_peak, which holds it outside "
+                               "slot 1, so no hold path reads d_neg and there is nothing to invert",
+}
+
 # Every clock is modelled as a signal (clk2fflogic), so the asynchronous
 # resets and the latches of the clock gates act as they are written.
 MODELS = {
@@ -104,8 +111,8 @@ INDUCTIONS = {
 # state instead: the property must hold as written, and a patch that breaks
 # the counter's end must make it fail. None means the RTL as written.
 PROPERTIES = {
-    "regs_saturation": ("regs_saturation", REGS_FILES, None, "holds"),
-    "stream_95_count_saturation": ("regs_saturation", REGS_FILES, "stream_95_count_saturation", "fails"),
+    "regs_saturation": ("regs_saturation", REGS_GATED_FILES, None, "holds"),
+    "stream_95_count_saturation": ("regs_saturation", REGS_GATED_FILES, "stream_95_count_saturation", "fails"),
     "tsc_count": ("tsc_count", TSC_FILES, None, "holds"),
     "top_15_tsc_bit42_stuck": ("tsc_count", TSC_FILES, "top_15_tsc_bit42_stuck", "fails"),
 }
@@ -149,6 +156,9 @@ def check_property(name, out):
     shutil.rmtree(work, ignore_errors=True)
     work.mkdir(parents=True)
     sources = [ROOT / f for f in files]
+    gated = "rtl/pbl_cg.sv" in files
+    if gated:
+        sources.insert(0, HERE / "cg_model.sv")
     if patch is not None:
         source = patched_file(PATCHES / f"{patch}.patch")
         mutant = work / Path(source).name
@@ -161,13 +171,15 @@ def check_property(name, out):
 
     # Registers start from any value, so the counters' ends are reached in
     # the first step. The induction runs on z3, because the time stamp is a
-    # 48-bit sum.
+    # 48-bit sum. Behind clock gates every clock is a signal, so a closed
+    # gate holds its registers.
     names = " ".join(path.name for path in sources)
     files_section = "\n".join(str(path) for path in sources)
+    clocks = "multiclock on\n" if gated else ""
     (work / "check.sby").write_text(f"""[options]
 mode prove
 depth 4
-
+{clocks}
 [engines]
 smtbmc z3
 
@@ -364,7 +376,9 @@ def main():
     # run.
     for name in names:
         try:
-            if name in PROOFS or name in DIRECT:
+            if name in SITE_GONE:
+                verdict, wanted, where = "error", PROOFS[name][-1], SITE_GONE[name]
+            elif name in PROOFS or name in DIRECT:
                 verdict, wanted, where = prove(name, args.out, args.seconds)
             elif name in INDUCTIONS:
                 verdict, wanted, where = check_induction(name, args.out)

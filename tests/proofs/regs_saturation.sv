@@ -15,6 +15,7 @@ module regs_saturation (
   pbl_regs u_regs (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (1'b0),
     .node_id     (3'd0),
     .reg_req     (reg_req),
     .reg_addr    (reg_addr),
@@ -44,7 +45,16 @@ module regs_saturation (
   always_ff @(posedge clk) begin
     count_before <= u_regs.count;
     clear_before <= u_regs.count_clear;
-    running      <= rst_n;
+  end
+
+  // A reset between two edges clears the counters, so it also stops the
+  // check until the next edge has sampled them again.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      running <= 1'b0;
+    end else begin
+      running <= 1'b1;
+    end
   end
 
   always_comb begin

@@ -1330,7 +1330,7 @@ that commit, which a later commit took in unchanged.
    * - proofs-gated-3
      - d3bb241
      - ``pbl_stream`` and ``pbl_top`` RTL
-     - ``make proofs`` with the eight older patches rewritten for the gated RTL, stopped after its first eleven items, with every item also run beside it by ``prove_mutant.py`` in three processes of one item at a time, same limits: 97's enable of ``cand_tc`` undecided at 900 s (1,140 s), 11 equivalent in 879 s (undecided at the limit in the second run), 23 undecided (1,214 s), ``xw_bounds`` undecided (601 s), 28 in 524 s, 15 in 675 s, every other item under 6 minutes
+     - ``make proofs`` with the eight older patches rewritten for the gated RTL, stopped after its first eleven items, with the other twenty run beside it by ``prove_mutant.py`` in three processes of one item at a time, same limits: 97's enable of ``cand_tc`` undecided at 900 s (1,140 s), 11 equivalent in 879 s (undecided at the limit in the second run), 23 undecided (1,214 s), ``xw_bounds`` undecided (601 s), 28 in 524 s, 15 in 675 s, every other item under 6 minutes
      -
      -
      -

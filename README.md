@@ -127,10 +127,13 @@ Open, none of which a locked limit covers but the first:
   misses, and the rest are listed with their sites in
   [tb/README.rst](tb/README.rst). Both levels list it in `signoff/pending`,
   so neither signs off and neither release run passes.
-- `make proofs` no longer passes: eight patches of older survivors do not
-  apply to the gated RTL and fail their items, and `xw_bounds` stays
-  undecided, so mutant 24 of the partition still rests on a derived bound
-  (tb/README.rst).
+- `make proofs` passes 27 of its 31 items on the gated RTL (proofs-gated-3,
+  run as a partial `make proofs` with the rest item by item): the patch of
+  release 1.1's survivor 5 has no site left in the gated RTL, the
+  rewritten survivor 97 of the top and the new survivor 23 are undecided at
+  their limits, and `xw_bounds` stays undecided, so mutant 24 of the
+  partition still rests on a derived bound. Item `top_11` passes with
+  little of its 900 s limit to spare (tb/README.rst).
 - The top's own registers are 83.8% gated. The partner exchange (132 bits)
   stays on the free clock, because its gate on a new value needs a 33-bit
   compare per stream, which overflowed the top's routing between partners
@@ -205,7 +208,7 @@ their inputs changes. Other targets:
 | `make lib-compare` | the kit's cell Liberty against the open flow platform's copy at every corner both hold ([runs/liberty-revisions.rst](runs/liberty-revisions.rst)) |
 | `make activity`, `make activity-selftest` | hold share of every register group of the RTL under the bench, on the workload and the noise-only case ([runs/activity.rst](runs/activity.rst)) |
 | `make power` | power of `u_stream0` and of the whole block on a bench case (`POWER_CASE`, default the workload) at the typical corner, with the clock tree's share; `POWER_BUILD` measures another build ([runs/power.rst](runs/power.rst)) |
-| `make proofs` | the proofs and properties for the surviving mutants (about 22 minutes, outside CI) |
+| `make proofs` | the proofs and properties for the surviving mutants (about 80 minutes on the gated RTL, outside CI) |
 | `make pictures` | the layout pictures in `runs/` |
 | `python3 tests/cases/gen_cases.py` | regenerates the bench's cases from the reference model |
 | `python3 tests/cases/gen_noise.py` | regenerates the noise-only case in `tests/cases/noise_only` |

@@ -88,6 +88,9 @@ gave SIGNOFF FAIL for `pbl_stream` (release-stream-3) and `pbl_top`
 (release-top-3): 29 checks pass at each level, and the mutant bar fails, with
 `levels` at the top because the partition failed. Release 1.2 is therefore
 not signed off. Its layouts, views and figures are those of a3f2df5.
+CI (`.ci/run` with an empty HOME, ci-8) passed 15 of 15 steps in a fresh clone
+at 21d2af3; later commits change only documents, pictures and the proofs
+outside CI.
 
 The gates bring the registers behind a gate from 73.3% to 93.8% and cut
 sign-off's power at the workload from 66.6 to 43.7 mW against a baseline of

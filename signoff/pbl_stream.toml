@@ -107,3 +107,10 @@ reason = "node address strap, tied in the top"
 what = "unread_input"
 names = ["scan_mode"]
 reason = "the partition's resets arrive synchronized from the top, where scan_mode holds them inactive; the port keeps both levels' test interfaces alike"
+
+# Cases of the active-channel map, written by tests/cases/gen_map.py
+[[extra_bench]]
+top = "pbl_tb"
+files = ["rtl/pbl_trk_ram.sv", "rtl/pbl_rst_sync.sv", "rtl/pbl_ctrk.sv", "rtl/pbl_top_amap.sv", "rtl/pbl_xchg.sv", "rtl/pbl_tsc.sv", "rtl/pbl_top_regs.sv", "rtl/pbl_top.sv", "tb/pbl_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=../../tests/cases/vectors/map_even_low", "+test=../../tests/cases/vectors/map_even_high", "+test=../../tests/cases/vectors/map_odd_low", "+test=../../tests/cases/vectors/map_odd_high"]

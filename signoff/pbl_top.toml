@@ -80,3 +80,10 @@ reason = "read data is held from the acknowledge on and taken after the synchron
 scheme = "qualified"
 from = ["u_rnode.frame"]
 reason = "address, write bit and write data are held from the request on and taken after the synchronized request"
+
+# Cases of the active-channel map, written by tests/cases/gen_map.py
+[[extra_bench]]
+top = "pbl_tb"
+files = ["tb/pbl_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=../../tests/cases/vectors/map_even_low", "+test=../../tests/cases/vectors/map_even_high", "+test=../../tests/cases/vectors/map_odd_low", "+test=../../tests/cases/vectors/map_odd_high"]

@@ -40,6 +40,15 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 [decks]
 extra_rules = false
 
+# Cases beyond the locked ones, read from tests/cases/vectors
+[[extra_bench]]
+top = "pbl_tb"
+files = [
+  "tb/pbl_tb.sv"
+]
+timescale = "1ns/1ps"
+plusargs = ["+test=../../tests/cases/vectors/fields"]
+
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"

@@ -158,11 +158,11 @@ def scenario_fields(ppl_depth, leave_out=None):
     rows = case.quantized()
 
     def check(result, frames):
-        # window pair: consecutive decisions of stream 0, one start, two ends
+        # WINDOW PAIR
         decided = [event for event in result.select("candidate", stream=0) if event["outcome"] != "pending"]
         expect(len(decided) >= 2 and all(event["outcome"] == "single" for event in decided[:2]),
                "the first two decisions of stream 0 are not single high pulses")
-        local = [event for event in result.select("window", stream=0, list="local")]
+        local = result.select("window", stream=0, list="local")
         first, second = local[0]["window"], local[1]["window"]
         expect(first[0] == second[0] and first[1] != second[1],
                f"stream 0 windows {first} and {second} do not share only their start")
@@ -174,7 +174,7 @@ def scenario_fields(ppl_depth, leave_out=None):
                  and signed16(window[1] - first[1]) > 0]
         expect(not later, f"stream 1 blanks {later} itself")
 
-        # steps: every sample reaches its output unblanked
+        # STEPS
         for stream in range(4):
             for number, (field, bit, values) in enumerate(triples):
                 for offset, (i, q) in enumerate(values):
@@ -185,7 +185,7 @@ def scenario_fields(ppl_depth, leave_out=None):
                            and got == (i & 0xFF, q & 0xFF),
                            f"stream {stream}: step of bit {bit} of {'IQ'[field]} reads {got}")
 
-        # zeroed pulse: recorded on its channel, which the missed first product moves
+        # ZEROED PULSE
         peak = [event for event in result.select("peak", stream=0)
                 if abs(signed16(event["tc"] - lag_peak["tc"])) <= 48][0]
         channel = peak["channel"]
@@ -200,7 +200,7 @@ def scenario_fields(ppl_depth, leave_out=None):
         recorded = [r for r in result.select("record") if r["channel"] == channel and r["stream"] < 2]
         expect(len(recorded) == 1, f"{len(recorded)} records on channel {channel}")
 
-        # counters: counted, then cleared
+        # COUNTERS
         for node, (before, after) in counts.items():
             expect(read_value(frames, before) >= 1, f"node {node}: no pulse counted")
             expect(read_value(frames, after) == 0, f"node {node}: PULSE_CNT not cleared")

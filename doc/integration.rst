@@ -408,9 +408,11 @@ path.
 Open items
 ----------
 
-- The sign-off command's mutant bar over all modules is missed at both levels
-  on the gated RTL (21 and 24 of 30 against 26), so release 1.2 is not
-  signed off (``tb/README.rst``). Function, timing and views are unaffected.
+- Both levels give SIGNOFF PASS with the cases beyond the locked bench
+  (signoff-all-5), but a release counts the locked bench alone, which misses
+  the mutant bar over all modules at both levels (21 and 24 of 30 against
+  26), so release 1.2 is not released (``tb/README.rst``). Function, timing
+  and views are unaffected.
 - Clock gating covers 93.8% of the registers; the top's own registers are
   83.8% gated, the partner exchange being on the free clock
   (``runs/clock-gating.rst``).

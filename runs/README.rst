@@ -1417,6 +1417,66 @@ that commit, which a later commit took in unchanged.
      -
      -
      - 27 of 31 items pass; misses ``stream_5_d_neg_inverted`` (no site in the gated RTL), ``top_97_cand_tc_enable_inverted``, ``stream_23_source_tc_no_reset``, ``xw_bounds``
+   * - map-mut-stream-1, map-mut-top-1
+     - 2b52e94 tree
+     - both
+     - ``signoff run --only mutants`` with the four channel-map cases as an extra bench (runs/cases-map.rst): 25 of 30 and 17 of 20 (partition), 25 of 30 and 17 of 20 (top); 6, 21, 22, 24, 11, 98 and 106 caught
+     -
+     -
+     -
+     -
+     -
+     -
+   * - so-mut-fld-stream, so-mut-fld-top
+     - 5f0c13d
+     - both
+     - ``signoff run --only mutants`` with the ``fields`` case as an extra bench (runs/cases-fields.rst): 22 of 30 and 18 of 20 (partition), 25 of 30 and 16 of 20 (top); 4, 110, 30 and 105 caught
+     -
+     -
+     -
+     -
+     -
+     -
+   * - so-mut-both-stream, so-mut-both-top
+     - 5f2271b
+     - both
+     - ``signoff run --only mutants -j 6`` with all five extra cases, both levels side by side: 26 of 30 and 17 of 20 (partition), 26 of 30 and 18 of 20 (top), both bars met; the pending rows had to be removed
+     -
+     -
+     -
+     -
+     -
+     -
+   * - signoff-all-5
+     - 22093e3
+     - both
+     - ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone, 59 min, with the five extra cases: every project check passes; SIGNOFF PASS for ``pbl_stream`` (29 checks) and ``pbl_top`` (30), mutants 26 of 30 and 18 of 20 at each level; the same DEF and netlists as signoff-all-4 and the same record
+     - +0.872 / +1.321
+     - 0.000
+     - +0.070 / +0.102
+     - 0
+     - 0
+     - 25,471 / 9,844 cells
+   * - release-stream-4, release-top-4
+     - 22093e3
+     - both
+     - ``signoff run --release`` on the signoff-all-5 build: SIGNOFF FAIL at both levels, 29 checks pass; the locked bench alone catches 21 and 24 of 30 mutants, and ``levels`` fails at the top
+     -
+     -
+     -
+     -
+     -
+     -
+   * - handoff-11
+     - 22093e3
+     - both
+     - ``make handoff`` on the signoff-all-5 build, 1.3 min: every view, 168 LEF pins against 170 GDS labels, the top's Liberty 1.3 to 12.0 ps pessimistic at all 312 port checks, both checks pass
+     -
+     -
+     -
+     -
+     -
+     -
 
 Records
 -------
@@ -1453,6 +1513,11 @@ Records
   compared at every corner, and why synthesis keeps the kit's revision.
 - ``power.rst``: the project's power run on the final netlists, its results
   on the workload, and why it lies below the sign-off command's figure.
+- ``signoff-1.2.rst``: excerpts of the whole sign-off and the release runs
+  of release 1.2, with the mutant counts of each.
+- ``cases-map.rst`` and ``cases-fields.rst``: the cases beyond the locked
+  bench that answer the mutants surviving on the gated RTL, and the survivors
+  left.
 
 ``pbl_top.final.png`` and ``pbl_stream.final.png`` are drawn by ``make
 pictures`` (``flow/picture.tcl``) from the final DEF of the signoff-all-4

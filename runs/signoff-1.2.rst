@@ -1,0 +1,73 @@
+Sign-off of release 1.2
+=======================
+
+Release 1.2 gates the block's registers in the RTL. Its layouts were first
+signed off in signoff-all-4 (a3f2df5), where both levels ended in SIGNOFF OPEN
+because the locked bench catches too few of the mutants that the gated RTL
+brings. Five cases beyond the locked bench now catch them (cases-map.rst,
+cases-fields.rst), and the sign-off configurations run them as an extra bench.
+
+signoff-all-5 is ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone with
+an empty ``build/`` at 22093e3. It took 59 minutes. It rebuilt the same DEF
+and the same synthesized and routed netlists at both levels as signoff-all-4,
+and wrote the same 15 figures to ``runs/signoff.csv``. The GDS files have the
+same size and differ in 1,320 bytes, which lie in the date fields as far as we
+read them. Every project check passed. Excerpt of its log:
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 269 s
+   PASS  coverage     3 of 3 items passed, 93 s
+   PASS  mutants      2 of 2 items passed, 1040 s
+   PASS  drc          3 of 3 items passed, 1312 s
+   SIGNOFF PASS pbl_stream: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   PASS  slack        45 of 45 items passed, 82 s
+   PASS  mutants      2 of 2 items passed, 967 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF PASS pbl_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+The mutant items of its reports, with those of the release runs on the same
+build, which count the locked bench alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - all modules (bar 26 of 30)
+     - control (bar 14 of 20)
+     - verdict
+   * - signoff-all-5
+     - ``pbl_stream``
+     - 26 of 30, 2 set aside
+     - 18 of 20, 1 equivalent, 1 set aside
+     - SIGNOFF PASS
+   * - signoff-all-5
+     - ``pbl_top``
+     - 26 of 30, 1 set aside
+     - 18 of 20, 1 equivalent, 1 set aside
+     - SIGNOFF PASS
+   * - release-stream-4
+     - ``pbl_stream``
+     - 21 of 30
+     - 16 of 20
+     - SIGNOFF FAIL (mutants)
+   * - release-top-4
+     - ``pbl_top``
+     - 24 of 30
+     - 15 of 20
+     - SIGNOFF FAIL (mutants, levels)
+
+.. code-block:: text
+
+   release-stream-4  fail all: 70 % (at least 85), 21 of 30 caught (0 others proved equivalent, 2 set aside)
+   release-top-4     fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent, 1 set aside)
+                     fail pbl_stream: .../release-stream-4/report.json says FAIL
+
+Mutant 91 of the partition's control draw (``u_ppl.pulse_high`` without a
+reset) was set aside by the sign-off command's rule in signoff-all-5 and
+stayed a survivor in release-stream-4, where that analysis did not finish.
+The bars do not depend on it at either level.
+
+The release bars therefore fail only on the mutants, and the top's ``levels``
+with them. Both release runs pass every other check: 29 at each level.

@@ -21,14 +21,18 @@ Every figure comes from the release 1.2 build (see Release below) unless its
 row names another run. signoff-all-4 is one `make signoff SIGNOFF_FLAGS=--record` in a
 fresh clone with an empty `build/` at a3f2df5, with the project checks inside
 it (gating-6 is its `make clock-gating`, clock-tree-3 its `make clock-tree`).
-release-stream-3 and release-top-3 are the `signoff run --release` of each
-level on that build, handoff-10 its `make handoff`, and classes-4 its `make
-cell-classes`. Runs are listed in [runs/README.rst](runs/README.rst).
+handoff-10 is its `make handoff`, and classes-4 its `make cell-classes`.
+signoff-all-5 is the same command in another fresh clone at 22093e3, which
+adds the cases beyond the locked bench: it rebuilt the same DEF and netlists
+at both levels and wrote the same record, so the layout figures of
+signoff-all-4 hold for it. release-stream-4 and release-top-4 are the
+`signoff run --release` of each level on the signoff-all-5 build. Runs are
+listed in [runs/README.rst](runs/README.rst).
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| sign-off of `pbl_stream` | SIGNOFF PASS, release bars | SIGNOFF OPEN: 28 checks pass, the mutant bar is open (listed in `signoff/pending`); `--release` SIGNOFF FAIL, 29 checks pass and the mutant bar fails | signoff-all-4, release-stream-3 | a3f2df5 |
-| sign-off of `pbl_top` | SIGNOFF PASS, release bars | SIGNOFF OPEN: 28 checks pass, the mutant bar is open and `levels` with it, since the partition is open; `--release` SIGNOFF FAIL, 29 checks pass, the mutant bar and `levels` fail | signoff-all-4, release-top-3 | a3f2df5 |
+| sign-off of `pbl_stream` | SIGNOFF PASS, release bars | SIGNOFF PASS, 29 checks; `--release` SIGNOFF FAIL, 29 checks pass and the mutant bar fails, since a release counts the locked bench alone | signoff-all-5, release-stream-4 | 22093e3 |
+| sign-off of `pbl_top` | SIGNOFF PASS, release bars | SIGNOFF PASS, 30 checks; `--release` SIGNOFF FAIL, 29 checks pass, the mutant bar fails and `levels` with it, since the partition's release run failed | signoff-all-5, release-top-4 | 22093e3 |
 | throughput | 4 samples per cycle | 4 (bench, `workload`) | signoff-all-4 | a3f2df5 |
 | input-to-output latency | 5,648 cycles, as the model | 5,648, and every output cycle equal to the model in 12 runs | signoff-all-4 | a3f2df5 |
 | setup and hold, both modes, slow and fast, extracted, 5% OCV | no negative slack | partition +0.872 / +0.070 ns, top +1.321 / +0.102 ns (func slow setup, fast hold); the partition's worst setup check is a clock gate's enable | signoff-all-4 | a3f2df5 |
@@ -56,11 +60,11 @@ cell-classes`. Runs are listed in [runs/README.rst](runs/README.rst).
 | scan shift simulation | every chain | 4 chains at each level pass; a cut chain fails | signoff-all-4 | a3f2df5 |
 | four-state simulation | no unknown output after reset | none, on the RTL and the routed netlists | signoff-all-4 | a3f2df5 |
 | equivalence with the frozen RTL | gates read as enables, both levels | equal at both levels (`make equiv-frozen-stream`, `-top`); placed partition equal to the RTL | signoff-all-4 | a3f2df5 |
-| mutants caught | 85% of 30, 70% of 20 in control | partition 21 of 30 and 17 of 20, top 24 of 30 and 15 of 20: the first bar is missed at both levels; every survivor in [tb/README.rst](tb/README.rst) | signoff-all-4 | a3f2df5 |
-| coverage | 90% of lines and branches | partition 99.3% / 98.1%, top 99.5% / 98.1% | signoff-all-4 | a3f2df5 |
+| mutants caught | 85% of 30, 70% of 20 in control | with the cases beyond the locked bench, 26 of 30 and 18 of 20 at each level; by the locked bench alone, which a release counts, partition 21 of 30 and top 24 of 30, under the first bar; every mutant in [tb/README.rst](tb/README.rst) | signoff-all-5, release-stream-4, release-top-4 | 22093e3 |
+| coverage | 90% of lines and branches | partition 99.5% / 98.4%, top 99.7% / 98.3% with the extra cases; 99.3% / 98.1% and 99.5% / 98.1% from the locked bench alone (signoff-all-4) | signoff-all-5 | 22093e3 |
 | withdrawn 1024x64 macro | in no netlist | none in the RTL, synthesized, placed and routed netlists and DEF of both levels | signoff-all-4 | a3f2df5 |
-| hand-off views | GDS, LEF, Liberty, netlists, SPEF, SDC, reports | all written with a manifest; 168 LEF pins equal the GDS labels | handoff-10 | a3f2df5 |
-| top's Liberty against its own timing | within 50 ps, never optimistic | never optimistic, 1.3 to 12.0 ps pessimistic at all 312 port checks at slow, typical and fast, also against sign-off's parasitics | handoff-10 | a3f2df5 |
+| hand-off views | GDS, LEF, Liberty, netlists, SPEF, SDC, reports | all written with a manifest; 168 LEF pins equal the GDS labels | handoff-10, handoff-11 | a3f2df5, 22093e3 |
+| top's Liberty against its own timing | within 50 ps, never optimistic | never optimistic, 1.3 to 12.0 ps pessimistic at all 312 port checks at slow, typical and fast, also against sign-off's parasitics | handoff-10, handoff-11 | a3f2df5, 22093e3 |
 | ECO stage | scripted, metal-only capable | partition 40 changes and top 14 at the hold margin, 0 router violations; a metal-only round keeps the base layers ([runs/eco.rst](runs/eco.rst)) | signoff-all-4, eco-metal-2 | a3f2df5, 6428260 |
 | CI | passes, about 20 minutes | 15 passed, 0 failed, 20.8 minutes | ci-8 | 21d2af3 |
 
@@ -77,27 +81,35 @@ partition as a black box that passed its own run.
 
 Release 1.2 gates the block's registers in the RTL (doc/plan.rst, Scan and
 clock gating). From a fresh clone with an empty `build/`, `make signoff
-SIGNOFF_FLAGS=--record` ran at a3f2df5 (signoff-all-4, 38 minutes): every
-project check passed, including the new `make clock-tree`, `make
-clock-gating` and the equivalence of both levels with the frozen RTL, and the
-sign-off command passed every check of both levels but the mutant bar, which
-`signoff/pending` lists, so both levels end in SIGNOFF OPEN. Its record is
-`runs/signoff.csv` in 21d2af3. On that build `make handoff` (handoff-10)
-wrote every view and passed both of its checks. `signoff run --release` then
-gave SIGNOFF FAIL for `pbl_stream` (release-stream-3) and `pbl_top`
-(release-top-3): 29 checks pass at each level, and the mutant bar fails, with
-`levels` at the top because the partition failed. Release 1.2 is therefore
-not signed off. Its layouts, views and figures are those of a3f2df5.
-CI (`.ci/run` with an empty HOME, ci-8) passed 15 of 15 steps in a fresh clone
-at 21d2af3; later commits change only documents, pictures and the proofs
-outside CI.
+SIGNOFF_FLAGS=--record` ran at 22093e3 (signoff-all-5, 59 minutes): every
+project check passed, including `make clock-tree`, `make clock-gating` and
+the equivalence of both levels with the frozen RTL, and the sign-off command
+gave SIGNOFF PASS for `pbl_stream` (29 checks) and then `pbl_top` (30),
+with `signoff/pending` empty. The record it wrote equals `runs/signoff.csv`
+of signoff-all-4 (a3f2df5). On its build `make handoff` (handoff-11) wrote
+every view and passed both of its checks, with the top's model 1.3 to 12.0 ps
+pessimistic at all 312 port checks, as in handoff-10.
+
+The mutant bar is met with cases beyond the locked bench. The locked bench
+can't take new cases, so five cases in `tests/cases/vectors/` run as an extra
+bench of the same testbench (tb/README.rst). The sign-off command counts an
+extra bench in ordinary runs but not at a release, so `signoff run
+--release` on the signoff-all-5 build gave SIGNOFF FAIL for `pbl_stream`
+(release-stream-4: 29 checks pass, the locked bench alone catches 21 of 30
+mutants) and for `pbl_top` (release-top-4: 29 checks pass, 24 of 30
+mutants caught, and `levels` fails because the partition's release run
+failed). Release 1.2 is therefore not released. Its
+release bars need the locked bench to hold the new cases. CI (`.ci/run` with
+an empty HOME) last passed 15 of 15 steps at 21d2af3 (ci-8), before the
+extra cases.
 
 The gates bring the registers behind a gate from 73.3% to 93.8% and cut
 sign-off's power at the workload from 66.6 to 43.7 mW against a baseline of
 the frozen RTL through the same flow. Function and latency are unchanged:
 the locked bench passes at both levels and both levels are proved equal to
-the frozen RTL. The new gates' RTL, however, lets more of the sign-off
-command's mutants survive the locked bench (Closed and open).
+the frozen RTL. The new gates' RTL lets more of the sign-off command's
+mutants survive the locked bench, and the new cases catch them (Closed and
+open).
 
 Release 1.1 is commit c2e25f3 (signoff-all-3, release-stream-2,
 release-top-2), with SIGNOFF PASS at both levels and its release bars.
@@ -113,23 +125,28 @@ the block's registers behind gates and every ungated group listed by name
 with its measured hold share and reason; the gates' enables timed at three
 corners in both modes; the power saved measured on layouts that differ only
 in the gates; the two cell Liberty revisions shown to hold the same cells,
-pins, functions and arcs. Every other check of both levels passes, and the
-project's own checks pass (scan shift, four-state, flat and hierarchy
+pins, functions and arcs. Both levels give SIGNOFF PASS in `make signoff`,
+whose own checks pass too (scan shift, four-state, flat and hierarchy
 timing, targets, withdrawn macro, clock tree, clock gating, equivalence with
-the frozen RTL). `make handoff` builds every view of both levels and its two
-checks pass.
+the frozen RTL). The mutants that survived the locked bench in the channel
+map's words and in gates on a new value are caught by the new cases
+(runs/cases-map.rst, runs/cases-fields.rst). `make handoff` builds every view
+of both levels and its two checks pass.
 
 Open, none of which a locked limit covers but the first:
 
-- The mutant bar over all modules is missed at both levels: the partition's
-  bench run catches 21 of 30 and the top's 24 of 30, against 26 (control
-  logic meets its bar, 17 and 15 of 20). The bench is locked. The survivors
-  lie mostly in the channel map's new word gates, which the cases exercise
-  for few channels, and in gates on a new value; five are proved harmless
-  by `make proofs`, one (110) is a fault at the front end that the bench
-  misses, and the rest are listed with their sites in
-  [tb/README.rst](tb/README.rst). Both levels list it in `signoff/pending`,
-  so neither signs off and neither release run passes.
+- The release bars are not met. `signoff run --release` counts the locked
+  bench alone, which catches 21 of 30 mutants at the partition and 24 of 30
+  at the top against 26, so both release runs fail on the mutant bar. The
+  cases that make up the difference (`map_*` and `fields` in
+  `tests/cases/vectors/`) are in the bench's own case format, but the locked
+  bench already holds the twelve runs that the sign-off command allows, so
+  they need a place in the locked bench before a release can pass. The
+  survivors left with all cases are listed with their reasons in
+  [tb/README.rst](tb/README.rst): lost resets behind gates that are open
+  during reset, a wrap limit that no window reaches, a time-stamp bit, an
+  amplitude bit that no record can set and a CRC state that no frame at
+  `ring_in` reaches.
 - `make proofs` passes 27 of its 31 items on the gated RTL (proofs-gated-3,
   run as a partial `make proofs` with the rest item by item): the patch of
   release 1.1's survivor 5 has no site left in the gated RTL, the
@@ -175,7 +192,8 @@ RTL (`frozen_core` in `flow/pbl_stream.settings.tcl`; both outlines are in
 The test command is `make ci`, which `.ci/run` calls after checking its tools.
 It runs the model's self-tests, the withdrawn-macro check against its bad
 input, the sign-off command's `lock`, `design`, `bench`, `coverage` and
-`mutants` checks at both levels, the partition's flow through global
+`mutants` checks at both levels (the mutants with the extra bench of
+`tests/cases/vectors/`), the partition's flow through global
 placement, the equivalence of that placed netlist with the RTL, the
 equivalence of both levels with the frozen RTL and its self-test, `signoff run
 --early` at both levels, the floorplan and scan target check, and the
@@ -215,6 +233,7 @@ their inputs changes. Other targets:
 | `make pictures` | the layout pictures in `runs/` |
 | `python3 tests/cases/gen_cases.py` | regenerates the bench's cases from the reference model |
 | `python3 tests/cases/gen_noise.py` | regenerates the noise-only case in `tests/cases/noise_only` |
+| `python3 tests/cases/gen_map.py`, `python3 tests/cases/gen_fields.py` | regenerate the cases beyond the locked bench in `tests/cases/vectors/`, which the sign-off configurations run as an extra bench; `--bad` shows each generator's check failing |
 | `python3 model/w1_rate.py` | W1's rate on a stated DME load |
 
 ## Tools

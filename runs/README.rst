@@ -1477,6 +1477,16 @@ that commit, which a later commit took in unchanged.
      -
      -
      -
+   * - ci-9
+     - ce26eaf
+     - both
+     - ``.ci/run`` with an empty HOME in a fresh clone: 15 passed, 0 failed, 23.7 min; mutants pass at both levels with the extra cases
+     -
+     -
+     -
+     -
+     -
+     -
 
 Records
 -------

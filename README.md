@@ -66,7 +66,7 @@ listed in [runs/README.rst](runs/README.rst).
 | hand-off views | GDS, LEF, Liberty, netlists, SPEF, SDC, reports | all written with a manifest; 168 LEF pins equal the GDS labels | handoff-10, handoff-11 | a3f2df5, 22093e3 |
 | top's Liberty against its own timing | within 50 ps, never optimistic | never optimistic, 1.3 to 12.0 ps pessimistic at all 312 port checks at slow, typical and fast, also against sign-off's parasitics | handoff-10, handoff-11 | a3f2df5, 22093e3 |
 | ECO stage | scripted, metal-only capable | partition 40 changes and top 14 at the hold margin, 0 router violations; a metal-only round keeps the base layers ([runs/eco.rst](runs/eco.rst)) | signoff-all-4, eco-metal-2 | a3f2df5, 6428260 |
-| CI | passes, about 20 minutes | 15 passed, 0 failed, 20.8 minutes | ci-8 | 21d2af3 |
+| CI | passes, about 20 minutes | 15 passed, 0 failed, 23.7 minutes | ci-9 | ce26eaf |
 
 DRC rule sets. The partition's `make signoff` run ran the kit's main and extra
 rules; its release run ran the main rules alone, since the sign-off command
@@ -100,8 +100,8 @@ mutants) and for `pbl_top` (release-top-4: 29 checks pass, 24 of 30
 mutants caught, and `levels` fails because the partition's release run
 failed). Release 1.2 is therefore not released. Its
 release bars need the locked bench to hold the new cases. CI (`.ci/run` with
-an empty HOME) last passed 15 of 15 steps at 21d2af3 (ci-8), before the
-extra cases.
+an empty HOME, ci-9) passed 15 of 15 steps in a fresh clone at ce26eaf,
+the mutant steps of both levels with the extra cases.
 
 The gates bring the registers behind a gate from 73.3% to 93.8% and cut
 sign-off's power at the workload from 66.6 to 43.7 mW against a baseline of

@@ -1,7 +1,7 @@
 # REGISTER ACTIVITY
 # Every register group of the top's RTL with its clock, its gate and the share
 # of its clock's edges at which it holds, on the bench's workload and on the
-# noise-only case. The bench reads tb/vectors/NAME below its working folder, so
+# noise-only case. The bench reads tests/cases/vectors/NAME below its working folder, so
 # the run folder links every case there.
 .PHONY: activity activity-selftest
 
@@ -11,7 +11,7 @@ ACTIVITY_EXTRA_CASES := noise_only=tests/cases/noise_only
 ACTIVITY_MACROS = $(filter-out pbl_stream,$(TOP_MACROS))
 ACTIVITY_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 ACTIVITY_PERIOD_NS := $(shell $(PYTHON) -c 'import json; print(json.load(open("designs/pbl_top.json"))["clocks"][0]["period_ns"])')
-ACTIVITY_INPUTS = $(TOP_RTL) tb/pbl_tb.sv $(wildcard tb/vectors/workload/* tests/cases/noise_only/*) \
+ACTIVITY_INPUTS = $(TOP_RTL) tb/pbl_tb.sv $(wildcard tests/cases/vectors/workload/* tests/cases/noise_only/*) \
 	flow/activity.py flow/activity.mk model/vectors.py tools/tools.mk $(MACRO_LIST)
 
 activity_registers = $(PYTHON) flow/activity.py registers --top pbl_top --partition pbl_stream --gate pbl_cg \
@@ -20,7 +20,7 @@ activity_registers = $(PYTHON) flow/activity.py registers --top pbl_top --partit
 	--out $(1) $(TOP_RTL)
 
 # $(1) registers folder, $(2) run folder, $(3) further cases as NAME=FOLDER
-activity_bench = $(PYTHON) flow/activity.py bench --out $(2) --vectors tb/vectors $(addprefix --case ,$(3)) \
+activity_bench = $(PYTHON) flow/activity.py bench --out $(2) --vectors tests/cases/vectors $(addprefix --case ,$(3)) \
 	$(addprefix --source ,$(TOP_RTL) tb/pbl_tb.sv $(1)/activity_dump.sv) \
 	$(addprefix --cells ,$(ACTIVITY_CELLS)/sg13g2_stdcell.v $(ACTIVITY_CELLS)/sg13g2_udp.v \
 		$(sort $(call macro_views,verilog,$(ACTIVITY_MACROS))))
@@ -31,7 +31,7 @@ rm -f $(2)/$(3).vcd $(2)/$(3).log $(1)/$(3).json && \
 { ( $(call simulate_dump, $(2), activity_dump, +test=$(3) +period_ns=$(ACTIVITY_PERIOD_NS) +activity_dump=$(3).vcd, \
 	$(3).log) ) || { tail -n 5 $(2)/$(3).log; echo "activity: the bench failed on $(3), see $(2)/$(3).log"; exit 1; }; } && \
 $(PYTHON) flow/activity.py measure --registers $(1)/registers.json --vcd $(2)/$(3).vcd --log $(2)/$(3).log \
-	--case $(2)/tb/vectors/$(3) --name $(3) --out $(1)/$(3).json
+	--case $(2)/tests/cases/vectors/$(3) --name $(3) --out $(1)/$(3).json
 endef
 
 activity: $(ACTIVITY)/activity.rpt
@@ -64,11 +64,11 @@ activity-selftest: $(ACTIVITY)/activity.rpt
 		--out $(ACTIVITY_BAD)
 	@for bad in cut drop; do \
 		if $(PYTHON) flow/activity.py measure --registers $(ACTIVITY)/registers.json --vcd $(ACTIVITY_BAD)/$$bad.vcd \
-			--log $(ACTIVITY)/sim/workload.log --case tb/vectors/workload --name $$bad --out $(ACTIVITY_BAD)/$$bad.json \
+			--log $(ACTIVITY)/sim/workload.log --case tests/cases/vectors/workload --name $$bad --out $(ACTIVITY_BAD)/$$bad.json \
 			2> $(ACTIVITY_BAD)/$$bad.err; then echo "activity-selftest: the $$bad dump passed, but must fail"; exit 1; fi; \
 		cat $(ACTIVITY_BAD)/$$bad.err; echo "activity-selftest: the $$bad dump fails, as it must"; done
 	@if $(PYTHON) flow/activity.py measure --registers $(ACTIVITY_BAD)/extra/registers.json \
-		--vcd $(ACTIVITY)/sim/workload.vcd --log $(ACTIVITY)/sim/workload.log --case tb/vectors/workload \
+		--vcd $(ACTIVITY)/sim/workload.vcd --log $(ACTIVITY)/sim/workload.log --case tests/cases/vectors/workload \
 		--name extra --out $(ACTIVITY_BAD)/extra.json 2> $(ACTIVITY_BAD)/extra.err; then \
 		echo "activity-selftest: a register the dump lacks passed, but must fail"; exit 1; fi
 	@cat $(ACTIVITY_BAD)/extra.err; echo "activity-selftest: a register the dump lacks fails, as it must"

@@ -328,9 +328,9 @@ def command_registers(args):
 
 # RUN FOLDER OF THE BENCH
 def command_bench(args):
-    """File list and case links of a run folder, whose tb/vectors/NAME the bench reads."""
+    """File list and case links of a run folder, whose tests/cases/vectors/NAME the bench reads."""
     out = Path(args.out)
-    folder = out / "tb" / "vectors"
+    folder = out / "tests" / "cases" / "vectors"
     folder.mkdir(parents=True, exist_ok=True)
     cases = {path.name: path for path in Path(args.vectors).iterdir() if path.is_dir()}
     for pair in args.case:

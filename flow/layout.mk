@@ -564,7 +564,7 @@ hierarchy-timing-selftest: $(FLAT_INPUTS) $(HIER_VIEWS) | $(MACROS_JSON)
 # second edge of its clock in reset to the end of the run.
 .PHONY: four-state four-state-rtl four-state-final four-state-selftest
 FOUR_STATE := $(BUILD)/pbl_top/four_state
-FOUR_STATE_VECTORS := tb/vectors/dme_x/ddc.hex
+FOUR_STATE_VECTORS := tests/cases/vectors/dme_x/ddc.hex
 
 # $(1) run folder, $(2) sources
 define four_state

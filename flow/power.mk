@@ -6,7 +6,7 @@
 # the func constraints, with each level's extracted parasitics of that corner.
 .PHONY: power power-selftest
 
-POWER_CASE ?= tb/vectors/workload
+POWER_CASE ?= tests/cases/vectors/workload
 POWER_NAME ?= $(notdir $(abspath $(POWER_CASE)))
 POWER_OUT ?= $(BUILD)/power/$(POWER_NAME)
 

@@ -58,9 +58,9 @@ def main():
     except InputError as error:
         sys.exit(f"power simulation: {error}")
 
-    # The bench reads tb/vectors/NAME from its working folder.
+    # The bench reads tests/cases/vectors/NAME from its working folder.
     out = Path(args.out)
-    vectors = out / "tb" / "vectors"
+    vectors = out / "tests" / "cases" / "vectors"
     vectors.mkdir(parents=True, exist_ok=True)
     link = vectors / case.resolve().name
     if link.is_symlink() or link.exists():

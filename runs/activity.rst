@@ -22,7 +22,7 @@ Method
   whole and word by word, with the types taken from slang's syntax tree.
 - The simulator runs ``pbl_tb`` under a top (``activity_dump``) that only
   adds a VCD dump of the clocks, the resets and every register variable. The
-  run folder links ``tb/vectors/NAME`` to the bench's cases and to
+  run folder links ``tests/cases/vectors/NAME`` to the bench's cases and to
   ``tests/cases/noise_only``.
 - An edge counts once the reset port of its clock is high. A group changes
   at an edge when its value after that edge's time step differs from its

@@ -15,7 +15,7 @@ the partition's final netlist in its four places, with the kit's cell models
 and the SRAM models of the four-state run, without specify blocks. The bench
 ties ``scan_en`` low and runs ``clk_smp`` at the period of
 ``designs/pbl_top.json``. The run must end with ``BENCH PASS``. It is made
-in a folder under ``build/power/`` where ``tb/vectors/NAME`` links to the
+in a folder under ``build/power/`` where ``tests/cases/vectors/NAME`` links to the
 chosen case, so any folder in the bench's vector format can be used.
 
 Activity is written from the release of both resets (200 ns in the workload)
@@ -51,7 +51,7 @@ Sequential group.
      - default
      - use
    * - ``POWER_CASE``
-     - ``tb/vectors/workload``
+     - ``tests/cases/vectors/workload``
      - case folder in the bench's vector format
    * - ``POWER_OUT``
      - ``build/power/`` and the case's name

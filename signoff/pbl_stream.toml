@@ -91,11 +91,11 @@ files = [
 ]
 timescale = "1ns/1ps"
 plusargs = [
-  "+test=../../tests/cases/vectors/fields",
-  "+test=../../tests/cases/vectors/map_even_low",
-  "+test=../../tests/cases/vectors/map_even_high",
-  "+test=../../tests/cases/vectors/map_odd_low",
-  "+test=../../tests/cases/vectors/map_odd_high"
+  "+test=fields",
+  "+test=map_even_low",
+  "+test=map_even_high",
+  "+test=map_odd_low",
+  "+test=map_odd_high"
 ]
 
 # CROSSINGS

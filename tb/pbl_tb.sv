@@ -142,7 +142,7 @@ module pbl_tb;
     if (!$value$plusargs("period_ns=%f", period_ns)) fail_now("no +period_ns given");
     if (period_ns < 8.6945 || period_ns > 8.6955)
       fail_now($sformatf("+period_ns=%0f, the vectors are built for 8.695", period_ns));
-    case_dir = {"tb/vectors/", test_name, "/"};
+    case_dir = {"tests/cases/vectors/", test_name, "/"};
 
     read_meta({case_dir, "meta.txt"});
     if (smp_cycles < 1 || smp_cycles > MAX_SMP)

@@ -210,8 +210,8 @@ def scenario_fields(ppl_depth, leave_out=None):
 
 def main():
     parser = argparse.ArgumentParser(
-        description="Write the case tests/cases/vectors/fields, which the testbench runs as an extra "
-                    "bench with +test=../../tests/cases/vectors/fields. Its files are generated: "
+        description="Write the testbench's case tests/cases/vectors/fields (+test=fields). "
+                    "Its files are generated: "
                     "stimulus built here, expected outputs from the reference model.")
     parser.add_argument("--out", type=Path, default=ROOT / "tests" / "cases" / "vectors")
     parser.add_argument("--bad", choices=PARTS,

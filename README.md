@@ -253,8 +253,8 @@ kit and the open flow's platform files.
 |---|---|
 | `rtl/` | SystemVerilog of both levels, one module per file |
 | `model/` | the Python reference model, bit- and cycle-exact at the top's ports |
-| `tb/` | the testbench `pbl_tb` and its generated cases in `tb/vectors/` |
-| `tests/` | the case generator, model self-tests, the CI driver and the bad inputs of the project's own checks |
+| `tb/` | the testbench `pbl_tb` and its README |
+| `tests/` | the case generators and the bench's cases (`tests/cases/vectors/`), model self-tests, the CI driver and the bad inputs of the project's own checks |
 | `constraints/` | SDC of each level in the `func` and `shift` modes |
 | `flow/` | the layout stages, floorplan and scan scripts and the target checks |
 | `tools/` | the tool layer: make include, synthesis script, equivalence job |

@@ -92,6 +92,15 @@ cd $(strip $(1)) && timeout $(FOUR_STATE_BUDGET_S) $(SIM) sim -f files.f --top $
 	--timescale 1ns/1ps --threads $(SIM_THREADS) > $(strip $(3)) 2>&1
 endef
 
+# The bench on the RTL, four-state from unknown and ended by a time-out.
+BENCH_BUDGET_S := 300
+
+# $(1) run folder holding files.f, $(2) top module, $(3) plusargs, $(4) log
+define simulate_bench
+cd $(strip $(1)) && timeout $(BENCH_BUDGET_S) $(SIM) sim -f files.f --top $(strip $(2)) -nospecify \
+	--timescale 1ns/1ps --threads $(SIM_THREADS) $(3) > $(strip $(4)) 2>&1
+endef
+
 # The bench's RTL runs under a top that names the signals to dump, and the
 # simulator dumps an unpacked array only when +vcd_arrays is given.
 # $(1) run folder holding files.f, $(2) top module, $(3) plusargs, $(4) log

@@ -66,13 +66,13 @@
       "+test=dme_y",
       "+test=modes",
       "+test=active",
-      "+test=exchange",
-      "+test=overflow",
-      "+test=ring",
+      "+test=exchange+fields",
+      "+test=overflow+map_odd_high",
+      "+test=ring+map_even_low",
       "+test=rst_smp",
-      "+test=rst_ring",
+      "+test=rst_ring+map_even_high",
       "+test=rst_both +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=tsreset"
+      "+test=tsreset+map_odd_low"
     ],
     "instance": "dut.u_stream0"
   },

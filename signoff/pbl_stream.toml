@@ -75,29 +75,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
-# Cases beyond the locked ones, from tests/cases/gen_fields.py and gen_map.py
-[[extra_bench]]
-top = "pbl_tb"
-files = [
-  "rtl/pbl_trk_ram.sv",
-  "rtl/pbl_rst_sync.sv",
-  "rtl/pbl_ctrk.sv",
-  "rtl/pbl_top_amap.sv",
-  "rtl/pbl_xchg.sv",
-  "rtl/pbl_tsc.sv",
-  "rtl/pbl_top_regs.sv",
-  "rtl/pbl_top.sv",
-  "tb/pbl_tb.sv"
-]
-timescale = "1ns/1ps"
-plusargs = [
-  "+test=fields",
-  "+test=map_even_low",
-  "+test=map_even_high",
-  "+test=map_odd_low",
-  "+test=map_odd_high"
-]
-
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"

@@ -40,21 +40,6 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 [decks]
 extra_rules = false
 
-# Cases beyond the locked ones, from tests/cases/gen_fields.py and gen_map.py
-[[extra_bench]]
-top = "pbl_tb"
-files = [
-  "tb/pbl_tb.sv"
-]
-timescale = "1ns/1ps"
-plusargs = [
-  "+test=fields",
-  "+test=map_even_low",
-  "+test=map_even_high",
-  "+test=map_odd_low",
-  "+test=map_odd_high"
-]
-
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"

@@ -11,8 +11,10 @@ module pbl_tb;
   localparam longint SMP_PERIOD_PS = 8695;
   localparam longint RING_FIRST_PS = 13001;
   localparam longint RING_PERIOD_PS = 40000;
+  localparam longint COMMON_PERIOD_PS = 69560000;  // 8,000 sample and 1,739 ring periods
   localparam longint DRIVE_PS = 2000;
   localparam longint SAMPLE_PS = 100;
+  localparam longint WATCHDOG_PS = 1000000;
 
   // CLOCKS AND RESETS
   logic clk_smp = 1'b0;
@@ -80,28 +82,41 @@ module pbl_tb;
   logic [71:0] exp_smp_mem [0:MAX_SMP-1];
   logic [11:0] exp_ring_mem [0:MAX_RING-1];
 
-  string test_name;
+  typedef struct {
+    longint at_ps;
+    bit ring;
+    bit level;
+  } reset_event_t;
+
+  string case_names [$];
+  string case_name = "";
   string case_dir;
   real period_ns;
-  int smp_cycles = 0;
-  int ring_cycles = 0;
-  int marker_cycle = -1;
-  int steady_from = -1;
-  int steady_to = -1;
-  bit loaded = 1'b0;
+  int smp_cycles;
+  int ring_cycles;
+  int marker_cycle;
+  int steady_from;
+  int steady_to;
+  reset_event_t reset_events [$];
 
-  int smp_errors = 0;
-  int ring_errors = 0;
-  bit smp_done = 1'b0;
-  bit ring_done = 1'b0;
-  string first_error = "";
+  longint case_start = 0;
+  longint deadline = 0;
+
+  int smp_errors;
+  int ring_errors;
+  string first_error;
+  int valid_cycles;
+  int latency;
 
   // The simulator ends the run only after the current time step, so a
   // failing process stops here and the verdict checks the flag first.
   bit failed = 1'b0;
 
   task automatic fail_now(input string why);
-    if (!failed) $display("BENCH FAIL %s", why);
+    if (!failed) begin
+      if (case_name == "") $display("BENCH FAIL %s", why);
+      else $display("BENCH FAIL %s: %s", case_name, why);
+    end
     failed = 1'b1;
     $finish;
     wait (1'b0);
@@ -117,11 +132,33 @@ module pbl_tb;
     return text;
   endfunction
 
+  task automatic split_names(input string list);
+    int from = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i < list.len() && list[i] != "+") continue;
+      if (i == from) fail_now({"empty case name in +test=", list});
+      case_names.push_back(list.substr(from, i - 1));
+      from = i + 1;
+    end
+  endtask
+
+  task automatic need_file(input string path);
+    int fd;
+    fd = $fopen(path, "r");
+    if (fd == 0) fail_now({"cannot open ", path});
+    $fclose(fd);
+  endtask
+
   task automatic read_meta(input string path);
     int fd;
     int code;
     int value;
     logic [8*32-1:0] key;
+    smp_cycles = 0;
+    ring_cycles = 0;
+    marker_cycle = -1;
+    steady_from = -1;
+    steady_to = -1;
     fd = $fopen(path, "r");
     if (fd == 0) fail_now({"cannot open ", path});
     while (!$feof(fd)) begin
@@ -137,18 +174,54 @@ module pbl_tb;
     $fclose(fd);
   endtask
 
-  initial begin
-    if (!$value$plusargs("test=%s", test_name)) fail_now("no +test=NAME given");
-    if (!$value$plusargs("period_ns=%f", period_ns)) fail_now("no +period_ns given");
-    if (period_ns < 8.6945 || period_ns > 8.6955)
-      fail_now($sformatf("+period_ns=%0f, the vectors are built for 8.695", period_ns));
-    case_dir = {"tests/cases/vectors/", test_name, "/"};
+  // Reset events are read ahead of the run. An event after the case's last
+  // check would never be played, so it is refused.
+  task automatic read_resets(input string path);
+    int fd;
+    int code;
+    int level;
+    longint at_ps;
+    longint last_check_ps;
+    logic [8*8-1:0] domain;
+    last_check_ps = SMP_FIRST_PS + SMP_PERIOD_PS * (smp_cycles - 1) - SAMPLE_PS;
+    if (RING_FIRST_PS + RING_PERIOD_PS * (ring_cycles - 1) - SAMPLE_PS > last_check_ps)
+      last_check_ps = RING_FIRST_PS + RING_PERIOD_PS * (ring_cycles - 1) - SAMPLE_PS;
 
+    reset_events.delete();
+    at_ps = 1;
+    fd = $fopen(path, "r");
+    if (fd == 0) fail_now({"cannot open ", path});
+    while (!$feof(fd)) begin
+      reset_event_t next;
+      domain = '0;
+      code = $fscanf(fd, "%d %s %d\n", next.at_ps, domain, level);
+      if (code != 3) break;
+      if (next.at_ps < at_ps) fail_now($sformatf("reset event at %0d ps out of order", next.at_ps));
+      if (next.at_ps >= last_check_ps)
+        fail_now($sformatf("reset event at %0d ps after the last check at %0d ps", next.at_ps, last_check_ps));
+      if (domain == "smp") next.ring = 1'b0;
+      else if (domain == "ring") next.ring = 1'b1;
+      else fail_now($sformatf("unknown reset domain in event at %0d ps", next.at_ps));
+      next.level = level[0];
+      reset_events.push_back(next);
+      at_ps = next.at_ps;
+    end
+    $fclose(fd);
+  endtask
+
+  task automatic load_case(input string name);
+    case_name = name;
+    case_dir = {"tests/cases/vectors/", name, "/"};
     read_meta({case_dir, "meta.txt"});
     if (smp_cycles < 1 || smp_cycles > MAX_SMP)
       fail_now($sformatf("smp_cycles %0d out of range in %smeta.txt", smp_cycles, case_dir));
     if (ring_cycles < 1 || ring_cycles > MAX_RING)
       fail_now($sformatf("ring_cycles %0d out of range in %smeta.txt", ring_cycles, case_dir));
+    need_file({case_dir, "ddc.hex"});
+    need_file({case_dir, "exp_smp.hex"});
+    need_file({case_dir, "ring.hex"});
+    need_file({case_dir, "exp_ring.hex"});
+    need_file({case_dir, "resets.txt"});
 
     for (int t = 0; t < MAX_SMP; t++) begin
       ddc_mem[t] = {1'b1, 64'h0};
@@ -166,8 +239,9 @@ module pbl_tb;
       fail_now({"short sample file in ", case_dir});
     if (ring_mem[ring_cycles - 1][11:10] != 0 || exp_ring_mem[ring_cycles - 1][11:9] != 0)
       fail_now({"short ring file in ", case_dir});
-    if (!failed) loaded = 1'b1;
-  end
+
+    read_resets({case_dir, "resets.txt"});
+  endtask
 
   // CLOCKS
   initial begin
@@ -192,66 +266,49 @@ module pbl_tb;
 
   // RESETS
   // Both resets fall 1 ps after time 0, so the asynchronous clear acts even
-  // where the start state holds them low already.
-  initial begin
-    int fd;
-    int code;
-    longint at_ps;
-    int level;
-    logic [8*8-1:0] domain;
-    #1;
-    rst_smp_n = 1'b0;
-    rst_ring_n = 1'b0;
-    wait (loaded);
-    fd = $fopen({case_dir, "resets.txt"}, "r");
-    if (fd == 0) fail_now({"cannot open ", case_dir, "resets.txt"});
-    while (!$feof(fd)) begin
-      domain = '0;
-      code = $fscanf(fd, "%d %s %d\n", at_ps, domain, level);
-      if (code != 3) break;
-      if (at_ps < $time) fail_now($sformatf("reset event at %0d ps out of order", at_ps));
-      #(at_ps - $time);
-      if (domain == "smp") rst_smp_n = level[0];
-      else if (domain == "ring") rst_ring_n = level[0];
-      else fail_now($sformatf("unknown reset domain in event at %0d ps", at_ps));
+  // where the start state holds them low already. A later case finds them
+  // low from the end of the case before.
+  task automatic play_resets();
+    if (case_start == 0) begin
+      #1;
+      rst_smp_n = 1'b0;
+      rst_ring_n = 1'b0;
     end
-    $fclose(fd);
-  end
+    foreach (reset_events[i]) begin
+      #(case_start + reset_events[i].at_ps - $time);
+      if (reset_events[i].ring) rst_ring_n = reset_events[i].level;
+      else rst_smp_n = reset_events[i].level;
+    end
+  endtask
 
   // STIMULUS
-  initial begin
-    wait (loaded);
+  task automatic drive_samples();
+    if (case_start > $time) #(case_start - $time);
     ddc = ddc_mem[0][63:0];
     for (int t = 1; t < smp_cycles; t++) begin
-      @(posedge clk_smp);
-      #(DRIVE_PS);
+      #(case_start + SMP_FIRST_PS + SMP_PERIOD_PS * (t - 1) + DRIVE_PS - $time);
       ddc = ddc_mem[t][63:0];
     end
-  end
+  endtask
 
-  initial begin
-    wait (loaded);
+  task automatic drive_ring();
+    if (case_start > $time) #(case_start - $time);
     {ring_ts_reset, ring_in_valid, ring_in_data} = ring_mem[0][9:0];
     for (int r = 1; r < ring_cycles; r++) begin
-      @(posedge clk_ring);
-      #(DRIVE_PS);
+      #(case_start + RING_FIRST_PS + RING_PERIOD_PS * (r - 1) + DRIVE_PS - $time);
       {ring_ts_reset, ring_in_valid, ring_in_data} = ring_mem[r][9:0];
     end
-  end
+  endtask
 
   // SAMPLE CHECK
   // Line 0 of each clock is sampled before that clock's first edge, where a
   // register cleared by the synchronized reset may still hold its start
   // state, so checking starts at line 1.
-  int valid_cycles = 0;
-  int latency = -1;
-
-  initial begin
+  task automatic check_samples();
     logic [68:0] got;
     logic [68:0] want;
-    wait (loaded);
     for (int t = 1; t < smp_cycles; t++) begin
-      #(SMP_FIRST_PS + SMP_PERIOD_PS * t - SAMPLE_PS - $time);
+      #(case_start + SMP_FIRST_PS + SMP_PERIOD_PS * t - SAMPLE_PS - $time);
       got = {chn_valid, chn_blank, chn};
       want = exp_smp_mem[t][68:0];
       if (got !== want) begin
@@ -268,16 +325,14 @@ module pbl_tb;
           && chn[15:0] == ddc_mem[marker_cycle][15:0])
         latency = t - marker_cycle;
     end
-    smp_done = 1'b1;
-  end
+  endtask
 
   // RING CHECK
-  initial begin
+  task automatic check_ring();
     logic [8:0] got;
     logic [8:0] want;
-    wait (loaded);
     for (int r = 1; r < ring_cycles; r++) begin
-      #(RING_FIRST_PS + RING_PERIOD_PS * r - SAMPLE_PS - $time);
+      #(case_start + RING_FIRST_PS + RING_PERIOD_PS * r - SAMPLE_PS - $time);
       got = {ring_out_valid, ring_out_data};
       want = exp_ring_mem[r][8:0];
       if (got !== want) begin
@@ -288,15 +343,12 @@ module pbl_tb;
           $display("MISMATCH ring cycle %0d expected %03h got %03h", r, want, got);
       end
     end
-    ring_done = 1'b1;
-  end
+  endtask
 
   // VERDICT
-  initial begin
+  task automatic judge_case();
     real per_cycle;
-    wait (loaded);
-    wait (smp_done && ring_done);
-    $display("checked %0d sample cycles and %0d ring cycles of %s", smp_cycles, ring_cycles, test_name);
+    $display("checked %0d sample cycles and %0d ring cycles of %s", smp_cycles, ring_cycles, case_name);
 
     if (steady_to > steady_from && steady_from >= 0) begin
       per_cycle = 4.0 * valid_cycles / (steady_to - steady_from);
@@ -311,18 +363,61 @@ module pbl_tb;
     if (smp_errors != 0 || ring_errors != 0)
       fail_now($sformatf("%0d sample and %0d ring mismatches, first at %s",
                          smp_errors, ring_errors, first_error));
+  endtask
+
+  // CASES
+  // Case k starts at a multiple of the common period of both clocks, so every
+  // time in its files falls on the clock phases that it has when run alone.
+  // Both resets are asserted as soon as the case before has been checked and
+  // stay low until the case's own events release them.
+  initial begin
+    string list;
+    longint smp_end_ps;
+    longint ring_end_ps;
+    if (!$value$plusargs("test=%s", list)) fail_now("no +test=NAME given");
+    if (!$value$plusargs("period_ns=%f", period_ns)) fail_now("no +period_ns given");
+    if (period_ns < 8.6945 || period_ns > 8.6955)
+      fail_now($sformatf("+period_ns=%0f, the vectors are built for 8.695", period_ns));
+    split_names(list);
+
+    // read every case before the first
+    foreach (case_names[k]) load_case(case_names[k]);
+
+    foreach (case_names[k]) begin
+      if (k > 0) begin
+        rst_smp_n = 1'b0;
+        rst_ring_n = 1'b0;
+        case_start = ($time / COMMON_PERIOD_PS + 1) * COMMON_PERIOD_PS;
+      end
+      load_case(case_names[k]);
+      smp_errors = 0;
+      ring_errors = 0;
+      first_error = "";
+      valid_cycles = 0;
+      latency = -1;
+
+      smp_end_ps = SMP_FIRST_PS + SMP_PERIOD_PS * smp_cycles;
+      ring_end_ps = RING_FIRST_PS + RING_PERIOD_PS * ring_cycles;
+      deadline = case_start + (smp_end_ps > ring_end_ps ? smp_end_ps : ring_end_ps) + WATCHDOG_PS;
+
+      fork
+        play_resets();
+        drive_samples();
+        drive_ring();
+        check_samples();
+        check_ring();
+      join
+      judge_case();
+    end
+
     if (!failed) $display("BENCH PASS");
     $finish;
   end
 
   // WATCHDOG
   initial begin
-    longint deadline;
-    wait (loaded);
-    deadline = SMP_FIRST_PS + SMP_PERIOD_PS * smp_cycles;
-    if (RING_FIRST_PS + RING_PERIOD_PS * ring_cycles > deadline)
-      deadline = RING_FIRST_PS + RING_PERIOD_PS * ring_cycles;
-    #(deadline + 1000000 - $time);
+    wait (deadline > 0);
+    while ($time < deadline) #(deadline - $time);
     fail_now("watchdog: the checks did not finish");
   end
 

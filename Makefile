@@ -54,6 +54,7 @@ include flow/activity.mk
 -include flow/layout.mk
 include flow/power.mk
 include tests/proofs.mk
+include tests/bench.mk
 include flow/liberty.mk
 include flow/equiv_frozen.mk
 include flow/baseline.mk

@@ -380,16 +380,17 @@ module pbl_tb;
       fail_now($sformatf("+period_ns=%0f, the vectors are built for 8.695", period_ns));
     split_names(list);
 
-    // read every case before the first
-    foreach (case_names[k]) load_case(case_names[k]);
+    // Every case is read before the run, last to first, so the first case
+    // is already loaded when it starts.
+    for (int k = case_names.size() - 1; k >= 0; k--) load_case(case_names[k]);
 
     foreach (case_names[k]) begin
       if (k > 0) begin
         rst_smp_n = 1'b0;
         rst_ring_n = 1'b0;
         case_start = ($time / COMMON_PERIOD_PS + 1) * COMMON_PERIOD_PS;
+        load_case(case_names[k]);
       end
-      load_case(case_names[k]);
       smp_errors = 0;
       ring_errors = 0;
       first_error = "";

@@ -164,7 +164,8 @@ module pbl_tb;
     while (!$feof(fd)) begin
       key = '0;
       code = $fscanf(fd, "%s %d\n", key, value);
-      if (code != 2) break;
+      if (code == -1) break;
+      if (code != 2) fail_now({"unparsed line in ", path});
       if (key == "smp_cycles") smp_cycles = value;
       else if (key == "ring_cycles") ring_cycles = value;
       else if (key == "latency_marker_cycle") marker_cycle = value;
@@ -195,7 +196,8 @@ module pbl_tb;
       reset_event_t next;
       domain = '0;
       code = $fscanf(fd, "%d %s %d\n", next.at_ps, domain, level);
-      if (code != 3) break;
+      if (code == -1) break;
+      if (code != 3) fail_now({"unparsed line in ", path});
       if (next.at_ps < at_ps) fail_now($sformatf("reset event at %0d ps out of order", next.at_ps));
       if (next.at_ps >= last_check_ps)
         fail_now($sformatf("reset event at %0d ps after the last check at %0d ps", next.at_ps, last_check_ps));

@@ -2,7 +2,8 @@
 # Two cases cut from the committed ones must pass in one run. Each bad input,
 # given as the second case of a run, must end it in BENCH FAIL with its own
 # reason: a flipped expected bit, a missing file, a short file, a reset event
-# after the last check, a case that does not exist and an empty name.
+# after the last check, a line of meta.txt or resets.txt that does not parse, a
+# case that does not exist and an empty name.
 .PHONY: bench-selftest
 
 BENCH_SELFTEST := $(BUILD)/bench-selftest
@@ -46,5 +47,7 @@ bench-selftest: | $(MACRO_LIST)
 	@$(call bench_selftest_bad,missing,first+missing,missing: cannot open tests/cases/vectors/missing/exp_smp.hex)
 	@$(call bench_selftest_bad,short,first+short,short: short sample file in tests/cases/vectors/short/)
 	@$(call bench_selftest_bad,late,first+late,late: reset event at)
+	@$(call bench_selftest_bad,meta,first+meta,meta: unparsed line in tests/cases/vectors/meta/meta.txt)
+	@$(call bench_selftest_bad,resets,first+resets,resets: unparsed line in tests/cases/vectors/resets/resets.txt)
 	@$(call bench_selftest_bad,unknown,first+absent,absent: cannot open tests/cases/vectors/absent/meta.txt)
 	@$(call bench_selftest_bad,empty,first+,empty case name in +test=first+)

@@ -5,6 +5,7 @@ import time
 STEPS = [
     ("model self-tests", ["python3", "tests/model/test_model.py"]),
     ("withdrawn-macro check fails on its bad case", ["make", "check-withdrawn-selftest"]),
+    ("bench fails on bad later cases and passes a good pair", ["make", "bench-selftest"]),
     ("partition function: lock, design, bench, coverage, mutants",
      ["signoff", "run", "signoff/pbl_stream.toml", "--only", "lock,design,bench,coverage,mutants", "-j", "8",
       "--out", "build/ci/pbl_stream.function"]),

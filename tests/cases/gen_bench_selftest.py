@@ -58,8 +58,8 @@ def rewrite_line(path, line, change):
 def main():
     parser = argparse.ArgumentParser(
         description="Write the cases of the bench's self-test, cut from the committed cases, into a "
-                    "folder under build/. first and second pass together; flipped, missing, short and "
-                    "late are second with one fault each.")
+                    "folder under build/. first and second pass together; flipped, missing, short, "
+                    "late, meta and resets are second with one fault each.")
     parser.add_argument("--out", type=Path, required=True)
     args = parser.parse_args()
 
@@ -77,7 +77,7 @@ def main():
     vectors.write_case(str(args.out / "second"), second, second_result)
 
     # FAULTS
-    for name in ("flipped", "missing", "short", "late"):
+    for name in ("flipped", "missing", "short", "late", "meta", "resets"):
         shutil.copytree(args.out / "second", args.out / name)
 
     rewrite_line(args.out / "flipped" / "exp_smp.hex", FLIP_LINE, lambda text: "%018x" % (int(text, 16) ^ 1))
@@ -89,6 +89,11 @@ def main():
 
     with open(args.out / "late" / "resets.txt", "a") as handle:
         handle.write(f"{last_check_ps + 5000} smp 0\n")
+
+    meta = (args.out / "meta" / "meta.txt").read_text()
+    (args.out / "meta" / "meta.txt").write_text("smp_cycles seven\n" + meta)
+
+    rewrite_line(args.out / "resets" / "resets.txt", 0, lambda text: text.rsplit(" ", 1)[0] + " one")
 
     print(f"bench self-test cases: {FIRST} and {SECOND} cut to {CUT} sample cycles "
           f"({first['ring_cycles']} and {second['ring_cycles']} ring cycles, {len(second['resets'])} reset "

@@ -11,7 +11,9 @@ and the function in ``doc/plan.rst``.
 
 Figures name the run of ``runs/README.rst`` that measured them. Unless stated
 otherwise this is signoff-all-4, the ``make signoff`` of the release 1.2
-build, from commit a3f2df5.
+layouts, from commit a3f2df5. Release 1.2 was signed off at its release bars
+on signoff-all-6 (6e21b9d), which rebuilt the same layouts and netlists
+(release-stream-5, release-top-5).
 
 Outline
 -------
@@ -408,11 +410,6 @@ path.
 Open items
 ----------
 
-- Both levels give SIGNOFF PASS with the cases beyond the locked bench
-  (signoff-all-5), but a release counts the locked bench alone, which misses
-  the mutant bar over all modules at both levels (21 and 24 of 30 against
-  26), so release 1.2 is not released (``tb/README.rst``). Function, timing
-  and views are unaffected.
 - Clock gating covers 93.8% of the registers; the top's own registers are
   83.8% gated, the partner exchange being on the free clock
   (``runs/clock-gating.rst``).

@@ -792,6 +792,51 @@ design has 17 macros: four ``RM_IHPSG13_1P_512x64_c2_bm_bist`` banks in each
 partition and one ``RM_IHPSG13_1P_256x64_c2_bm_bist`` in the top.
 ``A_BIST_EN`` is tied low and ``A_DLY`` high.
 
+Verification
+------------
+
+The reference model (``model/``) is bit- and cycle-exact at the top's ports.
+The testbench ``tb/pbl_tb.sv`` drives ``pbl_top`` from a case's files and
+compares every output of both clocks, in every cycle, with the lines that the
+model wrote for that case, so the input-to-output latency and every blank flag
+are compared cycle for cycle. The cases lie in ``tests/cases/vectors/``, one
+folder each, and are written by generators in ``tests/cases/`` that also
+check in the model's result that each case does what it is for. A case holds
+at most 49,152 sample cycles.
+
+The sign-off command runs the bench at both levels in twelve runs. A run plays
+one case or several in turn (``+test=ring+map_even_low``). Every case starts
+with both resets asserted, at a multiple of 69.56 us from the start of the
+run, which is the common period of both clocks, so its stimulus meets the same
+clock phases as when it runs alone. The workload runs alone and first, and its
+activity gives the power figure. ``rst_both`` runs from a random start state.
+
+.. list-table:: Runs of the bench
+   :header-rows: 1
+
+   * - run
+     - cases
+   * - 1 to 5
+     - ``workload``, ``dme_x``, ``dme_y``, ``modes``, ``active``
+   * - 6
+     - ``exchange``, then ``fields``
+   * - 7
+     - ``overflow``, then ``map_odd_high``
+   * - 8
+     - ``ring``, then ``map_even_low``
+   * - 9
+     - ``rst_smp``
+   * - 10
+     - ``rst_ring``, then ``map_even_high``
+   * - 11
+     - ``rst_both``
+   * - 12
+     - ``tsreset``, then ``map_odd_low``
+
+Coverage and mutants are judged on these runs alone. What each case covers,
+and every mutant that survives them with its reason or proof, is listed in
+``tb/README.rst``.
+
 Cell libraries
 --------------
 

@@ -1487,6 +1487,86 @@ that commit, which a later commit took in unchanged.
      -
      -
      -
+   * - so-p1-bench
+     - 5a55ffc tree
+     - ``pbl_stream``
+     - ``signoff run --only bench`` with the twelve older cases read from ``tests/cases/vectors/``: 12 of 12 runs pass, 17.6 s of RTL simulation, other jobs on the machine
+     -
+     -
+     -
+     -
+     -
+     -
+   * - hb-bench-stream, hb-bench-top
+     - 4093c2e
+     - both
+     - ``signoff run --only lock,design,bench`` with all seventeen cases in twelve runs, other jobs on the machine: 12 of 12 runs pass at each level, 36.1 s (partition) and 26.5 s (top) of RTL simulation
+     -
+     -
+     -
+     -
+     -
+     -
+   * - bench-selftest-1
+     - 6e21b9d tree
+     - bench
+     - ``make bench-selftest``, 11 s: the control pair passes, and the six bad later cases and two bad names each end in their own ``BENCH FAIL``; with ``BENCH_CONTROL=first+flipped`` and ``BENCH_FLIPPED=first+second`` the target fails (at 4093c2e)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - so-b2-stream, so-b2-top
+     - 6e21b9d tree
+     - both
+     - ``signoff run --only lock,design,bench`` after the unparsed-line check: 12 of 12 runs pass, 26.4 s and 27.3 s of RTL simulation, other jobs on the machine
+     -
+     -
+     -
+     -
+     -
+     -
+   * - so-mut-b2-stream, so-mut-b2-top
+     - 6e21b9d
+     - both
+     - ``signoff run --only coverage,mutants -j 6``, both levels side by side, no extra bench: 26 of 30 and 18 of 20 at each level, coverage 99.5 / 98.4% and 99.7 / 98.3%
+     -
+     -
+     -
+     -
+     -
+     -
+   * - signoff-all-6
+     - 6e21b9d
+     - both
+     - ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone, 42 min, all seventeen cases in the bench's runs: every project check passes; SIGNOFF PASS for ``pbl_stream`` (29 checks) and ``pbl_top`` (30), mutants 26 of 30 and 18 of 20 at each level, bench 22.4 s of RTL simulation at each level; the same DEF, netlists and record as signoff-all-5
+     - +0.872 / +1.321
+     - 0.000
+     - +0.070 / +0.102
+     - 0
+     - 0
+     - 25,471 / 9,844 cells
+   * - handoff-12
+     - 6e21b9d
+     - both
+     - ``make handoff`` on the signoff-all-6 build, 1 min: every view, 168 LEF pins against 170 GDS labels, the top's Liberty 1.3 to 12.0 ps pessimistic at all 312 port checks, both checks pass
+     -
+     -
+     -
+     -
+     -
+     -
+   * - release-stream-5, release-top-5
+     - 6e21b9d
+     - both
+     - ``signoff run --release`` on the signoff-all-6 build: SIGNOFF PASS for ``pbl_stream`` (30 checks, 9 min) and then ``pbl_top`` (31 checks, 14 min); the bench alone catches 26 of 30 and 18 of 20 at each level, ``levels`` reads release-stream-5
+     -
+     -
+     -
+     -
+     -
+     -
 
 Records
 -------

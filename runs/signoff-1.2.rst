@@ -71,3 +71,86 @@ The bars do not depend on it at either level.
 
 The release bars therefore fail only on the mutants, and the top's ``levels``
 with them. Both release runs pass every other check: 29 at each level.
+
+Every case in the bench's runs
+------------------------------
+
+The bench now plays several cases in one run (tb/README.rst), so its twelve
+runs hold all seventeen cases, and the extra bench is gone. The twelve older
+cases moved from ``tb/vectors/`` to ``tests/cases/vectors/`` byte for byte
+(``cases-moved.txt``, 72 of 72 files the same as at c2e25f3). RTL, layouts
+and settings are unchanged.
+
+signoff-all-6 is ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone
+with an empty ``build/`` at 6e21b9d, 42 minutes. Its DEF, synthesized and
+routed netlists equal those of signoff-all-5 at both levels, and
+``runs/signoff.csv`` came out unchanged. ``make handoff`` (handoff-12) and
+then ``signoff run --release`` of each level (release-stream-5,
+release-top-5) ran on its build. Excerpts:
+
+.. code-block:: text
+
+   signoff-all-6
+   PASS  mutants      2 of 2 items passed, 747 s
+   SIGNOFF PASS pbl_stream: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   PASS  mutants      2 of 2 items passed, 797 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF PASS pbl_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+   release-stream-5
+   PASS  mutants      2 of 2 items passed, 553 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS pbl_stream: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+   release-top-5
+   PASS  mutants      2 of 2 items passed, 828 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS pbl_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - all modules (bar 26 of 30)
+     - control (bar 14 of 20)
+     - verdict
+   * - release-stream-5
+     - ``pbl_stream``
+     - 26 of 30, 2 set aside
+     - 18 of 20, 1 equivalent, 1 set aside
+     - SIGNOFF PASS
+   * - release-top-5
+     - ``pbl_top``
+     - 26 of 30, 1 set aside
+     - 18 of 20, 1 equivalent, 1 set aside
+     - SIGNOFF PASS
+
+The survivors are those of signoff-all-5: partition 1, 23, 27, 28, 94 and
+107, top 15, 17, 25, 26, 97 and 100, each with its proof or reason in
+tb/README.rst. Mutant 91 was set aside in all three runs of 6e21b9d. Bench and
+gate-level times of signoff-all-6:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - RTL, 12 runs
+     - gate level, 96 runs
+     - longest gate-level run
+   * - ``pbl_stream``
+     - 22.4 s
+     - 318 s
+     - 9.6 s
+   * - ``pbl_top``
+     - 22.4 s
+     - 149 s
+     - 3.9 s
+
+The bench's RTL time was 17.6 s for the twelve older cases alone (so-p1-bench,
+5a55ffc tree, with other jobs on the machine), so the five newer cases and the
+reset gaps add roughly 5 s. With
+other jobs on the machine the same check took up to 36.1 s (hb-bench-stream),
+under the 40 s budget. No ``patience`` was needed at the partition, and the
+top keeps its ``patience = 3``.

@@ -22,19 +22,19 @@ row names another run. signoff-all-4 is one `make signoff SIGNOFF_FLAGS=--record
 fresh clone with an empty `build/` at a3f2df5, with the project checks inside
 it (gating-6 is its `make clock-gating`, clock-tree-3 its `make clock-tree`).
 handoff-10 is its `make handoff`, and classes-4 its `make cell-classes`.
-signoff-all-5 is the same command in another fresh clone at 22093e3, which
-adds the cases beyond the locked bench: it rebuilt the same DEF and netlists
-at both levels and wrote the same record, so the layout figures of
-signoff-all-4 hold for it. release-stream-4 and release-top-4 are the
-`signoff run --release` of each level on the signoff-all-5 build. Runs are
+signoff-all-6 is the same command in another fresh clone at 6e21b9d, whose
+bench plays all seventeen cases in its twelve runs: it rebuilt the same DEF
+and netlists at both levels and wrote the same record, so the layout figures
+of signoff-all-4 hold for it. release-stream-5 and release-top-5 are the
+`signoff run --release` of each level on the signoff-all-6 build. Runs are
 listed in [runs/README.rst](runs/README.rst).
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| sign-off of `pbl_stream` | SIGNOFF PASS, release bars | SIGNOFF PASS, 29 checks; `--release` SIGNOFF FAIL, 29 checks pass and the mutant bar fails, since a release counts the locked bench alone | signoff-all-5, release-stream-4 | 22093e3 |
-| sign-off of `pbl_top` | SIGNOFF PASS, release bars | SIGNOFF PASS, 30 checks; `--release` SIGNOFF FAIL, 29 checks pass, the mutant bar fails and `levels` with it, since the partition's release run failed | signoff-all-5, release-top-4 | 22093e3 |
+| sign-off of `pbl_stream` | SIGNOFF PASS, release bars | SIGNOFF PASS, 29 checks; `--release` SIGNOFF PASS, 30 checks | signoff-all-6, release-stream-5 | 6e21b9d |
+| sign-off of `pbl_top` | SIGNOFF PASS, release bars | SIGNOFF PASS, 30 checks; `--release` SIGNOFF PASS, 31 checks, `levels` on release-stream-5 | signoff-all-6, release-top-5 | 6e21b9d |
 | throughput | 4 samples per cycle | 4 (bench, `workload`) | signoff-all-4 | a3f2df5 |
-| input-to-output latency | 5,648 cycles, as the model | 5,648, and every output cycle equal to the model in 12 runs | signoff-all-4 | a3f2df5 |
+| input-to-output latency | 5,648 cycles, as the model | 5,648, and every output cycle equal to the model in all 17 cases (12 runs), on the RTL and on both netlists of each level | signoff-all-6 | 6e21b9d |
 | setup and hold, both modes, slow and fast, extracted, 5% OCV | no negative slack | partition +0.872 / +0.070 ns, top +1.321 / +0.102 ns (func slow setup, fast hold); the partition's worst setup check is a clock gate's enable | signoff-all-4 | a3f2df5 |
 | flow against sign-off, worst slack | aim: within 30 ps | setup at slow -1.7 ps (partition) and -0.1 ps (top), hold at fast +0.3 and -3.4 ps; no endpoint within 1 ns of the worst more than 5.6 ps optimistic; fast-corner setup of the top 51 ps pessimistic | signoff-all-4 (`make correlation`) | a3f2df5 |
 | flat timing across the hierarchy | no negative slack | func slow setup +1.280 ns, fast hold +0.070 ns; shift +2.533 / +0.070 ns; the partition's gating checks are timed at its own level (below) | signoff-all-4 | a3f2df5 |
@@ -60,11 +60,12 @@ listed in [runs/README.rst](runs/README.rst).
 | scan shift simulation | every chain | 4 chains at each level pass; a cut chain fails | signoff-all-4 | a3f2df5 |
 | four-state simulation | no unknown output after reset | none, on the RTL and the routed netlists | signoff-all-4 | a3f2df5 |
 | equivalence with the frozen RTL | gates read as enables, both levels | equal at both levels (`make equiv-frozen-stream`, `-top`); placed partition equal to the RTL | signoff-all-4 | a3f2df5 |
-| mutants caught | 85% of 30, 70% of 20 in control | with the cases beyond the locked bench, 26 of 30 and 18 of 20 at each level; by the locked bench alone, which a release counts, partition 21 of 30 and top 24 of 30, under the first bar; every mutant in [tb/README.rst](tb/README.rst) | signoff-all-5, release-stream-4, release-top-4 | 22093e3 |
-| coverage | 90% of lines and branches | partition 99.5% / 98.4%, top 99.7% / 98.3% with the extra cases; 99.3% / 98.1% and 99.5% / 98.1% from the locked bench alone (signoff-all-4) | signoff-all-5 | 22093e3 |
+| mutants caught | 85% of 30, 70% of 20 in control | 26 of 30 and 18 of 20 at each level, by the bench's own runs, also at the release; every mutant in [tb/README.rst](tb/README.rst) | signoff-all-6, release-stream-5, release-top-5 | 6e21b9d |
+| coverage | 90% of lines and branches | partition 99.5% / 98.4%, top 99.7% / 98.3% | signoff-all-6, release-stream-5, release-top-5 | 6e21b9d |
+| bench time | all runs under 40 s together | 22.4 s of RTL simulation at each level for 12 runs; gate-level check 318 s (partition) and 149 s (top) for 96 runs each, longest run 9.6 s | signoff-all-6 | 6e21b9d |
 | withdrawn 1024x64 macro | in no netlist | none in the RTL, synthesized, placed and routed netlists and DEF of both levels | signoff-all-4 | a3f2df5 |
-| hand-off views | GDS, LEF, Liberty, netlists, SPEF, SDC, reports | all written with a manifest; 168 LEF pins equal the GDS labels | handoff-10, handoff-11 | a3f2df5, 22093e3 |
-| top's Liberty against its own timing | within 50 ps, never optimistic | never optimistic, 1.3 to 12.0 ps pessimistic at all 312 port checks at slow, typical and fast, also against sign-off's parasitics | handoff-10, handoff-11 | a3f2df5, 22093e3 |
+| hand-off views | GDS, LEF, Liberty, netlists, SPEF, SDC, reports | all written with a manifest; 168 LEF pins equal the GDS labels | handoff-10, handoff-12 | a3f2df5, 6e21b9d |
+| top's Liberty against its own timing | within 50 ps, never optimistic | never optimistic, 1.3 to 12.0 ps pessimistic at all 312 port checks at slow, typical and fast, also against sign-off's parasitics | handoff-10, handoff-12 | a3f2df5, 6e21b9d |
 | ECO stage | scripted, metal-only capable | partition 40 changes and top 14 at the hold margin, 0 router violations; a metal-only round keeps the base layers ([runs/eco.rst](runs/eco.rst)) | signoff-all-4, eco-metal-2 | a3f2df5, 6428260 |
 | CI | passes, about 20 minutes | 15 passed, 0 failed, 23.7 minutes | ci-9 | ce26eaf |
 
@@ -80,36 +81,34 @@ partition as a black box that passed its own run.
 ## Release
 
 Release 1.2 gates the block's registers in the RTL (doc/plan.rst, Scan and
-clock gating). From a fresh clone with an empty `build/`, `make signoff
-SIGNOFF_FLAGS=--record` ran at 22093e3 (signoff-all-5, 59 minutes): every
-project check passed, including `make clock-tree`, `make clock-gating` and
-the equivalence of both levels with the frozen RTL, and the sign-off command
-gave SIGNOFF PASS for `pbl_stream` (29 checks) and then `pbl_top` (30),
-with `signoff/pending` empty. The record it wrote equals `runs/signoff.csv`
-of signoff-all-4 (a3f2df5). On its build `make handoff` (handoff-11) wrote
-every view and passed both of its checks, with the top's model 1.3 to 12.0 ps
-pessimistic at all 312 port checks, as in handoff-10.
+clock gating), and is released. From a fresh clone with an empty `build/`,
+`make signoff SIGNOFF_FLAGS=--record` ran at 6e21b9d (signoff-all-6, 42
+minutes): every project check passed, including `make clock-tree`, `make
+clock-gating` and the equivalence of both levels with the frozen RTL, and the
+sign-off command gave SIGNOFF PASS for `pbl_stream` (29 checks) and then
+`pbl_top` (30), with `signoff/pending` empty. It rebuilt the DEF and the
+netlists of signoff-all-4 and signoff-all-5 and wrote the same record. On its
+build `make handoff` (handoff-12) wrote every view and passed both of its
+checks, and `signoff run --release` gave SIGNOFF PASS for `pbl_stream`
+(release-stream-5, 30 checks) and then `pbl_top` (release-top-5, 31 checks,
+`levels` reading release-stream-5). runs/signoff-1.2.rst has the excerpts.
 
-The mutant bar is met with cases beyond the locked bench. The locked bench
-can't take new cases, so five cases in `tests/cases/vectors/` run as an extra
-bench of the same testbench (tb/README.rst). The sign-off command counts an
-extra bench in ordinary runs but not at a release, so `signoff run
---release` on the signoff-all-5 build gave SIGNOFF FAIL for `pbl_stream`
-(release-stream-4: 29 checks pass, the locked bench alone catches 21 of 30
-mutants) and for `pbl_top` (release-top-4: 29 checks pass, 24 of 30
-mutants caught, and `levels` fails because the partition's release run
-failed). Release 1.2 is therefore not released. Its
-release bars need the locked bench to hold the new cases. CI (`.ci/run` with
-an empty HOME, ci-9) passed 15 of 15 steps in a fresh clone at ce26eaf,
-the mutant steps of both levels with the extra cases.
+A release counts only the bench of the design files. Its twelve runs now
+play all seventeen cases of `tests/cases/vectors/`, five runs two cases each,
+each case from both resets at the clock phases that it has alone
+([tb/README.rst](tb/README.rst)). That bench alone catches 26 of 30 mutants
+and 18 of 20 in control logic at each level. Release 1.2's first sign-off,
+signoff-all-5 at 22093e3, ran the five newer cases as an extra bench, which a
+release does not count, and its release runs failed on the mutant bar
+(release-stream-4, release-top-4). CI (`.ci/run` with an empty HOME, ci-10)
+ran in a fresh clone at 6e21b9d.
 
 The gates bring the registers behind a gate from 73.3% to 93.8% and cut
 sign-off's power at the workload from 66.6 to 43.7 mW against a baseline of
 the frozen RTL through the same flow. Function and latency are unchanged:
-the locked bench passes at both levels and both levels are proved equal to
-the frozen RTL. The new gates' RTL lets more of the sign-off command's
-mutants survive the locked bench, and the new cases catch them (Closed and
-open).
+the bench passes at both levels and both levels are proved equal to the
+frozen RTL. The new gates' RTL brought new mutants, which five new cases catch
+(runs/cases-map.rst, runs/cases-fields.rst).
 
 Release 1.1 is commit c2e25f3 (signoff-all-3, release-stream-2,
 release-top-2), with SIGNOFF PASS at both levels and its release bars.
@@ -120,33 +119,31 @@ failed on one port of the top's timing model
 
 ## Closed and open
 
-Closed: clock gating throughout, with the gating rule in the plan, 93.8% of
-the block's registers behind gates and every ungated group listed by name
-with its measured hold share and reason; the gates' enables timed at three
-corners in both modes; the power saved measured on layouts that differ only
-in the gates; the two cell Liberty revisions shown to hold the same cells,
-pins, functions and arcs. Both levels give SIGNOFF PASS in `make signoff`,
-whose own checks pass too (scan shift, four-state, flat and hierarchy
-timing, targets, withdrawn macro, clock tree, clock gating, equivalence with
-the frozen RTL). The mutants that survived the locked bench in the channel
-map's words and in gates on a new value are caught by the new cases
-(runs/cases-map.rst, runs/cases-fields.rst). `make handoff` builds every view
-of both levels and its two checks pass.
+Closed: release 1.2, with SIGNOFF PASS at both levels in `make signoff` and
+at the release bars (signoff-all-6, release-stream-5, release-top-5); clock
+gating throughout, with the gating rule in the plan, 93.8% of the block's
+registers behind gates and every ungated group listed by name with its
+measured hold share and reason; the gates' enables timed at three corners in
+both modes; the power saved measured on layouts that differ only in the
+gates; the two cell Liberty revisions shown to hold the same cells, pins,
+functions and arcs. The project's own checks of `make signoff` pass (scan
+shift, four-state, flat and hierarchy timing, targets, withdrawn macro, clock
+tree, clock gating, equivalence with the frozen RTL), and `make handoff`
+builds every view of both levels with its two checks passing. The bench's
+twelve runs hold all seventeen cases, and `make bench-selftest` shows it
+failing on bad later cases.
 
-Open, none of which a locked limit covers but the first:
+Open, none of which a locked limit covers:
 
-- The release bars are not met. `signoff run --release` counts the locked
-  bench alone, which catches 21 of 30 mutants at the partition and 24 of 30
-  at the top against 26, so both release runs fail on the mutant bar. The
-  cases that make up the difference (`map_*` and `fields` in
-  `tests/cases/vectors/`) are in the bench's own case format, but the locked
-  bench already holds the twelve runs that the sign-off command allows, so
-  they need a place in the locked bench before a release can pass. The
-  survivors left with all cases are listed with their reasons in
+- The survivors left by the bench are listed with their reasons in
   [tb/README.rst](tb/README.rst): lost resets behind gates that are open
   during reset, a wrap limit that no window reaches, a time-stamp bit, an
   amplitude bit that no record can set and a CRC state that no frame at
-  `ring_in` reaches.
+  `ring_in` reaches. Three of these rest on reasoning, not proof.
+- A case that is not first in its run starts from the state that the case
+  before left, so the gate-level check's random and all-ones starts reach
+  only the first case of each run, and the newer cases are no longer run
+  from a random start there.
 - `make proofs` passes 27 of its 31 items on the gated RTL (proofs-gated-3,
   run as a partial `make proofs` with the rest item by item): the patch of
   release 1.1's survivor 5 has no site left in the gated RTL, the
@@ -183,7 +180,8 @@ a reason from a report, is the clock gates of release 1.2 (RTL as of
 2f78463), which the release 1.1 clock-gating report asked for: both levels are
 proved equal to the RTL of 66b6ad0 with each gate read as its registers'
 enable (`make equiv-frozen-stream`, `make equiv-frozen-top`), and the bench
-covers 99.3% of lines and 98.1% of branches. The outlines are frozen with the
+covers 99.5% of the partition's lines and 98.4% of its branches
+(signoff-all-6). The outlines are frozen with the
 RTL (`frozen_core` in `flow/pbl_stream.settings.tcl`; both outlines are in
 `doc/plan.rst` and in the locked limits).
 
@@ -191,9 +189,9 @@ RTL (`frozen_core` in `flow/pbl_stream.settings.tcl`; both outlines are in
 
 The test command is `make ci`, which `.ci/run` calls after checking its tools.
 It runs the model's self-tests, the withdrawn-macro check against its bad
-input, the sign-off command's `lock`, `design`, `bench`, `coverage` and
-`mutants` checks at both levels (the mutants with the extra bench of
-`tests/cases/vectors/`), the partition's flow through global
+input, the bench's self-test, the sign-off command's `lock`, `design`,
+`bench`, `coverage` and `mutants` checks at both levels, the partition's flow
+through global
 placement, the equivalence of that placed netlist with the RTL, the
 equivalence of both levels with the frozen RTL and its self-test, `signoff run
 --early` at both levels, the floorplan and scan target check, and the
@@ -231,9 +229,10 @@ their inputs changes. Other targets:
 | `make power` | power of `u_stream0` and of the whole block on a bench case (`POWER_CASE`, default the workload) at the typical corner, with the clock tree's share; `POWER_BUILD` measures another build ([runs/power.rst](runs/power.rst)) |
 | `make proofs` | the proofs and properties for the surviving mutants (about 80 minutes on the gated RTL, outside CI) |
 | `make pictures` | the layout pictures in `runs/` |
+| `make bench-selftest` | the bench on two cases in one run, and on six bad later cases and two bad names, each of which must end in its own `BENCH FAIL` ([tb/README.rst](tb/README.rst)) |
 | `python3 tests/cases/gen_cases.py` | regenerates the bench's cases from the reference model |
 | `python3 tests/cases/gen_noise.py` | regenerates the noise-only case in `tests/cases/noise_only` |
-| `python3 tests/cases/gen_map.py`, `python3 tests/cases/gen_fields.py` | regenerate the cases beyond the locked bench in `tests/cases/vectors/`, which the sign-off configurations run as an extra bench; `--bad` shows each generator's check failing |
+| `python3 tests/cases/gen_map.py`, `python3 tests/cases/gen_fields.py` | regenerate the channel-map and gate-field cases in `tests/cases/vectors/`; `--bad` shows each generator's check failing |
 | `python3 model/w1_rate.py` | W1's rate on a stated DME load |
 
 ## Tools

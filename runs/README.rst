@@ -1567,6 +1567,16 @@ that commit, which a later commit took in unchanged.
      -
      -
      -
+   * - ci-10
+     - 6e21b9d
+     - both
+     - ``.ci/run`` with an empty HOME in a fresh clone: 16 passed, 0 failed, 23.9 min; the bench's self-test passes in 5 s, and mutants pass at both levels on the bench's own runs
+     -
+     -
+     -
+     -
+     -
+     -
 
 Records
 -------

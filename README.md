@@ -67,7 +67,7 @@ listed in [runs/README.rst](runs/README.rst).
 | hand-off views | GDS, LEF, Liberty, netlists, SPEF, SDC, reports | all written with a manifest; 168 LEF pins equal the GDS labels | handoff-10, handoff-12 | a3f2df5, 6e21b9d |
 | top's Liberty against its own timing | within 50 ps, never optimistic | never optimistic, 1.3 to 12.0 ps pessimistic at all 312 port checks at slow, typical and fast, also against sign-off's parasitics | handoff-10, handoff-12 | a3f2df5, 6e21b9d |
 | ECO stage | scripted, metal-only capable | partition 40 changes and top 14 at the hold margin, 0 router violations; a metal-only round keeps the base layers ([runs/eco.rst](runs/eco.rst)) | signoff-all-4, eco-metal-2 | a3f2df5, 6428260 |
-| CI | passes, about 20 minutes | 15 passed, 0 failed, 23.7 minutes | ci-9 | ce26eaf |
+| CI | passes, about 20 minutes | 16 passed, 0 failed, 23.9 minutes, with the bench's self-test | ci-10 | 6e21b9d |
 
 DRC rule sets. The partition's `make signoff` run ran the kit's main and extra
 rules; its release run ran the main rules alone, since the sign-off command
@@ -101,7 +101,7 @@ and 18 of 20 in control logic at each level. Release 1.2's first sign-off,
 signoff-all-5 at 22093e3, ran the five newer cases as an extra bench, which a
 release does not count, and its release runs failed on the mutant bar
 (release-stream-4, release-top-4). CI (`.ci/run` with an empty HOME, ci-10)
-ran in a fresh clone at 6e21b9d.
+passed 16 of 16 steps in a fresh clone at 6e21b9d in 23.9 minutes.
 
 The gates bring the registers behind a gate from 73.3% to 93.8% and cut
 sign-off's power at the workload from 66.6 to 43.7 mW against a baseline of

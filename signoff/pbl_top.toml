@@ -1,7 +1,5 @@
 include = "signoff/pbl_top.limits.toml"
 design = "designs/pbl_top.json"
-# The top is large: every tool gets three times its usual time.
-patience = 3
 
 [files]
 synth = "build/pbl_top/synth/synth.v"

@@ -12,8 +12,8 @@ and the function in ``doc/plan.rst``.
 Figures name the run of ``runs/README.rst`` that measured them. Unless stated
 otherwise this is signoff-all-4, the ``make signoff`` of the release 1.2
 layouts, from commit a3f2df5. Release 1.2 was signed off at its release bars
-on signoff-all-6 (6e21b9d), which rebuilt the same layouts and netlists
-(release-stream-5, release-top-5).
+on signoff-all-7 (b62883c), which rebuilt the same layouts and netlists
+(release-stream-6, release-top-6).
 
 Outline
 -------

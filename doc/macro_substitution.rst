@@ -145,4 +145,4 @@ we ran the script on them once by hand (run withdrawn-1).
    * - sign-off of ``pbl_stream`` and ``pbl_top``
      - SIGNOFF PASS at both levels, and at the release bars
      - signoff-all-3, release-stream-2, release-top-2 (release 1.1);
-       signoff-all-6, release-stream-5, release-top-5 (release 1.2)
+       signoff-all-7, release-stream-6, release-top-6 (release 1.2)

@@ -1577,6 +1577,56 @@ that commit, which a later commit took in unchanged.
      -
      -
      -
+   * - so-top-nopat
+     - 6e21b9d tree
+     - ``pbl_top``
+     - whole ``signoff run`` of the top on the signoff-all-6 build with ``patience`` removed from its configuration: SIGNOFF PASS, 31 checks, no time-out, the same mutant verdicts; b62883c removes the setting
+     -
+     -
+     -
+     -
+     -
+     -
+   * - signoff-all-7
+     - b62883c
+     - both
+     - ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone, 51 min, its first half beside ci-11, the top without ``patience``: every project check passes; SIGNOFF PASS for ``pbl_stream`` (29 checks) and ``pbl_top`` (30), mutants 26 of 30 and 18 of 20 at each level, bench 34.3 s and 21.8 s of RTL simulation; the same DEF, netlists and record as signoff-all-6
+     - +0.872 / +1.321
+     - 0.000
+     - +0.070 / +0.102
+     - 0
+     - 0
+     - 25,471 / 9,844 cells
+   * - handoff-13
+     - b62883c
+     - both
+     - ``make handoff`` on the signoff-all-7 build, 1.2 min: every view, 168 LEF pins against 170 GDS labels, the top's Liberty 1.3 to 12.0 ps pessimistic at all 312 port checks, both checks pass
+     -
+     -
+     -
+     -
+     -
+     -
+   * - release-stream-6, release-top-6
+     - b62883c
+     - both
+     - ``signoff run --release`` on the signoff-all-7 build: SIGNOFF PASS for ``pbl_stream`` (30 checks, 11 min) and then ``pbl_top`` (31 checks, 17 min); the bench alone catches 26 of 30 and 18 of 20 at each level, ``levels`` reads release-stream-6
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ci-11
+     - b62883c
+     - both
+     - ``.ci/run`` with an empty HOME in a fresh clone, beside signoff-all-7: 16 passed, 0 failed, 26.9 min; the top's mutant step passes without ``patience``
+     -
+     -
+     -
+     -
+     -
+     -
 
 Records
 -------

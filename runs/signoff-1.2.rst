@@ -152,5 +152,36 @@ The bench's RTL time was 17.6 s for the twelve older cases alone (so-p1-bench,
 5a55ffc tree, with other jobs on the machine), so the five newer cases and the
 reset gaps add roughly 5 s. With
 other jobs on the machine the same check took up to 36.1 s (hb-bench-stream),
-under the 40 s budget. No ``patience`` was needed at the partition, and the
-top keeps its ``patience = 3``.
+under the 40 s budget. No ``patience`` was needed at the partition.
+
+The top's configuration had ``patience = 3``, which multiplies every tool's
+time-out, and no log showed that it was needed. so-top-nopat ran the top's
+whole sign-off on the signoff-all-6 build without it: SIGNOFF PASS with 31
+checks and the same mutant verdicts, and no tool reached its time-out. b62883c
+removes the setting, and the release was run again from a fresh clone there.
+
+signoff-all-7 is ``make signoff SIGNOFF_FLAGS=--record`` at b62883c, 51
+minutes, its first half beside a CI run (ci-11). It rebuilt the same DEF and
+netlists again and left ``runs/signoff.csv`` unchanged. ``make handoff``
+(handoff-13) passed both checks, and the release runs on its build passed:
+
+.. code-block:: text
+
+   signoff-all-7
+   SIGNOFF PASS pbl_stream: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS pbl_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+   release-stream-6
+   PASS  mutants      2 of 2 items passed, 643 s
+   SIGNOFF PASS pbl_stream: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+   release-top-6
+   PASS  mutants      2 of 2 items passed, 977 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF PASS pbl_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+The mutant verdicts and survivors are those of release-stream-5 and
+release-top-5, with 91 set aside at the partition. In signoff-all-7 the
+partition's bench took 34.3 s of RTL simulation with the CI run on the
+machine, and the top's 21.8 s. The gate-level check took 354 s (partition,
+longest run 13.5 s) and 154 s (top, 4.5 s).

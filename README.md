@@ -22,19 +22,19 @@ row names another run. signoff-all-4 is one `make signoff SIGNOFF_FLAGS=--record
 fresh clone with an empty `build/` at a3f2df5, with the project checks inside
 it (gating-6 is its `make clock-gating`, clock-tree-3 its `make clock-tree`).
 handoff-10 is its `make handoff`, and classes-4 its `make cell-classes`.
-signoff-all-6 is the same command in another fresh clone at 6e21b9d, whose
+signoff-all-7 is the same command in another fresh clone at b62883c, whose
 bench plays all seventeen cases in its twelve runs: it rebuilt the same DEF
 and netlists at both levels and wrote the same record, so the layout figures
-of signoff-all-4 hold for it. release-stream-5 and release-top-5 are the
-`signoff run --release` of each level on the signoff-all-6 build. Runs are
+of signoff-all-4 hold for it. release-stream-6 and release-top-6 are the
+`signoff run --release` of each level on the signoff-all-7 build. Runs are
 listed in [runs/README.rst](runs/README.rst).
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| sign-off of `pbl_stream` | SIGNOFF PASS, release bars | SIGNOFF PASS, 29 checks; `--release` SIGNOFF PASS, 30 checks | signoff-all-6, release-stream-5 | 6e21b9d |
-| sign-off of `pbl_top` | SIGNOFF PASS, release bars | SIGNOFF PASS, 30 checks; `--release` SIGNOFF PASS, 31 checks, `levels` on release-stream-5 | signoff-all-6, release-top-5 | 6e21b9d |
+| sign-off of `pbl_stream` | SIGNOFF PASS, release bars | SIGNOFF PASS, 29 checks; `--release` SIGNOFF PASS, 30 checks | signoff-all-7, release-stream-6 | b62883c |
+| sign-off of `pbl_top` | SIGNOFF PASS, release bars | SIGNOFF PASS, 30 checks; `--release` SIGNOFF PASS, 31 checks, `levels` on release-stream-6 | signoff-all-7, release-top-6 | b62883c |
 | throughput | 4 samples per cycle | 4 (bench, `workload`) | signoff-all-4 | a3f2df5 |
-| input-to-output latency | 5,648 cycles, as the model | 5,648, and every output cycle equal to the model in all 17 cases (12 runs), on the RTL and on both netlists of each level | signoff-all-6 | 6e21b9d |
+| input-to-output latency | 5,648 cycles, as the model | 5,648, and every output cycle equal to the model in all 17 cases (12 runs), on the RTL and on both netlists of each level | signoff-all-7 | b62883c |
 | setup and hold, both modes, slow and fast, extracted, 5% OCV | no negative slack | partition +0.872 / +0.070 ns, top +1.321 / +0.102 ns (func slow setup, fast hold); the partition's worst setup check is a clock gate's enable | signoff-all-4 | a3f2df5 |
 | flow against sign-off, worst slack | aim: within 30 ps | setup at slow -1.7 ps (partition) and -0.1 ps (top), hold at fast +0.3 and -3.4 ps; no endpoint within 1 ns of the worst more than 5.6 ps optimistic; fast-corner setup of the top 51 ps pessimistic | signoff-all-4 (`make correlation`) | a3f2df5 |
 | flat timing across the hierarchy | no negative slack | func slow setup +1.280 ns, fast hold +0.070 ns; shift +2.533 / +0.070 ns; the partition's gating checks are timed at its own level (below) | signoff-all-4 | a3f2df5 |
@@ -60,14 +60,14 @@ listed in [runs/README.rst](runs/README.rst).
 | scan shift simulation | every chain | 4 chains at each level pass; a cut chain fails | signoff-all-4 | a3f2df5 |
 | four-state simulation | no unknown output after reset | none, on the RTL and the routed netlists | signoff-all-4 | a3f2df5 |
 | equivalence with the frozen RTL | gates read as enables, both levels | equal at both levels (`make equiv-frozen-stream`, `-top`); placed partition equal to the RTL | signoff-all-4 | a3f2df5 |
-| mutants caught | 85% of 30, 70% of 20 in control | 26 of 30 and 18 of 20 at each level, by the bench's own runs, also at the release; every mutant in [tb/README.rst](tb/README.rst) | signoff-all-6, release-stream-5, release-top-5 | 6e21b9d |
-| coverage | 90% of lines and branches | partition 99.5% / 98.4%, top 99.7% / 98.3% | signoff-all-6, release-stream-5, release-top-5 | 6e21b9d |
-| bench time | all runs under 40 s together | 22.4 s of RTL simulation at each level for 12 runs; gate-level check 318 s (partition) and 149 s (top) for 96 runs each, longest run 9.6 s | signoff-all-6 | 6e21b9d |
+| mutants caught | 85% of 30, 70% of 20 in control | 26 of 30 and 18 of 20 at each level, by the bench's own runs, also at the release; every mutant in [tb/README.rst](tb/README.rst) | signoff-all-7, release-stream-6, release-top-6 | b62883c |
+| coverage | 90% of lines and branches | partition 99.5% / 98.4%, top 99.7% / 98.3% | signoff-all-7, release-stream-6, release-top-6 | b62883c |
+| bench time | all runs under 40 s together | RTL simulation of the 12 runs 34.3 s (partition, with a CI run on the machine) and 21.8 s (top), 22.4 s at each level in signoff-all-6; gate-level check 354 s and 154 s for 96 runs each, longest run 13.5 s | signoff-all-7, signoff-all-6 | b62883c, 6e21b9d |
 | withdrawn 1024x64 macro | in no netlist | none in the RTL, synthesized, placed and routed netlists and DEF of both levels | signoff-all-4 | a3f2df5 |
-| hand-off views | GDS, LEF, Liberty, netlists, SPEF, SDC, reports | all written with a manifest; 168 LEF pins equal the GDS labels | handoff-10, handoff-12 | a3f2df5, 6e21b9d |
-| top's Liberty against its own timing | within 50 ps, never optimistic | never optimistic, 1.3 to 12.0 ps pessimistic at all 312 port checks at slow, typical and fast, also against sign-off's parasitics | handoff-10, handoff-12 | a3f2df5, 6e21b9d |
+| hand-off views | GDS, LEF, Liberty, netlists, SPEF, SDC, reports | all written with a manifest; 168 LEF pins equal the GDS labels | handoff-10, handoff-13 | a3f2df5, b62883c |
+| top's Liberty against its own timing | within 50 ps, never optimistic | never optimistic, 1.3 to 12.0 ps pessimistic at all 312 port checks at slow, typical and fast, also against sign-off's parasitics | handoff-10, handoff-13 | a3f2df5, b62883c |
 | ECO stage | scripted, metal-only capable | partition 40 changes and top 14 at the hold margin, 0 router violations; a metal-only round keeps the base layers ([runs/eco.rst](runs/eco.rst)) | signoff-all-4, eco-metal-2 | a3f2df5, 6428260 |
-| CI | passes, about 20 minutes | 16 passed, 0 failed, 23.9 minutes, with the bench's self-test | ci-10 | 6e21b9d |
+| CI | passes, about 20 minutes | 16 passed, 0 failed, 26.9 minutes beside a `make signoff`, with the bench's self-test | ci-11 | b62883c |
 
 DRC rule sets. The partition's `make signoff` run ran the kit's main and extra
 rules; its release run ran the main rules alone, since the sign-off command
@@ -81,27 +81,32 @@ partition as a black box that passed its own run.
 ## Release
 
 Release 1.2 gates the block's registers in the RTL (doc/plan.rst, Scan and
-clock gating), and is released. From a fresh clone with an empty `build/`,
-`make signoff SIGNOFF_FLAGS=--record` ran at 6e21b9d (signoff-all-6, 42
-minutes): every project check passed, including `make clock-tree`, `make
-clock-gating` and the equivalence of both levels with the frozen RTL, and the
-sign-off command gave SIGNOFF PASS for `pbl_stream` (29 checks) and then
-`pbl_top` (30), with `signoff/pending` empty. It rebuilt the DEF and the
-netlists of signoff-all-4 and signoff-all-5 and wrote the same record. On its
-build `make handoff` (handoff-12) wrote every view and passed both of its
-checks, and `signoff run --release` gave SIGNOFF PASS for `pbl_stream`
-(release-stream-5, 30 checks) and then `pbl_top` (release-top-5, 31 checks,
-`levels` reading release-stream-5). runs/signoff-1.2.rst has the excerpts.
+clock gating), and is released at b62883c. From a fresh clone with an empty
+`build/`, `make signoff SIGNOFF_FLAGS=--record` ran there (signoff-all-7, 51
+minutes, the first half beside a CI run): every project check passed,
+including `make clock-tree`, `make clock-gating` and the equivalence of both
+levels with the frozen RTL, and the sign-off command gave SIGNOFF PASS for
+`pbl_stream` (29 checks) and then `pbl_top` (30), with `signoff/pending`
+empty. It rebuilt the DEF and the netlists of signoff-all-4 to signoff-all-6
+and wrote the same record. On its build `make handoff` (handoff-13) wrote
+every view and passed both of its checks, and `signoff run --release` gave
+SIGNOFF PASS for `pbl_stream` (release-stream-6, 30 checks) and then
+`pbl_top` (release-top-6, 31 checks, `levels` reading release-stream-6). CI
+(`.ci/run` with an empty HOME, ci-11) passed 16 of 16 steps in a fresh clone
+at b62883c. runs/signoff-1.2.rst has the excerpts.
 
 A release counts only the bench of the design files. Its twelve runs now
 play all seventeen cases of `tests/cases/vectors/`, five runs two cases each,
 each case from both resets at the clock phases that it has alone
 ([tb/README.rst](tb/README.rst)). That bench alone catches 26 of 30 mutants
-and 18 of 20 in control logic at each level. Release 1.2's first sign-off,
-signoff-all-5 at 22093e3, ran the five newer cases as an extra bench, which a
-release does not count, and its release runs failed on the mutant bar
-(release-stream-4, release-top-4). CI (`.ci/run` with an empty HOME, ci-10)
-passed 16 of 16 steps in a fresh clone at 6e21b9d in 23.9 minutes.
+and 18 of 20 in control logic at each level. The same runs at 6e21b9d, where
+the top's configuration still had `patience = 3`, passed as well
+(signoff-all-6, handoff-12, release-stream-5, release-top-5, ci-10). A whole
+sign-off of the top without it then ran into no time-out (so-top-nopat), so
+b62883c removes it. Release 1.2's first sign-off, signoff-all-5 at 22093e3,
+ran the five newer cases as an extra bench, which a release does not count,
+and its release runs failed on the mutant bar (release-stream-4,
+release-top-4).
 
 The gates bring the registers behind a gate from 73.3% to 93.8% and cut
 sign-off's power at the workload from 66.6 to 43.7 mW against a baseline of
@@ -120,7 +125,7 @@ failed on one port of the top's timing model
 ## Closed and open
 
 Closed: release 1.2, with SIGNOFF PASS at both levels in `make signoff` and
-at the release bars (signoff-all-6, release-stream-5, release-top-5); clock
+at the release bars (signoff-all-7, release-stream-6, release-top-6); clock
 gating throughout, with the gating rule in the plan, 93.8% of the block's
 registers behind gates and every ungated group listed by name with its
 measured hold share and reason; the gates' enables timed at three corners in
@@ -144,6 +149,10 @@ Open, none of which a locked limit covers:
   before left, so the gate-level check's random and all-ones starts reach
   only the first case of each run, and the newer cases are no longer run
   from a random start there.
+- The bench's RTL time is within its 40 s budget but depends on the load:
+  22.4 s at each level in signoff-all-6, and 34.3 s at the partition in
+  signoff-all-7, which ran beside a CI run. The four map cases take about
+  46,000 sample cycles each and make most of the growth.
 - `make proofs` passes 27 of its 31 items on the gated RTL (proofs-gated-3,
   run as a partial `make proofs` with the rest item by item): the patch of
   release 1.1's survivor 5 has no site left in the gated RTL, the

@@ -281,6 +281,11 @@ ones at a ring-domain reset.
      - 8:0
      - 115
      - window guard in samples, at most 287
+   * - 0x07
+     - MODES_EDGE
+     - 2:0
+     - 4
+     - Mode S edge term: P > E * 2^MODES_EDGE, written from data bits 2:0
    * - 0x08 to 0x0F
      - EXT[0] to EXT[7]
      - 9:0

@@ -320,22 +320,79 @@ register's access edge; the outcome for one decided sooner is not specified.
 Mode S preamble correlator
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-With box sums B[j] = pw[j] + pw[j-1] + pw[j-2] + pw[j-3], the preamble pulses at
-0, 1.0, 3.5 and 4.5 us lie at decimated offsets 32, 25, 7 and 0 before the last
-pulse. At decimated sample k:
-With P the smallest of the four pulse boxes B[k], B[k-7], B[k-25] and
-B[k-32], and Q the larger of the two gap boxes B[k-14] and B[k-20], a preamble
-is detected when DET_EN is set, the hold-off counter is zero, P > T_MODES and
-P > 2 Q. All four pulses must be present, so the rising edge of a strong DME
-pulse alone never fires the detector. The hold-off counter is checked before it
-counts down. It is loaded with 863 at a detection and counts down once per
-decimated sample, so the next detection can come 864 decimated samples later
-and one message is detected once. The
-detection opens a window from 16(k-35) - GUARD to 16(k-35) + 13,799 + GUARD
-(the 120 us message), written to the local list at edge e_k + 8, and
-MODES_CNT counts it. Mode S detections send no record, because the tracker
-holds DME channels only. Local DME windows are written at e_k' + 48 + i with i
-from 0 to 3, which never equals e_k + 8, so the two never meet.
+A Mode S reply starts with four pulses of 0.5 us at 0, 1.0, 3.5 and 4.5 us and
+sends nothing from 5.0 us until its data block starts at 8.0 us. With box sums
+B[j] = pw[j] + pw[j-1] + pw[j-2] + pw[j-3], a box of 0.56 us holds one pulse
+whole, and the pulses lie at decimated offsets 32, 25, 7 and 0 before the last
+pulse's box B[k]. For a preamble whose last box is B[k] we form:
+
+* P, the smallest of the pulse boxes B[k], B[k-7], B[k-25] and B[k-32];
+* Q, the larger of the long-gap boxes B[k-14] and B[k-20];
+* E, the smaller of the edge boxes B[k-37] and B[k+5]. Each lies one decimated
+  sample outside the first or the last pulse box.
+
+A preamble is detected when DET_EN is set, the hold-off counter is zero, and
+
+* P > T_MODES, so all four pulses are present and above the noise;
+* P > 2 Q, so the long gap between the pulse pairs is quiet;
+* P > E * 2^MODES_EDGE, exactly (E shifted left by MODES_EDGE bits, at most
+  25 bits), so at least one outer edge of the preamble is sharp.
+
+The edge term is what a DME pair lacks. A DME pulse has a power sigma of
+1.05 us, so no sum of such pulses falls from P to P/16 within the 0.70 us from
+a pulse box to the far end of its edge box. A preamble leaves almost nothing
+in the edge boxes, because the sample between each edge box and its pulse box
+takes the spill of a wide, slowly decaying pulse at an unfavourable decimation
+phase. The test asks for one sharp edge, not two, so that a DME pulse or
+another reply next to one side of a preamble does not hide it. The two released
+terms stay, because they reject a single DME flank whose outer edge is sharp
+enough: such a flank needs the peak of its pulse about 3 us away, inside the
+long gap.
+
+Margins, from the model on the corner replies and the DME loads (run
+w1-change-1, ``runs/w1-change.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - reset
+     - worst corner reply at 24 to 100 LSB
+     - worst DME position that passes T_MODES
+   * - P > T_MODES
+     - 1000
+     - unchanged from release 1.2
+     - unchanged from release 1.2
+   * - P > 2 Q
+     - fixed
+     - unchanged from release 1.2
+     - unchanged from release 1.2
+   * - P > E * 2^MODES_EDGE
+     - 4 (E < P/16)
+     - E/P = 0.0095 at most, 6.6 times below P/16
+     - E/P = 0.044 with P > T_MODES alone, and 0.17 with both released terms
+       true, 2.7 times above P/16
+
+The decision for preamble k is made at edge e_k + 88, that is e_{k+5} + 8, as
+soon as B[k+5] is complete. Every term, with the values of DET_EN, T_MODES and
+MODES_EDGE, is compared within the 16 cycles before the decision edge, so a
+register write applies to a decision made 64 or more cycles after its access
+edge, as for a DME candidate. Nearer, the order is free. The hold-off counter
+is checked before it counts down. It is loaded with 863 at a detection and
+counts down once per decimated sample, so the next detection can come for
+preamble k + 864 and one message is detected once. The detection opens a
+window from 16(k-35) - GUARD to 16(k-35) + 13,799 + GUARD (the 120 us message),
+written to the local list at edge e_k + 88, and MODES_CNT counts it at the same
+edge. Mode S detections send no record, because the tracker holds DME channels
+only. Local DME windows are written at e_k' + 48 + i with i from 0 to 3, which
+is 0 to 3 modulo 16, and e_k + 88 is 8 modulo 16, so the two never meet. The
+window's first sample, 16(k-35) - 287 at the largest guard, is still 4,693
+samples inside the line at the write.
+
+Release 1.2 decided at e_k + 8 on P > T_MODES and P > 2 Q alone. Pairs of DME
+pulses 1.2 to 8.1 us apart passed that test, and in the model each opened a
+false 120 us window. The model keeps that rule as an option (``modes_rule``)
+for comparisons. It is not a register.
 
 Windows (``wgen``)
 ~~~~~~~~~~~~~~~~~~

@@ -25,6 +25,9 @@ SPACINGS = ((1380, 1), (3450, 2), (4140, 3))
 PENDING_LIFETIME = 4800
 MODES_HOLDOFF = 863
 MODES_LENGTH = 13799
+MODES_EDGE_RESET = 4
+MODES_RULES = ('edge', 'released')
+MODES_DELAY = {'edge': 5, 'released': 0}
 WINDOW_ENTRIES = 16
 QUEUE_DEPTH = 4
 CHANNELS_PER_SUBBAND = 115
@@ -243,10 +246,13 @@ class PendingList:
 
 class Partition:
 
-    def __init__(self, index, depth, events):
+    def __init__(self, index, depth, events, modes_rule='edge'):
+        if modes_rule not in MODES_RULES:
+            raise ValueError(f"unknown Mode S rule {modes_rule!r}")
         self.index = index
         self.depth = depth
         self.events = events
+        self.modes_rule = modes_rule
         self.reset()
 
     def reset(self):
@@ -254,6 +260,7 @@ class Partition:
         self.t_low = 200
         self.t_high = 4000
         self.t_modes = 1000
+        self.modes_edge = MODES_EDGE_RESET
         self.tol = 57
         self.guard = 115
         self.ext = list(EXT_RESET)
@@ -316,6 +323,8 @@ class Partition:
             return self.tol
         if address == 0x06:
             return self.guard
+        if address == 0x07:
+            return self.modes_edge
         if 0x08 <= address <= 0x0F:
             return self.ext[address - 0x08]
         counters = {0x10: self.ppl_ovf, 0x11: self.win_full, 0x12: self.win_cut,
@@ -335,6 +344,8 @@ class Partition:
             self.tol = data & 0x7F
         elif address == 0x06:
             self.guard = min(data, GUARD_LIMIT)
+        elif address == 0x07:
+            self.modes_edge = data & 0x7
         elif 0x08 <= address <= 0x0F:
             self.ext[address - 0x08] = min(data, EXT_LIMIT)
         elif address == 0x10:
@@ -350,7 +361,7 @@ class Partition:
 
     def registers(self):
         names = {0x00: 'ID', 0x01: 'CTRL', 0x02: 'T_LOW', 0x03: 'T_HIGH', 0x04: 'T_MODES',
-                 0x05: 'TOL', 0x06: 'GUARD', 0x10: 'PPL_OVF', 0x11: 'WIN_FULL',
+                 0x05: 'TOL', 0x06: 'GUARD', 0x07: 'MODES_EDGE', 0x10: 'PPL_OVF', 0x11: 'WIN_FULL',
                  0x12: 'WIN_CUT', 0x13: 'PULSE_CNT', 0x14: 'MODES_CNT'}
         table = {name: self.read_register(address) for address, name in names.items()}
         for octave in range(8):
@@ -384,9 +395,13 @@ class Partition:
         def box_at(index):
             return boxes[index] if index >= 0 else 0
 
-        score = min(box, box_at(k - 7), box_at(k - 25), box_at(k - 32))
-        gap = max(box_at(k - 14), box_at(k - 20))
-        self.modes_due.append((edge + 8, k, score, gap))
+        # The edge rule decides preamble j = k - 5 once its trailing edge box
+        # B[j + 5] is complete.
+        j = k - MODES_DELAY[self.modes_rule]
+        score = min(box_at(j), box_at(j - 7), box_at(j - 25), box_at(j - 32))
+        gap = max(box_at(j - 14), box_at(j - 20))
+        edge_box = min(box_at(j - 37), box_at(j + 5)) if self.modes_rule == 'edge' else 0
+        self.modes_due.append((edge + 8, j, score, gap, edge_box))
 
         if k >= 1:
             y0 = self.level[k - 2] if k >= 2 else 0
@@ -404,17 +419,19 @@ class Partition:
                 self.decisions.append((edge + 47, k, tc, amplitude, channel))
                 self.found.append((edge + 28, amplitude))
 
-    def mode_s(self, edge, k, score, gap):
+    def mode_s(self, edge, k, score, gap, edge_box):
         if self.holdoff:
             self.holdoff -= 1
             return None
         if not (self.det_en and score > self.t_modes and score > 2 * gap):
             return None
+        if self.modes_rule == 'edge' and not score > edge_box << self.modes_edge:
+            return None
         self.holdoff = MODES_HOLDOFF
         self.modes_cnt = saturate16(self.modes_cnt + 1)
         base = 16 * (k - 35)
         window = ((base - self.guard) & MASK16, (base + MODES_LENGTH + self.guard) & MASK16)
-        self.log('modes', edge, k=k, score=score, gap=gap, window=window)
+        self.log('modes', edge, k=k, score=score, gap=gap, edge_box=edge_box, window=window)
         return window
 
     def decide(self, edge, k, tc, amplitude, channel):
@@ -495,8 +512,8 @@ class Partition:
 
         local_window = None
         if self.modes_due and self.modes_due[0][0] == edge:
-            _, k, score, gap = self.modes_due.popleft()
-            local_window = self.mode_s(edge, k, score, gap)
+            _, k, score, gap, edge_box = self.modes_due.popleft()
+            local_window = self.mode_s(edge, k, score, gap, edge_box)
         if self.found and self.found[0][0] == edge:
             _, amplitude = self.found.popleft()
             if self.det_en and amplitude > self.t_low:
@@ -958,7 +975,7 @@ def case_field(case, name, default=None):
 
 class Simulator:
 
-    def __init__(self, case, ppl_depth):
+    def __init__(self, case, ppl_depth, modes_rule='edge'):
         self.smp_cycles = case_field(case, 'smp_cycles')
         self.ring_cycles = case_field(case, 'ring_cycles')
         self.ddc = [tuple(((value + 128) & 0xFF) - 128 for value in values)
@@ -971,7 +988,7 @@ class Simulator:
 
         self.events = []
         self.sram = {}
-        self.partitions = [Partition(index, ppl_depth, self.events) for index in range(4)]
+        self.partitions = [Partition(index, ppl_depth, self.events, modes_rule) for index in range(4)]
         self.top = Top(self.events, self.sram)
         self.nodes = [RingNode(index, self.events) for index in range(5)]
 
@@ -1215,5 +1232,5 @@ def pack_ddc(values):
     return word
 
 
-def simulate(case, ppl_depth):
-    return Simulator(case, ppl_depth).run()
+def simulate(case, ppl_depth, modes_rule='edge'):
+    return Simulator(case, ppl_depth, modes_rule).run()

@@ -148,9 +148,9 @@ def unwrap(value, reference):
     return reference + (offset - 0x10000 if offset >= 0x8000 else offset)
 
 
-def run_partition(chunks, samples, depth):
+def run_partition(chunks, samples, depth, rule="edge"):
     events = []
-    partition = pbl_model.Partition(0, depth, events)
+    partition = pbl_model.Partition(0, depth, events, rule)
     partition.release = 0
     detections = []
     dme_windows = []
@@ -215,13 +215,13 @@ def percentiles(values, points=(0, 50, 100)):
     return " / ".join(f"{numpy.percentile(values, point):.1f}" for point in points)
 
 
-def measure(name, load, seed, depth):
+def measure(name, load, seed, depth, rule):
     generator = numpy.random.default_rng(seed)
     samples = int(round(load["seconds"] * SAMPLE_RATE))
     stations = make_stations(load, generator)
     pulses = make_pulses(load, stations, samples, generator)
     chunks = stream_chunks(load, pulses, samples, generator)
-    detections, dme_windows, blanked, guard = run_partition(chunks, samples, depth)
+    detections, dme_windows, blanked, guard = run_partition(chunks, samples, depth, rule)
 
     modes_windows = [(16 * (k - 35) - guard, 16 * (k - 35) + pbl_model.MODES_LENGTH + guard)
                      for k in detections]
@@ -239,7 +239,8 @@ def measure(name, load, seed, depth):
     spacing_list = "/".join(f"{value:g}" for value in load["spacing_us"])
     print(f"load {name}: {load['stations']} stations, {load['pairs_per_second']:g} pairs/s each, "
           f"spacing {spacing_list} us, amplitude {low:g} to {high:g} LSB log-uniform, "
-          f"noise {load['noise_lsb']:g} LSB, {seconds:g} s, seed {seed}, PPL_DEPTH {depth}")
+          f"noise {load['noise_lsb']:g} LSB, {seconds:g} s, seed {seed}, PPL_DEPTH {depth}, "
+          f"Mode S rule {rule}")
     for station in stations:
         print(f"  station  channel {station['channel']:3d}  amplitude {station['amplitude']:5.1f} LSB  "
               f"spacing {station['spacing']:g} us")
@@ -260,6 +261,8 @@ def main():
     parser.add_argument("loads", help="TOML file with one table per load")
     parser.add_argument("names", nargs="*", help="loads to run (all when none is given)")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--rule", choices=pbl_model.MODES_RULES, default="edge",
+                        help="Mode S preamble test (default: the edge rule of the RTL)")
     arguments = parser.parse_args()
 
     try:
@@ -275,7 +278,7 @@ def main():
         return 2
 
     for name in names:
-        measure(name, loads[name], arguments.seed, depth)
+        measure(name, loads[name], arguments.seed, depth, arguments.rule)
     return 0
 
 

@@ -130,6 +130,63 @@ def test_pulse_channel_through_partition():
         assert len(peaks) == 1 and peaks[0]['channel'] == channel, peaks
 
 
+# MODE S PREAMBLE
+
+def preamble_events(rule, flank=(), modes_edge=4):
+    """Flat pulses of four decimated samples at pw = 100, so P = 400, whose last
+    box ends at k = 100, with flat levels over the listed boxes. One sample in
+    sixteen carries the power."""
+    partition = model.Partition(0, DEPTH, [], rule)
+    partition.release = 0
+    partition.t_modes = 300
+    partition.modes_edge = modes_edge
+    power = [0] * 140
+    for back in (32, 25, 7, 0):
+        for k in range(97 - back, 101 - back):
+            power[k] = 100
+    for first, level in flank:
+        for k in range(first, first + 4):
+            power[k] = level
+    for k, level in enumerate(power):
+        for n in range(16):
+            value = round(math.sqrt(16 * level)) if n == 0 else 0
+            partition.edge(16 * k + n + 1, value, 0, None, None)
+    return [event for event in partition.events if event['type'] == 'modes']
+
+
+def test_modes_decision_edge_and_window():
+    for rule, delay in (('edge', 88), ('released', 8)):
+        found = preamble_events(rule)
+        assert [event['k'] for event in found] == [100], (rule, found)
+        assert found[0]['edge'] == 16 * 100 + 16 + delay, (rule, found)
+        assert found[0]['window'] == (16 * 65 - 115, 16 * 65 + model.MODES_LENGTH + 115)
+
+
+def test_modes_edge_term_needs_one_sharp_edge():
+    def run(rule, flank, modes_edge=4):
+        return [event['k'] for event in preamble_events(rule, flank, modes_edge)]
+
+    after, before = 102, 60
+    # both edge boxes high: the released rule fires, the edge rule does not
+    assert run('released', [(after, 30), (before, 30)]) == [100]
+    assert run('edge', [(after, 30), (before, 30)]) == []
+    # one edge box quiet is enough
+    assert run('edge', [(after, 30)]) == [100]
+    assert run('edge', [(before, 30)]) == [100]
+    # P = 400 against E = 4 * 6 = 24: 24 << 4 = 384 passes, 28 << 4 = 448 does not
+    assert run('edge', [(after, 6), (before, 6)]) == [100]
+    assert run('edge', [(after, 7), (before, 7)]) == []
+    assert run('edge', [(after, 7), (before, 7)], modes_edge=3) == [100]
+
+
+def test_modes_edge_register():
+    partition = partition_at_reset()
+    assert partition.read_register(0x07) == model.MODES_EDGE_RESET == 4
+    partition.write_register(0x07, 0xFFFFFFFD)
+    assert partition.read_register(0x07) == 5
+    assert partition.registers()['MODES_EDGE'] == 5
+
+
 # MATCHED FILTER AND PEAK FIT
 
 def test_taps():

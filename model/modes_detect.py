@@ -240,16 +240,23 @@ def chunks(emitters, samples, noise, generator):
 def detect(kind, load, seed, rule, depth):
     make = traffic_stream if kind == "traffic" else alone_stream
     emitters, nominal, samples, noise, generator = make(load, seed)
-    detections, _, _, _ = w1_rate.run_partition(chunks(emitters, samples, noise, generator),
-                                                samples, depth, rule)
+    detections, _, _, partition = w1_rate.run_partition(chunks(emitters, samples, noise, generator),
+                                                        samples, depth, rule)
     detections = numpy.sort(numpy.array(detections, dtype=numpy.int64))
+    box = partition.box
     found = {}
+    worst = {}
     for start, amplitude in nominal:
         k = int((start + PREAMBLE_US[-1] * PER_US + 0.5 * PER_US) // 16)
         index = numpy.searchsorted(detections, k - MATCH)
         hit = index < len(detections) and detections[index] <= k + MATCH
         found.setdefault(amplitude, []).append(bool(hit))
-    return found, len(detections), samples
+        if hit:
+            at = int(detections[index])
+            score = min(box[at], box[at - 7], box[at - 25], box[at - 32])
+            ratio = min(box[at - 37], box[at + 5]) / score
+            worst[amplitude] = max(worst.get(amplitude, 0.0), ratio)
+    return found, len(detections), samples, worst
 
 
 def main():
@@ -275,7 +282,7 @@ def main():
 
     load = loads[arguments.name]
     kind = "traffic" if "dme" in load else "alone"
-    found, detections, samples = detect(kind, load, arguments.seed, arguments.rule, depth)
+    found, detections, samples, worst = detect(kind, load, arguments.seed, arguments.rule, depth)
     print(f"load {arguments.name} ({kind}), seed {arguments.seed}, Mode S rule {arguments.rule}, "
           f"{samples / SAMPLE_RATE:.3f} s, {detections} detections")
     for amplitude in load["amplitude_lsb"]:
@@ -283,7 +290,8 @@ def main():
         if not hits:
             print(f"modes_detect: no reply at {amplitude} LSB", file=sys.stderr)
             return 2
-        print(f"  {amplitude:5g} LSB  {sum(hits):5d} of {len(hits):5d}  {100.0 * sum(hits) / len(hits):6.2f}%")
+        largest = f"  largest E/P at a detection {worst[amplitude]:.4f}" if kind == "alone" and amplitude in worst else ""
+        print(f"  {amplitude:5g} LSB  {sum(hits):5d} of {len(hits):5d}  {100.0 * sum(hits) / len(hits):6.2f}%{largest}")
     return 0
 
 

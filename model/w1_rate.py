@@ -182,7 +182,7 @@ def run_partition(chunks, samples, depth, rule="edge"):
                 start, end = event["window"]
                 dme_windows.append((unwrap(start, judged), unwrap(end, judged)))
         events.clear()
-    return detections, dme_windows, blanked, partition.guard
+    return detections, dme_windows, blanked, partition
 
 
 def coverage(intervals, samples):
@@ -215,13 +215,29 @@ def percentiles(values, points=(0, 50, 100)):
     return " / ".join(f"{numpy.percentile(values, point):.1f}" for point in points)
 
 
+def edge_margins(boxes, t_modes):
+    """Smallest E/P of the edge term over every position k where P > T_MODES,
+    and where P > 2 Q holds as well."""
+    box = numpy.asarray(boxes, dtype=numpy.int64)
+    k = numpy.arange(40, len(box) - 5)
+    score = numpy.minimum.reduce([box[k], box[k - 7], box[k - 25], box[k - 32]])
+    gap = numpy.maximum(box[k - 14], box[k - 20])
+    edge = numpy.minimum(box[k - 37], box[k + 5])
+    over = score > t_modes
+    both = over & (score > 2 * gap)
+    ratio = edge / numpy.maximum(score, 1)
+    return [(float(ratio[mask].min()), int(k[mask][ratio[mask].argmin()])) if mask.any() else None
+            for mask in (over, both)]
+
+
 def measure(name, load, seed, depth, rule):
     generator = numpy.random.default_rng(seed)
     samples = int(round(load["seconds"] * SAMPLE_RATE))
     stations = make_stations(load, generator)
     pulses = make_pulses(load, stations, samples, generator)
     chunks = stream_chunks(load, pulses, samples, generator)
-    detections, dme_windows, blanked, guard = run_partition(chunks, samples, depth, rule)
+    detections, dme_windows, blanked, partition = run_partition(chunks, samples, depth, rule)
+    guard = partition.guard
 
     modes_windows = [(16 * (k - 35) - guard, 16 * (k - 35) + pbl_model.MODES_LENGTH + guard)
                      for k in detections]
@@ -253,6 +269,10 @@ def measure(name, load, seed, depth, rule):
     print(f"  of them in no DME window           {(modes_mask & ~dme_mask).mean() * 100:.3f}%")
     print(f"  samples in DME windows             {dme_mask.mean() * 100:.3f}%")
     print(f"  samples blanked at the output      {blanked / samples * 100:.3f}%")
+    for label, margin in zip(("P > T_MODES", "P > T_MODES and P > 2 Q"),
+                             edge_margins(partition.box, partition.t_modes)):
+        text = "no such position" if margin is None else f"{margin[0]:.4f} at k = {margin[1]}"
+        print(f"  smallest E/P where {label:24s} {text}")
 
 
 def main():

@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it
 and who saw only the requirements and the plan. A second review of the plan
 and requirements added N1 to N3, and the top's first global route found N4,
-which changed the floorplan and was reviewed in the same way. Each finding below has its failing case, its
+which changed the floorplan and was reviewed in the same way. The change
+that closes W1 in release 1.3 was reviewed in the same way and added C1 to C5. Each finding below has its failing case, its
 severity, the fix now in the specification, and the testbench run or flow run
 that covers it. Bench runs are the ``+test=NAME`` runs of ``tb/pbl_tb.sv``.
 The status column says what the latest run showed; the runs are listed in
@@ -163,7 +164,75 @@ Weaknesses found while testing
        0.58% of samples that no DME window covers; 1,182 and 2,219 a second
        at the heavy load, blanking 12.4% and 21.7% (two seeds each).
      - minor at the typical load, serious at the heavy load
-     - open; the test needs a pulse-width check (the preamble's pulses are
-       0.5 us wide, a DME pulse 3.5 us), which changes the frozen RTL
-     - w1-rate-1 (``model/w1_rate.py``, loads in ``runs/w1-rate.rst``);
-       bench cases keep unrelated pulses 9.5 us apart
+     - closed in release 1.3 by the edge term: one of the edge boxes B[k-37]
+       and B[k+5] must lie below P / 2^MODES_EDGE (reset 4), decided at
+       e_k + 88. No false window on six seeds of each load, and detection
+       in traffic at least as good as release 1.2.
+     - w1-rate-1 (``runs/w1-rate.rst``); w1-change-1 and w1-change-2
+       (``runs/w1-change.rst``); bench case ``pairs``
+
+Review of the W1 change
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 15 12
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+     - status
+   * - C1
+     - A 32 LSB reply with a 64 LSB DME pulse peaking 3 us after its fourth
+       pulse fills a quiet-after term with four times P, so a test that asks
+       for quiet there misses a reply that release 1.2 detects.
+     - serious
+     - No quiet-after term, and one sharp edge of two is enough. Detection
+       in traffic is a pass or fail against release 1.2 on the same streams.
+     - w1-change-1 traffic runs; bench case ``edges`` (a DME pulse before,
+       after, and on both sides of a preamble)
+     - model passes (w1-change-1)
+   * - C2
+     - Quiet levels tuned on pulses on the decimation grid; a reply at the
+       tolerance limits at a bad phase leaves 0.17 to 0.20 of P in the box
+       beside its pulse, which a strong DME flank also reaches.
+     - serious
+     - Each edge box lies one decimated sample clear of its pulse box;
+       replies drawn over every tolerance corner and all 16 phases; margins
+       in the specification.
+     - w1-change-1 alone run (largest E/P 0.0099 against 0.0625); bench case
+       ``edges`` (preambles on each side of every threshold)
+     - model passes (w1-change-1)
+   * - C3
+     - A term compared when its box completes uses the T_MODES of that time,
+       while the model compares at the decision, so a write 100 cycles
+       before a delayed decision gives the RTL and the model different
+       outcomes.
+     - minor
+     - Every term is compared within the 16 cycles before the decision edge,
+       so the 64-cycle rule for register writes holds unchanged.
+     - bench case ``edges`` (writes of T_MODES, MODES_EDGE and CTRL on both
+       sides of the bound)
+     - see the README
+   * - C4
+     - A rule tuned to the target on the seeds that chose it can miss it on
+       others, since the released rate moves by 1.6 to 1.9 times between
+       seeds.
+     - minor
+     - The rule was chosen on seeds 1 and 2; seeds 3 to 6 ran once after the
+       rule and its reset value were fixed.
+     - w1-change-2
+     - model passes: no false window on seeds 3 to 6
+   * - C5
+     - The change reaches the partition's wiring and register file, so the
+       partition is not equal to release 1.2, and a look-ahead to k + 25
+       needs some 300 more flops in a frozen outline.
+     - minor
+     - The changed modules are the correlator in ``pbl_mf``, ``pbl_regs`` and
+       ``pbl_stream``; the look-ahead stops at k + 5 (four more history
+       words); the cell estimate is stated before the flow runs.
+     - ``make equiv-release``; the placed cell count and utilization of the
+       partition
+     - see the README

@@ -339,39 +339,40 @@ A preamble is detected when DET_EN is set, the hold-off counter is zero, and
   25 bits), so at least one outer edge of the preamble is sharp.
 
 The edge term is what a DME pair lacks. A DME pulse has a power sigma of
-1.05 us, so no sum of such pulses falls from P to P/16 within the 0.70 us from
-a pulse box to the far end of its edge box. A preamble leaves almost nothing
-in the edge boxes, because the sample between each edge box and its pulse box
-takes the spill of a wide, slowly decaying pulse at an unfavourable decimation
-phase. The test asks for one sharp edge, not two, so that a DME pulse or
-another reply next to one side of a preamble does not hide it. The two released
-terms stay, because they reject a single DME flank whose outer edge is sharp
-enough: such a flank needs the peak of its pulse about 3 us away, inside the
-long gap.
+1.05 us, and its flank falls by a factor of 16 within the 0.70 us from a pulse
+box to the far end of its edge box only where it is some 4 sigma from its peak,
+far below T_MODES for any sample that fits 8 bits. A preamble leaves almost
+nothing in the edge boxes, because the sample between each edge box and its
+pulse box takes the spill of a wide, slowly decaying pulse at an unfavourable
+decimation phase. The test asks for one sharp edge, not two, so that a DME
+pulse or another reply beside one side of a preamble does not hide it. The two
+released terms stay. Overlapping DME pulses on different channels beat, and
+their sum can fall sharply where P > T_MODES (E/P = 0.038 at the heavy load),
+but in the model's loads never where the long gap is also quiet.
 
-Margins, from the model on the corner replies and the DME loads (run
-w1-change-1, ``runs/w1-change.rst``):
+Margins, from the model on the corner replies and the DME loads of run
+w1-change-1 (``runs/w1-change.rst``):
 
 .. list-table::
    :header-rows: 1
 
    * - term
      - reset
-     - worst corner reply at 24 to 100 LSB
-     - worst DME position that passes T_MODES
+     - worst corner reply, 24 to 100 LSB
+     - worst DME position
    * - P > T_MODES
      - 1000
-     - unchanged from release 1.2
-     - unchanged from release 1.2
+     - as in release 1.2
+     - as in release 1.2
    * - P > 2 Q
      - fixed
-     - unchanged from release 1.2
-     - unchanged from release 1.2
+     - as in release 1.2
+     - as in release 1.2
    * - P > E * 2^MODES_EDGE
      - 4 (E < P/16)
-     - E/P = 0.0095 at most, 6.6 times below P/16
-     - E/P = 0.044 with P > T_MODES alone, and 0.17 with both released terms
-       true, 2.7 times above P/16
+     - largest E/P 0.0099, 6.3 times below P/16
+     - smallest E/P 0.283 where both released terms pass, 4.5 times above
+       P/16; 0.038 where P > T_MODES alone
 
 The decision for preamble k is made at edge e_k + 88, that is e_{k+5} + 8, as
 soon as B[k+5] is complete. Every term, with the values of DET_EN, T_MODES and

@@ -1627,6 +1627,26 @@ that commit, which a later commit took in unchanged.
      -
      -
      -
+   * - w1-change-1
+     - 769d93c; 7c8b9f8 for the margins
+     - model
+     - Mode S rule chosen on seeds 1 and 2: the edge rule opens no false window (release 1.2: 33 to 2,219 a second), detects every corner reply from 24 LSB as release 1.2 does, and detects 92.6 to 97.5% (typical) and 60.5 to 79.2% (heavy) in traffic against 92.4 to 96.4% and 51.6 to 63.3%
+     -
+     -
+     -
+     -
+     -
+     -
+   * - w1-change-2
+     - 769d93c
+     - model
+     - false windows of the edge rule on seeds 3 to 6, run once after the rule was fixed: none at either load
+     -
+     -
+     -
+     -
+     -
+     -
 
 Records
 -------
@@ -1644,6 +1664,9 @@ Records
   optimism against the sign-off command's.
 - ``w1-rate.rst``: how often DME pulses alone open a Mode S window in the
   model (W1), at two loads.
+- ``w1-change.rst``: the Mode S edge term of release 1.3, how it was chosen,
+  and its detection, false windows and margins in the model against release
+  1.2.
 - ``correlation.rst``: the flow's parasitics against sign-off's at each
   corner, before and after per-corner extraction, and with OpenRCX.
 - ``hierarchy-timing.rst``: why flat timing trailed the partition's own

@@ -447,7 +447,7 @@ def quiet_config_writes(result):
             found = near(candidates, access)
         elif register == GUARD or EXT <= register < EXT + 8:
             found = near(windowed, access) + near(modes, access)
-        elif register == T_MODES:
+        elif register in (T_MODES, MODES_EDGE):
             found = near(modes, access)
         else:
             continue
@@ -457,7 +457,7 @@ def quiet_config_writes(result):
 
 
 # REGISTERS
-ID, CTRL, T_LOW, T_HIGH, T_MODES, TOL, GUARD = 0x00, 0x01, 0x02, 0x03, 0x04, 0x05, 0x06
+ID, CTRL, T_LOW, T_HIGH, T_MODES, TOL, GUARD, MODES_EDGE = 0x00, 0x01, 0x02, 0x03, 0x04, 0x05, 0x06, 0x07
 EXT = 0x08
 PPL_OVF, WIN_FULL, WIN_CUT, PULSE_CNT, MODES_CNT = 0x10, 0x11, 0x12, 0x13, 0x14
 CRC_ERR, OVR = 0xF0, 0xF1

@@ -62,9 +62,9 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=dme_x",
-      "+test=dme_y",
-      "+test=modes",
+      "+test=dme_x+pairs",
+      "+test=dme_y+sides",
+      "+test=modes+edges",
       "+test=active",
       "+test=exchange+fields",
       "+test=overflow+map_odd_high",

@@ -1980,6 +1980,7 @@ gives for it. Rebuild them from the project's root with
                                          # overflow, ring, rst_smp, rst_ring, rst_both, tsreset
     python3 tests/cases/gen_fields.py    # fields
     python3 tests/cases/gen_map.py       # map_even_low, map_even_high, map_odd_low, map_odd_high
+    python3 tests/cases/gen_preamble.py  # pairs, edges, sides
 
 gen_cases.py takes --case NAME for a few of its cases, and writes this file.
 The testbench tb/pbl_tb.sv reads tests/cases/vectors/NAME/ for each NAME of its

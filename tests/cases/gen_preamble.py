@@ -213,12 +213,16 @@ class Writes:
         return all(not busy[r] or (skip is not None and skip <= r < skip + gen_cases.FRAME_BYTES)
                    for r in range(host - 5, host + gen_cases.FRAME_BYTES + 5))
 
-    def add(self, node, register, data, low, high, label):
+    def add(self, node, register, data, low, high, label, write=True):
         host = ring_edge_after(low) - 40
-        host = min((h for h in range(host - 30, host + 30) if self.free(h)), key=lambda h: abs(h - host))
-        tag = self.case.frame(host, node, register, True, data)
-        self.planned.append({"node": node, "register": register, "data": data, "low": low,
+        host = min((h for h in range(host - 150, host + 150) if self.free(h)), key=lambda h: abs(h - host))
+        tag = self.case.frame(host, node, register, write, data)
+        self.planned.append({"node": node, "register": register, "data": data, "low": low, "write": write,
                              "high": high, "label": label, "host": host, "tag": tag})
+        return tag
+
+    def read(self, node, register, low, high, label):
+        return self.add(node, register, 0, low, high, label, write=False)
 
     def settle(self, depth):
         for _ in range(3):
@@ -247,16 +251,17 @@ class Writes:
             case.ring[r] = [0, 0, case.ring[r][2]]
             case.ring_busy[r] = False
         case.next_tag, keep = plan["tag"], case.next_tag
-        case.frame(host, plan["node"], plan["register"], True, plan["data"])
+        case.frame(host, plan["node"], plan["register"], plan["write"], plan["data"])
         case.next_tag = keep
         plan["host"] = host
 
     @staticmethod
     def access_edge(result, plan):
         found = [event["edge"] for event in result.select("access", clock="smp", node=plan["node"])
-                 if event["register"] == plan["register"] and event["write"] and event["data"] == plan["data"]
-                 and abs(event["edge"] - plan["low"]) < 400]
-        expect(len(found) == 1, f"{plan['label']}: {len(found)} accesses near edge {plan['low']}")
+                 if event["register"] == plan["register"] and event["write"] == plan["write"]
+                 and (event["data"] == plan["data"] or not plan["write"])
+                 and plan["low"] - 300 <= event["edge"] <= plan["high"] + 300]
+        expect(len(found) == 1, f"{plan['label']}: {len(found)} accesses near edges {plan['low']} to {plan['high']}")
         return found[0]
 
 
@@ -340,6 +345,11 @@ def scenario_pairs(depth):
     seven = edge_pair(case, 3, k7, 7, "lead", 16)
     last = max(case.decision_edge(test["late"]) for test in tests)
     last = max(last, case.decision_edge(seven["above"]))
+
+    # MODES_CNT between the preambles that must pass and the one that must not
+    quiet = [(test["stream"], test["early"]) for test in tests] + [(3, seven["below"])]
+    middle = {stream: writes.read(stream, MODES_CNT, case.decision_edge(k) + 150, case.decision_edge(k) + 700,
+                                  f"middle {stream}") for stream, k in quiet}
     reads = gen_cases.counter_reads(traffic.at_smp(last + 400), addresses=(MODES_CNT,))
     expect(traffic.cursor + 20 < case.ring_cycles, "pairs: too short for its ring traffic")
     writes.settle(depth)
@@ -391,6 +401,8 @@ def scenario_pairs(depth):
 
         # MODES_EDGE 7
         check_edge_pair(seven, boxes[3], found[3], 7)
+        for stream, tag in middle.items():
+            expect(read_value(frames, tag) == 0, f"stream {stream}: MODES_CNT not 0 before its detection")
         for stream in range(4):
             expected = len(found[stream])
             expect(read_value(frames, reads[(stream, MODES_CNT)]) == expected == 1,
@@ -455,6 +467,11 @@ def scenario_edges(depth):
     last = case.decision_edge(first + 80)
     reads = gen_cases.counter_reads(traffic.at_smp(last + 100), addresses=(MODES_CNT,))
     expect(traffic.cursor + 20 < case.ring_cycles, "edges: too short for its ring traffic")
+    writes = Writes(case)
+    below = case.decision_edge(first)
+    middle = {stream: writes.read(stream, MODES_CNT, below + 150, below + 900, f"middle {stream}")
+              for stream in range(4)}
+    writes.settle(depth)
 
     def check(result, frames, released):
         for stream in range(4):
@@ -480,7 +497,8 @@ def scenario_edges(depth):
                 expect(hits == [plan["above"]], f"{plan['kind']}: detections at {hits}")
             else:
                 check_edge_pair(trailing if stream == 2 else leading, boxes, found, EDGE_RESET)
-            expect(read_value(frames, reads[(stream, MODES_CNT)]) == 1, f"stream {stream}: MODES_CNT not 1")
+            expect(read_value(frames, middle[stream]) == 0 and read_value(frames, reads[(stream, MODES_CNT)]) == 1,
+                   f"stream {stream}: MODES_CNT not 0 after the preamble below and 1 at the end")
             window_at_output(case, result, stream, found[0])
 
     return case, check
@@ -513,19 +531,20 @@ def worst_phase(case, stream, start):
     """Decimation phase and corner of a reply at 24 LSB whose edge term has the least
     margin (largest E / P at its detection) on the case's own noise."""
     worst = None
+    first = start - 200
     for phase, corner in itertools.product(range(16), CORNERS):
         at = start + phase
 
         def extra(n, at=at, corner=corner):
             return reply_value(n, at, corner)
 
-        rows = span_rows(case, stream, at - 200, at + 1000, extra)
+        rows = span_rows(case, stream, first, at + 1000, extra)
         found, _ = run_stream(rows, "edge")
         expect(len(found) == 1, f"reply at phase {phase}, corner {corner}: {len(found)} detections")
         event = found[0]
         ratio = event["edge_box"] / event["score"]
         if worst is None or ratio > worst[0]:
-            worst = (ratio, phase, corner)
+            worst = (ratio, phase, corner, event["k"] + first // 16)
     return worst
 
 
@@ -542,31 +561,43 @@ def scenario_sides(depth):
     case.noise()
     traffic = Traffic(case)
 
-    # WORST PHASE ON STREAM 3
-    start = 480
-    ratio, phase, corner = worst_phase(case, 3, start)
-    case.reply(3, start + phase, WORST_LEVEL, corner, data_bits=56)
-
     # DME PULSE BEFORE, AFTER AND ON BOTH SIDES
-    reply_at = 1600
+    # The preamble with pulses on both sides comes first, so that the window of its
+    # partner's detection on stream 3 does not hide a false one at the outputs.
+    reply_at = {0: 1600, 1: 1600, 2: 500}
     sides = {0: ("before",), 1: ("after",), 2: ("before", "after")}
     offsets = {}
     for stream, where in sides.items():
-        case.reply(stream, reply_at, SIDE_LEVEL)
+        case.reply(stream, reply_at[stream], SIDE_LEVEL)
     for stream, where in sides.items():
-        offsets[stream] = side_offset(case, stream, reply_at, where)
+        offsets[stream] = side_offset(case, stream, reply_at[stream], where)
         for side in where:
-            centre = dme_centre(reply_at, side, offsets[stream])
+            centre = dme_centre(reply_at[stream], side, offsets[stream])
             case.pulse(stream, centre, SIDE_LEVEL, 57, 0.0)
 
-    # MODES_EDGE 2 ON STREAM 2, AFTER THE PREAMBLE WITH PULSES ON BOTH SIDES
-    k2 = (reply_at + 2200) // 16 + 45
+    # WORST PHASE ON STREAM 3
+    start = 1600
+    ratio, phase, corner, worst_k = worst_phase(case, 3, start)
+    case.reply(3, start + phase, WORST_LEVEL, corner, data_bits=56)
+
+    # MODES_EDGE 2 ON STREAM 2
+    k2 = (reply_at[0] + 2200) // 16 + 45
     traffic.at_smp(case.at(16 * (k2 - 40)))
     traffic.write(2, MODES_EDGE, 2)
     two = edge_pair(case, 2, k2, 2, "trail", 500)
     reads = gen_cases.counter_reads(traffic.at_smp(case.decision_edge(two["above"]) + 100),
                                     addresses=(MODES_CNT,))
     expect(traffic.cursor + 20 < case.ring_cycles, "sides: too short for its ring traffic")
+
+    # MODES_CNT after each preamble that must not pass, and on stream 3 between
+    # e_k + 8 and e_k + 88, where only the release 1.2 rule has counted it
+    writes = Writes(case)
+    both = (reply_at[2] + 600) // 16
+    middle = [writes.read(2, MODES_CNT, case.decision_edge(both) + 150, case.decision_edge(both) + 900, "both"),
+              writes.read(2, MODES_CNT, case.decision_edge(k2) + 150, case.decision_edge(k2) + 700, "below")]
+    decision = case.decision_edge(worst_k)
+    early_count = writes.read(3, MODES_CNT, decision - 70, decision - 20, "count")
+    writes.settle(depth)
 
     def check(result, frames, released):
         found = {stream: result.select("modes", stream=stream) for stream in range(4)}
@@ -580,11 +611,16 @@ def scenario_sides(depth):
         expect(event["edge_box"] / event["score"] == ratio and 16 * event["edge_box"] < event["score"],
                f"stream 3: E {event['edge_box']}, P {event['score']}, not the scanned worst {ratio}")
         window_at_output(case, result, 3, event)
+        expect(event["k"] == worst_k, f"stream 3: detected at k {event['k']}, scanned {worst_k}")
+        access = writes.access_edge(result, writes.planned[2])
+        expect(case.decision_edge(worst_k) - 80 < access < case.decision_edge(worst_k)
+               and read_value(frames, early_count) == 0,
+               f"stream 3: MODES_CNT read at {access} finds the detection before e_k + 88")
 
         # DME BESIDE A PREAMBLE
         for stream, where in sides.items():
             boxes = gen_cases.stream_boxes(case, stream)[0]
-            near = [e for e in found[stream] if abs(16 * e["k"] - reply_at - 560) < 800]
+            near = [e for e in found[stream] if abs(16 * e["k"] - reply_at[stream] - 560) < 800]
             if len(where) == 1:
                 expect(len(near) == 1, f"stream {stream}: DME {where[0]}: {len(near)} detections")
                 k = near[0]["k"]
@@ -598,11 +634,13 @@ def scenario_sides(depth):
                 # The model detects nothing: wherever P passes both released terms, both
                 # edge boxes hold P / 16 or more.
                 expect(not near, f"stream {stream}: pulses on both sides detected at {[e['k'] for e in near]}")
-                passing = [k for k in range(reply_at // 16, reply_at // 16 + 80)
+                passing = [k for k in range(reply_at[stream] // 16, reply_at[stream] // 16 + 80)
                            if passes(*terms(boxes, k)[:2], 0, 0)]
                 expect(passing and all(min(terms(boxes, k)[2:]) << EDGE_RESET >= terms(boxes, k)[0]
                                        for k in passing), f"stream {stream}: released terms pass at {passing}")
         check_edge_pair(two, gen_cases.stream_boxes(case, 2)[0], found[2], 2)
+        expect([read_value(frames, tag) for tag in middle] == [0, 0],
+               "stream 2: MODES_CNT not 0 before its detection")
         for stream in range(4):
             expect(read_value(frames, reads[(stream, MODES_CNT)]) == len(found[stream]) == 1,
                    f"stream {stream}: MODES_CNT not 1")

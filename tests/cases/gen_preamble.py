@@ -9,7 +9,7 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 import gen_cases  # noqa: E402
-from gen_cases import (CTRL, DME_SIGMA, MODES_CNT, MODES_EDGE, T_MODES, Case, CaseError,  # noqa: E402
+from gen_cases import (CTRL, DME_SIGMA, MODES_CNT, MODES_EDGE, T_MODES, CaseError,  # noqa: E402
                        Traffic, blank_at, decode_ring, expect, output_row, read_value, ring_edge_after,
                        ring_edge_ps, smp_edge_after_ps)
 from gen_fields import FieldCase  # noqa: E402

@@ -79,6 +79,13 @@ def detections(simulator_result, releases):
 def compare(name, commit, depth):
     folder = ROOT / VECTORS / name
     case, expected = vectors.read_case(str(folder))
+    listed = subprocess.run(["git", "-C", str(ROOT), "cat-file", "-e", f"{commit}:{VECTORS}/{name}/meta.txt"],
+                            capture_output=True)
+    if listed.returncode != 0:
+        result = pbl_model.Simulator(case, depth, "edge").run()
+        if result.exp_smp != expected["exp_smp"] or result.exp_ring != expected["exp_ring"]:
+            raise DiffError(f"{name}: the committed vectors are not the model's edge rule")
+        return [f"{name}  new case, not in {commit}"], 0
     for kind in ("ddc.hex", "ring.hex", "resets.txt"):
         if (folder / kind).read_text() != old_lines(commit, name, kind):
             raise DiffError(f"{name}: {kind} differs from {commit}, so outputs cannot be compared")
@@ -144,6 +151,8 @@ def main():
 
     names = arguments.names or sorted(path.name for path in (ROOT / VECTORS).iterdir() if path.is_dir())
     total = 0
+    print(f"# written by tests/cases/modes_diff.py: each case's output cycles that differ from the "
+          f"vectors at {arguments.commit}, with the Mode S decision that moved them")
     try:
         for name in names:
             lines, unexplained = compare(name, arguments.commit, 8)

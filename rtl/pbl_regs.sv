@@ -16,6 +16,7 @@ module pbl_regs (
   output logic [15:0]     t_low,
   output logic [15:0]     t_high,
   output logic [17:0]     t_modes,
+  output logic [2:0]      modes_edge,
   output logic [6:0]      tol,
   output logic [8:0]      guard,
   output logic [7:0][9:0] ext,
@@ -31,18 +32,19 @@ module pbl_regs (
   localparam logic [8:0]  GuardMax = 9'd287;
   localparam logic [9:0]  ExtMax   = 10'd736;
 
-  localparam logic [7:0] AddrId       = 8'h00;
-  localparam logic [7:0] AddrCtrl     = 8'h01;
-  localparam logic [7:0] AddrTLow     = 8'h02;
-  localparam logic [7:0] AddrTHigh    = 8'h03;
-  localparam logic [7:0] AddrTModes   = 8'h04;
-  localparam logic [7:0] AddrTol      = 8'h05;
-  localparam logic [7:0] AddrGuard    = 8'h06;
-  localparam logic [7:0] AddrPplOvf   = 8'h10;
-  localparam logic [7:0] AddrWinFull  = 8'h11;
-  localparam logic [7:0] AddrWinCut   = 8'h12;
-  localparam logic [7:0] AddrPulseCnt = 8'h13;
-  localparam logic [7:0] AddrModesCnt = 8'h14;
+  localparam logic [7:0] AddrId        = 8'h00;
+  localparam logic [7:0] AddrCtrl      = 8'h01;
+  localparam logic [7:0] AddrTLow      = 8'h02;
+  localparam logic [7:0] AddrTHigh     = 8'h03;
+  localparam logic [7:0] AddrTModes    = 8'h04;
+  localparam logic [7:0] AddrTol       = 8'h05;
+  localparam logic [7:0] AddrGuard     = 8'h06;
+  localparam logic [7:0] AddrModesEdge = 8'h07;
+  localparam logic [7:0] AddrPplOvf    = 8'h10;
+  localparam logic [7:0] AddrWinFull   = 8'h11;
+  localparam logic [7:0] AddrWinCut    = 8'h12;
+  localparam logic [7:0] AddrPulseCnt  = 8'h13;
+  localparam logic [7:0] AddrModesCnt  = 8'h14;
 
   // HANDSHAKE
 
@@ -84,22 +86,24 @@ module pbl_regs (
 
   always_ff @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin
-      det_en  <= 1'b1;
-      t_low   <= 16'd200;
-      t_high  <= 16'd4000;
-      t_modes <= 18'd1000;
-      tol     <= 7'd57;
-      guard   <= 9'd115;
-      ext     <= ExtReset;
+      det_en     <= 1'b1;
+      t_low      <= 16'd200;
+      t_high     <= 16'd4000;
+      t_modes    <= 18'd1000;
+      modes_edge <= 3'd4;
+      tol        <= 7'd57;
+      guard      <= 9'd115;
+      ext        <= ExtReset;
     end else if (reg_write) begin
       case (reg_addr)
-        AddrCtrl:   det_en  <= reg_wdata[0];
-        AddrTLow:   t_low   <= reg_wdata[15:0];
-        AddrTHigh:  t_high  <= reg_wdata[15:0];
-        AddrTModes: t_modes <= reg_wdata[17:0];
-        AddrTol:    tol     <= reg_wdata[6:0];
+        AddrCtrl:      det_en     <= reg_wdata[0];
+        AddrTLow:      t_low      <= reg_wdata[15:0];
+        AddrTHigh:     t_high     <= reg_wdata[15:0];
+        AddrTModes:    t_modes    <= reg_wdata[17:0];
+        AddrModesEdge: modes_edge <= reg_wdata[2:0];
+        AddrTol:       tol        <= reg_wdata[6:0];
         // Values above the limit are stored as the limit.
-        AddrGuard:  guard   <= reg_wdata > 32'(GuardMax) ? GuardMax : reg_wdata[8:0];
+        AddrGuard:     guard      <= reg_wdata > 32'(GuardMax) ? GuardMax : reg_wdata[8:0];
         default: begin
           if (reg_addr[7:3] == 5'b00001) begin
             ext[reg_addr[2:0]] <= reg_wdata > 32'(ExtMax) ? ExtMax : reg_wdata[9:0];
@@ -154,18 +158,19 @@ module pbl_regs (
   always_comb begin
     read_value = '0;
     case (reg_addr)
-      AddrId:       read_value = IdBase | {29'b0, node_id};
-      AddrCtrl:     read_value[0] = det_en;
-      AddrTLow:     read_value[15:0] = t_low;
-      AddrTHigh:    read_value[15:0] = t_high;
-      AddrTModes:   read_value[17:0] = t_modes;
-      AddrTol:      read_value[6:0] = tol;
-      AddrGuard:    read_value[8:0] = guard;
-      AddrPplOvf:   read_value[15:0] = count[0];
-      AddrWinFull:  read_value[15:0] = count[1];
-      AddrWinCut:   read_value[15:0] = count[2];
-      AddrPulseCnt: read_value[15:0] = count[3];
-      AddrModesCnt: read_value[15:0] = count[4];
+      AddrId:        read_value = IdBase | {29'b0, node_id};
+      AddrCtrl:      read_value[0] = det_en;
+      AddrTLow:      read_value[15:0] = t_low;
+      AddrTHigh:     read_value[15:0] = t_high;
+      AddrTModes:    read_value[17:0] = t_modes;
+      AddrTol:       read_value[6:0] = tol;
+      AddrGuard:     read_value[8:0] = guard;
+      AddrModesEdge: read_value[2:0] = modes_edge;
+      AddrPplOvf:    read_value[15:0] = count[0];
+      AddrWinFull:   read_value[15:0] = count[1];
+      AddrWinCut:    read_value[15:0] = count[2];
+      AddrPulseCnt:  read_value[15:0] = count[3];
+      AddrModesCnt:  read_value[15:0] = count[4];
       default: begin
         if (reg_addr[7:3] == 5'b00001) begin
           read_value[9:0] = ext[reg_addr[2:0]];

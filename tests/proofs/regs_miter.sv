@@ -21,6 +21,7 @@ module regs_miter (
   logic [15:0]     gold_t_low;
   logic [15:0]     gold_t_high;
   logic [17:0]     gold_t_modes;
+  logic [2:0]      gold_modes_edge;
   logic [6:0]      gold_tol;
   logic [8:0]      gold_guard;
   logic [7:0][9:0] gold_ext;
@@ -30,6 +31,7 @@ module regs_miter (
   logic [15:0]     mutant_t_low;
   logic [15:0]     mutant_t_high;
   logic [17:0]     mutant_t_modes;
+  logic [2:0]      mutant_modes_edge;
   logic [6:0]      mutant_tol;
   logic [8:0]      mutant_guard;
   logic [7:0][9:0] mutant_ext;
@@ -49,6 +51,7 @@ module regs_miter (
     .t_low       (gold_t_low),
     .t_high      (gold_t_high),
     .t_modes     (gold_t_modes),
+    .modes_edge  (gold_modes_edge),
     .tol         (gold_tol),
     .guard       (gold_guard),
     .ext         (gold_ext),
@@ -74,6 +77,7 @@ module regs_miter (
     .t_low       (mutant_t_low),
     .t_high      (mutant_t_high),
     .t_modes     (mutant_t_modes),
+    .modes_edge  (mutant_modes_edge),
     .tol         (mutant_tol),
     .guard       (mutant_guard),
     .ext         (mutant_ext),
@@ -90,7 +94,8 @@ module regs_miter (
   assign differ = !excused && !short_reset && rst_n
                && (gold_ack != mutant_ack || gold_rdata != mutant_rdata || gold_det_en != mutant_det_en
                    || gold_t_low != mutant_t_low || gold_t_high != mutant_t_high
-                   || gold_t_modes != mutant_t_modes || gold_tol != mutant_tol
+                   || gold_t_modes != mutant_t_modes || gold_modes_edge != mutant_modes_edge
+                   || gold_tol != mutant_tol
                    || gold_guard != mutant_guard || gold_ext != mutant_ext);
 
 endmodule

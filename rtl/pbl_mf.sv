@@ -8,6 +8,7 @@ module pbl_mf (
   input  logic        det_en,
   input  logic [15:0] t_low,
   input  logic [17:0] t_modes,
+  input  logic [2:0]  modes_edge,
   input  logic [8:0]  guard,
   output logic        cand_valid,     // one cycle per candidate, counts PULSE_CNT
   output logic [15:0] cand_tc,
@@ -52,7 +53,7 @@ module pbl_mf (
   // POWER HISTORY
 
   logic              hist_clk;
-  logic [41:0][15:0] hist;        // hist[j] = pw[k - j]
+  logic [44:0][15:0] hist;        // hist[j] = pw[k - j]
 
   pbl_cg u_cg_hist (
     .clk    (clk),
@@ -66,7 +67,7 @@ module pbl_mf (
     if (!rst_n) begin
       hist <= '0;
     end else begin
-      hist <= {hist[40:0], dec_pw};
+      hist <= {hist[43:0], dec_pw};
     end
   end
 
@@ -343,24 +344,33 @@ module pbl_mf (
 
   // MODE S CORRELATOR
 
-  // In slots 1 to 15 the pulse lane sums the boxes B[k - 6], B[k - 24] and
-  // B[k - 31] and keeps the smallest, then starts B[k + 1], which slot 0 of
-  // sample k + 1 completes with pw[k + 1]. In slots 1 to 8 the gap lane sums
-  // B[k - 13] and B[k - 19] and keeps the larger. Slot 1 of sample k + 1 tests
-  // all four pulse boxes against T_MODES and twice the gap.
-  localparam int PULSE_TAP [16] = '{0, 6, 7, 8, 9, 24, 25, 26, 27, 31, 32, 33, 34, 0, 1, 2};
-  localparam int GAP_TAP [8] = '{13, 14, 15, 16, 19, 20, 21, 22};
+  // Preamble k - 4 is decided in slot 2 of sample k + 1, once its trailing
+  // edge box B[k + 1] is complete. In slots 0 to 15 the pulse lane sums the
+  // boxes B[k - 4], B[k - 11], B[k - 29] and B[k - 36] and keeps the smallest.
+  // In slots 1 to 8 the gap lane sums B[k - 18] and B[k - 24] and keeps the
+  // larger. The edge lane sums the leading edge box B[k - 41] in slots 1 to 4,
+  // then starts B[k + 1], which slot 0 of sample k + 1 completes with
+  // pw[k + 1]. Slot 1 of sample k + 1 tests all three terms.
+  localparam int PULSE_TAP [16] = '{4, 5, 6, 7, 11, 12, 13, 14, 29, 30, 31, 32, 36, 37, 38, 39};
+  localparam int GAP_TAP [8] = '{18, 19, 20, 21, 24, 25, 26, 27};
+  localparam int EDGE_TAP [16] = '{0, 41, 42, 43, 44, 0, 0, 0, 0, 0, 0, 0, 0, 0, 1, 2};
 
   logic [15:0] pulse_tap;
   logic [15:0] gap_tap;
+  logic [15:0] edge_tap;
+  logic        pulse_start;
   logic        box_start;
 
   always_comb begin
     pulse_tap = '0;
     gap_tap   = '0;
+    edge_tap  = '0;
     for (int s = 0; s < 16; s++) begin
       if (slot == 4'(s)) begin
         pulse_tap = hist[PULSE_TAP[s]];
+      end
+      if (slot == 4'(s) && (s <= 4 || s >= 13)) begin
+        edge_tap = hist[EDGE_TAP[s]];
       end
     end
     for (int s = 1; s <= 8; s++) begin
@@ -370,29 +380,40 @@ module pbl_mf (
     end
   end
 
-  assign box_start = slot[1:0] == 2'd1;
+  assign pulse_start = slot[1:0] == 2'd0;
+  assign box_start   = slot[1:0] == 2'd1;
 
   logic [17:0] pulse_box;
   logic [17:0] pulse_min;
   logic [17:0] gap_box;
   logic [17:0] gap_max;
+  logic [17:0] edge_box;
+  logic [17:0] edge_lead;     // B[k - 41], held from slot 5
   logic        over_level;
   logic        over_gap;
+  logic        over_edge;
   logic [9:0]  holdoff;
   logic        modes_fire;
 
   logic gap_clk;
+  logic edge_clk;
+  logic pulse_clk;
   logic limit_clk;
 
+  // P > E 2^MODES_EDGE holds when P clears either edge box, so the two boxes
+  // are tested apart and no minimum of them is formed before slot 1.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pulse_box  <= '0;
       over_level <= 1'b0;
       over_gap   <= 1'b0;
+      over_edge  <= 1'b0;
     end else begin
-      pulse_box  <= (box_start ? 18'd0 : pulse_box) + 18'(pulse_tap);
-      over_level <= pulse_min > t_modes && pulse_box > t_modes;
-      over_gap   <= {1'b0, pulse_min} > {gap_max, 1'b0} && {1'b0, pulse_box} > {gap_max, 1'b0};
+      pulse_box  <= (pulse_start ? 18'd0 : pulse_box) + 18'(pulse_tap);
+      over_level <= pulse_min > t_modes;
+      over_gap   <= {1'b0, pulse_min} > {gap_max, 1'b0};
+      over_edge  <= 25'(pulse_min) > (25'(edge_lead) << modes_edge)
+                 || 25'(pulse_min) > (25'(edge_box) << modes_edge);
     end
   end
 
@@ -414,23 +435,56 @@ module pbl_mf (
     end
   end
 
-  // The box comparisons stay behind the gate, which opens at the three
-  // slots that may load a limit.
+  // The edge lane adds nothing in slots 5 to 12, so its gate stays shut there.
+  pbl_cg u_cg_edge (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .en     (slot <= 4'd4 || slot >= 4'd13),
+    .test_en(scan_en),
+    .gclk   (edge_clk)
+  );
+
+  always_ff @(posedge edge_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      edge_box <= '0;
+    end else begin
+      edge_box <= (box_start ? 18'd0 : edge_box) + 18'(edge_tap);
+    end
+  end
+
+  // The limits stay behind their gates, which open at the slots that may load
+  // them, to keep the box comparisons off the gates' enables.
+  pbl_cg u_cg_pulse (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .en     (pulse_start),
+    .test_en(scan_en),
+    .gclk   (pulse_clk)
+  );
+
+  always_ff @(posedge pulse_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pulse_min <= '0;
+    end else if (slot == 4'd4 || pulse_box < pulse_min) begin
+      pulse_min <= pulse_box;
+    end
+  end
+
   pbl_cg u_cg_limit (
     .clk    (clk),
     .rst_n  (rst_n),
-    .en     (slot == 4'd5 || slot == 4'd9 || slot == 4'd13),
+    .en     (slot == 4'd5 || slot == 4'd9),
     .test_en(scan_en),
     .gclk   (limit_clk)
   );
 
   always_ff @(posedge limit_clk or negedge rst_n) begin
     if (!rst_n) begin
-      pulse_min <= '0;
+      edge_lead <= '0;
       gap_max   <= '0;
     end else begin
-      if (slot == 4'd5 || pulse_box < pulse_min) begin
-        pulse_min <= pulse_box;
+      if (slot == 4'd5) begin
+        edge_lead <= edge_box;
       end
       if (slot == 4'd5 || (slot == 4'd9 && gap_box > gap_max)) begin
         gap_max <= gap_box;
@@ -438,9 +492,9 @@ module pbl_mf (
     end
   end
 
-  // A detection blocks the next 863 decimated samples. dec_count is k + 1 in
-  // slot 2, so 16 (k - 35) is 16 dec_count - 576.
-  assign modes_fire = slot == 4'd2 && over_level && over_gap && det_en && holdoff == 10'd0;
+  // A detection blocks the next 863 decimated samples. dec_count is k + 2 in
+  // slot 2, so 16 (k - 39) is 16 dec_count - 656.
+  assign modes_fire = slot == 4'd2 && over_level && over_gap && over_edge && det_en && holdoff == 10'd0;
 
   logic holdoff_clk;
   logic modes_clk;
@@ -484,8 +538,8 @@ module pbl_mf (
       modes_start <= '0;
       modes_end   <= '0;
     end else begin
-      modes_start <= {dec_count, 4'd0} - 16'd576 - 16'(guard);
-      modes_end   <= {dec_count, 4'd0} + 16'd13223 + 16'(guard);
+      modes_start <= {dec_count, 4'd0} - 16'd656 - 16'(guard);
+      modes_end   <= {dec_count, 4'd0} + 16'd13143 + 16'(guard);
     end
   end
 

@@ -99,6 +99,7 @@ module pbl_stream #(
   logic [15:0]     t_low;
   logic [15:0]     t_high;
   logic [17:0]     t_modes;
+  logic [2:0]      modes_edge;
   logic [6:0]      tol;
   logic [8:0]      guard;
   logic [7:0][9:0] ext;
@@ -141,6 +142,7 @@ module pbl_stream #(
     .t_low       (t_low),
     .t_high      (t_high),
     .t_modes     (t_modes),
+    .modes_edge  (modes_edge),
     .tol         (tol),
     .guard       (guard),
     .ext         (ext),
@@ -188,6 +190,7 @@ module pbl_stream #(
     .det_en     (det_en),
     .t_low      (t_low),
     .t_modes    (t_modes),
+    .modes_edge (modes_edge),
     .guard      (guard),
     .cand_valid (cand_valid),
     .cand_tc    (cand_tc),

@@ -552,6 +552,40 @@ module pbl_mf (
     !(slot == 4'd2 && peak && (den == '0 || {1'b0, abs_d} > den)));
   assert property (@(posedge clk) disable iff (!rst_n)
     !(cand_fire && (quot > 4'd8 || {1'b0, m_prev} + {3'b0, dq} > 17'd65535)));
+
+  // Correlator terms in slot 1, one sample after their boxes were summed.
+  // The leading edge box has left the history by then and is checked while
+  // it is held. The history is passed to box_at, because a function that
+  // reads it directly sees the values after the edge, not the sampled ones.
+  function automatic logic [17:0] box_at(logic [44:0][15:0] words, int newest);
+    return 18'(words[newest]) + 18'(words[newest + 1]) + 18'(words[newest + 2]) + 18'(words[newest + 3]);
+  endfunction
+
+  function automatic logic [17:0] smaller(logic [17:0] a, logic [17:0] b);
+    return a < b ? a : b;
+  endfunction
+
+  function automatic logic [17:0] larger(logic [17:0] a, logic [17:0] b);
+    return a > b ? a : b;
+  endfunction
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !(slot == 4'd1 && pulse_min != smaller(smaller(box_at(hist, 5), box_at(hist, 12)),
+                                           smaller(box_at(hist, 30), box_at(hist, 37)))));
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !(slot == 4'd1 && gap_max != larger(box_at(hist, 19), box_at(hist, 25))));
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !(slot == 4'd1 && edge_box != box_at(hist, 0)));
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !(slot >= 4'd6 && edge_lead != box_at(hist, 41)));
+
+  // Hold-off: no detection while it runs, and 863 after each one.
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !(modes_fire && holdoff != 10'd0));
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !(modes_valid && holdoff != 10'd863));
+  assert property (@(posedge clk) disable iff (!rst_n)
+    holdoff <= 10'd863);
   // verilator lint_on SYNCASYNCNET
 
 endmodule

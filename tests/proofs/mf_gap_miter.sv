@@ -6,6 +6,7 @@ module mf_gap_miter (
   input  logic        det_en,
   input  logic [15:0] t_low,
   input  logic [17:0] t_modes,
+  input  logic [2:0]  modes_edge,
   input  logic [8:0]  guard
 );
 
@@ -76,28 +77,26 @@ module mf_gap_miter (
   end
 
   // GAP LANE
-  // The lane sums B[k - 13] in slots 1 to 4 and B[k - 19] in slots 5 to 8.
-  // The mutant may raise gap_max to a partial sum in slots 2 to 8: slot 5
-  // overwrites the first, and the second never passes the full box that slot
-  // 9 compares, so both copies agree again from slot 10 to slot 2, where the
-  // test reads it.
-  logic [15:0] tap [42];
+  // The lane sums B[k - 18] in slots 1 to 4 and B[k - 24] in slots 5 to 8.
+  // The limit gate opens only in slots 5 and 9, so the mutant loads gap_max
+  // at the same edges as the RTL, and both copies hold the same maximum.
+  logic [15:0] tap [45];
   logic [17:0] gap_sum;
 
-  for (genvar index = 0; index < 42; index++) begin : gen_tap
+  for (genvar index = 0; index < 45; index++) begin : gen_tap
     assign tap[index] = u_gold.hist[index];
   end
 
   always_comb begin
     case (slot)
-      4'd2:    gap_sum = 18'(tap[13]);
-      4'd3:    gap_sum = 18'(tap[13]) + 18'(tap[14]);
-      4'd4:    gap_sum = 18'(tap[13]) + 18'(tap[14]) + 18'(tap[15]);
-      4'd5:    gap_sum = 18'(tap[13]) + 18'(tap[14]) + 18'(tap[15]) + 18'(tap[16]);
-      4'd6:    gap_sum = 18'(tap[19]);
-      4'd7:    gap_sum = 18'(tap[19]) + 18'(tap[20]);
-      4'd8:    gap_sum = 18'(tap[19]) + 18'(tap[20]) + 18'(tap[21]);
-      4'd9:    gap_sum = 18'(tap[19]) + 18'(tap[20]) + 18'(tap[21]) + 18'(tap[22]);
+      4'd2:    gap_sum = 18'(tap[18]);
+      4'd3:    gap_sum = 18'(tap[18]) + 18'(tap[19]);
+      4'd4:    gap_sum = 18'(tap[18]) + 18'(tap[19]) + 18'(tap[20]);
+      4'd5:    gap_sum = 18'(tap[18]) + 18'(tap[19]) + 18'(tap[20]) + 18'(tap[21]);
+      4'd6:    gap_sum = 18'(tap[24]);
+      4'd7:    gap_sum = 18'(tap[24]) + 18'(tap[25]);
+      4'd8:    gap_sum = 18'(tap[24]) + 18'(tap[25]) + 18'(tap[26]);
+      4'd9:    gap_sum = 18'(tap[24]) + 18'(tap[25]) + 18'(tap[26]) + 18'(tap[27]);
       default: gap_sum = '0;
     endcase
   end
@@ -113,14 +112,8 @@ module mf_gap_miter (
     if (young) begin
       assert (gold_max == '0 && mutant_max == '0);
     end
-    if (slot >= 4'd7 && slot <= 4'd9) begin
-      assert (gold_max <= mutant_max && (mutant_max <= gold_max || mutant_max <= u_gold.gap_box));
-    end else if (slot < 4'd3 || slot > 4'd5) begin
-      assert (mutant_max == gold_max);
-    end
-    if (slot <= 4'd3 || slot >= 4'd11 || slot == 4'd7) begin
-      assert (u_mutant.over_gap == u_gold.over_gap);
-    end
+    assert (mutant_max == gold_max);
+    assert (u_mutant.over_gap == u_gold.over_gap);
   end
 
   // OTHER STATE
@@ -139,6 +132,8 @@ module mf_gap_miter (
             && u_mutant.cand_amp == u_gold.cand_amp);
     assert (u_mutant.pulse_box == u_gold.pulse_box && u_mutant.pulse_min == u_gold.pulse_min);
     assert (u_mutant.gap_box == u_gold.gap_box && u_mutant.over_level == u_gold.over_level);
+    assert (u_mutant.edge_box == u_gold.edge_box && u_mutant.edge_lead == u_gold.edge_lead
+            && u_mutant.over_edge == u_gold.over_edge);
     assert (u_mutant.holdoff == u_gold.holdoff && u_mutant.modes_valid == u_gold.modes_valid);
     assert (u_mutant.modes_start == u_gold.modes_start && u_mutant.modes_end == u_gold.modes_end);
   end

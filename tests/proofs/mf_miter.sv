@@ -6,6 +6,7 @@ module mf_miter (
   input  logic        det_en,
   input  logic [15:0] t_low,
   input  logic [17:0] t_modes,
+  input  logic [2:0]  modes_edge,
   input  logic [8:0]  guard,
   output logic        differ
 );

@@ -48,6 +48,7 @@ module mf_windows (
   logic            det_en;
   logic [15:0]     t_low;
   logic [17:0]     t_modes;
+  logic [2:0]      modes_edge;
   logic [8:0]      guard;
 
   pbl_regs u_regs (
@@ -64,6 +65,7 @@ module mf_windows (
     .t_low       (t_low),
     .t_high      (),
     .t_modes     (t_modes),
+    .modes_edge  (modes_edge),
     .tol         (),
     .guard       (guard),
     .ext         (),
@@ -111,6 +113,7 @@ module mf_windows (
     .det_en     (det_en),
     .t_low      (t_low),
     .t_modes    (t_modes),
+    .modes_edge (modes_edge),
     .guard      (guard),
     .cand_valid (cand_valid),
     .cand_tc    (cand_tc),
@@ -123,7 +126,7 @@ module mf_windows (
   // CANDIDATES AND MODE S WINDOWS
   // Ages are counted in samples back from the one in the input register. A
   // candidate comes at least 32 edges after the one before, and its time is
-  // 356 to 386 samples old. A Mode S window starts 582 to 869 samples back
+  // 356 to 386 samples old. A Mode S window starts 662 to 949 samples back
   // and is at most 14,373 samples long.
   function automatic logic [15:0] age_of(input logic [15:0] count);
     return sample_count - count;
@@ -144,7 +147,7 @@ module mf_windows (
       assert (sample_valid && since >= 6'd32 && age_of(cand_tc) >= 16'd356 && age_of(cand_tc) <= 16'd386);
     end
     if (modes_valid) begin
-      assert (sample_valid && age_of(modes_start) >= 16'd582 && age_of(modes_start) <= 16'd869);
+      assert (sample_valid && age_of(modes_start) >= 16'd662 && age_of(modes_start) <= 16'd949);
       assert (16'(modes_end - modes_start) <= 16'd14373);
     end
   end

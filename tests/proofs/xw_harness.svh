@@ -77,7 +77,7 @@
   // CANDIDATES AND MODE S WINDOWS
   // As mf_windows proves of the matched filter: a candidate comes at least 32
   // edges after the one before, and its time is 356 to 386 samples old. A
-  // Mode S window starts 582 to 869 samples back and is at most 14,373
+  // Mode S window starts 662 to 949 samples back and is at most 14,373
   // samples long. Amplitude, channel and map are free.
   function automatic logic [15:0] age_of(input logic [15:0] count);
     return sample_count - count;
@@ -98,7 +98,7 @@
       assume (sample_valid && since >= 6'd32 && age_of(cand_tc) >= 16'd356 && age_of(cand_tc) <= 16'd386);
     end
     if (rst_n && modes_valid) begin
-      assume (sample_valid && age_of(modes_start) >= 16'd582 && age_of(modes_start) <= 16'd869);
+      assume (sample_valid && age_of(modes_start) >= 16'd662 && age_of(modes_start) <= 16'd949);
       assume (16'(modes_end - modes_start) <= 16'd14373);
     end
   end

@@ -231,7 +231,7 @@ Review of the W1 change
        needs some 300 more flops in a frozen outline.
      - minor
      - The changed modules are the correlator in ``pbl_mf``, ``pbl_regs`` and
-       ``pbl_stream``; the look-ahead stops at k + 5 (four more history
+       ``pbl_stream``; the look-ahead stops at k + 5 (three more history
        words); the cell estimate is stated before the flow runs.
      - ``make equiv-release``; the placed cell count and utilization of the
        partition

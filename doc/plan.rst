@@ -720,7 +720,7 @@ of 77,000. It differs from the first estimate for these reasons:
   207 tied pins of every bank. They add 4,863 cells to a partition and 2,989
   to the top, net of the logic that repair removes.
 
-The Mode S edge term of release 1.3 adds four history words (64 flops), an
+The Mode S edge term of release 1.3 adds three history words (48 flops), an
 edge lane with its box sum and held leading box (36 flops), the three bits of
 MODES_EDGE, and two 25-bit shifted compares to each partition. Before layout,
 synthesis gives 20,553 cells against 19,894 in release 1.2 (659 more). At

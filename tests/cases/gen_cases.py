@@ -1270,7 +1270,7 @@ RECORD_START = 600
 
 
 def scenario_ring(ppl_depth):
-    case = Case("ring", 17500, seed=81)
+    case = Case("ring", 18000, seed=81)
     traffic = Traffic(case)
     nodes = range(5)
     for stream in range(4):
@@ -1296,6 +1296,8 @@ def scenario_ring(ppl_depth):
                traffic.write(3, 0x30, 77), traffic.read(3, 0x30), traffic.read(TOP_NODE, 0x40)]
     tsc = [traffic.read(TOP_NODE, TSC_LO), traffic.read(TOP_NODE, TSC_HI)]
     clean = {node: (traffic.read(node, CRC_ERR), traffic.read(node, OVR)) for node in nodes}
+    detection = {node: [traffic.read(node, register) for register in (CTRL, MODES_EDGE)]
+                 for node in range(4)}
 
     # a corrupted byte in a write to each node in turn
     corrupted = []
@@ -1384,6 +1386,10 @@ def scenario_ring(ppl_depth):
         expect(read_value(frames, tsc[0]) > 0 and read_value(frames, tsc[1]) == 0, "time stamp not counting")
         for node in nodes:
             expect(read_value(frames, clean[node][0]) == 0, f"node {node}: early CRC error")
+        for node in range(4):
+            values = [read_value(frames, tag) for tag in detection[node]]
+            expect(values == [1, pbl_model.MODES_EDGE_RESET],
+                   f"node {node}: CTRL and MODES_EDGE read {values} after reset")
         for tag in corrupted:
             frame = response(frames, tag)
             expect(frame.error and not frame.done and frame.crc_complement,

@@ -53,6 +53,10 @@ def main():
     parser.add_argument("--clock-gates", choices=("as_cells", "as_enables"),
                         help="how library clock gates are read, whatever the hints ask")
     parser.add_argument("--golden-x", default="free", choices=("free", "dont_care"))
+    parser.add_argument("--mode", default="replace", choices=("replace", "strict"),
+                        help="strict: register by register from the first frame, for two texts of one design")
+    parser.add_argument("--polarity", default="same", choices=("same", "either"),
+                        help="either: a register paired under mode strict may hold the complement")
     parser.add_argument("--budget", type=int, default=3600, help="wall-clock budget in seconds")
     parser.add_argument("--threads", type=int, default=4)
     args = parser.parse_args()
@@ -122,7 +126,7 @@ def main():
         f"verilog_design1_top: '{args.top}'",
         f"verilog_design2_top: '{args.top}'",
         f"liberty_files: {quoted(libs)}",
-        "mode: replace",
+        f"mode: {args.mode}",
         f"golden_x: {args.golden_x}",
         "coarse_cells: true",
         f"clock: {quoted(args.clock)}",
@@ -139,8 +143,16 @@ def main():
     # registers they clear, so at the edge at which a clear ends the registers
     # still see it. Left free, that race let a register behind a gate of the
     # RTL take any value at the release edge, and eqcheck reported a difference
-    # that no run of the hardware can show.
-    lines.append("race: hold")
+    # that no run of the hardware can show. Under mode strict both sides hold
+    # the same gates and registers, so no such race arises.
+    if args.mode == "replace":
+        lines.append("race: hold")
+    # The kit's only flip-flop with a preset is a scan cell, so a register that
+    # resets to one is held inverted behind a clear. eqcheck pairs such
+    # registers only where every clock and clear is plain.
+    if args.polarity == "either":
+        lines.append("polarity: either")
+        lines.append("controls: plain")
     if constants:
         lines.append("constants: {" + ", ".join(f"{port}: {value}" for port, value in constants.items()) + "}")
     for key, value in needed.items():

@@ -46,11 +46,11 @@ EQUIV_BUDGET_S := 3600
 EQUIV_JOB := tools/eqcheck_job.py
 
 # $(1) top, $(2) reference file, $(3) Liberty files, $(4) outputs left out, $(5) sources,
-# $(6) black boxes
+# $(6) black boxes, $(7) parameters of the top as NAME=VALUE
 define equivalence_reference
 $(SYNTH) ref --top $(strip $(1)) $(addprefix --lib ,$(3)) $(addprefix --remove-port ,$(4)) \
-	$(addprefix --blackbox ,$(6)) --findings $(strip $(2)).findings -o $(strip $(2)) $(5) > $(strip $(2)).log 2>&1 \
-	|| { tail -n 30 $(strip $(2)).log; exit 1; }
+	$(addprefix --blackbox ,$(6)) $(addprefix -G ,$(7)) --findings $(strip $(2)).findings -o $(strip $(2)) $(5) \
+	> $(strip $(2)).log 2>&1 || { tail -n 30 $(strip $(2)).log; exit 1; }
 endef
 
 # $(1) run folder, $(2) top, $(3) reference, $(4) netlist, $(5) stages folder,
@@ -69,6 +69,39 @@ define equivalence_check
 run="$$(realpath $(1))" && cd "$$run" && { rm -f exit; $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; \
 	echo $$status > exit; tail -n 3 run.log; if [ $$status -ne 0 ]; then \
 	echo "equivalence of $(strip $(2)) failed with exit $$status, see $$run/run.log"; exit 1; fi; }
+endef
+
+# EQUIVALENCE OF TWO TEXTS
+# eqcheck reads a gatesyn reference only as the golden, so two texts of a module
+# are each proved against one plain netlist of the newer text, register by
+# register. The netlist keeps every register under its name and gets no gates
+# of its own, and both proofs together give the two texts as equal.
+EQUIV_TEXT_BUDGET_S := 900
+
+PLAIN_SCRIPT := tools/synth_plain.tcl
+
+# $(1) top, $(2) output folder, $(3) sources, $(4) Liberty files, $(5) black boxes,
+# $(6) parameters of the top as NAME=VALUE
+define synthesize_plain
+PLAIN_TOP='$(strip $(1))' PLAIN_OUT='$(strip $(2))' PLAIN_SOURCES='$(strip $(3))' PLAIN_LIBERTY="$(strip $(4))" \
+PLAIN_BLACKBOXES='$(strip $(5))' PLAIN_PARAMETERS='$(strip $(6))' PLAIN_THREADS='$(EQUIV_THREADS)' \
+PLAIN_CLOCK_GATE='$(CLOCK_GATE_CELL)' $(SYNTH) $(PLAIN_SCRIPT) > $(strip $(2))/synth.log 2>&1 \
+	|| { tail -n 30 $(strip $(2))/synth.log; exit 1; }
+endef
+
+# $(1) run folder, $(2) top, $(3) reference, $(4) plain netlist folder, $(5) Liberty files, $(6) clocks,
+# $(7) either where registers that reset to one are held inverted
+define equivalence_text_job
+$(PYTHON) $(EQUIV_JOB) --run $(1) --top $(2) --reference $(3) --netlist $(strip $(4))/net.v \
+	--stages $(strip $(4))/stages $(addprefix --lib ,$(5)) $(addprefix --clock ,$(6)) --mode strict \
+	$(addprefix --polarity ,$(7)) --budget $(EQUIV_TEXT_BUDGET_S) --threads $(EQUIV_THREADS)
+endef
+
+# The verdict of a run of equivalence_check as one word: equal, different,
+# undecided (no answer within the budget), refused, or error where no run ended.
+define equivalence_verdict
+$$(case "$$(cat $(strip $(1))/exit 2>/dev/null)" in 0) echo equal;; 1) echo different;; 2) echo undecided;; \
+	3|4|5) echo refused;; *) echo error;; esac)
 endef
 
 # SIMULATION

@@ -57,6 +57,7 @@ include tests/proofs.mk
 include tests/bench.mk
 include flow/liberty.mk
 include flow/equiv_frozen.mk
+include flow/equiv_release.mk
 include flow/baseline.mk
 
 STREAM_EQUIV_NETLIST ?= $(STREAM_SYNTH)/synth.v

@@ -4,7 +4,7 @@
 # it flattened in. Both texts are proved against one plain netlist of the work
 # tree's text, register by register, and a module is equal only if both proofs
 # are. The candidate outputs of pbl_mf are proved apart (tests/proofs/mf_cand.sv).
-.PHONY: equiv-release
+.PHONY: equiv-release equiv-release-selftest
 
 RELEASED_RTL := b62883c
 RELEASED := $(BUILD)/equiv_release
@@ -94,3 +94,29 @@ $(RELEASED)/results.txt: $(RELEASE_VERDICTS)
 	fi
 	@mv $@.partial $@
 
+# SELF-TEST
+# A copy of the work tree's RTL with one operator of pbl_fe changed, and one
+# with a filter tap of pbl_mf moved, must each differ from release 1.2 (and
+# equal their own text). A patch that no longer applies, or any other verdict,
+# fails the self-test.
+RELEASE_SELFTEST := $(BUILD)/equiv_release_selftest
+RELEASE_BAD_FE := tests/cases/equiv_release/fe_lag_sign.patch
+RELEASE_BAD_TAP := tests/cases/equiv_release/mf_far_tap.patch
+
+# $(1) module, $(2) patch
+define release_selftest_case
+@rm -rf $(RELEASE_SELFTEST)/$(1) && mkdir -p $(RELEASE_SELFTEST)/$(1)/text
+cp --parents $(TOP_RTL) $(RELEASE_SELFTEST)/$(1)/text
+patch -d $(RELEASE_SELFTEST)/$(1)/text -p1 --batch --forward --no-backup-if-mismatch < $(2)
+@$(call release_proof,$(1),$(RELEASE_SELFTEST)/$(1)/run,$(addprefix $(RELEASE_SELFTEST)/$(1)/text/,$(TOP_RTL)), \
+	$(RELEASE_SOURCES_$(1)))
+@read module release text seconds < $(RELEASE_SELFTEST)/$(1)/run/verdicts; \
+	if [ "$$release" != different ] || [ "$$text" != equal ]; then \
+		echo "equiv-release-selftest: $(2) gave $$release against the release and $$text against its text"; exit 1; \
+	fi; \
+	echo "equiv-release-selftest: $(2) differs from release $(RELEASED_RTL) ($$seconds s), as it must"
+endef
+
+equiv-release-selftest: $(RELEASED)/sources | $(MACRO_LIST)
+	$(call release_selftest_case,pbl_fe,$(RELEASE_BAD_FE))
+	$(call release_selftest_case,mf_cand,$(RELEASE_BAD_TAP))

@@ -53,8 +53,12 @@ def main():
     parser.add_argument("--clock-gates", choices=("as_cells", "as_enables"),
                         help="how library clock gates are read, whatever the hints ask")
     parser.add_argument("--golden-x", default="free", choices=("free", "dont_care"))
-    parser.add_argument("--mode", default="replace", choices=("replace", "strict"),
-                        help="strict: register by register from the first frame, for two texts of one design")
+    parser.add_argument("--mode", default="replace", choices=("replace", "strict", "reset"),
+                        help="strict: register by register from the first frame, for two texts of one design; "
+                             "reset: both designs from the reset of --reset")
+    parser.add_argument("--reset", action="append", default=[], metavar="PORT=VALUE",
+                        help="reset input and its active level, for mode reset")
+    parser.add_argument("--reset-cycles", type=int, default=2, help="ticks for which the reset is held")
     parser.add_argument("--polarity", default="same", choices=("same", "either"),
                         help="either: a register paired under mode strict may hold the complement")
     parser.add_argument("--budget", type=int, default=3600, help="wall-clock budget in seconds")
@@ -117,6 +121,14 @@ def main():
         if value not in ("0", "1"):
             sys.exit(f"eqcheck_job: constant {item} is not PORT=0 or PORT=1")
         constants[port] = value
+    resets = {}
+    for item in args.reset:
+        port, _, value = item.partition("=")
+        if value not in ("0", "1"):
+            sys.exit(f"eqcheck_job: reset {item} is not PORT=0 or PORT=1")
+        resets[port] = value
+    if (args.mode == "reset") != bool(resets):
+        sys.exit("eqcheck_job: mode reset and --reset go together")
 
     # JOB
     lines = [
@@ -145,8 +157,11 @@ def main():
     # RTL take any value at the release edge, and eqcheck reported a difference
     # that no run of the hardware can show. Under mode strict both sides hold
     # the same gates and registers, so no such race arises.
-    if args.mode == "replace":
+    if args.mode != "strict":
         lines.append("race: hold")
+    if resets:
+        lines.append("reset: {" + ", ".join(f"{port}: {value}" for port, value in resets.items()) + "}")
+        lines.append(f"reset_cycles: {args.reset_cycles}")
     # The kit's only flip-flop with a preset is a scan cell, so a register that
     # resets to one is held inverted behind a clear. eqcheck pairs such
     # registers only where every clock and clear is plain.

@@ -55,11 +55,13 @@ endef
 
 # $(1) run folder, $(2) top, $(3) reference, $(4) netlist, $(5) stages folder,
 # $(6) Liberty files, $(7) clocks, $(8) outputs left out, $(9) inputs held as PORT=VALUE,
-# $(10) as_enables where every library clock gate must be read as its registers' enable
+# $(10) as_enables where every library clock gate must be read as its registers' enable,
+# $(11) resets as PORT=LEVEL, which compare both designs from that reset on
 define equivalence_job
 $(PYTHON) $(EQUIV_JOB) --run $(1) --top $(2) --reference $(3) --netlist $(4) --stages $(5) \
 	$(addprefix --lib ,$(6)) $(addprefix --clock ,$(7)) $(addprefix --remove-port ,$(8)) \
 	$(addprefix --constant ,$(9)) $(addprefix --clock-gates ,$(10)) \
+	$(if $(strip $(11)),--mode reset $(addprefix --reset ,$(11))) \
 	--budget $(EQUIV_BUDGET_S) --threads $(EQUIV_THREADS)
 endef
 

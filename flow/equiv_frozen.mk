@@ -11,7 +11,7 @@ FROZEN_RTL := 66b6ad0
 FROZEN := $(BUILD)/frozen
 FROZEN_TREE := $(FROZEN)/tree
 
-equiv-frozen-stream: $(BUILD)/pbl_stream/equiv_frozen/pass
+equiv-frozen-stream: $(BUILD)/pbl_stream/equiv_frozen/pass $(BUILD)/pbl_stream/equiv_frozen_reset/pass
 equiv-frozen-top: $(BUILD)/pbl_top/equiv_frozen/pass
 
 # FROZEN SOURCES
@@ -29,15 +29,67 @@ $(FROZEN)/sources: $(FROZEN)/tree.sha
 	done
 	@touch $@
 
+# PARTITION AFTER RELEASE 1.3
+# Release 1.3 changes pbl_mf, pbl_regs and pbl_stream, so the partition's
+# reference takes these three from the work tree and the other modules from the
+# freeze. Since the freeze pbl_fe, pbl_regif, pbl_rnode and pbl_amap have gained
+# a scan_en port for the test enable of their gates. Their frozen texts lack it,
+# so the work tree's connections to it are left out of the copies. The jobs hold
+# scan_en low, where these connections change nothing.
+#
+# With pbl_rnode frozen too, the job without a reset ended undecided (no
+# relation between the registers), and it was proved equal from the reset. So
+# the partition is proved twice: from any start state with pbl_rnode from the
+# work tree, and from the reset with every module that release 1.3 leaves
+# unchanged at the freeze.
+FROZEN_ANY_CURRENT := pbl_mf pbl_regs pbl_stream pbl_rnode
+FROZEN_ANY_UNCONNECTED := pbl_stream:u_fe.scan_en pbl_stream:u_amap.scan_en pbl_regs:u_regif.scan_en
+FROZEN_RESET_CURRENT := pbl_mf pbl_regs pbl_stream
+FROZEN_RESET_UNCONNECTED := $(FROZEN_ANY_UNCONNECTED) pbl_stream:u_rnode.scan_en
+FROZEN_RESETS := rst_smp_n=0 rst_ring_n=0
+
+# $(1) folder of the copies, $(2) modules from the work tree, $(3) connections
+# left out as MODULE:INSTANCE.PORT, $(4) file list
+define frozen_rebased_sources
+rm -rf $(1) && mkdir -p $(1)
+for module in $(2); do \
+	drops="$$(for item in $(3); do case $$item in $$module:*) echo "--drop $${item#*:}";; esac; done)"; \
+	if [ -n "$$drops" ]; then \
+		$(PYTHON) flow/drop_connection.py rtl/$$module.sv $(1)/$$module.sv $$drops || exit 1; \
+	else \
+		cp rtl/$$module.sv $(1)/$$module.sv || exit 1; \
+	fi; \
+done
+sed $(foreach module,$(2),-e 's|^.*/rtl/$(module)\.sv$$|$(1)/$(module).sv|') $(FROZEN)/pbl_stream.files > $(4).partial
+[ "$$(grep -c '^$(1)/' $(4).partial)" = $(words $(2)) ] \
+	|| { echo "equiv-frozen: the frozen file list does not name each of $(2) once"; exit 1; }
+mv $(4).partial $(4)
+endef
+
+$(FROZEN)/rebased.sha: $(FROZEN)/sources FORCE
+	@$(STAMP) $@ --text "$(FROZEN_ANY_CURRENT) $(FROZEN_ANY_UNCONNECTED) $(FROZEN_RESET_CURRENT) $(FROZEN_RESET_UNCONNECTED)" \
+		$(FROZEN)/pbl_stream.files $(foreach module,$(FROZEN_ANY_CURRENT),rtl/$(module).sv) flow/drop_connection.py
+
+$(FROZEN)/pbl_stream.rebased: $(FROZEN)/rebased.sha
+	$(call frozen_rebased_sources,$(FROZEN)/rebased,$(FROZEN_ANY_CURRENT),$(FROZEN_ANY_UNCONNECTED),$@)
+	$(call frozen_rebased_sources,$(FROZEN)/rebased_reset,$(FROZEN_RESET_CURRENT),$(FROZEN_RESET_UNCONNECTED), \
+		$(FROZEN)/pbl_stream_reset.rebased)
+
 # REFERENCES
-$(FROZEN)/pbl_stream.sha: $(FROZEN)/sources FORCE | $(MACRO_LIST)
-	@$(STAMP) $@ --text "$(TOOL_VERSIONS) $(FROZEN_RTL) $(STREAM_MACROS)" $(FROZEN)/pbl_stream.files \
+$(FROZEN)/pbl_stream.sha: $(FROZEN)/pbl_stream.rebased FORCE | $(MACRO_LIST)
+	@$(STAMP) $@ --text "$(TOOL_VERSIONS) $(FROZEN_RTL) $(STREAM_MACROS)" $(FROZEN)/pbl_stream.rebased \
+		$(FROZEN)/pbl_stream_reset.rebased $$(cat $(FROZEN)/pbl_stream.rebased $(FROZEN)/pbl_stream_reset.rebased) \
 		$(MACRO_LIST) $(STDCELL_LIB_SLOW) tools/tools.mk
 
 $(FROZEN)/pbl_stream/ref.v: $(FROZEN)/pbl_stream.sha
 	@rm -f $@ && mkdir -p $(@D)
 	$(call equivalence_reference, pbl_stream, $@, $(STDCELL_LIB_SLOW) $(STREAM_MACRO_LIBS), scan_out, \
-		$$(cat $(FROZEN)/pbl_stream.files))
+		$$(cat $(FROZEN)/pbl_stream.rebased))
+
+$(FROZEN)/pbl_stream_reset/ref.v: $(FROZEN)/pbl_stream.sha
+	@rm -f $@ && mkdir -p $(@D)
+	$(call equivalence_reference, pbl_stream, $@, $(STDCELL_LIB_SLOW) $(STREAM_MACRO_LIBS), scan_out, \
+		$$(cat $(FROZEN)/pbl_stream_reset.rebased))
 
 $(FROZEN)/pbl_top.sha: $(FROZEN)/sources FORCE | $(MACRO_LIST)
 	@$(STAMP) $@ --text "$(TOOL_VERSIONS) $(FROZEN_RTL) $(TOP_MACROS)" $(FROZEN)/pbl_top.files \
@@ -58,6 +110,18 @@ $(BUILD)/pbl_stream/equiv_frozen/pass: $(BUILD)/pbl_stream/equiv_frozen.sha
 	$(call equivalence_job, $(@D), pbl_stream, $(FROZEN)/pbl_stream/ref.v, $(STREAM_SYNTH)/synth.v, \
 		$(STREAM_SYNTH)/stages, $(STDCELL_LIB_SLOW) $(STREAM_MACRO_LIBS), clk_smp clk_ring, scan_out, scan_en=0, \
 		as_enables)
+	$(call equivalence_check, $(@D), pbl_stream)
+	@touch $@
+
+$(BUILD)/pbl_stream/equiv_frozen_reset.sha: $(FROZEN)/pbl_stream_reset/ref.v $(STREAM_SYNTH)/synth.v FORCE
+	@$(STAMP) $@ --text "$(TOOL_VERSIONS) $(FROZEN_RESETS)" $(FROZEN)/pbl_stream_reset/ref.v $(STREAM_SYNTH)/synth.v \
+		$(STREAM_SYNTH)/stages/hints.lec $(MACRO_LIST) $(EQUIV_JOB) tools/tools.mk
+
+$(BUILD)/pbl_stream/equiv_frozen_reset/pass: $(BUILD)/pbl_stream/equiv_frozen_reset.sha
+	@rm -f $@ && mkdir -p $(@D)
+	$(call equivalence_job, $(@D), pbl_stream, $(FROZEN)/pbl_stream_reset/ref.v, $(STREAM_SYNTH)/synth.v, \
+		$(STREAM_SYNTH)/stages, $(STDCELL_LIB_SLOW) $(STREAM_MACRO_LIBS), clk_smp clk_ring, scan_out, scan_en=0, \
+		as_enables, $(FROZEN_RESETS))
 	$(call equivalence_check, $(@D), pbl_stream)
 	@touch $@
 

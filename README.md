@@ -194,6 +194,19 @@ covers 99.5% of the partition's lines and 98.4% of its branches
 RTL (`frozen_core` in `flow/pbl_stream.settings.tcl`; both outlines are in
 `doc/plan.rst` and in the locked limits).
 
+Release 1.3 changes the Mode S correlator in `pbl_mf`, adds MODES_EDGE to
+`pbl_regs` and wires it in `pbl_stream`. Every other module of both levels is
+proved equal to its RTL at release 1.2 (b62883c), and so are the candidate
+outputs of `pbl_mf` with the Mode S outputs left out (`make equiv-release`).
+The partition's frozen proof takes the three changed files from the work tree
+and the other modules from the freeze. `pbl_fe`, `pbl_regif`, `pbl_rnode` and
+`pbl_amap` have gained a `scan_en` port since the freeze, so the work tree's
+connections to it are left out of the copies, and the proof holds `scan_en`
+low as before. With `pbl_rnode` frozen as well the proof from any start state
+ended undecided, so it runs twice: from any start state with `pbl_rnode` from
+the work tree, and from the reset with every unchanged module frozen. The
+top's frozen proof is unchanged.
+
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls after checking its tools.
@@ -218,7 +231,8 @@ their inputs changes. Other targets:
 | `make layout-stream`, `make layout-top` | one level's layout |
 | `make eco-stream`, `make eco-top` | the ECO stage alone; `eco/LEVEL.changes`, where present, replaces the change list |
 | `make equiv-stream` | equivalence of the placed partition with its RTL |
-| `make equiv-frozen-stream`, `make equiv-frozen-top` | equivalence of each level's synthesized netlist with the RTL of the freeze (66b6ad0), clock gates read as load enables; `make equiv-frozen-selftest` fails it on a misgated pulse list |
+| `make equiv-frozen-stream`, `make equiv-frozen-top` | equivalence of each level's synthesized netlist with the RTL of the freeze (66b6ad0), clock gates read as load enables, the partition with the modules of release 1.3 from the work tree; `make equiv-frozen-selftest` fails it on a misgated pulse list |
+| `make equiv-release` | equivalence of every module that release 1.3 leaves unchanged with its RTL at release 1.2 (b62883c), each module as its own top, and of the candidate outputs of `pbl_mf`; the verdicts go to `build/equiv_release/results.txt`, and `make equiv-release-selftest` fails it on a changed operator of `pbl_fe` and a moved filter tap |
 | `make check-withdrawn`, `make check-withdrawn-routed` | no RTL file, netlist or DEF instantiates the withdrawn 1024x64 macro |
 | `make check-targets` | floorplan, pin, layer and scan-chain targets of both levels |
 | `make scan-sim-stream`, `make scan-sim-top` | scan shift simulation through every chain |

@@ -72,8 +72,8 @@ echo "$(1) $(call equivalence_verdict, $(2)/release) $(call equivalence_verdict,
 endef
 
 $(RELEASED)/%.sha: $(RELEASED)/sources FORCE | $(MACRO_LIST)
-	@$(STAMP) $@ --text "$(TOOL_VERSIONS) $(RELEASED_RTL)" \
-		$(RELEASED)/pbl_top.files $(TOP_RTL) $(RELEASE_SOURCES_$*) $(MACRO_LIST) $(STDCELL_LIB_SLOW) $(EQUIV_JOB) $(PLAIN_SCRIPT) tools/tools.mk \
+	@$(STAMP) $@ --text "$(TOOL_VERSIONS) $(RELEASED_RTL)" $(RELEASED)/pbl_top.files $(TOP_RTL) \
+		$(RELEASE_SOURCES_$*) $(MACRO_LIST) $(STDCELL_LIB_SLOW) $(EQUIV_JOB) $(PLAIN_SCRIPT) tools/tools.mk \
 		flow/equiv_release.mk
 
 $(RELEASED)/%/verdicts: $(RELEASED)/%.sha

@@ -104,6 +104,7 @@ INDUCTIONS = {
     "wgen_partner_hull": ("wgen_partner_hull", WGEN_FILES, None, "holds"),
     "top_106_gap_max_slot9_stuck": ("mf_gap_miter", MF_FILES, "top_106_gap_max_slot9_stuck", "equivalent"),
     "bad_modes_end_reset_one": ("mf_gap_miter", MF_FILES, "bad_modes_end_reset_one", "different"),
+    "stream_11_edge_gate_open": ("mf_edge_miter", MF_FILES, "stream_11_edge_gate_open", "equivalent"),
 }
 
 # PROPERTIES

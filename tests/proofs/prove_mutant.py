@@ -53,7 +53,6 @@ PROOFS = {
     # the reset; a gate stuck open loads the register's input where it held.
     "stream_1_xw_valid_no_reset": ("wgen_miter", WGEN_FILES, "clocked", "equivalent"),
     "bad_xw_valid_gated_reset_high": ("wgen_miter", WGEN_FILES, "clocked", "different"),
-    "stream_23_source_tc_no_reset": ("ppl_miter", PPL_FILES, "clocked", "equivalent"),
     "bad_step_no_reset": ("ppl_miter", PPL_FILES, "clocked", "different"),
     "stream_107_acc_im_gate_open": ("fe_miter", FE_FILES, "clocked", "equivalent"),
     "stream_110_acc_re_gate_phase_stuck": ("fe_miter", FE_FILES, "clocked", "different"),
@@ -84,9 +83,13 @@ MODELS = {
 # reachability.
 DEEP = {"top_11_word_bit4_inverted", "bad_read_row_ahead"}
 
-# The direct miter of mutant 106 stayed undecided (PDR to frame 11 in 15
-# minutes). It runs only when named, as top_106_direct.
-DIRECT = {"top_106_direct": ("top_106_gap_max_slot9_stuck", "mf_miter", MF_FILES, "clocked", "equivalent")}
+# The direct miters of mutants 106 and 23 stayed undecided (PDR to frame 11
+# in 15 minutes, and undecided at 900 s), and both are proved by
+# induction instead. They run only when named.
+DIRECT = {
+    "top_106_direct": ("top_106_gap_max_slot9_stuck", "mf_miter", MF_FILES, "clocked", "equivalent"),
+    "stream_23_direct": ("stream_23_source_tc_no_reset", "ppl_miter", PPL_FILES, "clocked", "equivalent"),
+}
 
 # INDUCTIVE PROOFS
 # A harness that needs helper assertions to close is proved by k-induction.
@@ -105,6 +108,7 @@ INDUCTIONS = {
     "top_106_gap_max_slot9_stuck": ("mf_gap_miter", MF_FILES, "top_106_gap_max_slot9_stuck", "equivalent"),
     "bad_modes_end_reset_one": ("mf_gap_miter", MF_FILES, "bad_modes_end_reset_one", "different"),
     "stream_11_edge_gate_open": ("mf_edge_miter", MF_FILES, "stream_11_edge_gate_open", "equivalent"),
+    "stream_25_source_tc_no_reset": ("ppl_source_miter", PPL_FILES, "stream_23_source_tc_no_reset", "equivalent"),
 }
 
 # PROPERTIES

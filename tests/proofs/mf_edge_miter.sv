@@ -10,18 +10,7 @@ module mf_edge_miter (
   input  logic [8:0]  guard
 );
 
-  // OPENING RESET
-  logic opening = 1'b1;
-
-  always_ff @(posedge clk) begin
-    opening <= 1'b0;
-  end
-
-  always_comb begin
-    if (opening) begin
-      assume (!rst_n);
-    end
-  end
+  `include "opening_reset.svh"
 
   `include "mf_pair.svh"
 

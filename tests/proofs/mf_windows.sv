@@ -9,18 +9,7 @@ module mf_windows (
   input  logic [31:0] reg_wdata
 );
 
-  // OPENING RESET
-  logic opening = 1'b1;
-
-  always_ff @(posedge clk) begin
-    opening <= 1'b0;
-  end
-
-  always_comb begin
-    if (opening) begin
-      assume (!rst_n);
-    end
-  end
+  `include "opening_reset.svh"
 
   // INPUT REGISTER OF THE PARTITION
   logic        sample_valid;

@@ -13,18 +13,7 @@ module ppl_source_miter (
   input  logic [7:0][9:0]  ext
 );
 
-  // OPENING RESET
-  logic opening = 1'b1;
-
-  always_ff @(posedge clk) begin
-    opening <= 1'b0;
-  end
-
-  always_comb begin
-    if (opening) begin
-      assume (!rst_n);
-    end
-  end
+`include "opening_reset.svh"
 
   // CANDIDATE SOURCE
   // The matched filter's candidate flag has an asynchronous clear.

@@ -37,18 +37,7 @@ module wgen_partner_hull (
     .win_cut_inc  ()
   );
 
-  // OPENING RESET
-  logic opening = 1'b1;
-
-  always_ff @(posedge clk) begin
-    opening <= 1'b0;
-  end
-
-  always_comb begin
-    if (opening) begin
-      assume (!rst_n);
-    end
-  end
+`include "opening_reset.svh"
 
   // JUDGED SAMPLE
   // J of the coming edge, counted from the reset as the specification

@@ -1,6 +1,8 @@
 module xw_bounds (
 `include "xw_harness.svh"
 
+`include "opening_reset.svh"
+
   // BOUNDS AT THE PARTNER LIST
   // A window on xw_* was taken by the local list at the last edge w and
   // enters the partner list at w + 4, three edges after the J of the coming

@@ -1,6 +1,8 @@
 module xw_control (
 `include "xw_harness.svh"
 
+`include "opening_reset.svh"
+
   // SEQUENCE OF THE PULSE LIST
   // The pair test of a candidate runs at the first to eighteenth edges after
   // it and its windows follow at the nineteenth to twenty-first. The winners

@@ -14,19 +14,6 @@
   input  logic [15:0]  modes_end
 );
 
-  // OPENING RESET
-  logic opening = 1'b1;
-
-  always_ff @(posedge clk) begin
-    opening <= 1'b0;
-  end
-
-  always_comb begin
-    if (opening) begin
-      assume (!rst_n);
-    end
-  end
-
   // INPUT REGISTER OF THE PARTITION
   // Only its valid flag and sample counter matter here.
   logic        sample_valid;

@@ -202,6 +202,19 @@ prep -top {harness}
     return verdict, wanted, f"see {work / 'sby.log'}"
 
 
+# A harness may share its body with another through include files, which
+# then hold checks of the harness too. Only includes named in the harness
+# itself are found.
+def includes_of(harness):
+    text = (HERE / f"{harness}.sv").read_text()
+    return [HERE / name for name in re.findall(r'^\s*`include "([^"]+)"', text, re.M)]
+
+
+def own_checks(harness):
+    paths = [HERE / f"{harness}.sv"] + includes_of(harness)
+    return " ".join(f"a:src=*{path.name}*" for path in paths) + " %u" * (len(paths) - 1)
+
+
 # A k-induction stops after ten minutes, undecided.
 INDUCTION_SECONDS = 600
 
@@ -220,14 +233,8 @@ def check_induction(name, out):
     # Every clock is a signal, as in the other proofs, so the clock gates'
     # latches act as written. The design's own assertions are left to their
     # checks, and the copies start in a reset that the harness assumes.
-    # A harness may share its body with another through an include file, which
-    # then holds assertions of the harness too.
     names = " ".join(path.name for path in sources)
-    harness_text = (HERE / f"{harness}.sv").read_text()
-    includes = [HERE / name for name in re.findall(r'^\s*`include "([^"]+)"', harness_text, re.M)]
-    files_section = "\n".join(str(path) for path in sources + includes)
-    own = " ".join(f"a:src=*{path.name}*" for path in [HERE / f"{harness}.sv"] + includes)
-    own += " %u" * len(includes)
+    files_section = "\n".join(str(path) for path in sources + includes_of(harness))
     (work / "check.sby").write_text(f"""[options]
 mode prove
 depth 2
@@ -240,7 +247,7 @@ smtbmc z3
 [script]
 read_slang {names} --top {harness}
 hierarchy -top {harness}
-chformal -remove t:$check {own} %d
+chformal -remove t:$check {own_checks(harness)} %d
 prep -top {harness}
 setundef -zero -init
 
@@ -283,7 +290,7 @@ def yosys_script(miter, module, files, mutant, model, aiger):
         tops = " ".join(f"--top {top}" for top in [module, f"{module}_mut"] + MITER_MODULES[miter])
         read = f"read_slang {' '.join(sources)} {tops}\nread_verilog -formal -sv {HERE / (miter + '.sv')}\n"
     if miter in CONSTRAINED:
-        elaborate = (f"hierarchy -top {miter}\nchformal -remove t:$check a:src=*{miter}.sv* %d\n"
+        elaborate = (f"hierarchy -top {miter}\nchformal -remove t:$check {own_checks(miter)} %d\n"
                      f"prep -top {miter}\nflatten\nchformal -lower\n")
     else:
         elaborate = f"prep -top {miter}\nchformal -remove\nflatten\n"

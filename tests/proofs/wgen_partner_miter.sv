@@ -74,49 +74,9 @@ module wgen_partner_miter (
     .win_cut_inc  (mutant_cut)
   );
 
-  // JUDGED SAMPLE
-  // J of the coming edge, counted here from the reset as the specification
-  // defines it and not taken from either copy.
-  logic [15:0] judged_next;
+`include "opening_reset.svh"
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      judged_next <= 16'(-5643);
-    end else begin
-      judged_next <= judged_next + 16'd1;
-    end
-  end
-
-  // OPENING RESET
-  logic opening = 1'b1;
-
-  always_ff @(posedge clk) begin
-    opening <= 1'b0;
-  end
-
-  always_comb begin
-    if (opening) begin
-      assume (!rst_n);
-    end
-  end
-
-  // PARTNER WINDOW BOUNDS
-  // As in wgen_partner_hull, at every step of the model.
-  localparam logic [15:0] LengthMax = 16'd14373;
-  localparam logic [15:0] LeadMax   = 16'd5263;
-
-  logic [15:0] partner_length;
-  logic [15:0] partner_lead;
-
-  assign partner_length = partner_end - partner_start;
-  assign partner_lead   = partner_start - judged_next;
-
-  always_comb begin
-    if (rst_n && partner_valid) begin
-      assume (partner_length <= LengthMax);
-      assume (partner_lead <= LeadMax || partner_lead >= 16'h8000);
-    end
-  end
+`include "partner_bounds.svh"
 
   // HULL START OF THE PARTNER LIST
   // Under those bounds wgen_partner_hull proves that the copy as written

@@ -1,91 +1,10 @@
 module ppl_source_miter (
-  input  logic             clk,
-  input  logic             rst_n,
-  input  logic [15:0]      in_count,
-  input  logic             cand_valid,
-  input  logic [15:0]      cand_tc,
-  input  logic [15:0]      cand_amp,
-  input  logic [6:0]       cand_channel,
-  input  logic [127:0]     map_active,
-  input  logic [15:0]      t_high,
-  input  logic [6:0]       tol,
-  input  logic [8:0]       guard,
-  input  logic [7:0][9:0]  ext
+`include "ppl_inputs.svh"
 );
 
 `include "opening_reset.svh"
 
-  // CANDIDATE SOURCE
-  // The matched filter's candidate flag has an asynchronous clear.
-  logic cand_live;
-
-  assign cand_live = cand_valid && rst_n;
-
-  // LISTS AS WRITTEN AND MUTATED
-  logic        gold_win_valid;
-  logic [15:0] gold_win_start;
-  logic [15:0] gold_win_end;
-  logic        gold_rec_valid;
-  logic [6:0]  gold_rec_channel;
-  logic [11:0] gold_rec_amp;
-  logic [2:0]  gold_rec_mode;
-  logic        gold_ovf;
-  logic        mutant_win_valid;
-  logic [15:0] mutant_win_start;
-  logic [15:0] mutant_win_end;
-  logic        mutant_rec_valid;
-  logic [6:0]  mutant_rec_channel;
-  logic [11:0] mutant_rec_amp;
-  logic [2:0]  mutant_rec_mode;
-  logic        mutant_ovf;
-
-  pbl_ppl u_gold (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .scan_en     (1'b0),
-    .in_count    (in_count),
-    .cand_valid  (cand_live),
-    .cand_tc     (cand_tc),
-    .cand_amp    (cand_amp),
-    .cand_channel(cand_channel),
-    .map_active  (map_active),
-    .t_high      (t_high),
-    .tol         (tol),
-    .guard       (guard),
-    .ext         (ext),
-    .win_valid   (gold_win_valid),
-    .win_start   (gold_win_start),
-    .win_end     (gold_win_end),
-    .rec_valid   (gold_rec_valid),
-    .rec_channel (gold_rec_channel),
-    .rec_amp     (gold_rec_amp),
-    .rec_mode    (gold_rec_mode),
-    .ovf         (gold_ovf)
-  );
-
-  pbl_ppl_mut u_mutant (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .scan_en     (1'b0),
-    .in_count    (in_count),
-    .cand_valid  (cand_live),
-    .cand_tc     (cand_tc),
-    .cand_amp    (cand_amp),
-    .cand_channel(cand_channel),
-    .map_active  (map_active),
-    .t_high      (t_high),
-    .tol         (tol),
-    .guard       (guard),
-    .ext         (ext),
-    .win_valid   (mutant_win_valid),
-    .win_start   (mutant_win_start),
-    .win_end     (mutant_win_end),
-    .rec_valid   (mutant_rec_valid),
-    .rec_channel (mutant_rec_channel),
-    .rec_amp     (mutant_rec_amp),
-    .rec_mode    (mutant_rec_mode),
-    .ovf         (mutant_ovf)
-  );
+`include "ppl_pair.svh"
 
   // COMPARISON AT THE PORTS
   always_comb begin

@@ -1,0 +1,12 @@
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic [15:0]      in_count,
+  input  logic             cand_valid,
+  input  logic [15:0]      cand_tc,
+  input  logic [15:0]      cand_amp,
+  input  logic [6:0]       cand_channel,
+  input  logic [127:0]     map_active,
+  input  logic [15:0]      t_high,
+  input  logic [6:0]       tol,
+  input  logic [8:0]       guard,
+  input  logic [7:0][9:0]  ext

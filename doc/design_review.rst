@@ -191,9 +191,9 @@ Review of the W1 change
      - serious
      - No quiet-after term, and one sharp edge of two is enough. Detection
        in traffic is a pass or fail against release 1.2 on the same streams.
-     - w1-change-1 traffic runs; bench case ``edges`` (a DME pulse before,
+     - w1-change-1 traffic runs; bench case ``sides`` (a DME pulse before,
        after, and on both sides of a preamble)
-     - model passes (w1-change-1)
+     - model passes (w1-change-1); bench passes (signoff-all-8)
    * - C2
      - Quiet levels tuned on pulses on the decimation grid; a reply at the
        tolerance limits at a bad phase leaves 0.17 to 0.20 of P in the box
@@ -202,9 +202,10 @@ Review of the W1 change
      - Each edge box lies one decimated sample clear of its pulse box;
        replies drawn over every tolerance corner and all 16 phases; margins
        in the specification.
-     - w1-change-1 alone run (largest E/P 0.0099 against 0.0625); bench case
-       ``edges`` (preambles on each side of every threshold)
-     - model passes (w1-change-1)
+     - w1-change-1 alone run (largest E/P 0.0099 against 0.0625); bench
+       cases ``edges`` and ``sides`` (preambles on each side of every
+       threshold, and a reply at its worst decimation phase)
+     - model passes (w1-change-1); bench passes (signoff-all-8)
    * - C3
      - A term compared when its box completes uses the T_MODES of that time,
        while the model compares at the decision, so a write 100 cycles
@@ -213,9 +214,9 @@ Review of the W1 change
      - minor
      - Every term is compared within the 16 cycles before the decision edge,
        so the 64-cycle rule for register writes holds unchanged.
-     - bench case ``edges`` (writes of T_MODES, MODES_EDGE and CTRL on both
-       sides of the bound)
-     - see the README
+     - bench case ``pairs`` (writes of T_MODES, MODES_EDGE and CTRL 64 to 80
+       edges before a decision and 1 to 12 edges after one)
+     - passes (signoff-all-8)
    * - C4
      - A rule tuned to the target on the seeds that chose it can miss it on
        others, since the released rate moves by 1.6 to 1.9 times between
@@ -235,4 +236,6 @@ Review of the W1 change
        words); the cell estimate is stated before the flow runs.
      - ``make equiv-release``; the placed cell count and utilization of the
        partition
-     - see the README
+     - 19 modules and the filter's candidate outputs equal to release 1.2;
+       20,549 cells synthesized, 25,566 placed, 53.33% at the floorplan
+       (signoff-all-8, classes-5)

@@ -884,8 +884,16 @@ activity gives the power figure. ``rst_both`` runs from a random start state.
 
    * - run
      - cases
-   * - 1 to 5
-     - ``workload``, ``dme_x``, ``dme_y``, ``modes``, ``active``
+   * - 1
+     - ``workload``
+   * - 2
+     - ``dme_x``, then ``pairs``
+   * - 3
+     - ``dme_y``, then ``sides``
+   * - 4
+     - ``modes``, then ``edges``
+   * - 5
+     - ``active``
    * - 6
      - ``exchange``, then ``fields``
    * - 7

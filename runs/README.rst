@@ -1647,6 +1647,96 @@ that commit, which a later commit took in unchanged.
      -
      -
      -
+   * - so-mut-stream-1
+     - b71fc4a
+     - ``pbl_stream``
+     - ``signoff run --only bench,coverage,mutants`` on the release 1.3 RTL: bench 16 of 16, mutants 25 of 30 (bar 26) and 18 of 20; five survivors, each later proved harmless (tb/README.rst)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - so-mut-top-1
+     - c2198f1
+     - ``pbl_top``
+     - the same at the top: 25 of 30; survivor 13, a CTRL read that returns 0, shows that no case read CTRL
+     -
+     -
+     -
+     -
+     -
+     -
+   * - so-mut-top-2
+     - a7a1a13 tree
+     - ``pbl_top``
+     - with CTRL and MODES_EDGE read back in ``ring`` (committed in 7390c68): mutants 26 of 30 and 19 of 20
+     -
+     -
+     -
+     -
+     -
+     -
+   * - preamble-bad-1
+     - c2198f1
+     - model
+     - the checks of ``gen_preamble.py`` against six faulty model copies: each stopped the case that covers it (tb/README.rst)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - signoff-all-8
+     - 92e4ccb
+     - both
+     - ``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone, 49 min: every project check passes, including ``make equiv-release``; SIGNOFF OPEN for ``pbl_stream`` (28 checks, ``mutants`` open on its 'tool:' row, 25 of 30) and ``pbl_top`` (29 checks, ``levels`` open); bench 32.2 s and 24.2 s of RTL simulation
+     - +1.224 / +1.276
+     - 0.000
+     - +0.069 / +0.101
+     - 0
+     - 0
+     - 25,566 / 9,881 cells placed
+   * - handoff-14
+     - 92e4ccb
+     - both
+     - ``make handoff`` on the signoff-all-8 build: every view, 168 LEF pins against 170 GDS labels, the top's Liberty 0.5 to 7.1 ps pessimistic at all 312 port checks, both checks pass
+     -
+     -
+     -
+     -
+     -
+     -
+   * - classes-5
+     - 92e4ccb
+     - both
+     - ``make cell-classes`` on the signoff-all-8 build: 25,566 placed cells per partition, 9,881 in the top, 112,145 in all
+     -
+     -
+     -
+     -
+     -
+     -
+   * - release-stream-7, release-top-7
+     - 11560fa
+     - both
+     - ``signoff run --release`` on the signoff-all-8 build: SIGNOFF FAIL for ``pbl_stream`` on ``mutants`` alone (29 checks pass, 25 of 30) and for ``pbl_top`` on ``levels`` alone (30 checks pass, mutants 26 of 30 and 19 of 20)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - ci-12
+     - 11560fa
+     - both
+     - ``.ci/run`` with an empty HOME in a fresh clone, beside the release runs: 16 passed, 0 failed, 23.6 min; the partition's mutant step passes on its 'tool:' row
+     -
+     -
+     -
+     -
+     -
+     -
 
 Records
 -------
@@ -1664,6 +1754,11 @@ Records
   optimism against the sign-off command's.
 - ``w1-rate.rst``: how often DME pulses alone open a Mode S window in the
   model (W1), at two loads.
+- ``signoff-1.3.rst``: the sign-off of release 1.3, its open mutant bar, and
+  the partition's figures before and after the change.
+- ``modes-diff.txt``: each case's output cycles that differ from release 1.2,
+  with the Mode S decision behind them (written by
+  ``tests/cases/modes_diff.py``).
 - ``w1-change.rst``: the Mode S edge term of release 1.3, how it was chosen,
   and its detection, false windows and margins in the model against release
   1.2.

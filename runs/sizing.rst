@@ -487,3 +487,44 @@ the compares of the gates on a new value and the decodes of the word gates
 add function cells, and the reset tree grows because every new gate takes the
 reset at its enable. The top loses 817 function cells, the load multiplexers
 that its gates replace. The plan's figure is left as it is.
+
+Release 1.3
+-----------
+
+The Mode S edge term adds three history words, an edge lane and the
+MODES_EDGE register to each partition. Synthesis gave 20,549 cells against
+19,894 before layout, and the plan expected about 26,300 placed cells from
+release 1.2's ratio of placed to synthesized cells. ``make cell-classes`` on
+the signoff-all-8 build (classes-5, 92e4ccb) counts fewer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - ``pbl_stream`` (release 1.2)
+     - ``pbl_top`` (release 1.2)
+     - block
+   * - function
+     - 19,539 (18,988)
+     - 6,386 (6,264)
+     - 84,542
+   * - setup and slew repair
+     - 1,994 (2,205)
+     - 1,438 (1,466)
+     - 9,414
+   * - hold buffers
+     - 151 (130)
+     - 159 (182)
+     - 763
+   * - ECO cells
+     - 40 (40)
+     - 8 (14)
+     - 168
+   * - placed standard cells
+     - 25,566 (25,471)
+     - 9,881 (9,844)
+     - 112,145
+
+The partition places 95 cells more than in release 1.2: 551 more function
+cells, and 211 fewer for setup and slew repair with the new netlist. The total is 2.9%
+over the planned 109,000.

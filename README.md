@@ -17,62 +17,61 @@ in [doc/interface.rst](doc/interface.rst), and the review of the plan is in
 
 ## Results
 
-Every figure comes from the release 1.2 build (see Release below) unless its
-row names another run. signoff-all-4 is one `make signoff SIGNOFF_FLAGS=--record` in a
-fresh clone with an empty `build/` at a3f2df5, with the project checks inside
-it (gating-6 is its `make clock-gating`, clock-tree-3 its `make clock-tree`).
-handoff-10 is its `make handoff`, and classes-4 its `make cell-classes`.
-signoff-all-7 is the same command in another fresh clone at b62883c, whose
-bench plays all seventeen cases in its twelve runs: it rebuilt the same DEF
-and netlists at both levels and wrote the same record, so the layout figures
-of signoff-all-4 hold for it. release-stream-6 and release-top-6 are the
-`signoff run --release` of each level on the signoff-all-7 build. Runs are
-listed in [runs/README.rst](runs/README.rst).
+Every figure comes from the release 1.3 build (see Release below) unless its
+row names another run. signoff-all-8 is one `make signoff SIGNOFF_FLAGS=--record`
+in a fresh clone with an empty `build/` at 92e4ccb, with the project checks
+inside it (`make clock-gating`, `make clock-tree`, `make equiv-release` and the
+rest). handoff-14 is its `make handoff`, classes-5 its `make cell-classes`, and
+release-stream-7 and release-top-7 the `signoff run --release` of each level on
+that build. Later commits change only documents, records, proofs and the
+pending list, none of them an input of the build. Release 1.2's figures are
+from signoff-all-4 (a3f2df5) and signoff-all-7 (b62883c). Runs are listed in
+[runs/README.rst](runs/README.rst).
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| sign-off of `pbl_stream` | SIGNOFF PASS, release bars | SIGNOFF PASS, 29 checks; `--release` SIGNOFF PASS, 30 checks | signoff-all-7, release-stream-6 | b62883c |
-| sign-off of `pbl_top` | SIGNOFF PASS, release bars | SIGNOFF PASS, 30 checks; `--release` SIGNOFF PASS, 31 checks, `levels` on release-stream-6 | signoff-all-7, release-top-6 | b62883c |
-| throughput | 4 samples per cycle | 4 (bench, `workload`) | signoff-all-4 | a3f2df5 |
-| input-to-output latency | 5,648 cycles, as the model | 5,648, and every output cycle equal to the model in all 17 cases (12 runs), on the RTL and on both netlists of each level | signoff-all-7 | b62883c |
-| setup and hold, both modes, slow and fast, extracted, 5% OCV | no negative slack | partition +0.872 / +0.070 ns, top +1.321 / +0.102 ns (func slow setup, fast hold); the partition's worst setup check is a clock gate's enable | signoff-all-4 | a3f2df5 |
-| flow against sign-off, worst slack | aim: within 30 ps | setup at slow -1.7 ps (partition) and -0.1 ps (top), hold at fast +0.3 and -3.4 ps; no endpoint within 1 ns of the worst more than 5.6 ps optimistic; fast-corner setup of the top 51 ps pessimistic | signoff-all-4 (`make correlation`) | a3f2df5 |
-| flat timing across the hierarchy | no negative slack | func slow setup +1.280 ns, fast hold +0.070 ns; shift +2.533 / +0.070 ns; the partition's gating checks are timed at its own level (below) | signoff-all-4 | a3f2df5 |
-| flat against the partition alone | equal inside, the partition's Liberty never optimistic | no miss at 5 ps tolerance, inside and on the boundary | signoff-all-4 (`make hierarchy-timing`) | a3f2df5 |
-| partition size | 24,600 placed cells, corrected from 16,000 ([plan](doc/plan.rst), Sizing) | 19,894 synthesized at `PPL_DEPTH` 8, 25,471 placed | classes-4 | a3f2df5 |
-| top size | 10,600 placed cells, corrected from 13,000 | 6,712 synthesized, 9,844 placed | classes-4 | a3f2df5 |
-| placed total | 109,000 cells, corrected from 77,000 | 111,728 (4 x 25,471 + 9,844), 2.5% over; by class in [runs/sizing.rst](runs/sizing.rst) | classes-4 | a3f2df5 |
-| clock gating | throughout | 20,020 of 21,335 registers behind gates (93.8%): each partition 94.7%, the top's own 83.8%; every ungated group listed with its measured hold share and reason ([runs/clock-gating.rst](runs/clock-gating.rst)) | gating-6 | a3f2df5 |
-| clock gates' enables, both modes, slow, typical and fast | no negative slack | partition +0.871 ns setup (slow) and +0.220 ns hold (fast), top +2.184 / +0.309 ns | clock-tree-3 | a3f2df5 |
-| clock slew at every tree pin | 150 ps at typical (sign-off's clock pins), tree held to 150 ps at fast and 200 ps at slow | at most 110 / 72 / 176 ps (partition) and 106 / 83 / 159 ps (top) at typical, fast and slow, both modes | clock-tree-3 | a3f2df5 |
-| partition outline | fixed at RTL freeze from 53% starting utilization | die 1,619.04 x 1,254.96 um (2,031,830 um2, locked goal met); 52.83% at the floorplan with the current netlist | signoff-all-4 | a3f2df5 |
-| top outline | L, notch a quarter at the northeast | 3,498.24 x 3,870.72 um bounding box (13,540,708 um2, locked goal met), notch exactly a quarter, 10.156 mm2 | signoff-all-4 | a3f2df5 |
-| channels between partitions | 30 um at most | 26.46 and 26.46 um; a 74.88 um band of top rows between `u_stream2` and `u_stream3` | signoff-all-4 | a3f2df5 |
-| port registers | beside their pins ([plan](doc/plan.rst), Floorplan and clocking) | 150 per partition within 24.8 um, 133 in the top within 33.7 um (limit 60 um) | signoff-all-4 (`make check-targets`) | a3f2df5 |
-| static IR drop, default feed | 2% partition, 1% top, 3% per rail | VDD 0.051% + 0.062%, VSS 0.043% + 0.080%, every top strap a source | signoff-all-4 | a3f2df5 |
-| static IR drop, stated feed points | as above | partition VDD 0.097%, VSS 0.093%; top VDD 0.231%, VSS 0.263%, fed at both ends of every top strap | handoff-10 | a3f2df5 |
-| partner exchange | 4 cycles, at most 5 | 4 edges, one top register on all 132 bits | signoff-all-4 | a3f2df5 |
-| clock arrival at the partition pins | within 150 ps, slow corner | 1.136 to 1.176 ns, spread 0.041 ns | signoff-all-4 | a3f2df5 |
-| DRC | no marker | none; rule sets below | signoff-all-4, release-stream-3, release-top-3 | a3f2df5 |
-| LVS, antennas | none | none at both levels | signoff-all-4 | a3f2df5 |
-| power at the workload, sign-off | none set | partition 9.51 mW, whole block 43.67 mW (release 1.1: 13.21 and 64.87 mW) | signoff-all-4 | a3f2df5 |
-| power saved by the gates | measured on layouts that differ only in the gates | sign-off: partition 13.65 to 9.51 mW (30.3%), block 66.58 to 43.67 mW (34.4%); own run, workload: 11.10 to 8.25 mW and 53.36 to 38.01 mW; noise only: 11.07 to 8.30 mW and 53.90 to 39.08 mW ([runs/power.rst](runs/power.rst)) | baseline-2, so-base-power-*, so-gated-power-*, power-*-1 | ef6737a, 794f747 |
-| scan shift simulation | every chain | 4 chains at each level pass; a cut chain fails | signoff-all-4 | a3f2df5 |
-| four-state simulation | no unknown output after reset | none, on the RTL and the routed netlists | signoff-all-4 | a3f2df5 |
-| equivalence with the frozen RTL | gates read as enables, both levels | equal at both levels (`make equiv-frozen-stream`, `-top`); placed partition equal to the RTL | signoff-all-4 | a3f2df5 |
-| mutants caught | 85% of 30, 70% of 20 in control | 26 of 30 and 18 of 20 at each level, by the bench's own runs, also at the release; every mutant in [tb/README.rst](tb/README.rst) | signoff-all-7, release-stream-6, release-top-6 | b62883c |
-| coverage | 90% of lines and branches | partition 99.5% / 98.4%, top 99.7% / 98.3% | signoff-all-7, release-stream-6, release-top-6 | b62883c |
-| bench time | all runs under 40 s together | RTL simulation of the 12 runs 34.3 s (partition, with a CI run on the machine) and 21.8 s (top), 22.4 s at each level in signoff-all-6; gate-level check 354 s and 154 s for 96 runs each, longest run 13.5 s | signoff-all-7, signoff-all-6 | b62883c, 6e21b9d |
-| withdrawn 1024x64 macro | in no netlist | none in the RTL, synthesized, placed and routed netlists and DEF of both levels | signoff-all-4 | a3f2df5 |
-| hand-off views | GDS, LEF, Liberty, netlists, SPEF, SDC, reports | all written with a manifest; 168 LEF pins equal the GDS labels | handoff-10, handoff-13 | a3f2df5, b62883c |
-| top's Liberty against its own timing | within 50 ps, never optimistic | never optimistic, 1.3 to 12.0 ps pessimistic at all 312 port checks at slow, typical and fast, also against sign-off's parasitics | handoff-10, handoff-13 | a3f2df5, b62883c |
-| ECO stage | scripted, metal-only capable | partition 40 changes and top 14 at the hold margin, 0 router violations; a metal-only round keeps the base layers ([runs/eco.rst](runs/eco.rst)) | signoff-all-4, eco-metal-2 | a3f2df5, 6428260 |
-| CI | passes, about 20 minutes | 16 passed, 0 failed, 26.9 minutes beside a `make signoff`, with the bench's self-test | ci-11 | b62883c |
+| sign-off of `pbl_stream` | SIGNOFF PASS, release bars | SIGNOFF OPEN: 28 checks pass, `mutants` open on a row that starts with 'tool:' (25 of 30 caught, bar 26; see Closed and open); `--release` SIGNOFF FAIL on `mutants` alone, since a release admits no open item (29 checks pass) | signoff-all-8, release-stream-7 | 92e4ccb |
+| sign-off of `pbl_top` | SIGNOFF PASS, release bars | SIGNOFF OPEN: 29 checks pass, `levels` open because the partition's run is open; `--release` SIGNOFF FAIL on `levels` alone, which reads release-stream-7 (30 checks pass, mutants 26 of 30 and 19 of 20) | signoff-all-8, release-top-7 | 92e4ccb |
+| throughput | 4 samples per cycle | 4 (bench, `workload`) | signoff-all-8 | 92e4ccb |
+| input-to-output latency | 5,648 cycles, as the model | 5,648, and every output cycle equal to the model in all 20 cases (12 runs), on the RTL and on both netlists of each level | signoff-all-8 | 92e4ccb |
+| setup and hold, both modes, slow and fast, extracted, 5% OCV | no negative slack | partition +1.224 / +0.069 ns, top +1.276 / +0.101 ns (func slow setup, fast hold); release 1.2 +0.872 / +0.070 and +1.321 / +0.102 | signoff-all-8 | 92e4ccb |
+| flow against sign-off, worst slack | aim: within 30 ps | setup at slow -13.6 ps (partition) and -0.3 ps (top), hold at fast 0.0 and -16.0 ps; no endpoint within 1 ns of the worst more than 5.1 ps optimistic; fast-corner setup of the top 91 ps pessimistic | signoff-all-8 (`make correlation`) | 92e4ccb |
+| flat timing across the hierarchy | no negative slack | func slow setup +1.211 ns, fast hold +0.069 ns; shift +2.743 / +0.069 ns; the partition's gating checks are timed at its own level (below) | signoff-all-8 | 92e4ccb |
+| flat against the partition alone | equal inside, the partition's Liberty never optimistic | no miss at 5 ps tolerance, inside and on the boundary | signoff-all-8 (`make hierarchy-timing`) | 92e4ccb |
+| partition size | 24,600 placed cells, corrected from 16,000 ([plan](doc/plan.rst), Sizing) | 20,549 synthesized at `PPL_DEPTH` 8, 25,566 placed (release 1.2: 19,894 and 25,471) | signoff-all-8, classes-5 | 92e4ccb |
+| top size | 10,600 placed cells, corrected from 13,000 | 6,859 synthesized (the sign-off command's count; release 1.2 6,712, though the top's own netlist did not change), 9,881 placed | signoff-all-8, classes-5 | 92e4ccb |
+| placed total | 109,000 cells, corrected from 77,000 | 112,145 (4 x 25,566 + 9,881), 2.9% over; by class in [runs/sizing.rst](runs/sizing.rst) | classes-5 | 92e4ccb |
+| clock gating | throughout | 20,368 of 21,687 registers behind gates (93.9%): each partition 94.8%, the top's own 83.8%; every ungated group listed with its measured hold share and reason ([runs/clock-gating.rst](runs/clock-gating.rst)) | signoff-all-8 (`make clock-gating`) | 92e4ccb |
+| clock gates' enables, both modes, slow, typical and fast | no negative slack | partition +1.404 ns setup (slow) and +0.210 ns hold (fast), top +1.995 / +0.289 ns | signoff-all-8 (`make clock-tree`) | 92e4ccb |
+| clock slew at every tree pin | 150 ps at typical (sign-off's clock pins), tree held to 150 ps at fast and 200 ps at slow | at most 119 / 73 / 195 ps (partition) and 121 / 100 / 169 ps (top) at typical, fast and slow, both modes | signoff-all-8 (`make clock-tree`) | 92e4ccb |
+| partition outline | fixed at RTL freeze from 53% starting utilization | die 1,619.04 x 1,254.96 um (2,031,830 um2, locked goal met), unchanged; 53.33% at the floorplan (release 1.2: 52.83%), 54.80% after placement | signoff-all-8 | 92e4ccb |
+| top outline | L, notch a quarter at the northeast | 3,498.24 x 3,870.72 um bounding box (13,540,708 um2, locked goal met), notch exactly a quarter, 10.156 mm2 | signoff-all-8 | 92e4ccb |
+| channels between partitions | 30 um at most | 26.46 and 26.46 um; a 74.88 um band of top rows between `u_stream2` and `u_stream3` | signoff-all-8 | 92e4ccb |
+| port registers | beside their pins ([plan](doc/plan.rst), Floorplan and clocking) | 150 per partition within 25.3 um, 133 in the top within 29.9 um (limit 60 um) | signoff-all-8 (`make check-targets`) | 92e4ccb |
+| static IR drop, default feed | 2% partition, 1% top, 3% per rail | VDD 0.043% + 0.067%, VSS 0.042% + 0.064%, every top strap a source | signoff-all-8 | 92e4ccb |
+| static IR drop, stated feed points | as above | partition VDD 0.108%, VSS 0.099%; top VDD 0.235%, VSS 0.262%, fed at both ends of every top strap | handoff-14 | 92e4ccb |
+| partner exchange | 4 cycles, at most 5 | 4 edges, one top register on all 132 bits | signoff-all-8 | 92e4ccb |
+| clock arrival at the partition pins | within 150 ps, slow corner | 1.060 to 1.104 ns, spread 0.044 ns | signoff-all-8 | 92e4ccb |
+| DRC | no marker | none; rule sets below | signoff-all-8 | 92e4ccb |
+| LVS, antennas | none | none at both levels | signoff-all-8 | 92e4ccb |
+| power at the workload, sign-off | none set | partition 9.64 mW, whole block 44.20 mW (release 1.2: 9.51 and 43.67 mW) | signoff-all-8 | 92e4ccb |
+| power saved by the gates | measured on layouts that differ only in the gates | sign-off: partition 13.65 to 9.51 mW (30.3%), block 66.58 to 43.67 mW (34.4%); own run, workload: 11.10 to 8.25 mW and 53.36 to 38.01 mW; noise only: 11.07 to 8.30 mW and 53.90 to 39.08 mW ([runs/power.rst](runs/power.rst)); measured on release 1.2 | baseline-2, so-base-power-*, so-gated-power-*, power-*-1 | ef6737a, 794f747 |
+| scan shift simulation | every chain | 4 chains at each level pass; a cut chain fails | signoff-all-8 | 92e4ccb |
+| four-state simulation | no unknown output after reset | none, on the RTL and the routed netlists | signoff-all-8 | 92e4ccb |
+| equivalence with earlier RTL | gates read as enables, both levels | every unchanged module equal to release 1.2 (19 modules, and the filter's candidate outputs); both levels equal to the frozen RTL, the partition with its three changed files from release 1.3 (below, RTL freeze); placed partition equal to the RTL | signoff-all-8 | 92e4ccb |
+| mutants caught | 85% of 30, 70% of 20 in control | partition 25 of 30 (open, 'tool:' row) and 18 of 20; top 26 of 30 and 19 of 20; every survivor in [tb/README.rst](tb/README.rst) | signoff-all-8 | 92e4ccb |
+| coverage | 90% of lines and branches | partition 99.7% / 98.7%, top 99.7% / 98.6% | signoff-all-8 | 92e4ccb |
+| bench time | all runs under 40 s together | RTL simulation of the 12 runs 32.2 s (partition) and 24.2 s (top) on a quiet machine; 38.2 s at the partition with other jobs running (so-mut-stream-1) | signoff-all-8 | 92e4ccb |
+| withdrawn 1024x64 macro | in no netlist | none in the RTL, synthesized, placed and routed netlists and DEF of both levels | signoff-all-8 | 92e4ccb |
+| hand-off views | GDS, LEF, Liberty, netlists, SPEF, SDC, reports | all written with a manifest; 168 LEF pins equal the GDS labels | handoff-14 | 92e4ccb |
+| top's Liberty against its own timing | within 50 ps, never optimistic | never optimistic, 0.5 to 7.1 ps pessimistic at all 312 port checks at slow, typical and fast, also against sign-off's parasitics | handoff-14 | 92e4ccb |
+| ECO stage | scripted, metal-only capable | partition 40 changes and top 8 at the hold margin, 0 router violations; a metal-only round keeps the base layers ([runs/eco.rst](runs/eco.rst)) | signoff-all-8, eco-metal-2 | 92e4ccb, 6428260 |
+| CI | passes, about 20 minutes | 16 passed, 0 failed, 23.6 minutes beside the release runs, with the bench's self-test and the partition's mutant step on its 'tool:' row | ci-12 | 11560fa |
 
 DRC rule sets. The partition's `make signoff` run ran the kit's main and extra
 rules; its release run ran the main rules alone, since the sign-off command
 leaves the extra rules out of any release of over 10,000 cells. The top now
-has 9,849 cells, so both of its runs ran the extra rules too, although
+has 9,881 cells, so both of its runs ran the extra rules too, although
 `signoff/pbl_top.toml` sets `extra_rules = false` (which holds only over
 10,000 cells). The kit's density rules ran at neither level, since the flow
 places no metal fill. Each level checks its own cells; the top takes the
@@ -80,99 +79,123 @@ partition as a black box that passed its own run.
 
 ## Release
 
-Release 1.2 gates the block's registers in the RTL (doc/plan.rst, Scan and
-clock gating), and is released at b62883c. From a fresh clone with an empty
-`build/`, `make signoff SIGNOFF_FLAGS=--record` ran there (signoff-all-7, 51
-minutes, the first half beside a CI run): every project check passed,
-including `make clock-tree`, `make clock-gating` and the equivalence of both
-levels with the frozen RTL, and the sign-off command gave SIGNOFF PASS for
-`pbl_stream` (29 checks) and then `pbl_top` (30), with `signoff/pending`
-empty. It rebuilt the DEF and the netlists of signoff-all-4 to signoff-all-6
-and wrote the same record. On its build `make handoff` (handoff-13) wrote
-every view and passed both of its checks, and `signoff run --release` gave
-SIGNOFF PASS for `pbl_stream` (release-stream-6, 30 checks) and then
-`pbl_top` (release-top-6, 31 checks, `levels` reading release-stream-6). CI
-(`.ci/run` with an empty HOME, ci-11) passed 16 of 16 steps in a fresh clone
-at b62883c. runs/signoff-1.2.rst has the excerpts.
+Release 1.3 replaces the Mode S preamble test (W1). It is built and checked
+at 92e4ccb, and it is not signed off: the partition's mutant bar stays open on
+a row of `signoff/pending` that starts with 'tool:' (below). The test now also asks that one of the two edge boxes outside the
+preamble lie below P / 2^MODES_EDGE (doc/plan.rst, Mode S preamble
+correlator; new register MODES_EDGE at 0x07, reset 4), and decides at
+e_k + 88. The window keeps its place, the hold-off its length, and latency is
+unchanged. Only `pbl_mf`, `pbl_regs` and `pbl_stream` changed; every other
+module is proved equal to release 1.2 (`make equiv-release`).
 
-A release counts only the bench of the design files. Its twelve runs now
-play all seventeen cases of `tests/cases/vectors/`, five runs two cases each,
-each case from both resets at the clock phases that it has alone
-([tb/README.rst](tb/README.rst)). That bench alone catches 26 of 30 mutants
-and 18 of 20 in control logic at each level. The same runs at 6e21b9d, where
-the top's configuration still had `patience = 3`, passed as well
-(signoff-all-6, handoff-12, release-stream-5, release-top-5, ci-10). A whole
-sign-off of the top without it then ran into no time-out (so-top-nopat), so
-b62883c removes it. Release 1.2's first sign-off, signoff-all-5 at 22093e3,
-ran the five newer cases as an extra bench, which a release does not count,
-and its release runs failed on the mutant bar (release-stream-4,
-release-top-4).
+In the model, with no Mode S present, the edge rule opens no false window on
+six seeds of each DME load, where release 1.2 opened 33 to 53 a second at the
+typical load and 1,182 to 2,219 at the heavy one. It detects every corner
+reply from 24 LSB up, as release 1.2 does, and in traffic it detects 92.6 to
+97.5% (typical) and 60.5 to 79.2% (heavy) at 24 to 100 LSB, against 92.4 to
+96.4% and 51.6 to 63.3% for release 1.2 on the same streams (w1-change-1,
+w1-change-2, [runs/w1-change.rst](runs/w1-change.rst)). Every output cycle of
+the cases that changed is listed with the decision that moved it in
+[runs/modes-diff.txt](runs/modes-diff.txt); only `modes` and `workload` change.
+Three new cases (`pairs`, `edges`, `sides`) hold the DME pairs that fire
+release 1.2's rule, preambles on each side of every threshold, DME pulses
+beside a preamble, and register writes on both sides of the 64-cycle bound.
 
-The gates bring the registers behind a gate from 73.3% to 93.8% and cut
-sign-off's power at the workload from 66.6 to 43.7 mW against a baseline of
-the frozen RTL through the same flow. Function and latency are unchanged:
-the bench passes at both levels and both levels are proved equal to the
-frozen RTL. The new gates' RTL brought new mutants, which five new cases catch
-(runs/cases-map.rst, runs/cases-fields.rst).
+From a fresh clone with an empty `build/`, `make signoff SIGNOFF_FLAGS=--record`
+ran at 92e4ccb (signoff-all-8, 49 minutes): every project check passed, and the
+sign-off command gave SIGNOFF OPEN for `pbl_stream` (28 checks pass, `mutants`
+open) and then for `pbl_top` (29 checks pass, `levels` open because the
+partition's run is open). On that build `signoff run --release` failed for `pbl_stream` on `mutants` alone (release-stream-7, 29 checks pass), since a release admits no open item, and then for `pbl_top` on `levels` alone, which reads release-stream-7 (release-top-7, 30 checks pass). On the same build `make handoff`
+(handoff-14) wrote every view and passed both of its checks. CI (`.ci/run` with an empty HOME, ci-12) passed 16 of 16 steps in a fresh clone at 11560fa, in 23.6 minutes.
+runs/signoff-1.3.rst has the excerpts.
 
-Release 1.1 is commit c2e25f3 (signoff-all-3, release-stream-2,
-release-top-2), with SIGNOFF PASS at both levels and its release bars.
-Release 1.0 (8be785f, signoff-all-2) placed the port registers where timed
-placement pulled them, up to 2.2 mm from their pins, and its `make handoff`
-failed on one port of the top's timing model
+The partition's bench catches 25 of 30 drawn mutants against a bar of 26.
+The edge term changed `pbl_mf.sv`, and the command drew the partition's
+mutants again. Survivor 11 holds the edge lane's new clock gate open. It
+loads values that nothing reads, and a proof by induction shows every port
+equal after a reset (`make proofs`, item `stream_11_edge_gate_open`), but the
+command's own proof differs at the gate cell's input pin, which it cuts out,
+and counts it as a survivor. Its help says such a power-saving enable is
+replaced. The other four survivors change no port after a reset either, and
+each has a proof (tb/README.rst, Survivors of the edge term). No case can
+catch any of them, so the row in `signoff/pending` starts with 'tool:', and
+the proofs stand in for the check. The top's bench now catches 26 of 30, after
+the `ring` case gained a read-back of CTRL and MODES_EDGE at every partition.
+
+| partition | release 1.2 | release 1.3 |
+|---|---|---|
+| synthesized cells | 19,894 | 20,549 |
+| placed cells | 25,471 (classes-4) | 25,566 (classes-5) |
+| utilization at the floorplan, frozen outline | 52.83% | 53.33% |
+| worst setup, func slow | +0.872 ns | +1.224 ns |
+| worst hold, fast | +0.070 ns | +0.069 ns |
+| power at the workload | 9.51 mW | 9.64 mW |
+| whole block at the workload | 43.67 mW | 44.20 mW |
+
+Release 1.2 (b62883c, signoff-all-7, handoff-13, release-stream-6,
+release-top-6, ci-11) gave SIGNOFF PASS at both levels and at the release
+bars, with the clock gates in the RTL: 93.8% of the block's registers behind
+gates, and sign-off's power at the workload cut from 66.6 to 43.7 mW against a
+baseline of the frozen RTL through the same flow. Its bench played all
+seventeen cases of that release in twelve runs. Release 1.1 is commit c2e25f3
+(signoff-all-3, release-stream-2, release-top-2), with SIGNOFF PASS at both
+levels and its release bars. Release 1.0 (8be785f, signoff-all-2) placed the
+port registers where timed placement pulled them, up to 2.2 mm from their
+pins, and its `make handoff` failed on one port of the top's timing model
 ([runs/port-registers.rst](runs/port-registers.rst)).
 
 ## Closed and open
 
-Closed: release 1.2, with SIGNOFF PASS at both levels in `make signoff` and
-at the release bars (signoff-all-7, release-stream-6, release-top-6); clock
-gating throughout, with the gating rule in the plan, 93.8% of the block's
-registers behind gates and every ungated group listed by name with its
-measured hold share and reason; the gates' enables timed at three corners in
-both modes; the power saved measured on layouts that differ only in the
-gates; the two cell Liberty revisions shown to hold the same cells, pins,
-functions and arcs. The project's own checks of `make signoff` pass (scan
+Closed: W1, in the model, with the figures above: the edge rule opens no
+false Mode S window on six seeds of each load and detects at least as many
+replies as release 1.2, alone and in traffic. The review of the change (C1 to
+C5 in doc/design_review.rst) is met by the model runs, the new cases and
+`make equiv-release`. The project's own checks of `make signoff` pass (scan
 shift, four-state, flat and hierarchy timing, targets, withdrawn macro, clock
-tree, clock gating, equivalence with the frozen RTL), and `make handoff`
-builds every view of both levels with its two checks passing. The bench's
-twelve runs hold all seventeen cases, and `make bench-selftest` shows it
-failing on bad later cases.
+tree, clock gating, equivalence with the frozen RTL and with release 1.2), and
+`make handoff` builds every view of both levels with its two checks passing.
+All sign-off checks pass at both levels except the two open ones named below.
 
 Open, none of which a locked limit covers:
 
+- The partition's mutant bar: 25 of 30 caught against 26, on a row in
+  `signoff/pending` that starts with 'tool:' (above). So neither level is
+  signed off at release 1.3: the partition's run is open on `mutants`, and
+  the top's on `levels`, which reads the partition's run.
 - The survivors left by the bench are listed with their reasons in
   [tb/README.rst](tb/README.rst): lost resets behind gates that are open
-  during reset, a wrap limit that no window reaches, a time-stamp bit, an
-  amplitude bit that no record can set and a CRC state that no frame at
-  `ring_in` reaches. Three of these rest on reasoning, not proof.
+  during reset, the edge lane's gate held open, a wrap limit that no window
+  reaches, a time-stamp bit, an amplitude bit that no record can set and a CRC
+  state that no frame at `ring_in` reaches. The wrap limit's proof rests on a
+  derived bound on pulse windows, since `xw_bounds` stays undecided.
+- The bench's RTL time is within its 40 s budget on a quiet machine (32.2 s at
+  the partition in signoff-all-8), but reached 38.2 s with other jobs running
+  (so-mut-stream-1), and the sign-off command noted 42 to 43 s in all, with
+  compilation, in two runs beside other work. The three new cases add about
+  30,000 sample cycles.
 - A case that is not first in its run starts from the state that the case
   before left, so the gate-level check's random and all-ones starts reach
-  only the first case of each run, and the newer cases are no longer run
-  from a random start there.
-- The bench's RTL time is within its 40 s budget but depends on the load:
-  22.4 s at each level in signoff-all-6, and 34.3 s at the partition in
-  signoff-all-7, which ran beside a CI run. The four map cases take about
-  46,000 sample cycles each and make most of the growth.
-- `make proofs` passes 27 of its 31 items on the gated RTL (proofs-gated-3,
-  run as a partial `make proofs` with the rest item by item): the patch of
-  release 1.1's survivor 5 has no site left in the gated RTL, the
-  rewritten survivor 97 of the top and the new survivor 23 are undecided at
-  their limits, and `xw_bounds` stays undecided, so mutant 24 of the
-  partition still rests on a derived bound. Item `top_11` passes with
-  little of its 900 s limit to spare (tb/README.rst).
+  only the first case of each run.
+- `make proofs`: `top_97_cand_tc_enable_inverted` is undecided at 900 s,
+  `xw_bounds` at 600 s, and the patch of release 1.1's survivor 5 has no site
+  in the gated RTL. Not every item was run on the release 1.3 RTL; the items
+  run are listed in tb/README.rst.
+- The equivalence of the partition with the frozen RTL runs twice, since the
+  proof from any start state with `pbl_rnode` frozen as well was undecided
+  (see RTL freeze).
 - The top's own registers are 83.8% gated. The partner exchange (132 bits)
   stays on the free clock, because its gate on a new value needs a 33-bit
   compare per stream, which overflowed the top's routing between partners
   in a trial.
-- W1: two DME pulses 1.2 to 8.1 us apart can open a Mode S window without
-  need. The model gives 0.4 to 0.6% extra blanking at a typical load and 12 to
-  22% at a heavy one ([runs/w1-rate.rst](runs/w1-rate.rst)). A fix changes the
-  detection rule, and needs a review of its own.
 - Static IR drop is judged on the default feed and on feed points at the strap
   ends, not on bump or pad positions, which the plan does not give.
-- The placed total is 111,728 cells, 2.5% over the corrected plan of 109,000:
-  the partition carries 41 gate copies and the compares of its gates on a
-  new value, and the top is 756 cells under its plan.
+- The placed total is 112,145 cells, 2.9% over the corrected plan of 109,000.
+- The sign-off command counts 6,859 synthesized cells in the top against
+  6,712 at release 1.2, although the top's RTL and its own synthesized netlist
+  did not change. The cause was not looked for.
+- In the model, the edge rule, like release 1.2's, can fire in the data block
+  of a reply whose preamble fell in the hold-off of an earlier detection (the
+  `workload` case shows one such window).
 
 Synthesis maps against the kit's cell Liberty (revision 0.1.4), while
 layout, flat timing and sign-off read the open flow platform's copy (0.1.3).
@@ -184,7 +207,7 @@ revision stays and is no timing margin (doc/plan.rst, Cell libraries).
 ## RTL freeze
 
 The RTL was frozen at commit 66b6ad0, with 99.2% of lines and 98.2% of
-branches covered by the bench (signoff-stream-4). The one change since, for
+branches covered by the bench (signoff-stream-4). The first change since, for
 a reason from a report, is the clock gates of release 1.2 (RTL as of
 2f78463), which the release 1.1 clock-gating report asked for: both levels are
 proved equal to the RTL of 66b6ad0 with each gate read as its registers'
@@ -194,7 +217,9 @@ covers 99.5% of the partition's lines and 98.4% of its branches
 RTL (`frozen_core` in `flow/pbl_stream.settings.tcl`; both outlines are in
 `doc/plan.rst` and in the locked limits).
 
-Release 1.3 changes the Mode S correlator in `pbl_mf`, adds MODES_EDGE to
+The second is the Mode S edge term of release 1.3, which the W1 rate report
+(runs/w1-rate.rst) asked for and which was reviewed as a change of the plan
+(doc/design_review.rst, C1 to C5). It changes the Mode S correlator in `pbl_mf`, adds MODES_EDGE to
 `pbl_regs` and wires it in `pbl_stream`. Every other module of both levels is
 proved equal to its RTL at release 1.2 (b62883c), and so are the candidate
 outputs of `pbl_mf` with the Mode S outputs left out (`make equiv-release`).
@@ -256,7 +281,10 @@ their inputs changes. Other targets:
 | `python3 tests/cases/gen_cases.py` | regenerates the bench's cases from the reference model |
 | `python3 tests/cases/gen_noise.py` | regenerates the noise-only case in `tests/cases/noise_only` |
 | `python3 tests/cases/gen_map.py`, `python3 tests/cases/gen_fields.py` | regenerate the channel-map and gate-field cases in `tests/cases/vectors/`; `--bad` shows each generator's check failing |
-| `python3 model/w1_rate.py` | W1's rate on a stated DME load |
+| `python3 tests/cases/gen_preamble.py` | regenerates the Mode S cases `pairs`, `edges` and `sides`; `--rule released` must stop each of them |
+| `python3 model/w1_rate.py` | false Mode S windows on a stated DME load, for either rule (`--rule`) ([runs/w1-change.rst](runs/w1-change.rst)) |
+| `python3 model/modes_detect.py` | Mode S replies detected alone over the tolerance corners, or in a DME load with fruit, for either rule |
+| `python3 tests/cases/modes_diff.py` | each case's output cycles that differ from release 1.2, with the Mode S decision behind them ([runs/modes-diff.txt](runs/modes-diff.txt)) |
 
 ## Tools
 

@@ -1737,6 +1737,16 @@ that commit, which a later commit took in unchanged.
      -
      -
      -
+   * - proofs-13-all
+     - 2c53ff7
+     - both
+     - ``make proofs`` on the release 1.3 RTL, 60 min: 29 of 32 items pass; ``stream_5_d_neg_inverted`` has no site, ``top_97_cand_tc_enable_inverted`` and ``xw_bounds`` are undecided
+     -
+     -
+     -
+     -
+     -
+     -
 
 Records
 -------

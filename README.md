@@ -176,10 +176,10 @@ Open, none of which a locked limit covers:
 - A case that is not first in its run starts from the state that the case
   before left, so the gate-level check's random and all-ones starts reach
   only the first case of each run.
-- `make proofs`: `top_97_cand_tc_enable_inverted` is undecided at 900 s,
-  `xw_bounds` at 600 s, and the patch of release 1.1's survivor 5 has no site
-  in the gated RTL. Not every item was run on the release 1.3 RTL; the items
-  run are listed in tb/README.rst.
+- `make proofs` passes 29 of its 32 items on the release 1.3 RTL
+  (proofs-13-all, 60 minutes): `top_97_cand_tc_enable_inverted` is
+  undecided at 900 s, `xw_bounds` at 600 s, and the patch of release 1.1's
+  survivor 5 has no site in the gated RTL.
 - The equivalence of the partition with the frozen RTL runs twice, since the
   proof from any start state with `pbl_rnode` frozen as well was undecided
   (see RTL freeze).
@@ -275,7 +275,7 @@ their inputs changes. Other targets:
 | `make lib-compare` | the kit's cell Liberty against the open flow platform's copy at every corner both hold ([runs/liberty-revisions.rst](runs/liberty-revisions.rst)) |
 | `make activity`, `make activity-selftest` | hold share of every register group of the RTL under the bench, on the workload and the noise-only case ([runs/activity.rst](runs/activity.rst)) |
 | `make power` | power of `u_stream0` and of the whole block on a bench case (`POWER_CASE`, default the workload) at the typical corner, with the clock tree's share; `POWER_BUILD` measures another build ([runs/power.rst](runs/power.rst)) |
-| `make proofs` | the proofs and properties for the surviving mutants (about 80 minutes on the gated RTL, outside CI) |
+| `make proofs` | the proofs and properties for the surviving mutants (about 60 minutes on the release 1.3 RTL, outside CI) |
 | `make pictures` | the layout pictures in `runs/` |
 | `make bench-selftest` | the bench on two cases in one run, and on six bad later cases and two bad names, each of which must end in its own `BENCH FAIL` ([tb/README.rst](tb/README.rst)) |
 | `python3 tests/cases/gen_cases.py` | regenerates the bench's cases from the reference model |

@@ -39,7 +39,7 @@ from signoff-all-4 (a3f2df5) and signoff-all-7 (b62883c). Runs are listed in
 | flat timing across the hierarchy | no negative slack | func slow setup +1.211 ns, fast hold +0.069 ns; shift +2.743 / +0.069 ns; the partition's gating checks are timed at its own level (below) | signoff-all-8 | 92e4ccb |
 | flat against the partition alone | equal inside, the partition's Liberty never optimistic | no miss at 5 ps tolerance, inside and on the boundary | signoff-all-8 (`make hierarchy-timing`) | 92e4ccb |
 | partition size | 24,600 placed cells, corrected from 16,000 ([plan](doc/plan.rst), Sizing) | 20,549 synthesized at `PPL_DEPTH` 8, 25,566 placed (release 1.2: 19,894 and 25,471) | signoff-all-8, classes-5 | 92e4ccb |
-| top size | 10,600 placed cells, corrected from 13,000 | 6,859 synthesized (the sign-off command's count; release 1.2 6,712, though the top's own netlist did not change), 9,881 placed | signoff-all-8, classes-5 | 92e4ccb |
+| top size | 10,600 placed cells, corrected from 13,000 | 6,859 synthesized (the sign-off command's count; release 1.2 6,712, though the top's own RTL did not change), 9,881 placed | signoff-all-8, classes-5 | 92e4ccb |
 | placed total | 109,000 cells, corrected from 77,000 | 112,145 (4 x 25,566 + 9,881), 2.9% over; by class in [runs/sizing.rst](runs/sizing.rst) | classes-5 | 92e4ccb |
 | clock gating | throughout | 20,368 of 21,687 registers behind gates (93.9%): each partition 94.8%, the top's own 83.8%; every ungated group listed with its measured hold share and reason ([runs/clock-gating.rst](runs/clock-gating.rst)) | signoff-all-8 (`make clock-gating`) | 92e4ccb |
 | clock gates' enables, both modes, slow, typical and fast | no negative slack | partition +1.404 ns setup (slow) and +0.210 ns hold (fast), top +1.995 / +0.289 ns | signoff-all-8 (`make clock-tree`) | 92e4ccb |
@@ -191,8 +191,8 @@ Open, none of which a locked limit covers:
   ends, not on bump or pad positions, which the plan does not give.
 - The placed total is 112,145 cells, 2.9% over the corrected plan of 109,000.
 - The sign-off command counts 6,859 synthesized cells in the top against
-  6,712 at release 1.2, although the top's RTL and its own synthesized netlist
-  did not change. The cause was not looked for.
+  6,712 at release 1.2, although the top's own RTL did not change (`make
+  equiv-release`). The cause was not looked for.
 - In the model, the edge rule, like release 1.2's, can fire in the data block
   of a reply whose preamble fell in the hold-off of an earlier detection (the
   `workload` case shows one such window).

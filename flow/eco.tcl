@@ -5,10 +5,19 @@ set layout $::env(LAYOUT_DIR)
 set design $::env(LAYOUT_DESIGN)
 set change_file $::env(LAYOUT_ECO_CHANGES)
 
+# START AND RESULT
+# A round runs on the routed database unless another one is named, such as a
+# released final database with its fill, and writes NAME.odb and NAME.def.
+set start_db [expr {[info exists ::env(LAYOUT_ECO_START)] ? $::env(LAYOUT_ECO_START) : "$layout/5_route.odb"}]
+set result [expr {[info exists ::env(LAYOUT_ECO_RESULT)] ? $::env(LAYOUT_ECO_RESULT) : "$layout/5_eco"}]
+set work [file dirname $result]
+set before_spef [expr {[info exists ::env(LAYOUT_ECO_BEFORE)] ? $::env(LAYOUT_ECO_BEFORE) : "$layout/eco_before_"}]
+set keep_worse [expr {[info exists ::env(LAYOUT_ECO_KEEP_WORSE)] && $::env(LAYOUT_ECO_KEEP_WORSE)}]
+
 # CHANGE LIST
 # Names stay as written, brackets and dollar signs included, so no line is
 # ever evaluated as Tcl.
-set words {resize 3 swap 3 buffer 4 connect 4 metal-only 1}
+set words {resize 3 swap 3 buffer 4 connect 4 net 2 metal-only 1}
 set changes {}
 set metal_only_asked 0
 set file [open $change_file]
@@ -37,24 +46,25 @@ foreach line [split [read $file] "\n"] {
 close $file
 
 set kinds [lsort -unique [lmap change $changes {lindex $change 1}]]
-set metal_only [expr {$metal_only_asked || ([llength $changes] && $kinds == "connect")}]
-if {$metal_only && $kinds != "connect" && [llength $changes]} {
-  error "eco: $change_file asks for a metal-only change but also holds [join [lsearch -all -inline -not $kinds connect] {, }]"
+set other_kinds [lsearch -all -inline -not -regexp $kinds {^(connect|net)$}]
+set metal_only [expr {$metal_only_asked || ([llength $changes] && ![llength $other_kinds])}]
+if {$metal_only && [llength $other_kinds]} {
+  error "eco: $change_file asks for a metal-only change but also holds [join $other_kinds {, }]"
 }
 
 # NO CHANGE
 if {![llength $changes]} {
-  file copy -force $layout/5_route.odb $layout/5_eco.odb
-  file copy -force $layout/5_route.def $layout/5_eco.def
-  set report [open $layout/eco.rpt w]
+  file copy -force $start_db $result.odb
+  file copy -force [file rootname $start_db].def $result.def
+  set report [open $work/eco.rpt w]
   puts $report "eco $design: no change, $change_file lists none"
-  puts $report "5_eco.odb and 5_eco.def are copies of 5_route.odb and 5_route.def"
+  puts $report "[file tail $result].odb and .def are copies of [file tail $start_db] and its DEF"
   close $report
   puts "eco: $design no change"
   exit
 }
 
-read_db $layout/5_route.odb
+read_db $start_db
 set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_SDC)
 source $::env(LAYOUT_RC)
@@ -109,7 +119,7 @@ proc endpoint_figures {pins} {
 # The constraints are read again on the extracted wires, because the port
 # budgets count from the register nearest the mean clock arrival.
 foreach corner {slow fast} {
-  read_spef -corner $corner $layout/eco_before_$corner.spef
+  read_spef -corner $corner $before_spef$corner.spef
 }
 read_sdc $::env(LAYOUT_SDC)
 set endpoints [lsort -unique [lsearch -all -inline -not -exact [lmap change $changes {change_endpoint $change}] ""]]
@@ -138,6 +148,7 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 set moving {}
 set touched {}
+set created {}
 set added 0
 set resized 0
 set reconnected 0
@@ -189,6 +200,13 @@ foreach change $changes {
       lappend moving $inst
       incr added
     }
+    net {
+      lassign $change - - net_name
+      if {[$block findNet $net_name] != "NULL"} {
+        error "eco: $where: net $net_name exists already"
+      }
+      lappend created [odb::dbNet_create $block $net_name]
+    }
     connect {
       lassign $change - - name pin_name net_name
       set inst [$block findInst $name]
@@ -200,11 +218,25 @@ foreach change $changes {
       if {$iterm == "NULL" || [$iterm getSigType] in {POWER GROUND}} {
         error "eco: $where: $name has no signal pin $pin_name"
       }
-      if {[$iterm getNet] != "NULL"} {
-        lappend touched [$iterm getNet]
+      # Spare cells and their tie nets are held by dont_touch against
+      # repair, so the hold is lifted for the edit alone.
+      set old_net [$iterm getNet]
+      set held [lmap object [list $inst $old_net $net] {expr {$object != "NULL" && [$object isDoNotTouch]}}]
+      foreach object [list $inst $old_net $net] {
+        if {$object != "NULL"} {
+          $object setDoNotTouch 0
+        }
+      }
+      if {$old_net != "NULL"} {
+        lappend touched $old_net
         $iterm disconnect
       }
       $iterm connect $net
+      foreach object [list $inst $old_net $net] hold $held {
+        if {$object != "NULL"} {
+          $object setDoNotTouch $hold
+        }
+      }
       lappend touched $net
       incr reconnected
     }
@@ -243,16 +275,16 @@ proc route_count {file} {
   close $channel
   return $violations
 }
-set violations [route_count $layout/eco_drc.rpt]
-set antennas [check_antennas -report_file $layout/eco_antenna.rpt]
+set violations [route_count $work/eco_drc.rpt]
+set antennas [check_antennas -report_file $work/eco_antenna.rpt]
 if {$antennas} {
   if {$metal_only} {
     repair_antennas $antenna_cell -jumper_only
   } else {
     repair_antennas $antenna_cell -ratio_margin $antenna_margin
   }
-  set violations [route_count $layout/eco_drc.rpt]
-  set antennas [check_antennas -report_file $layout/eco_antenna.rpt]
+  set violations [route_count $work/eco_drc.rpt]
+  set antennas [check_antennas -report_file $work/eco_antenna.rpt]
 }
 
 # CELLS MOVED
@@ -278,13 +310,13 @@ foreach inst $locked {
   }
 }
 source flow/check_supply.tcl
-write_db $layout/5_eco.odb.tmp
-write_def $layout/5_eco.def.tmp
+write_db $result.odb.tmp
+write_def $result.def.tmp
 
 # TIMING AFTER
 foreach corner {slow fast} {
-  extract_corner $corner $layout/eco_after_$corner.spef
-  read_spef -corner $corner $layout/eco_after_$corner.spef
+  extract_corner $corner $work/eco_after_$corner.spef
+  read_spef -corner $corner $work/eco_after_$corner.spef
 }
 read_sdc $::env(LAYOUT_SDC)
 set checks_after [check_figures]
@@ -294,7 +326,7 @@ set endpoints_after [endpoint_figures $endpoints]
 # A round is worse, and fails, when a check that ends under its margin lost
 # worst slack or gained endpoints under the margin. A check that lost more
 # than a picosecond but stays above its margin is only listed.
-set report [open $layout/eco.rpt w]
+set report [open $work/eco.rpt w]
 set mode [expr {$metal_only ? "metal-only" : "timing"}]
 puts $report "eco $design: [llength $changes] changes from $change_file"
 puts $report "mode $mode"
@@ -329,17 +361,23 @@ foreach check [dict keys $checks_before] {
 puts $report ""
 puts $report "cells added $added, resized or swapped $resized, pins reconnected $reconnected"
 puts $report [format "existing cells moved %d, largest move %.2f um" $moved $largest]
-puts $report "nets rerouted [llength $touched]"
+puts $report "nets rerouted [llength $touched], [llength $created] of them new"
 puts $report "router violations $violations"
 puts $report "antenna violations $antennas"
 puts $report "timing worse: [expr {[llength $worse] ? [join $worse {, }] : "none"}]"
 puts $report "lower but above the margin: [expr {[llength $lower] ? [join $lower {, }] : "none"}]"
 close $report
 
-if {[llength $worse] || $violations || $antennas} {
-  file delete $layout/5_eco.odb.tmp $layout/5_eco.def.tmp
-  error "eco: $design round leaves timing worse ([join $worse {, }]), $violations router and $antennas antenna violations, see $layout/eco.rpt"
+# A rehearsal keeps a round whose timing got worse, because the sign-off
+# command is to judge it, and the report says so.
+if {[llength $worse] && $keep_worse && !$violations && !$antennas} {
+  set report [open $work/eco.rpt a]
+  puts $report "kept although timing is worse: [join $worse {, }]"
+  close $report
+} elseif {[llength $worse] || $violations || $antennas} {
+  file delete $result.odb.tmp $result.def.tmp
+  error "eco: $design round leaves timing worse ([join $worse {, }]), $violations router and $antennas antenna violations, see $work/eco.rpt"
 }
-file rename -force $layout/5_eco.odb.tmp $layout/5_eco.odb
-file rename -force $layout/5_eco.def.tmp $layout/5_eco.def
+file rename -force $result.odb.tmp $result.odb
+file rename -force $result.def.tmp $result.def
 puts "eco: $design [llength $changes] changes, $violations router violations, $antennas antenna violations"

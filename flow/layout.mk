@@ -784,6 +784,7 @@ clock-gating-selftest: $(STREAM_LAYOUT)/final.v $(TOP_LAYOUT)/final.v $(ACTIVITY
 	@echo "clock-gating-selftest: a missing netlist fails, as it must"
 
 include flow/eco.mk
+include flow/rehearsal.mk
 
 # PICTURES
 # The committed pictures in runs/ are drawn from the final DEF of each level,

@@ -1,0 +1,92 @@
+# REHEARSAL OF A METAL-ONLY FIX
+# A small functional change of the partition is made with its spare cells in
+# the metal and via layers alone, on a copy of the released final database,
+# and judged on its own sign-off configuration. Nothing of it enters the
+# release's build folders. REHEARSAL_RELEASE names the build that holds the
+# release, by default this one, whose partition make then brings up to date.
+.PHONY: rehearsal rehearsal-changes rehearsal-layout rehearsal-signoff rehearsal-checks
+
+REHEARSAL_RELEASE ?= $(BUILD)
+RELEASE_LAYOUT := $(REHEARSAL_RELEASE)/pbl_stream/layout
+REHEARSAL := $(BUILD)/rehearsal
+REHEARSAL_LAYOUT := $(REHEARSAL)/pbl_stream/layout
+REHEARSAL_PATCH := tests/cases/rehearsal/modes_hold.patch
+REHEARSAL_CONFIG := signoff/rehearsal/pbl_stream.toml
+
+# The release's files that the rehearsal reads
+RELEASE_INPUTS := $(RELEASE_LAYOUT)/final.odb $(RELEASE_LAYOUT)/final.def $(RELEASE_LAYOUT)/final.v \
+	$(RELEASE_LAYOUT)/final_slow.spef $(RELEASE_LAYOUT)/final_fast.spef $(RELEASE_LAYOUT)/spares.json \
+	$(RELEASE_LAYOUT)/scan_chains.txt
+
+rehearsal: rehearsal-signoff rehearsal-checks
+
+# EDITED RTL
+# The patch names the one file that it changes, and the copy takes that
+# file's place in the partition's source list.
+REHEARSAL_FILE := $(patsubst a/%,%,$(word 2,$(shell head -n 1 $(REHEARSAL_PATCH))))
+REHEARSAL_EDITED := $(REHEARSAL)/rtl/$(notdir $(REHEARSAL_FILE))
+REHEARSAL_RTL := $(patsubst $(REHEARSAL_FILE),$(REHEARSAL_EDITED),$(STREAM_RTL))
+
+$(REHEARSAL_EDITED): $(REHEARSAL_PATCH) $(REHEARSAL_FILE)
+	@mkdir -p $(@D) && cp $(REHEARSAL_FILE) $@.new
+	patch --quiet $@.new $(REHEARSAL_PATCH) && mv $@.new $@
+
+# The sign-off command reads the design's description with the edited file.
+$(REHEARSAL)/pbl_stream.json: designs/pbl_stream.json $(REHEARSAL_EDITED)
+	$(PYTHON) -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+		design["files"] = [sys.argv[3] if name == sys.argv[2] else name for name in design["files"]]; \
+		json.dump(design, open(sys.argv[4], "w"), indent=2)' $< $(REHEARSAL_FILE) $(REHEARSAL_EDITED) $@
+
+# SYNTHESIS OF THE EDITED RTL
+$(REHEARSAL)/synth.sha: FORCE | $(MACRO_LIST)
+	@mkdir -p $(@D)
+	@$(STAMP) $@ --text "$(TOOL_VERSIONS) $(STREAM_MACROS)" $(REHEARSAL_RTL) $(STREAM_SDC) $(MACRO_LIST) \
+		$(STDCELL_LIB_SLOW) $(SYNTH_SCRIPT) tools/tools.mk
+
+$(REHEARSAL)/synth/synth.v: $(REHEARSAL)/synth.sha $(REHEARSAL_EDITED)
+	@rm -f $@ && mkdir -p $(@D)
+	$(call synthesize, pbl_stream, $(@D), $(REHEARSAL_RTL), $(STDCELL_LIB_SLOW) $(STREAM_MACRO_LIBS), \
+		$(TECH_LEF) $(CELL_LEF) $(STREAM_MACRO_LEFS), $(STREAM_SDC), )
+
+# CHANGE LIST
+# Written from the edited netlist against the released final netlist, and
+# checked there by simulation of every register's next state.
+rehearsal-changes: $(REHEARSAL)/changes.txt
+
+$(REHEARSAL)/changes.txt: $(REHEARSAL)/synth/synth.v $(RELEASE_INPUTS) flow/eco_spares.py
+	@rm -f $@
+	$(PYTHON) flow/eco_spares.py --released $(RELEASE_LAYOUT)/final.v --edited $< --def $(RELEASE_LAYOUT)/final.def \
+		--spares $(RELEASE_LAYOUT)/spares.json --liberty $(CELL_LIB_SLOW) $(addprefix --lef ,$(STREAM_MACRO_LEFS)) \
+		--hold scan_en=0 --unchecked 'scan_out*' --out $@ --report $(REHEARSAL)/changes.rpt
+
+# METAL-ONLY ROUND
+# The ECO stage runs on the released final database, fill included, and
+# writes final.odb and final.def of the rehearsal. A round whose timing got
+# worse is kept, because the sign-off command judges it. The base layers are
+# then held to the released DEF.
+rehearsal-layout: $(REHEARSAL_LAYOUT)/final.gds
+
+$(REHEARSAL_LAYOUT)/final.def: $(REHEARSAL)/changes.txt $(ECO_SCRIPTS)
+	@rm -f $@ && mkdir -p $(@D)
+	@$(call layout_run, pbl_stream, flow/eco.tcl, $(@D)/eco.log, LAYOUT_DIR=$(@D) LAYOUT_VIEWS=$(RELEASE_LAYOUT)/views.tcl \
+		LAYOUT_ECO_CHANGES=$< LAYOUT_ECO_START=$(RELEASE_LAYOUT)/final.odb LAYOUT_ECO_RESULT=$(@D)/final \
+		LAYOUT_ECO_BEFORE=$(RELEASE_LAYOUT)/final_ LAYOUT_ECO_KEEP_WORSE=1)
+	@grep -E '^eco: ' $(@D)/eco.log
+	$(PYTHON) flow/eco_base.py $(RELEASE_LAYOUT)/final.def $@ > $(@D)/eco_base.rpt || { cat $(@D)/eco_base.rpt; rm -f $@; exit 1; }
+	@cat $(@D)/eco_base.rpt
+
+$(REHEARSAL_LAYOUT)/final.odb: $(REHEARSAL_LAYOUT)/final.def ;
+
+# The netlist, the parasitics of every corner and the changed nets' report.
+$(REHEARSAL_LAYOUT)/final.v: $(REHEARSAL_LAYOUT)/final.def flow/rehearsal_views.tcl $(LAYOUT_EXTRACT)
+	@rm -f $@
+	@$(call layout_run, pbl_stream, flow/rehearsal_views.tcl, $(@D)/views.log, LAYOUT_DIR=$(@D) \
+		LAYOUT_VIEWS=$(RELEASE_LAYOUT)/views.tcl LAYOUT_ECO_CHANGES=$(REHEARSAL)/changes.txt)
+
+$(addprefix $(REHEARSAL_LAYOUT)/final_,$(addsuffix .spef,$(LAYOUT_CORNERS))): $(REHEARSAL_LAYOUT)/final.v ;
+
+$(REHEARSAL_LAYOUT)/final.gds: $(REHEARSAL_LAYOUT)/final.v | $(MACROS_JSON)
+	@rm -f $@
+	$(PYTHON) flow/gds.py --def $(REHEARSAL_LAYOUT)/final.def --top pbl_stream --tech $(GDS_TECH) --map $(GDS_MAP) \
+		$(addprefix --lef ,$(GDS_LEFS) $(STREAM_MACRO_LEFS)) \
+		$(addprefix --gds ,$(GDS_CELLS) $(call macro_views,gds,$(STREAM_MACROS))) --pins-drawn --out $@

@@ -2,9 +2,9 @@
 # Each level runs floorplan, power grid and placement as stages of their own,
 # and each stage reruns only when the hash of its inputs changes. A stage saves
 # its database (.odb) for the next one and a DEF for other tools.
-.PHONY: layout-stream layout-top floorplan-stream pdn-stream place-stream abstract-stream \
+.PHONY: layout-stream layout-top floorplan-stream pdn-stream spare-stream place-stream abstract-stream \
 	cts-stream route-stream finish-stream gds-stream handoff-stream cts-top route-top finish-top gds-top \
-	floorplan-top pdn-top place-top check-targets check-targets-selftest check-constraints-selftest \
+	floorplan-top pdn-top spare-top place-top check-targets check-targets-selftest check-constraints-selftest \
 	scan-sim-stream scan-sim-top scan-sim-selftest
 
 LAYOUT_TARGETS := layout-stream layout-top
@@ -48,6 +48,8 @@ ROUTED_CHECKED := $(STREAM_LAYOUT)/final.v $(STREAM_LAYOUT)/final.def $(TOP_LAYO
 FLOORPLAN_SCRIPTS := flow/views.py flow/read_views.tcl flow/inventory.tcl flow/layout_settings.py \
 	flow/floorplan.py flow/floorplan.tcl flow/scan_swap.tcl flow/scan_masters.tcl
 PDN_SCRIPTS := flow/read_views.tcl flow/pdn.tcl flow/check_supply.tcl
+SPARE_SCRIPTS := flow/read_views.tcl flow/spare_sites.tcl flow/spare.py flow/layout_settings.py flow/spare.tcl \
+	flow/check_supply.tcl
 PLACE_SCRIPTS := flow/read_views.tcl flow/read_constraints.tcl flow/place.tcl flow/scan_stitch.tcl flow/fanout_tree.tcl \
 	flow/check_supply.tcl
 CTS_SCRIPTS := flow/read_corners.tcl flow/report_stage.tcl flow/cts.tcl flow/gate_split.tcl flow/check_supply.tcl
@@ -79,10 +81,22 @@ define layout_floorplan
 @grep '^scan swap: [0-9]' $(@D)/scan_swap.log
 endef
 
+# $(1) level
+# The spare groups are placed on free row sites before global placement, so
+# their pattern holds through every later stage.
+define layout_spare
+@$(call layout_run, $(1), flow/spare_sites.tcl, $(@D)/spare_sites.log)
+@cd flow && $(PYTHON) spare.py --sites $(abspath $(@D))/spare_sites.json --settings $(1).settings.tcl --level $(1) \
+	--tcl $(abspath $(@D))/spare_cells.tcl --json $(abspath $(@D))/spares.json
+@$(call layout_run, $(1), flow/spare.tcl, $(@D)/spare.log)
+@grep '^spare: ' $(@D)/spare.log
+endef
+
 # PARTITION
 layout-stream: abstract-stream gds-stream handoff-stream
 floorplan-stream: $(STREAM_LAYOUT)/1_floorplan.odb
 pdn-stream: $(STREAM_LAYOUT)/2_pdn.odb
+spare-stream: $(STREAM_LAYOUT)/2_spare.odb
 place-stream: $(STREAM_LAYOUT)/3_place.odb
 abstract-stream: $(STREAM_ABSTRACT)/pbl_stream.lef
 
@@ -101,7 +115,16 @@ $(STREAM_LAYOUT)/2_pdn.odb: $(STREAM_LAYOUT)/pdn.sha
 	@rm -f $@
 	@$(call layout_run, pbl_stream, flow/pdn.tcl, $(@D)/pdn.log)
 
-$(STREAM_LAYOUT)/place.sha: $(STREAM_LAYOUT)/2_pdn.odb $(LAYOUT_RC) FORCE
+$(STREAM_LAYOUT)/spare.sha: $(STREAM_LAYOUT)/2_pdn.odb FORCE
+	@$(STAMP) $@ --text "$(TOOL_VERSIONS)" $< $(SPARE_SCRIPTS) flow/pbl_stream.settings.tcl
+
+$(STREAM_LAYOUT)/2_spare.odb: $(STREAM_LAYOUT)/spare.sha
+	@rm -f $@
+	$(call layout_spare,pbl_stream)
+
+$(STREAM_LAYOUT)/spares.json $(STREAM_LAYOUT)/2_spare.def: $(STREAM_LAYOUT)/2_spare.odb ;
+
+$(STREAM_LAYOUT)/place.sha: $(STREAM_LAYOUT)/2_spare.odb $(LAYOUT_RC) FORCE
 	@$(STAMP) $@ --text "$(TOOL_VERSIONS)" $< $(PLACE_SCRIPTS) $(STREAM_CONSTRAINTS) $(LAYOUT_RC) \
 		$(LAYOUT_TECH_LEF) flow/pbl_stream.settings.tcl
 
@@ -218,6 +241,7 @@ $(BUILD)/pbl_top/synth.sha: $(STREAM_LIB_SLOW)
 layout-top: place-top gds-top
 floorplan-top: $(TOP_LAYOUT)/1_floorplan.odb
 pdn-top: $(TOP_LAYOUT)/2_pdn.odb
+spare-top: $(TOP_LAYOUT)/2_spare.odb
 place-top: $(TOP_LAYOUT)/3_place.odb
 
 $(TOP_LAYOUT)/floorplan.sha: $(TOP_NETLIST) $(STREAM_ABSTRACT)/pbl_stream.lef FORCE | $(MACROS_JSON)
@@ -236,7 +260,16 @@ $(TOP_LAYOUT)/2_pdn.odb: $(TOP_LAYOUT)/pdn.sha
 	@rm -f $@
 	@$(call layout_run, pbl_top, flow/pdn.tcl, $(@D)/pdn.log)
 
-$(TOP_LAYOUT)/place.sha: $(TOP_LAYOUT)/2_pdn.odb $(LAYOUT_RC) FORCE
+$(TOP_LAYOUT)/spare.sha: $(TOP_LAYOUT)/2_pdn.odb FORCE
+	@$(STAMP) $@ --text "$(TOOL_VERSIONS)" $< $(SPARE_SCRIPTS) flow/pbl_top.settings.tcl
+
+$(TOP_LAYOUT)/2_spare.odb: $(TOP_LAYOUT)/spare.sha
+	@rm -f $@
+	$(call layout_spare,pbl_top)
+
+$(TOP_LAYOUT)/spares.json $(TOP_LAYOUT)/2_spare.def: $(TOP_LAYOUT)/2_spare.odb ;
+
+$(TOP_LAYOUT)/place.sha: $(TOP_LAYOUT)/2_spare.odb $(LAYOUT_RC) FORCE
 	@$(STAMP) $@ --text "$(TOOL_VERSIONS)" $< $(PLACE_SCRIPTS) $(TOP_CONSTRAINTS) $(LAYOUT_RC) $(LAYOUT_TECH_LEF) \
 		flow/pbl_top.settings.tcl
 

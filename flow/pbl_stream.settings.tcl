@@ -33,6 +33,18 @@ set macro_connects {
   RM_IHPSG13_1P_512x64_c2_bm_bist Metal5 TopMetal1
 }
 
+# SPARE CELLS
+# Groups stand on a diamond lattice of radius spare_pitch where the rows allow
+# (none at the top, whose rows are bands), and a sweep adds one for each site
+# left beyond spare_reach. The reach is the 200 um bar less a group's own
+# extent from its anchor, up to 25 um in a block of rows and 43 um in a band
+# of three rows.
+set spare_mix {sg13g2_sdfrbpq_1 2 sg13g2_inv_1 2 sg13g2_a22oi_1 1 sg13g2_o21ai_1 1 sg13g2_nand2_1 2 sg13g2_nor2_1 1 sg13g2_xnor2_1 1 sg13g2_mux2_1 1 sg13g2_buf_4 1}
+set spare_pitch 160.0
+set spare_reach 165.0
+set spare_snap 40.0            ;# farthest move of a lattice point onto a free site
+set spare_span 20.16           ;# row length of one group
+
 # PLACEMENT
 set unconstrained_allowed {}
 set place_density 0.60

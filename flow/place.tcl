@@ -1,6 +1,6 @@
 source flow/read_views.tcl
 source $::env(LAYOUT_SETTINGS)
-read_db $::env(LAYOUT_DIR)/2_pdn.odb
+read_db $::env(LAYOUT_DIR)/2_spare.odb
 source flow/read_constraints.tcl
 source $::env(LAYOUT_RC)
 set_dont_use $dont_use

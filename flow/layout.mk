@@ -349,6 +349,59 @@ check-targets-selftest:
 		{ echo "check-targets-selftest: '$$fault' is not reported"; exit 1; }; done
 	@echo "check-targets-selftest: scan_bad.def fails, as it must"
 
+# SPARE DISTANCE
+# The farthest row site where logic may stand from a whole spare group, at
+# each level, measured to the group's bounding box. Sites under soft placement
+# blockages are the top's repeater channels, which hold no logic, so their
+# distance is reported apart and not held to the bar.
+.PHONY: spare-distance spare-distance-selftest
+
+SPARE_DISTANCE := $(BUILD)/spare_distance
+SPARE_DISTANCE_UM := 200
+SPARE_CASES := tests/cases/spare
+spare_distance = $(PYTHON) flow/spare_distance.py --limit $(SPARE_DISTANCE_UM) --level $(1) --def $(2) $(3)
+spare_distance_level = $(call spare_distance,$(1),$(2),--views $(BUILD)/$(1)/layout/views.tcl \
+	--spares $(BUILD)/$(1)/layout/spares.json $(3))
+spare_case = $(call spare_distance,spare_case,$(1),--lef $(LAYOUT_PLATFORM)/lef/sg13g2_stdcell.lef \
+	--lef $(SPARE_CASES)/case_block.lef $(2))
+
+spare-distance: $(STREAM_LAYOUT)/3_place.def $(TOP_LAYOUT)/3_place.def
+	@mkdir -p $(SPARE_DISTANCE)
+	@status=0; \
+	$(call spare_distance_level,pbl_stream,$(STREAM_LAYOUT)/3_place.def,--out $(SPARE_DISTANCE)/pbl_stream.rpt) || status=1; \
+	$(call spare_distance_level,pbl_top,$(TOP_LAYOUT)/3_place.def,--out $(SPARE_DISTANCE)/pbl_top.rpt) || status=1; \
+	exit $$status
+
+# The small case has a known answer: two whole groups 297.12 um apart, a macro
+# whose halo covers the rows between them, a channel and a group short of a
+# cell. The check must fail on it with a group removed, with a blockage it
+# cannot read, and on the partition with the group removed whose loss leaves
+# the farthest site farthest away.
+spare-distance-selftest: $(STREAM_LAYOUT)/3_place.def
+	@mkdir -p $(SPARE_DISTANCE)/bad
+	@$(call spare_case,$(SPARE_CASES)/small.def,--spares $(SPARE_CASES)/small.json) > $(SPARE_DISTANCE)/small.log
+	@$(call spare_case,$(SPARE_CASES)/small.def,) > $(SPARE_DISTANCE)/small_mix.log
+	@for log in small small_mix; do \
+		grep -q "farthest site 161.79 um from a whole group at (151.92, 17.01); channel rows 180.69 um (left out); 2 groups whole" \
+			$(SPARE_DISTANCE)/$$log.log || { cat $(SPARE_DISTANCE)/$$log.log; \
+			echo "spare-distance-selftest: $$log.log misses the known answer"; exit 1; }; done
+	@echo "spare-distance-selftest: the small case gives its known answer, with and without spares.json"
+	@$(PYTHON) $(SPARE_CASES)/bad_def.py --def $(SPARE_CASES)/small.def --drop spare_g002 --out $(SPARE_DISTANCE)/bad/dropped.def
+	@$(PYTHON) $(SPARE_CASES)/bad_def.py --def $(SPARE_CASES)/small.def --polygon --out $(SPARE_DISTANCE)/bad/polygon.def
+	@if $(call spare_case,$(SPARE_DISTANCE)/bad/dropped.def,--spares $(SPARE_CASES)/small.json) > $(SPARE_DISTANCE)/bad/dropped.log; then \
+		echo "spare-distance-selftest: the small case without spare_g002 passed, but must fail"; exit 1; fi
+	@grep "FAIL farthest site 400.65 um" $(SPARE_DISTANCE)/bad/dropped.log
+	@if $(call spare_case,$(SPARE_DISTANCE)/bad/polygon.def,) 2> $(SPARE_DISTANCE)/bad/polygon.log; then \
+		echo "spare-distance-selftest: a polygon blockage passed, but must fail"; exit 1; fi
+	@grep "cannot read blockage" $(SPARE_DISTANCE)/bad/polygon.log
+	@echo "spare-distance-selftest: the small case fails without a group and with a polygon blockage, as it must"
+	@$(PYTHON) $(SPARE_CASES)/bad_def.py --def $(STREAM_LAYOUT)/3_place.def --drop worst --views $(STREAM_LAYOUT)/views.tcl \
+		--spares $(STREAM_LAYOUT)/spares.json --out $(SPARE_DISTANCE)/bad/pbl_stream.def
+	@if $(call spare_distance_level,pbl_stream,$(SPARE_DISTANCE)/bad/pbl_stream.def,) > $(SPARE_DISTANCE)/bad/pbl_stream.log; then \
+		cat $(SPARE_DISTANCE)/bad/pbl_stream.log; echo "spare-distance-selftest: the partition without a group passed, but must fail"; exit 1; fi
+	@grep "FAIL" $(SPARE_DISTANCE)/bad/pbl_stream.log
+	@echo "spare-distance-selftest: the partition without a group fails, as it must"
+
 # The constraints check of the placement stage must pass the partition's own
 # constraints and stop on a name that matches nothing.
 CONSTRAINT_CASES := tests/cases/constraints

@@ -25,6 +25,7 @@ STEPS = [
      ["signoff", "run", "signoff/pbl_top.toml", "--early", "build/pbl_top/synth/synth.v",
       "--out", "build/ci/pbl_top.early"]),
     ("floorplan and scan targets", ["make", "check-targets-selftest", "check-constraints-selftest", "check-targets"]),
+    ("spare distance fails on a layout without a group", ["make", "spare-distance-selftest"]),
     ("ECO change list and base-layer check fail on their bad cases", ["make", "eco-selftest"]),
     ("cell classes fail on their bad cases", ["make", "cell-classes-selftest"]),
 ]

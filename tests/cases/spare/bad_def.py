@@ -1,0 +1,79 @@
+#!/usr/bin/env python3
+"""Copies a DEF with one spare group removed, or with a placement blockage the distance check cannot read."""
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parents[3] / "flow"))
+import spare_distance  # noqa: E402
+
+
+def statements(text, name):
+    found = re.search(rf"^{name}\s+\d+\s*;(.*?)^END\s+{name}\b", text, re.S | re.M)
+    if not found:
+        sys.exit(f"bad_def: no {name} section")
+    return found, [part.strip() for part in found.group(1).split(";") if part.strip()]
+
+
+def rewrite(text, name, kept):
+    found, _ = statements(text, name)
+    body = "".join(f"    {statement} ;\n" for statement in kept)
+    return text[:found.start()] + f"{name} {len(kept)} ;\n{body}END {name}" + text[found.end():]
+
+
+def worst_group(args):
+    # The group whose removal leaves the farthest site farthest away.
+    lefs = args.lef + (spare_distance.lefs_of_views(args.views) if args.views else [])
+    masters, sites = spare_distance.read_lefs(lefs)
+    design = spare_distance.read_def(args.def_path, masters, sites)
+    whole, _ = spare_distance.read_groups(design, args.spares)
+    results = []
+    for group in sorted(whole):
+        others = {name: box for name, box in whole.items() if name != group}
+        logic, _, _ = spare_distance.measure(design, masters, others)
+        results.append((logic[0] / design["scale"], group))
+    distance, group = max(results)
+    print(f"bad_def: without {group} the farthest site lies {distance:.2f} um from a whole group")
+    return group
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--drop", help="group to remove, or 'worst'")
+    parser.add_argument("--polygon", action="store_true", help="add a placement blockage drawn as a polygon")
+    parser.add_argument("--views")
+    parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--spares")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    text = Path(args.def_path).read_text()
+    if args.drop:
+        group = worst_group(args) if args.drop == "worst" else args.drop
+        prefix = group + "_"
+        _, components = statements(text, "COMPONENTS")
+        kept = [statement for statement in components if not statement.split()[1].startswith(prefix)]
+        if len(kept) == len(components):
+            sys.exit(f"bad_def: {args.def_path} has no cell of {group}")
+        text = rewrite(text, "COMPONENTS", kept)
+        if re.search(r"^NETS\s+\d+", text, re.M):
+            _, nets = statements(text, "NETS")
+            nets = [re.sub(rf"\(\s*{re.escape(prefix)}\S*\s+\S+\s*\)\s*", "", statement) for statement in nets
+                    if not statement.split()[1].startswith(prefix)]
+            text = rewrite(text, "NETS", nets)
+        print(f"bad_def: removed {len(components) - len(kept)} cells of {group}")
+    if args.polygon:
+        shape = "- PLACEMENT POLYGON ( 0 0 ) ( 10000 0 ) ( 10000 3780 ) ( 0 3780 )"
+        if re.search(r"^BLOCKAGES\s+\d+", text, re.M):
+            _, blockages = statements(text, "BLOCKAGES")
+            text = rewrite(text, "BLOCKAGES", blockages + [shape])
+        else:
+            text = text.replace("\nEND DESIGN", f"\nBLOCKAGES 1 ;\n    {shape} ;\nEND BLOCKAGES\nEND DESIGN")
+    Path(args.out).write_text(text)
+
+
+if __name__ == "__main__":
+    main()

@@ -19,6 +19,7 @@ CLASSES = [
     "setup and slew repair",
     "tie cells",
     "antenna diodes",
+    "spare cells",
 ]
 APART = ["fill", "macros", "blocks"]
 
@@ -43,6 +44,7 @@ REPAIR_PREFIXES = {
     "ANTENNA": "antenna diodes",
 }
 RESET_PIN = re.compile(r"rst_\w*_n$")
+SPARE = re.compile(r"spare_g\d{3}_\w+$")
 TREE_PORTS = {
     "scan_en tree": re.compile(r"scan_en$"),
     "reset tree": RESET_PIN,
@@ -185,6 +187,9 @@ def classify(masters, nets, synthesized, macros, blocks, clock_buffers):
             kind = "blocks"
         elif master in macros:
             kind = "macros"
+        elif SPARE.match(inst) and master.startswith("sg13g2_"):
+            # Ahead of the tie cells, so that a group's own ties count with it.
+            kind = "spare cells"
         elif master == "sg13g2_antennanp":
             kind = "antenna diodes"
         elif master in ("sg13g2_tielo", "sg13g2_tiehi"):

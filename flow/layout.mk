@@ -724,9 +724,18 @@ cell-classes: $(STREAM_LAYOUT)/final.def $(TOP_LAYOUT)/final.def | $(MACROS_JSON
 	@$(call cell_classes,--level pbl_stream $(STREAM_LAYOUT)/final.def $(STREAM_NETLIST) \
 		--level pbl_top $(TOP_LAYOUT)/final.def $(TOP_NETLIST),$(CELL_CLASSES)/classes.rpt)
 
-# The report must stop on a buffer named by no repair step and on a missing DEF.
+# A spare group's cells, its tie cell among them, count as spare cells and
+# leave the design's classes as they were. The report must stop on a buffer
+# named by no repair step, spare_patch3, whose name lies outside every group,
+# and on a missing DEF.
 cell-classes-selftest: | $(MACROS_JSON)
 	@mkdir -p $(CELL_CLASSES)
+	@$(call cell_classes,--level cell_case $(CELL_CLASS_CASES)/spares.def $(CELL_CLASS_CASES)/synth.v, \
+		$(CELL_CLASSES)/spares.rpt) > /dev/null
+	@grep -Eq "^spare cells +4 " $(CELL_CLASSES)/spares.rpt && grep -Eq "^tie cells +0 " $(CELL_CLASSES)/spares.rpt && \
+		grep -Eq "^function +2 " $(CELL_CLASSES)/spares.rpt || { cat $(CELL_CLASSES)/spares.rpt; \
+		echo "cell-classes-selftest: the spare group of spares.def is not a class of its own"; exit 1; }
+	@echo "cell-classes-selftest: the spare group of spares.def is a class of its own"
 	@if $(call cell_classes,--level cell_case $(CELL_CLASS_CASES)/unclassed.def $(CELL_CLASS_CASES)/synth.v, \
 		$(CELL_CLASSES)/unclassed.rpt) 2> $(CELL_CLASSES)/unclassed.log; then \
 		echo "cell-classes-selftest: unclassed.def passed, but must fail"; exit 1; fi

@@ -1,11 +1,13 @@
 #!/usr/bin/env python3
 import argparse
 import collections
+import json
 import re
 import sys
 
 REGISTER = re.compile(r"sg13g2_s?df\w*$")
 REPEATER = re.compile(r"sg13g2_(buf|inv)_\d+$")
+SPARE = re.compile(r"spare_g\d{3}_\w+$")
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|[\w$]+)\s*\((.*?)\);", re.S | re.M)
 CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]*)\s*\)")
 
@@ -112,6 +114,18 @@ def read_reasons(path):
     return reasons
 
 
+def read_spares(path):
+    # Registers of the level's spare groups, by name.
+    try:
+        with open(path) as handle:
+            record = json.load(handle)
+        return {cell["name"] for group in record["groups"] for cell in group["cells"] if REGISTER.match(cell["master"])}
+    except OSError as error:
+        fail(f"cannot read {path}: {error.strerror}")
+    except (ValueError, KeyError, TypeError) as error:
+        fail(f"cannot read the spare groups of {path}: {error}")
+
+
 def activity_key(name):
     return re.sub(r"\[\d*\]", "", name)
 
@@ -161,6 +175,8 @@ def main():
     parser.add_argument("--activity", required=True, help="hold shares of the RTL's register groups")
     parser.add_argument("--level-activity", action="append", nargs=2, default=[], metavar=("LEVEL", "NAME"),
                         help="the level's name in the activity report")
+    parser.add_argument("--spares", action="append", nargs=2, default=[], metavar=("LEVEL", "JSON"),
+                        help="spares.json of the level, whose registers are counted apart")
     parser.add_argument("--gated", action="append", default=[],
                         help="pattern of register names that must be behind a clock gate")
     parser.add_argument("--draft", help="writes the groups that have no reason, with their kind and hold share")
@@ -173,9 +189,22 @@ def main():
     activity_level = dict(args.level_activity)
     results = {}
     netlists = {}
+    spares = collections.defaultdict(list)
+    listed = {level: read_spares(path) for level, path in args.spares}
+    misplaced_spares = []
     for level, path in args.level:
         netlists[level] = read_netlist(path)
-        results[level] = registers_of(netlists[level], args.gate, set(args.clock))
+        results[level] = []
+        # Spare registers sit on the free clock and are in no RTL, so they
+        # have no hold share. Only those of the level's spares.json are taken
+        # out, and every other register still needs its share and reason.
+        for name, gate, root in registers_of(netlists[level], args.gate, set(args.clock)):
+            if SPARE.match(name) and name in listed.get(level, ()):
+                spares[level].append(name)
+                if gate:
+                    misplaced_spares.append(f"{level} {name} behind {gate}")
+            else:
+                results[level].append((name, gate, root))
 
     lines = []
     unexplained = []
@@ -195,6 +224,7 @@ def main():
 
         # Registers of the blocks placed in this level count with it.
         total = collections.Counter(counted)
+        total_spares = len(spares[level])
         blocks = []
         for master, block_level in args.block:
             copies = sum(1 for inst_master, _ in netlists[level].values() if inst_master == master)
@@ -204,6 +234,7 @@ def main():
                 block_counts = collections.Counter("gated" if gate else "ungated" for _, gate, _ in results[block_level])
                 for key in block_counts:
                     total[key] += copies * block_counts[key]
+                total_spares += copies * len(spares[block_level])
                 blocks.append(f"{copies} x {block_level}")
 
         registers = counted["gated"] + counted["ungated"]
@@ -213,7 +244,17 @@ def main():
             all_registers = total["gated"] + total["ungated"]
             line += (f"; with {', '.join(blocks)}: {all_registers} registers, {total['gated']} gated "
                      f"({100.0 * total['gated'] / all_registers:.1f}%)")
+        if level in listed:
+            line += f"; spare registers apart: {len(spares[level])} of {len(listed[level])} listed"
+            if blocks:
+                line += f", {total_spares} with {', '.join(blocks)}"
         summary.append(line)
+
+        if level in listed:
+            lines.append(f"# {level}: spare registers, counted apart from the design's")
+            lines.append(f"{level} {'spare registers':<48} {len(spares[level]):>5} {'-':>6}  on the free clock; spare "
+                         "registers are no registers of the design and are absent from the RTL's activity run, "
+                         "so they have no hold share")
 
         lines.append(f"# {level}: ungated groups, bits, hold share at the workload (%)")
         for group, count in sorted(ungated.items()):
@@ -248,6 +289,7 @@ def main():
     failures = [f"{len(unexplained)} ungated groups fail: {'; '.join(unexplained[:10])}"] if unexplained else []
     failures += [f"listed groups that no netlist holds ungated: {', '.join(unused[:10])}"] if unused else []
     failures += [f"{group} ({count} registers) must be behind a clock gate" for group, count in misplaced.items()]
+    failures += [f"spare register {spare} must sit on the free clock" for spare in misplaced_spares]
     if failures:
         fail("; ".join(failures))
 

@@ -752,8 +752,9 @@ cell-classes-selftest: | $(MACROS_JSON)
 # counted with its four partitions, and each ungated group with its reason
 # from flow/clock_gating.reasons. The registers that the plan puts behind
 # gates must be there: bank read registers, packer, filter and lag histories,
-# pulse and window list entries.
-.PHONY: clock-gating clock-gating-selftest
+# pulse and window list entries. The registers of the spare groups in each
+# level's spares.json are counted apart, with their reason.
+.PHONY: clock-gating clock-gating-selftest clock-gating-spare-selftest
 
 CLOCK_GATING := $(BUILD)/clock_gating
 CLOCK_GATED := u_dly.g_hold[]* u_dly.g_lane[]* u_dly.merged* u_cfe.hist_* u_mf.hist* u_ppl.g_entry[]* \
@@ -762,7 +763,8 @@ CLOCK_GATED := u_dly.g_hold[]* u_dly.g_lane[]* u_dly.merged* u_cfe.hist_* u_mf.h
 clock_gating = $(PYTHON) flow/clock_gating.py --level pbl_stream $(1) --level pbl_top $(TOP_LAYOUT)/final.v \
 	--block pbl_stream pbl_stream --gate $(CLOCK_GATE_CELL) --clock clk_smp --clock clk_ring \
 	--reasons $(if $(3),$(3),flow/clock_gating.reasons) $(foreach pattern,$(CLOCK_GATED),--gated '$(pattern)') \
-	--activity $(ACTIVITY)/activity.tsv --level-activity pbl_stream partition --level-activity pbl_top top --out $(2)
+	--activity $(ACTIVITY)/activity.tsv --level-activity pbl_stream partition --level-activity pbl_top top \
+	--spares pbl_stream $(STREAM_LAYOUT)/spares.json --spares pbl_top $(TOP_LAYOUT)/spares.json --out $(2)
 
 clock-gating: $(STREAM_LAYOUT)/final.v $(TOP_LAYOUT)/final.v $(ACTIVITY)/activity.rpt
 	@mkdir -p $(CLOCK_GATING)
@@ -819,9 +821,16 @@ clock-tree-selftest: $(STREAM_LAYOUT)/final.def
 	@echo "clock-tree-selftest: a missing SPEF fails, as it must"
 
 # The check must fail on the partition with the gate of bank 0's read register
-# bypassed, and on a missing netlist.
-clock-gating-selftest: $(STREAM_LAYOUT)/final.v $(TOP_LAYOUT)/final.v $(ACTIVITY)/activity.rpt
+# bypassed, with a spare register behind that gate, and on a missing netlist.
+clock-gating-selftest: $(STREAM_LAYOUT)/final.v $(TOP_LAYOUT)/final.v $(ACTIVITY)/activity.rpt clock-gating-spare-selftest
 	@mkdir -p $(CLOCK_GATING)
+	@$(PYTHON) tests/cases/clock_gating/spare_faults.py --netlist $(STREAM_LAYOUT)/final.v --spare spare_g000_reg0 \
+		--gate 'u_dly.g_hold[0].u_cg.u_cell' --out $(CLOCK_GATING)/gated_spare.v
+	@if $(call clock_gating,$(CLOCK_GATING)/gated_spare.v,$(CLOCK_GATING)/gated_spare.rpt) 2> $(CLOCK_GATING)/gated_spare.log; then \
+		echo "clock-gating-selftest: a spare register behind a gate passed, but must fail"; exit 1; fi
+	@grep "spare register pbl_stream spare_g000_reg0 behind u_dly.g_hold\[0\].u_cg.u_cell must sit on the free clock" \
+		$(CLOCK_GATING)/gated_spare.log
+	@echo "clock-gating-selftest: a spare register behind a gate fails, as it must"
 	@$(PYTHON) tests/cases/clock_gating/bypass_gate.py --netlist $(STREAM_LAYOUT)/final.v \
 		--gate 'u_dly.g_hold[0].u_cg.u_cell' --out $(CLOCK_GATING)/bypass.v
 	@if $(call clock_gating,$(CLOCK_GATING)/bypass.v,$(CLOCK_GATING)/bypass.rpt) 2> $(CLOCK_GATING)/bypass.log; then \
@@ -844,6 +853,49 @@ clock-gating-selftest: $(STREAM_LAYOUT)/final.v $(TOP_LAYOUT)/final.v $(ACTIVITY
 		echo "clock-gating-selftest: a missing netlist passed, but must fail"; exit 1; fi
 	@grep "cannot read" $(CLOCK_GATING)/missing.log
 	@echo "clock-gating-selftest: a missing netlist fails, as it must"
+
+# On a small partition placed twice in a small top, the spare registers of
+# spares.json are counted apart. The check must fail when a design register
+# takes a spare's name that spares.json does not list, when a spare register
+# sits behind a gate, without the partition's spares.json and with a
+# spares.json that is missing.
+CLOCK_GATING_SPARES := tests/cases/clock_gating/spares
+CASE_STREAM_SPARES := --spares case_stream $(CLOCK_GATING_SPARES)/case_stream.json
+clock_gating_spares = $(PYTHON) flow/clock_gating.py --level case_stream $(1) --level case_top $(CLOCK_GATING_SPARES)/case_top.v \
+	--block case_stream case_stream --gate $(CLOCK_GATE_CELL) --clock clk_smp --clock clk_ring \
+	--reasons $(CLOCK_GATING_SPARES)/case.reasons --activity $(CLOCK_GATING_SPARES)/activity.tsv \
+	--level-activity case_stream partition --level-activity case_top top --spares case_top $(CLOCK_GATING_SPARES)/case_top.json \
+	$(3) --out $(CLOCK_GATING)/spares/$(2).rpt \
+	2> $(CLOCK_GATING)/spares/$(2).log
+
+clock-gating-spare-selftest:
+	@mkdir -p $(CLOCK_GATING)/spares
+	@$(call clock_gating_spares,$(CLOCK_GATING_SPARES)/case_stream.v,good,$(CASE_STREAM_SPARES)) || { cat $(CLOCK_GATING)/spares/good.log; exit 1; }
+	@grep -q "^case_stream: 4 registers, 2 behind 1 clock gates (50.0%); spare registers apart: 2 of 2 listed$$" \
+		$(CLOCK_GATING)/spares/good.rpt && grep -q "9 registers, 4 gated (44.4%); spare registers apart: 1 of 1 listed, 5 with" \
+		$(CLOCK_GATING)/spares/good.rpt || { cat $(CLOCK_GATING)/spares/good.rpt; \
+		echo "clock-gating-spare-selftest: the spare registers are not counted apart"; exit 1; }
+	@echo "clock-gating-spare-selftest: the spare registers of both levels are counted apart"
+	@$(PYTHON) tests/cases/clock_gating/spare_faults.py --netlist $(CLOCK_GATING_SPARES)/case_stream.v \
+		--rename 'count[1]$$_DFF_PN0_' spare_g001_reg0 --out $(CLOCK_GATING)/spares/renamed.v
+	@$(PYTHON) tests/cases/clock_gating/spare_faults.py --netlist $(CLOCK_GATING_SPARES)/case_stream.v \
+		--spare spare_g000_reg1 --gate u_cg --out $(CLOCK_GATING)/spares/gated.v
+	@for case in "renamed:spare_g001_reg0 plain (1): no hold share" \
+		"gated:spare register case_stream spare_g000_reg1 behind u_cg must sit on the free clock"; do \
+		name=$${case%%:*}; \
+		if $(call clock_gating_spares,$(CLOCK_GATING)/spares/$$name.v,$$name,$(CASE_STREAM_SPARES)); then \
+			echo "clock-gating-spare-selftest: $$name.v passed, but must fail"; exit 1; fi; \
+		grep -F "$${case#*:}" $(CLOCK_GATING)/spares/$$name.log > /dev/null || \
+			{ cat $(CLOCK_GATING)/spares/$$name.log; echo "clock-gating-spare-selftest: '$${case#*:}' is not reported"; exit 1; }; \
+		echo "clock-gating-spare-selftest: $$name.v fails, as it must"; done
+	@if $(call clock_gating_spares,$(CLOCK_GATING_SPARES)/case_stream.v,unlisted,); then \
+		echo "clock-gating-spare-selftest: spare registers without spares.json passed, but must fail"; exit 1; fi
+	@grep -q "spare_g000_reg0 plain (1): no hold share" $(CLOCK_GATING)/spares/unlisted.log
+	@echo "clock-gating-spare-selftest: spare registers without spares.json fail, as they must"
+	@if $(call clock_gating_spares,$(CLOCK_GATING_SPARES)/case_stream.v,missing,--spares case_stream tests/cases/no_such.json); then \
+		echo "clock-gating-spare-selftest: a missing spares.json passed, but must fail"; exit 1; fi
+	@grep -q "cannot read" $(CLOCK_GATING)/spares/missing.log
+	@echo "clock-gating-spare-selftest: a missing spares.json fails, as it must"
 
 include flow/eco.mk
 

@@ -28,6 +28,7 @@ STEPS = [
     ("spare distance fails on a layout without a group", ["make", "spare-distance-selftest"]),
     ("ECO change list and base-layer check fail on their bad cases", ["make", "eco-selftest"]),
     ("cell classes fail on their bad cases", ["make", "cell-classes-selftest"]),
+    ("clock-gating count of spare registers fails on its bad cases", ["make", "clock-gating-spare-selftest"]),
 ]
 
 

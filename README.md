@@ -270,7 +270,7 @@ their inputs changes. Other targets:
 | `make signoff` | everything above from a clean checkout, then `signoff run` on both levels |
 | `make handoff` | the hand-off views of both levels into `build/handoff/`, with their checks |
 | `make cell-classes` | every placed cell of both levels by class |
-| `make clock-gating`, `make clock-skew` | registers behind clock gates, with every ungated group's hold share and reason; skew and arrival by gate ([runs/clock-gating.rst](runs/clock-gating.rst)) |
+| `make clock-gating`, `make clock-skew` | registers behind clock gates, with every ungated group's hold share and reason, and the spare registers counted apart; skew and arrival by gate ([runs/clock-gating.rst](runs/clock-gating.rst)) |
 | `make clock-tree` | per level, mode and corner: every clock gate's enable timing, the slew at every pin of the tree against its limit, and the clock arrival behind gates, ungated, at SRAMs and at the partition pins |
 | `make baseline` | the committed flow on the RTL of the freeze in `build/baseline`, the reference for the power saved by the gates |
 | `make lib-compare` | the kit's cell Liberty against the open flow platform's copy at every corner both hold ([runs/liberty-revisions.rst](runs/liberty-revisions.rst)) |

@@ -15,6 +15,7 @@ LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMet
 SCAN_DATA_PIN = "SCD"
 CHAIN_CLOCKS = ["clk_smp", "clk_smp", "clk_smp", "clk_ring"]
 FIRST_STAGE = r"(^|[./])sync_q1(\\?\[\d+\\?\])?(\$|$)"
+SPARE = re.compile(r"spare_g\d{3}_\w+$")
 
 
 class InputError(Exception):
@@ -226,11 +227,14 @@ class Report:
             print(f"{state:8} {check:{width}}  {figure}")
 
 
-def utilization(design, masters, core_area):
+def utilization(design, masters, core_area, spares=False):
+    """Share of the core that the design's cells take, or with spares=True that the spare cells take."""
     area = 0.0
-    for component in design["components"].values():
+    for name, component in design["components"].items():
         master = masters[component["master"]]
         if master["class"] == "CORE" and re.search(r"fill|decap|tap", component["master"]):
+            continue
+        if bool(SPARE.match(name)) != spares:
             continue
         area += master["width"] * master["height"]
     return 100.0 * area / core_area
@@ -407,6 +411,32 @@ def check_chains(report, design, masters, targets, chain_list=None):
     fault("scan flops with SCE off scan_en",
           sorted(name for name in scan_cells if root(net_of.get((name, "SCE"))) != "scan_en"))
 
+    # SPARE FLOPS
+    # A spare flop shifts like any other only on the free clock, with its
+    # reset tied off. Its data input stays tied low until a fix uses it.
+    def behind_gate(net):
+        seen = set()
+        while net and net not in seen and net in driver:
+            seen.add(net)
+            master = master_of(driver[net][0])
+            if "GCLK" in master["pins"]:
+                return True
+            inputs = signal_inputs(master)
+            if len(inputs) != 1:
+                return False
+            net = net_of.get((driver[net][0], inputs[0]))
+        return False
+
+    def tie(net):
+        master = design["components"][driver[net][0]]["master"] if net in driver else None
+        return {"sg13g2_tiehi": "high", "sg13g2_tielo": "low"}.get(master)
+
+    spares = sorted(name for name in flops if SPARE.match(name))
+    fault("spare flops behind a clock gate", [name for name in spares if behind_gate(net_of.get((name, "CLK")))])
+    fault("spare flops with RESET_B off a tie-high", [name for name in spares if tie(net_of.get((name, "RESET_B"))) != "high"])
+    fault("spare flops with D off a tie-low", [name for name in spares if tie(net_of.get((name, "D"))) != "low"])
+    figures.append(f"spare flops: {len(spares)}, {sum(1 for name in spares if name in member_of)} in chains")
+
     # A clock gate must be held open while the chains shift.
     gates = {name for name, component in design["components"].items()
              if masters[component["master"]]["class"] == "CORE" and {"GCLK", "SCE"} <= set(masters[component["master"]]["pins"])}
@@ -449,7 +479,8 @@ def check_port_registers(report, design, masters, targets):
             pins_of.setdefault(inst, {})[pin] = net
 
     def is_register(inst):
-        return "CLK" in masters[design["components"][inst]["master"]]["pins"] and inst in pins_of
+        return ("CLK" in masters[design["components"][inst]["master"]]["pins"] and inst in pins_of
+                and not SPARE.match(inst))
 
     def is_buffer(inst):
         return re.match(r"sg13g2_(buf|dlygate)", design["components"][inst]["master"]) is not None
@@ -503,7 +534,8 @@ def stream_checks(report, floorplan, placed, masters, settings, targets, chain_l
     goal = targets["start_utilization_pct"]
     report.item("start_utilization", abs(start - goal) <= targets["utilization_tolerance_pct"],
                 f"{start:.2f}% of the core at the floorplan, target {goal}%")
-    report.item("placed_utilization", True, f"{utilization(placed, masters, core_area):.2f}% after placement")
+    report.item("placed_utilization", True, f"{utilization(placed, masters, core_area):.2f}% after placement, "
+                f"spare cells {utilization(placed, masters, core_area, spares=True):.2f}% beside it")
 
     # BANKS
     banks = {name: component for name, component in placed["components"].items()

@@ -321,7 +321,10 @@ check-targets: $(STREAM_LAYOUT)/3_place.def $(TOP_LAYOUT)/3_place.def
 # with a bank turned, a cell on a keep-out, a pin on the wrong edge, a port
 # register far from its pin and a chain left open. A third breaks each scan rule once: mixed clocks, unbalanced
 # chains, a first synchronizer stage swapped and stitched, a loose scan flop, a
-# plain flop and a chain that differs from its list.
+# plain flop and a chain that differs from its list. The good case chains a
+# spare group's two flops. In spare_bad.def one sits behind a clock gate and
+# the other has its reset tied low and its data on an input port's path, where
+# it must not count as the port's register.
 TARGET_CASES := tests/cases/targets
 
 TARGET_LEFS := --lef $(LAYOUT_PLATFORM)/lef/sg13g2_stdcell.lef \
@@ -348,6 +351,16 @@ check-targets-selftest:
 		grep -q "^MISS *scan_chains .*$$fault" $(BUILD)/check_targets_scan_bad.log || \
 		{ echo "check-targets-selftest: '$$fault' is not reported"; exit 1; }; done
 	@echo "check-targets-selftest: scan_bad.def fails, as it must"
+	@if $(call check_target_case,$(TARGET_CASES)/spare_bad.def) > $(BUILD)/check_targets_spare_bad.log; then \
+		cat $(BUILD)/check_targets_spare_bad.log; echo "check-targets-selftest: spare_bad.def passed, but must fail"; exit 1; fi
+	@grep "^MISS *scan_chains " $(BUILD)/check_targets_spare_bad.log
+	@for fault in "spare flops behind a clock gate: 1" "spare flops with RESET_B off a tie-high: 1" \
+		"spare flops with D off a tie-low: 1"; do \
+		grep -q "^MISS *scan_chains .*$$fault" $(BUILD)/check_targets_spare_bad.log || \
+		{ echo "check-targets-selftest: '$$fault' is not reported"; exit 1; }; done
+	@grep -q "^PASS *port_registers *2 port registers" $(BUILD)/check_targets_spare_bad.log || \
+		{ echo "check-targets-selftest: a spare flop on an input port's path counts as its register"; exit 1; }
+	@echo "check-targets-selftest: spare_bad.def fails, as it must"
 
 # SPARE DISTANCE
 # The farthest row site where logic may stand from a whole spare group, at

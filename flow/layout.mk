@@ -457,7 +457,8 @@ scan-sim-top: $(TOP_LAYOUT)/3_place.v $(TOP_LAYOUT)/scan_chains.txt $(STREAM_LAY
 		$(call scan_sim_cells,$(TOP_MACROS)))
 
 # The simulation must fail on the partition with chain 1 cut in its middle,
-# and on a netlist that is missing.
+# with the first spare flop of chain 0 held in reset, which then shifts only
+# zeros, and on a netlist that is missing.
 SCAN_CUT := $(BUILD)/pbl_stream/scan_cut
 
 scan-sim-selftest: $(STREAM_LAYOUT)/3_place.v $(STREAM_LAYOUT)/scan_chains.txt
@@ -469,6 +470,14 @@ scan-sim-selftest: $(STREAM_LAYOUT)/3_place.v $(STREAM_LAYOUT)/scan_chains.txt
 	@grep -q "chain 1 does not shift" $(SCAN_CUT)/sim.log || \
 		{ echo "scan-sim-selftest: chain 1 is not reported"; exit 1; }
 	@echo "scan-sim-selftest: the cut chain fails, as it must"
+	@mkdir -p $(SCAN_CUT)/spare_reset
+	@$(PYTHON) tests/cases/scan_cut.py --netlist $(STREAM_LAYOUT)/3_place.v --chains $(STREAM_LAYOUT)/scan_chains.txt \
+		--chain 0 --spare --pin RESET_B --out $(SCAN_CUT)/spare_reset/3_place_reset.v
+	@if ( $(call scan_sim,$(SCAN_CUT)/spare_reset,$(subst $(STREAM_LAYOUT)/3_place.v,$(SCAN_CUT)/spare_reset/3_place_reset.v,$(STREAM_SCAN_ARGS))) ); then \
+		echo "scan-sim-selftest: a spare flop held in reset passed, but must fail"; exit 1; fi
+	@grep -q "chain 0 does not shift" $(SCAN_CUT)/spare_reset/sim.log || \
+		{ echo "scan-sim-selftest: chain 0 is not reported"; exit 1; }
+	@echo "scan-sim-selftest: a spare flop held in reset fails, as it must"
 	@if ( $(call scan_sim,$(SCAN_CUT)/missing,$(subst $(STREAM_LAYOUT)/3_place.v,tests/cases/no_such_netlist.v,$(STREAM_SCAN_ARGS))) ); then \
 		echo "scan-sim-selftest: a missing netlist passed, but must fail"; exit 1; fi
 	@echo "scan-sim-selftest: a missing netlist fails, as it must"

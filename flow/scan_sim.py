@@ -38,7 +38,9 @@ def read_ports(netlist, module):
 
 
 def chain_lengths(path):
+    """Flops of each chain, and how many of them are spare flops."""
     lengths = [0] * CHAINS
+    spares = 0
     try:
         lines = Path(path).read_text().splitlines()
     except OSError as error:
@@ -47,9 +49,10 @@ def chain_lengths(path):
         words = line.split()
         if words and not words[0].startswith("#"):
             lengths[int(words[0])] += 1
+            spares += re.match(r"spare_g\d{3}_", words[-1]) is not None
     if not all(lengths):
         raise InputError(f"{path} lists chains of {lengths} flops")
-    return lengths
+    return lengths, spares
 
 
 def count_instances(netlist, module):
@@ -165,13 +168,15 @@ def main():
     args = parser.parse_args()
 
     try:
-        lengths = chain_lengths(args.chains)
+        lengths, spares = chain_lengths(args.chains)
         sources = [args.netlist]
         for module, netlist, chains in args.block:
             copies = count_instances(args.netlist, module)
             if not copies:
                 raise InputError(f"{args.netlist} has no instance of {module}")
-            lengths = [own + copies * inner for own, inner in zip(lengths, chain_lengths(chains))]
+            inner, inner_spares = chain_lengths(chains)
+            lengths = [own + copies * count for own, count in zip(lengths, inner)]
+            spares += copies * inner_spares
             sources.append(netlist)
         for path in sources + args.cells:
             if not Path(path).is_file():
@@ -188,7 +193,7 @@ def main():
     files += [f"-v {Path(path).resolve()}" for path in args.cells]
     files.append(str((out / "scan_shift_tb.sv").resolve()))
     (out / "files.f").write_text("\n".join(files) + "\n")
-    print(f"scan_sim: {args.level} chains of {', '.join(map(str, lengths))} flops, "
+    print(f"scan_sim: {args.level} chains of {', '.join(map(str, lengths))} flops, {spares} of them spare flops, "
           f"{max(lengths) + PATTERN_BITS} shifts")
 
 

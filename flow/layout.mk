@@ -364,9 +364,11 @@ check-targets-selftest:
 
 # SPARE DISTANCE
 # The farthest row site where logic may stand from a whole spare group, at
-# each level, measured to the group's bounding box. Sites under soft placement
-# blockages are the top's repeater channels, which hold no logic, so their
-# distance is reported apart and not held to the bar.
+# each level, as the Manhattan distance from the site's centre to the group's
+# bounding box. A site under a macro, its halo or a hard placement blockage
+# takes no logic. Sites under soft placement blockages are the top's repeater
+# channels, which hold no logic either, so their distance is reported apart
+# and not held to the bar.
 .PHONY: spare-distance spare-distance-selftest
 
 SPARE_DISTANCE := $(BUILD)/spare_distance

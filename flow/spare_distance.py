@@ -361,7 +361,8 @@ def main():
     lines.append(f"spare distance: {args.level} farthest site {farthest:.2f} um from a whole group at ({x:.2f}, {y:.2f}); "
                  f"channel rows {channel_text}; {len(whole)} groups whole")
     lines.append(f"spare distance: {args.level} {counts['logic']} sites where logic may stand, "
-                 f"{counts['channel']} channel sites under soft blockages")
+                 f"{counts['channel']} channel sites under soft blockages, left out because channel rows hold "
+                 "repeaters only")
     if channel[1]:
         lines.append(f"spare distance: {args.level} farthest channel site at "
                      f"({channel[1][0] / scale:.2f}, {channel[1][1] / scale:.2f})")

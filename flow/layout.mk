@@ -365,8 +365,10 @@ check-targets-selftest:
 # SPARE DISTANCE
 # The farthest row site where logic may stand from a whole spare group, at
 # each level, as the Manhattan distance from the site's centre to the group's
-# bounding box. A site under a macro, its halo or a hard placement blockage
-# takes no logic. Sites under soft placement blockages are the top's repeater
+# farthest cell. A group counts only as near as its farthest cell, because a
+# fix may need any cell of the mix, and a group whose cells lie apart must not
+# pass for one that covers the ground between them. A site under a macro, its
+# halo or a hard placement blockage takes no logic. Sites under soft placement blockages are the top's repeater
 # channels, which hold no logic either, so their distance is reported apart
 # and not held to the bar.
 .PHONY: spare-distance spare-distance-selftest
@@ -387,29 +389,32 @@ spare-distance: $(STREAM_LAYOUT)/3_place.def $(TOP_LAYOUT)/3_place.def
 	$(call spare_distance_level,pbl_top,$(TOP_LAYOUT)/3_place.def,--out $(SPARE_DISTANCE)/pbl_top.rpt) || status=1; \
 	exit $$status
 
-# The small case has a known answer: two whole groups 297.12 um apart, a macro
-# whose halo covers the rows between them, a channel and a group short of a
-# cell. The check must fail on it with a group removed, with a blockage it
-# cannot read, and on the partition with the group removed whose loss leaves
-# the farthest site farthest away.
+# The small case has a known answer: two whole groups on the bottom row, a
+# macro whose halo covers rows between them, a channel and a group short of
+# a cell. The check must fail on it with a group removed, with a group whose
+# last cell is moved to the far end, with a blockage it cannot read, and on the
+# partition with the group removed whose loss leaves the farthest site
+# farthest away.
 spare-distance-selftest: $(STREAM_LAYOUT)/3_place.def
 	@mkdir -p $(SPARE_DISTANCE)/bad
 	@$(call spare_case,$(SPARE_CASES)/small.def,--spares $(SPARE_CASES)/small.json) > $(SPARE_DISTANCE)/small.log
 	@$(call spare_case,$(SPARE_CASES)/small.def,) > $(SPARE_DISTANCE)/small_mix.log
 	@for log in small small_mix; do \
-		grep -q "farthest site 161.79 um from a whole group at (151.92, 17.01); channel rows 180.69 um (left out); 2 groups whole" \
+		grep -q "farthest site 163.71 um from a whole group at (152.40, 17.01); channel rows 182.61 um (left out); 2 groups whole" \
 			$(SPARE_DISTANCE)/$$log.log || { cat $(SPARE_DISTANCE)/$$log.log; \
 			echo "spare-distance-selftest: $$log.log misses the known answer"; exit 1; }; done
 	@echo "spare-distance-selftest: the small case gives its known answer, with and without spares.json"
 	@$(PYTHON) $(SPARE_CASES)/bad_def.py --def $(SPARE_CASES)/small.def --drop spare_g002 --out $(SPARE_DISTANCE)/bad/dropped.def
+	@$(PYTHON) $(SPARE_CASES)/bad_def.py --def $(SPARE_CASES)/small.def --scatter spare_g002 --out $(SPARE_DISTANCE)/bad/scattered.def
 	@$(PYTHON) $(SPARE_CASES)/bad_def.py --def $(SPARE_CASES)/small.def --polygon --out $(SPARE_DISTANCE)/bad/polygon.def
-	@if $(call spare_case,$(SPARE_DISTANCE)/bad/dropped.def,--spares $(SPARE_CASES)/small.json) > $(SPARE_DISTANCE)/bad/dropped.log; then \
-		echo "spare-distance-selftest: the small case without spare_g002 passed, but must fail"; exit 1; fi
-	@grep "FAIL farthest site 400.65 um" $(SPARE_DISTANCE)/bad/dropped.log
+	@for case in dropped scattered; do \
+		if $(call spare_case,$(SPARE_DISTANCE)/bad/$$case.def,--spares $(SPARE_CASES)/small.json) > $(SPARE_DISTANCE)/bad/$$case.log; then \
+			echo "spare-distance-selftest: the small case $$case passed, but must fail"; exit 1; fi; \
+		grep "FAIL farthest site 402.09 um" $(SPARE_DISTANCE)/bad/$$case.log || exit 1; done
 	@if $(call spare_case,$(SPARE_DISTANCE)/bad/polygon.def,) 2> $(SPARE_DISTANCE)/bad/polygon.log; then \
 		echo "spare-distance-selftest: a polygon blockage passed, but must fail"; exit 1; fi
 	@grep "cannot read blockage" $(SPARE_DISTANCE)/bad/polygon.log
-	@echo "spare-distance-selftest: the small case fails without a group and with a polygon blockage, as it must"
+	@echo "spare-distance-selftest: the small case fails without a group, with a group scattered and with a polygon blockage, as it must"
 	@$(PYTHON) $(SPARE_CASES)/bad_def.py --def $(STREAM_LAYOUT)/3_place.def --drop worst --views $(STREAM_LAYOUT)/views.tcl \
 		--spares $(STREAM_LAYOUT)/spares.json --out $(SPARE_DISTANCE)/bad/pbl_stream.def
 	@if $(call spare_distance_level,pbl_stream,$(SPARE_DISTANCE)/bad/pbl_stream.def,) > $(SPARE_DISTANCE)/bad/pbl_stream.log; then \

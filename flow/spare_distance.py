@@ -180,9 +180,7 @@ def read_groups(design, spares_path):
         elif short:
             broken.append(f"{group} (lacks {', '.join(f'{count} {master}' for master, count in sorted(short.items()))})")
         else:
-            boxes = [component["box"] for _, component in members]
-            whole[group] = (min(box[0] for box in boxes), min(box[1] for box in boxes),
-                            max(box[2] for box in boxes), max(box[3] for box in boxes))
+            whole[group] = [component["box"] for _, component in members if component["box"]]
     return whole, broken
 
 
@@ -237,54 +235,72 @@ def subtract(ranges, taken):
 
 # DISTANCE
 class Envelope:
-    """Distance from a point of a row to the nearest group box, exact at every point.
+    """Distance from a point of a row to the nearest group, exact at every point.
 
-    Between two neighbouring box edges every group lies wholly left of, right
-    of or across the point, so the distance there is min(x + a, b - x, c),
+    A group is as far as its farthest cell, so that every cell of the mix
+    lies within the figure. On a row at height y that distance is
+    max(l - x, m, x - r), with l the largest dy + x1 of its cells, m the
+    largest dy and r the smallest x2 - dy, which is m + max(a - x, 0, x - b)
+    with a = l - m and b = r + m, or a V around (l + r) / 2 when a > b.
+    Between two neighbouring ends a or b every group then lies wholly left of,
+    right of or across the point, so the distance there is min(x + p, q - x, c),
     which is concave. Its largest value over a run of sites is at the run's
-    ends or at the sites next to x = (b - a) / 2.
+    ends or at the sites next to x = (q - p) / 2.
     """
 
-    def __init__(self, boxes):
-        self.boxes = list(boxes)
-        self.edges = sorted({box[0] for box in self.boxes} | {box[2] for box in self.boxes})
+    def __init__(self, groups):
+        self.groups = [list(boxes) for boxes in groups]
+        self.rows = {}
 
     def pieces(self, y):
-        count = len(self.edges) + 1
+        if y in self.rows:
+            return self.rows[y]
+        spans = []
+        for boxes in self.groups:
+            left = max(max(y1 - y, 0, y - y2) + x1 for x1, y1, x2, y2 in boxes)
+            base = max(max(y1 - y, 0, y - y2) for x1, y1, x2, y2 in boxes)
+            right = min(x2 - max(y1 - y, 0, y - y2) for x1, y1, x2, y2 in boxes)
+            if left - base <= right + base:
+                spans.append((left - base, right + base, base))
+            else:
+                middle = (left + right) / 2
+                spans.append((middle, middle, (left - right) / 2))
+        edges = sorted({span[0] for span in spans} | {span[1] for span in spans})
+        count = len(edges) + 1
         inf = math.inf
-        right = [inf] * count
-        left = [inf] * count
+        after = [inf] * count
+        before = [inf] * count
         across = [inf] * count
-        for x1, y1, x2, y2 in self.boxes:
-            dy = max(y1 - y, 0, y - y2)
-            first = bisect.bisect_left(self.edges, x1) + 1
-            last = bisect.bisect_left(self.edges, x2)
-            right[last + 1] = min(right[last + 1], dy - x2)
-            left[first - 1] = min(left[first - 1], dy + x1)
+        for x1, x2, base in spans:
+            first = bisect.bisect_left(edges, x1) + 1
+            last = bisect.bisect_left(edges, x2)
+            after[last + 1] = min(after[last + 1], base - x2)
+            before[first - 1] = min(before[first - 1], base + x1)
             for index in range(first, last + 1):
-                across[index] = min(across[index], dy)
+                across[index] = min(across[index], base)
         for index in range(1, count):
-            right[index] = min(right[index], right[index - 1])
+            after[index] = min(after[index], after[index - 1])
         for index in range(count - 2, -1, -1):
-            left[index] = min(left[index], left[index + 1])
-        return right, left, across
+            before[index] = min(before[index], before[index + 1])
+        self.rows[y] = (edges, after, before, across)
+        return self.rows[y]
 
     def farthest(self, row, ranges, y):
         # Largest distance over the given site ranges of one row, and the site's centre.
-        right, left, across = self.pieces(y)
+        edges, after, before, across = self.pieces(y)
         start = row["x"] + row["width"] / 2
         step = row["step"]
         best = (-1.0, None)
         for first, last in ranges:
             low = start + first * step
             high = start + last * step
-            piece = bisect.bisect_left(self.edges, low)
+            piece = bisect.bisect_left(edges, low)
             while True:
-                lower = self.edges[piece - 1] if piece > 0 else -math.inf
-                upper = self.edges[piece] if piece < len(self.edges) else math.inf
+                lower = edges[piece - 1] if piece > 0 else -math.inf
+                upper = edges[piece] if piece < len(edges) else math.inf
                 lo = first if lower == -math.inf else max(first, math.ceil((lower - start) / step))
                 hi = last if upper == math.inf else min(last, math.floor((upper - start) / step))
-                a, b, c = right[piece], left[piece], across[piece]
+                a, b, c = after[piece], before[piece], across[piece]
                 if lo <= hi:
                     candidates = {lo, hi}
                     if a < math.inf and b < math.inf:
@@ -323,7 +339,8 @@ def measure(design, masters, whole):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Farthest row site where logic may stand from a whole spare group.")
+    parser = argparse.ArgumentParser(description="Farthest row site where logic may stand from every cell of a whole "
+                                                 "spare group.")
     parser.add_argument("--level", required=True)
     parser.add_argument("--def", dest="def_path", required=True, help="placed or final DEF of the level")
     parser.add_argument("--views", help="views.tcl of the level's layout, for its LEF files")
@@ -366,6 +383,11 @@ def main():
     if channel[1]:
         lines.append(f"spare distance: {args.level} farthest channel site at "
                      f"({channel[1][0] / scale:.2f}, {channel[1][1] / scale:.2f})")
+    extent = {group: (max(box[2] for box in boxes) - min(box[0] for box in boxes),
+                      max(box[3] for box in boxes) - min(box[1] for box in boxes)) for group, boxes in whole.items()}
+    widest = max(extent, key=lambda group: sum(extent[group]))
+    lines.append(f"spare distance: {args.level} widest group {widest}, {extent[widest][0] / scale:.2f} x "
+                 f"{extent[widest][1] / scale:.2f} um")
     if broken:
         lines.append(f"spare distance: {args.level} {len(broken)} groups not whole: {'; '.join(broken[:8])}"
                      + (" ..." if len(broken) > 8 else ""))

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Copies a DEF with one spare group removed, or with a placement blockage the distance check cannot read."""
+"""Copies a DEF with one spare group removed or scattered, or with a placement blockage the distance check cannot read."""
 
 import argparse
 import re
@@ -43,6 +43,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--drop", help="group to remove, or 'worst'")
+    parser.add_argument("--scatter", help="group whose last cell moves to the start of the first row")
     parser.add_argument("--polygon", action="store_true", help="add a placement blockage drawn as a polygon")
     parser.add_argument("--views")
     parser.add_argument("--lef", action="append", default=[])
@@ -65,6 +66,17 @@ def main():
                     if not statement.split()[1].startswith(prefix)]
             text = rewrite(text, "NETS", nets)
         print(f"bad_def: removed {len(components) - len(kept)} cells of {group}")
+    if args.scatter:
+        row = re.search(r"^ROW\s+\S+\s+\S+\s+(-?\d+)\s+(-?\d+)", text, re.M)
+        _, components = statements(text, "COMPONENTS")
+        cells = [index for index, statement in enumerate(components)
+                 if statement.split()[1].startswith(args.scatter + "_")]
+        if not row or not cells:
+            sys.exit(f"bad_def: {args.def_path} has no row or no cell of {args.scatter}")
+        components[cells[-1]] = re.sub(r"(PLACED|FIXED)\s*\(\s*-?\d+\s+-?\d+\s*\)",
+                                       rf"\1 ( {row.group(1)} {row.group(2)} )", components[cells[-1]])
+        text = rewrite(text, "COMPONENTS", components)
+        print(f"bad_def: {components[cells[-1]].split()[1]} moved to ({row.group(1)}, {row.group(2)})")
     if args.polygon:
         shape = "- PLACEMENT POLYGON ( 0 0 ) ( 10000 0 ) ( 10000 3780 ) ( 0 3780 )"
         if re.search(r"^BLOCKAGES\s+\d+", text, re.M):

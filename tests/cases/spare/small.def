@@ -18,8 +18,8 @@ COMPONENTS 7 ;
     - spare_g000_nand0 sg13g2_nand2_1 + FIXED ( 0 0 ) N ;
     - spare_g000_inv0 sg13g2_inv_1 + FIXED ( 1920 0 ) N ;
     - spare_g001_nand0 sg13g2_nand2_1 + FIXED ( 200160 15120 ) N ;
-    - spare_g002_nand0 sg13g2_nand2_1 + FIXED ( 300480 0 ) N ;
-    - spare_g002_inv0 sg13g2_inv_1 + FIXED ( 302400 0 ) N ;
+    - spare_g002_nand0 sg13g2_nand2_1 + FIXED ( 300960 0 ) N ;
+    - spare_g002_inv0 sg13g2_inv_1 + FIXED ( 302880 0 ) N ;
     - u_block case_block + FIXED ( 141920 22680 ) N + HALO 1440 3780 1440 0 ;
     - u_logic sg13g2_nand2_1 + PLACED ( 50880 7560 ) N ;
 END COMPONENTS

@@ -260,7 +260,7 @@ their inputs changes. Other targets:
 | `make equiv-release` | equivalence of every module that release 1.3 leaves unchanged with its RTL at release 1.2 (b62883c), each module as its own top, and of the candidate outputs of `pbl_mf`; the verdicts go to `build/equiv_release/results.txt`, and `make equiv-release-selftest` fails it on a changed operator of `pbl_fe` and a moved filter tap |
 | `make check-withdrawn`, `make check-withdrawn-routed` | no RTL file, netlist or DEF instantiates the withdrawn 1024x64 macro |
 | `make check-targets` | floorplan, pin, layer and scan-chain targets of both levels |
-| `make spare-distance` | per level, the farthest row site where logic may stand from a whole spare group (bar 200 um), and the distance reached in the top's channel rows, which are left out; `make spare-distance-selftest` fails it on a layout with a group removed |
+| `make spare-distance` | per level, the farthest row site where logic may stand from every cell of a whole spare group (bar 200 um), and the distance reached in the top's channel rows, which are left out; `make spare-distance-selftest` fails it on a layout with a group removed |
 | `make scan-sim-stream`, `make scan-sim-top` | scan shift simulation through every chain |
 | `make four-state` | four-state simulation from an unknown start, RTL and routed netlists |
 | `make flat-timing` | timing of both levels' routed netlists together, per mode and corner |

@@ -2,9 +2,9 @@
 # Each level runs floorplan, power grid and placement as stages of their own,
 # and each stage reruns only when the hash of its inputs changes. A stage saves
 # its database (.odb) for the next one and a DEF for other tools.
-.PHONY: layout-stream layout-top floorplan-stream pdn-stream place-stream abstract-stream \
+.PHONY: layout-stream layout-top floorplan-stream pdn-stream spare-stream place-stream abstract-stream \
 	cts-stream route-stream finish-stream gds-stream handoff-stream cts-top route-top finish-top gds-top \
-	floorplan-top pdn-top place-top check-targets check-targets-selftest check-constraints-selftest \
+	floorplan-top pdn-top spare-top place-top check-targets check-targets-selftest check-constraints-selftest \
 	scan-sim-stream scan-sim-top scan-sim-selftest
 
 LAYOUT_TARGETS := layout-stream layout-top
@@ -48,6 +48,8 @@ ROUTED_CHECKED := $(STREAM_LAYOUT)/final.v $(STREAM_LAYOUT)/final.def $(TOP_LAYO
 FLOORPLAN_SCRIPTS := flow/views.py flow/read_views.tcl flow/inventory.tcl flow/layout_settings.py \
 	flow/floorplan.py flow/floorplan.tcl flow/scan_swap.tcl flow/scan_masters.tcl
 PDN_SCRIPTS := flow/read_views.tcl flow/pdn.tcl flow/check_supply.tcl
+SPARE_SCRIPTS := flow/read_views.tcl flow/spare_sites.tcl flow/spare.py flow/layout_settings.py flow/spare.tcl \
+	flow/check_supply.tcl
 PLACE_SCRIPTS := flow/read_views.tcl flow/read_constraints.tcl flow/place.tcl flow/scan_stitch.tcl flow/fanout_tree.tcl \
 	flow/check_supply.tcl
 CTS_SCRIPTS := flow/read_corners.tcl flow/report_stage.tcl flow/cts.tcl flow/gate_split.tcl flow/check_supply.tcl
@@ -79,10 +81,22 @@ define layout_floorplan
 @grep '^scan swap: [0-9]' $(@D)/scan_swap.log
 endef
 
+# $(1) level
+# The spare groups are placed on free row sites before global placement, so
+# their pattern holds through every later stage.
+define layout_spare
+@$(call layout_run, $(1), flow/spare_sites.tcl, $(@D)/spare_sites.log)
+@cd flow && $(PYTHON) spare.py --sites $(abspath $(@D))/spare_sites.json --settings $(1).settings.tcl --level $(1) \
+	--tcl $(abspath $(@D))/spare_cells.tcl --json $(abspath $(@D))/spares.json
+@$(call layout_run, $(1), flow/spare.tcl, $(@D)/spare.log)
+@grep '^spare: ' $(@D)/spare.log
+endef
+
 # PARTITION
 layout-stream: abstract-stream gds-stream handoff-stream
 floorplan-stream: $(STREAM_LAYOUT)/1_floorplan.odb
 pdn-stream: $(STREAM_LAYOUT)/2_pdn.odb
+spare-stream: $(STREAM_LAYOUT)/2_spare.odb
 place-stream: $(STREAM_LAYOUT)/3_place.odb
 abstract-stream: $(STREAM_ABSTRACT)/pbl_stream.lef
 
@@ -101,7 +115,16 @@ $(STREAM_LAYOUT)/2_pdn.odb: $(STREAM_LAYOUT)/pdn.sha
 	@rm -f $@
 	@$(call layout_run, pbl_stream, flow/pdn.tcl, $(@D)/pdn.log)
 
-$(STREAM_LAYOUT)/place.sha: $(STREAM_LAYOUT)/2_pdn.odb $(LAYOUT_RC) FORCE
+$(STREAM_LAYOUT)/spare.sha: $(STREAM_LAYOUT)/2_pdn.odb FORCE
+	@$(STAMP) $@ --text "$(TOOL_VERSIONS)" $< $(SPARE_SCRIPTS) flow/pbl_stream.settings.tcl
+
+$(STREAM_LAYOUT)/2_spare.odb: $(STREAM_LAYOUT)/spare.sha
+	@rm -f $@
+	$(call layout_spare,pbl_stream)
+
+$(STREAM_LAYOUT)/spares.json $(STREAM_LAYOUT)/2_spare.def: $(STREAM_LAYOUT)/2_spare.odb ;
+
+$(STREAM_LAYOUT)/place.sha: $(STREAM_LAYOUT)/2_spare.odb $(LAYOUT_RC) FORCE
 	@$(STAMP) $@ --text "$(TOOL_VERSIONS)" $< $(PLACE_SCRIPTS) $(STREAM_CONSTRAINTS) $(LAYOUT_RC) \
 		$(LAYOUT_TECH_LEF) flow/pbl_stream.settings.tcl
 
@@ -218,6 +241,7 @@ $(BUILD)/pbl_top/synth.sha: $(STREAM_LIB_SLOW)
 layout-top: place-top gds-top
 floorplan-top: $(TOP_LAYOUT)/1_floorplan.odb
 pdn-top: $(TOP_LAYOUT)/2_pdn.odb
+spare-top: $(TOP_LAYOUT)/2_spare.odb
 place-top: $(TOP_LAYOUT)/3_place.odb
 
 $(TOP_LAYOUT)/floorplan.sha: $(TOP_NETLIST) $(STREAM_ABSTRACT)/pbl_stream.lef FORCE | $(MACROS_JSON)
@@ -236,7 +260,16 @@ $(TOP_LAYOUT)/2_pdn.odb: $(TOP_LAYOUT)/pdn.sha
 	@rm -f $@
 	@$(call layout_run, pbl_top, flow/pdn.tcl, $(@D)/pdn.log)
 
-$(TOP_LAYOUT)/place.sha: $(TOP_LAYOUT)/2_pdn.odb $(LAYOUT_RC) FORCE
+$(TOP_LAYOUT)/spare.sha: $(TOP_LAYOUT)/2_pdn.odb FORCE
+	@$(STAMP) $@ --text "$(TOOL_VERSIONS)" $< $(SPARE_SCRIPTS) flow/pbl_top.settings.tcl
+
+$(TOP_LAYOUT)/2_spare.odb: $(TOP_LAYOUT)/spare.sha
+	@rm -f $@
+	$(call layout_spare,pbl_top)
+
+$(TOP_LAYOUT)/spares.json $(TOP_LAYOUT)/2_spare.def: $(TOP_LAYOUT)/2_spare.odb ;
+
+$(TOP_LAYOUT)/place.sha: $(TOP_LAYOUT)/2_spare.odb $(LAYOUT_RC) FORCE
 	@$(STAMP) $@ --text "$(TOOL_VERSIONS)" $< $(PLACE_SCRIPTS) $(TOP_CONSTRAINTS) $(LAYOUT_RC) $(LAYOUT_TECH_LEF) \
 		flow/pbl_top.settings.tcl
 
@@ -321,7 +354,10 @@ check-targets: $(STREAM_LAYOUT)/3_place.def $(TOP_LAYOUT)/3_place.def
 # with a bank turned, a cell on a keep-out, a pin on the wrong edge, a port
 # register far from its pin and a chain left open. A third breaks each scan rule once: mixed clocks, unbalanced
 # chains, a first synchronizer stage swapped and stitched, a loose scan flop, a
-# plain flop and a chain that differs from its list.
+# plain flop and a chain that differs from its list. The good case chains a
+# spare group's two flops. In spare_bad.def one sits behind a clock gate and
+# the other has its reset tied low and its data on an input port's path, where
+# it must not count as the port's register.
 TARGET_CASES := tests/cases/targets
 
 TARGET_LEFS := --lef $(LAYOUT_PLATFORM)/lef/sg13g2_stdcell.lef \
@@ -348,6 +384,76 @@ check-targets-selftest:
 		grep -q "^MISS *scan_chains .*$$fault" $(BUILD)/check_targets_scan_bad.log || \
 		{ echo "check-targets-selftest: '$$fault' is not reported"; exit 1; }; done
 	@echo "check-targets-selftest: scan_bad.def fails, as it must"
+	@if $(call check_target_case,$(TARGET_CASES)/spare_bad.def) > $(BUILD)/check_targets_spare_bad.log; then \
+		cat $(BUILD)/check_targets_spare_bad.log; echo "check-targets-selftest: spare_bad.def passed, but must fail"; exit 1; fi
+	@grep "^MISS *scan_chains " $(BUILD)/check_targets_spare_bad.log
+	@for fault in "spare flops behind a clock gate: 1" "spare flops with RESET_B off a tie-high: 1" \
+		"spare flops with D off a tie-low: 1"; do \
+		grep -q "^MISS *scan_chains .*$$fault" $(BUILD)/check_targets_spare_bad.log || \
+		{ echo "check-targets-selftest: '$$fault' is not reported"; exit 1; }; done
+	@grep -q "^PASS *port_registers *2 port registers" $(BUILD)/check_targets_spare_bad.log || \
+		{ echo "check-targets-selftest: a spare flop on an input port's path counts as its register"; exit 1; }
+	@echo "check-targets-selftest: spare_bad.def fails, as it must"
+
+# SPARE DISTANCE
+# The farthest row site where logic may stand from a whole spare group, at
+# each level, as the Manhattan distance from the site's centre to the group's
+# farthest cell. A group counts only as near as its farthest cell, because a
+# fix may need any cell of the mix, and a group whose cells lie apart must not
+# pass for one that covers the ground between them. A site under a macro, its
+# halo or a hard placement blockage takes no logic. Sites under soft placement blockages are the top's repeater
+# channels, which hold no logic either, so their distance is reported apart
+# and not held to the bar.
+.PHONY: spare-distance spare-distance-selftest
+
+SPARE_DISTANCE := $(BUILD)/spare_distance
+SPARE_DISTANCE_UM := 200
+SPARE_CASES := tests/cases/spare
+spare_distance = $(PYTHON) flow/spare_distance.py --limit $(SPARE_DISTANCE_UM) --level $(1) --def $(2) $(3)
+spare_distance_level = $(call spare_distance,$(1),$(2),--views $(BUILD)/$(1)/layout/views.tcl \
+	--spares $(BUILD)/$(1)/layout/spares.json $(3))
+spare_case = $(call spare_distance,spare_case,$(1),--lef $(LAYOUT_PLATFORM)/lef/sg13g2_stdcell.lef \
+	--lef $(SPARE_CASES)/case_block.lef $(2))
+
+spare-distance: $(STREAM_LAYOUT)/3_place.def $(TOP_LAYOUT)/3_place.def
+	@mkdir -p $(SPARE_DISTANCE)
+	@status=0; \
+	$(call spare_distance_level,pbl_stream,$(STREAM_LAYOUT)/3_place.def,--out $(SPARE_DISTANCE)/pbl_stream.rpt) || status=1; \
+	$(call spare_distance_level,pbl_top,$(TOP_LAYOUT)/3_place.def,--out $(SPARE_DISTANCE)/pbl_top.rpt) || status=1; \
+	exit $$status
+
+# The small case has a known answer: two whole groups on the bottom row, a
+# macro whose halo covers rows between them, a channel and a group short of
+# a cell. The check must fail on it with a group removed, with a group whose
+# last cell is moved to the far end, with a blockage it cannot read, and on the
+# partition with the group removed whose loss leaves the farthest site
+# farthest away.
+spare-distance-selftest: $(STREAM_LAYOUT)/3_place.def
+	@mkdir -p $(SPARE_DISTANCE)/bad
+	@$(call spare_case,$(SPARE_CASES)/small.def,--spares $(SPARE_CASES)/small.json) > $(SPARE_DISTANCE)/small.log
+	@$(call spare_case,$(SPARE_CASES)/small.def,) > $(SPARE_DISTANCE)/small_mix.log
+	@for log in small small_mix; do \
+		grep -q "farthest site 163.71 um from a whole group at (152.40, 17.01); channel rows 182.61 um (left out); 2 groups whole" \
+			$(SPARE_DISTANCE)/$$log.log || { cat $(SPARE_DISTANCE)/$$log.log; \
+			echo "spare-distance-selftest: $$log.log misses the known answer"; exit 1; }; done
+	@echo "spare-distance-selftest: the small case gives its known answer, with and without spares.json"
+	@$(PYTHON) $(SPARE_CASES)/bad_def.py --def $(SPARE_CASES)/small.def --drop spare_g002 --out $(SPARE_DISTANCE)/bad/dropped.def
+	@$(PYTHON) $(SPARE_CASES)/bad_def.py --def $(SPARE_CASES)/small.def --scatter spare_g002 --out $(SPARE_DISTANCE)/bad/scattered.def
+	@$(PYTHON) $(SPARE_CASES)/bad_def.py --def $(SPARE_CASES)/small.def --polygon --out $(SPARE_DISTANCE)/bad/polygon.def
+	@for case in dropped scattered; do \
+		if $(call spare_case,$(SPARE_DISTANCE)/bad/$$case.def,--spares $(SPARE_CASES)/small.json) > $(SPARE_DISTANCE)/bad/$$case.log; then \
+			echo "spare-distance-selftest: the small case $$case passed, but must fail"; exit 1; fi; \
+		grep "FAIL farthest site 402.09 um" $(SPARE_DISTANCE)/bad/$$case.log || exit 1; done
+	@if $(call spare_case,$(SPARE_DISTANCE)/bad/polygon.def,) 2> $(SPARE_DISTANCE)/bad/polygon.log; then \
+		echo "spare-distance-selftest: a polygon blockage passed, but must fail"; exit 1; fi
+	@grep "cannot read blockage" $(SPARE_DISTANCE)/bad/polygon.log
+	@echo "spare-distance-selftest: the small case fails without a group, with a group scattered and with a polygon blockage, as it must"
+	@$(PYTHON) $(SPARE_CASES)/bad_def.py --def $(STREAM_LAYOUT)/3_place.def --drop worst --views $(STREAM_LAYOUT)/views.tcl \
+		--spares $(STREAM_LAYOUT)/spares.json --out $(SPARE_DISTANCE)/bad/pbl_stream.def
+	@if $(call spare_distance_level,pbl_stream,$(SPARE_DISTANCE)/bad/pbl_stream.def,) > $(SPARE_DISTANCE)/bad/pbl_stream.log; then \
+		cat $(SPARE_DISTANCE)/bad/pbl_stream.log; echo "spare-distance-selftest: the partition without a group passed, but must fail"; exit 1; fi
+	@grep "FAIL" $(SPARE_DISTANCE)/bad/pbl_stream.log
+	@echo "spare-distance-selftest: the partition without a group fails, as it must"
 
 # The constraints check of the placement stage must pass the partition's own
 # constraints and stop on a name that matches nothing.
@@ -391,7 +497,8 @@ scan-sim-top: $(TOP_LAYOUT)/3_place.v $(TOP_LAYOUT)/scan_chains.txt $(STREAM_LAY
 		$(call scan_sim_cells,$(TOP_MACROS)))
 
 # The simulation must fail on the partition with chain 1 cut in its middle,
-# and on a netlist that is missing.
+# with the first spare flop of chain 0 held in reset, which then shifts only
+# zeros, and on a netlist that is missing.
 SCAN_CUT := $(BUILD)/pbl_stream/scan_cut
 
 scan-sim-selftest: $(STREAM_LAYOUT)/3_place.v $(STREAM_LAYOUT)/scan_chains.txt
@@ -403,6 +510,14 @@ scan-sim-selftest: $(STREAM_LAYOUT)/3_place.v $(STREAM_LAYOUT)/scan_chains.txt
 	@grep -q "chain 1 does not shift" $(SCAN_CUT)/sim.log || \
 		{ echo "scan-sim-selftest: chain 1 is not reported"; exit 1; }
 	@echo "scan-sim-selftest: the cut chain fails, as it must"
+	@mkdir -p $(SCAN_CUT)/spare_reset
+	@$(PYTHON) tests/cases/scan_cut.py --netlist $(STREAM_LAYOUT)/3_place.v --chains $(STREAM_LAYOUT)/scan_chains.txt \
+		--chain 0 --spare --pin RESET_B --out $(SCAN_CUT)/spare_reset/3_place_reset.v
+	@if ( $(call scan_sim,$(SCAN_CUT)/spare_reset,$(subst $(STREAM_LAYOUT)/3_place.v,$(SCAN_CUT)/spare_reset/3_place_reset.v,$(STREAM_SCAN_ARGS))) ); then \
+		echo "scan-sim-selftest: a spare flop held in reset passed, but must fail"; exit 1; fi
+	@grep -q "chain 0 does not shift" $(SCAN_CUT)/spare_reset/sim.log || \
+		{ echo "scan-sim-selftest: chain 0 is not reported"; exit 1; }
+	@echo "scan-sim-selftest: a spare flop held in reset fails, as it must"
 	@if ( $(call scan_sim,$(SCAN_CUT)/missing,$(subst $(STREAM_LAYOUT)/3_place.v,tests/cases/no_such_netlist.v,$(STREAM_SCAN_ARGS))) ); then \
 		echo "scan-sim-selftest: a missing netlist passed, but must fail"; exit 1; fi
 	@echo "scan-sim-selftest: a missing netlist fails, as it must"
@@ -671,9 +786,18 @@ cell-classes: $(STREAM_LAYOUT)/final.def $(TOP_LAYOUT)/final.def | $(MACROS_JSON
 	@$(call cell_classes,--level pbl_stream $(STREAM_LAYOUT)/final.def $(STREAM_NETLIST) \
 		--level pbl_top $(TOP_LAYOUT)/final.def $(TOP_NETLIST),$(CELL_CLASSES)/classes.rpt)
 
-# The report must stop on a buffer named by no repair step and on a missing DEF.
+# A spare group's cells, its tie cell among them, count as spare cells and
+# leave the design's classes as they were. The report must stop on a buffer
+# named by no repair step, spare_patch3, whose name lies outside every group,
+# and on a missing DEF.
 cell-classes-selftest: | $(MACROS_JSON)
 	@mkdir -p $(CELL_CLASSES)
+	@$(call cell_classes,--level cell_case $(CELL_CLASS_CASES)/spares.def $(CELL_CLASS_CASES)/synth.v, \
+		$(CELL_CLASSES)/spares.rpt) > /dev/null
+	@grep -Eq "^spare cells +4 " $(CELL_CLASSES)/spares.rpt && grep -Eq "^tie cells +0 " $(CELL_CLASSES)/spares.rpt && \
+		grep -Eq "^function +2 " $(CELL_CLASSES)/spares.rpt || { cat $(CELL_CLASSES)/spares.rpt; \
+		echo "cell-classes-selftest: the spare group of spares.def is not a class of its own"; exit 1; }
+	@echo "cell-classes-selftest: the spare group of spares.def is a class of its own"
 	@if $(call cell_classes,--level cell_case $(CELL_CLASS_CASES)/unclassed.def $(CELL_CLASS_CASES)/synth.v, \
 		$(CELL_CLASSES)/unclassed.rpt) 2> $(CELL_CLASSES)/unclassed.log; then \
 		echo "cell-classes-selftest: unclassed.def passed, but must fail"; exit 1; fi
@@ -690,8 +814,9 @@ cell-classes-selftest: | $(MACROS_JSON)
 # counted with its four partitions, and each ungated group with its reason
 # from flow/clock_gating.reasons. The registers that the plan puts behind
 # gates must be there: bank read registers, packer, filter and lag histories,
-# pulse and window list entries.
-.PHONY: clock-gating clock-gating-selftest
+# pulse and window list entries. The registers of the spare groups in each
+# level's spares.json are counted apart, with their reason.
+.PHONY: clock-gating clock-gating-selftest clock-gating-spare-selftest
 
 CLOCK_GATING := $(BUILD)/clock_gating
 CLOCK_GATED := u_dly.g_hold[]* u_dly.g_lane[]* u_dly.merged* u_cfe.hist_* u_mf.hist* u_ppl.g_entry[]* \
@@ -700,7 +825,8 @@ CLOCK_GATED := u_dly.g_hold[]* u_dly.g_lane[]* u_dly.merged* u_cfe.hist_* u_mf.h
 clock_gating = $(PYTHON) flow/clock_gating.py --level pbl_stream $(1) --level pbl_top $(TOP_LAYOUT)/final.v \
 	--block pbl_stream pbl_stream --gate $(CLOCK_GATE_CELL) --clock clk_smp --clock clk_ring \
 	--reasons $(if $(3),$(3),flow/clock_gating.reasons) $(foreach pattern,$(CLOCK_GATED),--gated '$(pattern)') \
-	--activity $(ACTIVITY)/activity.tsv --level-activity pbl_stream partition --level-activity pbl_top top --out $(2)
+	--activity $(ACTIVITY)/activity.tsv --level-activity pbl_stream partition --level-activity pbl_top top \
+	--spares pbl_stream $(STREAM_LAYOUT)/spares.json --spares pbl_top $(TOP_LAYOUT)/spares.json --out $(2)
 
 clock-gating: $(STREAM_LAYOUT)/final.v $(TOP_LAYOUT)/final.v $(ACTIVITY)/activity.rpt
 	@mkdir -p $(CLOCK_GATING)
@@ -757,9 +883,16 @@ clock-tree-selftest: $(STREAM_LAYOUT)/final.def
 	@echo "clock-tree-selftest: a missing SPEF fails, as it must"
 
 # The check must fail on the partition with the gate of bank 0's read register
-# bypassed, and on a missing netlist.
-clock-gating-selftest: $(STREAM_LAYOUT)/final.v $(TOP_LAYOUT)/final.v $(ACTIVITY)/activity.rpt
+# bypassed, with a spare register behind that gate, and on a missing netlist.
+clock-gating-selftest: $(STREAM_LAYOUT)/final.v $(TOP_LAYOUT)/final.v $(ACTIVITY)/activity.rpt clock-gating-spare-selftest
 	@mkdir -p $(CLOCK_GATING)
+	@$(PYTHON) tests/cases/clock_gating/spare_faults.py --netlist $(STREAM_LAYOUT)/final.v --spare spare_g000_reg0 \
+		--gate 'u_dly.g_hold[0].u_cg.u_cell' --out $(CLOCK_GATING)/gated_spare.v
+	@if $(call clock_gating,$(CLOCK_GATING)/gated_spare.v,$(CLOCK_GATING)/gated_spare.rpt) 2> $(CLOCK_GATING)/gated_spare.log; then \
+		echo "clock-gating-selftest: a spare register behind a gate passed, but must fail"; exit 1; fi
+	@grep "spare register pbl_stream spare_g000_reg0 behind u_dly.g_hold\[0\].u_cg.u_cell must sit on the free clock" \
+		$(CLOCK_GATING)/gated_spare.log
+	@echo "clock-gating-selftest: a spare register behind a gate fails, as it must"
 	@$(PYTHON) tests/cases/clock_gating/bypass_gate.py --netlist $(STREAM_LAYOUT)/final.v \
 		--gate 'u_dly.g_hold[0].u_cg.u_cell' --out $(CLOCK_GATING)/bypass.v
 	@if $(call clock_gating,$(CLOCK_GATING)/bypass.v,$(CLOCK_GATING)/bypass.rpt) 2> $(CLOCK_GATING)/bypass.log; then \
@@ -782,6 +915,49 @@ clock-gating-selftest: $(STREAM_LAYOUT)/final.v $(TOP_LAYOUT)/final.v $(ACTIVITY
 		echo "clock-gating-selftest: a missing netlist passed, but must fail"; exit 1; fi
 	@grep "cannot read" $(CLOCK_GATING)/missing.log
 	@echo "clock-gating-selftest: a missing netlist fails, as it must"
+
+# On a small partition placed twice in a small top, the spare registers of
+# spares.json are counted apart. The check must fail when a design register
+# takes a spare's name that spares.json does not list, when a spare register
+# sits behind a gate, without the partition's spares.json and with a
+# spares.json that is missing.
+CLOCK_GATING_SPARES := tests/cases/clock_gating/spares
+CASE_STREAM_SPARES := --spares case_stream $(CLOCK_GATING_SPARES)/case_stream.json
+clock_gating_spares = $(PYTHON) flow/clock_gating.py --level case_stream $(1) --level case_top $(CLOCK_GATING_SPARES)/case_top.v \
+	--block case_stream case_stream --gate $(CLOCK_GATE_CELL) --clock clk_smp --clock clk_ring \
+	--reasons $(CLOCK_GATING_SPARES)/case.reasons --activity $(CLOCK_GATING_SPARES)/activity.tsv \
+	--level-activity case_stream partition --level-activity case_top top --spares case_top $(CLOCK_GATING_SPARES)/case_top.json \
+	$(3) --out $(CLOCK_GATING)/spares/$(2).rpt \
+	2> $(CLOCK_GATING)/spares/$(2).log
+
+clock-gating-spare-selftest:
+	@mkdir -p $(CLOCK_GATING)/spares
+	@$(call clock_gating_spares,$(CLOCK_GATING_SPARES)/case_stream.v,good,$(CASE_STREAM_SPARES)) || { cat $(CLOCK_GATING)/spares/good.log; exit 1; }
+	@grep -q "^case_stream: 4 registers, 2 behind 1 clock gates (50.0%); spare registers apart: 2 of 2 listed$$" \
+		$(CLOCK_GATING)/spares/good.rpt && grep -q "9 registers, 4 gated (44.4%); spare registers apart: 1 of 1 listed, 5 with" \
+		$(CLOCK_GATING)/spares/good.rpt || { cat $(CLOCK_GATING)/spares/good.rpt; \
+		echo "clock-gating-spare-selftest: the spare registers are not counted apart"; exit 1; }
+	@echo "clock-gating-spare-selftest: the spare registers of both levels are counted apart"
+	@$(PYTHON) tests/cases/clock_gating/spare_faults.py --netlist $(CLOCK_GATING_SPARES)/case_stream.v \
+		--rename 'count[1]$$_DFF_PN0_' spare_g001_reg0 --out $(CLOCK_GATING)/spares/renamed.v
+	@$(PYTHON) tests/cases/clock_gating/spare_faults.py --netlist $(CLOCK_GATING_SPARES)/case_stream.v \
+		--spare spare_g000_reg1 --gate u_cg --out $(CLOCK_GATING)/spares/gated.v
+	@for case in "renamed:spare_g001_reg0 plain (1): no hold share" \
+		"gated:spare register case_stream spare_g000_reg1 behind u_cg must sit on the free clock"; do \
+		name=$${case%%:*}; \
+		if $(call clock_gating_spares,$(CLOCK_GATING)/spares/$$name.v,$$name,$(CASE_STREAM_SPARES)); then \
+			echo "clock-gating-spare-selftest: $$name.v passed, but must fail"; exit 1; fi; \
+		grep -F "$${case#*:}" $(CLOCK_GATING)/spares/$$name.log > /dev/null || \
+			{ cat $(CLOCK_GATING)/spares/$$name.log; echo "clock-gating-spare-selftest: '$${case#*:}' is not reported"; exit 1; }; \
+		echo "clock-gating-spare-selftest: $$name.v fails, as it must"; done
+	@if $(call clock_gating_spares,$(CLOCK_GATING_SPARES)/case_stream.v,unlisted,); then \
+		echo "clock-gating-spare-selftest: spare registers without spares.json passed, but must fail"; exit 1; fi
+	@grep -q "spare_g000_reg0 plain (1): no hold share" $(CLOCK_GATING)/spares/unlisted.log
+	@echo "clock-gating-spare-selftest: spare registers without spares.json fail, as they must"
+	@if $(call clock_gating_spares,$(CLOCK_GATING_SPARES)/case_stream.v,missing,--spares case_stream tests/cases/no_such.json); then \
+		echo "clock-gating-spare-selftest: a missing spares.json passed, but must fail"; exit 1; fi
+	@grep -q "cannot read" $(CLOCK_GATING)/spares/missing.log
+	@echo "clock-gating-spare-selftest: a missing spares.json fails, as it must"
 
 include flow/eco.mk
 include flow/rehearsal.mk

@@ -732,6 +732,30 @@ class Builder:
         return None
 
 
+# A leaf serves a point only where a copy of it that lies ahead of the
+# point's load pins passes within reach of them, so that no new wire runs
+# far across the partition.
+def within_reach(model, fanout, by_signal, places, reach, loads, pools):
+    behind = set()
+    for cell in fanout.of(loads)[0]:
+        behind.update(logic_outputs(model, cell))
+    here = [places[cell] for cell, _ in loads if cell in places]
+    if not here:
+        return pools
+    middle = (sum(x for x, _ in here) / len(here), sum(y for _, y in here) / len(here))
+
+    def near(signal):
+        for net in by_signal.get(signal, []):
+            if net in behind:
+                continue
+            cells = [model.driver.get(net, ("",))[0]] + [cell for cell, _ in model.loads.get(net, [])]
+            if any(cell in places and distance(places[cell], middle) <= reach for cell in cells):
+                return True
+        return False
+
+    return [{name: signal for name, signal in pool.items() if near(signal)} for pool in pools]
+
+
 def plan_signal(builder, plan, leaves):
     if plan[0] == "leaf":
         return leaves[plan[1]]
@@ -754,7 +778,7 @@ def substitute(plan, name, inner):
 # the edited netlist that the released one lacks becomes a spare register on
 # the free clock of its domain, and its clock gates' enables join its next
 # state through the cells that the search finds.
-def find_patch(released, edited, builder, report, unchecked=()):
+def find_patch(released, edited, builder, report, unchecked=(), places=None, reach=None):
     released_signals = released.simulate()
     edited_signals = edited.simulate()
     released_ends = endpoints(released, released_signals)
@@ -845,7 +869,11 @@ def find_patch(released, edited, builder, report, unchecked=()):
         for point in found[:20]:
             point_leaves = dict(leaves)
             point_leaves[f"net:{point['net']}"] = signals[point["net"]]
-            made = builder.realize(point_leaves, near_leaves, point["on"], point["off"], free)
+            point_near, point_free = near_leaves, free
+            if places is not None:
+                point_near, point_free = within_reach(released, fanout, by_signal, places, reach, point["loads"],
+                                                      [near_leaves, free])
+            made = builder.realize(point_leaves, point_near, point["on"], point["off"], point_free)
             if made is None:
                 continue
             # A patch that gives a signal of the edited netlist keeps its
@@ -1078,6 +1106,7 @@ def main():
     parser.add_argument("--unchecked", action="append", default=[], help="outputs left out, such as scan_out*")
     parser.add_argument("--fanout-limit", type=int, default=8)
     parser.add_argument("--reach", type=float, default=50.0, help="distance (um) beyond which a new register's load is buffered")
+    parser.add_argument("--leaf-reach", type=float, default=200.0, help="distance (um) within which a patch takes existing nets")
     parser.add_argument("--out", required=True, help="change list")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
@@ -1094,8 +1123,8 @@ def main():
         edited = Model(Netlist(args.edited, liberty, macros), held)
         spares = json.loads(read_text(args.spares))
         builder = Builder(liberty, [master for master in spares["mix"] if liberty[master]["kind"] == "comb"])
-        points, registers = find_patch(released, edited, builder, report, args.unchecked)
         places = read_places(args.def_file)
+        points, registers = find_patch(released, edited, builder, report, args.unchecked, places, args.leaf_reach)
 
         signals = released.simulate()
         by_signal = {}

@@ -90,3 +90,41 @@ $(REHEARSAL_LAYOUT)/final.gds: $(REHEARSAL_LAYOUT)/final.v | $(MACROS_JSON)
 	$(PYTHON) flow/gds.py --def $(REHEARSAL_LAYOUT)/final.def --top pbl_stream --tech $(GDS_TECH) --map $(GDS_MAP) \
 		$(addprefix --lef ,$(GDS_LEFS) $(STREAM_MACRO_LEFS)) \
 		$(addprefix --gds ,$(GDS_CELLS) $(call macro_views,gds,$(STREAM_MACROS))) --pins-drawn --out $@
+
+# SIGN-OFF OF THE REHEARSAL
+# Every check of the logic, layout, timing, decks and project groups. The
+# function group would judge the bench on the edited RTL, which the
+# rehearsal leaves out.
+REHEARSAL_GROUPS := logic,layout,timing,decks,project
+
+rehearsal-signoff: $(REHEARSAL)/synth/synth.v $(REHEARSAL)/pbl_stream.json $(REHEARSAL_LAYOUT)/final.gds
+	signoff run $(REHEARSAL_CONFIG) -D release=$(REHEARSAL_RELEASE) --only $(REHEARSAL_GROUPS) \
+		--out $(REHEARSAL)/signoff -j 8
+
+# THE PROJECT'S CHECKS BESIDE IT
+# The clock tree in each mode and corner, the clock gating of the partition
+# against the release's register activity, and the scan shift through every
+# chain of the released stitching, all on the rehearsal's files.
+REHEARSAL_CLOCK_TREE_RUNS := $(foreach mode,func shift,$(foreach corner,slow typ fast,$(mode).$(corner)))
+
+$(REHEARSAL)/clock_tree/%.rpt: $(REHEARSAL_LAYOUT)/final.v flow/clock_tree.tcl
+	@rm -f $@ && mkdir -p $(@D)
+	@$(call clock_tree,pbl_stream,$(word 1,$(subst ., ,$*)),$(word 2,$(subst ., ,$*)),$@, \
+		LAYOUT_DIR=$(REHEARSAL_LAYOUT) LAYOUT_VIEWS=$(RELEASE_LAYOUT)/views.tcl)
+
+# The top's released netlist holds the rehearsal's partition in its four places.
+$(REHEARSAL)/clock_gating.rpt: $(REHEARSAL_LAYOUT)/final.v $(REHEARSAL_RELEASE)/pbl_top/layout/final.v \
+		$(REHEARSAL_RELEASE)/pbl_top/layout/spares.json $(ACTIVITY)/activity.rpt flow/clock_gating.py
+	$(PYTHON) flow/clock_gating.py --level pbl_stream $< --level pbl_top $(REHEARSAL_RELEASE)/pbl_top/layout/final.v \
+		--block pbl_stream pbl_stream --gate $(CLOCK_GATE_CELL) --clock clk_smp --clock clk_ring \
+		--reasons flow/clock_gating.reasons $(foreach pattern,$(CLOCK_GATED),--gated '$(pattern)') \
+		--activity $(ACTIVITY)/activity.tsv --level-activity pbl_stream partition --level-activity pbl_top top \
+		--spares pbl_stream $(RELEASE_LAYOUT)/spares.json --spares pbl_top $(REHEARSAL_RELEASE)/pbl_top/layout/spares.json --out $@
+
+$(REHEARSAL)/scan_sim/sim.log: $(REHEARSAL_LAYOUT)/final.v $(RELEASE_LAYOUT)/scan_chains.txt flow/scan_sim.py
+	@$(call scan_sim,$(@D),--level pbl_stream --netlist $< --chains $(RELEASE_LAYOUT)/scan_chains.txt \
+		$(call scan_sim_cells,$(STREAM_MACROS)))
+
+rehearsal-checks: $(addprefix $(REHEARSAL)/clock_tree/,$(addsuffix .rpt,$(REHEARSAL_CLOCK_TREE_RUNS))) \
+	$(REHEARSAL)/clock_gating.rpt $(REHEARSAL)/scan_sim/sim.log
+	@cat $(filter %.rpt,$^)

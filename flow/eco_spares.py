@@ -858,7 +858,7 @@ def find_patch(released, edited, builder, report, unchecked=(), places=None, rea
         if rounds > 8:
             raise InputError(f"no patch after 8 points, {len(differing)} registers still differ")
         pins = [pin for name in sorted(differing) for pin in endpoint_pins(released, name)]
-        candidates = sorted(fanin(released, pins))
+        candidates = sorted(net for net in fanin(released, pins) if net in signals)
         free = {f"net:{net}": signals[net] for net in candidates if net in signals and signals[net] not in (0, MASK)}
         free.update(near_leaves)
         found = rectify(released, signals, forced, wanted, differing, fanout, candidates)
@@ -968,17 +968,27 @@ class Assignment:
         self.nets = 0
         self.loads_added = {}
 
+    # A spare register is free while its data input sits on a tie net, since
+    # its output always drives the scan chain. Any other spare is free while
+    # its output drives nothing.
     def in_use(self, name):
         if name not in self.model.netlist.cells:
             raise InputError(f"spare {name} of the spare list is not in the released netlist")
         master, pins = self.model.netlist.cells[name]
         cell = self.model.liberty[master]
-        for pin, net in pins.items():
-            if cell["pins"].get(pin) == "output":
-                loads = [load for load in self.model.loads.get(net, []) if not self.model.netlist.cells.get(load[0], ("", {}))[0].startswith("sg13g2_sdf")
-                         or load[1] != "SCD"]
-                if loads:
+        if cell["kind"] == "ff":
+            for pin in cell["compiled_next"][1]:
+                if pin in ("SCD", "SCE"):
+                    continue
+                source = self.model.driver.get(pins.get(pin))
+                driver = self.model.netlist.cells.get(source[0]) if source else None
+                if driver is None or self.model.liberty[driver[0]]["pins"] != {
+                        pin_name: "output" for pin_name in self.model.liberty[driver[0]]["pins"]}:
                     return True
+            return False
+        for pin, net in pins.items():
+            if cell["pins"].get(pin) == "output" and self.model.loads.get(net):
+                return True
         return False
 
     def net_place(self, net):
@@ -1014,12 +1024,12 @@ class Assignment:
         self.loads_added[best] = self.loads_added.get(best, 0) + 1
         return best
 
-    def build(self, plan, leaf_nets, near, output_net=None):
+    def build(self, plan, leaf_nets, near):
         """Places the cells of a plan and returns the net that carries it."""
         if plan[0] == "leaf":
-            if output_net is not None:
-                raise InputError("a point whose patch is a bare net needs no spare")
-            return plan[1]
+            if plan[1].startswith("const"):
+                raise InputError("a patch that is a constant is left to the tie cells of a group")
+            return self.resolve(plan[1], leaf_nets, near)
         master, pins = plan[1], plan[2]
         name = self.take(master, near)
         where = self.places[name]
@@ -1034,7 +1044,7 @@ class Assignment:
                 inputs[pin] = self.resolve(part[1], leaf_nets, where)
             else:
                 inputs[pin] = self.build(part, leaf_nets, where)
-        output = output_net or self.new_net()
+        output = self.new_net()
         output_pin = next(pin for pin, direction in self.model.liberty[master]["pins"].items() if direction == "output")
         for pin in sorted(inputs):
             self.lines.append(f"connect {name} {pin} {inputs[pin]}")

@@ -128,3 +128,24 @@ $(REHEARSAL)/scan_sim/sim.log: $(REHEARSAL_LAYOUT)/final.v $(RELEASE_LAYOUT)/sca
 rehearsal-checks: $(addprefix $(REHEARSAL)/clock_tree/,$(addsuffix .rpt,$(REHEARSAL_CLOCK_TREE_RUNS))) \
 	$(REHEARSAL)/clock_gating.rpt $(REHEARSAL)/scan_sim/sim.log
 	@cat $(filter %.rpt,$^)
+
+# The change-list writer must give the known list for a small netlist whose
+# fix adds a register and a gate, and must stop on an edited netlist that
+# drops a register, which no spare can mend.
+ECO_SPARES_CASES := tests/cases/eco_spares
+ECO_SPARES_SELFTEST := $(BUILD)/eco_spares_selftest
+eco_spares_case = $(PYTHON) flow/eco_spares.py --released $(ECO_SPARES_CASES)/released.v --edited $(1) \
+	--def $(ECO_SPARES_CASES)/released.def --spares $(ECO_SPARES_CASES)/spares.json --liberty $(CELL_LIB_SLOW) \
+	--hold scan_en=0 --unchecked 'scan_out*' --out $(2) --report $(2).rpt
+
+.PHONY: eco-spares-selftest
+eco-spares-selftest:
+	@rm -rf $(ECO_SPARES_SELFTEST) && mkdir -p $(ECO_SPARES_SELFTEST)
+	@$(call eco_spares_case,$(ECO_SPARES_CASES)/edited.v,$(ECO_SPARES_SELFTEST)/edited.changes)
+	@diff $(ECO_SPARES_CASES)/edited.changes $(ECO_SPARES_SELFTEST)/edited.changes || \
+		{ echo "eco-spares-selftest: the change list differs from $(ECO_SPARES_CASES)/edited.changes"; exit 1; }
+	@echo "eco-spares-selftest: the small fix gives its known change list"
+	@if $(call eco_spares_case,$(ECO_SPARES_CASES)/edited_no_r0.v,$(ECO_SPARES_SELFTEST)/no_r0.changes) \
+		2> $(ECO_SPARES_SELFTEST)/no_r0.log; then echo "eco-spares-selftest: a dropped register passed, but must fail"; exit 1; fi
+	@grep "register:r0 of the released netlist is not in the edited one" $(ECO_SPARES_SELFTEST)/no_r0.log
+	@echo "eco-spares-selftest: a dropped register fails, as it must"

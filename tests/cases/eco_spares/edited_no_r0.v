@@ -1,0 +1,21 @@
+module tiny(clk, rst_n, a, b, scan_en, scan_in, y, scan_out);
+  input clk;
+  input rst_n;
+  input a;
+  input b;
+  input scan_en;
+  input scan_in;
+  output y;
+  output scan_out;
+  wire q0;
+  wire q1;
+  wire n1;
+  wire h;
+  wire hn;
+  sg13g2_dfrbpq_1 hold (.Q(h), .CLK(clk), .D(b), .RESET_B(rst_n));
+  sg13g2_inv_1 e1 (.Y(hn), .A(h));
+  sg13g2_nand3_1 e2 (.Y(n1), .A(a), .B(b), .C(hn));
+  sg13g2_dfrbpq_1 r1 (.Q(q1), .CLK(clk), .D(n1), .RESET_B(rst_n));
+  sg13g2_buf_1 e3 (.X(y), .A(q1));
+  sg13g2_tielo e4 (.L_LO(scan_out));
+endmodule

@@ -18,7 +18,10 @@ RELEASE_INPUTS := $(RELEASE_LAYOUT)/final.odb $(RELEASE_LAYOUT)/final.def $(RELE
 	$(RELEASE_LAYOUT)/final_slow.spef $(RELEASE_LAYOUT)/final_fast.spef $(RELEASE_LAYOUT)/spares.json \
 	$(RELEASE_LAYOUT)/scan_chains.txt
 
-rehearsal: rehearsal-signoff rehearsal-checks
+# The project's checks run even where the sign-off run fails, and either
+# failure fails the target.
+rehearsal:
+	@$(MAKE) --no-print-directory -k rehearsal-signoff rehearsal-checks
 
 # EDITED RTL
 # The patch names the one file that it changes, and the copy takes that

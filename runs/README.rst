@@ -784,6 +784,62 @@ that commit, which a later commit took in unchanged.
      -
      - 0
      - no cell changed
+   * - rehearsal-1
+     - 007e756
+     - ``pbl_stream``, copy of the spare build's ``final.odb`` (41 groups)
+     - metal-only functional fix with spare cells (CTRL bit 1), a NOR2 fed
+       from 700 um away: base layers unchanged
+     - +0.947
+     - 0
+     - +0.066
+     -
+     - 0
+     - 1 spare register and 5 spare cells used
+   * - signoff-reh-1 to signoff-reh-4
+     - 007e756
+     - ``pbl_stream``, rehearsal-1
+     - ``signoff run --only`` logic, decks, timing and layout on
+       ``signoff/rehearsal/pbl_stream.toml``: every check passes
+     - +0.947
+     -
+     - +0.066
+     -
+     - 0
+     -
+   * - rehearsal-2
+     - cb98ffc
+     - ``pbl_stream``, copy of the spare build's ``final.odb`` (40 groups)
+     - ``make rehearsal``: the fix of rehearsal-1 with every net of the
+       patch taken within 200 um: base layers unchanged
+     - +1.101
+     - 0
+     - +0.067
+     -
+     - 0
+     - 1 spare register and 5 spare cells used, 1.5 mm of new wire
+   * - signoff-reh-5
+     - cb98ffc
+     - ``pbl_stream``, rehearsal-2
+     - ``signoff run --only logic,layout,timing,decks,project``: SIGNOFF
+       FAIL, 25 passed, ``record`` fails on release 1.3's figures; clock
+       tree, clock gating and scan shift pass
+     - +1.107
+     - 0
+     - +0.067
+     -
+     - 0
+     - 538,470 um2 cells
+   * - signoff-reh-6
+     - cb98ffc
+     - ``pbl_stream``, the spare build that rehearsal-2 started from
+     - ``signoff run --only placement,power,slack,exceptions,record``:
+       ``record`` fails on cell area and power
+     - +1.107
+     - 0
+     - +0.066
+     -
+     -
+     - 538,470 um2 cells
    * - mut-pbl_stream-1
      - 0ee07cc
      - ``pbl_stream``
@@ -1779,7 +1835,8 @@ Records
   and against its Liberty views.
 - ``handoff.rst``: the hand-off views, their checks, and the timing model's
   causes of error.
-- ``eco.rst``: the ECO rounds, a metal-only round and a failing one.
+- ``eco.rst``: the ECO rounds, a metal-only round, a failing one, and the
+  rehearsal of a functional fix with spare cells in the metal layers alone.
 - ``activity.rst``: the hold share of every register group of the RTL on
   the workload and on the noise-only case, and how it is counted.
 - ``equivalence-gating.rst``: the proof of the gated RTL against the frozen

@@ -300,3 +300,396 @@ Not checked
   before clock gating, and were not repeated on eco-3 or eco-4. The
   sign-off ``frozen`` check of a metal-only round was run on eco-metal-1
   only.
+
+Rehearsal of a functional fix with spare cells (rehearsal-2)
+------------------------------------------------------------
+
+We made one functional fix of realistic size on a copy of the partition's
+final database from the spare build (40 spare groups, fill included), in
+the metal and via layers alone, and judged it with the sign-off command.
+The fix adds bit 1 of CTRL (address 0x01), called MODES_HOLD here. It
+resets to 0, is written from ``reg_wdata[1]`` and read back at
+``read_value[1]`` like DET_EN, and MODES_CNT does not count while it is
+set. The edit is ``tests/cases/rehearsal/modes_hold.patch`` against
+``rtl/pbl_regs.sv``. It adds one register in ``u_regs`` and joins
+``modes_valid`` of ``u_mf`` with it. ``make rehearsal`` repeats every step
+below from the committed files, given the release's build
+(``REHEARSAL_RELEASE``), and writes only into ``build/rehearsal/``. We ran
+it with the release copied to ``build/release``.
+
+Change list
+~~~~~~~~~~~
+
+The patched RTL is synthesized as the partition is, and
+``flow/eco_spares.py`` compares the edited netlist with the released final
+netlist register by register. Each register's next state on its free
+clock (its data function where every clock gate on its path is open, its
+own output where one is shut) is simulated over 32,768 patterns in both
+netlists, with ``scan_en`` held low and every port, register and SRAM
+output seeded by its name. Of 4,992 registers, 17 differed (the 16 bits of
+MODES_CNT and ``u_regs.u_regif.read_data[1]``), and one was new
+(``u_regs.modes_hold``). For the differing registers the script searches
+the released netlist for a net whose loads toward them can be moved to a
+new function, and builds that function from the spare group's masters
+over the net itself, the new register and nets of the released netlist
+that lie within 200 um. The new register gets a spare register on its
+free clock, with its hold loop built from its clock gate's enable. No part
+of the list was written by hand. The script then applies the list to the
+released netlist and finds all 6,216 endpoints equal to the edited
+netlist's.
+
+.. code-block:: text
+
+   metal-only
+   net eco_spare_1
+   net eco_spare_2
+   net eco_spare_3
+   net eco_spare_4
+   net eco_spare_5
+   connect spare_g020_nand1 A _00954_
+   connect spare_g020_nand1 B _14782_
+   connect spare_g020_nand1 Y eco_spare_1
+   connect spare_g020_mux0 A0 u_rnode.frame[49]
+   connect spare_g020_mux0 A1 spare_g020_reg1_scan_q
+   connect spare_g020_mux0 S eco_spare_1
+   connect spare_g020_mux0 X eco_spare_2
+   connect spare_g020_reg1 D eco_spare_2
+   connect spare_g020_reg1 RESET_B net3401
+   connect spare_g026_mux0 A0 net7157
+   connect spare_g026_mux0 A1 spare_g026_lo0
+   connect spare_g026_mux0 S eco_spare_5
+   connect spare_g026_mux0 X eco_spare_3
+   connect _16539_ A eco_spare_3
+   connect _21853_ A eco_spare_3
+   connect _21869_ A2 eco_spare_3
+   connect spare_g014_mux0 A0 eco_spare_5
+   connect spare_g014_mux0 A1 _05848_
+   connect spare_g014_mux0 S _05808_
+   connect spare_g014_mux0 X eco_spare_4
+   connect u_regs.u_regif.read_data[1]$_DFF_P_ D eco_spare_4
+   connect spare_g020_buf0 A spare_g020_reg1_scan_q
+   connect spare_g020_buf0 X eco_spare_5
+
+The ``net`` lines are a kind of change that the ECO stage gained for this:
+a new net that the later ``connect`` lines use. A metal-only round also
+lifts ``dont_touch`` from a spare cell and its tie net for the edit alone.
+
+Spare cells used
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - spare
+     - master
+     - place (um)
+     - role
+   * - ``spare_g020_reg1``
+     - ``sg13g2_sdfrbpq_1``
+     - 954.72, 638.82
+     - MODES_HOLD, on the free ``clk_smp``, reset by the partition's reset
+   * - ``spare_g020_nand1``
+     - ``sg13g2_nand2_1``
+     - 954.72, 635.04
+     - write strobe: the synchronized access and the CTRL write decode
+   * - ``spare_g020_mux0``
+     - ``sg13g2_mux2_1``
+     - 954.72, 646.38
+     - hold loop: ``reg_wdata[1]`` on a write, else its own output
+   * - ``spare_g020_buf0``
+     - ``sg13g2_buf_4``
+     - 963.36, 646.38
+     - drives the register's two loads in other groups
+   * - ``spare_g026_mux0``
+     - ``sg13g2_mux2_1``
+     - 794.88, 808.92
+     - ``modes_valid`` toward MODES_CNT and its clock gate, low while
+       MODES_HOLD is set
+   * - ``spare_g014_mux0``
+     - ``sg13g2_mux2_1``
+     - 794.88, 480.06
+     - read-back: MODES_HOLD at address 0x01, else the released bit 1
+
+A group holds one mux, so the three muxes come from three groups. The
+register's group lies about 320 um from the other two, and its buffer takes
+both far loads.
+
+The round and its wires
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO stage ran on the released ``final.odb`` with its fill and wrote the
+rehearsal's ``final.odb`` and ``final.def``. It reconnected 23 pins and
+rerouted 20 nets, 5 of them new, with no router or antenna violation. The
+base-layer check found the DEF unchanged:
+
+.. code-block:: text
+
+   eco: pbl_stream 28 changes, 0 router violations, 0 antenna violations
+   eco base layers: unchanged, 98039 components with the same masters, places and orientations
+
+Every net that the change list names, from ``changed_nets.rpt`` on the
+rehearsal's extracted layout. The lengths before were read from the
+released ``final.odb`` in a session of the layout tool. Slew is the worst on
+the net over both corners, setup the worst slack through it at the slow
+corner and hold the worst at either corner (none where no hold check
+reaches it).
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - length before (um)
+     - after (um)
+     - loads
+     - slew (ns)
+     - setup (ns)
+     - hold (ns)
+   * - ``eco_spare_1`` (write strobe)
+     - new
+     - 10.6
+     - 1
+     - 0.133
+     - 1.976
+     - 0.624
+   * - ``eco_spare_2`` (register input)
+     - new
+     - 9.5
+     - 1
+     - 0.070
+     - 1.976
+     - 0.263
+   * - ``eco_spare_3`` (gated ``modes_valid``)
+     - new
+     - 164.5
+     - 3
+     - 0.221
+     - 2.717
+     - 0.424
+   * - ``eco_spare_4`` (read-back bit)
+     - new
+     - 103.9
+     - 1
+     - 0.126
+     - 4.873
+     - 0.316
+   * - ``eco_spare_5`` (buffered MODES_HOLD)
+     - new
+     - 512.4
+     - 2
+     - 0.160
+     - 3.364
+     - 0.316
+   * - ``spare_g020_reg1_scan_q``
+     - 24.4
+     - 42.2
+     - 3
+     - 0.119
+     - 3.364
+     - 0.130
+   * - ``net7157`` (``modes_valid``)
+     - 612.5
+     - 721.1
+     - 3
+     - 0.607
+     - 2.717
+     - 0.383
+   * - ``_00954_`` (access)
+     - 160.9
+     - 169.4
+     - 4
+     - 0.286
+     - 1.849
+     - 0.624
+   * - ``_14782_`` (CTRL write decode)
+     - 14.2
+     - 176.1
+     - 3
+     - 0.474
+     - 5.258
+     - none
+   * - ``u_rnode.frame[49]`` (``reg_wdata[1]``)
+     - 164.9
+     - 257.6
+     - 5
+     - 0.348
+     - 5.097
+     - 0.251
+   * - ``_05808_`` (CTRL read decode)
+     - 12.4
+     - 227.7
+     - 3
+     - 0.431
+     - 5.258
+     - none
+   * - ``_05848_`` (released read bit 1)
+     - 62.0
+     - 157.5
+     - 1
+     - 0.546
+     - 4.873
+     - 0.383
+   * - ``net3401`` (reset)
+     - 126.0
+     - 132.9
+     - 7
+     - 0.337
+     - 2.411
+     - 0.761
+   * - ``spare_g026_lo0`` (tie)
+     - 36.2
+     - 40.8
+     - 9
+     - 0.003
+     - none
+     - none
+
+The new nets hold 801 um of wire and the nets that existed grew by 712 um.
+The slowest edge is on ``modes_valid``'s own net, which already ran 612 um
+from its repair buffer. Its slack did not fall below 2.7 ns.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+The round's own figures come from ``eco.rpt``. The sign-off figures come
+from signoff-reh-6 (the release, ``--only placement,power,slack,exceptions,record``
+on a scratch configuration of the copied release) and signoff-reh-5 (the
+rehearsal, ``make rehearsal``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release
+     - rehearsal
+   * - round: slow setup (ns)
+     - +1.100
+     - +1.101
+   * - round: fast hold (ns), endpoints under the 0.10 ns margin
+     - +0.066, 52
+     - +0.067, 52
+   * - sign-off setup (ns)
+     - +1.107
+     - +1.107
+   * - sign-off hold (ns)
+     - +0.066
+     - +0.067
+   * - sign-off power (mW)
+     - 10.56
+     - 10.56
+   * - cell area (um2)
+     - 538,470
+     - 538,470
+   * - excepted endpoints
+     - 1,488
+     - 1,492
+
+Four more endpoints lie under the constraints' bounds between ``clk_ring``
+and ``clk_smp``. The new register's data input, reached from the ring
+node's frame register as DET_EN's is, is one of them. The others were not
+traced.
+
+Verdicts
+~~~~~~~~
+
+The sign-off command ran on ``signoff/rehearsal/pbl_stream.toml``, which
+includes the locked limits, reads the patched RTL and the rehearsal's
+netlists and layout, and keeps ``base_layers``, ``ports``, ``pins``,
+``pin_order`` and ``outline`` of the released ``final.def`` with no
+exception (signoff-reh-5, ``--only logic,layout,timing,decks,project`` into
+``build/rehearsal/signoff``, about 16 minutes on 8 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - checks
+     - verdict
+   * - logic
+     - ``size``, ``equiv`` (4,993 registers' next states, clocks and resets
+       proved equal to the patched RTL's netlist), ``rtl``, ``structure``,
+       ``crossings``, ``frozen`` (0 cells added, removed, resized or moved,
+       20 nets rerouted)
+     - pass
+   * - layout
+     - ``placement``, ``macros``, ``grid``, ``routing`` (0 violations, no
+       open or short), ``antenna``, ``power``, ``ir`` (0.046%)
+     - pass
+   * - timing
+     - ``corners``, ``parasitics``, ``slack``, ``clocks``, ``electrical``,
+       ``sdc``, ``constrained``, ``exceptions``
+     - pass
+   * - decks
+     - ``drc`` (density not checked), ``lvs``
+     - pass
+   * - project
+     - ``lock``, ``goals``
+     - pass
+   * - project
+     - ``rebuilt``, ``levels``, ``faults``
+     - N/A: no view, hardened block or fault is listed
+   * - project
+     - ``record``
+     - FAIL
+
+``record`` fails on cell area (538,470 against 526,930 um2), power (10.56
+against 9.64 mW) and excepted endpoints (1,492 against 1,488), because
+``runs/signoff.csv`` still holds release 1.3's figures. The release with its
+spares fails the same first two items (signoff-reh-6). The rehearsal's own
+share is the four excepted endpoints. The run ends in ``SIGNOFF FAIL``, 25
+passed.
+
+The project's checks ran on the rehearsal's files (``make rehearsal``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - verdict
+   * - clock tree, func and shift at slow, typical and fast
+     - 173 gates, enables at least +1.209 ns setup and +0.204 ns hold; worst
+       tree slew 0.173 ns at slow against 0.200
+     - pass
+   * - clock gating
+     - 4,992 registers, 94.8% behind gates; 80 spare registers counted apart
+     - pass, but see below
+   * - scan shift
+     - 4 chains of 1,625, 1,625, 1,626 and 193 flops, 80 of them spare flops
+     - pass
+
+The clock-gating report counts every register of ``spares.json`` apart,
+also ``spare_g020_reg1``, which the fix made the design's MODES_HOLD. The
+design then has 4,993 registers, one more of them ungated, and the report
+still gives 4,992. This is a fault of the spare accounting: a spare
+register whose data input has left its tie net is a design register.
+
+First attempt (rehearsal-1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the spare build before (41 groups), the change-list writer took any
+copy of a net in the released netlist. For the MODES_CNT point it chose a
+NOR2 fed by a copy of the inverted ``modes_valid`` that lay 700 um away,
+because the near copy sits behind the moved loads and would have closed a
+loop. That net was rerouted to 708.5 um with a 0.562 ns edge, and the
+round's slow setup fell from +1.233 to +0.947 ns. The sign-off command
+still passed every check of the logic, timing, layout and decks groups on
+it (signoff-reh-1 to signoff-reh-4). The writer now takes a net only where
+a copy lies within 200 um of the point's loads, and chose the mux of
+rehearsal-2, which cost no setup.
+
+Not checked
+~~~~~~~~~~~
+
+- The function group (bench, coverage, mutants and gate simulation of the
+  patched RTL) is not part of the rehearsal. No simulation wrote, read
+  back or held MODES_HOLD. Its function rests on ``equiv`` and ``rtl``
+  against the patched RTL and on the writer's own comparison, which is by
+  random simulation only.
+- The top was not judged with the rehearsal's partition: no top sign-off,
+  flat or hierarchy timing, four-state simulation, target checks or
+  partition views. The clock-gating check read the release's top netlist.
+- The decks did not check density.
+- The rehearsal ran on a copy of the release's build, not on a build made
+  by ``make`` from a clean checkout.
+- The release's own sign-off (signoff-reh-6) ran only the checks whose
+  figures the table above compares.

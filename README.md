@@ -255,6 +255,7 @@ their inputs changes. Other targets:
 |---|---|
 | `make layout-stream`, `make layout-top` | one level's layout |
 | `make eco-stream`, `make eco-top` | the ECO stage alone; `eco/LEVEL.changes`, where present, replaces the change list |
+| `make rehearsal` | the metal-only rehearsal on a copy of the partition's final database: the RTL patch in `tests/cases/rehearsal/`, its synthesis, the change list (`flow/eco_spares.py`), the round with spare cells, its sign-off on `signoff/rehearsal/pbl_stream.toml` and the clock-tree, clock-gating and scan shift checks; `REHEARSAL_RELEASE` names the release's build, and nothing is written there ([runs/eco.rst](runs/eco.rst)); `make eco-spares-selftest` stops the change list on a dropped register |
 | `make equiv-stream` | equivalence of the placed partition with its RTL |
 | `make equiv-frozen-stream`, `make equiv-frozen-top` | equivalence of each level's synthesized netlist with the RTL of the freeze (66b6ad0), clock gates read as load enables, the partition with the modules of release 1.3 from the work tree; `make equiv-frozen-selftest` fails it on a misgated pulse list |
 | `make equiv-release` | equivalence of every module that release 1.3 leaves unchanged with its RTL at release 1.2 (b62883c), each module as its own top, and of the candidate outputs of `pbl_mf`; the verdicts go to `build/equiv_release/results.txt`, and `make equiv-release-selftest` fails it on a changed operator of `pbl_fe` and a moved filter tap |

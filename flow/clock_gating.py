@@ -8,6 +8,7 @@ import sys
 REGISTER = re.compile(r"sg13g2_s?df\w*$")
 REPEATER = re.compile(r"sg13g2_(buf|inv)_\d+$")
 SPARE = re.compile(r"spare_g\d{3}_\w+$")
+SPARE_TIE = re.compile(r"spare_g\d{3}_lo\d*$")
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|[\w$]+)\s*\((.*?)\);", re.S | re.M)
 CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]*)\s*\)")
 
@@ -198,8 +199,11 @@ def main():
         # Spare registers sit on the free clock and are in no RTL, so they
         # have no hold share. Only those of the level's spares.json are taken
         # out, and every other register still needs its share and reason.
+        # A spare register that a metal-only fix has put to use no longer has
+        # its group's tie net at D, and counts as a design register.
         for name, gate, root in registers_of(netlists[level], args.gate, set(args.clock)):
-            if SPARE.match(name) and name in listed.get(level, ()):
+            tied = SPARE_TIE.match(netlists[level][name][1].get("D", ""))
+            if SPARE.match(name) and name in listed.get(level, ()) and tied:
                 spares[level].append(name)
                 if gate:
                     misplaced_spares.append(f"{level} {name} behind {gate}")

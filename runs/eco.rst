@@ -651,17 +651,31 @@ The project's checks ran on the rehearsal's files (``make rehearsal``):
        tree slew 0.173 ns at slow against 0.200
      - pass
    * - clock gating
-     - 4,992 registers, 94.8% behind gates; 80 spare registers counted apart
-     - pass, but see below
+     - 4,993 registers, 94.8% behind gates; 79 spare registers counted apart;
+       ``spare_g020_reg1`` has no hold share
+     - FAIL
    * - scan shift
      - 4 chains of 1,625, 1,625, 1,626 and 193 flops, 80 of them spare flops
      - pass
 
-The clock-gating report counts every register of ``spares.json`` apart,
-also ``spare_g020_reg1``, which the fix made the design's MODES_HOLD. The
-design then has 4,993 registers, one more of them ungated, and the report
-still gives 4,992. This is a fault of the spare accounting: a spare
-register whose data input has left its tie net is a design register.
+The clock-gating report first counted every register of ``spares.json``
+apart, also ``spare_g020_reg1``, which the fix made the design's
+MODES_HOLD, and passed with 4,992 registers where the design now has
+4,993, one more of them ungated. That was a fault of the spare accounting,
+and ``flow/clock_gating.py`` now counts a spare register apart only while
+its data input is on its group's tie net (``make
+clock-gating-spare-selftest`` fails a spare put to use). On the rehearsal
+the report then fails:
+
+.. code-block:: text
+
+   clock gating: 1 ungated groups fail: pbl_stream spare_g020_reg1 plain (1): no hold share in the activity report
+
+The register runs on the free clock with its own hold mux, because a spare
+register has no clock gate, and the activity run knows it only as
+``u_regs.modes_hold`` of the patched RTL. A real fix would need that run on
+its RTL, a map from the spare's name to the RTL register, and a reason for
+the ungated bit. The rehearsal leaves the failure standing.
 
 First attempt (rehearsal-1)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

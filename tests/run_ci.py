@@ -27,6 +27,7 @@ STEPS = [
     ("floorplan and scan targets", ["make", "check-targets-selftest", "check-constraints-selftest", "check-targets"]),
     ("spare distance fails on a layout without a group", ["make", "spare-distance-selftest"]),
     ("ECO change list and base-layer check fail on their bad cases", ["make", "eco-selftest"]),
+    ("spare-cell change list stops on a dropped register", ["make", "eco-spares-selftest"]),
     ("cell classes fail on their bad cases", ["make", "cell-classes-selftest"]),
     ("clock-gating count of spare registers fails on its bad cases", ["make", "clock-gating-spare-selftest"]),
 ]

@@ -822,7 +822,8 @@ that commit, which a later commit took in unchanged.
      - ``pbl_stream``, rehearsal-2
      - ``signoff run --only logic,layout,timing,decks,project``: SIGNOFF
        FAIL, 25 passed, ``record`` fails on release 1.3's figures; clock
-       tree, clock gating and scan shift pass
+       tree and scan shift pass, clock gating fails on the used spare
+       register, which has no hold share
      - +1.107
      - 0
      - +0.067

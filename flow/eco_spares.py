@@ -9,6 +9,8 @@ import re
 import sys
 from pathlib import Path
 
+# Patterns per signal. An 8-bit address decode is met about 64 times in the
+# fair half and some 400 times in the quarter biased low (see variable).
 PATTERNS = 32768
 MASK = (1 << PATTERNS) - 1
 
@@ -589,14 +591,12 @@ def rectify(model, signals, forced, wanted, differing, fanout, candidates):
     found = []
     for net in candidates:
         loads = [(cell, pin) for cell, pin in model.loads.get(net, []) if cell not in ("port", "assign")]
-        chosen, reached = [], set()
+        chosen = []
         for load in loads:
             if (load[0], load[1]) in forced:
                 continue
-            cells, registers = fanout.of([load])
-            if registers & differing:
+            if fanout.of([load])[1] & differing:
                 chosen.append(load)
-                reached |= registers
         if not chosen:
             continue
         cells, registers = fanout.of(chosen)

@@ -41,7 +41,7 @@ $(REHEARSAL)/pbl_stream.json: designs/pbl_stream.json $(REHEARSAL_EDITED)
 		json.dump(design, open(sys.argv[4], "w"), indent=2)' $< $(REHEARSAL_FILE) $(REHEARSAL_EDITED) $@
 
 # SYNTHESIS OF THE EDITED RTL
-$(REHEARSAL)/synth.sha: FORCE | $(MACRO_LIST)
+$(REHEARSAL)/synth.sha: $(REHEARSAL_EDITED) FORCE | $(MACRO_LIST)
 	@mkdir -p $(@D)
 	@$(STAMP) $@ --text "$(TOOL_VERSIONS) $(STREAM_MACROS)" $(REHEARSAL_RTL) $(STREAM_SDC) $(MACRO_LIST) \
 		$(STDCELL_LIB_SLOW) $(SYNTH_SCRIPT) tools/tools.mk

@@ -830,6 +830,17 @@ that commit, which a later commit took in unchanged.
      -
      - 0
      - 538,470 um2 cells
+   * - rehearsal-3
+     - f072044
+     - ``pbl_stream``, as rehearsal-2
+     - ``make rehearsal`` from an empty ``build/rehearsal/``: the same
+       change list and final DEF as rehearsal-2, and the same verdicts
+     - +1.107
+     - 0
+     - +0.067
+     -
+     - 0
+     -
    * - signoff-reh-6
      - cb98ffc
      - ``pbl_stream``, the spare build that rehearsal-2 started from

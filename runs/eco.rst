@@ -315,7 +315,9 @@ set. The edit is ``tests/cases/rehearsal/modes_hold.patch`` against
 ``modes_valid`` of ``u_mf`` with it. ``make rehearsal`` repeats every step
 below from the committed files, given the release's build
 (``REHEARSAL_RELEASE``), and writes only into ``build/rehearsal/``. We ran
-it with the release copied to ``build/release``.
+it with the release copied to ``build/release``. A second run from an empty
+``build/rehearsal/`` at f072044 (rehearsal-3, 19 minutes) gave the same change
+list, the same final DEF and the same verdicts.
 
 Change list
 ~~~~~~~~~~~

@@ -850,6 +850,133 @@ A gate whose registers spread over more than 300 um is copied at the start of
 the clock tree stage, once for each compact group of its registers, and each
 copy stands at the centre of its group with the tree built below it.
 
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a small functional fix after the base
+layers are made needs new wiring in the metal and via layers alone. The spares
+exist only in the layout. A stage of the flow adds them between the power grid
+and placement (``flow/spare.py``, with ``flow/spare_sites.tcl`` and
+``flow/spare.tcl``), and every later netlist and DEF carries them. The RTL
+and the synthesized netlists do not change.
+
+A group holds the cells below. The counts follow the placed cell mix of the
+release 1.3 partition, in which the scan flip-flop ``sg13g2_sdfrbpq_1`` is a
+fifth of all cells (4,984 of 24,394), the inverter ``sg13g2_inv_1`` a ninth
+(2,595) and ``sg13g2_a22oi_1`` a tenth (2,484), ahead of ``o21ai`` (1,417),
+``xnor2`` and ``xor2`` (2,094 together), ``nand2`` (1,337), ``nor2`` (1,137)
+and ``a21oi`` (950).
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - count
+     - reason
+   * - ``sg13g2_sdfrbpq_1``
+     - 2
+     - the design's only register; a fix that adds a bit with an enable takes
+       one register and the group's mux as its hold loop
+   * - ``sg13g2_inv_1``
+     - 2
+     - most common gate of the mix, and the polarity fix of every other gate
+   * - ``sg13g2_a22oi_1``
+     - 1
+     - the mix's AOI; it also serves as ``a21oi`` with one input tied high
+   * - ``sg13g2_o21ai_1``
+     - 1
+     - the mix's OAI
+   * - ``sg13g2_nand2_1``
+     - 2
+     - the decode gate of register writes and read-back
+   * - ``sg13g2_nor2_1``
+     - 1
+     - enables that stop on a flag
+   * - ``sg13g2_xnor2_1``
+     - 1
+     - compares and parity
+   * - ``sg13g2_mux2_1``
+     - 1
+     - the hold loop of a spare register
+   * - ``sg13g2_buf_4``
+     - 1
+     - drives a 200 um wire and a few loads, because a metal-only fix cannot
+       add or size a buffer
+   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - 3, 1
+     - the group's own ties, at most 8 loads each (the library's fanout limit)
+
+A group is 16 cells, 255.8 um2 and about 20 um by 11 um. Every input is tied
+through the group's own tie cells and every output is left open, so a used
+spare needs only its input pins moved and its output wired. Instances are
+named ``spare_g<NNN>_<role><k>`` and their tie nets ``spare_g<NNN>_lo<k>`` and
+``spare_g<NNN>_hi<k>``. Spares are placed LOCKED before global placement and
+the combinational ones are ``dont_touch``, so that repair neither moves,
+sizes nor removes them.
+
+The spare registers sit on the free clock of the logic around them:
+``clk_smp``, or ``clk_ring`` in the groups nearest the ring ports (two in the
+partition, one in the top). RESET_B is tied high and SCE is on ``scan_en``.
+Each register's SCD loops to its own Q until the scan stitch, which puts it in
+a chain like every other register, so the scan shift, the chain targets and
+the clock tree see ordinary registers. They join the clock tree as sinks. A
+fix that needs an enabled register makes its own hold loop with the group's
+mux. The clock-gating report counts them apart, because they are not design
+registers and the activity run on the RTL has no hold share for them.
+
+Groups stand where logic may stand, so that every such row site lies within
+200 um (Manhattan) of the farthest cell of a whole group. In the partition
+the logic band is a block of rows, and the groups stand on a diamond lattice
+of radius 160 um (rows of groups 160 um apart, groups 320 um apart in a row,
+every other row shifted by 160 um), each moved onto the nearest free site.
+The gaps between banks and the band's ends take a group wherever a site is
+left more than 165 um from a group. The top's rows are bands 11 um to 135 um
+wide and a logic area above ``u_stream3``, so a sweep along them sets a group
+wherever a site is left more than 160 um from one, which gives a group every
+300 um or so along a band. The reach is the 200 um bar less a group's own
+extent, up to 25 um in a block of rows and 43 um in a band of three rows.
+
+The rows of the two 30 um channels between ``u_stream0``, ``u_stream1`` and
+``u_stream2`` are left out of the figure. They hold repeaters only, as soft
+blockages in the floorplan, and are 1,620 um long with bands only at their
+ends, so their middle lies about 900 um from any group. A fix needs no spare
+there. ``make spare-distance`` states the farthest site at each level and the
+distance reached in the channel rows.
+
+The design's utilization at the floorplan stays 53.33%, and the spare share
+is given beside it as the spare cells' part of the level's placed
+standard-cell area. The partition's share is about 2%. At the top the 200 um
+bar over some 13 mm of narrow bands needs about 90 groups whatever their
+size, so the share there is about 10%, and about 2.7% over the whole block.
+The measured figures are in the README.
+
+Metal-only fix
+~~~~~~~~~~~~~~
+
+A fix after the base layers follows these steps.
+
+1. The RTL is changed and synthesized as usual. The change list is written
+   from the edited netlist: each new cell becomes the nearest free spare of
+   its kind, and each pin that moves names its new net by a stable name (a
+   register instance and pin, or a module port).
+2. The ECO stage applies the list in metal-only mode to the final database,
+   fill included. A spare's inputs leave its tie net and join their design
+   nets, its output gets a net, and ``dont_touch`` is cleared on what is
+   touched. Global routing runs incrementally, the wires of every touched net
+   are removed, and the detailed router wires them again.
+3. The base layers are compared with the released DEF, and no cell may move,
+   change master or turn.
+4. A sign-off configuration of its own judges the result. It includes the
+   locked limits and points at the edited RTL, and its ``frozen`` section
+   starts from the released DEF and keeps ``base_layers``, ``ports``,
+   ``pins``, ``pin_order`` and ``outline`` with no exception, since an
+   exception for ``spare*`` would let a moved or resized spare through. The
+   logic, layout, timing, decks and project groups run, with the project's
+   clock-tree, clock-gating and scan shift checks beside them.
+
+``make rehearsal`` repeats one such fix on the release's partition, and
+``runs/eco.rst`` holds its record.
+
 Memories
 --------
 

@@ -963,7 +963,9 @@ include flow/eco.mk
 
 # PICTURES
 # The committed pictures in runs/ are drawn from the final DEF of each level,
-# at a resolution that gives about 600 pixels across.
+# at a resolution that gives about 600 pixels across. The spare pictures show
+# the free rows (grey), blocks (brown), channels (yellow) and the spare groups
+# (red, clk_ring groups blue) as the spare stage placed them.
 .PHONY: pictures
 PICTURE_TOOL := openroad
 
@@ -972,3 +974,5 @@ pictures: $(STREAM_LAYOUT)/final.def $(TOP_LAYOUT)/final.def $(TOP_ROUTED_VIEWS)
 		PICTURE_RESOLUTION=2.8 QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -exit flow/picture.tcl > $(STREAM_LAYOUT)/picture.log 2>&1
 	LAYOUT_VIEWS=$(TOP_ROUTED_VIEWS) PICTURE_DEF=$(TOP_LAYOUT)/final.def PICTURE_PNG=runs/pbl_top.final.png \
 		PICTURE_RESOLUTION=5.5 QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) -exit flow/picture.tcl > $(TOP_LAYOUT)/picture.log 2>&1
+	cd flow && for level in pbl_stream pbl_top; do $(PYTHON) spare_picture.py --sites $(abspath $(BUILD))/$$level/layout/spare_sites.json \
+		--spares $(abspath $(BUILD))/$$level/layout/spares.json --png ../runs/$$level.spares.png || exit 1; done

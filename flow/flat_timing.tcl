@@ -49,18 +49,16 @@ set_propagated_clock [all_clocks]
 # Drivers without parasitics are timed as ideal wires, so more than a few of
 # them stop the check.
 set unannotated_max $::env(FLAT_UNANNOTATED_MAX)
-with_output_to_variable text report_parasitic_annotation
-if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]
-    || ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
-  error "flat timing: the annotation report has no count of unannotated drivers:\n$text"
-}
+source flow/annotation.tcl
+lassign [unannotated_drivers] unannotated open_spares partial
 
 # SLACK
 set channel [open $report w]
 puts $channel "flat timing of pbl_top with pbl_stream in $mode mode at the $corner corner"
 puts $channel "cells: [lindex $::env(FLAT_LIBS) 0]"
 puts $channel "parasitics: $::env(FLAT_TOP_SPEF), $::env(FLAT_STREAM_SPEF) (-path [join $stream_instances {, }])"
-puts $channel [format "annotation unannotated %d partial %d limit %d" $unannotated $partial $unannotated_max]
+puts $channel [format "annotation unannotated %d partial %d limit %d, open spare outputs %d" $unannotated $partial \
+  $unannotated_max $open_spares]
 
 set faults {}
 if {$unannotated + $partial > $unannotated_max} {

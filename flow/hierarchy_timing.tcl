@@ -69,11 +69,9 @@ set_propagated_clock [all_clocks]
 
 # ANNOTATION
 set unannotated_max $::env(FLAT_UNANNOTATED_MAX)
-with_output_to_variable text report_parasitic_annotation
-if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated]
-    || ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
-  error "hierarchy timing: the annotation report has no count of unannotated drivers:\n$text"
-}
+source flow/annotation.tcl
+lassign [unannotated_drivers] unannotated open_spares partial
+puts "hierarchy timing: $unannotated drivers without parasitics, $open_spares open spare outputs"
 if {$unannotated + $partial > $unannotated_max} {
   error "hierarchy timing: [expr {$unannotated + $partial}] drivers lack parasitics, more than $unannotated_max"
 }

@@ -526,8 +526,9 @@ scan-sim-selftest: $(STREAM_LAYOUT)/3_place.v $(STREAM_LAYOUT)/scan_chains.txt
 # The top and the partition in its four places, from their routed netlists and
 # parasitics, in each mode at the slow and fast corners. Each run has one corner
 # loaded, because a session with several gives the fast corner slow delays, and
-# reads each level's SPEF of that corner. The six drivers without parasitics so
-# far are repair buffers whose outputs drive nothing.
+# reads each level's SPEF of that corner. The seven drivers without parasitics
+# so far are repair buffers whose outputs drive nothing, and the open outputs
+# of spare cells are counted apart (flow/annotation.tcl).
 .PHONY: flat-timing flat-timing-selftest
 
 FLAT_TIMING := $(BUILD)/pbl_top/flat_timing
@@ -547,11 +548,11 @@ FLAT_STREAM_SPEF_fast := $(STREAM_LAYOUT)/final_fast.spef
 FLAT_SPEFS := $(sort $(foreach corner,slow fast,$(FLAT_TOP_SPEF_$(corner)) $(FLAT_STREAM_SPEF_$(corner))))
 FLAT_INPUTS := $(TOP_LAYOUT)/final.v $(STREAM_LAYOUT)/final.v $(FLAT_SPEFS)
 
-# $(1) mode, $(2) corner, $(3) SDC, $(4) run folder, $(5) partition's SPEF
+# $(1) mode, $(2) corner, $(3) SDC, $(4) run folder, $(5) partition's SPEF, $(6) top netlist if not the final one
 define flat_timing_run
 echo "flat timing: $(1) $(2)" && FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=$(3) FLAT_REPORT=$(4)/$(1)_$(2).rpt \
 FLAT_LIBS="$(FLAT_CELL_LIB_$(2)) $(call macro_views,lib,$(sort $(STREAM_MACROS) $(TOP_MACROS)),$(2))" \
-FLAT_TOP_NETLIST=$(TOP_LAYOUT)/final.v FLAT_TOP_SPEF=$(FLAT_TOP_SPEF_$(2)) \
+FLAT_TOP_NETLIST=$(or $(6),$(TOP_LAYOUT)/final.v) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF_$(2)) \
 FLAT_STREAM_NETLIST=$(STREAM_LAYOUT)/final.v FLAT_STREAM_SPEF=$(5) FLAT_UNANNOTATED_MAX=$(FLAT_UNANNOTATED_MAX) \
 timeout $(FLAT_TIMEOUT_S) $(PNR) -threads $(PNR_THREADS) -exit flow/flat_timing.tcl > $(4)/$(1)_$(2).log 2>&1 \
 && grep -q '^flat timing: $(1) $(2) passes$$' $(4)/$(1)_$(2).log \
@@ -568,6 +569,8 @@ flat-timing: $(FLAT_INPUTS) | $(MACROS_JSON)
 # The check must fail on the functional constraints with clk_smp cut to 6 ns, on
 # a partition SPEF that holds a single net, and on one that is missing.
 FLAT_CASES := tests/cases/flat_timing
+
+WIRED_SPARE := $(FLAT_TIMING)_selftest/wired_spare.v
 
 flat-timing-selftest: $(FLAT_INPUTS) | $(MACROS_JSON)
 	@rm -rf $(FLAT_TIMING)_selftest && mkdir -p $(FLAT_TIMING)_selftest
@@ -586,6 +589,16 @@ flat-timing-selftest: $(FLAT_INPUTS) | $(MACROS_JSON)
 	@grep -q 'no_such.spef is missing' $(FLAT_TIMING)_selftest/func_slow.log || \
 		{ echo "flat-timing-selftest: the missing SPEF is not reported"; exit 1; }
 	@echo "flat-timing-selftest: a missing SPEF fails, as it must"
+	@$(PYTHON) $(FLAT_CASES)/wire_spare.py $(TOP_LAYOUT)/final.v --out $(WIRED_SPARE)
+	@mkdir -p $(FLAT_TIMING)_selftest/open $(FLAT_TIMING)_selftest/wired
+	@$(call flat_timing_run,func,slow,constraints/pbl_top.func.sdc,$(FLAT_TIMING)_selftest/open,$(FLAT_STREAM_SPEF_slow))
+	@$(call flat_timing_run,func,slow,constraints/pbl_top.func.sdc,$(FLAT_TIMING)_selftest/wired,$(FLAT_STREAM_SPEF_slow),$(WIRED_SPARE)) || true
+	@open=$$(sed -n 's/^annotation unannotated \([0-9]*\) .*open spare outputs \([0-9]*\)$$/\1 \2/p' $(FLAT_TIMING)_selftest/open/func_slow.rpt); \
+	wired=$$(sed -n 's/^annotation unannotated \([0-9]*\) .*open spare outputs \([0-9]*\)$$/\1 \2/p' $(FLAT_TIMING)_selftest/wired/func_slow.rpt); \
+	set -- $$open $$wired; \
+	if [ $$# -ne 4 ] || [ $$3 -ne $$(($$1 + 1)) ] || [ $$4 -ne $$(($$2 - 1)) ]; then \
+		echo "flat-timing-selftest: a spare output on a net without parasitics is not counted ($$open against $$wired)"; exit 1; fi; \
+	echo "flat-timing-selftest: a spare output on a net counts against the limit ($$open against $$wired)"
 
 # HIERARCHY TIMING
 # Each mode and corner is timed three ways: flat, the partition alone on its own

@@ -8,6 +8,7 @@ import sys
 REGISTER = re.compile(r"sg13g2_s?df\w*$")
 REPEATER = re.compile(r"sg13g2_(buf|inv)_\d+$")
 SPARE = re.compile(r"spare_g\d{3}_\w+$")
+TIED = re.compile(r"spare_g\d{3}_lo\d*$")
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|[\w$]+)\s*\((.*?)\);", re.S | re.M)
 CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]*)\s*\)")
 
@@ -199,7 +200,10 @@ def main():
         # have no hold share. Only those of the level's spares.json are taken
         # out, and every other register still needs its share and reason.
         for name, gate, root in registers_of(netlists[level], args.gate, set(args.clock)):
-            if SPARE.match(name) and name in listed.get(level, ()):
+            # A spare that a metal-only fix has put to use no longer has its
+            # data input on its group's tie net, and counts with the design.
+            data = netlists[level][name][1].get("D", "")
+            if SPARE.match(name) and name in listed.get(level, ()) and TIED.match(data):
                 spares[level].append(name)
                 if gate:
                     misplaced_spares.append(f"{level} {name} behind {gate}")

@@ -955,8 +955,11 @@ clock-gating-spare-selftest:
 		--rename 'count[1]$$_DFF_PN0_' spare_g001_reg0 --out $(CLOCK_GATING)/spares/renamed.v
 	@$(PYTHON) tests/cases/clock_gating/spare_faults.py --netlist $(CLOCK_GATING_SPARES)/case_stream.v \
 		--spare spare_g000_reg1 --gate u_cg --out $(CLOCK_GATING)/spares/gated.v
+	@$(PYTHON) tests/cases/clock_gating/spare_faults.py --netlist $(CLOCK_GATING_SPARES)/case_stream.v \
+		--use spare_g000_reg0 c0 --out $(CLOCK_GATING)/spares/used.v
 	@for case in "renamed:spare_g001_reg0 plain (1): no hold share" \
-		"gated:spare register case_stream spare_g000_reg1 behind u_cg must sit on the free clock"; do \
+		"gated:spare register case_stream spare_g000_reg1 behind u_cg must sit on the free clock" \
+		"used:spare_g000_reg0 plain (1): no hold share"; do \
 		name=$${case%%:*}; \
 		if $(call clock_gating_spares,$(CLOCK_GATING)/spares/$$name.v,$$name,$(CASE_STREAM_SPARES)); then \
 			echo "clock-gating-spare-selftest: $$name.v passed, but must fail"; exit 1; fi; \

@@ -3,13 +3,14 @@ import argparse
 import re
 import sys
 
-# Copies a netlist with a design register given a spare's name, or with a
-# spare register moved behind a clock gate.
+# Copies a netlist with a design register given a spare's name, with a spare
+# register moved behind a clock gate, or with a spare register put to use.
 parser = argparse.ArgumentParser()
 parser.add_argument("--netlist", required=True)
 parser.add_argument("--rename", nargs=2, metavar=("REGISTER", "NAME"), help="register to rename, and its new name")
 parser.add_argument("--spare", help="spare register to move behind --gate")
 parser.add_argument("--gate", help="instance name of the clock gate")
+parser.add_argument("--use", nargs=2, metavar=("SPARE", "NET"), help="spare register whose D moves to NET")
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
 
@@ -37,6 +38,14 @@ if args.spare:
         sys.exit(f"spare_faults: {args.spare} has no single CLK connection")
     text = text[:match.start(3)] + body + text[match.end(3):]
     print(f"spare_faults: {args.spare} clocked by {gated} of {args.gate}")
+
+if args.use:
+    match = instance(text, args.use[0])
+    body, count = re.subn(r"\.D\([^()]*\)", f".D({args.use[1]})", match.group(3))
+    if count != 1:
+        sys.exit(f"spare_faults: {args.use[0]} has no single D connection")
+    text = text[:match.start(3)] + body + text[match.end(3):]
+    print(f"spare_faults: {args.use[0]} loads {args.use[1]}")
 
 with open(args.out, "w") as handle:
     handle.write(text)

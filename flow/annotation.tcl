@@ -13,9 +13,13 @@ proc unannotated_drivers {} {
   }
   set open_spares 0
   foreach name $pins {
+    if {![regexp {(^|/)spare_g[0-9]+_[a-z]+[0-9]+/[A-Z]+$} $name]} {
+      continue
+    }
+    # The timer gives NULL, and the router's timer nothing, for a pin on no net.
     set pin [get_pins -quiet $name]
-    if {[regexp {(^|/)spare_g[0-9]+_[a-z]+[0-9]+/[A-Z]+$} $name] && [llength $pin] == 1
-        && ![llength [get_nets -quiet -of_objects $pin]]} {
+    set net [expr {[llength $pin] == 1 ? [get_nets -quiet -of_objects $pin] : "pin"}]
+    if {$net eq "" || $net eq "NULL"} {
       incr open_spares
     }
   }

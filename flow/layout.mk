@@ -976,6 +976,7 @@ clock-gating-spare-selftest:
 	@echo "clock-gating-spare-selftest: a missing spares.json fails, as it must"
 
 include flow/eco.mk
+include flow/rehearsal.mk
 
 # PICTURES
 # The committed pictures in runs/ are drawn from the final DEF of each level,

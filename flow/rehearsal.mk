@@ -1,0 +1,151 @@
+# REHEARSAL OF A METAL-ONLY FIX
+# A small functional change of the partition is made with its spare cells in
+# the metal and via layers alone, on a copy of the released final database,
+# and judged on its own sign-off configuration. Nothing of it enters the
+# release's build folders. REHEARSAL_RELEASE names the build that holds the
+# release, by default this one, whose partition make then brings up to date.
+.PHONY: rehearsal rehearsal-changes rehearsal-layout rehearsal-signoff rehearsal-checks
+
+REHEARSAL_RELEASE ?= $(BUILD)
+RELEASE_LAYOUT := $(REHEARSAL_RELEASE)/pbl_stream/layout
+REHEARSAL := $(BUILD)/rehearsal
+REHEARSAL_LAYOUT := $(REHEARSAL)/pbl_stream/layout
+REHEARSAL_PATCH := tests/cases/rehearsal/modes_hold.patch
+REHEARSAL_CONFIG := signoff/rehearsal/pbl_stream.toml
+
+# The release's files that the rehearsal reads
+RELEASE_INPUTS := $(RELEASE_LAYOUT)/final.odb $(RELEASE_LAYOUT)/final.def $(RELEASE_LAYOUT)/final.v \
+	$(RELEASE_LAYOUT)/final_slow.spef $(RELEASE_LAYOUT)/final_fast.spef $(RELEASE_LAYOUT)/spares.json \
+	$(RELEASE_LAYOUT)/scan_chains.txt
+
+rehearsal: rehearsal-signoff rehearsal-checks
+
+# EDITED RTL
+# The patch names the one file that it changes, and the copy takes that
+# file's place in the partition's source list.
+REHEARSAL_FILE := $(patsubst a/%,%,$(word 2,$(shell head -n 1 $(REHEARSAL_PATCH))))
+REHEARSAL_EDITED := $(REHEARSAL)/rtl/$(notdir $(REHEARSAL_FILE))
+REHEARSAL_RTL := $(patsubst $(REHEARSAL_FILE),$(REHEARSAL_EDITED),$(STREAM_RTL))
+
+$(REHEARSAL_EDITED): $(REHEARSAL_PATCH) $(REHEARSAL_FILE)
+	@mkdir -p $(@D) && cp $(REHEARSAL_FILE) $@.new
+	patch --quiet $@.new $(REHEARSAL_PATCH) && mv $@.new $@
+
+# The sign-off command reads the design's description with the edited file.
+$(REHEARSAL)/pbl_stream.json: designs/pbl_stream.json $(REHEARSAL_EDITED)
+	$(PYTHON) -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+		design["files"] = [sys.argv[3] if name == sys.argv[2] else name for name in design["files"]]; \
+		json.dump(design, open(sys.argv[4], "w"), indent=2)' $< $(REHEARSAL_FILE) $(REHEARSAL_EDITED) $@
+
+# SYNTHESIS OF THE EDITED RTL
+$(REHEARSAL)/synth.sha: FORCE | $(MACRO_LIST)
+	@mkdir -p $(@D)
+	@$(STAMP) $@ --text "$(TOOL_VERSIONS) $(STREAM_MACROS)" $(REHEARSAL_RTL) $(STREAM_SDC) $(MACRO_LIST) \
+		$(STDCELL_LIB_SLOW) $(SYNTH_SCRIPT) tools/tools.mk
+
+$(REHEARSAL)/synth/synth.v: $(REHEARSAL)/synth.sha $(REHEARSAL_EDITED)
+	@rm -f $@ && mkdir -p $(@D)
+	$(call synthesize, pbl_stream, $(@D), $(REHEARSAL_RTL), $(STDCELL_LIB_SLOW) $(STREAM_MACRO_LIBS), \
+		$(TECH_LEF) $(CELL_LEF) $(STREAM_MACRO_LEFS), $(STREAM_SDC), )
+
+# CHANGE LIST
+# Written from the edited netlist against the released final netlist, and
+# checked there by simulation of every register's next state.
+rehearsal-changes: $(REHEARSAL)/changes.txt
+
+$(REHEARSAL)/changes.txt: $(REHEARSAL)/synth/synth.v $(RELEASE_INPUTS) flow/eco_spares.py
+	@rm -f $@
+	$(PYTHON) flow/eco_spares.py --released $(RELEASE_LAYOUT)/final.v --edited $< --def $(RELEASE_LAYOUT)/final.def \
+		--spares $(RELEASE_LAYOUT)/spares.json --liberty $(CELL_LIB_SLOW) $(addprefix --lef ,$(STREAM_MACRO_LEFS)) \
+		--hold scan_en=0 --unchecked 'scan_out*' --out $@ --report $(REHEARSAL)/changes.rpt
+
+# METAL-ONLY ROUND
+# The ECO stage runs on the released final database, fill included, and
+# writes final.odb and final.def of the rehearsal. A round whose timing got
+# worse is kept, because the sign-off command judges it. The base layers are
+# then held to the released DEF.
+rehearsal-layout: $(REHEARSAL_LAYOUT)/final.gds
+
+$(REHEARSAL_LAYOUT)/final.def: $(REHEARSAL)/changes.txt $(ECO_SCRIPTS)
+	@rm -f $@ && mkdir -p $(@D)
+	@$(call layout_run, pbl_stream, flow/eco.tcl, $(@D)/eco.log, LAYOUT_DIR=$(@D) LAYOUT_VIEWS=$(RELEASE_LAYOUT)/views.tcl \
+		LAYOUT_ECO_CHANGES=$< LAYOUT_ECO_START=$(RELEASE_LAYOUT)/final.odb LAYOUT_ECO_RESULT=$(@D)/final \
+		LAYOUT_ECO_BEFORE=$(RELEASE_LAYOUT)/final_ LAYOUT_ECO_KEEP_WORSE=1)
+	@grep -E '^eco: ' $(@D)/eco.log
+	$(PYTHON) flow/eco_base.py $(RELEASE_LAYOUT)/final.def $@ > $(@D)/eco_base.rpt || { cat $(@D)/eco_base.rpt; rm -f $@; exit 1; }
+	@cat $(@D)/eco_base.rpt
+
+$(REHEARSAL_LAYOUT)/final.odb: $(REHEARSAL_LAYOUT)/final.def ;
+
+# The netlist, the parasitics of every corner and the changed nets' report.
+$(REHEARSAL_LAYOUT)/final.v: $(REHEARSAL_LAYOUT)/final.def flow/rehearsal_views.tcl $(LAYOUT_EXTRACT)
+	@rm -f $@
+	@$(call layout_run, pbl_stream, flow/rehearsal_views.tcl, $(@D)/views.log, LAYOUT_DIR=$(@D) \
+		LAYOUT_VIEWS=$(RELEASE_LAYOUT)/views.tcl LAYOUT_ECO_CHANGES=$(REHEARSAL)/changes.txt)
+
+$(addprefix $(REHEARSAL_LAYOUT)/final_,$(addsuffix .spef,$(LAYOUT_CORNERS))): $(REHEARSAL_LAYOUT)/final.v ;
+
+$(REHEARSAL_LAYOUT)/final.gds: $(REHEARSAL_LAYOUT)/final.v | $(MACROS_JSON)
+	@rm -f $@
+	$(PYTHON) flow/gds.py --def $(REHEARSAL_LAYOUT)/final.def --top pbl_stream --tech $(GDS_TECH) --map $(GDS_MAP) \
+		$(addprefix --lef ,$(GDS_LEFS) $(STREAM_MACRO_LEFS)) \
+		$(addprefix --gds ,$(GDS_CELLS) $(call macro_views,gds,$(STREAM_MACROS))) --pins-drawn --out $@
+
+# SIGN-OFF OF THE REHEARSAL
+# Every check of the logic, layout, timing, decks and project groups. The
+# function group would judge the bench on the edited RTL, which the
+# rehearsal leaves out.
+REHEARSAL_GROUPS := logic,layout,timing,decks,project
+
+rehearsal-signoff: $(REHEARSAL)/synth/synth.v $(REHEARSAL)/pbl_stream.json $(REHEARSAL_LAYOUT)/final.gds
+	signoff run $(REHEARSAL_CONFIG) -D release=$(REHEARSAL_RELEASE) --only $(REHEARSAL_GROUPS) \
+		--out $(REHEARSAL)/signoff -j 8
+
+# THE PROJECT'S CHECKS BESIDE IT
+# The clock tree in each mode and corner, the clock gating of the partition
+# against the release's register activity, and the scan shift through every
+# chain of the released stitching, all on the rehearsal's files.
+REHEARSAL_CLOCK_TREE_RUNS := $(foreach mode,func shift,$(foreach corner,slow typ fast,$(mode).$(corner)))
+
+$(REHEARSAL)/clock_tree/%.rpt: $(REHEARSAL_LAYOUT)/final.v flow/clock_tree.tcl
+	@rm -f $@ && mkdir -p $(@D)
+	@$(call clock_tree,pbl_stream,$(word 1,$(subst ., ,$*)),$(word 2,$(subst ., ,$*)),$@, \
+		LAYOUT_DIR=$(REHEARSAL_LAYOUT) LAYOUT_VIEWS=$(RELEASE_LAYOUT)/views.tcl)
+
+# The top's released netlist holds the rehearsal's partition in its four places.
+$(REHEARSAL)/clock_gating.rpt: $(REHEARSAL_LAYOUT)/final.v $(REHEARSAL_RELEASE)/pbl_top/layout/final.v \
+		$(REHEARSAL_RELEASE)/pbl_top/layout/spares.json $(ACTIVITY)/activity.rpt flow/clock_gating.py
+	$(PYTHON) flow/clock_gating.py --level pbl_stream $< --level pbl_top $(REHEARSAL_RELEASE)/pbl_top/layout/final.v \
+		--block pbl_stream pbl_stream --gate $(CLOCK_GATE_CELL) --clock clk_smp --clock clk_ring \
+		--reasons flow/clock_gating.reasons $(foreach pattern,$(CLOCK_GATED),--gated '$(pattern)') \
+		--activity $(ACTIVITY)/activity.tsv --level-activity pbl_stream partition --level-activity pbl_top top \
+		--spares pbl_stream $(RELEASE_LAYOUT)/spares.json --spares pbl_top $(REHEARSAL_RELEASE)/pbl_top/layout/spares.json --out $@
+
+$(REHEARSAL)/scan_sim/sim.log: $(REHEARSAL_LAYOUT)/final.v $(RELEASE_LAYOUT)/scan_chains.txt flow/scan_sim.py
+	@$(call scan_sim,$(@D),--level pbl_stream --netlist $< --chains $(RELEASE_LAYOUT)/scan_chains.txt \
+		$(call scan_sim_cells,$(STREAM_MACROS)))
+
+rehearsal-checks: $(addprefix $(REHEARSAL)/clock_tree/,$(addsuffix .rpt,$(REHEARSAL_CLOCK_TREE_RUNS))) \
+	$(REHEARSAL)/clock_gating.rpt $(REHEARSAL)/scan_sim/sim.log
+	@cat $(filter %.rpt,$^)
+
+# The change-list writer must give the known list for a small netlist whose
+# fix adds a register and a gate, and must stop on an edited netlist that
+# drops a register, which no spare can mend.
+ECO_SPARES_CASES := tests/cases/eco_spares
+ECO_SPARES_SELFTEST := $(BUILD)/eco_spares_selftest
+eco_spares_case = $(PYTHON) flow/eco_spares.py --released $(ECO_SPARES_CASES)/released.v --edited $(1) \
+	--def $(ECO_SPARES_CASES)/released.def --spares $(ECO_SPARES_CASES)/spares.json --liberty $(CELL_LIB_SLOW) \
+	--hold scan_en=0 --unchecked 'scan_out*' --out $(2) --report $(2).rpt
+
+.PHONY: eco-spares-selftest
+eco-spares-selftest:
+	@rm -rf $(ECO_SPARES_SELFTEST) && mkdir -p $(ECO_SPARES_SELFTEST)
+	@$(call eco_spares_case,$(ECO_SPARES_CASES)/edited.v,$(ECO_SPARES_SELFTEST)/edited.changes)
+	@diff $(ECO_SPARES_CASES)/edited.changes $(ECO_SPARES_SELFTEST)/edited.changes || \
+		{ echo "eco-spares-selftest: the change list differs from $(ECO_SPARES_CASES)/edited.changes"; exit 1; }
+	@echo "eco-spares-selftest: the small fix gives its known change list"
+	@if $(call eco_spares_case,$(ECO_SPARES_CASES)/edited_no_r0.v,$(ECO_SPARES_SELFTEST)/no_r0.changes) \
+		2> $(ECO_SPARES_SELFTEST)/no_r0.log; then echo "eco-spares-selftest: a dropped register passed, but must fail"; exit 1; fi
+	@grep "register:r0 of the released netlist is not in the edited one" $(ECO_SPARES_SELFTEST)/no_r0.log
+	@echo "eco-spares-selftest: a dropped register fails, as it must"

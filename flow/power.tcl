@@ -85,13 +85,10 @@ if {$unannotated_pct > $::env(POWER_UNANNOTATED_MAX_PCT)} {
     $unannotated $pins $unannotated_pct $::env(POWER_UNANNOTATED_MAX_PCT)]
 }
 
-with_output_to_variable text report_parasitic_annotation
-if {![regexp {Found (\d+) unannotated drivers} $text -> drivers]
-    || ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
-  error "power: the parasitic annotation report has no count of unannotated drivers:\n$text"
-}
-puts $report_file [format "parasitics: %d drivers unannotated, %d partially (limit %d)" \
-  $drivers $partial $::env(POWER_UNANNOTATED_DRIVERS_MAX)]
+source flow/annotation.tcl
+lassign [unannotated_drivers] drivers open_spares partial
+puts $report_file [format "parasitics: %d drivers unannotated, %d partially (limit %d), %d open spare outputs" \
+  $drivers $partial $::env(POWER_UNANNOTATED_DRIVERS_MAX) $open_spares]
 if {$drivers + $partial > $::env(POWER_UNANNOTATED_DRIVERS_MAX)} {
   lappend faults "[expr {$drivers + $partial}] drivers lack parasitics, more than $::env(POWER_UNANNOTATED_DRIVERS_MAX)"
 }

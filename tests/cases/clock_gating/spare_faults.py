@@ -3,8 +3,8 @@ import argparse
 import re
 import sys
 
-# Copies a netlist with a design register given a spare's name, with a spare
-# register moved behind a clock gate, or with a spare register put to use.
+# Copies a netlist with a design register given a spare's name, with a
+# spare register moved behind a clock gate, or with one put to use.
 parser = argparse.ArgumentParser()
 parser.add_argument("--netlist", required=True)
 parser.add_argument("--rename", nargs=2, metavar=("REGISTER", "NAME"), help="register to rename, and its new name")
@@ -45,7 +45,7 @@ if args.use:
     if count != 1:
         sys.exit(f"spare_faults: {args.use[0]} has no single D connection")
     text = text[:match.start(3)] + body + text[match.end(3):]
-    print(f"spare_faults: {args.use[0]} loads {args.use[1]}")
+    print(f"spare_faults: {args.use[0]} takes its data from {args.use[1]}")
 
 with open(args.out, "w") as handle:
     handle.write(text)

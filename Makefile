@@ -165,21 +165,6 @@ signoff: all check-withdrawn-routed scan-sim-stream scan-sim-top check-targets s
 	signoff run signoff/pbl_top.toml -j 12 $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory signoff-targets correlation
 
-# EXTRA DRC RULES OF THE TOP
-# The top passes 10,000 cells with its spares, so its configuration leaves the
-# kit's extra rules out (they run on one core for hours on a die of this size).
-# They run once a release on a copy of the configuration that differs from it
-# in that key alone.
-.PHONY: drc-extra-top
-DRC_EXTRA := $(BUILD)/drc_extra
-
-drc-extra-top:
-	@mkdir -p $(DRC_EXTRA)
-	@sed 's/^extra_rules = false$$/extra_rules = true/' signoff/pbl_top.toml > $(DRC_EXTRA)/pbl_top.toml
-	@test "$$(diff signoff/pbl_top.toml $(DRC_EXTRA)/pbl_top.toml | grep -c '^[<>]')" = 2 || \
-		{ echo "drc-extra-top: the copy must differ in extra_rules alone"; exit 1; }
-	signoff run $(DRC_EXTRA)/pbl_top.toml --only drc --out $(DRC_EXTRA)/run
-
 # CORRELATION
 # The finish stage's endpoint slacks of each level against its last sign-off run.
 .PHONY: correlation

@@ -33,13 +33,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement; the top's own chains end on u_stream0's scan inputs, which its scan flops read only while scan_en is high"
 
-# With its spares the top has over 10,000 cells, where the kit's extra rules
-# run on one core for hours on a die of this size. The main rules run in full,
-# as at a release, and make drc-extra-top runs the extra rules once a release
-# on a copy that differs in this key alone.
-[decks]
-extra_rules = false
-
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"

@@ -242,12 +242,13 @@ through global
 placement, the equivalence of that placed netlist with the RTL, the
 equivalence of both levels with the frozen RTL and its self-test, `signoff run
 --early` at both levels, the floorplan and scan target check, and the
-self-tests of the ECO change list and the cell classes. It ends with a line
-`N passed, N failed`.
+self-tests of the ECO change list, the spare-cell change list, the cell
+classes, the spare distance and the clock-gating count of spare registers.
+It ends with a line `N passed, N failed`.
 
 `make` rebuilds every result from the committed files into `build/`: the
-macro set, synthesis, floorplan, scan swap, power grid, placement with scan
-stitching, clock trees, routing, the ECO stage, fill and GDS at both levels,
+macro set, synthesis, floorplan, scan swap, power grid, spare cells,
+placement with scan stitching, clock trees, routing, the ECO stage, fill and GDS at both levels,
 and the partition's views that the top uses. Stages rerun when the content of
 their inputs changes. Other targets:
 
@@ -278,7 +279,7 @@ their inputs changes. Other targets:
 | `make activity`, `make activity-selftest` | hold share of every register group of the RTL under the bench, on the workload and the noise-only case ([runs/activity.rst](runs/activity.rst)) |
 | `make power` | power of `u_stream0` and of the whole block on a bench case (`POWER_CASE`, default the workload) at the typical corner, with the clock tree's share; `POWER_BUILD` measures another build ([runs/power.rst](runs/power.rst)) |
 | `make proofs` | the proofs and properties for the surviving mutants (about 60 minutes on the release 1.3 RTL, outside CI) |
-| `make pictures` | the layout pictures in `runs/` |
+| `make pictures` | the layout pictures in `runs/`, and the spare groups of each level (`runs/LEVEL.spares.png`) |
 | `make bench-selftest` | the bench on two cases in one run, and on six bad later cases and two bad names, each of which must end in its own `BENCH FAIL` ([tb/README.rst](tb/README.rst)) |
 | `python3 tests/cases/gen_cases.py` | regenerates the bench's cases from the reference model |
 | `python3 tests/cases/gen_noise.py` | regenerates the noise-only case in `tests/cases/noise_only` |

@@ -116,13 +116,11 @@ $(REHEARSAL)/clock_tree/%.rpt: $(REHEARSAL_LAYOUT)/final.v flow/clock_tree.tcl
 		LAYOUT_DIR=$(REHEARSAL_LAYOUT) LAYOUT_VIEWS=$(RELEASE_LAYOUT)/views.tcl)
 
 # The top's released netlist holds the rehearsal's partition in its four places.
+$(REHEARSAL)/clock_gating.rpt: CLOCK_GATING_TOP_LAYOUT := $(REHEARSAL_RELEASE)/pbl_top/layout
+$(REHEARSAL)/clock_gating.rpt: CLOCK_GATING_STREAM_SPARES := $(RELEASE_LAYOUT)/spares.json
 $(REHEARSAL)/clock_gating.rpt: $(REHEARSAL_LAYOUT)/final.v $(REHEARSAL_RELEASE)/pbl_top/layout/final.v \
 		$(REHEARSAL_RELEASE)/pbl_top/layout/spares.json $(ACTIVITY)/activity.rpt flow/clock_gating.py
-	$(PYTHON) flow/clock_gating.py --level pbl_stream $< --level pbl_top $(REHEARSAL_RELEASE)/pbl_top/layout/final.v \
-		--block pbl_stream pbl_stream --gate $(CLOCK_GATE_CELL) --clock clk_smp --clock clk_ring \
-		--reasons flow/clock_gating.reasons $(foreach pattern,$(CLOCK_GATED),--gated '$(pattern)') \
-		--activity $(ACTIVITY)/activity.tsv --level-activity pbl_stream partition --level-activity pbl_top top \
-		--spares pbl_stream $(RELEASE_LAYOUT)/spares.json --spares pbl_top $(REHEARSAL_RELEASE)/pbl_top/layout/spares.json --out $@
+	$(call clock_gating,$<,$@)
 
 $(REHEARSAL)/scan_sim/sim.log: $(REHEARSAL_LAYOUT)/final.v $(RELEASE_LAYOUT)/scan_chains.txt flow/scan_sim.py
 	@$(call scan_sim,$(@D),--level pbl_stream --netlist $< --chains $(RELEASE_LAYOUT)/scan_chains.txt \

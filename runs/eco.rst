@@ -416,6 +416,14 @@ A group holds one mux, so the three muxes come from three groups. The
 register's group lies about 320 um from the other two, and its buffer takes
 both far loads.
 
+The fix leaves three groups short of a mux. ``flow/spare_distance.py``
+counts a group as whole while its cells are present, so on the rehearsal's
+``final.def`` it reads the release's figure again (176.49 um, 40 groups
+whole). With those three groups removed from a copy of that DEF
+(``tests/cases/spare/bad_def.py --drop``), it reads 332.19 um at (955.92,
+652.05), beside ``spare_g020``, over the 200 um bar. One fix of this size
+thus uses up the spare reach around it, and the measure does not show it.
+
 The round and its wires
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -705,6 +713,9 @@ Not checked
   flat or hierarchy timing, four-state simulation, target checks or
   partition views. The clock-gating check read the release's top netlist.
 - The decks did not check density.
+- ``make check-targets`` was not run on the rehearsal. It reads the placed
+  DEF, and it would fault a spare register whose D and RESET_B have left
+  their tie nets, as the used one has.
 - The rehearsal ran on a copy of the release's build, not on a build made
   by ``make`` from a clean checkout.
 - The release's own sign-off (signoff-reh-6) ran only the checks whose

@@ -335,8 +335,10 @@ the released netlist for a net whose loads toward them can be moved to a
 new function, and builds that function from the spare group's masters
 over the net itself, the new register and nets of the released netlist
 that lie within 200 um. The new register gets a spare register on its
-free clock, with its hold loop built from its clock gate's enable. No part
-of the list was written by hand. The script then applies the list to the
+free clock, with its hold loop built from its clock gate's enable. The script
+pairs the two netlists by register names and by what each net computes,
+never by the edited netlist's net names, so the list names only instances
+and nets of the released netlist. No part of the list was written by hand. The script then applies the list to the
 released netlist and finds all 6,216 endpoints equal to the edited
 netlist's.
 

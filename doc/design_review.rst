@@ -5,7 +5,8 @@ The plan was reviewed before design work by reviewers who had no part in it
 and who saw only the requirements and the plan. A second review of the plan
 and requirements added N1 to N3, and the top's first global route found N4,
 which changed the floorplan and was reviewed in the same way. The change
-that closes W1 in release 1.3 was reviewed in the same way and added C1 to C5. Each finding below has its failing case, its
+that closes W1 in release 1.3 was reviewed in the same way and added C1 to C5,
+and the spare-cell change of release 1.4 added D1 to D5. Each finding below has its failing case, its
 severity, the fix now in the specification, and the testbench run or flow run
 that covers it. Bench runs are the ``+test=NAME`` runs of ``tb/pbl_tb.sv``.
 The status column says what the latest run showed; the runs are listed in
@@ -239,3 +240,68 @@ Review of the W1 change
      - 19 modules and the filter's candidate outputs equal to release 1.2;
        20,549 cells synthesized, 25,566 placed, 53.33% at the floorplan
        (signoff-all-8, classes-5)
+   * - D1
+     - An exception for ``spare*`` in the frozen comparison of a metal-only
+       fix passes a spare that the fix moves, resizes or removes, and a new
+       cell given a ``spare_`` name.
+     - serious
+     - The rehearsal's ``frozen`` section starts from the release's final
+       DEF with its fill and keeps ``base_layers``, ``ports``, ``pins``,
+       ``pin_order`` and ``outline`` with no exception; a spare used where it
+       stands passes it.
+     - the rehearsal's ``frozen`` check (``make rehearsal``)
+     - passes: 0 cells added, removed, resized or moved, 20 nets rerouted
+       (rehearsal-2, signoff-reh-5)
+   * - D2
+     - Every way of tying a spare register's clock stops the project's
+       scripts: a tied clock stops the scan stitch, the clock-gating trace and
+       the scan target; on the free clock the gating report finds no hold
+       share; a reset held active makes a chained spare shift only zeros.
+     - serious
+     - Spare registers on ``clk_smp`` (``clk_ring`` beside the ring ports),
+       RESET_B tied high, SCE on ``scan_en``, stitched into the chains; the
+       gating report counts them apart with the reason; the target check
+       fails on a gated spare or one held in reset, and the scan shift fails
+       on a spare held in reset.
+     - ``make signoff`` (scan shift, clock-gating and clock-tree checks) and
+       the selftests ``check-targets-selftest``, ``scan-sim-selftest`` and
+       ``clock-gating-spare-selftest``
+     - passes: 80 spare flops in the partition's chains and 180 in the
+       top's, all four chains shift at each level, spare registers counted
+       apart (signoff-all-9); each selftest fails its bad input
+   * - D3
+     - The spares take the top over 10,000 placed cells, where a release
+       run leaves out the kit's extra DRC rules, and ``extra_rules = false``
+       would drop them from ``make signoff`` too.
+     - moderate
+     - The extra rules keep running at the top in ``make signoff``; the
+       README states which rule sets ran at each level in each run.
+     - the top's DRC with the extra rules on the release 1.4 GDS
+     - main and extra rules ran at both levels in ``make signoff``, no
+       marker (signoff-all-9); 837 s at the top with the extra rules
+       against 469 s without (extra-1-top, try-1-top-decks)
+   * - D4
+     - A metal-only fix cannot add or size a buffer, yet its wires run up to
+       200 um from the smallest spares, every clock leaf drives eight sinks,
+       and the partition's slow clock slew is 195 ps against 200 ps.
+     - moderate
+     - Every group holds a ``sg13g2_buf_4``; the rehearsal's configuration
+       includes the locked limits and runs the logic, layout, timing, decks
+       and project groups, with the clock-tree, clock-gating and scan shift
+       checks beside them.
+     - the rehearsal on its own configuration
+     - logic, layout, timing and decks pass; ``record`` fails on release
+       1.3's recorded figures; the clock-gating check fails on the used spare
+       register, which has no hold share (signoff-reh-5, rehearsal-2)
+   * - D5
+     - The repeater channels between ``u_stream0``, ``u_stream1`` and
+       ``u_stream2`` are 1,620 um long with bands only at their ends, so a
+       distance rule over every row would fail in their middle.
+     - minor
+     - The distance figure covers the rows where logic may stand; the channel
+       rows are left out with the reason, and the distance reached there is
+       stated.
+     - ``make spare-distance`` at both levels, and
+       ``make spare-distance-selftest`` (a layout with a group removed)
+     - passes: 176.49 um in the partition and 175.17 um in the top, whose
+       channel rows reach 916.47 um (signoff-all-9)

@@ -99,7 +99,9 @@ change has a bad input that fails:
   data input is not tied low.
 - The cell classes give the spares a class of their own.
 
-Scan stitching needed no change: the spare registers are found by their SCD
+The activity run measures the RTL, which has no spares, and the clock-gating
+report is the one place where netlist registers meet its register names, so
+the activity scripts needed no change. Scan stitching needed none either: the spare registers are found by their SCD
 pin and their clock traces to ``clk_smp`` or ``clk_ring`` like any other
 register. Each register's SCD loops to its own Q until the stitch, because
 a pin on no net stopped placement's constraint check (82 unconstrained

@@ -17,150 +17,168 @@ in [doc/interface.rst](doc/interface.rst), and the review of the plan is in
 
 ## Results
 
-Every figure comes from the release 1.3 build (see Release below) unless its
-row names another run. signoff-all-8 is one `make signoff SIGNOFF_FLAGS=--record`
-in a fresh clone with an empty `build/` at 92e4ccb, with the project checks
-inside it (`make clock-gating`, `make clock-tree`, `make equiv-release` and the
-rest). handoff-14 is its `make handoff`, classes-5 its `make cell-classes`, and
-release-stream-7 and release-top-7 the `signoff run --release` of each level on
-that build. Later commits change only documents, records, proofs and the
-pending list, none of them an input of the build. Release 1.2's figures are
-from signoff-all-4 (a3f2df5) and signoff-all-7 (b62883c). Runs are listed in
+Every figure comes from the release 1.4 build (see Release below) unless its
+row names another run. signoff-all-9 is one `make signoff SIGNOFF_FLAGS=--record`
+in a fresh clone with an empty `build/` at bfdd36c, with the project checks
+inside it (`make clock-gating`, `make clock-tree`, `make spare-distance`,
+`make equiv-release` and the rest). handoff-15 is its `make handoff`,
+classes-6 its `make cell-classes`, and release-stream-8 and release-top-8 the
+`signoff run --release` of each level on that build, from a checkout of
+bfdd36c beside the locked limits. Later commits change only documents, run
+records, the rehearsal's files and a variable of the clock-gating recipe whose
+default is unchanged, none of them an input of the build. Release 1.3's
+figures are from signoff-all-8 (92e4ccb) and classes-5. Runs are listed in
 [runs/README.rst](runs/README.rst).
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| sign-off of `pbl_stream` | SIGNOFF PASS, release bars | SIGNOFF OPEN: 28 checks pass, `mutants` open on a row that starts with 'tool:' (25 of 30 caught, bar 26; see Closed and open); `--release` SIGNOFF FAIL on `mutants` alone, since a release admits no open item (29 checks pass) | signoff-all-8, release-stream-7 | 92e4ccb |
-| sign-off of `pbl_top` | SIGNOFF PASS, release bars | SIGNOFF OPEN: 29 checks pass, `levels` open because the partition's run is open; `--release` SIGNOFF FAIL on `levels` alone, which reads release-stream-7 (30 checks pass, mutants 26 of 30 and 19 of 20) | signoff-all-8, release-top-7 | 92e4ccb |
-| throughput | 4 samples per cycle | 4 (bench, `workload`) | signoff-all-8 | 92e4ccb |
-| input-to-output latency | 5,648 cycles, as the model | 5,648, and every output cycle equal to the model in all 20 cases (12 runs), on the RTL and on both netlists of each level | signoff-all-8 | 92e4ccb |
-| setup and hold, both modes, slow and fast, extracted, 5% OCV | no negative slack | partition +1.224 / +0.069 ns, top +1.276 / +0.101 ns (func slow setup, fast hold); release 1.2 +0.872 / +0.070 and +1.321 / +0.102 | signoff-all-8 | 92e4ccb |
-| flow against sign-off, worst slack | aim: within 30 ps | setup at slow -13.6 ps (partition) and -0.3 ps (top), hold at fast 0.0 and -16.0 ps; no endpoint within 1 ns of the worst more than 5.1 ps optimistic; fast-corner setup of the top 91 ps pessimistic | signoff-all-8 (`make correlation`) | 92e4ccb |
-| flat timing across the hierarchy | no negative slack | func slow setup +1.211 ns, fast hold +0.069 ns; shift +2.743 / +0.069 ns; the partition's gating checks are timed at its own level (below) | signoff-all-8 | 92e4ccb |
-| flat against the partition alone | equal inside, the partition's Liberty never optimistic | no miss at 5 ps tolerance, inside and on the boundary | signoff-all-8 (`make hierarchy-timing`) | 92e4ccb |
-| partition size | 24,600 placed cells, corrected from 16,000 ([plan](doc/plan.rst), Sizing) | 20,549 synthesized at `PPL_DEPTH` 8, 25,566 placed (release 1.2: 19,894 and 25,471) | signoff-all-8, classes-5 | 92e4ccb |
-| top size | 10,600 placed cells, corrected from 13,000 | 6,859 synthesized (the sign-off command's count; release 1.2 6,712, though the top's own RTL did not change), 9,881 placed | signoff-all-8, classes-5 | 92e4ccb |
-| placed total | 109,000 cells, corrected from 77,000 | 112,145 (4 x 25,566 + 9,881), 2.9% over; by class in [runs/sizing.rst](runs/sizing.rst) | classes-5 | 92e4ccb |
-| clock gating | throughout | 20,368 of 21,687 registers behind gates (93.9%): each partition 94.8%, the top's own 83.8%; every ungated group listed with its measured hold share and reason ([runs/clock-gating.rst](runs/clock-gating.rst)) | signoff-all-8 (`make clock-gating`) | 92e4ccb |
-| clock gates' enables, both modes, slow, typical and fast | no negative slack | partition +1.404 ns setup (slow) and +0.210 ns hold (fast), top +1.995 / +0.289 ns | signoff-all-8 (`make clock-tree`) | 92e4ccb |
-| clock slew at every tree pin | 150 ps at typical (sign-off's clock pins), tree held to 150 ps at fast and 200 ps at slow | at most 119 / 73 / 195 ps (partition) and 121 / 100 / 169 ps (top) at typical, fast and slow, both modes | signoff-all-8 (`make clock-tree`) | 92e4ccb |
-| partition outline | fixed at RTL freeze from 53% starting utilization | die 1,619.04 x 1,254.96 um (2,031,830 um2, locked goal met), unchanged; 53.33% at the floorplan (release 1.2: 52.83%), 54.80% after placement | signoff-all-8 | 92e4ccb |
-| top outline | L, notch a quarter at the northeast | 3,498.24 x 3,870.72 um bounding box (13,540,708 um2, locked goal met), notch exactly a quarter, 10.156 mm2 | signoff-all-8 | 92e4ccb |
-| channels between partitions | 30 um at most | 26.46 and 26.46 um; a 74.88 um band of top rows between `u_stream2` and `u_stream3` | signoff-all-8 | 92e4ccb |
-| port registers | beside their pins ([plan](doc/plan.rst), Floorplan and clocking) | 150 per partition within 25.3 um, 133 in the top within 29.9 um (limit 60 um) | signoff-all-8 (`make check-targets`) | 92e4ccb |
-| static IR drop, default feed | 2% partition, 1% top, 3% per rail | VDD 0.043% + 0.067%, VSS 0.042% + 0.064%, every top strap a source | signoff-all-8 | 92e4ccb |
-| static IR drop, stated feed points | as above | partition VDD 0.108%, VSS 0.099%; top VDD 0.235%, VSS 0.262%, fed at both ends of every top strap | handoff-14 | 92e4ccb |
-| partner exchange | 4 cycles, at most 5 | 4 edges, one top register on all 132 bits | signoff-all-8 | 92e4ccb |
-| clock arrival at the partition pins | within 150 ps, slow corner | 1.060 to 1.104 ns, spread 0.044 ns | signoff-all-8 | 92e4ccb |
-| DRC | no marker | none; rule sets below | signoff-all-8 | 92e4ccb |
-| LVS, antennas | none | none at both levels | signoff-all-8 | 92e4ccb |
-| power at the workload, sign-off | none set | partition 9.64 mW, whole block 44.20 mW (release 1.2: 9.51 and 43.67 mW) | signoff-all-8 | 92e4ccb |
+| sign-off of `pbl_stream` | SIGNOFF PASS, release bars | SIGNOFF OPEN: 27 checks pass, `mutants` open on a row that starts with 'tool:' (25 of 30 caught, bar 26; see Closed and open), `lock` not applicable in the clone, which has no locked limits beside it; `--release` SIGNOFF FAIL on `mutants` alone, since a release admits no open item (29 checks pass, `lock` among them) | signoff-all-9, release-stream-8 | bfdd36c |
+| sign-off of `pbl_top` | SIGNOFF PASS, release bars | SIGNOFF OPEN: 28 checks pass, `levels` open because the partition's run is open; `--release` SIGNOFF FAIL on `levels` alone, which reads release-stream-8 (30 checks pass, mutants 26 of 30 and 19 of 20) | signoff-all-9, release-top-8 | bfdd36c |
+| throughput | 4 samples per cycle | 4 (bench, `workload`) | signoff-all-9 | bfdd36c |
+| input-to-output latency | 5,648 cycles, as the model | 5,648, and every output cycle equal to the model in all 20 cases (12 runs), on the RTL and on both netlists of each level | signoff-all-9 | bfdd36c |
+| setup and hold, both modes, slow and fast, extracted, 5% OCV | no negative slack | partition +1.107 / +0.066 ns, top +0.385 / +0.103 ns (func slow setup, fast hold); shift +2.968 / +0.066 and +2.649 / +0.103 ns; release 1.3 +1.224 / +0.069 and +1.276 / +0.101 | signoff-all-9 | bfdd36c |
+| flow against sign-off, worst slack | aim: within 30 ps | setup at slow -6.8 ps (partition) and -0.2 ps (top), hold at fast +0.1 and -15.2 ps; no endpoint within 1 ns of the worst more than 2.8 ps optimistic; fast-corner setup of the top 96 ps pessimistic | signoff-all-9 (`make correlation`) | bfdd36c |
+| flat timing across the hierarchy | no negative slack | func slow setup +0.385 ns, fast hold +0.066 ns; shift +2.647 / +0.066 ns; the 2,500 open outputs of spare cells counted apart from the 7 other drivers without parasitics (limit 8) | signoff-all-9 | bfdd36c |
+| flat against the partition alone | equal inside, the partition's Liberty never optimistic | no miss at 5 ps tolerance, inside and on the boundary | signoff-all-9 (`make hierarchy-timing`) | bfdd36c |
+| partition size | 24,600 placed cells, corrected from 16,000 ([plan](doc/plan.rst), Sizing) | 20,549 synthesized, 26,600 placed: 25,960 of the design and 640 spare (release 1.3: 25,566) | signoff-all-9, classes-6 | bfdd36c |
+| top size | 10,600 placed cells, corrected from 13,000 | 6,712 synthesized (the sign-off command's count; release 1.3 6,859, see Closed and open), 11,655 placed: 10,215 of the design and 1,440 spare (release 1.3: 9,881) | signoff-all-9, classes-6 | bfdd36c |
+| placed total | 109,000 cells, corrected from 77,000 | 118,055 (4 x 26,600 + 11,655), of them 114,055 of the design (4.6% over) and 4,000 spare; by class in [runs/sizing.rst](runs/sizing.rst) | classes-6 | bfdd36c |
+| spare cells | every site where logic may stand within 200 um of a whole group; about 2% of the placed standard-cell area ([plan](doc/plan.rst), Spare cells) | partition 40 groups, 10,233 um2, 1.90% of 538,474 um2, farthest site 176.49 um; top 90 groups, 23,025 um2, 10.5% of 218,267 um2, farthest site 175.17 um, channel rows 916.47 um (left out); block 2.70% ([runs/spares.rst](runs/spares.rst)) | signoff-all-9 (`make spare-distance`), classes-6 | bfdd36c |
+| metal-only fix with spares | rehearsed, not released | CTRL bit 1 stopping MODES_CNT: 1 spare register and 5 spare gates in 3 groups, 23 pins moved, base layers unchanged; logic, layout, timing and decks pass, `record` and the clock-gating check fail ([runs/eco.rst](runs/eco.rst)) | rehearsal-2, rehearsal-3, signoff-reh-5 | cb98ffc, f072044 |
+| clock gating | throughout | 20,368 of 21,687 design registers behind gates (93.9%): each partition 94.8%, the top's own 83.8%; every ungated group listed with its measured hold share and reason; the 500 spare registers counted apart ([runs/clock-gating.rst](runs/clock-gating.rst)) | signoff-all-9 (`make clock-gating`) | bfdd36c |
+| clock gates' enables, both modes, slow, typical and fast | no negative slack | partition +1.209 ns setup (slow) and +0.204 ns hold (fast), top +1.527 / +0.325 ns | signoff-all-9 (`make clock-tree`) | bfdd36c |
+| clock slew at every tree pin | 150 ps at typical (sign-off's clock pins), tree held to 150 ps at fast and 200 ps at slow | at most 111 / 74 / 173 ps (partition) and 132 / 104 / 181 ps (top) at typical, fast and slow, both modes | signoff-all-9 (`make clock-tree`) | bfdd36c |
+| partition outline | fixed at RTL freeze from 53% starting utilization | die 1,619.04 x 1,254.96 um (2,031,830 um2, locked goal met), unchanged; 53.33% at the floorplan, 54.79% after placement with the spare cells' 0.51% of the core beside it | signoff-all-9 | bfdd36c |
+| top outline | L, notch a quarter at the northeast | 3,498.24 x 3,870.72 um bounding box (13,540,708 um2, locked goal met), notch exactly a quarter, 10.156 mm2 | signoff-all-9 | bfdd36c |
+| channels between partitions | 30 um at most | 26.46 and 26.46 um; a 74.88 um band of top rows between `u_stream2` and `u_stream3` | signoff-all-9 | bfdd36c |
+| port registers | beside their pins ([plan](doc/plan.rst), Floorplan and clocking) | 150 per partition within 28.4 um, 133 in the top within 26.1 um (limit 60 um) | signoff-all-9 (`make check-targets`) | bfdd36c |
+| static IR drop, default feed | 2% partition, 1% top, 3% per rail | VDD 0.046% + 0.086%, VSS 0.045% + 0.082%, every top strap a source | signoff-all-9 | bfdd36c |
+| static IR drop, stated feed points | as above | partition VDD 0.118%, VSS 0.109%; top VDD 0.284%, VSS 0.310%, fed at both ends of every top strap | handoff-15 | bfdd36c |
+| partner exchange | 4 cycles, at most 5 | 4 edges, one top register on all 132 bits | signoff-all-9 | bfdd36c |
+| clock arrival at the partition pins | within 150 ps, slow corner | 1.170 to 1.211 ns, spread 0.042 ns | signoff-all-9 | bfdd36c |
+| DRC | no marker | none; rule sets below | signoff-all-9 | bfdd36c |
+| LVS, antennas | none | none at both levels | signoff-all-9 | bfdd36c |
+| power at the workload, sign-off | none set | partition 10.56 mW, whole block 50.24 mW (release 1.3: 9.64 and 44.20 mW); the spare registers run on the free clock | signoff-all-9 | bfdd36c |
 | power saved by the gates | measured on layouts that differ only in the gates | sign-off: partition 13.65 to 9.51 mW (30.3%), block 66.58 to 43.67 mW (34.4%); own run, workload: 11.10 to 8.25 mW and 53.36 to 38.01 mW; noise only: 11.07 to 8.30 mW and 53.90 to 39.08 mW ([runs/power.rst](runs/power.rst)); measured on release 1.2 | baseline-2, so-base-power-*, so-gated-power-*, power-*-1 | ef6737a, 794f747 |
-| scan shift simulation | every chain | 4 chains at each level pass; a cut chain fails | signoff-all-8 | 92e4ccb |
-| four-state simulation | no unknown output after reset | none, on the RTL and the routed netlists | signoff-all-8 | 92e4ccb |
-| equivalence with earlier RTL | gates read as enables, both levels | every unchanged module equal to release 1.2 (19 modules, and the filter's candidate outputs); both levels equal to the frozen RTL, the partition with its three changed files from release 1.3 (below, RTL freeze); placed partition equal to the RTL | signoff-all-8 | 92e4ccb |
-| mutants caught | 85% of 30, 70% of 20 in control | partition 25 of 30 (open, 'tool:' row) and 18 of 20; top 26 of 30 and 19 of 20; every survivor in [tb/README.rst](tb/README.rst) | signoff-all-8 | 92e4ccb |
-| coverage | 90% of lines and branches | partition 99.7% / 98.7%, top 99.7% / 98.6% | signoff-all-8 | 92e4ccb |
-| bench time | all runs under 40 s together | RTL simulation of the 12 runs 32.2 s (partition) and 24.2 s (top) on a quiet machine; 38.2 s at the partition with other jobs running (so-mut-stream-1) | signoff-all-8 | 92e4ccb |
-| withdrawn 1024x64 macro | in no netlist | none in the RTL, synthesized, placed and routed netlists and DEF of both levels | signoff-all-8 | 92e4ccb |
-| hand-off views | GDS, LEF, Liberty, netlists, SPEF, SDC, reports | all written with a manifest; 168 LEF pins equal the GDS labels | handoff-14 | 92e4ccb |
-| top's Liberty against its own timing | within 50 ps, never optimistic | never optimistic, 0.5 to 7.1 ps pessimistic at all 312 port checks at slow, typical and fast, also against sign-off's parasitics | handoff-14 | 92e4ccb |
-| ECO stage | scripted, metal-only capable | partition 40 changes and top 8 at the hold margin, 0 router violations; a metal-only round keeps the base layers ([runs/eco.rst](runs/eco.rst)) | signoff-all-8, eco-metal-2 | 92e4ccb, 6428260 |
-| CI | passes, about 20 minutes | 16 passed, 0 failed, 23.6 minutes beside the release runs, with the bench's self-test and the partition's mutant step on its 'tool:' row | ci-12 | 11560fa |
+| scan shift simulation | every chain | 4 chains at each level pass, with 80 spare flops in the partition's and 180 in the top's; a cut chain and a spare held in reset fail | signoff-all-9 | bfdd36c |
+| four-state simulation | no unknown output after reset | none, on the RTL and the routed netlists | signoff-all-9 | bfdd36c |
+| equivalence with earlier RTL | gates read as enables, both levels | every unchanged module equal to release 1.2 (19 modules, and the filter's candidate outputs); both levels equal to the frozen RTL, the partition with its three changed files from release 1.3 (below, RTL freeze); placed partition with its spares equal to the RTL | signoff-all-9 | bfdd36c |
+| mutants caught | 85% of 30, 70% of 20 in control | partition 25 of 30 (open, 'tool:' row) and 18 of 20; top 26 of 30 and 19 of 20; every survivor in [tb/README.rst](tb/README.rst) | signoff-all-9 | bfdd36c |
+| coverage | 90% of lines and branches | partition 99.7% / 98.7%, top 99.7% / 98.6% | signoff-all-9 | bfdd36c |
+| bench time | all runs under 40 s together | RTL simulation of the 12 runs 36.6 s (partition) and 33.5 s (top) in signoff-all-9; eight runs side by side gave 40.7 and 43.9 s (partition) and 44.2 s (top) on a quiet machine and 39.5 to 42.7 s and 40.5 to 41.2 s with other jobs running, one run at a time 30.6 s and 35.1 s (so-bench-*, see Closed and open) | signoff-all-9, so-bench-* | bfdd36c, 93d3a20 |
+| withdrawn 1024x64 macro | in no netlist | none in the RTL, synthesized, placed and routed netlists and DEF of both levels | signoff-all-9 | bfdd36c |
+| hand-off views | GDS, LEF, Liberty, netlists, SPEF, SDC, reports | all written with a manifest, the spare cells in every netlist and layout; 168 LEF pins against 170 GDS labels | handoff-15 | bfdd36c |
+| top's Liberty against its own timing | within 50 ps, never optimistic | never optimistic, 0.4 to 6.1 ps pessimistic at all 312 port checks at slow, typical and fast, also against sign-off's parasitics | handoff-15 | bfdd36c |
+| ECO stage | scripted, metal-only capable | partition 40 changes and top 9 at the hold margin, 0 router violations; a metal-only round with spare cells keeps the base layers ([runs/eco.rst](runs/eco.rst)) | signoff-all-9, rehearsal-2 | bfdd36c, cb98ffc |
+| CI | passes, about 20 minutes | 19 passed, 0 failed, 34.3 minutes beside the release runs, with the spare selftests and the partition's mutant step on its 'tool:' row | ci-13 | 6e77057 |
 
-DRC rule sets. The partition's `make signoff` run ran the kit's main and extra
-rules; its release run ran the main rules alone, since the sign-off command
-leaves the extra rules out of any release of over 10,000 cells. The top now
-has 9,881 cells, so both of its runs ran the extra rules too, although
-`signoff/pbl_top.toml` sets `extra_rules = false` (which holds only over
-10,000 cells). The kit's density rules ran at neither level, since the flow
-places no metal fill. Each level checks its own cells; the top takes the
-partition as a black box that passed its own run.
+DRC rule sets. Both levels ran the kit's main and extra rules in `make
+signoff` (signoff-all-9): with its spares the top has 11,655 placed cells, and
+its configuration no longer sets `extra_rules = false`, which takes effect
+over 10,000 cells. The extra rules took 837 s at the top against 469 s for the
+main rules alone, when measured once (extra-1-top, try-1-top-decks). The
+release runs ran the main rules alone at both levels, since the sign-off
+command leaves the extra rules out of any release of over 10,000 cells. The
+kit's density rules ran at neither level, since the flow places no metal
+fill. Each level checks its own cells; the top takes the partition as a black
+box that passed its own run.
 
 ## Release
 
-Release 1.3 replaces the Mode S preamble test (W1). It is built and checked
-at 92e4ccb, and it is not signed off: the partition's mutant bar stays open on
-a row of `signoff/pending` that starts with 'tool:' (below). The test now also asks that one of the two edge boxes outside the
-preamble lie below P / 2^MODES_EDGE (doc/plan.rst, Mode S preamble
-correlator; new register MODES_EDGE at 0x07, reset 4), and decides at
-e_k + 88. The window keeps its place, the hold-off its length, and latency is
-unchanged. Only `pbl_mf`, `pbl_regs` and `pbl_stream` changed; every other
-module is proved equal to release 1.2 (`make equiv-release`).
-
-In the model, with no Mode S present, the edge rule opens no false window on
-six seeds of each DME load, where release 1.2 opened 33 to 53 a second at the
-typical load and 1,182 to 2,219 at the heavy one. It detects every corner
-reply from 24 LSB up, as release 1.2 does, and in traffic it detects 92.6 to
-97.5% (typical) and 60.5 to 79.2% (heavy) at 24 to 100 LSB, against 92.4 to
-96.4% and 51.6 to 63.3% for release 1.2 on the same streams (w1-change-1,
-w1-change-2, [runs/w1-change.rst](runs/w1-change.rst)). Every output cycle of
-the cases that changed is listed with the decision that moved it in
-[runs/modes-diff.txt](runs/modes-diff.txt); only `modes` and `workload` change.
-Three new cases (`pairs`, `edges`, `sides`) hold the DME pairs that fire
-release 1.2's rule, preambles on each side of every threshold, DME pulses
-beside a preamble, and register writes on both sides of the 64-cycle bound.
+Release 1.4 adds spare cells to both levels and keeps the RTL and the bench of
+release 1.3. A stage of the flow places 40 groups of 16 cells in the
+partition and 90 in the top before global placement, each with two scan
+registers, ten gates and its own tie cells, so that a small functional fix
+after the base layers can be made in metal alone (doc/plan.rst, Spare cells;
+[runs/spares.rst](runs/spares.rst)). Every site where logic may stand lies
+within 176.49 um of a whole group in the partition and 175.17 um in the top,
+against a bar of 200 um. The top's repeater channels are left out and reach
+916.47 um. The outlines, pins, macro places and power grid are those of
+release 1.3. One fix was rehearsed on a copy of the partition's final
+database and judged by the sign-off command (below and
+[runs/eco.rst](runs/eco.rst)). It is not part of the release.
 
 From a fresh clone with an empty `build/`, `make signoff SIGNOFF_FLAGS=--record`
-ran at 92e4ccb (signoff-all-8, 49 minutes): every project check passed, and the
-sign-off command gave SIGNOFF OPEN for `pbl_stream` (28 checks pass, `mutants`
-open) and then for `pbl_top` (29 checks pass, `levels` open because the
-partition's run is open). On that build `signoff run --release` failed for `pbl_stream` on `mutants` alone (release-stream-7, 29 checks pass), since a release admits no open item, and then for `pbl_top` on `levels` alone, which reads release-stream-7 (release-top-7, 30 checks pass). On the same build `make handoff`
-(handoff-14) wrote every view and passed both of its checks. CI (`.ci/run` with an empty HOME, ci-12) passed 16 of 16 steps in a fresh clone at 11560fa, in 23.6 minutes.
-runs/signoff-1.3.rst has the excerpts.
+ran at bfdd36c (signoff-all-9, 54 minutes): every project check passed, and
+the sign-off command gave SIGNOFF OPEN for `pbl_stream` (27 checks pass,
+`mutants` open on its 'tool:' row) and then for `pbl_top` (28 checks pass,
+`levels` open because the partition's run is open). From a checkout of bfdd36c beside the locked limits, on that build, `signoff run --release` failed for `pbl_stream` on `mutants` alone (release-stream-8, 29 checks pass), since a release admits no open item, and then for `pbl_top` on `levels` alone, which reads release-stream-8 (release-top-8, 30 checks pass). On the same
+build `make handoff` (handoff-15) wrote every view, spare cells included, and
+passed both of its checks. CI (`.ci/run` with an empty HOME, ci-13) passed 19 of 19 steps in a fresh clone at 6e77057, in 34.3 minutes beside the release runs.
+runs/signoff-1.4.rst has the excerpts.
 
-The partition's bench catches 25 of 30 drawn mutants against a bar of 26.
-The edge term changed `pbl_mf.sv`, and the command drew the partition's
-mutants again. Survivor 11 holds the edge lane's new clock gate open. It
-loads values that nothing reads, and a proof by induction shows every port
-equal after a reset (`make proofs`, item `stream_11_edge_gate_open`), but the
-command's own proof differs at the gate cell's input pin, which it cuts out,
-and counts it as a survivor. Its help says such a power-saving enable is
-replaced. The other four survivors change no port after a reset either, and
-each has a proof (tb/README.rst, Survivors of the edge term). No case can
-catch any of them, so the row in `signoff/pending` starts with 'tool:', and
-the proofs stand in for the check. The top's bench now catches 26 of 30, after
-the `ring` case gained a read-back of CTRL and MODES_EDGE at every partition.
+| figure | `pbl_stream` 1.3 | `pbl_stream` 1.4 | `pbl_top` 1.3 | `pbl_top` 1.4 |
+|---|---|---|---|---|
+| placed cells, design | 25,566 | 25,960 | 9,881 | 10,215 |
+| placed cells, spare | none | 640 (40 groups) | none | 1,440 (90 groups) |
+| utilization of the design at the floorplan | 53.33% | 53.33% | | |
+| spare share of the placed standard-cell area | | 1.90% (0.51% of the core) | | 10.5% |
+| farthest site where logic may stand from a whole group | | 176.49 um | | 175.17 um (channel rows 916.47 um, left out) |
+| worst setup, func / shift, slow | +1.224 / +3.105 ns | +1.107 / +2.968 ns | +1.276 / +2.744 ns | +0.385 / +2.649 ns |
+| worst hold, func / shift, fast | +0.069 / +0.069 ns | +0.066 / +0.066 ns | +0.101 / +0.101 ns | +0.103 / +0.103 ns |
+| power at the workload (sign-off) | 9.64 mW | 10.56 mW | whole block 44.20 mW | whole block 50.24 mW |
+| DRC rule sets, `make signoff` | main and extra | main and extra | main and extra | main and extra |
+| DRC rule sets, `--release` | main | main | main and extra | main |
 
-| partition | release 1.2 | release 1.3 |
-|---|---|---|
-| synthesized cells | 19,894 | 20,549 |
-| placed cells | 25,471 (classes-4) | 25,566 (classes-5) |
-| utilization at the floorplan, frozen outline | 52.83% | 53.33% |
-| worst setup, func slow | +0.872 ns | +1.224 ns |
-| worst hold, fast | +0.070 ns | +0.069 ns |
-| power at the workload | 9.51 mW | 9.64 mW |
-| whole block at the workload | 43.67 mW | 44.20 mW |
+Release 1.3's figures are from signoff-all-8 and classes-5, with the shift-mode
+slack from slack-13-stream and slack-13-top on its
+layouts rebuilt with its flow (layout-13), which gave the same func-mode slack and power.
+The spares cost 0.92 mW in each partition and 2.4 mW in the top's own cells,
+because their 500 registers run on the free clock (the partition's 80 add a
+third to its 260 design registers outside gates). The top's worst setup falls
+from +1.276 to +0.385 ns. The top's synthesis is timed against the
+partition's placed view, which the spares changed, and its netlist now has
+6,712 cells, as at release 1.2. The worst path runs from the tracker's
+operation index through a NAND2 whose five loads lie 330 um away.
 
-Release 1.2 (b62883c, signoff-all-7, handoff-13, release-stream-6,
-release-top-6, ci-11) gave SIGNOFF PASS at both levels and at the release
-bars, with the clock gates in the RTL: 93.8% of the block's registers behind
-gates, and sign-off's power at the workload cut from 66.6 to 43.7 mW against a
-baseline of the frozen RTL through the same flow. Its bench played all
-seventeen cases of that release in twelve runs. Release 1.1 is commit c2e25f3
-(signoff-all-3, release-stream-2, release-top-2), with SIGNOFF PASS at both
-levels and its release bars. Release 1.0 (8be785f, signoff-all-2) placed the
-port registers where timed placement pulled them, up to 2.2 mm from their
-pins, and its `make handoff` failed on one port of the top's timing model
+The partition's bench still catches 25 of 30 drawn mutants against a bar of
+26, and its run stays open on the 'tool:' row of `signoff/pending`. The row
+now says what the command's own proofs of mutants 92 and 11 do (so-mut-15,
+which repeats signoff-all-8's mutant check at the same RTL, since that run's
+folder was lost with the previous machine). Both hold a clock gate open. The
+command clears 92 in its model that takes each gate as its registers' enable,
+where 92's extra loads reload the held values, so its full miter proof never
+runs on 92. The extra loads of 11 change the edge lane's registers, that model
+reaches a compared point in frame 12, and the full miter proof then stops with
+its output asserted in frame 5. Neither log names the point
+(tb/README.rst, Survivors of the edge term). A proof by induction shows every
+port of the filter equal after a reset (`make proofs`, item
+`stream_11_edge_gate_open`), and the other four survivors have proofs too. No
+case can catch any of them, so the proofs stand in for the check.
+
+Release 1.3 (92e4ccb, signoff-all-8, handoff-14, release-stream-7,
+release-top-7, ci-12) replaced the Mode S preamble test (W1) and was built and
+checked with the same two open items. Release 1.2 (b62883c, signoff-all-7,
+handoff-13, release-stream-6, release-top-6, ci-11) gave SIGNOFF PASS at both
+levels and at the release bars, with the clock gates in the RTL: 93.8% of the
+block's registers behind gates, and sign-off's power at the workload cut from
+66.6 to 43.7 mW against a baseline of the frozen RTL through the same flow.
+Release 1.1 is commit c2e25f3 (signoff-all-3, release-stream-2,
+release-top-2), with SIGNOFF PASS at both levels and its release bars.
+Release 1.0 (8be785f, signoff-all-2) placed the port registers where timed
+placement pulled them, up to 2.2 mm from their pins, and its `make handoff`
+failed on one port of the top's timing model
 ([runs/port-registers.rst](runs/port-registers.rst)).
 
 ## Closed and open
 
-Closed: W1, in the model, with the figures above: the edge rule opens no
-false Mode S window on six seeds of each load and detects at least as many
-replies as release 1.2, alone and in traffic. The review of the change (C1 to
-C5 in doc/design_review.rst) is met by the model runs, the new cases and
-`make equiv-release`. The project's own checks of `make signoff` pass (scan
-shift, four-state, flat and hierarchy timing, targets, withdrawn macro, clock
-tree, clock gating, equivalence with the frozen RTL and with release 1.2), and
-`make handoff` builds every view of both levels with its two checks passing.
-All sign-off checks pass at both levels except the two open ones named below.
+Closed: spare cells at both levels, with every site where logic may stand
+within 200 um of a whole group, the spare registers on the free clock and in
+the scan chains, and the project's checks taught to count them apart (D1 to
+D5 in doc/design_review.rst). A metal-only fix was rehearsed with them and
+judged by the sign-off command on its own configuration. Both levels keep
+every target of release 1.3, the project's own checks of `make signoff` pass
+(scan shift, four-state, flat and hierarchy timing, targets, spare distance,
+withdrawn macro, clock tree, clock gating, equivalence with the frozen RTL and
+with release 1.2), and `make handoff` builds every view of both levels with
+its two checks passing. All sign-off checks pass at both levels except the two
+open ones named below.
 
 Open, none of which a locked limit covers:
 
 - The partition's mutant bar: 25 of 30 caught against 26, on a row in
   `signoff/pending` that starts with 'tool:' (above). So neither level is
-  signed off at release 1.3: the partition's run is open on `mutants`, and
+  signed off at release 1.4: the partition's run is open on `mutants`, and
   the top's on `levels`, which reads the partition's run.
 - The survivors left by the bench are listed with their reasons in
   [tb/README.rst](tb/README.rst): lost resets behind gates that are open
@@ -168,11 +186,33 @@ Open, none of which a locked limit covers:
   reaches, a time-stamp bit, an amplitude bit that no record can set and a CRC
   state that no frame at `ring_in` reaches. The wrap limit's proof rests on a
   derived bound on pulse windows, since `xw_bounds` stays undecided.
-- The bench's RTL time is within its 40 s budget on a quiet machine (32.2 s at
-  the partition in signoff-all-8), but reached 38.2 s with other jobs running
-  (so-mut-stream-1), and the sign-off command noted 42 to 43 s in all, with
-  compilation, in two runs beside other work. The three new cases add about
-  30,000 sample cycles.
+- The rehearsal's sign-off run fails `record`, which compared it with release
+  1.3's figures in `runs/signoff.csv` and was not run again against release
+  1.4's, and the project's clock-gating check fails on the spare register that
+  the fix put to use: it runs ungated on the free clock and has no hold share,
+  because the activity run knows it only by its RTL name. A real fix needs
+  that run on its RTL and a reason for the bit. The rehearsal did not run the
+  function group of the patched RTL or judge the top with the patched
+  partition (runs/eco.rst, Not checked).
+- `make spare-distance` counts a group as whole while its cells are present,
+  not while they are free. With the three groups that the rehearsal used taken
+  out, the partition's farthest site lies 332.19 um from a whole group, so one
+  fix of that size uses up the spare reach around it. A group holds one mux,
+  and an enabled register needs one for its hold loop, so that fix drew muxes
+  from three groups about 320 um apart. The target check would fault a used
+  spare register (data and reset off their tie nets) if it read a fixed
+  layout.
+- The spare registers add 0.92 mW to each partition and 2.4 mW to the top at
+  the workload (50.24 mW in all, against 44.20 mW at release 1.3), since they
+  run on the free clock. The top's spare share is 10.5% of its placed
+  standard-cell area, against about 2% in the plan, because its bands need 90
+  groups for the 200 um reach whatever their size.
+- The bench's RTL time is 36.6 s at the partition and 33.5 s at the top in
+  signoff-all-9, within its 40 s budget, but eight runs side by side, as the
+  sign-off command runs them, gave 39.5 to 44.2 s at both levels on this
+  machine, quiet or loaded, and one run at a time 30.6 s (partition) and
+  35.1 s (top) (so-bench-*, at 93d3a20). signoff-all-8 gave 32.2 and 24.2 s on
+  the previous machine. The command notes an overrun and passes.
 - A case that is not first in its run starts from the state that the case
   before left, so the gate-level check's random and all-ones starts reach
   only the first case of each run.
@@ -189,10 +229,18 @@ Open, none of which a locked limit covers:
   in a trial.
 - Static IR drop is judged on the default feed and on feed points at the strap
   ends, not on bump or pad positions, which the plan does not give.
-- The placed total is 112,145 cells, 2.9% over the corrected plan of 109,000.
-- The sign-off command counts 6,859 synthesized cells in the top against
-  6,712 at release 1.2, although the top's own RTL did not change (`make
-  equiv-release`). The cause was not looked for.
+- The placed total is 118,055 cells, of them 114,055 of the design, 4.6% over
+  the corrected plan of 109,000.
+- The top's synthesized cell count follows the partition's timing view, not
+  the top's RTL alone. The sign-off command synthesizes nothing: its `size`
+  check counts the project's netlist, whose synthesis times the top against
+  the partition's slow view from its placed abstract. Release 1.3's RTL
+  synthesized against release 1.2's view gave 6,712 cells, and release 1.2's
+  RTL against release 1.3's view 6,859, each netlist byte for byte that of the
+  release whose view it took (synth-swap-1). The 6,859-cell netlist had 195
+  more inverters (616 against 421), 110 of them fed by another inverter, and
+  34 fewer buffers. With the spares the view changed again and the count is
+  6,712. Which pins of the view move the count was not isolated.
 - In the model, the edge rule, like release 1.2's, can fire in the data block
   of a reply whose preamble fell in the hold-off of an earlier detection (the
   `workload` case shows one such window).

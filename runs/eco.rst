@@ -689,6 +689,29 @@ register has no clock gate, and the activity run knows it only as
 its RTL, a map from the spare's name to the RTL register, and a reason for
 the ungated bit. The rehearsal leaves the failure standing.
 
+On the release build (rehearsal-4)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make rehearsal REHEARSAL_RELEASE=...`` ran once more on the release 1.4
+build itself (signoff-all-9 at bfdd36c, made by ``make`` from a clean
+checkout), after ``runs/signoff.csv`` held release 1.4's figures. It wrote
+the same change list and the same final DEF as rehearsal-2, and the sign-off
+run (signoff-reh-7, 20.5 minutes in all) gave the same verdicts but one:
+``record`` now fails on the rehearsal's own share alone.
+
+.. code-block:: text
+
+   PASS  frozen       5 of 5 items passed, 126 s
+   FAIL  record       13 of 14 items passed, 0 s
+           fail excepted_endpoints: 1492, recorded as 1488 (within 0.02)
+   SIGNOFF FAIL pbl_stream (not signed off): 25 passed; failed: record; not applicable: rebuilt, levels, faults; not run: design, bench, coverage, mutants, gatesim
+   clock gating: 1 ungated groups fail: pbl_stream spare_g020_reg1 plain (1): no hold share in the activity report
+   SCAN PASS 4 chains
+
+The four new excepted endpoints are the fix's own paths between ``clk_ring``
+and ``clk_smp`` (above). The clock-tree check passed at every mode and
+corner with the figures of rehearsal-2.
+
 First attempt (rehearsal-1)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -718,7 +741,7 @@ Not checked
 - ``make check-targets`` was not run on the rehearsal. It reads the placed
   DEF, and it would fault a spare register whose D and RESET_B have left
   their tie nets, as the used one has.
-- The rehearsal ran on a copy of the release's build, not on a build made
-  by ``make`` from a clean checkout.
+- rehearsal-2 and rehearsal-3 ran on a copy of a build whose final DEF
+  equals release 1.4's; rehearsal-4 ran on the release build itself.
 - The release's own sign-off (signoff-reh-6) ran only the checks whose
   figures the table above compares.

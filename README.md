@@ -44,7 +44,7 @@ figures are from signoff-all-8 (92e4ccb) and classes-5. Runs are listed in
 | top size | 10,600 placed cells, corrected from 13,000 | 6,712 synthesized (the sign-off command's count; release 1.3 6,859, see Closed and open), 11,655 placed: 10,215 of the design and 1,440 spare (release 1.3: 9,881) | signoff-all-9, classes-6 | bfdd36c |
 | placed total | 109,000 cells, corrected from 77,000 | 118,055 (4 x 26,600 + 11,655), of them 114,055 of the design (4.6% over) and 4,000 spare; by class in [runs/sizing.rst](runs/sizing.rst) | classes-6 | bfdd36c |
 | spare cells | every site where logic may stand within 200 um of a whole group; about 2% of the placed standard-cell area ([plan](doc/plan.rst), Spare cells) | partition 40 groups, 10,233 um2, 1.90% of 538,474 um2, farthest site 176.49 um; top 90 groups, 23,025 um2, 10.5% of 218,267 um2, farthest site 175.17 um, channel rows 916.47 um (left out); block 2.70% ([runs/spares.rst](runs/spares.rst)) | signoff-all-9 (`make spare-distance`), classes-6 | bfdd36c |
-| metal-only fix with spares | rehearsed, not released | CTRL bit 1 stopping MODES_CNT: 1 spare register and 5 spare gates in 3 groups, 23 pins moved, base layers unchanged; logic, layout, timing and decks pass, `record` and the clock-gating check fail ([runs/eco.rst](runs/eco.rst)) | rehearsal-2, rehearsal-3, signoff-reh-5 | cb98ffc, f072044 |
+| metal-only fix with spares | rehearsed, not released | CTRL bit 1 stopping MODES_CNT: 1 spare register and 5 spare gates in 3 groups, 23 pins moved, base layers unchanged; logic, layout, timing and decks pass on the release build, `record` (4 new excepted endpoints) and the clock-gating check fail ([runs/eco.rst](runs/eco.rst)) | rehearsal-2, signoff-reh-5, rehearsal-4, signoff-reh-7 | cb98ffc, 5b18e94 |
 | clock gating | throughout | 20,368 of 21,687 design registers behind gates (93.9%): each partition 94.8%, the top's own 83.8%; every ungated group listed with its measured hold share and reason; the 500 spare registers counted apart ([runs/clock-gating.rst](runs/clock-gating.rst)) | signoff-all-9 (`make clock-gating`) | bfdd36c |
 | clock gates' enables, both modes, slow, typical and fast | no negative slack | partition +1.209 ns setup (slow) and +0.204 ns hold (fast), top +1.527 / +0.325 ns | signoff-all-9 (`make clock-tree`) | bfdd36c |
 | clock slew at every tree pin | 150 ps at typical (sign-off's clock pins), tree held to 150 ps at fast and 200 ps at slow | at most 111 / 74 / 173 ps (partition) and 132 / 104 / 181 ps (top) at typical, fast and slow, both modes | signoff-all-9 (`make clock-tree`) | bfdd36c |
@@ -186,10 +186,10 @@ Open, none of which a locked limit covers:
   reaches, a time-stamp bit, an amplitude bit that no record can set and a CRC
   state that no frame at `ring_in` reaches. The wrap limit's proof rests on a
   derived bound on pulse windows, since `xw_bounds` stays undecided.
-- The rehearsal's sign-off run fails `record`, which compared it with release
-  1.3's figures in `runs/signoff.csv` and was not run again against release
-  1.4's, and the project's clock-gating check fails on the spare register that
-  the fix put to use: it runs ungated on the free clock and has no hold share,
+- The rehearsal's sign-off run on the release build fails `record` on its
+  own four new excepted endpoints (1,492 against 1,488, rehearsal-4,
+  signoff-reh-7), and the project's clock-gating check fails on the spare
+  register that the fix put to use: it runs ungated on the free clock and has no hold share,
   because the activity run knows it only by its RTL name. A real fix needs
   that run on its RTL and a reason for the bit. The rehearsal did not run the
   function group of the patched RTL or judge the top with the patched

@@ -290,9 +290,10 @@ Review of the W1 change
        and project groups, with the clock-tree, clock-gating and scan shift
        checks beside them.
      - the rehearsal on its own configuration
-     - logic, layout, timing and decks pass; ``record`` fails on release
-       1.3's recorded figures; the clock-gating check fails on the used spare
-       register, which has no hold share (signoff-reh-5, rehearsal-2)
+     - logic, layout, timing and decks pass on the release build; ``record``
+       fails on the fix's four new excepted endpoints, and the clock-gating
+       check on the used spare register, which has no hold share
+       (rehearsal-4, signoff-reh-7)
    * - D5
      - The repeater channels between ``u_stream0``, ``u_stream1`` and
        ``u_stream2`` are 1,620 um long with bands only at their ends, so a

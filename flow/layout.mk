@@ -26,6 +26,12 @@ LAYOUT_CORNERS := slow typ fast
 STREAM_SIGNAL_LAYERS := Metal1 Metal2 Metal3 Metal4 Metal5
 PENDING := signoff/pending
 
+# A level left out of this list gets no spare groups, and its spares.json is
+# removed so that no later check reads groups that are not there. This is
+# kept for placements to compare with and without the groups.
+SPARE_LEVELS := pbl_stream pbl_top
+spare_stamp = $(if $(filter $(1),$(SPARE_LEVELS)),,no spare groups)
+
 MACROS_JSON := $(BUILD)/macros/macros.json
 STREAM_NETLIST := $(BUILD)/pbl_stream/synth/synth.v
 STREAM_CONSTRAINTS := constraints/pbl_stream.func.sdc
@@ -88,6 +94,7 @@ define layout_spare
 @$(call layout_run, $(1), flow/spare_sites.tcl, $(@D)/spare_sites.log)
 @cd flow && $(PYTHON) spare.py --sites $(abspath $(@D))/spare_sites.json --settings $(1).settings.tcl --level $(1) \
 	--tcl $(abspath $(@D))/spare_cells.tcl --json $(abspath $(@D))/spares.json
+@$(if $(filter $(1),$(SPARE_LEVELS)),true,echo 'set spare_cells {}' > $(@D)/spare_cells.tcl && rm $(@D)/spares.json)
 @$(call layout_run, $(1), flow/spare.tcl, $(@D)/spare.log)
 @grep '^spare: ' $(@D)/spare.log
 endef
@@ -116,7 +123,7 @@ $(STREAM_LAYOUT)/2_pdn.odb: $(STREAM_LAYOUT)/pdn.sha
 	@$(call layout_run, pbl_stream, flow/pdn.tcl, $(@D)/pdn.log)
 
 $(STREAM_LAYOUT)/spare.sha: $(STREAM_LAYOUT)/2_pdn.odb FORCE
-	@$(STAMP) $@ --text "$(TOOL_VERSIONS)" $< $(SPARE_SCRIPTS) flow/pbl_stream.settings.tcl
+	@$(STAMP) $@ --text "$(TOOL_VERSIONS)$(call spare_stamp,pbl_stream)" $< $(SPARE_SCRIPTS) flow/pbl_stream.settings.tcl
 
 $(STREAM_LAYOUT)/2_spare.odb: $(STREAM_LAYOUT)/spare.sha
 	@rm -f $@
@@ -261,7 +268,7 @@ $(TOP_LAYOUT)/2_pdn.odb: $(TOP_LAYOUT)/pdn.sha
 	@$(call layout_run, pbl_top, flow/pdn.tcl, $(@D)/pdn.log)
 
 $(TOP_LAYOUT)/spare.sha: $(TOP_LAYOUT)/2_pdn.odb FORCE
-	@$(STAMP) $@ --text "$(TOOL_VERSIONS)" $< $(SPARE_SCRIPTS) flow/pbl_top.settings.tcl
+	@$(STAMP) $@ --text "$(TOOL_VERSIONS)$(call spare_stamp,pbl_top)" $< $(SPARE_SCRIPTS) flow/pbl_top.settings.tcl
 
 $(TOP_LAYOUT)/2_spare.odb: $(TOP_LAYOUT)/spare.sha
 	@rm -f $@

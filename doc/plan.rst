@@ -855,10 +855,11 @@ Spare cells
 
 Both levels carry spare cells, so that a small functional fix after the base
 layers are made needs new wiring in the metal and via layers alone. The spares
-exist only in the layout. A stage of the flow adds them between the power grid
-and placement (``flow/spare.py``, with ``flow/spare_sites.tcl`` and
-``flow/spare.tcl``), and every later netlist and DEF carries them. The RTL
-and the synthesized netlists do not change.
+exist only in the layout. A stage of the flow lays them out on the free rows
+of the power grid's database (``flow/spare.py``, with
+``flow/spare_sites.tcl``), placement inserts them (``flow/spare.tcl``), and
+every later netlist and DEF carries them. The RTL and the synthesized
+netlists do not change.
 
 A group holds the cells below. The counts follow the placed cell mix of the
 release 1.3 partition, in which the scan flip-flop ``sg13g2_sdfrbpq_1`` is a
@@ -910,8 +911,9 @@ A group is 16 cells, 255.8 um2 and about 20 um by 11 um. Every input is tied
 through the group's own tie cells and every output is left open, so a used
 spare needs only its input pins moved and its output wired. Instances are
 named ``spare_g<NNN>_<role><k>`` and their tie nets ``spare_g<NNN>_lo<k>`` and
-``spare_g<NNN>_hi<k>``. Spares are placed LOCKED before global placement and
-the combinational ones are ``dont_touch``, so that repair neither moves,
+``spare_g<NNN>_hi<k>``. Spares are inserted LOCKED after global placement,
+ahead of the scan stitch, and the legalizer moves design cells off them.
+The combinational ones are ``dont_touch``, so that repair neither moves,
 sizes nor removes them.
 
 The spare registers sit on the free clock of the logic around them:

@@ -54,10 +54,9 @@ ROUTED_CHECKED := $(STREAM_LAYOUT)/final.v $(STREAM_LAYOUT)/final.def $(TOP_LAYO
 FLOORPLAN_SCRIPTS := flow/views.py flow/read_views.tcl flow/inventory.tcl flow/layout_settings.py \
 	flow/floorplan.py flow/floorplan.tcl flow/scan_swap.tcl flow/scan_masters.tcl
 PDN_SCRIPTS := flow/read_views.tcl flow/pdn.tcl flow/check_supply.tcl
-SPARE_SCRIPTS := flow/read_views.tcl flow/spare_sites.tcl flow/spare.py flow/layout_settings.py flow/spare.tcl \
-	flow/check_supply.tcl
-PLACE_SCRIPTS := flow/read_views.tcl flow/read_constraints.tcl flow/place.tcl flow/scan_stitch.tcl flow/fanout_tree.tcl \
-	flow/check_supply.tcl
+SPARE_SCRIPTS := flow/spare_sites.tcl flow/spare.py flow/layout_settings.py
+PLACE_SCRIPTS := flow/read_views.tcl flow/read_constraints.tcl flow/place.tcl flow/spare.tcl flow/scan_stitch.tcl \
+	flow/fanout_tree.tcl flow/check_supply.tcl
 CTS_SCRIPTS := flow/read_corners.tcl flow/report_stage.tcl flow/cts.tcl flow/gate_split.tcl flow/check_supply.tcl
 ROUTE_SCRIPTS := flow/read_corners.tcl flow/report_stage.tcl flow/route.tcl flow/check_supply.tcl
 FINISH_SCRIPTS := flow/read_corners.tcl flow/report_stage.tcl flow/finish.tcl flow/check_supply.tcl $(LAYOUT_EXTRACT)
@@ -88,22 +87,21 @@ define layout_floorplan
 endef
 
 # $(1) level
-# The spare groups are placed on free row sites before global placement, so
-# their pattern holds through every later stage.
+# The spare groups are laid out on the free row sites of the power grid's
+# database. Placement inserts them after global placement, so that they take
+# no part in it and their pattern holds through every later stage.
 define layout_spare
 @$(call layout_run, $(1), flow/spare_sites.tcl, $(@D)/spare_sites.log)
 @cd flow && $(PYTHON) spare.py --sites $(abspath $(@D))/spare_sites.json --settings $(1).settings.tcl --level $(1) \
 	--tcl $(abspath $(@D))/spare_cells.tcl --json $(abspath $(@D))/spares.json
 @$(if $(filter $(1),$(SPARE_LEVELS)),true,echo 'set spare_cells {}' > $(@D)/spare_cells.tcl && rm $(@D)/spares.json)
-@$(call layout_run, $(1), flow/spare.tcl, $(@D)/spare.log)
-@grep '^spare: ' $(@D)/spare.log
 endef
 
 # PARTITION
 layout-stream: abstract-stream gds-stream handoff-stream
 floorplan-stream: $(STREAM_LAYOUT)/1_floorplan.odb
 pdn-stream: $(STREAM_LAYOUT)/2_pdn.odb
-spare-stream: $(STREAM_LAYOUT)/2_spare.odb
+spare-stream: $(STREAM_LAYOUT)/spare_cells.tcl
 place-stream: $(STREAM_LAYOUT)/3_place.odb
 abstract-stream: $(STREAM_ABSTRACT)/pbl_stream.lef
 
@@ -125,19 +123,20 @@ $(STREAM_LAYOUT)/2_pdn.odb: $(STREAM_LAYOUT)/pdn.sha
 $(STREAM_LAYOUT)/spare.sha: $(STREAM_LAYOUT)/2_pdn.odb FORCE
 	@$(STAMP) $@ --text "$(TOOL_VERSIONS)$(call spare_stamp,pbl_stream)" $< $(SPARE_SCRIPTS) flow/pbl_stream.settings.tcl
 
-$(STREAM_LAYOUT)/2_spare.odb: $(STREAM_LAYOUT)/spare.sha
+$(STREAM_LAYOUT)/spare_cells.tcl: $(STREAM_LAYOUT)/spare.sha
 	@rm -f $@
 	$(call layout_spare,pbl_stream)
 
-$(STREAM_LAYOUT)/spares.json $(STREAM_LAYOUT)/2_spare.def: $(STREAM_LAYOUT)/2_spare.odb ;
+$(STREAM_LAYOUT)/spares.json: $(STREAM_LAYOUT)/spare_cells.tcl ;
 
-$(STREAM_LAYOUT)/place.sha: $(STREAM_LAYOUT)/2_spare.odb $(LAYOUT_RC) FORCE
-	@$(STAMP) $@ --text "$(TOOL_VERSIONS)" $< $(PLACE_SCRIPTS) $(STREAM_CONSTRAINTS) $(LAYOUT_RC) \
+$(STREAM_LAYOUT)/place.sha: $(STREAM_LAYOUT)/2_pdn.odb $(STREAM_LAYOUT)/spare_cells.tcl $(LAYOUT_RC) FORCE
+	@$(STAMP) $@ --text "$(TOOL_VERSIONS)" $< $(STREAM_LAYOUT)/spare_cells.tcl $(PLACE_SCRIPTS) $(STREAM_CONSTRAINTS) $(LAYOUT_RC) \
 		$(LAYOUT_TECH_LEF) flow/pbl_stream.settings.tcl
 
 $(STREAM_LAYOUT)/3_place.odb: $(STREAM_LAYOUT)/place.sha
 	@rm -f $@
 	@$(call layout_run, pbl_stream, flow/place.tcl, $(@D)/place.log)
+	@grep '^spare: ' $(@D)/place.log
 	@head -n 4 $(@D)/3_place.rpt
 
 $(STREAM_LAYOUT)/3_place.v $(STREAM_LAYOUT)/3_place.def $(STREAM_LAYOUT)/scan_chains.txt: $(STREAM_LAYOUT)/3_place.odb ;
@@ -248,7 +247,7 @@ $(BUILD)/pbl_top/synth.sha: $(STREAM_LIB_SLOW)
 layout-top: place-top gds-top
 floorplan-top: $(TOP_LAYOUT)/1_floorplan.odb
 pdn-top: $(TOP_LAYOUT)/2_pdn.odb
-spare-top: $(TOP_LAYOUT)/2_spare.odb
+spare-top: $(TOP_LAYOUT)/spare_cells.tcl
 place-top: $(TOP_LAYOUT)/3_place.odb
 
 $(TOP_LAYOUT)/floorplan.sha: $(TOP_NETLIST) $(STREAM_ABSTRACT)/pbl_stream.lef FORCE | $(MACROS_JSON)
@@ -270,19 +269,20 @@ $(TOP_LAYOUT)/2_pdn.odb: $(TOP_LAYOUT)/pdn.sha
 $(TOP_LAYOUT)/spare.sha: $(TOP_LAYOUT)/2_pdn.odb FORCE
 	@$(STAMP) $@ --text "$(TOOL_VERSIONS)$(call spare_stamp,pbl_top)" $< $(SPARE_SCRIPTS) flow/pbl_top.settings.tcl
 
-$(TOP_LAYOUT)/2_spare.odb: $(TOP_LAYOUT)/spare.sha
+$(TOP_LAYOUT)/spare_cells.tcl: $(TOP_LAYOUT)/spare.sha
 	@rm -f $@
 	$(call layout_spare,pbl_top)
 
-$(TOP_LAYOUT)/spares.json $(TOP_LAYOUT)/2_spare.def: $(TOP_LAYOUT)/2_spare.odb ;
+$(TOP_LAYOUT)/spares.json: $(TOP_LAYOUT)/spare_cells.tcl ;
 
-$(TOP_LAYOUT)/place.sha: $(TOP_LAYOUT)/2_spare.odb $(LAYOUT_RC) FORCE
-	@$(STAMP) $@ --text "$(TOOL_VERSIONS)" $< $(PLACE_SCRIPTS) $(TOP_CONSTRAINTS) $(LAYOUT_RC) $(LAYOUT_TECH_LEF) \
+$(TOP_LAYOUT)/place.sha: $(TOP_LAYOUT)/2_pdn.odb $(TOP_LAYOUT)/spare_cells.tcl $(LAYOUT_RC) FORCE
+	@$(STAMP) $@ --text "$(TOOL_VERSIONS)" $< $(TOP_LAYOUT)/spare_cells.tcl $(PLACE_SCRIPTS) $(TOP_CONSTRAINTS) $(LAYOUT_RC) $(LAYOUT_TECH_LEF) \
 		flow/pbl_top.settings.tcl
 
 $(TOP_LAYOUT)/3_place.odb: $(TOP_LAYOUT)/place.sha
 	@rm -f $@
 	@$(call layout_run, pbl_top, flow/place.tcl, $(@D)/place.log)
+	@grep '^spare: ' $(@D)/place.log
 	@head -n 4 $(@D)/3_place.rpt
 
 $(TOP_LAYOUT)/3_place.v $(TOP_LAYOUT)/3_place.def $(TOP_LAYOUT)/scan_chains.txt: $(TOP_LAYOUT)/3_place.odb ;

@@ -1,6 +1,6 @@
 source flow/read_views.tcl
 source $::env(LAYOUT_SETTINGS)
-read_db $::env(LAYOUT_DIR)/2_spare.odb
+read_db $::env(LAYOUT_DIR)/2_pdn.odb
 source flow/read_constraints.tcl
 source $::env(LAYOUT_RC)
 set_dont_use $dont_use
@@ -74,6 +74,14 @@ global_placement -timing_driven -routability_driven -density $place_density
 foreach inst $port_registers {
   $inst setPlacementStatus PLACED
 }
+
+# SPARE GROUPS
+# The groups are inserted LOCKED after global placement, on the sites that the
+# spare stage found on the empty rows, and the legalizer moves design cells
+# off them. Global placement thus spreads the design alone. The groups must
+# precede the scan stitch and the scan_en tree, which take their registers in.
+source flow/spare.tcl
+detailed_placement
 source flow/scan_stitch.tcl
 
 # SCAN ENABLE TREE

@@ -1,6 +1,3 @@
-source flow/read_views.tcl
-source $::env(LAYOUT_SETTINGS)
-read_db $::env(LAYOUT_DIR)/2_pdn.odb
 source $::env(LAYOUT_DIR)/spare_cells.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -53,7 +50,3 @@ foreach net [$block getNets] {
   }
 }
 puts "spare: [llength $created] cells placed, $kept held by dont_touch"
-
-source flow/check_supply.tcl
-write_db $::env(LAYOUT_DIR)/2_spare.odb
-write_def $::env(LAYOUT_DIR)/2_spare.def

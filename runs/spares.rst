@@ -1,10 +1,12 @@
 Spare cells
 ===========
 
-The spare stage (``flow/spare.py``) places groups of 16 cells on free row
-sites of both levels before global placement (doc/plan.rst, Spare cells).
-This note records how the pattern was set, what the first layouts with
-spares showed, and the checks that had to learn about spare cells.
+The spare stage (``flow/spare.py``) lays out groups of 16 cells on free row
+sites of both levels, and placement inserts them after global placement
+(doc/plan.rst, Spare cells). Release 1.4 placed them before it. This note
+records how the pattern was set, what the first layouts with spares showed,
+the checks that had to learn about spare cells, and where the setup slack
+of release 1.4 went.
 
 Pattern and count
 -----------------
@@ -169,3 +171,240 @@ netlist of 6,712 cells, release 1.2's count, where release 1.3's view gave
 6,859. Its worst path runs from the tracker's operation index through a
 NAND2 whose five loads lie 330 um away in the logic area (1.1 ns). The
 flow's repair stops at a margin of 50 ps, so nothing buffered it.
+
+Where the setup slack went
+--------------------------
+
+Release 1.4 lost setup slack at both levels and added repair cells (Cost,
+above). We placed each level with and without its groups on one flow, so
+that the groups, the top's netlist and the flow's own scatter could be told
+apart. ``SPARE_LEVELS`` in ``flow/layout.mk`` leaves a level's groups out.
+The top was placed with its netlist of release 1.3 (6,859 cells, synthesized
+again from 92e4ccb against that release's partition view, cause-synth-13)
+and that of release 1.4 (6,712 cells), both against the partition views of
+release 1.4. Every run went on through the clock tree, routing, the ECO round
+and the finish. Repair cells are the class "setup and slew repair" of
+``flow/cell_classes.py``, as in the Cost table, and slack is the flow's setup
+slack at func slow. Without its groups the partition gave release 1.3's
+layout exactly (25,566 placed cells, 1,994 repair cells, +1.211 ns).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level, netlist
+     - groups
+     - WNS (ns), place / CTS / final
+     - repair cells, place / final
+     - placed cells, final
+     - worst path at placement
+   * - cause-top-13-nospare
+     - top, 1.3
+     - none
+     - +1.766 / +1.395 / +1.634
+     - 1,560 / 1,647
+     - 10,215
+     - ``u_tsc.tsc[2]`` to ``u_tsc.tsc[47]``, 37 cells
+   * - cause-top-13-spare
+     - top, 1.3
+     - before global placement
+     - +1.523 / +0.633 / +1.675
+     - 1,639 / 1,796
+     - 11,766
+     - ``u_ctrk.queue_count[9]`` to ``u_ctrk.op_entry_valid``, 31 cells
+   * - cause-top-14-nospare
+     - top, 1.4
+     - none
+     - +1.394 / +0.707 / +1.543
+     - 1,550 / 1,764
+     - 10,256
+     - ``u_tsc.tsc[11]`` to ``u_amap.gen_message[0].index[6]``, 35 cells
+   * - release 1.4 build
+     - top, 1.4
+     - before global placement
+     - +0.416 / +1.166 / +0.385
+     - 1,732 / 1,798
+     - 11,655
+     - ``u_rst_smp`` reset to ``u_xchg.to_end[45]`` (recovery), 40 cells
+   * - cause-fix-top-14
+     - top, 1.4
+     - after global placement
+     - +1.088 / +1.789 / +1.559
+     - 1,689 / 1,472
+     - 11,504
+     - ``u_ctrk.entry[27]`` to ``u_amap.gen_message[0].index[5]``, 36 cells
+   * - cause-fix-top-13
+     - top, 1.3
+     - after global placement
+     - +1.523 / +1.044 / +1.263
+     - 1,584 / 1,681
+     - 11,837
+     - ``u_ctrk.entry[15]`` to ``u_amap.gen_map[5].bits[13]``, 34 cells
+   * - cause-fix-chain
+     - top, 6,834 cells
+     - after global placement
+     - +1.314 / +1.329 / +1.197
+     - 1,686 / 1,408
+     - 11,462
+     - ``u_tsc.tsc[1]`` to ``u_tsc.tsc[47]``, 37 cells
+   * - release 1.4 build
+     - partition
+     - before global placement
+     - +0.974 / +0.828 / +1.100
+     - 2,018 / 2,321
+     - 26,600
+     - ``u_mf.slot[3]`` to ``u_mf.gap_box[17]``, 41 cells
+   * - cause-stream-nospare
+     - partition
+     - none
+     - +1.113 / +1.181 / +1.211
+     - 2,039 / 1,994
+     - 25,566
+     - SRAM bank 2 to ``u_dly.g_hold[2]``, 2 cells
+   * - cause-fix-stream
+     - partition
+     - after global placement
+     - +1.118 / +1.169 / +1.106
+     - 2,035 / 2,084
+     - 26,411
+     - SRAM bank 2 to ``u_dly.g_hold[2]``, 2 cells
+
+The release 1.4 build was made again with ``make place-stream place-top``
+and nothing was redone. cause-fix-chain runs the whole flow from the
+partition with the groups inserted after global placement, so its top
+netlist is synthesized against a new partition view. Its partition equals
+cause-fix-stream.
+
+A single run does not separate the causes. We moved the place density from
+0.60 to 0.59 and 0.61 (runs ``cause-*-d59`` and ``cause-*-d61``), which
+changes nothing but the spread of global placement, and the final slack
+moved further than any difference in the table above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - groups
+     - final WNS (ns), density 0.59 / 0.60 / 0.61
+     - repair cells, final
+   * - partition
+     - before global placement
+     - +1.117 / +1.100 / +1.121
+     - 2,121 / 2,321 / 2,035
+   * - partition
+     - none
+     - +0.937 / +1.211 / +1.335
+     - 2,037 / 1,994 / 2,236
+   * - partition
+     - after global placement
+     - +1.131 / +1.106 / +1.215
+     - 2,043 / 2,084 / 2,084
+   * - top, 1.4 netlist
+     - before global placement
+     - +0.998 / +0.385 / +1.800
+     - 1,852 / 1,798 / 1,371
+   * - top, 1.4 netlist
+     - none
+     - +1.873 / +1.543 / +0.895
+     - 1,702 / 1,764 / 1,624
+   * - top, 1.4 netlist
+     - after global placement
+     - +1.123 / +1.559 / +1.190
+     - 1,340 / 1,472 / 1,360
+
+The release 1.4 top, at +0.385 ns, is the lowest of the 13 top layouts that
+we ran at the flow's own margin. The same netlist with the same groups gave
++0.998 and +1.800 ns at the next densities. The top's worst paths are a few
+long ones above the flow's repair margin of 50 ps, which repair leaves alone:
+
+- the tracker into the active-channel map (``u_ctrk`` to ``u_amap``), whose
+  ends lie about 850 um apart, with an INV_8 and a NOR2 driving 330 and
+  440 um of wire at placement;
+- the carry of the time-stamp counter ``u_tsc.tsc``;
+- the sample reset from ``u_rst_smp`` to the exchange registers, which ran
+  through 40 repeaters around ``u_stream2`` and ``u_stream3`` in release 1.4
+  (24 cells and +1.864 ns in cause-top-14-nospare).
+
+Which of them is worst, and by how much, follows where global placement puts
+their ends. In release 1.4 the reset path fell to -0.690 ns at 13 endpoints
+before the clock-tree stage's repair, and the tracker path ended the flow at
++0.385 ns.
+
+In the partition the extra repair cells of release 1.4 were all added at the
+routing stage, and they do not sit by the groups. After global routing one
+endpoint, the matched filter's gap counter (``u_mf.gap_box[17]``), missed by
+15 ps. The stage's setup repair then worked on the whole partition, resizing
+886 cells and inserting 296 buffers, and ended at +0.883 ns. Of the 391
+buffers that routing added, 34 (8.7%) stand within 40 um of a spare cell,
+against 12.2% of all repair buffers in the layout. Without
+groups, or with the groups inserted after global placement, routing found no
+endpoint below the margin and added only the 94 to 96 buffers of the
+``scan_en`` tree. The gap counter was also the partition's worst path at
+placement in release 1.4, where a decoding NAND2 drove four loads across
+314 um (+0.974 ns).
+
+So no single cause explains the lost slack, and no insertion point alone
+restores it. Over the three densities, the groups placed before global
+placement lowered the mean final slack by 0.05 ns in the partition and
+0.38 ns in the top against no groups, and added 70 repair cells in the
+partition. The top's netlist also changes with every partition view. One
+density step moves the slack further than either effect. The stage reports
+of the release 1.4 top and of the whole flow with the groups after global
+placement show the two ends of that range:
+
+.. code-block:: text
+
+   release 1.4 build, pbl_top/layout/6_final.rpt
+   slow  setup  slack    0.385 tns      0.000 failing 0
+   slow  hold   slack    0.282 tns      0.000 failing 0
+   cause-fix-chain, pbl_top/layout/6_final.rpt
+   slow  setup  slack    1.197 tns      0.000 failing 0
+   slow  hold   slack    0.259 tns      0.000 failing 0
+
+Groups after global placement
+-----------------------------
+
+Placement now inserts the groups LOCKED right after global placement, on the
+sites that the spare stage finds on the power grid's database, and the
+legalizer moves design cells off them before the scan stitch and the
+``scan_en`` tree (``flow/place.tcl``). In cause-fix-chain, where both levels
+are placed this way, the 2,080 spare cells of ``3_place.def`` have release
+1.4's masters, places and orientations, the chains hold 80 and 180 spare
+flops, ``make check-targets`` passes, and ``make spare-distance`` passes
+with the farthest sites 176.49 and 175.17 um from a whole group, as before.
+The first legalization moves cells 2.1 um on average in the partition and
+12.7 um in the top, about as much as without groups (2.0 and 12.8 um). The
+flow as committed (cause-commit) gave the same placed and final DEFs as
+cause-fix-chain at both levels.
+
+We chose this arrangement because it gave the fewest and steadiest repair
+cells at both levels (2,043 to 2,084 in the partition, 1,340 to 1,472 in the
+top), and because at density 0.60 it put the partition within 12 ps of the
+layout without groups at placement and after the clock tree. Its final slack
+still varies from run to run, from +1.106 to +1.215 ns in the partition,
+which misses the partition's bar of +1.12 ns at density 0.60, and from
++1.123 to +1.559 ns in the top.
+
+A repair margin works towards the bar instead. With ``setup_margin`` at
+1.20 ns in the partition and 1.25 ns in the top (cause-margin-stream,
+cause-margin-top-14, each at the three densities) the final slack was
++1.374 to +1.448 ns in the partition and +1.995 to +2.333 ns in the top.
+From the partition on (cause-margin-chain) it was +1.428 and +2.085 ns, with
+a top netlist of 6,837 cells. The partition paid 600 to 715 more repair
+cells and about 1,000 to 1,160 more placed cells, while the top's repair
+cells ranged from 40 fewer to 378 more. A margin of 1.15 ns in the partition
+failed at density 0.60 (cause-margin115-stream-d60). Placement repair could
+not reach it and left -0.617 ns on the reset path from ``rst_smp_n`` to
+``u_wgen``, and the ECO round then stopped because its result timed worse.
+The same margin gave +1.206 and +1.346 ns at the other two densities. We
+left the margin out of the flow, because its power has not been measured
+against the power bar, and the failure shows that the value needs more
+trials.
+
+Not run: the sign-off command, the power run, CI and the early sign-off
+check, on any of these layouts. The figures are the flow's own, from
+estimated parasitics at placement and the clock tree and extracted ones at
+the finish. The release 1.3 top netlist was placed against the partition
+views of release 1.4, not those of release 1.3. Global placement gave the
+same result at three and four threads, so the place density was the only
+perturbation tried, and three densities are a small sample.

@@ -159,7 +159,7 @@ ci:
 # SIGNOFF_FLAGS=--record writes runs/signoff.csv anew after a change that moves
 # the main figures.
 .PHONY: signoff
-signoff: all check-withdrawn-routed scan-sim-stream scan-sim-top check-targets spare-distance flat-timing hierarchy-timing four-state \
+signoff: all check-withdrawn-routed scan-sim-stream scan-sim-top check-targets spare-distance spare-use flat-timing hierarchy-timing four-state \
 	equiv-frozen-stream equiv-frozen-top equiv-release equiv-release-selftest clock-tree clock-gating
 	signoff run signoff/pbl_stream.toml -j 8 $(SIGNOFF_FLAGS)
 	signoff run signoff/pbl_top.toml -j 12 $(SIGNOFF_FLAGS)

@@ -455,6 +455,55 @@ spare-distance-selftest: $(STREAM_LAYOUT)/3_place.def
 	@grep "FAIL" $(SPARE_DISTANCE)/bad/pbl_stream.log
 	@echo "spare-distance-selftest: the partition without a group fails, as it must"
 
+# SPARE USE
+# Free and used spare cells of each final netlist, by the rules of
+# flow/spare_use.py, which the change-list writer, the spare distance, the
+# clock-gating count and the target checks also read. A free spare register
+# off its group's free gate0, and an open spare gate with only free registers
+# behind it, fail the check.
+.PHONY: spare-use spare-use-selftest
+
+SPARE_USE := $(BUILD)/spare_use
+SPARE_USE_CASES := tests/cases/spare_use
+spare_use = $(PYTHON) flow/spare_use.py --level $(1) --netlist $(2) $(3)
+
+spare-use: $(STREAM_LAYOUT)/final.v $(TOP_LAYOUT)/final.v
+	@mkdir -p $(SPARE_USE)
+	@status=0; \
+	$(call spare_use,pbl_stream,$(STREAM_LAYOUT)/final.v,--spares $(STREAM_LAYOUT)/spares.json --out $(SPARE_USE)/pbl_stream.rpt) || status=1; \
+	$(call spare_use,pbl_top,$(TOP_LAYOUT)/final.v,--spares $(TOP_LAYOUT)/spares.json --out $(SPARE_USE)/pbl_top.rpt) || status=1; \
+	exit $$status
+
+# The small level has a region gate opened for a fix in its second group, so
+# the second register there counts as used, and a third group gated on the
+# free clock. The check must fail with a spare register moved onto the free
+# clock, with a free register of the first group moved behind the used gate
+# of the second, and with a gate tied high over free registers only.
+SPARE_USE_BAD := --connect spare_g002_reg1 CLK clk_smp:free_clock:free spare register spare_g002_reg1 on the free clock clk_smp \
+	--connect spare_g000_reg1 CLK spare_g001_gclk:used_gate:free spare register spare_g000_reg1 behind the used gate spare_g001_gate0 \
+	--connect spare_g002_gate0 GATE spare_g002_hi0:tied_high:spare gate spare_g002_gate0 is open (GATE tied high)
+
+spare-use-selftest:
+	@mkdir -p $(SPARE_USE)/bad
+	@$(call spare_use,case,$(SPARE_USE_CASES)/level.v,--out $(SPARE_USE)/level.rpt) || { cat $(SPARE_USE)/level.rpt; exit 1; }
+	@for line in "3 groups, 1 whole; register 4 free of 6, gate 2 free of 4, logic 3 free of 3; 0 faults" \
+		"used spare_g001_reg1 (register): spare_g001_gate0 used" "used spare_g000_gate1 (gate): GATE on spare_g000_hi0"; do \
+		grep -qF "$$line" $(SPARE_USE)/level.rpt || { cat $(SPARE_USE)/level.rpt; \
+		echo "spare-use-selftest: '$$line' is not reported"; exit 1; }; done
+	@echo "spare-use-selftest: the small level gives its known use, the second register behind a used gate0 counted used"
+	@echo '$(SPARE_USE_BAD)' | sed 's/ --connect /\n--connect /g' | while IFS=: read -r connect name fault; do \
+		$(PYTHON) tests/cases/clock_gating/spare_faults.py --netlist $(SPARE_USE_CASES)/level.v $$connect \
+			--out $(SPARE_USE)/bad/$$name.v > /dev/null || exit 1; \
+		if $(call spare_use,case,$(SPARE_USE)/bad/$$name.v,) > $(SPARE_USE)/bad/$$name.log; then \
+			cat $(SPARE_USE)/bad/$$name.log; echo "spare-use-selftest: $$name.v passed, but must fail"; exit 1; fi; \
+		grep -F "FAULT $$fault" $(SPARE_USE)/bad/$$name.log || \
+			{ cat $(SPARE_USE)/bad/$$name.log; echo "spare-use-selftest: '$$fault' is not reported"; exit 1; }; \
+		echo "spare-use-selftest: $$name.v fails, as it must"; done
+	@if $(call spare_use,case,tests/cases/no_such_netlist.v,) 2> $(SPARE_USE)/bad/missing.log; then \
+		echo "spare-use-selftest: a missing netlist passed, but must fail"; exit 1; fi
+	@grep "cannot read" $(SPARE_USE)/bad/missing.log
+	@echo "spare-use-selftest: a missing netlist fails, as it must"
+
 # The constraints check of the placement stage must pass the partition's own
 # constraints and stop on a name that matches nothing.
 CONSTRAINT_CASES := tests/cases/constraints

@@ -25,6 +25,7 @@ STEPS = [
      ["signoff", "run", "signoff/pbl_top.toml", "--early", "build/pbl_top/synth/synth.v",
       "--out", "build/ci/pbl_top.early"]),
     ("floorplan and scan targets", ["make", "check-targets-selftest", "check-constraints-selftest", "check-targets"]),
+    ("spare use fails on its three bad layouts", ["make", "spare-use-selftest"]),
     ("spare distance fails on a layout without a group", ["make", "spare-distance-selftest"]),
     ("ECO change list and base-layer check fail on their bad cases", ["make", "eco-selftest"]),
     ("spare-cell change list stops on a dropped register", ["make", "eco-spares-selftest"]),

@@ -478,10 +478,12 @@ spare-use: $(STREAM_LAYOUT)/final.v $(TOP_LAYOUT)/final.v
 # the second register there counts as used, and a third group gated on the
 # free clock. The check must fail with a spare register moved onto the free
 # clock, with a free register of the first group moved behind the used gate
-# of the second, and with a gate tied high over free registers only.
+# of the second, with a gate tied high over free registers only, and with
+# the region gate above the fix shut again.
 SPARE_USE_BAD := --connect spare_g002_reg1 CLK clk_smp:free_clock:free spare register spare_g002_reg1 on the free clock clk_smp \
 	--connect spare_g000_reg1 CLK spare_g001_gclk:used_gate:free spare register spare_g000_reg1 behind the used gate spare_g001_gate0 \
-	--connect spare_g002_gate0 GATE spare_g002_hi0:tied_high:spare gate spare_g002_gate0 is open (GATE tied high)
+	--connect spare_g002_gate0 GATE spare_g002_hi0:tied_high:spare gate spare_g002_gate0 is open (GATE tied high) \
+	--connect spare_g000_gate1 GATE spare_g000_lo0:closed_region:used spare register spare_g001_reg0 (D on a) behind the closed gate spare_g000_gate1
 
 spare-use-selftest:
 	@mkdir -p $(SPARE_USE)/bad

@@ -207,6 +207,14 @@ class Usage:
     def first_gate(self, register):
         return self.clock_source(self.design.net(register, "CLK"))
 
+    def gates_above(self, register):
+        gates = []
+        kind, source = self.first_gate(register)
+        while kind == "gate" and source not in gates:
+            gates.append(source)
+            kind, source = self.clock_source(self.design.net(source, "CLK"))
+        return gates
+
     def behind(self, gate):
         """Registers whose clock passes the gate, through buffers, inverters and further gates."""
         found = set()
@@ -244,6 +252,12 @@ class Usage:
                 faults.append(f"free spare register {name} behind {source}, not behind {group}_gate0")
             else:
                 faults.append(f"free spare register {name} clocked from {source}, not behind {group}_gate0")
+
+        # A used register gets no clock edge while a spare gate above it is shut.
+        for name in self.cells("register", used=True):
+            shut = [gate for gate in self.gates_above(name) if gate in self.kind and not self.used(gate)]
+            if shut:
+                faults.append(f"used spare register {name} ({self.reason[name]}) behind the closed gate {shut[0]}")
 
         # An open spare gate must serve a register that a fix has used, or
         # its free registers would toggle for nothing.

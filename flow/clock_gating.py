@@ -1,16 +1,13 @@
 #!/usr/bin/env python3
 import argparse
 import collections
-import json
 import re
 import sys
 
+import spare_use
+
 REGISTER = re.compile(r"sg13g2_s?df\w*$")
 REPEATER = re.compile(r"sg13g2_(buf|inv)_\d+$")
-SPARE = re.compile(r"spare_g\d{3}_\w+$")
-SPARE_TIE = re.compile(r"spare_g\d{3}_lo\d*$")
-INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|[\w$]+)\s*\((.*?)\);", re.S | re.M)
-CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()\s]*)\s*\)")
 
 
 UNKNOWN = re.compile(r"not known|unknown|not reported|no cause", re.I)
@@ -25,20 +22,9 @@ def fail(message):
 
 def read_netlist(path):
     try:
-        with open(path) as handle:
-            text = handle.read()
-    except OSError as error:
-        fail(f"cannot read {path}: {error.strerror}")
-    instances = {}
-    for match in INSTANCE.finditer(text):
-        master, name, body = match.groups()
-        if master in ("module", "input", "output", "wire", "assign"):
-            continue
-        pins = {pin: net.strip().lstrip("\\") for pin, net in CONNECTION.findall(body)}
-        instances[name.lstrip("\\")] = (master, pins)
-    if not instances:
-        fail(f"{path} holds no cell")
-    return instances
+        return spare_use.read_verilog(path)
+    except spare_use.InputError as error:
+        fail(str(error))
 
 
 def group_of(name):
@@ -116,15 +102,11 @@ def read_reasons(path):
 
 
 def read_spares(path):
-    # Registers of the level's spare groups, by name.
+    # Cells of the level's spare groups, by name.
     try:
-        with open(path) as handle:
-            record = json.load(handle)
-        return {cell["name"] for group in record["groups"] for cell in group["cells"] if REGISTER.match(cell["master"])}
-    except OSError as error:
-        fail(f"cannot read {path}: {error.strerror}")
-    except (ValueError, KeyError, TypeError) as error:
-        fail(f"cannot read the spare groups of {path}: {error}")
+        return spare_use.read_listed(path)
+    except spare_use.InputError as error:
+        fail(str(error))
 
 
 def activity_key(name):
@@ -192,23 +174,32 @@ def main():
     netlists = {}
     spares = collections.defaultdict(list)
     listed = {level: read_spares(path) for level, path in args.spares}
-    misplaced_spares = []
+    spare_faults = []
+    free_gates = {}
     for level, path in args.level:
-        netlists[level] = read_netlist(path)
+        design = read_netlist(path)
+        netlists[level] = design.cells
         results[level] = []
-        # Spare registers sit on the free clock and are in no RTL, so they
-        # have no hold share. Only those of the level's spares.json are taken
-        # out, and every other register still needs its share and reason.
-        # A spare register that a metal-only fix has put to use no longer has
-        # its group's tie net at D, and counts as a design register.
+        # Free spare registers are in no RTL, so they have no hold share, and
+        # they are counted apart. Only those of the level's spares.json are
+        # taken out. A spare register that a metal-only fix has put to use,
+        # or whose gate0 it has, counts as a design register and must be gated
+        # like one.
+        usage = None
+        if level in listed:
+            try:
+                usage = spare_use.Usage(design, listed[level])
+            except spare_use.InputError as error:
+                fail(f"{level}: {error}")
+            spare_faults += [f"{level} {fault}" for fault in usage.faults]
+            free_gates[level] = set(usage.cells("gate", used=False))
         for name, gate, root in registers_of(netlists[level], args.gate, set(args.clock)):
-            tied = SPARE_TIE.match(netlists[level][name][1].get("D", ""))
-            if SPARE.match(name) and name in listed.get(level, ()) and tied:
+            if usage and usage.kind.get(name) == "register" and not usage.used(name):
                 spares[level].append(name)
-                if gate:
-                    misplaced_spares.append(f"{level} {name} behind {gate}")
-            else:
-                results[level].append((name, gate, root))
+                continue
+            if spare_use.CELL.match(name) and name not in listed.get(level, ()):
+                spare_faults.append(f"{level} {name} has a spare's name, but no spares.json of the level lists it")
+            results[level].append((name, gate, root))
 
     lines = []
     unexplained = []
@@ -224,7 +215,8 @@ def main():
                 base = group_of(name).rsplit(" ", 1)[0]
                 if any(matches(pattern, base) for pattern in args.gated):
                     misplaced[f"{level} {base}"] += 1
-        gates = sum(1 for master, _ in netlists[level].values() if master == args.gate)
+        gates = sum(1 for name, (master, _) in netlists[level].items()
+                    if master == args.gate and name not in free_gates.get(level, ()))
 
         # Registers of the blocks placed in this level count with it.
         total = collections.Counter(counted)
@@ -249,16 +241,18 @@ def main():
             line += (f"; with {', '.join(blocks)}: {all_registers} registers, {total['gated']} gated "
                      f"({100.0 * total['gated'] / all_registers:.1f}%)")
         if level in listed:
-            line += f"; spare registers apart: {len(spares[level])} of {len(listed[level])} listed"
+            registers_listed = sum(1 for name in listed[level] if REGISTER.match(netlists[level][name][0]))
+            line += (f"; free spare registers apart: {len(spares[level])} of {registers_listed} listed, "
+                     f"behind {len(free_gates[level])} free spare gates")
             if blocks:
                 line += f", {total_spares} with {', '.join(blocks)}"
         summary.append(line)
 
         if level in listed:
             lines.append(f"# {level}: spare registers, counted apart from the design's")
-            lines.append(f"{level} {'spare registers':<48} {len(spares[level]):>5} {'-':>6}  on the free clock; spare "
-                         "registers are no registers of the design and are absent from the RTL's activity run, "
-                         "so they have no hold share")
+            lines.append(f"{level} {'free spare registers':<48} {len(spares[level]):>5} {'-':>6}  behind free spare "
+                         "clock gates; free spare registers are no registers of the design and are absent from the "
+                         "RTL's activity run, so they have no hold share")
 
         lines.append(f"# {level}: ungated groups, bits, hold share at the workload (%)")
         for group, count in sorted(ungated.items()):
@@ -283,6 +277,7 @@ def main():
             lines.append(f"{level} {group:<48} {count:>5} {share:6.1f}  {reason[1]}")
 
     lines.extend(summary)
+    lines.extend(f"SPARE FAULT {fault}" for fault in spare_faults)
     if args.draft:
         with open(args.draft, "w") as handle:
             handle.write("\n".join(drafts) + "\n")
@@ -293,7 +288,8 @@ def main():
     failures = [f"{len(unexplained)} ungated groups fail: {'; '.join(unexplained[:10])}"] if unexplained else []
     failures += [f"listed groups that no netlist holds ungated: {', '.join(unused[:10])}"] if unused else []
     failures += [f"{group} ({count} registers) must be behind a clock gate" for group, count in misplaced.items()]
-    failures += [f"spare register {spare} must sit on the free clock" for spare in misplaced_spares]
+    failures += [f"{len(spare_faults)} spare faults: {'; '.join(spare_faults[:10])}"
+                 + (" ..." if len(spare_faults) > 10 else "")] if spare_faults else []
     if failures:
         fail("; ".join(failures))
 

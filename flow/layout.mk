@@ -878,8 +878,9 @@ cell-classes-selftest: | $(MACROS_JSON)
 # counted with its four partitions, and each ungated group with its reason
 # from flow/clock_gating.reasons. The registers that the plan puts behind
 # gates must be there: bank read registers, packer, filter and lag histories,
-# pulse and window list entries. The registers of the spare groups in each
-# level's spares.json are counted apart, with their reason.
+# pulse and window list entries. The free registers of the spare groups in
+# each level's spares.json are counted apart, with their reason. A used spare
+# register counts with the design (flow/spare_use.py).
 .PHONY: clock-gating clock-gating-selftest clock-gating-spare-selftest
 
 CLOCK_GATING := $(BUILD)/clock_gating
@@ -957,7 +958,7 @@ clock-gating-selftest: $(STREAM_LAYOUT)/final.v $(TOP_LAYOUT)/final.v $(ACTIVITY
 		--gate 'u_dly.g_hold[0].u_cg.u_cell' --out $(CLOCK_GATING)/gated_spare.v
 	@if $(call clock_gating,$(CLOCK_GATING)/gated_spare.v,$(CLOCK_GATING)/gated_spare.rpt) 2> $(CLOCK_GATING)/gated_spare.log; then \
 		echo "clock-gating-selftest: a spare register behind a gate passed, but must fail"; exit 1; fi
-	@grep "spare register pbl_stream spare_g000_reg0 behind u_dly.g_hold\[0\].u_cg.u_cell must sit on the free clock" \
+	@grep "pbl_stream free spare register spare_g000_reg0 behind u_dly.g_hold\[0\].u_cg.u_cell, not behind spare_g000_gate0" \
 		$(CLOCK_GATING)/gated_spare.log
 	@echo "clock-gating-selftest: a spare register behind a gate fails, as it must"
 	@$(PYTHON) tests/cases/clock_gating/bypass_gate.py --netlist $(STREAM_LAYOUT)/final.v \
@@ -983,11 +984,14 @@ clock-gating-selftest: $(STREAM_LAYOUT)/final.v $(TOP_LAYOUT)/final.v $(ACTIVITY
 	@grep "cannot read" $(CLOCK_GATING)/missing.log
 	@echo "clock-gating-selftest: a missing netlist fails, as it must"
 
-# On a small partition placed twice in a small top, the spare registers of
-# spares.json are counted apart. The check must fail when a design register
-# takes a spare's name that spares.json does not list, when a spare register
-# sits behind a gate, without the partition's spares.json and with a
-# spares.json that is missing.
+# On a small partition placed twice in a small top, the free spare registers
+# of spares.json, behind their free gate0, are counted apart. A spare register
+# that a fix has put to use behind its opened gate0 counts with the design as
+# a gated register, and so does its group's other register. The check must
+# fail when a design register takes a spare's name that spares.json does not
+# list, when a spare register sits behind a design gate, when a used spare
+# register stays behind its shut gate0, without the partition's spares.json
+# and with a spares.json that is missing.
 CLOCK_GATING_SPARES := tests/cases/clock_gating/spares
 CASE_STREAM_SPARES := --spares case_stream $(CLOCK_GATING_SPARES)/case_stream.json
 clock_gating_spares = $(PYTHON) flow/clock_gating.py --level case_stream $(1) --level case_top $(CLOCK_GATING_SPARES)/case_top.v \
@@ -1000,20 +1004,30 @@ clock_gating_spares = $(PYTHON) flow/clock_gating.py --level case_stream $(1) --
 clock-gating-spare-selftest:
 	@mkdir -p $(CLOCK_GATING)/spares
 	@$(call clock_gating_spares,$(CLOCK_GATING_SPARES)/case_stream.v,good,$(CASE_STREAM_SPARES)) || { cat $(CLOCK_GATING)/spares/good.log; exit 1; }
-	@grep -q "^case_stream: 4 registers, 2 behind 1 clock gates (50.0%); spare registers apart: 2 of 2 listed$$" \
-		$(CLOCK_GATING)/spares/good.rpt && grep -q "9 registers, 4 gated (44.4%); spare registers apart: 1 of 1 listed, 5 with" \
+	@grep -q "^case_stream: 4 registers, 2 behind 1 clock gates (50.0%); free spare registers apart: 2 of 2 listed, behind 1 free spare gates$$" \
+		$(CLOCK_GATING)/spares/good.rpt && grep -q "9 registers, 4 gated (44.4%); free spare registers apart: 1 of 1 listed, behind 1 free spare gates, 5 with" \
 		$(CLOCK_GATING)/spares/good.rpt || { cat $(CLOCK_GATING)/spares/good.rpt; \
 		echo "clock-gating-spare-selftest: the spare registers are not counted apart"; exit 1; }
 	@echo "clock-gating-spare-selftest: the spare registers of both levels are counted apart"
+	@$(PYTHON) tests/cases/clock_gating/spare_faults.py --netlist $(CLOCK_GATING_SPARES)/case_stream.v \
+		--use spare_g000_reg0 c0 --connect spare_g000_gate0 GATE en --out $(CLOCK_GATING)/spares/fixed.v
+	@$(call clock_gating_spares,$(CLOCK_GATING)/spares/fixed.v,fixed,$(CASE_STREAM_SPARES)) || { cat $(CLOCK_GATING)/spares/fixed.log; exit 1; }
+	@grep -q "^case_stream: 6 registers, 4 behind 2 clock gates (66.7%); free spare registers apart: 0 of 2 listed, behind 0 free spare gates$$" \
+		$(CLOCK_GATING)/spares/fixed.rpt || { cat $(CLOCK_GATING)/spares/fixed.rpt; \
+		echo "clock-gating-spare-selftest: the used spare registers do not count with the design"; exit 1; }
+	@echo "clock-gating-spare-selftest: a used spare register and its group's other register count with the design, gated"
 	@$(PYTHON) tests/cases/clock_gating/spare_faults.py --netlist $(CLOCK_GATING_SPARES)/case_stream.v \
 		--rename 'count[1]$$_DFF_PN0_' spare_g001_reg0 --out $(CLOCK_GATING)/spares/renamed.v
 	@$(PYTHON) tests/cases/clock_gating/spare_faults.py --netlist $(CLOCK_GATING_SPARES)/case_stream.v \
 		--spare spare_g000_reg1 --gate u_cg --out $(CLOCK_GATING)/spares/gated.v
 	@$(PYTHON) tests/cases/clock_gating/spare_faults.py --netlist $(CLOCK_GATING_SPARES)/case_stream.v \
 		--use spare_g000_reg0 c0 --out $(CLOCK_GATING)/spares/used.v
-	@for case in "renamed:spare_g001_reg0 plain (1): no hold share" \
-		"gated:spare register case_stream spare_g000_reg1 behind u_cg must sit on the free clock" \
-		"used:spare_g000_reg0 plain (1): no hold share"; do \
+	@$(PYTHON) tests/cases/clock_gating/spare_faults.py --netlist $(CLOCK_GATING_SPARES)/case_stream.v \
+		--connect spare_g000_reg1 CLK clk_smp --out $(CLOCK_GATING)/spares/free_clock.v
+	@for case in "renamed:case_stream spare_g001_reg0 has a spare's name, but no spares.json of the level lists it" \
+		"gated:case_stream free spare register spare_g000_reg1 behind u_cg, not behind spare_g000_gate0" \
+		"used:case_stream used spare register spare_g000_reg0 (D on c0) behind the closed gate spare_g000_gate0" \
+		"free_clock:case_stream free spare register spare_g000_reg1 on the free clock clk_smp"; do \
 		name=$${case%%:*}; \
 		if $(call clock_gating_spares,$(CLOCK_GATING)/spares/$$name.v,$$name,$(CASE_STREAM_SPARES)); then \
 			echo "clock-gating-spare-selftest: $$name.v passed, but must fail"; exit 1; fi; \
@@ -1022,7 +1036,8 @@ clock-gating-spare-selftest:
 		echo "clock-gating-spare-selftest: $$name.v fails, as it must"; done
 	@if $(call clock_gating_spares,$(CLOCK_GATING_SPARES)/case_stream.v,unlisted,); then \
 		echo "clock-gating-spare-selftest: spare registers without spares.json passed, but must fail"; exit 1; fi
-	@grep -q "spare_g000_reg0 plain (1): no hold share" $(CLOCK_GATING)/spares/unlisted.log
+	@grep -q "case_stream spare_g000_reg0 has a spare's name, but no spares.json of the level lists it" \
+		$(CLOCK_GATING)/spares/unlisted.log || { cat $(CLOCK_GATING)/spares/unlisted.log; exit 1; }
 	@echo "clock-gating-spare-selftest: spare registers without spares.json fail, as they must"
 	@if $(call clock_gating_spares,$(CLOCK_GATING_SPARES)/case_stream.v,missing,--spares case_stream tests/cases/no_such.json); then \
 		echo "clock-gating-spare-selftest: a missing spares.json passed, but must fail"; exit 1; fi

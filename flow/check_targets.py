@@ -8,6 +8,7 @@ import sys
 import tomllib
 from pathlib import Path
 
+import spare_use
 from layout_settings import read_settings
 
 TOLERANCE = 0.006
@@ -412,30 +413,13 @@ def check_chains(report, design, masters, targets, chain_list=None):
           sorted(name for name in scan_cells if root(net_of.get((name, "SCE"))) != "scan_en"))
 
     # SPARE FLOPS
-    # A spare flop shifts like any other only on the free clock, with its
-    # reset tied off. Its data input stays tied low until a fix uses it.
-    def behind_gate(net):
-        seen = set()
-        while net and net not in seen and net in driver:
-            seen.add(net)
-            master = master_of(driver[net][0])
-            if "GCLK" in master["pins"]:
-                return True
-            inputs = signal_inputs(master)
-            if len(inputs) != 1:
-                return False
-            net = net_of.get((driver[net][0], inputs[0]))
-        return False
-
-    def tie(net):
-        master = design["components"][driver[net][0]]["master"] if net in driver else None
-        return {"sg13g2_tiehi": "high", "sg13g2_tielo": "low"}.get(master)
-
+    # A free spare flop shifts behind its group's free gate0, which scan_en
+    # opens. A used one is a design flop of its chain.
+    usage = spare_usage(design, masters)
     spares = sorted(name for name in flops if SPARE.match(name))
-    fault("spare flops behind a clock gate", [name for name in spares if behind_gate(net_of.get((name, "CLK")))])
-    fault("spare flops with RESET_B off a tie-high", [name for name in spares if tie(net_of.get((name, "RESET_B"))) != "high"])
-    fault("spare flops with D off a tie-low", [name for name in spares if tie(net_of.get((name, "D"))) != "low"])
-    figures.append(f"spare flops: {len(spares)}, {sum(1 for name in spares if name in member_of)} in chains")
+    fault("spare faults", usage.faults)
+    figures.append(f"spare flops: {len(spares)}, {sum(1 for name in spares if name in member_of)} in chains, "
+                   f"{sum(1 for name in spares if usage.used(name))} used")
 
     # A clock gate must be held open while the chains shift.
     gates = {name for name, component in design["components"].items()
@@ -470,17 +454,25 @@ def check_layers(report, design, settings, targets):
                 + (f"; supply pins on {supply}" if supply else ""))
 
 
+def spare_usage(design, masters):
+    def output(master, pin):
+        return masters.get(master, {}).get("pins", {}).get(pin, {}).get("direction") == "OUTPUT"
+    components = {name: component["master"] for name, component in design["components"].items()}
+    return spare_use.Usage(spare_use.from_def_nets(components, design["nets"], output))
+
+
 def check_port_registers(report, design, masters, targets):
     """Each listed port's register, reached through buffers, lies within the
-    target distance of its pin."""
+    target distance of its pin. A used spare register counts as a design one."""
     pins_of = {}
     for net, members in design["nets"].items():
         for inst, pin in members:
             pins_of.setdefault(inst, {})[pin] = net
+    usage = spare_usage(design, masters)
 
     def is_register(inst):
         return ("CLK" in masters[design["components"][inst]["master"]]["pins"] and inst in pins_of
-                and not SPARE.match(inst))
+                and not (SPARE.match(inst) and not usage.used(inst)))
 
     def is_buffer(inst):
         return re.match(r"sg13g2_(buf|dlygate)", design["components"][inst]["master"]) is not None
@@ -754,7 +746,7 @@ def main():
     try:
         checks = stream_checks if args.level == "pbl_stream" else top_checks
         checks(report, floorplan, placed, masters, settings, targets, chain_list)
-    except (KeyError, InputError) as error:
+    except (KeyError, InputError, spare_use.InputError) as error:
         print(f"check_targets: cannot run: {error}")
         sys.exit(2)
     report.show()

@@ -355,9 +355,11 @@ check-targets: $(STREAM_LAYOUT)/3_place.def $(TOP_LAYOUT)/3_place.def
 # register far from its pin and a chain left open. A third breaks each scan rule once: mixed clocks, unbalanced
 # chains, a first synchronizer stage swapped and stitched, a loose scan flop, a
 # plain flop and a chain that differs from its list. The good case chains a
-# spare group's two flops. In spare_bad.def one sits behind a clock gate and
-# the other has its reset tied low and its data on an input port's path, where
-# it must not count as the port's register.
+# spare group's two flops behind its gate0. The spare cases are the good one
+# with pins moved: a used flop behind its opened gate0 passes, and the check
+# must fail with a free flop on the free clock, with the gate tied high over
+# free flops, with the gate's output cut from the flops and with a used flop
+# behind its shut gate.
 TARGET_CASES := tests/cases/targets
 
 TARGET_LEFS := --lef $(LAYOUT_PLATFORM)/lef/sg13g2_stdcell.lef \
@@ -384,16 +386,26 @@ check-targets-selftest:
 		grep -q "^MISS *scan_chains .*$$fault" $(BUILD)/check_targets_scan_bad.log || \
 		{ echo "check-targets-selftest: '$$fault' is not reported"; exit 1; }; done
 	@echo "check-targets-selftest: scan_bad.def fails, as it must"
-	@if $(call check_target_case,$(TARGET_CASES)/spare_bad.def) > $(BUILD)/check_targets_spare_bad.log; then \
-		cat $(BUILD)/check_targets_spare_bad.log; echo "check-targets-selftest: spare_bad.def passed, but must fail"; exit 1; fi
-	@grep "^MISS *scan_chains " $(BUILD)/check_targets_spare_bad.log
-	@for fault in "spare flops behind a clock gate: 1" "spare flops with RESET_B off a tie-high: 1" \
-		"spare flops with D off a tie-low: 1"; do \
-		grep -q "^MISS *scan_chains .*$$fault" $(BUILD)/check_targets_spare_bad.log || \
-		{ echo "check-targets-selftest: '$$fault' is not reported"; exit 1; }; done
-	@grep -q "^PASS *port_registers *2 port registers" $(BUILD)/check_targets_spare_bad.log || \
-		{ echo "check-targets-selftest: a spare flop on an input port's path counts as its register"; exit 1; }
-	@echo "check-targets-selftest: spare_bad.def fails, as it must"
+	@mkdir -p $(BUILD)/check_targets_spares
+	@$(PYTHON) $(TARGET_CASES)/move_pin.py --def $(TARGET_CASES)/good.def --connect spare_g000_reg1 D in_sample \
+		--connect spare_g000_gate0 GATE spare_g000_hi --out $(BUILD)/check_targets_spares/used.def > /dev/null
+	@$(call check_target_case,$(BUILD)/check_targets_spares/used.def) > $(BUILD)/check_targets_spares/used.log || \
+		{ cat $(BUILD)/check_targets_spares/used.log; echo "check-targets-selftest: a used spare flop behind its open gate0 fails"; exit 1; }
+	@grep "spare flops: 2, 2 in chains, 2 used" $(BUILD)/check_targets_spares/used.log > /dev/null || \
+		{ cat $(BUILD)/check_targets_spares/used.log; echo "check-targets-selftest: the used spare flops are not counted"; exit 1; }
+	@echo "check-targets-selftest: a used spare flop behind its open gate0 passes as a design flop"
+	@for case in "free_clock:spare_g000_reg1 CLK clk_smp:free spare register spare_g000_reg1 on the free clock clk_smp" \
+		"tied_high:spare_g000_gate0 GATE spare_g000_hi:spare gate spare_g000_gate0 is open (GATE tied high)" \
+		"cut_gate:spare_g000_gate0 GCLK in_sample:free spare register spare_g000_reg0 clocked from spare_g000_gclk" \
+		"shut:spare_g000_reg0 D in_sample:used spare register spare_g000_reg0 (D on in_sample) behind the closed gate spare_g000_gate0"; do \
+		name=$${case%%:*}; rest=$${case#*:}; fault=$${rest#*:}; \
+		$(PYTHON) $(TARGET_CASES)/move_pin.py --def $(TARGET_CASES)/good.def --connect $${rest%%:*} \
+			--out $(BUILD)/check_targets_spares/$$name.def > /dev/null || exit 1; \
+		if $(call check_target_case,$(BUILD)/check_targets_spares/$$name.def) > $(BUILD)/check_targets_spares/$$name.log; then \
+			cat $(BUILD)/check_targets_spares/$$name.log; echo "check-targets-selftest: $$name.def passed, but must fail"; exit 1; fi; \
+		grep -F "$$fault" $(BUILD)/check_targets_spares/$$name.log | grep -q "^MISS *scan_chains " || \
+			{ cat $(BUILD)/check_targets_spares/$$name.log; echo "check-targets-selftest: '$$fault' is not reported"; exit 1; }; \
+		echo "check-targets-selftest: $$name.def fails on '$$fault', as it must"; done
 
 # SPARE DISTANCE
 # The farthest row site where logic may stand from a whole spare group, at

@@ -4,7 +4,7 @@ BUSBITCHARS "[]" ;
 DESIGN pbl_stream ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 1619040 710640 ) ;
-COMPONENTS 18 ;
+COMPONENTS 19 ;
     - u_dly/u_bank0/u_ram RM_IHPSG13_1P_512x64_c2_bm_bist + FIXED ( 4800 515520 ) N ;
     - u_dly/u_bank1/u_ram RM_IHPSG13_1P_512x64_c2_bm_bist + FIXED ( 829760 515520 ) N ;
     - u_dly/u_bank2/u_ram RM_IHPSG13_1P_512x64_c2_bm_bist + FIXED ( 4800 3780 ) FS ;
@@ -23,6 +23,7 @@ COMPONENTS 18 ;
     - spare_g000_reg1 sg13g2_sdfrbpq_1 + FIXED ( 800000 304500 ) FS ;
     - spare_g000_tielo0 sg13g2_tielo + FIXED ( 820000 300720 ) N ;
     - spare_g000_tiehi0 sg13g2_tiehi + FIXED ( 822400 300720 ) N ;
+    - spare_g000_gate0 sg13g2_slgcp_1 + FIXED ( 824800 300720 ) N ;
 END COMPONENTS
 PINS 13 ;
     - in_i[0] + NET in_i[0] + DIRECTION INPUT + USE SIGNAL
@@ -84,7 +85,7 @@ BLOCKAGES 4 ;
     - PLACEMENT RECT ( 0 0 ) ( 794280 205120 ) ;
     - PLACEMENT RECT ( 824760 0 ) ( 1619040 205120 ) ;
 END BLOCKAGES
-NETS 20 ;
+NETS 22 ;
     - scan_in[0] ( PIN scan_in[0] ) ( u_in SCD ) + USE SIGNAL ;
     - in_i[0] ( PIN in_i[0] ) ( u_in_buffer A ) + USE SIGNAL ;
     - in_port ( u_in_buffer X ) ( u_in D ) + USE SIGNAL ;
@@ -98,13 +99,14 @@ NETS 20 ;
     - chain2_first ( u_scan2 Q ) ( spare_g000_reg0 SCD ) + USE SIGNAL ;
     - spare_g000_reg0_scan_q ( spare_g000_reg0 Q ) ( spare_g000_reg1 SCD ) + USE SIGNAL ;
     - scan_out[2] ( PIN scan_out[2] ) ( spare_g000_reg1 Q ) + USE SIGNAL ;
-    - spare_g000_lo ( spare_g000_tielo0 L_LO ) ( spare_g000_reg0 D ) ( spare_g000_reg1 D ) + USE SIGNAL ;
+    - spare_g000_lo ( spare_g000_tielo0 L_LO ) ( spare_g000_reg0 D ) ( spare_g000_reg1 D ) ( spare_g000_gate0 GATE ) + USE SIGNAL ;
     - spare_g000_hi ( spare_g000_tiehi0 L_HI ) ( spare_g000_reg0 RESET_B ) ( spare_g000_reg1 RESET_B ) + USE SIGNAL ;
     - scan_in[3] ( PIN scan_in[3] ) ( u_scan3 SCD ) + USE SIGNAL ;
     - scan_out[3] ( PIN scan_out[3] ) ( u_buffer X ) + USE SIGNAL ;
     - chain3_tail ( u_scan3 Q ) ( u_buffer A ) + USE SIGNAL ;
-    - clk_smp ( PIN clk_smp ) ( u_scan0 CLK ) ( u_scan1 CLK ) ( u_scan2 CLK ) ( u_in CLK ) ( u_out CLK ) ( spare_g000_reg0 CLK ) ( spare_g000_reg1 CLK ) + USE SIGNAL ;
+    - clk_smp ( PIN clk_smp ) ( u_scan0 CLK ) ( u_scan1 CLK ) ( u_scan2 CLK ) ( u_in CLK ) ( u_out CLK ) ( spare_g000_gate0 CLK ) + USE SIGNAL ;
+    - spare_g000_gclk ( spare_g000_gate0 GCLK ) ( spare_g000_reg0 CLK ) ( spare_g000_reg1 CLK ) + USE SIGNAL ;
     - clk_ring ( PIN clk_ring ) ( u_scan3 CLK ) ( u_sync.sync_q1$_DFF_PN0_ CLK ) + USE SIGNAL ;
-    - scan_en ( PIN scan_en ) ( u_scan0 SCE ) ( u_scan1 SCE ) ( u_scan2 SCE ) ( u_scan3 SCE ) ( u_in SCE ) ( u_out SCE ) ( spare_g000_reg0 SCE ) ( spare_g000_reg1 SCE ) + USE SIGNAL ;
+    - scan_en ( PIN scan_en ) ( u_scan0 SCE ) ( u_scan1 SCE ) ( u_scan2 SCE ) ( u_scan3 SCE ) ( u_in SCE ) ( u_out SCE ) ( spare_g000_reg0 SCE ) ( spare_g000_reg1 SCE ) ( spare_g000_gate0 SCE ) + USE SIGNAL ;
 END NETS
 END DESIGN

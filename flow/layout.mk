@@ -437,7 +437,8 @@ spare-distance: $(STREAM_LAYOUT)/3_place.def $(TOP_LAYOUT)/3_place.def
 # The small case has a known answer: two whole groups on the bottom row, a
 # macro whose halo covers rows between them, a channel and a group short of
 # a cell. The check must fail on it with a group removed, with a group whose
-# last cell is moved to the far end, with a blockage it cannot read, and on the
+# last cell is moved to the far end, with a group whose cell a fix has used
+# (flow/spare_use.py), with a blockage it cannot read, and on the
 # partition with the group removed whose loss leaves the farthest site
 # farthest away.
 spare-distance-selftest: $(STREAM_LAYOUT)/3_place.def
@@ -452,14 +453,16 @@ spare-distance-selftest: $(STREAM_LAYOUT)/3_place.def
 	@$(PYTHON) $(SPARE_CASES)/bad_def.py --def $(SPARE_CASES)/small.def --drop spare_g002 --out $(SPARE_DISTANCE)/bad/dropped.def
 	@$(PYTHON) $(SPARE_CASES)/bad_def.py --def $(SPARE_CASES)/small.def --scatter spare_g002 --out $(SPARE_DISTANCE)/bad/scattered.def
 	@$(PYTHON) $(SPARE_CASES)/bad_def.py --def $(SPARE_CASES)/small.def --polygon --out $(SPARE_DISTANCE)/bad/polygon.def
-	@for case in dropped scattered; do \
+	@$(PYTHON) $(SPARE_CASES)/bad_def.py --def $(SPARE_CASES)/small.def --use spare_g002 --out $(SPARE_DISTANCE)/bad/used.def
+	@for case in dropped scattered used; do \
 		if $(call spare_case,$(SPARE_DISTANCE)/bad/$$case.def,--spares $(SPARE_CASES)/small.json) > $(SPARE_DISTANCE)/bad/$$case.log; then \
 			echo "spare-distance-selftest: the small case $$case passed, but must fail"; exit 1; fi; \
 		grep "FAIL farthest site 402.09 um" $(SPARE_DISTANCE)/bad/$$case.log || exit 1; done
 	@if $(call spare_case,$(SPARE_DISTANCE)/bad/polygon.def,) 2> $(SPARE_DISTANCE)/bad/polygon.log; then \
 		echo "spare-distance-selftest: a polygon blockage passed, but must fail"; exit 1; fi
 	@grep "cannot read blockage" $(SPARE_DISTANCE)/bad/polygon.log
-	@echo "spare-distance-selftest: the small case fails without a group, with a group scattered and with a polygon blockage, as it must"
+	@grep -F "spare_g002 (used: spare_g002_nand0, A on spare_g002_taken)" $(SPARE_DISTANCE)/bad/used.log
+	@echo "spare-distance-selftest: the small case fails without a group, with a group scattered, with a group put to use and with a polygon blockage, as it must"
 	@$(PYTHON) $(SPARE_CASES)/bad_def.py --def $(STREAM_LAYOUT)/3_place.def --drop worst --views $(STREAM_LAYOUT)/views.tcl \
 		--spares $(STREAM_LAYOUT)/spares.json --out $(SPARE_DISTANCE)/bad/pbl_stream.def
 	@if $(call spare_distance_level,pbl_stream,$(SPARE_DISTANCE)/bad/pbl_stream.def,) > $(SPARE_DISTANCE)/bad/pbl_stream.log; then \

@@ -8,6 +8,8 @@ import re
 import sys
 from pathlib import Path
 
+import spare_use
+
 GROUP = re.compile(r"spare_g(\d{3})_\w+$")
 PLACED = re.compile(r"\+\s*(PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+)")
 HALO = re.compile(r"\+\s*HALO\s+(?:SOFT\s+)?(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)")
@@ -146,7 +148,7 @@ def read_def(path, masters, sites):
 
 
 # GROUPS
-def read_groups(design, spares_path):
+def read_groups(design, spares_path, usage):
     cells = collections.defaultdict(list)
     for name, component in design["components"].items():
         match = GROUP.match(name)
@@ -175,10 +177,13 @@ def read_groups(design, spares_path):
         members = cells.get(group, [])
         held = collections.Counter(component["master"] for _, component in members if component["box"])
         short = mix - held
+        used = [name for name, _ in members if usage.used(name)]
         if not members:
             broken.append(f"{group} (no cells)")
         elif short:
             broken.append(f"{group} (lacks {', '.join(f'{count} {master}' for master, count in sorted(short.items()))})")
+        elif used:
+            broken.append(f"{group} (used: {used[0]}, {usage.reason[used[0]]})")
         else:
             whole[group] = [component["box"] for _, component in members if component["box"]]
     return whole, broken
@@ -338,6 +343,14 @@ def measure(design, masters, whole):
     return logic, channel, sites
 
 
+# A group with a used cell no longer counts, so the nets of the DEF are read.
+def spare_usage(path):
+    try:
+        return spare_use.Usage(spare_use.read_def(path))
+    except spare_use.InputError as error:
+        raise InputError(str(error)) from None
+
+
 def main():
     parser = argparse.ArgumentParser(description="Farthest row site where logic may stand from every cell of a whole "
                                                  "spare group.")
@@ -360,7 +373,8 @@ def main():
         design = read_def(args.def_path, masters, sites)
         if not design["rows"]:
             raise InputError(f"{args.def_path} has no rows")
-        whole, broken = read_groups(design, args.spares)
+        usage = spare_usage(args.def_path)
+        whole, broken = read_groups(design, args.spares, usage)
         if not whole:
             raise InputError(f"{args.def_path} has no whole spare group" + (f" ({'; '.join(broken[:6])})" if broken else ""))
         logic, channel, counts = measure(design, masters, whole)

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Copies a DEF with one spare group removed or scattered, or with a placement blockage the distance check cannot read."""
+"""Copies a DEF with one spare group removed, scattered or put to use, or with a placement blockage the distance check cannot read."""
 
 import argparse
 import re
@@ -28,7 +28,7 @@ def worst_group(args):
     lefs = args.lef + (spare_distance.lefs_of_views(args.views) if args.views else [])
     masters, sites = spare_distance.read_lefs(lefs)
     design = spare_distance.read_def(args.def_path, masters, sites)
-    whole, _ = spare_distance.read_groups(design, args.spares)
+    whole, _ = spare_distance.read_groups(design, args.spares, spare_distance.spare_usage(args.def_path))
     results = []
     for group in sorted(whole):
         others = {name: box for name, box in whole.items() if name != group}
@@ -44,6 +44,7 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--drop", help="group to remove, or 'worst'")
     parser.add_argument("--scatter", help="group whose last cell moves to the start of the first row")
+    parser.add_argument("--use", help="group whose first tied input moves to a net of its own")
     parser.add_argument("--polygon", action="store_true", help="add a placement blockage drawn as a polygon")
     parser.add_argument("--views")
     parser.add_argument("--lef", action="append", default=[])
@@ -77,6 +78,18 @@ def main():
                                        rf"\1 ( {row.group(1)} {row.group(2)} )", components[cells[-1]])
         text = rewrite(text, "COMPONENTS", components)
         print(f"bad_def: {components[cells[-1]].split()[1]} moved to ({row.group(1)}, {row.group(2)})")
+    if args.use:
+        _, nets = statements(text, "NETS")
+        member = re.compile(rf"\(\s*{re.escape(args.use)}_\w+\s+\S+\s*\)")
+        tied = [index for index, statement in enumerate(nets)
+                if re.fullmatch(rf"{re.escape(args.use)}_lo\d*", statement.split()[1]) and member.search(statement)]
+        if not tied:
+            sys.exit(f"bad_def: {args.def_path} has no tied input of {args.use}")
+        pin = member.search(nets[tied[0]]).group(0)
+        nets[tied[0]] = nets[tied[0]].replace(pin, "", 1)
+        nets.append(f"- {args.use}_taken {pin}")
+        text = rewrite(text, "NETS", nets)
+        print(f"bad_def: {pin} moved to {args.use}_taken")
     if args.polygon:
         shape = "- PLACEMENT POLYGON ( 0 0 ) ( 10000 0 ) ( 10000 3780 ) ( 0 3780 )"
         if re.search(r"^BLOCKAGES\s+\d+", text, re.M):

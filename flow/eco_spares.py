@@ -9,6 +9,8 @@ import re
 import sys
 from pathlib import Path
 
+import spare_use
+
 # Patterns per signal. An 8-bit address decode is met about 64 times in the
 # fair half and some 400 times in the quarter biased low (see variable).
 PATTERNS = 32768
@@ -621,8 +623,8 @@ def rectify(model, signals, forced, wanted, differing, fanout, candidates):
 
 
 # REALIZATION
-# The function of a point, or a new register's next state on the free clock,
-# is built from spare cells whose inputs are the point's own net, the new
+# The function of a point, or a new register's data input, is built from
+# spare cells whose inputs are the point's own net, the new
 # registers, the tie nets and nets of the released netlist. The search tries
 # no cell, then one, then two in series.
 def fits(signal, on, off):
@@ -766,18 +768,26 @@ def plan_signal(builder, plan, leaves):
     raise InputError(f"no spare master {master}")
 
 
-def substitute(plan, name, inner):
-    if plan[0] == "leaf":
-        return inner if plan[1] == name else plan
-    return ("cell", plan[1], {pin: substitute(part, name, inner) for pin, part in plan[2].items()})
+def net_plan(builder, leaves, signal):
+    """A nearby net that carries the signal, or one spare cell of one or two such nets."""
+    for name, each in sorted(leaves.items()):
+        if each == signal:
+            return ("leaf", name)
+    for master, inputs, output, function in builder.cells:
+        if len(inputs) > 2:
+            continue
+        for choice in builder.choices(leaves, len(inputs)):
+            if function({pin: leaves[name] for pin, name in zip(inputs, choice)}) & MASK == signal:
+                return ("cell", master, {pin: ("leaf", name) for pin, name in zip(inputs, choice)})
+    return None
 
 
 # THE PATCH
 # Registers keep their names in every netlist of the flow, so the released
 # and the edited netlists are compared register by register. A register of
-# the edited netlist that the released one lacks becomes a spare register on
-# the free clock of its domain, and its clock gates' enables join its next
-# state through the cells that the search finds.
+# the edited netlist that the released one lacks becomes a spare register of
+# a group on the free clock of its domain, behind that group's gate0, which
+# takes the register's enable.
 def find_patch(released, edited, builder, report, unchecked=(), places=None, reach=None):
     released_signals = released.simulate()
     edited_signals = edited.simulate()
@@ -894,32 +904,47 @@ def find_patch(released, edited, builder, report, unchecked=(), places=None, rea
         released.evaluate(signals, released.order, forced)
         differing = {name for name in wanted if released.next_state(signals, name, forced)[1] != wanted[name]}
 
-    # A new register's data input is built first, and then its clock gates'
-    # enables around it, because a spare register has no enable.
+    # A new register takes its enable on the GATE pin of its spare gate0, so
+    # its data input only has to agree where the enable is high. The enable is
+    # that of its clock gates in the edited netlist, or else a nearby net that
+    # is high wherever the register must change. A data input without the
+    # register's own output is preferred, and the last resort ties the gate
+    # open with the whole next state at D.
     registers = []
     for name in new:
         master, pins = edited.netlist.cells[name]
-        own = {f"new:{name}": leaves[f"new:{name}"], "const0": 0, "const1": MASK}
+        own_leaf = f"new:{name}"
+        own = {own_leaf: leaves[own_leaf], "const0": 0, "const1": MASK}
         state = edited.next_state(edited_signals, name)[1]
-        data = edited.liberty[master]["compiled_next"][0](
-            {pin: edited.value(edited_signals, pins.get(pin, "const0")) for pin in edited.liberty[master]["compiled_next"][1]}) & MASK
-        made = builder.realize_wide(own, near_leaves, state, ~state & MASK)
-        if made is None:
-            made = builder.realize(own, near_leaves, data, ~data & MASK, {})
+        gated = MASK
+        for gate in edited.clock_path(name)[1]:
+            gated &= edited.gate_enable(edited_signals, gate)
+        change = (state ^ leaves[own_leaf]) & MASK
+        enables = [gated] if gated != MASK else []
+        enables += sorted({signal for signal in near_leaves.values() if not change & ~signal} - {gated, MASK})
+        made = None
+        for with_own in (False, True):
+            for enable in enables + [MASK]:
+                enable_plan = None if enable == MASK else net_plan(builder, near_leaves, enable)
+                if enable != MASK and enable_plan is None:
+                    continue
+                pool = own if with_own else {"const0": 0, "const1": MASK}
+                made = builder.realize(pool, near_leaves, state & enable, ~state & enable & MASK, {})
+                if made is None and with_own:
+                    made = builder.realize_wide(own, near_leaves, state & enable, ~state & enable & MASK)
+                if made is not None:
+                    break
+            if made is not None:
+                break
         if made is None:
             raise InputError(f"the data input of {name} cannot be built from spare cells")
-        if data != state and plan_signal(builder, made[1], {**near_leaves, **own}) != state:
-            inner = made[1]
-            wrapped = builder.realize(dict(own, **{"patch:data": data}), near_leaves, state, ~state & MASK, {})
-            if wrapped is None:
-                raise InputError(f"the clock enable of {name} cannot be built from spare cells")
-            made = (made[0] + wrapped[0], substitute(wrapped[1], "patch:data", inner))
         clear = None
         cell = edited.liberty[master]
         if "compiled_clear" in cell:
             for pin in cell["compiled_clear"][1]:
                 clear = (pin, matched(pins[pin]))
-        registers.append({"name": name, "plan": made[1], "root": edited_ends[f"register:{name}"][0], "clear": clear})
+        registers.append({"name": name, "plan": made[1], "enable": enable_plan,
+                          "root": edited_ends[f"register:{name}"][0], "clear": clear})
     return points, registers
 
 
@@ -939,6 +964,15 @@ def read_places(path):
     return places
 
 
+def spare_usage(netlist, listed):
+    ports = {net: port for port in netlist.directions for net in netlist.bits(port)}
+    design = spare_use.Design(netlist.cells, ports, lambda master, pin: netlist.direction(master, pin) == "output")
+    try:
+        return spare_use.Usage(design, listed)
+    except spare_use.InputError as error:
+        raise InputError(f"{netlist.path}: {error}") from None
+
+
 def distance(first, second):
     return abs(first[0] - second[0]) + abs(first[1] - second[1])
 
@@ -946,7 +980,9 @@ def distance(first, second):
 # CHANGE LIST
 # Spare cells are taken from the groups nearest to the pins that each one
 # joins, and a leaf that several nets carry (a buffered copy, say) comes from
-# the copy nearest to its spare cell that has a load to spare.
+# the copy nearest to its spare cell that has a load to spare. Which spares
+# are free is read from flow/spare_use.py. A register is taken only where it
+# sits behind its group's free gate0, which the fix takes with it.
 class Assignment:
     def __init__(self, model, places, spares, fanout_limit):
         self.model = model
@@ -954,42 +990,56 @@ class Assignment:
         self.fanout_limit = fanout_limit
         self.free = {}
         self.group_of = {}
-        self.ties = {}
+        self.usage = spare_usage(model.netlist, [cell["name"] for group in spares["groups"] for cell in group["cells"]])
+        if self.usage.faults:
+            raise InputError(f"the released netlist has {len(self.usage.faults)} spare faults: "
+                             + "; ".join(self.usage.faults[:3]) + (" ..." if len(self.usage.faults) > 3 else ""))
         for group in spares["groups"]:
             for cell in group["cells"]:
                 self.group_of[cell["name"]] = group
-                if cell["master"] in ("sg13g2_tielo", "sg13g2_tiehi"):
-                    continue
-                if self.in_use(cell["name"]):
-                    continue
-                self.free.setdefault(cell["master"], []).append(cell["name"])
+        for name in self.usage.cells(used=False):
+            kind = self.usage.kind[name]
+            if kind == "logic" or (kind == "register" and self.usage.first_gate(name) == ("gate", self.gate_of(name))):
+                self.free.setdefault(self.model.netlist.cells[name][0], []).append(name)
         self.lines = ["metal-only"]
         self.used = []
+        self.opened = []
         self.nets = 0
         self.loads_added = {}
 
-    # A spare register is free while its data input sits on a tie net, since
-    # its output always drives the scan chain. Any other spare is free while
-    # its output drives nothing.
-    def in_use(self, name):
-        if name not in self.model.netlist.cells:
-            raise InputError(f"spare {name} of the spare list is not in the released netlist")
-        master, pins = self.model.netlist.cells[name]
-        cell = self.model.liberty[master]
-        if cell["kind"] == "ff":
-            for pin in cell["compiled_next"][1]:
-                if pin in ("SCD", "SCE"):
-                    continue
-                source = self.model.driver.get(pins.get(pin))
-                driver = self.model.netlist.cells.get(source[0]) if source else None
-                if driver is None or self.model.liberty[driver[0]]["pins"] != {
-                        pin_name: "output" for pin_name in self.model.liberty[driver[0]]["pins"]}:
-                    return True
-            return False
-        for pin, net in pins.items():
-            if cell["pins"].get(pin) == "output" and self.model.loads.get(net):
-                return True
-        return False
+    def gate_of(self, name):
+        return f"{self.usage.group_of(name)}_gate0"
+
+    # A spare register comes with its group's gate0, whose GATE takes the
+    # register's enable. The group's other register then counts as used. A
+    # region gate above it that is shut is opened from its own group's
+    # tie-high net.
+    def take_register(self, master, near, clock):
+        spare = self.take(master, near, clock)
+        gate = self.gate_of(spare)
+        for name in list(self.free.get(master, [])):
+            if self.gate_of(name) == gate:
+                self.free[master].remove(name)
+        self.used.append(gate)
+        kind, source = self.usage.clock_source(self.model.netlist.cells[gate][1].get("CLK"))
+        while kind == "gate" and source in self.usage.kind:
+            if not self.usage.used(source) and source not in self.opened:
+                self.lines.append(f"connect {source} GATE {self.tie_net(self.usage.group_of(source), 'hi')}")
+                self.opened.append(source)
+                self.used.append(source)
+            kind, source = self.usage.clock_source(self.model.netlist.cells[source][1].get("CLK"))
+        return spare, gate
+
+    def tie_net(self, group, value):
+        def load_count(net):
+            return len(self.model.loads.get(net, [])) + self.loads_added.get(net, 0)
+        nets = sorted(net for net in self.usage.groups[group][value] if load_count(net) < self.fanout_limit)
+        if not nets:
+            raise InputError(f"every tie-{'high' if value == 'hi' else 'low'} net of {group} has "
+                             f"{self.fanout_limit} loads")
+        best = min(nets, key=load_count)
+        self.loads_added[best] = self.loads_added.get(best, 0) + 1
+        return best
 
     def net_place(self, net):
         points = []
@@ -1004,7 +1054,8 @@ class Assignment:
     def take(self, master, near, clock=None):
         options = [name for name in self.free.get(master, []) if clock is None or self.group_of[name]["clock"] == clock]
         if not options:
-            raise InputError(f"no free spare {master}" + (f" on {clock}" if clock else ""))
+            raise InputError(f"no free spare {master}" + (f" on {clock}" if clock else "")
+                             + (" behind a free gate0" if self.model.liberty[master]["kind"] == "ff" else ""))
         best = min(options, key=lambda name: distance(self.places[name], near))
         self.free[master].remove(best)
         self.used.append(best)
@@ -1159,6 +1210,8 @@ def main():
 
         for item in points + registers:
             collect(item["plan"])
+            if item.get("enable"):
+                collect(item["enable"])
 
         assignment = Assignment(released, places, spares, args.fanout_limit)
         anchor = centre([place for item in points for cell, _ in item["loads"] for place in [places[cell]]]
@@ -1166,15 +1219,21 @@ def main():
         register_master = next(master for master in spares["mix"] if liberty[master]["kind"] == "ff")
         aliases = {}
         for register in registers:
-            spare = assignment.take(register_master, anchor, register["root"])
+            spare, gate = assignment.take_register(register_master, anchor, register["root"])
             master, pins = released.netlist.cells[spare]
             output = pins[next(pin for pin, d in liberty[master]["pins"].items() if d == "output")]
             leaf_nets[f"new:{register['name']}"] = output
             register["spare"] = spare
+            register["gate"] = gate
             aliases[spare] = register["name"]
         for register in registers:
             data = assignment.build(register["plan"], leaf_nets, places[register["spare"]])
             assignment.lines.append(f"connect {register['spare']} D {data}")
+            if register["enable"] is None:
+                enable = assignment.tie_net(assignment.usage.group_of(register["gate"]), "hi")
+            else:
+                enable = assignment.build(register["enable"], leaf_nets, places[register["gate"]])
+            assignment.lines.append(f"connect {register['gate']} GATE {enable}")
             if register["clear"] and register["clear"][1]:
                 pin, net = register["clear"]
                 choice = assignment.leaf_net(by_signal[signals[net]], places[register["spare"]])
@@ -1218,7 +1277,9 @@ def main():
     for point in points:
         report.append(f"  point {point['net']}: {len(point['loads'])} load pins, mends {len(point['covers'])} registers")
     for register in registers:
-        report.append(f"  register {register['name']}: {register['spare']}")
+        report.append(f"  register {register['name']}: {register['spare']} behind {register['gate']}")
+    for gate in assignment.opened:
+        report.append(f"  region gate {gate} opened")
     for name in assignment.used:
         report.append(f"  spare {name} ({released.netlist.cells[name][0]}) at {places[name][0]:.2f} {places[name][1]:.2f}")
     Path(args.report).write_text("\n".join(report) + "\n")

@@ -131,22 +131,39 @@ rehearsal-checks: $(addprefix $(REHEARSAL)/clock_tree/,$(addsuffix .rpt,$(REHEAR
 	@cat $(filter %.rpt,$^)
 
 # The change-list writer must give the known list for a small netlist whose
-# fix adds a register and a gate, and must stop on an edited netlist that
-# drops a register, which no spare can mend.
+# fix adds a register behind a clock gate and mends a register's input. The
+# new register takes the first group's register and gate0, whose GATE takes
+# the enable, and the region gate above is opened. Once that gate0 is used by
+# an earlier fix, the same fix must take the second group. The writer must
+# stop on an edited netlist that drops a register, which no spare can mend,
+# and on a released netlist with a spare gate tied high over free registers.
 ECO_SPARES_CASES := tests/cases/eco_spares
 ECO_SPARES_SELFTEST := $(BUILD)/eco_spares_selftest
-eco_spares_case = $(PYTHON) flow/eco_spares.py --released $(ECO_SPARES_CASES)/released.v --edited $(1) \
+eco_spares_case = $(PYTHON) flow/eco_spares.py --released $(3) --edited $(1) \
 	--def $(ECO_SPARES_CASES)/released.def --spares $(ECO_SPARES_CASES)/spares.json --liberty $(CELL_LIB_SLOW) \
 	--hold scan_en=0 --unchecked 'scan_out*' --out $(2) --report $(2).rpt
 
 .PHONY: eco-spares-selftest
 eco-spares-selftest:
 	@rm -rf $(ECO_SPARES_SELFTEST) && mkdir -p $(ECO_SPARES_SELFTEST)
-	@$(call eco_spares_case,$(ECO_SPARES_CASES)/edited.v,$(ECO_SPARES_SELFTEST)/edited.changes)
+	@$(call eco_spares_case,$(ECO_SPARES_CASES)/edited.v,$(ECO_SPARES_SELFTEST)/edited.changes,$(ECO_SPARES_CASES)/released.v)
 	@diff $(ECO_SPARES_CASES)/edited.changes $(ECO_SPARES_SELFTEST)/edited.changes || \
 		{ echo "eco-spares-selftest: the change list differs from $(ECO_SPARES_CASES)/edited.changes"; exit 1; }
-	@echo "eco-spares-selftest: the small fix gives its known change list"
-	@if $(call eco_spares_case,$(ECO_SPARES_CASES)/edited_no_r0.v,$(ECO_SPARES_SELFTEST)/no_r0.changes) \
+	@echo "eco-spares-selftest: the small fix gives its known change list, in spare_g000 with its gate0 and region gate"
+	@$(PYTHON) tests/cases/clock_gating/spare_faults.py --netlist $(ECO_SPARES_CASES)/released.v \
+		--connect spare_g000_gate1 GATE spare_g000_hi0 --connect spare_g000_gate0 GATE a --connect spare_g000_reg1 D a \
+		--out $(ECO_SPARES_SELFTEST)/released_used.v > /dev/null
+	@$(call eco_spares_case,$(ECO_SPARES_CASES)/edited.v,$(ECO_SPARES_SELFTEST)/next.changes,$(ECO_SPARES_SELFTEST)/released_used.v)
+	@diff $(ECO_SPARES_CASES)/next.changes $(ECO_SPARES_SELFTEST)/next.changes || \
+		{ echo "eco-spares-selftest: the change list differs from $(ECO_SPARES_CASES)/next.changes"; exit 1; }
+	@echo "eco-spares-selftest: with the gate0 of spare_g000 used, the same fix takes spare_g001"
+	@if $(call eco_spares_case,$(ECO_SPARES_CASES)/edited_no_r0.v,$(ECO_SPARES_SELFTEST)/no_r0.changes,$(ECO_SPARES_CASES)/released.v) \
 		2> $(ECO_SPARES_SELFTEST)/no_r0.log; then echo "eco-spares-selftest: a dropped register passed, but must fail"; exit 1; fi
 	@grep "register:r0 of the released netlist is not in the edited one" $(ECO_SPARES_SELFTEST)/no_r0.log
 	@echo "eco-spares-selftest: a dropped register fails, as it must"
+	@$(PYTHON) tests/cases/clock_gating/spare_faults.py --netlist $(ECO_SPARES_CASES)/released.v \
+		--connect spare_g001_gate0 GATE spare_g001_hi0 --out $(ECO_SPARES_SELFTEST)/released_tied.v > /dev/null
+	@if $(call eco_spares_case,$(ECO_SPARES_CASES)/edited.v,$(ECO_SPARES_SELFTEST)/tied.changes,$(ECO_SPARES_SELFTEST)/released_tied.v) \
+		2> $(ECO_SPARES_SELFTEST)/tied.log; then echo "eco-spares-selftest: a gate tied high passed, but must fail"; exit 1; fi
+	@grep "spare gate spare_g001_gate0 is open (GATE tied high)" $(ECO_SPARES_SELFTEST)/tied.log
+	@echo "eco-spares-selftest: a released gate tied high fails, as it must"

@@ -253,8 +253,9 @@ class Usage:
             else:
                 faults.append(f"free spare register {name} clocked from {source}, not behind {group}_gate0")
 
-        # A used register gets no clock edge while a spare gate above it is shut.
-        for name in self.cells("register", used=True):
+        # A register that a fix has used gets no clock edge while a spare gate
+        # above it is shut.
+        for name in sorted(self.own_use):
             shut = [gate for gate in self.gates_above(name) if gate in self.kind and not self.used(gate)]
             if shut:
                 faults.append(f"used spare register {name} ({self.reason[name]}) behind the closed gate {shut[0]}")

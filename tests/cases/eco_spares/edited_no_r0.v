@@ -1,8 +1,9 @@
-module tiny(clk, rst_n, a, b, scan_en, scan_in, y, scan_out);
+module tiny(clk, rst_n, a, b, we, scan_en, scan_in, y, scan_out);
   input clk;
   input rst_n;
   input a;
   input b;
+  input we;
   input scan_en;
   input scan_in;
   output y;

@@ -6,6 +6,8 @@ import re
 import sys
 from pathlib import Path
 
+import spare_use
+
 
 class InputError(Exception):
     pass
@@ -558,6 +560,23 @@ def check_clocks(results, reports, arrivals, spread_limit, spread_corner, spread
             results.figure("clock-tree", text)
 
 
+# SPARES
+# A used spare register counts as a design register in every trace above. The
+# final netlist's spares must keep the rules of flow/spare_use.py: every free
+# spare register behind its group's free gate0, no open gate over free
+# registers alone, no used register behind a shut gate.
+def check_spares(results, level, netlist, spares_path):
+    ports = {net: port for port in netlist.directions for net in netlist.bits(port)}
+    cells = {name: (cell["type"], cell["pins"]) for name, cell in netlist.cells.items()}
+    design = spare_use.Design(cells, ports, lambda master, pin: netlist.pin_direction(master, pin) == "output")
+    try:
+        usage = spare_use.Usage(design, spare_use.read_listed(spares_path))
+    except spare_use.InputError as error:
+        raise InputError(f"{level}: {error}") from None
+    results.item("spare-use", not usage.faults, f"{level}: {usage.summary()}"
+                 + (f"; {'; '.join(usage.faults[:3])}" + (" ..." if len(usage.faults) > 3 else "") if usage.faults else ""))
+
+
 # OUTLINES
 def die_area(path):
     text = read_text(path)
@@ -646,6 +665,9 @@ def main():
 
         check_clocks(results, reports, read_clock_pins(arguments.clock_pins), arguments.clock_pin_spread,
                      "slow", "clk_smp")
+
+        check_spares(results, "pbl_stream", stream, stream_layout / "spares.json")
+        check_spares(results, "pbl_top", top, top_layout / "spares.json")
 
         check_outline(results, "pbl_stream", stream_layout / "final.def", stream_layout / "1_floorplan.def", "rectangle")
         check_outline(results, "pbl_top", top_layout / "final.def", top_layout / "1_floorplan.def", "notch")

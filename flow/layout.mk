@@ -796,8 +796,9 @@ four-state-selftest: | $(MACRO_LIST)
 
 # TARGETS THAT SIGN-OFF DOES NOT MEASURE
 # The IR-drop split between the levels, the partner exchange traced through the
-# routed netlists, the top's clock arrival at each partition clock pin and both
-# outlines. The sign-off reports must have judged the DEF files in build/, so
+# routed netlists, the top's clock arrival at each partition clock pin, the
+# spare rules of flow/spare_use.py on both final netlists and both outlines.
+# The sign-off reports must have judged the DEF files in build/, so
 # make signoff runs this after both sign-off runs.
 .PHONY: signoff-targets signoff-targets-selftest
 
@@ -820,20 +821,23 @@ signoff-targets: $(CLOCK_PIN_FILES) $(STREAM_LAYOUT)/final.def $(STREAM_LAYOUT)/
 	@$(call check_signoff_targets,--pending $(PENDING))
 
 # The check must fail on a partition drop that takes the sum over 3%, on one
-# bit of the exchange that skips the top's register and on a partition clock
-# pin 300 ps late, and must stop on a report without its IR check and on a
-# missing report.
+# bit of the exchange that skips the top's register, on a partition clock
+# pin 300 ps late and on a top spare register moved onto the free clock, and
+# must stop on a report without its IR check and on a missing report.
 SIGNOFF_TARGET_CASES := $(SIGNOFF_TARGETS)/bad
 
 signoff-targets-selftest: $(CLOCK_PIN_FILES) $(STREAM_LAYOUT)/final.def $(STREAM_LAYOUT)/final.v $(TOP_LAYOUT)/final.v
 	@mkdir -p $(SIGNOFF_TARGET_CASES)
 	@$(PYTHON) tests/cases/signoff_targets/make_bad.py --stream-report $(STREAM_SIGNOFF_REPORT) \
 		--top-netlist $(TOP_LAYOUT)/final.v --clock-pins $(SIGNOFF_TARGETS)/clock_pins_slow.txt --out $(SIGNOFF_TARGET_CASES)
+	@$(PYTHON) tests/cases/clock_gating/spare_faults.py --netlist $(SIGNOFF_TARGET_CASES)/top_bypass.v \
+		--connect spare_g000_reg0 CLK clk_smp --out $(SIGNOFF_TARGET_CASES)/top_bad.v
 	@if $(call check_signoff_targets,--pending /dev/null --stream-report $(SIGNOFF_TARGET_CASES)/stream_ir.json \
-		--top-netlist $(SIGNOFF_TARGET_CASES)/top_bypass.v --clock-pins $(SIGNOFF_TARGET_CASES)/clock_pins_slow.txt \
+		--top-netlist $(SIGNOFF_TARGET_CASES)/top_bad.v --clock-pins $(SIGNOFF_TARGET_CASES)/clock_pins_slow.txt \
 		$(filter-out %_slow.txt,$(CLOCK_PIN_FILES))) > $(SIGNOFF_TARGETS)/bad.log; then \
 		cat $(SIGNOFF_TARGETS)/bad.log; echo "signoff-targets-selftest: the bad inputs passed, but must fail"; exit 1; fi
-	@for fault in "ir-split *VDD: partition 2.95" "exchange-bound *top: .*0 register" "clock-tree *clk_smp at slow"; do \
+	@for fault in "ir-split *VDD: partition 2.95" "exchange-bound *top: .*0 register" "clock-tree *clk_smp at slow" \
+		"spare-use *pbl_top: .*free spare register spare_g000_reg0 on the free clock clk_smp"; do \
 		grep -q "^MISS $$fault" $(SIGNOFF_TARGETS)/bad.log || \
 		{ cat $(SIGNOFF_TARGETS)/bad.log; echo "signoff-targets-selftest: '$$fault' is not reported"; exit 1; }; done
 	@grep "^MISS" $(SIGNOFF_TARGETS)/bad.log

@@ -768,18 +768,27 @@ def plan_signal(builder, plan, leaves):
     raise InputError(f"no spare master {master}")
 
 
-def net_plan(builder, leaves, signal):
-    """A nearby net that carries the signal, or one spare cell of one or two such nets."""
-    for name, each in sorted(leaves.items()):
-        if each == signal:
-            return ("leaf", name)
+def enable_plans(builder, leaves, change):
+    """Signals high wherever a register must change: nearby nets, one spare cell of one or two of them, or its inverse."""
+    found = {}
+    for name, signal in sorted(leaves.items()):
+        found.setdefault(signal, (0, ("leaf", name)))
+    one = {}
     for master, inputs, output, function in builder.cells:
         if len(inputs) > 2:
             continue
         for choice in builder.choices(leaves, len(inputs)):
-            if function({pin: leaves[name] for pin, name in zip(inputs, choice)}) & MASK == signal:
-                return ("cell", master, {pin: ("leaf", name) for pin, name in zip(inputs, choice)})
-    return None
+            signal = function({pin: leaves[name] for pin, name in zip(inputs, choice)}) & MASK
+            one.setdefault(signal, ("cell", master, {pin: ("leaf", name) for pin, name in zip(inputs, choice)}))
+    for signal, plan in one.items():
+        found.setdefault(signal, (1, plan))
+    for master, inputs, output, function in builder.cells:
+        if len(inputs) == 1:
+            for signal, plan in one.items():
+                found.setdefault(~signal & MASK, (2, ("cell", master, {inputs[0]: plan})))
+            break
+    return sorted(((cost, signal, plan) for signal, (cost, plan) in found.items()
+                   if signal not in (0, MASK) and not change & ~signal), key=lambda item: item[0])
 
 
 # THE PATCH
@@ -906,8 +915,9 @@ def find_patch(released, edited, builder, report, unchecked=(), places=None, rea
 
     # A new register takes its enable on the GATE pin of its spare gate0, so
     # its data input only has to agree where the enable is high. The enable is
-    # that of its clock gates in the edited netlist, or else a nearby net that
-    # is high wherever the register must change. A data input without the
+    # that of its clock gates in the edited netlist, or else a nearby net, or
+    # one or two spare cells of nearby nets, high wherever the register must
+    # change. A data input without the
     # register's own output is preferred, and the last resort ties the gate
     # open with the whole next state at D.
     registers = []
@@ -920,14 +930,11 @@ def find_patch(released, edited, builder, report, unchecked=(), places=None, rea
         for gate in edited.clock_path(name)[1]:
             gated &= edited.gate_enable(edited_signals, gate)
         change = (state ^ leaves[own_leaf]) & MASK
-        enables = [gated] if gated != MASK else []
-        enables += sorted({signal for signal in near_leaves.values() if not change & ~signal} - {gated, MASK})
+        candidates = enable_plans(builder, near_leaves, change)
+        enables = [item for item in candidates if item[1] == gated] + [item for item in candidates if item[1] != gated]
         made = None
         for with_own in (False, True):
-            for enable in enables + [MASK]:
-                enable_plan = None if enable == MASK else net_plan(builder, near_leaves, enable)
-                if enable != MASK and enable_plan is None:
-                    continue
+            for cost, enable, enable_plan in enables + [(0, MASK, None)]:
                 pool = own if with_own else {"const0": 0, "const1": MASK}
                 made = builder.realize(pool, near_leaves, state & enable, ~state & enable & MASK, {})
                 if made is None and with_own:

@@ -950,6 +950,47 @@ bar over some 13 mm of narrow bands needs about 90 groups whatever their
 size, so the share there is about 10%, and about 2.7% over the whole block.
 The measured figures are in the README.
 
+Free and used spares
+~~~~~~~~~~~~~~~~~~~~
+
+A spare is used once a fix has moved one of its inputs off its group's tie
+nets. The rule for each kind is kept in ``flow/spare_use.py``, which the
+change-list writer, the spare distance, the clock-gating count and both
+target checks read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Used when
+   * - gate (``gate0``, ``gate1``)
+     - GATE is on any net other than the group's tie-low nets
+   * - register
+     - D leaves a tie-low net or RESET_B a tie-high net of the group, or the
+       group's ``gate0`` is used
+   * - any other cell
+     - an input leaves the group's tie nets
+
+A group is whole, and counts for the reach, only while none of its cells is
+used. An output with loads marks nothing, because a gate's GCLK always has
+loads. Three faults fail every check that reads the rule:
+
+- a free spare register that is not directly behind its own group's free
+  ``gate0`` (on the free clock, behind a used gate or behind a design gate);
+- an open spare gate (GATE tied high or on a design net) with only free
+  registers behind it;
+- a used spare register behind a shut spare gate, which never gets a clock
+  edge.
+
+A used spare register counts as a design register in the clock-gating count
+and the target checks. A fix that needs an enabled register takes a free
+group's register together with that group's ``gate0``, whose GATE moves to the
+enable, so no hold mux is needed. A shut region gate above it is opened by
+moving its GATE to its own group's tie-high net. Once ``gate0`` is used, the
+group's other register counts as used, so the next such fix takes another
+group. ``make spare-use`` reports the free and used spares of both final
+netlists.
+
 Metal-only fix
 ~~~~~~~~~~~~~~
 
@@ -957,8 +998,9 @@ A fix after the base layers follows these steps.
 
 1. The RTL is changed and synthesized as usual. The change list is written
    from the edited netlist: each new cell becomes the nearest free spare of
-   its kind, and each pin that moves names its new net by a stable name (a
-   register instance and pin, or a module port).
+   its kind, a new register comes with its group's ``gate0`` as above, and
+   each pin that moves names its new net by a stable name (a register
+   instance and pin, or a module port).
 2. The ECO stage applies the list in metal-only mode to the final database,
    fill included. A spare's inputs leave its tie net and join their design
    nets, its output gets a net, and ``dont_touch`` is cleared on what is

@@ -28,7 +28,7 @@ STEPS = [
     ("spare use fails on its three bad layouts", ["make", "spare-use-selftest"]),
     ("spare distance fails on a layout without a group", ["make", "spare-distance-selftest"]),
     ("ECO change list and base-layer check fail on their bad cases", ["make", "eco-selftest"]),
-    ("spare-cell change list stops on a dropped register", ["make", "eco-spares-selftest"]),
+    ("spare-cell change list takes the next group and stops on its bad cases", ["make", "eco-spares-selftest"]),
     ("cell classes fail on their bad cases", ["make", "cell-classes-selftest"]),
     ("clock-gating count of spare registers fails on its bad cases", ["make", "clock-gating-spare-selftest"]),
 ]

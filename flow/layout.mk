@@ -362,9 +362,11 @@ check-targets: $(STREAM_LAYOUT)/3_place.def $(TOP_LAYOUT)/3_place.def
 # register far from its pin and a chain left open. A third breaks each scan rule once: mixed clocks, unbalanced
 # chains, a first synchronizer stage swapped and stitched, a loose scan flop, a
 # plain flop and a chain that differs from its list. The good case chains a
-# spare group's two flops. In spare_bad.def one sits behind a clock gate and
-# the other has its reset tied low and its data on an input port's path, where
-# it must not count as the port's register.
+# spare group's two flops behind its gate0. The spare cases are the good one
+# with pins moved: a used flop behind its opened gate0 passes, and the check
+# must fail with a free flop on the free clock, with the gate tied high over
+# free flops, with the gate's output cut from the flops and with a used flop
+# behind its shut gate.
 TARGET_CASES := tests/cases/targets
 
 TARGET_LEFS := --lef $(LAYOUT_PLATFORM)/lef/sg13g2_stdcell.lef \
@@ -391,16 +393,26 @@ check-targets-selftest:
 		grep -q "^MISS *scan_chains .*$$fault" $(BUILD)/check_targets_scan_bad.log || \
 		{ echo "check-targets-selftest: '$$fault' is not reported"; exit 1; }; done
 	@echo "check-targets-selftest: scan_bad.def fails, as it must"
-	@if $(call check_target_case,$(TARGET_CASES)/spare_bad.def) > $(BUILD)/check_targets_spare_bad.log; then \
-		cat $(BUILD)/check_targets_spare_bad.log; echo "check-targets-selftest: spare_bad.def passed, but must fail"; exit 1; fi
-	@grep "^MISS *scan_chains " $(BUILD)/check_targets_spare_bad.log
-	@for fault in "spare flops behind a clock gate: 1" "spare flops with RESET_B off a tie-high: 1" \
-		"spare flops with D off a tie-low: 1"; do \
-		grep -q "^MISS *scan_chains .*$$fault" $(BUILD)/check_targets_spare_bad.log || \
-		{ echo "check-targets-selftest: '$$fault' is not reported"; exit 1; }; done
-	@grep -q "^PASS *port_registers *2 port registers" $(BUILD)/check_targets_spare_bad.log || \
-		{ echo "check-targets-selftest: a spare flop on an input port's path counts as its register"; exit 1; }
-	@echo "check-targets-selftest: spare_bad.def fails, as it must"
+	@mkdir -p $(BUILD)/check_targets_spares
+	@$(PYTHON) $(TARGET_CASES)/move_pin.py --def $(TARGET_CASES)/good.def --connect spare_g000_reg1 D in_sample \
+		--connect spare_g000_gate0 GATE spare_g000_hi --out $(BUILD)/check_targets_spares/used.def > /dev/null
+	@$(call check_target_case,$(BUILD)/check_targets_spares/used.def) > $(BUILD)/check_targets_spares/used.log || \
+		{ cat $(BUILD)/check_targets_spares/used.log; echo "check-targets-selftest: a used spare flop behind its open gate0 fails"; exit 1; }
+	@grep "spare flops: 2, 2 in chains, 2 used" $(BUILD)/check_targets_spares/used.log > /dev/null || \
+		{ cat $(BUILD)/check_targets_spares/used.log; echo "check-targets-selftest: the used spare flops are not counted"; exit 1; }
+	@echo "check-targets-selftest: a used spare flop behind its open gate0 passes as a design flop"
+	@for case in "free_clock:spare_g000_reg1 CLK clk_smp:free spare register spare_g000_reg1 on the free clock clk_smp" \
+		"tied_high:spare_g000_gate0 GATE spare_g000_hi:spare gate spare_g000_gate0 is open (GATE tied high)" \
+		"cut_gate:spare_g000_gate0 GCLK in_sample:free spare register spare_g000_reg0 clocked from spare_g000_gclk" \
+		"shut:spare_g000_reg0 D in_sample:used spare register spare_g000_reg0 (D on in_sample) behind the closed gate spare_g000_gate0"; do \
+		name=$${case%%:*}; rest=$${case#*:}; fault=$${rest#*:}; \
+		$(PYTHON) $(TARGET_CASES)/move_pin.py --def $(TARGET_CASES)/good.def --connect $${rest%%:*} \
+			--out $(BUILD)/check_targets_spares/$$name.def > /dev/null || exit 1; \
+		if $(call check_target_case,$(BUILD)/check_targets_spares/$$name.def) > $(BUILD)/check_targets_spares/$$name.log; then \
+			cat $(BUILD)/check_targets_spares/$$name.log; echo "check-targets-selftest: $$name.def passed, but must fail"; exit 1; fi; \
+		grep -F "$$fault" $(BUILD)/check_targets_spares/$$name.log | grep -q "^MISS *scan_chains " || \
+			{ cat $(BUILD)/check_targets_spares/$$name.log; echo "check-targets-selftest: '$$fault' is not reported"; exit 1; }; \
+		echo "check-targets-selftest: $$name.def fails on '$$fault', as it must"; done
 
 # SPARE DISTANCE
 # The farthest row site where logic may stand from a whole spare group, at
@@ -432,7 +444,8 @@ spare-distance: $(STREAM_LAYOUT)/3_place.def $(TOP_LAYOUT)/3_place.def
 # The small case has a known answer: two whole groups on the bottom row, a
 # macro whose halo covers rows between them, a channel and a group short of
 # a cell. The check must fail on it with a group removed, with a group whose
-# last cell is moved to the far end, with a blockage it cannot read, and on the
+# last cell is moved to the far end, with a group whose cell a fix has used
+# (flow/spare_use.py), with a blockage it cannot read, and on the
 # partition with the group removed whose loss leaves the farthest site
 # farthest away.
 spare-distance-selftest: $(STREAM_LAYOUT)/3_place.def
@@ -447,20 +460,73 @@ spare-distance-selftest: $(STREAM_LAYOUT)/3_place.def
 	@$(PYTHON) $(SPARE_CASES)/bad_def.py --def $(SPARE_CASES)/small.def --drop spare_g002 --out $(SPARE_DISTANCE)/bad/dropped.def
 	@$(PYTHON) $(SPARE_CASES)/bad_def.py --def $(SPARE_CASES)/small.def --scatter spare_g002 --out $(SPARE_DISTANCE)/bad/scattered.def
 	@$(PYTHON) $(SPARE_CASES)/bad_def.py --def $(SPARE_CASES)/small.def --polygon --out $(SPARE_DISTANCE)/bad/polygon.def
-	@for case in dropped scattered; do \
+	@$(PYTHON) $(SPARE_CASES)/bad_def.py --def $(SPARE_CASES)/small.def --use spare_g002 --out $(SPARE_DISTANCE)/bad/used.def
+	@for case in dropped scattered used; do \
 		if $(call spare_case,$(SPARE_DISTANCE)/bad/$$case.def,--spares $(SPARE_CASES)/small.json) > $(SPARE_DISTANCE)/bad/$$case.log; then \
 			echo "spare-distance-selftest: the small case $$case passed, but must fail"; exit 1; fi; \
 		grep "FAIL farthest site 402.09 um" $(SPARE_DISTANCE)/bad/$$case.log || exit 1; done
 	@if $(call spare_case,$(SPARE_DISTANCE)/bad/polygon.def,) 2> $(SPARE_DISTANCE)/bad/polygon.log; then \
 		echo "spare-distance-selftest: a polygon blockage passed, but must fail"; exit 1; fi
 	@grep "cannot read blockage" $(SPARE_DISTANCE)/bad/polygon.log
-	@echo "spare-distance-selftest: the small case fails without a group, with a group scattered and with a polygon blockage, as it must"
+	@grep -F "spare_g002 (used: spare_g002_nand0, A on spare_g002_taken)" $(SPARE_DISTANCE)/bad/used.log
+	@echo "spare-distance-selftest: the small case fails without a group, with a group scattered, with a group put to use and with a polygon blockage, as it must"
 	@$(PYTHON) $(SPARE_CASES)/bad_def.py --def $(STREAM_LAYOUT)/3_place.def --drop worst --views $(STREAM_LAYOUT)/views.tcl \
 		--spares $(STREAM_LAYOUT)/spares.json --out $(SPARE_DISTANCE)/bad/pbl_stream.def
 	@if $(call spare_distance_level,pbl_stream,$(SPARE_DISTANCE)/bad/pbl_stream.def,) > $(SPARE_DISTANCE)/bad/pbl_stream.log; then \
 		cat $(SPARE_DISTANCE)/bad/pbl_stream.log; echo "spare-distance-selftest: the partition without a group passed, but must fail"; exit 1; fi
 	@grep "FAIL" $(SPARE_DISTANCE)/bad/pbl_stream.log
 	@echo "spare-distance-selftest: the partition without a group fails, as it must"
+
+# SPARE USE
+# Free and used spare cells of each final netlist, by the rules of
+# flow/spare_use.py, which the change-list writer, the spare distance, the
+# clock-gating count and the target checks also read. A free spare register
+# off its group's free gate0, and an open spare gate with only free registers
+# behind it, fail the check.
+.PHONY: spare-use spare-use-selftest
+
+SPARE_USE := $(BUILD)/spare_use
+SPARE_USE_CASES := tests/cases/spare_use
+spare_use = $(PYTHON) flow/spare_use.py --level $(1) --netlist $(2) $(3)
+
+spare-use: $(STREAM_LAYOUT)/final.v $(TOP_LAYOUT)/final.v
+	@mkdir -p $(SPARE_USE)
+	@status=0; \
+	$(call spare_use,pbl_stream,$(STREAM_LAYOUT)/final.v,--spares $(STREAM_LAYOUT)/spares.json --out $(SPARE_USE)/pbl_stream.rpt) || status=1; \
+	$(call spare_use,pbl_top,$(TOP_LAYOUT)/final.v,--spares $(TOP_LAYOUT)/spares.json --out $(SPARE_USE)/pbl_top.rpt) || status=1; \
+	exit $$status
+
+# The small level has a region gate opened for a fix in its second group, so
+# the second register there counts as used, and a third group gated on the
+# free clock. The check must fail with a spare register moved onto the free
+# clock, with a free register of the first group moved behind the used gate
+# of the second, with a gate tied high over free registers only, and with
+# the region gate above the fix shut again.
+SPARE_USE_BAD := --connect spare_g002_reg1 CLK clk_smp:free_clock:free spare register spare_g002_reg1 on the free clock clk_smp \
+	--connect spare_g000_reg1 CLK spare_g001_gclk:used_gate:free spare register spare_g000_reg1 behind the used gate spare_g001_gate0 \
+	--connect spare_g002_gate0 GATE spare_g002_hi0:tied_high:spare gate spare_g002_gate0 is open (GATE tied high) \
+	--connect spare_g000_gate1 GATE spare_g000_lo0:closed_region:used spare register spare_g001_reg0 (D on a) behind the closed gate spare_g000_gate1
+
+spare-use-selftest:
+	@mkdir -p $(SPARE_USE)/bad
+	@$(call spare_use,case,$(SPARE_USE_CASES)/level.v,--out $(SPARE_USE)/level.rpt) || { cat $(SPARE_USE)/level.rpt; exit 1; }
+	@for line in "3 groups, 1 whole; register 4 free of 6, gate 2 free of 4, logic 3 free of 3; 0 faults" \
+		"used spare_g001_reg1 (register): spare_g001_gate0 used" "used spare_g000_gate1 (gate): GATE on spare_g000_hi0"; do \
+		grep -qF "$$line" $(SPARE_USE)/level.rpt || { cat $(SPARE_USE)/level.rpt; \
+		echo "spare-use-selftest: '$$line' is not reported"; exit 1; }; done
+	@echo "spare-use-selftest: the small level gives its known use, the second register behind a used gate0 counted used"
+	@echo '$(SPARE_USE_BAD)' | sed 's/ --connect /\n--connect /g' | while IFS=: read -r connect name fault; do \
+		$(PYTHON) tests/cases/clock_gating/spare_faults.py --netlist $(SPARE_USE_CASES)/level.v $$connect \
+			--out $(SPARE_USE)/bad/$$name.v > /dev/null || exit 1; \
+		if $(call spare_use,case,$(SPARE_USE)/bad/$$name.v,) > $(SPARE_USE)/bad/$$name.log; then \
+			cat $(SPARE_USE)/bad/$$name.log; echo "spare-use-selftest: $$name.v passed, but must fail"; exit 1; fi; \
+		grep -F "FAULT $$fault" $(SPARE_USE)/bad/$$name.log || \
+			{ cat $(SPARE_USE)/bad/$$name.log; echo "spare-use-selftest: '$$fault' is not reported"; exit 1; }; \
+		echo "spare-use-selftest: $$name.v fails, as it must"; done
+	@if $(call spare_use,case,tests/cases/no_such_netlist.v,) 2> $(SPARE_USE)/bad/missing.log; then \
+		echo "spare-use-selftest: a missing netlist passed, but must fail"; exit 1; fi
+	@grep "cannot read" $(SPARE_USE)/bad/missing.log
+	@echo "spare-use-selftest: a missing netlist fails, as it must"
 
 # The constraints check of the placement stage must pass the partition's own
 # constraints and stop on a name that matches nothing.
@@ -737,8 +803,9 @@ four-state-selftest: | $(MACRO_LIST)
 
 # TARGETS THAT SIGN-OFF DOES NOT MEASURE
 # The IR-drop split between the levels, the partner exchange traced through the
-# routed netlists, the top's clock arrival at each partition clock pin and both
-# outlines. The sign-off reports must have judged the DEF files in build/, so
+# routed netlists, the top's clock arrival at each partition clock pin, the
+# spare rules of flow/spare_use.py on both final netlists and both outlines.
+# The sign-off reports must have judged the DEF files in build/, so
 # make signoff runs this after both sign-off runs.
 .PHONY: signoff-targets signoff-targets-selftest
 
@@ -761,20 +828,23 @@ signoff-targets: $(CLOCK_PIN_FILES) $(STREAM_LAYOUT)/final.def $(STREAM_LAYOUT)/
 	@$(call check_signoff_targets,--pending $(PENDING))
 
 # The check must fail on a partition drop that takes the sum over 3%, on one
-# bit of the exchange that skips the top's register and on a partition clock
-# pin 300 ps late, and must stop on a report without its IR check and on a
-# missing report.
+# bit of the exchange that skips the top's register, on a partition clock
+# pin 300 ps late and on a top spare register moved onto the free clock, and
+# must stop on a report without its IR check and on a missing report.
 SIGNOFF_TARGET_CASES := $(SIGNOFF_TARGETS)/bad
 
 signoff-targets-selftest: $(CLOCK_PIN_FILES) $(STREAM_LAYOUT)/final.def $(STREAM_LAYOUT)/final.v $(TOP_LAYOUT)/final.v
 	@mkdir -p $(SIGNOFF_TARGET_CASES)
 	@$(PYTHON) tests/cases/signoff_targets/make_bad.py --stream-report $(STREAM_SIGNOFF_REPORT) \
 		--top-netlist $(TOP_LAYOUT)/final.v --clock-pins $(SIGNOFF_TARGETS)/clock_pins_slow.txt --out $(SIGNOFF_TARGET_CASES)
+	@$(PYTHON) tests/cases/clock_gating/spare_faults.py --netlist $(SIGNOFF_TARGET_CASES)/top_bypass.v \
+		--connect spare_g000_reg0 CLK clk_smp --out $(SIGNOFF_TARGET_CASES)/top_bad.v
 	@if $(call check_signoff_targets,--pending /dev/null --stream-report $(SIGNOFF_TARGET_CASES)/stream_ir.json \
-		--top-netlist $(SIGNOFF_TARGET_CASES)/top_bypass.v --clock-pins $(SIGNOFF_TARGET_CASES)/clock_pins_slow.txt \
+		--top-netlist $(SIGNOFF_TARGET_CASES)/top_bad.v --clock-pins $(SIGNOFF_TARGET_CASES)/clock_pins_slow.txt \
 		$(filter-out %_slow.txt,$(CLOCK_PIN_FILES))) > $(SIGNOFF_TARGETS)/bad.log; then \
 		cat $(SIGNOFF_TARGETS)/bad.log; echo "signoff-targets-selftest: the bad inputs passed, but must fail"; exit 1; fi
-	@for fault in "ir-split *VDD: partition 2.95" "exchange-bound *top: .*0 register" "clock-tree *clk_smp at slow"; do \
+	@for fault in "ir-split *VDD: partition 2.95" "exchange-bound *top: .*0 register" "clock-tree *clk_smp at slow" \
+		"spare-use *pbl_top: .*free spare register spare_g000_reg0 on the free clock clk_smp"; do \
 		grep -q "^MISS $$fault" $(SIGNOFF_TARGETS)/bad.log || \
 		{ cat $(SIGNOFF_TARGETS)/bad.log; echo "signoff-targets-selftest: '$$fault' is not reported"; exit 1; }; done
 	@grep "^MISS" $(SIGNOFF_TARGETS)/bad.log
@@ -834,8 +904,9 @@ cell-classes-selftest: | $(MACROS_JSON)
 # counted with its four partitions, and each ungated group with its reason
 # from flow/clock_gating.reasons. The registers that the plan puts behind
 # gates must be there: bank read registers, packer, filter and lag histories,
-# pulse and window list entries. The registers of the spare groups in each
-# level's spares.json are counted apart, with their reason.
+# pulse and window list entries. The free registers of the spare groups in
+# each level's spares.json are counted apart, with their reason. A used spare
+# register counts with the design (flow/spare_use.py).
 .PHONY: clock-gating clock-gating-selftest clock-gating-spare-selftest
 
 CLOCK_GATING := $(BUILD)/clock_gating
@@ -913,7 +984,7 @@ clock-gating-selftest: $(STREAM_LAYOUT)/final.v $(TOP_LAYOUT)/final.v $(ACTIVITY
 		--gate 'u_dly.g_hold[0].u_cg.u_cell' --out $(CLOCK_GATING)/gated_spare.v
 	@if $(call clock_gating,$(CLOCK_GATING)/gated_spare.v,$(CLOCK_GATING)/gated_spare.rpt) 2> $(CLOCK_GATING)/gated_spare.log; then \
 		echo "clock-gating-selftest: a spare register behind a gate passed, but must fail"; exit 1; fi
-	@grep "spare register pbl_stream spare_g000_reg0 behind u_dly.g_hold\[0\].u_cg.u_cell must sit on the free clock" \
+	@grep "pbl_stream free spare register spare_g000_reg0 behind u_dly.g_hold\[0\].u_cg.u_cell, not behind spare_g000_gate0" \
 		$(CLOCK_GATING)/gated_spare.log
 	@echo "clock-gating-selftest: a spare register behind a gate fails, as it must"
 	@$(PYTHON) tests/cases/clock_gating/bypass_gate.py --netlist $(STREAM_LAYOUT)/final.v \
@@ -939,11 +1010,14 @@ clock-gating-selftest: $(STREAM_LAYOUT)/final.v $(TOP_LAYOUT)/final.v $(ACTIVITY
 	@grep "cannot read" $(CLOCK_GATING)/missing.log
 	@echo "clock-gating-selftest: a missing netlist fails, as it must"
 
-# On a small partition placed twice in a small top, the spare registers of
-# spares.json are counted apart. The check must fail when a design register
-# takes a spare's name that spares.json does not list, when a spare register
-# sits behind a gate, without the partition's spares.json and with a
-# spares.json that is missing.
+# On a small partition placed twice in a small top, the free spare registers
+# of spares.json, behind their free gate0, are counted apart. A spare register
+# that a fix has put to use behind its opened gate0 counts with the design as
+# a gated register, and so does its group's other register. The check must
+# fail when a design register takes a spare's name that spares.json does not
+# list, when a spare register sits behind a design gate, when a used spare
+# register stays behind its shut gate0, without the partition's spares.json
+# and with a spares.json that is missing.
 CLOCK_GATING_SPARES := tests/cases/clock_gating/spares
 CASE_STREAM_SPARES := --spares case_stream $(CLOCK_GATING_SPARES)/case_stream.json
 clock_gating_spares = $(PYTHON) flow/clock_gating.py --level case_stream $(1) --level case_top $(CLOCK_GATING_SPARES)/case_top.v \
@@ -956,20 +1030,30 @@ clock_gating_spares = $(PYTHON) flow/clock_gating.py --level case_stream $(1) --
 clock-gating-spare-selftest:
 	@mkdir -p $(CLOCK_GATING)/spares
 	@$(call clock_gating_spares,$(CLOCK_GATING_SPARES)/case_stream.v,good,$(CASE_STREAM_SPARES)) || { cat $(CLOCK_GATING)/spares/good.log; exit 1; }
-	@grep -q "^case_stream: 4 registers, 2 behind 1 clock gates (50.0%); spare registers apart: 2 of 2 listed$$" \
-		$(CLOCK_GATING)/spares/good.rpt && grep -q "9 registers, 4 gated (44.4%); spare registers apart: 1 of 1 listed, 5 with" \
+	@grep -q "^case_stream: 4 registers, 2 behind 1 clock gates (50.0%); free spare registers apart: 2 of 2 listed, behind 1 free spare gates$$" \
+		$(CLOCK_GATING)/spares/good.rpt && grep -q "9 registers, 4 gated (44.4%); free spare registers apart: 1 of 1 listed, behind 1 free spare gates, 5 with" \
 		$(CLOCK_GATING)/spares/good.rpt || { cat $(CLOCK_GATING)/spares/good.rpt; \
 		echo "clock-gating-spare-selftest: the spare registers are not counted apart"; exit 1; }
 	@echo "clock-gating-spare-selftest: the spare registers of both levels are counted apart"
+	@$(PYTHON) tests/cases/clock_gating/spare_faults.py --netlist $(CLOCK_GATING_SPARES)/case_stream.v \
+		--use spare_g000_reg0 c0 --connect spare_g000_gate0 GATE en --out $(CLOCK_GATING)/spares/fixed.v
+	@$(call clock_gating_spares,$(CLOCK_GATING)/spares/fixed.v,fixed,$(CASE_STREAM_SPARES)) || { cat $(CLOCK_GATING)/spares/fixed.log; exit 1; }
+	@grep -q "^case_stream: 6 registers, 4 behind 2 clock gates (66.7%); free spare registers apart: 0 of 2 listed, behind 0 free spare gates$$" \
+		$(CLOCK_GATING)/spares/fixed.rpt || { cat $(CLOCK_GATING)/spares/fixed.rpt; \
+		echo "clock-gating-spare-selftest: the used spare registers do not count with the design"; exit 1; }
+	@echo "clock-gating-spare-selftest: a used spare register and its group's other register count with the design, gated"
 	@$(PYTHON) tests/cases/clock_gating/spare_faults.py --netlist $(CLOCK_GATING_SPARES)/case_stream.v \
 		--rename 'count[1]$$_DFF_PN0_' spare_g001_reg0 --out $(CLOCK_GATING)/spares/renamed.v
 	@$(PYTHON) tests/cases/clock_gating/spare_faults.py --netlist $(CLOCK_GATING_SPARES)/case_stream.v \
 		--spare spare_g000_reg1 --gate u_cg --out $(CLOCK_GATING)/spares/gated.v
 	@$(PYTHON) tests/cases/clock_gating/spare_faults.py --netlist $(CLOCK_GATING_SPARES)/case_stream.v \
 		--use spare_g000_reg0 c0 --out $(CLOCK_GATING)/spares/used.v
-	@for case in "renamed:spare_g001_reg0 plain (1): no hold share" \
-		"gated:spare register case_stream spare_g000_reg1 behind u_cg must sit on the free clock" \
-		"used:spare_g000_reg0 plain (1): no hold share"; do \
+	@$(PYTHON) tests/cases/clock_gating/spare_faults.py --netlist $(CLOCK_GATING_SPARES)/case_stream.v \
+		--connect spare_g000_reg1 CLK clk_smp --out $(CLOCK_GATING)/spares/free_clock.v
+	@for case in "renamed:case_stream spare_g001_reg0 has a spare's name, but no spares.json of the level lists it" \
+		"gated:case_stream free spare register spare_g000_reg1 behind u_cg, not behind spare_g000_gate0" \
+		"used:case_stream used spare register spare_g000_reg0 (D on c0) behind the closed gate spare_g000_gate0" \
+		"free_clock:case_stream free spare register spare_g000_reg1 on the free clock clk_smp"; do \
 		name=$${case%%:*}; \
 		if $(call clock_gating_spares,$(CLOCK_GATING)/spares/$$name.v,$$name,$(CASE_STREAM_SPARES)); then \
 			echo "clock-gating-spare-selftest: $$name.v passed, but must fail"; exit 1; fi; \
@@ -978,7 +1062,8 @@ clock-gating-spare-selftest:
 		echo "clock-gating-spare-selftest: $$name.v fails, as it must"; done
 	@if $(call clock_gating_spares,$(CLOCK_GATING_SPARES)/case_stream.v,unlisted,); then \
 		echo "clock-gating-spare-selftest: spare registers without spares.json passed, but must fail"; exit 1; fi
-	@grep -q "spare_g000_reg0 plain (1): no hold share" $(CLOCK_GATING)/spares/unlisted.log
+	@grep -q "case_stream spare_g000_reg0 has a spare's name, but no spares.json of the level lists it" \
+		$(CLOCK_GATING)/spares/unlisted.log || { cat $(CLOCK_GATING)/spares/unlisted.log; exit 1; }
 	@echo "clock-gating-spare-selftest: spare registers without spares.json fail, as they must"
 	@if $(call clock_gating_spares,$(CLOCK_GATING_SPARES)/case_stream.v,missing,--spares case_stream tests/cases/no_such.json); then \
 		echo "clock-gating-spare-selftest: a missing spares.json passed, but must fail"; exit 1; fi

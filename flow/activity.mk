@@ -11,17 +11,19 @@ ACTIVITY_EXTRA_CASES := noise_only=tests/cases/noise_only
 ACTIVITY_MACROS = $(filter-out pbl_stream,$(TOP_MACROS))
 ACTIVITY_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 ACTIVITY_PERIOD_NS := $(shell $(PYTHON) -c 'import json; print(json.load(open("designs/pbl_top.json"))["clocks"][0]["period_ns"])')
-ACTIVITY_INPUTS = $(TOP_RTL) tb/pbl_tb.sv $(wildcard tests/cases/vectors/workload/* tests/cases/noise_only/*) \
+ACTIVITY_BENCH_INPUTS = tb/pbl_tb.sv $(wildcard tests/cases/vectors/workload/* tests/cases/noise_only/*) \
 	flow/activity.py flow/activity.mk model/vectors.py tools/tools.mk $(MACRO_LIST)
+ACTIVITY_INPUTS = $(TOP_RTL) $(ACTIVITY_BENCH_INPUTS)
 
+# $(1) registers folder, $(2) RTL files
 activity_registers = $(PYTHON) flow/activity.py registers --top pbl_top --partition pbl_stream --gate pbl_cg \
 	--clock clk_smp:rst_smp_n --clock clk_ring:rst_ring_n --bench pbl_tb --instance dut \
 	--liberty $(STDCELL_LIB_SLOW) $(addprefix --liberty ,$(call macro_views,lib,$(ACTIVITY_MACROS),slow)) \
-	--out $(1) $(TOP_RTL)
+	--out $(1) $(2)
 
-# $(1) registers folder, $(2) run folder, $(3) further cases as NAME=FOLDER
+# $(1) registers folder, $(2) run folder, $(3) further cases as NAME=FOLDER, $(4) RTL files
 activity_bench = $(PYTHON) flow/activity.py bench --out $(2) --vectors tests/cases/vectors $(addprefix --case ,$(3)) \
-	$(addprefix --source ,$(TOP_RTL) tb/pbl_tb.sv $(1)/activity_dump.sv) \
+	$(addprefix --source ,$(4) tb/pbl_tb.sv $(1)/activity_dump.sv) \
 	$(addprefix --cells ,$(ACTIVITY_CELLS)/sg13g2_stdcell.v $(ACTIVITY_CELLS)/sg13g2_udp.v \
 		$(sort $(call macro_views,verilog,$(ACTIVITY_MACROS))))
 
@@ -34,18 +36,23 @@ $(PYTHON) flow/activity.py measure --registers $(1)/registers.json --vcd $(2)/$(
 	--case $(2)/tests/cases/vectors/$(3) --name $(3) --out $(1)/$(3).json
 endef
 
+# $(1) output folder, $(2) RTL files
+define activity_run
+@rm -f $(1)/activity.rpt && mkdir -p $(1)
+@$(call activity_registers,$(1),$(2))
+@$(call activity_bench,$(1),$(1)/sim,$(ACTIVITY_EXTRA_CASES),$(2))
+@for case in $(ACTIVITY_CASES); do $(call activity_case,$(1),$(1)/sim,$$case) || exit 1; done
+@$(PYTHON) flow/activity.py report --registers $(1)/registers.json \
+	$(foreach case,$(ACTIVITY_CASES),--run $(1)/$(case).json) --out $(1)
+endef
+
 activity: $(ACTIVITY)/activity.rpt
 
 $(BUILD)/activity.sha: FORCE | $(MACRO_LIST)
 	@$(STAMP) $@ --text "$(TOOL_VERSIONS) $(ACTIVITY_CASES) $(ACTIVITY_PERIOD_NS)" $(ACTIVITY_INPUTS)
 
 $(ACTIVITY)/activity.rpt: $(BUILD)/activity.sha
-	@rm -f $@ && mkdir -p $(ACTIVITY)
-	@$(call activity_registers,$(ACTIVITY))
-	@$(call activity_bench,$(ACTIVITY),$(ACTIVITY)/sim,$(ACTIVITY_EXTRA_CASES))
-	@for case in $(ACTIVITY_CASES); do $(call activity_case,$(ACTIVITY),$(ACTIVITY)/sim,$$case) || exit 1; done
-	@$(PYTHON) flow/activity.py report --registers $(ACTIVITY)/registers.json \
-		$(foreach case,$(ACTIVITY_CASES),--run $(ACTIVITY)/$(case).json) --out $(ACTIVITY)
+	$(call activity_run,$(ACTIVITY),$(TOP_RTL))
 
 # The measurement must fail on a dump cut short, on a dump that lacks a
 # register group, on a register list that names a signal the RTL lacks (in
@@ -72,13 +79,13 @@ activity-selftest: $(ACTIVITY)/activity.rpt
 		--name extra --out $(ACTIVITY_BAD)/extra.json 2> $(ACTIVITY_BAD)/extra.err; then \
 		echo "activity-selftest: a register the dump lacks passed, but must fail"; exit 1; fi
 	@cat $(ACTIVITY_BAD)/extra.err; echo "activity-selftest: a register the dump lacks fails, as it must"
-	@$(call activity_bench,$(ACTIVITY_BAD)/extra,$(ACTIVITY_BAD)/extra/sim,)
+	@$(call activity_bench,$(ACTIVITY_BAD)/extra,$(ACTIVITY_BAD)/extra/sim,,$(TOP_RTL))
 	@if ( $(call activity_case,$(ACTIVITY_BAD)/extra,$(ACTIVITY_BAD)/extra/sim,workload) ) > $(ACTIVITY_BAD)/extra_sim.err 2>&1; \
 		then echo "activity-selftest: a dump of a register the RTL lacks passed, but must fail"; exit 1; fi
 	@grep -i -m 1 'no_such_register' $(ACTIVITY_BAD)/extra/sim/workload.log
 	@echo "activity-selftest: a dump of a register the RTL lacks fails, as it must"
 	@cp $(ACTIVITY)/activity_dump.sv $(ACTIVITY_BAD)/activity_dump.sv
-	@$(call activity_bench,$(ACTIVITY_BAD),$(ACTIVITY_BAD)/sim,bench_bad=tests/cases/bench_bad)
+	@$(call activity_bench,$(ACTIVITY_BAD),$(ACTIVITY_BAD)/sim,bench_bad=tests/cases/bench_bad,$(TOP_RTL))
 	@if ( $(call activity_case,$(ACTIVITY),$(ACTIVITY_BAD)/sim,bench_bad) ) > $(ACTIVITY_BAD)/bench_bad.err 2>&1; \
 		then echo "activity-selftest: a bench that fails passed, but must fail"; exit 1; fi
 	@grep -m 1 'BENCH FAIL' $(ACTIVITY_BAD)/sim/bench_bad.log

@@ -835,13 +835,14 @@ CLOCK_GATING := $(BUILD)/clock_gating
 CLOCK_GATED := u_dly.g_hold[]* u_dly.g_lane[]* u_dly.merged* u_cfe.hist_* u_mf.hist* u_ppl.g_entry[]* \
 	u_wgen.gen_list[].gen_entry[]* u_amap.active* u_regs.count* u_regs.ext* u_rnode.frame* u_rnode.tx_crc* \
 	u_rnode.rx_crc* u_ctrk.gen_queue[]* u_ctrk.gen_valid[]* u_amap.gen_map[]*
-# Another build's top and spare lists can be named, as the rehearsal does.
+# Another build's top, spare lists and activity can be named, as the rehearsal does.
 CLOCK_GATING_TOP_LAYOUT ?= $(TOP_LAYOUT)
 CLOCK_GATING_STREAM_SPARES ?= $(STREAM_LAYOUT)/spares.json
+CLOCK_GATING_ACTIVITY ?= $(ACTIVITY)
 clock_gating = $(PYTHON) flow/clock_gating.py --level pbl_stream $(1) --level pbl_top $(CLOCK_GATING_TOP_LAYOUT)/final.v \
 	--block pbl_stream pbl_stream --gate $(CLOCK_GATE_CELL) --clock clk_smp --clock clk_ring \
 	--reasons $(if $(3),$(3),flow/clock_gating.reasons) $(foreach pattern,$(CLOCK_GATED),--gated '$(pattern)') \
-	--activity $(ACTIVITY)/activity.tsv --level-activity pbl_stream partition --level-activity pbl_top top \
+	--activity $(CLOCK_GATING_ACTIVITY)/activity.tsv --level-activity pbl_stream partition --level-activity pbl_top top \
 	--spares pbl_stream $(CLOCK_GATING_STREAM_SPARES) --spares pbl_top $(CLOCK_GATING_TOP_LAYOUT)/spares.json --out $(2)
 
 clock-gating: $(STREAM_LAYOUT)/final.v $(TOP_LAYOUT)/final.v $(ACTIVITY)/activity.rpt

@@ -106,8 +106,8 @@ rehearsal-signoff: $(REHEARSAL)/synth/synth.v $(REHEARSAL)/pbl_stream.json $(REH
 
 # THE PROJECT'S CHECKS BESIDE IT
 # The clock tree in each mode and corner, the clock gating of the partition
-# against the release's register activity, and the scan shift through every
-# chain of the released stitching, all on the rehearsal's files.
+# against the register activity of the edited RTL, and the scan shift through
+# every chain of the released stitching, all on the rehearsal's files.
 REHEARSAL_CLOCK_TREE_RUNS := $(foreach mode,func shift,$(foreach corner,slow typ fast,$(mode).$(corner)))
 
 $(REHEARSAL)/clock_tree/%.rpt: $(REHEARSAL_LAYOUT)/final.v flow/clock_tree.tcl
@@ -115,11 +115,24 @@ $(REHEARSAL)/clock_tree/%.rpt: $(REHEARSAL_LAYOUT)/final.v flow/clock_tree.tcl
 	@$(call clock_tree,pbl_stream,$(word 1,$(subst ., ,$*)),$(word 2,$(subst ., ,$*)),$@, \
 		LAYOUT_DIR=$(REHEARSAL_LAYOUT) LAYOUT_VIEWS=$(RELEASE_LAYOUT)/views.tcl)
 
+# Register activity of the top's RTL with the edited file in all four
+# partitions, on the same cases as the release's.
+REHEARSAL_ACTIVITY := $(REHEARSAL)/activity
+REHEARSAL_TOP_RTL := $(patsubst $(REHEARSAL_FILE),$(REHEARSAL_EDITED),$(TOP_RTL))
+
+$(REHEARSAL)/activity.sha: $(REHEARSAL_EDITED) FORCE | $(MACRO_LIST)
+	@$(STAMP) $@ --text "$(TOOL_VERSIONS) $(ACTIVITY_CASES) $(ACTIVITY_PERIOD_NS)" \
+		$(REHEARSAL_TOP_RTL) $(ACTIVITY_BENCH_INPUTS)
+
+$(REHEARSAL_ACTIVITY)/activity.rpt: $(REHEARSAL)/activity.sha
+	$(call activity_run,$(REHEARSAL_ACTIVITY),$(REHEARSAL_TOP_RTL))
+
 # The top's released netlist holds the rehearsal's partition in its four places.
 $(REHEARSAL)/clock_gating.rpt: CLOCK_GATING_TOP_LAYOUT := $(REHEARSAL_RELEASE)/pbl_top/layout
 $(REHEARSAL)/clock_gating.rpt: CLOCK_GATING_STREAM_SPARES := $(RELEASE_LAYOUT)/spares.json
+$(REHEARSAL)/clock_gating.rpt: CLOCK_GATING_ACTIVITY := $(REHEARSAL_ACTIVITY)
 $(REHEARSAL)/clock_gating.rpt: $(REHEARSAL_LAYOUT)/final.v $(REHEARSAL_RELEASE)/pbl_top/layout/final.v \
-		$(REHEARSAL_RELEASE)/pbl_top/layout/spares.json $(ACTIVITY)/activity.rpt flow/clock_gating.py
+		$(REHEARSAL_RELEASE)/pbl_top/layout/spares.json $(REHEARSAL_ACTIVITY)/activity.rpt flow/clock_gating.py
 	$(call clock_gating,$<,$@)
 
 $(REHEARSAL)/scan_sim/sim.log: $(REHEARSAL_LAYOUT)/final.v $(RELEASE_LAYOUT)/scan_chains.txt flow/scan_sim.py

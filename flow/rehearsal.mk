@@ -4,7 +4,7 @@
 # and judged on its own sign-off configuration. Nothing of it enters the
 # release's build folders. REHEARSAL_RELEASE names the build that holds the
 # release, by default this one, whose partition make then brings up to date.
-.PHONY: rehearsal rehearsal-changes rehearsal-layout rehearsal-signoff rehearsal-checks
+.PHONY: rehearsal rehearsal-changes rehearsal-layout rehearsal-signoff rehearsal-function rehearsal-checks
 
 REHEARSAL_RELEASE ?= $(BUILD)
 RELEASE_LAYOUT := $(REHEARSAL_RELEASE)/pbl_stream/layout
@@ -18,10 +18,10 @@ RELEASE_INPUTS := $(RELEASE_LAYOUT)/final.odb $(RELEASE_LAYOUT)/final.def $(RELE
 	$(RELEASE_LAYOUT)/final_slow.spef $(RELEASE_LAYOUT)/final_fast.spef $(RELEASE_LAYOUT)/spares.json \
 	$(RELEASE_LAYOUT)/scan_chains.txt
 
-# The project's checks run even where the sign-off run fails, and either
-# failure fails the target.
+# The project's checks run even where a sign-off run fails, and any failure
+# fails the target.
 rehearsal:
-	@$(MAKE) --no-print-directory -k rehearsal-signoff rehearsal-checks
+	@$(MAKE) --no-print-directory -k rehearsal-signoff rehearsal-function rehearsal-checks
 
 # EDITED RTL
 # The patch names the one file that it changes, and the copy takes that
@@ -95,14 +95,22 @@ $(REHEARSAL_LAYOUT)/final.gds: $(REHEARSAL_LAYOUT)/final.v | $(MACROS_JSON)
 		$(addprefix --gds ,$(GDS_CELLS) $(call macro_views,gds,$(STREAM_MACROS))) --pins-drawn --out $@
 
 # SIGN-OFF OF THE REHEARSAL
-# Every check of the logic, layout, timing, decks and project groups. The
-# function group would judge the bench on the edited RTL, which the
-# rehearsal leaves out.
+# Every check of the logic, layout, timing, decks and project groups.
 REHEARSAL_GROUPS := logic,layout,timing,decks,project
+REHEARSAL_JOBS := 8
 
 rehearsal-signoff: $(REHEARSAL)/synth/synth.v $(REHEARSAL)/pbl_stream.json $(REHEARSAL_LAYOUT)/final.gds
 	signoff run $(REHEARSAL_CONFIG) -D release=$(REHEARSAL_RELEASE) --only $(REHEARSAL_GROUPS) \
-		--out $(REHEARSAL)/signoff -j 8
+		--out $(REHEARSAL)/signoff -j $(REHEARSAL_JOBS)
+
+# The bench on the edited RTL, and on the edited synthesized and final
+# netlists in each of the four places of the partition. Coverage and mutants
+# stay with the release's RTL.
+REHEARSAL_FUNCTION := bench,gatesim
+
+rehearsal-function: $(REHEARSAL)/synth/synth.v $(REHEARSAL)/pbl_stream.json $(REHEARSAL_LAYOUT)/final.def
+	signoff run $(REHEARSAL_CONFIG) -D release=$(REHEARSAL_RELEASE) --only $(REHEARSAL_FUNCTION) \
+		--out $(REHEARSAL)/signoff_function -j $(REHEARSAL_JOBS)
 
 # THE PROJECT'S CHECKS BESIDE IT
 # The clock tree in each mode and corner, the clock gating of the partition

@@ -103,10 +103,10 @@ rehearsal-signoff: $(REHEARSAL)/synth/synth.v $(REHEARSAL)/pbl_stream.json $(REH
 	signoff run $(REHEARSAL_CONFIG) -D release=$(REHEARSAL_RELEASE) --only $(REHEARSAL_GROUPS) \
 		--out $(REHEARSAL)/signoff -j $(REHEARSAL_JOBS)
 
-# The bench on the edited RTL, and on the edited synthesized and final
-# netlists in each of the four places of the partition. Coverage and mutants
-# stay with the release's RTL.
-REHEARSAL_FUNCTION := bench,gatesim
+# The rehearsal's design description, and the bench on the edited RTL and
+# on the edited synthesized and final netlists in each of the four places of
+# the partition. Coverage and mutants stay with the release's RTL.
+REHEARSAL_FUNCTION := design,bench,gatesim
 
 rehearsal-function: $(REHEARSAL)/synth/synth.v $(REHEARSAL)/pbl_stream.json $(REHEARSAL_LAYOUT)/final.def
 	signoff run $(REHEARSAL_CONFIG) -D release=$(REHEARSAL_RELEASE) --only $(REHEARSAL_FUNCTION) \

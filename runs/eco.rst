@@ -712,6 +712,66 @@ The four new excepted endpoints are the fix's own paths between ``clk_ring``
 and ``clk_smp`` (above). The clock-tree check passed at every mode and
 corner with the figures of rehearsal-2.
 
+Bench, gate simulation and activity on the edited RTL (rehearsal-5)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make rehearsal`` now also runs the sign-off command's ``design``,
+``bench`` and ``gatesim`` checks of the rehearsal configuration (``make
+rehearsal-function``, into ``build/rehearsal/signoff_function``). The
+register activity is simulated on the top's RTL with the edited file in all
+four partitions (``build/rehearsal/activity``), and the rehearsal's
+clock-gating report reads it in place of the release's. ``REHEARSAL_JOBS``
+sets the thread count of both sign-off runs.
+
+We ran ``make rehearsal REHEARSAL_JOBS=4`` on a copy of the release 1.4
+build with the change list of rehearsal-4. It took 29.7 minutes, after the
+activity run that we had made just before:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+     - time
+   * - activity, workload and noise-only cases
+     - both end in BENCH PASS, and ``u_regs.modes_hold`` of each partition
+       is listed, behind ``u_cg_config`` in the RTL, holding at 100%
+     - 71 s
+   * - ``design``
+     - pass, 14 of 14 items
+     - 1 s
+   * - ``bench`` on the patched RTL
+     - pass, 12 of 12 runs
+     - 42 s
+   * - ``gatesim`` on the rehearsal's synthesized and final netlists
+     - pass, 12 runs on each, from three random starts and from all ones
+     - 333 s
+   * - groups run (signoff-reh-8)
+     - as rehearsal-4: 25 pass, ``record`` fails on 1,492 excepted
+       endpoints against 1,488
+     - 24 min
+   * - clock gating
+     - FAIL, as in rehearsal-4
+     - 13 s
+
+No case of the bench writes 1 to bit 1 of a partition's CTRL (the case
+generators write only 1 and 0 there), and the new register did not change
+in either activity case. These runs therefore show that the fix leaves
+every other behaviour as the reference model gives it, in the RTL and in
+both netlists, and not that MODES_HOLD stops MODES_CNT.
+
+The clock-gating report still fails with the line of rehearsal-4. The
+activity names the register ``u_regs.modes_hold``, and the report looks up
+the netlist's ``spare_g020_reg1``. Only the change-list writer's report
+holds the pair:
+
+.. code-block:: text
+
+   register u_regs.modes_hold$_DFFE_PN0P_: spare_g020_reg1
+
+The clock-tree and scan-shift reports were up to date from rehearsal-4 and
+were not made again.
+
 First attempt (rehearsal-1)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -729,11 +789,11 @@ rehearsal-2, which cost no setup.
 Not checked
 ~~~~~~~~~~~
 
-- The function group (bench, coverage, mutants and gate simulation of the
-  patched RTL) is not part of the rehearsal. No simulation wrote, read
-  back or held MODES_HOLD. Its function rests on ``equiv`` and ``rtl``
-  against the patched RTL and on the writer's own comparison, which is by
-  random simulation only.
+- Coverage and mutants of the patched RTL are not part of the rehearsal.
+  The bench and gate simulation (rehearsal-5) never write MODES_HOLD, so
+  no simulation read back or held it. Its function rests on ``equiv`` and
+  ``rtl`` against the patched RTL and on the writer's own comparison,
+  which is by random simulation only.
 - The top was not judged with the rehearsal's partition: no top sign-off,
   flat or hierarchy timing, four-state simulation, target checks or
   partition views. The clock-gating check read the release's top netlist.

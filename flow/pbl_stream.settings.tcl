@@ -44,9 +44,12 @@ set spare_pitch 160.0
 set spare_reach 165.0
 set spare_snap 40.0            ;# farthest move of a lattice point onto a free site
 set spare_span 20.16           ;# row length of one group
+set spare_region_groups 10      ;# groups under one region gate, 1 for a gate per group on the free clock
 
 # PLACEMENT
-set unconstrained_allowed {}
+# In func mode a spare register's gate is closed by its tie cell and by
+# scan_en's case, so its scan input has no capture clock. Shift mode times it.
+set unconstrained_allowed {spare_g*_reg*/SCD}
 set place_density 0.60
 set setup_margin 0.05
 set dont_use {sg13g2_IOPad* sg13g2_sighold sg13g2_lgcp_1 sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*}

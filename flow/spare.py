@@ -26,6 +26,7 @@ SAMPLE_STEP = 2.0
 CANDIDATE_STRIDE = 5
 SWEEP_HOLD = 150.0
 GROUP_REACH = 30.0  # farthest cell of a group from its anchor
+REGION_PASSES = 20
 
 
 def role_of(master):
@@ -202,7 +203,7 @@ def place_group_stretched(rows, taken, anchor, cells, span, site_width):
     sys.exit(f"spare: no room for the group at ({anchor[0]:.1f}, {anchor[1]:.1f})")
 
 
-def group_cells(name, mix, masters, clock):
+def group_cells(name, mix, masters, gate_master, gate_clock, region_clock):
     cells = []
     ties = {"lo": [], "hi": []}
 
@@ -213,6 +214,27 @@ def group_cells(name, mix, masters, clock):
         nets[-1][1] += 1
         return nets[-1][0]
 
+    def gate(index, clock, output):
+        connections = []
+        for pin, direction in sorted(masters[gate_master]["pins"].items()):
+            if direction == "OUTPUT":
+                connections += [pin, output]
+            elif pin == "CLK":
+                connections += [pin, clock]
+            elif pin == "SCE":
+                connections += [pin, "@scan_en"]
+            else:
+                connections += [pin, tie("lo")]
+        return {"name": f"{name}_gate{index}", "master": gate_master,
+                "width": masters[gate_master]["width"], "pins": connections}
+
+    # CLOCK GATES
+    # gate0 clocks the group's registers. gate1 stands only in the head group
+    # of a region and clocks the gate0 of every group of the region.
+    cells.append(gate(0, gate_clock, f"{name}_gclk"))
+    if region_clock:
+        cells.append(gate(1, region_clock, f"{name}_rclk"))
+
     for master, count in mix:
         role = role_of(master)
         for index in range(count):
@@ -222,7 +244,7 @@ def group_cells(name, mix, masters, clock):
                 if direction != "INPUT":
                     continue
                 if pin == "CLK":
-                    connections += [pin, f"@{clock}"]
+                    connections += [pin, f"{name}_gclk"]
                 elif pin == "SCE":
                     connections += [pin, "@scan_en"]
                 elif pin == "SCD":
@@ -240,6 +262,66 @@ def group_cells(name, mix, masters, clock):
             cells.append({"name": f"{name}_tie{value}{index}", "master": master,
                           "width": masters[master]["width"], "pins": [output, net]})
     return cells
+
+
+# REGIONS
+# Groups of one clock are taken in the order of a Hilbert curve over the die
+# and cut into runs of about region_size groups, so that a region holds
+# neighbours. Its head is the group nearest the region's centre.
+def hilbert_index(x, y, order):
+    index = 0
+    side = 1 << order
+    step = side >> 1
+    while step:
+        rx = 1 if x & step else 0
+        ry = 1 if y & step else 0
+        index += step * step * ((3 * rx) ^ ry)
+        if ry == 0:
+            if rx == 1:
+                x = side - 1 - x
+                y = side - 1 - y
+            x, y = y, x
+        step >>= 1
+    return index
+
+
+def regions_of(anchors, members, region_size):
+    if region_size <= 1 or len(members) < 2:
+        return [[member] for member in members]
+    order = 10
+    xs = [anchors[member][0] for member in members]
+    ys = [anchors[member][1] for member in members]
+    scale = (1 << order) - 1
+    width = max(max(xs) - min(xs), 1e-6)
+    height = max(max(ys) - min(ys), 1e-6)
+    key = {member: hilbert_index(int((anchors[member][0] - min(xs)) / width * scale),
+                                 int((anchors[member][1] - min(ys)) / height * scale), order)
+           for member in members}
+    ordered = sorted(members, key=lambda member: key[member])
+    count = max(1, round(len(members) / region_size))
+    bounds = [round(index * len(ordered) / count) for index in range(count + 1)]
+    regions = [ordered[bounds[index]:bounds[index + 1]] for index in range(count)]
+
+    # The runs seed a k-means pass, which pulls in the groups that a run
+    # took from the far side of a bend of the curve.
+    for _ in range(REGION_PASSES):
+        centres = [(sum(anchors[member][0] for member in region) / len(region),
+                    sum(anchors[member][1] for member in region) / len(region)) for region in regions]
+        moved = [[] for _ in centres]
+        for member in ordered:
+            x, y = anchors[member]
+            moved[min(range(len(centres)), key=lambda index: abs(centres[index][0] - x) + abs(centres[index][1] - y))].append(member)
+        moved = [region for region in moved if region]
+        if moved == regions:
+            break
+        regions = moved
+    return regions
+
+
+def head_of(anchors, region):
+    cx = sum(anchors[member][0] for member in region) / len(region)
+    cy = sum(anchors[member][1] for member in region) / len(region)
+    return min(region, key=lambda member: (abs(anchors[member][0] - cx) + abs(anchors[member][1] - cy), member))
 
 
 def main():
@@ -290,14 +372,34 @@ def main():
         ring_groups.add(min(range(len(anchors)), key=lambda index: abs(anchors[index][0] - cx) + abs(anchors[index][1] - cy)))
 
     order = sorted(range(len(anchors)), key=lambda index: (round(anchors[index][1], 2), anchors[index][0]))
+    names = {index: f"spare_g{number:03d}" for number, index in enumerate(order)}
+    clocks = {index: "clk_ring" if index in ring_groups else "clk_smp" for index in order}
+
+    # The ring groups are too few to share a region gate, and a region never
+    # mixes clocks, so each of them has its gate0 on clk_ring.
+    region_size = int(needed(settings, "spare_region_groups"))
+    gate_master = needed(settings, "clock_gate_master")
+    regions = regions_of(anchors, [index for index in order if clocks[index] == "clk_smp"], region_size)
+    regions += [[index] for index in order if clocks[index] == "clk_ring"]
+    heads = {}
+    for region in regions:
+        head = head_of(anchors, region) if len(region) > 1 else None
+        for member in region:
+            heads[member] = head
+
     taken = {}
     groups = []
-    for number, index in enumerate(order):
-        name = f"spare_g{number:03d}"
-        clock = "clk_ring" if index in ring_groups else "clk_smp"
-        cells = place_group_stretched(rows, taken, anchors[index], group_cells(name, mix, masters, clock), span, site_width)
+    for index in order:
+        name = names[index]
+        clock = clocks[index]
+        head = heads[index]
+        gate_clock = f"@{clock}" if head is None else f"{names[head]}_rclk"
+        region_clock = f"@{clock}" if head == index else None
+        cells = group_cells(name, mix, masters, gate_master, gate_clock, region_clock)
+        cells = place_group_stretched(rows, taken, anchors[index], cells, span, site_width)
         groups.append({"name": name, "anchor": [round(value, 3) for value in anchors[index]],
-                       "clock": clock, "cells": cells})
+                       "clock": clock, "region": names[head] if head is not None else None,
+                       "gate_clock": gate_clock.lstrip("@"), "cells": cells})
 
     area = sum(cell["width"] * sites["site"][1] for group in groups for cell in group["cells"])
     with open(args.tcl, "w") as out:
@@ -313,16 +415,20 @@ def main():
         "pitch": radius,
         "reach": reach,
         "snap": snap,
+        "region_groups": region_size,
         "groups": [{"name": group["name"], "anchor": group["anchor"], "clock": group["clock"],
+                    "region": group["region"], "gate_clock": group["gate_clock"],
                     "cells": [{key: cell[key] for key in ("name", "master", "x", "y", "orient")}
                               for cell in group["cells"]]} for group in groups],
         "cells": sum(len(group["cells"]) for group in groups),
         "area_um2": round(area, 1),
     }
     Path(args.json).write_text(json.dumps(summary, indent=1) + "\n")
+    shared = [region for region in regions if len(region) > 1]
     print(f"spare: {args.level} {len(groups)} groups ({added} beyond the lattice), {summary['cells']} cells, "
           f"{area:.0f} um2, farthest free site {farthest:.1f} um from an anchor, "
-          f"{len(ring_groups)} on clk_ring")
+          f"{len(ring_groups)} on clk_ring, {len(shared)} region gates over "
+          f"{sum(len(region) for region in shared)} groups")
 
 
 if __name__ == "__main__":

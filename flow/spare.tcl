@@ -38,8 +38,10 @@ foreach cell $spare_cells {
 }
 global_connect
 
-# Registers stay free of dont_touch, because the scan stitch reconnects their
-# SCD pins. Their Q nets are the chain's links.
+# Registers and gates stay free of dont_touch, because the scan stitch
+# reconnects the registers' SCD pins and the scan_en tree the SCE pins of both.
+# The clock tree stage holds the gates. The registers' Q nets are the chain's
+# links, and the gates' clock nets stay free for the tree's buffers.
 set kept 0
 foreach inst $created {
   if {[[$inst getMaster] findMTerm CLK] == "NULL"} {
@@ -48,8 +50,11 @@ foreach inst $created {
   }
 }
 foreach net [$block getNets] {
-  if {[regexp {^spare_g[0-9]+_(lo|hi)[0-9]+$} [$net getName]]} {
-    set_dont_touch [get_nets [$net getName]]
+  set name [$net getName]
+  if {[regexp {^spare_g[0-9]+_(lo|hi)[0-9]+$} $name]} {
+    set_dont_touch [get_nets $name]
+  } elseif {[regexp {^spare_g[0-9]+_(gclk|rclk)$} $name]} {
+    $net setSigType CLOCK
   }
 }
 puts "spare: [llength $created] cells placed, $kept held by dont_touch"

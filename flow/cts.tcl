@@ -7,6 +7,16 @@ source $::env(LAYOUT_RC)
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# SPARE GATES HELD
+# The spare gates were left free for the scan_en tree of the placement stage.
+# From here on they keep the place and master of the spare stage.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_g[0-9]+_gate[0-9]+$} [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 source flow/gate_split.tcl
 detailed_placement
 

@@ -63,9 +63,12 @@ proc gate_place {inst points} {
   $inst setPlacementStatus PLACED
 }
 
+# Spare gates keep the place, master and LOCKED status of the spare stage,
+# which the spare distance was measured with, and the tree is built below
+# them where they stand. A copy would also add a load to a full tie net.
 set gates {}
 foreach inst [$gate_block getInsts] {
-  if {[[$inst getMaster] getName] eq $clock_gate_master} {
+  if {[[$inst getMaster] getName] eq $clock_gate_master && ![string match spare_* [$inst getName]]} {
     lappend gates $inst
   }
 }

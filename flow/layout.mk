@@ -52,7 +52,8 @@ SPARE_SCRIPTS := flow/read_views.tcl flow/spare_sites.tcl flow/spare.py flow/lay
 	flow/check_supply.tcl
 PLACE_SCRIPTS := flow/read_views.tcl flow/read_constraints.tcl flow/place.tcl flow/scan_stitch.tcl flow/fanout_tree.tcl \
 	flow/check_supply.tcl
-CTS_SCRIPTS := flow/read_corners.tcl flow/report_stage.tcl flow/cts.tcl flow/gate_split.tcl flow/check_supply.tcl
+CTS_SCRIPTS := flow/read_corners.tcl flow/report_stage.tcl flow/cts.tcl flow/gate_split.tcl flow/check_supply.tcl \
+	flow/spare_check.tcl flow/spare_check.py
 ROUTE_SCRIPTS := flow/read_corners.tcl flow/report_stage.tcl flow/route.tcl flow/check_supply.tcl
 FINISH_SCRIPTS := flow/read_corners.tcl flow/report_stage.tcl flow/finish.tcl flow/check_supply.tcl $(LAYOUT_EXTRACT)
 
@@ -90,6 +91,14 @@ define layout_spare
 	--tcl $(abspath $(@D))/spare_cells.tcl --json $(abspath $(@D))/spares.json
 @$(call layout_run, $(1), flow/spare.tcl, $(@D)/spare.log)
 @grep '^spare: ' $(@D)/spare.log
+endef
+
+# $(1) level, $(2) database, $(3) listing of its spare cells
+# Every spare cell must keep the master, place, orientation and LOCKED status
+# that the spare stage gave it (spares.json).
+define spare_check
+$(call layout_run, $(1), flow/spare_check.tcl, $(3).log, SPARE_CHECK_DB=$(2) SPARE_CHECK_LIST=$(3)) && \
+$(PYTHON) flow/spare_check.py --spares $(BUILD)/$(1)/layout/spares.json --cells $(3) --stage $(1)/$(notdir $(2))
 endef
 
 # PARTITION
@@ -164,6 +173,7 @@ $(STREAM_LAYOUT)/4_cts.odb: $(STREAM_LAYOUT)/cts.sha
 	@rm -f $@
 	@$(call layout_run, pbl_stream, flow/cts.tcl, $(@D)/cts.log)
 	@head -n 4 $(@D)/4_cts.rpt
+	@$(call spare_check,pbl_stream,$@,$(@D)/4_cts_spares.txt)
 
 $(STREAM_LAYOUT)/route.sha: $(STREAM_LAYOUT)/4_cts.odb FORCE
 	@$(STAMP) $@ --text "$(TOOL_VERSIONS) $(PNR_HOLD_OPTIONS)" $< $(ROUTE_SCRIPTS) $(STREAM_CONSTRAINTS) $(LAYOUT_RC) \
@@ -302,6 +312,7 @@ $(TOP_LAYOUT)/4_cts.odb: $(TOP_LAYOUT)/cts.sha
 	@rm -f $@
 	@$(call layout_run, pbl_top, flow/cts.tcl, $(@D)/cts.log, LAYOUT_VIEWS=$(TOP_ROUTED_VIEWS))
 	@head -n 4 $(@D)/4_cts.rpt
+	@$(call spare_check,pbl_top,$@,$(@D)/4_cts_spares.txt)
 
 $(TOP_LAYOUT)/route.sha: $(TOP_LAYOUT)/4_cts.odb FORCE
 	@$(STAMP) $@ --text "$(TOOL_VERSIONS) $(PNR_HOLD_OPTIONS)" $< $(TOP_HANDOFF_VIEWS) $(ROUTE_SCRIPTS) $(TOP_CONSTRAINTS) $(LAYOUT_RC) \
@@ -394,6 +405,28 @@ check-targets-selftest:
 	@grep -q "^PASS *port_registers *2 port registers" $(BUILD)/check_targets_spare_bad.log || \
 		{ echo "check-targets-selftest: a spare flop on an input port's path counts as its register"; exit 1; }
 	@echo "check-targets-selftest: spare_bad.def fails, as it must"
+
+# SPARE CELLS AFTER THE CLOCK TREE
+# The check must pass the partition's clock tree database and fail on a copy
+# with a spare gate moved by one site, a spare buffer resized, a spare inverter
+# unlocked and a copy of a spare gate added.
+.PHONY: spare-check-selftest
+
+SPARE_CHECK_CASE := $(BUILD)/pbl_stream/spare_check
+
+spare-check-selftest: $(STREAM_LAYOUT)/4_cts.odb
+	@rm -rf $(SPARE_CHECK_CASE) && mkdir -p $(SPARE_CHECK_CASE)
+	@$(call spare_check,pbl_stream,$<,$(SPARE_CHECK_CASE)/good.txt)
+	@$(call layout_run, pbl_stream, tests/cases/spare_check/bad_db.tcl, $(SPARE_CHECK_CASE)/bad_db.log, \
+		SPARE_CASE_DB=$< SPARE_CASE_OUT=$(SPARE_CHECK_CASE)/bad.odb)
+	@if ( $(call spare_check,pbl_stream,$(SPARE_CHECK_CASE)/bad.odb,$(SPARE_CHECK_CASE)/bad.txt) ) > $(SPARE_CHECK_CASE)/bad.log; then \
+		cat $(SPARE_CHECK_CASE)/bad.log; echo "spare-check-selftest: the bad database passed, but must fail"; exit 1; fi
+	@cat $(SPARE_CHECK_CASE)/bad.log
+	@for fault in "_gate[01] stands at" "spare_g001_buf0 is sg13g2_buf_2" "spare_g002_inv0 is PLACED, not LOCKED" \
+		"_gate[01]_split1 was not placed by the spare stage"; do \
+		grep -q -E "^spare check: .*$$fault" $(SPARE_CHECK_CASE)/bad.log || \
+		{ echo "spare-check-selftest: '$$fault' is not reported"; exit 1; }; done
+	@echo "spare-check-selftest: the bad database fails, as it must"
 
 # SPARE DISTANCE
 # The farthest row site where logic may stand from a whole spare group, at

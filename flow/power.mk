@@ -4,6 +4,8 @@
 # own layout and of the whole block (the top with its four partitions). The
 # corner and mode are those of the sign-off power check: the typical corner and
 # the func constraints, with each level's extracted parasitics of that corner.
+# Each part also has the power of its spare cells and of the clock cells that
+# serve spare cells alone, such as the buffers below a spare region gate.
 .PHONY: power power-selftest
 
 POWER_CASE ?= tests/cases/vectors/workload

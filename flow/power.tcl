@@ -117,10 +117,12 @@ foreach name {Sequential Combinational Clock Macro Total} {
 # A cell belongs to the clock tree where one of its outputs carries a clock:
 # the clock gates and the buffers before and behind them.
 set clock_cells {}
+set clock_objects {}
 foreach pin [get_pins -hierarchical -filter "direction == output"] {
   if {![get_property $pin is_hierarchical] && [llength [get_property $pin clocks]]} {
     set cell [get_property $pin instance]
     dict set clock_cells [get_full_name $cell] [get_property $cell ref_name]
+    dict set clock_objects [get_full_name $cell] $cell
   }
 }
 
@@ -143,6 +145,7 @@ while {[gets $channel line] >= 0} {
     continue
   }
   set name [string map {\\ {}} $name]
+  dict set instance_power $name $total
   set part own
   foreach instance $blocks {
     if {[string match $instance/* $name]} {
@@ -166,6 +169,72 @@ while {[gets $channel line] >= 0} {
   }
 }
 close $channel
+
+# SPARE CELLS
+# The spare cells, and the clock cells whose fanout cone holds spare cells
+# alone, such as the buffers that the tree puts below a spare region gate.
+# A cone that leaves the level through a hierarchical pin holds design cells.
+proc spare_cell {name} {
+  return [regexp {^spare_g[0-9]+_} [lindex [split $name /] end]]
+}
+
+proc spare_only {name} {
+  global clock_cells clock_objects spare_cone
+  if {[dict exists $spare_cone $name]} {
+    return [dict get $spare_cone $name]
+  }
+  dict set spare_cone $name 0
+  set only 1
+  set loads 0
+  foreach output [get_pins -of_objects [dict get $clock_objects $name] -filter "direction == output"] {
+    set net [get_nets -quiet -of_objects $output]
+    if {$net eq ""} {
+      continue
+    }
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+      incr loads
+      if {[get_property $pin is_hierarchical]} {
+        set only 0
+        continue
+      }
+      set load [get_full_name [get_property $pin instance]]
+      if {[spare_cell $load]} {
+        continue
+      }
+      if {![dict exists $clock_cells $load] || ![spare_only $load]} {
+        set only 0
+      }
+    }
+  }
+  set only [expr {$only && $loads > 0}]
+  dict set spare_cone $name $only
+  return $only
+}
+
+set spare_cone {}
+foreach part $parts {
+  foreach kind {spare spare_clock} {
+    dict set sums $part $kind 0.0
+    dict set counts $part $kind 0
+  }
+}
+dict for {name power} $instance_power {
+  if {[spare_cell $name]} {
+    set kind spare
+  } elseif {[dict exists $clock_cells $name] && [spare_only $name]} {
+    set kind spare_clock
+  } else {
+    continue
+  }
+  set part own
+  foreach instance $blocks {
+    if {[string match $instance/* $name]} {
+      set part $instance
+    }
+  }
+  dict set sums $part $kind [expr {[dict get $sums $part $kind] + $power}]
+  dict set counts $part $kind [expr {[dict get $counts $part $kind] + 1}]
+}
 
 set instance_sum 0.0
 foreach part $parts {
@@ -204,6 +273,14 @@ foreach part $parts {
     append line ", [dict get $counts $part other] other cells [mw [dict get $sums $part other]] mW"
   }
   lappend lines $line
+}
+foreach part $parts {
+  set label [expr {$part eq "own" ? "$level own cells" : $part}]
+  set spare [dict get $sums $part spare]
+  set spare_clock [dict get $sums $part spare_clock]
+  lappend lines "power: $label spares [mw [expr {$spare + $spare_clock}]] mW:\
+    [dict get $counts $part spare] spare cells [mw $spare] mW,\
+    [dict get $counts $part spare_clock] clock cells serving spares alone [mw $spare_clock] mW"
 }
 set tree_all 0.0
 foreach part $parts {

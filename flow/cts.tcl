@@ -132,7 +132,7 @@ detailed_placement
 # CONSTRAINTS ON THE BUILT TREE
 # The port budgets count from the mean clock arrival, which needs the tree.
 set ::clock_tree_built 1
-read_sdc $::env(LAYOUT_SDC)
+source flow/shift_scenes.tcl
 
 # REPAIR
 estimate_parasitics -placement

@@ -53,8 +53,8 @@ SPARE_SCRIPTS := flow/read_views.tcl flow/spare_sites.tcl flow/spare.py flow/lay
 PLACE_SCRIPTS := flow/read_views.tcl flow/read_constraints.tcl flow/place.tcl flow/scan_stitch.tcl flow/fanout_tree.tcl \
 	flow/check_supply.tcl
 CTS_SCRIPTS := flow/read_corners.tcl flow/report_stage.tcl flow/cts.tcl flow/gate_split.tcl flow/check_supply.tcl \
-	flow/spare_check.tcl flow/spare_check.py
-ROUTE_SCRIPTS := flow/read_corners.tcl flow/report_stage.tcl flow/route.tcl flow/check_supply.tcl
+	flow/spare_check.tcl flow/spare_check.py flow/shift_scenes.tcl
+ROUTE_SCRIPTS := flow/read_corners.tcl flow/report_stage.tcl flow/route.tcl flow/check_supply.tcl flow/shift_scenes.tcl
 FINISH_SCRIPTS := flow/read_corners.tcl flow/report_stage.tcl flow/finish.tcl flow/check_supply.tcl $(LAYOUT_EXTRACT)
 
 # $(1) level, $(2) script, $(3) log; the level's files are named in the environment.

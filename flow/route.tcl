@@ -6,6 +6,7 @@ set ::clock_tree_built 1
 read_sdc $::env(LAYOUT_SDC)
 source $::env(LAYOUT_RC)
 set_dont_use $dont_use
+source flow/shift_scenes.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # DIODES AT BLOCK INPUTS

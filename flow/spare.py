@@ -27,6 +27,7 @@ CANDIDATE_STRIDE = 5
 SWEEP_HOLD = 150.0
 GROUP_REACH = 30.0  # farthest cell of a group from its anchor
 REGION_PASSES = 20
+REGION_ROOM = 1.25
 
 
 def role_of(master):
@@ -300,22 +301,30 @@ def regions_of(anchors, members, region_size):
     ordered = sorted(members, key=lambda member: key[member])
     count = max(1, round(len(members) / region_size))
     bounds = [round(index * len(ordered) / count) for index in range(count + 1)]
-    regions = [ordered[bounds[index]:bounds[index + 1]] for index in range(count)]
+    regions = [sorted(ordered[bounds[index]:bounds[index + 1]], key=lambda member: key[member]) for index in range(count)]
 
     # The runs seed a k-means pass, which pulls in the groups that a run
-    # took from the far side of a bend of the curve.
+    # took from the far side of a bend of the curve. A region takes at most
+    # a quarter more groups than the mean, because the top's bands would
+    # otherwise gather one region of 40 groups, whose tree a fix must start.
+    room = math.ceil(len(members) / count * REGION_ROOM)
     for _ in range(REGION_PASSES):
         centres = [(sum(anchors[member][0] for member in region) / len(region),
                     sum(anchors[member][1] for member in region) / len(region)) for region in regions]
+
+        def distance(member, index):
+            return abs(centres[index][0] - anchors[member][0]) + abs(centres[index][1] - anchors[member][1])
+
         moved = [[] for _ in centres]
-        for member in ordered:
-            x, y = anchors[member]
-            moved[min(range(len(centres)), key=lambda index: abs(centres[index][0] - x) + abs(centres[index][1] - y))].append(member)
-        moved = [region for region in moved if region]
+        for member in sorted(ordered, key=lambda member: min(distance(member, index) for index in range(count))):
+            index = min((index for index in range(count) if len(moved[index]) < room),
+                        key=lambda index: distance(member, index))
+            moved[index].append(member)
+        moved = [sorted(region, key=lambda member: key[member]) for region in moved]
         if moved == regions:
             break
         regions = moved
-    return regions
+    return [region for region in regions if region]
 
 
 def head_of(anchors, region):

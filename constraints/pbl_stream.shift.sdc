@@ -11,6 +11,12 @@ set_clock_uncertainty -hold 0.05 [get_clocks clk_ring]
 # In shift mode every clock gate is forced open and the internal resets are held off.
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports scan_mode]
+# A free spare gate has GATE on its group's tie-low net, and the timer does
+# not read from the gate's state table that SCE opens it, so it would leave
+# every spare register without a clock. Free spare gates are held open here,
+# as SCE holds them. A gate that a fix uses has left the tie net and is timed
+# by its enable.
+set_case_analysis 1 [get_pins -of_objects [get_nets spare_g*_lo*] -filter "direction == input && name == GATE"]
 
 # DERATES
 set_timing_derate -early -cell_delay 0.95

@@ -52,9 +52,11 @@ SPARE_SCRIPTS := flow/read_views.tcl flow/spare_sites.tcl flow/spare.py flow/lay
 	flow/check_supply.tcl
 PLACE_SCRIPTS := flow/read_views.tcl flow/read_constraints.tcl flow/place.tcl flow/scan_stitch.tcl flow/fanout_tree.tcl \
 	flow/check_supply.tcl
+# The clock tree and routing stages repair hold in shift mode too.
+SHIFT_CONSTRAINTS := constraints/pbl_stream.shift.sdc constraints/pbl_top.shift.sdc
 CTS_SCRIPTS := flow/read_corners.tcl flow/report_stage.tcl flow/cts.tcl flow/gate_split.tcl flow/check_supply.tcl \
-	flow/spare_check.tcl flow/spare_check.py flow/shift_scenes.tcl
-ROUTE_SCRIPTS := flow/read_corners.tcl flow/report_stage.tcl flow/route.tcl flow/check_supply.tcl flow/shift_scenes.tcl
+	flow/spare_check.tcl flow/spare_check.py flow/shift_scenes.tcl $(SHIFT_CONSTRAINTS)
+ROUTE_SCRIPTS := flow/read_corners.tcl flow/report_stage.tcl flow/route.tcl flow/check_supply.tcl flow/shift_scenes.tcl $(SHIFT_CONSTRAINTS)
 FINISH_SCRIPTS := flow/read_corners.tcl flow/report_stage.tcl flow/finish.tcl flow/check_supply.tcl $(LAYOUT_EXTRACT)
 
 # $(1) level, $(2) script, $(3) log; the level's files are named in the environment.

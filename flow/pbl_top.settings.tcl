@@ -68,10 +68,8 @@ set spare_region_groups 10      ;# groups under one region gate, 1 for a gate pe
 # The partitions tie their scan outputs low until the chains are stitched, so
 # the top's scan outputs have no timed path before that.
 # In func mode a spare register's gate is closed by its tie cell and by
-# scan_en's case, so its scan input has no capture clock. A partition's ring
-# chain ends on a spare register, so the scan input of the next partition has
-# no launch clock either. Shift mode times both.
-set unconstrained_allowed {scan_out* spare_g*_reg*/SCD u_stream*/scan_in*}
+# scan_en's case, so its scan input has no capture clock. Shift mode times it.
+set unconstrained_allowed {scan_out* spare_g*_reg*/SCD}
 set place_density 0.60
 set setup_margin 0.05
 set dont_use {sg13g2_IOPad* sg13g2_sighold sg13g2_lgcp_1 sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*}

@@ -136,6 +136,25 @@ for {set index 0} {$index < 4} {incr index} {
     set chain [lreverse $chain]
   }
 
+  # A spare register takes no clock in func mode, so a chain that starts or
+  # ends on one leaves scan_in[j] or scan_out[j] without an arc in the level's
+  # timing views. The nearest design register moves to that end.
+  foreach side {end start} {
+    if {$side eq "start"} {
+      set chain [lreverse $chain]
+    }
+    set tail [llength $chain]
+    while {$tail > 0 && [string match spare_* [[lindex $chain $tail-1] getName]]} {
+      incr tail -1
+    }
+    if {$tail > 0 && $tail < [llength $chain]} {
+      set chain [concat [lrange $chain 0 $tail-2] [lrange $chain $tail end] [list [lindex $chain $tail-1]]]
+    }
+    if {$side eq "start"} {
+      set chain [lreverse $chain]
+    }
+  }
+
   # LINKS
   set previous $in_net
   set wire 0

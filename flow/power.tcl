@@ -211,6 +211,40 @@ proc spare_only {name} {
   return $only
 }
 
+# The timer takes a closed spare gate's output as constant, so the buffers
+# that the tree put below it carry no clock. They are found from the gates.
+set pending {}
+foreach cell [get_cells -quiet -hierarchical -filter "ref_name == $::env(POWER_CLOCK_GATE)" *] {
+  if {[spare_cell [get_full_name $cell]]} {
+    lappend pending $cell
+  }
+}
+while {[llength $pending]} {
+  set next {}
+  foreach cell $pending {
+    foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+      set net [get_nets -quiet -of_objects $output]
+      if {$net eq ""} {
+        continue
+      }
+      foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+        if {[get_property $pin is_hierarchical]} {
+          continue
+        }
+        set load [get_property $pin instance]
+        set load_name [get_full_name $load]
+        if {[spare_cell $load_name] || [dict exists $clock_cells $load_name]} {
+          continue
+        }
+        dict set clock_cells $load_name [get_property $load ref_name]
+        dict set clock_objects $load_name $load
+        lappend next $load
+      }
+    }
+  }
+  set pending $next
+}
+
 set spare_cone {}
 foreach part $parts {
   foreach kind {spare spare_clock} {

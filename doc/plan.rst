@@ -876,7 +876,10 @@ and ``a21oi`` (950).
    * - ``sg13g2_sdfrbpq_1``
      - 2
      - the design's only register; a fix that adds a bit with an enable takes
-       one register and the group's mux as its hold loop
+       one register and the group's clock gate
+   * - ``sg13g2_slgcp_1``
+     - 1, 2 in a region's head group
+     - the clock gates of the group's registers and of a region
    * - ``sg13g2_inv_1``
      - 2
      - most common gate of the mix, and the polarity fix of every other gate
@@ -897,7 +900,7 @@ and ``a21oi`` (950).
      - compares and parity
    * - ``sg13g2_mux2_1``
      - 1
-     - the hold loop of a spare register
+     - selects
    * - ``sg13g2_buf_4``
      - 1
      - drives a 200 um wire and a few loads, because a metal-only fix cannot
@@ -906,23 +909,105 @@ and ``a21oi`` (950).
      - 3, 1
      - the group's own ties, at most 8 loads each (the library's fanout limit)
 
-A group is 16 cells, 255.8 um2 and about 20 um by 11 um. Every input is tied
+A group is 17 cells, 286.7 um2 and about 20 um by 19 um, and a region's head
+group 19 cells and 324.8 um2 with its second gate and tie cell. Every input is tied
 through the group's own tie cells and every output is left open, so a used
 spare needs only its input pins moved and its output wired. Instances are
 named ``spare_g<NNN>_<role><k>`` and their tie nets ``spare_g<NNN>_lo<k>`` and
 ``spare_g<NNN>_hi<k>``. Spares are placed LOCKED before global placement and
 the combinational ones are ``dont_touch``, so that repair neither moves,
-sizes nor removes them.
+sizes nor removes them. The clock gates are held by ``dont_touch`` from the
+clock tree stage on, once the ``scan_en`` tree has reached their SCE pins.
 
-The spare registers sit on the free clock of the logic around them:
-``clk_smp``, or ``clk_ring`` in the groups nearest the ring ports (two in the
-partition, one in the top). RESET_B is tied high and SCE is on ``scan_en``.
-Each register's SCD loops to its own Q until the scan stitch, which puts it in
-a chain like every other register, so the scan shift, the chain targets and
-the clock tree see ordinary registers. They join the clock tree as sinks. A
-fix that needs an enabled register makes its own hold loop with the group's
-mux. The clock-gating report counts them apart, because they are not design
-registers and the activity run on the RTL has no hold share for them.
+Every spare register takes its clock through a spare clock gate, an
+instance of the design's gating cell ``sg13g2_slgcp_1``. Each group has its
+own gate ``spare_g<NNN>_gate0``, whose GATE is tied low by the group's tie
+cells and whose SCE is on ``scan_en``, and whose output net
+``spare_g<NNN>_gclk`` clocks the group's two registers and nothing else. In
+func mode no clock edge reaches a spare register. In shift mode every spare
+gate passes the clock, and the spare registers shift in their chains like
+any other register. RESET_B is tied high and SCE is on ``scan_en``. Each
+register's SCD loops to its own Q until the scan stitch, which puts it in a
+chain and traces its clock through the gates. No chain starts or ends on a
+spare register, because the level's timing views, which are written in func
+mode, would then give that scan port no arc.
+
+A gate's clock pin loads the tree about as much as the two registers that it
+replaces (4.98 fF against 2 x 2.94 fF at typical), so the groups of
+``clk_smp`` share region gates. The groups are taken in the order of a
+Hilbert curve, cut into runs of about ``spare_region_groups`` groups (10 at
+both levels), and a k-means pass moves each group to the nearest region
+centre, with no region more than a quarter above the mean size. The group
+nearest a region's centre is its head and holds a second gate
+``spare_g<NNN>_gate1`` on ``clk_smp``, GATE tied low and SCE on ``scan_en``,
+whose output net ``spare_g<NNN>_rclk`` clocks the ``gate0`` of every group
+of the region. The free clock then reaches one spare pin for each region.
+The groups nearest the ring ports (two in the partition, one in the top)
+keep one gate each, directly on ``clk_ring``, because a region never mixes
+clocks and so few groups gain nothing from a region gate.
+
+The clock tree stage leaves the spare gates where the spare stage put them,
+with no move, copy or resize, and builds the tree below them. A check at the
+end of the stage holds every spare cell to the master, place, orientation
+and LOCKED status of the spare stage (``make spare-check-selftest`` shows it
+failing on a moved, resized, unlocked and copied spare). Because a spare
+register takes no clock in func mode, its scan input has no capture check
+there and is listed in ``unconstrained_allowed``, and the scan link that
+leaves it is timed in shift mode alone. The clock tree and routing stages
+therefore repair hold in both modes (``flow/shift_scenes.tcl``). The timer
+cannot tell from the gate's state table that SCE opens it, so the shift
+constraints set GATE to 1 on every spare gate whose GATE is on a spare
+tie-low net.
+
+A fix that needs an enabled register takes a free group's register and moves
+that group's ``gate0`` GATE from its tie net to the enable. Where the group
+lies in a region, the region's ``gate1`` GATE moves to the head group's
+tie-high net, which starts that region's spare tree. Fixes in neighbouring
+groups use their own ``gate0`` and so can have different enables. No hold mux
+is used, and the used register counts with the design's gated registers in
+the clock-gating report.
+
+The arrangement was chosen from trial layouts through the clock tree stage,
+with power at the workload simulated on their netlists (runs/spare-gates.rst).
+
+.. list-table:: Trial layouts at the clock tree stage, typical corner, mW
+   :header-rows: 1
+
+   * - arrangement
+     - partition, spare share
+     - partition, all
+     - top's own cells, spare share
+     - top's own cells, all
+     - one region's tree started
+   * - release 1.4, registers on the free clock
+     - 0.299
+     - 9.025
+     - 1.123
+     - 7.147
+     -
+   * - one gate a group on the free clock
+     - 0.152
+     - 8.620
+     - 0.562
+     - 6.504
+     - none
+   * - regions of 10 groups
+     - 0.016
+     - 8.377
+     - 0.071
+     - 5.474
+     - 0.05 to 0.11
+   * - regions of 20 groups
+     - 0.016
+     - 8.499
+     - 0.038
+     - 5.307
+     - 0.11 to 0.34
+
+The spare share is the spare cells and the clock cells that serve spares
+alone. Regions of 10 groups take nearly all of the saving, and a fix that
+starts a region's tree costs a third to a half of what it costs with regions
+of 20, whose trees span up to 28 groups at the top.
 
 Groups stand where logic may stand, so that every such row site lies within
 200 um (Manhattan) of the farthest cell of a whole group. In the partition

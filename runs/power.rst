@@ -44,6 +44,11 @@ drivers lack parasitics, or when the cells do not add up to the groups within
 0.1%. The registers' own clock pins are counted with the registers, in the
 Sequential group.
 
+Each part also has its spare share: the spare cells, and the clock cells
+whose fanout holds spare cells alone. The timer takes a closed spare gate's
+output as constant, so the buffers below a region gate carry no clock in
+its view, and the run finds them by tracing from the spare gates.
+
 .. list-table:: Variables of ``make power``
    :header-rows: 1
 

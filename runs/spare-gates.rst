@@ -273,9 +273,9 @@ Not checked
 - The rest of sign-off (logic, layout, decks, levels and record) did not run
   on these layouts, and neither did flat timing, the handoff views' checks,
   the rehearsal or CI.
-- ``make check-targets``, the clock-gating report and the change-list writer
-  still follow release 1.4's spare rules and are expected to fault a spare
-  register behind a gate until they read the used-spare helper. Their
-  results are in the table of runs.
+- ``make check-targets`` misses scan_chains at both levels on the spare
+  flops behind a clock gate (80 and 180), because it still follows release
+  1.4's spare rules (gates-checks-2). The clock-gating report and the
+  change-list writer follow the same rules and were not run.
 - The trials' power rests on estimated parasitics at the clock tree stage,
   and the top's trials on the release 1.4 partition views.

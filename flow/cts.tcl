@@ -7,6 +7,16 @@ source $::env(LAYOUT_RC)
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# SPARE GATES HELD
+# The spare gates were left free for the scan_en tree of the placement stage.
+# From here on they keep the place and master of the spare stage.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_g[0-9]+_gate[0-9]+$} [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 source flow/gate_split.tcl
 detailed_placement
 
@@ -122,7 +132,7 @@ detailed_placement
 # CONSTRAINTS ON THE BUILT TREE
 # The port budgets count from the mean clock arrival, which needs the tree.
 set ::clock_tree_built 1
-read_sdc $::env(LAYOUT_SDC)
+source flow/shift_scenes.tcl
 
 # REPAIR
 estimate_parasitics -placement

@@ -82,7 +82,7 @@ set block [ord::get_db_block]
 proc check_figures {} {
   set figures {}
   foreach corner {slow fast} {
-    foreach {side check margin} [list max setup $::setup_margin min hold $::hold_margin] {
+    foreach {side check margin} [list max setup $::eco_setup_margin min hold $::hold_margin] {
       set worst [find_timing_paths -path_delay $side -scenes $corner -sort_by_slack]
       set under [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1000000 \
         -endpoint_path_count 1 -slack_max $margin]

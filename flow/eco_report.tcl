@@ -23,7 +23,7 @@ read_sdc $::env(LAYOUT_SDC)
 # CELLS
 set file [open $::env(LAYOUT_ECO_TIMING).tmp w]
 puts $file "design\t$::env(LAYOUT_DESIGN)"
-puts $file "margins\t$setup_margin\t$hold_margin"
+puts $file "margins\t$eco_setup_margin\t$hold_margin"
 foreach lib_cell [get_lib_cells */*] {
   if {[get_property $lib_cell is_macro] || [get_property $lib_cell is_memory]} {
     continue
@@ -36,7 +36,7 @@ foreach lib_cell [get_lib_cells */*] {
 # Each endpoint comes with its slack on the other side, over both corners,
 # and the pins of its worst path from the launching register or port.
 foreach corner {slow fast} {
-  foreach {side check margin other} [list max setup $setup_margin slack_min min hold $hold_margin slack_max] {
+  foreach {side check margin other} [list max setup $eco_setup_margin slack_min min hold $hold_margin slack_max] {
     set worst [find_timing_paths -path_delay $side -scenes $corner -sort_by_slack]
     set paths [find_timing_paths -path_delay $side -scenes $corner -group_path_count 1000000 \
       -endpoint_path_count 1 -slack_max $margin -sort_by_slack]

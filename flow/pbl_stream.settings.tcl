@@ -83,3 +83,9 @@ set antenna_cell sg13g2_antennanp
 set antenna_margin 10
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set diode_blocks {}
+
+# ECO
+# Setup after routing scatters by 0.1 ns with placement, and the partition's
+# worst paths are SRAM reads at +1.08 to +1.12 ns. The routed round resizes
+# each path under the release's setup bar of +1.12 ns with 50 ps in hand.
+set eco_setup_margin 1.17

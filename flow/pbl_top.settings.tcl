@@ -71,7 +71,7 @@ set spare_region_groups 10      ;# groups under one region gate, 1 for a gate pe
 # scan_en's case, so its scan input has no capture clock. Shift mode times it.
 set unconstrained_allowed {scan_out* spare_g*_reg*/SCD}
 set place_density 0.60
-set setup_margin 0.05
+set setup_margin 1.25
 set dont_use {sg13g2_IOPad* sg13g2_sighold sg13g2_lgcp_1 sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*}
 
 # CLOCK TREE
@@ -107,3 +107,6 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # The partitions' placed abstract, which the floorplan holds, has no antenna
 # values, so their inputs get a diode each before global routing.
 set diode_blocks {pbl_stream}
+
+# ECO
+set eco_setup_margin 1.23

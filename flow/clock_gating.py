@@ -109,6 +109,21 @@ def read_spares(path):
         fail(str(error))
 
 
+def read_spare_map(path):
+    # Used spare registers by the RTL register that each implements, from the
+    # change-list writer's report lines "register NAME: SPARE behind GATE".
+    pairs = {}
+    try:
+        with open(path) as handle:
+            for line in handle:
+                found = re.match(r"\s*register (\S+): (spare_g\d{3}_reg\d+)\b", line)
+                if found:
+                    pairs[found.group(2)] = found.group(1)
+    except OSError as error:
+        fail(f"cannot read {path}: {error.strerror}")
+    return pairs
+
+
 def activity_key(name):
     return re.sub(r"\[\d*\]", "", name)
 
@@ -160,6 +175,8 @@ def main():
                         help="the level's name in the activity report")
     parser.add_argument("--spares", action="append", nargs=2, default=[], metavar=("LEVEL", "JSON"),
                         help="spares.json of the level, whose registers are counted apart")
+    parser.add_argument("--spare-map", action="append", nargs=2, default=[], metavar=("LEVEL", "REPORT"),
+                        help="change-list report that names the RTL register of each used spare register")
     parser.add_argument("--gated", action="append", default=[],
                         help="pattern of register names that must be behind a clock gate")
     parser.add_argument("--draft", help="writes the groups that have no reason, with their kind and hold share")
@@ -174,6 +191,8 @@ def main():
     netlists = {}
     spares = collections.defaultdict(list)
     listed = {level: read_spares(path) for level, path in args.spares}
+    spare_map = {level: read_spare_map(path) for level, path in args.spare_map}
+    implemented = collections.defaultdict(list)
     spare_faults = []
     free_gates = {}
     for level, path in args.level:
@@ -193,13 +212,31 @@ def main():
                 fail(f"{level}: {error}")
             spare_faults += [f"{level} {fault}" for fault in usage.faults]
             free_gates[level] = set(usage.cells("gate", used=False))
+        pairs = dict(spare_map.get(level, {}))
         for name, gate, root in registers_of(netlists[level], args.gate, set(args.clock)):
             if usage and usage.kind.get(name) == "register" and not usage.used(name):
                 spares[level].append(name)
                 continue
+
+            # A register that a fix has put to use takes the name of the RTL
+            # register it implements, so that its hold share is found.
+            if usage and name in usage.own_use:
+                design_name = pairs.pop(name, None)
+                if design_name is None:
+                    spare_faults.append(f"{level} used spare register {name} ({usage.own_use[name]}) "
+                                        "implements no register of the change-list report")
+                    continue
+                if design_name in netlists[level]:
+                    spare_faults.append(f"{level} used spare register {name} is mapped to {design_name}, "
+                                        "which the netlist holds already")
+                    continue
+                implemented[level].append((name, design_name, gate))
+                name = design_name
             if spare_use.CELL.match(name) and name not in listed.get(level, ()):
                 spare_faults.append(f"{level} {name} has a spare's name, but no spares.json of the level lists it")
             results[level].append((name, gate, root))
+        spare_faults += [f"{level} the change-list report maps {name}, which is no used spare register"
+                         for name in sorted(pairs)]
 
     lines = []
     unexplained = []
@@ -253,6 +290,21 @@ def main():
             lines.append(f"{level} {'free spare registers':<48} {len(spares[level]):>5} {'-':>6}  behind free spare "
                          "clock gates; free spare registers are no registers of the design and are absent from the "
                          "RTL's activity run, so they have no hold share")
+
+        if implemented[level]:
+            lines.append(f"# {level}: used spare registers as the RTL registers they implement")
+        for name, design_name, gate in implemented[level]:
+            base = group_of(design_name).rsplit(" ", 1)[0]
+            measured = shares.get((activity_level.get(level, level), activity_key(base)))
+            where = f"behind {gate}" if gate else "ungated"
+            if measured is None:
+                # An ungated one fails with the ungated groups below.
+                if gate:
+                    spare_faults.append(f"{level} used spare register {name} as {design_name}: "
+                                        "no hold share in the activity report")
+                lines.append(f"{level} {name} as {design_name}: NO HOLD SHARE, {where}")
+                continue
+            lines.append(f"{level} {name} as {design_name}: hold {measured[1]:.1f}% at the workload, {where}")
 
         lines.append(f"# {level}: ungated groups, bits, hold share at the workload (%)")
         for group, count in sorted(ungated.items()):

@@ -948,15 +948,19 @@ CLOCK_GATING := $(BUILD)/clock_gating
 CLOCK_GATED := u_dly.g_hold[]* u_dly.g_lane[]* u_dly.merged* u_cfe.hist_* u_mf.hist* u_ppl.g_entry[]* \
 	u_wgen.gen_list[].gen_entry[]* u_amap.active* u_regs.count* u_regs.ext* u_rnode.frame* u_rnode.tx_crc* \
 	u_rnode.rx_crc* u_ctrk.gen_queue[]* u_ctrk.gen_valid[]* u_amap.gen_map[]*
-# Another build's top, spare lists and activity can be named, as the rehearsal does.
+# Another build's top, spare lists and activity can be named, as the rehearsal
+# does, with the change-list report that names the RTL register of each used
+# spare register.
 CLOCK_GATING_TOP_LAYOUT ?= $(TOP_LAYOUT)
 CLOCK_GATING_STREAM_SPARES ?= $(STREAM_LAYOUT)/spares.json
 CLOCK_GATING_ACTIVITY ?= $(ACTIVITY)
+CLOCK_GATING_SPARE_MAP ?=
 clock_gating = $(PYTHON) flow/clock_gating.py --level pbl_stream $(1) --level pbl_top $(CLOCK_GATING_TOP_LAYOUT)/final.v \
 	--block pbl_stream pbl_stream --gate $(CLOCK_GATE_CELL) --clock clk_smp --clock clk_ring \
 	--reasons $(if $(3),$(3),flow/clock_gating.reasons) $(foreach pattern,$(CLOCK_GATED),--gated '$(pattern)') \
 	--activity $(CLOCK_GATING_ACTIVITY)/activity.tsv --level-activity pbl_stream partition --level-activity pbl_top top \
-	--spares pbl_stream $(CLOCK_GATING_STREAM_SPARES) --spares pbl_top $(CLOCK_GATING_TOP_LAYOUT)/spares.json --out $(2)
+	--spares pbl_stream $(CLOCK_GATING_STREAM_SPARES) --spares pbl_top $(CLOCK_GATING_TOP_LAYOUT)/spares.json \
+	$(CLOCK_GATING_SPARE_MAP) --out $(2)
 
 clock-gating: $(STREAM_LAYOUT)/final.v $(TOP_LAYOUT)/final.v $(ACTIVITY)/activity.rpt
 	@mkdir -p $(CLOCK_GATING)
@@ -1049,11 +1053,14 @@ clock-gating-selftest: $(STREAM_LAYOUT)/final.v $(TOP_LAYOUT)/final.v $(ACTIVITY
 # On a small partition placed twice in a small top, the free spare registers
 # of spares.json, behind their free gate0, are counted apart. A spare register
 # that a fix has put to use behind its opened gate0 counts with the design as
-# a gated register, and so does its group's other register. The check must
+# a gated register, under the RTL name and hold share that the change-list
+# report gives it, and so does its group's other register. The check must
 # fail when a design register takes a spare's name that spares.json does not
 # list, when a spare register sits behind a design gate, when a used spare
 # register stays behind its shut gate0, without the partition's spares.json
-# and with a spares.json that is missing.
+# and with a spares.json that is missing. The fix must fail without its
+# report, and with a report that maps another spare register, a register
+# that the netlist holds already, or one that the activity run lacks.
 CLOCK_GATING_SPARES := tests/cases/clock_gating/spares
 CASE_STREAM_SPARES := --spares case_stream $(CLOCK_GATING_SPARES)/case_stream.json
 clock_gating_spares = $(PYTHON) flow/clock_gating.py --level case_stream $(1) --level case_top $(CLOCK_GATING_SPARES)/case_top.v \
@@ -1073,11 +1080,26 @@ clock-gating-spare-selftest:
 	@echo "clock-gating-spare-selftest: the spare registers of both levels are counted apart"
 	@$(PYTHON) tests/cases/clock_gating/spare_faults.py --netlist $(CLOCK_GATING_SPARES)/case_stream.v \
 		--use spare_g000_reg0 c0 --connect spare_g000_gate0 GATE en --out $(CLOCK_GATING)/spares/fixed.v
-	@$(call clock_gating_spares,$(CLOCK_GATING)/spares/fixed.v,fixed,$(CASE_STREAM_SPARES)) || { cat $(CLOCK_GATING)/spares/fixed.log; exit 1; }
+	@$(call clock_gating_spares,$(CLOCK_GATING)/spares/fixed.v,fixed,$(CASE_STREAM_SPARES) \
+		--spare-map case_stream $(CLOCK_GATING_SPARES)/fixed.changes.rpt) || { cat $(CLOCK_GATING)/spares/fixed.log; exit 1; }
 	@grep -q "^case_stream: 6 registers, 4 behind 2 clock gates (66.7%); free spare registers apart: 0 of 2 listed, behind 0 free spare gates$$" \
 		$(CLOCK_GATING)/spares/fixed.rpt || { cat $(CLOCK_GATING)/spares/fixed.rpt; \
 		echo "clock-gating-spare-selftest: the used spare registers do not count with the design"; exit 1; }
+	@grep -qF 'case_stream spare_g000_reg0 as mode$$_DFFE_PN0P_: hold 90.0% at the workload, behind spare_g000_gate0' \
+		$(CLOCK_GATING)/spares/fixed.rpt || { cat $(CLOCK_GATING)/spares/fixed.rpt; \
+		echo "clock-gating-spare-selftest: the used spare register has not the hold share of its RTL register"; exit 1; }
 	@echo "clock-gating-spare-selftest: a used spare register and its group's other register count with the design, gated"
+	@for case in "none:case_stream used spare register spare_g000_reg0 (D on c0) implements no register of the change-list report" \
+		"other_spare:case_stream the change-list report maps spare_g000_reg1, which is no used spare register" \
+		"taken:case_stream used spare register spare_g000_reg0 is mapped to count[1]\$$_DFF_PN0_, which the netlist holds already" \
+		"unknown:case_stream used spare register spare_g000_reg0 as lost\$$_DFFE_PN0P_: no hold share in the activity report"; do \
+		name=$${case%%:*}; map=$(CLOCK_GATING_SPARES)/$$name.changes.rpt; \
+		if $(call clock_gating_spares,$(CLOCK_GATING)/spares/fixed.v,map_$$name,$(CASE_STREAM_SPARES) \
+			$$(test -f $$map && echo --spare-map case_stream $$map)); then \
+			echo "clock-gating-spare-selftest: the fix with map $$name passed, but must fail"; exit 1; fi; \
+		grep -F "$${case#*:}" $(CLOCK_GATING)/spares/map_$$name.log > /dev/null || \
+			{ cat $(CLOCK_GATING)/spares/map_$$name.log; echo "clock-gating-spare-selftest: '$${case#*:}' is not reported"; exit 1; }; \
+		echo "clock-gating-spare-selftest: the fix with map $$name fails, as it must"; done
 	@$(PYTHON) tests/cases/clock_gating/spare_faults.py --netlist $(CLOCK_GATING_SPARES)/case_stream.v \
 		--rename 'count[1]$$_DFF_PN0_' spare_g001_reg0 --out $(CLOCK_GATING)/spares/renamed.v
 	@$(PYTHON) tests/cases/clock_gating/spare_faults.py --netlist $(CLOCK_GATING_SPARES)/case_stream.v \

@@ -136,11 +136,15 @@ $(REHEARSAL_ACTIVITY)/activity.rpt: $(REHEARSAL)/activity.sha
 	$(call activity_run,$(REHEARSAL_ACTIVITY),$(REHEARSAL_TOP_RTL))
 
 # The top's released netlist holds the rehearsal's partition in its four places.
+# The change-list report names the RTL register that each used spare register
+# implements, whose hold share the activity run gives.
 $(REHEARSAL)/clock_gating.rpt: CLOCK_GATING_TOP_LAYOUT := $(REHEARSAL_RELEASE)/pbl_top/layout
 $(REHEARSAL)/clock_gating.rpt: CLOCK_GATING_STREAM_SPARES := $(RELEASE_LAYOUT)/spares.json
 $(REHEARSAL)/clock_gating.rpt: CLOCK_GATING_ACTIVITY := $(REHEARSAL_ACTIVITY)
+$(REHEARSAL)/clock_gating.rpt: CLOCK_GATING_SPARE_MAP := --spare-map pbl_stream $(REHEARSAL)/changes.rpt
 $(REHEARSAL)/clock_gating.rpt: $(REHEARSAL_LAYOUT)/final.v $(REHEARSAL_RELEASE)/pbl_top/layout/final.v \
-		$(REHEARSAL_RELEASE)/pbl_top/layout/spares.json $(REHEARSAL_ACTIVITY)/activity.rpt flow/clock_gating.py
+		$(REHEARSAL_RELEASE)/pbl_top/layout/spares.json $(REHEARSAL_ACTIVITY)/activity.rpt $(REHEARSAL)/changes.txt \
+		flow/clock_gating.py
 	$(call clock_gating,$<,$@)
 
 $(REHEARSAL)/scan_sim/sim.log: $(REHEARSAL_LAYOUT)/final.v $(RELEASE_LAYOUT)/scan_chains.txt flow/scan_sim.py

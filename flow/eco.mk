@@ -7,7 +7,9 @@
 # fill reads, or copies 5_route.odb when the list is empty.
 .PHONY: eco-stream eco-top eco-selftest
 
-ECO_LIMIT := 40
+# With hold repaired in both modes, the extracted partition has about 100 fast
+# hold endpoints under the margin, and a round of 40 left 63 of them.
+ECO_LIMIT := 80
 ECO_REPORT_SCRIPTS := flow/read_corners.tcl flow/eco_report.tcl flow/eco_changes.py $(LAYOUT_EXTRACT)
 ECO_SCRIPTS := flow/read_corners.tcl flow/eco.tcl flow/check_supply.tcl flow/eco_base.py $(LAYOUT_EXTRACT)
 

@@ -51,7 +51,10 @@ set spare_region_groups 10      ;# groups under one region gate, 1 for a gate pe
 # scan_en's case, so its scan input has no capture clock. Shift mode times it.
 set unconstrained_allowed {spare_g*_reg*/SCD}
 set place_density 0.60
-set setup_margin 0.05
+# Final setup scatters by 0.1 to 0.4 ns with placement alone, and paths above
+# a small margin are never repaired. Repair works toward the release's bar
+# of +1.12 ns at func slow with some 70 ps in hand (runs/spares.rst).
+set setup_margin 1.20
 set dont_use {sg13g2_IOPad* sg13g2_sighold sg13g2_lgcp_1 sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*}
 
 # CLOCK TREE
@@ -85,7 +88,6 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set diode_blocks {}
 
 # ECO
-# Setup after routing scatters by 0.1 ns with placement, and the partition's
-# worst paths are SRAM reads at +1.08 to +1.12 ns. The routed round resizes
-# each path under the release's setup bar of +1.12 ns with 50 ps in hand.
+# The routed round resizes a stage of any path left under the release's
+# setup bar of +1.12 ns, with 50 ps in hand.
 set eco_setup_margin 1.17

@@ -71,6 +71,9 @@ set spare_region_groups 10      ;# groups under one region gate, 1 for a gate pe
 # scan_en's case, so its scan input has no capture clock. Shift mode times it.
 set unconstrained_allowed {scan_out* spare_g*_reg*/SCD}
 set place_density 0.60
+# Final setup scatters by 0.1 to 0.4 ns with placement alone, and paths above
+# a small margin are never repaired. Repair works toward the release's bar
+# of +1.18 ns at func slow with some 70 ps in hand (runs/spares.rst).
 set setup_margin 1.25
 set dont_use {sg13g2_IOPad* sg13g2_sighold sg13g2_lgcp_1 sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*}
 

@@ -805,3 +805,383 @@ Not checked
   equals release 1.4's; rehearsal-4 ran on the release build itself.
 - The release's own sign-off (signoff-reh-6) ran only the checks whose
   figures the table above compares.
+
+Rehearsal on release 1.5 (rehearsal-6)
+--------------------------------------
+
+The fix of rehearsal-2 (MODES_HOLD, bit 1 of CTRL, stops MODES_CNT) was
+made again on the partition of release 1.5, whose spare registers sit behind
+a group gate0 and, in a region of groups, a region gate1. The release is
+the layout that ``make`` built from 0a90325. We ran ``make rehearsal
+REHEARSAL_JOBS=4 SYNTH_THREADS=4`` on a copy of that build. The used register
+now takes its enable from its own gate0, so the fix needs no hold mux.
+
+Change list
+~~~~~~~~~~~
+
+The writer again found 17 registers that differ and one new register, and
+the patched released netlist matched the edited one at all 6,216 endpoints.
+The list has 25 lines:
+
+.. code-block:: text
+
+   connect spare_g027_gate1 GATE spare_g027_hi0
+   connect spare_g020_reg1 D u_rnode.frame[49]
+   connect spare_g020_nor0 A _00953_
+   connect spare_g020_nor0 B _14783_
+   connect spare_g020_nor0 Y eco_spare_1
+   connect spare_g020_gate0 GATE eco_spare_1
+   connect spare_g020_reg1 RESET_B net4779
+   connect spare_g026_mux0 A0 net4358
+   connect spare_g026_mux0 A1 spare_g026_lo0
+   connect spare_g026_mux0 S eco_spare_4
+   connect spare_g026_mux0 X eco_spare_2
+   ...
+   register u_regs.modes_hold$_DFFE_PN0P_: spare_g020_reg1 behind spare_g020_gate0
+   region gate spare_g027_gate1 opened
+
+The last two lines are from ``changes.rpt``. The rest of the list moves
+the three loads of ``modes_valid`` to ``eco_spare_2``, adds the read-back
+mux of ``spare_g014`` and drives MODES_HOLD to both muxes through
+``spare_g020_buf0``, as in rehearsal-2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - spare
+     - place (um)
+     - role
+   * - ``spare_g020_reg1``
+     - 954.72, 638.82
+     - MODES_HOLD, D on ``reg_wdata[1]`` (``u_rnode.frame[49]``)
+   * - ``spare_g020_gate0``
+     - 954.72, 646.38
+     - its enable, GATE on the CTRL write strobe
+   * - ``spare_g020_nor0``
+     - 967.68, 635.04
+     - write strobe, a NOR2 of two released nets
+   * - ``spare_g020_buf0``
+     - 954.72, 635.04
+     - drives MODES_HOLD to the two muxes
+   * - ``spare_g027_gate1``
+     - 1123.20, 808.92
+     - region gate of ``spare_g020``, opened by its own group's tie-high net
+   * - ``spare_g026_mux0``
+     - 803.04, 808.92
+     - ``modes_valid`` toward MODES_CNT, low while MODES_HOLD is set
+   * - ``spare_g014_mux0``
+     - 803.04, 480.06
+     - read-back of bit 1 at address 0x01
+
+The fix takes cells of four groups. ``spare_g020_reg0`` has no new
+connection, but it sits behind the opened gate0 and now counts as used.
+Compared with rehearsal-2, one NOR2 and the gate0 replace the NAND2 and
+the hold mux.
+
+The round and the changed nets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO stage reconnected 21 pins and rerouted 20 nets, 4 of them new, with
+no router or antenna violation, and the base layers were unchanged (97,534
+components). Lengths before were read from the released ``final.odb`` in a
+session of the layout tool. The other columns are from ``changed_nets.rpt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - length before (um)
+     - after (um)
+     - loads
+     - slew (ns)
+     - setup (ns)
+     - hold (ns)
+   * - ``eco_spare_1`` (gate0 enable)
+     - new
+     - 23.5
+     - 1
+     - 0.162
+     - 2.837
+     - 0.465
+   * - ``eco_spare_2`` (gated ``modes_valid``)
+     - new
+     - 171.1
+     - 3
+     - 0.229
+     - 2.719
+     - 0.465
+   * - ``eco_spare_3`` (read-back bit)
+     - new
+     - 119.7
+     - 1
+     - 0.138
+     - 5.186
+     - 0.318
+   * - ``eco_spare_4`` (buffered MODES_HOLD)
+     - new
+     - 497.4
+     - 2
+     - 0.147
+     - 3.530
+     - 0.318
+   * - ``net4358`` (``modes_valid``)
+     - 616.7
+     - 727.9
+     - 2
+     - 0.596
+     - 2.719
+     - 0.699
+   * - ``_00953_`` (write strobe input)
+     - 196.2
+     - 257.3
+     - 5
+     - 0.765
+     - 2.066
+     - 0.465
+   * - ``_14783_`` (write strobe input)
+     - 4.0
+     - 200.7
+     - 2
+     - 0.202
+     - 5.982
+     - none
+   * - ``_05808_`` (CTRL read decode)
+     - 7.5
+     - 194.7
+     - 3
+     - 0.361
+     - 5.982
+     - none
+   * - ``_05848_`` (released read bit 1)
+     - 78.4
+     - 135.2
+     - 1
+     - 0.459
+     - 5.186
+     - 0.411
+   * - ``u_rnode.frame[49]`` (``reg_wdata[1]``)
+     - 197.4
+     - 301.3
+     - 5
+     - 0.389
+     - 5.422
+     - 0.251
+   * - ``net4779`` (reset)
+     - 211.2
+     - 217.1
+     - 7
+     - 0.206
+     - 1.851
+     - 0.718
+   * - ``spare_g020_reg1_scan_q``
+     - 15.4
+     - 25.2
+     - 2
+     - 0.093
+     - 3.530
+     - 0.139
+   * - ``spare_g026_lo0`` (tie)
+     - 39.4
+     - 45.3
+     - 9
+     - 0.004
+     - none
+     - none
+   * - ``spare_g027_hi0`` (tie)
+     - 17.5
+     - 18.4
+     - 3
+     - 0.001
+     - none
+     - none
+
+The new nets hold 812 um of wire and the nets that existed grew by 739 um.
+The slowest edge, 0.765 ns, is on ``_00953_``, which gained the NOR2 as a
+fifth load. Its setup slack stays at +2.07 ns.
+
+The used register's clock runs from ``clk_smp`` through three tree buffers
+to ``spare_g027_gate1``, three buffers of the region tree (the last of them
+drives four gate0 pins over 863 um) and ``spare_g020_gate0``. We read it in
+a scratch session of the layout tool on the rehearsal's extracted layout,
+with the functional constraints:
+
+.. list-table::
+   :header-rows: 1
+
+   * - point
+     - slow
+     - fast
+   * - clock arrival at ``spare_g020_reg1/CLK``, late / early (ns)
+     - 1.540 / 1.393
+     - 0.656 / 0.594
+   * - gate0 enable, setup / hold (ns)
+     - +2.837 / +1.321
+     - +4.209 / +0.465
+   * - from ``spare_g020_reg1``, setup / hold (ns)
+     - +3.530 / +0.436
+     - +6.451 / +0.139
+
+The worst slew over both corners is 0.134 ns at ``spare_g027_gate1/GCLK``,
+0.074 ns at ``spare_g020_gate0/CLK`` and 0.065 ns at the register's CLK,
+against the 0.200 ns limit at slow. The worst enable setup starts at
+``rst_smp_n`` and passes ``_00953_``. The register's D comes from the ring
+node's frame register and is timed by the crossing's maximum delay alone
+(+7.662 ns at slow).
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+The release's figures are from signoff-reh-11 (``--only
+placement,power,exceptions,record``) and signoff-reh-12 (``--only
+slack,electrical``) on the copied build. The rehearsal's are from
+signoff-reh-9.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release
+     - rehearsal
+   * - round: slow setup (ns)
+     - +1.079
+     - +1.079
+   * - round: fast hold (ns), endpoints under the 0.10 ns margin
+     - +0.059, 63
+     - +0.059, 62
+   * - sign-off setup / hold (ns)
+     - +1.094 / +0.059
+     - +1.094 / +0.059
+   * - sign-off power (mW)
+     - 9.726
+     - 9.853
+   * - cell area (um2)
+     - 538,260
+     - 538,260
+   * - exceptions, excepted endpoints
+     - 17, 1,488
+     - 17, 1,496
+   * - whole groups, farthest site from a whole group (um)
+     - 40, 182.43
+     - 36, 329.49
+
+Power rose by 0.126 mW (1.3%). We expect most of it comes from the region
+tree below ``spare_g027_gate1``, which now clocks the gate0 pins of its nine
+groups. ``make power`` was not run on the rehearsal, so the split has not
+been measured. The eight new excepted endpoints are crossings from
+``clk_ring`` into the fix (``spare_g020_reg1/D`` and the gate0 enable among
+them). The others were not traced.
+
+The spare distance script (``flow/spare_distance.py`` with the release's
+views and ``spares.json``) on the rehearsal's ``final.def`` counts
+``spare_g014``, ``spare_g020``, ``spare_g026`` and ``spare_g027`` as no
+longer whole, and fails:
+
+.. code-block:: text
+
+   spare distance: pbl_stream farthest site 329.49 um from a whole group at (981.84, 667.17); channel rows none; 36 groups whole
+   spare distance: pbl_stream FAIL farthest site 329.49 um is over the bar of 200 um
+
+As in rehearsal-2, one fix of this size uses up the reach around
+``spare_g020``. The measure now shows it.
+
+Verdicts
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - verdict
+   * - sign-off groups logic, layout, timing, decks, project (signoff-reh-9)
+     - 25 pass, ``rebuilt``, ``levels`` and ``faults`` N/A, ``drc`` without
+       density, ``frozen`` with 0 cells added or moved and 20 nets rerouted
+     - FAIL on ``record``
+   * - ``design``, ``bench``, ``gatesim`` on the edited RTL (signoff-reh-10)
+     - 14, 16 and 24 items
+     - pass
+   * - clock tree, func and shift at slow, typical and fast
+     - 216 gates, enables at least +1.236 ns setup and +0.203 ns hold; worst
+       tree slew 0.194 ns at slow against 0.200
+     - pass
+   * - clock gating, without the change-list report
+     - the used register is rejected
+     - FAIL
+   * - clock gating, with it
+     - 4,994 registers, 4,734 behind 174 gates (94.8%); 78 free spare
+       registers apart
+     - pass
+   * - scan shift
+     - 4 chains of 1,625, 1,625, 1,626 and 193 flops, 80 of them spare flops
+     - pass
+   * - spare distance
+     - 329.49 um against 200 um
+     - FAIL
+
+``record`` fails on three items:
+
+.. code-block:: text
+
+   fail excepted_endpoints: 1496, recorded as 1488 (within 0.02)
+   fail exceptions: 17, recorded as 16 (within 0.02)
+   fail power_mw: 9.8525, recorded as 10.56 (within 0.211)
+
+``runs/signoff.csv`` still holds release 1.4's figures. The release fails
+the exceptions and power items too (signoff-reh-11). Against the release's
+own figures only the excepted endpoints would fail, because the fix's
+0.126 mW lies inside the 2% tolerance on power.
+
+The clock-gating check now takes the RTL name of each used spare register
+from the writer's report (``--spare-map``). ``make rehearsal`` had read the
+rehearsal rules before they passed that option, so its run of the new check
+had no report and failed:
+
+.. code-block:: text
+
+   clock gating: 1 spare faults: pbl_stream used spare register spare_g020_reg1 (D on u_rnode.frame[49]) implements no register of the change-list report
+
+``make build/rehearsal/clock_gating.rpt`` then passed with the report:
+
+.. code-block:: text
+
+   pbl_stream spare_g020_reg1 as u_regs.modes_hold$_DFFE_PN0P_: hold 100.0% at the workload, behind spare_g020_gate0
+
+The register counts with the design, gated. ``spare_g020_reg0``, idle
+behind the same gate, counts with it too, which is why the count is 4,994
+and not 4,993. ``make clock-gating-spare-selftest`` fails the small fix
+without its report and with reports that map another spare register, a
+register the netlist holds already, or one the activity run lacks.
+
+In functional mode the clock-tree report gives ``-inf`` or ``inf`` for the
+arrival and spread of both clocks' gated registers. We take the cause to be
+the free spare gates, whose GATE is tied low, so that the timer gives their
+registers no clock. Shift mode, whose constraints hold those gates open,
+gives finite figures. The check still passes, but it does not measure the
+arrival spread in functional mode.
+
+``spare_g026_lo0`` now carries nine loads, one over the library's
+``default_max_fanout`` of 8. The writer ties a constant input of a spare
+cell to the first tie cell of its group and does not apply its own load
+limit there. The sign-off fanout check does not count the outputs of tie
+cells, so it passed. This is a fault of the writer, and it is not mended
+here.
+
+The whole ``make rehearsal`` took 26.5 minutes on four threads: synthesis
+and the change list 43 s, the round, views and GDS 61 s, the sign-off groups
+19.4 minutes (the decks finished last), ``design``, ``bench`` and
+``gatesim`` 4.4 minutes, and the project's checks 59 s. The release's two
+sign-off runs took 3.0 and 1.4 minutes.
+
+Not checked
+~~~~~~~~~~~
+
+- The bench and gate simulation never write MODES_HOLD, as in rehearsal-5.
+  Coverage and mutants were not run.
+- The top was not judged with the rehearsal's partition. The clock-gating
+  check read the release's top netlist.
+- The decks did not check density. ``make check-targets`` and the spare
+  check after the clock tree were not run on the rehearsal.
+- The clock-tree reports of the release were not made on this build, so
+  the ``-inf`` arrival lines were not compared with the release's.
+- The clock and length figures above come from a scratch session that is
+  not part of the flow.

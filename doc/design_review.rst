@@ -6,7 +6,8 @@ and who saw only the requirements and the plan. A second review of the plan
 and requirements added N1 to N3, and the top's first global route found N4,
 which changed the floorplan and was reviewed in the same way. The change
 that closes W1 in release 1.3 was reviewed in the same way and added C1 to C5,
-and the spare-cell change of release 1.4 added D1 to D5. Each finding below has its failing case, its
+and the spare-cell change of release 1.4 added D1 to D5, and the spare-power
+change of release 1.5 added E1 to E5. Each finding below has its failing case, its
 severity, the fix now in the specification, and the testbench run or flow run
 that covers it. Bench runs are the ``+test=NAME`` runs of ``tb/pbl_tb.sv``.
 The status column says what the latest run showed; the runs are listed in
@@ -306,3 +307,68 @@ Review of the W1 change
        ``make spare-distance-selftest`` (a layout with a group removed)
      - passes: 176.49 um in the partition and 175.17 um in the top, whose
        channel rows reach 916.47 um (signoff-all-9)
+   * - E1
+     - One clock gate a group leaves the free clock at the same 40 and 90
+       sites with about the same pin load (4.98 fF against 2 x 2.94 fF), so
+       the partition stays near 10.17 mW; the bars came from no single rule.
+     - serious
+     - Three quarters of each level's spare cost recovered: at most 9.87 mW
+       per partition, 6.23 mW in the top's own cells, 45.71 mW for the block.
+       Groups share region gates, ten groups a region, chosen from trial
+       layouts; ``make power`` gives the spare cells' share and that of the
+       clock cells that serve spares alone.
+     - the trials gates-cts-14, gates-cts-1, gates-cts-10 and gates-cts-20;
+       sign-off power at both levels in ``make signoff``
+     - «E1»
+   * - E2
+     - The clock tree stage moves every ``sg13g2_slgcp_1`` to its sinks,
+       splits a gate over spread sinks into free-running copies, each a
+       ninth load on a ``dont_touch`` tie net, and repair may resize it.
+     - serious
+     - ``flow/gate_split.tcl`` and the tree skip ``spare_`` gates, which stay
+       LOCKED and ``dont_touch``; the tree is built below them where they
+       stand; no tie net carries more than 8 loads.
+     - the spare check at the end of the clock tree stage, and
+       ``make spare-check-selftest`` (a moved, resized, unlocked and copied
+       spare)
+     - «E2»
+   * - E3
+     - The top is synthesized against the partition's placed view, so its
+       netlist changed with the spares (6,859 to 6,712 cells), and comparing
+       the 1.3 and 1.4 placements cannot separate netlist from placement.
+     - moderate
+     - Four placements of the top (the 1.3 and 1.4 netlists, each with and
+       without groups) and the partition with and without groups, at three
+       place densities, before a fix is chosen.
+     - cause-top-13-nospare, cause-top-13-spare, cause-top-14-nospare,
+       cause-stream-nospare and the density runs (runs/spares.rst)
+     - done: the lost slack is mostly scatter with placement (0.4 ns in the
+       partition, 1.4 ns in the top) on paths above the 50 ps repair margin;
+       groups before global placement cost 0.05 and 0.38 ns on average
+   * - E4
+     - Groups inserted after global placement find few clear runs and may
+       miss the chains, if the stitch and the ``scan_en`` tree come first.
+     - moderate
+     - The spare stage finds the sites on the power grid's database;
+       placement inserts the groups LOCKED after global placement, the
+       legalizer moves design cells off them, and the stitch and the
+       ``scan_en`` tree follow. Repair works toward the setup bars (margin
+       1.20 ns in the partition, 1.25 ns in the top).
+     - ``make check-targets`` and ``make spare-distance`` on the final
+       layouts; trials tb-1, tc-1, tp2-1 and tp3-1 for the margins
+     - «E4»
+   * - E5
+     - "Used" was defined only for the reach; the target check faulted a
+       gated spare register, the clock-gating report failed a tied spare off
+       the free clock, and the change-list writer took a gate's loaded GCLK
+       for use.
+     - serious
+     - ``flow/spare_use.py`` defines a used spare per kind and is read by the
+       change-list writer, the spare distance, the clock-gating report and
+       both target checks; every free spare register must sit behind a free
+       spare gate.
+     - ``make spare-use-selftest``, ``check-targets-selftest``,
+       ``clock-gating-spare-selftest``, ``spare-distance-selftest`` and
+       ``eco-spares-selftest``: a register on the free clock, a used gate
+       with a register still counted free, a GATE tied high
+     - «E5»

@@ -1091,13 +1091,15 @@ class Assignment:
         master, pins = plan[1], plan[2]
         name = self.take(master, near)
         where = self.places[name]
-        group = self.group_of[name]
         inputs = {}
         for pin, part in pins.items():
             if part[0] == "leaf" and part[1] in ("const0", "const1"):
-                tie = "sg13g2_tielo" if part[1] == "const0" else "sg13g2_tiehi"
-                tie_cell = next(cell["name"] for cell in group["cells"] if cell["master"] == tie)
-                inputs[pin] = next(net for pin_name, net in self.model.netlist.cells[tie_cell][1].items())
+                # A pin already on a tie net of its value stays there, and any
+                # other takes the group's tie net with the fewest loads.
+                value = "lo" if part[1] == "const0" else "hi"
+                current = self.model.netlist.cells[name][1].get(pin)
+                own = self.usage.group_of(name)
+                inputs[pin] = current if current in self.usage.groups[own][value] else self.tie_net(own, value)
             elif part[0] == "leaf":
                 inputs[pin] = self.resolve(part[1], leaf_nets, where)
             else:

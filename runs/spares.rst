@@ -408,3 +408,74 @@ the finish. The release 1.3 top netlist was placed against the partition
 views of release 1.4, not those of release 1.3. Global placement gave the
 same result at three and four threads, so the place density was the only
 perturbation tried, and three densities are a small sample.
+
+Setup repair toward the bars
+----------------------------
+
+With the spare gates of release 1.5 (runs/spare-gates.rst) and the groups
+after global placement, the whole flow (int-1, 0a90325) ended at +1.079 ns
+in the partition and +1.067 ns in the top, both under their bars of +1.12
+and +1.18 ns. The partition's worst paths were SRAM reads into the delay
+line's hold registers (+1.079 to +1.118 ns) and one matched-filter sum
+(+1.111 ns). The top's were the time-stamp counter's carry (+1.067 ns) and
+its fan-out into the tracker and the channel map (+1.107 ns). Every one of
+them lies far above the flow's repair margin of 50 ps at every stage, so
+repair never saw them.
+
+We set the margins from the bars and tried them on the int-1 layouts. The
+figures are the flow's own after the ECO round, and sign-off's where named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - partition setup / hold
+     - top setup / hold
+     - setup and slew repair cells
+     - power (sign-off)
+   * - int-1
+     - none
+     - +1.079 / +0.059
+     - +1.067 / +0.100
+     - 2,053 / 1,697
+     - 9.726 / 5.723 mW
+   * - tb-1
+     - top margin 1.25 ns; ECO setup margin 1.17 and 1.23 ns
+     - +1.098 / +0.050
+     - +2.242 / +0.100 (sign-off +2.242 / +0.093)
+     - 2,053 / 1,498
+     - top 5.781 mW
+   * - tc-1
+     - tb-1 with 80 ECO changes in place of 40
+     - +1.098 / +0.073
+     -
+     -
+     -
+   * - tp2-1
+     - partition margin 0.30 ns
+     - +1.184 / +0.067 (sign-off +1.191 / +0.066)
+     -
+     - 2,102
+     - 9.868 mW
+   * - tp3-1
+     - partition margin 1.20 ns
+     - +1.227 / +0.064 (sign-off +1.229 / +0.064)
+     -
+     - 2,812
+     - 9.649 mW
+
+The ECO round alone does not reach the partition's bar. It resized the
+buffer behind each SRAM output (+1.079 to +1.214 ns), but the resized sum
+gate of the matched filter lost 13 ps (+1.111 to +1.098 ns), and its 15
+setup changes took places of the round's 40 that hold needed, so fast hold
+fell from +0.059 to +0.050 ns. With 80 changes, hold rose to +0.073 ns.
+A margin of 0.30 ns repairs nothing at placement, where the partition's
+worst slack is +1.09 ns, and its gain is scatter. A margin of 1.20 ns
+repairs every path under the bar at each stage, as in the density trials
+above, and cost 759 repair cells but no power. The top pays nothing for its
+margin of 1.25 ns, and it has 199 fewer repair cells.
+
+The flow now repairs setup under 1.20 ns in the partition and 1.25 ns in
+the top, and the ECO round takes up to 80 changes, with setup margins of
+1.17 and 1.23 ns.

@@ -15,8 +15,9 @@ set_case_analysis 1 [get_ports scan_mode]
 # not read from the gate's state table that SCE opens it, so it would leave
 # every spare register without a clock. Free spare gates are held open here,
 # as SCE holds them. A gate that a fix uses has left the tie net and is timed
-# by its enable.
-set_case_analysis 1 [get_pins -of_objects [get_nets spare_g*_lo*] -filter "direction == input && name == GATE"]
+# by its enable. The nets are matched through the hierarchy, so that flat
+# timing of the top holds the partitions' spare gates open too.
+set_case_analysis 1 [get_pins -of_objects [get_nets -hierarchical spare_g*_lo*] -filter "direction == input && name == GATE"]
 
 # DERATES
 set_timing_derate -early -cell_delay 0.95

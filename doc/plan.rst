@@ -1032,10 +1032,18 @@ distance reached in the channel rows.
 
 The design's utilization at the floorplan stays 53.33%, and the spare share
 is given beside it as the spare cells' part of the level's placed
-standard-cell area. The partition's share is about 2%. At the top the 200 um
-bar over some 13 mm of narrow bands needs about 90 groups whatever their
-size, so the share there is about 10%, and about 2.7% over the whole block.
-The measured figures are in the README.
+standard-cell area. With the gates a group is 17 cells, and the partition's
+share is about 2.1%. At the top the 200 um bar over some 13 mm of narrow
+bands needs about 90 groups whatever their size, so the share there is about
+12%, and about 3% over the whole block. The measured figures are in the
+README.
+
+Behind their gates the spares cost almost no power. ``make power`` gives the
+spare cells and the clock cells that serve spares alone at 0.011 mW in each
+partition and 0.139 mW in the top's own cells at the workload (power-15),
+where the free-running spare registers of release 1.4 cost 0.92 and 2.36 mW
+at sign-off. Most of the top's share is the 48 clock cells between the tree
+and the region gates, which still run.
 
 Free and used spares
 ~~~~~~~~~~~~~~~~~~~~

@@ -17,7 +17,11 @@ set_case_analysis 1 [get_ports scan_mode]
 # as SCE holds them. A gate that a fix uses has left the tie net and is timed
 # by its enable. The nets are matched through the hierarchy, so that flat
 # timing of the top holds the partitions' spare gates open too.
-set_case_analysis 1 [get_pins -of_objects [get_nets -hierarchical spare_g*_lo*] -filter "direction == input && name == GATE"]
+# A synthesized netlist has no spares yet.
+set spare_tie_nets [get_nets -quiet -hierarchical spare_g*_lo*]
+if {[llength $spare_tie_nets]} {
+  set_case_analysis 1 [get_pins -of_objects $spare_tie_nets -filter "direction == input && name == GATE"]
+}
 
 # DERATES
 set_timing_derate -early -cell_delay 0.95

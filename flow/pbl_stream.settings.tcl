@@ -55,6 +55,9 @@ set place_density 0.60
 # a small margin are never repaired. Repair works toward the release's bar
 # of +1.12 ns at func slow with some 70 ps in hand (runs/spares.rst).
 set setup_margin 1.20
+# The partition's scan_en tree meets the slew limit as built (signoff-all-11),
+# and repairing it moved placement and power from 9.66 to 9.94 mW (int-4).
+set scan_en_repair 0
 set dont_use {sg13g2_IOPad* sg13g2_sighold sg13g2_lgcp_1 sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*}
 
 # CLOCK TREE

@@ -75,6 +75,10 @@ set place_density 0.60
 # a small margin are never repaired. Repair works toward the release's bar
 # of +1.18 ns at func slow with some 70 ps in hand (runs/spares.rst).
 set setup_margin 1.25
+# The top's bands spread the scan_en tree's leaves, and one ran 1.7 mm of
+# wire (4.3 ns at slow against 2.5 ns, signoff-all-11), so the tree is
+# repaired for slew at placement.
+set scan_en_repair 1
 set dont_use {sg13g2_IOPad* sg13g2_sighold sg13g2_lgcp_1 sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*}
 
 # CLOCK TREE

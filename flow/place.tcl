@@ -92,15 +92,18 @@ source flow/fanout_tree.tcl
 build_fanout_tree scan_en 8 sg13g2_buf_1 sg13g2_buf_2
 
 # PORT BUFFERS AND DESIGN RULES
-# Both modes hold scan_en constant, so the timer checks no slew on its tree,
-# and at the top a leaf of the tree ran 1.7 mm of wire (4.3 ns at slow, limit
-# 2.5 ns). Its case is lifted for design repair alone, after buffer_ports,
-# which would otherwise add a port buffer.
+# Both modes hold scan_en constant, so the timer checks no slew on its tree.
+# Where the settings ask for it, its case is lifted for design repair alone,
+# after buffer_ports, which would otherwise add a port buffer.
 estimate_parasitics -placement
 buffer_ports
-unset_case_analysis [get_ports scan_en]
+if {$scan_en_repair} {
+  unset_case_analysis [get_ports scan_en]
+}
 repair_design
-set_case_analysis 0 [get_ports scan_en]
+if {$scan_en_repair} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 detailed_placement
 
 # SETUP AT THE SLOW CORNER

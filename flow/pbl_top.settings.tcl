@@ -77,7 +77,8 @@ set place_density 0.60
 set setup_margin 1.25
 # The top's bands spread the scan_en tree's leaves, and one ran 1.7 mm of
 # wire (4.3 ns at slow against 2.5 ns, signoff-all-11), so the tree is
-# repaired for slew at placement.
+# repaired for slew at placement and again on the global routes, where the
+# diodes at the partitions' inputs load it (3.0 ns at slow, q-top-2).
 set scan_en_repair 1
 set dont_use {sg13g2_IOPad* sg13g2_sighold sg13g2_lgcp_1 sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_antennanp sg13g2_decap_* sg13g2_fill_*}
 

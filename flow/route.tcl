@@ -69,7 +69,13 @@ if {$overflow > $route_overflow_limit} {
 # REPAIR ON GLOBAL ROUTES
 global_route -start_incremental
 estimate_parasitics -global_routing
+if {$scan_en_repair} {
+  unset_case_analysis [get_ports scan_en]
+}
 repair_design
+if {$scan_en_repair} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin {*}$::env(LAYOUT_HOLD_OPTIONS)
 detailed_placement

@@ -1035,14 +1035,14 @@ is given beside it as the spare cells' part of the level's placed
 standard-cell area. With the gates a group is 17 cells, and the partition's
 share is about 2.1%. At the top the 200 um bar over some 13 mm of narrow
 bands needs about 90 groups whatever their size, so the share there is about
-12%, and about 3% over the whole block. The measured figures are in the
+12%, and 3% over the whole block. The measured figures are in the
 README.
 
 Behind their gates the spares cost almost no power. ``make power`` gives the
 spare cells and the clock cells that serve spares alone at 0.011 mW in each
-partition and 0.139 mW in the top's own cells at the workload (power-15),
+partition and 0.102 mW in the top's own cells at the workload (power-16),
 where the free-running spare registers of release 1.4 cost 0.92 and 2.36 mW
-at sign-off. Most of the top's share is the 48 clock cells between the tree
+at sign-off. Most of the top's share is the 46 clock cells between the tree
 and the region gates, which still run.
 
 Free and used spares

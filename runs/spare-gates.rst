@@ -279,3 +279,11 @@ Not checked
   change-list writer follow the same rules and were not run.
 - The trials' power rests on estimated parasitics at the clock tree stage,
   and the top's trials on the release 1.4 partition views.
+
+The release layouts differ from gates-flow-2 in three ways that came later:
+the groups are inserted after global placement (runs/spares.rst), setup is
+repaired under 1.20 ns in the partition and 1.25 ns in the top, and the top
+repairs its ``scan_en`` tree for slew with the tree's case lifted. With
+those, and with the target, clock-gating and change-list rules of
+``flow/spare_use.py``, the release's own figures are in the README (Release)
+and runs/signoff-1.5.rst.

@@ -202,9 +202,9 @@ Open, none of which a locked limit covers:
   net and is timed by its enable. Both modes hold `scan_en` constant, so the
   flow checks no slew on its tree; the top repairs it at placement with the
   case lifted, and the partition's tree meets the limit as built.
-- The top's spare share is «T_SHARE» of its placed standard-cell area,
+- The top's spare share is 11.8% of its placed standard-cell area,
   against about 2% in the plan, because its bands need 90 groups for the
-  200 um reach whatever their size. The 48 clock cells between the top's tree
+  200 um reach whatever their size. The 46 clock cells between the top's tree
   and its region gates still run and take most of the top's spare power.
 - The bench's RTL time is «BENCH» in signoff-all-13, against its 40 s budget;
   eight runs side by side, as the sign-off command runs them, gave 39.5 to

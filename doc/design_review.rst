@@ -319,7 +319,7 @@ Review of the W1 change
        clock cells that serve spares alone.
      - the trials gates-cts-14, gates-cts-1, gates-cts-10 and gates-cts-20;
        sign-off power at both levels in ``make signoff``
-     - met: sign-off power at the workload «S_PWR» mW per partition, «T_PWR» mW in the top's own cells, «B_PWR» mW for the block (signoff-all-13); spares «S_SPW» and «T_SPW» mW (power-16)
+     - met: sign-off power at the workload 9.656 mW per partition and 44.346 mW for the block (signoff-all-14), 5.723 mW in the top's own cells (q-top-3, same layout); spares 0.011 and 0.102 mW (power-16)
    * - E2
      - The clock tree stage moves every ``sg13g2_slgcp_1`` to its sinks,
        splits a gate over spread sinks into free-running copies, each a
@@ -331,7 +331,7 @@ Review of the W1 change
      - the spare check at the end of the clock tree stage, and
        ``make spare-check-selftest`` (a moved, resized, unlocked and copied
        spare)
-     - passes: 688 and 1,548 spare cells keep the spare stage's master, place, orientation and LOCKED status after the tree, every tie net at 8 loads or fewer (signoff-all-13); the selftest fails its bad database
+     - passes: 688 and 1,548 spare cells keep the spare stage's master, place, orientation and LOCKED status after the tree (signoff-all-14); every tie net at 8 loads or fewer, counted once outside the flow on int-6's final netlists; the selftest fails its bad database
    * - E3
      - The top is synthesized against the partition's placed view, so its
        netlist changed with the spares (6,859 to 6,712 cells), and comparing
@@ -356,7 +356,7 @@ Review of the W1 change
        1.20 ns in the partition, 1.25 ns in the top).
      - ``make check-targets`` and ``make spare-distance`` on the final
        layouts; trials tb-1, tc-1, tp2-1 and tp3-1 for the margins
-     - passes: 80 and 180 spare flops in the chains, farthest site «S_REACH» and «T_REACH» from a whole free group, setup «S_SETUP1» and «T_SETUP1» ns at func slow (signoff-all-13)
+     - passes: 80 and 180 spare flops in the chains, farthest site 182.43 um and 177.21 um (channel rows 913.11 um, left out) from a whole free group, setup +1.221 and +2.120 ns at func slow (signoff-all-14)
    * - E5
      - "Used" was defined only for the reach; the target check faulted a
        gated spare register, the clock-gating report failed a tied spare off
@@ -371,4 +371,4 @@ Review of the W1 change
        ``clock-gating-spare-selftest``, ``spare-distance-selftest`` and
        ``eco-spares-selftest``: a register on the free clock, a used gate
        with a register still counted free, a GATE tied high
-     - passes: no spare fault at either level, 40 and 90 groups whole (signoff-all-13); each selftest fails its bad layouts (ci-15)
+     - passes: no spare fault at either level, 40 and 90 groups whole (signoff-all-14); each selftest fails its bad layouts (ci-16)

@@ -18,8 +18,8 @@ in [doc/interface.rst](doc/interface.rst), and the review of the plan is in
 ## Results
 
 Every figure comes from the release 1.5 build (see Release below) unless its
-row names another run. signoff-all-13 is one `make signoff SIGNOFF_FLAGS=--record`
-in a fresh clone with an empty `build/` at e7c3a96, with the project checks
+row names another run. signoff-all-14 is one `make signoff SIGNOFF_FLAGS=--record`
+in a fresh clone with an empty `build/` at 0e7b644, with the project checks
 inside it (`make clock-gating`, `make clock-tree`, `make spare-distance`,
 `make spare-use`, `make equiv-release` and the rest). handoff-16 is its
 `make handoff`, classes-8 its `make cell-classes`, power-16 its `make power`,
@@ -31,53 +31,54 @@ are from signoff-all-9 (bfdd36c) and classes-6. Runs are listed in
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| sign-off of `pbl_stream` | SIGNOFF PASS, release bars | SIGNOFF OPEN: 27 checks pass, `mutants` open on a row that starts with 'tool:' (25 of 30 caught, bar 26; see Closed and open), `lock` not applicable in the clone, which has no locked limits beside it; `--release` SIGNOFF FAIL on `mutants` alone, since a release admits no open item (29 checks pass, `lock` among them) | signoff-all-9, release-stream-8 | bfdd36c |
-| sign-off of `pbl_top` | SIGNOFF PASS, release bars | SIGNOFF OPEN: 28 checks pass, `levels` open because the partition's run is open; `--release` SIGNOFF FAIL on `levels` alone, which reads release-stream-8 (30 checks pass, mutants 26 of 30 and 19 of 20) | signoff-all-9, release-top-8 | bfdd36c |
-| throughput | 4 samples per cycle | 4 (bench, `workload`) | signoff-all-9 | bfdd36c |
-| input-to-output latency | 5,648 cycles, as the model | 5,648, and every output cycle equal to the model in all 20 cases (12 runs), on the RTL and on both netlists of each level | signoff-all-9 | bfdd36c |
-| setup and hold, both modes, slow and fast, extracted, 5% OCV | no negative slack | partition +1.107 / +0.066 ns, top +0.385 / +0.103 ns (func slow setup, fast hold); shift +2.968 / +0.066 and +2.649 / +0.103 ns; release 1.3 +1.224 / +0.069 and +1.276 / +0.101 | signoff-all-9 | bfdd36c |
-| flow against sign-off, worst slack | aim: within 30 ps | setup at slow -6.8 ps (partition) and -0.2 ps (top), hold at fast +0.1 and -15.2 ps; no endpoint within 1 ns of the worst more than 2.8 ps optimistic; fast-corner setup of the top 96 ps pessimistic | signoff-all-9 (`make correlation`) | bfdd36c |
-| flat timing across the hierarchy | no negative slack | func slow setup +0.385 ns, fast hold +0.066 ns; shift +2.647 / +0.066 ns; the 2,500 open outputs of spare cells counted apart from the 7 other drivers without parasitics (limit 8) | signoff-all-9 | bfdd36c |
-| flat against the partition alone | equal inside, the partition's Liberty never optimistic | no miss at 5 ps tolerance, inside and on the boundary | signoff-all-9 (`make hierarchy-timing`) | bfdd36c |
-| partition size | 24,600 placed cells, corrected from 16,000 ([plan](doc/plan.rst), Sizing) | 20,549 synthesized, 26,600 placed: 25,960 of the design and 640 spare (release 1.3: 25,566) | signoff-all-9, classes-6 | bfdd36c |
-| top size | 10,600 placed cells, corrected from 13,000 | 6,712 synthesized (the sign-off command's count; release 1.3 6,859, see Closed and open), 11,655 placed: 10,215 of the design and 1,440 spare (release 1.3: 9,881) | signoff-all-9, classes-6 | bfdd36c |
-| placed total | 109,000 cells, corrected from 77,000 | 118,055 (4 x 26,600 + 11,655), of them 114,055 of the design (4.6% over) and 4,000 spare; by class in [runs/sizing.rst](runs/sizing.rst) | classes-6 | bfdd36c |
-| spare cells | every site where logic may stand within 200 um of a whole group; about 2% of the placed standard-cell area ([plan](doc/plan.rst), Spare cells) | partition 40 groups, 10,233 um2, 1.90% of 538,474 um2, farthest site 176.49 um; top 90 groups, 23,025 um2, 10.5% of 218,267 um2, farthest site 175.17 um, channel rows 916.47 um (left out); block 2.70% ([runs/spares.rst](runs/spares.rst)) | signoff-all-9 (`make spare-distance`), classes-6 | bfdd36c |
-| metal-only fix with spares | rehearsed, not released | CTRL bit 1 stopping MODES_CNT: 1 spare register and 5 spare gates in 3 groups, 23 pins moved, base layers unchanged; logic, layout, timing and decks pass on the release build, `record` (4 new excepted endpoints) and the clock-gating check fail ([runs/eco.rst](runs/eco.rst)) | rehearsal-2, signoff-reh-5, rehearsal-4, signoff-reh-7 | cb98ffc, 5b18e94 |
-| clock gating | throughout | 20,368 of 21,687 design registers behind gates (93.9%): each partition 94.8%, the top's own 83.8%; every ungated group listed with its measured hold share and reason; the 500 spare registers counted apart ([runs/clock-gating.rst](runs/clock-gating.rst)) | signoff-all-9 (`make clock-gating`) | bfdd36c |
-| clock gates' enables, both modes, slow, typical and fast | no negative slack | partition +1.209 ns setup (slow) and +0.204 ns hold (fast), top +1.527 / +0.325 ns | signoff-all-9 (`make clock-tree`) | bfdd36c |
-| clock slew at every tree pin | 150 ps at typical (sign-off's clock pins), tree held to 150 ps at fast and 200 ps at slow | at most 111 / 74 / 173 ps (partition) and 132 / 104 / 181 ps (top) at typical, fast and slow, both modes | signoff-all-9 (`make clock-tree`) | bfdd36c |
-| partition outline | fixed at RTL freeze from 53% starting utilization | die 1,619.04 x 1,254.96 um (2,031,830 um2, locked goal met), unchanged; 53.33% at the floorplan, 54.79% after placement with the spare cells' 0.51% of the core beside it | signoff-all-9 | bfdd36c |
-| top outline | L, notch a quarter at the northeast | 3,498.24 x 3,870.72 um bounding box (13,540,708 um2, locked goal met), notch exactly a quarter, 10.156 mm2 | signoff-all-9 | bfdd36c |
-| channels between partitions | 30 um at most | 26.46 and 26.46 um; a 74.88 um band of top rows between `u_stream2` and `u_stream3` | signoff-all-9 | bfdd36c |
-| port registers | beside their pins ([plan](doc/plan.rst), Floorplan and clocking) | 150 per partition within 28.4 um, 133 in the top within 26.1 um (limit 60 um) | signoff-all-9 (`make check-targets`) | bfdd36c |
-| static IR drop, default feed | 2% partition, 1% top, 3% per rail | VDD 0.046% + 0.086%, VSS 0.045% + 0.082%, every top strap a source | signoff-all-9 | bfdd36c |
-| static IR drop, stated feed points | as above | partition VDD 0.118%, VSS 0.109%; top VDD 0.284%, VSS 0.310%, fed at both ends of every top strap | handoff-15 | bfdd36c |
-| partner exchange | 4 cycles, at most 5 | 4 edges, one top register on all 132 bits | signoff-all-9 | bfdd36c |
-| clock arrival at the partition pins | within 150 ps, slow corner | 1.170 to 1.211 ns, spread 0.042 ns | signoff-all-9 | bfdd36c |
-| DRC | no marker | none; rule sets below | signoff-all-9 | bfdd36c |
-| LVS, antennas | none | none at both levels | signoff-all-9 | bfdd36c |
-| power at the workload, sign-off | none set | partition 10.56 mW, whole block 50.24 mW (release 1.3: 9.64 and 44.20 mW); the spare registers run on the free clock | signoff-all-9 | bfdd36c |
+| sign-off of `pbl_stream` | SIGNOFF PASS, release bars | SIGNOFF OPEN: 28 checks pass, `lock` among them, `mutants` open on a row that starts with 'tool:' (25 of 30 caught, bar 26; see Closed and open); `--release` «RS» | signoff-all-14, release-stream-9 | 0e7b644 |
+| sign-off of `pbl_top` | SIGNOFF PASS, release bars | SIGNOFF OPEN: 29 checks pass, `levels` open because the partition's run is open; `--release` «RT» | signoff-all-14, release-top-9 | 0e7b644 |
+| throughput | 4 samples per cycle | 4 (bench, `workload`) | signoff-all-14 | 0e7b644 |
+| input-to-output latency | 5,648 cycles, as the model | 5,648, and every output cycle equal to the model in all 20 cases (12 runs), on the RTL and on both netlists of each level | signoff-all-14 | 0e7b644 |
+| setup and hold, both modes, slow and fast, extracted, 5% OCV | no negative slack; release 1.5 bars +1.12 ns (partition) and +1.18 ns (top) at func slow | partition +1.221 / +0.087 ns, top +2.120 / +0.100 ns (func slow setup, fast hold); shift +3.087 / +0.087 and +3.317 / +0.100 ns; release 1.4 +1.107 / +0.066 and +0.385 / +0.103 | signoff-all-14 | 0e7b644 |
+| flow against sign-off, worst slack | aim: within 30 ps | setup at slow -3.4 ps (partition) and -0.1 ps (top), hold at fast -3.2 and -8.5 ps; no endpoint within 1 ns of the worst more than 3.0 ps optimistic; fast-corner setup of the top 71 ps pessimistic | signoff-all-14 (`make correlation`) | 0e7b644 |
+| flat timing across the hierarchy | no negative slack | func slow setup +1.218 ns, fast hold +0.087 ns; shift +3.315 / +0.079 ns | signoff-all-14 | 0e7b644 |
+| flat against the partition alone | equal inside, the partition's Liberty never optimistic | no miss at 5 ps tolerance, inside and on the boundary; 41,804 internal endpoints in shift mode, the partitions' spare scan links among them | signoff-all-14 (`make hierarchy-timing`) | 0e7b644 |
+| partition size | 24,600 placed cells, corrected from 16,000 ([plan](doc/plan.rst), Sizing) | 20,549 synthesized, 27,482 placed: 26,794 of the design and 688 spare (release 1.4: 25,960 and 640); 2,812 setup and slew repair cells from the margin of 1.20 ns (release 1.4: 2,321) | signoff-all-14, classes-8 | 0e7b644 |
+| top size | 10,600 placed cells, corrected from 13,000 | 6,828 synthesized (the sign-off command's count; release 1.4 6,712, see Closed and open), 11,770 placed: 10,222 of the design and 1,548 spare (release 1.4: 10,215 and 1,440) | signoff-all-14, classes-8 | 0e7b644 |
+| placed total | 109,000 cells, corrected from 77,000 | 121,698 (4 x 27,482 + 11,770), of them 117,398 of the design (7.7% over) and 4,300 spare; by class in [runs/sizing.rst](runs/sizing.rst) | classes-8 | 0e7b644 |
+| spare cells | every site where logic may stand within 200 um of a whole free group; about 2% of the placed standard-cell area ([plan](doc/plan.rst), Spare cells) | partition 40 groups, 11,619 um2, 2.12% of 547,713 um2, farthest site 182.43 um; top 90 groups, 26,144 um2, 11.8% of 221,610 um2, farthest site 177.21 um, channel rows 913.11 um (left out); block 3.01%; every spare register behind a free spare gate, 0 spare faults ([runs/spares.rst](runs/spares.rst)) | signoff-all-14 (`make spare-distance`, `make spare-use`), classes-8 | 0e7b644 |
+| metal-only fix with spares | rehearsed, not released | CTRL bit 1 stopping MODES_CNT: 1 spare register with its group's gate for the enable, 4 spare gates in 4 groups and one region gate opened, 18 pins moved, base layers unchanged; logic, layout, timing, decks, design, bench and gatesim pass on the release build, `record` fails on the fix's 8 new excepted endpoints, the project's clock-gating check passes on the used register, the reach left is 329.49 um ([runs/eco.rst](runs/eco.rst)) | rehearsal-7, signoff-reh-13, signoff-reh-14 | 0e7b644 |
+| clock gating | throughout | 20,368 of 21,687 design registers behind gates (93.9%): each partition 94.8%, the top's own 83.8%; every ungated group listed with its measured hold share and reason; the 500 spare registers counted apart, each behind a free spare gate ([runs/clock-gating.rst](runs/clock-gating.rst)) | signoff-all-14 (`make clock-gating`) | 0e7b644 |
+| clock gates' enables, both modes, slow, typical and fast | no negative slack | partition +1.914 ns setup (slow) and +0.208 ns hold (fast), top +2.409 / +0.291 ns | signoff-all-14 (`make clock-tree`) | 0e7b644 |
+| clock slew at every tree pin | 150 ps at typical (sign-off's clock pins), tree held to 150 ps at fast and 200 ps at slow | at most 119 / 86 / 195 ps (partition) and 119 / 99 / 182 ps (top) at typical, fast and slow, both modes | signoff-all-14 (`make clock-tree`) | 0e7b644 |
+| partition outline | fixed at RTL freeze from 53% starting utilization | die 1,619.04 x 1,254.96 um (2,031,830 um2, locked goal met), unchanged; 53.33% at the floorplan, 55.03% after placement with the spare cells' 0.58% of the core beside it | signoff-all-14 | 0e7b644 |
+| top outline | L, notch a quarter at the northeast | 3,498.24 x 3,870.72 um bounding box (13,540,708 um2, locked goal met), notch exactly a quarter, 10.156 mm2 | signoff-all-14 | 0e7b644 |
+| channels between partitions | 30 um at most | 26.46 and 26.46 um; a 74.88 um band of top rows between `u_stream2` and `u_stream3` | signoff-all-14 | 0e7b644 |
+| port registers | beside their pins ([plan](doc/plan.rst), Floorplan and clocking) | 150 per partition within 48.1 um, 133 in the top within 26.8 um (limit 60 um) | signoff-all-14 (`make check-targets`) | 0e7b644 |
+| static IR drop, default feed | 2% partition, 1% top, 3% per rail | VDD 0.048% + 0.068%, VSS 0.042% + 0.097%, every top strap a source | signoff-all-14 | 0e7b644 |
+| static IR drop, stated feed points | as above | partition VDD 0.106%, VSS 0.098%; top VDD 0.241%, VSS 0.261%, fed at both ends of every top strap | handoff-16 | 0e7b644 |
+| partner exchange | 4 cycles, at most 5 | 4 edges, one top register on all 132 bits | signoff-all-14 | 0e7b644 |
+| clock arrival at the partition pins | within 150 ps, slow corner | `clk_smp` 0.893 to 0.949 ns after the top's registers, spread 0.055 ns | signoff-all-14 | 0e7b644 |
+| DRC | no marker | none; rule sets below | signoff-all-14 | 0e7b644 |
+| LVS, antennas | none | none at both levels | signoff-all-14 | 0e7b644 |
+| power at the workload, sign-off | release 1.5 bars 9.87 mW per partition, 6.23 mW in the top's own cells, 45.71 mW for the block | partition 9.656 mW, top's own cells 5.723 mW, block 44.346 mW (release 1.4: 10.56, 8.00 and 50.24 mW); the spares 0.011 and 0.102 mW in the project's power run (power-16) | signoff-all-14, q-top-3 | 0e7b644 |
 | power saved by the gates | measured on layouts that differ only in the gates | sign-off: partition 13.65 to 9.51 mW (30.3%), block 66.58 to 43.67 mW (34.4%); own run, workload: 11.10 to 8.25 mW and 53.36 to 38.01 mW; noise only: 11.07 to 8.30 mW and 53.90 to 39.08 mW ([runs/power.rst](runs/power.rst)); measured on release 1.2 | baseline-2, so-base-power-*, so-gated-power-*, power-*-1 | ef6737a, 794f747 |
-| scan shift simulation | every chain | 4 chains at each level pass, with 80 spare flops in the partition's and 180 in the top's; a cut chain and a spare held in reset fail | signoff-all-9 | bfdd36c |
-| four-state simulation | no unknown output after reset | none, on the RTL and the routed netlists | signoff-all-9 | bfdd36c |
-| equivalence with earlier RTL | gates read as enables, both levels | every unchanged module equal to release 1.2 (19 modules, and the filter's candidate outputs); both levels equal to the frozen RTL, the partition with its three changed files from release 1.3 (below, RTL freeze); placed partition with its spares equal to the RTL | signoff-all-9 | bfdd36c |
-| mutants caught | 85% of 30, 70% of 20 in control | partition 25 of 30 (open, 'tool:' row) and 18 of 20; top 26 of 30 and 19 of 20; every survivor in [tb/README.rst](tb/README.rst) | signoff-all-9 | bfdd36c |
-| coverage | 90% of lines and branches | partition 99.7% / 98.7%, top 99.7% / 98.6% | signoff-all-9 | bfdd36c |
-| bench time | all runs under 40 s together | RTL simulation of the 12 runs 36.6 s (partition) and 33.5 s (top) in signoff-all-9; eight runs side by side gave 40.7 and 43.9 s (partition) and 44.2 s (top) on a quiet machine and 39.5 to 42.7 s and 40.5 to 41.2 s with other jobs running, one run at a time 30.6 s and 35.1 s (so-bench-*, see Closed and open) | signoff-all-9, so-bench-* | bfdd36c, 93d3a20 |
-| withdrawn 1024x64 macro | in no netlist | none in the RTL, synthesized, placed and routed netlists and DEF of both levels | signoff-all-9 | bfdd36c |
-| hand-off views | GDS, LEF, Liberty, netlists, SPEF, SDC, reports | all written with a manifest, the spare cells in every netlist and layout; 168 LEF pins against 170 GDS labels | handoff-15 | bfdd36c |
-| top's Liberty against its own timing | within 50 ps, never optimistic | never optimistic, 0.4 to 6.1 ps pessimistic at all 312 port checks at slow, typical and fast, also against sign-off's parasitics | handoff-15 | bfdd36c |
-| ECO stage | scripted, metal-only capable | partition 40 changes and top 9 at the hold margin, 0 router violations; a metal-only round with spare cells keeps the base layers ([runs/eco.rst](runs/eco.rst)) | signoff-all-9, rehearsal-2 | bfdd36c, cb98ffc |
-| CI | passes, about 20 minutes | 19 passed, 0 failed, 34.3 minutes beside the release runs, with the spare selftests and the partition's mutant step on its 'tool:' row | ci-13 | 6e77057 |
+| scan shift simulation | every chain | 4 chains at each level pass, with 80 spare flops in the partition's and 180 in the top's, each behind its spare gate; a cut chain and a spare held in reset fail | signoff-all-14 | 0e7b644 |
+| four-state simulation | no unknown output after reset | none, on the RTL and the routed netlists | signoff-all-14 | 0e7b644 |
+| equivalence with earlier RTL | gates read as enables, both levels | every unchanged module equal to release 1.2 (19 modules, and the filter's candidate outputs); both levels equal to the frozen RTL, the partition with its three changed files from release 1.3 (below, RTL freeze); placed partition with its spares equal to the RTL | signoff-all-14 | 0e7b644 |
+| mutants caught | 85% of 30, 70% of 20 in control | partition 25 of 30 (open, 'tool:' row) and 18 of 20; top 26 of 30 and 19 of 20; every survivor in [tb/README.rst](tb/README.rst) | signoff-all-14 | 0e7b644 |
+| coverage | 90% of lines and branches | partition «COV», top 99.7% / 98.6% | signoff-all-14 | 0e7b644 |
+| bench time | all runs under 40 s together | RTL simulation of the 12 runs «BENCHS» (partition) and 35.0 s (top) | signoff-all-14, release-stream-9 | 0e7b644 |
+| withdrawn 1024x64 macro | in no netlist | none in the RTL, synthesized, placed and routed netlists and DEF of both levels | signoff-all-14 | 0e7b644 |
+| hand-off views | GDS, LEF, Liberty, netlists, SPEF, SDC, reports | all written with a manifest, the spare cells and gates in every netlist and layout; 168 LEF pins against 170 GDS labels | handoff-16 | 0e7b644 |
+| top's Liberty against its own timing | within 50 ps, never optimistic | never optimistic, 0.6 to 8.3 ps pessimistic at all 312 port checks at slow, typical and fast, also against sign-off's parasitics | handoff-16 | 0e7b644 |
+| ECO stage | scripted, metal-only capable | partition 80 changes and top 26 at the hold margin, 0 router violations, setup margins of 1.17 and 1.23 ns met before the round; a metal-only round with spare cells keeps the base layers ([runs/eco.rst](runs/eco.rst)) | signoff-all-14, rehearsal-7 | 0e7b644 |
+| CI | passes, about 20 minutes | 20 passed, 0 failed, 31.0 minutes beside signoff-all-14, with the spare-use, spare-check and clock-gating selftests and the partition's mutant step on its 'tool:' row | ci-16 | 0e7b644 |
 
 DRC rule sets. Both levels ran the kit's main and extra rules in `make
-signoff` (signoff-all-9): with its spares the top has 11,655 placed cells, and
-its configuration no longer sets `extra_rules = false`, which takes effect
-over 10,000 cells. The extra rules took 837 s at the top against 469 s for the
-main rules alone, when measured once (extra-1-top, try-1-top-decks). The
-release runs ran the main rules alone at both levels, since the sign-off
-command leaves the extra rules out of any release of over 10,000 cells. The
+signoff` (signoff-all-14, whose log notes no rule set left out): the top has
+11,770 placed cells, and its configuration does not set `extra_rules =
+false`, which takes effect over 10,000 cells. The extra rules took 837 s at
+the top against 469 s for the main rules alone, when measured once at release
+1.4 (extra-1-top, try-1-top-decks). The release runs ran the main rules alone
+at both levels, since the sign-off command leaves the extra rules out of any
+release of over 10,000 cells. The
 kit's density rules ran at neither level, since the flow places no metal
 fill. Each level checks its own cells; the top takes the partition as a black
 box that passed its own run.
@@ -97,32 +98,32 @@ setup bars ([runs/spares.rst](runs/spares.rst)). The rehearsed fix of release
 ([runs/eco.rst](runs/eco.rst)). It is not part of the release.
 
 From a fresh clone with an empty `build/`, `make signoff SIGNOFF_FLAGS=--record`
-ran at e7c3a96 (signoff-all-13, «T_MIN» minutes): every project check passed,
-and the sign-off command gave SIGNOFF OPEN for `pbl_stream` («S_PASS» checks
-pass, `mutants` open on its 'tool:' row) and then for `pbl_top` («T_PASS»
+ran at 0e7b644 (signoff-all-14, 58 minutes): every project check passed,
+and the sign-off command gave SIGNOFF OPEN for `pbl_stream` (28 checks
+pass, `mutants` open on its 'tool:' row) and then for `pbl_top` (29
 checks pass, `levels` open because the partition's run is open). The clone
 stands beside the locked limits, so `lock` ran in it and passed, with the
 bench equal to its locked copy. «RELEASE_RUNS» On the same build `make
 handoff` (handoff-16) wrote every view and passed both of its checks. CI
-(`.ci/run` with an empty HOME, ci-15) «CI» runs/signoff-1.5.rst has the
+(`.ci/run` with an empty HOME, ci-16) passed 20 of 20 steps in a fresh clone at 0e7b644, in 31.0 minutes beside signoff-all-14. runs/signoff-1.5.rst has the
 excerpts.
 
 | figure | `pbl_stream` 1.4 | `pbl_stream` 1.5 | `pbl_top` 1.4 | `pbl_top` 1.5 |
 |---|---|---|---|---|
-| power at the workload, sign-off | 10.56 mW | «S_PWR» mW (bar 9.87) | own cells 8.00 mW, block 50.24 mW | own cells «T_PWR» mW (bar 6.23), block «B_PWR» mW (bar 45.71) |
-| spares' power at the workload | 0.92 mW over release 1.3 at sign-off | «S_SPW» mW (`make power`: 688 spare cells and 17 clock cells below the region gates) | 2.36 mW over release 1.3 at sign-off | «T_SPW» mW (`make power`: 1,548 spare cells and «T_SPCC» clock cells that serve spares alone) |
+| power at the workload, sign-off | 10.56 mW | 9.656 mW (bar 9.87) | own cells 8.00 mW, block 50.24 mW | own cells 5.723 mW (bar 6.23), block 44.346 mW (bar 45.71) |
+| spares' power at the workload | 0.92 mW over release 1.3 at sign-off | 0.011 mW, 0.13% of the run's 8.364 mW (`make power`: 688 spare cells and 17 clock cells below the region gates) | 2.36 mW over release 1.3 at sign-off | 0.102 mW, 2.0% of the run's 5.069 mW (`make power`: 1,548 spare cells and 46 clock cells that serve spares alone) |
 | spare gate arrangement | none, registers on the free clock | a gate a group, 4 region gates over 38 groups, 2 groups on `clk_ring` | none | a gate a group, 9 region gates over 89 groups, 1 group on `clk_ring` |
-| worst setup, func / shift, slow | +1.107 / +2.968 ns | «S_SETUP» (bar +1.12) | +0.385 / +2.649 ns | «T_SETUP» (bar +1.18) |
-| worst hold, func / shift, fast | +0.066 / +0.066 ns | «S_HOLD» | +0.103 / +0.103 ns | «T_HOLD» |
-| setup and slew repair cells | 2,321 | «S_REP» | 1,798 | «T_REP» |
-| placed cells, design / spare | 25,960 / 640 | «S_CELLS» | 10,215 / 1,440 | «T_CELLS» |
-| spare share of the placed standard-cell area | 1.90% | «S_SHARE» | 10.5% | «T_SHARE» |
-| farthest site from a whole free group | 176.49 um | «S_REACH» | 175.17 um (channel rows 916.47 um, left out) | «T_REACH» |
+| worst setup, func / shift, slow | +1.107 / +2.968 ns | +1.221 / +3.087 ns (bar +1.12) | +0.385 / +2.649 ns | +2.120 / +3.317 ns (bar +1.18) |
+| worst hold, func / shift, fast | +0.066 / +0.066 ns | +0.087 / +0.087 ns | +0.103 / +0.103 ns | +0.100 / +0.100 ns |
+| setup and slew repair cells | 2,321 | 2,812 | 1,798 | 1,474 |
+| placed cells, design / spare | 25,960 / 640 | 26,794 / 688 | 10,215 / 1,440 | 10,222 / 1,548 |
+| spare share of the placed standard-cell area | 1.90% | 2.12% | 10.5% | 11.8% |
+| farthest site from a whole free group | 176.49 um | 182.43 um | 175.17 um (channel rows 916.47 um, left out) | 177.21 um (channel rows 913.11 um, left out) |
 | DRC rule sets, `make signoff` | main and extra | main and extra | main and extra | main and extra |
 | DRC rule sets, `--release` | main | main | main | main |
 
 Release 1.4's figures are from signoff-all-9 and classes-6, and release 1.5's
-from signoff-all-13, classes-8 and power-16. The block's power is four
+from signoff-all-14, classes-8 and power-16. The block's power is four
 partitions and the top's own cells. At release 1.4 the spare registers ran on
 the free clock, and the spares' cost is given there as the rise over release
 1.3 (9.64 mW per partition, 5.64 mW in the top's own cells).
@@ -195,7 +196,13 @@ Open, none of which a locked limit covers:
   (2,321 at release 1.4, 1,994 at release 1.3), and its power stays under the
   bar. Final setup still scatters by 0.1 to 0.4 ns with placement alone
   (runs/spares.rst).
-- «REHEARSAL»
+- The rehearsal on the release build (rehearsal-7, runs/eco.rst) fails the
+  sign-off command's `record` check on the fix's 8 new excepted endpoints
+  (1,496 against 1,488), and leaves the partition's farthest site 329.49 um
+  from a whole free group, since the fix used cells of four groups, one of
+  them a region gate. The bench never writes the new CTRL bit, so its pass
+  shows only that nothing else changed, and the top was not judged with the
+  patched partition. A real fix needs a case for the bit.
 - The timer does not read from the gate cell's state table that SCE opens a
   spare gate whose GATE is tied low, so the shift constraints hold every free
   spare gate open by case analysis. A gate that a fix uses has left its tie
@@ -206,7 +213,7 @@ Open, none of which a locked limit covers:
   against about 2% in the plan, because its bands need 90 groups for the
   200 um reach whatever their size. The 46 clock cells between the top's tree
   and its region gates still run and take most of the top's spare power.
-- The bench's RTL time is «BENCH» in signoff-all-13, against its 40 s budget;
+- The bench's RTL time is «BENCH» in signoff-all-14 and release-stream-9, against its 40 s budget;
   eight runs side by side, as the sign-off command runs them, gave 39.5 to
   44.2 s at both levels on this machine at release 1.4 (so-bench-*). The
   command notes an overrun and passes.
@@ -226,8 +233,9 @@ Open, none of which a locked limit covers:
   in a trial.
 - Static IR drop is judged on the default feed and on feed points at the strap
   ends, not on bump or pad positions, which the plan does not give.
-- The placed total is 118,055 cells, of them 114,055 of the design, 4.6% over
-  the corrected plan of 109,000.
+- The placed total is 121,698 cells, of them 117,398 of the design, 7.7% over
+  the corrected plan of 109,000, mostly from the partition's setup repair
+  toward its bar (2,812 repair cells against 2,053 at the flow's old margin).
 - The top's synthesized cell count follows the partition's timing view, not
   the top's RTL alone. The sign-off command synthesizes nothing: its `size`
   check counts the project's netlist, whose synthesis times the top against
@@ -236,8 +244,9 @@ Open, none of which a locked limit covers:
   RTL against release 1.3's view 6,859, each netlist byte for byte that of the
   release whose view it took (synth-swap-1). The 6,859-cell netlist had 195
   more inverters (616 against 421), 110 of them fed by another inverter, and
-  34 fewer buffers. With the spares the view changed again and the count is
-  6,712. Which pins of the view move the count was not isolated.
+  34 fewer buffers. With the spares the view changed again: 6,712 cells at
+  release 1.4 and 6,828 at release 1.5. Which pins of the view move the count
+  was not isolated.
 - In the model, the edge rule, like release 1.2's, can fire in the data block
   of a reply whose preamble fell in the hold-off of an earlier detection (the
   `workload` case shows one such window).

@@ -61,4 +61,39 @@ every register (0.277 ns at slow in the partition).
    arrival clk_smp gated pins 4629 min -inf mean -inf max 1.761 spread inf     (func slow)
    arrival clk_smp registers pins 4877 min 1.483 mean 1.581 max 1.761 spread 0.277   (shift slow)
 
-«RELEASE»
+The release runs read the same build from its checkout beside the locked
+limits. A release admits no open item, so release-stream-9 fails on the
+mutant bar, and release-top-9 reads release-stream-9 in its ``levels`` check.
+Both levels have over 10,000 placed cells, so neither release run ran the
+kit's extra DRC rules, which signoff-all-14 ran at both. ``record`` compares
+each level with the figures that signoff-all-14 wrote, and passes:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  drc          3 of 3 items passed, 372 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   FAIL  mutants      1 of 2 items passed, 669 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 2 set aside)
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF FAIL pbl_stream (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
+   PASS  drc          3 of 3 items passed, 523 s
+   PASS  mutants      2 of 2 items passed, 911 s
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail pbl_stream: build/signoff/pbl_stream/report.json says FAIL
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF FAIL pbl_top (not signed off): 30 passed; failed: levels; not applicable: frozen, rebuilt, faults
+
+``make handoff`` on the same build (handoff-16) wrote every view and passed
+both of its checks:
+
+.. code-block:: text
+
+   pbl_stream IR: worst drop 1.276 mV (0.1063%) at _19218_ VDD Metal1 1446.6120 537.0980
+   pbl_top IR: worst drop 3.135 mV (0.2613%) at u_xchg.to_start\[55\]$_DFF_PP0_ VSS Metal1 1722.1830 661.8020
+   pin check: 168 LEF pins, 170 labels, passes
+   model check: func slow against sign-off's parasitics passes
+
+Not run on this build: ``make proofs`` and the mutant proofs of the
+'tool:' row, which stand from release 1.3 (the RTL and bench are
+unchanged), and the top with the rehearsal's patched partition.

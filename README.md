@@ -31,8 +31,8 @@ are from signoff-all-9 (bfdd36c) and classes-6. Runs are listed in
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| sign-off of `pbl_stream` | SIGNOFF PASS, release bars | SIGNOFF OPEN: 28 checks pass, `lock` among them, `mutants` open on a row that starts with 'tool:' (25 of 30 caught, bar 26; see Closed and open); `--release` «RS» | signoff-all-14, release-stream-9 | 0e7b644 |
-| sign-off of `pbl_top` | SIGNOFF PASS, release bars | SIGNOFF OPEN: 29 checks pass, `levels` open because the partition's run is open; `--release` «RT» | signoff-all-14, release-top-9 | 0e7b644 |
+| sign-off of `pbl_stream` | SIGNOFF PASS, release bars | SIGNOFF OPEN: 28 checks pass, `lock` among them, `mutants` open on a row that starts with 'tool:' (25 of 30 caught, bar 26; see Closed and open); `--release` SIGNOFF FAIL on `mutants` alone, since a release admits no open item (29 checks pass, `lock` and `record` among them) | signoff-all-14, release-stream-9 | 0e7b644 |
+| sign-off of `pbl_top` | SIGNOFF PASS, release bars | SIGNOFF OPEN: 29 checks pass, `levels` open because the partition's run is open; `--release` SIGNOFF FAIL on `levels` alone, which reads release-stream-9 (30 checks pass, `lock` and `record` among them, mutants 26 of 30 and 19 of 20) | signoff-all-14, release-top-9 | 0e7b644 |
 | throughput | 4 samples per cycle | 4 (bench, `workload`) | signoff-all-14 | 0e7b644 |
 | input-to-output latency | 5,648 cycles, as the model | 5,648, and every output cycle equal to the model in all 20 cases (12 runs), on the RTL and on both netlists of each level | signoff-all-14 | 0e7b644 |
 | setup and hold, both modes, slow and fast, extracted, 5% OCV | no negative slack; release 1.5 bars +1.12 ns (partition) and +1.18 ns (top) at func slow | partition +1.221 / +0.087 ns, top +2.120 / +0.100 ns (func slow setup, fast hold); shift +3.087 / +0.087 and +3.317 / +0.100 ns; release 1.4 +1.107 / +0.066 and +0.385 / +0.103 | signoff-all-14 | 0e7b644 |
@@ -63,8 +63,8 @@ are from signoff-all-9 (bfdd36c) and classes-6. Runs are listed in
 | four-state simulation | no unknown output after reset | none, on the RTL and the routed netlists | signoff-all-14 | 0e7b644 |
 | equivalence with earlier RTL | gates read as enables, both levels | every unchanged module equal to release 1.2 (19 modules, and the filter's candidate outputs); both levels equal to the frozen RTL, the partition with its three changed files from release 1.3 (below, RTL freeze); placed partition with its spares equal to the RTL | signoff-all-14 | 0e7b644 |
 | mutants caught | 85% of 30, 70% of 20 in control | partition 25 of 30 (open, 'tool:' row) and 18 of 20; top 26 of 30 and 19 of 20; every survivor in [tb/README.rst](tb/README.rst) | signoff-all-14 | 0e7b644 |
-| coverage | 90% of lines and branches | partition «COV», top 99.7% / 98.6% | signoff-all-14 | 0e7b644 |
-| bench time | all runs under 40 s together | RTL simulation of the 12 runs «BENCHS» (partition) and 35.0 s (top) | signoff-all-14, release-stream-9 | 0e7b644 |
+| coverage | 90% of lines and branches | partition 99.7% / 98.7%, top 99.7% / 98.6% | signoff-all-14 | 0e7b644 |
+| bench time | all runs under 40 s together | RTL simulation of the 12 runs 25.2 s (partition) and 35.0 s (top) | signoff-all-14, release-stream-9 | 0e7b644 |
 | withdrawn 1024x64 macro | in no netlist | none in the RTL, synthesized, placed and routed netlists and DEF of both levels | signoff-all-14 | 0e7b644 |
 | hand-off views | GDS, LEF, Liberty, netlists, SPEF, SDC, reports | all written with a manifest, the spare cells and gates in every netlist and layout; 168 LEF pins against 170 GDS labels | handoff-16 | 0e7b644 |
 | top's Liberty against its own timing | within 50 ps, never optimistic | never optimistic, 0.6 to 8.3 ps pessimistic at all 312 port checks at slow, typical and fast, also against sign-off's parasitics | handoff-16 | 0e7b644 |
@@ -103,7 +103,7 @@ and the sign-off command gave SIGNOFF OPEN for `pbl_stream` (28 checks
 pass, `mutants` open on its 'tool:' row) and then for `pbl_top` (29
 checks pass, `levels` open because the partition's run is open). The clone
 stands beside the locked limits, so `lock` ran in it and passed, with the
-bench equal to its locked copy. «RELEASE_RUNS» On the same build `make
+bench equal to its locked copy. From that checkout and build, `signoff run --release` failed for `pbl_stream` on `mutants` alone (release-stream-9, 29 checks pass, 11 minutes), since a release admits no open item, and then for `pbl_top` on `levels` alone, which reads release-stream-9 (release-top-9, 30 checks pass, 15 minutes). On the same build `make
 handoff` (handoff-16) wrote every view and passed both of its checks. CI
 (`.ci/run` with an empty HOME, ci-16) passed 20 of 20 steps in a fresh clone at 0e7b644, in 31.0 minutes beside signoff-all-14. runs/signoff-1.5.rst has the
 excerpts.
@@ -213,10 +213,11 @@ Open, none of which a locked limit covers:
   against about 2% in the plan, because its bands need 90 groups for the
   200 um reach whatever their size. The 46 clock cells between the top's tree
   and its region gates still run and take most of the top's spare power.
-- The bench's RTL time is «BENCH» in signoff-all-14 and release-stream-9, against its 40 s budget;
-  eight runs side by side, as the sign-off command runs them, gave 39.5 to
-  44.2 s at both levels on this machine at release 1.4 (so-bench-*). The
-  command notes an overrun and passes.
+- The bench's RTL time is 25.2 s (partition, release-stream-9) and 35.0 s
+  (top, signoff-all-14), within its 40 s budget, but it follows the
+  machine's load: at release 1.4, eight runs side by side, as the sign-off
+  command runs them, gave 39.5 to 44.2 s at both levels (so-bench-*), and
+  CI noted 45 s (ci-14). The command notes an overrun and passes.
 - A case that is not first in its run starts from the state that the case
   before left, so the gate-level check's random and all-ones starts reach
   only the first case of each run.
@@ -297,7 +298,8 @@ placement, the equivalence of that placed netlist with the RTL, the
 equivalence of both levels with the frozen RTL and its self-test, `signoff run
 --early` at both levels, the floorplan and scan target check, and the
 self-tests of the ECO change list, the spare-cell change list, the cell
-classes, the spare distance and the clock-gating count of spare registers.
+classes, the spare distance, the used-spare rules and the clock-gating count
+of spare registers.
 It ends with a line `N passed, N failed`.
 
 `make` rebuilds every result from the committed files into `build/`: the

@@ -213,6 +213,15 @@ Open, none of which a locked limit covers:
   against about 2% in the plan, because its bands need 90 groups for the
   200 um reach whatever their size. The 46 clock cells between the top's tree
   and its region gates still run and take most of the top's spare power.
+- The project's clock-tree report gives the func-mode arrival spread of
+  gated pins as infinite, because the free spare registers take no clock edge
+  there; the check passes on slew and the enables' slack, and only the
+  shift-mode lines give every register's spread (runs/signoff-1.5.rst).
+- The flat timing check passed while the shift constraints left 468 scan
+  inputs of each partition untimed at the top, since it compares no endpoint
+  counts; the hierarchy check found them (signoff-all-10). The change-list
+  writer's fix for tie nets over eight loads has no selftest case of its own;
+  rehearsal-7 shows every tie net at eight loads or fewer.
 - The bench's RTL time is 25.2 s (partition, release-stream-9) and 35.0 s
   (top, signoff-all-14), within its 40 s budget, but it follows the
   machine's load: at release 1.4, eight runs side by side, as the sign-off

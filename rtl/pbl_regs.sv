@@ -29,6 +29,7 @@ module pbl_regs (
 );
 
   localparam logic [31:0] IdBase   = 32'h5042_4C00;
+  localparam logic [6:0]  TolMax   = 7'd74;
   localparam logic [8:0]  GuardMax = 9'd287;
   localparam logic [9:0]  ExtMax   = 10'd736;
 
@@ -101,8 +102,8 @@ module pbl_regs (
         AddrTHigh:     t_high     <= reg_wdata[15:0];
         AddrTModes:    t_modes    <= reg_wdata[17:0];
         AddrModesEdge: modes_edge <= reg_wdata[2:0];
-        AddrTol:       tol        <= reg_wdata[6:0];
         // Values above the limit are stored as the limit.
+        AddrTol:       tol        <= reg_wdata > 32'(TolMax) ? TolMax : reg_wdata[6:0];
         AddrGuard:     guard      <= reg_wdata > 32'(GuardMax) ? GuardMax : reg_wdata[8:0];
         default: begin
           if (reg_addr[7:3] == 5'b00001) begin

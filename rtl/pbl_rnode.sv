@@ -2,7 +2,7 @@
 module pbl_rnode (
   input  logic        clk_ring,
   input  logic        rst_ring_n,
-  input  logic        rst_smp_n,        // clears the ready synchronizer
+  input  logic        rst_smp_n,        // sample domain, read through the ready synchronizer
   input  logic        scan_en,
   input  logic [2:0]  node_id,
   input  logic [7:0]  ring_in_data,
@@ -79,13 +79,15 @@ module pbl_rnode (
     .q    (ack_ring)
   );
 
+  // The sample reset is taken as data, so that its assertion reaches the
+  // request logic only through ring-domain flops, like its release.
   pbl_sync #(
     .WIDTH      (1),
     .RESET_VALUE(1'b0)
   ) u_sync_ready (
     .clk  (clk_ring),
-    .rst_n(rst_smp_n),
-    .d    (1'b1),
+    .rst_n(rst_ring_n),
+    .d    (rst_smp_n),
     .q    (smp_ready)
   );
 

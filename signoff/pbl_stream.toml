@@ -82,10 +82,10 @@ from = ["u_regs.u_regif.ack", "u_rnode.reg_req"]
 reason = "four-phase register handshake, two-flop synchronizer in each direction"
 
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 from = ["rst_smp_n"]
-to = ["u_rnode.u_sync_ready.sync_q1", "u_rnode.u_sync_ready.sync_q2"]
-reason = "the sample reset clears the ring side's ready synchronizer at once and is released through it"
+to = ["u_rnode.u_sync_ready.sync_q1"]
+reason = "the ring node reads the sample reset's level only through its ready synchronizer, which the ring reset clears, so the reset's assertion and its release both reach tx_state, reg_req and the frame's status byte from the second stage on"
 
 [[crossing]]
 scheme = "qualified"

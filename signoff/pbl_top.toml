@@ -52,16 +52,16 @@ to = ["u_rst_ring.u_sync.sync_q1", "u_rst_ring.u_sync.sync_q2"]
 reason = "the ring reset port enters its two-stage reset synchronizer"
 
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 from = ["u_rst_smp.u_sync.sync_q2"]
-to = ["u_rnode.u_sync_ready.sync_q1", "u_rnode.u_sync_ready.sync_q2"]
-reason = "the synchronized sample reset clears the top node's ring-side ready synchronizer at once and is released through it"
+to = ["u_rnode.u_sync_ready.sync_q1"]
+reason = "the top's ring node reads the synchronized sample reset's level only through its ready synchronizer, which the ring reset clears, so the reset's assertion and its release both reach tx_state, reg_req and the frame's status byte from the second stage on"
 
 [[crossing]]
 scheme = "other"
 from = ["u_rst_smp.u_sync.sync_q2"]
 to = ["u_stream*.rst_smp_n"]
-reason = "inside each partition this reset reaches only the ring side's ready synchronizer, which the partition's own sign-off checks as a reset crossing"
+reason = "inside each partition the ring domain reads this reset only through the node's ready synchronizer, which the ring reset clears and which the partition's own sign-off checks as a synchronizer crossing"
 
 [[crossing]]
 scheme = "qualified"

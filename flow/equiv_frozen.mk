@@ -4,7 +4,9 @@
 # RTL of the freeze has no gate on most of these registers, so a gate added since
 # must open exactly when the frozen enable loads them. As in equiv-stream, scan_en
 # is held low and the scan outputs are compared on neither side. The top is
-# compared with the partition as a box, as its synthesis has it.
+# compared with the partition as a box, as its synthesis has it. The frozen
+# pbl_rnode takes the ready synchronizer's mend of release 1.6
+# (flow/ready_sync.patch) before it is read.
 .PHONY: equiv-frozen-stream equiv-frozen-top equiv-frozen-selftest
 
 FROZEN_RTL := 66b6ad0
@@ -17,12 +19,13 @@ equiv-frozen-top: $(BUILD)/pbl_top/equiv_frozen/pass
 # FROZEN SOURCES
 # The RTL and file lists come from the commit, never from the work tree.
 $(FROZEN)/tree.sha: FORCE
-	@$(STAMP) $@ --text "$(FROZEN_RTL)"
+	@$(STAMP) $@ --text "$(FROZEN_RTL)" flow/ready_sync.patch
 
 $(FROZEN)/sources: $(FROZEN)/tree.sha
 	@rm -rf $(FROZEN_TREE) $@ && mkdir -p $(FROZEN_TREE)
 	git archive -o $(FROZEN)/tree.tar $(FROZEN_RTL) rtl designs
 	tar -xf $(FROZEN)/tree.tar -C $(FROZEN_TREE)
+	patch -d $(FROZEN_TREE) -p1 --batch --forward --no-backup-if-mismatch < flow/ready_sync.patch
 	@for level in pbl_stream pbl_top; do \
 		$(PYTHON) -c 'import json, sys; print("\n".join(sys.argv[2] + "/" + name for name in json.load(open(sys.argv[1]))["files"]))' \
 			$(FROZEN_TREE)/designs/$$level.json $(FROZEN_TREE) > $(FROZEN)/$$level.files || exit 1; \

@@ -415,6 +415,3 @@ Open items
   (``runs/clock-gating.rst``).
 - IR drop is judged with top straps as sources, not with bump or pad
   positions, which the specification does not give.
-- Two DME pulses of one stream a few microseconds apart can open a Mode S
-  window without need, which blanks 120 us of samples (W1 in
-  ``doc/design_review.rst``, with its rate).

@@ -148,7 +148,8 @@ rising edge of ``ring_in_valid``.
      - register address
    * - 2
      - status: error (bit 0), done (bit 1), not-ready (bit 2), bits 7:3 from the
-       host, forwarded
+       host, forwarded. A node only sets status bits, so a bit that arrives set
+       stays set
    * - 3 to 6
      - data, most significant byte first
    * - 7 to 10
@@ -194,7 +195,8 @@ edge T + j, where T = d + 1 for a frame it does not act on.
 
 A node acting on a frame for a sample-domain register (address below 0xF0)
 raises its request at edge d, unless the sample domain is in reset, in which
-case it answers not-ready with T = d + 1. If the previous access's acknowledge
+case it answers not-ready with T = d + 1. That answer has not-ready set and
+done clear, the data unchanged, and a new CRC. If the previous access's acknowledge
 is still high, it waits for it to fall first. At the first edge g at which the
 synchronized acknowledge is high, it drops the request and sends the frame with
 T = g + 1: status with done set, data replaced by the read data for a read and
@@ -224,7 +226,9 @@ takes effect at that edge and a read returns the value before it.
      - the write wins: the counter becomes zero and the increment is lost
    * - a ring write to a configuration register and a detection that uses it
      - the detection uses the new value if it is decided 64 or more cycles
-       after the access edge; nearer, the order is free
+       after the access edge. Nearer, each use of the register (the candidate
+       test, the pair test, the Mode S terms and each window) may take the old
+       or the new value on its own
    * - a read of TSC_LO and a time-stamp reset at the same edge
      - the read returns the value before the reset
    * - a ring-domain counter write and an error at the same ring edge
@@ -329,6 +333,9 @@ ones at a ring-domain reset.
 
 Top registers
 -------------
+
+A write to CTRL (XCHG_EN), ACT_COUNT or AGE_LIMIT applies from the ``clk_smp``
+edge after its access edge.
 
 .. list-table::
    :header-rows: 1

@@ -239,7 +239,7 @@ m[k-1] >= m[k]. Its three-point fit uses y0 = m[k-2], y1 = m[k-1], y2 = m[k]:
   pulse centre. The filter's group delay is 20 decimated samples (2.8 us).
 
 A peak is a candidate when a > T_LOW and DET_EN is set. The candidate is
-found, and counted in PULSE_CNT, at edge e_k + 28.
+found at edge e_k + 28 and counted in PULSE_CNT at edge e_k + 29.
 
 Carrier-frequency estimate (``cfe``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -286,7 +286,7 @@ When P matches one or more entries, the pulses are confirmed:
 
 When P matches nothing, it is written at the write pointer, which then advances
 modulo ``PPL_DEPTH``. If that entry still held a valid pulse, that pulse is
-lost and PPL_OVF counts it. Entries are written in arrival order, so the
+lost and PPL_OVF counts it at edge e_k + 48, one edge after the decision. Entries are written in arrival order, so the
 overwritten pulse is the oldest. Then:
 
 * if a > T_HIGH, P gets a window and a record with mode 0, and both flags are
@@ -315,15 +315,17 @@ the local window list one per edge from e_k + 48, in the order given above,
 and its records leave on ``rec_*`` one per edge from e_k + 48. Peaks are at
 least two decimated samples apart, so decisions never overlap. A configuration
 write takes effect for candidates decided at least 64 cycles after the
-register's access edge; the outcome for one decided sooner is not specified.
+register's access edge. For a candidate decided sooner, each use of the
+register (the candidate test, the pair test and each window) may take the old
+or the new value on its own.
 
 Mode S preamble correlator
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A Mode S reply starts with four pulses of 0.5 us at 0, 1.0, 3.5 and 4.5 us and
 sends nothing from 5.0 us until its data block starts at 8.0 us. With box sums
-B[j] = pw[j] + pw[j-1] + pw[j-2] + pw[j-3], a box of 0.56 us holds one pulse
-whole, and the pulses lie at decimated offsets 32, 25, 7 and 0 before the last
+B[j] = pw[j] + pw[j-1] + pw[j-2] + pw[j-3], where pw of a negative index is
+zero as in the filter, a box of 0.56 us holds one pulse whole, and the pulses lie at decimated offsets 32, 25, 7 and 0 before the last
 pulse's box B[k]. For a preamble whose last box is B[k] we form:
 
 * P, the smallest of the pulse boxes B[k], B[k-7], B[k-25] and B[k-32];
@@ -378,7 +380,8 @@ The decision for preamble k is made at edge e_k + 88, that is e_{k+5} + 8, as
 soon as B[k+5] is complete. Every term, with the values of DET_EN, T_MODES and
 MODES_EDGE, is compared within the 16 cycles before the decision edge, so a
 register write applies to a decision made 64 or more cycles after its access
-edge, as for a DME candidate. Nearer, the order is free. The hold-off counter
+edge, as for a DME candidate. Nearer, each term and the window may take the old
+or the new value on its own. The hold-off counter
 is checked before it counts down. It is loaded with 863 at a detection and
 counts down once per decimated sample, so the next detection can come for
 preamble k + 864 and one message is detected once. The detection opens a
@@ -506,7 +509,8 @@ Time stamp
 ~~~~~~~~~~
 
 ``tsc`` is a 48-bit counter in the sample domain that increments at every edge
-and is zeroed by the sample reset. ``ring_ts_reset`` is synchronous to
+and is zeroed by the sample reset. It holds n after edge R + n, so a TSC_LO read
+at access edge A returns A - 1 - R. ``ring_ts_reset`` is synchronous to
 ``clk_ring``. Its rising edge, seen in its input register, starts a four-phase
 request and acknowledge handshake into the sample domain, following the
 time-stamp reset handshake of the cross-clock reset reference (the hold and
@@ -523,8 +527,12 @@ the acknowledge low:
   REC_DROP of its partition;
 * the acknowledge rises;
 * the map is flushed: at edges f + 1 to f + 128 both sub-bands' ``amap_*``
-  registers send index 0 to 127 with the bit clear. No tracker operation starts
-  before edge f + 129.
+  registers send index 0 to 127 with the bit clear.
+
+After edge f + k, ``tsc`` holds k. A time-stamp reset during the flush starts
+the flush again from its own edge f. The first tracker operation after the
+last time-stamp reset starts at its edge f + 129, with a record that waits
+then, or later when the next record arrives.
 
 Register ring
 ~~~~~~~~~~~~~

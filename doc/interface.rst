@@ -194,14 +194,16 @@ edge T + j, where T = d + 1 for a frame it does not act on.
      - the new frame is dropped and OVR counts it
 
 A node acting on a frame for a sample-domain register (address below 0xF0)
-raises its request at edge d, unless the sample domain is in reset, in which
-case it answers not-ready with T = d + 1. That answer has not-ready set and
-done clear, the data unchanged, and a new CRC. If the previous access's acknowledge
-is still high, it waits for it to fall first. At the first edge g at which the
+raises its request at edge d, unless it sees the sample domain in reset, in
+which case it answers not-ready with T = d + 1. That answer has not-ready set
+and done clear, the data unchanged, and a new CRC. If the previous access's
+acknowledge is still high, it waits for it to fall first. At the first edge g at which the
 synchronized acknowledge is high, it drops the request and sends the frame with
 T = g + 1: status with done set, data replaced by the read data for a read and
 unchanged for a write, and a new CRC. If the sample domain enters reset while
-the node waits, it drops the request and answers not-ready at the next edge.
+the node waits, it drops the request at edge s + 2 and answers not-ready with
+T = s + 3, where s is the first ``clk_ring`` edge after the assertion (the
+plan's Sample-domain reset gives the synchronizer's timing).
 An acknowledge and a reset seen at the same edge count as the acknowledge.
 With the nominal clocks g = d + 3. Ring-domain registers (0xF0 and up) are
 answered with T = d + 1.
@@ -279,7 +281,7 @@ ones at a ring-domain reset.
      - TOL
      - 6:0
      - 57
-     - pair spacing tolerance in samples
+     - pair spacing tolerance in samples, at most 74
    * - 0x06
      - GUARD
      - 8:0

@@ -65,9 +65,18 @@ the active-channel map, sets the configuration registers to their defaults and
 the counters to zero, and zeroes the time-stamp counter. Input samples are
 dropped while it lasts. ``chn_valid`` is low and the sample and blank outputs
 are zero from the moment the reset is asserted until the first accepted sample
-reaches the outputs, after edge R + 5647. The ring keeps running. A ring node
-that must access a sample-domain register while that domain is in reset, or
-during the two ``clk_ring`` edges after it ends, answers not-ready.
+reaches the outputs, after edge R + 5647. The ring keeps running.
+
+Each ring node reads the sample reset through a two-stage synchronizer on
+``clk_ring``, which the ring reset clears, so it sees both the assertion and
+the release two ``clk_ring`` edges late. A node answers not-ready to every
+frame for a sample-domain register that it decides from the third ``clk_ring``
+edge after the assertion up to and including the second ``clk_ring`` edge
+after edge R. A frame decided at one of the first two edges raises the request,
+which the node drops again at the third edge (node rules in
+``doc/interface.rst``). Where a ``clk_ring`` edge falls within the
+synchronizer's setup and hold window of the assertion or of the release, that
+change is seen one edge later.
 
 Ring-domain reset
 ~~~~~~~~~~~~~~~~~
@@ -300,7 +309,7 @@ not renew the tracker's last arrival. Its record is sent if a pair confirms it
 later. An entry is invalidated at the first edge at which the counter of the
 sample in the partition input register is 4,800 or more samples past its tc.
 It can then no longer match, because the longest spacing plus tolerance
-(4,267 samples) plus the detection latency is shorter. Exactly, the entry is
+(4,214 samples) plus the detection latency is shorter. Exactly, the entry is
 invalidated at the edge at which the partition input register loads the sample
 whose counter is tc + 4,800 (modulo 2^16). A write at that same edge still
 finds it valid and counts it in PPL_OVF.
@@ -404,10 +413,10 @@ Windows (``wgen``)
 A pulse's window runs from tc - x - GUARD to tc + x + GUARD, modulo 2^16, where
 x = EXT[i] and i = max(0, msb(a) - 8) is taken from the amplitude's leading one
 (i = 0 for a < 512). The extent table and the guard are programmable. EXT
-entries are limited to 736 samples (6.4 us) and GUARD to 287 samples (2.5 us):
-a written value above the limit, taken as a 32-bit number, is stored as the
-limit. The latency budget below rests
-on these limits.
+entries are limited to 736 samples (6.4 us), GUARD to 287 samples (2.5 us)
+and TOL to 74 samples: a written value above the limit, taken as a 32-bit
+number, is stored as the limit. The latency budget below rests on these
+limits.
 
 Each partition keeps two window lists of 16 entries, one for its own windows
 and one for its partner's. Entries hold a start s and an end e. Counters are
@@ -578,8 +587,8 @@ line.
 
    * - item
      - samples
-   * - second pulse after the first, 36 us plus tolerance
-     - 4,197
+   * - second pulse after the first, 36 us plus TOL at its limit of 74
+     - 4,214
    * - second pulse centre to e_k - R, fit offset at its worst
      - 352
    * - e_k to the write of the confirmation's fourth window
@@ -587,18 +596,19 @@ line.
    * - exchange to the partner's list
      - 4
    * - total after the first pulse's centre
-     - 4,604
+     - 4,621
    * - write edge to the judged sample, J(w) = w - R - 5,644
      - 5,644
    * - earliest window start that is never cut
-     - tc - 1,040
+     - tc - 1,023
    * - earliest window start, extent 736 plus guard 287
      - tc - 1,023
 
 The window may start at most 8.9 us (1,023 samples) before the first pulse's
-centre, divided as 6.4 us of amplitude extent and 2.5 us of guard. That leaves
-17 samples of margin for the partner's copy of the last window of a
-four-pulse confirmation, and more for every other window. Detection latency
+centre, divided as 6.4 us of amplitude extent and 2.5 us of guard. With all
+three limits reached, the partner's copy of the last window of a four-pulse
+confirmation starts exactly at the oldest sample in the line, and every other
+window later. One more sample of TOL would cut it, which sets TOL's limit. Detection latency
 after the second pulse's centre is at most 352 + 48 = 400 cycles (3.48 us),
 within the 3.5 us budget. The up to three cycles that the later windows of a
 confirmation wait count in that budget. A window that would still start before

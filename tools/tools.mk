@@ -166,3 +166,32 @@ POWER_THREADS := 4
 define power_analysis
 timeout $(POWER_BUDGET_S) $(PNR) -threads $(POWER_THREADS) -exit $(strip $(1)) > $(strip $(2)) 2>&1
 endef
+
+# TIMED SIMULATION
+# Routed netlists run with the kit's cell models, their specify blocks and
+# delays from SDF. Each SDF holds one corner as its min and max, and max is
+# taken. Every file runs at 1 ps, the cell models' 10 ps included, so that
+# offsets of a few ps are kept.
+# The timing checks report, with negative limits acting, but their notifiers
+# are held. A register that misses its window then takes the value at its
+# clock edge instead of X, since metastability is not modelled anyway.
+# Eight simulations run side by side, so each takes one thread. Poppy names
+# the SDF entries that it could not apply, and any one fails the run.
+TIMED_THREADS := 1
+TIMED_BUDGET_S := 1200
+
+# $(1) run folder holding files.f, $(2) top module, $(3) plusargs, $(4) log
+define simulate_timed
+cd $(strip $(1)) && timeout $(TIMED_BUDGET_S) $(SIM) sim -f files.f --top $(strip $(2)) \
+	--timescale-override 1ns/1ps -sdf_mtm max -neg_tchk +no_notifier --threads $(TIMED_THREADS) $(3) \
+	> $(strip $(4)) 2>&1 && ! grep -q 'entries were not applied' $(strip $(4))
+endef
+
+# DELAYS OF A ROUTED NETLIST
+SDF_THREADS := 4
+SDF_BUDGET_S := 600
+
+# $(1) script, $(2) log; the script's inputs are named in the environment.
+define write_delays
+timeout $(SDF_BUDGET_S) $(PNR) -threads $(SDF_THREADS) -exit $(strip $(1)) > $(strip $(2)) 2>&1
+endef

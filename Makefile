@@ -55,6 +55,7 @@ include flow/activity.mk
 include flow/power.mk
 include tests/proofs.mk
 include tests/bench.mk
+include tests/reset_race.mk
 include flow/liberty.mk
 include flow/equiv_frozen.mk
 include flow/equiv_release.mk

@@ -14,6 +14,7 @@ RACE_FIRST_PS ?= -1000
 RACE_LAST_PS ?= 1000
 RACE_STEP_PS ?= 2
 RACE_PER_SIM ?= 251
+RACE_SAMPLE_PHASE_PS ?= 3000
 RACE_JOBS ?= 8
 RACE_DIR := tests/cases/reset_race
 RACE_SCRIPT := $(RACE_DIR)/reset_race.py
@@ -50,7 +51,7 @@ $(RACE_RUN)/%/sim.log: $(RACE_RUN)/files.f $(foreach corner,$(RACE_CORNERS),$(RA
 	@echo "reset race: $*"
 	@( $(call simulate_timed, $(@D), reset_race_tb, +sdf=$(abspath $(RACE_RUN)/sdf/pbl_stream_$(call race_field,$*,1).sdf) \
 		+edge=$(patsubst d%,%,$(call race_field,$*,2)) +first_ps=$(call race_field,$*,3) +step_ps=$(RACE_STEP_PS) \
-		+count=$(call race_field,$*,4), sim.log) ) || { mv $@ $(@D)/failed.log; tail -n 5 $(@D)/failed.log; \
+		+count=$(call race_field,$*,4) +sample_phase_ps=$(RACE_SAMPLE_PHASE_PS), sim.log) ) || { mv $@ $(@D)/failed.log; tail -n 5 $(@D)/failed.log; \
 		echo "reset race: $* failed, see $(@D)/failed.log"; }
 
 reset-race-sims: $(RACE_LOGS)

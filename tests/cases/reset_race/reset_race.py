@@ -12,6 +12,7 @@ TRIAL = re.compile(r"^trial (\S+) offset_ps (-?\d+) edge (\d+) reply (\S+) crc (
 EVENT = re.compile(r"^event (start|assert|release) (\d+)$")
 CHECK = re.compile(r"timing check \$(\w+) failed in reset_race_tb\.dut\.(\S+) at tick (\d+)")
 ENDED = re.compile(r"^reset race: (\d+) trials ended")
+PHASE = re.compile(r"^reset race: delays from (\S+), clk_smp (\S+) ns behind clk_ring")
 
 
 def slice_names(args):
@@ -39,7 +40,12 @@ def read_slice(folder):
     checks = []
     events = {}
     ended = None
+    phase = None
     for line in log.read_text(errors="replace").splitlines():
+        match = PHASE.match(line)
+        if match:
+            phase = match.group(2)
+            continue
         match = EVENT.match(line)
         if match:
             events[match.group(1)] = int(match.group(2))
@@ -49,7 +55,7 @@ def read_slice(folder):
             name, offset, trial_edge, reply, crc, request, state, readback, value = match.groups()
             trials.append({"corner": corner, "name": name, "offset": int(offset), "edge": int(trial_edge),
                            "reply": reply, "crc": crc, "reg_req": request, "tx_state": state,
-                           "readback": readback, "value": value,
+                           "readback": readback, "value": value, "phase": phase,
                            "assert": events.get("assert") if name == "race" else None,
                            "release": events.get("release") if name == "race" else None})
             events = {}
@@ -159,7 +165,8 @@ def judge(args):
                                    ",".join(sorted(trial["first_stages"])), str(trial["other_checks"]),
                                    "; ".join(trial["faults"])]) + "\n")
 
-    lines = [f"reset race {args.name}: layout {args.layout}"]
+    phases = sorted({str(trial["phase"]) for trial in rows})
+    lines = [f"reset race {args.name}: layout {args.layout}, clk_smp {', '.join(phases)} ns behind clk_ring"]
     for corner in dict.fromkeys(trial["corner"] for trial in rows):
         for edge in sorted({trial["edge"] for trial in rows if trial["corner"] == corner and trial["name"] == "race"}):
             race = sorted((trial for trial in rows if trial["corner"] == corner and trial["name"] == "race"

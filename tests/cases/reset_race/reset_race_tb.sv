@@ -4,7 +4,6 @@ module reset_race_tb;
 
   localparam real RingPeriod = 40.0;
   localparam real SamplePeriod = 8.695;
-  localparam real SamplePhase = 3.0;         // clk_smp behind clk_ring in every trial
   localparam real RingFirstEdge = 20.0;
   localparam real RingInputDelay = 27.0;     // latest arrival of ring_in after its edge
   localparam real RingResetDelay = 5.0;
@@ -82,7 +81,8 @@ module reset_race_tb;
 
   // The sample clock restarts in every trial at the same phase to the ring
   // clock, so an offset gives the same result wherever its trial runs.
-  real sample_origin = SamplePhase;
+  real sample_phase = 3.0;                   // clk_smp behind clk_ring, +sample_phase_ps
+  real sample_origin = sample_phase;
   int  sample_restarts = 0;
 
   initial begin
@@ -210,7 +210,7 @@ module reset_race_tb;
     #(RingResetDelay);
     rst_ring_n = 1'b0;
     rst_smp_n = 1'b0;
-    sample_origin = edge_time(ring_edge + 2) + SamplePhase;
+    sample_origin = edge_time(ring_edge + 2) + sample_phase;
     sample_restarts++;
     wait_edges(4);
     #(RingResetDelay);
@@ -271,6 +271,7 @@ module reset_race_tb;
     int step_ps;
     int count;
     int edge_step;
+    int phase_ps;
 
     if (!$value$plusargs("sdf=%s", sdf) || !$value$plusargs("first_ps=%d", first_ps)
         || !$value$plusargs("step_ps=%d", step_ps) || !$value$plusargs("count=%d", count)
@@ -278,8 +279,11 @@ module reset_race_tb;
       $display("reset race: plusargs sdf, first_ps, step_ps, count and edge are required");
       $fatal(1);
     end
+    if ($value$plusargs("sample_phase_ps=%d", phase_ps)) begin
+      sample_phase = phase_ps / 1000.0;
+    end
     $sdf_annotate(sdf, dut);
-    $display("reset race: delays from %s", sdf);
+    $display("reset race: delays from %s, clk_smp %0.3f ns behind clk_ring", sdf, sample_phase);
 
     trial("reference", 1'b0, 0, 0.0);
     for (int index = 0; index < count; index++) begin

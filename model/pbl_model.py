@@ -34,6 +34,7 @@ CHANNELS_PER_SUBBAND = 115
 TRACKED_CHANNELS = 230
 
 EXT_RESET = (58, 115, 173, 230, 345, 460, 575, 736)
+TOL_LIMIT = 74
 EXT_LIMIT = 736
 GUARD_LIMIT = 287
 
@@ -269,6 +270,8 @@ class Partition:
         self.win_cut = 0
         self.pulse_cnt = 0
         self.modes_cnt = 0
+        self.pulse_found = False
+        self.pulse_lost = False
 
         self.release = None
         self.prev_i = 0
@@ -341,7 +344,7 @@ class Partition:
         elif address == 0x04:
             self.t_modes = data & 0x3FFFF
         elif address == 0x05:
-            self.tol = data & 0x7F
+            self.tol = min(data, TOL_LIMIT)
         elif address == 0x06:
             self.guard = min(data, GUARD_LIMIT)
         elif address == 0x07:
@@ -464,8 +467,7 @@ class Partition:
             entry = PendingEntry(tc, channel, amplitude, high or active, high,
                                  edge + max(0, PENDING_LIFETIME - age))
             index, lost = self.pending.write(entry, edge)
-            if lost:
-                self.ppl_ovf = saturate16(self.ppl_ovf + 1)
+            self.pulse_lost = lost
             self.log('ppl_write', edge, index=index, tc=tc, channel=channel, lost=lost)
             if high:
                 windows.append(window_of(tc, amplitude, ext, guard))
@@ -497,8 +499,20 @@ class Partition:
 
     # SAMPLE EDGE
 
+    def count_events(self):
+        if self.pulse_found:
+            self.pulse_cnt = saturate16(self.pulse_cnt + 1)
+        if self.pulse_lost:
+            self.ppl_ovf = saturate16(self.ppl_ovf + 1)
+        self.pulse_found = False
+        self.pulse_lost = False
+
     def edge(self, edge, sample_i, sample_q, xw_in_next, amap_next):
         n = edge - self.release - 1
+
+        # PULSE_CNT and PPL_OVF count from the registered candidate and the
+        # registered overflow, one edge after e_k + 28 and e_k + 47.
+        self.count_events()
 
         prev_i = self.prev_i
         prev_q = self.prev_q
@@ -516,8 +530,7 @@ class Partition:
             local_window = self.mode_s(edge, k, score, gap, edge_box)
         if self.found and self.found[0][0] == edge:
             _, amplitude = self.found.popleft()
-            if self.det_en and amplitude > self.t_low:
-                self.pulse_cnt = saturate16(self.pulse_cnt + 1)
+            self.pulse_found = bool(self.det_en and amplitude > self.t_low)
         if self.decisions and self.decisions[0][0] == edge:
             _, k, tc, amplitude, channel = self.decisions.popleft()
             self.decide(edge, k, tc, amplitude, channel)
@@ -947,6 +960,8 @@ class RingNode:
 
         self.ack_sync2 = self.ack_sync1
         self.ack_sync1 = sample_ack
+        # The sample reset's level is data here, and only the ring reset clears
+        # these flops, so its assertion also reaches the node two edges later.
         self.ready_sync2 = self.ready_sync1
         self.ready_sync1 = sample_ready
 
@@ -1029,8 +1044,6 @@ class Simulator:
             self.top.reset()
             for node in self.nodes:
                 node.reset_sample()
-                node.ready_sync1 = 0
-                node.ready_sync2 = 0
         else:
             self.ring_level = level
             if level:

@@ -187,6 +187,18 @@ def test_modes_edge_register():
     assert partition.registers()['MODES_EDGE'] == 5
 
 
+def test_register_limits():
+    partition = partition_at_reset()
+    for address, reset, limit in ((0x05, 57, model.TOL_LIMIT), (0x06, 115, model.GUARD_LIMIT),
+                                  (0x0C, 345, model.EXT_LIMIT)):
+        assert partition.read_register(address) == reset
+        for data, stored in ((limit, limit), (limit + 1, limit), (127, min(127, limit)),
+                             (0x80 | 5, min(0x85, limit)), (0xFFFFFFFF, limit), (0, 0)):
+            partition.write_register(address, data)
+            assert partition.read_register(address) == stored, (address, data)
+    assert model.TOL_LIMIT == 74
+
+
 # MATCHED FILTER AND PEAK FIT
 
 def test_taps():
@@ -321,17 +333,42 @@ def test_pending_list_overflow():
         times = [10000 + 32 * index - 390 for index in range(depth + 1)]
         for index, tc in enumerate(times):
             partition.decide(tc + 390, 0, tc, 300, index)
+            partition.count_events()
         assert partition.ppl_ovf == 1
         assert partition.pending.pointer == 1
         assert [entry.channel for entry in partition.pending.entries] == [depth] + list(range(1, depth))
 
         partition.decide(times[0] + 1380 + 390, 0, times[0] + 1380, 300, 0)
         assert not partition.window_queue
+        assert partition.ppl_ovf == 1
+        partition.count_events()
         assert partition.ppl_ovf == 2
 
         partition.decide(times[2] + 1380 + 390, 0, times[2] + 1380, 300, 2)
+        partition.count_events()
         assert len(partition.window_queue) == 2
         assert partition.ppl_ovf == 2
+
+
+def test_counter_edges():
+    # a full pending list on another channel, so the pulse's write loses an entry
+    ddc = quiet_ddc(6000, noise=0)
+    add_pulse(ddc, 0, 3000, 50, 10)
+    partition = partition_at_reset(8)
+    for _ in range(8):
+        partition.pending.write(pending_entry(100, channel=20), 0)
+    counts = {}
+    for line, values in enumerate(ddc):
+        partition.edge(line + 1, values[0], values[1], None, None)
+        counts[line + 1] = (partition.pulse_cnt, partition.ppl_ovf)
+    peaks = [event for event in partition.events if event['type'] == 'peak' and event['amplitude'] > 200]
+    assert len(peaks) == 1
+    found = peaks[0]['edge']
+    decided = [event['edge'] for event in partition.events if event['type'] == 'ppl_write']
+    assert decided == [found + 47]
+    assert counts[found + 28] == (0, 0) and counts[found + 29] == (1, 0)
+    assert counts[found + 47] == (1, 0) and counts[found + 48] == (1, 1)
+    assert counts[len(ddc)] == (1, 1)
 
 
 # FULL MODEL: LATENCY, RING, TIME STAMP
@@ -418,6 +455,25 @@ def test_ring_not_ready_during_sample_reset():
     fields = model.frame_fields(ring_bytes(result, 40 + 70))
     assert fields['status'] == model.STATUS_NOT_READY and fields['crc_good']
     assert fields['data'] == 0
+
+
+def test_sample_reset_reaches_node_after_two_ring_edges():
+    # node 2 decides on a frame sent at ring edge 40 at edge 80
+    decided = 40 + 12 + 14 * 2
+    found = []
+    for before in (3, 2):
+        ddc = quiet_ddc(3000)
+        ring = idle_ring(200)
+        put_frame(ring, 40, model.make_frame(2, 0x00))
+        asserted = 13001 + 40000 * (decided - before) + 20000
+        resets = [(50000, 'smp', 1), (150000, 'ring', 1), (asserted, 'smp', 0),
+                  (asserted + 130000, 'smp', 1)]
+        result = model.simulate(make_case(ddc, ring, resets=resets), DEPTH)
+        found.append([event['edge'] for event in result.select('not_ready', node=2)])
+        assert not result.select('access', node=2)
+        reply = model.frame_fields(ring_bytes(result, found[-1][0] + 2 + 2 * 14))
+        assert reply['status'] == model.STATUS_NOT_READY and reply['crc_good']
+    assert found == [[decided], [decided + 1]]
 
 
 def test_ring_overrun_behind_acting_node():

@@ -12,21 +12,19 @@ def first_window_late(depth):
     return gen_cases.scenario_dme_x(depth, offsets, centres, opening + 4)
 
 
-def no_pointer_shift(depth):
-    channel = gen_cases.DME_Y_SHIFT_CHANNEL
-    gen_cases.DME_Y_SHIFT_CHANNEL = None
-    original = gen_cases.Case.dme
+def pointer_moved(depth):
+    original = gen_cases.Case.noise
 
-    def dme(case, streams, centre, amplitude, channel):
-        if channel is not None:
-            original(case, streams, centre, amplitude, channel)
+    def noise(case, *args, **kwargs):
+        original(case, *args, **kwargs)
+        if case.name == "dme_y":
+            case.dme(2, 4875, gen_cases.LOW, 110)
 
-    gen_cases.Case.dme = dme
+    gen_cases.Case.noise = noise
     try:
         return gen_cases.build("dme_y", depth)
     finally:
-        gen_cases.Case.dme = original
-        gen_cases.DME_Y_SHIFT_CHANNEL = channel
+        gen_cases.Case.noise = original
 
 
 def crc_byte_marked(depth):
@@ -51,7 +49,7 @@ def crc_byte_marked(depth):
 # Each altered case must miss its purpose and stop the generator.
 MISSES = {
     "dme_x with the first window four samples late": first_window_late,
-    "dme_y without the pulse that moves stream 2's pointer": no_pointer_shift,
+    "dme_y with one more unpaired pulse on stream 2": pointer_moved,
     "ring with the whole CRC complemented instead of its last byte": crc_byte_marked,
 }
 

@@ -800,22 +800,33 @@ def tolerance_plan(bases):
 # The tolerance groups follow the other pulses of their stream, partners 40
 # samples apart so that their one-sample windows never meet.
 DME_Y_FOUR = 1800
-DME_Y_LATE = SPACING[3] + 57
-# One pulse on stream 2 alone stays unpaired and moves that stream's write
-# pointer by one, so that its tolerance groups meet other entries of the
-# pending list than those of stream 3.
-DME_Y_SHIFT = 4875
-DME_Y_SHIFT_CHANNEL = 110
+DME_Y_TOL = 74
+DME_Y_LATE = SPACING[3] + DME_Y_TOL
+# Every node is written above the TOL limit, node 1 with a value whose bits 6:0
+# alone are below it, and each must read back the limit.
+DME_Y_TOL_WRITES = (75, 0x85, 127, 0xFFFFFFFF)
+# Pairs beyond the limit on sub-band 1: stream 2's fitted exactly one sample
+# beyond it, and stream 3's at 36 us + 120, whose first window a TOL of 127
+# would have cut. Both pulses of stream 2's pair stay in the pending list,
+# which puts that stream's write pointer where a match below its spacing in
+# the tolerance groups lands in entry 2.
+DME_Y_WIDE = 1800
+DME_Y_BEYOND = SPACING[3] + DME_Y_TOL + 1
+DME_Y_FAR = SPACING[3] + 120
+DME_Y_BEYOND_PLAN = ({"stream": 2, "centre": DME_Y_WIDE + DME_Y_BEYOND},
+                     {"stream": 2, "centre": DME_Y_WIDE, "reference": 0, "distance": DME_Y_BEYOND})
 DME_Y_OCCUPIED = ((DME_Y_FOUR, DME_Y_FOUR + DME_Y_LATE - SPACING[2], DME_Y_FOUR + DME_Y_LATE - SPACING[1],
-                   DME_Y_FOUR + DME_Y_LATE),) * 2 + ((1800, 3000, 3690, DME_Y_SHIFT, 6060, 7140),
-                                                     (1800, 3000, 3690, 6060, 7140))
+                   DME_Y_FOUR + DME_Y_LATE),) * 2 + ((DME_Y_WIDE, 3000, 3690, DME_Y_WIDE + DME_Y_BEYOND, 7140),
+                                                     (DME_Y_WIDE, 3000, 3690, DME_Y_WIDE + DME_Y_FAR, 7140))
 DME_Y_BASES = [tolerance_base(DME_Y_OCCUPIED[stream], 0) + 40 * (stream % 2) for stream in range(4)]
 
 
-def scenario_dme_y(ppl_depth, shifts=(0, 0), centres=None):
+def scenario_dme_y(ppl_depth, shifts=(0, 0), centres=None, beyond=None):
     plan = tolerance_plan(DME_Y_BASES)
     if centres is None:
         centres = [pulse["centre"] for pulse in plan]
+    if beyond is None:
+        beyond = [pulse["centre"] for pulse in DME_Y_BEYOND_PLAN]
     last = max(centres)
     case = Case("dme_y", last + LATENCY + 400, seed=31)
     traffic = Traffic(case)
@@ -825,17 +836,19 @@ def scenario_dme_y(ppl_depth, shifts=(0, 0), centres=None):
         traffic.write(node, T_HIGH, 0xFFFF)
         traffic.write(node, T_MODES, 0x3FFFF)
 
-    # widest windows everywhere, wider tolerance on stream 2
+    # TOL, GUARD and EXT written above their limits everywhere
+    for node, value in enumerate(DME_Y_TOL_WRITES):
+        traffic.write(node, TOL, value)
     for node in range(4):
         traffic.write(node, GUARD, 400)
         for octave in range(8):
             traffic.write(node, EXT + octave, 1000)
-    traffic.write(2, TOL, 127)
-    limits = [traffic.read(0, GUARD), traffic.read(0, EXT + 4), traffic.read(2, TOL)]
+    limits = [traffic.read(0, GUARD), traffic.read(0, EXT + 4)]
+    tolerances = [traffic.read(node, TOL) for node in range(4)]
 
     # four-pulse confirmation at the latency budget's worst case: the last
-    # pulse is 36 us plus TOL after the first, and the first pulse's window
-    # is the fourth one written
+    # pulse is 36 us plus the TOL limit after the first, and the first
+    # pulse's window is the fourth one written
     start = DME_Y_FOUR
     for stream, shift in enumerate(shifts):
         late = DME_Y_LATE + shift
@@ -845,10 +858,11 @@ def scenario_dme_y(ppl_depth, shifts=(0, 0), centres=None):
         case.dme(stream, start + late - SPACING[1], level, 60)
         case.dme(stream, start + late, level, 60)
 
-    # a pair beyond the default tolerance, cut at the oldest sample, and a
-    # three-pulse confirmation on sub-band 1
-    case.dme((2, 3), 1800, LOW, 40)
-    case.dme((2, 3), 1800 + SPACING[3] + 120, LOW, 40)
+    # pairs beyond the TOL limit and a three-pulse confirmation on sub-band 1
+    case.dme(2, beyond[1], LOW, 40)
+    case.dme(2, beyond[0], LOW, 40)
+    case.dme(3, DME_Y_WIDE, LOW, 40)
+    case.dme(3, DME_Y_WIDE + DME_Y_FAR, LOW, 40)
     case.dme((2, 3), 3000, QUIET, 100)
     case.dme((2, 3), 3000 + us(6), QUIET, 100)
     case.dme((2, 3), 3000 + SPACING[3], QUIET, 100)
@@ -856,36 +870,51 @@ def scenario_dme_y(ppl_depth, shifts=(0, 0), centres=None):
     # one-sample windows for the tolerance groups, so that each pulse's own
     # blank shows whether it was paired
     traffic.at_smp(7600)
-    traffic.write(2, TOL, TOLERANCE_TOL)
+    for node in range(4):
+        traffic.write(node, TOL, TOLERANCE_TOL)
     for node in range(4):
         traffic.write(node, GUARD, 0)
         traffic.write(node, EXT + 4, 0)
     for pulse, centre in zip(plan, centres):
         case.dme(pulse["stream"], centre, TOLERANCE_LEVEL, pulse["channel"])
     case.noise()
-    case.dme(2, DME_Y_SHIFT, LOW, DME_Y_SHIFT_CHANNEL)
 
     reads = counter_reads(traffic.at_smp(last + 600), addresses=(WIN_CUT, WIN_FULL, PPL_OVF))
 
     def check(result, frames):
         expect(read_value(frames, limits[0]) == 287, "GUARD not held at 287")
         expect(read_value(frames, limits[1]) == 736, "EXT[4] not held at 736")
-        expect(read_value(frames, limits[2]) == 127, "TOL not written")
+        for node, tag in enumerate(tolerances):
+            value = read_value(frames, tag)
+            expect(value == DME_Y_TOL, f"node {node}: TOL written as 0x{DME_Y_TOL_WRITES[node]:x} "
+                                       f"reads {value}, not {DME_Y_TOL}")
         confirmed = confirmations(result)
         sizes = {(c["stream"], c["channel"]): len(c["matched"]) + 1 for c in confirmed}
         for stream in (0, 1):
             expect(sizes.get((stream, 60)) == 4, f"stream {stream}: no four-pulse confirmation")
         for stream in (2, 3):
             expect(sizes.get((stream, 100)) == 3, f"stream {stream}: no three-pulse confirmation")
-        expect(any(c["stream"] == 2 and c["channel"] == 40 for c in confirmed), "wide pair not paired")
-        expect(not any(c["stream"] == 3 and c["channel"] == 40 for c in confirmed),
-               "pair beyond TOL paired at stream 3")
+
+        # fitted spacings: the four-pulse ones beyond the reset TOL and within
+        # the limit, stream 2's pair one beyond the limit
+        def spacing(stream, channel):
+            found = [e["tc"] for e in result.select("candidate", stream=stream) if e["channel"] == channel]
+            return (found[-1] - found[0]) & 0xFFFF if len(found) >= 2 else None
+
+        for stream in (0, 1):
+            late = spacing(stream, 60)
+            expect(late is not None and SPACING[3] + TOLERANCE_TOL < late <= SPACING[3] + DME_Y_TOL,
+                   f"stream {stream}: four-pulse spacing {late} not between the reset TOL and the limit")
+        beyond_spacing, far_spacing = spacing(2, 40), spacing(3, 40)
+        expect(beyond_spacing == DME_Y_BEYOND, f"stream 2: pair spacing {beyond_spacing}, not {DME_Y_BEYOND}")
+        expect(far_spacing is not None and far_spacing > SPACING[3] + DME_Y_TOL,
+               f"stream 3: pair spacing {far_spacing} not beyond the limit")
+        expect(not any(c["stream"] in (2, 3) and c["channel"] == 40 for c in confirmed),
+               "pair beyond the TOL limit paired")
         margin = min(w["start_margin"] for w in windows(result) if w["stream"] in (0, 1))
         expect(0 <= margin <= 40, f"worst-case window margin {margin}, not at the cut edge")
-        expect(read_value(frames, reads[(2, WIN_CUT)]) > 0, "no cut window on stream 2")
         for stream in range(4):
             expect(read_value(frames, reads[(stream, PPL_OVF)]) == 0, f"stream {stream}: pulse lost")
-        for stream in (0, 1):
             expect(read_value(frames, reads[(stream, WIN_CUT)]) == 0, f"stream {stream}: window cut")
         expect(not result.select("modes"), "a Mode S detection among the DME pulses")
 
@@ -917,7 +946,7 @@ def scenario_dme_y(ppl_depth, shifts=(0, 0), centres=None):
                    and not blank_at(result, pulse["stream"], row + 1),
                    f"{where}: E pulse blank not its own")
 
-        # the shifted pointer puts a match below its spacing into entry 2 of stream 2
+        # stream 2's pointer puts a match below its spacing into entry 2
         below = {(event["stream"], match["index"]) for event in confirmed for match in event["matched"]
                  if signed16(event["tc"] - SPACING[match["mode"]] - match["tc"]) < 0}
         expect((2, 2) in below, f"matches below their spacing in entries {sorted(below)}")
@@ -1015,7 +1044,7 @@ def scenario_modes(ppl_depth, read_host=None, thresholds=(0x3FFFF, 0x3FFFF)):
         # the read's access edge just before a count, so the value is the one before it
         access = [e for e in result.select("access", clock="smp") if e["node"] == 0
                   and e["register"] == PULSE_CNT and e["edge"] < 20000]
-        counts = [e["edge"] - 19 for e in result.select("candidate", stream=0)]
+        counts = [e["edge"] - 18 for e in result.select("candidate", stream=0)]
         expect(len(access) == 1, "PULSE_CNT read not found")
         edge = access[0]["edge"]
         expect(any(2 <= count - edge <= 5 for count in counts),
@@ -1027,7 +1056,7 @@ def scenario_modes(ppl_depth, read_host=None, thresholds=(0x3FFFF, 0x3FFFF)):
 
 def calibrate_modes(ppl_depth):
     """T_MODES for each box test, just below the wanted alignment and above
-    every other one, and a host edge that puts the PULSE_CNT access three edges
+    every other one, and a host edge that puts the PULSE_CNT access four edges
     before the pair's second count."""
     case, _ = scenario_modes(ppl_depth)
     boxes, _ = stream_boxes(case, 3)
@@ -1042,7 +1071,7 @@ def calibrate_modes(ppl_depth):
 
     peaks = stream_peaks(case, (0,))[0]
     peak = peak_near([e for e in peaks if e["amplitude"] > 200], MODES_PULSE_AT - case.edge_r)
-    count = peak["edge"] + 28
+    count = peak["edge"] + 29
     result = pbl_model.simulate(case.model_case(), ppl_depth)
     access = [e["edge"] for e in result.select("access", clock="smp") if e["node"] == 0
               and e["register"] == PULSE_CNT and e["edge"] < 20000]
@@ -1052,7 +1081,7 @@ def calibrate_modes(ppl_depth):
         moved = smp_edge_after_ps(ring_edge_ps(host + 12)) - smp_edge_after_ps(ring_edge_ps(case.read_host + 12))
         return count - access[0] - moved
 
-    host = min(range(case.read_host - 30, case.read_host + 30), key=lambda h: abs(lead(h) - 3))
+    host = min(range(case.read_host - 30, case.read_host + 30), key=lambda h: abs(lead(h) - 4))
     expect(2 <= lead(host) <= 5, "no host edge puts the access before the count")
     return host, tuple(thresholds)
 
@@ -1803,25 +1832,27 @@ def lag_sensitivity(peak):
 
 
 def calibrate_dme_y(ppl_depth):
-    """Place the tolerance groups, then shift each stream's last pulse of the
-    four-pulse confirmation to the widest fitted spacing that still matches
-    36 us, so the case sits as near the latency budget's edge as the fit's
-    steps allow."""
+    """Place the tolerance groups and stream 2's pair beyond the TOL limit,
+    then shift each stream's last pulse of the four-pulse confirmation to the
+    widest fitted spacing that still matches 36 us at the limit, so the case
+    sits as near the latency budget's edge as the fit's steps allow."""
     plan = tolerance_plan(DME_Y_BASES)
     centres, _ = place_pulses(lambda moved: scenario_dme_y(ppl_depth, (0, 0), moved)[0], plan)
+    beyond, _ = place_pulses(lambda moved: scenario_dme_y(ppl_depth, (0, 0), centres, moved)[0],
+                             DME_Y_BEYOND_PLAN)
     best = {0: (-1, 0), 1: (-1, 0)}
     for shift in range(-8, 5):
-        case, _ = scenario_dme_y(ppl_depth, (shift, shift), centres)
+        case, _ = scenario_dme_y(ppl_depth, (shift, shift), centres, beyond)
         peaks = stream_peaks(case, (0, 1))
         for stream in (0, 1):
             found = [e["tc"] for e in peaks[stream] if e["channel"] == 60 and e["amplitude"] > 200]
             if len(found) < 4:
                 continue
             spacing = (found[-1] - found[0]) & 0xFFFF
-            if best[stream][0] < spacing <= SPACING[3] + 57:
+            if best[stream][0] < spacing <= SPACING[3] + DME_Y_TOL:
                 best[stream] = (spacing, shift)
     expect(all(best[stream][0] > 0 for stream in (0, 1)), "four-pulse spacing not found")
-    return (best[0][1], best[1][1]), centres
+    return (best[0][1], best[1][1]), centres, beyond
 
 
 def ts_fire_edge(ring_edge):

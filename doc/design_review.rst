@@ -7,7 +7,8 @@ and requirements added N1 to N3, and the top's first global route found N4,
 which changed the floorplan and was reviewed in the same way. The change
 that closes W1 in release 1.3 was reviewed in the same way and added C1 to C5,
 and the spare-cell change of release 1.4 added D1 to D5, and the spare-power
-change of release 1.5 added E1 to E5. Each finding below has its failing case, its
+change of release 1.5 added E1 to E5. F1 and F2 are faults of the release
+1.5 RTL against the plan, mended in release 1.6. Each finding below has its failing case, its
 severity, the fix now in the specification, and the testbench run or flow run
 that covers it. Bench runs are the ``+test=NAME`` runs of ``tb/pbl_tb.sv``.
 The status column says what the latest run showed; the runs are listed in
@@ -372,3 +373,37 @@ Review of the W1 change
        ``eco-spares-selftest``: a register on the free clock, a used gate
        with a register still counted free, a GATE tied high
      - passes: no spare fault at either level, 40 and 90 groups whole (signoff-all-14); each selftest fails its bad layouts (ci-16)
+   * - F1
+     - TOL is written as 127 with EXT at 736 and GUARD at 287; a Y pair 36 us
+       plus 113 samples apart is confirmed, and its first window is cut by 25
+       samples at the oldest sample in the line. The latency budget held only
+       up to TOL 74.
+     - serious
+     - A written TOL above 74 is stored as 74, as GUARD and EXT are stored at
+       their limits; the latency budget takes 36 us plus 74 samples, and the
+       partner's copy of the last window of a four-pulse confirmation then
+       starts exactly at the oldest sample.
+     - bench ``dme_y``: TOL written above 74 and read back, a pair beyond the
+       limit, a four-pulse confirmation at the limit with EXT 736 and GUARD
+       287
+     - passes on the mended RTL at both levels (mend-bench-1); on release
+       1.5's RTL ``dme_y`` fails, TOL read back as written and both pairs
+       beyond 74 samples paired (mend-bench-2)
+   * - F2
+     - The sample reset alone is asserted within the setup window of the
+       ``clk_ring`` edge after a node's decision; its ready synchronizer,
+       cleared by the sample reset, lets ``tx_state``, ``reg_req`` and the
+       status byte resolve apart, and the access is performed after the reset
+       with the host told it failed.
+     - serious
+     - The ready synchronizer is cleared by the ring reset and samples the
+       sample reset as data, so the assertion reaches the node's logic only
+       from its second stage; the plan and the interface give the edges of
+       the not-ready answers.
+     - ``make reset-race``: timed gate-level simulation of the routed
+       partition, the assertion stepped across the ring edges of the
+       decision; bench ``rst_smp`` and ``rst_both``
+     - passes: the mended partition never performs the access after a
+       not-ready or status-less answer (reset-race-2, reset-race-4); release
+       1.5's partition does in a window of 14 to 40 ps at each corner and edge
+       (reset-race-1, reset-race-3), and its RTL fails ``rst_smp`` (mend-bench-2)

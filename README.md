@@ -296,6 +296,14 @@ ended undecided, so it runs twice: from any start state with `pbl_rnode` from
 the work tree, and from the reset with every unchanged module frozen. The
 top's frozen proof is unchanged.
 
+The third is release 1.6, which mends two faults that the plan's rules show:
+`pbl_regs` stores a written TOL above 74 as 74, and the ready synchronizer of
+`pbl_rnode` is cleared by the ring reset and samples the sample reset as data
+(doc/design_review.rst, F1 and F2). The old texts of `pbl_rnode`, at the
+freeze and at release 1.2, take the synchronizer's mend
+(`flow/ready_sync.patch`) before they are read, so both proofs still cover
+the rest of the module, and `pbl_regs` comes from the work tree as before.
+
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls after checking its tools.
@@ -324,12 +332,13 @@ their inputs changes. Other targets:
 | `make rehearsal` | the metal-only rehearsal on a copy of the partition's final database: the RTL patch in `tests/cases/rehearsal/`, its synthesis, the change list (`flow/eco_spares.py`), the round with spare cells, its sign-off on `signoff/rehearsal/pbl_stream.toml` and the clock-tree, clock-gating and scan shift checks; `REHEARSAL_RELEASE` names the release's build, and nothing is written there ([runs/eco.rst](runs/eco.rst)); `make eco-spares-selftest` shows a fix taking a register with its group's gate0 and the next fix taking the next group, and stops the change list on a dropped register and on a released gate tied high |
 | `make equiv-stream` | equivalence of the placed partition with its RTL |
 | `make equiv-frozen-stream`, `make equiv-frozen-top` | equivalence of each level's synthesized netlist with the RTL of the freeze (66b6ad0), clock gates read as load enables, the partition with the modules of release 1.3 from the work tree; `make equiv-frozen-selftest` fails it on a misgated pulse list |
-| `make equiv-release` | equivalence of every module that release 1.3 leaves unchanged with its RTL at release 1.2 (b62883c), each module as its own top, and of the candidate outputs of `pbl_mf`; the verdicts go to `build/equiv_release/results.txt`, and `make equiv-release-selftest` fails it on a changed operator of `pbl_fe` and a moved filter tap |
+| `make equiv-release` | equivalence of every module that release 1.3 leaves unchanged with its RTL at release 1.2 (b62883c), each module as its own top, `pbl_rnode` with release 1.6's ready synchronizer applied to its old text (`flow/ready_sync.patch`), and of the candidate outputs of `pbl_mf`; the verdicts go to `build/equiv_release/results.txt`, and `make equiv-release-selftest` fails it on a changed operator of `pbl_fe` and a moved filter tap |
 | `make check-withdrawn`, `make check-withdrawn-routed` | no RTL file, netlist or DEF instantiates the withdrawn 1024x64 macro |
 | `make check-targets` | floorplan, pin, layer and scan-chain targets of both levels |
 | `make spare-distance` | per level, the farthest row site where logic may stand from every cell of a whole spare group (bar 200 um), and the distance reached in the top's channel rows, which are left out; `make spare-distance-selftest` fails it on a layout with a group removed and on a small one with a group put to use |
 | `make spare-use` | per level, the free and used spare cells of the final netlist by the rules of `flow/spare_use.py` ([plan](doc/plan.rst), Free and used spares), and the spare faults; `make spare-use-selftest` fails it on a spare register on the free clock, a free register behind a used gate0, a gate tied high and a used register behind a shut region gate |
 | `make scan-sim-stream`, `make scan-sim-top` | scan shift simulation through every chain |
+| `make reset-race` | timed simulation of the routed partition (`RACE_LAYOUT`) with its SDF at the slow and fast corners, the sample reset asserted in 2 ps steps across the ring edges of a node's decision; fails where an access is performed after a not-ready or status-less answer ([runs/reset-race.rst](runs/reset-race.rst)); outside CI and `make signoff` |
 | `make four-state` | four-state simulation from an unknown start, RTL and routed netlists |
 | `make flat-timing` | timing of both levels' routed netlists together, per mode and corner |
 | `make hierarchy-timing` | flat timing against the partition alone and against its Liberty views |

@@ -17,63 +17,64 @@ in [doc/interface.rst](doc/interface.rst), and the review of the plan is in
 
 ## Results
 
-Every figure comes from the release 1.5 build (see Release below) unless its
-row names another run. signoff-all-14 is one `make signoff SIGNOFF_FLAGS=--record`
-in a fresh clone with an empty `build/` at 0e7b644, with the project checks
+Every figure comes from the release 1.6 build (see Release below) unless its
+row names another run. signoff-all-15 is one `make signoff SIGNOFF_FLAGS=--record`
+in a fresh clone with an empty `build/` at feb040a, with the project checks
 inside it (`make clock-gating`, `make clock-tree`, `make spare-distance`,
-`make spare-use`, `make equiv-release` and the rest). handoff-16 is its
-`make handoff`, classes-8 its `make cell-classes`, power-16 its `make power`,
-and release-stream-9 and release-top-9 the `signoff run --release` of each
-level on that build. Later commits change only documents, run records and the
-rehearsal's files, none of them an input of the build. Release 1.4's figures
-are from signoff-all-9 (bfdd36c) and classes-6. Runs are listed in
+`make spare-use`, `make equiv-release` and the rest). handoff-17 is its
+`make handoff`, classes-9 its `make cell-classes`, power-17 its `make power`,
+and release-stream-10 and release-top-10 the `signoff run --release` of each
+level on that build. Later commits change only documents and run records,
+none of them an input of the build. Release 1.5's figures are from
+signoff-all-14 (0e7b644), classes-8 and power-16. Runs are listed in
 [runs/README.rst](runs/README.rst).
 
 | target | specification | measured | run | commit |
 |---|---|---|---|---|
-| sign-off of `pbl_stream` | SIGNOFF PASS, release bars | SIGNOFF OPEN: 28 checks pass, `lock` among them, `mutants` open on a row that starts with 'tool:' (25 of 30 caught, bar 26; see Closed and open); `--release` SIGNOFF FAIL on `mutants` alone, since a release admits no open item (29 checks pass, `lock` and `record` among them) | signoff-all-14, release-stream-9 | 0e7b644 |
-| sign-off of `pbl_top` | SIGNOFF PASS, release bars | SIGNOFF OPEN: 29 checks pass, `levels` open because the partition's run is open; `--release` SIGNOFF FAIL on `levels` alone, which reads release-stream-9 (30 checks pass, `lock` and `record` among them, mutants 26 of 30 and 19 of 20) | signoff-all-14, release-top-9 | 0e7b644 |
-| throughput | 4 samples per cycle | 4 (bench, `workload`) | signoff-all-14 | 0e7b644 |
-| input-to-output latency | 5,648 cycles, as the model | 5,648, and every output cycle equal to the model in all 20 cases (12 runs), on the RTL and on both netlists of each level | signoff-all-14 | 0e7b644 |
-| setup and hold, both modes, slow and fast, extracted, 5% OCV | no negative slack; release 1.5 bars +1.12 ns (partition) and +1.18 ns (top) at func slow | partition +1.221 / +0.087 ns, top +2.120 / +0.100 ns (func slow setup, fast hold); shift +3.087 / +0.087 and +3.317 / +0.100 ns; release 1.4 +1.107 / +0.066 and +0.385 / +0.103 | signoff-all-14 | 0e7b644 |
-| flow against sign-off, worst slack | aim: within 30 ps | setup at slow -3.4 ps (partition) and -0.1 ps (top), hold at fast -3.2 and -8.5 ps; no endpoint within 1 ns of the worst more than 3.0 ps optimistic; fast-corner setup of the top 71 ps pessimistic | signoff-all-14 (`make correlation`) | 0e7b644 |
-| flat timing across the hierarchy | no negative slack | func slow setup +1.218 ns, fast hold +0.087 ns; shift +3.315 / +0.079 ns | signoff-all-14 | 0e7b644 |
-| flat against the partition alone | equal inside, the partition's Liberty never optimistic | no miss at 5 ps tolerance, inside and on the boundary; 41,804 internal endpoints in shift mode, the partitions' spare scan links among them | signoff-all-14 (`make hierarchy-timing`) | 0e7b644 |
-| partition size | 24,600 placed cells, corrected from 16,000 ([plan](doc/plan.rst), Sizing) | 20,549 synthesized, 27,482 placed: 26,794 of the design and 688 spare (release 1.4: 25,960 and 640); 2,812 setup and slew repair cells from the margin of 1.20 ns (release 1.4: 2,321) | signoff-all-14, classes-8 | 0e7b644 |
-| top size | 10,600 placed cells, corrected from 13,000 | 6,828 synthesized (the sign-off command's count; release 1.4 6,712, see Closed and open), 11,770 placed: 10,222 of the design and 1,548 spare (release 1.4: 10,215 and 1,440) | signoff-all-14, classes-8 | 0e7b644 |
-| placed total | 109,000 cells, corrected from 77,000 | 121,698 (4 x 27,482 + 11,770), of them 117,398 of the design (7.7% over) and 4,300 spare; by class in [runs/sizing.rst](runs/sizing.rst) | classes-8 | 0e7b644 |
-| spare cells | every site where logic may stand within 200 um of a whole free group; about 2% of the placed standard-cell area ([plan](doc/plan.rst), Spare cells) | partition 40 groups, 11,619 um2, 2.12% of 547,713 um2, farthest site 182.43 um; top 90 groups, 26,144 um2, 11.8% of 221,610 um2, farthest site 177.21 um, channel rows 913.11 um (left out); block 3.01%; every spare register behind a free spare gate, 0 spare faults ([runs/spares.rst](runs/spares.rst)) | signoff-all-14 (`make spare-distance`, `make spare-use`), classes-8 | 0e7b644 |
-| metal-only fix with spares | rehearsed, not released | CTRL bit 1 stopping MODES_CNT: 1 spare register with its group's gate for the enable, 4 spare gates in 4 groups and one region gate opened, 18 pins moved, base layers unchanged; logic, layout, timing, decks, design, bench and gatesim pass on the release build, `record` fails on the fix's 8 new excepted endpoints, the project's clock-gating check passes on the used register, the reach left is 329.49 um ([runs/eco.rst](runs/eco.rst)) | rehearsal-7, signoff-reh-13, signoff-reh-14 | 0e7b644 |
-| clock gating | throughout | 20,368 of 21,687 design registers behind gates (93.9%): each partition 94.8%, the top's own 83.8%; every ungated group listed with its measured hold share and reason; the 500 spare registers counted apart, each behind a free spare gate ([runs/clock-gating.rst](runs/clock-gating.rst)) | signoff-all-14 (`make clock-gating`) | 0e7b644 |
-| clock gates' enables, both modes, slow, typical and fast | no negative slack | partition +1.914 ns setup (slow) and +0.208 ns hold (fast), top +2.409 / +0.291 ns | signoff-all-14 (`make clock-tree`) | 0e7b644 |
-| clock slew at every tree pin | 150 ps at typical (sign-off's clock pins), tree held to 150 ps at fast and 200 ps at slow | at most 119 / 86 / 195 ps (partition) and 119 / 99 / 182 ps (top) at typical, fast and slow, both modes | signoff-all-14 (`make clock-tree`) | 0e7b644 |
-| partition outline | fixed at RTL freeze from 53% starting utilization | die 1,619.04 x 1,254.96 um (2,031,830 um2, locked goal met), unchanged; 53.33% at the floorplan, 55.03% after placement with the spare cells' 0.58% of the core beside it | signoff-all-14 | 0e7b644 |
-| top outline | L, notch a quarter at the northeast | 3,498.24 x 3,870.72 um bounding box (13,540,708 um2, locked goal met), notch exactly a quarter, 10.156 mm2 | signoff-all-14 | 0e7b644 |
-| channels between partitions | 30 um at most | 26.46 and 26.46 um; a 74.88 um band of top rows between `u_stream2` and `u_stream3` | signoff-all-14 | 0e7b644 |
-| port registers | beside their pins ([plan](doc/plan.rst), Floorplan and clocking) | 150 per partition within 48.1 um, 133 in the top within 26.8 um (limit 60 um) | signoff-all-14 (`make check-targets`) | 0e7b644 |
-| static IR drop, default feed | 2% partition, 1% top, 3% per rail | VDD 0.048% + 0.068%, VSS 0.042% + 0.097%, every top strap a source | signoff-all-14 | 0e7b644 |
-| static IR drop, stated feed points | as above | partition VDD 0.106%, VSS 0.098%; top VDD 0.241%, VSS 0.261%, fed at both ends of every top strap | handoff-16 | 0e7b644 |
-| partner exchange | 4 cycles, at most 5 | 4 edges, one top register on all 132 bits | signoff-all-14 | 0e7b644 |
-| clock arrival at the partition pins | within 150 ps, slow corner | `clk_smp` 0.893 to 0.949 ns after the top's registers, spread 0.055 ns | signoff-all-14 | 0e7b644 |
-| DRC | no marker | none; rule sets below | signoff-all-14 | 0e7b644 |
-| LVS, antennas | none | none at both levels | signoff-all-14 | 0e7b644 |
-| power at the workload, sign-off | release 1.5 bars 9.87 mW per partition, 6.23 mW in the top's own cells, 45.71 mW for the block | partition 9.656 mW, top's own cells 5.723 mW, block 44.346 mW (release 1.4: 10.56, 8.00 and 50.24 mW); the spares 0.011 and 0.102 mW in the project's power run (power-16) | signoff-all-14, q-top-3 | 0e7b644 |
+| sign-off of `pbl_stream` | SIGNOFF PASS, release bars | SIGNOFF OPEN: 28 checks pass, `lock` among them, `mutants` open on a row that starts with 'tool:' (25 of 30 caught, bar 26; see Closed and open); `--release` SIGNOFF FAIL on `mutants` alone, since a release admits no open item (29 checks pass, `lock` and `record` among them) | signoff-all-15, release-stream-10 | feb040a |
+| sign-off of `pbl_top` | SIGNOFF PASS, release bars | SIGNOFF OPEN: 29 checks pass, `levels` open because the partition's run is open; `--release` SIGNOFF FAIL on `levels` alone, which reads release-stream-10 (30 checks pass, `lock` and `record` among them, mutants 26 of 30 and 19 of 20) | signoff-all-15, release-top-10 | feb040a |
+| throughput | 4 samples per cycle | 4 (bench, `workload`) | signoff-all-15 | feb040a |
+| input-to-output latency | 5,648 cycles, as the model | 5,648, and every output cycle equal to the model in all 20 cases (12 runs), on the RTL and on both netlists of each level | signoff-all-15 | feb040a |
+| setup and hold, both modes, slow and fast, extracted, 5% OCV | no negative slack; release 1.5 bars +1.12 ns (partition) and +1.18 ns (top) at func slow | partition +1.379 / +0.083 ns, top +2.534 / +0.105 ns (func slow setup, fast hold); shift +3.230 / +0.083 and +3.299 / +0.097 ns; release 1.5 +1.221 / +0.087 and +2.120 / +0.100 | signoff-all-15 | feb040a |
+| flow against sign-off, worst slack | aim: within 30 ps | setup at slow -0.3 ps (partition) and -7.1 ps (top), hold at fast +0.1 and -20.7 ps; no endpoint within 1 ns of the worst more than 2.5 ps optimistic; fast-corner setup of the top 92 ps pessimistic | signoff-all-15 (`make correlation`) | feb040a |
+| flat timing across the hierarchy | no negative slack | func slow setup +1.378 ns, fast hold +0.075 ns; shift +3.299 / +0.076 ns | signoff-all-15 | feb040a |
+| flat against the partition alone | equal inside, the partition's Liberty never optimistic | no miss at 5 ps tolerance, inside and on the boundary; 41,720 internal endpoints in shift mode, the partitions' spare scan links among them | signoff-all-15 (`make hierarchy-timing`) | feb040a |
+| partition size | 24,600 placed cells, corrected from 16,000 ([plan](doc/plan.rst), Sizing) | 20,679 synthesized, 27,438 placed: 26,750 of the design and 688 spare (release 1.5: 26,794 and 688); 2,675 setup and slew repair cells from the margin of 1.20 ns (release 1.5: 2,812) | signoff-all-15, classes-9 | feb040a |
+| top size | 10,600 placed cells, corrected from 13,000 | 6,698 synthesized (the sign-off command's count; release 1.5 6,828, see Closed and open), 12,262 placed: 10,714 of the design and 1,548 spare (release 1.5: 10,222 and 1,548) | signoff-all-15, classes-9 | feb040a |
+| placed total | 109,000 cells, corrected from 77,000 | 122,014 (4 x 27,438 + 12,262), of them 117,714 of the design (8.0% over) and 4,300 spare; by class in [runs/sizing.rst](runs/sizing.rst) | classes-9 | feb040a |
+| spare cells | every site where logic may stand within 200 um of a whole free group; about 2% of the placed standard-cell area ([plan](doc/plan.rst), Spare cells) | partition 40 groups, 11,619 um2, 2.13% of 545,133 um2, farthest site 182.43 um; top 90 groups, 26,144 um2, 11.6% of 226,176 um2, farthest site 177.21 um, channel rows 913.11 um (left out); block 3.02%; every spare register behind a free spare gate, 0 spare faults ([runs/spares.rst](runs/spares.rst)) | signoff-all-15 (`make spare-distance`, `make spare-use`), classes-9 | feb040a |
+| metal-only fix with spares | rehearsed, not released | on release 1.5's build, with `make rehearsal` at 0e7b644: CTRL bit 1 stopping MODES_CNT, 1 spare register with its group's gate for the enable, 4 spare gates in 4 groups and one region gate opened, 18 pins moved, base layers unchanged; logic, layout, timing, decks, design, bench and gatesim pass, `record` fails on the fix's 8 new excepted endpoints, the project's clock-gating check passes on the used register, the reach left is 329.49 um ([runs/eco.rst](runs/eco.rst)) | rehearsal-7, signoff-reh-13, signoff-reh-14 | 0e7b644 |
+| clock gating | throughout | 20,368 of 21,687 design registers behind gates (93.9%): each partition 94.8%, the top's own 83.8%; every ungated group listed with its measured hold share and reason; the 500 spare registers counted apart, each behind a free spare gate ([runs/clock-gating.rst](runs/clock-gating.rst)) | signoff-all-15 (`make clock-gating`) | feb040a |
+| clock gates' enables, both modes, slow, typical and fast | no negative slack | partition +1.938 ns setup (slow) and +0.221 ns hold (fast), top +2.596 / +0.326 ns | signoff-all-15 (`make clock-tree`) | feb040a |
+| clock slew at every tree pin | 150 ps at typical (sign-off's clock pins), tree held to 150 ps at fast and 200 ps at slow | at most 106 / 84 / 158 ps (partition) and 107 / 76 / 165 ps (top) at typical, fast and slow, both modes | signoff-all-15 (`make clock-tree`) | feb040a |
+| partition outline | fixed at RTL freeze from 53% starting utilization | die 1,619.04 x 1,254.96 um (2,031,830 um2, locked goal met), unchanged; 53.41% at the floorplan, 55.05% after placement with the spare cells' 0.58% of the core beside it | signoff-all-15 | feb040a |
+| top outline | L, notch a quarter at the northeast | 3,498.24 x 3,870.72 um bounding box (13,540,708 um2, locked goal met), notch exactly a quarter, 10.156 mm2 | signoff-all-15 | feb040a |
+| channels between partitions | 30 um at most | 26.46 and 26.46 um; a 74.88 um band of top rows between `u_stream2` and `u_stream3` | signoff-all-15 | feb040a |
+| port registers | beside their pins ([plan](doc/plan.rst), Floorplan and clocking) | 150 per partition within 32.6 um, 133 in the top within 27.2 um (limit 60 um) | signoff-all-15 (`make check-targets`) | feb040a |
+| static IR drop, default feed | 2% partition, 1% top, 3% per rail | VDD 0.048% + 0.086%, VSS 0.052% + 0.115%, every top strap a source | signoff-all-15 | feb040a |
+| static IR drop, stated feed points | as above | partition VDD 0.103%, VSS 0.097%; top VDD 0.253%, VSS 0.294%, fed at both ends of every top strap | handoff-17 | feb040a |
+| partner exchange | 4 cycles, at most 5 | 4 edges, one top register on all 132 bits | signoff-all-15 | feb040a |
+| sample reset against a node's decision | no access after a not-ready answer (interface, Node rules) | never in 4,020 trials of the routed partition, the assertion stepped in 2 ps across the ring edges of the decision at slow and fast; release 1.5's partition in a window of 14 to 40 ps at each corner and edge ([runs/reset-race.rst](runs/reset-race.rst)) | reset-race-1 to reset-race-4 | acb7271 |
+| clock arrival at the partition pins | within 150 ps, slow corner | `clk_smp` 1.170 to 1.278 ns after the top's registers, spread 0.108 ns (release 1.5: 0.055 ns) | signoff-all-15 | feb040a |
+| DRC | no marker | none; rule sets below | signoff-all-15 | feb040a |
+| LVS, antennas | none | none at both levels | signoff-all-15 | feb040a |
+| power at the workload, sign-off | release 1.5 bars 9.87 mW per partition, 6.23 mW in the top's own cells, 45.71 mW for the block | partition 9.667 mW, top's own cells 6.188 mW, block 44.856 mW (release 1.5: 9.656, 5.723 and 44.346 mW); the spares 0.010 and 0.088 mW in the project's power run (power-17) | signoff-all-15 | feb040a |
 | power saved by the gates | measured on layouts that differ only in the gates | sign-off: partition 13.65 to 9.51 mW (30.3%), block 66.58 to 43.67 mW (34.4%); own run, workload: 11.10 to 8.25 mW and 53.36 to 38.01 mW; noise only: 11.07 to 8.30 mW and 53.90 to 39.08 mW ([runs/power.rst](runs/power.rst)); measured on release 1.2 | baseline-2, so-base-power-*, so-gated-power-*, power-*-1 | ef6737a, 794f747 |
-| scan shift simulation | every chain | 4 chains at each level pass, with 80 spare flops in the partition's and 180 in the top's, each behind its spare gate; a cut chain and a spare held in reset fail | signoff-all-14 | 0e7b644 |
-| four-state simulation | no unknown output after reset | none, on the RTL and the routed netlists | signoff-all-14 | 0e7b644 |
-| equivalence with earlier RTL | gates read as enables, both levels | every unchanged module equal to release 1.2 (19 modules, and the filter's candidate outputs); both levels equal to the frozen RTL, the partition with its three changed files from release 1.3 (below, RTL freeze); placed partition with its spares equal to the RTL | signoff-all-14 | 0e7b644 |
-| mutants caught | 85% of 30, 70% of 20 in control | partition 25 of 30 (open, 'tool:' row) and 18 of 20; top 26 of 30 and 19 of 20; every survivor in [tb/README.rst](tb/README.rst) | signoff-all-14 | 0e7b644 |
-| coverage | 90% of lines and branches | partition 99.7% / 98.7%, top 99.7% / 98.6% | signoff-all-14 | 0e7b644 |
-| bench time | all runs under 40 s together | RTL simulation of the 12 runs 25.2 s (partition) and 35.0 s (top) | signoff-all-14, release-stream-9 | 0e7b644 |
-| withdrawn 1024x64 macro | in no netlist | none in the RTL, synthesized, placed and routed netlists and DEF of both levels | signoff-all-14 | 0e7b644 |
-| hand-off views | GDS, LEF, Liberty, netlists, SPEF, SDC, reports | all written with a manifest, the spare cells and gates in every netlist and layout; 168 LEF pins against 170 GDS labels | handoff-16 | 0e7b644 |
-| top's Liberty against its own timing | within 50 ps, never optimistic | never optimistic, 0.6 to 8.3 ps pessimistic at all 312 port checks at slow, typical and fast, also against sign-off's parasitics | handoff-16 | 0e7b644 |
-| ECO stage | scripted, metal-only capable | partition 80 changes and top 26 at the hold margin, 0 router violations, setup margins of 1.17 and 1.23 ns met before the round; a metal-only round with spare cells keeps the base layers ([runs/eco.rst](runs/eco.rst)) | signoff-all-14, rehearsal-7 | 0e7b644 |
-| CI | passes, about 20 minutes | 20 passed, 0 failed, 31.0 minutes beside signoff-all-14, with the spare-use, spare-check and clock-gating selftests and the partition's mutant step on its 'tool:' row | ci-16 | 0e7b644 |
+| scan shift simulation | every chain | 4 chains at each level pass, with 80 spare flops in the partition's and 180 in the top's, each behind its spare gate; a cut chain and a spare held in reset fail | signoff-all-15 | feb040a |
+| four-state simulation | no unknown output after reset | none, on the RTL and the routed netlists | signoff-all-15 | feb040a |
+| equivalence with earlier RTL | gates read as enables, both levels | every module that release 1.3 leaves unchanged equal to release 1.2 (19 modules, `pbl_rnode` with release 1.6's ready synchronizer applied to its old text, and the filter's candidate outputs); both levels equal to the frozen RTL, the partition with its three changed files from release 1.3 and both levels' `pbl_rnode` with the same mend (below, RTL freeze); placed partition with its spares equal to the RTL | signoff-all-15 | feb040a |
+| mutants caught | 85% of 30, 70% of 20 in control | partition 25 of 30 (open, 'tool:' row) and 18 of 20; top 26 of 30 and 19 of 20; the survivors of release 1.5, each in [tb/README.rst](tb/README.rst) | signoff-all-15 | feb040a |
+| coverage | 90% of lines and branches | partition 99.7% / 98.7%, top 99.7% / 98.6% | signoff-all-15 | feb040a |
+| bench time | all runs under 40 s together | RTL simulation of the 12 runs 20.4 s (partition) and 21.5 s (top) | signoff-all-15 | feb040a |
+| withdrawn 1024x64 macro | in no netlist | none in the RTL, synthesized, placed and routed netlists and DEF of both levels | signoff-all-15 | feb040a |
+| hand-off views | GDS, LEF, Liberty, netlists, SPEF, SDC, reports | all written with a manifest, the spare cells and gates in every netlist and layout; 168 LEF pins against 170 GDS labels | handoff-17 | feb040a |
+| top's Liberty against its own timing | within 50 ps, never optimistic | never optimistic, 0.6 to 12.3 ps pessimistic at all 312 port checks at slow, typical and fast, also against sign-off's parasitics | handoff-17 | feb040a |
+| ECO stage | scripted, metal-only capable | partition 80 changes and top 8 at the hold margin, 0 router violations, setup margins of 1.17 and 1.23 ns met before the round; a metal-only round with spare cells keeps the base layers ([runs/eco.rst](runs/eco.rst)) | signoff-all-15, rehearsal-7 | feb040a, 0e7b644 |
+| CI | passes, about 20 minutes | 20 passed, 0 failed, 19.4 minutes beside signoff-all-15, with the spare-use, spare-check and clock-gating selftests and the partition's mutant step on its 'tool:' row | ci-17 | feb040a |
 
 DRC rule sets. Both levels ran the kit's main and extra rules in `make
-signoff` (signoff-all-14, whose log notes no rule set left out): the top has
-11,770 placed cells, and its configuration does not set `extra_rules =
+signoff` (signoff-all-15, whose log notes no rule set left out): the top has
+12,262 placed cells, and its configuration does not set `extra_rules =
 false`, which takes effect over 10,000 cells. The extra rules took 837 s at
 the top against 469 s for the main rules alone, when measured once at release
 1.4 (extra-1-top, try-1-top-decks). The release runs ran the main rules alone
@@ -85,28 +86,65 @@ box that passed its own run.
 
 ## Release
 
-Release 1.5 puts every spare register behind a spare clock gate and keeps the
-RTL, the bench, the outlines, the pins, the macro places and the power grid of
-release 1.4. Each group of spares has its own gate (`sg13g2_slgcp_1`, GATE
-tied low, SCE on `scan_en`), and a region gate on the free clock feeds the
-group gates of ten groups, so that in func mode the free clock reaches one
-spare pin a region and no clock edge reaches a spare register
-(doc/plan.rst, Spare cells; [runs/spare-gates.rst](runs/spare-gates.rst)).
-The groups are inserted after global placement, and repair works toward the
-setup bars ([runs/spares.rst](runs/spares.rst)). The rehearsed fix of release
-1.4 was made again with a spare gate for its enable
-([runs/eco.rst](runs/eco.rst)). It is not part of the release.
+Release 1.6 mends two faults of release 1.5's RTL and keeps its flow,
+outlines, pins, macro places, power grid and spare cells
+(doc/design_review.rst, F1 and F2; [runs/signoff-1.6.rst](runs/signoff-1.6.rst)).
+A written TOL above 74 is now stored as 74, as GUARD and EXT are stored at
+their limits, so no window of a confirmed Y pair is cut at any TOL that the
+register accepts (doc/plan.rst, Latency budget). The ring node's ready
+synchronizer is cleared by the ring reset and samples the sample reset as
+data, so the reset's assertion reaches the node's request logic only from the
+synchronizer's second stage, and an access is never performed after a
+not-ready answer (doc/plan.rst, Sample-domain reset;
+[runs/reset-race.rst](runs/reset-race.rst)). The bench's `dme_y` and
+`rst_smp` were regenerated from the mended model, and `rst_both` came out
+unchanged. Both levels were synthesized and laid out again.
 
 From a fresh clone with an empty `build/`, `make signoff SIGNOFF_FLAGS=--record`
-ran at 0e7b644 (signoff-all-14, 58 minutes): every project check passed,
-and the sign-off command gave SIGNOFF OPEN for `pbl_stream` (28 checks
-pass, `mutants` open on its 'tool:' row) and then for `pbl_top` (29
-checks pass, `levels` open because the partition's run is open). The clone
-stands beside the locked limits, so `lock` ran in it and passed, with the
-bench equal to its locked copy. From that checkout and build, `signoff run --release` failed for `pbl_stream` on `mutants` alone (release-stream-9, 29 checks pass, 11 minutes), since a release admits no open item, and then for `pbl_top` on `levels` alone, which reads release-stream-9 (release-top-9, 30 checks pass, 15 minutes). On the same build `make
-handoff` (handoff-16) wrote every view and passed both of its checks. CI
-(`.ci/run` with an empty HOME, ci-16) passed 20 of 20 steps in a fresh clone at 0e7b644, in 31.0 minutes beside signoff-all-14. runs/signoff-1.5.rst has the
-excerpts.
+ran at feb040a (signoff-all-15, 42 minutes): every project check passed, and
+the sign-off command gave SIGNOFF OPEN for `pbl_stream` (28 checks pass,
+`mutants` open on its 'tool:' row) and then for `pbl_top` (29 checks pass,
+`levels` open because the partition's run is open). The clone stands beside
+the locked limits, so `lock` ran in it and passed, with the bench equal to its
+locked copy. From that checkout and build, `signoff run --release` failed for
+`pbl_stream` on `mutants` alone (release-stream-10, 29 checks pass, `lock` and `record` among them, 9 minutes), since a
+release admits no open item, and then for `pbl_top` on `levels` alone, which
+reads release-stream-10 (release-top-10, 30 checks pass, `lock` and `record` among them, 10 minutes). On the same build `make
+handoff` (handoff-17) wrote every view and passed both of its checks. CI (`.ci/run` with an empty HOME, ci-17)
+passed 20 of 20 steps in a fresh clone at feb040a, in 19.4 minutes beside
+signoff-all-15. runs/signoff-1.6.rst has the excerpts.
+
+| figure | `pbl_stream` 1.5 | `pbl_stream` 1.6 | `pbl_top` 1.5 | `pbl_top` 1.6 |
+|---|---|---|---|---|
+| power at the workload, sign-off | 9.656 mW | 9.667 mW (bar 9.87) | own cells 5.723 mW, block 44.346 mW | own cells 6.188 mW (bar 6.23), block 44.856 mW (bar 45.71) |
+| worst setup, func / shift, slow | +1.221 / +3.087 ns | +1.379 / +3.230 ns (bar +1.12) | +2.120 / +3.317 ns | +2.534 / +3.299 ns (bar +1.18) |
+| worst hold, func / shift, fast | +0.087 / +0.087 ns | +0.083 / +0.083 ns | +0.100 / +0.100 ns | +0.105 / +0.097 ns |
+| synthesized cells | 20,549 | 20,679 | 6,828 | 6,698 |
+| placed cells, design / spare | 26,794 / 688 | 26,750 / 688 | 10,222 / 1,548 | 10,714 / 1,548 |
+| setup and slew repair cells | 2,812 | 2,675 | 1,474 | 1,633 |
+| spares' power, `make power` at the workload | 0.011 mW | 0.010 mW, 0.12% of the run's 8.372 mW | 0.102 mW | 0.088 mW, 1.6% of the run's 5.533 mW (1,548 spare cells and 44 clock cells that serve spares alone) |
+
+The top's own cells take 0.465 mW more than at release 1.5, 0.04 mW under
+their bar. Its synthesis read the new partition's view, and it was placed
+again with 492 more placed cells; which cells take the added power was not
+looked at.
+
+Release 1.5 (0e7b644, signoff-all-14, handoff-16, release-stream-9,
+release-top-9, ci-16) put every spare register behind a spare clock gate and
+kept the RTL, the bench, the outlines, the pins, the macro places and the
+power grid of release 1.4. Each group of spares has its own gate
+(`sg13g2_slgcp_1`, GATE tied low, SCE on `scan_en`), and a region gate on the
+free clock feeds the group gates of ten groups, so that in func mode the free
+clock reaches one spare pin a region and no clock edge reaches a spare
+register (doc/plan.rst, Spare cells;
+[runs/spare-gates.rst](runs/spare-gates.rst)). The groups are inserted after
+global placement, and repair works toward the setup bars
+([runs/spares.rst](runs/spares.rst)). The rehearsed fix of release 1.4 was
+made again with a spare gate for its enable ([runs/eco.rst](runs/eco.rst)).
+It is not part of a release, and its scripts and patch (`make rehearsal`,
+`tests/cases/rehearsal/`, `signoff/rehearsal/`) run at 0e7b644 on release
+1.5's build, outside the build and CI. Release 1.6's layout does not need
+them.
 
 | figure | `pbl_stream` 1.4 | `pbl_stream` 1.5 | `pbl_top` 1.4 | `pbl_top` 1.5 |
 |---|---|---|---|---|
@@ -162,28 +200,29 @@ failed on one port of the top's timing model
 
 ## Closed and open
 
-Closed: every spare register sits behind a spare clock gate that is closed in
-func mode and open in shift, with the groups' gates in regions of ten groups
-under a region gate on the free clock. The groups are inserted after global
-placement, and the clock tree stage leaves the spare gates where the spare
-stage put them. One helper (`flow/spare_use.py`) defines a used spare for the
-change-list writer, the spare distance, the clock-gating count and both
-target checks, and each of them fails on a register on the free clock, a
-used gate with a register counted free and a GATE tied high (E1 to E5 in
-doc/design_review.rst). Both levels meet their release 1.5 bars of power and
-setup and keep every target of release 1.4 (table above). The project's own
-checks of `make signoff` pass, and `make handoff` builds every view of both
-levels with its two checks passing. All sign-off checks pass at both levels
-except the two open ones named below. The rehearsed fix takes its enable from
-a spare gate, and the project's clock-gating check passes on its register.
+Closed: a written TOL above 74 is stored as 74, and the bench shows no window
+of a confirmed Y pair cut with TOL, EXT and GUARD at their limits (F1 in
+doc/design_review.rst). The ring node reads the sample reset only through its
+ready synchronizer, which the ring reset clears, and a timed simulation of the
+routed partition finds no access performed after a not-ready answer, where
+release 1.5's partition performed one in a window of 14 to 40 ps at each
+corner and edge (F2). Both levels were laid out again from the mended RTL,
+meet the release 1.5 bars of power and setup, and keep every other target
+(tables above). The project's own checks of `make signoff` pass, and all
+sign-off checks pass at both levels except the two open ones named below.
+The spare cells of release 1.5 are unchanged: every spare register sits
+behind a spare clock gate that is closed in func mode and open in shift, and
+`flow/spare_use.py` defines a used spare for every check that counts spares
+(E1 to E5).
 
 Open, none of which a locked limit covers:
 
 - The partition's mutant bar: 25 of 30 caught against 26, on a row in
   `signoff/pending` that starts with 'tool:' (above). So neither level is
-  signed off at release 1.5: the partition's run is open on `mutants`, and
+  signed off at release 1.6: the partition's run is open on `mutants`, and
   the top's on `levels`, which reads the partition's run. The row was tried
-  again with sign-off 1.6d and gave the same 25 of 30 (so-mut-16).
+  again with sign-off 1.6d on the mended RTL and gave the same 25 of 30 with
+  the same survivors (signoff-all-15; so-mut-16 at release 1.5).
 - The survivors left by the bench are listed with their reasons in
   [tb/README.rst](tb/README.rst): lost resets behind gates that are open
   during reset, the edge lane's gate held open, a wrap limit that no window
@@ -192,38 +231,41 @@ Open, none of which a locked limit covers:
   derived bound on pulse windows, since `xw_bounds` stays undecided.
 - The setup bars are met by repair margins (1.20 ns in the partition, 1.25 ns
   in the top), not by a placement that costs the spares nothing. The margin
-  takes the partition's setup and slew repair cells from 2,053 to 2,812
-  (2,321 at release 1.4, 1,994 at release 1.3), and its power stays under the
+  takes the partition's setup and slew repair cells from 2,053 to 2,675
+  (2,812 at release 1.5, 2,321 at release 1.4), and its power stays under the
   bar. Final setup still scatters by 0.1 to 0.4 ns with placement alone
   (runs/spares.rst).
-- The rehearsal on the release build (rehearsal-7, runs/eco.rst) fails the
+- The rehearsal on release 1.5's build (rehearsal-7, runs/eco.rst) fails the
   sign-off command's `record` check on the fix's 8 new excepted endpoints
   (1,496 against 1,488), and leaves the partition's farthest site 329.49 um
   from a whole free group, since the fix used cells of four groups, one of
   them a region gate. The bench never writes the new CTRL bit, so its pass
   shows only that nothing else changed, and the top was not judged with the
-  patched partition. A real fix needs a case for the bit.
+  patched partition. A real fix needs a case for the bit. Its scripts and
+  patch run at 0e7b644 on release 1.5's build.
 - The timer does not read from the gate cell's state table that SCE opens a
   spare gate whose GATE is tied low, so the shift constraints hold every free
   spare gate open by case analysis. A gate that a fix uses has left its tie
   net and is timed by its enable. Both modes hold `scan_en` constant, so the
   flow checks no slew on its tree; the top repairs it at placement with the
   case lifted, and the partition's tree meets the limit as built.
-- The top's spare share is 11.8% of its placed standard-cell area,
+- The top's spare share is 11.6% of its placed standard-cell area,
   against about 2% in the plan, because its bands need 90 groups for the
   200 um reach whatever their size. The 46 clock cells between the top's tree
   and its region gates still run and take most of the top's spare power.
 - The project's clock-tree report gives the func-mode arrival spread of
   gated pins as infinite, because the free spare registers take no clock edge
   there; the check passes on slew and the enables' slack, and only the
-  shift-mode lines give every register's spread (runs/signoff-1.5.rst).
+  shift-mode lines give every register's spread (runs/signoff-1.5.rst). The
+  top's clock arrival at the partition pins spreads over 0.108 ns, against
+  0.055 ns at release 1.5 and a limit of 0.150 ns.
 - The flat timing check passed while the shift constraints left 468 scan
   inputs of each partition untimed at the top, since it compares no endpoint
   counts; the hierarchy check found them (signoff-all-10). The change-list
   writer's fix for tie nets over eight loads has no selftest case of its own;
   rehearsal-7 shows every tie net at eight loads or fewer.
-- The bench's RTL time is 25.2 s (partition, release-stream-9) and 35.0 s
-  (top, signoff-all-14), within its 40 s budget, but it follows the
+- The bench's RTL time is 20.4 s (partition) and 21.5 s (top) in
+  signoff-all-15, within its 40 s budget, but it follows the
   machine's load: at release 1.4, eight runs side by side, as the sign-off
   command runs them, gave 39.5 to 44.2 s at both levels (so-bench-*), and
   CI noted 45 s (ci-14). The command notes an overrun and passes.
@@ -243,9 +285,10 @@ Open, none of which a locked limit covers:
   in a trial.
 - Static IR drop is judged on the default feed and on feed points at the strap
   ends, not on bump or pad positions, which the plan does not give.
-- The placed total is 121,698 cells, of them 117,398 of the design, 7.7% over
+- The placed total is 122,014 cells, of them 117,714 of the design, 8.0% over
   the corrected plan of 109,000, mostly from the partition's setup repair
-  toward its bar (2,812 repair cells against 2,053 at the flow's old margin).
+  toward its bar (2,675 repair cells against 2,053 at the flow's old margin).
+  The top has 10,714 placed cells of the design against 10,600 in the plan.
 - The top's synthesized cell count follows the partition's timing view, not
   the top's RTL alone. The sign-off command synthesizes nothing: its `size`
   check counts the project's netlist, whose synthesis times the top against
@@ -255,8 +298,21 @@ Open, none of which a locked limit covers:
   release whose view it took (synth-swap-1). The 6,859-cell netlist had 195
   more inverters (616 against 421), 110 of them fed by another inverter, and
   34 fewer buffers. With the spares the view changed again: 6,712 cells at
-  release 1.4 and 6,828 at release 1.5. Which pins of the view move the count
-  was not isolated.
+  release 1.4, 6,828 at release 1.5 and 6,698 at release 1.6. Which pins of
+  the view move the count was not isolated.
+- No case of the bench cuts a window any more. With TOL, EXT and GUARD at
+  their limits the earliest window of a Y confirmation starts at the oldest
+  sample in the line, and the fit keeps the margin at 0 or above, so the cut
+  and drop of `pbl_wgen` and WIN_CUT's increment are reached by no case. Line
+  and branch coverage do not show this, and a mutant drawn there could only be
+  answered by a proof.
+- The timed simulation of the sample reset (runs/reset-race.rst) models no
+  metastability and holds the timing checks' notifiers, so a register that
+  misses its window keeps the value at its edge. It runs one case (a write of
+  T_LOW), two phases of `clk_smp`, the slow and fast corners without OCV, and
+  ideal pin edges without the top's reset synchronizer. The margin of the
+  120 ns minimum reset length against the node's drop of its request at the
+  third ring edge was not measured. It runs outside CI and `make signoff`.
 - In the model, the edge rule, like release 1.2's, can fire in the data block
   of a reply whose preamble fell in the hold-off of an earlier detection (the
   `workload` case shows one such window).

@@ -136,8 +136,18 @@ Figures
 
 The top's own cells take 0.465 mW more than at release 1.5 and stay under
 their bar by 0.04 mW. The top was synthesized against the new partition's
-view and placed again, and it has 492 more placed cells. Which cells take the
-added power was not looked at.
+view and placed again, and it has 492 more placed cells. Release 1.5's top,
+rebuilt from 7405f02 on this machine, gives the same 5.069 mW in the
+project's power run as power-16 did (power-18), so the two runs compare:
+
+.. code-block:: text
+
+   release 1.5: power: pbl_top own cells 5.069 mW, clock tree 2.735 mW (53.9%): 88 gates 0.172 mW, 511 buffers 2.563 mW
+   release 1.6: power: pbl_top own cells 5.533 mW, clock tree 3.189 mW (57.6%): 88 gates 0.171 mW, 518 buffers 3.018 mW
+
+The rise is the top's clock tree buffers, 0.454 of 0.464 mW. The top's clock
+also reaches the partition pins 0.28 ns later than at release 1.5. Why the
+tree was built longer was not found.
 
 Release runs and hand-off
 -------------------------

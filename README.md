@@ -125,9 +125,10 @@ signoff-all-15. runs/signoff-1.6.rst has the excerpts.
 | spares' power, `make power` at the workload | 0.011 mW | 0.010 mW, 0.12% of the run's 8.372 mW | 0.102 mW | 0.088 mW, 1.6% of the run's 5.533 mW (1,548 spare cells and 44 clock cells that serve spares alone) |
 
 The top's own cells take 0.465 mW more than at release 1.5, 0.04 mW under
-their bar. Its synthesis read the new partition's view, and it was placed
-again with 492 more placed cells; which cells take the added power was not
-looked at.
+their bar. Release 1.5's top, built again from 7405f02 and measured with
+`make power` (power-18), gives 5.069 mW against 5.533 mW now, and 0.454 mW of
+the 0.464 mW lies in the top's clock tree buffers (2.563 to 3.018 mW, 511 to
+518 buffers). Why the tree costs more was not found.
 
 Release 1.5 (0e7b644, signoff-all-14, handoff-16, release-stream-9,
 release-top-9, ci-16) put every spare register behind a spare clock gate and

@@ -146,7 +146,7 @@ project's power run as power-16 did (power-18), so the two runs compare:
    release 1.6: power: pbl_top own cells 5.533 mW, clock tree 3.189 mW (57.6%): 88 gates 0.171 mW, 518 buffers 3.018 mW
 
 The rise is the top's clock tree buffers, 0.454 of 0.464 mW. The top's clock
-also reaches the partition pins 0.28 ns later than at release 1.5. Why the
+also reaches the partition pins 0.28 to 0.33 ns later than at release 1.5. Why the
 tree was built longer was not found.
 
 Release runs and hand-off

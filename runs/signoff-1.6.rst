@@ -190,7 +190,8 @@ The project's checks inside signoff-all-15:
    PASS clock-tree       clk_smp at slow: u_stream0 1.278, u_stream1 1.278, u_stream2 1.205, u_stream3 1.170 ns late, spread 0.108 ns (at most 0.150)
    signoff targets: PASS
 
-Not run on this build: ``make proofs`` (its last run is on the release 1.3
-RTL), ``make rehearsal``, which runs on release 1.5's build, and the timed
-reset simulation, which ran on the main build of the same RTL
+``make proofs`` ran on the same RTL in another build (proofs-16, 66
+minutes) and passed 29 of its 32 items, the same 29 as on release 1.3's RTL.
+Not run on this build: ``make rehearsal``, which runs on release 1.5's build,
+and the timed reset simulation, which ran on another build of the same RTL
 (``reset-race.rst``).

@@ -273,10 +273,11 @@ Open, none of which a locked limit covers:
 - A case that is not first in its run starts from the state that the case
   before left, so the gate-level check's random and all-ones starts reach
   only the first case of each run.
-- `make proofs` passes 29 of its 32 items on the release 1.3 RTL
-  (proofs-13-all, 60 minutes): `top_97_cand_tc_enable_inverted` is
-  undecided at 900 s, `xw_bounds` at 600 s, and the patch of release 1.1's
-  survivor 5 has no site in the gated RTL.
+- `make proofs` passes 29 of its 32 items on the release 1.6 RTL
+  (proofs-16, 66 minutes), the same as on release 1.3's (proofs-13-all):
+  `top_97_cand_tc_enable_inverted` is undecided at 900 s, `xw_bounds` at
+  600 s, and the patch of release 1.1's survivor 5 has no site in the gated
+  RTL.
 - The equivalence of the partition with the frozen RTL runs twice, since the
   proof from any start state with `pbl_rnode` frozen as well was undecided
   (see RTL freeze).

@@ -76,7 +76,7 @@ after edge R. A frame decided at one of the first two edges raises the request,
 which the node drops again at the third edge (node rules in
 ``doc/interface.rst``). Where a ``clk_ring`` edge falls within the
 synchronizer's setup and hold window of the assertion or of the release, that
-change is seen one edge later.
+change may be seen one edge later.
 
 Ring-domain reset
 ~~~~~~~~~~~~~~~~~
@@ -540,8 +540,8 @@ the acknowledge low:
 
 After edge f + k, ``tsc`` holds k. A time-stamp reset during the flush starts
 the flush again from its own edge f. The first tracker operation after the
-last time-stamp reset starts at its edge f + 129, with a record that waits
-then, or later when the next record arrives.
+last time-stamp reset starts at its edge f + 129 (a record, a probe or an
+ageing step, chosen as at any first edge).
 
 Register ring
 ~~~~~~~~~~~~~
